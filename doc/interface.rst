@@ -1,0 +1,343 @@
+Mikulov-SSC interface
+=====================
+
+This is what the block shows at its ports and registers. Function, timing of
+the context loop and the number formats are in *Mikulov-SSC specification*.
+
+Ports
+-----
+
+Every input is registered at the clock edge on which it arrives, and every
+output leaves from a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - south
+     - core clock, 140 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core domain reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - core
+     - west
+     - sample valid
+   * - ``smp_slot``
+     - in
+     - 4
+     - core
+     - west
+     - antenna slot tag
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 12 each
+     - core
+     - west
+     - sample, signed
+   * - ``sym_valid``
+     - out
+     - 1
+     - core
+     - east
+     - combined symbol valid
+   * - ``sym_ready``
+     - in
+     - 1
+     - core
+     - east
+     - decoder ready
+   * - ``sym_data``
+     - out
+     - 16
+     - core
+     - east
+     - combined soft symbol, signed
+   * - ``sym_index``
+     - out
+     - 16
+     - core
+     - east
+     - symbol index k
+   * - ``reg_clk``
+     - in
+     - 1
+     - 
+     - north
+     - register clock, 70 MHz, synchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register domain reset, active low
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - 
+     - 
+     - reg
+     - north
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - 
+     - 
+     - reg
+     - north
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - 
+     - 
+     - reg
+     - north
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - 
+     - 
+     - reg
+     - north
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - 
+     - 
+     - reg
+     - north
+     - read data channel
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - scan test mode (reset synchronizers bypassed)
+   * - ``scan_en``
+     - in
+     - 1
+     - core
+     - south
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 8
+     - core
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - core
+     - south
+     - scan chain outputs (low in the RTL)
+   * - ``bist_en``
+     - in
+     - 1
+     - core
+     - south
+     - memory BIST request
+   * - ``bist_done``
+     - out
+     - 1
+     - core
+     - south
+     - memory BIST finished
+   * - ``bist_fail``
+     - out
+     - 1
+     - core
+     - south
+     - memory BIST found a fault (valid with ``bist_done``)
+
+AXI4-Lite
+---------
+
+The slave has no AWPROT or ARPROT. Addresses are byte addresses and the low
+two bits are ignored. Write strobes select bytes. A read of an address that
+holds no register returns 0 with OKAY, and a write to it is ignored with OKAY.
+Responses are OKAY (0) or SLVERR (2) as in *Resets* of the specification.
+
+The slave handles one transfer at a time. When a write (AWVALID and WVALID)
+and a read (ARVALID) are both waiting in the same cycle, the write is taken
+first, so a read of the register being written returns the new value. AW and W
+may arrive in either order or together; the slave takes them together.
+
+A write reaches the core domain a few core cycles after acceptance and takes
+effect at one core clock edge, for every field of the register at once. There
+is no atomicity across registers.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D530108
+     - block identifier (8 contexts)
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x0000FF00
+     - [0] RUN; [15:8] ANT_ENABLE
+   * - 0x008
+     - SHIFTS
+     - RW
+     - 0x08050204
+     - [3:0] SOFT_SHIFT; [9:8] COMB_SHIFT; [19:16] MOM_LOG2; [27:24]
+       WEIGHT_SHIFT
+   * - 0x00C
+     - CARRIER_NOMINAL
+     - RW
+     - 0
+     - [23:0] carrier frequency word per sample
+   * - 0x010
+     - SUBCARRIER_NOMINAL
+     - RW
+     - 0x200000
+     - [23:0] subcarrier frequency word (8 samples per cycle)
+   * - 0x014
+     - SYMBOL_NOMINAL
+     - RW
+     - 0x200000
+     - [23:0] symbol frequency word (8 samples per symbol)
+   * - 0x018
+     - LOOP_GAINS
+     - RW
+     - 0x00A8C6B5
+     - [3:0] C_KP; [7:4] C_KI; [11:8] S_KP; [15:12] S_KI; [19:16] Y_KP;
+       [23:20] Y_KI (right shifts)
+   * - 0x01C
+     - TIMEOUT
+     - RW
+     - 0x0400
+     - [15:0] gap slots before an antenna is dropped; 0 disables
+   * - 0x040 + 4a
+     - INDEX_OFFSET[a]
+     - RW
+     - 0
+     - [15:0] signed offset added to antenna a's symbol count (a = 0 to 7)
+   * - 0x080
+     - STATUS
+     - RO
+     - 0
+     - [0] LOCKED; [15:8] ACTIVE
+   * - 0x084
+     - DROPPED
+     - RW1C
+     - 0
+     - [7:0] antenna dropped by the timeout; write 1 to readmit
+   * - 0x088
+     - DISCARD_COUNT
+     - RO, write clears
+     - 0
+     - [15:0] valid samples discarded for their tag
+   * - 0x08C
+     - GAP_COUNT
+     - RO, write clears
+     - 0
+     - [15:0] slots without an accepted sample while locked
+   * - 0x090
+     - LOST_COUNT
+     - RO, write clears
+     - 0
+     - [15:0] symbols discarded by the overflow rule
+   * - 0x094
+     - RESYNC_COUNT
+     - RO, write clears
+     - 0
+     - [7:0] slot counter resynchronizations
+   * - 0x0A0
+     - OVERRUN_LO
+     - RO, write clears
+     - 0
+     - OVERRUN_COUNT of antennas 0 to 3, one byte each, antenna 0 in [7:0]
+   * - 0x0A4
+     - OVERRUN_HI
+     - RO, write clears
+     - 0
+     - OVERRUN_COUNT of antennas 4 to 7
+   * - 0x0C0 + 4a
+     - WEIGHT[a]
+     - RO
+     - 16
+     - [5:0] antenna a's current combining weight
+   * - 0x0E0
+     - READ_INDEX
+     - RO
+     - 0
+     - [15:0] read index k
+   * - 0x0E4
+     - OUT_LEVEL
+     - RO
+     - 0
+     - [9:0] words stored in the output buffer
+   * - 0x0F0
+     - BIST_STATUS
+     - RO
+     - 0
+     - [0] DONE; [1] FAIL; [25:16] per-macro fail bits (FIFO 0 to 7, then
+       output macros 0 and 1)
+
+All counters saturate. MOM_LOG2 acts as 1 when written 0 and as 8 when written
+above 8, and reads back as written.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AXI write and read waiting in the same cycle, same register
+     - the write is performed first; the read returns the new value
+   * - AXI write that clears a counter, in the core cycle in which the counter
+       would increment
+     - the clear wins and that increment is lost
+   * - Host writes 1 to DROPPED[a] in the core cycle in which the timeout
+       drops antenna a
+     - the drop wins and the bit stays set
+   * - FIFO write and read of one word
+     - never in one cycle: the read side sees a word only after the macro has
+       latched it
+   * - Dump of antenna a while a's previous dump is still pending in the engine
+     - overrun: counted, the snapshot keeps the older dump, the soft symbol
+       still goes to the FIFO
+   * - Engine update of antenna a and the pipeline's write-back of a in one
+       cycle
+     - both happen: they write different fields; the pending test of that
+       write-back still sees the old done toggle
+   * - New index offset written while antenna a delivers
+     - takes effect from the next dump; a lowered offset repeats indices,
+       which are dropped at the FIFO; a raised one leaves a gap, for which
+       antenna a contributes nothing
+   * - ``bist_en`` rises during traffic
+     - memory accesses stop at the next edge; the sequence of the
+       specification's *Memory BIST* follows; symbols dumped meanwhile are
+       dropped; after exit the FIFOs and output buffer are empty
+   * - ``core_rst_n`` falls during an AXI transfer
+     - the accepted transfer completes, OKAY if performed, SLVERR if not; the
+       readies are low until the core domain has left reset
+   * - ``reg_rst_n`` falls during an AXI write
+     - the core domain takes the request whole or not at all; the register
+       domain's outputs are low in reset
+   * - ``sym_ready`` held low for more than 768 symbols
+     - the output buffer keeps its 512 oldest results, the FIFOs absorb up
+       to 255 more, then one symbol per new arrival is lost and counted

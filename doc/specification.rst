@@ -1,0 +1,690 @@
+Mikulov-SSC specification
+=========================
+
+Mikulov-SSC is the symbol-stream combining demodulator of a deep-space
+arraying receiver. The front-end decimators deliver one complex sample per
+core cycle, and the samples of eight antennas follow each other in a fixed
+round robin. One shared pipeline removes each antenna's residual carrier,
+demodulates its square-wave subcarrier and integrates its symbols. A
+time-shared loop-filter engine closes each antenna's carrier, subcarrier and
+symbol loops once per symbol. Each antenna's soft symbols wait in their own
+SRAM FIFO until every active antenna has delivered the same symbol index, and
+the combiner then forms the weighted sum that the decoder drains from a
+512-entry output buffer. Configuration and status use AXI4-Lite.
+
+The block is one flat level, ``mikulov_ssc``, in IHP SG13G2. The core clock
+runs at 140 MHz (7.142 ns), the aggregate sample rate. The register clock runs
+at 70 MHz and is derived from the core clock at chip level, synchronous 2:1
+with rising edges aligned.
+
+This document is the specification that the RTL, the reference model
+(``model/``) and the testbench are written from. The ports and registers, and
+every case where two requests meet on one resource, are in
+*Mikulov-SSC interface*. Every number that verification needs is given once,
+here or there.
+
+Sizes and rates
+---------------
+
+The sizing parameter is ``CONTEXT_COUNT`` (N), 8 in this design. Each antenna
+context brings one FIFO macro, and each antenna's sample rate is 140/N MS/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Per-antenna sample rate
+     - 17.5 MS/s
+     - 140 MHz / 8
+   * - Highest symbol rate per antenna
+     - 2.1875 Msym/s
+     - 17.5 MS/s at 8 samples per symbol (the requirement is 2.1)
+   * - Samples per symbol
+     - 8 to 256
+     - 8 is the least the loops are specified for; 256 keeps the arm
+       accumulators (20 bits) from overflowing with 12-bit samples
+   * - Combined symbol rate at ``sym_*``
+     - 2.1875 Msym/s
+     - one output per symbol index, all antennas at the same rate
+   * - Cycles per symbol at full rate
+     - 64
+     - 8 slots times 8 samples
+
+Data flow
+---------
+
+.. code-block:: text
+
+   smp_* -> sample input -> tracking pipeline <-> context file <-> loop engine
+                                  |                     ^
+                                  |                     +-- SNR estimator (weights)
+                                  v
+                          FIFO bank (8 SRAMs) -> alignment -> combiner
+                                                                 |
+                                         sym_* <- output buffer (2 SRAMs)
+
+Units and module names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+   * - Sample input, slot counter and resynchronization
+     - ``sample_input``
+   * - Context register file with per-antenna clock gates
+     - ``context_file``
+   * - Tracking pipeline (NCOs, sin/cos table, complex mix, subcarrier arms,
+       integrate-and-dump, transition arm, SNR moments)
+     - ``tracking_pipeline`` with ``sincos_table``, ``complex_mixer``
+   * - Loop-filter engine
+     - ``loop_engine``
+   * - SNR estimator
+     - ``snr_estimator``
+   * - FIFO controllers and read-data capture
+     - ``fifo_bank``
+   * - Alignment compare and read index
+     - ``alignment``
+   * - Combiner
+     - ``combiner``
+   * - Output buffer with prefetch and valid/ready
+     - ``output_buffer``
+   * - AXI4-Lite slave (register clock)
+     - ``axi_slave``
+   * - Configuration and status registers (core clock)
+     - ``register_file``
+   * - March C- controller and per-macro comparators
+     - ``mbist_controller``, ``mbist_collar``
+   * - Wrappers
+     - ``sram_2p_256x32``, ``clock_gate``, ``reset_sync``
+
+Number formats
+--------------
+
+All signed quantities are two's complement. ``x >>> k`` is an arithmetic shift
+right (floor division by 2^k). ``satB(x)`` clamps x to the signed B-bit range
+[-2^(B-1), 2^(B-1)-1]. ``sgn(x)`` is -1 for x < 0 and +1 otherwise. ``rnd(x, k)``
+is ``(x + 2^(k-1)) >>> k`` for k > 0 and x for k = 0. Phase and frequency words
+are 24-bit unsigned and wrap modulo 2^24.
+
+Sample input and slot counter
+-----------------------------
+
+``smp_valid``, ``smp_slot``, ``smp_i`` and ``smp_q`` are registered at the
+core clock edge on which they arrive. The slot counter decides which antenna
+context the registered sample belongs to. It runs in one of two states.
+
+*Unlocked* (after reset, and whenever CONTROL.RUN is 0): no sample is used,
+and the context file, the loop engine and the SNR estimator are swept to their
+initial values (section *Initialization*). The first registered sample with
+``smp_valid`` high, RUN high and a tag below N locks the counter: the counter
+takes the tag's value in that cycle, and that sample is processed as the
+antenna's first sample.
+
+*Locked*: the counter advances by one modulo N every cycle, and every cycle
+processes the context whose number the counter holds, whether or not a sample
+arrived for it. The registered sample is *accepted* when ``smp_valid`` is high
+and its tag equals the counter. Otherwise the slot gets a zero sample (I = Q =
+0), and its NCOs, symbol timing and symbol index advance as usual, so that
+index k keeps naming the same transmitted symbol on every antenna.
+
+* A valid sample whose tag differs from the counter, or is N or more, is
+  *discarded* and counted in DISCARD_COUNT.
+* A slot without an accepted sample (discarded or not valid) is a *gap*,
+  counted in GAP_COUNT.
+* Resynchronization: a valid sample with a tag below N that differs from the
+  counter increments a slip run; a valid sample whose tag equals the counter
+  clears it. Invalid samples and tags of N or more leave the run unchanged.
+  When the run reaches 4, the counter loads (tag + 1) modulo N for the next
+  cycle instead of counter + 1, the run clears and RESYNC_COUNT increments.
+  The fourth sample itself is still discarded.
+
+Example at N = 8: the front end sends tags 2, 3, 3, 4, 5, 6, 7 in consecutive
+cycles with the counter at 2 for the first. Tags 2 and 3 are accepted. The
+second 3 meets counter 4 and is discarded (gap in slot 4), and 4, 5 and 6 meet
+counters 5, 6 and 7 and are discarded too. That is the fourth mismatch in a
+row, so the counter loads 7 and the sample with tag 7 is accepted. Slots 4 to
+7 of that round had gaps, and antennas 4, 5 and 6 got zero samples.
+
+Each antenna has a gap counter in its context (16 bits, saturating). An
+accepted sample clears it. When it reaches TIMEOUT (if TIMEOUT is not 0) the
+antenna is *dropped*: its bit in DROPPED sets and it leaves the active set.
+The host readmits it by writing 1 to its DROPPED bit. The timeout watches
+samples only, so a stalled decoder never drops an antenna that still
+delivers.
+
+An antenna is *active* when its ANT_ENABLE bit is set and its DROPPED bit is
+clear.
+
+Context loop
+------------
+
+The pipeline processes one slot per cycle. The slot's context is read in stage
+S1 (registered read), computed in S2 to S7 and written back in S8, so that it
+is in the flops when the slot returns eight cycles later. There is no bypass.
+
+.. list-table:: Context loop, for a slot whose sample is registered at the end of cycle t
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S0
+     - t
+     - sample registered; slot counter, accept, discard and gap decisions
+   * - S1
+     - t+1
+     - context of the slot selected (8:1) and registered
+   * - S2 to S7
+     - t+2 to t+7
+     - sin/cos lookup, complex mix, subcarrier arms, accumulation, dump,
+       soft symbol, moments (the RTL may place the work freely in these
+       stages)
+   * - S8
+     - t+8
+     - write-back bus presented; the context flops load at the edge that ends
+       cycle t+8; FIFO write request; pending test; engine queue push
+
+A value that another unit writes at the edge ending cycle c is seen by the
+pipeline's read in cycle c+1 or later. The next sample of the same slot is
+read in cycle t+9.
+
+Every context field has exactly one writer. A write is a clock-gated load from
+that writer's bus.
+
+.. list-table:: Context fields (per antenna)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Writer
+     - Readers
+   * - carrier_phase, subcarrier_phase, symbol_phase
+     - 24 each
+     - pipeline
+     - pipeline
+   * - arm accumulators prompt_i, prompt_q, early, late, transition
+     - 20 each, signed
+     - pipeline
+     - pipeline
+   * - transition_hold
+     - 20, signed
+     - pipeline
+     - pipeline
+   * - previous_sign (1 = negative)
+     - 1
+     - pipeline
+     - pipeline
+   * - symbol_count
+     - 16
+     - pipeline
+     - pipeline
+   * - moment sums sum_abs, sum_sq and window count
+     - 18, 27, 8
+     - pipeline
+     - pipeline
+   * - gap count
+     - 16
+     - pipeline
+     - pipeline
+   * - dump snapshot: prompt_i, prompt_q, early, late, transition_hold,
+       previous_sign; dump toggle
+     - 101
+     - pipeline
+     - loop engine
+   * - moment snapshot: sum_abs, sum_sq; moment toggle
+     - 46
+     - pipeline
+     - SNR estimator
+   * - carrier_freq, subcarrier_freq, symbol_freq
+     - 24 each
+     - loop engine
+     - pipeline
+   * - carrier_integ, subcarrier_integ, symbol_integ
+     - 24 each, signed
+     - loop engine
+     - loop engine
+   * - done toggle
+     - 1
+     - loop engine
+     - pipeline (S8), loop engine
+   * - weight
+     - 6, unsigned
+     - SNR estimator
+     - pipeline
+
+Per-sample computation
+~~~~~~~~~~~~~~~~~~~~~~
+
+For the slot's antenna a, with x = (xI, xQ) the accepted sample or zero, and
+the context fields as read in S1:
+
+1. Carrier. ``p = carrier_phase[23:16]``; ``c = COS[p]``, ``s = SIN[p]``,
+   where ``COS[i] = floor(511 cos(2 pi i / 256) + 0.5)`` and
+   ``SIN[i] = floor(511 sin(2 pi i / 256) + 0.5)``, 10-bit signed.
+   ``yI = sat12(rnd(xI c + xQ s, 9))`` and ``yQ = sat12(rnd(xQ c - xI s, 9))``.
+   The new phase is ``carrier_phase + carrier_freq``.
+2. Subcarrier. With ``ph = subcarrier_phase``, the prompt reference
+   ``rp = +1`` when ``ph[23]`` is 0 and -1 otherwise; the early reference
+   ``re`` is the same function of ``ph + 2^21`` and the late reference ``rl``
+   of ``ph - 2^21`` (modulo 2^24). The new phase is
+   ``subcarrier_phase + subcarrier_freq``.
+3. Arms. ``prompt_i += rp yI``, ``prompt_q += rp yQ``, ``early += re yI``,
+   ``late += rl yI``, ``transition += rp yI`` (all 20-bit, wrapping; within the
+   supported rates they cannot overflow).
+4. Symbol timing. ``n = symbol_phase + symbol_freq`` as a 25-bit sum.
+   ``dump`` is n[24] (the carry). ``mid`` is ``!symbol_phase[23] & n[23] &
+   !n[24]``. The new symbol phase is n[23:0].
+5. Mid-symbol. If ``mid``: ``transition_hold`` takes the transition
+   accumulator including this sample's term, and the transition accumulator
+   restarts at 0. Otherwise the accumulator keeps this sample's term.
+6. Dump. If ``dump``, the four arm accumulators including this sample's terms
+   are the symbol's values PI, PQ, E, L, and the arms restart at 0. The soft
+   symbol is ``soft = sat10(rnd(PI, SOFT_SHIFT))``. The FIFO word
+   ``{weight, index, soft}`` goes to antenna a's FIFO, with
+   ``index = symbol_count + INDEX_OFFSET[a]`` (16 bits, wrapping) and the weight
+   as read in S1. ``symbol_count`` increments. The dump snapshot and toggle are
+   handled as in *Dumps and the loop engine*. ``previous_sign`` takes
+   ``PI < 0``.
+7. Moments (on a dump). ``sum_abs += |soft|``, ``sum_sq += soft^2``, window
+   count += 1. When the new count equals 2^MOM_LOG2, the moment snapshot takes
+   the new sums, the moment toggle flips, and sums and count restart at 0.
+8. Gap count. Cleared by an accepted sample, else incremented (saturating at
+   65535). Reaching TIMEOUT sets DROPPED[a] (see above).
+
+Dumps and the loop engine
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A dump is *pending* while antenna a's dump toggle differs from its done toggle.
+The pipeline tests this in S8 with the done toggle as it stands in the flops
+during cycle t+8. On a dump:
+
+* If no dump is pending, the dump snapshot takes PI, PQ, E, L,
+  ``transition_hold`` and the old ``previous_sign``, the dump toggle flips,
+  and antenna a is pushed into the engine queue at the edge that ends cycle t+8.
+* If a dump is pending, the new dump is an *overrun*: the snapshot and toggle
+  stay, nothing is queued, and OVERRUN_COUNT[a] increments (8 bits,
+  saturating). The soft symbol and moments are produced as usual.
+
+The engine queue holds antenna numbers in the order their dumps were written
+back, so service is oldest first. Two dumps never become visible on the same
+edge, so there are no ties. In a cycle T in which the engine is idle and the
+queue is not empty, the engine pops the head a and reads a's snapshot and
+integrators. It writes a's three frequency words, three integrators and done
+toggle at the edge that ends cycle T+5, and is idle again in cycle T+6. One
+update therefore takes exactly six cycles. With all eight antennas dumping in
+one round, the eighth is done 41 cycles after its write-back, and the earliest
+next dump of any antenna comes 56 cycles after its previous one (seven samples
+of a symbol loop pulling the phase), so no overrun occurs at 8 samples per
+symbol.
+
+Loop update for antenna a, from the snapshot (PI, PQ, E, L, TH, previous
+sign) with ``sp = sgn(PI)`` and ``pp`` = -1 if the previous sign bit is 1,
+else +1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Error e
+     - Nominal word
+     - Gains (shifts)
+   * - carrier (Costas)
+     - ``sp * PQ``
+     - CARRIER_NOMINAL
+     - C_KP, C_KI
+   * - subcarrier (early minus late)
+     - ``sp * (E - L)``
+     - SUBCARRIER_NOMINAL
+     - S_KP, S_KI
+   * - symbol (data transition)
+     - ``(sp - pp) / 2 * TH``, so +TH, -TH or 0
+     - SYMBOL_NOMINAL
+     - Y_KP, Y_KI
+
+For each loop: ``integ' = sat24(integ + (e >>> KI))`` and
+``freq' = (NOMINAL + integ' + (e >>> KP)) mod 2^24``, where integ' is taken as
+a signed 24-bit number.
+
+SNR estimator
+~~~~~~~~~~~~~
+
+The estimator scans the antennas in order with a pointer p. In a cycle in
+which it is idle it compares antenna p's moment toggle (as in the flops) with
+its own seen bit for p:
+
+* If they differ, it captures p's moment snapshot, flips its seen bit, and
+  works for 12 cycles: it writes p's weight at the edge that ends the twelfth
+  cycle (T+11 for a start in cycle T). In cycle T+12 it is idle with the
+  pointer at p+1.
+* If they are equal, the pointer moves to p+1 for the next cycle.
+
+With L = MOM_LOG2: ``mean = sum_abs >> L``, ``msq = sum_sq >> L``,
+``var = msq - mean^2``, or 1 if that is below 1.
+``weight = min(63, floor((mean << WEIGHT_SHIFT) / var))``.
+
+A weight is used for the symbols whose S1 read comes after its write, and it
+travels with each symbol in its FIFO word, so the weight that multiplies a
+soft symbol is fixed when the symbol is dumped.
+
+Initialization
+~~~~~~~~~~~~~~
+
+While the slot counter is unlocked, every unit writes initial values through
+its own write port, one antenna per cycle in turn:
+
+* pipeline fields: phases, accumulators, transition_hold, counts and moment
+  sums 0; previous_sign 0; the dump toggle takes the done toggle; the moment
+  snapshot is not written;
+* engine fields: each frequency word takes its NOMINAL register, integrators
+  0; the engine queue is empty;
+* estimator: weights take 16, each seen bit takes its moment toggle, and the
+  pointer rests at 0;
+* the per-antenna gap counters are 0 and DROPPED keeps its value.
+
+The host must leave the NOMINAL registers and CONTROL unchanged for at least
+16 core cycles before the first sample after RUN rises. The RUN bit falling
+returns the slot counter to the unlocked state and empties the FIFOs, the
+read index (k = 0) and the output buffer.
+
+FIFOs and alignment
+-------------------
+
+Each antenna's FIFO is one 256x32 two-port macro: port A writes, port B reads.
+
+.. list-table:: FIFO word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:26
+     - weight (unsigned)
+   * - 25:10
+     - symbol index
+   * - 9:0
+     - soft symbol (signed)
+
+Indices are compared as 16-bit serial numbers: ``a`` is *behind* ``b`` when
+``(a - b) mod 2^16`` is 2^15 or more, else ``a`` is *at or past* ``b``.
+
+Write side. A dump's word is written to its FIFO only if the antenna is
+active, the word's index is at or past the read index k, and, if the FIFO has
+received a word since it was last emptied, the index is past the last written
+index. Otherwise the word is dropped (an index behind k, or repeated because an
+offset was lowered, never enters the FIFO). The FIFO of an inactive antenna is
+held empty.
+
+Read side. Each FIFO keeps its oldest word in a head register, fetched ahead of
+use (DOUT capture near the macro, then a second register stage). A word becomes
+readable only after the macro has latched its write, so a word is never read
+in the cycle in which it is written.
+
+The alignment holds the read index k (16 bits, 0 after reset). In every cycle
+in which the combiner may take a symbol (the output buffer has room, see
+below) and every active FIFO has a valid head:
+
+* if every active head index is at or past k and at least one equals k, the
+  heads equal to k are popped and go to the combiner, and k increments;
+* if every active head index is past k, k increments and nothing is output
+  (no antenna has that symbol);
+* there is no other case, because a FIFO never holds an index behind k.
+
+With no active antenna, nothing is combined.
+
+Overflow. If, in a cycle, some active FIFO holds 255 words or more (counting
+words whose write is pending) and the alignment cannot combine, the alignment
+discards symbol k instead: heads equal to k are popped and dropped, k
+increments and LOST_COUNT increments (16 bits, saturating). One symbol is lost
+per such cycle until the FIFO is below 255, so the FIFOs stay aligned and
+never overflow.
+
+Combiner
+--------
+
+For symbol k, with the popped words' soft symbols s and weights w:
+``result = sat16(rnd(sum(w * s), COMB_SHIFT))``. The combiner is pipelined and
+writes ``{k, result}`` to the output buffer a fixed number of cycles after the
+pop.
+
+Output buffer
+-------------
+
+Two 256x32 two-port macros form a 512-word ring: address bit 8 selects the
+macro. Each word is ``{index[15:0], result[15:0]}``. The buffer counts *reserved*
+words: stored words plus results in flight in the combiner. The alignment
+combines only while reserved words are below 512, so a result always has room.
+A word is reserved when it is combined and freed when the decoder takes it.
+The read side prefetches the oldest stored word into the output registers and
+presents it on ``sym_valid``, ``sym_data`` and ``sym_index``. Only words whose
+write the macro has latched are read.
+
+``sym_*`` follows valid/ready: a transfer happens at a rising edge of
+``core_clk`` with ``sym_valid`` and ``sym_ready`` both high. ``sym_data`` and
+``sym_index`` hold while ``sym_valid`` is high and ``sym_ready`` low. The
+buffer can deliver one word per cycle while ``sym_ready`` is held high.
+``sym_valid`` is low while the core domain is in reset, during memory BIST and
+while RUN is 0.
+
+Example. The decoder holds ``sym_ready`` low. The buffer fills to 512, every
+FIFO fills to 255, and from then one symbol is lost each time a new symbol
+reaches a full FIFO. When ``sym_ready`` rises the 512 stored results leave
+first, then the FIFOs' contents, and the indices jump by the number of lost
+symbols exactly once.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - south edge, west end
+     - 7.142 ns
+     - sample input, pipeline, context file, engine, estimator, FIFOs,
+       combiner, output buffer, register file, BIST
+   * - ``reg_clk``
+     - north edge, west end
+     - 14.284 ns
+     - AXI4-Lite slave
+
+``reg_clk`` is synchronous to ``core_clk`` at half its rate with rising edges
+aligned. Only the AXI slave's request (address, data, strobes and a request
+toggle) and the register file's response cross between them, and they are
+timed as synchronous paths. The configuration flops sit on ``core_clk``.
+
+Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns on both clocks in
+every mode.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low. Each passes
+through ``reset_sync`` in its own domain, which synchronizes both assertion and
+release, so a domain enters and leaves reset on its own clock edge. The clocks
+run during reset. With ``test_mode`` high the synchronizers are bypassed and the
+port drives the domain's reset directly.
+
+Core domain reset alone (``core_rst_n`` low, ``reg_rst_n`` high):
+
+* Two ``core_clk`` edges after ``core_rst_n`` falls, the core domain flags that
+  it is going down, and the flag stays up until the core domain has left
+  reset. The AXI slave's AWREADY, WREADY and ARREADY are low from the
+  next ``reg_clk`` edge, and stay low until the core domain has left reset.
+* The core domain's own reset asserts two ``core_clk`` edges after the flag,
+  so a transfer that the slave accepted before the readies fell reaches the
+  register file first.
+* A transfer that the slave has accepted completes. Its response is OKAY if
+  the register file performed it, and SLVERR if the core domain was in reset
+  when it arrived. No response is lost.
+* In reset, all configuration returns to its reset values, the contexts and
+  counters clear, and the FIFOs and output buffer empty. ``sym_valid`` is low.
+* After release the slot counter is unlocked and RUN is 0, so the host
+  programs the block again.
+
+Register domain reset alone (``reg_rst_n`` low, ``core_rst_n`` high):
+
+* The register domain flags that it is going down two ``reg_clk`` edges
+  before its own reset asserts. From that flag on, the core domain takes no request,
+  so a request in flight is either taken whole or not at all.
+* The slave's readies, BVALID and RVALID are low in reset. A transfer that was
+  accepted but not answered is lost with the reset, as the AXI master is reset
+  with it.
+* The core domain keeps running with its configuration: samples, symbols and
+  ``sym_*`` are not disturbed.
+
+After either reset ends, the first AXI request, in the first ``reg_clk`` cycle
+after release, is accepted as soon as the readies rise (the master holds VALID
+as AXI requires), and a sample in the first ``core_clk`` cycle after release is
+ignored because the slot counter is unlocked and RUN is 0.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 0
+     - 7.142 / 14.284 ns
+   * - shift
+     - 1
+     - 1
+     - 0
+     - both 50 ns (20 MHz)
+   * - capture
+     - 1
+     - 0
+     - 0
+     - 7.142 / 14.284 ns
+   * - mbist
+     - 0
+     - 0
+     - 1
+     - 7.142 / 14.284 ns
+
+Scan. Full scan in eight chains, balanced within 5%, is inserted after
+synthesis: ``scan_in[i]`` to ``scan_out[i]``. A chain that passes from
+``reg_clk`` flops to ``core_clk`` flops does so through a lockup latch. No
+chain ends on a synchronizer's first stage. The clock gates
+(``sg13g2_slgcp_1`` behind ``clock_gate``) are enabled by ``scan_en``. In the
+RTL, ``scan_out`` is tied low and ``scan_in`` is unread.
+
+Memory BIST
+-----------
+
+The BIST controller alone drives the macros' A_BIST_EN and B_BIST_EN, and
+the macros' BIST ports. The sequence, in ``core_clk`` cycles:
+
+1. ``bist_en`` rises (registered at the port). The datapath's memory accesses
+   stop at once: no FIFO or output-buffer port is enabled, and ``sym_valid``
+   goes low.
+2. One idle cycle, then A_BIST_EN and B_BIST_EN rise on all ten macros, then
+   one more idle cycle.
+3. March C- runs on macros 0 to 4 (FIFOs 0 to 4), then on macros 5 to 9
+   (FIFOs 5 to 7 and output macros 0 and 1), five macros at a time. Each group
+   runs the full march through port A, then again through port B. The
+   elements are: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0,
+   with data all zeros (0) and all ones (1). Each read is compared one cycle
+   later in the macro's collar, and a mismatch sets that macro's sticky fail
+   bit.
+4. ``bist_done`` rises and ``bist_fail`` shows the OR of the fail bits. Both
+   hold while ``bist_en`` stays high. BIST_STATUS gives the per-macro bits.
+5. When ``bist_en`` falls: one idle cycle, A_BIST_EN and B_BIST_EN fall, one
+   more idle cycle, then ``bist_done`` and ``bist_fail`` fall and the datapath
+   resumes with every FIFO and the output buffer empty, because the march has
+   overwritten the macros. The pipeline keeps running throughout, and its
+   symbols dumped during BIST are dropped.
+
+No macro port is enabled in the cycle before or after A_BIST_EN or B_BIST_EN
+changes. A march of one port takes 10 x 256 accesses, so the whole BIST takes
+about 10,300 cycles (74 us).
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle, long east-west. At RTL freeze it is sized so
+that the freeze netlist's cells, with scan, plus the ten macros fill 53% of the
+core. Until then the trial outline is the plan's estimate: 0.84 mm2 of cells
+and 0.96 mm2 of macros (10 x 702.83 x 136.97 um) give 1.80 mm2, so a core of
+3.40 mm2, about 2,260 x 1,505 um.
+
+.. code-block:: text
+
+             north: AXI pins (west part), supply taps 1-3
+   +----------------+----------------------+---+----------------------+
+   | AXI slave      | FIFO 0 (R0, pins S)  |   | FIFO 1 (R0, pins S)  |
+   |                +--- channel N: FIFO 0-3 ports, DOUT capture, collars
+   |                | FIFO 2 (MX, pins N)  | s | FIFO 3 (MX, pins N)  |
+ W | context file   +----------------------+ t +----------------------+ E
+ smp_*             | loop engine, SNR,    | r | OUT 0 (R0, pins S)   | sym_*
+   | tracking       | alignment, combiner, | e +-- output stage -------+
+   | pipeline       | BIST controller      | e | OUT 1 (MX, pins N)   |
+   |                |                      | t | register file        |
+   |                +----------------------+   +----------------------+
+   |                | FIFO 4 (R0, pins S)  |   | FIFO 5 (R0, pins S)  |
+   |                +--- channel S: FIFO 4-7 ports, DOUT capture, collars
+   |                | FIFO 6 (MX, pins N)  |   | FIFO 7 (MX, pins N)  |
+   +----------------+----------------------+---+----------------------+
+   core_clk (SW)      south: test pins, supply taps 4-5
+
+Data flows west to east. The macros sit in two columns east of a logic region
+of about 750 um, flush with the north, south and east core edges, in R0 or MX
+only so that every pin edge faces a channel of logic. The channels start at
+about 80 um and the street between the columns at about 100 um. Only Metal5
+crosses a macro, running east-west, so north-south traffic uses the street and
+the west end of the macro rows. The alignment logic sits at the street in the
+central band. Soft placement blockages keep the channel mouths clear. Each
+region's placement density is measured at placement and recorded in the run
+records.
+
+Pins: ``smp_*`` and ``core_rst_n`` on the west edge; ``sym_*`` on the east
+edge; ``reg_clk``, ``reg_rst_n`` and ``s_axi_*`` on the west part of the north
+edge; ``core_clk`` at the west end of the south edge, then the test and BIST
+pins along the south edge.
+
+Clock structure
+---------------
+
+``core_clk`` enters at the south-west corner. An input buffer sits at the port,
+and a trunk with a non-default rule of twice the minimum width and spacing runs
+to the first buffer level of the tree near the sink centroid, on Metal3 and
+Metal4 over logic and on Metal5 only where it crosses a macro. The tree builder
+gets a skew bound, and its leaf clusters keep the library's fanout limit of 8.
+The macros' input hold time at the slow corner is 0.85 to 1.0 ns while their
+setup time is negative, so their clock pins are clocked a few hundred
+picoseconds ahead of the flops around them. That lead stays inside the skew
+target and also gives the DOUT capture the same margin. ``reg_clk`` has its own
+small tree at the north-west. Targets at the slow corner: insertion delay at
+most 3.0 ns and skew at most 0.6 ns over all ``core_clk`` sinks, macro clock
+pins included.
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid is a TopMetal2 (horizontal) and
+TopMetal1 (vertical) mesh over the core, with Metal5 straps across every macro
+that pick up its Metal4 VDD!, VDDARRAY! and VSS! stripes, and Metal1 rails
+tied up to TopMetal1 by via stacks. VDDARRAY joins VDD. The block's supply pins
+are exactly the chip's five taps per rail on TopMetal2: three on the north edge
+(near W/6, W/2 and 5W/6) and two on the south edge (near W/4 and 3W/4). The
+straps that feed the central band are widened, because the combiner and the
+macros draw the most current and lie farthest from the taps.
+
+The drop limit is 2% of the supply per rail at 1.25 times the peak power,
+which is 1.6% at the sustained workload's own power. The current limit is 60%
+of the technology LEF's DC current density at 1.25 times peak, so every
+segment and via carries at most 48% of its LEF limit at the workload's power.
+Both are judged at the slow corner.
