@@ -263,6 +263,12 @@ Registers
      - RO, write clears
      - 0
      - [7:0] slot counter resynchronizations
+   * - 0x098
+     - LATE_COUNT
+     - RO, write clears
+     - 0
+     - [15:0] symbols dropped at a FIFO write for an index behind k or not
+       past the antenna's last index
    * - 0x0A0
      - OVERRUN_LO
      - RO, write clears
@@ -287,7 +293,8 @@ Registers
      - OUT_LEVEL
      - RO
      - 0
-     - [9:0] words stored in the output buffer
+     - [9:0] results in the output buffer not yet taken by the decoder,
+       the one presented on ``sym_*`` included
    * - 0x0F0
      - BIST_STATUS
      - RO
@@ -333,11 +340,16 @@ Where requests meet
        specification's *Memory BIST* follows; symbols dumped meanwhile are
        dropped; after exit the FIFOs and output buffer are empty
    * - ``core_rst_n`` falls during an AXI transfer
-     - the accepted transfer completes, OKAY if performed, SLVERR if not; the
-       readies are low until the core domain has left reset
+     - a transfer not answered when the slave sees the core domain going down
+       is answered with SLVERR (RDATA 0); the readies are low until the core
+       domain has left reset
    * - ``reg_rst_n`` falls during an AXI write
      - the core domain takes the request whole or not at all; the register
        domain's outputs are low in reset
-   * - ``sym_ready`` held low for more than 768 symbols
-     - the output buffer keeps its 512 oldest results, the FIFOs absorb up
-       to 255 more, then one symbol per new arrival is lost and counted
+   * - ``sym_ready`` held low for more than about 766 symbols
+     - the output buffer keeps its 512 oldest results, the FIFOs absorb about
+       254 more, then one symbol per new arrival is lost and counted
+   * - A write to SHIFTS while symbols flow
+     - every antenna's moment window restarts at its next slot
+   * - A write to a NOMINAL register while unlocked
+     - the counter locks only two full sweep rounds after the write

@@ -118,10 +118,12 @@ context the registered sample belongs to. It runs in one of two states.
 
 *Unlocked* (after reset, and whenever CONTROL.RUN is 0): no sample is used,
 and the context file, the loop engine and the SNR estimator are swept to their
-initial values (section *Initialization*). The first registered sample with
-``smp_valid`` high, RUN high and a tag below N locks the counter: the counter
-takes the tag's value in that cycle, and that sample is processed as the
-antenna's first sample.
+initial values (section *Initialization*). The counter locks on the first
+registered sample with ``smp_valid`` high and a tag below N in a cycle in
+which RUN is 1 and the sweep has completed two full rounds (2N cycles) since
+the counter became unlocked and since the last write to CARRIER_NOMINAL,
+SUBCARRIER_NOMINAL or SYMBOL_NOMINAL. The counter takes the tag's value in
+that cycle, and that sample is processed as the antenna's first sample.
 
 *Locked*: the counter advances by one modulo N every cycle, and every cycle
 processes the context whose number the counter holds, whether or not a sample
@@ -140,18 +142,27 @@ index k keeps naming the same transmitted symbol on every antenna.
   When the run reaches 4, the counter loads (tag + 1) modulo N for the next
   cycle instead of counter + 1, the run clears and RESYNC_COUNT increments.
   The fourth sample itself is still discarded.
+* Bubble: a slot whose antenna entered S0 fewer than 8 cycles earlier (which
+  only a resynchronization can cause) is a bubble. It reads and writes no
+  context, writes no FIFO, queues nothing and counts no gap, and a valid sample
+  in it is discarded. Sweep slots of the unlocked state do not count here.
 
-Example at N = 8: the front end sends tags 2, 3, 3, 4, 5, 6, 7 in consecutive
-cycles with the counter at 2 for the first. Tags 2 and 3 are accepted. The
-second 3 meets counter 4 and is discarded (gap in slot 4), and 4, 5 and 6 meet
-counters 5, 6 and 7 and are discarded too. That is the fourth mismatch in a
-row, so the counter loads 7 and the sample with tag 7 is accepted. Slots 4 to
-7 of that round had gaps, and antennas 4, 5 and 6 got zero samples.
+Example at N = 8: the front end sends tags 2, 3, 3, 4, 5, 6, 7, 0, 1 in
+consecutive cycles with the counter at 2 for the first. Tags 2 and 3 are
+accepted. The second 3 meets counter 4 and is discarded, and 4, 5 and 6 meet
+counters 5, 6 and 7 and are discarded too, so antennas 4 to 7 get zero samples
+(gaps). That is the fourth mismatch in a row, so the counter loads 7. The
+sample with tag 7 meets counter 7, but antenna 7 entered S0 one cycle earlier,
+so that slot is a bubble and the sample is discarded. Tags 0 and 1 are
+accepted, and from then on the counter and the tags agree. Five samples were
+discarded and one resynchronization counted.
 
 Each antenna has a gap counter in its context (16 bits, saturating). An
-accepted sample clears it. When it reaches TIMEOUT (if TIMEOUT is not 0) the
-antenna is *dropped*: its bit in DROPPED sets and it leaves the active set.
-The host readmits it by writing 1 to its DROPPED bit. The timeout watches
+accepted sample clears it, and a gap increments it. In every slot in which the
+new value is TIMEOUT or more (if TIMEOUT is not 0) the antenna is *dropped*:
+its bit in DROPPED sets and it leaves the active set. The host readmits it by
+writing 1 to its DROPPED bit; an antenna that is still silent then drops again
+in its next slot. The timeout watches
 samples only, so a stalled decoder never drops an antenna that still
 delivers.
 
@@ -231,7 +242,7 @@ that writer's bus.
      - pipeline
    * - dump snapshot: prompt_i, prompt_q, early, late, transition_hold,
        previous_sign; dump toggle
-     - 101
+     - 102
      - pipeline
      - loop engine
    * - moment snapshot: sum_abs, sum_sq; moment toggle
@@ -272,8 +283,9 @@ the context fields as read in S1:
    of ``ph - 2^21`` (modulo 2^24). The new phase is
    ``subcarrier_phase + subcarrier_freq``.
 3. Arms. ``prompt_i += rp yI``, ``prompt_q += rp yQ``, ``early += re yI``,
-   ``late += rl yI``, ``transition += rp yI`` (all 20-bit, wrapping; within the
-   supported rates they cannot overflow).
+   ``late += rl yI``, ``transition += rp yI`` (all 20-bit, wrapping). The
+   symbol loop keeps symbol_freq at 2^16 or more, so a symbol has at most 256
+   samples and the accumulators cannot overflow.
 4. Symbol timing. ``n = symbol_phase + symbol_freq`` as a 25-bit sum.
    ``dump`` is n[24] (the carry). ``mid`` is ``!symbol_phase[23] & n[23] &
    !n[24]``. The new symbol phase is n[23:0].
@@ -290,7 +302,10 @@ the context fields as read in S1:
    ``PI < 0``.
 7. Moments (on a dump). ``sum_abs += |soft|``, ``sum_sq += soft^2``, window
    count += 1. When the new count equals 2^MOM_LOG2, the moment snapshot takes
-   the new sums, the moment toggle flips, and sums and count restart at 0.
+   the new sums, the moment toggle flips, and sums and count restart at 0. A
+   write to SHIFTS restarts every antenna's window: at each antenna's next
+   slot the sums and count restart at 0 without a snapshot, and that slot's
+   own dump, if any, counts as the first of the new window.
 8. Gap count. Cleared by an accepted sample, else incremented (saturating at
    65535). Reaching TIMEOUT sets DROPPED[a] (see above).
 
@@ -304,6 +319,8 @@ during cycle t+8. On a dump:
 * If no dump is pending, the dump snapshot takes PI, PQ, E, L,
   ``transition_hold`` and the old ``previous_sign``, the dump toggle flips,
   and antenna a is pushed into the engine queue at the edge that ends cycle t+8.
+  While the slot counter is unlocked, no slot, including one already in the
+  pipeline, pushes the queue or writes a FIFO.
 * If a dump is pending, the new dump is an *overrun*: the snapshot and toggle
   stay, nothing is queued, and OVERRUN_COUNT[a] increments (8 bits,
   saturating). The soft symbol and moments are produced as usual.
@@ -313,7 +330,8 @@ back, so service is oldest first. Two dumps never become visible on the same
 edge, so there are no ties. In a cycle T in which the engine is idle and the
 queue is not empty, the engine pops the head a and reads a's snapshot and
 integrators. It writes a's three frequency words, three integrators and done
-toggle at the edge that ends cycle T+5, and is idle again in cycle T+6. One
+toggle at the edge that ends cycle T+5 (the done toggle takes the value of
+the dump toggle that it read), and is idle again in cycle T+6. One
 update therefore takes exactly six cycles. With all eight antennas dumping in
 one round, the eighth is done 41 cycles after its write-back, and the earliest
 next dump of any antenna comes 56 cycles after its previous one (seven samples
@@ -344,9 +362,11 @@ else +1:
      - SYMBOL_NOMINAL
      - Y_KP, Y_KI
 
-For each loop: ``integ' = sat24(integ + (e >>> KI))`` and
-``freq' = (NOMINAL + integ' + (e >>> KP)) mod 2^24``, where integ' is taken as
-a signed 24-bit number.
+For each loop: ``integ' = sat24(integ + (e >>> KI))``, with integ' a signed
+24-bit number. For the carrier and subcarrier loops
+``freq' = (NOMINAL + integ' + (e >>> KP)) mod 2^24``. For the symbol loop the
+same sum is formed without wrapping and clamped to [0x010000, 0x400000], so a
+symbol lasts 4 to 256 samples.
 
 SNR estimator
 ~~~~~~~~~~~~~
@@ -384,10 +404,12 @@ its own write port, one antenna per cycle in turn:
   pointer rests at 0;
 * the per-antenna gap counters are 0 and DROPPED keeps its value.
 
-The host must leave the NOMINAL registers and CONTROL unchanged for at least
-16 core cycles before the first sample after RUN rises. The RUN bit falling
-returns the slot counter to the unlocked state and empties the FIFOs, the
-read index (k = 0) and the output buffer.
+The lock rule (two full sweep rounds since the counter became unlocked and
+since the last NOMINAL write) lets the sweep finish an engine or estimator
+update that was in progress and overwrite every context that a slot in flight
+wrote back. RUN falling returns the slot counter to the unlocked state,
+empties the FIFOs and the output buffer, and sets the alignment's restart
+flag.
 
 FIFOs and alignment
 -------------------
@@ -409,36 +431,45 @@ Each antenna's FIFO is one 256x32 two-port macro: port A writes, port B reads.
 Indices are compared as 16-bit serial numbers: ``a`` is *behind* ``b`` when
 ``(a - b) mod 2^16`` is 2^15 or more, else ``a`` is *at or past* ``b``.
 
-Write side. A dump's word is written to its FIFO only if the antenna is
-active, the word's index is at or past the read index k, and, if the FIFO has
-received a word since it was last emptied, the index is past the last written
-index. Otherwise the word is dropped (an index behind k, or repeated because an
-offset was lowered, never enters the FIFO). The FIFO of an inactive antenna is
-held empty.
+The alignment holds the read index k and a restart flag. The flag is set by
+reset, while the slot counter is unlocked, at BIST exit and while no antenna
+is active. While it is set, the first word that an active antenna delivers
+loads k with its own index and clears the flag. So after every start the
+array begins at the first symbol that any antenna delivers.
+
+Write side. A dump's word is written to its FIFO only if the slot counter is
+locked, BIST is not running, the antenna is active, the word's index is at or
+past k (unless it is the word that loads k), and, if the FIFO has received a
+word since it was last emptied, the index is past the last written index.
+Otherwise the word is dropped. A word dropped for its index (behind k, or
+repeated because an offset was lowered) counts in LATE_COUNT. The FIFO of an
+inactive antenna is held empty.
 
 Read side. Each FIFO keeps its oldest word in a head register, fetched ahead of
 use (DOUT capture near the macro, then a second register stage). A word becomes
 readable only after the macro has latched its write, so a word is never read
-in the cycle in which it is written.
+in the cycle in which it is written. After a pop the next stored word reaches
+the head register within three cycles.
 
-The alignment holds the read index k (16 bits, 0 after reset). In every cycle
-in which the combiner may take a symbol (the output buffer has room, see
-below) and every active FIFO has a valid head:
+An active FIFO is *settled* when its head register is valid, or when it holds
+no word and no write is pending. The array is *under pressure* when some
+active FIFO holds 255 words or more, counting a pending write. An active FIFO
+is *ready* when its head is valid, and under pressure an empty settled FIFO is
+ready too. The alignment acts only in a cycle in which there is an active
+antenna and every active FIFO is settled and ready:
 
-* if every active head index is at or past k and at least one equals k, the
-  heads equal to k are popped and go to the combiner, and k increments;
-* if every active head index is past k, k increments and nothing is output
-  (no antenna has that symbol);
-* there is no other case, because a FIFO never holds an index behind k.
+* if the output buffer has room (see below), the heads whose index equals k
+  are popped and go to the combiner, and k increments; if no head equals k
+  (every head is past k, or empty under pressure), k increments and nothing is
+  output;
+* if the output buffer has no room and the array is under pressure, the heads
+  equal to k are popped and dropped, k increments and LOST_COUNT increments;
+* otherwise it waits.
 
-With no active antenna, nothing is combined.
-
-Overflow. If, in a cycle, some active FIFO holds 255 words or more (counting
-words whose write is pending) and the alignment cannot combine, the alignment
-discards symbol k instead: heads equal to k are popped and dropped, k
-increments and LOST_COUNT increments (16 bits, saturating). One symbol is lost
-per such cycle until the FIFO is below 255, so the FIFOs stay aligned and
-never overflow.
+No FIFO ever holds an index behind k, because the write side drops such words.
+A FIFO that lags by more than its capacity therefore does not stop the array:
+the others combine without it once they are under pressure, and its late
+words are dropped and counted. With no active antenna nothing is combined.
 
 Combiner
 --------
@@ -467,9 +498,12 @@ buffer can deliver one word per cycle while ``sym_ready`` is held high.
 ``sym_valid`` is low while the core domain is in reset, during memory BIST and
 while RUN is 0.
 
-Example. The decoder holds ``sym_ready`` low. The buffer fills to 512, every
-FIFO fills to 255, and from then one symbol is lost each time a new symbol
-reaches a full FIFO. When ``sym_ready`` rises the 512 stored results leave
+OUT_LEVEL counts the results written into the buffer and not yet taken by
+the decoder, the one presented on ``sym_*`` included.
+
+Example. The decoder holds ``sym_ready`` low. The buffer fills to 512, the
+FIFOs fill to about 254 words, and from then one symbol is lost each time a
+new symbol brings a FIFO under pressure. When ``sym_ready`` rises the 512 stored results leave
 first, then the FIFOs' contents, and the indices jump by the number of lost
 symbols exactly once.
 
@@ -510,18 +544,21 @@ release, so a domain enters and leaves reset on its own clock edge. The clocks
 run during reset. With ``test_mode`` high the synchronizers are bypassed and the
 port drives the domain's reset directly.
 
+Each reset must stay low for at least four cycles of its domain's clock.
+
 Core domain reset alone (``core_rst_n`` low, ``reg_rst_n`` high):
 
 * Two ``core_clk`` edges after ``core_rst_n`` falls, the core domain flags that
   it is going down, and the flag stays up until the core domain has left
-  reset. The AXI slave's AWREADY, WREADY and ARREADY are low from the
-  next ``reg_clk`` edge, and stay low until the core domain has left reset.
-* The core domain's own reset asserts two ``core_clk`` edges after the flag,
-  so a transfer that the slave accepted before the readies fell reaches the
-  register file first.
-* A transfer that the slave has accepted completes. Its response is OKAY if
-  the register file performed it, and SLVERR if the core domain was in reset
-  when it arrived. No response is lost.
+  reset. The core domain's own reset asserts two ``core_clk`` edges after the
+  flag rises.
+* The AXI slave samples the flag at every ``reg_clk`` edge. From the first
+  edge at which it sees the flag, AWREADY, WREADY and ARREADY are low until
+  the flag has fallen, and every transfer that it has accepted and not yet
+  answered is answered with SLVERR (RDATA 0 for a read). A request or response
+  in flight between the domains is discarded, so nothing stale is performed
+  or answered after the reset. A transfer answered before the slave saw the
+  flag keeps its OKAY.
 * In reset, all configuration returns to its reset values, the contexts and
   counters clear, and the FIFOs and output buffer empty. ``sym_valid`` is low.
 * After release the slot counter is unlocked and RUN is 0, so the host
@@ -530,8 +567,10 @@ Core domain reset alone (``core_rst_n`` low, ``reg_rst_n`` high):
 Register domain reset alone (``reg_rst_n`` low, ``core_rst_n`` high):
 
 * The register domain flags that it is going down two ``reg_clk`` edges
-  before its own reset asserts. From that flag on, the core domain takes no request,
-  so a request in flight is either taken whole or not at all.
+  before its own reset asserts, and the flag stays up until the register
+  domain has left reset. From that flag on, the core domain takes no request
+  and sends no response, so a request in flight is either taken whole or not
+  at all.
 * The slave's readies, BVALID and RVALID are low in reset. A transfer that was
   accepted but not answered is lost with the reset, as the AXI master is reset
   with it.
@@ -605,8 +644,14 @@ the macros' BIST ports. The sequence, in ``core_clk`` cycles:
 5. When ``bist_en`` falls: one idle cycle, A_BIST_EN and B_BIST_EN fall, one
    more idle cycle, then ``bist_done`` and ``bist_fail`` fall and the datapath
    resumes with every FIFO and the output buffer empty, because the march has
-   overwritten the macros. The pipeline keeps running throughout, and its
-   symbols dumped during BIST are dropped.
+   overwritten the macros, and with the alignment's restart flag set. The
+   pipeline keeps running throughout, and its symbols dumped during BIST are
+   dropped; they are not counted as lost or late.
+
+If ``bist_en`` falls before ``bist_done`` rises, the march stops where it is
+and the exit sequence follows; BIST_STATUS then shows DONE low and the fail
+bits found so far. BIST_STATUS keeps its bits until the next entry clears
+them.
 
 No macro port is enabled in the cycle before or after A_BIST_EN or B_BIST_EN
 changes. A march of one port takes 10 x 256 accesses, so the whole BIST takes

@@ -1,0 +1,257 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. They worked cases through it and
+reported the faults below, each with its failing case. A second reading of the
+plan against the requirements found four more cases (RC-1 to RC-4). Every
+finding is settled in *Mikulov-SSC specification* and covered by a testbench
+run (``+test=NAME``), an assertion or a layout run. No tool was run by the
+reviews themselves; the figures in the failing cases are theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - All eight antennas dump in one round at eight samples per symbol. With
+       an engine of 8 cycles per update, antenna 7's done toggle becomes
+       visible at edge 72, after its next dump is tested at 71, so every
+       symbol overruns. Two dumps of one antenna can also come 7 samples
+       apart under loop pull.
+     - One update every 6 cycles; the pending test sits in write-back; the
+       service order (oldest first) and the cycle count are specified, and the
+       model follows them cycle by cycle. The eighth antenna of a burst is
+       done 41 cycles after its write-back.
+     - ``workload``: 8 samples per symbol, a burst of aligned dumps, loop
+       pull; OVERRUN_LO and OVERRUN_HI must read 0.
+   * - DR-2
+     - high
+     - The SNR estimator had no read port on the moment sums, and restarting
+       a window gave the sums a second writer, whose clear the pipeline's
+       write-back overwrote.
+     - The pipeline owns the window, copies the sums into a moment snapshot
+       with a toggle and restarts them in one write-back; the estimator reads
+       only the snapshot.
+     - ``workload``: a different SNR on every antenna; combined values are
+       bit-exact against the model over many windows and WEIGHT[a] is checked
+       at the end.
+   * - DR-3
+     - high
+     - The decoder holds ``sym_ready`` low, the buffers fill, and a timeout on
+       stalled FIFOs drops every antenna although all still deliver.
+     - The timeout counts missing samples only. On overflow the alignment
+       discards symbol k from every FIFO together and counts it.
+     - ``stall``: ``sym_ready`` low for over 768 symbols, then released; one
+       index jump equal to LOST_COUNT, values against the model.
+   * - DR-4
+     - high
+     - ``core_rst_n`` alone: the AXI slave accepts a write while the register
+       file is in reset, and a read accepted just before waits for ever.
+       ``reg_rst_n`` mid-write lets the core see a half-cleared address.
+     - Readies low while the core domain is in reset, SLVERR for a transfer
+       it could not perform, and the core takes a request only while the
+       register domain is not going down.
+     - ``core_reset`` and ``reg_reset``: each reset alone in mid-traffic,
+       with an AXI access and a sample in the first cycle after release.
+   * - DR-5
+     - medium
+     - Antenna 5 receives 40 symbols after antenna 0, so index k names
+       different symbols on the two antennas.
+     - A signed per-antenna index offset is added at the FIFO write.
+     - ``workload``: delays of up to 40 symbols with matching offsets,
+       checked against the model.
+   * - DR-6
+     - medium
+     - The macros have no conflict handling; a read released by a write
+       index that moves at the write request reads the word in the cycle it
+       is written.
+     - The read side sees a word only once the macro has latched its write.
+     - An assertion in ``sram_2p_256x32``: never a port A write and a port B
+       read of one address in one cycle, in every run.
+   * - DR-7
+     - medium
+     - The macros forbid an access one cycle before and after BIST_EN
+       changes, and after BIST the decoder gets overwritten words.
+     - The BIST controller alone drives BIST_EN with guard cycles, holds
+       ``sym_valid`` low and restarts the FIFO and output pointers empty.
+     - ``bist`` entered during traffic; an assertion in ``sram_2p_256x32`` on
+       the guard cycles.
+   * - DR-8
+     - medium
+     - The front end sends tags 2, 3, 3, 4: the second read of context 3
+       comes before the first write-back and a sample is lost silently; tags
+       8 to 15 alias.
+     - Tags are compared with a free-running slot counter; mismatched and
+       out-of-range samples are discarded and counted; the resynchronization
+       rule is specified.
+     - ``tags``: repeated, out-of-range and missing tags and one
+       resynchronization, counts and output against the model.
+   * - DR-9
+     - medium
+     - The west region would carry the context file, pipeline and register
+       file at 59% before repair cells, while the rest sits at 13%.
+     - The register file moves to the central band's east column; density
+       per region is measured at placement.
+     - Trial placement: density per region in the run records, held by the
+       floorplan check in CI.
+   * - DR-10
+     - medium
+     - The macros' input hold at the slow corner (0.85 to 1.0 ns) against a
+       flop's 0.31 ns clock-to-output needs thousands of delay cells.
+     - Macro clock pins lead the flops around them inside the skew target;
+       BIST data fans out from one register per collar.
+     - The first clock-tree run: hold at both corners, hold-cell count and
+       macro clock lead in the run records.
+   * - DR-11
+     - medium
+     - March C- on all ten macros at once draws about twice the sustained
+       workload's power, which no sign-off check uses.
+     - BIST runs in two groups of five macros.
+     - The project's IR and current-density check, run also on the ``bist``
+       run's activity.
+   * - RC-1
+     - high
+     - The decoder takes one word from a full buffer and stalls again. The
+       fill count reads 511 for the five cycles a result takes through the
+       combiner, so four more symbols are combined with no room.
+     - The output buffer counts reserved words (stored plus in flight) and
+       the alignment combines only below 512.
+     - ``stall``: one word taken from a full buffer, then a stall; no stored
+       result lost or overwritten.
+   * - RC-2
+     - high
+     - Antenna 3 misses eight samples; a context that stands still during the
+       gap falls one symbol behind for good, and the combiner adds its symbol
+       n+1 to the others' n.
+     - Every slot is processed, with a zero sample where none was accepted,
+       so NCOs, timing and index advance; the timeout counts gap slots.
+     - ``tags``: a burst of 8 missing samples on antenna 3, with the output
+       checked against the model.
+   * - RC-3
+     - high
+     - Antenna 7 lags by 256 symbols. Discarding k from every FIFO leaves
+       FIFO 7, which had no k, one symbol behind once its k arrives.
+     - A word whose index is behind k, or not past the last written index,
+       is dropped at the FIFO write, so no FIFO holds an index behind k.
+     - ``lag``: the lagging antenna and a lowered offset mid-run, every
+       output checked against the antennas that delivered its index.
+   * - RC-4
+     - high
+     - ``core_rst_n`` falls just after a ``reg_clk`` edge with both readies
+       high; the next edge accepts a write into a register file in reset, and
+       the sampled reset can go metastable in a flop timed as synchronous.
+       ``reg_rst_n`` mid-strobe can let the core write zero to address 0.
+     - Both reset synchronizers synchronize assertion too; the core domain
+       flags that it is going down two edges before its reset asserts; the
+       core takes no request once the register domain is going down.
+     - ``core_reset`` and ``reg_reset``, and the unit bench of the AXI slave.
+
+Review of the specification
+---------------------------
+
+The specification refined the plan's alignment (prefetched FIFO heads compared
+with k, in place of write indices), the start-up and reset sequences and the
+handling of missing samples. Those parts got the same kind of review, by a
+reviewer who had no part in them and read only the requirements and the
+specification. Its findings, each settled in the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - high
+     - An overflow discard in the cycle after a pop moves k past a FIFO whose
+       head is still refilling; its next head is behind k and the output
+       stops for good.
+     - The alignment acts only when every active FIFO is settled (head valid,
+       or empty with no write pending).
+     - ``stall`` and ``lag``.
+   * - SR-2
+     - high
+     - An antenna that lags by more than a FIFO's capacity keeps k moving at
+       its own rate under discards, and nothing is ever output.
+     - Under pressure an empty FIFO counts as past k, so the others combine
+       without it; its late words are dropped and counted in LATE_COUNT.
+     - ``lag``: a lag of about 256 symbols.
+   * - SR-3
+     - high
+     - With every antenna dropped for 20 ms, k stands still while the indices
+       run on, and after readmission every word looks behind k.
+     - A restart flag (reset, unlocked, BIST exit, no active antenna) lets the
+       first delivered word load k.
+     - ``timeout`` and ``bist``.
+   * - SR-4
+     - high
+     - After a resynchronization a context is read again before its previous
+       write-back, so one dump is written twice and the engine is queued twice.
+     - Such a slot is a bubble; the engine's done toggle copies the dump
+       toggle it read.
+     - ``tags``: a resynchronization, against the model.
+   * - SR-5
+     - medium
+     - A short RUN-low pulse leaves contexts unswept, with a stale symbol
+       count that makes the FIFO drop that antenna's words.
+     - The counter locks only after two full sweep rounds since it became
+       unlocked and since the last NOMINAL write.
+     - ``core_reset`` (reprogramming and restart), unit bench of the tracking
+       cluster.
+   * - SR-6
+     - medium
+     - Slots in flight when RUN falls write the FIFO that was just emptied.
+     - No FIFO write or engine push while unlocked, from any stage.
+     - Unit bench of the tracking cluster.
+   * - SR-7
+     - medium
+     - After a reset of one domain, request and response toggles disagree and
+       a stale write is performed again.
+     - Requests and responses in flight are discarded across a reset of
+       either domain.
+     - ``core_reset``, ``reg_reset`` and the unit bench of the AXI slave.
+   * - SR-8
+     - medium
+     - OKAY or SLVERR for a transfer near a core reset depended on an
+       unstated crossing latency.
+     - Every transfer not answered when the slave sees the flag gets SLVERR
+       with RDATA 0; a minimum reset width is stated.
+     - ``core_reset``.
+   * - SR-9
+     - medium
+     - Loop pull at 256 samples per symbol overflows the 20-bit arms.
+     - The symbol loop clamps its frequency word to at most 256 samples per
+       symbol.
+     - Unit bench of the tracking cluster.
+   * - SR-10
+     - low
+     - MOM_LOG2 lowered mid-window gives a window far longer than 2^MOM_LOG2
+       and overflows the estimator.
+     - A write to SHIFTS restarts every moment window.
+     - ``regs``.
+   * - SR-11
+     - low
+     - "Reaches TIMEOUT" was ambiguous after readmission.
+     - Drop whenever the gap count is TIMEOUT or more.
+     - ``timeout``.
+   * - SR-12
+     - low
+     - The state after BIST exit and after an aborted BIST was not stated.
+     - Restart flag at exit; abort rules and BIST_STATUS lifetime stated.
+     - ``bist``.
+   * - SR-13
+     - low
+     - Counts in the text disagreed (FIFO absorption, snapshot width,
+       OUT_LEVEL).
+     - Corrected and OUT_LEVEL defined.
+     - ``stall``.
