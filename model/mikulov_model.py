@@ -1,0 +1,636 @@
+"""Bit-exact reference model of Mikulov-SSC."""
+
+import math
+from collections import deque
+from dataclasses import dataclass, field
+
+CONTEXT_COUNT = 8
+PHASE_MASK = (1 << 24) - 1
+QUARTER_SHIFT = 1 << 21
+FIFO_LIMIT = 255
+
+# register offsets
+REG_CONTROL = 0x004
+REG_SHIFTS = 0x008
+REG_CARRIER_NOMINAL = 0x00C
+REG_SUBCARRIER_NOMINAL = 0x010
+REG_SYMBOL_NOMINAL = 0x014
+REG_LOOP_GAINS = 0x018
+REG_TIMEOUT = 0x01C
+REG_INDEX_OFFSET = 0x040
+REG_DROPPED = 0x084
+REG_DISCARD_COUNT = 0x088
+REG_GAP_COUNT = 0x08C
+REG_LOST_COUNT = 0x090
+REG_RESYNC_COUNT = 0x094
+REG_OVERRUN_LO = 0x0A0
+REG_OVERRUN_HI = 0x0A4
+REG_WEIGHT = 0x0C0
+REG_READ_INDEX = 0x0E0
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return high if value > high else low if value < low else value
+
+
+def wrap_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def round_shift(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sign(value):
+    return -1 if value < 0 else 1
+
+
+def index_behind(a, b):
+    return ((a - b) & 0xFFFF) >= 0x8000
+
+
+# sin/cos table
+COS_TABLE = [math.floor(511 * math.cos(2 * math.pi * i / 256) + 0.5) for i in range(256)]
+SIN_TABLE = [math.floor(511 * math.sin(2 * math.pi * i / 256) + 0.5) for i in range(256)]
+
+
+@dataclass
+class Config:
+    run: int = 1
+    ant_enable: int = 0xFF
+    soft_shift: int = 4
+    comb_shift: int = 2
+    mom_log2: int = 5
+    weight_shift: int = 8
+    carrier_nominal: int = 0
+    subcarrier_nominal: int = 0x200000
+    symbol_nominal: int = 0x200000
+    loop_gains: int = 0x00A8C6B5
+    timeout: int = 0x400
+    index_offset: list = field(default_factory=lambda: [0] * CONTEXT_COUNT)
+
+    @property
+    def shifts_word(self):
+        return (self.soft_shift | (self.comb_shift << 8) | (self.mom_log2 << 16)
+                | (self.weight_shift << 24))
+
+    @property
+    def control_word(self):
+        return self.run | (self.ant_enable << 8)
+
+    @property
+    def effective_mom_log2(self):
+        return min(8, max(1, self.mom_log2))
+
+    def gain(self, position):
+        return (self.loop_gains >> (4 * position)) & 0xF
+
+    def register_writes(self):
+        """Configuration writes in order, CONTROL (with RUN) last."""
+        writes = [
+            (REG_SHIFTS, self.shifts_word),
+            (REG_CARRIER_NOMINAL, self.carrier_nominal),
+            (REG_SUBCARRIER_NOMINAL, self.subcarrier_nominal),
+            (REG_SYMBOL_NOMINAL, self.symbol_nominal),
+            (REG_LOOP_GAINS, self.loop_gains),
+            (REG_TIMEOUT, self.timeout),
+        ]
+        for antenna in range(CONTEXT_COUNT):
+            writes.append((REG_INDEX_OFFSET + 4 * antenna, self.index_offset[antenna] & 0xFFFF))
+        writes.append((REG_CONTROL, self.control_word))
+        return writes
+
+    def apply_write(self, address, data):
+        if address == REG_SHIFTS:
+            self.soft_shift = data & 0xF
+            self.comb_shift = (data >> 8) & 0x3
+            self.mom_log2 = (data >> 16) & 0xF
+            self.weight_shift = (data >> 24) & 0xF
+        elif address == REG_CARRIER_NOMINAL:
+            self.carrier_nominal = data & PHASE_MASK
+        elif address == REG_SUBCARRIER_NOMINAL:
+            self.subcarrier_nominal = data & PHASE_MASK
+        elif address == REG_SYMBOL_NOMINAL:
+            self.symbol_nominal = data & PHASE_MASK
+        elif address == REG_LOOP_GAINS:
+            self.loop_gains = data & 0xFFFFFF
+        elif address == REG_TIMEOUT:
+            self.timeout = data & 0xFFFF
+        elif REG_INDEX_OFFSET <= address < REG_INDEX_OFFSET + 4 * CONTEXT_COUNT:
+            self.index_offset[(address - REG_INDEX_OFFSET) // 4] = wrap_signed(data, 16)
+        elif address == REG_CONTROL:
+            self.run = data & 1
+            self.ant_enable = (data >> 8) & 0xFF
+        else:
+            raise ValueError(f"model has no write for register 0x{address:03X}")
+
+
+class Context:
+    __slots__ = (
+        "carrier_phase", "subcarrier_phase", "symbol_phase",
+        "prompt_i", "prompt_q", "early", "late", "transition", "transition_hold",
+        "previous_sign", "symbol_count", "sum_abs", "sum_sq", "window_count", "gap_count",
+        "snapshot", "dump_toggle", "moment_snapshot", "moment_toggle",
+        "carrier_freq", "subcarrier_freq", "symbol_freq",
+        "carrier_integ", "subcarrier_integ", "symbol_integ", "done_toggle", "weight",
+    )
+
+    def __init__(self, config):
+        self.carrier_phase = self.subcarrier_phase = self.symbol_phase = 0
+        self.prompt_i = self.prompt_q = self.early = self.late = 0
+        self.transition = self.transition_hold = 0
+        self.previous_sign = 0
+        self.symbol_count = 0
+        self.sum_abs = self.sum_sq = self.window_count = 0
+        self.gap_count = 0
+        self.snapshot = (0, 0, 0, 0, 0, 0)
+        self.dump_toggle = 0
+        self.moment_snapshot = (0, 0)
+        self.moment_toggle = 0
+        self.carrier_freq = config.carrier_nominal
+        self.subcarrier_freq = config.subcarrier_nominal
+        self.symbol_freq = config.symbol_nominal
+        self.carrier_integ = self.subcarrier_integ = self.symbol_integ = 0
+        self.done_toggle = 0
+        self.weight = 16
+
+    def fields(self):
+        return {name: getattr(self, name) for name in self.__slots__}
+
+
+PIPELINE_FIELDS = (
+    "carrier_phase", "subcarrier_phase", "symbol_phase",
+    "prompt_i", "prompt_q", "early", "late", "transition", "transition_hold",
+    "previous_sign", "symbol_count", "sum_abs", "sum_sq", "window_count", "gap_count",
+)
+
+
+def loop_update(error, integ, nominal, kp, ki):
+    integ = saturate(integ + (error >> ki), 24)
+    freq = (nominal + integ + (error >> kp)) & PHASE_MASK
+    return freq, integ
+
+
+def engine_compute(snapshot, integs, config):
+    """Loop filter update for one antenna from its dump snapshot."""
+    prompt_i, prompt_q, early, late, transition_hold, previous_bit = snapshot
+    symbol_sign = sign(prompt_i)
+    previous = -1 if previous_bit else 1
+    errors = (
+        symbol_sign * prompt_q,
+        symbol_sign * (early - late),
+        (symbol_sign - previous) // 2 * transition_hold,
+    )
+    nominals = (config.carrier_nominal, config.subcarrier_nominal, config.symbol_nominal)
+    freqs = []
+    new_integs = []
+    for loop in range(3):
+        freq, integ = loop_update(errors[loop], integs[loop], nominals[loop],
+                                  config.gain(2 * loop), config.gain(2 * loop + 1))
+        freqs.append(freq)
+        new_integs.append(integ)
+    return tuple(freqs), tuple(new_integs), errors
+
+
+def estimator_weight(sum_abs, sum_sq, mom_log2, weight_shift):
+    mean = sum_abs >> mom_log2
+    mean_square = sum_sq >> mom_log2
+    variance = mean_square - mean * mean
+    if variance < 1:
+        variance = 1
+    return min(63, (mean << weight_shift) // variance)
+
+
+def combine(words, comb_shift):
+    total = 0
+    for word in words:
+        total += (word >> 26) * wrap_signed(word, 10)
+    return saturate(round_shift(total, comb_shift), 16)
+
+
+def fifo_word(weight, index, soft):
+    return ((weight & 0x3F) << 26) | ((index & 0xFFFF) << 10) | (soft & 0x3FF)
+
+
+def split_word(word):
+    return word >> 26, (word >> 10) & 0xFFFF, wrap_signed(word, 10)
+
+
+@dataclass
+class SlotRecord:
+    cycle: int
+    antenna: int
+    accepted: bool
+    sample: tuple
+    fields: dict = None
+    dump: dict = None
+
+
+@dataclass
+class FrontEndResult:
+    cycles: int
+    dumps: list            # dicts: cycle, antenna, count, index, soft, word, values, queued
+    fifo_writes: list      # (S8 cycle, antenna, word, S0 cycle)
+    engine_updates: list   # dicts: start, write, antenna, freqs, integs, errors
+    weight_writes: list    # dicts: start, write, antenna, weight, mean, variance
+    drops: list            # (S8 cycle, antenna)
+    counters: dict
+    overrun: list
+    dropped: int
+    slots: list
+    final_contexts: list
+    gap_count_at: dict
+
+
+class FrontEnd:
+    """Cycle model of the sample input, pipeline, context file, engine and estimator."""
+
+    def __init__(self, config, engine_cycles=6, estimator_cycles=12):
+        self.config = config
+        self.engine_cycles = engine_cycles
+        self.estimator_cycles = estimator_cycles
+
+    def run(self, words, extra_cycles=0, midrun=(), trace_antennas=None, gap_count_marks=()):
+        """Run the stimulus words from the lock word on.
+
+        Cycle 0 is the lock cycle: the cycle in which the first valid word with a tag
+        below 8 is on the ports. midrun holds (cycle, address, data) register writes,
+        applied at the edge that ends that cycle.
+        """
+        config = self.config
+        start = None
+        for position, word in enumerate(words):
+            if (word >> 28) & 1 and ((word >> 24) & 0xF) < CONTEXT_COUNT:
+                start = position
+                break
+        if start is None:
+            raise ValueError("stimulus never locks the slot counter")
+        words = words[start:]
+        total_cycles = len(words) + extra_cycles
+        stimulus_end = len(words)
+
+        contexts = [Context(config) for _ in range(CONTEXT_COUNT)]
+        pending_midrun = sorted(midrun)
+        midrun_position = 0
+
+        # slot counter
+        counter = (words[0] >> 24) & 0xF
+        slip_run = 0
+        discard_count = gap_count = resync_count = 0
+
+        # stage registers: S0 result for S1, S1 results for S8
+        s0_stage = None
+        in_flight = deque()
+
+        # engine
+        engine_queue = deque()
+        engine_job = None
+
+        # estimator
+        seen = [0] * CONTEXT_COUNT
+        pointer = 0
+        estimator_job = None
+
+        dropped = 0
+        overrun = [0] * CONTEXT_COUNT
+        dumps, fifo_writes, engine_updates, weight_writes, drops, slots = [], [], [], [], [], []
+        gap_count_at = {}
+
+        for cycle in range(total_cycles):
+            edge_writes = []
+
+            # S8: write-back, pending test, FIFO request, queue push
+            if in_flight and in_flight[0]["s8"] == cycle:
+                item = in_flight.popleft()
+                antenna = item["antenna"]
+                context = contexts[antenna]
+                writeback = item["writeback"]
+                dump = item["dump"]
+                if dump is not None:
+                    pending = item["dump_toggle"] != context.done_toggle
+                    dump["queued"] = not pending
+                    if pending:
+                        overrun[antenna] = min(255, overrun[antenna] + 1)
+                    else:
+                        writeback["snapshot"] = dump["values"]
+                        writeback["dump_toggle"] = item["dump_toggle"] ^ 1
+                        edge_writes.append(("queue", antenna))
+                    dumps.append(dump)
+                    fifo_writes.append((cycle, antenna, dump["word"], item["s0"]))
+                if item["drop"] and not (dropped >> antenna) & 1:
+                    drops.append((cycle, antenna))
+                    edge_writes.append(("drop", antenna))
+                edge_writes.append(("context", antenna, writeback))
+                if trace_antennas is not None and antenna in trace_antennas:
+                    item["record"].dump = dump
+                    item["record"].fields = dict(writeback)
+
+            # engine
+            if engine_job is None and engine_queue:
+                antenna = engine_queue.popleft()
+                context = contexts[antenna]
+                integs = (context.carrier_integ, context.subcarrier_integ, context.symbol_integ)
+                freqs, new_integs, errors = engine_compute(context.snapshot, integs, config)
+                engine_job = {
+                    "start": cycle, "write": cycle + self.engine_cycles - 1, "antenna": antenna,
+                    "freqs": freqs, "integs": new_integs, "errors": errors,
+                    "done": context.dump_toggle,
+                }
+            if engine_job is not None and engine_job["write"] == cycle:
+                edge_writes.append(("engine", engine_job))
+                engine_updates.append(engine_job)
+                engine_job = None
+
+            # estimator, from the cycle after the lock cycle
+            if cycle >= 1:
+                if estimator_job is None:
+                    context = contexts[pointer]
+                    if context.moment_toggle != seen[pointer]:
+                        seen[pointer] ^= 1
+                        sum_abs, sum_sq = context.moment_snapshot
+                        log2 = config.effective_mom_log2
+                        weight = estimator_weight(sum_abs, sum_sq, log2, config.weight_shift)
+                        mean = sum_abs >> log2
+                        estimator_job = {
+                            "start": cycle, "write": cycle + self.estimator_cycles - 1,
+                            "antenna": pointer, "weight": weight, "mean": mean,
+                            "variance": max(1, (sum_sq >> log2) - mean * mean),
+                        }
+                    else:
+                        pointer = (pointer + 1) % CONTEXT_COUNT
+                if estimator_job is not None and estimator_job["write"] == cycle:
+                    edge_writes.append(("weight", estimator_job))
+                    weight_writes.append(estimator_job)
+                    estimator_job = None
+                    pointer = (pointer + 1) % CONTEXT_COUNT
+
+            # S1: context read and the per-sample arithmetic
+            if s0_stage is not None:
+                t, antenna, accepted, sample_i, sample_q = s0_stage
+                item = self._process(t, antenna, accepted, sample_i, sample_q, contexts[antenna])
+                if trace_antennas is not None and antenna in trace_antennas:
+                    item["record"] = SlotRecord(t, antenna, accepted, (sample_i, sample_q))
+                    slots.append(item["record"])
+                in_flight.append(item)
+                s0_stage = None
+
+            # S0: slot counter
+            word = words[cycle] if cycle < stimulus_end else 0
+            valid = (word >> 28) & 1
+            tag = (word >> 24) & 0xF
+            accepted = bool(valid) and tag == counter
+            if valid and not accepted:
+                discard_count = min(0xFFFF, discard_count + 1)
+            if not accepted:
+                gap_count = min(0xFFFF, gap_count + 1)
+            next_counter = (counter + 1) % CONTEXT_COUNT
+            if valid and tag < CONTEXT_COUNT:
+                if tag == counter:
+                    slip_run = 0
+                else:
+                    slip_run += 1
+                    if slip_run == 4:
+                        next_counter = (tag + 1) % CONTEXT_COUNT
+                        slip_run = 0
+                        resync_count = min(0xFF, resync_count + 1)
+            if accepted:
+                sample_i = wrap_signed(word >> 12, 12)
+                sample_q = wrap_signed(word, 12)
+            else:
+                sample_i = sample_q = 0
+            s0_stage = (cycle, counter, accepted, sample_i, sample_q)
+            counter = next_counter
+
+            # edge that ends the cycle
+            for write in edge_writes:
+                kind = write[0]
+                if kind == "context":
+                    context = contexts[write[1]]
+                    for name, value in write[2].items():
+                        setattr(context, name, value)
+                elif kind == "queue":
+                    engine_queue.append(write[1])
+                elif kind == "engine":
+                    job = write[1]
+                    context = contexts[job["antenna"]]
+                    (context.carrier_freq, context.subcarrier_freq,
+                     context.symbol_freq) = job["freqs"]
+                    (context.carrier_integ, context.subcarrier_integ,
+                     context.symbol_integ) = job["integs"]
+                    context.done_toggle = job["done"]
+                elif kind == "weight":
+                    contexts[write[1]["antenna"]].weight = write[1]["weight"]
+                elif kind == "drop":
+                    dropped |= 1 << write[1]
+            while midrun_position < len(pending_midrun) and pending_midrun[midrun_position][0] == cycle:
+                _, address, data = pending_midrun[midrun_position]
+                if address == REG_DROPPED:
+                    dropped &= ~data & 0xFF
+                else:
+                    config.apply_write(address, data)
+                midrun_position += 1
+            if cycle in gap_count_marks:
+                gap_count_at[cycle] = gap_count
+
+        return FrontEndResult(
+            cycles=total_cycles, dumps=dumps, fifo_writes=fifo_writes,
+            engine_updates=engine_updates, weight_writes=weight_writes, drops=drops,
+            counters={"discard": discard_count, "gap": gap_count, "resync": resync_count},
+            overrun=overrun, dropped=dropped, slots=slots,
+            final_contexts=[c.fields() for c in contexts], gap_count_at=gap_count_at,
+        )
+
+    def _process(self, t, antenna, accepted, sample_i, sample_q, context):
+        config = self.config
+
+        # carrier mix
+        phase_index = context.carrier_phase >> 16
+        cosine = COS_TABLE[phase_index]
+        sine = SIN_TABLE[phase_index]
+        mixed_i = saturate(round_shift(sample_i * cosine + sample_q * sine, 9), 12)
+        mixed_q = saturate(round_shift(sample_q * cosine - sample_i * sine, 9), 12)
+        carrier_phase = (context.carrier_phase + context.carrier_freq) & PHASE_MASK
+
+        # subcarrier references
+        phase = context.subcarrier_phase
+        prompt_ref = -1 if phase >> 23 else 1
+        early_ref = -1 if ((phase + QUARTER_SHIFT) & PHASE_MASK) >> 23 else 1
+        late_ref = -1 if ((phase - QUARTER_SHIFT) & PHASE_MASK) >> 23 else 1
+        subcarrier_phase = (phase + context.subcarrier_freq) & PHASE_MASK
+
+        # arms
+        prompt_i = wrap_signed(context.prompt_i + prompt_ref * mixed_i, 20)
+        prompt_q = wrap_signed(context.prompt_q + prompt_ref * mixed_q, 20)
+        early = wrap_signed(context.early + early_ref * mixed_i, 20)
+        late = wrap_signed(context.late + late_ref * mixed_i, 20)
+        transition = wrap_signed(context.transition + prompt_ref * mixed_i, 20)
+
+        # symbol timing
+        total = context.symbol_phase + context.symbol_freq
+        dump_now = (total >> 24) & 1
+        mid = not (context.symbol_phase >> 23) & 1 and (total >> 23) & 1 and not dump_now
+        symbol_phase = total & PHASE_MASK
+
+        transition_hold = context.transition_hold
+        if mid:
+            transition_hold = transition
+            transition = 0
+
+        writeback = {
+            "carrier_phase": carrier_phase, "subcarrier_phase": subcarrier_phase,
+            "symbol_phase": symbol_phase, "transition": transition,
+            "transition_hold": transition_hold,
+        }
+        dump = None
+        drop = False
+
+        if dump_now:
+            soft = saturate(round_shift(prompt_i, config.soft_shift), 10)
+            index = (context.symbol_count + config.index_offset[antenna]) & 0xFFFF
+            word = fifo_word(context.weight, index, soft)
+            values = (prompt_i, prompt_q, early, late, transition_hold, context.previous_sign)
+            dump = {
+                "cycle": t, "antenna": antenna, "count": context.symbol_count, "index": index,
+                "soft": soft, "weight": context.weight, "word": word, "values": values,
+                "carrier_phase": context.carrier_phase,
+                "subcarrier_phase": context.subcarrier_phase,
+                "symbol_phase": symbol_phase,
+            }
+            writeback.update(prompt_i=0, prompt_q=0, early=0, late=0,
+                             previous_sign=1 if prompt_i < 0 else 0,
+                             symbol_count=(context.symbol_count + 1) & 0xFFFF)
+
+            # moments
+            sum_abs = context.sum_abs + abs(soft)
+            sum_sq = context.sum_sq + soft * soft
+            window_count = context.window_count + 1
+            if window_count == 1 << config.effective_mom_log2:
+                writeback["moment_snapshot"] = (sum_abs, sum_sq)
+                writeback["moment_toggle"] = context.moment_toggle ^ 1
+                sum_abs = sum_sq = window_count = 0
+            writeback.update(sum_abs=sum_abs, sum_sq=sum_sq, window_count=window_count)
+        else:
+            writeback.update(prompt_i=prompt_i, prompt_q=prompt_q, early=early, late=late)
+
+        # gap count and timeout
+        if accepted:
+            gap = 0
+        else:
+            gap = min(0xFFFF, context.gap_count + 1)
+            if config.timeout and gap >= config.timeout:
+                drop = True
+        writeback["gap_count"] = gap
+
+        return {
+            "s0": t, "s8": t + 8, "antenna": antenna, "writeback": writeback, "dump": dump,
+            "dump_toggle": context.dump_toggle, "drop": drop, "record": None,
+        }
+
+
+@dataclass
+class BackEndTiming:
+    """Latencies of the FIFO side, in cycles after the S8 cycle of a write."""
+    filter_delay: int = 1
+    read_delay: int = 3
+    drop_delay: int = 1
+
+
+@dataclass
+class BackEndResult:
+    outputs: list        # (k, result, contributing antennas, S0 cycles of the words)
+    lost: int
+    read_index: int
+    written: list        # per antenna, words accepted into the FIFO
+    refused: list        # per antenna, (word, reason)
+    lost_indices: list
+    first_output_cycle: int
+
+
+def run_back_end(front, config, timing=BackEndTiming(), cycles=None, active_changes=()):
+    """Data flow of the FIFOs, alignment and combiner with sym_ready held high.
+
+    The timing parameters stand for back-end latencies that the specification leaves
+    to the RTL; results that change with them are decided by back-end timing.
+    """
+    total = cycles if cycles is not None else front.cycles
+    writes = deque(sorted(front.fifo_writes, key=lambda w: (w[0], w[1])))
+    enable = config.ant_enable
+    inactive_at = {}
+    for cycle, antenna in front.drops:
+        inactive_at.setdefault(cycle + 1 + timing.drop_delay, []).append(antenna)
+    for cycle, antenna in active_changes:
+        inactive_at.setdefault(cycle, []).append(antenna)
+
+    active = [bool((enable >> a) & 1) for a in range(CONTEXT_COUNT)]
+    fifos = [deque() for _ in range(CONTEXT_COUNT)]
+    in_filter = [deque() for _ in range(CONTEXT_COUNT)]
+    last_written = [None] * CONTEXT_COUNT
+    written = [[] for _ in range(CONTEXT_COUNT)]
+    refused = [[] for _ in range(CONTEXT_COUNT)]
+    k = 0
+    lost = 0
+    lost_indices = []
+    outputs = []
+    first_output_cycle = None
+
+    for cycle in range(total + 64):
+        for antenna in inactive_at.get(cycle, ()):
+            active[antenna] = False
+
+        while writes and writes[0][0] <= cycle:
+            s8, antenna, word, s0 = writes.popleft()
+            in_filter[antenna].append((s8 + timing.filter_delay, word, s0))
+
+        # write side
+        for antenna in range(CONTEXT_COUNT):
+            queue = in_filter[antenna]
+            while queue and queue[0][0] <= cycle:
+                _, word, s0 = queue.popleft()
+                index = (word >> 10) & 0xFFFF
+                if not active[antenna]:
+                    refused[antenna].append((word, "inactive"))
+                elif index_behind(index, k):
+                    refused[antenna].append((word, "behind"))
+                elif last_written[antenna] is not None and (
+                        index_behind(index, last_written[antenna]) or index == last_written[antenna]):
+                    refused[antenna].append((word, "repeat"))
+                else:
+                    fifos[antenna].append((cycle + timing.read_delay - timing.filter_delay, word, s0))
+                    last_written[antenna] = index
+                    written[antenna].append(word)
+            if not active[antenna]:
+                fifos[antenna].clear()
+                last_written[antenna] = None
+
+        # alignment
+        members = [a for a in range(CONTEXT_COUNT) if active[a]]
+        if not members:
+            continue
+        ready = all(fifos[a] and fifos[a][0][0] <= cycle for a in members)
+        if ready:
+            heads = [a for a in members if ((fifos[a][0][1] >> 10) & 0xFFFF) == k]
+            if heads:
+                entries = [fifos[a].popleft() for a in heads]
+                result = combine([e[1] for e in entries], config.comb_shift)
+                outputs.append((k, result, tuple(heads), tuple(e[2] for e in entries)))
+                if first_output_cycle is None:
+                    first_output_cycle = cycle
+            k = (k + 1) & 0xFFFF
+            continue
+        level = max(len(fifos[a]) + len(in_filter[a]) for a in members)
+        if level >= FIFO_LIMIT:
+            for a in members:
+                if fifos[a] and ((fifos[a][0][1] >> 10) & 0xFFFF) == k:
+                    fifos[a].popleft()
+            lost_indices.append(k)
+            lost = min(0xFFFF, lost + 1)
+            k = (k + 1) & 0xFFFF
+
+    return BackEndResult(outputs=outputs, lost=lost, read_index=k, written=written,
+                         refused=refused, lost_indices=lost_indices,
+                         first_output_cycle=first_output_cycle)
