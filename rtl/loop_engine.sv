@@ -1,0 +1,216 @@
+// Time-shared loop filter for the carrier, subcarrier and symbol loops. The
+// pipeline queues an antenna when its dump snapshot is written; when idle the
+// engine pops the oldest entry, reads that antenna's snapshot and integrators,
+// and writes its frequency words, integrators and done toggle five cycles
+// later, so that one update takes exactly six cycles.
+module loop_engine #(
+  parameter int CONTEXT_COUNT = 8,
+  localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT),
+  localparam int QUEUE_DEPTH = 2 * CONTEXT_COUNT,
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH),
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1)
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     sweep,
+  input  logic [ANTENNA_BITS-1:0]  sweep_antenna,
+
+  // configuration
+  input  logic [23:0]              cfg_carrier_nominal,
+  input  logic [23:0]              cfg_subcarrier_nominal,
+  input  logic [23:0]              cfg_symbol_nominal,
+  input  logic [23:0]              cfg_loop_gains,
+
+  // queue push from the pipeline
+  input  logic                     push_valid,
+  input  logic [ANTENNA_BITS-1:0]  push_antenna,
+
+  // context read
+  output logic [ANTENNA_BITS-1:0]  read_antenna,
+  input  logic                     snapshot_prompt_negative,
+  input  logic [19:0]              snapshot_prompt_q,
+  input  logic [19:0]              snapshot_early,
+  input  logic [19:0]              snapshot_late,
+  input  logic [19:0]              snapshot_transition_hold,
+  input  logic                     snapshot_previous_sign,
+  input  logic [23:0]              carrier_integ,
+  input  logic [23:0]              subcarrier_integ,
+  input  logic [23:0]              symbol_integ,
+  input  logic [CONTEXT_COUNT-1:0] dump_toggle,
+  input  logic [CONTEXT_COUNT-1:0] done_toggle,
+
+  // context write
+  output logic                     engine_write,
+  output logic [ANTENNA_BITS-1:0]  engine_antenna,
+  output logic [23:0]              engine_carrier_freq,
+  output logic [23:0]              engine_subcarrier_freq,
+  output logic [23:0]              engine_symbol_freq,
+  output logic [23:0]              engine_carrier_integ,
+  output logic [23:0]              engine_subcarrier_integ,
+  output logic [23:0]              engine_symbol_integ,
+  output logic                     engine_done_toggle
+);
+
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(QUEUE_DEPTH - 1);
+  localparam logic [2:0] WRITE_PHASE = 3'd5;
+
+  // Antenna queue, oldest first. An antenna is normally queued once, but a
+  // resynchronization that revisits a slot within eight cycles can queue it twice.
+  logic [ANTENNA_BITS-1:0] queue [QUEUE_DEPTH];
+  logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS-1:0] tail;
+  logic [COUNT_BITS-1:0]   queue_count;
+  logic [2:0]              phase;
+  logic                    pop;
+
+  assign pop = !sweep & (phase == 3'd0) & (queue_count != '0);
+  assign read_antenna = queue[head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue[i] <= '0;
+      end
+      head <= '0;
+      tail <= '0;
+      queue_count <= '0;
+    end else if (sweep) begin
+      head <= '0;
+      tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push_valid) begin
+        queue[tail] <= push_antenna;
+        tail <= (tail == LAST_ENTRY) ? '0 : tail + 1'b1;
+      end
+      if (pop) begin
+        head <= (head == LAST_ENTRY) ? '0 : head + 1'b1;
+      end
+      queue_count <= queue_count + COUNT_BITS'(push_valid) - COUNT_BITS'(pop);
+    end
+  end
+
+  // update sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (sweep) begin
+      phase <= '0;
+    end else if (pop) begin
+      phase <= 3'd1;
+    end else if (phase == WRITE_PHASE) begin
+      phase <= '0;
+    end else if (phase != 3'd0) begin
+      phase <= phase + 3'd1;
+    end
+  end
+
+  // errors from the snapshot, read in the pop cycle
+  logic signed [20:0] prompt_q_wide;
+  logic signed [20:0] early_minus_late;
+  logic signed [20:0] hold_wide;
+  logic signed [21:0] carrier_error;
+  logic signed [21:0] subcarrier_error;
+  logic signed [21:0] symbol_error;
+
+  assign prompt_q_wide = 21'($signed(snapshot_prompt_q));
+  assign early_minus_late = 21'($signed(snapshot_early)) - 21'($signed(snapshot_late));
+  assign hold_wide = 21'($signed(snapshot_transition_hold));
+  assign carrier_error = snapshot_prompt_negative ? -22'(prompt_q_wide) : 22'(prompt_q_wide);
+  assign subcarrier_error = snapshot_prompt_negative ? -22'(early_minus_late) : 22'(early_minus_late);
+
+  // (sp - pp) / 2 is +1, -1 or 0
+  always_comb begin
+    if (snapshot_prompt_negative == snapshot_previous_sign) begin
+      symbol_error = '0;
+    end else if (snapshot_prompt_negative) begin
+      symbol_error = -22'(hold_wide);
+    end else begin
+      symbol_error = 22'(hold_wide);
+    end
+  end
+
+  logic signed [21:0] carrier_proportional;
+  logic signed [21:0] carrier_integral;
+  logic signed [21:0] subcarrier_proportional;
+  logic signed [21:0] subcarrier_integral;
+  logic signed [21:0] symbol_proportional;
+  logic signed [21:0] symbol_integral;
+  logic signed [23:0] carrier_integ_state;
+  logic signed [23:0] subcarrier_integ_state;
+  logic signed [23:0] symbol_integ_state;
+  logic               done_state;
+  logic [ANTENNA_BITS-1:0] update_antenna;
+
+  function automatic logic signed [23:0] saturate24(input logic signed [24:0] value);
+    if (value > 25'sd8388607) begin
+      return 24'sd8388607;
+    end
+    if (value < -25'sd8388608) begin
+      return -24'sd8388608;
+    end
+    return value[23:0];
+  endfunction
+
+  // gain shifts in the pop cycle, integrators in phase 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_proportional <= '0;
+      carrier_integral <= '0;
+      subcarrier_proportional <= '0;
+      subcarrier_integral <= '0;
+      symbol_proportional <= '0;
+      symbol_integral <= '0;
+      carrier_integ_state <= '0;
+      subcarrier_integ_state <= '0;
+      symbol_integ_state <= '0;
+      done_state <= 1'b0;
+      update_antenna <= '0;
+    end else if (pop) begin
+      carrier_proportional <= carrier_error >>> cfg_loop_gains[3:0];
+      carrier_integral <= carrier_error >>> cfg_loop_gains[7:4];
+      subcarrier_proportional <= subcarrier_error >>> cfg_loop_gains[11:8];
+      subcarrier_integral <= subcarrier_error >>> cfg_loop_gains[15:12];
+      symbol_proportional <= symbol_error >>> cfg_loop_gains[19:16];
+      symbol_integral <= symbol_error >>> cfg_loop_gains[23:20];
+      carrier_integ_state <= carrier_integ;
+      subcarrier_integ_state <= subcarrier_integ;
+      symbol_integ_state <= symbol_integ;
+      done_state <= dump_toggle[read_antenna];
+      update_antenna <= read_antenna;
+    end else if (phase == 3'd1) begin
+      carrier_integ_state <= saturate24(25'(carrier_integ_state) + 25'(carrier_integral));
+      subcarrier_integ_state <= saturate24(25'(subcarrier_integ_state) + 25'(subcarrier_integral));
+      symbol_integ_state <= saturate24(25'(symbol_integ_state) + 25'(symbol_integral));
+    end
+  end
+
+  // frequency words in phase 2
+  logic [23:0] carrier_freq_state;
+  logic [23:0] subcarrier_freq_state;
+  logic [23:0] symbol_freq_state;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_freq_state <= '0;
+      subcarrier_freq_state <= '0;
+      symbol_freq_state <= '0;
+    end else if (phase == 3'd2) begin
+      carrier_freq_state <= cfg_carrier_nominal + carrier_integ_state + 24'(carrier_proportional);
+      subcarrier_freq_state <= cfg_subcarrier_nominal + subcarrier_integ_state + 24'(subcarrier_proportional);
+      symbol_freq_state <= cfg_symbol_nominal + symbol_integ_state + 24'(symbol_proportional);
+    end
+  end
+
+  // write port, also the sweep's
+  assign engine_write = sweep | (phase == WRITE_PHASE);
+  assign engine_antenna = sweep ? sweep_antenna : update_antenna;
+  assign engine_carrier_freq = sweep ? cfg_carrier_nominal : carrier_freq_state;
+  assign engine_subcarrier_freq = sweep ? cfg_subcarrier_nominal : subcarrier_freq_state;
+  assign engine_symbol_freq = sweep ? cfg_symbol_nominal : symbol_freq_state;
+  assign engine_carrier_integ = sweep ? 24'd0 : carrier_integ_state;
+  assign engine_subcarrier_integ = sweep ? 24'd0 : subcarrier_integ_state;
+  assign engine_symbol_integ = sweep ? 24'd0 : symbol_integ_state;
+  assign engine_done_toggle = sweep ? done_toggle[sweep_antenna] : done_state;
+
+endmodule

@@ -1,0 +1,133 @@
+// Turns each antenna's moment snapshot into a combining weight. The pointer
+// scans the antennas one per cycle; when an antenna's moment toggle differs
+// from the seen bit, the snapshot is taken and the weight
+// min(63, (mean << WEIGHT_SHIFT) / variance) is worked out by a restoring
+// division and written at the end of the twelfth cycle.
+module snr_estimator #(
+  parameter int CONTEXT_COUNT = 8,
+  localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT)
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     sweep,
+  input  logic [ANTENNA_BITS-1:0]  sweep_antenna,
+
+  // configuration
+  input  logic [3:0]               cfg_mom_log2,
+  input  logic [3:0]               cfg_weight_shift,
+
+  // context read
+  input  logic [CONTEXT_COUNT-1:0] moment_toggle,
+  output logic [ANTENNA_BITS-1:0]  read_antenna,
+  input  logic [17:0]              snapshot_sum_abs,
+  input  logic [26:0]              snapshot_sum_sq,
+
+  // context write
+  output logic                     weight_write,
+  output logic [ANTENNA_BITS-1:0]  weight_antenna,
+  output logic [5:0]               weight_value
+);
+
+  localparam logic [ANTENNA_BITS-1:0] LAST_ANTENNA = ANTENNA_BITS'(CONTEXT_COUNT - 1);
+  localparam logic [3:0] WRITE_PHASE = 4'd11;
+  localparam logic [5:0] INITIAL_WEIGHT = 6'd16;
+
+  logic [ANTENNA_BITS-1:0]  pointer;
+  logic [CONTEXT_COUNT-1:0] seen;
+  logic [3:0]               phase;
+  logic                     idle;
+  logic                     start;
+  logic [ANTENNA_BITS-1:0]  next_pointer;
+
+  assign idle = phase == 4'd0;
+  assign start = !sweep & idle & (moment_toggle[pointer] != seen[pointer]);
+  assign next_pointer = (pointer == LAST_ANTENNA) ? '0 : pointer + 1'b1;
+  assign read_antenna = pointer;
+
+  // scan
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      seen <= '0;
+      phase <= '0;
+    end else if (sweep) begin
+      pointer <= '0;
+      seen <= moment_toggle;
+      phase <= '0;
+    end else if (start) begin
+      seen[pointer] <= !seen[pointer];
+      phase <= 4'd1;
+    end else if (idle) begin
+      pointer <= next_pointer;
+    end else if (phase == WRITE_PHASE) begin
+      pointer <= next_pointer;
+      phase <= '0;
+    end else begin
+      phase <= phase + 4'd1;
+    end
+  end
+
+  // moments and division
+  logic [16:0] mean;
+  logic [25:0] mean_of_squares;
+  logic [25:0] mean_squared;
+  logic        mean_large;
+  logic [26:0] difference;
+  logic [25:0] variance;
+  logic [31:0] remainder;
+  logic [31:0] divisor;
+  logic [32:0] trial;
+  logic        saturated;
+  logic [5:0]  quotient;
+
+  assign difference = {1'b0, mean_of_squares} - {1'b0, mean_squared};
+  assign variance = (mean_large | difference[26] | (difference == 27'd0)) ? 26'd1 : difference[25:0];
+  assign trial = {1'b0, remainder} - {1'b0, divisor};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mean <= '0;
+      mean_of_squares <= '0;
+      mean_squared <= '0;
+      mean_large <= 1'b0;
+      remainder <= '0;
+      divisor <= '0;
+      saturated <= 1'b0;
+      quotient <= '0;
+    end else begin
+      case (phase)
+        4'd0: begin
+          mean <= 17'(snapshot_sum_abs >> cfg_mom_log2);
+          mean_of_squares <= 26'(snapshot_sum_sq >> cfg_mom_log2);
+        end
+        4'd1: begin
+          mean_squared <= mean[12:0] * mean[12:0];
+          mean_large <= mean[16:13] != 4'd0;
+        end
+        4'd2: begin
+          remainder <= 32'(mean) << cfg_weight_shift;
+          divisor <= {variance, 6'd0};
+        end
+        4'd3: begin
+          saturated <= !trial[32];
+          divisor <= divisor >> 1;
+        end
+        4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9: begin
+          if (!trial[32]) begin
+            remainder <= trial[31:0];
+          end
+          quotient <= {quotient[4:0], !trial[32]};
+          divisor <= divisor >> 1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // write port, also the sweep's
+  assign weight_write = sweep | (phase == WRITE_PHASE);
+  assign weight_antenna = sweep ? sweep_antenna : pointer;
+  assign weight_value = sweep ? INITIAL_WEIGHT : saturated ? 6'd63 : quotient;
+
+endmodule

@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Compare the tracking bench's event log with a case's FIFO words and status."""
+
+import argparse
+import sys
+
+CONTEXT_COUNT = 8
+IDLE_CYCLES = 2000
+
+# cycles from an event's slot decision (S0, or S8 for the pipeline's own events) to its log line
+GAP_LATENCY = 2
+OVERRUN_LATENCY = 1
+
+
+def read_memh(path):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if line:
+                words.append(int(line, 16))
+    return words
+
+
+def read_pairs(path):
+    words = read_memh(path)
+    pairs = []
+    for position in range(0, len(words) - 1, 2):
+        if words[position] == 0xFFFFFFFF and words[position + 1] == 0xFFFFFFFF:
+            return pairs
+        pairs.append((words[position], words[position + 1]))
+    raise ValueError(f"{path} has no terminator")
+
+
+def lock_word(stimulus):
+    for position, word in enumerate(stimulus):
+        if (word >> 28) & 1 and ((word >> 24) & 0xF) < CONTEXT_COUNT:
+            return position
+    raise ValueError("stimulus never locks the slot counter")
+
+
+def describe(word):
+    soft = word & 0x3FF
+    soft = soft - 1024 if soft >= 512 else soft
+    return f"{word:08x} (weight {word >> 26}, index {(word >> 10) & 0xFFFF}, soft {soft})"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cases", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--name", default="case")
+    options = parser.parse_args()
+
+    stimulus = read_memh(f"{options.cases}/stimulus.memh")
+    total = len(stimulus) - lock_word(stimulus) + IDLE_CYCLES
+
+    symbols = [[] for _ in range(CONTEXT_COUNT)]
+    counts = {"discard": 0, "gap": 0, "resync": 0}
+    overrun = [0] * CONTEXT_COUNT
+    final = None
+    with open(options.log) as handle:
+        for line in handle:
+            fields = line.split()
+            kind = fields[0]
+            cycle = int(fields[1])
+            if kind == "W" and cycle < total:
+                symbols[int(fields[2])].append((cycle, int(fields[3], 16)))
+            elif kind == "X" and cycle - GAP_LATENCY < total:
+                counts["discard"] = min(0xFFFF, counts["discard"] + 1)
+            elif kind == "G" and cycle - GAP_LATENCY < total:
+                counts["gap"] = min(0xFFFF, counts["gap"] + 1)
+            elif kind == "R" and cycle - GAP_LATENCY < total:
+                counts["resync"] = min(0xFF, counts["resync"] + 1)
+            elif kind == "O" and cycle - OVERRUN_LATENCY < total:
+                mask = int(fields[2], 16)
+                for antenna in range(CONTEXT_COUNT):
+                    if (mask >> antenna) & 1:
+                        overrun[antenna] = min(0xFF, overrun[antenna] + 1)
+            elif kind == "F":
+                final = (int(fields[2], 16), int(fields[3], 16))
+    if final is None:
+        print(f"FAIL {options.name}: the log has no final line")
+        print("0 passed, 1 failed")
+        return 1
+
+    passed = failed = 0
+
+    # FIFO words per antenna
+    for antenna in range(CONTEXT_COUNT):
+        expected = read_memh(f"{options.cases}/fifo_{antenna}.memh")
+        produced = symbols[antenna]
+        mismatch = None
+        for position, word in enumerate(expected):
+            if position >= len(produced):
+                mismatch = f"word {position}: missing, expected {describe(word)}"
+                break
+            if produced[position][1] != word:
+                mismatch = (f"word {position} (S8 cycle {produced[position][0]}): "
+                            f"got {describe(produced[position][1])}, expected {describe(word)}")
+                break
+        if mismatch is None and len(produced) > len(expected):
+            mismatch = f"{len(produced) - len(expected)} words more than expected"
+        if mismatch is None:
+            passed += 1
+            print(f"PASS {options.name} fifo_{antenna}: {len(expected)} words")
+        else:
+            failed += 1
+            print(f"FAIL {options.name} fifo_{antenna}: {mismatch}")
+
+    # status registers
+    weights, dropped = final
+    registers = {
+        0x088: ("DISCARD_COUNT", counts["discard"]),
+        0x08C: ("GAP_COUNT", counts["gap"]),
+        0x094: ("RESYNC_COUNT", counts["resync"]),
+        0x084: ("DROPPED", dropped),
+        0x0A0: ("OVERRUN_LO", sum(overrun[a] << (8 * a) for a in range(4))),
+        0x0A4: ("OVERRUN_HI", sum(overrun[a + 4] << (8 * a) for a in range(4))),
+    }
+    for antenna in range(CONTEXT_COUNT):
+        registers[0x0C0 + 4 * antenna] = (f"WEIGHT[{antenna}]", (weights >> (6 * antenna)) & 0x3F)
+    for address, value in read_pairs(f"{options.cases}/final.memh"):
+        if address == 0x0E0:
+            print(f"SKIP {options.name} READ_INDEX: belongs to the alignment, outside this cluster")
+            continue
+        if address not in registers:
+            failed += 1
+            print(f"FAIL {options.name}: final.memh names 0x{address:03X}, which this bench cannot read")
+            continue
+        name, got = registers[address]
+        if got == value:
+            passed += 1
+            print(f"PASS {options.name} {name} = {value}")
+        else:
+            failed += 1
+            print(f"FAIL {options.name} {name}: got {got}, expected {value}")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

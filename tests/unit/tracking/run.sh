@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Unit test of the tracking cluster against the model's FIFO words and status.
+# Usage: tests/unit/tracking/run.sh [SET ...]   (default: workload tags)
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/tracking
+build=$root/build/unit_tracking
+sets=("$@")
+if [ ${#sets[@]} -eq 0 ]; then
+  sets=(workload tags)
+fi
+
+mkdir -p "$build"
+sources=(
+  "$here/tracking_tb.sv"
+  "$here/tracking_cluster.sv"
+  "$root/rtl/sample_input.sv"
+  "$root/rtl/context_file.sv"
+  "$root/rtl/tracking_pipeline.sv"
+  "$root/rtl/sincos_table.sv"
+  "$root/rtl/sine_rom.sv"
+  "$root/rtl/complex_mixer.sv"
+  "$root/rtl/loop_engine.sv"
+  "$root/rtl/snr_estimator.sv"
+  "$root/rtl/clock_gate.sv"
+  "$root/tb/models/sg13g2_slgcp_1.v"
+)
+verilator --binary --timing -j 3 --threads 1 --top-module tracking_tb \
+  -Mdir "$build/obj" -o tracking_tb "${sources[@]}" > "$build/verilator.log"
+
+status=0
+for set in "${sets[@]}"; do
+  cases=$root/tests/cases/$set
+  log=$build/$set.log
+  "$build/obj/tracking_tb" +cases="$cases" +log="$log" > "$build/$set.out"
+  python3 "$here/check.py" --cases "$cases" --log "$log" --name "$set" || status=1
+done
+exit $status

@@ -1,0 +1,235 @@
+// Unit bench of the tracking cluster: applies a case's configuration to the
+// cfg_* inputs, drives its stimulus and logs every symbol write and status
+// event with its cycle relative to the lock word, for check.py to compare.
+`timescale 1ps / 1ps
+
+module tracking_tb;
+
+  localparam int CONTEXT_COUNT = 8;
+  localparam int MAX_WORDS = 400000;
+  localparam int MAX_CONFIG = 1024;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #3571 clk = !clk;
+
+  // configuration registers, reset values of the register map
+  logic        cfg_run = 1'b0;
+  logic [7:0]  cfg_enable = 8'hFF;
+  logic [7:0]  dropped = 8'h00;
+  logic [3:0]  cfg_soft_shift = 4'd4;
+  logic [3:0]  cfg_mom_log2_written = 4'd5;
+  logic [3:0]  cfg_weight_shift = 4'd8;
+  logic [23:0] cfg_carrier_nominal = 24'd0;
+  logic [23:0] cfg_subcarrier_nominal = 24'h200000;
+  logic [23:0] cfg_symbol_nominal = 24'h200000;
+  logic [23:0] cfg_loop_gains = 24'hA8C6B5;
+  logic [15:0] cfg_timeout = 16'h0400;
+  logic [127:0] cfg_index_offset = '0;
+  logic [3:0]  cfg_mom_log2;
+
+  assign cfg_mom_log2 = (cfg_mom_log2_written == 4'd0) ? 4'd1 : (cfg_mom_log2_written > 4'd8) ? 4'd8 : cfg_mom_log2_written;
+
+  // ports
+  logic        smp_valid = 1'b0;
+  logic [3:0]  smp_slot = '0;
+  logic [11:0] smp_i = '0;
+  logic [11:0] smp_q = '0;
+  logic        scan_en = 1'b0;
+  logic        sts_locked;
+  logic [7:0]  ev_drop;
+  logic        ev_discard;
+  logic        ev_gap;
+  logic        ev_resync;
+  logic [7:0]  ev_overrun;
+  logic [47:0] sts_weights;
+  logic        sym_wr_valid;
+  logic [2:0]  sym_wr_antenna;
+  logic [31:0] sym_wr_word;
+
+  tracking_cluster u_cluster (.*);
+
+  // case files
+  string       case_dir;
+  string       log_name;
+  int          idle_cycles;
+  int          log_file;
+  logic [31:0] config_words [] = new[MAX_CONFIG];
+  logic [31:0] stimulus [] = new[MAX_WORDS];
+  int          config_length;
+  int          stimulus_length;
+  int          lock_word;
+  int          start_cycle;
+  int          lock_cycle;
+  int          cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // stimulus, word n in cycle start_cycle + n
+  always @(negedge clk) begin
+    if (start_cycle > 0 && cycle >= start_cycle && cycle < start_cycle + stimulus_length) begin
+      smp_valid <= stimulus[cycle - start_cycle][28];
+      smp_slot <= stimulus[cycle - start_cycle][27:24];
+      smp_i <= stimulus[cycle - start_cycle][23:12];
+      smp_q <= stimulus[cycle - start_cycle][11:0];
+    end else begin
+      smp_valid <= 1'b0;
+      smp_slot <= '0;
+      smp_i <= '0;
+      smp_q <= '0;
+    end
+  end
+
+  // dropped antennas
+  always @(posedge clk) begin
+    dropped <= dropped | ev_drop;
+  end
+
+  // event log, cycles relative to the lock word
+  always @(posedge clk) begin
+    if (log_file != 0 && start_cycle > 0) begin
+      if (sym_wr_valid) begin
+        $fdisplay(log_file, "W %0d %0d %08h", cycle - lock_cycle, sym_wr_antenna, sym_wr_word);
+      end
+      if (ev_discard) begin
+        $fdisplay(log_file, "X %0d", cycle - lock_cycle);
+      end
+      if (ev_gap) begin
+        $fdisplay(log_file, "G %0d", cycle - lock_cycle);
+      end
+      if (ev_resync) begin
+        $fdisplay(log_file, "R %0d", cycle - lock_cycle);
+      end
+      if (ev_overrun != '0) begin
+        $fdisplay(log_file, "O %0d %02h", cycle - lock_cycle, ev_overrun);
+      end
+      if (ev_drop != '0) begin
+        $fdisplay(log_file, "D %0d %02h", cycle - lock_cycle, ev_drop);
+      end
+      if (u_cluster.engine_write && !u_cluster.sweep) begin
+        $fdisplay(log_file, "E %0d %0d %06h %06h %06h %06h %06h %06h", cycle - lock_cycle, u_cluster.engine_antenna,
+                  u_cluster.engine_carrier_freq, u_cluster.engine_subcarrier_freq, u_cluster.engine_symbol_freq,
+                  u_cluster.engine_carrier_integ, u_cluster.engine_subcarrier_integ, u_cluster.engine_symbol_integ);
+      end
+      if (u_cluster.weight_write && !u_cluster.sweep) begin
+        $fdisplay(log_file, "U %0d %0d %0d", cycle - lock_cycle, u_cluster.weight_antenna, u_cluster.weight_value);
+      end
+      if (cycle - lock_cycle == stimulus_length - lock_word + idle_cycles) begin
+        $fdisplay(log_file, "F %0d %012h %02h", cycle - lock_cycle, sts_weights, dropped);
+      end
+    end
+  end
+
+  // hex words, one a line, with // comments
+  function automatic int read_words(input string name, ref logic [31:0] words [], input int limit);
+    int handle;
+    int count;
+    string line;
+    logic [31:0] value;
+    handle = $fopen(name, "r");
+    if (handle == 0) begin
+      $fatal(1, "cannot open %s", name);
+    end
+    count = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if ($sscanf(line, "%h", value) == 1) begin
+        if (count == limit) begin
+          $fatal(1, "%s holds more than %0d words", name, limit);
+        end
+        words[count] = value;
+        count++;
+      end
+    end
+    $fclose(handle);
+    return count;
+  endfunction
+
+  task automatic apply_write(input logic [31:0] address, input logic [31:0] data);
+    case (address[11:0])
+      12'h004: begin
+        cfg_run = data[0];
+        cfg_enable = data[15:8];
+      end
+      12'h008: begin
+        cfg_soft_shift = data[3:0];
+        cfg_mom_log2_written = data[19:16];
+        cfg_weight_shift = data[27:24];
+      end
+      12'h00C: cfg_carrier_nominal = data[23:0];
+      12'h010: cfg_subcarrier_nominal = data[23:0];
+      12'h014: cfg_symbol_nominal = data[23:0];
+      12'h018: cfg_loop_gains = data[23:0];
+      12'h01C: cfg_timeout = data[15:0];
+      12'h084: dropped = dropped & ~data[7:0];
+      default: begin
+        if (address[11:0] >= 12'h040 && address[11:0] < 12'h060) begin
+          cfg_index_offset[16 * address[4:2] +: 16] = data[15:0];
+        end else begin
+          $fatal(1, "no register at %03h in the unit bench", address[11:0]);
+        end
+      end
+    endcase
+  endtask
+
+  initial begin
+    int position;
+    log_file = 0;
+    start_cycle = 0;
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      $fatal(1, "+cases=DIR is required");
+    end
+    if (!$value$plusargs("log=%s", log_name)) begin
+      $fatal(1, "+log=FILE is required");
+    end
+    if (!$value$plusargs("idle=%d", idle_cycles)) begin
+      idle_cycles = 2000;
+    end
+    config_length = read_words({case_dir, "/config.memh"}, config_words, MAX_CONFIG);
+    stimulus_length = read_words({case_dir, "/stimulus.memh"}, stimulus, MAX_WORDS);
+    lock_word = -1;
+    for (int i = 0; i < stimulus_length && lock_word < 0; i++) begin
+      if (stimulus[i][28] && stimulus[i][27:24] < 4'd8) begin
+        lock_word = i;
+      end
+    end
+    if (lock_word < 0) begin
+      $fatal(1, "stimulus never locks the slot counter");
+    end
+    log_file = $fopen(log_name, "w");
+
+    repeat (4) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+
+    // configuration, one write per cycle
+    position = 0;
+    forever begin
+      if (position + 1 >= config_length) begin
+        $fatal(1, "config.memh ends without its terminator");
+      end
+      if (config_words[position] == 32'hFFFFFFFF && config_words[position + 1] == 32'hFFFFFFFF) begin
+        break;
+      end
+      @(negedge clk);
+      apply_write(config_words[position], config_words[position + 1]);
+      position += 2;
+    end
+    repeat (40) @(posedge clk);
+
+    @(negedge clk);
+    start_cycle = cycle + 1;
+    lock_cycle = start_cycle + lock_word;
+    $display("stimulus: %0d words, lock word %0d, %0d idle cycles", stimulus_length, lock_word, idle_cycles);
+    wait (cycle == lock_cycle + stimulus_length - lock_word + idle_cycles + 4);
+    $fclose(log_file);
+    log_file = 0;
+    $finish;
+  end
+
+endmodule
