@@ -8,7 +8,7 @@ from dataclasses import dataclass, field, replace
 import numpy as np
 
 from model.mikulov_model import (
-    CONTEXT_COUNT, REG_DISCARD_COUNT, REG_DROPPED, REG_GAP_COUNT, REG_INDEX_OFFSET,
+    CONTEXT_COUNT, REG_DISCARD_COUNT, REG_DROPPED, REG_GAP_COUNT, REG_INDEX_OFFSET, REG_LATE_COUNT,
     REG_OVERRUN_HI, REG_OVERRUN_LO, REG_READ_INDEX, REG_RESYNC_COUNT, REG_WEIGHT,
     BackEndTiming, Config, FrontEnd, run_back_end, split_word,
 )
@@ -23,10 +23,10 @@ DATA_SEED = 7
 
 # back-end latencies tried: outputs that differ between them are decided by back-end timing
 TIMINGS = (
-    BackEndTiming(0, 2, 0),
-    BackEndTiming(1, 3, 1),
-    BackEndTiming(2, 5, 2),
-    BackEndTiming(3, 8, 4),
+    BackEndTiming(0, 2, 1, 0),
+    BackEndTiming(1, 3, 2, 1),
+    BackEndTiming(2, 5, 3, 2),
+    BackEndTiming(3, 8, 3, 4),
 )
 
 RATE_OFFSET = 1.25e-3
@@ -185,7 +185,7 @@ def back_end_outputs(front, config, stimulus_end, active_changes=()):
     inside = []
     for result in results:
         stream = []
-        for k, value, heads, cycles in result.outputs:
+        for k, value, heads, cycles, _ in result.outputs:
             if max(cycles) >= stimulus_end:
                 break
             stream.append((k, value))
@@ -243,7 +243,7 @@ def write_pairs(folder, name, pairs, comments=(), width=2):
     write_file(folder, name, lines, comments)
 
 
-def final_pairs(case, config, front, stimulus_end, extra=()):
+def final_pairs(case, config, front, stimulus_end, results, extra=()):
     """Status registers after the last stimulus word and the idle cycles."""
     check = stimulus_end + IDLE_CYCLES
     pairs = []
@@ -262,6 +262,11 @@ def final_pairs(case, config, front, stimulus_end, extra=()):
               "The value below is the count after exactly 2000 idle cycles; a later read sees one more per cycle.",
               (REG_GAP_COUNT, front.gap_count_at[check - 1]),
               (REG_RESYNC_COUNT, front.counters["resync"])]
+    late = {result.late for result in results}
+    if len(late) == 1:
+        pairs.append((REG_LATE_COUNT, late.pop()))
+    else:
+        pairs.append("LATE_COUNT depends on back-end timing, not listed")
     pairs += list(extra)
     return pairs
 
@@ -290,7 +295,7 @@ def write_set(case, config, front, words, signals, data, midrun=(), extra_final=
                    ["words of this antenna's dumps inside the stimulus, in dump order, dropped ones included"])
 
     # status
-    pairs = final_pairs(case, config, front, stimulus_end, extra_final)
+    pairs = final_pairs(case, config, front, stimulus_end, results, extra_final)
     write_pairs(folder, "final.memh", pairs)
 
     # description

@@ -23,6 +23,7 @@ REG_DISCARD_COUNT = 0x088
 REG_GAP_COUNT = 0x08C
 REG_LOST_COUNT = 0x090
 REG_RESYNC_COUNT = 0x094
+REG_LATE_COUNT = 0x098
 REG_OVERRUN_LO = 0x0A0
 REG_OVERRUN_HI = 0x0A4
 REG_WEIGHT = 0x0C0
@@ -170,10 +171,16 @@ PIPELINE_FIELDS = (
 )
 
 
-def loop_update(error, integ, nominal, kp, ki):
+SYMBOL_FREQ_MIN = 0x010000
+SYMBOL_FREQ_MAX = 0x400000
+
+
+def loop_update(error, integ, nominal, kp, ki, clamp=False):
     integ = saturate(integ + (error >> ki), 24)
-    freq = (nominal + integ + (error >> kp)) & PHASE_MASK
-    return freq, integ
+    total = nominal + integ + (error >> kp)
+    if clamp:
+        return min(SYMBOL_FREQ_MAX, max(SYMBOL_FREQ_MIN, total)), integ
+    return total & PHASE_MASK, integ
 
 
 def engine_compute(snapshot, integs, config):
@@ -191,7 +198,7 @@ def engine_compute(snapshot, integs, config):
     new_integs = []
     for loop in range(3):
         freq, integ = loop_update(errors[loop], integs[loop], nominals[loop],
-                                  config.gain(2 * loop), config.gain(2 * loop + 1))
+                                  config.gain(2 * loop), config.gain(2 * loop + 1), clamp=loop == 2)
         freqs.append(freq)
         new_integs.append(integ)
     return tuple(freqs), tuple(new_integs), errors
@@ -243,6 +250,7 @@ class FrontEndResult:
     overrun: list
     dropped: int
     slots: list
+    bubbles: list          # (cycle, antenna) of bubble slots
     final_contexts: list
     gap_count_at: dict
 
@@ -282,6 +290,9 @@ class FrontEnd:
         counter = (words[0] >> 24) & 0xF
         slip_run = 0
         discard_count = gap_count = resync_count = 0
+        last_entry = [-CONTEXT_COUNT] * CONTEXT_COUNT
+        bubbles = []
+        self.window_restart = [False] * CONTEXT_COUNT
 
         # stage registers: S0 result for S1, S1 results for S8
         s0_stage = None
@@ -383,10 +394,11 @@ class FrontEnd:
             word = words[cycle] if cycle < stimulus_end else 0
             valid = (word >> 28) & 1
             tag = (word >> 24) & 0xF
-            accepted = bool(valid) and tag == counter
+            bubble = cycle - last_entry[counter] < CONTEXT_COUNT
+            accepted = bool(valid) and tag == counter and not bubble
             if valid and not accepted:
                 discard_count = min(0xFFFF, discard_count + 1)
-            if not accepted:
+            if not accepted and not bubble:
                 gap_count = min(0xFFFF, gap_count + 1)
             next_counter = (counter + 1) % CONTEXT_COUNT
             if valid and tag < CONTEXT_COUNT:
@@ -403,7 +415,11 @@ class FrontEnd:
                 sample_q = wrap_signed(word, 12)
             else:
                 sample_i = sample_q = 0
-            s0_stage = (cycle, counter, accepted, sample_i, sample_q)
+            if bubble:
+                bubbles.append((cycle, counter))
+            else:
+                s0_stage = (cycle, counter, accepted, sample_i, sample_q)
+                last_entry[counter] = cycle
             counter = next_counter
 
             # edge that ends the cycle
@@ -433,6 +449,8 @@ class FrontEnd:
                     dropped &= ~data & 0xFF
                 else:
                     config.apply_write(address, data)
+                if address == REG_SHIFTS:
+                    self.window_restart = [True] * CONTEXT_COUNT
                 midrun_position += 1
             if cycle in gap_count_marks:
                 gap_count_at[cycle] = gap_count
@@ -441,7 +459,7 @@ class FrontEnd:
             cycles=total_cycles, dumps=dumps, fifo_writes=fifo_writes,
             engine_updates=engine_updates, weight_writes=weight_writes, drops=drops,
             counters={"discard": discard_count, "gap": gap_count, "resync": resync_count},
-            overrun=overrun, dropped=dropped, slots=slots,
+            overrun=overrun, dropped=dropped, slots=slots, bubbles=bubbles,
             final_contexts=[c.fields() for c in contexts], gap_count_at=gap_count_at,
         )
 
@@ -506,9 +524,13 @@ class FrontEnd:
                              symbol_count=(context.symbol_count + 1) & 0xFFFF)
 
             # moments
-            sum_abs = context.sum_abs + abs(soft)
-            sum_sq = context.sum_sq + soft * soft
-            window_count = context.window_count + 1
+            if self.window_restart[antenna]:
+                sum_abs = sum_sq = window_count = 0
+            else:
+                sum_abs, sum_sq, window_count = context.sum_abs, context.sum_sq, context.window_count
+            sum_abs += abs(soft)
+            sum_sq += soft * soft
+            window_count += 1
             if window_count == 1 << config.effective_mom_log2:
                 writeback["moment_snapshot"] = (sum_abs, sum_sq)
                 writeback["moment_toggle"] = context.moment_toggle ^ 1
@@ -516,6 +538,9 @@ class FrontEnd:
             writeback.update(sum_abs=sum_abs, sum_sq=sum_sq, window_count=window_count)
         else:
             writeback.update(prompt_i=prompt_i, prompt_q=prompt_q, early=early, late=late)
+            if self.window_restart[antenna]:
+                writeback.update(sum_abs=0, sum_sq=0, window_count=0)
+        self.window_restart[antenna] = False
 
         # gap count and timeout
         if accepted:
@@ -534,103 +559,114 @@ class FrontEnd:
 
 @dataclass
 class BackEndTiming:
-    """Latencies of the FIFO side, in cycles after the S8 cycle of a write."""
-    filter_delay: int = 1
-    read_delay: int = 3
-    drop_delay: int = 1
+    """Back-end latencies that the specification leaves to the RTL, in cycles."""
+    write_delay: int = 1     # S8 cycle to the FIFO write (filter decision)
+    read_delay: int = 3      # FIFO write to the word's earliest head-valid cycle
+    refill_delay: int = 2    # pop to the next head-valid cycle (at most 3)
+    drop_delay: int = 1      # S8 cycle of the dropping slot to the antenna leaving the active set
 
 
 @dataclass
 class BackEndResult:
-    outputs: list        # (k, result, contributing antennas, S0 cycles of the words)
+    outputs: list        # (k, result, contributing antennas, S0 cycles of the words, cycle)
+    late: int
     lost: int
     read_index: int
+    read_index_at: list  # (cycle, k) whenever k changes
     written: list        # per antenna, words accepted into the FIFO
     refused: list        # per antenna, (word, reason)
-    lost_indices: list
-    first_output_cycle: int
 
 
-def run_back_end(front, config, timing=BackEndTiming(), cycles=None, active_changes=()):
-    """Data flow of the FIFOs, alignment and combiner with sym_ready held high.
+def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
+    """FIFOs, alignment and combiner with sym_ready held high (the buffer always has room).
 
-    The timing parameters stand for back-end latencies that the specification leaves
-    to the RTL; results that change with them are decided by back-end timing.
+    Results that change with the timing parameters are decided by back-end timing.
     """
-    total = cycles if cycles is not None else front.cycles
-    writes = deque(sorted(front.fifo_writes, key=lambda w: (w[0], w[1])))
-    enable = config.ant_enable
-    inactive_at = {}
+    requests = deque(sorted(front.fifo_writes, key=lambda w: w[0]))
+    leave = {}
     for cycle, antenna in front.drops:
-        inactive_at.setdefault(cycle + 1 + timing.drop_delay, []).append(antenna)
+        leave.setdefault(cycle + timing.drop_delay, []).append(antenna)
     for cycle, antenna in active_changes:
-        inactive_at.setdefault(cycle, []).append(antenna)
+        leave.setdefault(cycle, []).append(antenna)
 
-    active = [bool((enable >> a) & 1) for a in range(CONTEXT_COUNT)]
-    fifos = [deque() for _ in range(CONTEXT_COUNT)]
-    in_filter = [deque() for _ in range(CONTEXT_COUNT)]
+    active = [bool((config.ant_enable >> a) & 1) for a in range(CONTEXT_COUNT)]
+    pending = [deque() for _ in range(CONTEXT_COUNT)]    # (write cycle, word, S0 cycle)
+    stored = [deque() for _ in range(CONTEXT_COUNT)]     # (ready cycle, word, S0 cycle)
+    head_free = [0] * CONTEXT_COUNT                      # earliest head-valid cycle after a pop
     last_written = [None] * CONTEXT_COUNT
     written = [[] for _ in range(CONTEXT_COUNT)]
     refused = [[] for _ in range(CONTEXT_COUNT)]
+    restart = True
     k = 0
-    lost = 0
-    lost_indices = []
+    late = lost = 0
     outputs = []
-    first_output_cycle = None
+    read_index_at = []
 
-    for cycle in range(total + 64):
-        for antenna in inactive_at.get(cycle, ()):
-            active[antenna] = False
+    def head_valid(antenna, cycle):
+        queue = stored[antenna]
+        return bool(queue) and max(queue[0][0], head_free[antenna]) <= cycle
 
-        while writes and writes[0][0] <= cycle:
-            s8, antenna, word, s0 = writes.popleft()
-            in_filter[antenna].append((s8 + timing.filter_delay, word, s0))
+    for cycle in range(front.cycles):
+        for antenna in leave.get(cycle, ()):
+            if active[antenna]:
+                active[antenna] = False
+
+        while requests and requests[0][0] <= cycle:
+            s8, antenna, word, s0 = requests.popleft()
+            pending[antenna].append((s8 + timing.write_delay, word, s0))
 
         # write side
         for antenna in range(CONTEXT_COUNT):
-            queue = in_filter[antenna]
+            queue = pending[antenna]
             while queue and queue[0][0] <= cycle:
                 _, word, s0 = queue.popleft()
                 index = (word >> 10) & 0xFFFF
                 if not active[antenna]:
                     refused[antenna].append((word, "inactive"))
-                elif index_behind(index, k):
-                    refused[antenna].append((word, "behind"))
-                elif last_written[antenna] is not None and (
-                        index_behind(index, last_written[antenna]) or index == last_written[antenna]):
-                    refused[antenna].append((word, "repeat"))
-                else:
-                    fifos[antenna].append((cycle + timing.read_delay - timing.filter_delay, word, s0))
-                    last_written[antenna] = index
-                    written[antenna].append(word)
+                    continue
+                if restart:
+                    k = index
+                    restart = False
+                    read_index_at.append((cycle, k))
+                elif index_behind(index, k) or (
+                        last_written[antenna] is not None
+                        and (index_behind(index, last_written[antenna]) or index == last_written[antenna])):
+                    refused[antenna].append((word, "late"))
+                    late = min(0xFFFF, late + 1)
+                    continue
+                stored[antenna].append((cycle + timing.read_delay, word, s0))
+                last_written[antenna] = index
+                written[antenna].append(word)
             if not active[antenna]:
-                fifos[antenna].clear()
+                stored[antenna].clear()
+                pending[antenna].clear()
                 last_written[antenna] = None
 
-        # alignment
         members = [a for a in range(CONTEXT_COUNT) if active[a]]
         if not members:
+            restart = True
             continue
-        ready = all(fifos[a] and fifos[a][0][0] <= cycle for a in members)
-        if ready:
-            heads = [a for a in members if ((fifos[a][0][1] >> 10) & 0xFFFF) == k]
-            if heads:
-                entries = [fifos[a].popleft() for a in heads]
-                result = combine([e[1] for e in entries], config.comb_shift)
-                outputs.append((k, result, tuple(heads), tuple(e[2] for e in entries)))
-                if first_output_cycle is None:
-                    first_output_cycle = cycle
-            k = (k + 1) & 0xFFFF
-            continue
-        level = max(len(fifos[a]) + len(in_filter[a]) for a in members)
-        if level >= FIFO_LIMIT:
-            for a in members:
-                if fifos[a] and ((fifos[a][0][1] >> 10) & 0xFFFF) == k:
-                    fifos[a].popleft()
-            lost_indices.append(k)
-            lost = min(0xFFFF, lost + 1)
-            k = (k + 1) & 0xFFFF
 
-    return BackEndResult(outputs=outputs, lost=lost, read_index=k, written=written,
-                         refused=refused, lost_indices=lost_indices,
-                         first_output_cycle=first_output_cycle)
+        # alignment
+        pressure = any(len(stored[a]) + len(pending[a]) >= FIFO_LIMIT for a in members)
+        act = True
+        for a in members:
+            valid = head_valid(a, cycle)
+            empty = not stored[a] and not pending[a]
+            if not valid and not (empty and pressure):
+                act = False
+                break
+        if not act:
+            continue
+        heads = [a for a in members if stored[a] and ((stored[a][0][1] >> 10) & 0xFFFF) == k]
+        if heads:
+            entries = [stored[a].popleft() for a in heads]
+            for a in heads:
+                head_free[a] = cycle + timing.refill_delay
+            result = combine([entry[1] for entry in entries], config.comb_shift)
+            outputs.append((k, result, tuple(heads), tuple(entry[2] for entry in entries), cycle))
+        k = (k + 1) & 0xFFFF
+        read_index_at.append((cycle, k))
+
+    return BackEndResult(outputs=outputs, late=late, lost=lost, read_index=k,
+                         read_index_at=read_index_at, written=written, refused=refused)
