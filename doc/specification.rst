@@ -301,7 +301,8 @@ the context fields as read in S1:
    handled as in *Dumps and the loop engine*. ``previous_sign`` takes
    ``PI < 0``.
 7. Moments (on a dump). ``sum_abs += |soft|``, ``sum_sq += soft^2``, window
-   count += 1. When the new count equals 2^MOM_LOG2, the moment snapshot takes
+   count += 1. When the new count equals 2^MOM_LOG2 (compared in 9 bits, as
+   the count reaches 256 at MOM_LOG2 = 8), the moment snapshot takes
    the new sums, the moment toggle flips, and sums and count restart at 0. A
    write to SHIFTS restarts every antenna's window: at each antenna's next
    slot the sums and count restart at 0 without a snapshot, and that slot's
@@ -401,7 +402,8 @@ its own write port, one antenna per cycle in turn:
 * engine fields: each frequency word takes its NOMINAL register, integrators
   0; the engine queue is empty;
 * estimator: weights take 16, each seen bit takes its moment toggle, and the
-  pointer rests at 0;
+  pointer rests at 0, so the estimator's first comparison, in the cycle in
+  which the counter locks, is of antenna 0;
 * the per-antenna gap counters are 0 and DROPPED keeps its value.
 
 The lock rule (two full sweep rounds since the counter became unlocked and

@@ -357,28 +357,27 @@ class FrontEnd:
                 engine_updates.append(engine_job)
                 engine_job = None
 
-            # estimator, from the cycle after the lock cycle
-            if cycle >= 1:
-                if estimator_job is None:
-                    context = contexts[pointer]
-                    if context.moment_toggle != seen[pointer]:
-                        seen[pointer] ^= 1
-                        sum_abs, sum_sq = context.moment_snapshot
-                        log2 = config.effective_mom_log2
-                        weight = estimator_weight(sum_abs, sum_sq, log2, config.weight_shift)
-                        mean = sum_abs >> log2
-                        estimator_job = {
-                            "start": cycle, "write": cycle + self.estimator_cycles - 1,
-                            "antenna": pointer, "weight": weight, "mean": mean,
-                            "variance": max(1, (sum_sq >> log2) - mean * mean),
-                        }
-                    else:
-                        pointer = (pointer + 1) % CONTEXT_COUNT
-                if estimator_job is not None and estimator_job["write"] == cycle:
-                    edge_writes.append(("weight", estimator_job))
-                    weight_writes.append(estimator_job)
-                    estimator_job = None
+            # estimator
+            if estimator_job is None:
+                context = contexts[pointer]
+                if context.moment_toggle != seen[pointer]:
+                    seen[pointer] ^= 1
+                    sum_abs, sum_sq = context.moment_snapshot
+                    log2 = config.effective_mom_log2
+                    weight = estimator_weight(sum_abs, sum_sq, log2, config.weight_shift)
+                    mean = sum_abs >> log2
+                    estimator_job = {
+                        "start": cycle, "write": cycle + self.estimator_cycles - 1,
+                        "antenna": pointer, "weight": weight, "mean": mean,
+                        "variance": max(1, (sum_sq >> log2) - mean * mean),
+                    }
+                else:
                     pointer = (pointer + 1) % CONTEXT_COUNT
+            if estimator_job is not None and estimator_job["write"] == cycle:
+                edge_writes.append(("weight", estimator_job))
+                weight_writes.append(estimator_job)
+                estimator_job = None
+                pointer = (pointer + 1) % CONTEXT_COUNT
 
             # S1: context read and the per-sample arithmetic
             if s0_stage is not None:
