@@ -50,7 +50,8 @@ class CaseSet:
     loop_gains: int = 0x806060
     shifts: tuple = (4, 3, 5, 9)
     seed: int = 1
-    notes: list = field(default_factory=list)
+    settle: int = SETTLE_SYMBOLS
+    stops: dict = field(default_factory=dict)   # antenna: stimulus word from which it is silent
 
 
 def workload_set():
@@ -117,7 +118,7 @@ def round_robin(streams, cycles):
     return words
 
 
-def measure_lock(case, signals, data, front, stimulus_end):
+def measure_lock(case, signals, data, front, stimulus_end, settle=SETTLE_SYMBOLS):
     """Symbol error rate and loop errors per antenna after the settling time."""
     values, first = data
     rows = []
@@ -126,9 +127,9 @@ def measure_lock(case, signals, data, front, stimulus_end):
         errors = count = 0
         timing, carrier = [], []
         for dump in front.dumps:
-            if dump["antenna"] != a or dump["count"] < SETTLE_SYMBOLS:
+            if dump["antenna"] != a or dump["count"] < settle:
                 continue
-            if dump["cycle"] >= stimulus_end:
+            if dump["cycle"] >= min(stimulus_end, case.stops.get(a, stimulus_end)):
                 continue
             symbol = dump["count"] - signal.delay
             bit = -1 if dump["soft"] < 0 else 1
@@ -155,7 +156,7 @@ def simulate(case, words=None, midrun=()):
     data, streams = make_streams(case, signals)
     if words is None:
         words = round_robin(streams, case.cycles)
-    marks = (len(words) + IDLE_CYCLES - 1,)
+    marks = (len(words) - 1, len(words) + IDLE_CYCLES - 1)
     front = FrontEnd(replace(config, index_offset=list(config.index_offset))).run(
         words, extra_cycles=IDLE_CYCLES + FINAL_WINDOW, midrun=midrun, gap_count_marks=marks)
     return config, signals, data, words, front
@@ -262,11 +263,32 @@ def final_pairs(case, config, front, stimulus_end, results, extra=()):
               "The value below is the count after exactly 2000 idle cycles; a later read sees one more per cycle.",
               (REG_GAP_COUNT, front.gap_count_at[check - 1]),
               (REG_RESYNC_COUNT, front.counters["resync"])]
-    late = {result.late for result in results}
-    if len(late) == 1:
+    # back-end registers: listed only where every back-end timing gives one stable value
+    late = set()
+    index = set()
+    for result in results:
+        late.add(stable_value([(c, n + 1) for n, c in enumerate(result.late_at)], check, FINAL_WINDOW)
+                 if result.late_at else 0)
+        index.add(stable_value(result.read_index_at, check, FINAL_WINDOW))
+    if len(late) == 1 and None not in late:
         pairs.append((REG_LATE_COUNT, late.pop()))
     else:
-        pairs.append("LATE_COUNT depends on back-end timing, not listed")
+        pairs.append("LATE_COUNT still changes at the check or depends on back-end timing, not listed")
+    if len(index) == 1 and None not in index:
+        pairs.append((REG_READ_INDEX, index.pop()))
+    else:
+        pairs.append("READ_INDEX still changes at the check or depends on back-end timing, not listed")
+    dropped = 0
+    for cycle, antenna in front.drops:
+        if cycle < check:
+            dropped |= 1 << antenna
+        elif cycle <= check + FINAL_WINDOW:
+            dropped = None
+            break
+    if dropped is None:
+        pairs.append("DROPPED changes within the check window, not listed")
+    else:
+        pairs.append((REG_DROPPED, dropped))
     pairs += list(extra)
     return pairs
 
@@ -299,7 +321,7 @@ def write_set(case, config, front, words, signals, data, midrun=(), extra_final=
     write_pairs(folder, "final.memh", pairs)
 
     # description
-    rows = measure_lock(case, signals, data, front, stimulus_end)
+    rows = measure_lock(case, signals, data, front, stimulus_end, case.settle)
     full, shortest = bursts(front)
     symbols = max(d["count"] for d in front.dumps if d["cycle"] < stimulus_end) + 1
     lines = [case.purpose, ""]
@@ -321,13 +343,13 @@ def write_set(case, config, front, words, signals, data, midrun=(), extra_final=
                      f"{case.carrier_offsets[a]} {row['errors']} {row['symbols']} {row['ser']:.4f} "
                      f"{row['timing_rms']:.3f} {row['carrier_rms']:.3f}")
     lines.append("")
-    lines.append(f"Symbol errors are counted from symbol {SETTLE_SYMBOLS} of each antenna to the end of the "
-                 "stimulus. Delay and boundary are in symbols and samples, rate_offset is the symbol rate "
+    lines.append(f"Symbol errors are counted from symbol {case.settle} of each antenna to the end of its "
+                 "samples. Delay and boundary are in symbols and samples, rate_offset is the symbol rate "
                  "above 1/8 of the sample rate, carrier_offset is in NCO units above CARRIER_NOMINAL, "
                  "timing_rms in samples and carrier_rms in radians.")
-    combined_errors = combined_symbol_errors(stream, data)
+    combined_errors = combined_symbol_errors(stream, data, case.settle)
     lines.append(f"Combined symbols with the wrong sign: {combined_errors[0]} of {combined_errors[1]} "
-                 f"(from index {SETTLE_SYMBOLS}).")
+                 f"(from index {case.settle}).")
     if not agreed:
         lines.append("Back-end timing decides part of the stream: expected.memh holds only the part that "
                      "every back-end latency gives; check the rest against the fifo files.")
@@ -337,11 +359,11 @@ def write_set(case, config, front, words, signals, data, midrun=(), extra_final=
     return results, stream, rows
 
 
-def combined_symbol_errors(stream, data):
+def combined_symbol_errors(stream, data, settle):
     values, first = data
     errors = count = 0
     for k, value in stream:
-        if k < SETTLE_SYMBOLS or k >= 0x8000:
+        if k < settle or k >= 0x8000:
             continue
         count += 1
         errors += (-1 if value < 0 else 1) != values[k - first]
@@ -374,11 +396,157 @@ def generate_workload():
     write_set(case, config, front, words, signals, data)
 
 
+# tags set: events by round (antenna sample number)
+REPLACED_ROUND = 900
+RANGE_ROUND = 1100
+MISSING_ROUND = 1300
+REPEAT_ROUND = 1600
+SKIP_ROUND = 1900
+
+
+def tag_words(streams, rounds):
+    """Round-robin words with the front-end faults of the tags set."""
+    words = []
+
+    def sample(antenna, m, tag=None, valid=1):
+        return sample_word(valid, antenna if tag is None else tag,
+                           streams[antenna][0][m], streams[antenna][1][m])
+
+    for m in range(rounds):
+        row = [sample(a, m) for a in range(CONTEXT_COUNT)]
+        if m == REPLACED_ROUND:
+            row[4] = row[3]
+        elif m == RANGE_ROUND:
+            row[1] = sample_word(1, 9, 0x5A5, -0x2A3)
+            row[6] = sample_word(1, 15, -0x7FF, 0x7FF)
+        elif MISSING_ROUND <= m < MISSING_ROUND + 8:
+            row[3] = sample_word(0, 3, 0, 0)
+        elif m == REPEAT_ROUND:
+            row.insert(4, row[3])
+        elif m == SKIP_ROUND:
+            del row[5]
+        words += row
+    return words
+
+
+def generate_tags():
+    case = workload_set()
+    case.name = "tags"
+    case.settle = 150
+    case.purpose = (
+        "Workload signals over about 300 symbols with front-end faults: in sample round "
+        f"{REPLACED_ROUND} antenna 3's word is sent again in place of antenna 4's (tags 2, 3, 3, 5); "
+        f"in round {RANGE_ROUND} tags 9 and 15 replace antennas 1 and 6; antenna 3's samples are "
+        f"missing (smp_valid low) in rounds {MISSING_ROUND} to {MISSING_ROUND + 7}; in round "
+        f"{REPEAT_ROUND} antenna 3's word is repeated and the rest follow one cycle late "
+        "(tags 2, 3, 3, 4, 5, 6, 7, 0, 1, the specification's resynchronization example, with one "
+        f"bubble); in round {SKIP_ROUND} antenna 5's word is left out (tags 4, 6, 7, 0, 1, 2), so "
+        "the counter resynchronizes ahead and skips antenna 1 once. Round m starts with "
+        "antenna 0's sample m.")
+    case.cycles = 19600
+    case.seed = 21
+    config = make_config(case)
+    signals = make_signals(case)
+    data, streams = make_streams(case, signals)
+    words = tag_words(streams, case.cycles // CONTEXT_COUNT)
+    config, signals, data, words, front = simulate(case, words=words)
+    notes = [f"Bubbles (cycle, antenna) from the lock cycle: {front.bubbles}.",
+             f"Counts: DISCARD_COUNT {front.counters['discard']}, RESYNC_COUNT "
+             f"{front.counters['resync']}, gaps inside the stimulus "
+             f"{front.gap_count_at.get(len(words) - 1, 'n/a')}."]
+    write_set(case, config, front, words, signals, data, notes=notes)
+
+
+def midrun_cycle(front, antenna, after_cycle, margin_before=24, margin_after=40):
+    """Stimulus word for a register write: 24 cycles after a dump of the antenna, 40 before its next.
+
+    The write lands up to 20 cycles after the word, so it always falls between the earlier
+    dump's write-back and the later dump's context read.
+    """
+    dumps = [d["cycle"] for d in front.dumps if d["antenna"] == antenna and d["cycle"] >= after_cycle]
+    for previous, following in zip(dumps, dumps[1:]):
+        cycle = previous + margin_before
+        if cycle + margin_after <= following:
+            return cycle
+    raise ValueError("no room for the register write")
+
+
+def generate_lag():
+    case = workload_set()
+    case.name = "lag"
+    lag = 256
+    case.offsets = [-d for d in case.delays]
+    case.offsets[7] -= lag
+    case.cycles = 48000
+    case.seed = 31
+    case.purpose = (
+        f"Workload signals with antenna 7's INDEX_OFFSET {lag} below its delay, so antenna 7 "
+        f"delivers every index {lag} symbols after the others. The other FIFOs fill until the array "
+        "is under pressure, and from then on they combine without antenna 7, whose words all arrive "
+        "behind k and are dropped (LATE_COUNT). midrun.memh then lowers antenna 2's INDEX_OFFSET "
+        "by 1, so antenna 2 repeats one index, which is dropped, and from then on contributes its "
+        "next symbol under each index.")
+    config, signals, data, words, front = simulate(case)
+    cycle = midrun_cycle(front, 2, 30000)
+    offset = (case.offsets[2] - 1) & 0xFFFF
+    address = REG_INDEX_OFFSET + 4 * 2
+    midrun = [(cycle, address, offset)]
+
+    # the write may land anywhere in the bench's latency window
+    results = []
+    for landing in (0, 20):
+        probe = simulate(case, midrun=[(cycle + landing, address, offset)])
+        results.append([d["word"] for d in probe[4].dumps])
+    if results[0] != results[1]:
+        raise ValueError("midrun write is not clear of antenna 2's dumps")
+    config, signals, data, words, front = simulate(case, midrun=[(cycle + 10, address, offset)])
+    notes = [f"midrun.memh writes INDEX_OFFSET[2] = {case.offsets[2] - 1} at stimulus word {cycle}; "
+             "the model gives the same result for a write landing anywhere up to 20 cycles later."]
+    write_set(case, config, front, words, signals, data, midrun=midrun, notes=notes)
+
+
+def generate_timeout():
+    case = workload_set()
+    case.name = "timeout"
+    case.settle = 150
+    case.delays = [12, 40, 0, 27, 5, 33, 19, 8]
+    case.timeout = 64
+    case.cycles = 19600
+    case.seed = 41
+    stop_symbol = 150
+    config = make_config(case)
+    signals = make_signals(case)
+    data, streams = make_streams(case, signals)
+    base = round_robin(streams, case.cycles)
+
+    # shift the stop by whole samples until no back-end latency moves the drop's effect
+    for shift in range(0, 64):
+        stop = (stop_symbol * 8 + shift) * CONTEXT_COUNT
+        words = [w if (n % CONTEXT_COUNT != 2 or n < stop) else sample_word(0, 2, 0, 0)
+                 for n, w in enumerate(base)]
+        config, signals, data, words, front = simulate(case, words=words)
+        results, stream, agreed = back_end_outputs(front, config, len(words))
+        if agreed:
+            break
+    else:
+        raise ValueError("no stop time gives a timing-independent stream")
+    case.stops = {2: stop}
+    case.purpose = (
+        f"Workload signals with TIMEOUT = {case.timeout}. Antenna 2 (delay 0, so its FIFO holds "
+        "about 40 words) stops delivering: smp_valid is low in its slots from stimulus word "
+        f"{stop} on (its sample {stop // CONTEXT_COUNT}). After {case.timeout} gap slots it is dropped, "
+        "its FIFO is emptied and the other seven antennas go on alone. At the end of the stimulus "
+        "every antenna times out, so DROPPED reads 0xFF at the check.")
+    drop = [(c, a) for c, a in front.drops if a == 2]
+    notes = [f"Antenna 2 drops in cycle {drop[0][0]} (S8 of its slot) counted from the lock cycle."]
+    write_set(case, config, front, words, signals, data, notes=notes)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gains", type=lambda v: int(v, 16), default=None,
                         help="measure the workload's lock with these LOOP_GAINS and write nothing")
-    parser.add_argument("sets", nargs="*", default=["workload"])
+    parser.add_argument("sets", nargs="*", default=list(GENERATORS))
     args = parser.parse_args()
     if args.gains is not None:
         case = workload_set()
@@ -393,7 +561,12 @@ def main():
         GENERATORS[name]()
 
 
-GENERATORS = {"workload": generate_workload}
+GENERATORS = {
+    "workload": generate_workload,
+    "tags": generate_tags,
+    "lag": generate_lag,
+    "timeout": generate_timeout,
+}
 
 
 if __name__ == "__main__":

@@ -569,6 +569,7 @@ class BackEndTiming:
 class BackEndResult:
     outputs: list        # (k, result, contributing antennas, S0 cycles of the words, cycle)
     late: int
+    late_at: list        # cycle of every word dropped for its index
     lost: int
     read_index: int
     read_index_at: list  # (cycle, k) whenever k changes
@@ -600,6 +601,7 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
     late = lost = 0
     outputs = []
     read_index_at = []
+    late_at = []
 
     def head_valid(antenna, cycle):
         queue = stored[antenna]
@@ -632,6 +634,7 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
                         and (index_behind(index, last_written[antenna]) or index == last_written[antenna])):
                     refused[antenna].append((word, "late"))
                     late = min(0xFFFF, late + 1)
+                    late_at.append(cycle)
                     continue
                 stored[antenna].append((cycle + timing.read_delay, word, s0))
                 last_written[antenna] = index
@@ -667,5 +670,5 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
         k = (k + 1) & 0xFFFF
         read_index_at.append((cycle, k))
 
-    return BackEndResult(outputs=outputs, late=late, lost=lost, read_index=k,
+    return BackEndResult(outputs=outputs, late=late, late_at=late_at, lost=lost, read_index=k,
                          read_index_at=read_index_at, written=written, refused=refused)
