@@ -1,0 +1,107 @@
+// Read index k, its restart, and the per-cycle combine, skip or discard.
+// The alignment acts only when every active FIFO is settled and ready: its
+// head is valid, or under pressure it is empty with no write pending. The
+// write filter keeps every stored index at or past k, so comparing the heads
+// with k for equality is enough here and keeps the path to the pops and the
+// next port B reads short. The full serial-number order is checked by an
+// assertion only. While restarting, the first word written loads k.
+module alignment #(
+    parameter int CONTEXT_COUNT = 8
+) (
+    input  logic                           clk,
+    input  logic                           rst_n,
+
+    input  logic                           cfg_run,
+    input  logic [CONTEXT_COUNT-1:0]       cfg_active,
+    input  logic                           sts_locked,
+    input  logic                           bist_hold,
+
+    input  logic [CONTEXT_COUNT-1:0]       head_valid,
+    input  logic [CONTEXT_COUNT-1:0][31:0] head_word,
+    input  logic [CONTEXT_COUNT-1:0]       fifo_empty,
+    input  logic [CONTEXT_COUNT-1:0]       fifo_full,
+    input  logic                           room,
+    input  logic                           restart_load,
+    input  logic [15:0]                    restart_index,
+
+    output logic [CONTEXT_COUNT-1:0]       pop,
+    output logic                           combine,
+    output logic [CONTEXT_COUNT-1:0]       combine_mask,
+    output logic [15:0]                    read_index,
+    output logic                           restart,
+
+    output logic                           ev_lost,
+    output logic [15:0]                    sts_read_index
+);
+
+    logic enable;
+    logic pressure;
+    logic [CONTEXT_COUNT-1:0] equal;
+    logic [CONTEXT_COUNT-1:0] ready;
+    logic any_equal;
+    logic act;
+    logic skip;
+    logic discard;
+    logic advance;
+
+    assign enable = cfg_run & !bist_hold & !restart;
+    assign pressure = |(cfg_active & fifo_full);
+
+    // Heads against k
+    for (genvar a = 0; a < CONTEXT_COUNT; a++) begin : g_compare
+        assign equal[a] = cfg_active[a] & head_valid[a] & (head_word[a][25:10] == read_index);
+        assign ready[a] = !cfg_active[a] | head_valid[a] | (pressure & fifo_empty[a]);
+    end
+
+    // Decision
+    assign any_equal = |equal;
+    assign act = enable & (|cfg_active) & (&ready);
+    assign combine = act & room & any_equal;
+    assign skip = act & room & !any_equal;
+    assign discard = act & !room & pressure;
+    assign advance = combine | skip | discard;
+    assign pop = equal & {CONTEXT_COUNT{combine | discard}};
+    assign combine_mask = equal & {CONTEXT_COUNT{combine}};
+
+    // Read index and restart flag
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_index <= 16'd0;
+            restart <= 1'b1;
+            ev_lost <= 1'b0;
+        end else begin
+            if (!cfg_run) begin
+                read_index <= 16'd0;
+            end else if (restart_load) begin
+                read_index <= restart_index;
+            end else if (advance) begin
+                read_index <= read_index + 16'd1;
+            end
+
+            if (!cfg_run || !sts_locked || bist_hold || cfg_active == '0) begin
+                restart <= 1'b1;
+            end else if (restart_load) begin
+                restart <= 1'b0;
+            end
+
+            ev_lost <= discard;
+        end
+    end
+
+    assign sts_read_index = read_index;
+
+    // No FIFO head may be behind k.
+    function automatic logic behind(input logic [15:0] index, input logic [15:0] reference);
+        behind = 16'(index - reference) >= 16'h8000;
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            for (int a = 0; a < CONTEXT_COUNT; a++) begin
+                assert (!(cfg_active[a] && head_valid[a] && behind(head_word[a][25:10], read_index)))
+                    else $error("alignment: FIFO %0d head index %0d is behind k = %0d", a, head_word[a][25:10], read_index);
+            end
+        end
+    end
+
+endmodule

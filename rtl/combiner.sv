@@ -1,0 +1,129 @@
+// Weighted sum of the popped soft symbols for one read index.
+// The heads are registered with the pop mask, then three stages follow:
+// products with the first adder level, the rest of the adder tree, and
+// rounding by COMB_SHIFT with saturation to 16 bits. A result leaves four
+// cycles after its pop.
+module combiner #(
+    parameter int CONTEXT_COUNT = 8
+) (
+    input  logic                           clk,
+    input  logic                           rst_n,
+
+    input  logic [1:0]                     cfg_comb_shift,
+    input  logic                           flush,
+
+    input  logic                           combine,
+    input  logic [CONTEXT_COUNT-1:0]       combine_mask,
+    input  logic [15:0]                    combine_index,
+    input  logic [CONTEXT_COUNT-1:0][31:0] head_word,
+
+    output logic                           result_valid,
+    output logic [15:0]                    result_index,
+    output logic [15:0]                    result_data
+);
+
+    localparam int PAIR_COUNT = (CONTEXT_COUNT + 1) / 2;
+
+    logic input_valid;
+    logic [15:0] input_index;
+    logic [CONTEXT_COUNT-1:0][5:0] weight;
+    logic [CONTEXT_COUNT-1:0][9:0] symbol;
+
+    logic product_valid;
+    logic [15:0] product_index;
+    logic signed [16:0] pair_sum [PAIR_COUNT];
+
+    logic sum_valid;
+    logic [15:0] sum_index;
+    logic signed [18:0] sum;
+
+    logic signed [16:0] product [CONTEXT_COUNT];
+    logic signed [18:0] tree_sum;
+    logic signed [19:0] biased;
+    logic signed [19:0] shifted;
+    logic [15:0] saturated;
+
+    // Input registers
+    always_ff @(posedge clk) begin
+        input_index <= combine_index;
+        for (int a = 0; a < CONTEXT_COUNT; a++) begin
+            weight[a] <= head_word[a][31:26] & {6{combine_mask[a]}};
+            symbol[a] <= head_word[a][9:0] & {10{combine_mask[a]}};
+        end
+    end
+
+    // Products and first adder level
+    always_comb begin
+        for (int a = 0; a < CONTEXT_COUNT; a++) begin
+            product[a] = 17'($signed({1'b0, weight[a]}) * $signed(symbol[a]));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        product_index <= input_index;
+        for (int j = 0; j < PAIR_COUNT; j++) begin
+            if (2 * j + 1 < CONTEXT_COUNT) begin
+                pair_sum[j] <= product[2 * j] + product[2 * j + 1];
+            end else begin
+                pair_sum[j] <= product[2 * j];
+            end
+        end
+    end
+
+    // Adder tree
+    always_comb begin
+        tree_sum = 19'sd0;
+        for (int j = 0; j < PAIR_COUNT; j++) begin
+            tree_sum = tree_sum + 19'(pair_sum[j]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sum_index <= product_index;
+        sum <= tree_sum;
+    end
+
+    // Rounding and saturation
+    always_comb begin
+        case (cfg_comb_shift)
+            2'd1: biased = 20'(sum) + 20'sd1;
+            2'd2: biased = 20'(sum) + 20'sd2;
+            2'd3: biased = 20'(sum) + 20'sd4;
+            default: biased = 20'(sum);
+        endcase
+        shifted = biased >>> cfg_comb_shift;
+        if (shifted > 20'sd32767) begin
+            saturated = 16'h7FFF;
+        end else if (shifted < -20'sd32768) begin
+            saturated = 16'h8000;
+        end else begin
+            saturated = shifted[15:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        result_index <= sum_index;
+        result_data <= saturated;
+    end
+
+    // Valid pipeline
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+            product_valid <= 1'b0;
+            sum_valid <= 1'b0;
+            result_valid <= 1'b0;
+        end else if (flush) begin
+            input_valid <= 1'b0;
+            product_valid <= 1'b0;
+            sum_valid <= 1'b0;
+            result_valid <= 1'b0;
+        end else begin
+            input_valid <= combine;
+            product_valid <= input_valid;
+            sum_valid <= product_valid;
+            result_valid <= sum_valid;
+        end
+    end
+
+endmodule

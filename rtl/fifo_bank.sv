@@ -1,0 +1,263 @@
+// Per-antenna symbol FIFOs, one two-port SRAM each.
+// A dump's word is filtered in the cycle it arrives and written one cycle
+// later: only while the counter is locked, BIST is off and the antenna is
+// active, and only if its index is at or past k and past the FIFO's last
+// written index, unless the alignment is restarting and this word sets k.
+// Port B keeps the oldest word in a head register: DOUT is captured next to
+// the macro and moved into the head one cycle later, and a pop issues the
+// next read in the same cycle.
+module fifo_bank #(
+    parameter int CONTEXT_COUNT = 8,
+    parameter int ANTENNA_BITS = $clog2(CONTEXT_COUNT),
+    parameter int GROUP_SPLIT = 5
+) (
+    input  logic                           clk,
+    input  logic                           rst_n,
+
+    input  logic                           cfg_run,
+    input  logic [CONTEXT_COUNT-1:0]       cfg_active,
+    input  logic                           sts_locked,
+    input  logic                           bist_hold,
+
+    input  logic                           sym_wr_valid,
+    input  logic [ANTENNA_BITS-1:0]        sym_wr_antenna,
+    input  logic [31:0]                    sym_wr_word,
+
+    input  logic [15:0]                    read_index,
+    input  logic                           restart,
+    input  logic [CONTEXT_COUNT-1:0]       pop,
+
+    output logic [CONTEXT_COUNT-1:0]       head_valid,
+    output logic [CONTEXT_COUNT-1:0][31:0] head_word,
+    output logic [CONTEXT_COUNT-1:0]       fifo_empty,
+    output logic [CONTEXT_COUNT-1:0]       fifo_full,
+    output logic                           restart_load,
+    output logic [15:0]                    restart_index,
+    output logic                           ev_late,
+
+    input  logic                           bist_mode,
+    input  logic                           bist_access,
+    input  logic                           bist_write,
+    input  logic                           bist_port,
+    input  logic                           bist_group,
+    input  logic [7:0]                     bist_address,
+    input  logic                           bist_data,
+    input  logic                           bist_clear,
+    output logic [CONTEXT_COUNT-1:0]       bist_fail_map
+);
+
+    logic [15:0] word_index;
+    logic [15:0] selected_last_index;
+    logic selected_has_written;
+    logic selected_active;
+    logic writable;
+    logic index_allowed;
+    logic order_allowed;
+    logic late;
+
+    logic [CONTEXT_COUNT-1:0] flush;
+    logic [CONTEXT_COUNT-1:0] arriving;
+    logic [CONTEXT_COUNT-1:0] accept;
+    logic [CONTEXT_COUNT-1:0] has_written;
+    logic [CONTEXT_COUNT-1:0][15:0] last_index;
+    logic [31:0] write_data;
+
+    // Serial-number order of 16-bit indices
+    function automatic logic at_or_past(input logic [15:0] index, input logic [15:0] reference);
+        at_or_past = 16'(index - reference) < 16'h8000;
+    endfunction
+
+    function automatic logic past(input logic [15:0] index, input logic [15:0] reference);
+        past = (index != reference) && (16'(index - reference) < 16'h8000);
+    endfunction
+
+    // Write filter
+    assign word_index = sym_wr_word[25:10];
+    assign selected_last_index = last_index[sym_wr_antenna];
+    assign selected_has_written = has_written[sym_wr_antenna];
+    assign selected_active = cfg_active[sym_wr_antenna];
+    assign writable = sym_wr_valid & cfg_run & sts_locked & !bist_hold & selected_active;
+    assign index_allowed = at_or_past(word_index, read_index);
+    assign order_allowed = !selected_has_written | past(word_index, selected_last_index);
+    assign late = writable & !restart & !(index_allowed & order_allowed);
+    assign restart_load = writable & restart;
+    assign restart_index = word_index;
+
+    always_ff @(posedge clk) begin
+        if (sym_wr_valid) begin
+            write_data <= sym_wr_word;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ev_late <= 1'b0;
+        end else begin
+            ev_late <= late;
+        end
+    end
+
+    for (genvar a = 0; a < CONTEXT_COUNT; a++) begin : g_fifo
+        localparam logic GROUP = a >= GROUP_SPLIT;
+
+        logic request;
+        logic written;
+        logic [15:0] last;
+        logic loaded;
+        logic [31:0] head;
+        logic [8:0] write_pointer;
+        logic [8:0] read_pointer;
+        logic [8:0] count;
+        logic unread;
+        logic slot_free;
+        logic issue;
+        logic read_return;
+        logic read_capture;
+        logic [31:0] b_read_data;
+        logic [31:0] a_read_data;
+
+        logic sram_bist_enable;
+        logic sram_bist_a_select;
+        logic sram_bist_b_select;
+        logic sram_bist_write;
+        logic sram_bist_read;
+        logic [7:0] sram_bist_address;
+        logic sram_bist_data;
+
+        assign flush[a] = !cfg_run | bist_hold | !cfg_active[a];
+        assign arriving[a] = sym_wr_valid & (sym_wr_antenna == ANTENNA_BITS'(a));
+        assign accept[a] = arriving[a] & writable & (restart | (index_allowed & order_allowed));
+
+        // Write side
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                request <= 1'b0;
+                write_pointer <= 9'd0;
+                written <= 1'b0;
+                last <= 16'd0;
+            end else if (flush[a]) begin
+                request <= 1'b0;
+                write_pointer <= 9'd0;
+                written <= 1'b0;
+            end else begin
+                request <= accept[a];
+                if (request) begin
+                    write_pointer <= write_pointer + 9'd1;
+                end
+                if (accept[a]) begin
+                    written <= 1'b1;
+                    last <= word_index;
+                end
+            end
+        end
+
+        assign has_written[a] = written;
+        assign last_index[a] = last;
+
+        // Words held, the pending write included from its filter cycle on
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                count <= 9'd0;
+            end else if (flush[a]) begin
+                count <= 9'd0;
+            end else begin
+                count <= count + 9'(accept[a]) - 9'(pop[a]);
+            end
+        end
+
+        assign fifo_empty[a] = (count == 9'd0) & !arriving[a];
+        assign fifo_full[a] = (count + 9'(arriving[a])) >= 9'd255;
+
+        // Read side: one word in flight or in the head at a time
+        assign unread = write_pointer != read_pointer;
+        assign slot_free = !loaded & !read_return & !read_capture;
+        assign issue = unread & !flush[a] & (slot_free | pop[a]);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_pointer <= 9'd0;
+                read_return <= 1'b0;
+                read_capture <= 1'b0;
+                loaded <= 1'b0;
+            end else if (flush[a]) begin
+                read_pointer <= 9'd0;
+                read_return <= 1'b0;
+                read_capture <= 1'b0;
+                loaded <= 1'b0;
+            end else begin
+                if (issue) begin
+                    read_pointer <= read_pointer + 9'd1;
+                end
+                read_return <= issue;
+                read_capture <= read_return;
+                if (read_capture) begin
+                    loaded <= 1'b1;
+                end else if (pop[a]) begin
+                    loaded <= 1'b0;
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (read_capture) begin
+                head <= b_read_data;
+            end
+        end
+
+        assign head_valid[a] = loaded;
+        assign head_word[a] = head;
+
+        sram_2p_256x32 u_ram (
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .a_write       (request & !bist_hold),
+            .a_address     (write_pointer[7:0]),
+            .a_data        (write_data),
+            .b_read        (issue),
+            .b_address     (read_pointer[7:0]),
+            .bist_enable   (sram_bist_enable),
+            .bist_a_select (sram_bist_a_select),
+            .bist_b_select (sram_bist_b_select),
+            .bist_write    (sram_bist_write),
+            .bist_read     (sram_bist_read),
+            .bist_address  (sram_bist_address),
+            .bist_data     (sram_bist_data),
+            .a_read_data   (a_read_data),
+            .b_read_data   (b_read_data)
+        );
+
+        mbist_collar u_collar (
+            .clk                (clk),
+            .rst_n              (rst_n),
+            .bist_mode          (bist_mode),
+            .bist_access        (bist_access),
+            .bist_write         (bist_write),
+            .bist_port          (bist_port),
+            .bist_select        (bist_group == GROUP),
+            .bist_address       (bist_address),
+            .bist_data          (bist_data),
+            .bist_clear         (bist_clear),
+            .sram_bist_enable   (sram_bist_enable),
+            .sram_bist_a_select (sram_bist_a_select),
+            .sram_bist_b_select (sram_bist_b_select),
+            .sram_bist_write    (sram_bist_write),
+            .sram_bist_read     (sram_bist_read),
+            .sram_bist_address  (sram_bist_address),
+            .sram_bist_data     (sram_bist_data),
+            .a_read_data        (a_read_data),
+            .b_read_data        (b_read_data),
+            .fail               (bist_fail_map[a])
+        );
+
+        // The overflow rule keeps every FIFO within its 256 words.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (rst_n) begin
+                assert (count <= 9'd256)
+                    else $error("fifo_bank: FIFO %0d holds %0d words", a, count);
+                assert (!(pop[a] && !loaded))
+                    else $error("fifo_bank: FIFO %0d popped without a head", a);
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,99 @@
+// Two-port 256x32 SRAM with its read-data capture and access checks.
+// Port A writes and port B reads in normal operation, and the BIST collar
+// drives the macro's own BIST pins. Both DOUT buses are captured in flops
+// next to the macro, because read data arrives late in the cycle.
+module sram_2p_256x32 (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        a_write,
+    input  logic [7:0]  a_address,
+    input  logic [31:0] a_data,
+
+    input  logic        b_read,
+    input  logic [7:0]  b_address,
+
+    input  logic        bist_enable,
+    input  logic        bist_a_select,
+    input  logic        bist_b_select,
+    input  logic        bist_write,
+    input  logic        bist_read,
+    input  logic [7:0]  bist_address,
+    input  logic        bist_data,
+
+    output logic [31:0] a_read_data,
+    output logic [31:0] b_read_data
+);
+
+    logic [31:0] a_dout;
+    logic [31:0] b_dout;
+
+    // Delay settings must be tied high, and port B never writes
+    RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (a_write),
+        .A_WEN       (a_write),
+        .A_REN       (1'b0),
+        .A_ADDR      (a_address),
+        .A_DIN       (a_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (a_dout),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_enable),
+        .A_BIST_MEN  (bist_a_select),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (bist_read),
+        .A_BIST_ADDR (bist_address),
+        .A_BIST_DIN  ({32{bist_data}}),
+        .A_BIST_BM   ({32{1'b1}}),
+        .B_CLK       (clk),
+        .B_MEN       (b_read),
+        .B_WEN       (1'b0),
+        .B_REN       (b_read),
+        .B_ADDR      (b_address),
+        .B_DIN       ({32{1'b0}}),
+        .B_DLY       (1'b1),
+        .B_DOUT      (b_dout),
+        .B_BM        ({32{1'b0}}),
+        .B_BIST_CLK  (clk),
+        .B_BIST_EN   (bist_enable),
+        .B_BIST_MEN  (bist_b_select),
+        .B_BIST_WEN  (bist_write),
+        .B_BIST_REN  (bist_read),
+        .B_BIST_ADDR (bist_address),
+        .B_BIST_DIN  ({32{bist_data}}),
+        .B_BIST_BM   ({32{1'b1}})
+    );
+
+    // DOUT capture
+    always_ff @(posedge clk) begin
+        a_read_data <= a_dout;
+        b_read_data <= b_dout;
+    end
+
+    // Access checks
+    logic effective_a_write;
+    logic effective_b_read;
+    logic [7:0] effective_a_address;
+    logic [7:0] effective_b_address;
+    logic any_port_enabled;
+
+    assign effective_a_write = bist_enable ? (bist_a_select & bist_write) : a_write;
+    assign effective_b_read = bist_enable ? (bist_b_select & bist_read) : b_read;
+    assign effective_a_address = bist_enable ? bist_address : a_address;
+    assign effective_b_address = bist_enable ? bist_address : b_address;
+    assign any_port_enabled = a_write | b_read | bist_a_select | bist_b_select;
+
+    // The macro has no collision handling between its ports, and it forbids
+    // any access in the cycle before and after BIST_EN changes.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (!(effective_a_write && effective_b_read && (effective_a_address == effective_b_address)))
+                else $error("sram_2p_256x32: port A write and port B read of address %0d in one cycle", effective_a_address);
+            assert (!$changed(bist_enable) || (!any_port_enabled && !$past(any_port_enabled)))
+                else $error("sram_2p_256x32: port enabled next to a BIST_EN change");
+        end
+    end
+
+endmodule

@@ -1,0 +1,79 @@
+#!/bin/bash
+# Builds and runs the memory-side unit benches with Verilator and the SRAM kit model
+set -u
+cd "$(dirname "$0")/../../.."
+root=$PWD
+build=$root/build/memory/unit
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cases=${CASES:-tests/cases/workload}
+mkdir -p "$build"
+
+rtl="rtl/sram_2p_256x32.sv rtl/mbist_collar.sv rtl/mbist_controller.sv rtl/fifo_bank.sv rtl/alignment.sv rtl/combiner.sv rtl/output_buffer.sv"
+model="$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+options="--binary --timing --timescale 1ns/1ps -j 3 +define+FUNCTIONAL tests/unit/memory/kit_model.vlt"
+
+passed=0
+failed=0
+
+echo "lint"
+if verilator --lint-only -Wall --timing +define+FUNCTIONAL --top-module memory_side tests/unit/memory/kit_model.vlt $rtl tests/unit/memory/memory_side.sv $model > "$build/lint.log" 2>&1; then
+    echo "PASS lint"
+    passed=$((passed + 1))
+else
+    echo "FAIL lint (see $build/lint.log)"
+    failed=$((failed + 1))
+fi
+
+build_bench() {
+    local top=$1
+    shift
+    verilator $options --top-module "$top" -Mdir "$build/$top" $rtl "$@" $model > "$build/$top.build.log" 2>&1
+}
+
+if ! build_bench memory_tb tests/unit/memory/memory_side.sv tests/unit/memory/memory_tb.sv; then
+    echo "FAIL memory_tb build (see $build/memory_tb.build.log)"
+    failed=$((failed + 1))
+else
+    for test in ready stall trickle bist_idle bist_traffic bist_fault bist_abort; do
+        log=$build/memory_tb.$test.log
+        "$build/memory_tb/Vmemory_tb" +test=$test +cases=$cases > "$log" 2>&1
+        status=$?
+        if [ $status -eq 0 ] && [ "$(grep '^BENCH' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
+            echo "PASS $test: $(grep '^memory_tb: [0-9]* transfers' "$log")"
+            passed=$((passed + 1))
+        else
+            echo "FAIL $test (see $log)"
+            grep 'BENCH FAIL\|%Error' "$log" | head -5
+            failed=$((failed + 1))
+        fi
+    done
+fi
+
+# The wrapper's assertions must stop a run on each illegal pattern and stay quiet on the legal one.
+if ! build_bench sram_check_tb tests/unit/memory/sram_check_tb.sv; then
+    echo "FAIL sram_check_tb build (see $build/sram_check_tb.build.log)"
+    failed=$((failed + 1))
+else
+    for test in clean collision switch_before switch_after; do
+        log=$build/sram_check_tb.$test.log
+        "$build/sram_check_tb/Vsram_check_tb" +test=$test > "$log" 2>&1
+        status=$?
+        case $test in
+            clean) pattern='^BENCH PASS' ;;
+            collision) pattern='Assertion failed.*port A write and port B read' ;;
+            *) pattern='Assertion failed.*next to a BIST_EN change' ;;
+        esac
+        if { [ $test = clean ] && [ $status -eq 0 ]; } || { [ $test != clean ] && [ $status -ne 0 ]; }; then
+            if grep -q "$pattern" "$log"; then
+                echo "PASS assertion $test"
+                passed=$((passed + 1))
+                continue
+            fi
+        fi
+        echo "FAIL assertion $test (see $log)"
+        failed=$((failed + 1))
+    done
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
