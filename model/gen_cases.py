@@ -141,6 +141,8 @@ def measure_lock(case, signals, data, front, stimulus_end, settle=SETTLE_SYMBOLS
             phase = signal.carrier_phase + 2 * math.pi * signal.carrier_word / 2 ** 24 * m
             local = 2 * math.pi * dump["carrier_phase"] / 2 ** 24
             carrier.append((phase - local + math.pi) % (2 * math.pi) - math.pi)
+        if not count:
+            timing = carrier = [float("nan")]
         rows.append({
             "antenna": a, "symbols": count, "errors": int(errors),
             "ser": errors / count if count else float("nan"),
@@ -508,7 +510,7 @@ def generate_lag():
 def generate_timeout():
     case = workload_set()
     case.name = "timeout"
-    case.settle = 150
+    case.settle = 100
     case.delays = [12, 40, 0, 27, 5, 33, 19, 8]
     case.timeout = 64
     case.cycles = 19600

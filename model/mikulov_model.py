@@ -60,6 +60,15 @@ COS_TABLE = [math.floor(511 * math.cos(2 * math.pi * i / 256) + 0.5) for i in ra
 SIN_TABLE = [math.floor(511 * math.sin(2 * math.pi * i / 256) + 0.5) for i in range(256)]
 
 
+def mix(sample_i, sample_q, carrier_phase):
+    """Complex mix with the carrier NCO: x times (cos - j sin) of phase[23:16]."""
+    cosine = COS_TABLE[carrier_phase >> 16]
+    sine = SIN_TABLE[carrier_phase >> 16]
+    mixed_i = saturate(round_shift(sample_i * cosine + sample_q * sine, 9), 12)
+    mixed_q = saturate(round_shift(sample_q * cosine - sample_i * sine, 9), 12)
+    return mixed_i, mixed_q
+
+
 @dataclass
 class Config:
     run: int = 1
@@ -466,11 +475,7 @@ class FrontEnd:
         config = self.config
 
         # carrier mix
-        phase_index = context.carrier_phase >> 16
-        cosine = COS_TABLE[phase_index]
-        sine = SIN_TABLE[phase_index]
-        mixed_i = saturate(round_shift(sample_i * cosine + sample_q * sine, 9), 12)
-        mixed_q = saturate(round_shift(sample_q * cosine - sample_i * sine, 9), 12)
+        mixed_i, mixed_q = mix(sample_i, sample_q, context.carrier_phase)
         carrier_phase = (context.carrier_phase + context.carrier_freq) & PHASE_MASK
 
         # subcarrier references

@@ -1,0 +1,57 @@
+"""Loop lock on the workload and reproducibility of the generated test cases."""
+
+import filecmp
+import os
+
+import pytest
+
+import model.gen_cases as gen_cases
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+
+
+@pytest.fixture(scope="module")
+def workload():
+    case = gen_cases.workload_set()
+    case.cycles = gen_cases.settle_length(case)
+    config, signals, data, words, front = gen_cases.simulate(case)
+    return case, config, signals, data, words, front
+
+
+def test_workload_loops_lock(workload):
+    case, config, signals, data, words, front = workload
+    rows = gen_cases.measure_lock(case, signals, data, front, len(words))
+    for row in rows:
+        assert row["symbols"] > 800
+        assert row["ser"] < 0.06, row
+        assert row["timing_rms"] < 0.55, row
+        assert row["carrier_rms"] < 0.25, row
+        assert abs(row["carrier_mean"]) < 0.15, row
+
+
+def test_workload_stream_and_engine_load(workload):
+    case, config, signals, data, words, front = workload
+    results, stream, agreed = gen_cases.back_end_outputs(front, config, len(words))
+    assert agreed
+    assert len(stream) >= 1100
+    errors, count = gen_cases.combined_symbol_errors(stream, data, case.settle)
+    assert count > 800 and errors == 0
+    full, shortest = gen_cases.bursts(front)
+    assert full and shortest == 56
+    assert front.overrun == [0] * 8
+
+
+def test_cases_regenerate_identically(tmp_path, monkeypatch):
+    monkeypatch.chdir(ROOT)
+    monkeypatch.setattr(gen_cases, "CASES_ROOT", str(tmp_path))
+    for generate in gen_cases.GENERATORS.values():
+        generate()
+    committed = os.path.join(ROOT, "tests", "cases")
+    names = sorted(os.listdir(tmp_path))
+    assert names == sorted(gen_cases.GENERATORS)
+    for name in names:
+        files = sorted(os.listdir(tmp_path / name))
+        assert files == sorted(os.listdir(os.path.join(committed, name)))
+        match, mismatch, errors = filecmp.cmpfiles(tmp_path / name, os.path.join(committed, name),
+                                                   files, shallow=False)
+        assert not mismatch and not errors, (name, mismatch, errors)
