@@ -185,20 +185,43 @@ module loop_engine #(
     end
   end
 
-  // frequency words in phase 2
-  logic [23:0] carrier_freq_state;
-  logic [23:0] subcarrier_freq_state;
-  logic [23:0] symbol_freq_state;
+  // Frequency words: the NOMINAL registers are taken in the pop cycle and the
+  // sums formed in phase 2. The symbol loop's sum does not wrap: it is clamped
+  // so that a symbol lasts 4 to 256 samples.
+  localparam logic signed [26:0] SYMBOL_FREQ_MIN = 27'sh010000;
+  localparam logic signed [26:0] SYMBOL_FREQ_MAX = 27'sh400000;
+
+  logic [23:0]        carrier_freq_state;
+  logic [23:0]        subcarrier_freq_state;
+  logic [23:0]        symbol_freq_state;
+  logic signed [26:0] symbol_freq_sum;
+  logic [23:0]        symbol_freq_clamped;
+
+  assign symbol_freq_sum = $signed({3'b000, symbol_freq_state}) + 27'(symbol_integ_state) + 27'(symbol_proportional);
+
+  always_comb begin
+    if (symbol_freq_sum < SYMBOL_FREQ_MIN) begin
+      symbol_freq_clamped = 24'(SYMBOL_FREQ_MIN);
+    end else if (symbol_freq_sum > SYMBOL_FREQ_MAX) begin
+      symbol_freq_clamped = 24'(SYMBOL_FREQ_MAX);
+    end else begin
+      symbol_freq_clamped = symbol_freq_sum[23:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_freq_state <= '0;
       subcarrier_freq_state <= '0;
       symbol_freq_state <= '0;
+    end else if (pop) begin
+      carrier_freq_state <= cfg_carrier_nominal;
+      subcarrier_freq_state <= cfg_subcarrier_nominal;
+      symbol_freq_state <= cfg_symbol_nominal;
     end else if (phase == 3'd2) begin
-      carrier_freq_state <= cfg_carrier_nominal + carrier_integ_state + 24'(carrier_proportional);
-      subcarrier_freq_state <= cfg_subcarrier_nominal + subcarrier_integ_state + 24'(subcarrier_proportional);
-      symbol_freq_state <= cfg_symbol_nominal + symbol_integ_state + 24'(symbol_proportional);
+      carrier_freq_state <= carrier_freq_state + carrier_integ_state + 24'(carrier_proportional);
+      subcarrier_freq_state <= subcarrier_freq_state + subcarrier_integ_state + 24'(subcarrier_proportional);
+      symbol_freq_state <= symbol_freq_clamped;
     end
   end
 

@@ -1,9 +1,10 @@
 // Registers the sample ports and runs the slot counter. While unlocked, the
-// counter walks the antennas for the initialization sweep; the first valid
-// sample with RUN high and a tag below CONTEXT_COUNT locks it. While locked,
-// every cycle issues one slot to the pipeline, with the registered sample if
-// its tag matches the counter and a zero sample otherwise, and four
-// consecutive in-range mismatches resynchronize the counter to the tag.
+// counter walks the antennas for the initialization sweep, and it locks on a
+// valid in-range sample once RUN is high and two full sweep rounds have passed.
+// While locked, every cycle issues one slot to the pipeline, with the sample if
+// its tag matches the counter and a zero sample otherwise; four in-range
+// mismatches in a row resynchronize the counter, and a slot whose antenna is
+// still in flight becomes a bubble.
 module sample_input #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT)
@@ -15,10 +16,13 @@ module sample_input #(
   input  logic [11:0]             smp_i,
   input  logic [11:0]             smp_q,
   input  logic                    cfg_run,
+  input  logic                    ev_nominal_written,
+  input  logic                    ev_shifts_written,
   output logic [ANTENNA_BITS-1:0] read_antenna,
   output logic                    slot_valid,
   output logic [ANTENNA_BITS-1:0] slot_antenna,
   output logic                    slot_accepted,
+  output logic                    slot_restart,
   output logic [11:0]             slot_i,
   output logic [11:0]             slot_q,
   output logic                    sweep,
@@ -30,6 +34,9 @@ module sample_input #(
 );
 
   localparam logic [ANTENNA_BITS-1:0] LAST_ANTENNA = ANTENNA_BITS'(CONTEXT_COUNT - 1);
+  localparam int SETTLE_CYCLES = 2 * CONTEXT_COUNT;
+  localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES + 1);
+  localparam int FLIGHT_SLOTS = CONTEXT_COUNT - 1;
 
   logic                    sample_valid;
   logic [3:0]              sample_tag;
@@ -38,12 +45,15 @@ module sample_input #(
   logic                    locked;
   logic [ANTENNA_BITS-1:0] counter;
   logic [1:0]              slip_run;
+  logic [SETTLE_BITS-1:0]  settle_count;
   logic                    running;
-  logic                    processing;
+  logic                    settled;
   logic                    tag_in_range;
   logic [ANTENNA_BITS-1:0] tag_antenna;
   logic                    lock_now;
   logic                    match;
+  logic                    bubble;
+  logic                    processed;
   logic                    accepted;
   logic                    mismatch;
   logic                    slip_full;
@@ -65,18 +75,33 @@ module sample_input #(
     end
   end
 
+  // Antennas of the slots issued in the last CONTEXT_COUNT - 1 cycles. A
+  // resynchronization can bring such an antenna back before its write-back.
+  logic [ANTENNA_BITS-1:0] flight_antenna [FLIGHT_SLOTS];
+  logic [FLIGHT_SLOTS-1:0] flight_valid;
+
+  always_comb begin
+    bubble = 1'b0;
+    for (int i = 0; i < FLIGHT_SLOTS; i++) begin
+      if (flight_valid[i] && flight_antenna[i] == counter) begin
+        bubble = 1'b1;
+      end
+    end
+  end
+
   // slot decisions
   assign running = locked & cfg_run;
+  assign settled = settle_count == SETTLE_BITS'(SETTLE_CYCLES);
   assign tag_in_range = sample_tag < 4'(CONTEXT_COUNT);
   assign tag_antenna = sample_tag[ANTENNA_BITS-1:0];
-  assign lock_now = !running & cfg_run & sample_valid & tag_in_range;
+  assign lock_now = !running & cfg_run & settled & sample_valid & tag_in_range;
   assign match = sample_valid & (sample_tag == 4'(counter));
-  assign accepted = lock_now | (running & match);
+  assign processed = lock_now | (running & !bubble);
+  assign accepted = lock_now | (running & !bubble & match);
   assign mismatch = running & sample_valid & tag_in_range & !match;
   assign slip_full = mismatch & (slip_run == 2'd3);
-  assign processing = running | lock_now;
   assign read_antenna = running ? counter : tag_antenna;
-  assign sweep = !processing;
+  assign sweep = !(running | lock_now);
   assign sweep_antenna = counter;
 
   // next slot, modulo CONTEXT_COUNT
@@ -88,6 +113,11 @@ module sample_input #(
       locked <= 1'b0;
       counter <= '0;
       slip_run <= '0;
+      settle_count <= '0;
+      flight_valid <= '0;
+      for (int i = 0; i < FLIGHT_SLOTS; i++) begin
+        flight_antenna[i] <= '0;
+      end
     end else begin
       locked <= cfg_run & (locked | lock_now);
       counter <= next_counter;
@@ -98,6 +128,35 @@ module sample_input #(
       end else if (match) begin
         slip_run <= '0;
       end
+      if (running) begin
+        settle_count <= '0;
+      end else if (ev_nominal_written) begin
+        settle_count <= SETTLE_BITS'(1);
+      end else if (!settled) begin
+        settle_count <= settle_count + 1'b1;
+      end
+      flight_valid <= {flight_valid[FLIGHT_SLOTS-2:0], processed};
+      flight_antenna[0] <= read_antenna;
+      for (int i = 1; i < FLIGHT_SLOTS; i++) begin
+        flight_antenna[i] <= flight_antenna[i-1];
+      end
+    end
+  end
+
+  // Moment window restart after a SHIFTS write, taken by each antenna's next
+  // slot. The write's own pulse counts for a slot issued in the same cycle.
+  logic [CONTEXT_COUNT-1:0] restart_pending;
+  logic [CONTEXT_COUNT-1:0] restart_now;
+  logic [CONTEXT_COUNT-1:0] restart_taken;
+
+  assign restart_now = restart_pending | {CONTEXT_COUNT{ev_shifts_written}};
+  assign restart_taken = processed ? CONTEXT_COUNT'(1) << read_antenna : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_pending <= '0;
+    end else begin
+      restart_pending <= restart_now & ~restart_taken;
     end
   end
 
@@ -107,12 +166,14 @@ module sample_input #(
       slot_valid <= 1'b0;
       slot_antenna <= '0;
       slot_accepted <= 1'b0;
+      slot_restart <= 1'b0;
       slot_i <= '0;
       slot_q <= '0;
     end else begin
-      slot_valid <= processing;
+      slot_valid <= processed;
       slot_antenna <= read_antenna;
       slot_accepted <= accepted;
+      slot_restart <= restart_now[read_antenna];
       slot_i <= accepted ? sample_i : '0;
       slot_q <= accepted ? sample_q : '0;
     end
@@ -125,8 +186,8 @@ module sample_input #(
       ev_gap <= 1'b0;
       ev_resync <= 1'b0;
     end else begin
-      ev_discard <= running & sample_valid & !match;
-      ev_gap <= running & !match;
+      ev_discard <= running & sample_valid & !(match & !bubble);
+      ev_gap <= running & !bubble & !match;
       ev_resync <= slip_full;
     end
   end

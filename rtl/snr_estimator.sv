@@ -44,14 +44,16 @@ module snr_estimator #(
   assign next_pointer = (pointer == LAST_ANTENNA) ? '0 : pointer + 1'b1;
   assign read_antenna = pointer;
 
-  // scan
+  // The scan's first comparison, of antenna 0, falls in the lock sample's S0
+  // cycle, one cycle before this unit sees the lock. It always finds antenna 0
+  // settled after the sweep, so the pointer waits at antenna 1 instead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
       seen <= '0;
       phase <= '0;
     end else if (sweep) begin
-      pointer <= '0;
+      pointer <= ANTENNA_BITS'(1);
       seen <= moment_toggle;
       phase <= '0;
     end else if (start) begin
@@ -79,6 +81,7 @@ module snr_estimator #(
   logic [32:0] trial;
   logic        saturated;
   logic [5:0]  quotient;
+  logic [3:0]  weight_shift;
 
   assign difference = {1'b0, mean_of_squares} - {1'b0, mean_squared};
   assign variance = (mean_large | difference[26] | (difference == 27'd0)) ? 26'd1 : difference[25:0];
@@ -94,18 +97,20 @@ module snr_estimator #(
       divisor <= '0;
       saturated <= 1'b0;
       quotient <= '0;
+      weight_shift <= '0;
     end else begin
       case (phase)
         4'd0: begin
           mean <= 17'(snapshot_sum_abs >> cfg_mom_log2);
           mean_of_squares <= 26'(snapshot_sum_sq >> cfg_mom_log2);
+          weight_shift <= cfg_weight_shift;
         end
         4'd1: begin
           mean_squared <= mean[12:0] * mean[12:0];
           mean_large <= mean[16:13] != 4'd0;
         end
         4'd2: begin
-          remainder <= 32'(mean) << cfg_weight_shift;
+          remainder <= 32'(mean) << weight_shift;
           divisor <= {variance, 6'd0};
         end
         4'd3: begin

@@ -21,6 +21,7 @@ module tracking_pipeline #(
   input  logic                         slot_valid,
   input  logic [ANTENNA_BITS-1:0]      slot_antenna,
   input  logic                         slot_accepted,
+  input  logic                         slot_restart,
   input  logic [11:0]                  slot_i,
   input  logic [11:0]                  slot_q,
   input  logic                         sweep,
@@ -98,6 +99,24 @@ module tracking_pipeline #(
   output logic [CONTEXT_COUNT-1:0]     ev_drop
 );
 
+  // Configuration as it stood in the slot's S1 cycle, so that a register
+  // write never splits a slot in flight.
+  logic [3:0]  s1_soft_shift;
+  logic [3:0]  s1_mom_log2;
+  logic [15:0] s1_timeout;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_soft_shift <= '0;
+      s1_mom_log2 <= '0;
+      s1_timeout <= '0;
+    end else begin
+      s1_soft_shift <= cfg_soft_shift;
+      s1_mom_log2 <= cfg_mom_log2;
+      s1_timeout <= cfg_timeout;
+    end
+  end
+
   // S2: NCOs, subcarrier references, symbol timing, gap count
   logic [24:0] symbol_sum;
   logic        early_negative;
@@ -131,6 +150,9 @@ module tracking_pipeline #(
   logic [7:0]              s2_window_count;
   logic [5:0]              s2_weight;
   logic                    s2_dump_toggle;
+  logic                    s2_restart;
+  logic [3:0]              s2_mom_log2;
+  logic [3:0]              s2_soft_shift;
   logic                    s2_moment_toggle;
   logic signed [9:0]       s2_sine;
   logic signed [9:0]       s2_cosine;
@@ -178,6 +200,9 @@ module tracking_pipeline #(
       s2_window_count <= '0;
       s2_weight <= '0;
       s2_dump_toggle <= 1'b0;
+      s2_restart <= 1'b0;
+      s2_mom_log2 <= '0;
+      s2_soft_shift <= '0;
       s2_moment_toggle <= 1'b0;
     end else begin
       s2_valid <= slot_valid & !sweep;
@@ -193,7 +218,7 @@ module tracking_pipeline #(
       s2_dump <= symbol_sum[24];
       s2_mid <= !read_symbol_phase[23] & symbol_sum[23] & !symbol_sum[24];
       s2_gap_count <= gap_next;
-      s2_drop <= (cfg_timeout != 16'd0) & (gap_next >= cfg_timeout);
+      s2_drop <= (s1_timeout != 16'd0) & (gap_next >= s1_timeout);
       s2_prompt_i <= read_prompt_i;
       s2_prompt_q <= read_prompt_q;
       s2_early <= read_early;
@@ -202,11 +227,14 @@ module tracking_pipeline #(
       s2_transition_hold <= read_transition_hold;
       s2_previous_sign <= read_previous_sign;
       s2_symbol_count <= read_symbol_count;
-      s2_sum_abs <= read_sum_abs;
-      s2_sum_sq <= read_sum_sq;
-      s2_window_count <= read_window_count;
+      s2_sum_abs <= slot_restart ? 18'd0 : read_sum_abs;
+      s2_sum_sq <= slot_restart ? 27'd0 : read_sum_sq;
+      s2_window_count <= slot_restart ? 8'd0 : read_window_count;
       s2_weight <= read_weight;
       s2_dump_toggle <= read_dump_toggle;
+      s2_restart <= slot_restart;
+      s2_mom_log2 <= s1_mom_log2;
+      s2_soft_shift <= s1_soft_shift;
       s2_moment_toggle <= read_moment_toggle;
     end
   end
@@ -251,6 +279,9 @@ module tracking_pipeline #(
   logic [7:0]              s3_window_count;
   logic [5:0]              s3_weight;
   logic                    s3_dump_toggle;
+  logic                    s3_restart;
+  logic [3:0]              s3_mom_log2;
+  logic [3:0]              s3_soft_shift;
   logic                    s3_moment_toggle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,6 +311,9 @@ module tracking_pipeline #(
       s3_window_count <= '0;
       s3_weight <= '0;
       s3_dump_toggle <= 1'b0;
+      s3_restart <= 1'b0;
+      s3_mom_log2 <= '0;
+      s3_soft_shift <= '0;
       s3_moment_toggle <= 1'b0;
     end else begin
       s3_valid <= s2_valid & !sweep;
@@ -307,6 +341,9 @@ module tracking_pipeline #(
       s3_window_count <= s2_window_count;
       s3_weight <= s2_weight;
       s3_dump_toggle <= s2_dump_toggle;
+      s3_restart <= s2_restart;
+      s3_mom_log2 <= s2_mom_log2;
+      s3_soft_shift <= s2_soft_shift;
       s3_moment_toggle <= s2_moment_toggle;
     end
   end
@@ -336,6 +373,9 @@ module tracking_pipeline #(
   logic [7:0]              s4_window_count;
   logic [5:0]              s4_weight;
   logic                    s4_dump_toggle;
+  logic                    s4_restart;
+  logic [3:0]              s4_mom_log2;
+  logic [3:0]              s4_soft_shift;
   logic                    s4_moment_toggle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -365,6 +405,9 @@ module tracking_pipeline #(
       s4_window_count <= '0;
       s4_weight <= '0;
       s4_dump_toggle <= 1'b0;
+      s4_restart <= 1'b0;
+      s4_mom_log2 <= '0;
+      s4_soft_shift <= '0;
       s4_moment_toggle <= 1'b0;
     end else begin
       s4_valid <= s3_valid & !sweep;
@@ -392,6 +435,9 @@ module tracking_pipeline #(
       s4_window_count <= s3_window_count;
       s4_weight <= s3_weight;
       s4_dump_toggle <= s3_dump_toggle;
+      s4_restart <= s3_restart;
+      s4_mom_log2 <= s3_mom_log2;
+      s4_soft_shift <= s3_soft_shift;
       s4_moment_toggle <= s3_moment_toggle;
     end
   end
@@ -434,6 +480,9 @@ module tracking_pipeline #(
   logic [7:0]              s5_window_count;
   logic [5:0]              s5_weight;
   logic                    s5_dump_toggle;
+  logic                    s5_restart;
+  logic [3:0]              s5_mom_log2;
+  logic [3:0]              s5_soft_shift;
   logic                    s5_moment_toggle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -459,6 +508,9 @@ module tracking_pipeline #(
       s5_window_count <= '0;
       s5_weight <= '0;
       s5_dump_toggle <= 1'b0;
+      s5_restart <= 1'b0;
+      s5_mom_log2 <= '0;
+      s5_soft_shift <= '0;
       s5_moment_toggle <= 1'b0;
     end else begin
       s5_valid <= s4_valid & !sweep;
@@ -482,6 +534,9 @@ module tracking_pipeline #(
       s5_window_count <= s4_window_count;
       s5_weight <= s4_weight;
       s5_dump_toggle <= s4_dump_toggle;
+      s5_restart <= s4_restart;
+      s5_mom_log2 <= s4_mom_log2;
+      s5_soft_shift <= s4_soft_shift;
       s5_moment_toggle <= s4_moment_toggle;
     end
   end
@@ -492,8 +547,8 @@ module tracking_pipeline #(
   logic signed [9:0]  soft_symbol;
   logic [15:0]        index_offset;
 
-  assign soft_half = (cfg_soft_shift == 4'd0) ? 21'd0 : 21'd1 << (cfg_soft_shift - 4'd1);
-  assign soft_rounded = $signed(21'($signed(s5_prompt_i)) + soft_half) >>> cfg_soft_shift;
+  assign soft_half = (s5_soft_shift == 4'd0) ? 21'd0 : 21'd1 << (s5_soft_shift - 4'd1);
+  assign soft_rounded = $signed(21'($signed(s5_prompt_i)) + soft_half) >>> s5_soft_shift;
   assign soft_symbol = (soft_rounded > 21'sd511) ? 10'sd511 : (soft_rounded < -21'sd512) ? -10'sd512 : soft_rounded[9:0];
   assign index_offset = cfg_index_offset[16*s5_antenna +: 16];
 
@@ -520,6 +575,8 @@ module tracking_pipeline #(
   logic [7:0]              s6_window_count;
   logic [5:0]              s6_weight;
   logic                    s6_dump_toggle;
+  logic                    s6_restart;
+  logic [3:0]              s6_mom_log2;
   logic                    s6_moment_toggle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -547,6 +604,8 @@ module tracking_pipeline #(
       s6_window_count <= '0;
       s6_weight <= '0;
       s6_dump_toggle <= 1'b0;
+      s6_restart <= 1'b0;
+      s6_mom_log2 <= '0;
       s6_moment_toggle <= 1'b0;
     end else begin
       s6_valid <= s5_valid & !sweep;
@@ -564,7 +623,7 @@ module tracking_pipeline #(
       s6_transition <= s5_transition;
       s6_transition_hold <= s5_transition_hold;
       s6_previous_sign <= s5_previous_sign;
-      s6_symbol_count <= s5_symbol_count + 16'd1;
+      s6_symbol_count <= s5_symbol_count + 16'(s5_dump);
       s6_index <= s5_symbol_count + index_offset;
       s6_soft <= soft_symbol;
       s6_sum_abs <= s5_sum_abs;
@@ -572,6 +631,8 @@ module tracking_pipeline #(
       s6_window_count <= s5_window_count;
       s6_weight <= s5_weight;
       s6_dump_toggle <= s5_dump_toggle;
+      s6_restart <= s5_restart;
+      s6_mom_log2 <= s5_mom_log2;
       s6_moment_toggle <= s5_moment_toggle;
     end
   end
@@ -585,8 +646,8 @@ module tracking_pipeline #(
 
   assign soft_magnitude = s6_soft[9] ? 10'(-s6_soft) : 10'(s6_soft);
   assign soft_square = 19'(s6_soft * s6_soft);
-  assign window_next = {1'b0, s6_window_count} + 9'd1;
-  assign window_length = 9'd1 << cfg_mom_log2;
+  assign window_next = {1'b0, s6_window_count} + 9'(s6_dump);
+  assign window_length = 9'd1 << s6_mom_log2;
   assign window_end = s6_dump & (window_next == window_length);
 
   logic                    s7_valid;
@@ -616,6 +677,7 @@ module tracking_pipeline #(
   logic                    s7_window_end;
   logic [5:0]              s7_weight;
   logic                    s7_dump_toggle;
+  logic                    s7_restart;
   logic                    s7_moment_toggle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -647,6 +709,7 @@ module tracking_pipeline #(
       s7_window_end <= 1'b0;
       s7_weight <= '0;
       s7_dump_toggle <= 1'b0;
+      s7_restart <= 1'b0;
       s7_moment_toggle <= 1'b0;
     end else begin
       s7_valid <= s6_valid & !sweep;
@@ -668,14 +731,15 @@ module tracking_pipeline #(
       s7_symbol_count <= s6_symbol_count;
       s7_index <= s6_index;
       s7_soft <= s6_soft;
-      s7_soft_magnitude <= soft_magnitude;
-      s7_soft_square <= soft_square;
+      s7_soft_magnitude <= s6_dump ? soft_magnitude : 10'd0;
+      s7_soft_square <= s6_dump ? soft_square : 19'd0;
       s7_sum_abs <= s6_sum_abs;
       s7_sum_sq <= s6_sum_sq;
       s7_window_count <= window_end ? 8'd0 : window_next[7:0];
       s7_window_end <= window_end;
       s7_weight <= s6_weight;
       s7_dump_toggle <= s6_dump_toggle;
+      s7_restart <= s6_restart;
       s7_moment_toggle <= s6_moment_toggle;
     end
   end
@@ -709,9 +773,9 @@ module tracking_pipeline #(
   assign write_transition_hold = sweep ? 20'd0 : s7_transition_hold;
   assign write_gap_count = sweep ? 16'd0 : s7_gap_count;
 
-  // fields of every dump
-  assign symbol_write = (s7_valid & s7_dump) | sweep;
-  assign write_previous_sign = !sweep & s7_prompt_i[19];
+  // fields of every dump, also written when a window restarts
+  assign symbol_write = (s7_valid & (s7_dump | s7_restart)) | sweep;
+  assign write_previous_sign = !sweep & (s7_dump ? s7_prompt_i[19] : s7_previous_sign);
   assign write_symbol_count = sweep ? 16'd0 : s7_symbol_count;
   assign write_sum_abs = clear_sums ? 18'd0 : sum_abs_next;
   assign write_sum_sq = clear_sums ? 27'd0 : sum_sq_next;
@@ -738,12 +802,12 @@ module tracking_pipeline #(
   assign push_antenna = s7_antenna;
 
   // FIFO word
-  assign sym_wr_valid = s7_symbol_valid;
+  assign sym_wr_valid = s7_symbol_valid & !sweep;
   assign sym_wr_antenna = s7_antenna;
   assign sym_wr_word = {s7_weight, s7_index, s7_soft};
 
   // status events
-  assign ev_drop = s7_drop;
+  assign ev_drop = sweep ? '0 : s7_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -7,7 +7,8 @@ import sys
 CONTEXT_COUNT = 8
 IDLE_CYCLES = 2000
 
-# cycles from an event's slot decision (S0, or S8 for the pipeline's own events) to its log line
+# cycles from an event's slot (S0, or S8 for the pipeline's own events) to its log line
+SYMBOL_LATENCY = 8
 GAP_LATENCY = 2
 OVERRUN_LATENCY = 1
 
@@ -16,9 +17,7 @@ def read_memh(path):
     words = []
     with open(path) as handle:
         for line in handle:
-            line = line.split("//")[0].strip()
-            if line:
-                words.append(int(line, 16))
+            words += [int(token, 16) for token in line.split("//")[0].split()]
     return words
 
 
@@ -53,7 +52,8 @@ def main():
     options = parser.parse_args()
 
     stimulus = read_memh(f"{options.cases}/stimulus.memh")
-    total = len(stimulus) - lock_word(stimulus) + IDLE_CYCLES
+    stimulus_cycles = len(stimulus) - lock_word(stimulus)
+    total = stimulus_cycles + IDLE_CYCLES
 
     symbols = [[] for _ in range(CONTEXT_COUNT)]
     counts = {"discard": 0, "gap": 0, "resync": 0}
@@ -64,7 +64,7 @@ def main():
             fields = line.split()
             kind = fields[0]
             cycle = int(fields[1])
-            if kind == "W" and cycle < total:
+            if kind == "W" and cycle - SYMBOL_LATENCY < stimulus_cycles:
                 symbols[int(fields[2])].append((cycle, int(fields[3], 16)))
             elif kind == "X" and cycle - GAP_LATENCY < total:
                 counts["discard"] = min(0xFFFF, counts["discard"] + 1)
@@ -121,8 +121,8 @@ def main():
     for antenna in range(CONTEXT_COUNT):
         registers[0x0C0 + 4 * antenna] = (f"WEIGHT[{antenna}]", (weights >> (6 * antenna)) & 0x3F)
     for address, value in read_pairs(f"{options.cases}/final.memh"):
-        if address == 0x0E0:
-            print(f"SKIP {options.name} READ_INDEX: belongs to the alignment, outside this cluster")
+        if address in (0x098, 0x0E0):
+            print(f"SKIP {options.name} 0x{address:03X}: a register of the FIFO side, outside this cluster")
             continue
         if address not in registers:
             failed += 1

@@ -33,7 +33,11 @@ status=0
 for set in "${sets[@]}"; do
   cases=$root/tests/cases/$set
   log=$build/$set.log
-  "$build/obj/tracking_tb" +cases="$cases" +log="$log" > "$build/$set.out"
+  midrun=
+  if [ -f "$cases/midrun.memh" ]; then
+    midrun=+midrun
+  fi
+  "$build/obj/tracking_tb" +cases="$cases" +log="$log" $midrun > "$build/$set.out"
   python3 "$here/check.py" --cases "$cases" --log "$log" --name "$set" || status=1
 done
 exit $status

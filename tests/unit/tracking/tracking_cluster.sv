@@ -10,6 +10,8 @@ module tracking_cluster #(
   input  logic [11:0]                 smp_q,
   input  logic                        scan_en,
   input  logic                        cfg_run,
+  input  logic                        ev_nominal_written,
+  input  logic                        ev_shifts_written,
   input  logic [3:0]                  cfg_soft_shift,
   input  logic [3:0]                  cfg_mom_log2,
   input  logic [3:0]                  cfg_weight_shift,
@@ -35,6 +37,7 @@ module tracking_cluster #(
   logic        slot_valid;
   logic [2:0]  slot_antenna;
   logic        slot_accepted;
+  logic        slot_restart;
   logic [11:0] slot_i;
   logic [11:0] slot_q;
   logic        sweep;
@@ -127,8 +130,8 @@ module tracking_cluster #(
   logic [CONTEXT_COUNT-1:0] moment_toggle;
 
   sample_input #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_input (
-    .clk, .rst_n, .smp_valid, .smp_slot, .smp_i, .smp_q, .cfg_run,
-    .read_antenna, .slot_valid, .slot_antenna, .slot_accepted, .slot_i, .slot_q,
+    .clk, .rst_n, .smp_valid, .smp_slot, .smp_i, .smp_q, .cfg_run, .ev_nominal_written, .ev_shifts_written,
+    .read_antenna, .slot_valid, .slot_antenna, .slot_accepted, .slot_restart, .slot_i, .slot_q,
     .sweep, .sweep_antenna, .sts_locked, .ev_discard, .ev_gap, .ev_resync
   );
 
@@ -163,7 +166,7 @@ module tracking_cluster #(
   tracking_pipeline #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_pipeline (
     .clk, .rst_n,
     .cfg_soft_shift, .cfg_mom_log2, .cfg_timeout, .cfg_index_offset,
-    .slot_valid, .slot_antenna, .slot_accepted, .slot_i, .slot_q, .sweep, .sweep_antenna,
+    .slot_valid, .slot_antenna, .slot_accepted, .slot_restart, .slot_i, .slot_q, .sweep, .sweep_antenna,
     .read_carrier_phase, .read_subcarrier_phase, .read_symbol_phase,
     .read_prompt_i, .read_prompt_q, .read_early, .read_late, .read_transition, .read_transition_hold,
     .read_previous_sign, .read_symbol_count, .read_sum_abs, .read_sum_sq, .read_window_count,

@@ -7,7 +7,8 @@ module tracking_tb;
 
   localparam int CONTEXT_COUNT = 8;
   localparam int MAX_WORDS = 400000;
-  localparam int MAX_CONFIG = 1024;
+  localparam int MAX_CONFIG = 4096;
+  localparam int MIDRUN_LATENCY = 10;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -28,6 +29,8 @@ module tracking_tb;
   logic [15:0] cfg_timeout = 16'h0400;
   logic [127:0] cfg_index_offset = '0;
   logic [3:0]  cfg_mom_log2;
+  logic        ev_nominal_written = 1'b0;
+  logic        ev_shifts_written = 1'b0;
 
   assign cfg_mom_log2 = (cfg_mom_log2_written == 4'd0) ? 4'd1 : (cfg_mom_log2_written > 4'd8) ? 4'd8 : cfg_mom_log2_written;
 
@@ -58,6 +61,8 @@ module tracking_tb;
   logic [31:0] config_words [] = new[MAX_CONFIG];
   logic [31:0] stimulus [] = new[MAX_WORDS];
   int          config_length;
+  logic [31:0] midrun_words [] = new[MAX_CONFIG];
+  int          midrun_length;
   int          stimulus_length;
   int          lock_word;
   int          start_cycle;
@@ -81,11 +86,6 @@ module tracking_tb;
       smp_i <= '0;
       smp_q <= '0;
     end
-  end
-
-  // dropped antennas
-  always @(posedge clk) begin
-    dropped <= dropped | ev_drop;
   end
 
   // event log, cycles relative to the lock word
@@ -123,11 +123,12 @@ module tracking_tb;
     end
   end
 
-  // hex words, one a line, with // comments
+  // hex words separated by white space, with // comment lines
   function automatic int read_words(input string name, ref logic [31:0] words [], input int limit);
     int handle;
     int count;
     string line;
+    string token;
     logic [31:0] value;
     handle = $fopen(name, "r");
     if (handle == 0) begin
@@ -138,43 +139,76 @@ module tracking_tb;
       if (line.len() >= 2 && line.substr(0, 1) == "//") begin
         continue;
       end
-      if ($sscanf(line, "%h", value) == 1) begin
-        if (count == limit) begin
-          $fatal(1, "%s holds more than %0d words", name, limit);
+      token = "";
+      for (int i = 0; i <= line.len(); i++) begin
+        if (i < line.len() && !(line[i] inside {" ", "\t", "\n", "\r"})) begin
+          token = {token, line.substr(i, i)};
+        end else if (token.len() > 0) begin
+          if (count == limit) begin
+            $fatal(1, "%s holds more than %0d words", name, limit);
+          end
+          value = token.atohex();
+          words[count] = value;
+          count++;
+          token = "";
         end
-        words[count] = value;
-        count++;
       end
     end
     $fclose(handle);
     return count;
   endfunction
 
-  task automatic apply_write(input logic [31:0] address, input logic [31:0] data);
-    case (address[11:0])
-      12'h004: begin
-        cfg_run = data[0];
-        cfg_enable = data[15:8];
-      end
-      12'h008: begin
-        cfg_soft_shift = data[3:0];
-        cfg_mom_log2_written = data[19:16];
-        cfg_weight_shift = data[27:24];
-      end
-      12'h00C: cfg_carrier_nominal = data[23:0];
-      12'h010: cfg_subcarrier_nominal = data[23:0];
-      12'h014: cfg_symbol_nominal = data[23:0];
-      12'h018: cfg_loop_gains = data[23:0];
-      12'h01C: cfg_timeout = data[15:0];
-      12'h084: dropped = dropped & ~data[7:0];
-      default: begin
-        if (address[11:0] >= 12'h040 && address[11:0] < 12'h060) begin
-          cfg_index_offset[16 * address[4:2] +: 16] = data[15:0];
-        end else begin
-          $fatal(1, "no register at %03h in the unit bench", address[11:0]);
+  // Register writes take effect at a clock edge, as in the register file,
+  // whose pulse for a NOMINAL or SHIFTS write is high in the following cycle.
+  logic        write_request = 1'b0;
+  logic [11:0] write_address = '0;
+  logic [31:0] write_data = '0;
+
+  always @(posedge clk) begin
+    ev_nominal_written <= write_request && write_address inside {12'h00C, 12'h010, 12'h014};
+    ev_shifts_written <= write_request && write_address == 12'h008;
+    if (write_request && write_address == 12'h084) begin
+      dropped <= (dropped & ~write_data[7:0]) | ev_drop;
+    end else begin
+      dropped <= dropped | ev_drop;
+    end
+    if (write_request) begin
+      case (write_address)
+        12'h004: begin
+          cfg_run <= write_data[0];
+          cfg_enable <= write_data[15:8];
         end
-      end
-    endcase
+        12'h008: begin
+          cfg_soft_shift <= write_data[3:0];
+          cfg_mom_log2_written <= write_data[19:16];
+          cfg_weight_shift <= write_data[27:24];
+        end
+        12'h00C: cfg_carrier_nominal <= write_data[23:0];
+        12'h010: cfg_subcarrier_nominal <= write_data[23:0];
+        12'h014: cfg_symbol_nominal <= write_data[23:0];
+        12'h018: cfg_loop_gains <= write_data[23:0];
+        12'h01C: cfg_timeout <= write_data[15:0];
+        12'h084: begin
+        end
+        default: begin
+          if (write_address >= 12'h040 && write_address < 12'h060) begin
+            cfg_index_offset[16 * write_address[4:2] +: 16] <= write_data[15:0];
+          end else begin
+            $fatal(1, "no register at %03h in the unit bench", write_address);
+          end
+        end
+      endcase
+    end
+  end
+
+  // one write, at the edge that ends the current cycle
+  task automatic apply_write(input logic [31:0] address, input logic [31:0] data);
+    @(negedge clk);
+    write_request = 1'b1;
+    write_address = address[11:0];
+    write_data = data;
+    @(negedge clk);
+    write_request = 1'b0;
   endtask
 
   initial begin
@@ -191,6 +225,10 @@ module tracking_tb;
       idle_cycles = 2000;
     end
     config_length = read_words({case_dir, "/config.memh"}, config_words, MAX_CONFIG);
+    midrun_length = 0;
+    if ($test$plusargs("midrun")) begin
+      midrun_length = read_words({case_dir, "/midrun.memh"}, midrun_words, MAX_CONFIG);
+    end
     stimulus_length = read_words({case_dir, "/stimulus.memh"}, stimulus, MAX_WORDS);
     lock_word = -1;
     for (int i = 0; i < stimulus_length && lock_word < 0; i++) begin
@@ -216,7 +254,6 @@ module tracking_tb;
       if (config_words[position] == 32'hFFFFFFFF && config_words[position + 1] == 32'hFFFFFFFF) begin
         break;
       end
-      @(negedge clk);
       apply_write(config_words[position], config_words[position + 1]);
       position += 2;
     end
@@ -226,6 +263,17 @@ module tracking_tb;
     start_cycle = cycle + 1;
     lock_cycle = start_cycle + lock_word;
     $display("stimulus: %0d words, lock word %0d, %0d idle cycles", stimulus_length, lock_word, idle_cycles);
+
+    // Writes during the run take effect at the edge that ends the cycle a
+    // fixed bus latency after their stimulus word.
+    position = 0;
+    while (position + 2 < midrun_length && midrun_words[position] != 32'hFFFFFFFF) begin
+      wait (cycle == start_cycle + int'(midrun_words[position]) + MIDRUN_LATENCY);
+      $display("cycle %0d: register %03h written with %08h", cycle - lock_cycle, midrun_words[position + 1][11:0],
+               midrun_words[position + 2]);
+      apply_write(midrun_words[position + 1], midrun_words[position + 2]);
+      position += 3;
+    end
     wait (cycle == lock_cycle + stimulus_length - lock_word + idle_cycles + 4);
     $fclose(log_file);
     log_file = 0;
