@@ -352,9 +352,13 @@ def write_set(case, config, front, words, signals, data, midrun=(), extra_final=
     combined_errors = combined_symbol_errors(stream, data, case.settle)
     lines.append(f"Combined symbols with the wrong sign: {combined_errors[0]} of {combined_errors[1]} "
                  f"(from index {case.settle}).")
-    if not agreed:
+    if agreed:
+        lines.append("The model's back end was run with write latencies of 0 to 3 cycles, read latencies "
+                     "of 2 to 8, head refill of 1 to 3 and drop latencies of 0 to 4, and every run gives "
+                     "the listed stream, so it does not depend on the RTL's back-end timing.")
+    else:
         lines.append("Back-end timing decides part of the stream: expected.memh holds only the part that "
-                     "every back-end latency gives; check the rest against the fifo files.")
+                     "every back-end latency tried gives; check the rest against the fifo files.")
     lines += list(notes)
     with open(os.path.join(folder, "set.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -479,6 +483,7 @@ def generate_lag():
     lag = 256
     case.offsets = [-d for d in case.delays]
     case.offsets[7] -= lag
+    case.timeout = 128
     case.cycles = 48000
     case.seed = 31
     case.purpose = (
@@ -487,7 +492,8 @@ def generate_lag():
         "is under pressure, and from then on they combine without antenna 7, whose words all arrive "
         "behind k and are dropped (LATE_COUNT). midrun.memh then lowers antenna 2's INDEX_OFFSET "
         "by 1, so antenna 2 repeats one index, which is dropped, and from then on contributes its "
-        "next symbol under each index.")
+        "next symbol under each index. TIMEOUT is 128, so every antenna drops about 1,000 cycles "
+        "after the stimulus ends and LATE_COUNT stands still by the final check.")
     config, signals, data, words, front = simulate(case)
     cycle = midrun_cycle(front, 2, 30000)
     offset = (case.offsets[2] - 1) & 0xFFFF
