@@ -1,8 +1,9 @@
 // Per-antenna symbol FIFOs, one two-port SRAM each.
-// A dump's word is filtered in the cycle it arrives and written one cycle
-// later: only while the counter is locked, BIST is off and the antenna is
-// active, and only if its index is at or past k and past the FIFO's last
-// written index, unless the alignment is restarting and this word sets k.
+// A dump's word is registered on arrival, filtered in the next cycle and
+// written one cycle later: only while the counter is locked, BIST is off and
+// the antenna is active, and only if its index is at or past k and past the
+// FIFO's last written index, unless the alignment is restarting and this
+// word sets k.
 // Port B keeps the oldest word in a head register: DOUT is captured next to
 // the macro and moved into the head one cycle later, and a pop issues the
 // next read in the same cycle.
@@ -46,6 +47,9 @@ module fifo_bank #(
     output logic [CONTEXT_COUNT-1:0]       bist_fail_map
 );
 
+    logic incoming_valid;
+    logic [ANTENNA_BITS-1:0] incoming_antenna;
+    logic [31:0] incoming_word;
     logic [15:0] word_index;
     logic [15:0] selected_last_index;
     logic selected_has_written;
@@ -71,12 +75,29 @@ module fifo_bank #(
         past = (index != reference) && (16'(index - reference) < 16'h8000);
     endfunction
 
+    // Arrival register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            incoming_valid <= 1'b0;
+            incoming_antenna <= '0;
+        end else begin
+            incoming_valid <= sym_wr_valid;
+            incoming_antenna <= sym_wr_antenna;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (sym_wr_valid) begin
+            incoming_word <= sym_wr_word;
+        end
+    end
+
     // Write filter
-    assign word_index = sym_wr_word[25:10];
-    assign selected_last_index = last_index[sym_wr_antenna];
-    assign selected_has_written = has_written[sym_wr_antenna];
-    assign selected_active = cfg_active[sym_wr_antenna];
-    assign writable = sym_wr_valid & cfg_run & sts_locked & !bist_hold & selected_active;
+    assign word_index = incoming_word[25:10];
+    assign selected_last_index = last_index[incoming_antenna];
+    assign selected_has_written = has_written[incoming_antenna];
+    assign selected_active = cfg_active[incoming_antenna];
+    assign writable = incoming_valid & cfg_run & sts_locked & !bist_hold & selected_active;
     assign index_allowed = at_or_past(word_index, read_index);
     assign order_allowed = !selected_has_written | past(word_index, selected_last_index);
     assign late = writable & !restart & !(index_allowed & order_allowed);
@@ -84,8 +105,8 @@ module fifo_bank #(
     assign restart_index = word_index;
 
     always_ff @(posedge clk) begin
-        if (sym_wr_valid) begin
-            write_data <= sym_wr_word;
+        if (incoming_valid) begin
+            write_data <= incoming_word;
         end
     end
 
@@ -125,7 +146,7 @@ module fifo_bank #(
         logic sram_bist_data;
 
         assign flush[a] = !cfg_run | bist_hold | !cfg_active[a];
-        assign arriving[a] = sym_wr_valid & (sym_wr_antenna == ANTENNA_BITS'(a));
+        assign arriving[a] = incoming_valid & (incoming_antenna == ANTENNA_BITS'(a));
         assign accept[a] = arriving[a] & writable & (restart | (index_allowed & order_allowed));
 
         // Write side

@@ -42,6 +42,7 @@ module output_buffer (
     logic flush;
     logic write;
     logic transfer;
+    logic taken;
     logic [9:0] reserved;
     logic [9:0] stored;
     logic [9:0] write_pointer;
@@ -67,17 +68,21 @@ module output_buffer (
     assign write = result_valid & !flush;
     assign transfer = sym_valid & sym_ready;
 
-    // Reservation and fill level
+    // Reservation and fill level. A transfer frees its word one cycle later,
+    // which keeps sym_ready out of the counters.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            taken <= 1'b0;
             reserved <= 10'd0;
             stored <= 10'd0;
         end else if (flush) begin
+            taken <= 1'b0;
             reserved <= 10'd0;
             stored <= 10'd0;
         end else begin
-            reserved <= reserved + 10'(combine) - 10'(transfer);
-            stored <= stored + 10'(write) - 10'(transfer);
+            taken <= transfer;
+            reserved <= reserved + 10'(combine) - 10'(taken);
+            stored <= stored + 10'(write) - 10'(taken);
         end
     end
 

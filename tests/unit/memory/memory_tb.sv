@@ -140,10 +140,15 @@ module memory_tb;
         end
     endtask
 
-    // Reference: the sum of every word fed with an index since the FIFOs were last emptied
+    // Reference: the sum of the words fed with an index since the FIFOs were last emptied,
+    // leaving out a word whose index is not past its antenna's previous one
     int epoch = 0;
     int weighted_sum [longint];
+    int contribution [longint];
+    logic [7:0] active_previous = 8'h00;
     logic hold_previous = 1'b0;
+    logic [15:0] previous_index [8];
+    logic [7:0] previous_seen = 8'h00;
 
     function automatic longint reference_key(input int epoch_number, input logic [15:0] index);
         reference_key = longint'(epoch_number) * 65536 + longint'(index);
@@ -166,15 +171,36 @@ module memory_tb;
     always @(posedge clk) begin
         if (hold_previous && !dut.bist_hold) begin
             epoch++;
+            previous_seen = 8'h00;
         end
         hold_previous <= dut.bist_hold;
+
+        // A dropped antenna's FIFO is emptied, so it leaves every symbol from k on
+        for (int a = 0; a < 8; a++) begin
+            if (active_previous[a] && !cfg_active[a]) begin
+                foreach (contribution[entry]) begin
+                    if (entry % 8 == longint'(a) && entry / 8 / 65536 == longint'(epoch) && 16'(16'(entry / 8) - dut.u_align.read_index) < 16'h8000) begin
+                        weighted_sum[entry / 8] -= contribution[entry];
+                    end
+                end
+                previous_seen[a] = 1'b0;
+            end
+        end
+        active_previous <= cfg_active;
         if (sym_wr_valid && !dut.bist_hold && cfg_active[sym_wr_antenna]) begin
             longint key;
-            key = reference_key(epoch, sym_wr_word[25:10]);
-            if (!weighted_sum.exists(key)) begin
-                weighted_sum[key] = 0;
+            logic [15:0] index;
+            index = sym_wr_word[25:10];
+            key = reference_key(epoch, index);
+            if (!previous_seen[sym_wr_antenna] || (index != previous_index[sym_wr_antenna] && 16'(index - previous_index[sym_wr_antenna]) < 16'h8000)) begin
+                if (!weighted_sum.exists(key)) begin
+                    weighted_sum[key] = 0;
+                end
+                weighted_sum[key] += int'(sym_wr_word[31:26]) * int'($signed(sym_wr_word[9:0]));
+                contribution[key * 8 + longint'(sym_wr_antenna)] = int'(sym_wr_word[31:26]) * int'($signed(sym_wr_word[9:0]));
+                previous_index[sym_wr_antenna] = index;
+                previous_seen[sym_wr_antenna] = 1'b1;
             end
-            weighted_sum[key] += int'(sym_wr_word[31:26]) * int'($signed(sym_wr_word[9:0]));
         end
     end
 
@@ -182,6 +208,15 @@ module memory_tb;
     int cycle = 0;
     int feed_start = 1 << 30;
     int feed_epoch = 0;
+    int drop_antenna = -1;
+    int drop_word = 0;
+    logic prefix_only = 1'b0;
+
+    always @(negedge clk) begin
+        if (drop_antenna >= 0 && cycle == feed_start + SYMBOL_CYCLES * drop_word) begin
+            cfg_active[drop_antenna] = 1'b0;
+        end
+    end
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -401,6 +436,10 @@ module memory_tb;
         if (!$value$plusargs("cases=%s", case_folder)) begin
             case_folder = "tests/cases/workload";
         end
+        if ($value$plusargs("drop=%d", drop_word)) begin
+            void'($value$plusargs("drop_antenna=%d", drop_antenna));
+        end
+        prefix_only = $test$plusargs("prefix");
         $display("memory_tb: test %s, cases %s", test_name, case_folder);
 
         for (int a = 0; a < 8; a++) begin
@@ -483,7 +522,7 @@ module memory_tb;
             $display("BENCH FAIL trickle: skid peak %0d, level peak %0d", skid_peak, out_level_peak);
             errors++;
         end
-        if (expected_count > 0 && expected_position < expected_count && test_name != "bist_traffic") begin
+        if (expected_count > 0 && expected_position < expected_count && test_name != "bist_traffic" && !prefix_only) begin
             $display("BENCH FAIL only %0d of %0d expected results seen", expected_position, expected_count);
             errors++;
         end
@@ -491,7 +530,7 @@ module memory_tb;
             $display("BENCH FAIL only %0d expected results before the BIST", expected_position);
             errors++;
         end
-        if (test_name != "bist_traffic" && expected_late >= 0 && late != expected_late) begin
+        if (test_name != "bist_traffic" && drop_antenna < 0 && !prefix_only && expected_late >= 0 && late != expected_late) begin
             $display("BENCH FAIL %0d late words, final.memh says %0d", late, expected_late);
             errors++;
         end

@@ -5,7 +5,6 @@ cd "$(dirname "$0")/../../.."
 root=$PWD
 build=$root/build/memory/unit
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cases=${CASES:-tests/cases/workload}
 mkdir -p "$build"
 
 rtl="rtl/sram_2p_256x32.sv rtl/mbist_collar.sv rtl/mbist_controller.sv rtl/fifo_bank.sv rtl/alignment.sv rtl/combiner.sv rtl/output_buffer.sv"
@@ -34,15 +33,23 @@ if ! build_bench memory_tb tests/unit/memory/memory_side.sv tests/unit/memory/me
     echo "FAIL memory_tb build (see $build/memory_tb.build.log)"
     failed=$((failed + 1))
 else
-    for test in ready stall trickle bist_idle bist_traffic bist_fault bist_abort; do
-        log=$build/memory_tb.$test.log
-        "$build/memory_tb/Vmemory_tb" +test=$test +cases=$cases > "$log" 2>&1
+    # Antenna 2 of the timeout set drops between its dumps 157 and 158 in the model.
+    runs="ready:workload: stall:workload: trickle:workload: bist_idle:workload: bist_traffic:workload:
+          bist_fault:workload: bist_abort:workload: ready:tags: ready:lag:+prefix
+          ready:timeout:+drop=158+drop_antenna=2"
+    for run in $runs; do
+        test=${run%%:*}
+        rest=${run#*:}
+        set_name=${rest%%:*}
+        extra=$(echo "${rest#*:}" | sed 's/+/ +/g')
+        log=$build/memory_tb.$set_name.$test.log
+        "$build/memory_tb/Vmemory_tb" +test=$test +cases=${CASES:-tests/cases/$set_name} $extra > "$log" 2>&1
         status=$?
         if [ $status -eq 0 ] && [ "$(grep '^BENCH' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
-            echo "PASS $test: $(grep '^memory_tb: [0-9]* transfers' "$log")"
+            echo "PASS $set_name $test: $(grep '^memory_tb: [0-9]* transfers' "$log")"
             passed=$((passed + 1))
         else
-            echo "FAIL $test (see $log)"
+            echo "FAIL $set_name $test (see $log)"
             grep 'BENCH FAIL\|%Error' "$log" | head -5
             failed=$((failed + 1))
         fi
