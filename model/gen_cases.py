@@ -328,7 +328,8 @@ def write_set(case, config, front, words, signals, data, midrun=(), extra_final=
     symbols = max(d["count"] for d in front.dumps if d["cycle"] < stimulus_end) + 1
     lines = [case.purpose, ""]
     lines.append(f"Length: {stimulus_end} cycles, {symbols} symbols per antenna, "
-                 f"{len(stream)} combined symbols listed in expected.memh.")
+                 f"{len(stream)} combined symbols listed in expected.memh, from index "
+                 f"0x{stream[0][0]:04X} (the first word delivered loads k).")
     lines.append(f"Registers: SHIFTS 0x{config.shifts_word:08X}, LOOP_GAINS 0x{config.loop_gains:06X}, "
                  f"CARRIER_NOMINAL 0x{config.carrier_nominal:06X}, SUBCARRIER_NOMINAL "
                  f"0x{config.subcarrier_nominal:06X}, SYMBOL_NOMINAL 0x{config.symbol_nominal:06X}, "
