@@ -96,7 +96,8 @@ module alignment #(
     endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+        end else begin
             for (int a = 0; a < CONTEXT_COUNT; a++) begin
                 assert (!(cfg_active[a] && head_valid[a] && behind(head_word[a][25:10], read_index)))
                     else $error("alignment: FIFO %0d head index %0d is behind k = %0d", a, head_word[a][25:10], read_index);

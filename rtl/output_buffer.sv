@@ -232,7 +232,8 @@ module output_buffer (
 
     // Reservation keeps the ring from overrunning.
     always_ff @(posedge clk or negedge rst_n) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+        end else begin
             assert (!(skid_push && !skid_pop && skid_count == 2'(SKID_DEPTH)))
                 else $error("output_buffer: skid buffer overrun");
             assert (!(write && (write_pointer - read_pointer) >= 10'd512))
