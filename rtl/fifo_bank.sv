@@ -175,7 +175,9 @@ module fifo_bank #(
         assign has_written[a] = written;
         assign last_index[a] = last;
 
-        // Words held, the pending write included from its filter cycle on
+        // Words held. A write counts as pending from the filter cycle, one
+        // cycle after its request, so that the pipeline's long wires stay off
+        // the alignment's decision path.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 count <= 9'd0;
