@@ -801,13 +801,14 @@ module tracking_pipeline #(
   assign push_valid = dump_taken;
   assign push_antenna = s7_antenna;
 
-  // FIFO word
-  assign sym_wr_valid = s7_symbol_valid & !sweep;
+  // FIFO word, straight from flops. In the one cycle after RUN falls a word
+  // can still be presented, and the FIFO side drops it as RUN is low.
+  assign sym_wr_valid = s7_symbol_valid;
   assign sym_wr_antenna = s7_antenna;
   assign sym_wr_word = {s7_weight, s7_index, s7_soft};
 
   // status events
-  assign ev_drop = sweep ? '0 : s7_drop;
+  assign ev_drop = s7_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -2,6 +2,7 @@
 """Compare the tracking bench's event log with a case's FIFO words and status."""
 
 import argparse
+import os
 import sys
 
 CONTEXT_COUNT = 8
@@ -44,6 +45,42 @@ def describe(word):
     return f"{word:08x} (weight {word >> 26}, index {(word >> 10) & 0xFFFF}, soft {soft})"
 
 
+def model_updates(cases, total):
+    """Engine and weight writes of the model's run of the set, in the bench's log format."""
+    root = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+    sys.path.insert(0, root)
+    from model.mikulov_model import FrontEnd
+    from model.trace import load_set
+    here = os.getcwd()
+    os.chdir(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(cases)))))
+    try:
+        config, words, midrun = load_set(os.path.basename(os.path.abspath(cases)))
+    finally:
+        os.chdir(here)
+    front = FrontEnd(config).run(words, extra_cycles=total - len(words) + lock_word(words), midrun=midrun)
+    updates = []
+    for job in front.engine_updates:
+        values = [value & 0xFFFFFF for value in job["freqs"] + job["integs"]]
+        updates.append((job["write"], "E", f"{job['antenna']} " + " ".join(f"{value:06x}" for value in values)))
+    for job in front.weight_writes:
+        updates.append((job["write"], "U", f"{job['antenna']} {job['weight']}"))
+    return sorted(update for update in updates if update[0] < total)
+
+
+def compare_updates(cases, total, produced):
+    try:
+        expected = model_updates(cases, total)
+    except Exception as error:
+        return f"the model could not be run ({type(error).__name__}: {error})"
+    produced = sorted(produced)
+    for position, (got, want) in enumerate(zip(produced, expected)):
+        if got != want:
+            return f"write {position}: got {got}, expected {want}"
+    if len(produced) != len(expected):
+        return f"{len(produced)} writes, the model has {len(expected)}"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", required=True)
@@ -56,6 +93,7 @@ def main():
     total = stimulus_cycles + IDLE_CYCLES
 
     symbols = [[] for _ in range(CONTEXT_COUNT)]
+    updates = []
     counts = {"discard": 0, "gap": 0, "resync": 0}
     overrun = [0] * CONTEXT_COUNT
     final = None
@@ -77,6 +115,8 @@ def main():
                 for antenna in range(CONTEXT_COUNT):
                     if (mask >> antenna) & 1:
                         overrun[antenna] = min(0xFF, overrun[antenna] + 1)
+            elif kind in "EU" and cycle < total:
+                updates.append((cycle, kind, " ".join(fields[2:])))
             elif kind == "F":
                 final = (int(fields[2], 16), int(fields[3], 16))
     if final is None:
@@ -135,6 +175,15 @@ def main():
         else:
             failed += 1
             print(f"FAIL {options.name} {name}: got {got}, expected {value}")
+
+    # engine and estimator writes, cycle by cycle, against the model's own run
+    mismatch = compare_updates(options.cases, total, updates)
+    if mismatch is None:
+        passed += 1
+        print(f"PASS {options.name} engine and weight writes: {len(updates)}, same cycles and values as the model")
+    else:
+        failed += 1
+        print(f"FAIL {options.name} engine and weight writes: {mismatch}")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
