@@ -1,10 +1,9 @@
-// Read index k, its restart, and the per-cycle combine, skip or discard.
-// The alignment acts only when every active FIFO is settled and ready: its
-// head is valid, or under pressure it is empty with no write pending. The
-// write filter keeps every stored index at or past k, so comparing the heads
-// with k for equality is enough here and keeps the path to the pops and the
-// next port B reads short. The full serial-number order is checked by an
-// assertion only. While restarting, the first word written loads k.
+// Read index k, its restart flag, and the combine, skip or discard decision.
+// The alignment acts only when every active FIFO is settled and ready, and
+// after a restart the first word written loads k. Because the write filter
+// keeps every stored index at or past k, the heads are compared with k for
+// equality only, which keeps the path to the pops and the next port B reads
+// short. The full serial-number order is left to an assertion.
 module alignment #(
     parameter int CONTEXT_COUNT = 8
 ) (

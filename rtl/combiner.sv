@@ -1,8 +1,7 @@
 // Weighted sum of the popped soft symbols for one read index.
-// The heads are registered with the pop mask, then three stages follow:
-// products with the first adder level, the rest of the adder tree, and
-// rounding by COMB_SHIFT with saturation to 16 bits. A result leaves four
-// cycles after its pop.
+// The heads are registered with the pop mask, then come the products with the
+// first adder level, the rest of the adder tree, and rounding by COMB_SHIFT
+// with saturation, so a result leaves four cycles after its pop.
 module combiner #(
     parameter int CONTEXT_COUNT = 8
 ) (

@@ -1,12 +1,8 @@
 // Per-antenna symbol FIFOs, one two-port SRAM each.
-// A dump's word is registered on arrival, filtered in the next cycle and
-// written one cycle later: only while the counter is locked, BIST is off and
-// the antenna is active, and only if its index is at or past k and past the
-// FIFO's last written index, unless the alignment is restarting and this
-// word sets k.
-// Port B keeps the oldest word in a head register: DOUT is captured next to
-// the macro and moved into the head one cycle later, and a pop issues the
-// next read in the same cycle.
+// A dump's word is registered on arrival, filtered in the next cycle against
+// the active set, k and the FIFO's last index, and written one cycle later.
+// Port B keeps the oldest word in a head register, loaded from the capture
+// flops next to the macro, and a pop issues the next read in the same cycle.
 module fifo_bank #(
     parameter int CONTEXT_COUNT = 8,
     parameter int ANTENNA_BITS = $clog2(CONTEXT_COUNT),

@@ -1,8 +1,7 @@
 // BIST pin registers and read compare for one SRAM macro.
-// The controller's broadcast is registered here, next to the macro, so that
-// each BIST pin group hangs on one local flop. Read data comes back through
-// the wrapper's capture flops two cycles after the access and is compared
-// with the expected pattern, and a mismatch sets a sticky fail bit.
+// The controller's broadcast is registered next to the macro, so each BIST
+// pin group hangs on one local flop. A read is compared when its data leaves
+// the wrapper's capture flops, and a mismatch sets a sticky fail bit.
 module mbist_collar (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,9 +1,8 @@
 // 512-word result ring in two SRAMs with a valid/ready output stage.
-// Address bit 8 selects the macro. A word is reserved when the alignment
-// combines it and freed when the decoder takes it, so a result in flight
-// always finds room. The read side keeps up to four words in the output
-// register, a three-word skid buffer and the read pipeline, which lets the
-// buffer deliver one word per cycle without using sym_ready to start reads.
+// A word is reserved when it is combined and freed when the decoder takes it,
+// so a result in flight always finds room. Up to four words sit in the output
+// register, a three-word skid buffer and the read pipeline, so the buffer
+// delivers one word per cycle without sym_ready starting any read.
 module output_buffer (
     input  logic        clk,
     input  logic        rst_n,
