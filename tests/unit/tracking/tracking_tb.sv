@@ -11,7 +11,7 @@ module tracking_tb;
   localparam int MIDRUN_LATENCY = 10;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #3571 clk = !clk;
 
@@ -167,7 +167,9 @@ module tracking_tb;
   always @(posedge clk) begin
     ev_nominal_written <= write_request && write_address inside {12'h00C, 12'h010, 12'h014};
     ev_shifts_written <= write_request && write_address == 12'h008;
-    if (write_request && write_address == 12'h084) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else if (write_request && write_address == 12'h084) begin
       dropped <= (dropped & ~write_data[7:0]) | ev_drop;
     end else begin
       dropped <= dropped | ev_drop;
@@ -241,6 +243,9 @@ module tracking_tb;
     end
     log_file = $fopen(log_name, "w");
 
+    // a falling edge, so that every asynchronous reset takes effect at once
+    #1000;
+    rst_n = 1'b0;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
