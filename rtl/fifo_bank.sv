@@ -125,6 +125,8 @@ module fifo_bank #(
         logic [8:0] write_pointer;
         logic [8:0] read_pointer;
         logic [8:0] count;
+        logic [8:0] count_kept;
+        logic [8:0] count_popped;
         logic unread;
         logic slot_free;
         logic issue;
@@ -174,13 +176,19 @@ module fifo_bank #(
         // Words held. A write counts as pending from the filter cycle, one
         // cycle after its request, so that the pipeline's long wires stay off
         // the alignment's decision path.
+        assign count_kept = count + 9'(accept[a]);
+        assign count_popped = count_kept - 9'd1;
+
+        // The pop comes late, so it only selects between the two sums.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 count <= 9'd0;
             end else if (flush[a]) begin
                 count <= 9'd0;
+            end else if (pop[a]) begin
+                count <= count_popped;
             end else begin
-                count <= count + 9'(accept[a]) - 9'(pop[a]);
+                count <= count_kept;
             end
         end
 
