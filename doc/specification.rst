@@ -629,9 +629,10 @@ Memory BIST
 The BIST controller alone drives the macros' A_BIST_EN and B_BIST_EN, and
 the macros' BIST ports. The sequence, in ``core_clk`` cycles:
 
-1. ``bist_en`` rises (registered at the port). The datapath's memory accesses
-   stop at once: no FIFO or output-buffer port is enabled, and ``sym_valid``
-   goes low.
+1. ``bist_en`` rises and is registered at a ``core_clk`` edge E. From E on no
+   FIFO or output-buffer port is enabled. ``sym_valid`` is low from the next
+   edge, so a word presented in the cycle after E can still be taken at that
+   edge.
 2. One idle cycle, then A_BIST_EN and B_BIST_EN rise on all ten macros, then
    one more idle cycle.
 3. March C- runs on macros 0 to 4 (FIFOs 0 to 4), then on macros 5 to 9
