@@ -1,9 +1,8 @@
 // Per-antenna tracking state. Every field group has exactly one writer, and a
 // write is a load through that group's own clock gate, so no flop holds its
-// value through a mux. The pipeline writes four groups (fields of every
-// sample, fields that change on a dump, and the two snapshots) and reads a
-// whole context through a registered 8:1 mux; the loop engine and the SNR
-// estimator read their fields through their own unregistered muxes.
+// value through a mux. The pipeline reads a whole context through a registered
+// 8:1 mux, while the loop engine and the SNR estimator read their few fields
+// through muxes of their own.
 module context_file #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT)

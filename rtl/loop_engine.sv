@@ -1,12 +1,12 @@
 // Time-shared loop filter for the carrier, subcarrier and symbol loops. The
-// pipeline queues an antenna when its dump snapshot is written; when idle the
+// pipeline queues an antenna when its dump snapshot is written. When idle, the
 // engine pops the oldest entry, reads that antenna's snapshot and integrators,
 // and writes its frequency words, integrators and done toggle five cycles
-// later, so that one update takes exactly six cycles.
+// later, so one update takes exactly six cycles.
 module loop_engine #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT),
-  localparam int QUEUE_DEPTH = 2 * CONTEXT_COUNT,
+  localparam int QUEUE_DEPTH = CONTEXT_COUNT,
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH),
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1)
 ) (
@@ -54,8 +54,8 @@ module loop_engine #(
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(QUEUE_DEPTH - 1);
   localparam logic [2:0] WRITE_PHASE = 3'd5;
 
-  // Antenna queue, oldest first. An antenna is normally queued once, but a
-  // resynchronization that revisits a slot within eight cycles can queue it twice.
+  // Antenna queue, oldest first. An antenna waits in it at most once, because
+  // its next dump finds the previous one pending until the update is written.
   logic [ANTENNA_BITS-1:0] queue [QUEUE_DEPTH];
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
@@ -87,6 +87,15 @@ module loop_engine #(
         head <= (head == LAST_ENTRY) ? '0 : head + 1'b1;
       end
       queue_count <= queue_count + COUNT_BITS'(push_valid) - COUNT_BITS'(pop);
+    end
+  end
+
+  // A push into a full queue would mean an antenna queued twice.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!(push_valid && !pop && queue_count == COUNT_BITS'(QUEUE_DEPTH)))
+        else $error("loop_engine: push into a full queue");
     end
   end
 

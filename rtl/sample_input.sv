@@ -1,10 +1,9 @@
 // Registers the sample ports and runs the slot counter. While unlocked, the
-// counter walks the antennas for the initialization sweep, and it locks on a
-// valid in-range sample once RUN is high and two full sweep rounds have passed.
-// While locked, every cycle issues one slot to the pipeline, with the sample if
-// its tag matches the counter and a zero sample otherwise; four in-range
-// mismatches in a row resynchronize the counter, and a slot whose antenna is
-// still in flight becomes a bubble.
+// counter walks the antennas for the initialization sweep and locks on the
+// first valid in-range sample once RUN is high and two sweep rounds have
+// passed. While locked, every cycle issues one slot to the pipeline, with a
+// zero sample unless the tag matches the counter, and four in-range mismatches
+// in a row resynchronize the counter.
 module sample_input #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT)

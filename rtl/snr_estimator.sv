@@ -1,6 +1,6 @@
 // Turns each antenna's moment snapshot into a combining weight. The pointer
-// scans the antennas one per cycle; when an antenna's moment toggle differs
-// from the seen bit, the snapshot is taken and the weight
+// scans the antennas one per cycle, and when an antenna's moment toggle differs
+// from its seen bit the snapshot is taken. The weight
 // min(63, (mean << WEIGHT_SHIFT) / variance) is worked out by a restoring
 // division and written at the end of the twelfth cycle.
 module snr_estimator #(

@@ -1,9 +1,9 @@
 // Shared tracking pipeline. A slot's context arrives registered from the
-// context file (S1); S2 to S7 step the three NCOs, remove the carrier, run the
-// subcarrier and transition arms, form the soft symbol on a dump and square it
-// for the SNR moments. In S8 the moment sums are accumulated and the updated
-// context, the dump snapshot and the moment snapshot are presented to the
-// context file, while the dump is tested against the engine's done toggle.
+// context file in S1, and S2 to S7 step the three NCOs, remove the carrier, run
+// the subcarrier and transition arms and form the soft symbol and its square on
+// a dump. In S8 the moment sums are accumulated, the dump is tested against the
+// engine's done toggle, and the context, the snapshots and the FIFO word are
+// written.
 module tracking_pipeline #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT)

@@ -30,6 +30,8 @@ verilator --binary --timing -j 3 --threads 1 --top-module tracking_tb \
   -Mdir "$build/obj" -o tracking_tb "${sources[@]}" > "$build/verilator.log"
 
 status=0
+passed=0
+failed=0
 for set in "${sets[@]}"; do
   cases=$root/tests/cases/$set
   log=$build/$set.log
@@ -37,7 +39,19 @@ for set in "${sets[@]}"; do
   if [ -f "$cases/midrun.memh" ]; then
     midrun=+midrun
   fi
-  "$build/obj/tracking_tb" +cases="$cases" +log="$log" $midrun > "$build/$set.out"
-  python3 "$here/check.py" --cases "$cases" --log "$log" --name "$set" || status=1
+  rm -f "$log"
+  if ! "$build/obj/tracking_tb" +cases="$cases" +log="$log" $midrun > "$build/$set.out" 2>&1; then
+    echo "FAIL $set: the simulation stopped with an error, see $build/$set.out"
+    grep -m 3 "Error" "$build/$set.out" || true
+    status=1
+    failed=$((failed + 1))
+    continue
+  fi
+  python3 "$here/check.py" --cases "$cases" --log "$log" --name "$set" > "$build/$set.check" || status=1
+  grep -v " passed, .* failed$" "$build/$set.check"
+  read -r set_passed set_failed < <(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\1 \2/p' "$build/$set.check")
+  passed=$((passed + ${set_passed:-0}))
+  failed=$((failed + ${set_failed:-1}))
 done
+echo "$passed passed, $failed failed"
 exit $status
