@@ -240,9 +240,9 @@ that writer's bus.
      - 16
      - pipeline
      - pipeline
-   * - dump snapshot: prompt_i, prompt_q, early, late, transition_hold,
-       previous_sign; dump toggle
-     - 102
+   * - dump snapshot: sign of prompt_i, prompt_q, early, late,
+       transition_hold, previous_sign; dump toggle
+     - 83
      - pipeline
      - loop engine
    * - moment snapshot: sum_abs, sum_sq; moment toggle
@@ -296,8 +296,8 @@ the context fields as read in S1:
    are the symbol's values PI, PQ, E, L, and the arms restart at 0. The soft
    symbol is ``soft = sat10(rnd(PI, SOFT_SHIFT))``. The FIFO word
    ``{weight, index, soft}`` goes to antenna a's FIFO, with
-   ``index = symbol_count + INDEX_OFFSET[a]`` (16 bits, wrapping) and the weight
-   as read in S1. ``symbol_count`` increments. The dump snapshot and toggle are
+   ``index = symbol_count + INDEX_OFFSET[a]`` (16 bits, wrapping, with the
+   offset as it stands in S5) and the weight as read in S1. ``symbol_count`` increments. The dump snapshot and toggle are
    handled as in *Dumps and the loop engine*. ``previous_sign`` takes
    ``PI < 0``.
 7. Moments (on a dump). ``sum_abs += |soft|``, ``sum_sq += soft^2``, window
