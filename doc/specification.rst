@@ -317,7 +317,7 @@ A dump is *pending* while antenna a's dump toggle differs from its done toggle.
 The pipeline tests this in S8 with the done toggle as it stands in the flops
 during cycle t+8. On a dump:
 
-* If no dump is pending, the dump snapshot takes PI, PQ, E, L,
+* If no dump is pending, the dump snapshot takes sgn(PI), PQ, E, L,
   ``transition_hold`` and the old ``previous_sign``, the dump toggle flips,
   and antenna a is pushed into the engine queue at the edge that ends cycle t+8.
   While the slot counter is unlocked, no slot, including one already in the
