@@ -1,0 +1,2052 @@
+// Mikulov-SSC top-level testbench
+`timescale 1ns/1ps
+
+module mikulov_ssc_tb;
+
+  // Register map
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CONTROL     = 12'h004;
+  localparam logic [11:0] REG_SHIFTS      = 12'h008;
+  localparam logic [11:0] REG_CARRIER     = 12'h00C;
+  localparam logic [11:0] REG_SUBCARRIER  = 12'h010;
+  localparam logic [11:0] REG_SYMBOL      = 12'h014;
+  localparam logic [11:0] REG_LOOP_GAINS  = 12'h018;
+  localparam logic [11:0] REG_TIMEOUT     = 12'h01C;
+  localparam logic [11:0] REG_OFFSET      = 12'h040;
+  localparam logic [11:0] REG_STATUS      = 12'h080;
+  localparam logic [11:0] REG_DROPPED     = 12'h084;
+  localparam logic [11:0] REG_DISCARD     = 12'h088;
+  localparam logic [11:0] REG_GAP         = 12'h08C;
+  localparam logic [11:0] REG_LOST        = 12'h090;
+  localparam logic [11:0] REG_RESYNC      = 12'h094;
+  localparam logic [11:0] REG_LATE        = 12'h098;
+  localparam logic [11:0] REG_OVERRUN_LO  = 12'h0A0;
+  localparam logic [11:0] REG_OVERRUN_HI  = 12'h0A4;
+  localparam logic [11:0] REG_WEIGHT      = 12'h0C0;
+  localparam logic [11:0] REG_READ_INDEX  = 12'h0E0;
+  localparam logic [11:0] REG_OUT_LEVEL   = 12'h0E4;
+  localparam logic [11:0] REG_BIST_STATUS = 12'h0F0;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] LOST   = 2'b11;
+
+  localparam int ANTENNAS = 8;
+  localparam int AXI_PATIENCE = 400;
+
+  // Clocks
+  real period_ns;
+  logic core_clk;
+  logic reg_clk;
+
+  initial begin
+    period_ns = 7.142;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    reg_clk = 1'b0;
+    #(period_ns);
+    forever begin
+      core_clk = 1'b1;
+      reg_clk = 1'b1;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      reg_clk = 1'b0;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // Design ports
+  logic        core_rst_n;
+  logic        reg_rst_n;
+  logic        smp_valid;
+  logic [3:0]  smp_slot;
+  logic [11:0] smp_i;
+  logic [11:0] smp_q;
+  logic        sym_valid;
+  logic        sym_ready;
+  logic [15:0] sym_data;
+  logic [15:0] sym_index;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        bist_en;
+  logic        bist_done;
+  logic        bist_fail;
+
+  mikulov_ssc dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .smp_valid     (smp_valid),
+    .smp_slot      (smp_slot),
+    .smp_i         (smp_i),
+    .smp_q         (smp_q),
+    .sym_valid     (sym_valid),
+    .sym_ready     (sym_ready),
+    .sym_data      (sym_data),
+    .sym_index     (sym_index),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .bist_en       (bist_en),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
+  );
+
+  // Run state
+  string test_name;
+  longint cycle;
+  longint watchdog_cycles;
+  int errors;
+  bit checks_on;
+  bit run_done;
+  int outputs_total;
+
+  initial begin
+    cycle = 0;
+    forever begin
+      @(posedge core_clk);
+      cycle++;
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
+        finish_run();
+      end
+    end
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH ERROR at core cycle %0d (%0t): %s", cycle, $time, message);
+    if (errors == 20)
+      $display("BENCH ERROR: further errors not printed");
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("%s: %0d errors, %0d symbols taken", test_name, errors, outputs_total);
+    if (errors == 0 && run_done)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // Bench-side random numbers, independent of the simulator's seed
+  logic [31:0] random_state;
+
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // Vector files
+  typedef logic [31:0] word_queue_t[$];
+
+  string case_dir;
+  word_queue_t config_words;
+  word_queue_t stimulus;
+  word_queue_t expected_words;
+  word_queue_t final_words;
+  word_queue_t midrun_words;
+
+  function automatic word_queue_t read_words(string path, bit required);
+    word_queue_t words;
+    int fd;
+    int count;
+    string line;
+    logic [31:0] value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      if (required)
+        fail($sformatf("cannot read %s", path));
+      return words;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      count = $fgets(line, fd);
+      if (count == 0)
+        break;
+      if ($sscanf(line, "%h", value) == 1)
+        words.push_back(value);
+    end
+    $fclose(fd);
+    return words;
+  endfunction
+
+  // Expected stream, indexed by symbol index
+  int expected_position[int];
+  int expected_count;
+
+  // FIFO words of every antenna, by (antenna, index); the first word of an index wins
+  logic [31:0] fifo_word[int];
+  int fifo_last_index[ANTENNAS];
+
+  // Configuration as programmed
+  logic [31:0] config_value[int];
+  int comb_shift;
+  logic [7:0] ant_enable;
+
+  function automatic int fifo_key(int antenna, int index);
+    return (antenna << 16) | (index & 32'hFFFF);
+  endfunction
+
+  task automatic load_case(string name, bit with_fifos);
+    logic [31:0] address;
+    case_dir = {"tests/cases/", name};
+    config_words = read_words({case_dir, "/config.memh"}, 1);
+    stimulus = read_words({case_dir, "/stimulus.memh"}, 1);
+    expected_words = read_words({case_dir, "/expected.memh"}, 1);
+    final_words = read_words({case_dir, "/final.memh"}, 1);
+    expected_count = expected_words.size();
+    expected_position.delete();
+    foreach (expected_words[n])
+      if (!expected_position.exists(int'(expected_words[n][31:16])))
+        expected_position[int'(expected_words[n][31:16])] = n;
+    if (stimulus.size() == 0 || expected_count == 0 || config_words.size() < 4)
+      fail($sformatf("case %s is empty or missing", name));
+
+    config_value.delete();
+    for (int n = 0; n + 1 < config_words.size(); n += 2) begin
+      if (config_words[n] == 32'hFFFF_FFFF)
+        break;
+      address = config_words[n] & 32'hFFC;
+      config_value[int'(address)] = config_words[n + 1];
+    end
+    comb_shift = config_value.exists(int'(REG_SHIFTS)) ? int'(config_value[int'(REG_SHIFTS)][9:8]) : 2;
+    ant_enable = config_value.exists(int'(REG_CONTROL)) ? config_value[int'(REG_CONTROL)][15:8] : 8'hFF;
+
+    fifo_word.delete();
+    if (with_fifos) begin
+      for (int a = 0; a < ANTENNAS; a++) begin
+        word_queue_t words;
+        words = read_words($sformatf("%s/fifo_%0d.memh", case_dir, a), 1);
+        fifo_last_index[a] = -1;
+        foreach (words[n]) begin
+          int key;
+          key = fifo_key(a, int'(words[n][25:10]));
+          if (!fifo_word.exists(key))
+            fifo_word[key] = words[n];
+          fifo_last_index[a] = int'(words[n][25:10]);
+        end
+        if (words.size() == 0)
+          fail($sformatf("no FIFO words for antenna %0d", a));
+      end
+    end
+    $display("case %s: %0d stimulus words, %0d expected symbols, COMB_SHIFT %0d, ANT_ENABLE %02h",
+             name, stimulus.size(), expected_count, comb_shift, ant_enable);
+  endtask
+
+  // Weighted sum of the given antennas' words for one index
+  function automatic bit combine(input int mask, input int index, output logic [15:0] result);
+    longint sum;
+    longint rounded;
+    sum = 0;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (mask[a]) begin
+        logic [31:0] word;
+        int key;
+        key = fifo_key(a, index);
+        if (!fifo_word.exists(key))
+          return 0;
+        word = fifo_word[key];
+        sum += longint'(word[31:26]) * longint'($signed(word[9:0]));
+      end
+    end
+    if (comb_shift == 0)
+      rounded = sum;
+    else
+      rounded = (sum + (longint'(1) << (comb_shift - 1))) >>> comb_shift;
+    if (rounded > 32767)
+      rounded = 32767;
+    if (rounded < -32768)
+      rounded = -32768;
+    result = 16'(rounded);
+    return 1;
+  endfunction
+
+  // Symbol index compare as 16-bit serial numbers
+  function automatic bit index_after(logic [15:0] a, logic [15:0] b);
+    logic [15:0] difference;
+    difference = a - b;
+    return difference != 0 && difference < 16'h8000;
+  endfunction
+
+  function automatic bit beyond_fifo_files(logic [15:0] index);
+    for (int a = 0; a < ANTENNAS; a++)
+      if (ant_enable[a] && index_after(index, 16'(fifo_last_index[a])))
+        return 1;
+    return 0;
+  endfunction
+
+  // Symbol checker
+  typedef enum int {CHECK_NONE, CHECK_EXACT, CHECK_SUBSET, CHECK_ZERO} check_mode_t;
+
+  check_mode_t check_mode;
+  int expected_next;
+  int jumps_allowed;
+  int jump_count;
+  int jump_after_outputs;
+  int jump_index_total;
+  int outputs_phase;
+  int outputs_unchecked;
+  bit have_last;
+  logic [15:0] last_index;
+  bit [255:0] subset_allowed;
+  bit [255:0] subset_feasible;
+  int subset_outputs_left;
+  bit subset_contiguous;
+  int subset_skipped_total;
+  int self_check_mask;
+  logic [15:0] first_index;
+
+  function automatic void checker_restart(check_mode_t mode);
+    check_mode = mode;
+    expected_next = 0;
+    jumps_allowed = 0;
+    jump_count = 0;
+    jump_after_outputs = -1;
+    jump_index_total = 0;
+    outputs_phase = 0;
+    have_last = 0;
+    subset_skipped_total = 0;
+  endfunction
+
+  function automatic void check_exact(logic [15:0] index, logic [15:0] data);
+    int position;
+    if (expected_next >= expected_count) begin
+      // Past the model's list: only the order is known
+      outputs_unchecked++;
+      if (have_last && index != last_index + 16'd1)
+        fail($sformatf("symbol index %04h after %04h beyond the expected stream", index, last_index));
+      return;
+    end
+    if (index == expected_words[expected_next][31:16]) begin
+      if (data != expected_words[expected_next][15:0])
+        fail($sformatf("symbol %04h: data %04h, expected %04h (stream position %0d)",
+                       index, data, expected_words[expected_next][15:0], expected_next));
+      if (self_check_mask != 0) begin
+        logic [15:0] sum;
+        // The FIFO files must reproduce the expected stream, or the subset checks mean nothing
+        if (!combine(self_check_mask, int'(index), sum) || sum != expected_words[expected_next][15:0])
+          fail($sformatf("model files disagree at index %04h: FIFO words give %04h, stream %04h", index, sum,
+                         expected_words[expected_next][15:0]));
+      end
+      expected_next++;
+      return;
+    end
+    position = expected_position.exists(int'(index)) ? expected_position[int'(index)] : -1;
+    if (position > expected_next && jump_count < jumps_allowed) begin
+      jump_count++;
+      jump_after_outputs = outputs_phase - 1;
+      jump_index_total += int'(16'(index - last_index - 16'd1));
+      $display("note: stream jumps from index %04h to %04h after %0d symbols", last_index, index,
+               outputs_phase - 1);
+      if (data != expected_words[position][15:0])
+        fail($sformatf("symbol %04h: data %04h, expected %04h", index, data, expected_words[position][15:0]));
+      expected_next = position + 1;
+      return;
+    end
+    fail($sformatf("symbol index %04h (data %04h) where %04h was expected", index, data,
+                   expected_words[expected_next][31:16]));
+    if (position >= 0)
+      expected_next = position + 1;
+  endfunction
+
+  function automatic void check_subset(logic [15:0] index, logic [15:0] data);
+    bit [255:0] matching;
+    bit [255:0] feasible;
+    int available;
+    logic [15:0] value;
+    if (have_last) begin
+      if (!index_after(index, last_index))
+        fail($sformatf("symbol index %04h does not follow %04h", index, last_index));
+      else if (index != last_index + 16'd1) begin
+        if (subset_contiguous)
+          fail($sformatf("symbol index %04h skips after %04h", index, last_index));
+        subset_skipped_total += int'(16'(index - last_index - 16'd1));
+      end
+    end
+    available = 0;
+    for (int a = 0; a < ANTENNAS; a++)
+      if (fifo_word.exists(fifo_key(a, int'(index))))
+        available |= 1 << a;
+    matching = '0;
+    for (int mask = 1; mask < 256; mask++)
+      if (subset_allowed[mask] && (mask & ~available) == 0)
+        if (combine(mask, int'(index), value) && value == data)
+          matching[mask] = 1'b1;
+    if (matching == '0 && beyond_fifo_files(index)) begin
+      // Past the end of the model's FIFO words: order only
+      outputs_unchecked++;
+      return;
+    end
+    // Each antenna joins once and stays, so the contributing set only grows
+    feasible = '0;
+    for (int mask = 1; mask < 256; mask++) begin
+      if (matching[mask]) begin
+        for (int part = mask; ; part = (part - 1) & mask) begin
+          if (subset_feasible[part]) begin
+            feasible[mask] = 1'b1;
+            break;
+          end
+          if (part == 0)
+            break;
+        end
+      end
+    end
+    if (feasible == '0) begin
+      fail($sformatf("symbol %04h: data %04h is no combination of the antennas that can hold it (mask %02h)",
+                     index, data, available));
+      return;
+    end
+    subset_feasible = feasible;
+    if (subset_outputs_left > 0) begin
+      subset_outputs_left--;
+      if (subset_outputs_left == 0) begin
+        if (!expected_position.exists(int'(index)))
+          fail($sformatf("symbol %04h is not in the expected stream", index));
+        else begin
+          check_mode = CHECK_EXACT;
+          expected_next = expected_position[int'(index)] + 1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_symbol(logic [15:0] index, logic [15:0] data);
+    outputs_total++;
+    outputs_phase++;
+    case (check_mode)
+      CHECK_EXACT:
+        check_exact(index, data);
+      CHECK_SUBSET:
+        check_subset(index, data);
+      CHECK_ZERO: begin
+        // Every antenna silent: zero soft symbols, one result per index
+        if (data != 0)
+          fail($sformatf("symbol %04h: data %04h from silent antennas", index, data));
+        if (have_last && index != last_index + 16'd1)
+          fail($sformatf("symbol index %04h after %04h", index, last_index));
+      end
+      default: begin
+        outputs_unchecked++;
+        if (have_last && !index_after(index, last_index))
+          fail($sformatf("symbol index %04h does not follow %04h", index, last_index));
+      end
+    endcase
+    if (!have_last)
+      first_index = index;
+    have_last = 1;
+    last_index = index;
+  endfunction
+
+  // Output side: ready, handshake rules, quiet windows
+  typedef enum int {READY_LOW, READY_HIGH, READY_RANDOM, READY_ONE} ready_mode_t;
+
+  ready_mode_t ready_mode;
+  bit sym_quiet;
+  bit sym_drop_ok;
+  bit sym_held;
+  logic [15:0] held_data;
+  logic [15:0] held_index;
+  bit bist_window;
+  longint bist_done_cycles;
+  bit bist_done_seen;
+
+  function automatic void sample_core();
+    case (ready_mode)
+      READY_LOW:
+        sym_ready = 1'b0;
+      READY_HIGH:
+        sym_ready = 1'b1;
+      READY_RANDOM:
+        sym_ready = random_word() % 8 < 5;
+      READY_ONE: begin
+        sym_ready = sym_valid;
+        if (sym_valid)
+          ready_mode = READY_LOW;
+      end
+      default:
+        sym_ready = 1'b0;
+    endcase
+
+    if (!checks_on) begin
+      sym_held = 0;
+      return;
+    end
+
+    // Valid/ready: data and index hold until taken
+    if (sym_held) begin
+      if (sym_valid) begin
+        assert (sym_data == held_data && sym_index == held_index)
+        else fail($sformatf("sym_* changed while waiting: %04h/%04h became %04h/%04h",
+                            held_index, held_data, sym_index, sym_data));
+      end else begin
+        assert (sym_drop_ok)
+        else fail($sformatf("sym_valid fell before symbol %04h was taken", held_index));
+      end
+    end
+    if (sym_quiet) begin
+      assert (!sym_valid)
+      else fail("sym_valid high in a window where it must be low");
+    end
+    if (sym_valid && sym_ready) begin
+      check_symbol(sym_index, sym_data);
+    end
+    sym_held = sym_valid && !sym_ready;
+    held_data = sym_data;
+    held_index = sym_index;
+
+    // BIST outputs are low outside the BIST sequence
+    if (!bist_window) begin
+      assert (!bist_done && !bist_fail)
+      else fail($sformatf("bist_done %b bist_fail %b outside BIST", bist_done, bist_fail));
+    end else begin
+      assert (!bist_fail)
+      else fail("bist_fail high on fault-free macros");
+      if (bist_done) begin
+        bist_done_cycles++;
+        bist_done_seen = 1;
+      end
+    end
+  endfunction
+
+  // Register side: AXI rules and quiet windows
+  bit reg_quiet;
+  bit axi_ready_quiet;
+  int writes_open;
+  int reads_open;
+  bit b_held;
+  logic [1:0] b_held_resp;
+  bit r_held;
+  logic [31:0] r_held_data;
+  logic [1:0] r_held_resp;
+
+  function automatic void sample_reg();
+    bit aw_handshake;
+    bit w_handshake;
+    bit b_handshake;
+    bit r_handshake;
+    if (!checks_on)
+      return;
+    if (reg_quiet) begin
+      assert (!s_axi_awready && !s_axi_wready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid)
+      else fail($sformatf("AXI outputs not low in register reset: ready %b%b%b bvalid %b rvalid %b",
+                          s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+    if (axi_ready_quiet) begin
+      assert (!s_axi_awready && !s_axi_wready && !s_axi_arready)
+      else fail($sformatf("AXI readies %b%b%b high while the core domain is in reset",
+                          s_axi_awready, s_axi_wready, s_axi_arready));
+    end
+    if (!reg_rst_n) begin
+      // The master is reset with the slave: nothing stays open
+      writes_open = 0;
+      reads_open = 0;
+      b_held = 0;
+      r_held = 0;
+      return;
+    end
+    aw_handshake = s_axi_awvalid && s_axi_awready;
+    w_handshake = s_axi_wvalid && s_axi_wready;
+    b_handshake = s_axi_bvalid && s_axi_bready;
+    r_handshake = s_axi_rvalid && s_axi_rready;
+    assert (aw_handshake == w_handshake)
+    else fail("AXI write address and data taken in different cycles");
+    if (b_held) begin
+      assert (s_axi_bvalid && s_axi_bresp == b_held_resp)
+      else fail("BVALID or BRESP changed before BREADY");
+    end
+    if (r_held) begin
+      assert (s_axi_rvalid && s_axi_rdata == r_held_data && s_axi_rresp == r_held_resp)
+      else fail("RVALID, RDATA or RRESP changed before RREADY");
+    end
+    if (s_axi_bvalid) begin
+      assert (writes_open > 0)
+      else fail("BVALID without an accepted write");
+    end
+    if (s_axi_rvalid) begin
+      assert (reads_open > 0)
+      else fail("RVALID without an accepted read");
+    end
+    if (s_axi_bvalid || s_axi_rvalid) begin
+      assert (s_axi_bresp != 2'b01 && s_axi_bresp != 2'b11 || !s_axi_bvalid)
+      else fail($sformatf("BRESP %b is neither OKAY nor SLVERR", s_axi_bresp));
+      assert (s_axi_rresp != 2'b01 && s_axi_rresp != 2'b11 || !s_axi_rvalid)
+      else fail($sformatf("RRESP %b is neither OKAY nor SLVERR", s_axi_rresp));
+    end
+    writes_open += int'(aw_handshake) - int'(b_handshake);
+    reads_open += int'(s_axi_arvalid && s_axi_arready) - int'(r_handshake);
+    assert (writes_open + reads_open <= 1)
+    else fail("the slave holds more than one transfer");
+    b_held = s_axi_bvalid && !s_axi_bready;
+    b_held_resp = s_axi_bresp;
+    r_held = s_axi_rvalid && !s_axi_rready;
+    r_held_data = s_axi_rdata;
+    r_held_resp = s_axi_rresp;
+  endfunction
+
+  // Monitors sample a quarter period after the falling edge, when every
+  // bench driver of that half cycle has acted and no design flop moves.
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      #(period_ns / 4.0);
+      sample_core();
+      if (!reg_clk)
+        sample_reg();
+    end
+  end
+
+  // Sample input
+  typedef enum int {SAMPLES_OFF, SAMPLES_FILE, SAMPLES_MODEL, SAMPLES_MANUAL} sample_source_t;
+  typedef enum int {MODEL_PERFECT, MODEL_RANDOM, MODEL_RESYNC, MODEL_WITHHOLD, MODEL_IDLE} model_pattern_t;
+
+  sample_source_t sample_source;
+  int stimulus_position;
+  longint stimulus_end_cycle;
+
+  // Slot counter model for the bench's own sample patterns
+  model_pattern_t model_pattern;
+  bit model_run;
+  bit model_locked;
+  int model_counter;
+  int model_slip;
+  int model_discard;
+  int model_gap;
+  int model_resync;
+  int model_withhold;
+  int model_withhold_left;
+  int model_quiet;
+  int model_step_count;
+  int model_entry[ANTENNAS];
+  int model_burst;
+
+  function automatic void model_reset();
+    model_locked = 0;
+    model_counter = 0;
+    model_slip = 0;
+    model_discard = 0;
+    model_gap = 0;
+    model_resync = 0;
+    model_burst = 0;
+    model_quiet = 0;
+    model_step_count = 0;
+    for (int a = 0; a < ANTENNAS; a++)
+      model_entry[a] = -100;
+  endfunction
+
+  // The counter is known to be locked with this value in the next driven cycle
+  function automatic void model_sync(int counter);
+    model_reset();
+    model_run = 1;
+    model_locked = 1;
+    model_counter = counter % ANTENNAS;
+  endfunction
+
+  function automatic void model_step(bit valid, int tag);
+    int next;
+    bit bubble;
+    if (!model_run)
+      return;
+    model_step_count++;
+    if (!model_locked) begin
+      if (valid && tag < ANTENNAS) begin
+        model_locked = 1;
+        model_entry[tag] = model_step_count;
+        model_counter = (tag + 1) % ANTENNAS;
+      end
+      return;
+    end
+    bubble = model_step_count - model_entry[model_counter] < 8;
+    model_entry[model_counter] = model_step_count;
+    if (valid && tag == model_counter && !bubble) begin
+      model_slip = 0;
+    end else begin
+      if (!bubble && model_gap < 65535)
+        model_gap++;
+      if (valid) begin
+        if (model_discard < 65535)
+          model_discard++;
+        if (tag == model_counter)
+          model_slip = 0;
+        else if (tag < ANTENNAS)
+          model_slip++;
+      end
+    end
+    next = (model_counter + 1) % ANTENNAS;
+    if (model_slip == 4) begin
+      next = (tag + 1) % ANTENNAS;
+      model_slip = 0;
+      if (model_resync < 255)
+        model_resync++;
+      // Perfect tags for a while, so no slot is near two resynchronizations
+      model_quiet = 12;
+    end
+    model_counter = next;
+  endfunction
+
+  function automatic int model_mismatch(logic [2:0] noise);
+    return (model_counter + 1 + int'(noise) % 7) % ANTENNAS;
+  endfunction
+
+  function automatic void drive_model_sample();
+    logic [31:0] noise;
+    bit valid;
+    int tag;
+    int choice;
+    noise = random_word();
+    valid = 1;
+    tag = model_counter;
+    if (model_quiet > 0) begin
+      model_quiet--;
+    end else begin
+      case (model_pattern)
+        MODEL_PERFECT:
+          tag = model_counter;
+        MODEL_WITHHOLD:
+          if (model_counter == model_withhold && model_withhold_left > 0) begin
+            valid = 0;
+            model_withhold_left--;
+          end
+        MODEL_RESYNC:
+          tag = model_mismatch(noise[2:0]);
+        MODEL_RANDOM: begin
+          if (model_burst > 0) begin
+            model_burst--;
+            tag = model_mismatch(noise[2:0]);
+          end else begin
+            choice = int'(noise[7:4]);
+            if (choice == 10)
+              valid = 0;
+            else if (choice == 11)
+              tag = 8 + int'(noise[2:0]);
+            else if (choice == 12 || choice == 13)
+              tag = model_mismatch(noise[2:0]);
+            else if (choice == 14) begin
+              model_burst = 3;
+              tag = model_mismatch(noise[2:0]);
+            end
+          end
+        end
+        default:
+          valid = 0;
+      endcase
+    end
+    smp_valid = valid;
+    smp_slot = 4'(tag);
+    smp_i = noise[19:8];
+    smp_q = noise[31:20];
+    model_step(valid, tag);
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      case (sample_source)
+        SAMPLES_FILE: begin
+          if (stimulus_position < stimulus.size()) begin
+            smp_valid = stimulus[stimulus_position][28];
+            smp_slot = stimulus[stimulus_position][27:24];
+            smp_i = stimulus[stimulus_position][23:12];
+            smp_q = stimulus[stimulus_position][11:0];
+            if (stimulus_position == stimulus.size() - 1)
+              stimulus_end_cycle = cycle;
+          end else begin
+            smp_valid = 1'b0;
+            {smp_slot, smp_i, smp_q} = 28'(random_word());
+          end
+          stimulus_position++;
+        end
+        SAMPLES_MODEL:
+          drive_model_sample();
+        SAMPLES_MANUAL: begin
+        end
+        default: begin
+          smp_valid = 1'b0;
+          {smp_slot, smp_i, smp_q} = 28'(random_word());
+        end
+      endcase
+    end
+  end
+
+  task automatic start_stimulus();
+    stimulus_position = 0;
+    stimulus_end_cycle = -1;
+    sample_source = SAMPLES_FILE;
+  endtask
+
+  task automatic wait_stimulus_word(int position);
+    while (stimulus_position < position)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_outputs(int count, int limit);
+    longint start;
+    start = cycle;
+    while (outputs_phase < count) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("only %0d of %0d symbols within %0d cycles", outputs_phase, count, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // AXI4-Lite master, acting on the falling core edge before each register clock edge
+  bit axi_busy;
+
+  task automatic reg_edge();
+    @(negedge core_clk);
+    while (reg_clk)
+      @(negedge core_clk);
+  endtask
+
+  task automatic axi_idle_values();
+    logic [31:0] junk;
+    junk = random_word();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awaddr = junk[11:0];
+    s_axi_araddr = junk[23:12];
+    s_axi_wdata = random_word();
+    s_axi_wstrb = junk[31:28];
+  endtask
+
+  task automatic axi_acquire();
+    while (axi_busy)
+      @(negedge core_clk);
+    axi_busy = 1;
+  endtask
+
+  // Write with optional delays of AW, W and BREADY, in register clock cycles
+  task automatic axi_write_timed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 input int aw_delay, input int w_delay, input int b_delay,
+                                 output logic [1:0] response);
+    bit aw_done;
+    bit w_done;
+    bit aw_take;
+    bit w_take;
+    bit b_take;
+    response = LOST;
+    axi_acquire();
+    aw_done = 0;
+    w_done = 0;
+    reg_edge();
+    for (int n = 0; !(aw_done && w_done); n++) begin
+      if (!reg_rst_n) begin
+        axi_idle_values();
+        axi_busy = 0;
+        return;
+      end
+      if (!aw_done && n >= aw_delay) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = address;
+      end
+      if (!w_done && n >= w_delay) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = data;
+        s_axi_wstrb = strobe;
+      end
+      aw_take = s_axi_awvalid && s_axi_awready;
+      w_take = s_axi_wvalid && s_axi_wready;
+      reg_edge();
+      if (aw_take) begin
+        aw_done = 1;
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = 12'(random_word());
+      end
+      if (w_take) begin
+        w_done = 1;
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = random_word();
+      end
+      if (n > AXI_PATIENCE) begin
+        fail($sformatf("write to %03h not accepted", address));
+        axi_idle_values();
+        axi_busy = 0;
+        return;
+      end
+    end
+    for (int n = 0; ; n++) begin
+      if (!reg_rst_n) begin
+        s_axi_bready = 1'b0;
+        axi_busy = 0;
+        return;
+      end
+      s_axi_bready = n >= b_delay;
+      b_take = s_axi_bvalid && s_axi_bready;
+      response = s_axi_bresp;
+      reg_edge();
+      if (b_take)
+        break;
+      if (n > AXI_PATIENCE) begin
+        fail($sformatf("no write response from %03h", address));
+        response = LOST;
+        break;
+      end
+    end
+    s_axi_bready = 1'b0;
+    axi_busy = 0;
+  endtask
+
+  task automatic axi_read_timed(input logic [11:0] address, input int r_delay,
+                                output logic [31:0] data, output logic [1:0] response);
+    bit ar_take;
+    bit r_take;
+    response = LOST;
+    data = '0;
+    axi_acquire();
+    reg_edge();
+    for (int n = 0; ; n++) begin
+      if (!reg_rst_n) begin
+        axi_idle_values();
+        axi_busy = 0;
+        return;
+      end
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = address;
+      ar_take = s_axi_arready;
+      reg_edge();
+      if (ar_take)
+        break;
+      if (n > AXI_PATIENCE) begin
+        fail($sformatf("read of %03h not accepted", address));
+        axi_idle_values();
+        axi_busy = 0;
+        return;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 12'(random_word());
+    for (int n = 0; ; n++) begin
+      if (!reg_rst_n) begin
+        s_axi_rready = 1'b0;
+        axi_busy = 0;
+        return;
+      end
+      s_axi_rready = n >= r_delay;
+      r_take = s_axi_rvalid && s_axi_rready;
+      data = s_axi_rdata;
+      response = s_axi_rresp;
+      reg_edge();
+      if (r_take)
+        break;
+      if (n > AXI_PATIENCE) begin
+        fail($sformatf("no read data from %03h", address));
+        response = LOST;
+        break;
+      end
+    end
+    s_axi_rready = 1'b0;
+    axi_busy = 0;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
+    axi_write_timed(address, data, 4'hF, 0, 0, 0, response);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    axi_read_timed(address, 0, data, response);
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, response);
+    if (response != OKAY)
+      fail($sformatf("write of %08h to %03h: response %b", data, address, response));
+  endtask
+
+  task automatic read_value(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response != OKAY)
+      fail($sformatf("read of %03h: response %b", address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_value(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  // Common steps
+  task automatic reset_both();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_cycles(12);
+    // Both synchronizers have flushed by now, so every output is defined
+    checks_on = 1;
+    sym_quiet = 1;
+    reg_quiet = 1;
+    wait_cycles(8);
+    reg_edge();
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    reg_quiet = 0;
+    wait_cycles(10);
+  endtask
+
+  task automatic program_config();
+    for (int n = 0; n + 1 < config_words.size(); n += 2) begin
+      if (config_words[n] == 32'hFFFF_FFFF)
+        break;
+      write_ok(config_words[n][11:0], config_words[n + 1]);
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic start_traffic(check_mode_t mode);
+    checker_restart(mode);
+    sym_quiet = 0;
+    start_stimulus();
+  endtask
+
+  // Status after the stimulus plus 2,000 idle cycles
+  task automatic check_final();
+    longint final_cycle;
+    longint read_start;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [11:0] address;
+    while (stimulus_end_cycle < 0 || cycle < stimulus_end_cycle + 2000)
+      @(negedge core_clk);
+    final_cycle = stimulus_end_cycle + 2000;
+    for (int n = 0; n + 1 < final_words.size(); n += 2) begin
+      if (final_words[n] == 32'hFFFF_FFFF)
+        break;
+      address = final_words[n][11:0];
+      expected = final_words[n + 1];
+      read_start = cycle;
+      read_value(address, data);
+      if (address == REG_GAP) begin
+        // Every locked slot without a sample counts, so the count rises by one per cycle
+        if (longint'(data) < longint'(expected) + read_start - final_cycle ||
+            longint'(data) > longint'(expected) + cycle - final_cycle)
+          fail($sformatf("GAP_COUNT %0d, expected %0d plus %0d to %0d idle cycles", data, expected,
+                         read_start - final_cycle, cycle - final_cycle));
+      end else if (data != expected) begin
+        fail($sformatf("final register %03h reads %08h, model %08h", address, data, expected));
+      end
+    end
+  endtask
+
+  task automatic expect_no_overrun();
+    expect_register(REG_OVERRUN_LO, 32'h0, "OVERRUN_LO");
+    expect_register(REG_OVERRUN_HI, 32'h0, "OVERRUN_HI");
+  endtask
+
+  task automatic expect_stream_complete();
+    if (check_mode == CHECK_EXACT && expected_next != expected_count)
+      fail($sformatf("%0d of %0d expected symbols delivered", expected_next, expected_count));
+  endtask
+
+  // Runs
+  // Sustained peak: every antenna at full rate, decoder always ready
+  task automatic run_workload();
+    int first;
+    int last;
+    longint window_start;
+    longint window_end;
+    realtime start_time;
+    realtime end_time;
+    real rate;
+    load_case("workload", 0);
+    watchdog_cycles = longint'(stimulus.size()) + 15000;
+    reset_both();
+    program_config();
+    ready_mode = READY_HIGH;
+    start_traffic(CHECK_EXACT);
+
+    // Steady window: the middle 80% of the stream
+    first = expected_count / 10;
+    last = expected_count * 9 / 10;
+    wait_outputs(first, stimulus.size());
+    window_start = cycle;
+    start_time = $realtime;
+    wait_outputs(last, stimulus.size());
+    window_end = cycle;
+    end_time = $realtime;
+    rate = real'(last - first) * 1.0e6 / (real'(window_end - window_start) * period_ns);
+    $display("FIGURE ksym_per_s %0d", int'($floor(rate)));
+    $display("FIGURE steady_start_ns %0d", int'(start_time));
+    $display("FIGURE steady_end_ns %0d", int'(end_time));
+    if (rate < 2100.0)
+      fail($sformatf("combined rate %0.1f ksym/s is below 2,100", rate));
+
+    check_final();
+    expect_no_overrun();
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT");
+    expect_stream_complete();
+    run_done = 1;
+  endtask
+
+  // Decoder stalled for more than 766 symbols, with one word taken from a full buffer
+  task automatic run_stall();
+    int symbols;
+    logic [31:0] lost;
+    load_case("workload", 0);
+    watchdog_cycles = longint'(stimulus.size()) + 20000;
+    symbols = stimulus.size() / 64;
+    if (symbols < 1000)
+      fail($sformatf("the workload set has %0d symbols, too few for the stall", symbols));
+    reset_both();
+    program_config();
+    ready_mode = READY_LOW;
+    start_traffic(CHECK_EXACT);
+    jumps_allowed = 1;
+
+    // Full buffer, FIFOs backlogged but not yet under pressure
+    wait_stimulus_word(660 * 64);
+    if (outputs_phase != 0)
+      fail("symbols taken while sym_ready was low");
+    expect_register(REG_OUT_LEVEL, 32'd512, "OUT_LEVEL with the decoder stalled");
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT before the FIFOs fill");
+
+    // Take exactly one word and stall again: the freed place gets exactly one more result
+    ready_mode = READY_ONE;
+    wait_outputs(1, 2000);
+    wait_cycles(400);
+    if (outputs_phase != 1)
+      fail($sformatf("%0d words taken by a single-cycle ready", outputs_phase));
+    expect_register(REG_OUT_LEVEL, 32'd512, "OUT_LEVEL after one word was taken");
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT before the FIFOs fill");
+
+    wait_stimulus_word(stimulus.size() - 80 * 64);
+    read_value(REG_LOST, lost);
+    if (lost == 0)
+      fail("no symbol lost although the decoder stalled past the FIFOs' depth");
+    expect_register(REG_OUT_LEVEL, 32'd512, "OUT_LEVEL under pressure");
+    ready_mode = READY_HIGH;
+
+    check_final();
+    read_value(REG_LOST, lost);
+    if (jump_count != 1)
+      fail($sformatf("%0d jumps in the symbol index, expected exactly one", jump_count));
+    else if (jump_after_outputs != 513)
+      fail($sformatf("index jumps after %0d symbols, expected 512 stored plus the one taken", jump_after_outputs));
+    if (int'(lost) != jump_index_total)
+      fail($sformatf("LOST_COUNT %0d, the stream skips %0d indices", lost, jump_index_total));
+    $display("stall: %0d symbols lost, jump after %0d symbols", lost, jump_after_outputs);
+    expect_no_overrun();
+    expect_stream_complete();
+    run_done = 1;
+  endtask
+
+  // Fresh symbols only after a restart: each antenna joins with its first word
+  // that the FIFO takes, and stays, so the contributing set only grows.
+  function automatic void expect_fresh_start();
+    checker_restart(CHECK_SUBSET);
+    subset_allowed = '0;
+    for (int mask = 1; mask < 256; mask++)
+      if ((mask & ~int'(ant_enable)) == 0)
+        subset_allowed[mask] = 1'b1;
+    subset_feasible = '0;
+    subset_feasible[0] = 1'b1;
+    subset_outputs_left = 64;
+    subset_contiguous = 1;
+  endfunction
+
+  // One BIST entry during traffic; abort_after > 0 drops bist_en before the march ends
+  task automatic bist_pass(input int abort_after);
+    longint entry;
+    longint done_cycle;
+    longint exit_cycle;
+    longint fell_cycle;
+    longint done_count;
+    logic [15:0] last_before;
+    int symbols_in_bist;
+    int distance;
+    last_before = last_index;
+    bist_window = 1;
+    sym_drop_ok = 1;
+    bist_en = 1'b1;
+    entry = cycle;
+    wait_cycles(2);
+    sym_quiet = 1;
+
+    if (abort_after > 0) begin
+      wait_cycles(abort_after);
+      if (bist_done_seen)
+        fail($sformatf("bist_done rose %0d cycles into the march", abort_after));
+      bist_en = 1'b0;
+      wait_cycles(10);
+      expect_register(REG_BIST_STATUS, 32'h0, "BIST_STATUS after an aborted march");
+      fell_cycle = cycle;
+    end else begin
+      while (!bist_done) begin
+        @(negedge core_clk);
+        if (cycle - entry > 12000) begin
+          fail("bist_done not seen within 12,000 cycles");
+          finish_run();
+        end
+      end
+      done_cycle = cycle;
+      $display("bist: done %0d cycles after bist_en rose", done_cycle - entry);
+      if (done_cycle - entry < 10240 || done_cycle - entry > 10600)
+        fail($sformatf("BIST took %0d cycles; two groups of two 10 x 256 marches need 10,240 and about 10,300",
+                       done_cycle - entry));
+
+      // The result holds while bist_en stays high
+      done_count = bist_done_cycles;
+      wait_cycles(40);
+      expect_register(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after a clean march");
+      wait_cycles(20);
+      if (bist_done_cycles - done_count < cycle - done_cycle - 2 || !bist_done)
+        fail("bist_done did not hold while bist_en stayed high");
+
+      // Exit: idle cycles around the enables, then done falls and the datapath resumes
+      bist_en = 1'b0;
+      exit_cycle = cycle;
+      @(negedge core_clk);
+      #(period_ns / 4.0);
+      if (!bist_done)
+        fail("bist_done fell in the cycle bist_en was registered");
+      fell_cycle = -1;
+      for (int step = 2; step <= 8; step++) begin
+        @(negedge core_clk);
+        #(period_ns / 4.0);
+        if (!bist_done) begin
+          fell_cycle = cycle;
+          break;
+        end
+      end
+      if (fell_cycle < 0) begin
+        fail("bist_done still high 8 cycles after bist_en fell");
+        fell_cycle = cycle;
+      end else
+        $display("bist: done fell %0d cycles after bist_en fell", fell_cycle - exit_cycle);
+    end
+    @(negedge core_clk);
+    bist_window = 0;
+    bist_done_seen = 0;
+    sym_quiet = 0;
+    sym_drop_ok = 0;
+
+    // The first symbol out is one dumped after the exit
+    expect_fresh_start();
+    wait_outputs(1, 20000);
+    symbols_in_bist = int'((fell_cycle - entry) / 64);
+    distance = int'(16'(last_index - last_before));
+    $display("bist: first symbol after exit %04h, last before entry %04h", last_index, last_before);
+    if (distance < symbols_in_bist - 6 || distance > symbols_in_bist + 48)
+      fail($sformatf("first symbol after BIST is %04h, last before was %04h, %0d symbol periods apart",
+                     last_index, last_before, symbols_in_bist));
+    if (abort_after == 0)
+      expect_register(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after exit");
+  endtask
+
+  // Memory BIST entered during traffic: once aborted, once to the end
+  task automatic run_bist();
+    load_case("workload", 1);
+    watchdog_cycles = 60000;
+    reset_both();
+    program_config();
+    ready_mode = READY_HIGH;
+    self_check_mask = int'(ant_enable);
+    start_traffic(CHECK_EXACT);
+    wait_outputs(120, 20000);
+
+    bist_pass(1500);
+    wait_outputs(100, 20000);
+    if (check_mode != CHECK_EXACT)
+      fail("the stream after the aborted BIST never matched the model");
+
+    bist_pass(0);
+    wait_outputs(100, 20000);
+    if (check_mode != CHECK_EXACT)
+      fail("the stream after BIST never matched the model");
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT");
+    expect_no_overrun();
+    run_done = 1;
+  endtask
+
+  // Core domain reset alone, with a transfer in flight
+  task automatic core_reset_during(input bit read_in_flight);
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit finished;
+    longint fall;
+    finished = 0;
+    sym_drop_ok = 1;
+    reg_edge();
+    fork
+      begin
+        if (read_in_flight)
+          axi_read(REG_ID, data, response);
+        else
+          axi_write(REG_TIMEOUT, 32'h0000_0555, response);
+        finished = 1;
+      end
+    join_none
+    reg_edge();
+    core_rst_n = 1'b0;
+    fall = cycle;
+    wait_cycles(4);
+    axi_ready_quiet = 1;
+    sym_quiet = 1;
+    while (!finished) begin
+      @(negedge core_clk);
+      if (cycle - fall > 400) begin
+        fail("transfer accepted around the core reset got no response");
+        finish_run();
+      end
+    end
+    if (response != OKAY && response != SLVERR)
+      fail($sformatf("transfer in flight at the core reset: response %b", response));
+    if (read_in_flight && response == OKAY && data != 32'h4D53_0108)
+      fail($sformatf("read in flight at the core reset returned %08h with OKAY", data));
+    if (read_in_flight && response == SLVERR && data != 32'h0)
+      fail($sformatf("read answered SLVERR at the core reset returned %08h, not 0", data));
+    $display("core_reset: %s in flight answered %s", read_in_flight ? "read" : "write",
+             response == OKAY ? "OKAY" : "SLVERR");
+
+    // A request presented while the core is in reset waits for the readies
+    wait_cycles(20);
+    fork
+      begin
+        axi_read(REG_CONTROL, data, response);
+        finished = 0;
+      end
+    join_none
+    while (cycle - fall < 48)
+      @(negedge core_clk);
+
+    // Release; a sample arrives in the first cycle, the host request is already waiting
+    reg_edge();
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    sample_source = SAMPLES_MANUAL;
+    smp_valid = 1'b1;
+    smp_slot = 4'd0;
+    smp_i = 12'h123;
+    smp_q = 12'h321;
+    @(negedge core_clk);
+    sample_source = SAMPLES_OFF;
+    wait_cycles(3);
+    axi_ready_quiet = 0;
+    while (finished) begin
+      @(negedge core_clk);
+      if (cycle - fall > 400) begin
+        fail("request waiting through the core reset was never answered");
+        finish_run();
+      end
+    end
+    if (response != OKAY || data != 32'h0000_FF00)
+      fail($sformatf("CONTROL after the core reset: %08h, response %b", data, response));
+
+    // Everything back at reset values, counter unlocked
+    read_value(REG_STATUS, status);
+    if (status[0] != 1'b0)
+      fail("slot counter locked after the core reset");
+    for (int a = 0; a < ANTENNAS; a++)
+      expect_register(REG_OFFSET + 12'(4 * a), 32'h0, "INDEX_OFFSET after the core reset");
+    expect_register(REG_SHIFTS, 32'h0805_0204, "SHIFTS after the core reset");
+    expect_register(REG_READ_INDEX, 32'h0, "READ_INDEX after the core reset");
+    expect_register(REG_GAP, 32'h0, "GAP_COUNT after the core reset");
+    expect_register(REG_LATE, 32'h0, "LATE_COUNT after the core reset");
+    expect_register(REG_OUT_LEVEL, 32'h0, "OUT_LEVEL after the core reset");
+    expect_register(REG_WEIGHT, 32'd16, "WEIGHT[0] after the core reset");
+    sym_drop_ok = 0;
+  endtask
+
+  task automatic run_core_reset();
+    load_case("workload", 0);
+    watchdog_cycles = 70000;
+    reset_both();
+    program_config();
+    ready_mode = READY_HIGH;
+    start_traffic(CHECK_EXACT);
+    wait_outputs(120, 20000);
+
+    core_reset_during(0);
+    program_config();
+    ready_mode = READY_RANDOM;
+    start_traffic(CHECK_EXACT);
+    wait_outputs(100, 20000);
+
+    core_reset_during(1);
+    program_config();
+    ready_mode = READY_HIGH;
+    start_traffic(CHECK_EXACT);
+    wait_outputs(60, 20000);
+    expect_no_overrun();
+    run_done = 1;
+  endtask
+
+  // Register domain reset alone, with a write in flight
+  task automatic reg_reset_during(input int lead);
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] old_timeout;
+    int taken_before;
+    old_timeout = config_value.exists(int'(REG_TIMEOUT)) ? config_value[int'(REG_TIMEOUT)] : 32'h400;
+    reg_edge();
+    fork
+      axi_write(REG_TIMEOUT, 32'h0000_3C5A, response);
+    join_none
+    reg_edge();
+    repeat (lead)
+      reg_edge();
+    reg_rst_n = 1'b0;
+    taken_before = outputs_phase;
+    wait_cycles(10);
+    reg_quiet = 1;
+    wait_cycles(300);
+    reg_edge();
+    reg_rst_n = 1'b1;
+    fork
+      axi_read(REG_TIMEOUT, data, response);
+    join_none
+    wait_cycles(9);
+    reg_quiet = 0;
+    if (outputs_phase - taken_before < 3)
+      fail("the symbol stream stopped during the register reset");
+    while (axi_busy)
+      @(negedge core_clk);
+    if (response != OKAY)
+      fail($sformatf("first read after the register reset: response %b", response));
+    else if (data != old_timeout && data != 32'h0000_3C5A)
+      fail($sformatf("TIMEOUT reads %08h after a write cut by the reset", data));
+    else
+      $display("reg_reset: write in flight %s", data == old_timeout ? "dropped" : "taken whole");
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] data;
+    load_case("workload", 0);
+    watchdog_cycles = 60000;
+    reset_both();
+    program_config();
+    ready_mode = READY_HIGH;
+    start_traffic(CHECK_EXACT);
+    wait_outputs(60, 20000);
+    reg_reset_during(0);
+    wait_outputs(140, 20000);
+    reg_reset_during(1);
+    wait_outputs(240, 20000);
+
+    // Configuration kept
+    foreach (config_value[address]) begin
+      if (address == int'(REG_TIMEOUT) || register_mask(12'(address)) == 0)
+        continue;
+      read_value(12'(address), data);
+      if (data != (config_value[address] & register_mask(12'(address))))
+        fail($sformatf("register %03h reads %08h after the register reset, programmed %08h",
+                       address, data, config_value[address]));
+    end
+    expect_no_overrun();
+    run_done = 1;
+  endtask
+
+  // Repeated, out-of-range and missing tags, and two resynchronizations
+  task automatic run_tags();
+    load_case("tags", 0);
+    watchdog_cycles = longint'(stimulus.size()) + 15000;
+    reset_both();
+    program_config();
+    ready_mode = READY_RANDOM;
+    start_traffic(CHECK_EXACT);
+    check_final();
+    expect_no_overrun();
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT");
+    expect_stream_complete();
+    run_done = 1;
+  endtask
+
+  // Antenna 7 lags past the FIFOs' depth, then antenna 2's offset is lowered
+  task automatic run_lag();
+    logic [31:0] late;
+    logic [31:0] late_again;
+    load_case("lag", 1);
+    midrun_words = read_words({case_dir, "/midrun.memh"}, 1);
+    watchdog_cycles = longint'(stimulus.size()) + 15000;
+    reset_both();
+    program_config();
+    ready_mode = READY_HIGH;
+    // Every output is the sum of antennas 0 to 6, as the FIFO words give it
+    self_check_mask = int'(ant_enable) & ~(1 << 7);
+    start_traffic(CHECK_EXACT);
+    fork
+      midrun_writer();
+    join_none
+    check_final();
+    read_value(REG_LATE, late);
+    wait_cycles(640);
+    read_value(REG_LATE, late_again);
+    $display("lag: LATE_COUNT %0d, then %0d", late, late_again);
+    if (late < 256 || late_again <= late)
+      fail($sformatf("LATE_COUNT %0d then %0d: antenna 7's words are not dropped as late", late, late_again));
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT with the decoder ready");
+    expect_no_overrun();
+    expect_stream_complete();
+    run_done = 1;
+  endtask
+
+  task automatic midrun_writer();
+    for (int n = 0; n + 2 < midrun_words.size(); n += 3) begin
+      if (midrun_words[n] == 32'hFFFF_FFFF)
+        break;
+      wait_stimulus_word(int'(midrun_words[n]));
+      write_ok(midrun_words[n + 1][11:0], midrun_words[n + 2]);
+      $display("lag: wrote %08h to %03h at stimulus word %0d", midrun_words[n + 2], midrun_words[n + 1][11:0],
+               midrun_words[n]);
+    end
+  endtask
+
+  // An antenna stops, is dropped by the timeout, drops again when readmitted while silent;
+  // at the end every antenna is readmitted with the timeout off and the array restarts
+  task automatic run_timeout();
+    logic [31:0] dropped;
+    logic [15:0] last_before;
+    int distance;
+    load_case("timeout", 0);
+    watchdog_cycles = longint'(stimulus.size()) + 15000;
+    reset_both();
+    program_config();
+    ready_mode = READY_RANDOM;
+    start_traffic(CHECK_EXACT);
+
+    dropped = 0;
+    while (dropped == 0) begin
+      wait_cycles(256);
+      read_value(REG_DROPPED, dropped);
+      if (stimulus_position >= stimulus.size())
+        break;
+    end
+    if (dropped != 32'h04)
+      fail($sformatf("DROPPED reads %02h after antenna 2 stopped", dropped));
+    expect_register(REG_STATUS, {16'h0, ant_enable & 8'hFB, 8'h01}, "STATUS with antenna 2 dropped");
+    $display("timeout: antenna 2 dropped by core cycle %0d", cycle);
+
+    wait_cycles(600);
+    write_ok(REG_DROPPED, 32'h0000_00FB);
+    expect_register(REG_DROPPED, 32'h04, "DROPPED after writing 1 to clear bits");
+    write_ok(REG_DROPPED, 32'h0000_0004);
+    expect_register(REG_DROPPED, 32'h04, "DROPPED after readmitting an antenna that is still silent");
+
+    check_final();
+    expect_no_overrun();
+    expect_stream_complete();
+
+    // Readmission with the timeout off: every antenna delivers zero symbols again
+    last_before = last_index;
+    write_ok(REG_TIMEOUT, 32'h0);
+    write_ok(REG_DROPPED, 32'h0000_00FF);
+    expect_register(REG_DROPPED, 32'h0, "DROPPED after readmission");
+    expect_register(REG_STATUS, {16'h0, ant_enable, 8'h01}, "STATUS after readmission");
+    checker_restart(CHECK_ZERO);
+    wait_outputs(40, 8000);
+    distance = int'(16'(first_index - last_before));
+    if (distance < 10 || distance > 400)
+      fail($sformatf("array restarted at index %04h after %04h", first_index, last_before));
+    run_done = 1;
+  endtask
+
+  // Registers
+  function automatic logic [31:0] register_mask(logic [11:0] address);
+    case (address)
+      REG_CONTROL:     return 32'h0000_FF01;
+      REG_SHIFTS:      return 32'h0F0F_030F;
+      REG_CARRIER:     return 32'h00FF_FFFF;
+      REG_SUBCARRIER:  return 32'h00FF_FFFF;
+      REG_SYMBOL:      return 32'h00FF_FFFF;
+      REG_LOOP_GAINS:  return 32'h00FF_FFFF;
+      REG_TIMEOUT:     return 32'h0000_FFFF;
+      default:         return (address >= REG_OFFSET && address < REG_OFFSET + 12'h20) ? 32'h0000_FFFF : 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_reset(logic [11:0] address);
+    case (address)
+      REG_ID:          return 32'h4D53_0108;
+      REG_CONTROL:     return 32'h0000_FF00;
+      REG_SHIFTS:      return 32'h0805_0204;
+      REG_SUBCARRIER:  return 32'h0020_0000;
+      REG_SYMBOL:      return 32'h0020_0000;
+      REG_LOOP_GAINS:  return 32'h00A8_C6B5;
+      REG_TIMEOUT:     return 32'h0000_0400;
+      default:         return (address >= REG_WEIGHT && address < REG_WEIGHT + 12'h20) ? 32'd16 : 32'h0;
+    endcase
+  endfunction
+
+  // Write and read presented in the same register clock cycle
+  task automatic axi_write_with_read(input logic [11:0] address, input logic [31:0] value,
+                                     output logic [31:0] read_data);
+    bit b_done;
+    bit r_done;
+    bit aw_take;
+    bit ar_take;
+    bit b_take;
+    bit r_take;
+    int write_taken;
+    int read_taken;
+    axi_acquire();
+    b_done = 0;
+    r_done = 0;
+    write_taken = -1;
+    read_taken = -1;
+    read_data = '0;
+    reg_edge();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    for (int n = 0; !(b_done && r_done); n++) begin
+      aw_take = s_axi_awvalid && s_axi_awready && s_axi_wready;
+      ar_take = s_axi_arvalid && s_axi_arready;
+      b_take = s_axi_bvalid;
+      r_take = s_axi_rvalid;
+      if (r_take) begin
+        read_data = s_axi_rdata;
+        if (s_axi_rresp != OKAY)
+          fail("read beside a write: response not OKAY");
+      end
+      if (b_take && s_axi_bresp != OKAY)
+        fail("write beside a read: response not OKAY");
+      reg_edge();
+      if (aw_take) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        write_taken = n;
+      end
+      if (ar_take) begin
+        s_axi_arvalid = 1'b0;
+        read_taken = n;
+      end
+      b_done |= b_take;
+      r_done |= r_take;
+      if (n > AXI_PATIENCE) begin
+        fail("write beside a read never completed");
+        break;
+      end
+    end
+    if (write_taken < 0 || read_taken < 0 || read_taken < write_taken)
+      fail($sformatf("read taken in register cycle %0d, write in %0d: the write goes first", read_taken,
+                     write_taken));
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_idle_values();
+    axi_busy = 0;
+  endtask
+
+  task automatic read_weights(output logic [5:0] weights[ANTENNAS]);
+    logic [31:0] data;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      read_value(REG_WEIGHT + 12'(4 * a), data);
+      if (data[31:6] != 0)
+        fail($sformatf("WEIGHT[%0d] reads %08h", a, data));
+      weights[a] = data[5:0];
+    end
+  endtask
+
+  task automatic run_regs();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [11:0] unmapped[$];
+    logic [11:0] writable[$];
+    logic [5:0] weights_before[ANTENNAS];
+    logic [5:0] weights_after[ANTENNAS];
+    bit [7:0] changed;
+    int gap_at_issue;
+    int gap_at_response;
+    int discard_base;
+    int gap_base;
+    int rounds;
+    watchdog_cycles = 80000;
+    reset_both();
+    ready_mode = READY_RANDOM;
+    checker_restart(CHECK_NONE);
+    sym_quiet = 1;
+
+    unmapped = '{12'h020, 12'h024, 12'h03C, 12'h060, 12'h07C, 12'h09C, 12'h0A8, 12'h0BC, 12'h0E8,
+                 12'h0EC, 12'h0F4, 12'h0FC, 12'h100, 12'h104, 12'h140, 12'h184, 12'h200, 12'h404, 12'h800,
+                 12'h804, 12'h8C0, 12'hFFC};
+    writable = '{REG_CONTROL, REG_SHIFTS, REG_CARRIER, REG_SUBCARRIER, REG_SYMBOL, REG_LOOP_GAINS, REG_TIMEOUT};
+    for (int a = 0; a < ANTENNAS; a++)
+      writable.push_back(REG_OFFSET + 12'(4 * a));
+
+    // Reset values
+    for (address = 12'h000; address < 12'h100; address += 12'h4) begin
+      read_value(address, data);
+      if (address == REG_STATUS) begin
+        // ACTIVE is ANT_ENABLE without DROPPED, so it may show 0xFF where the table says 0
+        if (data[0] != 1'b0 || (data & 32'hFFFF_00FE) != 0 || (data[15:8] != 8'h00 && data[15:8] != 8'hFF))
+          fail($sformatf("STATUS after reset reads %08h", data));
+      end else if (data != register_reset(address))
+        fail($sformatf("register %03h after reset reads %08h, expected %08h", address, data,
+                       register_reset(address)));
+    end
+    expect_register(12'h003, 32'h4D53_0108, "ID at an address with low bits set");
+    expect_register(12'h005, 32'h0000_FF00, "CONTROL at an address with low bits set");
+
+    // Unmapped addresses read 0 and take writes with OKAY
+    foreach (unmapped[n]) begin
+      axi_read(unmapped[n], data, response);
+      if (response != OKAY || data != 0)
+        fail($sformatf("unmapped %03h reads %08h, response %b", unmapped[n], data, response));
+    end
+
+    // Read/write fields
+    foreach (writable[n]) begin
+      write_ok(writable[n], 32'hFFFF_FFFF);
+      expect_register(writable[n], register_mask(writable[n]), "all ones written");
+      write_ok(writable[n], 32'h0);
+      expect_register(writable[n], 32'h0, "zero written");
+    end
+    foreach (writable[n])
+      write_ok(writable[n], (32'h9E37_79B9 * (n + 1)) ^ (32'h0101_0101 << n));
+    foreach (unmapped[n]) begin
+      axi_write(unmapped[n], 32'hFFFF_FFFF, response);
+      if (response != OKAY)
+        fail($sformatf("write to unmapped %03h: response %b", unmapped[n], response));
+    end
+    foreach (writable[n])
+      expect_register(writable[n], ((32'h9E37_79B9 * (n + 1)) ^ (32'h0101_0101 << n)) & register_mask(writable[n]),
+                      "distinct values, after writes to unmapped addresses");
+
+    // Read-only registers ignore writes
+    for (address = 12'h000; address < 12'h100; address += 12'h4) begin
+      if (register_mask(address) != 0 || address == REG_DROPPED)
+        continue;
+      if (address >= REG_DISCARD && address <= REG_OVERRUN_HI)
+        continue;
+      read_value(address, value);
+      write_ok(address, 32'hFFFF_FFFF);
+      expect_register(address, value, "read-only register after a write");
+    end
+
+    // Byte strobes
+    write_ok(REG_LOOP_GAINS, 32'h0);
+    axi_write_timed(REG_LOOP_GAINS, 32'h1122_3344, 4'b0001, 0, 0, 0, response);
+    expect_register(REG_LOOP_GAINS, 32'h0000_0044, "byte 0 strobe");
+    axi_write_timed(REG_LOOP_GAINS, 32'h5566_7788, 4'b0100, 0, 0, 0, response);
+    expect_register(REG_LOOP_GAINS, 32'h0066_0044, "byte 2 strobe");
+    axi_write_timed(REG_LOOP_GAINS, 32'h99AA_BBCC, 4'b1010, 0, 0, 0, response);
+    expect_register(REG_LOOP_GAINS, 32'h0066_BB44, "bytes 1 and 3 strobes");
+    axi_write_timed(REG_LOOP_GAINS, 32'hFFFF_FFFF, 4'b0000, 0, 0, 0, response);
+    expect_register(REG_LOOP_GAINS, 32'h0066_BB44, "no strobe");
+    axi_write_timed(REG_CONTROL, 32'h0000_5AFF, 4'b0010, 0, 0, 0, response);
+    expect_register(REG_CONTROL, 32'h0000_5A00, "CONTROL byte 1 strobe");
+    axi_write_timed(REG_OFFSET + 12'h1C, 32'hABCD_EF12, 4'b1100, 0, 0, 0, response);
+    expect_register(REG_OFFSET + 12'h1C, 32'h0, "INDEX_OFFSET[7] upper strobes");
+
+    // MOM_LOG2 reads back as written
+    write_ok(REG_SHIFTS, 32'h0800_0204);
+    expect_register(REG_SHIFTS, 32'h0800_0204, "MOM_LOG2 written 0");
+    write_ok(REG_SHIFTS, 32'h080C_0204);
+    expect_register(REG_SHIFTS, 32'h080C_0204, "MOM_LOG2 written 12");
+
+    // Channel order and response back-pressure
+    axi_write_timed(REG_CARRIER, 32'h0012_3456, 4'hF, 0, 3, 2, response);
+    expect_register(REG_CARRIER, 32'h0012_3456, "address before data");
+    axi_write_timed(REG_CARRIER, 32'h00AB_CDEF, 4'hF, 4, 0, 0, response);
+    axi_read_timed(REG_CARRIER, 3, data, response);
+    if (data != 32'h00AB_CDEF || response != OKAY)
+      fail($sformatf("data before address: CARRIER_NOMINAL reads %08h", data));
+
+    // Write and read of one register waiting in the same cycle
+    axi_write_with_read(REG_SYMBOL, 32'h0031_4159, data);
+    if (data != 32'h0031_4159)
+      fail($sformatf("read beside a write returned %08h, expected the new value", data));
+    axi_write_with_read(REG_SYMBOL, 32'h0026_5358, data);
+    if (data != 32'h0026_5358)
+      fail($sformatf("read beside a write returned %08h, expected the new value", data));
+
+    // Defaults again before samples flow
+    foreach (writable[n])
+      write_ok(writable[n], register_reset(writable[n]));
+    expect_register(REG_CONTROL, 32'h0000_FF00, "CONTROL restored");
+
+    // Lock rule: a NOMINAL write holds the lock off for two sweep rounds. Antenna 0's
+    // samples come every 8 cycles from the write's response on, so the counter locks
+    // on the second or third of them, and each round after that counts 7 gaps.
+    write_ok(REG_CONTROL, 32'h0000_FF01);
+    wait_cycles(40);
+    sym_quiet = 0;
+    write_ok(REG_SYMBOL, 32'h0020_0000);
+    sample_source = SAMPLES_MANUAL;
+    rounds = 8;
+    for (int n = 0; n < rounds * 8; n++) begin
+      smp_valid = n % 8 == 0;
+      smp_slot = n % 8 == 0 ? 4'd0 : 4'(random_word());
+      {smp_i, smp_q} = 24'(random_word());
+      @(negedge core_clk);
+    end
+    model_sync(0);
+    model_pattern = MODEL_PERFECT;
+    sample_source = SAMPLES_MODEL;
+    wait_cycles(20);
+    read_value(REG_GAP, data);
+    if (data != 32'(7 * (rounds - 1)) && data != 32'(7 * (rounds - 2)))
+      fail($sformatf("GAP_COUNT %0d: the counter locked %s", data,
+                     data > 32'(7 * (rounds - 1)) ? "within two sweep rounds of a NOMINAL write" : "late"));
+    expect_register(REG_DISCARD, 32'h0, "DISCARD_COUNT after the lock");
+    expect_register(REG_STATUS, 32'h0000_FF01, "STATUS locked");
+
+    // Event counters against the bench's slot model
+    write_ok(REG_TIMEOUT, 32'h0);
+    write_ok(REG_DISCARD, 32'h0);
+    write_ok(REG_GAP, 32'h0);
+    write_ok(REG_RESYNC, 32'h0);
+    model_discard = 0;
+    model_gap = 0;
+    model_resync = 0;
+    model_pattern = MODEL_RANDOM;
+    wait_cycles(3000);
+    model_pattern = MODEL_PERFECT;
+    wait_cycles(30);
+    expect_register(REG_DISCARD, 32'(model_discard), "DISCARD_COUNT");
+    expect_register(REG_GAP, 32'(model_gap), "GAP_COUNT");
+    expect_register(REG_RESYNC, 32'(model_resync), "RESYNC_COUNT");
+    $display("regs: %0d discards, %0d gaps, %0d resynchronizations", model_discard, model_gap, model_resync);
+    if (model_resync == 0 || model_discard == 0)
+      fail("the random pattern made no resynchronization");
+
+    // Each write clears its own counter only
+    write_ok(REG_DISCARD, 32'h0);
+    expect_register(REG_DISCARD, 32'h0, "DISCARD_COUNT cleared");
+    expect_register(REG_GAP, 32'(model_gap), "GAP_COUNT beside a DISCARD clear");
+    write_ok(REG_GAP, 32'hFFFF_FFFF);
+    expect_register(REG_GAP, 32'h0, "GAP_COUNT cleared");
+    expect_register(REG_RESYNC, 32'(model_resync), "RESYNC_COUNT beside a GAP clear");
+    write_ok(REG_RESYNC, 32'h1);
+    expect_register(REG_RESYNC, 32'h0, "RESYNC_COUNT cleared");
+    discard_base = model_discard;
+    gap_base = model_gap;
+
+    // A write to SHIFTS restarts every moment window: with MOM_LOG2 at 1 the weights
+    // follow within a few symbols instead of after the old 32-symbol window
+    read_weights(weights_before);
+    write_ok(REG_SHIFTS, 32'h0801_0204);
+    changed = '0;
+    for (int n = 0; n < 3; n++) begin
+      wait_cycles(5 * 64);
+      read_weights(weights_after);
+      for (int a = 0; a < ANTENNAS; a++)
+        if (weights_after[a] != weights_before[a])
+          changed[a] = 1'b1;
+    end
+    if ($countones(changed) < 5)
+      fail($sformatf("only antennas %08b changed weight within 15 symbols of a SHIFTS write", changed));
+    write_ok(REG_SHIFTS, 32'h0805_0204);
+
+    // RESYNC_COUNT saturates at 255
+    model_pattern = MODEL_RESYNC;
+    wait_cycles(262 * 16);
+    model_pattern = MODEL_PERFECT;
+    wait_cycles(30);
+    expect_register(REG_RESYNC, 32'(model_resync), "RESYNC_COUNT after 262 resynchronizations");
+    if (model_resync != 255)
+      fail($sformatf("the bench made only %0d resynchronizations", model_resync));
+    expect_register(REG_DISCARD, 32'(model_discard - discard_base), "DISCARD_COUNT after resynchronizations");
+    expect_register(REG_GAP, 32'(model_gap - gap_base), "GAP_COUNT after resynchronizations");
+
+    // Clear while the counter runs: only increments after the clear remain
+    model_pattern = MODEL_RANDOM;
+    wait_cycles(500);
+    gap_at_issue = model_gap;
+    write_ok(REG_GAP, 32'h0);
+    gap_at_response = model_gap;
+    wait_cycles(300);
+    model_pattern = MODEL_PERFECT;
+    wait_cycles(30);
+    read_value(REG_GAP, data);
+    if (int'(data) < model_gap - gap_at_response || int'(data) > model_gap - gap_at_issue)
+      fail($sformatf("GAP_COUNT %0d after a clear in traffic, expected %0d to %0d", data,
+                     model_gap - gap_at_response, model_gap - gap_at_issue));
+
+    // Timeout: four missing slots are tolerated, the fifth drops the antenna
+    write_ok(REG_GAP, 32'h0);
+    gap_base = model_gap;
+    write_ok(REG_TIMEOUT, 32'd5);
+    wait_cycles(20);
+    model_withhold = 3;
+    model_withhold_left = 4;
+    model_pattern = MODEL_WITHHOLD;
+    wait_cycles(80);
+    expect_register(REG_DROPPED, 32'h0, "DROPPED after four missing slots");
+    model_withhold_left = 5;
+    wait_cycles(80);
+    expect_register(REG_DROPPED, 32'h08, "DROPPED after five missing slots");
+    expect_register(REG_STATUS, 32'h0000_F701, "STATUS with antenna 3 dropped");
+    expect_register(REG_GAP, 32'd9, "GAP_COUNT after nine missing slots");
+
+    // Readmitted while still silent, it drops again at its next slot
+    model_withhold_left = 1000;
+    wait_cycles(40);
+    write_ok(REG_DROPPED, 32'h0000_00F7);
+    expect_register(REG_DROPPED, 32'h08, "DROPPED after writing 1 to clear bits");
+    write_ok(REG_DROPPED, 32'h0000_0008);
+    expect_register(REG_DROPPED, 32'h08, "DROPPED after readmitting a silent antenna");
+    model_withhold_left = 0;
+    wait_cycles(40);
+    expect_register(REG_DROPPED, 32'h08, "DROPPED once the antenna delivers again");
+    write_ok(REG_DROPPED, 32'h0000_0008);
+    expect_register(REG_DROPPED, 32'h0, "DROPPED after readmission");
+    expect_register(REG_STATUS, 32'h0000_FF01, "STATUS after readmission");
+
+    // No drop with the timeout off
+    write_ok(REG_TIMEOUT, 32'h0);
+    wait_cycles(20);
+    gap_base = model_gap;
+    model_withhold = 5;
+    model_withhold_left = 20;
+    wait_cycles(200);
+    expect_register(REG_DROPPED, 32'h0, "DROPPED with the timeout off");
+    expect_register(REG_GAP, 32'(model_gap), "GAP_COUNT after the missing slots");
+    if (model_gap - gap_base != 20)
+      fail("the bench withheld the wrong number of samples");
+    write_ok(REG_CONTROL, 32'h0000_0F01);
+    expect_register(REG_STATUS, 32'h0000_0F01, "STATUS with four antennas enabled");
+
+    // RUN low unlocks the counter, empties the buffers and stops the output
+    model_pattern = MODEL_PERFECT;
+    write_ok(REG_CONTROL, 32'h0000_FF00);
+    wait_cycles(4);
+    sym_quiet = 1;
+    model_run = 0;
+    expect_register(REG_STATUS, 32'h0000_FF00, "STATUS with RUN low");
+    expect_register(REG_READ_INDEX, 32'h0, "READ_INDEX with RUN low");
+    expect_register(REG_OUT_LEVEL, 32'h0, "OUT_LEVEL with RUN low");
+    expect_register(REG_BIST_STATUS, 32'h0, "BIST_STATUS");
+    run_done = 1;
+  endtask
+
+  initial begin
+    errors = 0;
+    checks_on = 0;
+    run_done = 0;
+    watchdog_cycles = 400000;
+    random_state = 32'h1F2E_3D4C;
+    outputs_total = 0;
+    outputs_unchecked = 0;
+    checker_restart(CHECK_NONE);
+    ready_mode = READY_HIGH;
+    sym_quiet = 0;
+    sym_drop_ok = 0;
+    sym_held = 0;
+    bist_window = 0;
+    bist_done_cycles = 0;
+    bist_done_seen = 0;
+    reg_quiet = 0;
+    axi_ready_quiet = 0;
+    writes_open = 0;
+    reads_open = 0;
+    b_held = 0;
+    r_held = 0;
+    axi_busy = 0;
+    sample_source = SAMPLES_OFF;
+    stimulus_position = 0;
+    stimulus_end_cycle = -1;
+    model_pattern = MODEL_IDLE;
+    model_run = 0;
+    model_withhold = 0;
+    model_withhold_left = 0;
+    self_check_mask = 0;
+    first_index = 0;
+    model_reset();
+    subset_allowed = '0;
+    subset_feasible = '0;
+    subset_outputs_left = 0;
+    subset_contiguous = 0;
+
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    smp_valid = 1'b0;
+    smp_slot = '0;
+    smp_i = '0;
+    smp_q = '0;
+    sym_ready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    bist_en = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("run %s at a core clock period of %0.3f ns", test_name, period_ns);
+
+    case (test_name)
+      "workload":   run_workload();
+      "stall":      run_stall();
+      "bist":       run_bist();
+      "core_reset": run_core_reset();
+      "reg_reset":  run_reg_reset();
+      "tags":       run_tags();
+      "lag":        run_lag();
+      "timeout":    run_timeout();
+      "regs":       run_regs();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
