@@ -1,0 +1,666 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF to the floorplan, pin, supply and scan targets of the flow's config.
+
+Exits 0 when every rule holds, 1 when one fails and 2 when the check cannot run.
+"""
+
+import argparse
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+# Pins by edge and port prefix, in the order they are tried
+PIN_SIDES = [
+    ("west", ["smp_*", "core_rst_n"]),
+    ("east", ["sym_*"]),
+    ("north", ["reg_clk", "reg_rst_n", "s_axi_*"]),
+    ("south", ["core_clk", "test_mode", "scan_*", "bist_*"]),
+]
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_LAYER = "TopMetal2"
+SUPPLY_TAPS = [("north", 1 / 6), ("north", 1 / 2), ("north", 5 / 6), ("south", 1 / 4), ("south", 3 / 4)]
+SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTERS = re.compile(r"^sg13g2_inv_")
+FILL_CELLS = re.compile(r"^sg13g2_(fill|decap)")
+TOLERANCE = 0.01  # um
+CHAIN_BALANCE = 0.05
+
+
+class CheckError(Exception):
+    """The check cannot run."""
+
+
+def glob_match(pattern, name):
+    return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
+
+
+# Config
+
+def read_config(path):
+    """Make variables of the flow's config, with $(NAME) expanded where it can be."""
+    if not os.path.exists(path):
+        raise CheckError(f"config {path} not found")
+    raw = {}
+    for line in open(path):
+        line = line.split("#", 1)[0].strip()
+        match = re.match(r"^(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|=)\s*(.*)$", line)
+        if match and match.group(3) and "$(shell" not in match.group(3):
+            raw.setdefault(match.group(1), match.group(3).strip())
+
+    def expand(value, depth=0):
+        if depth > 10:
+            return value
+        def replace(match):
+            name = match.group(1)
+            if name in raw:
+                return expand(raw[name], depth + 1)
+            return os.environ.get(name, match.group(0))
+        return re.sub(r"\$\(([A-Za-z_][A-Za-z0-9_]*)\)", replace, value)
+
+    return {name: expand(value) for name, value in raw.items()}
+
+
+def number(config, name):
+    if name not in config:
+        raise CheckError(f"config lacks {name}")
+    try:
+        return float(config[name])
+    except ValueError:
+        raise CheckError(f"config {name} = {config[name]!r} is not a number")
+
+
+# LEF
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        if not os.path.exists(path):
+            raise CheckError(f"LEF {path} not found")
+        name = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif name and len(words) >= 2 and words[0] == "END" and words[1] == name:
+                name = None
+    return sizes
+
+
+# DEF
+
+class Def:
+    def __init__(self, path):
+        if not os.path.exists(path):
+            raise CheckError(f"DEF {path} not found")
+        self.units = None
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.routed_layers = defaultdict(set)
+        self.parse(open(path, errors="replace").read())
+        if self.units is None or self.die is None:
+            raise CheckError(f"DEF {path} has no UNITS or DIEAREA")
+        if not self.components or not self.pins or not self.nets:
+            raise CheckError(f"DEF {path} lacks components, pins or nets")
+
+    def um(self, value):
+        return float(value) / self.units
+
+    def section(self, text, name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        return match.group(1) if match else ""
+
+    def parse(self, text):
+        match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+        if match:
+            self.units = int(match.group(1))
+        match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+        if match:
+            self.die = tuple(self.um(value) for value in match.groups())
+
+        for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+) ;",
+                                 text, re.M):
+            site, x, y, _, count_x, count_y, step_x, step_y = match.groups()
+            self.rows.append((self.um(x), self.um(y), int(count_x), int(count_y),
+                              self.um(step_x), self.um(step_y)))
+
+        for statement in self.section(text, "COMPONENTS").split(";"):
+            words = statement.split()
+            if len(words) < 3 or words[0] != "-":
+                continue
+            name, master = words[1], words[2]
+            entry = {"master": master, "status": None, "x": None, "y": None, "orient": None, "halo": None}
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+                    entry["status"] = word
+                    entry["x"] = self.um(words[index + 2])
+                    entry["y"] = self.um(words[index + 3])
+                    entry["orient"] = words[index + 5]
+                elif word == "HALO":
+                    offset = index + 2 if words[index + 1] == "SOFT" else index + 1
+                    entry["halo"] = tuple(self.um(value) for value in words[offset:offset + 4])
+            self.components[name] = entry
+
+        for statement in self.section(text, "PINS").split(";"):
+            words = statement.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            name = words[1]
+            entry = {"net": None, "use": "SIGNAL", "direction": None, "ports": []}
+            layer = None
+            rect = None
+            for index, word in enumerate(words):
+                if word == "NET":
+                    entry["net"] = words[index + 1]
+                elif word == "USE":
+                    entry["use"] = words[index + 1]
+                elif word == "DIRECTION":
+                    entry["direction"] = words[index + 1]
+                elif word == "LAYER":
+                    layer = words[index + 1]
+                    rect = tuple(self.um(words[index + offset]) for offset in (3, 4, 7, 8))
+                elif word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+                    entry["ports"].append({
+                        "layer": layer, "rect": rect,
+                        "x": self.um(words[index + 2]), "y": self.um(words[index + 3]),
+                        "orient": words[index + 5]})
+            self.pins[name] = entry
+
+        for statement in self.section(text, "NETS").split(";"):
+            words = statement.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            name = words[1]
+            connections = []
+            index = 2
+            while index < len(words) and words[index] == "(":
+                connections.append((words[index + 1], words[index + 2]))
+                index += 4
+            self.nets[name] = connections
+            for index, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD") and index + 1 < len(words):
+                    self.routed_layers[words[index + 1]].add(name)
+
+
+# Rules
+
+class Checker:
+    def __init__(self, design, config, sizes):
+        self.design = design
+        self.config = config
+        self.sizes = sizes
+        self.failures = []
+        self.notes = []
+
+    def fail(self, rule, message):
+        self.failures.append(f"{rule}: {message}")
+
+    def note(self, message):
+        self.notes.append(message)
+
+    def size(self, master):
+        if master not in self.sizes:
+            raise CheckError(f"no LEF size for {master}")
+        return self.sizes[master]
+
+    def box(self, name):
+        component = self.design.components[name]
+        width, height = self.size(component["master"])
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+    def core(self):
+        if not self.design.rows:
+            raise CheckError("DEF has no rows")
+        x0 = min(row[0] for row in self.design.rows)
+        y0 = min(row[1] for row in self.design.rows)
+        x1 = max(row[0] + row[2] * row[4] for row in self.design.rows)
+        site_height = self.sizes.get("CoreSite", (0.48, 3.78))[1]
+        y1 = max(row[1] + (row[3] - 1) * row[5] + site_height for row in self.design.rows)
+        return (x0, y0, x1, y1)
+
+    def run(self):
+        self.core_box = self.core()
+        self.macros = self.find_macros()
+        self.check_outline()
+        self.check_utilization()
+        self.check_macros()
+        self.check_keepouts()
+        self.check_signal_pins()
+        self.check_layers()
+        self.check_supply_pins()
+        self.check_chains()
+        self.report_regions()
+
+    def find_macros(self):
+        master = self.config.get("SRAM_MASTER")
+        if not master:
+            raise CheckError("config lacks SRAM_MASTER")
+        return sorted(name for name, component in self.design.components.items()
+                      if component["master"] == master)
+
+    def check_outline(self):
+        aspect = number(self.config, "FLOOR_ASPECT")
+        x0, y0, x1, y1 = self.design.die
+        cx0, cy0, cx1, cy1 = self.core_box
+        for label, width, height in (("die", x1 - x0, y1 - y0), ("core", cx1 - cx0, cy1 - cy0)):
+            ratio = width / height
+            self.note(f"{label}: {width:.2f} x {height:.2f} um, aspect {ratio:.4f}")
+            if abs(ratio - aspect) > 0.01 * aspect:
+                self.fail("outline", f"{label} aspect {ratio:.4f}, not {aspect} within 1%")
+        if not (x0 < cx0 and y0 < cy0 and cx1 < x1 and cy1 < y1):
+            self.fail("outline", "the die does not enclose the core with a margin")
+
+        # The core holds the planned cells and macros at the planned utilization
+        macro_area = number(self.config, "FLOOR_MACRO_COUNT") * number(self.config, "FLOOR_MACRO_WIDTH_UM") \
+            * number(self.config, "FLOOR_MACRO_HEIGHT_UM")
+        planned = (number(self.config, "FLOOR_CELL_AREA_UM2") + macro_area) / number(self.config, "FLOOR_UTILIZATION")
+        core_area = (cx1 - cx0) * (cy1 - cy0)
+        self.note(f"core area {core_area:.0f} um2, planned {planned:.0f} um2")
+        if abs(core_area - planned) > 0.01 * planned:
+            self.fail("outline", f"core area {core_area:.0f} um2 is not the planned {planned:.0f} um2 within 1%")
+
+    def check_utilization(self):
+        cx0, cy0, cx1, cy1 = self.core_box
+        cells = 0.0
+        macros = 0.0
+        for name, component in self.design.components.items():
+            if FILL_CELLS.match(component["master"]):
+                continue
+            width, height = self.size(component["master"])
+            if name in self.macros:
+                macros += width * height
+            else:
+                cells += width * height
+        utilization = (cells + macros) / ((cx1 - cx0) * (cy1 - cy0))
+        limit = number(self.config, "FLOOR_UTILIZATION") + number(self.config, "FLOOR_UTILIZATION_MARGIN")
+        self.cell_area = cells
+        self.note(f"cells {cells:.0f} um2, macros {macros:.0f} um2, utilization {utilization:.3f} (limit {limit:.3f})")
+        if utilization > limit:
+            self.fail("utilization", f"{utilization:.3f} over {limit:.3f}")
+
+    def check_macros(self):
+        count = int(number(self.config, "FLOOR_MACRO_COUNT"))
+        if len(self.macros) != count:
+            self.fail("macros", f"{len(self.macros)} macros, not {count}")
+        if not self.macros:
+            return
+        cx0, cy0, cx1, cy1 = self.core_box
+        channel = number(self.config, "FLOOR_CHANNEL_UM")
+        street = number(self.config, "FLOOR_STREET_UM")
+        boxes = {name: self.box(name) for name in self.macros}
+
+        for name, (x0, y0, x1, y1) in boxes.items():
+            component = self.design.components[name]
+            if component["status"] != "FIXED":
+                self.fail("macros", f"{name} is {component['status']}, not FIXED")
+            if component["orient"] not in ("N", "FS"):
+                self.fail("macros", f"{name} is {component['orient']}, not R0 (N) or MX (FS)")
+            if x0 < cx0 - TOLERANCE or y0 < cy0 - TOLERANCE or x1 > cx1 + TOLERANCE or y1 > cy1 + TOLERANCE:
+                self.fail("macros", f"{name} is not inside the core")
+        names = list(boxes)
+        for index, first in enumerate(names):
+            for second in names[index + 1:]:
+                a, b = boxes[first], boxes[second]
+                if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                    self.fail("macros", f"{first} overlaps {second}")
+
+        # Two columns, the east one flush with the east edge
+        columns = sorted({round(box[0], 2) for box in boxes.values()})
+        if len(columns) != 2:
+            self.fail("macros", f"macros in {len(columns)} columns, not 2")
+        else:
+            west, east = columns
+            west_right = max(box[2] for box in boxes.values() if round(box[0], 2) == west)
+            gap = east - west_right
+            self.note(f"street {gap:.2f} um")
+            if gap < street - TOLERANCE:
+                self.fail("macros", f"street {gap:.2f} um, under {street} um")
+            for name, box in boxes.items():
+                if round(box[0], 2) == east and abs(box[2] - cx1) > TOLERANCE:
+                    self.fail("macros", f"{name} in the east column is not flush with the east edge")
+        if abs(max(box[3] for box in boxes.values()) - cy1) > TOLERANCE:
+            self.fail("macros", "no macro is flush with the north edge")
+        if abs(min(box[1] for box in boxes.values()) - cy0) > TOLERANCE:
+            self.fail("macros", "no macro is flush with the south edge")
+
+        # Every pin edge faces a channel whose other side is a pin edge too,
+        # or open logic; never the core edge
+        for name, box in boxes.items():
+            orient = self.design.components[name]["orient"]
+            pins_south = orient == "N"
+            edge = box[1] if pins_south else box[3]
+            if (pins_south and abs(edge - cy0) < TOLERANCE) or (not pins_south and abs(edge - cy1) < TOLERANCE):
+                self.fail("macros", f"{name} has its pin edge on the core edge")
+                continue
+            facing = None
+            for other, other_box in boxes.items():
+                if other == name or other_box[2] <= box[0] or box[2] <= other_box[0]:
+                    continue
+                if pins_south and other_box[3] <= edge + TOLERANCE:
+                    if facing is None or other_box[3] > boxes[facing][3]:
+                        facing = other
+                if not pins_south and other_box[1] >= edge - TOLERANCE:
+                    if facing is None or other_box[1] < boxes[facing][1]:
+                        facing = other
+            if facing is None:
+                continue
+            facing_box = boxes[facing]
+            gap = edge - facing_box[3] if pins_south else facing_box[1] - edge
+            facing_pins_north = self.design.components[facing]["orient"] == "FS"
+            if pins_south and facing_pins_north or not pins_south and not facing_pins_north:
+                if gap < channel - TOLERANCE:
+                    self.fail("macros", f"channel between {name} and {facing} is {gap:.2f} um, under {channel} um")
+            elif gap < channel - TOLERANCE:
+                self.fail("macros", f"{name} faces the back of {facing} across {gap:.2f} um")
+
+    def check_keepouts(self):
+        halo = number(self.config, "FLOOR_HALO_UM")
+        site_height = self.sizes.get("CoreSite", (0.48, 3.78))[1]
+        for name in self.macros:
+            component = self.design.components[name]
+            if component["halo"] is None or min(component["halo"]) < halo - TOLERANCE:
+                self.fail("keepout", f"{name} has halo {component['halo']}, not {halo} um")
+            x0, y0, x1, y1 = self.box(name)
+            keep = (x0 - halo + TOLERANCE, y0 - halo + TOLERANCE, x1 + halo - TOLERANCE, y1 + halo - TOLERANCE)
+            for row in self.design.rows:
+                rx0, ry0 = row[0], row[1]
+                rx1 = rx0 + row[2] * row[4]
+                ry1 = ry0 + (row[3] - 1) * row[5] + site_height
+                if rx0 < keep[2] and keep[0] < rx1 and ry0 < keep[3] and keep[1] < ry1:
+                    self.fail("keepout", f"a row at y {ry0:.2f} enters the halo of {name}")
+                    break
+        macro_keeps = [self.box(name) for name in self.macros]
+        intruders = 0
+        for name, component in self.design.components.items():
+            if name in self.macros or component["x"] is None:
+                continue
+            x0, y0, x1, y1 = self.box(name)
+            for mx0, my0, mx1, my1 in macro_keeps:
+                if x0 < mx1 + halo - TOLERANCE and mx0 - halo + TOLERANCE < x1 \
+                        and y0 < my1 + halo - TOLERANCE and my0 - halo + TOLERANCE < y1:
+                    intruders += 1
+                    break
+        if intruders:
+            self.fail("keepout", f"{intruders} cells lie inside a macro halo")
+
+    def pin_side(self, port):
+        x0, y0, x1, y1 = self.design.die
+        rect = port["rect"] or (0, 0, 0, 0)
+        reach = max(abs(value) for value in rect) + TOLERANCE
+        if abs(port["x"] - x0) <= reach:
+            return "west"
+        if abs(port["x"] - x1) <= reach:
+            return "east"
+        if abs(port["y"] - y0) <= reach:
+            return "south"
+        if abs(port["y"] - y1) <= reach:
+            return "north"
+        return "inside"
+
+    def check_signal_pins(self):
+        west_column = min((self.box(name)[0] for name in self.macros), default=None)
+        south = {}
+        for name, pin in self.design.pins.items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            expected = next((side for side, patterns in PIN_SIDES
+                             if any(glob_match(pattern, name) for pattern in patterns)), None)
+            if expected is None:
+                self.fail("pins", f"{name} has no edge in the plan")
+                continue
+            if len(pin["ports"]) != 1:
+                self.fail("pins", f"{name} has {len(pin['ports'])} placed shapes, not 1")
+                continue
+            port = pin["ports"][0]
+            side = self.pin_side(port)
+            if side != expected:
+                self.fail("pins", f"{name} is on the {side} edge, not the {expected} edge")
+            if port["layer"] not in SIGNAL_LAYERS:
+                self.fail("pins", f"{name} is on {port['layer']}, above Metal5")
+            if expected == "north" and west_column is not None and port["x"] > west_column:
+                self.fail("pins", f"{name} at x {port['x']:.2f} is east of the logic region")
+            if expected == "south":
+                south[name] = port["x"]
+        if "core_clk" in south and min(south.values()) < south["core_clk"]:
+            self.fail("pins", "core_clk is not the westmost pin of the south edge")
+
+    def check_layers(self):
+        maximum = self.config.get("MAX_ROUTING_LAYER")
+        if maximum not in SIGNAL_LAYERS:
+            self.fail("layers", f"MAX_ROUTING_LAYER is {maximum}, not Metal1 to Metal5")
+        for layer, nets in self.design.routed_layers.items():
+            if layer not in SIGNAL_LAYERS and re.match(r"^(Metal|TopMetal|Via|TopVia)", layer):
+                if not layer.startswith("Via"):
+                    self.fail("layers", f"{len(nets)} signal nets are routed on {layer}")
+
+    def check_supply_pins(self):
+        x0, _, x1, _ = self.design.die
+        width = x1 - x0
+        tolerance = number(self.config, "PDN_MESH_PITCH_UM")
+        for net in ("VDD", "VSS"):
+            ports = [port for pin in self.design.pins.values()
+                     if pin["net"] == net for port in pin["ports"]]
+            if len(ports) != len(SUPPLY_TAPS):
+                self.fail("supply", f"{net} has {len(ports)} pins, not {len(SUPPLY_TAPS)}")
+            for port in ports:
+                if port["layer"] != SUPPLY_LAYER:
+                    self.fail("supply", f"{net} pin at x {port['x']:.2f} is on {port['layer']}, not {SUPPLY_LAYER}")
+            remaining = list(ports)
+            for side, fraction in SUPPLY_TAPS:
+                target = x0 + fraction * width
+                match = next((port for port in remaining
+                              if self.pin_side(port) == side and abs(port["x"] - target) <= tolerance), None)
+                if match is None:
+                    self.fail("supply", f"{net} has no tap on the {side} edge within {tolerance} um of x {target:.2f}")
+                else:
+                    remaining.remove(match)
+            for port in remaining:
+                self.fail("supply", f"{net} pin at {port['x']:.2f}, {port['y']:.2f} is not one of the taps")
+
+    def connections(self):
+        by_net = self.design.nets
+        pin_net = {}
+        for net, connections in by_net.items():
+            for component, pin in connections:
+                pin_net[(component, pin)] = net
+        return by_net, pin_net
+
+    def followers(self, net, by_net, pin_net, seen, inverted=False):
+        """Scan inputs, lockup latches and scan outputs fed by a net, through
+        buffers and inverters, each with whether it sees the net inverted."""
+        found = []
+        lockup = self.config.get("SCAN_LOCKUP_CELL", "")
+        for component, pin in by_net.get(net, []):
+            if component == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append(("out", pin, inverted))
+                continue
+            master = self.design.components.get(component, {}).get("master", "")
+            if SCAN_FLOPS.match(master) and pin == "SCD":
+                found.append(("flop", component, inverted))
+            elif master == lockup and pin == "D":
+                found.append(("lockup", component, inverted))
+            elif pin == "A" and (PASS_THROUGH.match(master) or INVERTERS.match(master)):
+                invert = INVERTERS.match(master) is not None
+                output = pin_net.get((component, "Y" if invert else "X"))
+                if output and output not in seen:
+                    seen.add(output)
+                    found.extend(self.followers(output, by_net, pin_net, seen, inverted != invert))
+        return found
+
+    def driver_ports(self, net, by_net, pin_net, depth=0):
+        """Ports behind a net, through buffers."""
+        ports = set()
+        if depth > 16:
+            return ports
+        for component, pin in by_net.get(net, []):
+            master = self.design.components.get(component, {}).get("master", "")
+            if component == "PIN":
+                ports.add(pin)
+            elif (PASS_THROUGH.match(master) and pin == "X") or (INVERTERS.match(master) and pin == "Y"):
+                source = pin_net.get((component, "A"))
+                if source:
+                    ports |= self.driver_ports(source, by_net, pin_net, depth + 1)
+        return ports
+
+    def check_chains(self):
+        count = int(number(self.config, "SCAN_CHAINS"))
+        sync_ports = set(self.config.get("SCAN_SYNC_PORTS", "").split())
+        by_net, pin_net = self.connections()
+        lengths = []
+        inverted_links = 0
+        for index in range(count):
+            start = self.design.pins.get(f"scan_in[{index}]", {}).get("net")
+            if start is None:
+                self.fail("scan", f"scan_in[{index}] has no net")
+                continue
+            net = start
+            length = 0
+            last = None
+            seen = {net}
+            while True:
+                found = self.followers(net, by_net, pin_net, seen)
+                if len(found) != 1:
+                    what = "nothing" if not found else ", ".join(name for _, name, _ in found)
+                    self.fail("scan", f"chain {index} forks or stops after {length} flops: {what}")
+                    length = None
+                    break
+                kind, name, inverted = found[0]
+                inverted_links += inverted
+                if kind == "out":
+                    if name != f"scan_out[{index}]":
+                        self.fail("scan", f"chain {index} ends at {name}")
+                    break
+                if kind == "flop":
+                    length += 1
+                    last = name
+                output = "Q"
+                net = pin_net.get((name, output))
+                if net is None or net in seen:
+                    self.fail("scan", f"chain {index} stops or loops at {name}")
+                    length = None
+                    break
+                seen.add(net)
+            if length is None:
+                continue
+            lengths.append(length)
+            if last is not None and sync_ports:
+                data = pin_net.get((last, "D"))
+                if data and self.driver_ports(data, by_net, pin_net) & sync_ports:
+                    self.fail("scan", f"chain {index} ends on the synchronizer first stage {last}")
+        self.chain_lengths = lengths
+        flops = sum(1 for component in self.design.components.values() if SCAN_FLOPS.match(component["master"]))
+        self.note(f"scan chains: {lengths}, {sum(lengths)} of {flops} scan flops, {inverted_links} inverted links")
+        if len(lengths) == count and lengths:
+            spread = (max(lengths) - min(lengths)) / max(lengths)
+            if spread > CHAIN_BALANCE:
+                self.fail("scan", f"chain lengths {min(lengths)} to {max(lengths)} differ by {spread:.1%}")
+            if sum(lengths) != flops:
+                self.fail("scan", f"{flops - sum(lengths)} scan flops are on no chain")
+
+    def report_regions(self):
+        """Placement density by region: cell area over row area, by cell centre."""
+        if len(self.macros) < 2:
+            return
+        boxes = [self.box(name) for name in self.macros]
+        cx0, cy0, cx1, cy1 = self.core_box
+        west = min(box[0] for box in boxes)
+        east = max(box[0] for box in boxes)
+        street = (min(box[2] for box in boxes if box[0] < east), east)
+        ys = sorted({(round(box[1], 2), round(box[3], 2)) for box in boxes if box[0] < east})
+        if len(ys) != 4:
+            return
+        south_channel = (ys[0][1], ys[1][0])
+        north_channel = (ys[2][1], ys[3][0])
+        band = (ys[1][1], ys[2][0])
+        outputs = sorted({(round(box[1], 2), round(box[3], 2)) for box in boxes
+                          if box[0] == east and band[0] <= box[1] < band[1]})
+        output_channel = (outputs[0][1], outputs[1][0]) if len(outputs) == 2 else (0, 0)
+        regions = [
+            ("west logic", (cx0, cy0, west, cy1)),
+            ("channel north", (west, north_channel[0], cx1, north_channel[1])),
+            ("channel south", (west, south_channel[0], cx1, south_channel[1])),
+            ("central band", (west, band[0], cx1, band[1])),
+            ("output channel", (east, output_channel[0], cx1, output_channel[1])),
+            ("street in the stacks", (street[0], cy0, street[1], cy1)),
+        ]
+        site_height = self.sizes.get("CoreSite", (0.48, 3.78))[1]
+
+        def overlap(a, b):
+            return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+        rows = [(row[0], row[1], row[0] + row[2] * row[4], row[1] + site_height) for row in self.design.rows]
+        lines = []
+        for label, region in regions:
+            free = sum(overlap(row, region) for row in rows)
+            if label == "central band":
+                free -= sum(overlap(row, (east, output_channel[0], cx1, output_channel[1])) for row in rows)
+            if label == "street in the stacks":
+                free -= sum(overlap(row, (street[0], band[0], street[1], band[1])) for row in rows)
+                free -= sum(overlap(row, (street[0], north_channel[0], street[1], north_channel[1])) for row in rows)
+                free -= sum(overlap(row, (street[0], south_channel[0], street[1], south_channel[1])) for row in rows)
+            area = 0.0
+            for name, component in self.design.components.items():
+                if name in self.macros or component["x"] is None or FILL_CELLS.match(component["master"]):
+                    continue
+                x0, y0, x1, y1 = self.box(name)
+                x, y = (x0 + x1) / 2, (y0 + y1) / 2
+                inside = region[0] <= x < region[2] and region[1] <= y < region[3]
+                if label == "central band" and east <= x and output_channel[0] <= y < output_channel[1]:
+                    inside = False
+                if label == "street in the stacks" and not (y < south_channel[0] or north_channel[1] <= y
+                                                            or south_channel[1] <= y < band[0]
+                                                            or band[1] <= y < north_channel[0]):
+                    inside = False
+                if inside:
+                    area += (x1 - x0) * (y1 - y0)
+            density = area / free if free > 0 else float("nan")
+            lines.append(f"  {label:22s} {area:10.0f} um2 of {free:10.0f} um2  {density:6.1%}")
+        self.note("placement density by region:\n" + "\n".join(lines))
+
+
+def main():
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--lef", action="append", help="LEF with cell sizes (default: the kit's cells and the SRAM)")
+    args = parser.parse_args()
+
+    try:
+        config = read_config(args.config)
+        lefs = args.lef or [
+            os.path.join(flow_home, "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"),
+            os.path.join(flow_home, "platforms", "ihp-sg13g2", "lef", "sg13g2_stdcell.lef"),
+            config.get("ADDITIONAL_LEFS", ""),
+        ]
+        sizes = read_lef_sizes(lefs)
+        design = Def(args.def_path)
+        checker = Checker(design, config, sizes)
+        checker.run()
+    except CheckError as error:
+        print(f"FLOORPLAN CHECK CANNOT RUN: {error}")
+        return 2
+
+    for line in checker.notes:
+        print(line)
+    for line in checker.failures:
+        print(f"FAIL {line}")
+    if checker.failures:
+        print(f"FLOORPLAN CHECK FAILED: {len(checker.failures)} misses")
+        return 1
+    print("FLOORPLAN CHECK PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

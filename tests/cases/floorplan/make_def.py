@@ -1,0 +1,288 @@
+#!/usr/bin/env python3
+"""Writes a small placed DEF that follows the floorplan, and broken copies of it.
+
+The good layout has the planned outline, the ten macros in their slots, a few
+rows, the ports on their edges, the supply taps and eight short scan chains.
+Each mutation breaks one rule of scripts/check_floorplan.py.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+import outline  # noqa: E402
+
+UNITS = 1000
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+
+
+def read_numbers(config_path):
+    numbers = {}
+    for line in open(config_path):
+        match = re.match(r"^export\s+(FLOOR_\w+|PDN_\w+|SCAN_CHAINS)\s*\??=\s*([-0-9.]+)\s*$", line)
+        if match:
+            numbers[match.group(1)] = float(match.group(2))
+    return numbers
+
+
+def dbu(value):
+    return int(round(value * UNITS))
+
+
+class Layout:
+    def __init__(self, config_path):
+        n = read_numbers(config_path)
+        self.n = n
+        macro_area = n["FLOOR_MACRO_COUNT"] * n["FLOOR_MACRO_WIDTH_UM"] * n["FLOOR_MACRO_HEIGHT_UM"]
+        self.die, self.core = outline.outline(n["FLOOR_CELL_AREA_UM2"], macro_area, n["FLOOR_UTILIZATION"],
+                                              n["FLOOR_ASPECT"], n["FLOOR_MARGIN_UM"])
+        x0, y0, x1, y1 = self.core
+        width, height = n["FLOOR_MACRO_WIDTH_UM"], n["FLOOR_MACRO_HEIGHT_UM"]
+        channel, street = n["FLOOR_CHANNEL_UM"], n["FLOOR_STREET_UM"]
+        self.east = x1 - width
+        self.west = self.east - street - width
+        north_upper = y1 - height
+        north_lower = north_upper - channel - height
+        south_upper = y0 + height + channel
+        band_low, band_high = south_upper + height, north_lower
+        centre = (band_low + band_high) / 2
+        self.band = (band_low, band_high)
+        self.output_channel = (centre - channel / 2, centre + channel / 2)
+        self.macros = [
+            ("u_fifos.g_fifo\\[0\\].u_ram.u_macro", self.west, north_upper, "N"),
+            ("u_fifos.g_fifo\\[1\\].u_ram.u_macro", self.east, north_upper, "N"),
+            ("u_fifos.g_fifo\\[2\\].u_ram.u_macro", self.west, north_lower, "FS"),
+            ("u_fifos.g_fifo\\[3\\].u_ram.u_macro", self.east, north_lower, "FS"),
+            ("u_output.g_bank\\[0\\].u_ram.u_macro", self.east, centre + channel / 2, "N"),
+            ("u_output.g_bank\\[1\\].u_ram.u_macro", self.east, centre - channel / 2 - height, "FS"),
+            ("u_fifos.g_fifo\\[4\\].u_ram.u_macro", self.west, south_upper, "N"),
+            ("u_fifos.g_fifo\\[5\\].u_ram.u_macro", self.east, south_upper, "N"),
+            ("u_fifos.g_fifo\\[6\\].u_ram.u_macro", self.west, y0, "FS"),
+            ("u_fifos.g_fifo\\[7\\].u_ram.u_macro", self.east, y0, "FS"),
+        ]
+        self.rows = []
+        self.components = []
+        self.pins = []
+        self.nets = []
+        self.wiring = []
+
+    def add_rows(self):
+        x0, y0, x1, y1 = self.core
+        halo = self.n["FLOOR_HALO_UM"]
+        sites = int((self.west - halo - x0) / SITE_WIDTH)
+        y = y0
+        while y + ROW_HEIGHT <= y1 + 1e-6:
+            self.rows.append((x0, y, sites))
+            y += ROW_HEIGHT
+        # Output channel rows reach the east edge
+        low, high = self.output_channel
+        y = y0 + ROW_HEIGHT * int((low + halo - y0) / ROW_HEIGHT + 1)
+        start = x0 + SITE_WIDTH * int((self.east - x0) / SITE_WIDTH + 1)
+        while y + ROW_HEIGHT <= high - halo:
+            self.rows.append((start, y, round((x1 - start) / SITE_WIDTH)))
+            y += ROW_HEIGHT
+
+    def add_pin(self, name, net, direction, side, position, layer=None):
+        x0, y0, x1, y1 = self.die
+        if side in ("west", "east"):
+            layer = layer or "Metal3"
+            x = x0 + 0.3 if side == "west" else x1 - 0.3
+            self.pins.append((name, net, direction, layer, (-300, -100, 300, 100), x, position))
+        else:
+            layer = layer or "Metal2"
+            y = y0 + 0.3 if side == "south" else y1 - 0.3
+            self.pins.append((name, net, direction, layer, (-100, -300, 100, 300), position, y))
+
+    def build(self, chain_lengths=(3,) * 8, sync_last=False):
+        x0, y0, x1, y1 = self.core
+        self.add_rows()
+
+        # Ports on their edges
+        middle = (y0 + y1) / 2
+        self.add_pin("smp_valid", "smp_valid", "INPUT", "west", middle)
+        self.add_pin("core_rst_n", "core_rst_n", "INPUT", "west", middle + 10)
+        self.add_pin("sym_valid", "sym_valid", "OUTPUT", "east", sum(self.output_channel) / 2)
+        self.add_pin("reg_clk", "reg_clk", "INPUT", "north", x0 + 100)
+        self.add_pin("s_axi_awvalid", "s_axi_awvalid", "INPUT", "north", x0 + 120)
+        self.add_pin("core_clk", "core_clk", "INPUT", "south", x0 + 5)
+        self.add_pin("test_mode", "test_mode", "INPUT", "south", x0 + 40)
+        self.add_pin("scan_en", "scan_en", "INPUT", "south", x0 + 50)
+        self.add_pin("bist_en", "bist_en", "INPUT", "south", x0 + 60)
+        for index in range(8):
+            self.add_pin(f"scan_in[{index}]", f"scan_in[{index}]", "INPUT", "south", x0 + 100 + 20 * index)
+            self.add_pin(f"scan_out[{index}]", f"scan_out[{index}]", "OUTPUT", "south", x0 + 110 + 20 * index)
+
+        # Chains of flops in the west region, a lockup latch in chain 0 and a
+        # reset synchronizer at the end of chain 7
+        for index, length in enumerate(chain_lengths):
+            names = [f"chain{index}_flop{step}" for step in range(length)]
+            if index == 7:
+                sync = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+                names = names[:-2] + (sync[::-1] if sync_last else sync)
+            previous = f"scan_in[{index}]"
+            previous_pin = ("PIN", previous)
+            for step, name in enumerate(names):
+                x = x0 + 20 + 30 * step
+                y = y0 + ROW_HEIGHT * (10 + 4 * index)
+                self.components.append((name, "sg13g2_sdfrbpq_1", "PLACED", x, y, "N", None))
+                self.nets.append((previous, [previous_pin, (name, "SCD")]))
+                previous = f"{name}_q"
+                previous_pin = (name, "Q")
+                if index == 0 and step == 0:
+                    latch = "scan_lockup_0_0"
+                    self.components.append((latch, "sg13g2_dllrq_1", "PLACED", x + 20, y, "N", None))
+                    self.nets.append((previous, [previous_pin, (latch, "D")]))
+                    previous = f"{latch}_q"
+                    previous_pin = (latch, "Q")
+            buffer = f"scan_out_{index}_buf"
+            self.components.append((buffer, "sg13g2_buf_4", "PLACED", x0 + 20, y0 + ROW_HEIGHT * 2, "N", None))
+            self.nets.append((previous, [previous_pin, (buffer, "A")]))
+            self.nets.append((f"scan_out[{index}]", [(buffer, "X"), ("PIN", f"scan_out[{index}]")]))
+        self.nets.append(("core_rst_n", [("PIN", "core_rst_n"), ("u_core_reset_sync.stage1", "D")]))
+        for name, connections in self.nets:
+            if ("u_core_reset_sync.stage1", "Q") in connections:
+                connections.append(("u_core_reset_sync.stage2", "D"))
+
+        # Supply taps over straps half a mesh pitch apart
+        width = self.die[2] - self.die[0]
+        half = self.n["PDN_MESH_PITCH_UM"] / 2
+        self.supply = {"VDD": [], "VSS": []}
+        for side, fraction in (("north", 1 / 6), ("north", 1 / 2), ("north", 5 / 6),
+                               ("south", 1 / 4), ("south", 3 / 4)):
+            y = self.die[3] - 8 if side == "north" else self.die[1] + 8
+            for net, offset in (("VDD", half / 2), ("VSS", -half / 2)):
+                self.supply[net].append(["TopMetal2", width * fraction + offset, y])
+
+    def text(self):
+        lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN mikulov_ssc ;",
+                 f"UNITS DISTANCE MICRONS {UNITS} ;",
+                 "DIEAREA ( %d %d ) ( %d %d ) ;" % tuple(dbu(value) for value in self.die)]
+        for index, (x, y, sites) in enumerate(self.rows):
+            lines.append(f"ROW ROW_{index} CoreSite {dbu(x)} {dbu(y)} N DO {sites} BY 1 STEP 480 0 ;")
+        halo = dbu(self.n["FLOOR_HALO_UM"])
+        components = self.components + [
+            (name, "RM_IHPSG13_2P_256x32_c2_bm_bist", "FIXED", x, y, orient, (halo, halo, halo, halo))
+            for name, x, y, orient in self.macros]
+        lines.append(f"COMPONENTS {len(components)} ;")
+        for name, master, status, x, y, orient, halo in components:
+            extra = " + HALO %d %d %d %d" % halo if halo else ""
+            lines.append(f"    - {name} {master} + {status} ( {dbu(x)} {dbu(y)} ) {orient}{extra} ;")
+        lines.append("END COMPONENTS")
+        lines.append(f"PINS {len(self.pins) + 2} ;")
+        for name, net, direction, layer, rect, x, y in self.pins:
+            lines.append(f"    - {name} + NET {net} + DIRECTION {direction} + USE SIGNAL")
+            lines.append("      + PORT + LAYER %s ( %d %d ) ( %d %d )" % (layer, *rect))
+            lines.append(f"        + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+        for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+            lines.append(f"    - {net} + NET {net} + SPECIAL + DIRECTION INOUT + USE {use}")
+            for layer, x, y in self.supply[net]:
+                lines.append(f"      + PORT + LAYER {layer} ( -10000 -8000 ) ( 10000 8000 )")
+                lines.append(f"        + FIXED ( {dbu(x)} {dbu(y)} ) N")
+            lines[-1] += " ;"
+        lines.append("END PINS")
+        nets = list(self.nets)
+        lines.append(f"NETS {len(nets)} ;")
+        for name, connections in nets:
+            text = " ".join(f"( {component} {pin} )" for component, pin in connections)
+            wiring = self.wiring_for(name)
+            lines.append(f"    - {name} {text} + USE SIGNAL{wiring} ;")
+        lines.append("END NETS")
+        lines.append("END DESIGN")
+        return "\n".join(lines) + "\n"
+
+    def wiring_for(self, net):
+        for name, layer in self.wiring:
+            if name == net:
+                return f"\n      + ROUTED {layer} ( 100000 100000 ) ( 200000 * )"
+        return ""
+
+
+def mutate(layout, mutation):
+    """Break one rule."""
+    def move_macro(index, dx=0.0, dy=0.0, orient=None):
+        name, x, y, old = layout.macros[index]
+        layout.macros[index] = (name, x + dx, y + dy, orient or old)
+
+    def move_pin(name, side=None, layer=None):
+        for index, pin in enumerate(layout.pins):
+            if pin[0] == name:
+                pin_name, net, direction, old_layer, rect, x, y = pin
+                if side == "west":
+                    x = layout.die[0] + 0.3
+                layout.pins[index] = (pin_name, net, direction, layer or old_layer, rect, x, y)
+
+    if mutation == "good":
+        layout.build()
+    elif mutation == "rotated_macro":
+        layout.build()
+        move_macro(0, orient="S")
+    elif mutation == "macro_off_east_edge":
+        layout.build()
+        move_macro(1, dx=-5.0)
+    elif mutation == "narrow_channel":
+        layout.build()
+        move_macro(2, dy=50.0)
+    elif mutation == "symbol_pin_on_west_edge":
+        layout.build()
+        move_pin("sym_valid", side="west")
+    elif mutation == "signal_pin_on_top_metal":
+        layout.build()
+        move_pin("smp_valid", layer="TopMetal1")
+    elif mutation == "supply_pin_on_top_metal1":
+        layout.build()
+        layout.supply["VDD"][0][0] = "TopMetal1"
+    elif mutation == "sixth_supply_tap":
+        layout.build()
+        layout.supply["VSS"].append(["TopMetal2", layout.die[2] / 3, layout.die[3] - 8])
+    elif mutation == "unbalanced_chains":
+        layout.build(chain_lengths=(4, 3, 3, 3, 3, 3, 3, 3))
+    elif mutation == "chain_ends_on_first_stage":
+        layout.build(sync_last=True)
+    elif mutation == "square_die":
+        layout.build()
+        layout.die = (layout.die[0], layout.die[1], layout.die[2], layout.die[2])
+    elif mutation == "row_in_halo":
+        layout.build()
+        name, x, y, orient = layout.macros[0]
+        layout.rows.append((x - 5.0, y - 7.56, 10))
+    elif mutation == "signal_above_metal5":
+        layout.build()
+        layout.wiring.append(("scan_in[0]", "TopMetal1"))
+    else:
+        raise ValueError(f"unknown mutation {mutation}")
+    return layout
+
+
+MUTATIONS = {
+    "rotated_macro": "macros",
+    "macro_off_east_edge": "macros",
+    "narrow_channel": "macros",
+    "symbol_pin_on_west_edge": "pins",
+    "signal_pin_on_top_metal": "pins",
+    "supply_pin_on_top_metal1": "supply",
+    "sixth_supply_tap": "supply",
+    "unbalanced_chains": "scan",
+    "chain_ends_on_first_stage": "scan",
+    "square_die": "outline",
+    "row_in_halo": "keepout",
+    "signal_above_metal5": "layers",
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--config", default=os.path.join(ROOT, "flow", "config.mk"))
+    parser.add_argument("mutation", choices=["good", *MUTATIONS])
+    parser.add_argument("output")
+    args = parser.parse_args()
+    layout = mutate(Layout(args.config), args.mutation)
+    with open(args.output, "w") as handle:
+        handle.write(layout.text())
+
+
+if __name__ == "__main__":
+    main()
