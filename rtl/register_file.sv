@@ -1,0 +1,407 @@
+// Configuration and status registers in the core clock domain. A request from
+// the AXI slave is pending while its toggle differs from the response toggle,
+// and the register file performs it at the next core edge, answering with the
+// read data and the toggle. Requests are refused with an error while the core
+// domain is in reset or the register domain is going down.
+module register_file #(
+    parameter int CONTEXT_COUNT = 8
+) (
+    input  logic                        clk,
+    input  logic                        rst_n,
+    input  logic                        reg_going_down,
+
+    input  logic                        req_toggle,
+    input  logic                        req_write,
+    input  logic [11:2]                 req_addr,
+    input  logic [31:0]                 req_wdata,
+    input  logic [3:0]                  req_wstrb,
+    output logic                        rsp_toggle,
+    output logic [31:0]                 rsp_rdata,
+    output logic                        rsp_error,
+
+    output logic                        cfg_run,
+    output logic [CONTEXT_COUNT-1:0]    cfg_active,
+    output logic [3:0]                  cfg_soft_shift,
+    output logic [1:0]                  cfg_comb_shift,
+    output logic [3:0]                  cfg_mom_log2,
+    output logic [3:0]                  cfg_weight_shift,
+    output logic [23:0]                 cfg_carrier_nominal,
+    output logic [23:0]                 cfg_subcarrier_nominal,
+    output logic [23:0]                 cfg_symbol_nominal,
+    output logic [23:0]                 cfg_loop_gains,
+    output logic [15:0]                 cfg_timeout,
+    output logic [16*CONTEXT_COUNT-1:0] cfg_index_offset,
+
+    input  logic                        sts_locked,
+    input  logic [CONTEXT_COUNT-1:0]    ev_drop,
+    input  logic                        ev_discard,
+    input  logic                        ev_gap,
+    input  logic                        ev_resync,
+    input  logic [CONTEXT_COUNT-1:0]    ev_overrun,
+    input  logic                        ev_lost,
+    input  logic [6*CONTEXT_COUNT-1:0]  sts_weights,
+    input  logic [15:0]                 sts_read_index,
+    input  logic [9:0]                  sts_out_level,
+    input  logic                        sts_bist_done,
+    input  logic                        sts_bist_fail,
+    input  logic [9:0]                  sts_bist_fail_map
+);
+
+    // Word addresses (byte offset / 4)
+    localparam logic [11:2] ADDR_ID = 10'h000;
+    localparam logic [11:2] ADDR_CONTROL = 10'h001;
+    localparam logic [11:2] ADDR_SHIFTS = 10'h002;
+    localparam logic [11:2] ADDR_CARRIER_NOMINAL = 10'h003;
+    localparam logic [11:2] ADDR_SUBCARRIER_NOMINAL = 10'h004;
+    localparam logic [11:2] ADDR_SYMBOL_NOMINAL = 10'h005;
+    localparam logic [11:2] ADDR_LOOP_GAINS = 10'h006;
+    localparam logic [11:2] ADDR_TIMEOUT = 10'h007;
+    localparam logic [11:5] BLOCK_INDEX_OFFSET = 7'h02;
+    localparam logic [11:2] ADDR_STATUS = 10'h020;
+    localparam logic [11:2] ADDR_DROPPED = 10'h021;
+    localparam logic [11:2] ADDR_DISCARD_COUNT = 10'h022;
+    localparam logic [11:2] ADDR_GAP_COUNT = 10'h023;
+    localparam logic [11:2] ADDR_LOST_COUNT = 10'h024;
+    localparam logic [11:2] ADDR_RESYNC_COUNT = 10'h025;
+    localparam logic [11:2] ADDR_OVERRUN_LOW = 10'h028;
+    localparam logic [11:2] ADDR_OVERRUN_HIGH = 10'h029;
+    localparam logic [11:5] BLOCK_WEIGHT = 7'h06;
+    localparam logic [11:2] ADDR_READ_INDEX = 10'h038;
+    localparam logic [11:2] ADDR_OUT_LEVEL = 10'h039;
+    localparam logic [11:2] ADDR_BIST_STATUS = 10'h03C;
+
+    localparam logic [31:0] ID_VALUE = {24'h4D5301, 8'(CONTEXT_COUNT)};
+
+    logic running;
+    logic request_pending;
+    logic refuse;
+    logic perform_write;
+    logic [31:0] byte_mask;
+    logic [31:0] read_data;
+
+    logic [CONTEXT_COUNT-1:0] ant_enable;
+    logic [3:0] mom_log2_written;
+    logic [CONTEXT_COUNT-1:0] dropped;
+    logic [15:0] discard_count;
+    logic [15:0] gap_count;
+    logic [15:0] lost_count;
+    logic [7:0] resync_count;
+    logic [CONTEXT_COUNT-1:0][7:0] overrun_count;
+    logic [CONTEXT_COUNT-1:0][15:0] index_offset;
+
+    logic write_control;
+    logic write_shifts;
+    logic write_carrier;
+    logic write_subcarrier;
+    logic write_symbol;
+    logic write_gains;
+    logic write_timeout;
+    logic write_offset_block;
+    logic write_dropped;
+    logic clear_discard;
+    logic clear_gap;
+    logic clear_lost;
+    logic clear_resync;
+    logic [CONTEXT_COUNT-1:0] clear_overrun;
+    logic [31:0] overrun_low;
+    logic [31:0] overrun_high;
+    logic unused_write_bits;
+
+    // Out of reset from the first edge after release
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+        end else begin
+            running <= 1'b1;
+        end
+    end
+
+    // Request decode
+    assign request_pending = req_toggle != rsp_toggle;
+    assign refuse = !running || reg_going_down;
+    assign perform_write = request_pending && !refuse && req_write;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            byte_mask[8*b +: 8] = {8{req_wstrb[b]}};
+        end
+    end
+
+    assign unused_write_bits = ^{req_wdata[31:28], byte_mask[31:24]};
+
+    assign write_control = perform_write && (req_addr == ADDR_CONTROL);
+    assign write_shifts = perform_write && (req_addr == ADDR_SHIFTS);
+    assign write_carrier = perform_write && (req_addr == ADDR_CARRIER_NOMINAL);
+    assign write_subcarrier = perform_write && (req_addr == ADDR_SUBCARRIER_NOMINAL);
+    assign write_symbol = perform_write && (req_addr == ADDR_SYMBOL_NOMINAL);
+    assign write_gains = perform_write && (req_addr == ADDR_LOOP_GAINS);
+    assign write_timeout = perform_write && (req_addr == ADDR_TIMEOUT);
+    assign write_offset_block = perform_write && (req_addr[11:5] == BLOCK_INDEX_OFFSET);
+    assign write_dropped = perform_write && (req_addr == ADDR_DROPPED);
+
+    // A counter clears when any byte of it is written
+    assign clear_discard = perform_write && (req_addr == ADDR_DISCARD_COUNT) && |req_wstrb[1:0];
+    assign clear_gap = perform_write && (req_addr == ADDR_GAP_COUNT) && |req_wstrb[1:0];
+    assign clear_lost = perform_write && (req_addr == ADDR_LOST_COUNT) && |req_wstrb[1:0];
+    assign clear_resync = perform_write && (req_addr == ADDR_RESYNC_COUNT) && req_wstrb[0];
+
+    always_comb begin
+        for (int a = 0; a < CONTEXT_COUNT; a++) begin
+            if (a < 4) begin
+                clear_overrun[a] = perform_write && (req_addr == ADDR_OVERRUN_LOW) && req_wstrb[a % 4];
+            end else begin
+                clear_overrun[a] = perform_write && (req_addr == ADDR_OVERRUN_HIGH) && req_wstrb[a % 4];
+            end
+        end
+    end
+
+    // Configuration registers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_run <= 1'b0;
+            ant_enable <= '1;
+        end else if (write_control) begin
+            if (req_wstrb[0]) begin
+                cfg_run <= req_wdata[0];
+            end
+            if (req_wstrb[1]) begin
+                ant_enable <= req_wdata[8 +: CONTEXT_COUNT];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_soft_shift <= 4'd4;
+            cfg_comb_shift <= 2'd2;
+            mom_log2_written <= 4'd5;
+            cfg_weight_shift <= 4'd8;
+        end else if (write_shifts) begin
+            if (req_wstrb[0]) begin
+                cfg_soft_shift <= req_wdata[3:0];
+            end
+            if (req_wstrb[1]) begin
+                cfg_comb_shift <= req_wdata[9:8];
+            end
+            if (req_wstrb[2]) begin
+                mom_log2_written <= req_wdata[19:16];
+            end
+            if (req_wstrb[3]) begin
+                cfg_weight_shift <= req_wdata[27:24];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_carrier_nominal <= 24'h000000;
+        end else if (write_carrier) begin
+            cfg_carrier_nominal <= (cfg_carrier_nominal & ~byte_mask[23:0]) | (req_wdata[23:0] & byte_mask[23:0]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_subcarrier_nominal <= 24'h200000;
+        end else if (write_subcarrier) begin
+            cfg_subcarrier_nominal <= (cfg_subcarrier_nominal & ~byte_mask[23:0]) | (req_wdata[23:0] & byte_mask[23:0]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_symbol_nominal <= 24'h200000;
+        end else if (write_symbol) begin
+            cfg_symbol_nominal <= (cfg_symbol_nominal & ~byte_mask[23:0]) | (req_wdata[23:0] & byte_mask[23:0]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_loop_gains <= 24'hA8C6B5;
+        end else if (write_gains) begin
+            cfg_loop_gains <= (cfg_loop_gains & ~byte_mask[23:0]) | (req_wdata[23:0] & byte_mask[23:0]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_timeout <= 16'h0400;
+        end else if (write_timeout) begin
+            cfg_timeout <= (cfg_timeout & ~byte_mask[15:0]) | (req_wdata[15:0] & byte_mask[15:0]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            index_offset <= '0;
+        end else begin
+            for (int a = 0; a < CONTEXT_COUNT; a++) begin
+                if (write_offset_block && (req_addr[4:2] == 3'(a))) begin
+                    index_offset[a] <= (index_offset[a] & ~byte_mask[15:0]) | (req_wdata[15:0] & byte_mask[15:0]);
+                end
+            end
+        end
+    end
+
+    // Effective MOM_LOG2 is 1 to 8
+    always_comb begin
+        if (mom_log2_written == 4'd0) begin
+            cfg_mom_log2 = 4'd1;
+        end else if (mom_log2_written > 4'd8) begin
+            cfg_mom_log2 = 4'd8;
+        end else begin
+            cfg_mom_log2 = mom_log2_written;
+        end
+    end
+
+    assign cfg_index_offset = index_offset;
+    assign cfg_active = ant_enable & ~dropped;
+
+    // Dropped antennas, a drop wins over the host's readmit
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dropped <= '0;
+        end else if (write_dropped && req_wstrb[0]) begin
+            dropped <= (dropped & ~req_wdata[CONTEXT_COUNT-1:0]) | ev_drop;
+        end else begin
+            dropped <= dropped | ev_drop;
+        end
+    end
+
+    // Saturating event counters, a clear wins over an increment
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            discard_count <= '0;
+        end else if (clear_discard) begin
+            discard_count <= '0;
+        end else if (ev_discard && (discard_count != '1)) begin
+            discard_count <= discard_count + 16'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gap_count <= '0;
+        end else if (clear_gap) begin
+            gap_count <= '0;
+        end else if (ev_gap && (gap_count != '1)) begin
+            gap_count <= gap_count + 16'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_count <= '0;
+        end else if (clear_lost) begin
+            lost_count <= '0;
+        end else if (ev_lost && (lost_count != '1)) begin
+            lost_count <= lost_count + 16'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            resync_count <= '0;
+        end else if (clear_resync) begin
+            resync_count <= '0;
+        end else if (ev_resync && (resync_count != '1)) begin
+            resync_count <= resync_count + 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overrun_count <= '0;
+        end else begin
+            for (int a = 0; a < CONTEXT_COUNT; a++) begin
+                if (clear_overrun[a]) begin
+                    overrun_count[a] <= '0;
+                end else if (ev_overrun[a] && (overrun_count[a] != '1)) begin
+                    overrun_count[a] <= overrun_count[a] + 8'd1;
+                end
+            end
+        end
+    end
+
+    // Read multiplexer
+    always_comb begin
+        overrun_low = '0;
+        overrun_high = '0;
+        for (int a = 0; a < CONTEXT_COUNT; a++) begin
+            if (a < 4) begin
+                overrun_low[8*(a % 4) +: 8] = overrun_count[a];
+            end else begin
+                overrun_high[8*(a % 4) +: 8] = overrun_count[a];
+            end
+        end
+    end
+
+    always_comb begin
+        read_data = '0;
+        if (req_addr[11:5] == BLOCK_INDEX_OFFSET) begin
+            for (int a = 0; a < CONTEXT_COUNT; a++) begin
+                if (req_addr[4:2] == 3'(a)) begin
+                    read_data[15:0] = index_offset[a];
+                end
+            end
+        end else if (req_addr[11:5] == BLOCK_WEIGHT) begin
+            for (int a = 0; a < CONTEXT_COUNT; a++) begin
+                if (req_addr[4:2] == 3'(a)) begin
+                    read_data[5:0] = sts_weights[6*a +: 6];
+                end
+            end
+        end else begin
+            case (req_addr)
+                ADDR_ID: read_data = ID_VALUE;
+                ADDR_CONTROL: begin
+                    read_data[0] = cfg_run;
+                    read_data[8 +: CONTEXT_COUNT] = ant_enable;
+                end
+                ADDR_SHIFTS: begin
+                    read_data[3:0] = cfg_soft_shift;
+                    read_data[9:8] = cfg_comb_shift;
+                    read_data[19:16] = mom_log2_written;
+                    read_data[27:24] = cfg_weight_shift;
+                end
+                ADDR_CARRIER_NOMINAL: read_data[23:0] = cfg_carrier_nominal;
+                ADDR_SUBCARRIER_NOMINAL: read_data[23:0] = cfg_subcarrier_nominal;
+                ADDR_SYMBOL_NOMINAL: read_data[23:0] = cfg_symbol_nominal;
+                ADDR_LOOP_GAINS: read_data[23:0] = cfg_loop_gains;
+                ADDR_TIMEOUT: read_data[15:0] = cfg_timeout;
+                ADDR_STATUS: begin
+                    read_data[0] = sts_locked;
+                    read_data[8 +: CONTEXT_COUNT] = cfg_active;
+                end
+                ADDR_DROPPED: read_data[CONTEXT_COUNT-1:0] = dropped;
+                ADDR_DISCARD_COUNT: read_data[15:0] = discard_count;
+                ADDR_GAP_COUNT: read_data[15:0] = gap_count;
+                ADDR_LOST_COUNT: read_data[15:0] = lost_count;
+                ADDR_RESYNC_COUNT: read_data[7:0] = resync_count;
+                ADDR_OVERRUN_LOW: read_data = overrun_low;
+                ADDR_OVERRUN_HIGH: read_data = overrun_high;
+                ADDR_READ_INDEX: read_data[15:0] = sts_read_index;
+                ADDR_OUT_LEVEL: read_data[9:0] = sts_out_level;
+                ADDR_BIST_STATUS: begin
+                    read_data[0] = sts_bist_done;
+                    read_data[1] = sts_bist_fail;
+                    read_data[25:16] = sts_bist_fail_map;
+                end
+                default: read_data = '0;
+            endcase
+        end
+    end
+
+    // Response
+    // These flops have no reset. They answer a request that arrives while the
+    // core domain is in reset, and the toggle keeps matching the register
+    // domain's through a core reset, so no phantom request follows it.
+    always_ff @(posedge clk) begin
+        if (request_pending || !running) begin
+            rsp_toggle <= req_toggle;
+            rsp_error <= refuse;
+            rsp_rdata <= refuse ? 32'd0 : read_data;
+        end
+    end
+
+endmodule
