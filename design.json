@@ -1,0 +1,93 @@
+{
+  "top": "mikulov_ssc",
+  "files": [
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sine_rom.sv",
+    "rtl/sincos_table.sv",
+    "rtl/complex_mixer.sv",
+    "rtl/sample_input.sv",
+    "rtl/context_file.sv",
+    "rtl/tracking_pipeline.sv",
+    "rtl/loop_engine.sv",
+    "rtl/snr_estimator.sv",
+    "rtl/mbist_collar.sv",
+    "rtl/mbist_controller.sv",
+    "rtl/fifo_bank.sv",
+    "rtl/alignment.sv",
+    "rtl/combiner.sv",
+    "rtl/output_buffer.sv",
+    "rtl/axi_slave.sv",
+    "rtl/register_file.sv",
+    "rtl/mikulov_ssc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 14.284,
+      "target_ns": 14.284
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mikulov_ssc_tb",
+    "files": [
+      "tb/mikulov_ssc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stall",
+      "+test=bist",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=tags",
+      "+test=lag",
+      "+test=timeout",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mikulov_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ksym_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
