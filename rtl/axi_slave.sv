@@ -1,9 +1,10 @@
 // AXI4-Lite slave in the register clock domain. It handles one transfer at a
 // time: once it sees a write (AW and W together) or a read waiting, it raises
-// the matching readies for one cycle, passes the request to the register file
-// as a toggle with its address and data, and answers on B or R when the
-// register file's response toggle matches. Readies stay low while either
-// domain is going down or in reset.
+// the matching readies for one cycle and passes the request to the register
+// file as a toggle with its address and data, then answers when the response
+// toggle matches. From the edge at which it sees the core domain going down,
+// every unanswered transfer is answered with SLVERR, and while its own domain
+// goes down nothing is offered or answered.
 module axi_slave (
     input  logic        clk,
     input  logic        rst_n,
@@ -34,8 +35,7 @@ module axi_slave (
     output logic [31:0] req_wdata,
     output logic [3:0]  req_wstrb,
     input  logic        rsp_toggle,
-    input  logic [31:0] rsp_rdata,
-    input  logic        rsp_error
+    input  logic [31:0] rsp_rdata
 );
 
     localparam logic [1:0] RESPONSE_OKAY = 2'b00;
@@ -50,7 +50,9 @@ module axi_slave (
     logic write_accept;
     logic read_accept;
     logic response_arrived;
-    logic [1:0] response_code;
+    logic abort;
+    logic abort_write;
+    logic abort_read;
     logic unused_address_bits;
 
     // Handshake decode
@@ -59,8 +61,12 @@ module axi_slave (
     assign write_waiting = s_axi_awvalid && s_axi_wvalid;
     assign write_accept = write_ready && write_waiting;
     assign read_accept = read_ready && s_axi_arvalid;
-    assign response_arrived = waiting && (rsp_toggle == req_toggle);
-    assign response_code = rsp_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
+    assign response_arrived = waiting && (rsp_toggle == req_toggle) && open;
+
+    // SLVERR for every transfer not yet answered when the core goes down
+    assign abort = core_going_down && !reg_going_down;
+    assign abort_write = abort && ((waiting && req_write) || write_accept);
+    assign abort_read = abort && ((waiting && !req_write) || read_accept);
 
     assign unused_address_bits = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
 
@@ -82,6 +88,10 @@ module axi_slave (
     end
 
     // Request to the core domain
+    // The core reset clears the response toggle, so the request toggle is
+    // cleared from the first edge that sees the core going down. The core
+    // takes no request while its flag is up, so the mismatch in between is
+    // never performed.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req_toggle <= 1'b0;
@@ -89,13 +99,15 @@ module axi_slave (
             req_addr <= '0;
             req_wdata <= '0;
             req_wstrb <= '0;
-        end else if (write_accept) begin
+        end else if (core_going_down) begin
+            req_toggle <= 1'b0;
+        end else if (write_accept && !reg_going_down) begin
             req_toggle <= !req_toggle;
             req_write <= 1'b1;
             req_addr <= s_axi_awaddr[11:2];
             req_wdata <= s_axi_wdata;
             req_wstrb <= s_axi_wstrb;
-        end else if (read_accept) begin
+        end else if (read_accept && !reg_going_down) begin
             req_toggle <= !req_toggle;
             req_write <= 1'b0;
             req_addr <= s_axi_araddr[11:2];
@@ -104,6 +116,8 @@ module axi_slave (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            waiting <= 1'b0;
+        end else if (!open) begin
             waiting <= 1'b0;
         end else if (write_accept || read_accept) begin
             waiting <= 1'b1;
@@ -117,9 +131,12 @@ module axi_slave (
         if (!rst_n) begin
             s_axi_bvalid <= 1'b0;
             s_axi_bresp <= RESPONSE_OKAY;
+        end else if (abort_write) begin
+            s_axi_bvalid <= 1'b1;
+            s_axi_bresp <= RESPONSE_SLVERR;
         end else if (response_arrived && req_write) begin
             s_axi_bvalid <= 1'b1;
-            s_axi_bresp <= response_code;
+            s_axi_bresp <= RESPONSE_OKAY;
         end else if (s_axi_bready) begin
             s_axi_bvalid <= 1'b0;
         end
@@ -131,9 +148,13 @@ module axi_slave (
             s_axi_rvalid <= 1'b0;
             s_axi_rresp <= RESPONSE_OKAY;
             s_axi_rdata <= '0;
+        end else if (abort_read) begin
+            s_axi_rvalid <= 1'b1;
+            s_axi_rresp <= RESPONSE_SLVERR;
+            s_axi_rdata <= '0;
         end else if (response_arrived && !req_write) begin
             s_axi_rvalid <= 1'b1;
-            s_axi_rresp <= response_code;
+            s_axi_rresp <= RESPONSE_OKAY;
             s_axi_rdata <= rsp_rdata;
         end else if (s_axi_rready) begin
             s_axi_rvalid <= 1'b0;

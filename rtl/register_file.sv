@@ -1,13 +1,15 @@
 // Configuration and status registers in the core clock domain. A request from
 // the AXI slave is pending while its toggle differs from the response toggle,
 // and the register file performs it at the next core edge, answering with the
-// read data and the toggle. Requests are refused with an error while the core
-// domain is in reset or the register domain is going down.
+// read data and the toggle. No request is taken while either domain is going
+// down, and while the register domain goes down the response toggle follows
+// the request toggle without answering.
 module register_file #(
     parameter int CONTEXT_COUNT = 8
 ) (
     input  logic                        clk,
     input  logic                        rst_n,
+    input  logic                        core_going_down,
     input  logic                        reg_going_down,
 
     input  logic                        req_toggle,
@@ -17,7 +19,6 @@ module register_file #(
     input  logic [3:0]                  req_wstrb,
     output logic                        rsp_toggle,
     output logic [31:0]                 rsp_rdata,
-    output logic                        rsp_error,
 
     output logic                        cfg_run,
     output logic [CONTEXT_COUNT-1:0]    cfg_active,
@@ -31,6 +32,8 @@ module register_file #(
     output logic [23:0]                 cfg_loop_gains,
     output logic [15:0]                 cfg_timeout,
     output logic [16*CONTEXT_COUNT-1:0] cfg_index_offset,
+    output logic                        ev_nominal_written,
+    output logic                        ev_shifts_written,
 
     input  logic                        sts_locked,
     input  logic [CONTEXT_COUNT-1:0]    ev_drop,
@@ -39,6 +42,7 @@ module register_file #(
     input  logic                        ev_resync,
     input  logic [CONTEXT_COUNT-1:0]    ev_overrun,
     input  logic                        ev_lost,
+    input  logic                        ev_late,
     input  logic [6*CONTEXT_COUNT-1:0]  sts_weights,
     input  logic [15:0]                 sts_read_index,
     input  logic [9:0]                  sts_out_level,
@@ -63,6 +67,7 @@ module register_file #(
     localparam logic [11:2] ADDR_GAP_COUNT = 10'h023;
     localparam logic [11:2] ADDR_LOST_COUNT = 10'h024;
     localparam logic [11:2] ADDR_RESYNC_COUNT = 10'h025;
+    localparam logic [11:2] ADDR_LATE_COUNT = 10'h026;
     localparam logic [11:2] ADDR_OVERRUN_LOW = 10'h028;
     localparam logic [11:2] ADDR_OVERRUN_HIGH = 10'h029;
     localparam logic [11:5] BLOCK_WEIGHT = 7'h06;
@@ -72,9 +77,8 @@ module register_file #(
 
     localparam logic [31:0] ID_VALUE = {24'h4D5301, 8'(CONTEXT_COUNT)};
 
-    logic running;
     logic request_pending;
-    logic refuse;
+    logic take;
     logic perform_write;
     logic [31:0] byte_mask;
     logic [31:0] read_data;
@@ -86,6 +90,7 @@ module register_file #(
     logic [15:0] gap_count;
     logic [15:0] lost_count;
     logic [7:0] resync_count;
+    logic [15:0] late_count;
     logic [CONTEXT_COUNT-1:0][7:0] overrun_count;
     logic [CONTEXT_COUNT-1:0][15:0] index_offset;
 
@@ -102,24 +107,16 @@ module register_file #(
     logic clear_gap;
     logic clear_lost;
     logic clear_resync;
+    logic clear_late;
     logic [CONTEXT_COUNT-1:0] clear_overrun;
     logic [31:0] overrun_low;
     logic [31:0] overrun_high;
     logic unused_write_bits;
 
-    // Out of reset from the first edge after release
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            running <= 1'b0;
-        end else begin
-            running <= 1'b1;
-        end
-    end
-
     // Request decode
     assign request_pending = req_toggle != rsp_toggle;
-    assign refuse = !running || reg_going_down;
-    assign perform_write = request_pending && !refuse && req_write;
+    assign take = request_pending && !core_going_down && !reg_going_down;
+    assign perform_write = take && req_write;
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
@@ -144,6 +141,11 @@ module register_file #(
     assign clear_gap = perform_write && (req_addr == ADDR_GAP_COUNT) && |req_wstrb[1:0];
     assign clear_lost = perform_write && (req_addr == ADDR_LOST_COUNT) && |req_wstrb[1:0];
     assign clear_resync = perform_write && (req_addr == ADDR_RESYNC_COUNT) && req_wstrb[0];
+    assign clear_late = perform_write && (req_addr == ADDR_LATE_COUNT) && |req_wstrb[1:0];
+
+    // Events for the tracking cluster
+    assign ev_nominal_written = write_carrier || write_subcarrier || write_symbol;
+    assign ev_shifts_written = write_shifts;
 
     always_comb begin
         for (int a = 0; a < CONTEXT_COUNT; a++) begin
@@ -312,6 +314,16 @@ module register_file #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            late_count <= '0;
+        end else if (clear_late) begin
+            late_count <= '0;
+        end else if (ev_late && (late_count != '1)) begin
+            late_count <= late_count + 16'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             overrun_count <= '0;
         end else begin
             for (int a = 0; a < CONTEXT_COUNT; a++) begin
@@ -378,6 +390,7 @@ module register_file #(
                 ADDR_GAP_COUNT: read_data[15:0] = gap_count;
                 ADDR_LOST_COUNT: read_data[15:0] = lost_count;
                 ADDR_RESYNC_COUNT: read_data[7:0] = resync_count;
+                ADDR_LATE_COUNT: read_data[15:0] = late_count;
                 ADDR_OVERRUN_LOW: read_data = overrun_low;
                 ADDR_OVERRUN_HIGH: read_data = overrun_high;
                 ADDR_READ_INDEX: read_data[15:0] = sts_read_index;
@@ -393,14 +406,15 @@ module register_file #(
     end
 
     // Response
-    // These flops have no reset. They answer a request that arrives while the
-    // core domain is in reset, and the toggle keeps matching the register
-    // domain's through a core reset, so no phantom request follows it.
-    always_ff @(posedge clk) begin
-        if (request_pending || !running) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rsp_toggle <= 1'b0;
+            rsp_rdata <= '0;
+        end else if (reg_going_down) begin
             rsp_toggle <= req_toggle;
-            rsp_error <= refuse;
-            rsp_rdata <= refuse ? 32'd0 : read_data;
+        end else if (take) begin
+            rsp_toggle <= req_toggle;
+            rsp_rdata <= read_data;
         end
     end
 

@@ -56,6 +56,7 @@ module control_tb;
     logic        ev_resync = 1'b0;
     logic [7:0]  ev_overrun = '0;
     logic        ev_lost = 1'b0;
+    logic        ev_late = 1'b0;
     logic [47:0] sts_weights = {8{6'd16}};
     logic [15:0] sts_read_index = 16'h0000;
     logic [9:0]  sts_out_level = 10'd0;
@@ -75,7 +76,8 @@ module control_tb;
     logic [3:0] req_wstrb;
     logic rsp_toggle;
     logic [31:0] rsp_rdata;
-    logic rsp_error;
+    logic ev_nominal_written;
+    logic ev_shifts_written;
 
     logic cfg_run;
     logic [7:0] cfg_active;
@@ -134,13 +136,13 @@ module control_tb;
         .req_wdata(req_wdata),
         .req_wstrb(req_wstrb),
         .rsp_toggle(rsp_toggle),
-        .rsp_rdata(rsp_rdata),
-        .rsp_error(rsp_error)
+        .rsp_rdata(rsp_rdata)
     );
 
     register_file u_regs (
         .clk(core_clk),
         .rst_n(core_reset_n),
+        .core_going_down(core_going_down),
         .reg_going_down(reg_going_down),
         .req_toggle(req_toggle),
         .req_write(req_write),
@@ -149,7 +151,6 @@ module control_tb;
         .req_wstrb(req_wstrb),
         .rsp_toggle(rsp_toggle),
         .rsp_rdata(rsp_rdata),
-        .rsp_error(rsp_error),
         .cfg_run(cfg_run),
         .cfg_active(cfg_active),
         .cfg_soft_shift(cfg_soft_shift),
@@ -162,6 +163,8 @@ module control_tb;
         .cfg_loop_gains(cfg_loop_gains),
         .cfg_timeout(cfg_timeout),
         .cfg_index_offset(cfg_index_offset),
+        .ev_nominal_written(ev_nominal_written),
+        .ev_shifts_written(ev_shifts_written),
         .sts_locked(sts_locked),
         .ev_drop(ev_drop),
         .ev_discard(ev_discard),
@@ -169,6 +172,7 @@ module control_tb;
         .ev_resync(ev_resync),
         .ev_overrun(ev_overrun),
         .ev_lost(ev_lost),
+        .ev_late(ev_late),
         .sts_weights(sts_weights),
         .sts_read_index(sts_read_index),
         .sts_out_level(sts_out_level),
@@ -407,8 +411,10 @@ module control_tb;
     end
 
     // Scoreboard
-    // One transfer is in flight at most. Every accepted transfer gets one
-    // response, OKAY exactly when the register file performed it.
+    // One transfer is in flight at most, and every accepted transfer gets one
+    // response. The answer is SLVERR when the slave saw the core domain going
+    // down before answering, else OKAY after the register file performed it.
+    // A transfer that meets the register domain's own flag is never answered.
     bit          in_flight = 1'b0;
     bit          flight_write;
     logic [11:0] flight_addr;
@@ -419,25 +425,53 @@ module control_tb;
     int          flight_edges;
     bit          flight_answered;
     bit          flight_met_reset;
+    bit          flight_core_flag;
+    bit          flight_reg_flag;
     int          accepted_count = 0;
     int          response_count = 0;
     int          performed_count = 0;
     int          lost_count = 0;
     int          error_count = 0;
     int          flag_refusals = 0;
+    int          performed_then_refused = 0;
     bit          flag_seen = 1'b0;
-    bit          last_write_before_reset_okay = 1'b0;
 
-    always @(posedge reg_clk) begin
-        // The answer comes one register cycle after acceptance
-        if (in_flight && reg_reset_n) begin
-            flight_edges++;
-            if (!flight_answered && (s_axi_bvalid || s_axi_rvalid)) begin
-                flight_answered = 1'b1;
-                check(flight_edges == 2, $sformatf("response valid %0d edges after acceptance", flight_edges));
+    function automatic void start_flight(input bit write, input logic [11:0] addr);
+        check(!in_flight, "transfer accepted with a transfer in flight");
+        check(core_reset_n === 1'b1, "transfer accepted while the register file is in reset");
+        in_flight = 1'b1;
+        flight_write = write;
+        flight_addr = addr;
+        flight_performed = 0;
+        flight_edges = 0;
+        flight_answered = 1'b0;
+        flight_met_reset = 1'b0;
+        flight_core_flag = core_going_down;
+        flight_reg_flag = reg_going_down;
+        accepted_count++;
+    endfunction
+
+    function automatic void end_flight(input logic [1:0] resp, input logic [31:0] data, input bit write);
+        response_count++;
+        check(in_flight && flight_write == write, "response without a matching transfer in flight");
+        check(!flight_reg_flag, "response to a transfer that met the register domain's flag");
+        check(flight_performed <= 1, "transfer performed more than once");
+        if (flight_core_flag) begin
+            check(resp == SLVERR, "transfer unanswered when the core went down is not answered SLVERR");
+            check(write || data == 32'h0, "read answered SLVERR with data");
+            error_count++;
+            performed_then_refused += flight_performed;
+        end else begin
+            check(resp == OKAY && flight_performed == 1, "OKAY response without the transfer performed once");
+            if (!write && shadow_known(flight_addr)) begin
+                check(data == flight_expected, $sformatf("read of %03h gave %08h, expected %08h", flight_addr, data, flight_expected));
             end
         end
+        response_queue.push_back('{write: write, resp: resp, data: data});
+        in_flight = 1'b0;
+    endfunction
 
+    always @(posedge reg_clk) begin
         // Readies low from the edge after either flag
         if (flag_seen) begin
             check(!s_axi_awready && !s_axi_wready && !s_axi_arready, "ready high after a going-down flag");
@@ -456,59 +490,41 @@ module control_tb;
             check(!s_axi_awready && !s_axi_wready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid,
                   "slave output high in reset");
         end else begin
+            // Answer timing and the flags seen before it
+            if (in_flight && !flight_answered) begin
+                flight_edges++;
+                if (s_axi_bvalid || s_axi_rvalid) begin
+                    flight_answered = 1'b1;
+                    if (flight_core_flag) begin
+                        check(flight_edges <= 2, $sformatf("SLVERR valid %0d edges after acceptance", flight_edges));
+                    end else begin
+                        check(flight_edges == 2, $sformatf("response valid %0d edges after acceptance", flight_edges));
+                    end
+                end else begin
+                    flight_core_flag |= core_going_down;
+                    flight_reg_flag |= reg_going_down;
+                end
+            end
             if (s_axi_bvalid && s_axi_bready) begin
-                response_count++;
-                check(in_flight && flight_write, "write response without a write in flight");
-                check(flight_performed <= 1, "write performed more than once");
-                check(s_axi_bresp == ((flight_performed == 1) ? OKAY : SLVERR), "BRESP does not match whether the write was performed");
-                error_count += (s_axi_bresp == SLVERR) ? 1 : 0;
-                response_queue.push_back('{write: 1'b1, resp: s_axi_bresp, data: 32'h0});
-                in_flight = 1'b0;
+                end_flight(s_axi_bresp, 32'h0, 1'b1);
             end
             if (s_axi_rvalid && s_axi_rready) begin
-                response_count++;
-                check(in_flight && !flight_write, "read response without a read in flight");
-                check(flight_performed <= 1, "read performed more than once");
-                check(s_axi_rresp == ((flight_performed == 1) ? OKAY : SLVERR), "RRESP does not match whether the read was performed");
-                if (s_axi_rresp == OKAY && flight_performed == 1 && shadow_known(flight_addr)) begin
-                    check(s_axi_rdata == flight_expected, $sformatf("read of %03h gave %08h, expected %08h", flight_addr, s_axi_rdata, flight_expected));
-                end
-                error_count += (s_axi_rresp == SLVERR) ? 1 : 0;
-                response_queue.push_back('{write: 1'b0, resp: s_axi_rresp, data: s_axi_rdata});
-                in_flight = 1'b0;
+                end_flight(s_axi_rresp, s_axi_rdata, 1'b0);
             end
             if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
-                check(!in_flight, "write accepted with a transfer in flight");
-                check(core_reset_n === 1'b1, "write accepted while the register file is in reset");
-                in_flight = 1'b1;
-                flight_write = 1'b1;
-                flight_addr = s_axi_awaddr;
+                start_flight(1'b1, s_axi_awaddr);
                 flight_data = s_axi_wdata;
                 flight_strobes = s_axi_wstrb;
-                flight_performed = 0;
-                flight_edges = 0;
-                flight_answered = 1'b0;
-                flight_met_reset = 1'b0;
-                accepted_count++;
             end
             if (s_axi_arvalid && s_axi_arready) begin
-                check(!in_flight, "read accepted with a transfer in flight");
-                check(core_reset_n === 1'b1, "read accepted while the register file is in reset");
-                in_flight = 1'b1;
-                flight_write = 1'b0;
-                flight_addr = s_axi_araddr;
-                flight_performed = 0;
-                flight_edges = 0;
-                flight_answered = 1'b0;
-                flight_met_reset = 1'b0;
-                accepted_count++;
+                start_flight(1'b0, s_axi_araddr);
             end
         end
     end
 
     // Core side: every performed request must be the accepted one, whole
     logic perform_now;
-    assign perform_now = u_regs.request_pending && !u_regs.refuse;
+    assign perform_now = u_regs.take;
 
     always @(posedge core_clk) begin
         if (core_reset_n !== 1'b1) begin
@@ -516,11 +532,14 @@ module control_tb;
             if (in_flight && flight_performed == 0) begin
                 flight_met_reset = 1'b1;
             end
+            if (core_reset_n === 1'b0) begin
+                check(!ev_nominal_written && !ev_shifts_written, "write event in reset");
+            end
         end else if (perform_now) begin
             performed_count++;
             check(in_flight, "request performed with nothing in flight");
             check(!flight_met_reset, "request that arrived in reset performed after it");
-            check(!reg_going_down, "request performed while the register domain is going down");
+            check(!reg_going_down && !core_going_down, "request performed while a domain is going down");
             check(req_write == flight_write, "request kind differs from the accepted transfer");
             check(req_addr == flight_addr[11:2], $sformatf("request address %03h differs from the accepted %03h", {req_addr, 2'b00}, flight_addr));
             if (flight_write) begin
@@ -529,9 +548,16 @@ module control_tb;
             end else begin
                 flight_expected = shadow_read(flight_addr);
             end
+            check(ev_nominal_written == (flight_write && flight_addr[11:2] inside {10'h003, 10'h004, 10'h005}),
+                  "NOMINAL write event differs from the performed write");
+            check(ev_shifts_written == (flight_write && flight_addr[11:2] == 10'h002),
+                  "SHIFTS write event differs from the performed write");
             flight_performed++;
-        end else if (u_regs.request_pending && reg_going_down) begin
-            flag_refusals++;
+        end else begin
+            check(!ev_nominal_written && !ev_shifts_written, "write event without a performed write");
+            if (u_regs.request_pending && (reg_going_down || core_going_down)) begin
+                flag_refusals++;
+            end
         end
     end
 
@@ -540,7 +566,7 @@ module control_tb;
     logic [3:0] shadow_mom_log2;
 
     always @(negedge core_clk) begin
-        if (compare_outputs && core_reset_n === 1'b1 && u_regs.running === 1'b1) begin
+        if (compare_outputs && core_reset_n === 1'b1) begin
             shadow_mom_log2 = shadow_shifts[19:16];
             if (shadow_mom_log2 == 0) begin
                 shadow_mom_log2 = 1;
@@ -703,6 +729,7 @@ module control_tb;
         expect_read(12'h08C, 32'h0, "GAP_COUNT");
         expect_read(12'h090, 32'h0, "LOST_COUNT");
         expect_read(12'h094, 32'h0, "RESYNC_COUNT");
+        expect_read(12'h098, 32'h0, "LATE_COUNT");
         expect_read(12'h0A0, 32'h0, "OVERRUN_LO");
         expect_read(12'h0A4, 32'h0, "OVERRUN_HI");
         for (int a = 0; a < 8; a++) begin
@@ -829,6 +856,7 @@ module control_tb;
             ev_discard <= u_regs.clear_discard;
             ev_gap <= u_regs.clear_gap;
             ev_lost <= u_regs.clear_lost;
+            ev_late <= u_regs.clear_late;
             ev_resync <= u_regs.clear_resync;
             ev_overrun <= u_regs.clear_overrun;
             ev_drop <= {8{u_regs.write_dropped}} & 8'b00100100;
@@ -841,12 +869,14 @@ module control_tb;
             ev_discard = 1'b1;
             ev_gap = 1'b1;
             ev_lost = 1'b1;
+            ev_late = 1'b1;
             ev_resync = 1'b1;
             ev_overrun = 8'hFF;
             @(negedge core_clk);
             ev_discard = 1'b0;
             ev_gap = 1'b0;
             ev_lost = 1'b0;
+            ev_late = 1'b0;
             ev_resync = 1'b0;
             ev_overrun = 8'h00;
         end
@@ -860,6 +890,7 @@ module control_tb;
         expect_read(12'h08C, 32'd5, "GAP_COUNT after 5");
         expect_read(12'h090, 32'd5, "LOST_COUNT after 5");
         expect_read(12'h094, 32'd5, "RESYNC_COUNT after 5");
+        expect_read(12'h098, 32'd5, "LATE_COUNT after 5");
         expect_read(12'h0A0, 32'h05050505, "OVERRUN_LO after 5");
         expect_read(12'h0A4, 32'h05050505, "OVERRUN_HI after 5");
 
@@ -877,6 +908,7 @@ module control_tb;
         ev_discard = 1'b1;
         ev_gap = 1'b1;
         ev_lost = 1'b1;
+        ev_late = 1'b1;
         ev_resync = 1'b1;
         ev_overrun = 8'hFF;
         wait_core_cycles(65540);
@@ -884,12 +916,14 @@ module control_tb;
         ev_discard = 1'b0;
         ev_gap = 1'b0;
         ev_lost = 1'b0;
+        ev_late = 1'b0;
         ev_resync = 1'b0;
         ev_overrun = 8'h00;
         expect_read(12'h088, 32'hFFFF, "DISCARD_COUNT saturates");
         expect_read(12'h08C, 32'hFFFF, "GAP_COUNT saturates");
         expect_read(12'h090, 32'hFFFF, "LOST_COUNT saturates");
         expect_read(12'h094, 32'hFF, "RESYNC_COUNT saturates");
+        expect_read(12'h098, 32'hFFFF, "LATE_COUNT saturates");
         expect_read(12'h0A0, 32'hFFFFFFFF, "OVERRUN_LO saturates");
         expect_read(12'h0A4, 32'hFFFFFFFF, "OVERRUN_HI saturates");
 
@@ -920,6 +954,7 @@ module control_tb;
         expect_write(12'h08C, 32'h0, 4'hF, "GAP_COUNT clear");
         expect_write(12'h090, 32'h0, 4'hF, "LOST_COUNT clear");
         expect_write(12'h094, 32'h0, 4'hF, "RESYNC_COUNT clear");
+        expect_write(12'h098, 32'h0, 4'hF, "LATE_COUNT clear");
         expect_write(12'h0A0, 32'h0, 4'hF, "OVERRUN_LO clear");
         expect_write(12'h0A4, 32'h0, 4'hF, "OVERRUN_HI clear");
         pulse_events(3);
@@ -931,6 +966,7 @@ module control_tb;
         expect_write(12'h08C, 32'h0, 4'hF, "GAP_COUNT clear with event");
         expect_write(12'h090, 32'h0, 4'hF, "LOST_COUNT clear with event");
         expect_write(12'h094, 32'h0, 4'hF, "RESYNC_COUNT clear with event");
+        expect_write(12'h098, 32'h0, 4'hF, "LATE_COUNT clear with event");
         expect_write(12'h0A0, 32'h0, 4'hF, "OVERRUN_LO clear with event");
         expect_write(12'h0A4, 32'h0, 4'hF, "OVERRUN_HI clear with event");
         expect_write(12'h084, 32'hFF, 4'hF, "readmit with drop of 2 and 5");
@@ -939,6 +975,7 @@ module control_tb;
         ev_discard = 1'b0;
         ev_gap = 1'b0;
         ev_lost = 1'b0;
+        ev_late = 1'b0;
         ev_resync = 1'b0;
         ev_overrun = 8'h00;
         ev_drop = 8'h00;
@@ -947,6 +984,7 @@ module control_tb;
         expect_read(12'h08C, 32'd0, "GAP_COUNT clear beats increment");
         expect_read(12'h090, 32'd0, "LOST_COUNT clear beats increment");
         expect_read(12'h094, 32'd0, "RESYNC_COUNT clear beats increment");
+        expect_read(12'h098, 32'd0, "LATE_COUNT clear beats increment");
         expect_read(12'h0A0, 32'd0, "OVERRUN_LO clear beats increment");
         expect_read(12'h0A4, 32'd0, "OVERRUN_HI clear beats increment");
         expect_read(12'h084, 32'h24, "drop beats readmit");
@@ -1090,7 +1128,7 @@ module control_tb;
             #(offset);
             core_rst_n = 1'b0;
             if (offset % 3000 == 1000) begin
-                // A pulse shorter than one core cycle
+                // Below the specified minimum width, down to less than one cycle
                 #2000;
             end else begin
                 wait_core_cycles($urandom_range(1, 12));
@@ -1136,19 +1174,21 @@ module control_tb;
         ready_percent = 100;
     endtask
 
-    // Synchronizer bypass in test mode
+    // Synchronizer bypass in test mode, both domains reset together as in scan
     task automatic test_bypass();
         test_name = "test_mode";
         compare_outputs = 1'b0;
         test_mode = 1'b1;
         #100;
-        check(core_reset_n == 1'b1 && !core_going_down, "bypass with the port high");
+        check(core_reset_n == 1'b1 && !core_going_down && reg_reset_n == 1'b1 && !reg_going_down, "bypass with the ports high");
         core_rst_n = 1'b0;
+        reg_rst_n = 1'b0;
         #100;
-        check(core_reset_n == 1'b0 && core_going_down, "bypass follows the port at once");
+        check(core_reset_n == 1'b0 && core_going_down && reg_reset_n == 1'b0 && reg_going_down, "bypass follows the ports at once");
         core_rst_n = 1'b1;
+        reg_rst_n = 1'b1;
         #100;
-        check(core_reset_n == 1'b1 && !core_going_down, "bypass release");
+        check(core_reset_n == 1'b1 && !core_going_down && reg_reset_n == 1'b1 && !reg_going_down, "bypass release");
         test_mode = 1'b0;
         core_rst_n = 1'b0;
         wait_core_cycles(8);
@@ -1215,8 +1255,8 @@ module control_tb;
         test_name = "accounting";
         check(response_count + lost_count == accepted_count,
               $sformatf("%0d accepted, %0d answered, %0d lost with a register reset", accepted_count, response_count, lost_count));
-        $display("control_tb: %0d transfers accepted, %0d performed, %0d answered SLVERR, %0d lost with a register reset",
-                 accepted_count, performed_count, error_count, lost_count);
+        $display("control_tb: %0d transfers accepted, %0d performed, %0d answered SLVERR (%0d of them performed first), %0d lost with a register reset",
+                 accepted_count, performed_count, error_count, performed_then_refused, lost_count);
     endtask
 
     initial begin
