@@ -48,7 +48,7 @@ module register_file #(
     input  logic [9:0]                  sts_out_level,
     input  logic                        sts_bist_done,
     input  logic                        sts_bist_fail,
-    input  logic [9:0]                  sts_bist_fail_map
+    input  logic [CONTEXT_COUNT+1:0]    sts_bist_fail_map
 );
 
     // Word addresses (byte offset / 4)
@@ -398,7 +398,7 @@ module register_file #(
                 ADDR_BIST_STATUS: begin
                     read_data[0] = sts_bist_done;
                     read_data[1] = sts_bist_fail;
-                    read_data[25:16] = sts_bist_fail_map;
+                    read_data[16 +: CONTEXT_COUNT+2] = sts_bist_fail_map;
                 end
                 default: read_data = '0;
             endcase
