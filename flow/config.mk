@@ -7,7 +7,7 @@ export PLATFORM = ihp-sg13g2
 
 # Netlist and constraints
 export FLOW_NETLIST ?= $(FLOW_DIR)/../build/synth/mikulov_ssc.v
-export FLOW_SDC ?= $(FLOW_DIR)/../constraints/flow.sdc
+export FLOW_SDC ?= $(FLOW_DIR)/../build/synth/mikulov_ssc.sdc
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
 
@@ -47,11 +47,13 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 
 # Macros: channels between stacked macros whose pins face each other, and the
-# street between the two columns
+# street between the two columns. The street and the output channel were
+# widened from 100 and 80 um at trial placement (runs/002).
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/blockages.tcl
 export FLOOR_CHANNEL_UM = 80
-export FLOOR_STREET_UM = 100
+export FLOOR_OUTPUT_CHANNEL_UM = 120
+export FLOOR_STREET_UM = 120
 export FLOOR_HALO_UM = 10
 export FLOOR_MOUTH_UM = 30
 export MACRO_PLACE_HALO = 0 0
@@ -76,12 +78,14 @@ export GRID_ACTIVITY = 0.2
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_release.tcl
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_DOMAINS = reg_clk core_clk
 export SCAN_SYNC_PORTS = core_rst_n reg_rst_n
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_TIE_CELL = sg13g2_tiehi L_HI
-export SCAN_BUFFER_CELL = sg13g2_buf_2
+export SCAN_LEAF_BUFFER = sg13g2_buf_4
+export SCAN_TRUNK_BUFFER = sg13g2_buf_8
 export SCAN_FANOUT = 8
 
 # Routing layers

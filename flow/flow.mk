@@ -7,7 +7,7 @@ include $(FLOW_ROOT)/tools/flow_tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/mikulov_ssc.v
-FLOW_SDC ?= $(FLOW_ROOT)/constraints/flow.sdc
+FLOW_SDC ?= $(FLOW_ROOT)/build/synth/mikulov_ssc.sdc
 FLOW_WORK ?= $(FLOW_ROOT)/build/pnr
 FLOW_VARIANT ?= base
 FLOW_THREADS ?= 8
@@ -23,7 +23,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_DIR)/,config.mk outline.py geometry.tcl tracks.tcl \
   route_layers.tcl pins.tcl scan_swap.tcl macros.tcl blockages.tcl rows.tcl pdn.tcl supply_pins.tcl)
-FLOW_PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl
+FLOW_PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_release.tcl
 
 .PHONY: pnr-floorplan pnr-place pnr-report pnr-grid pnr-check pnr-clean
 

@@ -13,6 +13,7 @@ proc floor_geometry {} {
   set height $::env(FLOOR_MACRO_HEIGHT_UM)
   set channel $::env(FLOOR_CHANNEL_UM)
   set street $::env(FLOOR_STREET_UM)
+  set output_channel $::env(FLOOR_OUTPUT_CHANNEL_UM)
 
   # Two macro columns flush with the east edge
   set east_x [expr {$x1 - $width}]
@@ -28,8 +29,8 @@ proc floor_geometry {} {
   set band_low [expr {$south_upper_y + $height}]
   set band_high $north_lower_y
   set band_centre [expr {($band_low + $band_high) / 2.0}]
-  set out_upper_y [expr {$band_centre + $channel / 2.0}]
-  set out_lower_y [expr {$band_centre - $channel / 2.0 - $height}]
+  set out_upper_y [expr {$band_centre + $output_channel / 2.0}]
+  set out_lower_y [expr {$band_centre - $output_channel / 2.0 - $height}]
 
   return [dict create dbu $dbu \
     die [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \

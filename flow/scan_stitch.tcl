@@ -8,7 +8,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 set fanout $::env(SCAN_FANOUT)
-set buffer_master [$db findMaster $::env(SCAN_BUFFER_CELL)]
+set leaf_master [$db findMaster $::env(SCAN_LEAF_BUFFER)]
+set trunk_master [$db findMaster $::env(SCAN_TRUNK_BUFFER)]
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set tie_master [$db findMaster [lindex $::env(SCAN_TIE_CELL) 0]]
 set tie_pin [lindex $::env(SCAN_TIE_CELL) 1]
@@ -280,7 +281,8 @@ while {[llength $sinks] > $fanout} {
   set cluster 0
   foreach group [split_cluster $sinks $fanout] {
     set name "scan_en_l${level}_${cluster}"
-    set buffer [odb::dbInst_create $block $buffer_master "${name}_buf"]
+    set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
+    set buffer [odb::dbInst_create $block $master "${name}_buf"]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm X] connect $net
     set sum_x 0
@@ -309,7 +311,8 @@ foreach sink $sinks {
   }
 }
 
-# Kept whole through the buffer removal ahead of timing-driven placement
+# Kept whole through the buffer removal ahead of timing-driven placement,
+# and released for repair after it
 foreach {buffer net} $tree {
   $buffer setDoNotTouch 1
   $net setDoNotTouch 1
@@ -380,7 +383,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
       remove_idle $inst
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_${index}_buf"]
+  set buffer [odb::dbInst_create $block $leaf_master "scan_out_${index}_buf"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $out_net
   place_new $buffer {*}[centre $previous_inst]

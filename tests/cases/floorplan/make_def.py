@@ -51,14 +51,15 @@ class Layout:
         band_low, band_high = south_upper + height, north_lower
         centre = (band_low + band_high) / 2
         self.band = (band_low, band_high)
-        self.output_channel = (centre - channel / 2, centre + channel / 2)
+        output_channel = n["FLOOR_OUTPUT_CHANNEL_UM"]
+        self.output_channel = (centre - output_channel / 2, centre + output_channel / 2)
         self.macros = [
             ("u_fifos.g_fifo\\[0\\].u_ram.u_macro", self.west, north_upper, "N"),
             ("u_fifos.g_fifo\\[1\\].u_ram.u_macro", self.east, north_upper, "N"),
             ("u_fifos.g_fifo\\[2\\].u_ram.u_macro", self.west, north_lower, "FS"),
             ("u_fifos.g_fifo\\[3\\].u_ram.u_macro", self.east, north_lower, "FS"),
-            ("u_output.g_bank\\[0\\].u_ram.u_macro", self.east, centre + channel / 2, "N"),
-            ("u_output.g_bank\\[1\\].u_ram.u_macro", self.east, centre - channel / 2 - height, "FS"),
+            ("u_output.g_bank\\[0\\].u_ram.u_macro", self.east, centre + output_channel / 2, "N"),
+            ("u_output.g_bank\\[1\\].u_ram.u_macro", self.east, centre - output_channel / 2 - height, "FS"),
             ("u_fifos.g_fifo\\[4\\].u_ram.u_macro", self.west, south_upper, "N"),
             ("u_fifos.g_fifo\\[5\\].u_ram.u_macro", self.east, south_upper, "N"),
             ("u_fifos.g_fifo\\[6\\].u_ram.u_macro", self.west, y0, "FS"),
