@@ -94,9 +94,11 @@ module alignment #(
         behind = 16'(index - reference) >= 16'h8000;
     endfunction
 
+    // The synchronized reset is unknown for its first edges in a four-state
+    // start, so the checks wait until it is known to be released.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-        end else begin
+        end else if (rst_n) begin
             for (int a = 0; a < CONTEXT_COUNT; a++) begin
                 assert (!(cfg_active[a] && head_valid[a] && behind(head_word[a][25:10], read_index)))
                     else $error("alignment: FIFO %0d head index %0d is behind k = %0d", a, head_word[a][25:10], read_index);

@@ -230,9 +230,11 @@ module output_buffer (
     end
 
     // Reservation keeps the ring from overrunning.
+    // The synchronized reset is unknown for its first edges in a four-state
+    // start, so the checks wait until it is known to be released.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-        end else begin
+        end else if (rst_n) begin
             assert (!(skid_push && !skid_pop && skid_count == 2'(SKID_DEPTH)))
                 else $error("output_buffer: skid buffer overrun");
             assert (!(write && (write_pointer - read_pointer) >= 10'd512))

@@ -87,9 +87,11 @@ module sram_2p_256x32 (
 
     // The macro has no collision handling between its ports, and it forbids
     // any access in the cycle before and after BIST_EN changes.
+    // The synchronized reset is unknown for its first edges in a four-state
+    // start, so the checks wait until it is known to be released.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-        end else begin
+        end else if (rst_n) begin
             assert (!(effective_a_write && effective_b_read && (effective_a_address == effective_b_address)))
                 else $error("sram_2p_256x32: port A write and port B read of address %0d in one cycle", effective_a_address);
             assert (!$changed(bist_enable) || (!any_port_enabled && !$past(any_port_enabled)))
