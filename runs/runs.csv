@@ -1,0 +1,6 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
+001-trial-plan,2026-12-22,8c3ad91,place,0.000,0.00,-0.510,572,-,1898748,41789,street 100 um and output channel 80 um (plan numbers); street congestion
+002-street-120,2026-12-22,8c3ad91,place,0.000,0.00,-0.650,6,-,1897153,41739,street and output channel 120 um; settled trial floorplan
+003-grid-pitch-50,2026-12-22,8c3ad91,place,0.000,0.00,-0.650,1050,-,1897153,41739,grid pitch 50 um with full-width rail vias; drop 1.06%
+003-grid-wide-50,2026-12-22,8c3ad91,place,0.000,0.00,-0.650,2424,-,1897153,41739,grid pitch 50 um with 10 and 15 um straps and full-width rail vias; drop 0.83%
+003-grid-rail-vias,2026-12-22,8c3ad91,place,0.000,0.00,-0.640,2952,-,1897153,41739,grid pitch 30 um with full-width rail vias; drop 0.61%
