@@ -8,7 +8,7 @@ include $(FLOW_ROOT)/tools/flow_tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/mikulov_ssc.v
 FLOW_SDC ?= $(FLOW_ROOT)/build/synth/mikulov_ssc.sdc
-FLOW_WORK ?= $(FLOW_ROOT)/build/pnr
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
 FLOW_THREADS ?= 8
 FLOW_PICTURE_EXE ?= $(shell command -v openroad)

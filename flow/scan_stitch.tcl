@@ -1,8 +1,9 @@
 # Scan chains stitched by location after the first global placement.
 # Flops are ordered along a Hilbert curve over the core and cut into chains of
-# equal length. Within a chain the reg_clk flops come first, and a lockup
-# latch passes the chain on to the core_clk flops. A reset synchronizer's
-# stages stay together in their own order, so no chain ends on a first stage.
+# equal length. Within a chain the reg_clk flops form one block between two
+# core_clk flops, and a lockup latch passes the chain from them back to the
+# core_clk flops. A reset synchronizer's stages stay together in their own
+# order, so no chain ends on a first stage.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -242,12 +243,48 @@ foreach unit $units {
 }
 lappend chains $chain
 
-# Domain order within a chain
-set domain_order $::env(SCAN_CHAIN_DOMAINS)
+# Domain order within a chain. The scan ports are timed on the last domain
+# of the list (core_clk), so a chain starts and ends on its flops: a chain
+# that began on a reg_clk flop had an unbounded core_clk to reg_clk crossing
+# from its scan input. Flops of the other domains go in as blocks between
+# two port-domain flops, where they sit closest on the curve.
+set port_domain [lindex $::env(SCAN_CHAIN_DOMAINS) end]
+set inner_domains [lrange $::env(SCAN_CHAIN_DOMAINS) 0 end-1]
 foreach name [lsort -unique [dict values $domain]] {
-  if {$name ni $domain_order} {
-    lappend domain_order $name
+  if {$name ni $::env(SCAN_CHAIN_DOMAINS)} {
+    lappend inner_domains $name
   }
+}
+
+proc unit_distance {first second} {
+  lassign [centre [lindex [lindex $first 2] end]] x0 y0
+  lassign [centre [lindex [lindex $second 2] 0]] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+proc order_chain {chain port_domain inner_domains} {
+  set ordered [lsearch -all -inline -index 1 -exact $chain $port_domain]
+  foreach name $inner_domains {
+    set block [lsearch -all -inline -index 1 -exact $chain $name]
+    if {[llength $block] == 0} {
+      continue
+    }
+    if {[llength $ordered] < 2} {
+      utl::error FLW 46 "A scan chain has too few $port_domain flops to enclose its $name flops."
+    }
+    set best 1
+    set best_cost ""
+    for {set at 1} {$at < [llength $ordered]} {incr at} {
+      set cost [expr {[unit_distance [lindex $ordered [expr {$at - 1}]] [lindex $block 0]]
+                      + [unit_distance [lindex $block end] [lindex $ordered $at]]}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $at
+        set best_cost $cost
+      }
+    }
+    set ordered [linsert $ordered $best {*}$block]
+  }
+  return $ordered
 }
 
 # Scan enable tree: the enable of every flop and clock gate, in clusters of
@@ -322,15 +359,7 @@ utl::info FLW 43 "Scan enable tree: [expr {[llength $tree] / 2}] buffers in $lev
 # Stitch
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set index 0} {$index < [llength $chains]} {incr index} {
-  set chain [lindex $chains $index]
-  set ordered {}
-  foreach name $domain_order {
-    foreach unit $chain {
-      if {[lindex $unit 1] eq $name} {
-        lappend ordered $unit
-      }
-    }
-  }
+  set ordered [order_chain [lindex $chains $index] $port_domain $inner_domains]
 
   set previous [port_net $block "scan_in\[$index\]"]
   set previous_inst ""
@@ -341,7 +370,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   foreach unit $ordered {
     set unit_domain [lindex $unit 1]
     foreach inst [lindex $unit 2] {
-      if {$previous_domain ne "" && $unit_domain ne $previous_domain} {
+      if {$previous_domain ne "" && $unit_domain ne $previous_domain && $unit_domain eq $port_domain} {
         # Lockup latch, open while the launching clock is low
         set name "scan_lockup_${index}_${lockups}"
         set latch [odb::dbInst_create $block $lockup_master $name]

@@ -24,6 +24,7 @@ SUPPLY_TAPS = [("north", 1 / 6), ("north", 1 / 2), ("north", 5 / 6), ("south", 1
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTERS = re.compile(r"^sg13g2_inv_")
+CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp_")
 FILL_CELLS = re.compile(r"^sg13g2_(fill|decap)")
 TOLERANCE = 0.01  # um
 CHAIN_BALANCE = 0.05
@@ -512,9 +513,34 @@ class Checker:
                     ports |= self.driver_ports(source, by_net, pin_net, depth + 1)
         return ports
 
+    def clock_port(self, component, by_net, pin_net):
+        """Clock port of a flop or latch, through buffers, inverters and clock gates."""
+        master = self.design.components[component]["master"]
+        net = pin_net.get((component, "GATE_N" if master == self.config.get("SCAN_LOCKUP_CELL") else "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            driver = None
+            for name, pin in by_net.get(net, []):
+                if name == "PIN":
+                    return pin
+                driver_master = self.design.components.get(name, {}).get("master", "")
+                if (PASS_THROUGH.match(driver_master) and pin == "X") or (INVERTERS.match(driver_master) and pin == "Y"):
+                    driver = (name, "A")
+                elif CLOCK_GATES.match(driver_master) and pin == "GCLK":
+                    driver = (name, "CLK")
+            if driver is None:
+                return None
+            net = pin_net.get(driver)
+        return None
+
     def check_chains(self):
         count = int(number(self.config, "SCAN_CHAINS"))
         sync_ports = set(self.config.get("SCAN_SYNC_PORTS", "").split())
+        domains = self.config.get("SCAN_CHAIN_DOMAINS", "").split()
+        if not domains:
+            raise CheckError("config lacks SCAN_CHAIN_DOMAINS")
+        port_domain = domains[-1]
         by_net, pin_net = self.connections()
         lengths = []
         inverted_links = 0
@@ -527,6 +553,7 @@ class Checker:
             length = 0
             last = None
             seen = {net}
+            elements = []
             while True:
                 found = self.followers(net, by_net, pin_net, seen)
                 if len(found) != 1:
@@ -543,6 +570,7 @@ class Checker:
                 if kind == "flop":
                     length += 1
                     last = name
+                elements.append((kind, name, self.clock_port(name, by_net, pin_net)))
                 output = "Q"
                 net = pin_net.get((name, output))
                 if net is None or net in seen:
@@ -553,6 +581,7 @@ class Checker:
             if length is None:
                 continue
             lengths.append(length)
+            self.check_domains(index, elements, port_domain)
             if last is not None and sync_ports:
                 data = pin_net.get((last, "D"))
                 if data and self.driver_ports(data, by_net, pin_net) & sync_ports:
@@ -566,6 +595,25 @@ class Checker:
                 self.fail("scan", f"chain lengths {min(lengths)} to {max(lengths)} differ by {spread:.1%}")
             if sum(lengths) != flops:
                 self.fail("scan", f"{flops - sum(lengths)} scan flops are on no chain")
+
+    def check_domains(self, index, elements, port_domain):
+        """Chains start and end on flops of the scan ports' clock, and come
+        back to it from another clock through a lockup latch."""
+        flops = [element for element in elements if element[0] == "flop"]
+        if not flops:
+            return
+        for end, (_, name, clock) in (("starts", flops[0]), ("ends", flops[-1])):
+            if clock != port_domain:
+                self.fail("scan", f"chain {index} {end} on {name}, clocked by {clock}, not {port_domain}")
+        previous = None
+        for kind, name, clock in elements:
+            if kind == "lockup":
+                previous = "lockup"
+                continue
+            if previous not in (None, "lockup") and previous != port_domain and clock == port_domain:
+                self.fail("scan", f"chain {index} passes from {previous} to {port_domain} at {name} "
+                                  "without a lockup latch")
+            previous = clock
 
     def report_regions(self):
         """Placement density by region: cell area over row area, by cell centre."""

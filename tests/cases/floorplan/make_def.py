@@ -98,7 +98,7 @@ class Layout:
             y = y0 + 0.3 if side == "south" else y1 - 0.3
             self.pins.append((name, net, direction, layer, (-100, -300, 100, 300), position, y))
 
-    def build(self, chain_lengths=(3,) * 8, sync_last=False):
+    def build(self, chain_lengths=(3,) * 8, sync_last=False, reg_first=False, lockup=True):
         x0, y0, x1, y1 = self.core
         self.add_rows()
 
@@ -117,8 +117,14 @@ class Layout:
             self.add_pin(f"scan_in[{index}]", f"scan_in[{index}]", "INPUT", "south", x0 + 100 + 20 * index)
             self.add_pin(f"scan_out[{index}]", f"scan_out[{index}]", "OUTPUT", "south", x0 + 110 + 20 * index)
 
-        # Chains of flops in the west region, a lockup latch in chain 0 and a
-        # reset synchronizer at the end of chain 7
+        # Chains of flops in the west region. Chain 0 holds a reg_clk flop
+        # between two core_clk flops and a lockup latch after it, chain 1 runs
+        # behind a clock gate, and a reset synchronizer ends chain 7.
+        core_clock = [("PIN", "core_clk"), ("clock_gate", "CLK")]
+        gated_clock = [("clock_gate", "GCLK")]
+        reg_clock = [("PIN", "reg_clk")]
+        self.components.append(("clock_gate", "sg13g2_slgcp_1", "PLACED", x0 + 20, y0 + ROW_HEIGHT * 6, "N", None))
+        reg_step = 0 if reg_first else 1
         for index, length in enumerate(chain_lengths):
             names = [f"chain{index}_flop{step}" for step in range(length)]
             if index == 7:
@@ -133,8 +139,15 @@ class Layout:
                 self.nets.append((previous, [previous_pin, (name, "SCD")]))
                 previous = f"{name}_q"
                 previous_pin = (name, "Q")
-                if index == 0 and step == 0:
+                if index == 0 and step == reg_step:
+                    reg_clock.append((name, "CLK"))
+                elif index == 1:
+                    gated_clock.append((name, "CLK"))
+                else:
+                    core_clock.append((name, "CLK"))
+                if index == 0 and step == reg_step and lockup:
                     latch = "scan_lockup_0_0"
+                    reg_clock.append((latch, "GATE_N"))
                     self.components.append((latch, "sg13g2_dllrq_1", "PLACED", x + 20, y, "N", None))
                     self.nets.append((previous, [previous_pin, (latch, "D")]))
                     previous = f"{latch}_q"
@@ -143,6 +156,9 @@ class Layout:
             self.components.append((buffer, "sg13g2_buf_4", "PLACED", x0 + 20, y0 + ROW_HEIGHT * 2, "N", None))
             self.nets.append((previous, [previous_pin, (buffer, "A")]))
             self.nets.append((f"scan_out[{index}]", [(buffer, "X"), ("PIN", f"scan_out[{index}]")]))
+        self.nets.append(("core_clk", core_clock))
+        self.nets.append(("gated_clk", gated_clock))
+        self.nets.append(("reg_clk", reg_clock))
         self.nets.append(("core_rst_n", [("PIN", "core_rst_n"), ("u_core_reset_sync.stage1", "D")]))
         for name, connections in self.nets:
             if ("u_core_reset_sync.stage1", "Q") in connections:
@@ -243,6 +259,10 @@ def mutate(layout, mutation):
         layout.build(chain_lengths=(4, 3, 3, 3, 3, 3, 3, 3))
     elif mutation == "chain_ends_on_first_stage":
         layout.build(sync_last=True)
+    elif mutation == "chain_starts_on_reg_clk":
+        layout.build(reg_first=True)
+    elif mutation == "no_lockup_latch":
+        layout.build(lockup=False)
     elif mutation == "square_die":
         layout.build()
         layout.die = (layout.die[0], layout.die[1], layout.die[2], layout.die[2])
@@ -268,6 +288,8 @@ MUTATIONS = {
     "sixth_supply_tap": "supply",
     "unbalanced_chains": "scan",
     "chain_ends_on_first_stage": "scan",
+    "chain_starts_on_reg_clk": "scan",
+    "no_lockup_latch": "scan",
     "square_die": "outline",
     "row_in_halo": "keepout",
     "signal_above_metal5": "layers",
