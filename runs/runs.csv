@@ -4,3 +4,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 003-grid-pitch-50,2026-12-22,8c3ad91,place,0.000,0.00,-0.650,1050,-,1897153,41739,grid pitch 50 um with full-width rail vias; drop 1.06%
 003-grid-wide-50,2026-12-22,8c3ad91,place,0.000,0.00,-0.650,2424,-,1897153,41739,grid pitch 50 um with 10 and 15 um straps and full-width rail vias; drop 0.83%
 003-grid-rail-vias,2026-12-22,8c3ad91,place,0.000,0.00,-0.640,2952,-,1897153,41739,grid pitch 30 um with full-width rail vias; drop 0.61%
+004-scan-port-clock,2026-12-22,952bb17,place,0.000,0.00,-0.630,0,-,1897610,41692,chains start and end on core_clk flops; early sign-off constrained passes
