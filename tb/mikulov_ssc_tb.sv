@@ -142,6 +142,9 @@ module mikulov_ssc_tb;
   bit checks_on;
   bit run_done;
   int outputs_total;
+  bit trace;
+  bit run_start;
+  int probe_period;
 
   initial begin
     cycle = 0;
@@ -155,17 +158,16 @@ module mikulov_ssc_tb;
     end
   end
 
+  // Only the first errors are printed; the count comes at the end
   function automatic void fail(string message);
     errors++;
     if (errors <= 20)
-      $display("BENCH ERROR at core cycle %0d (%0t): %s", cycle, $time, message);
-    if (errors == 20)
-      $display("BENCH ERROR: further errors not printed");
+      $display("BENCH ERROR at core cycle %0d: %s", cycle, message);
   endfunction
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
-    $display("%s: %0d errors, %0d symbols taken", test_name, errors, outputs_total);
+    $display("%s: %0d errors, %0d symbols taken, %0d in the last phase", test_name, errors, outputs_total, outputs_phase);
     if (errors == 0 && run_done)
       $display("BENCH PASS");
     else
@@ -491,6 +493,8 @@ module mikulov_ssc_tb;
   endfunction
 
   function automatic void check_symbol(logic [15:0] index, logic [15:0] data);
+    if (trace)
+      $display("trace: cycle %0d symbol %04h data %04h", cycle, index, data);
     outputs_total++;
     outputs_phase++;
     case (check_mode)
@@ -870,8 +874,21 @@ module mikulov_ssc_tb;
     end
   endtask
 
-  // AXI4-Lite master, acting on the falling core edge before each register clock edge
+  // AXI4-Lite master, acting on the falling core edge before each register clock edge.
+  // One process runs every transfer; callers post a request and wait, which keeps
+  // the simulator from copying the bus sequence into every call site.
+  typedef enum int {AXI_IDLE, AXI_WRITE, AXI_READ, AXI_WRITE_READ} axi_request_t;
+
   bit axi_busy;
+  axi_request_t axi_request;
+  logic [11:0] axi_address;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_strobe;
+  int axi_aw_delay;
+  int axi_w_delay;
+  int axi_response_delay;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_response;
 
   task automatic reg_edge();
     @(negedge core_clk);
@@ -885,6 +902,8 @@ module mikulov_ssc_tb;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
     s_axi_awaddr = junk[11:0];
     s_axi_araddr = junk[23:12];
     s_axi_wdata = random_word();
@@ -897,34 +916,27 @@ module mikulov_ssc_tb;
     axi_busy = 1;
   endtask
 
-  // Write with optional delays of AW, W and BREADY, in register clock cycles
-  task automatic axi_write_timed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                                 input int aw_delay, input int w_delay, input int b_delay,
-                                 output logic [1:0] response);
+  // Write: AW and W after their delays, then BREADY after its delay (register clock cycles)
+  task automatic axi_run_write();
     bit aw_done;
     bit w_done;
     bit aw_take;
     bit w_take;
     bit b_take;
-    response = LOST;
-    axi_acquire();
     aw_done = 0;
     w_done = 0;
-    reg_edge();
+    axi_response = LOST;
     for (int n = 0; !(aw_done && w_done); n++) begin
-      if (!reg_rst_n) begin
-        axi_idle_values();
-        axi_busy = 0;
+      if (!reg_rst_n)
         return;
-      end
-      if (!aw_done && n >= aw_delay) begin
+      if (!aw_done && n >= axi_aw_delay) begin
         s_axi_awvalid = 1'b1;
-        s_axi_awaddr = address;
+        s_axi_awaddr = axi_address;
       end
-      if (!w_done && n >= w_delay) begin
+      if (!w_done && n >= axi_w_delay) begin
         s_axi_wvalid = 1'b1;
-        s_axi_wdata = data;
-        s_axi_wstrb = strobe;
+        s_axi_wdata = axi_wdata;
+        s_axi_wstrb = axi_strobe;
       end
       aw_take = s_axi_awvalid && s_axi_awready;
       w_take = s_axi_wvalid && s_axi_wready;
@@ -940,84 +952,183 @@ module mikulov_ssc_tb;
         s_axi_wdata = random_word();
       end
       if (n > AXI_PATIENCE) begin
-        fail($sformatf("write to %03h not accepted", address));
-        axi_idle_values();
-        axi_busy = 0;
+        fail($sformatf("write to %03h not accepted", axi_address));
         return;
       end
     end
     for (int n = 0; ; n++) begin
-      if (!reg_rst_n) begin
-        s_axi_bready = 1'b0;
-        axi_busy = 0;
+      if (!reg_rst_n)
         return;
-      end
-      s_axi_bready = n >= b_delay;
+      s_axi_bready = n >= axi_response_delay;
       b_take = s_axi_bvalid && s_axi_bready;
-      response = s_axi_bresp;
+      axi_response = s_axi_bresp;
       reg_edge();
       if (b_take)
-        break;
+        return;
       if (n > AXI_PATIENCE) begin
-        fail($sformatf("no write response from %03h", address));
-        response = LOST;
-        break;
-      end
-    end
-    s_axi_bready = 1'b0;
-    axi_busy = 0;
-  endtask
-
-  task automatic axi_read_timed(input logic [11:0] address, input int r_delay,
-                                output logic [31:0] data, output logic [1:0] response);
-    bit ar_take;
-    bit r_take;
-    response = LOST;
-    data = '0;
-    axi_acquire();
-    reg_edge();
-    for (int n = 0; ; n++) begin
-      if (!reg_rst_n) begin
-        axi_idle_values();
-        axi_busy = 0;
+        fail($sformatf("no write response from %03h", axi_address));
+        axi_response = LOST;
         return;
       end
+    end
+  endtask
+
+  task automatic axi_run_read();
+    bit ar_take;
+    bit r_take;
+    axi_response = LOST;
+    axi_rdata = '0;
+    for (int n = 0; ; n++) begin
+      if (!reg_rst_n)
+        return;
       s_axi_arvalid = 1'b1;
-      s_axi_araddr = address;
+      s_axi_araddr = axi_address;
       ar_take = s_axi_arready;
       reg_edge();
       if (ar_take)
         break;
       if (n > AXI_PATIENCE) begin
-        fail($sformatf("read of %03h not accepted", address));
-        axi_idle_values();
-        axi_busy = 0;
+        fail($sformatf("read of %03h not accepted", axi_address));
         return;
       end
     end
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 12'(random_word());
     for (int n = 0; ; n++) begin
-      if (!reg_rst_n) begin
-        s_axi_rready = 1'b0;
-        axi_busy = 0;
+      if (!reg_rst_n)
         return;
-      end
-      s_axi_rready = n >= r_delay;
+      s_axi_rready = n >= axi_response_delay;
       r_take = s_axi_rvalid && s_axi_rready;
-      data = s_axi_rdata;
-      response = s_axi_rresp;
+      axi_rdata = s_axi_rdata;
+      axi_response = s_axi_rresp;
       reg_edge();
       if (r_take)
-        break;
+        return;
       if (n > AXI_PATIENCE) begin
-        fail($sformatf("no read data from %03h", address));
-        response = LOST;
+        fail($sformatf("no read data from %03h", axi_address));
+        axi_response = LOST;
+        return;
+      end
+    end
+  endtask
+
+  // Write and read of one address presented in the same register clock cycle
+  task automatic axi_run_write_read();
+    bit b_done;
+    bit r_done;
+    bit aw_take;
+    bit ar_take;
+    bit b_take;
+    bit r_take;
+    int write_taken;
+    int read_taken;
+    b_done = 0;
+    r_done = 0;
+    write_taken = -1;
+    read_taken = -1;
+    axi_rdata = '0;
+    axi_response = OKAY;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = axi_address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = axi_wdata;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = axi_address;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    for (int n = 0; !(b_done && r_done); n++) begin
+      aw_take = s_axi_awvalid && s_axi_awready && s_axi_wready;
+      ar_take = s_axi_arvalid && s_axi_arready;
+      b_take = s_axi_bvalid;
+      r_take = s_axi_rvalid;
+      if (r_take) begin
+        axi_rdata = s_axi_rdata;
+        if (s_axi_rresp != OKAY)
+          axi_response = s_axi_rresp;
+      end
+      if (b_take && s_axi_bresp != OKAY)
+        axi_response = s_axi_bresp;
+      reg_edge();
+      if (aw_take) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        write_taken = n;
+      end
+      if (ar_take) begin
+        s_axi_arvalid = 1'b0;
+        read_taken = n;
+      end
+      b_done |= b_take;
+      r_done |= r_take;
+      if (n > AXI_PATIENCE) begin
+        fail("write beside a read never completed");
         break;
       end
     end
-    s_axi_rready = 1'b0;
+    if (write_taken < 0 || read_taken < 0 || read_taken < write_taken)
+      fail($sformatf("read taken in register cycle %0d, write in %0d: the write goes first", read_taken,
+                     write_taken));
+  endtask
+
+  initial begin
+    axi_request = AXI_IDLE;
+    forever begin
+      @(negedge core_clk);
+      if (axi_request == AXI_IDLE)
+        continue;
+      reg_edge();
+      case (axi_request)
+        AXI_WRITE:      axi_run_write();
+        AXI_READ:       axi_run_read();
+        AXI_WRITE_READ: axi_run_write_read();
+        default: ;
+      endcase
+      axi_idle_values();
+      axi_request = AXI_IDLE;
+    end
+  end
+
+  task automatic axi_post(input axi_request_t request);
+    axi_request = request;
+    while (axi_request != AXI_IDLE)
+      @(negedge core_clk);
     axi_busy = 0;
+  endtask
+
+  task automatic axi_write_timed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 input int aw_delay, input int w_delay, input int b_delay,
+                                 output logic [1:0] response);
+    axi_acquire();
+    axi_address = address;
+    axi_wdata = data;
+    axi_strobe = strobe;
+    axi_aw_delay = aw_delay;
+    axi_w_delay = w_delay;
+    axi_response_delay = b_delay;
+    axi_post(AXI_WRITE);
+    response = axi_response;
+  endtask
+
+  task automatic axi_read_timed(input logic [11:0] address, input int r_delay,
+                                output logic [31:0] data, output logic [1:0] response);
+    axi_acquire();
+    axi_address = address;
+    axi_response_delay = r_delay;
+    axi_post(AXI_READ);
+    data = axi_rdata;
+    response = axi_response;
+  endtask
+
+  task automatic axi_write_with_read(input logic [11:0] address, input logic [31:0] value,
+                                     output logic [31:0] read_data);
+    axi_acquire();
+    axi_address = address;
+    axi_wdata = value;
+    axi_post(AXI_WRITE_READ);
+    read_data = axi_rdata;
+    if (axi_response != OKAY)
+      fail($sformatf("write beside a read of %03h: response %b", address, axi_response));
   endtask
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
@@ -1098,6 +1209,8 @@ module mikulov_ssc_tb;
       expected = final_words[n + 1];
       read_start = cycle;
       read_value(address, data);
+      if (trace)
+        $display("trace: cycle %0d final register %03h reads %08h, model %08h", cycle, address, data, expected);
       if (address == REG_GAP) begin
         // Every locked slot without a sample counts, so the count rises by one per cycle
         if (longint'(data) < longint'(expected) + read_start - final_cycle ||
@@ -1538,6 +1651,7 @@ module mikulov_ssc_tb;
   task automatic run_lag();
     logic [31:0] late;
     logic [31:0] late_again;
+    longint from_cycle;
     load_case("lag", 1);
     midrun_words = read_words({case_dir, "/midrun.memh"}, 1);
     watchdog_cycles = longint'(stimulus.size()) + 15000;
@@ -1550,13 +1664,19 @@ module mikulov_ssc_tb;
     fork
       midrun_writer();
     join_none
-    check_final();
+
+    // Antenna 7's words all arrive behind k, about one a symbol
+    wait_stimulus_word(stimulus.size() / 2);
     read_value(REG_LATE, late);
-    wait_cycles(640);
+    from_cycle = cycle;
+    wait_stimulus_word(stimulus.size() * 3 / 4);
     read_value(REG_LATE, late_again);
-    $display("lag: LATE_COUNT %0d, then %0d", late, late_again);
-    if (late < 256 || late_again <= late)
-      fail($sformatf("LATE_COUNT %0d then %0d: antenna 7's words are not dropped as late", late, late_again));
+    $display("lag: LATE_COUNT %0d, then %0d after %0d cycles", late, late_again, cycle - from_cycle);
+    if (longint'(late_again - late) < (cycle - from_cycle) * 9 / 640 || late_again - late > (cycle - from_cycle) / 50)
+      fail($sformatf("LATE_COUNT rose from %0d to %0d in %0d cycles, about one a symbol expected", late,
+                     late_again, cycle - from_cycle));
+
+    check_final();
     expect_register(REG_LOST, 32'd0, "LOST_COUNT with the decoder ready");
     expect_no_overrun();
     expect_stream_complete();
@@ -1623,6 +1743,22 @@ module mikulov_ssc_tb;
     run_done = 1;
   endtask
 
+  // Status trace for debugging a run (+probe=cycles)
+  task automatic probe_status();
+    logic [31:0] values[7];
+    logic [11:0] addresses[7];
+    addresses = '{REG_STATUS, REG_DROPPED, REG_READ_INDEX, REG_OUT_LEVEL, REG_LOST, REG_LATE, REG_GAP};
+    forever begin
+      wait_cycles(probe_period);
+      if (!checks_on || !core_rst_n || !reg_rst_n)
+        continue;
+      foreach (addresses[n])
+        read_value(addresses[n], values[n]);
+      $display("probe: cycle %0d word %0d STATUS %08h DROPPED %02h READ_INDEX %04h OUT_LEVEL %0d LOST %0d LATE %0d GAP %0d",
+               cycle, stimulus_position, values[0], values[1], values[2], values[3], values[4], values[5], values[6]);
+    end
+  endtask
+
   // Registers
   function automatic logic [31:0] register_mask(logic [11:0] address);
     case (address)
@@ -1649,71 +1785,6 @@ module mikulov_ssc_tb;
       default:         return (address >= REG_WEIGHT && address < REG_WEIGHT + 12'h20) ? 32'd16 : 32'h0;
     endcase
   endfunction
-
-  // Write and read presented in the same register clock cycle
-  task automatic axi_write_with_read(input logic [11:0] address, input logic [31:0] value,
-                                     output logic [31:0] read_data);
-    bit b_done;
-    bit r_done;
-    bit aw_take;
-    bit ar_take;
-    bit b_take;
-    bit r_take;
-    int write_taken;
-    int read_taken;
-    axi_acquire();
-    b_done = 0;
-    r_done = 0;
-    write_taken = -1;
-    read_taken = -1;
-    read_data = '0;
-    reg_edge();
-    s_axi_awvalid = 1'b1;
-    s_axi_awaddr = address;
-    s_axi_wvalid = 1'b1;
-    s_axi_wdata = value;
-    s_axi_wstrb = 4'hF;
-    s_axi_arvalid = 1'b1;
-    s_axi_araddr = address;
-    s_axi_bready = 1'b1;
-    s_axi_rready = 1'b1;
-    for (int n = 0; !(b_done && r_done); n++) begin
-      aw_take = s_axi_awvalid && s_axi_awready && s_axi_wready;
-      ar_take = s_axi_arvalid && s_axi_arready;
-      b_take = s_axi_bvalid;
-      r_take = s_axi_rvalid;
-      if (r_take) begin
-        read_data = s_axi_rdata;
-        if (s_axi_rresp != OKAY)
-          fail("read beside a write: response not OKAY");
-      end
-      if (b_take && s_axi_bresp != OKAY)
-        fail("write beside a read: response not OKAY");
-      reg_edge();
-      if (aw_take) begin
-        s_axi_awvalid = 1'b0;
-        s_axi_wvalid = 1'b0;
-        write_taken = n;
-      end
-      if (ar_take) begin
-        s_axi_arvalid = 1'b0;
-        read_taken = n;
-      end
-      b_done |= b_take;
-      r_done |= r_take;
-      if (n > AXI_PATIENCE) begin
-        fail("write beside a read never completed");
-        break;
-      end
-    end
-    if (write_taken < 0 || read_taken < 0 || read_taken < write_taken)
-      fail($sformatf("read taken in register cycle %0d, write in %0d: the write goes first", read_taken,
-                     write_taken));
-    s_axi_bready = 1'b0;
-    s_axi_rready = 1'b0;
-    axi_idle_values();
-    axi_busy = 0;
-  endtask
 
   task automatic read_weights(output logic [5:0] weights[ANTENNAS]);
     logic [31:0] data;
@@ -1816,6 +1887,7 @@ module mikulov_ssc_tb;
     expect_register(REG_LOOP_GAINS, 32'h0066_BB44, "no strobe");
     axi_write_timed(REG_CONTROL, 32'h0000_5AFF, 4'b0010, 0, 0, 0, response);
     expect_register(REG_CONTROL, 32'h0000_5A00, "CONTROL byte 1 strobe");
+    write_ok(REG_OFFSET + 12'h1C, 32'h0);
     axi_write_timed(REG_OFFSET + 12'h1C, 32'hABCD_EF12, 4'b1100, 0, 0, 0, response);
     expect_register(REG_OFFSET + 12'h1C, 32'h0, "INDEX_OFFSET[7] upper strobes");
 
@@ -1859,11 +1931,14 @@ module mikulov_ssc_tb;
       smp_valid = n % 8 == 0;
       smp_slot = n % 8 == 0 ? 4'd0 : 4'(random_word());
       {smp_i, smp_q} = 24'(random_word());
+      // The slot model drives from the next falling edge on, in step with the counter
+      if (n == rounds * 8 - 1) begin
+        model_sync(0);
+        model_pattern = MODEL_PERFECT;
+        sample_source = SAMPLES_MODEL;
+      end
       @(negedge core_clk);
     end
-    model_sync(0);
-    model_pattern = MODEL_PERFECT;
-    sample_source = SAMPLES_MODEL;
     wait_cycles(20);
     read_value(REG_GAP, data);
     if (data != 32'(7 * (rounds - 1)) && data != 32'(7 * (rounds - 2)))
@@ -2005,6 +2080,7 @@ module mikulov_ssc_tb;
 
   initial begin
     errors = 0;
+    run_start = 0;
     checks_on = 0;
     run_done = 0;
     watchdog_cycles = 400000;
@@ -2062,23 +2138,95 @@ module mikulov_ssc_tb;
     scan_in = '0;
     bist_en = 1'b0;
 
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("probe=%d", probe_period))
+      probe_period = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("run %s at a core clock period of %0.3f ns", test_name, period_ns);
 
-    case (test_name)
-      "workload":   run_workload();
-      "stall":      run_stall();
-      "bist":       run_bist();
-      "core_reset": run_core_reset();
-      "reg_reset":  run_reg_reset();
-      "tags":       run_tags();
-      "lag":        run_lag();
-      "timeout":    run_timeout();
-      "regs":       run_regs();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (probe_period > 0)
+      fork
+        probe_status();
+      join_none
+    if (!(test_name inside {"workload", "stall", "bist", "core_reset", "reg_reset", "tags", "lag", "timeout", "regs"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    run_start = 1;
+  end
+
+  // One process per run keeps each run's code in a function of its own
+  initial begin
+    wait (run_start);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "stall") begin
+      run_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "bist") begin
+      run_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "reg_reset") begin
+      run_reg_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "tags") begin
+      run_tags();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "lag") begin
+      run_lag();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "timeout") begin
+      run_timeout();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "regs") begin
+      run_regs();
+      finish_run();
+    end
   end
 
 endmodule
