@@ -14,5 +14,11 @@ report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 1 >> $report
 report_design_area >> $report
 
-# Trial global route for the congestion figure; the result is not kept
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/placement_congestion.rpt
+# Trial global route for the congestion figure; the result is not kept. The
+# congestion report is written only where some edge is over its capacity.
+set congestion $::env(REPORTS_DIR)/placement_congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_report_file $congestion
+set file [open $report a]
+puts $file "global route finished"
+close $file

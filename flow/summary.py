@@ -4,6 +4,7 @@
 import argparse
 import csv
 import datetime
+import os
 import re
 import sys
 
@@ -18,7 +19,7 @@ def find(pattern, text, what):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="placement.rpt")
-    parser.add_argument("--log", required=True, help="log of the report step")
+    parser.add_argument("--congestion", required=True, help="congestion report of the trial global route")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--macro", default="RM_IHPSG13_2P_256x32_c2_bm_bist")
     parser.add_argument("--run", required=True)
@@ -27,15 +28,17 @@ def main():
     args = parser.parse_args()
 
     report = open(args.report).read()
-    log = open(args.log).read()
     wns = float(find(r"^wns max (\S+)", report, "setup WNS").group(1))
     tns = float(find(r"^tns max (\S+)", report, "setup TNS").group(1))
     hold = float(find(r"^worst slack min (\S+)", report, "hold slack").group(1))
     area = float(find(r"^Design area (\S+) um\^2", report, "design area").group(1))
 
-    find(r"global_route: wall", log, "finished global route")
-    overflow = re.search(r"(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", log)
-    overflow_tracks = int(overflow.group(2)) if overflow else 0
+    # Tracks over the adjusted capacity, summed over the congested edges
+    find(r"^global route finished", report, "finished global route")
+    overflow_tracks = 0
+    if os.path.exists(args.congestion):
+        overflow_tracks = sum(int(value) for value in
+                              re.findall(r"congestion:(\d+)", open(args.congestion).read()))
 
     cells = 0
     with open(args.def_path) as handle:

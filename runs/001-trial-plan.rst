@@ -14,12 +14,8 @@ channels at 80 um and the street at 100 um as the plan has them:
 The run took 68 s on 8 threads. Setup met at the slow corner with ideal
 clocks and placement parasitics (worst slack 0.31 ns, the macro read of
 FIFO 3 into its DOUT capture). The trial global route was the weak point:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 469 gcell edges exceed the adjusted capacity by 572 tracks; all have free tracks.
-
-Almost all of it is vertical, in the street where it meets channel N and
+469 gcell edges were over their adjusted capacity, by 572 tracks in all,
+though every one still had free tracks. Almost all of it is vertical, in the street where it meets channel N and
 channel S. The capture flops of FIFOs 0 to 7 sit in the channels and their
 read data runs north or south through the street to the alignment logic and
 the combiner in the central band.
