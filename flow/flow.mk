@@ -69,3 +69,12 @@ pnr-clean:
 	  $(FLOW_WORK)/logs/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT) \
 	  $(FLOW_WORK)/reports/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT) \
 	  $(FLOW_WORK)/objects/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT)
+
+# Gate for continuous integration: constraints that match nothing,
+# unconstrained endpoints, illegal macros and unconnected supplies fail it
+pnr-gate: $(FLOW_REPORTS)/gate.passed
+
+$(FLOW_REPORTS)/gate.passed: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/place_gate.tcl $(FLOW_SDC)
+	rm -f $@
+	FLOW_GATE_SDC=$(abspath $(FLOW_SDC)) $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/place_gate.tcl RUN_LOG_NAME_STEM=3_gate
+	touch $@
