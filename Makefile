@@ -1,0 +1,132 @@
+# Mikulov-SSC: test cases, lint, bench, synthesis and equivalence
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := mikulov_ssc
+BUILD := build
+RTL := $(sort $(wildcard rtl/*.sv))
+
+# Kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO := RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/$(MACRO)_slow_1p08V_125C.lib
+MACRO_MODELS := $(KIT)/sg13g2_sram/verilog/$(MACRO).v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS := tb/models/sg13g2_slgcp_1.v
+
+include tools/tools.mk
+
+.PHONY: cases lint bench synth equiv FORCE
+
+# A stage is redone when its inputs' contents change, not their dates. The
+# stamp file holds a hash of the inputs and of the command, and is rewritten
+# only when that hash changes.
+# $(call stamp,FILES,COMMAND TEXT)
+stamp = mkdir -p $(@D); { sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Test cases from the reference model, remade when the model changes
+CASES_DIR := $(BUILD)/cases
+
+cases: $(CASES_DIR)/done
+
+$(CASES_DIR)/inputs: FORCE
+	@$(call stamp,$(sort $(wildcard model/*.py)),cases)
+
+$(CASES_DIR)/done: $(CASES_DIR)/inputs
+	$(PYTHON) -m model.gen_cases
+	touch $@
+
+# Lint
+LINT_DIR := $(BUILD)/lint
+LINT_INPUTS := $(MACRO_MODELS) $(CELL_MODELS) $(RTL)
+
+lint: $(LINT_DIR)/passed
+
+$(LINT_DIR)/inputs: FORCE
+	@$(call stamp,$(LINT_INPUTS) tools/tools.mk tools/verilator.vlt,$(SIM_VERSION))
+
+$(LINT_DIR)/passed: $(LINT_DIR)/inputs
+	rm -f $@
+	$(LINT_COMMAND) $(LINT_INPUTS) 2>&1 | tee $(LINT_DIR)/lint.log
+	touch $@
+
+# Bench: one build, then every run of tb/runs.txt. A run passes when it exits
+# cleanly, its last line is BENCH PASS and it never printed BENCH FAIL or an
+# error. The simulator's own closing lines are not the bench's and are passed
+# over.
+BENCH_TOP := mikulov_ssc_tb
+BENCH_DIR := $(BUILD)/bench
+BENCH_FILES := $(sort $(wildcard tb/*.sv))
+BENCH_INPUTS := $(MACRO_MODELS) $(CELL_MODELS) $(RTL) $(BENCH_FILES)
+BENCH_RUNS := tb/runs.txt
+BENCH_PERIOD_NS := 7.142
+
+bench: $(BENCH_DIR)/passed
+
+$(BENCH_DIR)/inputs: FORCE
+	@$(call stamp,$(BENCH_INPUTS) tools/tools.mk,$(SIM_VERSION))
+
+$(BENCH_DIR)/runs.stamp: FORCE
+	@$(call stamp,$(BENCH_RUNS),$(BENCH_PERIOD_NS))
+
+$(BENCH_DIR)/obj/bench: $(BENCH_DIR)/inputs
+	rm -rf $(BENCH_DIR)/obj
+	$(BENCH_BUILD_COMMAND) $(BENCH_INPUTS) > $(BENCH_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+
+$(BENCH_DIR)/passed: $(BENCH_DIR)/obj/bench $(BENCH_DIR)/runs.stamp
+	@rm -f $@; rm -rf $(BENCH_DIR)/runs; mkdir -p $(BENCH_DIR)/runs; \
+	count=0; failed=0; \
+	while IFS= read -r run || [ -n "$$run" ]; do \
+	  case "$$run" in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); \
+	  log=$(BENCH_DIR)/runs/$$(printf '%02d' $$count).log; \
+	  status=0; $(BENCH_DIR)/obj/bench $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	  last=$$(grep -Ev '$(SIM_OWN_LINES)' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	    echo "PASS  $$run"; \
+	  else \
+	    echo "FAIL  $$run  (exit $$status, last line: $$last; $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_RUNS); \
+	echo "$$count runs, $$failed failed"; \
+	[ $$count -gt 0 ] && [ $$failed -eq 0 ]; \
+	touch $@
+
+# Synthesis. CONTEXT_COUNT=N overrides the top parameter for a count alone,
+# in a folder of its own.
+SYNTH_DIR := $(BUILD)/synth$(if $(CONTEXT_COUNT),_n$(CONTEXT_COUNT))
+SYNTH_PARAMETERS := $(if $(CONTEXT_COUNT),CONTEXT_COUNT=$(CONTEXT_COUNT),-)
+SYNTH_INPUTS := $(RTL) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/tools.mk
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs: FORCE
+	@$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_PARAMETERS))
+
+$(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc &: $(SYNTH_DIR)/inputs
+	date +%s > $(SYNTH_DIR)/seconds.txt
+	$(call SYNTH_COMMANDS,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
+	echo $$(( $$(date +%s) - $$(cat $(SYNTH_DIR)/seconds.txt) )) > $(SYNTH_DIR)/seconds.txt
+	cat $(SYNTH_DIR)/cell_counts.txt
+
+# Equivalence of a netlist with the RTL: make equiv [NETLIST=path]. Any
+# netlist but synthesis's own has scan, so its scan outputs are left out.
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := $(BUILD)/equiv/$(subst /,_,$(patsubst $(BUILD)/%,%,$(basename $(NETLIST))))
+EQUIV_HIDDEN := $(if $(filter $(SYNTH_NETLIST),$(NETLIST)),,scan_out)
+
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs: FORCE
+	@$(call stamp,$(RTL) $(NETLIST) tools/tools.mk $(EQUIV_FILES),$(EQUIV_VERSION) $(EQUIV_HIDDEN))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs $(NETLIST) | $(SYNTH_NETLIST)
+	rm -f $@
+	$(call EQUIV_COMMANDS,$(EQUIV_DIR),$(NETLIST),$(EQUIV_HIDDEN))
+	touch $@
+
+-include flow/flow.mk

@@ -1,0 +1,26 @@
+# Scan capture mode: clocks at speed, reset synchronizers bypassed
+set core_period 7.142
+set reg_period 14.284
+set scan_input_ns 3.2
+set scan_output_ns 3.5
+source constraints/clocks.sdc
+
+# Capture: test_mode high
+set_case_analysis 1 [get_ports test_mode]
+# Capture: scan_en and bist_en low
+set_case_analysis 0 [get_ports {scan_en bist_en}]
+
+source constraints/ports.sdc
+source constraints/resets.sdc
+
+# Idle test pins
+# With scan_en low every scan flop loads its D input, so scan_in reaches no
+# register that captures it. The cells' scan-input checks carry no condition,
+# so the timer would time them all the same.
+set_false_path -from [get_ports scan_in*]
+# scan_out carries chain data only while shifting, and the tester reads it
+# only then.
+set_false_path -to [get_ports scan_out*]
+# bist_done and bist_fail stay low while bist_en is low, and the tester does
+# not read them in capture.
+set_false_path -to [get_ports {bist_done bist_fail}]
