@@ -1375,7 +1375,7 @@ module mikulov_ssc_tb;
       end
       done_cycle = cycle;
       $display("bist: done %0d cycles after bist_en rose", done_cycle - entry);
-      if (done_cycle - entry < 10240 || done_cycle - entry > 10600)
+      if (done_cycle - entry < 10240 || done_cycle - entry > 10320)
         fail($sformatf("BIST took %0d cycles; two groups of two 10 x 256 marches need 10,240 and about 10,300",
                        done_cycle - entry));
 
@@ -1406,8 +1406,12 @@ module mikulov_ssc_tb;
       if (fell_cycle < 0) begin
         fail("bist_done still high 8 cycles after bist_en fell");
         fell_cycle = cycle;
-      end else
+      end else begin
         $display("bist: done fell %0d cycles after bist_en fell", fell_cycle - exit_cycle);
+        // Registered bist_en, idle cycle, enables fall, idle cycle, done falls
+        if (fell_cycle - exit_cycle < 3 || fell_cycle - exit_cycle > 5)
+          fail($sformatf("bist_done fell %0d cycles after bist_en", fell_cycle - exit_cycle));
+      end
     end
     @(negedge core_clk);
     bist_window = 0;
@@ -1461,6 +1465,10 @@ module mikulov_ssc_tb;
     bit finished;
     longint fall;
     finished = 0;
+    // A word waits on sym_* when the reset falls
+    ready_mode = READY_LOW;
+    while (!sym_valid)
+      @(negedge core_clk);
     sym_drop_ok = 1;
     reg_edge();
     fork
@@ -1475,7 +1483,16 @@ module mikulov_ssc_tb;
     reg_edge();
     core_rst_n = 1'b0;
     fall = cycle;
-    wait_cycles(4);
+
+    // The domain's reset asserts at the fourth core edge: the flag at the second, reset two later
+    for (int edges = 1; edges <= 4; edges++) begin
+      @(negedge core_clk);
+      #(period_ns / 4.0);
+      if (edges < 4 && !sym_valid)
+        fail($sformatf("sym_valid fell %0d core edges after core_rst_n, before the domain's reset", edges));
+      if (edges == 4 && sym_valid)
+        fail("sym_valid still high four core edges after core_rst_n fell");
+    end
     axi_ready_quiet = 1;
     sym_quiet = 1;
     while (!finished) begin
@@ -1605,6 +1622,37 @@ module mikulov_ssc_tb;
       $display("reg_reset: write in flight %s", data == old_timeout ? "dropped" : "taken whole");
   endtask
 
+  // A read answered and waiting for RREADY when reg_rst_n falls: RVALID holds until the
+  // domain's reset asserts at the fourth register clock edge
+  task automatic reg_reset_with_response();
+    logic [1:0] response;
+    logic [31:0] data;
+    fork
+      axi_read_timed(REG_CONTROL, 1000, data, response);
+    join_none
+    while (!s_axi_rvalid)
+      @(negedge core_clk);
+    reg_edge();
+    reg_rst_n = 1'b0;
+    for (int edges = 1; edges <= 4; edges++) begin
+      reg_edge();
+      #(period_ns / 4.0);
+      if (edges < 4 && !s_axi_rvalid)
+        fail($sformatf("RVALID fell %0d register edges after reg_rst_n, before the domain's reset", edges));
+      if (edges == 4 && s_axi_rvalid)
+        fail("RVALID still high four register edges after reg_rst_n fell");
+    end
+    reg_quiet = 1;
+    wait_cycles(40);
+    reg_edge();
+    reg_rst_n = 1'b1;
+    wait_cycles(9);
+    reg_quiet = 0;
+    while (axi_busy)
+      @(negedge core_clk);
+    expect_register(REG_CONTROL, config_value[int'(REG_CONTROL)] & 32'h0000_FF01, "CONTROL after a register reset");
+  endtask
+
   task automatic run_reg_reset();
     logic [31:0] data;
     load_case("workload", 0);
@@ -1617,6 +1665,8 @@ module mikulov_ssc_tb;
     reg_reset_during(0);
     wait_outputs(140, 20000);
     reg_reset_during(1);
+    wait_outputs(200, 20000);
+    reg_reset_with_response();
     wait_outputs(240, 20000);
 
     // Configuration kept
@@ -1743,6 +1793,67 @@ module mikulov_ssc_tb;
     run_done = 1;
   endtask
 
+  // Engine timing of the specification, for antennas that receive only zero samples at
+  // four samples per symbol, counter locked on antenna 0 in cycle 0: a dump sampled in
+  // cycle t is tested in t+8 against done as it stands then and queued at the end of t+8;
+  // the engine pops in an idle cycle T and done shows from T+6, when it is idle again.
+  int overrun_cycle[ANTENNAS][$];
+
+  function automatic void predict_overruns(int cycles);
+    int queue[$];
+    int done_from[ANTENNAS];
+    int engine_free;
+    int antenna;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      overrun_cycle[a].delete();
+      done_from[a] = -1;
+    end
+    engine_free = 0;
+    for (int c = 8; c < cycles; c++) begin
+      if (c >= engine_free && queue.size() > 0) begin
+        antenna = queue.pop_front();
+        done_from[antenna] = c + 6;
+        engine_free = c + 6;
+      end
+      // The slot sampled in cycle c - 8 is in S8; every fourth sample of an antenna dumps
+      antenna = (c - 8) % ANTENNAS;
+      if (((c - 8) / ANTENNAS + 1) % 4 == 0) begin
+        if (done_from[antenna] > c)
+          overrun_cycle[antenna].push_back(c);
+        else begin
+          done_from[antenna] = 1 << 30;
+          queue.push_back(antenna);
+        end
+      end
+    end
+  endfunction
+
+  function automatic int overruns_by(int antenna, int c);
+    int count;
+    count = 0;
+    foreach (overrun_cycle[antenna][n])
+      if (overrun_cycle[antenna][n] <= c)
+        count++;
+    return count > 255 ? 255 : count;
+  endfunction
+
+  // Both OVERRUN registers against the prediction, for a read between two cycles after the lock
+  task automatic expect_overruns(input longint lock_cycle, input string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    longint first;
+    logic [7:0] seen;
+    first = cycle - lock_cycle - 4;
+    read_value(REG_OVERRUN_LO, low);
+    read_value(REG_OVERRUN_HI, high);
+    for (int a = 0; a < ANTENNAS; a++) begin
+      seen = a < 4 ? low[8 * a +: 8] : high[8 * (a - 4) +: 8];
+      if (int'(seen) < overruns_by(a, int'(first)) || int'(seen) > overruns_by(a, int'(cycle - lock_cycle + 4)))
+        fail($sformatf("%s: OVERRUN_COUNT[%0d] is %0d, the engine timing gives %0d to %0d", what, a, seen,
+                       overruns_by(a, int'(first)), overruns_by(a, int'(cycle - lock_cycle + 4))));
+    end
+  endtask
+
   // Status trace for debugging a run (+probe=cycles)
   task automatic probe_status();
     logic [31:0] values[7];
@@ -1812,7 +1923,8 @@ module mikulov_ssc_tb;
     int gap_base;
     int gap_zero;
     int rounds;
-    watchdog_cycles = 80000;
+    longint lock_cycle;
+    watchdog_cycles = 120000;
     reset_both();
     ready_mode = READY_RANDOM;
     checker_restart(CHECK_NONE);
@@ -2075,6 +2187,55 @@ module mikulov_ssc_tb;
     expect_register(REG_READ_INDEX, 32'h0, "READ_INDEX with RUN low");
     expect_register(REG_OUT_LEVEL, 32'h0, "OUT_LEVEL with RUN low");
     expect_register(REG_BIST_STATUS, 32'h0, "BIST_STATUS");
+
+    // Four samples per symbol and only zero samples: the loops hold their nominal words, eight
+    // dumps come every 32 cycles and the engine serves one every 6, so dumps overrun. Every
+    // sample carries a tag of 8 or more, so DISCARD_COUNT and GAP_COUNT run into saturation.
+    sample_source = SAMPLES_OFF;
+    write_ok(REG_SYMBOL, 32'h0040_0000);
+    write_ok(REG_DISCARD, 32'h0);
+    write_ok(REG_GAP, 32'h0);
+    write_ok(REG_RESYNC, 32'h0);
+    write_ok(REG_OVERRUN_LO, 32'h0);
+    write_ok(REG_OVERRUN_HI, 32'h0);
+    write_ok(REG_CONTROL, 32'h0000_FF01);
+    predict_overruns(70000);
+    wait_cycles(40);
+    checker_restart(CHECK_ZERO);
+    sym_quiet = 0;
+    sample_source = SAMPLES_MANUAL;
+    smp_valid = 1'b1;
+    smp_slot = 4'd0;
+    smp_i = 12'h0;
+    smp_q = 12'h0;
+    lock_cycle = cycle + 1;
+    for (int n = 1; n <= 66000; n++) begin
+      @(negedge core_clk);
+      smp_slot = 4'(8 + random_word() % 8);
+      {smp_i, smp_q} = 24'(random_word());
+      if (n == 4000)
+        fork
+          expect_overruns(lock_cycle, "4 samples per symbol");
+        join_none
+      if (n == 9000)
+        fork
+          expect_overruns(lock_cycle, "4 samples per symbol");
+        join_none
+    end
+    expect_overruns(lock_cycle, "4 samples per symbol, saturated");
+    expect_register(REG_DISCARD, 32'hFFFF, "DISCARD_COUNT saturated");
+    expect_register(REG_GAP, 32'hFFFF, "GAP_COUNT saturated");
+    expect_register(REG_RESYNC, 32'h0, "RESYNC_COUNT with out-of-range tags only");
+    if (outputs_phase < 1000)
+      fail($sformatf("only %0d symbols at four samples per symbol", outputs_phase));
+
+    // A write clears its own overrun bytes only
+    write_ok(REG_OVERRUN_LO, 32'h0);
+    read_value(REG_OVERRUN_LO, data);
+    if (data[15:0] != 0 || data[23:16] > 8'd3 || data[31:24] > 8'd3)
+      fail($sformatf("OVERRUN_LO reads %08h just after a clear", data));
+    expect_register(REG_OVERRUN_HI, 32'hFFFF_FFFF, "OVERRUN_HI beside a clear of OVERRUN_LO");
+    sample_source = SAMPLES_OFF;
     run_done = 1;
   endtask
 
@@ -2143,6 +2304,8 @@ module mikulov_ssc_tb;
       probe_period = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.142;
     $display("run %s at a core clock period of %0.3f ns", test_name, period_ns);
 
     if (probe_period > 0)
