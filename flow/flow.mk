@@ -45,7 +45,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE_SCRIPT
 	$(FLOW_MAKE) do-place
 
 # Timing, congestion and the DEF of the placed design
-$(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/placement.rpt &: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/report_place.tcl
+$(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v $(FLOW_REPORTS)/placement.rpt &: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/report_place.tcl
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
 $(FLOW_REPORTS)/placement.png: $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/picture.tcl

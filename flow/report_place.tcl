@@ -2,6 +2,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
 
 set report $::env(REPORTS_DIR)/placement.rpt
 file delete $report
