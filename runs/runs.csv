@@ -5,3 +5,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 003-grid-wide-50,2026-12-22,8c3ad91,place,0.000,0.00,-0.650,2424,-,1897153,41739,grid pitch 50 um with 10 and 15 um straps and full-width rail vias; drop 0.83%
 003-grid-rail-vias,2026-12-22,8c3ad91,place,0.000,0.00,-0.640,2952,-,1897153,41739,grid pitch 30 um with full-width rail vias; drop 0.61%
 004-scan-port-clock,2026-12-22,952bb17,place,0.000,0.00,-0.630,0,-,1897610,41692,chains start and end on core_clk flops; early sign-off constrained passes
+005-synth-n8,2026-12-22,caa13ad,synth,0.026,0.00,-,-,-,1686287,34263,CONTEXT_COUNT 8; 32366 logic cells and flops without buffers and ties; slack by the layout estimate of synthesis
+006-synth-n9,2026-12-22,caa13ad,synth,0.031,0.00,-,-,-,1838969,36683,CONTEXT_COUNT 9 for the count only; one more context adds 2435 logic cells and flops and a macro
