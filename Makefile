@@ -18,7 +18,7 @@ CELL_MODELS := tb/models/sg13g2_slgcp_1.v
 
 include tools/tools.mk
 
-.PHONY: cases lint bench synth equiv FORCE
+.PHONY: cases lint bench synth equiv check FORCE
 
 # A stage is redone when its inputs' contents change, not their dates. The
 # stamp file holds a hash of the inputs and of the command, and is rewritten
@@ -130,3 +130,9 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs $(NETLIST) | $(SYNTH_NETLIST)
 	touch $@
 
 -include flow/flow.mk
+
+# Continuous integration: model tests, lint, the sign-off command's function
+# checks, and the flow through placement with its gate, equivalence proof,
+# early sign-off and floorplan check
+check:
+	bash scripts/run_checks.sh
