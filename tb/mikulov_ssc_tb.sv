@@ -373,6 +373,7 @@ module mikulov_ssc_tb;
   bit subset_contiguous;
   int subset_skipped_total;
   int self_check_mask;
+  int zero_skip;
   logic [15:0] first_index;
 
   function automatic void checker_restart(check_mode_t mode);
@@ -503,11 +504,15 @@ module mikulov_ssc_tb;
       CHECK_SUBSET:
         check_subset(index, data);
       CHECK_ZERO: begin
-        // Every antenna silent: zero soft symbols, one result per index
+        // Every antenna silent: zero soft symbols, one result per index held by some antenna
         if (data != 0)
           fail($sformatf("symbol %04h: data %04h from silent antennas", index, data));
-        if (have_last && index != last_index + 16'd1)
-          fail($sformatf("symbol index %04h after %04h", index, last_index));
+        if (have_last && index != last_index + 16'd1) begin
+          if (jump_count < jumps_allowed && index == last_index + 16'(zero_skip + 1))
+            jump_count++;
+          else
+            fail($sformatf("symbol index %04h after %04h", index, last_index));
+        end
       end
       default: begin
         outputs_unchecked++;
@@ -1173,8 +1178,9 @@ module mikulov_ssc_tb;
     reg_edge();
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    wait_cycles(9);
     reg_quiet = 0;
-    wait_cycles(10);
+    expect_register(REG_WEIGHT + 12'h1C, 32'd16, "WEIGHT[7] as the first access after reset");
   endtask
 
   task automatic program_config();
@@ -1457,18 +1463,21 @@ module mikulov_ssc_tb;
     run_done = 1;
   endtask
 
-  // Core domain reset alone, with a transfer in flight
-  task automatic core_reset_during(input bit read_in_flight);
+  // Core domain reset alone, with a transfer presented lead register cycles before it
+  task automatic core_reset_during(input bit read_in_flight, input int lead, input bit traffic);
     logic [1:0] response;
     logic [31:0] data;
     logic [31:0] status;
     bit finished;
     longint fall;
     finished = 0;
+
     // A word waits on sym_* when the reset falls
-    ready_mode = READY_LOW;
-    while (!sym_valid)
-      @(negedge core_clk);
+    if (traffic) begin
+      ready_mode = READY_LOW;
+      while (!sym_valid)
+        @(negedge core_clk);
+    end
     sym_drop_ok = 1;
     reg_edge();
     fork
@@ -1476,11 +1485,13 @@ module mikulov_ssc_tb;
         if (read_in_flight)
           axi_read(REG_ID, data, response);
         else
-          axi_write(REG_TIMEOUT, 32'h0000_0555, response);
+          axi_write(REG_OFFSET + 12'h0C, 32'h0000_1234, response);
         finished = 1;
       end
     join_none
     reg_edge();
+    repeat (lead)
+      reg_edge();
     core_rst_n = 1'b0;
     fall = cycle;
 
@@ -1488,7 +1499,7 @@ module mikulov_ssc_tb;
     for (int edges = 1; edges <= 4; edges++) begin
       @(negedge core_clk);
       #(period_ns / 4.0);
-      if (edges < 4 && !sym_valid)
+      if (traffic && edges < 4 && !sym_valid)
         fail($sformatf("sym_valid fell %0d core edges after core_rst_n, before the domain's reset", edges));
       if (edges == 4 && sym_valid)
         fail("sym_valid still high four core edges after core_rst_n fell");
@@ -1508,14 +1519,15 @@ module mikulov_ssc_tb;
       fail($sformatf("read in flight at the core reset returned %08h with OKAY", data));
     if (read_in_flight && response == SLVERR && data != 32'h0)
       fail($sformatf("read answered SLVERR at the core reset returned %08h, not 0", data));
-    $display("core_reset: %s in flight answered %s", read_in_flight ? "read" : "write",
-             response == OKAY ? "OKAY" : "SLVERR");
+    $display("core_reset: %s presented %0d register cycles before the reset answered %s",
+             read_in_flight ? "read" : "write", lead, response == OKAY ? "OKAY" : "SLVERR");
 
-    // A request presented while the core is in reset waits for the readies
+    // A request presented while the core is in reset waits for the readies. It reads
+    // antenna 7's weight, which holds its reset value until the estimator writes it.
     wait_cycles(20);
     fork
       begin
-        axi_read(REG_CONTROL, data, response);
+        axi_read(REG_WEIGHT + 12'h1C, data, response);
         finished = 0;
       end
     join_none
@@ -1542,16 +1554,18 @@ module mikulov_ssc_tb;
         finish_run();
       end
     end
-    if (response != OKAY || data != 32'h0000_FF00)
-      fail($sformatf("CONTROL after the core reset: %08h, response %b", data, response));
+    if (response != OKAY || data != 32'd16)
+      fail($sformatf("WEIGHT[7] just after the core reset: %08h, response %b", data, response));
 
-    // Everything back at reset values, counter unlocked
+    // Everything back at reset values, counter unlocked, nothing stale performed
     read_value(REG_STATUS, status);
     if (status[0] != 1'b0)
       fail("slot counter locked after the core reset");
+    expect_register(REG_CONTROL, 32'h0000_FF00, "CONTROL after the core reset");
     for (int a = 0; a < ANTENNAS; a++)
       expect_register(REG_OFFSET + 12'(4 * a), 32'h0, "INDEX_OFFSET after the core reset");
     expect_register(REG_SHIFTS, 32'h0805_0204, "SHIFTS after the core reset");
+    expect_register(REG_TIMEOUT, 32'h0000_0400, "TIMEOUT after the core reset");
     expect_register(REG_READ_INDEX, 32'h0, "READ_INDEX after the core reset");
     expect_register(REG_GAP, 32'h0, "GAP_COUNT after the core reset");
     expect_register(REG_LATE, 32'h0, "LATE_COUNT after the core reset");
@@ -1568,14 +1582,23 @@ module mikulov_ssc_tb;
     ready_mode = READY_HIGH;
     start_traffic(CHECK_EXACT);
     wait_outputs(120, 20000);
+    core_reset_during(0, 0, 1);
 
-    core_reset_during(0);
+    // The crossing in every state: transfers presented up to three register cycles before
+    core_reset_during(1, 1, 0);
+    core_reset_during(0, 1, 0);
+    core_reset_during(1, 2, 0);
+    core_reset_during(0, 2, 0);
+    core_reset_during(1, 3, 0);
+    core_reset_during(0, 3, 0);
+    core_reset_during(1, 0, 0);
+
     program_config();
     ready_mode = READY_RANDOM;
     start_traffic(CHECK_EXACT);
     wait_outputs(100, 20000);
+    core_reset_during(1, 0, 1);
 
-    core_reset_during(1);
     program_config();
     ready_mode = READY_HIGH;
     start_traffic(CHECK_EXACT);
@@ -2221,6 +2244,17 @@ module mikulov_ssc_tb;
         fork
           expect_overruns(lock_cycle, "4 samples per symbol");
         join_none
+      // Antenna 0 alone, its offset raised by 5: five indices that no antenna holds are skipped
+      if (n == 12000)
+        fork
+          begin
+            write_ok(REG_CONTROL, 32'h0000_0101);
+            wait_cycles(100);
+            zero_skip = 5;
+            jumps_allowed = 1;
+            write_ok(REG_OFFSET, 32'd5);
+          end
+        join_none
     end
     expect_overruns(lock_cycle, "4 samples per symbol, saturated");
     expect_register(REG_DISCARD, 32'hFFFF, "DISCARD_COUNT saturated");
@@ -2228,6 +2262,8 @@ module mikulov_ssc_tb;
     expect_register(REG_RESYNC, 32'h0, "RESYNC_COUNT with out-of-range tags only");
     if (outputs_phase < 1000)
       fail($sformatf("only %0d symbols at four samples per symbol", outputs_phase));
+    if (jump_count != 1)
+      fail($sformatf("%0d skips in the index after the offset was raised, expected one of 5", jump_count));
 
     // A write clears its own overrun bytes only
     write_ok(REG_OVERRUN_LO, 32'h0);
@@ -2271,6 +2307,7 @@ module mikulov_ssc_tb;
     model_withhold = 0;
     model_withhold_left = 0;
     self_check_mask = 0;
+    zero_skip = 0;
     first_index = 0;
     model_reset();
     subset_allowed = '0;
