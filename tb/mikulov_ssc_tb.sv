@@ -1279,50 +1279,65 @@ module mikulov_ssc_tb;
     run_done = 1;
   endtask
 
-  // Decoder stalled for more than 766 symbols, with one word taken from a full buffer
+  // Decoder stalled for more than 766 symbols, with one word taken from a full buffer. The
+  // stall starts after 256 words, so the buffer is full with both pointers in the second macro.
   task automatic run_stall();
     int symbols;
+    int taken_before;
+    longint stall_word;
     logic [31:0] lost;
     load_case("workload", 0);
     watchdog_cycles = longint'(stimulus.size()) + 20000;
     symbols = stimulus.size() / 64;
-    if (symbols < 1000)
-      fail($sformatf("the workload set has %0d symbols, too few for the stall", symbols));
     reset_both();
     program_config();
-    ready_mode = READY_LOW;
+    ready_mode = READY_HIGH;
     start_traffic(CHECK_EXACT);
     jumps_allowed = 1;
+    wait_outputs(256, 40000);
+    ready_mode = READY_LOW;
+    wait_cycles(2);
+    taken_before = outputs_phase;
+    stall_word = stimulus_position;
+    if (stall_word + 800 * 64 > stimulus.size())
+      fail($sformatf("the workload set has %0d symbols, too few for the stall", symbols));
 
     // Full buffer, FIFOs backlogged but not yet under pressure
-    wait_stimulus_word(660 * 64);
-    if (outputs_phase != 0)
+    wait_stimulus_word(int'(stall_word) + 600 * 64);
+    if (outputs_phase != taken_before)
       fail("symbols taken while sym_ready was low");
     expect_register(REG_OUT_LEVEL, 32'd512, "OUT_LEVEL with the decoder stalled");
     expect_register(REG_LOST, 32'd0, "LOST_COUNT before the FIFOs fill");
 
     // Take exactly one word and stall again: the freed place gets exactly one more result
     ready_mode = READY_ONE;
-    wait_outputs(1, 2000);
+    wait_outputs(taken_before + 1, 2000);
     wait_cycles(400);
-    if (outputs_phase != 1)
-      fail($sformatf("%0d words taken by a single-cycle ready", outputs_phase));
+    if (outputs_phase != taken_before + 1)
+      fail($sformatf("%0d words taken by a single-cycle ready", outputs_phase - taken_before));
     expect_register(REG_OUT_LEVEL, 32'd512, "OUT_LEVEL after one word was taken");
     expect_register(REG_LOST, 32'd0, "LOST_COUNT before the FIFOs fill");
 
-    wait_stimulus_word(stimulus.size() - 80 * 64);
+    wait_stimulus_word(stimulus.size() - 20 * 64);
     read_value(REG_LOST, lost);
     if (lost == 0)
       fail("no symbol lost although the decoder stalled past the FIFOs' depth");
     expect_register(REG_OUT_LEVEL, 32'd512, "OUT_LEVEL under pressure");
     ready_mode = READY_HIGH;
+    wait_cycles(2000);
 
+    // Writes to other registers leave LOST_COUNT alone
+    write_ok(REG_TIMEOUT, config_value[int'(REG_TIMEOUT)]);
+    write_ok(REG_DISCARD, 32'h0);
+    write_ok(REG_RESYNC, 32'h0);
+    write_ok(REG_OVERRUN_LO, 32'h0);
     check_final();
     read_value(REG_LOST, lost);
     if (jump_count != 1)
       fail($sformatf("%0d jumps in the symbol index, expected exactly one", jump_count));
-    else if (jump_after_outputs != 513)
-      fail($sformatf("index jumps after %0d symbols, expected 512 stored plus the one taken", jump_after_outputs));
+    else if (jump_after_outputs != taken_before + 513)
+      fail($sformatf("index jumps after %0d symbols, expected %0d taken, 512 stored and the one taken alone",
+                     jump_after_outputs, taken_before));
     if (int'(lost) != jump_index_total)
       fail($sformatf("LOST_COUNT %0d, the stream skips %0d indices", lost, jump_index_total));
     $display("stall: %0d symbols lost, jump after %0d symbols", lost, jump_after_outputs);
@@ -1464,13 +1479,18 @@ module mikulov_ssc_tb;
   endtask
 
   // Core domain reset alone, with a transfer presented lead register cycles before it
-  task automatic core_reset_during(input bit read_in_flight, input int lead, input bit traffic);
+  task automatic core_reset_during(input bit read_in_flight, input int lead, input bit traffic, input bit bypass);
     logic [1:0] response;
+    logic [1:0] weight_response;
     logic [31:0] data;
+    logic [31:0] weight;
     logic [31:0] status;
-    bit finished;
+    bit first_done;
+    bit second_done;
+    bit taken;
     longint fall;
-    finished = 0;
+    first_done = 0;
+    second_done = 0;
 
     // A word waits on sym_* when the reset falls
     if (traffic) begin
@@ -1479,6 +1499,7 @@ module mikulov_ssc_tb;
         @(negedge core_clk);
     end
     sym_drop_ok = 1;
+    test_mode = bypass;
     reg_edge();
     fork
       begin
@@ -1486,7 +1507,7 @@ module mikulov_ssc_tb;
           axi_read(REG_ID, data, response);
         else
           axi_write(REG_OFFSET + 12'h0C, 32'h0000_1234, response);
-        finished = 1;
+        first_done = 1;
       end
     join_none
     reg_edge();
@@ -1495,48 +1516,58 @@ module mikulov_ssc_tb;
     core_rst_n = 1'b0;
     fall = cycle;
 
-    // The domain's reset asserts at the fourth core edge: the flag at the second, reset two later
-    for (int edges = 1; edges <= 4; edges++) begin
-      @(negedge core_clk);
+    if (bypass) begin
+      // With test_mode the port is the domain's reset and its flag, both at once
       #(period_ns / 4.0);
-      if (traffic && edges < 4 && !sym_valid)
-        fail($sformatf("sym_valid fell %0d core edges after core_rst_n, before the domain's reset", edges));
-      if (edges == 4 && sym_valid)
-        fail("sym_valid still high four core edges after core_rst_n fell");
-    end
-    axi_ready_quiet = 1;
-    sym_quiet = 1;
-    while (!finished) begin
-      @(negedge core_clk);
-      if (cycle - fall > 400) begin
-        fail("transfer accepted around the core reset got no response");
-        finish_run();
+      if (sym_valid)
+        fail("sym_valid still high with test_mode after core_rst_n fell");
+      sym_quiet = 1;
+      reg_edge();
+      axi_ready_quiet = 1;
+    end else begin
+      // The domain's reset asserts at the fourth core edge: the flag at the second, reset two later
+      for (int edges = 1; edges <= 4; edges++) begin
+        @(negedge core_clk);
+        #(period_ns / 4.0);
+        if (traffic && edges < 4 && !sym_valid)
+          fail($sformatf("sym_valid fell %0d core edges after core_rst_n, before the domain's reset", edges));
+        if (edges == 4 && sym_valid)
+          fail("sym_valid still high four core edges after core_rst_n fell");
       end
+      axi_ready_quiet = 1;
+      sym_quiet = 1;
     end
-    if (response != OKAY && response != SLVERR)
-      fail($sformatf("transfer in flight at the core reset: response %b", response));
-    if (read_in_flight && response == OKAY && data != 32'h4D53_0108)
-      fail($sformatf("read in flight at the core reset returned %08h with OKAY", data));
-    if (read_in_flight && response == SLVERR && data != 32'h0)
-      fail($sformatf("read answered SLVERR at the core reset returned %08h, not 0", data));
-    $display("core_reset: %s presented %0d register cycles before the reset answered %s",
-             read_in_flight ? "read" : "write", lead, response == OKAY ? "OKAY" : "SLVERR");
 
-    // A request presented while the core is in reset waits for the readies. It reads
-    // antenna 7's weight, which holds its reset value until the estimator writes it.
-    wait_cycles(20);
+    // A transfer that the slave took is answered while the core is in reset; one that it
+    // did not take waits for the readies
+    while (!first_done && cycle - fall < 40)
+      @(negedge core_clk);
+    taken = !(s_axi_arvalid || s_axi_awvalid || s_axi_wvalid);
+    if (!first_done && taken)
+      fail($sformatf("%s taken around the core reset got no response", read_in_flight ? "read" : "write"));
+    if (first_done)
+      $display("core_reset: %s presented %0d register cycles before the reset answered %s",
+               read_in_flight ? "read" : "write", lead, response == OKAY ? "OKAY" : "SLVERR");
+    else
+      $display("core_reset: %s presented %0d register cycles before the reset waits for the readies",
+               read_in_flight ? "read" : "write", lead);
+
+    // Antenna 7's weight is read as soon as the readies rise: it holds its reset value
+    // until the estimator writes it
     fork
       begin
-        axi_read(REG_WEIGHT + 12'h1C, data, response);
-        finished = 0;
+        axi_read(REG_WEIGHT + 12'h1C, weight, weight_response);
+        second_done = 1;
       end
     join_none
     while (cycle - fall < 48)
       @(negedge core_clk);
 
-    // Release; a sample arrives in the first cycle, the host request is already waiting
+    // Release; a sample arrives in the first cycle, the host requests are already waiting
     reg_edge();
     core_rst_n = 1'b1;
+    if (bypass)
+      axi_ready_quiet = 0;
     @(negedge core_clk);
     sample_source = SAMPLES_MANUAL;
     smp_valid = 1'b1;
@@ -1547,15 +1578,25 @@ module mikulov_ssc_tb;
     sample_source = SAMPLES_OFF;
     wait_cycles(3);
     axi_ready_quiet = 0;
-    while (finished) begin
+    wait_cycles(4);
+    test_mode = 1'b0;
+    while (!(first_done && second_done)) begin
       @(negedge core_clk);
-      if (cycle - fall > 400) begin
-        fail("request waiting through the core reset was never answered");
+      if (cycle - fall > 600) begin
+        fail("a request waiting through the core reset was never answered");
         finish_run();
       end
     end
-    if (response != OKAY || data != 32'd16)
-      fail($sformatf("WEIGHT[7] just after the core reset: %08h, response %b", data, response));
+    if (response != OKAY && response != SLVERR)
+      fail($sformatf("transfer in flight at the core reset: response %b", response));
+    if (read_in_flight && response == OKAY && data != 32'h4D53_0108)
+      fail($sformatf("read in flight at the core reset returned %08h with OKAY", data));
+    if (read_in_flight && response == SLVERR && data != 32'h0)
+      fail($sformatf("read answered SLVERR at the core reset returned %08h, not 0", data));
+    if (!taken && response != OKAY)
+      fail("a request taken after the core reset was not answered OKAY");
+    if (weight_response != OKAY || weight != 32'd16)
+      fail($sformatf("WEIGHT[7] just after the core reset: %08h, response %b", weight, weight_response));
 
     // Everything back at reset values, counter unlocked, nothing stale performed
     read_value(REG_STATUS, status);
@@ -1582,28 +1623,31 @@ module mikulov_ssc_tb;
     ready_mode = READY_HIGH;
     start_traffic(CHECK_EXACT);
     wait_outputs(120, 20000);
-    core_reset_during(0, 0, 1);
+    core_reset_during(0, 0, 1, 0);
 
     // The crossing in every state: transfers presented up to three register cycles before
-    core_reset_during(1, 1, 0);
-    core_reset_during(0, 1, 0);
-    core_reset_during(1, 2, 0);
-    core_reset_during(0, 2, 0);
-    core_reset_during(1, 3, 0);
-    core_reset_during(0, 3, 0);
-    core_reset_during(1, 0, 0);
+    core_reset_during(1, 1, 0, 0);
+    core_reset_during(0, 1, 0, 0);
+    core_reset_during(1, 2, 0, 0);
+    core_reset_during(0, 2, 0, 0);
+    core_reset_during(1, 3, 0, 0);
+    core_reset_during(0, 3, 0, 0);
+    core_reset_during(1, 0, 0, 0);
 
     program_config();
     ready_mode = READY_RANDOM;
     start_traffic(CHECK_EXACT);
     wait_outputs(100, 20000);
-    core_reset_during(1, 0, 1);
+    core_reset_during(1, 0, 1, 0);
 
     program_config();
     ready_mode = READY_HIGH;
     start_traffic(CHECK_EXACT);
     wait_outputs(60, 20000);
     expect_no_overrun();
+
+    // Scan test mode bypasses the synchronizer
+    core_reset_during(1, 0, 1, 1);
     run_done = 1;
   endtask
 
@@ -2221,6 +2265,7 @@ module mikulov_ssc_tb;
     write_ok(REG_RESYNC, 32'h0);
     write_ok(REG_OVERRUN_LO, 32'h0);
     write_ok(REG_OVERRUN_HI, 32'h0);
+    write_ok(REG_TIMEOUT, 32'd7000);
     write_ok(REG_CONTROL, 32'h0000_FF01);
     predict_overruns(70000);
     wait_cycles(40);
@@ -2243,6 +2288,15 @@ module mikulov_ssc_tb;
       if (n == 9000)
         fork
           expect_overruns(lock_cycle, "4 samples per symbol");
+        join_none
+      // Every slot is a gap: antenna a's count reaches 7000 in cycle 55992 + a (antenna 0 in 56000)
+      if (n == 55800)
+        fork
+          expect_register(REG_DROPPED, 32'h0, "DROPPED before 7000 missing slots");
+        join_none
+      if (n == 56300)
+        fork
+          expect_register(REG_DROPPED, 32'hFF, "DROPPED after 7000 missing slots");
         join_none
       // Antenna 0 alone, its offset raised by 5: five indices that no antenna holds are skipped
       if (n == 12000)
