@@ -1499,7 +1499,12 @@ module mikulov_ssc_tb;
         @(negedge core_clk);
     end
     sym_drop_ok = 1;
-    test_mode = bypass;
+    if (bypass) begin
+      // In test mode with the port high there is no reset and no flag: the bus works
+      test_mode = 1'b1;
+      wait_cycles(4);
+      expect_register(REG_ID, 32'h4D53_0108, "ID in test mode before the reset");
+    end
     reg_edge();
     fork
       begin
