@@ -48,3 +48,8 @@ scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers so the tester drives the resets directly"
+
+# The kit's extra rules run on one core and take over an hour on a die of
+# this size; a release run of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
