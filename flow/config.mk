@@ -4,6 +4,7 @@ export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export DESIGN_NAME = mikulov_ssc
 export DESIGN_NICKNAME = mikulov_ssc
 export PLATFORM = ihp-sg13g2
+include $(FLOW_DIR)/../tools/flow_tools.mk
 
 # Netlist and constraints
 export FLOW_NETLIST ?= $(FLOW_DIR)/../build/synth/mikulov_ssc.v
@@ -69,7 +70,10 @@ export PDN_RAIL_VIA_COLUMNS = 6
 export PDN_SRAM_WIDTH_UM = 3
 export PDN_SRAM_PITCH_UM = 27
 export PDN_SRAM_OFFSET_UM = 5
-export SUPPLY_TAP_WIDTH_UM = 20
+# The VDD and VSS pads of a tap sit on neighbouring straps, half a pitch
+# apart, so a pad is kept narrower than that less the TopMetal2 spacing of
+# 2 um. At 20 um the two pads overlapped and shorted.
+export SUPPLY_TAP_WIDTH_UM = 12
 export SUPPLY_TAP_DEPTH_UM = 16
 
 # Early drop estimate at the placement, with this activity on every input
@@ -91,3 +95,52 @@ export SCAN_FANOUT = 8
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree
+# core_clk gets a buffer at its port and a trunk of dont_touch buffers to the
+# sink centroid, set up ahead of the tree builder. The macros' clock pins get a
+# negative latency there, which the tree builder builds as skew, so that they
+# lead the flops by CLOCK_MACRO_LEAD_NS. The skew bound counts the tree alone,
+# without that lead.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_STEP_UM = 400
+export CLOCK_TRUNK_LAYERS = Metal3-Metal4
+export CLOCK_LAYERS = Metal3-Metal5
+export CLOCK_TRUNK_RULE_LAYERS = Metal1:Metal5
+export CLOCK_MACRO_LEAD_NS = 0.25
+export CLOCK_SKEW_BOUND_NS = 0.15
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -apply_ndr none $(CLOCK_TREE_TOOL_ARGS)
+
+# Timing repair after the tree, against the port budgets that sign-off reads
+# from the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export REPAIR_SDC_FILE = $(FLOW_SDC)
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+# The adjustments take capacity off the lower layers, which the pins and the
+# rails crowd, so that detailed routing has room there. They are set at the
+# global route only, because the placer would read them as crowding. The
+# street carries the channels' traffic north-south on Metal2 and Metal4 and
+# into the east column on Metal3, and overflowed at the channel mouths with
+# more taken off these layers.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.4 Metal4 0.1 Metal5 0.15
+
+# Detailed route, antennas and fill. Decap cells break rule M1.b, so the rows
+# are filled with plain fill cells.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Final layout
+# The extraction rules give one capacitance. The slow corner is read with
+# 12% more and the fast one with 12% less, as the max and min RC corners.
+export RC_CORNER_SCALES = slow 1.12 typ 1.0 fast 0.88
+
+# Hand-off views: the abstract blocks every layer that the block uses
+export ABSTRACT_LEF_ARGS = -bloat_occupied_layers

@@ -1,6 +1,6 @@
-# Place and route stages, from the synthesized netlist to detailed placement.
-# Each stage keeps its database in $(FLOW_RESULTS), so a change reruns only
-# the stages from the one it touches.
+# Place and route stages, from the synthesized netlist to the routed layout
+# and its hand-off views. Each stage keeps its database in $(FLOW_RESULTS), so
+# a change reruns only the stages from the one it touches.
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_ROOT)/tools/flow_tools.mk
@@ -21,11 +21,40 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(FLOW_OPENROAD_EXE) \
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
 
-FLOW_FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_DIR)/,config.mk outline.py geometry.tcl tracks.tcl \
+# The settings of a stage are config.mk up to the section of the next stage,
+# and the tool include. Each is kept in a file that is rewritten only when its
+# text changes, so that a later stage's setting reruns that stage alone.
+FLOW_SETTINGS = $(FLOW_WORK)/settings/$(FLOW_VARIANT)
+flow_settings = mkdir -p $(@D); \
+	{ awk '$$0 == "\# $(1)" { exit } { print }' $(FLOW_DIR)/config.mk; cat $(FLOW_ROOT)/tools/flow_tools.mk; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_SETTINGS)/place.mk: FORCE
+	@$(call flow_settings,Clock tree)
+$(FLOW_SETTINGS)/cts.mk: FORCE
+	@$(call flow_settings,Global route)
+$(FLOW_SETTINGS)/route.mk: FORCE
+	@$(call flow_settings,Final layout)
+$(FLOW_SETTINGS)/final.mk: FORCE
+	@$(call flow_settings,Hand-off views)
+$(FLOW_SETTINGS)/handoff.mk: FORCE
+	@$(call flow_settings,-)
+
+FLOW_FLOORPLAN_SCRIPTS = $(FLOW_SETTINGS)/place.mk $(addprefix $(FLOW_DIR)/,outline.py geometry.tcl tracks.tcl \
   route_layers.tcl pins.tcl scan_swap.tcl macros.tcl blockages.tcl rows.tcl pdn.tcl supply_pins.tcl)
 FLOW_PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_release.tcl
+FLOW_CTS_SCRIPTS = $(FLOW_SETTINGS)/cts.mk $(FLOW_SDC) \
+  $(addprefix $(FLOW_DIR)/,clock_trunk.tcl clock_repair.tcl clock_figures.tcl)
+FLOW_ROUTE_SCRIPTS = $(FLOW_SETTINGS)/route.mk $(FLOW_DIR)/route_setup.tcl $(ROUTE_TOOL_TCL)
+FLOW_TIMING_SCRIPTS = $(FLOW_DIR)/report_timing.tcl $(FLOW_DIR)/clock_figures.tcl $(FLOW_SDC)
 
-.PHONY: pnr-floorplan pnr-place pnr-report pnr-grid pnr-check pnr-clean
+# Timing of a stage at one corner, in a session with that corner alone
+# $(call flow_timing,STAGE,PARASITICS,CORNER)
+flow_timing = REPORT_STAGE=$(1) REPORT_PARASITICS=$(2) $(FLOW_MAKE) run CORNERS=$(3) \
+  RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing_$(3)
+
+.PHONY: pnr-floorplan pnr-place pnr-report pnr-grid pnr-check pnr-clean pnr-cts pnr-grt pnr-route \
+  pnr-final handoff
 
 pnr-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 pnr-place: $(FLOW_RESULTS)/3_place.odb
@@ -43,6 +72,95 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_SC
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE_SCRIPTS)
 	$(FLOW_MAKE) do-place
+
+# Clock trees and the timing repair after them
+pnr-cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPORTS)/4_cts_timing_slow.rpt $(FLOW_REPORTS)/4_cts_timing_fast.rpt
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_SCRIPTS)
+	$(FLOW_MAKE) do-cts
+
+$(FLOW_REPORTS)/4_cts_timing_%.rpt: $(FLOW_RESULTS)/4_cts.odb $(FLOW_TIMING_SCRIPTS)
+	$(call flow_timing,4_cts,placement,$*)
+
+# Global route, repair on its wires and antenna diodes; then detailed route
+# and fill
+pnr-grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_REPORTS)/5_1_grt_timing_slow.rpt $(FLOW_REPORTS)/5_1_grt_timing_fast.rpt
+pnr-route: $(FLOW_RESULTS)/5_route.odb
+
+# The router writes a congestion report only where some edge is over its
+# capacity, so old ones are cleared first
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_SCRIPTS)
+	rm -f $(FLOW_REPORTS)/congestion*.rpt
+	$(FLOW_MAKE) do-5_1_grt
+
+$(FLOW_REPORTS)/5_1_grt_timing_%.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_TIMING_SCRIPTS)
+	$(call flow_timing,5_1_grt,global_routing,$*)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and extracted parasitics, then the GDS with the
+# kit's cell and SRAM layouts merged in, the parasitics of each corner, the
+# timing at the slow and fast corners and a picture
+FLOW_FINAL = $(addprefix $(FLOW_RESULTS)/6_final.,odb def v sdc spef)
+FLOW_CORNERS = slow typ fast
+FLOW_CORNER_SPEF = $(foreach corner,$(FLOW_CORNERS),$(FLOW_RESULTS)/6_final_$(corner).spef)
+
+pnr-final: $(FLOW_RESULTS)/6_final.gds $(FLOW_CORNER_SPEF) $(FLOW_REPORTS)/6_final_timing_slow.rpt \
+  $(FLOW_REPORTS)/6_final_timing_fast.rpt $(FLOW_REPORTS)/layout.png
+
+$(FLOW_FINAL) &: $(FLOW_RESULTS)/5_route.odb $(FLOW_SETTINGS)/final.mk
+	$(FLOW_MAKE) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+$(FLOW_CORNER_SPEF) &: $(FLOW_RESULTS)/6_final.spef $(FLOW_DIR)/final_spef.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/final_spef.tcl RUN_LOG_NAME_STEM=6_spef
+
+$(FLOW_REPORTS)/6_final_timing_%.rpt: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_%.spef $(FLOW_TIMING_SCRIPTS)
+	$(call flow_timing,6_final,$(FLOW_RESULTS)/6_final_$*.spef,$*)
+
+$(FLOW_REPORTS)/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=900 \
+	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) NUM_CORES=2 RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
+	  RUN_LOG_NAME_STEM=6_picture
+	convert $@ -colors 64 $@
+
+# Hand-off: GDS, abstract, netlist, constraints, pin order, and a timing model
+# and parasitics for each corner, each model written in a session of its own
+HANDOFF_DIR = $(FLOW_ROOT)/build/handoff
+HANDOFF = $(HANDOFF_DIR)/mikulov_ssc
+HANDOFF_COPIES = $(addprefix $(HANDOFF).,gds v sdc)
+HANDOFF_SPEF = $(foreach corner,$(FLOW_CORNERS),$(HANDOFF)_$(corner).spef)
+
+handoff: $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF).lef $(HANDOFF)_pins.txt \
+  $(foreach corner,$(FLOW_CORNERS),$(HANDOFF)_$(corner).lib)
+
+$(HANDOFF).gds: $(FLOW_RESULTS)/6_final.gds
+$(HANDOFF).v: $(FLOW_RESULTS)/6_final.v
+$(HANDOFF).sdc: $(FLOW_RESULTS)/6_final.sdc
+$(HANDOFF_COPIES):
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_SPEF): $(HANDOFF)_%.spef: $(FLOW_RESULTS)/6_final_%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF).lef $(HANDOFF)_pins.txt &: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/views_layout.tcl $(FLOW_SETTINGS)/handoff.mk
+	mkdir -p $(HANDOFF_DIR)
+	VIEW_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/views_layout.tcl \
+	  RUN_LOG_NAME_STEM=7_views_layout
+
+$(FLOW_RESULTS)/6_final_views.sdc: $(FLOW_RESULTS)/6_final.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_views.sdc $(FLOW_RESULTS)/6_final_%.spef \
+  $(FLOW_DIR)/views_timing.tcl
+	mkdir -p $(HANDOFF_DIR)
+	VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(FLOW_RESULTS)/6_final_views.sdc $(FLOW_MAKE) run CORNERS=$* \
+	  RUN_SCRIPT=$(FLOW_DIR)/views_timing.tcl RUN_LOG_NAME_STEM=7_views_$*
 
 # Timing, congestion and the DEF of the placed design
 $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v $(FLOW_REPORTS)/placement.rpt &: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/report_place.tcl
@@ -68,7 +186,7 @@ pnr-clean:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT) \
 	  $(FLOW_WORK)/logs/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT) \
 	  $(FLOW_WORK)/reports/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT) \
-	  $(FLOW_WORK)/objects/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT)
+	  $(FLOW_WORK)/objects/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT) $(FLOW_SETTINGS)
 
 # Gate for continuous integration: constraints that match nothing,
 # unconstrained endpoints, illegal macros and unconnected supplies fail it

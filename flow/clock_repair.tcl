@@ -1,0 +1,84 @@
+# After the tree: trunk rule, clock and scan enable trees checked, port
+# budgets read against the built tree, then timing repair
+source $::env(FLOW_DIR)/clock_figures.tcl
+set block [ord::get_db_block]
+
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Trunk: every segment from the port to the first level of the tree, the
+# tree's root net included, at twice the least width and spacing
+set layers $::env(CLOCK_TRUNK_RULE_LAYERS)
+create_ndr -name clock_trunk -width [list $layers *2] -spacing [list $layers *2]
+set trunk_nets [list core_clk]
+for {set step 0} {[$block findInst core_clk_trunk_$step] ne "NULL"} {incr step} {
+  lappend trunk_nets [[driven_net [$block findInst core_clk_trunk_$step]] getName]
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+utl::info FLW 52 "Trunk rule on [llength $trunk_nets] nets: $trunk_nets"
+
+# A clock port whose net reaches registers has no tree: give it a buffer, so
+# that sign-off finds one and the timer sees a driven clock
+foreach clock [all_clocks] {
+  foreach port [get_ports -quiet [get_property $clock sources]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        incr direct
+      }
+    }
+    if {$direct > 0} {
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+        -buffer_name [get_name $clock]_tree -net_name [get_name $clock]_tree
+      utl::warn FLW 53 "[get_name $clock] drove $direct pins from its port: buffered."
+    }
+  }
+}
+
+# Port budgets count from the mean clock arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC_FILE)
+estimate_parasitics -placement
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# New cells of the repair, by the stem of their names
+set added [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    regsub {[0-9_]+$} [$inst getName] "" stem
+    dict incr added $stem
+  }
+}
+
+# Scan enable: a buffered tree within the fanout limit
+lassign [clock_tree_levels $::env(SCAN_ENABLE_PORT)] levels widest sinks
+if {[llength $levels] == 0 || $widest > $::env(SCAN_FANOUT)} {
+  utl::error FLW 54 "$::env(SCAN_ENABLE_PORT) is no buffered tree: levels $levels, widest net $widest loads."
+}
+
+set report [file join $::env(REPORTS_DIR) 4_clock.rpt]
+set file [open $report w]
+puts $file "Cells added by the repair after the tree: $added"
+puts $file "$::env(SCAN_ENABLE_PORT) tree: buffers by level $levels, widest net $widest loads, $sinks pins"
+foreach clock {core_clk reg_clk} {
+  lassign [clock_tree_levels [[[$block findBTerm $clock] getNet] getName]] levels widest sinks
+  puts $file "$clock tree down to the clock gates: buffers by level $levels, widest net $widest loads, $sinks other loads"
+}
+puts $file "Trunk nets: $trunk_nets"
+close $file
