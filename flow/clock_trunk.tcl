@@ -44,10 +44,12 @@ for {set step 0} {$step <= $steps} {incr step} {
   set x [expr {$port_x + ($centroid_x - $port_x) * $step / double($steps)}]
   set y [expr {$port_y + ($centroid_y - $port_y) * $step / double($steps)}]
   insert_buffer -net [$net getName] -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -location [list $x $y] \
-    -buffer_name core_clk_trunk_$step -net_name core_clk_trunk_$step
+    -buffer_name core_clk_trunk_$step -net_name core_clk_trunk_net_$step
 
   # The new buffer sits before or after the old net: name it, the net into it
-  # and the net out of it, which carries the loads on
+  # and the net out of it, which carries the loads on. Nets and buffers get
+  # different names, because a netlist reader refuses a cell and a net of one
+  # name.
   set buffer NULL
   foreach iterm [$net getITerms] {
     if {[string match core_clk_trunk_$step* [[$iterm getInst] getName]]} {
@@ -60,7 +62,7 @@ for {set step 0} {$step <= $steps} {incr step} {
   $buffer rename core_clk_trunk_$step
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne "core_clk"} {
-      [$iterm getNet] rename core_clk_trunk_$step
+      [$iterm getNet] rename core_clk_trunk_net_$step
     }
   }
   set net [output_net $buffer]

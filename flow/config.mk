@@ -24,9 +24,8 @@ export CORNERS = slow fast
 
 # Floorplan
 # The core holds the cells and the ten macros at the planned utilization.
-# FLOOR_CELL_AREA_UM2 is the trial estimate until RTL freeze, when it becomes
-# the freeze netlist's cell area with scan.
-export FLOOR_CELL_AREA_UM2 ?= 840000
+# FLOOR_CELL_AREA_UM2 is the RTL-freeze netlist's cell area with scan.
+export FLOOR_CELL_AREA_UM2 ?= 878404
 export FLOOR_MACRO_WIDTH_UM = 702.83
 export FLOOR_MACRO_HEIGHT_UM = 136.97
 export FLOOR_MACRO_COUNT = 10

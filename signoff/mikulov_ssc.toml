@@ -3,10 +3,13 @@ design = "design.json"
 patience = 3
 related_clocks = [["core_clk", "reg_clk"]]
 
+[vars]
+variant = "base"
+
 [files]
 synth = "build/synth/mikulov_ssc.v"
-def = "build/flow/results/ihp-sg13g2/mikulov_ssc/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/mikulov_ssc/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/mikulov_ssc/$variant/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/mikulov_ssc/$variant/6_final.gds"
 
 # Modes
 [[mode]]
