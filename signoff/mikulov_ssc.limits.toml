@@ -92,3 +92,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_ksym_per_s"
 min = 2100
+
+# Outline fixed at RTL freeze: 1.5:1 core at 53% utilization, 2,352.96 x 1,568.70 um die; never grown
+[[goal]]
+figure = "die_area_um2"
+max = 3691089

@@ -1,74 +1,12 @@
-include = "signoff/mikulov_ssc.limits.toml"
-design = "design.json"
-patience = 3
-related_clocks = [["core_clk", "reg_clk"]]
+# Routine sign-off of the block: every check, with the kit's main DRC rules.
+include = "signoff/mikulov_ssc_block.toml"
 
-[vars]
-variant = "base"
-
-[files]
-synth = "build/synth/mikulov_ssc.v"
-def = "build/flow/results/ihp-sg13g2/mikulov_ssc/$variant/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/mikulov_ssc/$variant/6_final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-# Memories
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Scan is stitched by the layout flow
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
-
-# Cells and inputs the structure check would otherwise question
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from reg_clk flops to core_clk flops, transparent while reg_clk is low"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "byte addresses of word registers; the low two bits are ignored"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "no register has a writable bit above 27"
-
-# Reset synchronizers take the raw resets on their first stage
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func", "mbist"]
-reason = "asynchronous reset ports, synchronized in assertion and release by reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers so the tester drives the resets directly"
-
-# The kit's extra rules run on one core and take over an hour on a die of
-# this size; a release run of over 10,000 cells leaves them out as well.
+# Left out here: the kit's extra DRC rules, its maximal rule set beyond the
+# main deck (the latch-up rules LU.*, the well rules NW.* and the other rules
+# that only that set holds). On a die of this size they take over an hour,
+# and a release run of over 10,000 cells leaves them out as well. mikulov_ssc_fulldeck.toml runs them; the
+# runs of it on the released layout are named in runs/runs.csv.
+# The density rules are a chip-level check after the chip's fill (integration
+# notes) and are not run at block level.
 [decks]
 extra_rules = false
