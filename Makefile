@@ -136,10 +136,13 @@ include scripts/layout_checks.mk
 # Sign-off from a clean checkout: the layout to its GDS and hand-off views,
 # the whole sign-off run with its figures in runs/signoff.csv, and the
 # project's own checks of the targets that the sign-off command does not
-# measure, with the routed netlist proved equal to the RTL. Every part runs,
+# measure, with the routed netlist proved equal to the RTL, and the worst path
+# of each path class. Every part runs,
 # and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_THREADS := 8
+
+include flow/margins.mk
 
 .PHONY: signoff
 signoff:
@@ -147,7 +150,7 @@ signoff:
 	$(MAKE) pnr-final handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k xcheck scanshift layout-checks bist-ir equiv NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) -k xcheck scanshift layout-checks bist-ir equiv margins NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 # Continuous integration: model tests, lint, the sign-off command's function
