@@ -12,6 +12,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 009-routed-layout,2026-12-22,2ca0f89,route,0.000,0.00,0.038,0,0,1939077,45115,supply tap pads 12 um (20 um shorted VDD to VSS); sign-off layout checks 8 of 8 pass with setup 0.073 and hold 0.051 ns; skew 0.42 ns (0.58 with derates)
 010-freeze-layout,2026-12-22,52e7ee1,signoff,0.000,0.00,0.050,0,0,1942575,44880,RTL-freeze outline 2352.96 x 1568.70 um; whole sign-off SIGNOFF PASS in all four modes (setup 0.719 ns capture slow; hold 0.050 ns fast); 1295 hold buffers; skew 0.42 ns (0.58 with derates)
 011-release,2026-12-22,4d10a50,signoff,0.000,0.00,0.050,0,0,1942575,44880,make signoff from a clean clone: trunk wires at the rule's width; SIGNOFF PASS in all four modes; own checks pass (EM worst 33.3% / 37.2% in BIST; drop 0.51%; trunk 0.40 um on 83 segments; 8 chains shift); routed netlist equivalent
+012-release-bars,2026-12-22,4d10a50,signoff,0.000,0.00,0.050,0,0,1942575,44880,signoff --release: SIGNOFF PASS (30 checks; die 3691088 um2 against the 3691089 goal); whole DRC deck with the extra rules: 862 rules and 0 markers in 26 min
 013-hold13,2026-12-22,d536165,route,0.000,0.00,0.061,1,-,1950228,-,hold repair margin 0.13: 866 more hold buffers; worst hold moves to scan_in[1]; skew 0.563 with derates; flow's own timing; not adopted
 013-lead20,2026-12-22,d536165,route,0.000,0.00,0.039,1,-,1937866,-,macro lead 0.20 ns: skew 0.473 with derates but hold at the SRAM data inputs 0.039; flow's own timing; not adopted
 013-both,2026-12-22,d536165,route,0.000,0.00,0.047,1,-,1945744,-,hold margin 0.13 and macro lead 0.20: skew 0.472 with derates and hold 0.047; flow's own timing; not adopted
