@@ -144,6 +144,13 @@ block's grid is laid out to be fed at all five taps of each rail, so the chip
 grid must connect all ten pads (five per rail) on TopMetal2 from outside the
 outline.
 
+The block's TopMetal2 mesh covers the core, with straps from x 38.58 to
+2,311.08 um and from y 27.18 to 1,518.18 um. Between the core and the die edge
+the block has nothing on TopMetal2 but the ten tap pads, and each pad reaches
+the die edge. The abstract blocks TopMetal2 over the whole outline, so the
+chip grid may use TopMetal2 only outside the outline, and it reaches each pad
+across the die edge.
+
 The block's own limit is a drop of 2% of the supply per rail at 1.25 times its
 peak power, which is 1.6% at the sustained workload's power, judged at the
 slow corner (*Mikulov-SSC specification*, *Power grid*). The chip grid's drop
@@ -442,42 +449,225 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed layout into ``build/handoff``.
-Run ``make synth`` first if the netlist is not there. The target redoes every
-layout stage whose inputs or settings have changed, and then writes the views,
-each timing model in a session of its own.
+It runs from a clean checkout. Synthesis runs first when its netlist is
+missing or its inputs have changed, then every layout stage whose inputs or
+settings have changed, then the power and drop runs of both workloads with
+their current checks, and last the views. Each view is redone only when its
+own inputs change, so on an up-to-date build the target does nothing.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+     - Use
+   * - ``mikulov_ssc.gds``
      - the final layout with the kit's cell and SRAM layouts merged in
-   * - LEF
+     - the chip's GDS merge
+   * - ``mikulov_ssc.lef``
      - abstract of class BLOCK, 2,352.96 x 1,568.70 um, with the signal pins,
-       the supply taps and an obstruction over the whole outline on Metal1
-       to TopMetal2
-   * - Verilog netlist
-     - the flat, scan-stitched netlist of the layout, without fill and
-       supply connections
-   * - Constraints (SDC)
-     - the layout's constraints, with both clocks at speed, the port budgets
-       tied to their reference registers, the reset bounds, and ``test_mode``,
-       ``scan_en`` and ``bist_en`` left free
-   * - Parasitics (SPEF), slow, typ and fast
+       the supply taps as pins on TopMetal2 and an obstruction over the whole
+       outline on Metal1 to TopMetal2
+     - placing the block and routing the top
+   * - ``mikulov_ssc.v``
+     - the flat, scan-stitched netlist of the layout, without fill and supply
+       connections
+     - top-level simulation, equivalence, scan patterns, flat timing
+   * - ``mikulov_ssc_func.sdc``, ``mikulov_ssc_shift.sdc``,
+       ``mikulov_ssc_capture.sdc``, ``mikulov_ssc_mbist.sdc``
+     - the constraints of each mode of *Modes*
+     - flat timing of the block in each mode
+   * - ``mikulov_ssc_slow.lib``, ``mikulov_ssc_typ.lib``,
+       ``mikulov_ssc_fast.lib``
+     - timing models of the func mode, libraries ``mikulov_ssc_slow``,
+       ``mikulov_ssc_typ`` and ``mikulov_ssc_fast``, at 1.08 V and 125 C,
+       1.20 V and 25 C, and 1.32 V and -40 C
+     - top-level timing in func mode
+   * - ``mikulov_ssc_slow.spef``, ``mikulov_ssc_typ.spef``,
+       ``mikulov_ssc_fast.spef``
      - the extraction of the final layout, with its capacitance times 1.12 at
        the slow corner and 0.88 at the fast corner
-   * - Liberty, libraries ``mikulov_ssc_slow``, ``mikulov_ssc_typ`` and
-       ``mikulov_ssc_fast``
-     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
-       -40 C, with the clock-tree-path arcs above
-   * - Pin list
-     - every pin shape with its edge, layer and centre in um, edge by edge
-       and in order along each edge
+     - flat timing, with the netlist
+   * - ``mikulov_ssc_pins.txt``
+     - every pin shape with its order along its edge
+     - the top's pin and channel planning
+   * - ``mikulov_ssc_power.txt``
+     - static drop and current density of the block's grid at both workloads,
+       against their limits
+     - the chip's supply budget
 
-The hand-off constraints time every port at speed and so cover the func,
-capture and mbist modes together. A top-level check of the shift mode uses the
-shift budgets and periods of *Port timing* and *Modes*. Note that the
-constraints still carry the block's own port environment (a ``sg13g2_buf_4``
-driving every input and 0.010 pF on every port) and its derates (0.95 early
-and 1.05 late), which the top replaces with its own.
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is written by the timer after it has read the final database
+with the slow and fast parasitics and then the mode's own file from
+``constraints/``. The port budgets are therefore tied to the reference
+registers of the built tree (*Port timing*), and each file holds plain
+commands only. The target fails if a file sources anything or names a path.
+The reference registers are the same in every mode, so the files differ only
+where the modes do: the case analysis of ``test_mode``, ``scan_en`` and
+``bist_en``, the periods, reset bounds and scan budgets of the shift mode, and
+the idle ports that each mode cuts.
+
+Note that the files still carry the block's own port environment (a
+``sg13g2_buf_4`` of the slow library driving every input and 0.010 pF on
+every port) and its derates (0.95 early and 1.05 late), which the top replaces
+with its own.
+
+Timing models
+~~~~~~~~~~~~~
+
+The three Liberty models represent the func mode alone. Each is written from
+``mikulov_ssc_func.sdc`` without its driving cells, which the model would
+otherwise count into every arc, and without its derates, which the top applies
+itself. Each is written in a timer session that holds only its own corner's
+libraries and parasitics. Every model has both clocks with their
+clock-tree-path arcs (*Clocks*), setup and hold arcs at the timed inputs,
+clock-to-output arcs at the outputs, and the capacitance of every pin.
+
+The models leave the test modes out:
+
+* ``test_mode``, ``scan_en`` and ``bist_en`` are held low, so these pins have
+  no arcs, and neither the scan paths nor the BIST entry are modelled.
+* ``scan_in`` has no arcs, because the func mode cuts it.
+* ``scan_out``, ``bist_done`` and ``bist_fail`` keep their clock-to-output
+  arcs, because the model leaves out exceptions that end at a pin. In func
+  mode they carry nothing that the top needs to time.
+* ``core_rst_n`` and ``reg_rst_n`` have a setup arc to their own clock alone,
+  the bound of *Port timing*. The direct clears of scan test mode are not
+  modelled.
+
+``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:28]`` have
+no arcs in any mode, since no register reads them. A top-level check of the
+shift, capture or mbist mode times the block flat, from the netlist, the
+parasitics and that mode's SDC.
+
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` also times each model against the routed layout at the same
+corner (``mikulov_ssc_model_vs_flat.txt``). The layout side is the final
+database with that corner's parasitics, and the model side a wrapper that
+holds the block as one cell of the model. Both get the same setting: both
+clocks at their pins with no source latency, the func mode's case analysis,
+zero input and output delays, no driving cell, 0.010 pF on every output, and
+no derates or uncertainty, so that each figure is the arc itself. Each figure
+is the worst over its group's ports, in ns from the rising clock edge at the
+block's clock pin. A negative setup time means that the input may settle
+after the edge.
+
+.. list-table:: Model against flat timing, layout / model / difference (ns), layout of run 011
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Figure
+     - Slow
+     - Typ
+     - Fast
+   * - ``smp_*``
+     - ``core_clk``
+     - setup
+     - -0.812 / -0.812 / +0.000
+     - -0.510 / -0.510 / +0.000
+     - -0.345 / -0.345 / +0.000
+   * - ``smp_*``
+     - ``core_clk``
+     - hold
+     - 1.434 / 1.434 / +0.000
+     - 0.873 / 0.873 / +0.000
+     - 0.569 / 0.569 / +0.000
+   * - ``sym_ready``
+     - ``core_clk``
+     - setup
+     - 0.252 / 0.252 / +0.000
+     - 0.131 / 0.131 / +0.000
+     - 0.043 / 0.043 / +0.000
+   * - ``sym_ready``
+     - ``core_clk``
+     - hold
+     - 0.965 / 0.965 / +0.000
+     - 0.612 / 0.612 / +0.000
+     - 0.427 / 0.427 / +0.000
+   * - ``sym_valid``, ``sym_data``, ``sym_index``
+     - ``core_clk``
+     - clock to output, max
+     - 2.683 / 2.683 / +0.000
+     - 1.661 / 1.661 / +0.000
+     - 1.096 / 1.096 / +0.000
+   * - ``sym_valid``, ``sym_data``, ``sym_index``
+     - ``core_clk``
+     - clock to output, min
+     - 2.299 / 2.299 / +0.000
+     - 1.438 / 1.438 / +0.000
+     - 0.964 / 0.964 / +0.000
+   * - ``bist_done``, ``bist_fail``
+     - ``core_clk``
+     - clock to output, max
+     - 2.940 / 2.940 / +0.000
+     - 1.794 / 1.794 / +0.000
+     - 1.160 / 1.160 / +0.000
+   * - ``bist_done``, ``bist_fail``
+     - ``core_clk``
+     - clock to output, min
+     - 2.860 / 2.860 / +0.000
+     - 1.740 / 1.740 / +0.000
+     - 1.134 / 1.134 / +0.000
+   * - ``s_axi_*`` inputs
+     - ``reg_clk``
+     - setup
+     - 2.149 / 2.153 / +0.004
+     - 1.280 / 1.283 / +0.003
+     - 0.815 / 0.818 / +0.003
+   * - ``s_axi_*`` inputs
+     - ``reg_clk``
+     - hold
+     - -0.009 / -0.009 / +0.000
+     - -0.005 / -0.005 / +0.000
+     - 0.002 / 0.002 / +0.000
+   * - ``s_axi_*`` outputs
+     - ``reg_clk``
+     - clock to output, max
+     - 1.077 / 1.077 / +0.000
+     - 0.664 / 0.664 / +0.000
+     - 0.434 / 0.435 / +0.001
+   * - ``s_axi_*`` outputs
+     - ``reg_clk``
+     - clock to output, min
+     - 0.922 / 0.922 / +0.000
+     - 0.575 / 0.575 / +0.000
+     - 0.384 / 0.384 / +0.000
+
+The models agree with the layout to 0.004 ns at every corner, and the only
+difference is in the AXI inputs' setup. The figures hold at one point of the
+tables, zero slew at the inputs and 0.010 pF at the outputs. The model's
+tables carry the arcs over the slews and loads that the top gives.
+
+Pin order
+~~~~~~~~~
+
+``mikulov_ssc_pins.txt`` is a plain table with one row for every pin shape:
+port, edge, order along the edge, layer and centre in um. The order counts
+every pin shape on the edge, the supply taps included, from 1 at the edge's
+start. The west and east edges are counted from south to north, and the north
+and south edges from west to east. For example, ``smp_q[0]`` is pin 1 of the
+west edge, at y 318.78 um.
+
+Supply report
+~~~~~~~~~~~~~
+
+``mikulov_ssc_power.txt`` gives, for the sustained workload and for the
+memory BIST run at the slow corner, the power, the static drop of each rail as
+measured and at 1.25 times the power, and the worst current density of every
+layer and via class of each rail as a share of the LEF limit at 1.25 times
+the current. The drop is judged against 2% of the supply at 1.25 times the
+power and the current density against 60% of the LEF limit (*Mikulov-SSC
+specification*, *Power grid*). The grid is resistive, so the static drop
+scales linearly with the current, and the drop at 1.25 times the power is the
+measured drop times 1.25.
+
+``scripts/power_report.py`` writes the report from the sign-off command's
+power and ir runs of the two workloads and from the current density logs of
+``make layout-checks`` and ``make bist-ir``. It writes no report, and
+``make handoff`` fails, when an input is missing, a figure cannot be read or a
+figure is over its limit.

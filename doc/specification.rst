@@ -736,8 +736,9 @@ straps that feed the central band are widened, because the combiner and the
 macros draw the most current and lie farthest from the taps.
 
 The drop limit is 2% of the supply per rail at 1.25 times the peak power,
-which is 1.6% at the sustained workload's own power. The current limit is 60%
-of the technology LEF's DC current density at 1.25 times peak, so every
+which is 1.6% at the sustained workload's own power. The receiver runs
+continuously for 15 years at 105 C junction, so the current limit is derated
+to 60% of the technology LEF's DC current density at 1.25 times peak, and every
 segment and via carries at most 48% of its LEF limit at the workload's power.
 Both are judged at the slow corner.
 

@@ -67,6 +67,13 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST) $(FLOW_SDC)
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth
 
+# The default netlist comes from the synthesis rule of the Makefile, which
+# runs when the netlist is missing or the hash of its inputs has changed. The
+# rule names the file by its relative path, hence the second name here.
+ifeq ($(abspath $(FLOW_NETLIST)),$(abspath $(SYNTH_NETLIST)))
+$(FLOW_NETLIST) $(FLOW_SDC): $(SYNTH_NETLIST) ;
+endif
+
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_SCRIPTS)
 	$(FLOW_MAKE) do-floorplan
 
@@ -129,19 +136,22 @@ $(FLOW_REPORTS)/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	  RUN_LOG_NAME_STEM=6_picture
 	convert $@ -colors 64 $@
 
-# Hand-off: GDS, abstract, netlist, constraints, pin order, and a timing model
-# and parasitics for each corner, each model written in a session of its own
+# Hand-off: GDS, netlist, abstract and pin order, the constraints of each
+# mode, a functional timing model and parasitics for each corner, and the
+# supply report (its rule is in scripts/layout_checks.mk)
 HANDOFF_DIR = $(FLOW_ROOT)/build/handoff
 HANDOFF = $(HANDOFF_DIR)/mikulov_ssc
-HANDOFF_COPIES = $(addprefix $(HANDOFF).,gds v sdc)
+HANDOFF_MODES = func shift capture mbist
+HANDOFF_COPIES = $(addprefix $(HANDOFF).,gds v)
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)_$(mode).sdc)
 HANDOFF_SPEF = $(foreach corner,$(FLOW_CORNERS),$(HANDOFF)_$(corner).spef)
+HANDOFF_LIB = $(foreach corner,$(FLOW_CORNERS),$(HANDOFF)_$(corner).lib)
 
-handoff: $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF).lef $(HANDOFF)_pins.txt \
-  $(foreach corner,$(FLOW_CORNERS),$(HANDOFF)_$(corner).lib)
+handoff: $(HANDOFF_COPIES) $(HANDOFF).lef $(HANDOFF)_pins.txt $(HANDOFF_SDC) $(HANDOFF_LIB) $(HANDOFF_SPEF) \
+  $(HANDOFF)_power.txt handoff-compare
 
 $(HANDOFF).gds: $(FLOW_RESULTS)/6_final.gds
 $(HANDOFF).v: $(FLOW_RESULTS)/6_final.v
-$(HANDOFF).sdc: $(FLOW_RESULTS)/6_final.sdc
 $(HANDOFF_COPIES):
 	mkdir -p $(@D)
 	cp $< $@
@@ -155,13 +165,28 @@ $(HANDOFF).lef $(HANDOFF)_pins.txt &: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/vi
 	VIEW_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/views_layout.tcl \
 	  RUN_LOG_NAME_STEM=7_views_layout
 
-$(FLOW_RESULTS)/6_final_views.sdc: $(FLOW_RESULTS)/6_final.sdc
-	grep -v '^set_driving_cell' $< > $@
+# Constraints of each mode, read from the repository root at the flow's
+# corners and written out by the timer. A file that sources anything or names
+# a path would tie the view to this machine, and fails.
+HANDOFF_SDC_PARTS = $(addprefix $(FLOW_ROOT)/constraints/,clocks.sdc ports.sdc resets.sdc)
+handoff_portable = ! grep -nE '^[[:space:]]*source[[:space:]]|(^|[[:space:]{"[])(~|\.{1,2})?/|\.(sdc|tcl)([[:space:]]|$$)' $(1)
 
-$(HANDOFF)_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_views.sdc $(FLOW_RESULTS)/6_final_%.spef \
-  $(FLOW_DIR)/views_timing.tcl
+$(HANDOFF_SDC): $(HANDOFF)_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(HANDOFF_SDC_PARTS) $(FLOW_RESULTS)/6_final.odb \
+  $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef $(FLOW_DIR)/views_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)
-	VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(FLOW_RESULTS)/6_final_views.sdc $(FLOW_MAKE) run CORNERS=$* \
+	VIEW_MODE=$* VIEW_SDC=$@ $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/views_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_$*
+	$(call handoff_portable,$@)
+
+# Timing models of the functional mode, one corner to a session. The model
+# would count a driving cell into every arc, and derates into its checks but
+# not its clock arcs, and the top applies its own, so both are left out.
+$(FLOW_RESULTS)/6_final_model.sdc: $(HANDOFF)_func.sdc $(FLOW_DIR)/flow.mk
+	grep -v -E '^set_(driving_cell|timing_derate)' $< > $@
+
+$(HANDOFF_LIB): $(HANDOFF)_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_model.sdc \
+  $(FLOW_RESULTS)/6_final_%.spef $(FLOW_DIR)/views_timing.tcl
+	mkdir -p $(HANDOFF_DIR)
+	VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(FLOW_RESULTS)/6_final_model.sdc $(FLOW_MAKE) run CORNERS=$* \
 	  RUN_SCRIPT=$(FLOW_DIR)/views_timing.tcl RUN_LOG_NAME_STEM=7_views_$*
 
 # Timing, congestion and the DEF of the placed design
@@ -198,3 +223,5 @@ $(FLOW_REPORTS)/gate.passed: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/place_gate.
 	rm -f $@
 	FLOW_GATE_SDC=$(abspath $(FLOW_SDC)) $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/place_gate.tcl RUN_LOG_NAME_STEM=3_gate
 	touch $@
+
+include $(FLOW_DIR)/views_check.mk

@@ -1,6 +1,5 @@
-# Hand-off: timing model of the final layout at the one corner loaded, from
-# the constraints without driving cells, which the model would count into
-# every arc
+# Hand-off: timing model of the final layout in the functional mode, at the one
+# corner loaded, from the hand-off func SDC without driving cells and derates
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb

@@ -27,7 +27,8 @@ $(LAYOUT_DIR)/grid_shapes.txt: $(LAYOUT_DIR)/shapes.inputs
 LAYOUT_IR_CONFIG_func := signoff/mikulov_ssc.toml
 LAYOUT_IR_CONFIG_bist := signoff/mikulov_ssc_bist.toml
 LAYOUT_IR_INPUTS = $(LAYOUT_DEF) $(FLOW_RESULTS)/6_final.v design.json $(RTL) $(BENCH_FILES) \
-  signoff/mikulov_ssc.toml signoff/mikulov_ssc.limits.toml $(sort $(wildcard constraints/*.sdc))
+  signoff/mikulov_ssc.toml signoff/mikulov_ssc_block.toml signoff/mikulov_ssc.limits.toml \
+  $(sort $(wildcard constraints/*.sdc))
 
 $(LAYOUT_DIR)/ir_%.inputs: FORCE
 	@$(call stamp,$(LAYOUT_IR_INPUTS) $(LAYOUT_IR_CONFIG_$*),)
@@ -66,3 +67,12 @@ $(LAYOUT_DIR)/floorplan.passed: $(LAYOUT_DIR)/floorplan.inputs
 	rm -f $@
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DEF) --config flow/config.mk | tee $(LAYOUT_DIR)/floorplan.log
 	touch $@
+
+# Supply report of the hand-off: drop and current density of both workloads
+# against their limits, from the runs and logs above
+$(HANDOFF)_power.txt: $(foreach workload,func bist,$(LAYOUT_DIR)/em_$(workload).passed \
+  $(BUILD)/signoff/$(workload)_ir/report.json) scripts/power_report.py scripts/emcheck.py signoff/mikulov_ssc.limits.toml
+	mkdir -p $(@D)
+	$(PYTHON) scripts/power_report.py --limits signoff/mikulov_ssc.limits.toml \
+	  --func $(BUILD)/signoff/func_ir/report.json $(LAYOUT_DIR)/em_func.log \
+	  --bist $(BUILD)/signoff/bist_ir/report.json $(LAYOUT_DIR)/em_bist.log --out $@
