@@ -153,9 +153,34 @@ across the die edge.
 
 The block's own limit is a drop of 2% of the supply per rail at 1.25 times its
 peak power, which is 1.6% at the sustained workload's power, judged at the
-slow corner (*Mikulov-SSC specification*, *Power grid*). The chip grid's drop
-up to the taps comes on top of that. The specification gives no share of a
-chip-level budget.
+slow corner with the taps held at the supply (*Mikulov-SSC specification*,
+*Power grid*). The block takes far less than that. The memory BIST draws more
+than the sustained workload, so it sets the peak:
+
+.. list-table:: Block power and static drop, slow corner, layout of run 011
+   :header-rows: 1
+
+   * - Workload
+     - Power (mW)
+     - VDD drop (%)
+     - VSS drop (%)
+     - Worst rail at 1.25 times (%)
+   * - sustained workload
+     - 60.8
+     - 0.415
+     - 0.505
+     - 0.63
+   * - memory BIST
+     - 67.3
+     - 0.448
+     - 0.546
+     - 0.68
+
+At 1.25 times the peak the block takes 0.68% of the supply inside its outline
+(7.4 mV of 1.08 V at the slow corner). If the chip holds each rail to 2% from
+its pads to every cell, the chip grid may drop up to 1.32% (14.3 mV) from its
+pads to the block's taps, with the block drawing 1.25 times 62 mA. The
+block's figures assume ideal taps, so the two drops add.
 
 Clocks
 ------
@@ -213,6 +238,33 @@ the pin (0 ns), rising:
 The delays grow with the slew at the pin, by about 0.15 ns at the slow corner
 for a slew of 0.33 ns. The pins load the top's tree with 0.020 pF
 (``core_clk``) and 0.015 pF (``reg_clk``) at the slow corner.
+
+Inside the block the trees were timed flat with the routed parasitics. The
+SRAMs' clock pins lead the registers on purpose (about 0.29 ns at the slow
+corner), which gives their read paths room, and the skew below includes that
+lead. The block's own limits are 3.0 ns of insertion delay and 0.6 ns of skew.
+
+.. list-table:: Clock trees, layout of run 011 (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``core_clk`` insertion delay, SRAMs and registers
+     - 1.652 to 2.070
+     - 0.702 to 0.846
+   * - ``core_clk`` skew over all sinks
+     - 0.417
+     - 0.145
+   * - ``core_clk`` skew with derates (0.95 early, 1.05 late)
+     - 0.575
+     - 0.212
+   * - ``reg_clk`` insertion delay
+     - 0.480 to 0.483
+     - 0.202 to 0.203
+   * - ``reg_clk`` skew with derates
+     - 0.048
+     - 0.021
 
 The top's tree must allow for two things:
 
@@ -292,6 +344,62 @@ bounded to one ``core_clk`` period (7.142 ns) from the pin, and ``reg_rst_n``
 likewise to one ``reg_clk`` period (14.284 ns). Neither has a hold check.
 ``test_mode`` is static and has no budget.
 
+With the outside taking its whole budget, the block leaves the margins below.
+Setup is at the slow corner and hold at the fast corner, each in the mode that
+times the ports, from the worst port of the group.
+
+.. list-table:: Margin at each budget, layout of run 011 (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Setup slack
+     - Hold slack
+   * - ``smp_*``
+     - func
+     - 2.451
+     - 0.090
+   * - ``sym_ready``
+     - func
+     - 1.023
+     - 0.146
+   * - ``sym_valid``, ``sym_data``, ``sym_index``
+     - func
+     - 2.243
+     - 0.147
+   * - ``s_axi_*`` inputs
+     - func
+     - 5.649
+     - 0.108
+   * - ``s_axi_*`` outputs
+     - func
+     - 7.626
+     - 0.143
+   * - ``bist_en``
+     - mbist
+     - 2.150
+     - 0.190
+   * - ``bist_done``, ``bist_fail``
+     - mbist
+     - 2.127
+     - 0.258
+   * - ``scan_en``, ``scan_in``
+     - shift
+     - 38.649
+     - 0.054
+   * - ``scan_out``
+     - shift
+     - 38.187
+     - 0.125
+   * - ``core_rst_n``, ``reg_rst_n``
+     - func, capture
+     - 5.943 (func), 0.732 (capture, direct clears)
+     - none (no hold check)
+
+These come from the project's own timing of each path class (``make
+margins``), which reads the sign-off run's parasitics. Its figures agree with
+the sign-off reports to within 0.013 ns.
+
 Resets
 ------
 
@@ -304,6 +412,12 @@ is low, at power-up too. Each reset must stay low for at least four cycles of
 its domain's clock (28.6 ns for ``core_rst_n``, 57.1 ns for ``reg_rst_n``).
 With ``test_mode`` high the synchronizers are bypassed and each pin clears its
 domain directly.
+
+At power-up the two resets may be released in either order, and together is
+the usual choice. While the core domain is still in reset, the AXI slave keeps
+AWREADY, WREADY and ARREADY low, so a host access made early simply waits.
+While the register domain is still in reset, the core comes up with RUN at 0
+and takes no samples.
 
 The two resets may be used apart. A reset of the core domain alone returns the
 configuration to its reset values, clears the contexts and counters, empties
@@ -396,7 +510,8 @@ speed and both resets released:
 
 1. Raise ``bist_en``. Memory accesses stop at the ``core_clk`` edge that
    registers it, and ``sym_valid`` falls at the next edge.
-2. Wait for ``bist_done``, about 10,300 ``core_clk`` cycles (74 us).
+2. Wait for ``bist_done``, which rises 10,247 ``core_clk`` cycles (73.2 us)
+   after ``bist_en`` (testbench run ``bist``).
 3. Read ``bist_fail``, which is valid while ``bist_done`` is high. For the
    failing macro, read BIST_STATUS (0x0F0). Bits [25:16] are the per-macro
    fail bits, FIFO 0 to 7 and then output macros 0 and 1.
@@ -444,6 +559,33 @@ Offsets and frequency words may also be written while the array runs, with the
 effects given in *Mikulov-SSC interface*, *Where requests meet*. A clean
 restart writes RUN to 0, programs, and sets RUN again. Note that RUN falling
 empties the FIFOs and the output buffer.
+
+Not checked at block level
+--------------------------
+
+The following were not checked on the block, and fall to the chip:
+
+* Density. The kit's density rules judge metal and active coverage over
+  windows that the chip's own fill decides, so they are a chip-level check
+  after the chip's fill. The block has filler cells in its rows but no metal
+  fill.
+* The SRAMs' insides. The ten RM_IHPSG13_2P_256x32_c2_bm_bist macros are the
+  kit's cells, so DRC and LVS treat them as black boxes whose pins, spacing
+  and shorts to their metal are checked. Their timing is the kit's Liberty
+  views, and their function in simulation is the kit's model.
+* Antennas across the block's edge. The abstract has no antenna values on its
+  pins, so the chip's router must protect the wires that it brings to the
+  block's inputs. Inside, each input that the block reads drives one or two
+  small cells near its pin (a buffer, an inverter or a hold delay cell, some
+  with an antenna diode beside them). The eight AXI bits that no register
+  reads (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and
+  ``s_axi_wdata[31:28]``) drive nothing.
+* Everything under chip-level conditions: the top's clock skew between the
+  two clock pins, its input slews and loads, and the drop of the chip grid up
+  to the taps (*Supply*).
+
+The kit's whole DRC deck, main and extra rules, was run on the layout and
+found no marker (run 012), and the routine sign-off runs its main deck.
 
 Hand-off views
 --------------
