@@ -181,14 +181,18 @@ through them. Its findings, each settled in the specification:
        stops for good.
      - The alignment acts only when every active FIFO is settled (head valid,
        or empty with no write pending).
-     - ``stall`` and ``lag``.
+     - ``stall`` and ``lag``, whose second set (``ahead``) keeps one antenna
+       254 symbols ahead, its words arriving between two others' words of the
+       index k; the testbench's stream property and word count (every word of
+       the model's files in a result or counted late or lost) judge it.
    * - SR-2
      - high
      - An antenna that lags by more than a FIFO's capacity keeps k moving at
        its own rate under discards, and nothing is ever output.
      - Under pressure an empty FIFO counts as past k, so the others combine
        without it; its late words are dropped and counted in LATE_COUNT.
-     - ``lag``: a lag of about 256 symbols.
+     - ``lag``: a lag of about 256 symbols, and the word count against
+       LATE_COUNT.
    * - SR-3
      - high
      - With every antenna dropped for 20 ms, k stands still while the indices

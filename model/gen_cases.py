@@ -522,6 +522,73 @@ def generate_lag():
     write_set(case, config, front, words, signals, data, midrun=midrun, notes=notes)
 
 
+# ahead set: one antenna's INDEX_OFFSET raised mid-run so that it runs AHEAD_LEAD symbols ahead of
+# the others, and restored later. Its peers take its delay and rate. The first peer's early boundary
+# puts its dumps a round ahead, five cycles before the second peer's, and the ahead antenna's new
+# word arrives between the two.
+AHEAD_ANTENNA = 0
+AHEAD_PEERS = (6, 3, 7)
+AHEAD_BOUNDARIES = (0.5, 0.7, 0.55, 0.5, 0.75, 0.25, -1.1, 0.5)
+AHEAD_LEAD = 254
+AHEAD_RAISE_SYMBOL = 150
+AHEAD_LOWER_SYMBOL = 620
+
+
+def ahead_simulation():
+    """Case, INDEX_OFFSET writes and model run of the ahead set."""
+    case = workload_set()
+    case.name = "ahead"
+    for peer in AHEAD_PEERS:
+        case.delays[peer] = case.delays[AHEAD_ANTENNA]
+        case.rate_offsets[peer] = case.rate_offsets[AHEAD_ANTENNA]
+    case.boundaries = list(AHEAD_BOUNDARIES)
+    case.offsets = [-d for d in case.delays]
+    case.timeout = 128
+    case.cycles = 60000
+    case.seed = 51
+    config, signals, data, words, front = simulate(case)
+    address = REG_INDEX_OFFSET + 4 * AHEAD_ANTENNA
+    offset = case.offsets[AHEAD_ANTENNA]
+    writes = [(midrun_cycle(front, AHEAD_ANTENNA, 64 * AHEAD_RAISE_SYMBOL), address, (offset + AHEAD_LEAD) & 0xFFFF),
+              (midrun_cycle(front, AHEAD_ANTENNA, 64 * AHEAD_LOWER_SYMBOL), address, offset & 0xFFFF)]
+
+    # the writes may land anywhere in the bench's latency window
+    results = []
+    for landing in (0, 20):
+        probe = simulate(case, midrun=[(cycle + landing, where, value) for cycle, where, value in writes])
+        results.append([d["word"] for d in probe[4].dumps])
+    if results[0] != results[1]:
+        raise ValueError("midrun writes are not clear of the antenna's dumps")
+    return case, writes, simulate(case, midrun=[(cycle + 10, where, value) for cycle, where, value in writes])
+
+
+def generate_ahead():
+    case, writes, (config, signals, data, words, front) = ahead_simulation()
+    ahead = AHEAD_ANTENNA
+    first, second = AHEAD_PEERS[:2]
+    peers = ", ".join(str(peer) for peer in AHEAD_PEERS[:-1]) + f" and {AHEAD_PEERS[-1]}"
+    case.purpose = (
+        f"Workload signals, except that antennas {peers} take antenna {ahead}'s delay and rate, and "
+        f"antenna {first}'s symbol boundary lies {-AHEAD_BOUNDARIES[first]} samples before the first "
+        f"sample. Antenna {first} then dumps most symbols one round of eight cycles before the others, "
+        f"five cycles before antenna {second}, with antenna {ahead} in between. Every offset matches its "
+        f"delay until midrun.memh raises antenna {ahead}'s INDEX_OFFSET by {AHEAD_LEAD}, and from then on "
+        f"that antenna delivers every index {AHEAD_LEAD} symbols before the others. Its FIFO fills while "
+        f"k catches up with its new indices. From then on it holds about {AHEAD_LEAD} words, and each new "
+        f"word of it brings the array under pressure after antenna {first} has delivered index k and "
+        f"before antenna {second} does. Whether the peers' words join k, or arrive behind it and are "
+        "dropped (LATE_COUNT), depends on the back end's timing within a few cycles, and so does the "
+        "part of the antennas with longer delays. A second write restores the offset. The antenna's "
+        "FIFO then drains as k reaches its words, its new words repeat indices that it has already "
+        f"written and are dropped for {AHEAD_LEAD} symbols, and it joins the others again. The array is "
+        "out of pressure, and LATE_COUNT stands still, well before the stimulus ends. TIMEOUT is 128, "
+        "and every antenna drops about 1,000 cycles after the stimulus ends.")
+    notes = [f"midrun.memh writes, as (stimulus word, address, value): "
+             + "; ".join(f"({c}, 0x{a:03X}, 0x{d:04X})" for c, a, d in writes)
+             + "; the model gives the same dumps for writes landing anywhere up to 20 cycles later."]
+    write_set(case, config, front, words, signals, data, midrun=writes, notes=notes)
+
+
 def generate_timeout():
     case = workload_set()
     case.name = "timeout"
@@ -874,6 +941,7 @@ GENERATORS = {
     "workload": generate_workload,
     "tags": generate_tags,
     "lag": generate_lag,
+    "ahead": generate_ahead,
     "timeout": generate_timeout,
     "grid": generate_grid,
     "short": generate_short,

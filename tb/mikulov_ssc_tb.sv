@@ -247,6 +247,7 @@ module mikulov_ssc_tb;
   // FIFO words of every antenna, by (antenna, index); the first word of an index wins
   logic [31:0] fifo_word[int];
   int fifo_last_index[ANTENNAS];
+  word_queue_t fifo_list[ANTENNAS];
 
   // Configuration as programmed
   logic [31:0] config_value[int];
@@ -257,8 +258,9 @@ module mikulov_ssc_tb;
     return (antenna << 16) | (index & 32'hFFFF);
   endfunction
 
-  task automatic load_case(string name, bit with_fifos);
+  task automatic load_case(string name);
     logic [31:0] address;
+    bit have_end;
     case_dir = {"tests/cases/", name};
     config_words = read_words({case_dir, "/config.memh"}, 1);
     stimulus = read_words({case_dir, "/stimulus.memh"}, 1);
@@ -283,30 +285,49 @@ module mikulov_ssc_tb;
     ant_enable = config_value.exists(int'(REG_CONTROL)) ? config_value[int'(REG_CONTROL)][15:8] : 8'hFF;
 
     fifo_word.delete();
-    if (with_fifos) begin
-      for (int a = 0; a < ANTENNAS; a++) begin
-        word_queue_t words;
-        words = read_words($sformatf("%s/fifo_%0d.memh", case_dir, a), 1);
-        fifo_last_index[a] = -1;
-        foreach (words[n]) begin
-          int key;
-          key = fifo_key(a, int'(words[n][25:10]));
-          if (!fifo_word.exists(key))
-            fifo_word[key] = words[n];
-          fifo_last_index[a] = int'(words[n][25:10]);
-        end
-        if (words.size() == 0)
-          fail($sformatf("no FIFO words for antenna %0d", a));
+    for (int a = 0; a < ANTENNAS; a++) begin
+      fifo_list[a] = read_words($sformatf("%s/fifo_%0d.memh", case_dir, a), 1);
+      fifo_last_index[a] = -1;
+      foreach (fifo_list[a][n]) begin
+        int key;
+        key = fifo_key(a, int'(fifo_list[a][n][25:10]));
+        if (!fifo_word.exists(key))
+          fifo_word[key] = fifo_list[a][n];
+        fifo_last_index[a] = int'(fifo_list[a][n][25:10]);
       end
+      if (fifo_list[a].size() == 0)
+        fail($sformatf("no FIFO words for antenna %0d", a));
     end
+    property_on = 1;
+    have_end = 0;
+    for (int a = 0; a < ANTENNAS; a++)
+      if (ant_enable[a] && (!have_end || index_after(files_end, 16'(fifo_last_index[a])))) begin
+        files_end = 16'(fifo_last_index[a]);
+        have_end = 1;
+      end
+    account_words_on = 0;
+    list_tail_contiguous = 1;
     $display("case %s: %0d stimulus words, %0d expected symbols, COMB_SHIFT %0d, ANT_ENABLE %02h",
              name, stimulus.size(), expected_count, comb_shift, ant_enable);
   endtask
 
+  // Rounding by COMB_SHIFT and saturation of a weighted sum, as the combiner does them
+  function automatic logic [15:0] combined_value(longint sum);
+    longint rounded;
+    if (comb_shift == 0)
+      rounded = sum;
+    else
+      rounded = (sum + (longint'(1) << (comb_shift - 1))) >>> comb_shift;
+    if (rounded > 32767)
+      rounded = 32767;
+    if (rounded < -32768)
+      rounded = -32768;
+    return 16'(rounded);
+  endfunction
+
   // Weighted sum of the given antennas' words for one index
   function automatic bit combine(input int mask, input int index, output logic [15:0] result);
     longint sum;
-    longint rounded;
     sum = 0;
     for (int a = 0; a < ANTENNAS; a++) begin
       if (mask[a]) begin
@@ -319,15 +340,7 @@ module mikulov_ssc_tb;
         sum += longint'(word[31:26]) * longint'($signed(word[9:0]));
       end
     end
-    if (comb_shift == 0)
-      rounded = sum;
-    else
-      rounded = (sum + (longint'(1) << (comb_shift - 1))) >>> comb_shift;
-    if (rounded > 32767)
-      rounded = 32767;
-    if (rounded < -32768)
-      rounded = -32768;
-    result = 16'(rounded);
+    result = combined_value(sum);
     return 1;
   endfunction
 
@@ -358,6 +371,7 @@ module mikulov_ssc_tb;
   typedef enum int {CHECK_NONE, CHECK_EXACT, CHECK_SUBSET, CHECK_ZERO} check_mode_t;
 
   check_mode_t check_mode;
+  bit list_tail_contiguous;
   int expected_next;
   int jumps_allowed;
   int jump_count;
@@ -386,6 +400,7 @@ module mikulov_ssc_tb;
     outputs_phase = 0;
     have_last = 0;
     subset_skipped_total = 0;
+    property_restart();
   endfunction
 
   function automatic void check_exact(logic [15:0] index, logic [15:0] data);
@@ -393,7 +408,7 @@ module mikulov_ssc_tb;
     if (expected_next >= expected_count) begin
       // Past the model's list: only the order is known
       outputs_unchecked++;
-      if (have_last && index != last_index + 16'd1)
+      if (list_tail_contiguous && have_last && index != last_index + 16'd1)
         fail($sformatf("symbol index %04h after %04h beyond the expected stream", index, last_index));
       return;
     end
@@ -493,6 +508,146 @@ module mikulov_ssc_tb;
     end
   endfunction
 
+  // Stream property, whatever the back-end latency: every result is the weighted sum of some of
+  // the enabled antennas' own words for its index, and indices only increase. The words come from
+  // the fifo files. The specification fixes the front end to the cycle, so the model's dumps are
+  // exact, and only which of them meet under pressure is left to the RTL. Runs that count words
+  // also require every word of the files, up to the last index that every enabled antenna reaches
+  // in them (files_end), to be in a result or counted as late or lost.
+  bit property_on;
+  bit property_have_last;
+  logic [15:0] property_last;
+  logic [15:0] files_end;
+  int property_results;
+  int property_partial;
+  int property_ambiguous;
+  int property_skipped;
+  int property_words_most;
+  int property_words_least;
+  bit account_words_on;
+  bit late_sampled;
+  logic [31:0] late_after_stimulus;
+  longint late_read_cycle;
+
+  function automatic void property_restart();
+    property_have_last = 0;
+    property_results = 0;
+    property_partial = 0;
+    property_ambiguous = 0;
+    property_skipped = 0;
+    property_words_most = 0;
+    property_words_least = 0;
+  endfunction
+
+  function automatic void check_property(logic [15:0] index, logic [15:0] data);
+    longint product[ANTENNAS];
+    longint sums[256];
+    int available;
+    int most;
+    int least;
+    int low;
+    if (property_have_last) begin
+      if (!index_after(index, property_last))
+        fail($sformatf("symbol index %04h repeats or goes back after %04h", index, property_last));
+      else
+        property_skipped += int'(16'(index - property_last - 16'd1));
+    end
+    property_have_last = 1;
+    property_last = index;
+    if (!property_on || index_after(index, files_end))
+      return;
+
+    available = fifo_mask(index) & int'(ant_enable);
+    for (int a = 0; a < ANTENNAS; a++) begin
+      logic [31:0] word;
+      word = available[a] ? fifo_word[fifo_key(a, int'(index))] : 32'h0;
+      product[a] = longint'(word[31:26]) * longint'($signed(word[9:0]));
+    end
+
+    // Sums of every subset, each built from the one without its lowest antenna
+    most = 0;
+    least = ANTENNAS + 1;
+    sums[0] = 0;
+    for (int mask = 1; mask < 256; mask++) begin
+      if ((mask & ~available) != 0)
+        continue;
+      low = 0;
+      while (!mask[low])
+        low++;
+      sums[mask] = sums[mask & (mask - 1)] + product[low];
+      if (combined_value(sums[mask]) == data) begin
+        if ($countones(mask) > most)
+          most = $countones(mask);
+        if ($countones(mask) < least)
+          least = $countones(mask);
+      end
+    end
+    if (most == 0) begin
+      fail($sformatf("symbol %04h: data %04h is no weighted sum of the antennas' own words for it (antennas %02h hold one)",
+                     index, data, available));
+      return;
+    end
+    property_results++;
+    property_words_most += most;
+    property_words_least += least;
+    if (most != least)
+      property_ambiguous++;
+    if (most < $countones(available))
+      property_partial++;
+  endfunction
+
+  // LATE_COUNT just after the stimulus. The last words of the files leave S8 eight cycles after the
+  // last sample and meet the write filter a few cycles later. The dumps after the stimulus can have
+  // added one late word per antenna every 32 cycles at the most (four samples per symbol).
+  task automatic sample_late();
+    late_sampled = 0;
+    while (stimulus_end_cycle < 0 || cycle < stimulus_end_cycle + 16)
+      @(negedge core_clk);
+    read_value(REG_LATE, late_after_stimulus);
+    late_read_cycle = cycle;
+    late_sampled = 1;
+  endtask
+
+  // A word of the files up to their end that no result holds was dropped as late, or popped for a
+  // lost index (one word of each enabled antenna at most). Called once the stream has passed the
+  // files' end.
+  task automatic account_words();
+    logic [31:0] lost;
+    int enabled;
+    int delivered;
+    int missing_least;
+    int missing_most;
+    int allowance;
+    if (!late_sampled) begin
+      fail("LATE_COUNT was not read after the stimulus");
+      return;
+    end
+    if (!property_have_last || index_after(files_end, property_last))
+      fail($sformatf("the results stop at index %04h, short of %04h where the fifo files end", property_last,
+                     files_end));
+    read_value(REG_LOST, lost);
+    enabled = $countones(ant_enable);
+    delivered = 0;
+    for (int a = 0; a < ANTENNAS; a++)
+      if (ant_enable[a])
+        foreach (fifo_list[a][n])
+          if (!index_after(fifo_list[a][n][25:10], files_end))
+            delivered++;
+    missing_least = delivered - property_words_most;
+    missing_most = delivered - property_words_least;
+    allowance = enabled * (int'(late_read_cycle - stimulus_end_cycle) / 32 + 1);
+    $display("%s: %0d results up to index %04h (%0d without every word held, %0d ambiguous), %0d indices skipped",
+             test_name, property_results, files_end, property_partial, property_ambiguous, property_skipped);
+    $display("%s: %0d words up to there, %0d to %0d in no result; LATE_COUNT %0d after the stimulus, LOST_COUNT %0d",
+             test_name, delivered, missing_least, missing_most, late_after_stimulus, lost);
+    if (int'(late_after_stimulus) + enabled * int'(lost) < missing_least)
+      fail($sformatf("%0d words up to index %04h are in no result, but LATE_COUNT is %0d and LOST_COUNT %0d",
+                     missing_least, files_end, late_after_stimulus, lost));
+    if (int'(late_after_stimulus) > missing_most + allowance)
+      fail($sformatf("LATE_COUNT %0d after the stimulus, but only %0d words up to index %04h are in no result",
+                     late_after_stimulus, missing_most, files_end));
+  endtask
+
   function automatic void check_symbol(logic [15:0] index, logic [15:0] data);
     if (trace)
       $display("trace: cycle %0d symbol %04h data %04h", cycle, index, data);
@@ -520,6 +675,7 @@ module mikulov_ssc_tb;
           fail($sformatf("symbol index %04h does not follow %04h", index, last_index));
       end
     endcase
+    check_property(index, data);
     if (!have_last)
       first_index = index;
     have_last = 1;
@@ -1196,6 +1352,10 @@ module mikulov_ssc_tb;
     checker_restart(mode);
     sym_quiet = 0;
     start_stimulus();
+    if (account_words_on)
+      fork
+        sample_late();
+      join_none
   endtask
 
   // Status after the stimulus plus 2,000 idle cycles
@@ -1207,6 +1367,8 @@ module mikulov_ssc_tb;
     logic [11:0] address;
     while (stimulus_end_cycle < 0 || cycle < stimulus_end_cycle + 2000)
       @(negedge core_clk);
+    if (account_words_on)
+      account_words();
     final_cycle = stimulus_end_cycle + 2000;
     for (int n = 0; n + 1 < final_words.size(); n += 2) begin
       if (final_words[n] == 32'hFFFF_FFFF)
@@ -1249,7 +1411,8 @@ module mikulov_ssc_tb;
     realtime start_time;
     realtime end_time;
     real rate;
-    load_case("workload", 0);
+    load_case("workload");
+    account_words_on = 1;
     watchdog_cycles = longint'(stimulus.size()) + 15000;
     reset_both();
     program_config();
@@ -1286,7 +1449,8 @@ module mikulov_ssc_tb;
     int taken_before;
     longint stall_word;
     logic [31:0] lost;
-    load_case("workload", 0);
+    load_case("workload");
+    account_words_on = 1;
     watchdog_cycles = longint'(stimulus.size()) + 20000;
     symbols = stimulus.size() / 64;
     reset_both();
@@ -1457,7 +1621,7 @@ module mikulov_ssc_tb;
 
   // Memory BIST entered during traffic: once aborted, once to the end
   task automatic run_bist();
-    load_case("workload", 1);
+    load_case("workload");
     watchdog_cycles = 60000;
     reset_both();
     program_config();
@@ -1486,7 +1650,7 @@ module mikulov_ssc_tb;
     int taken_before;
     logic [31:0] index_before;
     logic [31:0] index_in_bist;
-    load_case("workload", 1);
+    load_case("workload");
     watchdog_cycles = 80000;
     reset_both();
     program_config();
@@ -1680,7 +1844,7 @@ module mikulov_ssc_tb;
   endtask
 
   task automatic run_core_reset();
-    load_case("workload", 0);
+    load_case("workload");
     watchdog_cycles = 70000;
     reset_both();
     program_config();
@@ -1854,7 +2018,7 @@ module mikulov_ssc_tb;
 
   task automatic run_reg_reset();
     logic [31:0] data;
-    load_case("workload", 0);
+    load_case("workload");
     watchdog_cycles = 60000;
     reset_both();
     program_config();
@@ -1885,7 +2049,8 @@ module mikulov_ssc_tb;
 
   // Repeated, out-of-range and missing tags, and two resynchronizations
   task automatic run_tags();
-    load_case("tags", 0);
+    load_case("tags");
+    account_words_on = 1;
     watchdog_cycles = longint'(stimulus.size()) + 15000;
     reset_both();
     program_config();
@@ -1903,7 +2068,8 @@ module mikulov_ssc_tb;
     logic [31:0] late;
     logic [31:0] late_again;
     longint from_cycle;
-    load_case("lag", 1);
+    load_case("lag");
+    account_words_on = 1;
     midrun_words = read_words({case_dir, "/midrun.memh"}, 1);
     watchdog_cycles = longint'(stimulus.size()) + 15000;
     reset_both();
@@ -1945,13 +2111,42 @@ module mikulov_ssc_tb;
     end
   endtask
 
+  // Antenna 0's offset raised by 254 and later restored. In between its FIFO holds about 254 words,
+  // its new words bring the array under pressure between the words of antennas 6 and 3 for the same
+  // index, and which of the others join an index is left to the RTL. Past the model's common stream
+  // only the property and the word count judge it.
+  task automatic run_ahead();
+    sample_source = SAMPLES_OFF;
+    load_case("ahead");
+    account_words_on = 1;
+    list_tail_contiguous = 0;
+    midrun_words = read_words({case_dir, "/midrun.memh"}, 1);
+    watchdog_cycles = cycle + longint'(stimulus.size()) + 15000;
+    run_done = 0;
+    reset_both();
+    program_config();
+    ready_mode = READY_HIGH;
+    // A listed result need not hold every antenna's word once the array is under pressure
+    self_check_mask = 0;
+    start_traffic(CHECK_EXACT);
+    fork
+      midrun_writer();
+    join_none
+    check_final();
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT with the decoder ready");
+    expect_no_overrun();
+    expect_stream_complete();
+    run_done = 1;
+  endtask
+
   // An antenna stops, is dropped by the timeout, drops again when readmitted while silent;
   // at the end every antenna is readmitted with the timeout off and the array restarts
   task automatic run_timeout();
     logic [31:0] dropped;
     logic [15:0] last_before;
     int distance;
-    load_case("timeout", 0);
+    // No word count: antenna 2's FIFO is emptied when it drops, with its words
+    load_case("timeout");
     watchdog_cycles = longint'(stimulus.size()) + 15000;
     reset_both();
     program_config();
@@ -2001,7 +2196,8 @@ module mikulov_ssc_tb;
   task automatic run_hand_set(input string name, input ready_mode_t mode);
     // The file driver reads the new set as soon as it is loaded, so it stops first
     sample_source = SAMPLES_OFF;
-    load_case(name, 1);
+    load_case(name);
+    account_words_on = 1;
     midrun_words = read_words({case_dir, "/midrun.memh"}, 0);
     watchdog_cycles = cycle + longint'(stimulus.size()) + 15000;
     reset_both();
@@ -2520,6 +2716,10 @@ module mikulov_ssc_tb;
     model_withhold = 0;
     model_withhold_left = 0;
     self_check_mask = 0;
+    property_on = 0;
+    account_words_on = 0;
+    late_sampled = 0;
+    list_tail_contiguous = 1;
     zero_skip = 0;
     first_index = 0;
     model_reset();
@@ -2631,6 +2831,7 @@ module mikulov_ssc_tb;
     wait (run_start);
     if (test_name == "lag") begin
       run_lag();
+      run_ahead();
       finish_run();
     end
   end

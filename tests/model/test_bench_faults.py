@@ -49,3 +49,24 @@ def test_run_fails_on_fault(tmp_path, patch_name, run, first_error):
     assert "1 runs, 1 failed" in output
     assert "BENCH FAIL" in log and "BENCH PASS" not in log
     assert first_error in log.split("BENCH ERROR", 1)[1].splitlines()[0], log
+
+
+@pytest.mark.parametrize("patch_name, run, messages", [
+    # FIFO 3 counts as empty under pressure while its first word is in the filter (the sign-off
+    # mutant of fifo_bank's arrival term, seed 2); in the ahead set k passes that word, which then
+    # stays in the FIFO for good
+    ("arrival_filter.patch", "+test=lag", ["the results stop at index", "are in no result, but LATE_COUNT"]),
+    # a result labelled with the index before it, and one with a bit inverted, past the model's list
+    ("result_label.patch", "+test=lag", ["repeats or goes back", "is no weighted sum", "are in no result"]),
+    # LATE_COUNT counts every late word twice
+    ("late_double.patch", "+test=workload", ["after the stimulus, but only"]),
+])
+def test_stream_property_fails_on_fault(tmp_path, patch_name, run, messages):
+    status, output, log = bench_with_fault(tmp_path, patch_name, run)
+    assert status != 0, output
+    assert f"FAIL  {run}" in output and "1 runs, 1 failed" in output, output
+    assert "BENCH FAIL" in log and "BENCH PASS" not in log
+    errors = [line.split(": ", 1)[1] for line in log.splitlines() if line.startswith("BENCH ERROR")]
+    assert errors and messages[0] in errors[0], log
+    for message in messages[1:]:
+        assert any(message in error for error in errors), (message, errors)

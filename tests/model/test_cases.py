@@ -55,3 +55,30 @@ def test_cases_regenerate_identically(tmp_path, monkeypatch):
         match, mismatch, errors = filecmp.cmpfiles(tmp_path / name, os.path.join(committed, name),
                                                    files, shallow=False)
         assert not mismatch and not errors, (name, mismatch, errors)
+
+
+def test_ahead_set_leaves_the_tail_to_the_back_end():
+    case, writes, (config, signals, data, words, front) = gen_cases.ahead_simulation()
+    results, stream, agreed = gen_cases.back_end_outputs(front, config, len(words))
+    # the back-end timings part, so expected.memh stops early and the bench's property judges the rest
+    assert not agreed
+    held = {}
+    for dump in front.dumps:
+        if dump["cycle"] < len(words):
+            held.setdefault(dump["index"], set()).add(dump["antenna"])
+    for result in results:
+        partial = [k for k, value, heads, cycles, _ in result.outputs
+                   if max(cycles) < len(words) and len(heads) < len(held[k])]
+        assert len(partial) >= 100
+        # the bench reads LATE_COUNT just after the stimulus; it must stand still by then
+        assert max(result.late_at) < len(words) - 64 * 16
+
+    # the first peer dumps five cycles before the second, and the ahead antenna's word comes between
+    ahead = gen_cases.AHEAD_ANTENNA
+    first, second = gen_cases.AHEAD_PEERS[:2]
+    cycles = {(d["antenna"], d["count"]): d["cycle"] for d in front.dumps}
+    symbols = range(gen_cases.AHEAD_RAISE_SYMBOL + gen_cases.AHEAD_LEAD, gen_cases.AHEAD_LOWER_SYMBOL)
+    placed = [n for n in symbols if (first, n) in cycles and (second, n) in cycles and (ahead, n) in cycles
+              and cycles[(second, n)] - cycles[(first, n)] == 5
+              and cycles[(first, n)] < cycles[(ahead, n)] < cycles[(second, n)]]
+    assert len(placed) > len(symbols) // 2
