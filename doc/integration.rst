@@ -12,8 +12,9 @@ The core runs on ``core_clk`` at 140 MHz, and the AXI4-Lite slave on
 These notes give what a chip integrator needs to place, power, clock,
 constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
-here. Sizes, pin positions and timing figures below are from run 010, the
-RTL-freeze layout, and its hand-off views.
+here. Sizes, pin positions and timing figures below are from run 014, the
+layout of release 1.0, and its hand-off views. Its layout is that of run 010,
+the RTL-freeze layout, with the clock trunk's wires at full width.
 
 Outline
 -------
@@ -53,7 +54,7 @@ north and south edges and on Metal3 on the west and east edges. The pins were
 placed by the layout flow within the spans below. The position of every pin is
 in the pin list of the hand-off.
 
-.. list-table:: Signal pins by edge, run 010
+.. list-table:: Signal pins by edge, run 014
    :header-rows: 1
 
    * - Edge
@@ -105,7 +106,7 @@ fractions of the die width W. Each tap is a pair of pads, one VDD and one VSS,
 12 um wide and 16 um deep from the die edge, 15 um apart on neighbouring
 TopMetal1 straps. A via array joins each pad to its strap.
 
-.. list-table:: Supply taps, run 010
+.. list-table:: Supply taps, run 014
    :header-rows: 1
 
    * - Tap
@@ -157,7 +158,7 @@ slow corner with the taps held at the supply (*Mikulov-SSC specification*,
 *Power grid*). The block takes far less than that. The memory BIST draws more
 than the sustained workload, so it sets the peak:
 
-.. list-table:: Block power and static drop, slow corner, layout of run 011
+.. list-table:: Block power and static drop, slow corner, run 014
    :header-rows: 1
 
    * - Workload
@@ -215,7 +216,7 @@ The Liberty models carry the insertion delay from each clock pin to the
 block's registers as clock-tree-path arcs. At the smallest tabulated slew at
 the pin (0 ns), rising:
 
-.. list-table:: Insertion delay in the Liberty models, run 010
+.. list-table:: Insertion delay in the Liberty models, run 014
    :header-rows: 1
 
    * - Corner
@@ -244,7 +245,7 @@ SRAMs' clock pins lead the registers on purpose (about 0.29 ns at the slow
 corner), which gives their read paths room, and the skew below includes that
 lead. The block's own limits are 3.0 ns of insertion delay and 0.6 ns of skew.
 
-.. list-table:: Clock trees, layout of run 011 (ns)
+.. list-table:: Clock trees, run 014 (ns)
    :header-rows: 1
 
    * - Figure
@@ -348,7 +349,7 @@ With the outside taking its whole budget, the block leaves the margins below.
 Setup is at the slow corner and hold at the fast corner, each in the mode that
 times the ports, from the worst port of the group.
 
-.. list-table:: Margin at each budget, layout of run 011 (ns)
+.. list-table:: Margin at each budget, run 014 (ns)
    :header-rows: 1
 
    * - Ports
@@ -397,8 +398,10 @@ times the ports, from the worst port of the group.
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
-margins``), which reads the sign-off run's parasitics. Its figures agree with
-the sign-off reports to within 0.013 ns.
+margins``), which reads the sign-off run's parasitics. At the registers its
+figures agree with the sign-off reports to within 0.013 ns. At the outputs the
+sign-off reports give up to 0.12 ns more setup slack, and the table holds the
+lower figure.
 
 Resets
 ------
@@ -477,7 +480,7 @@ Scan
 ~~~~
 
 Every flop is a scan flop, stitched after placement into eight chains from
-``scan_in[i]`` to ``scan_out[i]``. In run 010 the chains hold 1,262 or 1,263
+``scan_in[i]`` to ``scan_out[i]``. In run 014 the chains hold 1,262 or 1,263
 flops each, and every chain starts and ends on ``core_clk`` flops. Chain 4
 also holds the 89 ``reg_clk`` flops as one block, which it leaves through a
 lockup latch back to ``core_clk`` flops. The clock gates are enabled by
@@ -698,7 +701,7 @@ is the worst over its group's ports, in ns from the rising clock edge at the
 block's clock pin. A negative setup time means that the input may settle
 after the edge.
 
-.. list-table:: Model against flat timing, layout / model / difference (ns), layout of run 011
+.. list-table:: Model against flat timing, layout / model / difference (ns), run 014
    :header-rows: 1
 
    * - Ports

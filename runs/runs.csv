@@ -16,3 +16,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 013-hold13,2026-12-22,d536165,route,0.000,0.00,0.061,1,-,1950228,-,hold repair margin 0.13: 866 more hold buffers; worst hold moves to scan_in[1]; skew 0.563 with derates; flow's own timing; not adopted
 013-lead20,2026-12-22,d536165,route,0.000,0.00,0.039,1,-,1937866,-,macro lead 0.20 ns: skew 0.473 with derates but hold at the SRAM data inputs 0.039; flow's own timing; not adopted
 013-both,2026-12-22,d536165,route,0.000,0.00,0.047,1,-,1945744,-,hold margin 0.13 and macro lead 0.20: skew 0.472 with derates and hold 0.047; flow's own timing; not adopted
+014-release-1.0,2026-12-22,916ce01,signoff,0.000,0.00,0.050,0,0,1942575,44880,release 1.0: make signoff from a clean clone (30.6 min) SIGNOFF PASS; signoff --release SIGNOFF PASS (30 checks); whole DRC deck 862 rules 0 markers; own checks pass; stream property catches the seed-2 arrival-filter mutant; path classes recorded

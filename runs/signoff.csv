@@ -1,5 +1,5 @@
 name,figure,value
-mikulov_ssc,bench_cycles,77412
+mikulov_ssc,bench_cycles,77422
 mikulov_ssc,bench_ksym_per_s,2190
 mikulov_ssc,bench_steady_end_ns,484874
 mikulov_ssc,bench_steady_start_ns,66638
@@ -11,7 +11,7 @@ mikulov_ssc,exceptions,20
 mikulov_ssc,hold_slack_ns,0.050245
 mikulov_ssc,max_delays_ns,71.426
 mikulov_ssc,period_ns,7.142
-mikulov_ssc,power_mw,60.8099
+mikulov_ssc,power_mw,60.8059
 mikulov_ssc,setup_slack_ns,0.719234
 mikulov_ssc,synth_cells,34253
 mikulov_ssc,timed_endpoints,121648

@@ -3,9 +3,10 @@ include = "signoff/mikulov_ssc_block.toml"
 
 # Left out here: the kit's extra DRC rules, its maximal rule set beyond the
 # main deck (the latch-up rules LU.*, the well rules NW.* and the other rules
-# that only that set holds). On a die of this size they take over an hour,
-# and a release run of over 10,000 cells leaves them out as well. mikulov_ssc_fulldeck.toml runs them; the
-# runs of it on the released layout are named in runs/runs.csv.
+# that only that set holds). They add about half an hour on this die, and a
+# release run of over 10,000 cells leaves them out as well.
+# mikulov_ssc_fulldeck.toml runs them, and runs.csv in runs/ names each run of
+# it on a released layout (runs 012 and 014).
 # The density rules are a chip-level check after the chip's fill (integration
 # notes) and are not run at block level.
 [decks]

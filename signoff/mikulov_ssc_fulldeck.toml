@@ -1,7 +1,6 @@
-# The kit's whole DRC deck, main and extra rules, on the routed layout.
-# The routine configuration leaves the extra rules out, since they take over
-# an hour on this die; this one is run once on each layout that is released
-# (run records in runs/ name the runs).
+# The kit's whole DRC deck, main and extra rules, on the routed layout. The
+# routine configuration leaves the extra rules out, since they add about half
+# an hour on this die. This one is run on each layout that is released.
 include = "signoff/mikulov_ssc_block.toml"
 
 [decks]
