@@ -81,6 +81,11 @@ Own checks
    EM CHECK PASSED        (worst 33.3% of the LEF limit, 37.2% in the BIST run)
    Verdict: EQUIVALENT    (routed netlist against the RTL)
 
+A second clean clone, at commit c3449d1, ran ``make handoff`` alone from an
+empty build folder in 11.3 minutes, synthesis included. Its models, abstract,
+pin order, supply report and model comparison are byte for byte those of this
+run.
+
 The hand-off supply report gives a worst drop of 0.683% at 1.25 times the BIST
 run's power, and every model of the hand-off agrees with the flat layout to
 0.004 ns (*Mikulov-SSC integration notes*, *Hand-off views*).
