@@ -1,6 +1,12 @@
 # Routine sign-off of the block: every check, with the kit's main DRC rules.
 include = "signoff/mikulov_ssc_block.toml"
 
+# Release 1.0: the RTL as committed and its routed layout
+[vars]
+design = "design.json"
+synth = "build/synth/mikulov_ssc.v"
+variant = "base"
+
 # Left out here: the kit's extra DRC rules, its maximal rule set beyond the
 # main deck (the latch-up rules LU.*, the well rules NW.* and the other rules
 # that only that set holds). They add about half an hour on this die, and a

@@ -1,15 +1,15 @@
-# The block's sign-off configuration, shared by the routine run
-# (mikulov_ssc.toml) and the run of the whole DRC deck (mikulov_ssc_fulldeck.toml)
+# The block's sign-off configuration, shared by every release and run: the
+# routine run and the whole DRC deck of release 1.0 (mikulov_ssc.toml,
+# mikulov_ssc_fulldeck.toml) and of the release 1.1 ECO (mikulov_ssc_eco.toml,
+# mikulov_ssc_eco_fulldeck.toml). Each of those names its design, netlist and
+# layout, from [vars].
 include = "signoff/mikulov_ssc.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 3
 related_clocks = [["core_clk", "reg_clk"]]
 
-[vars]
-variant = "base"
-
 [files]
-synth = "build/synth/mikulov_ssc.v"
+synth = "$synth"
 def = "build/flow/results/ihp-sg13g2/mikulov_ssc/$variant/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/mikulov_ssc/$variant/6_final.gds"
 
