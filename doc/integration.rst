@@ -398,10 +398,19 @@ times the ports, from the worst port of the group.
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
-margins``), which reads the sign-off run's parasitics. At the registers its
-figures agree with the sign-off reports to within 0.013 ns. At the outputs the
-sign-off reports give up to 0.12 ns more setup slack, and the table holds the
-lower figure.
+margins``), which reads the sign-off run's parasitics. At the registers and
+inputs its figures agree with the sign-off reports to within 0.013 ns. At the
+``core_clk`` outputs the sign-off reports give about 0.12 ns more setup slack
+and 0.05 ns more hold slack (``sym_valid`` 2.367 against 2.243 ns), and the
+table holds the lower figures. Each output budget is tied to the clock pin of
+the reference register (*Port timing*), and the two timers read that pin
+differently under the 5% derates. Our own timing takes it as the capturing
+clock, early for setup and late for hold, and credits the clock path that it
+shares with the launching register. The sign-off timer reads it on the same
+side as the data, late for setup and early for hold, with no credit. Counted
+from the mean clock arrival itself, ``sym_valid`` has 2.270 ns, so the table
+errs on the safe side. With the derates at 1.0 the two timers agree within
+0.001 ns at every output. Run 015 traced this.
 
 Resets
 ------
@@ -540,8 +549,10 @@ register at once. A normal start goes as follows:
 1. With both clocks running, hold both resets low for at least four cycles of
    their clocks and release them. The block comes out unlocked with RUN at 0.
 2. Read ID (0x000), which returns 0x4D530108 for this block with 8 contexts.
-3. Write the loop settings where the defaults do not fit: SHIFTS (0x008),
-   LOOP_GAINS (0x018) and TIMEOUT (0x01C).
+3. Write the loop settings only where the signal differs from the nominal:
+   SHIFTS (0x008), LOOP_GAINS (0x018) and TIMEOUT (0x01C). From release 1.1
+   the reset values lock every loop on the nominal signal. Release 1.0 needs
+   LOOP_GAINS written (0x806060 in the workload).
 4. Write the nominal frequency words CARRIER_NOMINAL (0x00C),
    SUBCARRIER_NOMINAL (0x010) and SYMBOL_NOMINAL (0x014). Each is a 24-bit
    phase step per sample of one antenna, at 17.5 MS/s. For example,

@@ -220,7 +220,7 @@ Registers
    * - 0x018
      - LOOP_GAINS
      - RW
-     - 0x00A8C6B5
+     - 0x00706060 (release 1.0: 0x00A8C6B5)
      - [3:0] C_KP; [7:4] C_KI; [11:8] S_KP; [15:12] S_KI; [19:16] Y_KP;
        [23:20] Y_KI (right shifts)
    * - 0x01C
@@ -304,6 +304,10 @@ Registers
 
 All counters saturate. MOM_LOG2 acts as 1 when written 0 and as 8 when written
 above 8, and reads back as written.
+
+The reset values are those of release 1.1. Release 1.0 differs only in the
+reset value of LOOP_GAINS, given beside it. ID is the same in both, so a host
+that must tell them apart reads LOOP_GAINS before it writes it.
 
 Where requests meet
 -------------------

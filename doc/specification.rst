@@ -369,6 +369,25 @@ For each loop: ``integ' = sat24(integ + (e >>> KI))``, with integ' a signed
 same sum is formed without wrapping and clamped to [0x010000, 0x400000], so a
 symbol lasts 4 to 256 samples.
 
+From release 1.1, LOOP_GAINS resets to 0x706060: KP 0 and KI 6 for the
+carrier and subcarrier loops, KP 0 and KI 7 for the symbol loop. With these
+gains every loop of every antenna locks on the nominal signal without a write
+to LOOP_GAINS. In the reference model, on the workload's signals run four
+times as long, the slowest is antenna 7's carrier loop at 487 symbols, and a
+test holds every loop to 750. The workload itself runs with Y_KI 8 (0x806060).
+We kept the reset one step lower because the integrator's shift rounds down,
+and the bias that leaves pulls the symbol timing late by an amount that
+doubles with each step of Y_KI. At 8 the weakest antenna reaches a quarter
+symbol of timing error after about 2,300 symbols. Release 1.0 reset to
+0xA8C6B5, with which the carrier loops do not settle and the subcarrier and
+symbol loops slip after about 1,500 symbols. SHIFTS keeps its reset value
+0x08050204, because none of its fields reaches a loop. They scale the soft
+symbols, the weights and the combined sum.
+
+ID names the register map and the context count, not the release, and is
+0x4D530108 in releases 1.0 and 1.1 alike. The two differ only in the reset
+value of LOOP_GAINS, which a host can read before it writes the register.
+
 SNR estimator
 ~~~~~~~~~~~~~
 
