@@ -21,8 +21,10 @@ eco: eco-bench eco-final
 # Patched copy of the RTL and the testbench
 eco-source: $(ECO_SOURCE)/applied
 
+ECO_ORIGINALS := $(sort $(shell find rtl tb -type f))
+
 $(ECO_SOURCE)/inputs: FORCE
-	@$(call stamp,$(RTL) $(BENCH_FILES) $(BENCH_RUNS) $(ECO_PATCHES),eco source)
+	@$(call stamp,$(ECO_ORIGINALS) $(ECO_PATCHES),eco source)
 
 $(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs
 	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb

@@ -17,8 +17,8 @@ reason = "release 1.1 changes thirteen reset values on release 1.0's layout and 
 
 # The change's own size, derived in run record 015: two inverters for each of
 # the thirteen registers, no cell removed, resized or moved, and the 60 nets
-# that the change rewires or adds, plus the 8 that the router laid again (seven
-# beside the new cells' pins, and the clock root at one buffer's pin)
+# that the change rewires or adds, plus the 8 that the router laid again, each
+# named with its cause in the record
 [[goal]]
 figure = "cells_added"
 max = 26
