@@ -9,7 +9,8 @@ import numpy as np
 
 from model.mikulov_model import (
     CONTEXT_COUNT, COS_TABLE, REG_DISCARD_COUNT, REG_DROPPED, REG_GAP_COUNT, REG_INDEX_OFFSET,
-    REG_LATE_COUNT, REG_OVERRUN_HI, REG_OVERRUN_LO, REG_READ_INDEX, REG_RESYNC_COUNT, REG_WEIGHT, SIN_TABLE,
+    REG_LATE_COUNT, REG_LOOP_GAINS, REG_OVERRUN_HI, REG_OVERRUN_LO, REG_READ_INDEX, REG_RESYNC_COUNT, REG_SHIFTS,
+    REG_WEIGHT, SIN_TABLE,
     BackEndTiming, Config, FrontEnd, mix, round_shift, run_back_end, split_word,
 )
 from model.signal import AntennaSignal, antenna_samples, make_data, sample_word
@@ -52,6 +53,7 @@ class CaseSet:
     seed: int = 1
     settle: int = SETTLE_SYMBOLS
     stops: dict = field(default_factory=dict)   # antenna: stimulus word from which it is silent
+    unwritten: tuple = ()                         # registers left at their reset values
 
 
 def workload_set():
@@ -327,8 +329,10 @@ def write_set(case, config, front, words, signals, data, midrun=(), extra_final=
               active_changes=(), notes=()):
     folder = os.path.join(CASES_ROOT, case.name)
     stimulus_end = len(words)
-    results, stream, agreed = write_vectors(folder, make_config(case).register_writes(), config, front, words,
-                                            midrun, extra_final, active_changes)
+    writes = [(address, data) for address, data in make_config(case).register_writes()
+              if address not in case.unwritten]
+    results, stream, agreed = write_vectors(folder, writes, config, front, words, midrun, extra_final,
+                                            active_changes)
 
     # description
     rows = measure_lock(case, signals, data, front, stimulus_end, case.settle)
@@ -406,6 +410,24 @@ def settle_length(case, span=2048):
 
 def generate_workload():
     case = workload_set()
+    case.cycles = settle_length(case)
+    config, signals, data, words, front = simulate(case)
+    write_set(case, config, front, words, signals, data)
+
+
+def generate_reset():
+    # the lock module takes the workload's set from here
+    from model.lock import RESET_LOOP_GAINS, RESET_SHIFTS
+    case = workload_set()
+    case.name = "reset"
+    case.purpose = (
+        "The workload's signals, offsets and nominal words, with SHIFTS and LOOP_GAINS at the reset "
+        f"values of release 1.1 (0x{RESET_SHIFTS:08X} and 0x{RESET_LOOP_GAINS:06X}). config.memh writes "
+        "neither, so every loop must lock from its reset gains. The release 1.1 testbench runs it "
+        "(+test=reset_workload); on release 1.0's RTL the stream differs.")
+    case.loop_gains = RESET_LOOP_GAINS
+    case.shifts = tuple((RESET_SHIFTS >> shift) & mask for shift, mask in ((0, 0xF), (8, 0x3), (16, 0xF), (24, 0xF)))
+    case.unwritten = (REG_SHIFTS, REG_LOOP_GAINS)
     case.cycles = settle_length(case)
     config, signals, data, words, front = simulate(case)
     write_set(case, config, front, words, signals, data)
@@ -939,6 +961,7 @@ def main():
 
 GENERATORS = {
     "workload": generate_workload,
+    "reset": generate_reset,
     "tags": generate_tags,
     "lag": generate_lag,
     "ahead": generate_ahead,
