@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and got only the requirements and the plan. They worked cases through it and
 reported the faults below, each with its failing case. A second reading of the
-plan against the requirements found four more cases (RC-1 to RC-4). Every
+plan against the requirements found four more cases (RC-1 to RC-4), and
+release 1.1 adds one found after release 1.0 (EC-1). Every
 finding is settled in *Mikulov-SSC specification* and covered by a testbench
 run (``+test=NAME``), an assertion or a layout run. No tool was run by the
 reviews themselves; the figures in the failing cases are theirs.
@@ -262,3 +263,14 @@ through them. Its findings, each settled in the specification:
        OUT_LEVEL).
      - Corrected and OUT_LEVEL defined.
      - ``stall``.
+   * - EC-1
+     - medium
+     - A host that writes only the nominal words, the offsets and CONTROL
+       after reset gets loops that never lock: with LOOP_GAINS at its 1.0
+       reset value (0xA8C6B5) the carrier loops do not settle and the
+       subcarrier and symbol loops slip after about 1,500 symbols (reference
+       model, workload signals).
+     - Release 1.1 resets LOOP_GAINS to 0x706060, by an ECO on the routed
+       1.0 layout. SHIFTS reaches no loop and keeps its value.
+     - ``tests/model/test_reset_lock.py``; the release 1.1 testbench run ``reset_workload``;
+       runs 015 and 016.
