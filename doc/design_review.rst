@@ -272,5 +272,5 @@ through them. Its findings, each settled in the specification:
        model, workload signals).
      - Release 1.1 resets LOOP_GAINS to 0x706060, by an ECO on the routed
        1.0 layout. SHIFTS reaches no loop and keeps its value.
-     - ``tests/model/test_reset_lock.py``; the release 1.1 testbench run ``reset_workload``;
+     - ``tests/model/test_reset_lock.py``; the second set of the release 1.1 testbench run ``regs``;
        runs 015 and 016.

@@ -59,7 +59,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_workload",
       "+test=stall",
       "+test=bist",
       "+test=core_reset",

@@ -1,5 +1,6 @@
-Release 1.1: the testbench expects LOOP_GAINS to reset to 0x706060, and runs the
-workload with SHIFTS and LOOP_GAINS left at their reset values (test set "reset").
+Release 1.1: the testbench expects LOOP_GAINS to reset to 0x706060, and the regs
+run goes on with the workload from SHIFTS and LOOP_GAINS at their reset values
+(test set "reset"). The workload's watchdog counts from the start of its set.
 
 --- a/tb/mikulov_ssc_tb.sv
 +++ b/tb/mikulov_ssc_tb.sv
@@ -12,15 +13,18 @@ workload with SHIFTS and LOOP_GAINS left at their reset values (test set "reset"
      int first;
      int last;
      longint window_start;
-@@ -1411,7 +1411,7 @@
+@@ -1411,9 +1411,9 @@
      realtime start_time;
      realtime end_time;
      real rate;
 -    load_case("workload");
 +    load_case(name);
      account_words_on = 1;
-     watchdog_cycles = longint'(stimulus.size()) + 15000;
+-    watchdog_cycles = longint'(stimulus.size()) + 15000;
++    watchdog_cycles = cycle + longint'(stimulus.size()) + 15000;
      reset_both();
+     program_config();
+     ready_mode = READY_HIGH;
 @@ -2313,7 +2313,7 @@
        REG_SHIFTS:      return 32'h0805_0204;
        REG_SUBCARRIER:  return 32'h0020_0000;
@@ -30,36 +34,12 @@ workload with SHIFTS and LOOP_GAINS left at their reset values (test set "reset"
        REG_TIMEOUT:     return 32'h0000_0400;
        default:         return (address >= REG_WEIGHT && address < REG_WEIGHT + 12'h20) ? 32'd16 : 32'h0;
      endcase
-@@ -2763,7 +2763,7 @@
-         probe_status();
-       join_none
-     if (!(test_name inside {"workload", "stall", "bist", "core_reset", "reg_reset", "tags", "lag", "timeout", "regs",
--                            "grid", "short", "bist_full"})) begin
-+                            "grid", "short", "bist_full", "reset_workload"})) begin
-       fail($sformatf("unknown test %s", test_name));
-       finish_run();
-     end
-@@ -2778,6 +2778,15 @@
+@@ -2848,6 +2848,8 @@
+     wait (run_start);
+     if (test_name == "regs") begin
+       run_regs();
++      // the workload with SHIFTS and LOOP_GAINS left at their reset values
++      run_workload("reset");
        finish_run();
      end
    end
-+
-+  // The workload with SHIFTS and LOOP_GAINS left at their reset values
-+  initial begin
-+    wait (run_start);
-+    if (test_name == "reset_workload") begin
-+      run_workload("reset");
-+      finish_run();
-+    end
-+  end
- 
-   initial begin
-     wait (run_start);
---- a/tb/runs.txt
-+++ b/tb/runs.txt
-@@ -1,4 +1,5 @@
- +test=workload
-++test=reset_workload
- +test=stall
- +test=bist
- +test=bist_full

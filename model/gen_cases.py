@@ -54,6 +54,7 @@ class CaseSet:
     settle: int = SETTLE_SYMBOLS
     stops: dict = field(default_factory=dict)   # antenna: stimulus word from which it is silent
     unwritten: tuple = ()                         # registers left at their reset values
+    rate: float = RATE_OFFSET                     # symbol and subcarrier rate above 1/8 of the sample rate
 
 
 def workload_set():
@@ -80,8 +81,8 @@ def make_config(case):
     config = Config()
     config.soft_shift, config.comb_shift, config.mom_log2, config.weight_shift = case.shifts
     config.carrier_nominal = CARRIER_NOMINAL
-    config.subcarrier_nominal = round((1 << 21) * (1 + RATE_OFFSET))
-    config.symbol_nominal = round((1 << 21) * (1 + RATE_OFFSET))
+    config.subcarrier_nominal = round((1 << 21) * (1 + case.rate))
+    config.symbol_nominal = round((1 << 21) * (1 + case.rate))
     config.loop_gains = case.loop_gains
     config.timeout = case.timeout
     offsets = case.offsets if case.offsets is not None else [-d for d in case.delays]
@@ -93,7 +94,7 @@ def make_signals(case):
     return [
         AntennaSignal(
             amplitude=case.amplitudes[a], noise=case.noises[a], delay=case.delays[a],
-            boundary=case.boundaries[a], rate_offset=RATE_OFFSET + case.rate_offsets[a],
+            boundary=case.boundaries[a], rate_offset=case.rate + case.rate_offsets[a],
             carrier_word=CARRIER_NOMINAL + case.carrier_offsets[a],
             carrier_phase=case.carrier_phases[a],
         )
@@ -103,7 +104,7 @@ def make_signals(case):
 
 def make_streams(case, signals):
     samples = case.cycles // CONTEXT_COUNT + 8
-    symbols = int(samples / 8 * (1 + RATE_OFFSET)) + 64
+    symbols = int(samples / 8 * (1 + case.rate)) + 64
     first = -max(case.delays) - 64
     data = make_data(first, symbols - first + 64, DATA_SEED)
     streams = [antenna_samples(signals[a], data, samples, case.seed * 100 + a)
@@ -354,7 +355,7 @@ def write_set(case, config, front, words, signals, data, midrun=(), extra_final=
     for a in range(CONTEXT_COUNT):
         row = rows[a]
         lines.append(f"{a} {case.delays[a]} {config.index_offset[a]} {case.amplitudes[a]} {case.noises[a]} "
-                     f"{case.boundaries[a]:.2f} {RATE_OFFSET + case.rate_offsets[a]:.5f} "
+                     f"{case.boundaries[a]:.2f} {case.rate + case.rate_offsets[a]:.5f} "
                      f"{case.carrier_offsets[a]} {row['errors']} {row['symbols']} {row['ser']:.4f} "
                      f"{row['timing_rms']:.3f} {row['carrier_rms']:.3f}")
     lines.append("")
@@ -423,8 +424,8 @@ def generate_reset():
     case.purpose = (
         "The workload's signals, offsets and nominal words, with SHIFTS and LOOP_GAINS at the reset "
         f"values of release 1.1 (0x{RESET_SHIFTS:08X} and 0x{RESET_LOOP_GAINS:06X}). config.memh writes "
-        "neither, so every loop must lock from its reset gains. The release 1.1 testbench runs it "
-        "(+test=reset_workload); on release 1.0's RTL the stream differs.")
+        "neither, so every loop must lock from its reset gains. The release 1.1 testbench runs it as "
+        "the second set of +test=regs; on release 1.0's RTL the stream differs.")
     case.loop_gains = RESET_LOOP_GAINS
     case.shifts = tuple((RESET_SHIFTS >> shift) & mask for shift, mask in ((0, 0xF), (8, 0x3), (16, 0xF), (24, 0xF)))
     case.unwritten = (REG_SHIFTS, REG_LOOP_GAINS)
@@ -544,35 +545,88 @@ def generate_lag():
     write_set(case, config, front, words, signals, data, midrun=midrun, notes=notes)
 
 
-# ahead set: one antenna's INDEX_OFFSET raised mid-run so that it runs AHEAD_LEAD symbols ahead of
-# the others, and restored later. Its peers take its delay and rate. The first peer's early boundary
-# puts its dumps a round ahead, five cycles before the second peer's, and the ahead antenna's new
-# word arrives between the two.
-AHEAD_ANTENNA = 0
-AHEAD_PEERS = (6, 3, 7)
-AHEAD_BOUNDARIES = (0.5, 0.7, 0.55, 0.5, 0.75, 0.25, -1.1, 0.5)
+# ahead set: the lead passes from antenna 0 to antenna 4. While an antenna runs AHEAD_LEAD symbols ahead,
+# each new word of it puts the array under pressure, and the alignment acts as soon as no FIFO is still
+# waiting for a head. A word reaches the head five cycles after it arrives, so a FIFO whose word arrives
+# AHEAD_GAP cycles after its partner's (the antenna AHEAD_PARTNER slots on) must be waited for at that
+# very cycle. Each FIFO takes a turn of AHEAD_PHASE symbols, a little over one period of the dump pattern,
+# with the antennas between its partner and itself parked one symbol ahead, so that only the lead's word
+# comes in between.
+AHEAD_LEADS = (0, 4)
 AHEAD_LEAD = 254
-AHEAD_RAISE_SYMBOL = 150
-AHEAD_LOWER_SYMBOL = 620
+AHEAD_DELAY = 12
+AHEAD_RATE = 5e-3
+AHEAD_BOUNDARIES = (1.0, 1.0, 1.0, 0.8, 0.8, 0.55, 0.55, 0.55)
+AHEAD_AMPLITUDE = 600
+AHEAD_NOISE = 200
+AHEAD_PARTNER = 3
+AHEAD_GAP = 5
+AHEAD_RAISE_SYMBOL = 100
+AHEAD_FILL = 260
+AHEAD_PHASE = 30
+AHEAD_TAIL = 290
+
+
+def ahead_parked(lead, fifo):
+    """Antennas parked in a FIFO's turn: those whose slots lie between its partner's and its own, but the lead."""
+    partner = (fifo + AHEAD_PARTNER) % CONTEXT_COUNT
+    between = [(partner + n) % CONTEXT_COUNT for n in range(1, CONTEXT_COUNT - AHEAD_PARTNER)]
+    return {antenna for antenna in between if antenna != lead}
+
+
+def ahead_schedule():
+    """INDEX_OFFSET changes as (symbol, antenna, change), each FIFO's turn as (lead, first, end symbol),
+    and the length in symbols."""
+    steps = []
+    turns = {}
+    parked = set()
+    symbol = AHEAD_RAISE_SYMBOL
+    previous = None
+    for lead in AHEAD_LEADS:
+        if previous is not None:
+            steps.append((symbol, previous, -AHEAD_LEAD))
+        steps.append((symbol, lead, AHEAD_LEAD))
+        symbol += AHEAD_FILL
+        for step in range(1, CONTEXT_COUNT // len(AHEAD_LEADS) + 1):
+            fifo = (lead + step) % CONTEXT_COUNT
+            wanted = ahead_parked(lead, fifo)
+            steps += [(symbol, antenna, -1) for antenna in sorted(parked - wanted)]
+            steps += [(symbol, antenna, 1) for antenna in sorted(wanted - parked)]
+            parked = wanted
+            turns[fifo] = (lead, symbol, symbol + AHEAD_PHASE)
+            symbol += AHEAD_PHASE
+        previous = lead
+    steps.append((symbol, previous, -AHEAD_LEAD))
+    steps += [(symbol, antenna, -1) for antenna in sorted(parked)]
+    return steps, turns, symbol + AHEAD_TAIL
 
 
 def ahead_simulation():
-    """Case, INDEX_OFFSET writes and model run of the ahead set."""
+    """Case, INDEX_OFFSET writes, each FIFO's turn and model run of the ahead set."""
     case = workload_set()
     case.name = "ahead"
-    for peer in AHEAD_PEERS:
-        case.delays[peer] = case.delays[AHEAD_ANTENNA]
-        case.rate_offsets[peer] = case.rate_offsets[AHEAD_ANTENNA]
+    case.delays = [AHEAD_DELAY] * CONTEXT_COUNT
+    case.rate = AHEAD_RATE
+    case.rate_offsets = [0.0] * CONTEXT_COUNT
     case.boundaries = list(AHEAD_BOUNDARIES)
+    case.amplitudes = [AHEAD_AMPLITUDE] * CONTEXT_COUNT
+    case.noises = [AHEAD_NOISE] * CONTEXT_COUNT
     case.offsets = [-d for d in case.delays]
     case.timeout = 128
-    case.cycles = 60000
     case.seed = 51
+    steps, turns, length = ahead_schedule()
+    case.cycles = 64 * length
     config, signals, data, words, front = simulate(case)
-    address = REG_INDEX_OFFSET + 4 * AHEAD_ANTENNA
-    offset = case.offsets[AHEAD_ANTENNA]
-    writes = [(midrun_cycle(front, AHEAD_ANTENNA, 64 * AHEAD_RAISE_SYMBOL), address, (offset + AHEAD_LEAD) & 0xFFFF),
-              (midrun_cycle(front, AHEAD_ANTENNA, 64 * AHEAD_LOWER_SYMBOL), address, offset & 0xFFFF)]
+
+    # one symbol at least between writes, so the bench's writer never queues them
+    offsets = list(case.offsets)
+    writes = []
+    after = 0
+    for symbol, antenna, change in steps:
+        cycle = midrun_cycle(front, antenna, max(64 * symbol, after))
+        offsets[antenna] += change
+        writes.append((cycle, REG_INDEX_OFFSET + 4 * antenna, offsets[antenna] & 0xFFFF))
+        after = cycle + 64
 
     # the writes may land anywhere in the bench's latency window
     results = []
@@ -580,36 +634,65 @@ def ahead_simulation():
         probe = simulate(case, midrun=[(cycle + landing, where, value) for cycle, where, value in writes])
         results.append([d["word"] for d in probe[4].dumps])
     if results[0] != results[1]:
-        raise ValueError("midrun writes are not clear of the antenna's dumps")
-    return case, writes, simulate(case, midrun=[(cycle + 10, where, value) for cycle, where, value in writes])
+        raise ValueError("midrun writes are not clear of the antennas' dumps")
+    return case, writes, turns, simulate(case, midrun=[(cycle + 10, where, value) for cycle, where, value in writes])
+
+
+def ahead_placements(front, turns):
+    """Symbols of each FIFO's turn in which its word arrives AHEAD_GAP cycles after its partner's, with the
+    lead's word between them."""
+    arrival = {}
+    for cycle, antenna, word, _ in front.fifo_writes:
+        arrival.setdefault((antenna, (word >> 10) & 0xFFFF), cycle)
+    placed = {}
+    for fifo, (lead, first, end) in turns.items():
+        partner = (fifo + AHEAD_PARTNER) % CONTEXT_COUNT
+        count = 0
+        for (antenna, index), cycle in arrival.items():
+            if antenna != fifo or not 64 * first <= cycle < 64 * end:
+                continue
+            before = arrival.get((partner, index))
+            between = arrival.get((lead, (index + AHEAD_LEAD) & 0xFFFF))
+            if before is not None and between is not None and cycle - before == AHEAD_GAP and before < between < cycle:
+                count += 1
+        placed[fifo] = count
+    return placed
 
 
 def generate_ahead():
-    case, writes, (config, signals, data, words, front) = ahead_simulation()
-    ahead = AHEAD_ANTENNA
-    first, second = AHEAD_PEERS[:2]
-    peers = ", ".join(str(peer) for peer in AHEAD_PEERS[:-1]) + f" and {AHEAD_PEERS[-1]}"
+    case, writes, turns, (config, signals, data, words, front) = ahead_simulation()
+    placed = ahead_placements(front, turns)
+    first, second = AHEAD_LEADS
+    late = sorted({a for a in range(CONTEXT_COUNT) if AHEAD_BOUNDARIES[a] < AHEAD_BOUNDARIES[first]})
+    early = AHEAD_BOUNDARIES[first] - min(AHEAD_BOUNDARIES)
+    near = AHEAD_BOUNDARIES[first] - min(b for b in AHEAD_BOUNDARIES if b > min(AHEAD_BOUNDARIES))
     case.purpose = (
-        f"Workload signals, except that antennas {peers} take antenna {ahead}'s delay and rate, and "
-        f"antenna {first}'s symbol boundary lies {-AHEAD_BOUNDARIES[first]} samples before the first "
-        f"sample. Antenna {first} then dumps most symbols one round of eight cycles before the others, "
-        f"five cycles before antenna {second}, with antenna {ahead} in between. Every offset matches its "
-        f"delay until midrun.memh raises antenna {ahead}'s INDEX_OFFSET by {AHEAD_LEAD}, and from then on "
-        f"that antenna delivers every index {AHEAD_LEAD} symbols before the others. Its FIFO fills while "
-        f"k catches up with its new indices. From then on it holds about {AHEAD_LEAD} words, and each new "
-        f"word of it brings the array under pressure after antenna {first} has delivered index k and "
-        f"before antenna {second} does. Whether the peers' words join k, or arrive behind it and are "
-        "dropped (LATE_COUNT), depends on the back end's timing within a few cycles, and so does the "
-        "part of the antennas with longer delays. A second write restores the offset. The antenna's "
-        "FIFO then drains as k reaches its words, its new words repeat indices that it has already "
-        f"written and are dropped for {AHEAD_LEAD} symbols, and it joins the others again. The array is "
-        "out of pressure, and LATE_COUNT stands still, well before the stimulus ends. TIMEOUT is 128, "
-        "and every antenna drops about 1,000 cycles after the stimulus ends.")
-    notes = [f"midrun.memh writes, as (stimulus word, address, value): "
+        f"All eight antennas have a delay of {AHEAD_DELAY} symbols, the same amplitude and noise, and symbol and "
+        f"subcarrier rates {AHEAD_RATE:.1%} above 1/8 of the sample rate, so each antenna's dumps move one round "
+        f"of eight cycles earlier every {round(1 / (8 * AHEAD_RATE))} symbols, at a point set by its symbol "
+        f"boundary. The boundaries of antennas {late[0]} and {late[1]} lie {near:.2f} samples, and those of "
+        f"antennas {late[2]} to {late[-1]} {early:.2f} samples, before those of the others, so in part of every "
+        "such period they dump a round before them. "
+        f"midrun.memh raises antenna {first}'s INDEX_OFFSET by {AHEAD_LEAD}. Its FIFO fills while k catches up "
+        f"with its new indices, and from then on each new word of it brings the array under pressure. FIFOs "
+        f"{first + 1} to {first + 4} then take turns of {AHEAD_PHASE} symbols. In the turn of FIFO X, the "
+        f"antennas whose slots lie between X + {AHEAD_PARTNER} (modulo 8) and X are parked, their INDEX_OFFSET "
+        f"raised by 1 so that each holds its word for k a symbol early. X's word can then arrive {AHEAD_GAP} "
+        f"cycles after that of antenna X + {AHEAD_PARTNER}, with only the lead's word between them, and the "
+        "alignment, acting under pressure, must wait for it. "
+        f"Antenna {first}'s offset is then restored and antenna {second}'s raised by {AHEAD_LEAD}, and once "
+        f"antenna {second}'s FIFO is full, FIFOs {(second + 1) % 8} to {second + 3} and {(second + 4) % 8} take "
+        f"their turns in the same way. Finally antenna {second}'s offset is restored and the parked antennas "
+        "return, each repeating one index, which is dropped. Whether a word joins k or arrives behind it and "
+        "is dropped (LATE_COUNT) depends on the back end's timing within a few cycles. The array is out of "
+        "pressure, and LATE_COUNT stands still, well before the stimulus ends. TIMEOUT is 128, and every "
+        "antenna drops about 1,000 cycles after the stimulus ends.")
+    notes = ["Symbols of its turn in which each FIFO's word arrives five cycles after its partner's, with the "
+             "lead's word between: " + ", ".join(f"FIFO {fifo} {placed[fifo]}" for fifo in sorted(placed)) + ".",
+             "midrun.memh writes, as (stimulus word, address, value): "
              + "; ".join(f"({c}, 0x{a:03X}, 0x{d:04X})" for c, a, d in writes)
              + "; the model gives the same dumps for writes landing anywhere up to 20 cycles later."]
     write_set(case, config, front, words, signals, data, midrun=writes, notes=notes)
-
 
 def generate_timeout():
     case = workload_set()
