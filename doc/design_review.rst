@@ -182,10 +182,12 @@ through them. Its findings, each settled in the specification:
        stops for good.
      - The alignment acts only when every active FIFO is settled (head valid,
        or empty with no write pending).
-     - ``stall`` and ``lag``, whose second set (``ahead``) keeps one antenna
-       254 symbols ahead, its words arriving between two others' words of the
-       index k; the testbench's stream property and word count (every word of
-       the model's files in a result or counted late or lost) judge it.
+     - ``stall`` and ``lag``, whose second set (``ahead``) keeps antenna 0
+       and then antenna 4 254 symbols ahead, so that every FIFO in turn gets
+       its word just as the alignment could act without it; the testbench's
+       stream property and word count (every word of the model's files in a
+       result or counted late or lost) judge it. A fault of the arrival term
+       in FIFO 0, 3 or 7 fails the run.
    * - SR-2
      - high
      - An antenna that lags by more than a FIFO's capacity keeps k moving at

@@ -663,16 +663,18 @@ def generate_ahead():
     case, writes, turns, (config, signals, data, words, front) = ahead_simulation()
     placed = ahead_placements(front, turns)
     first, second = AHEAD_LEADS
-    late = sorted({a for a in range(CONTEXT_COUNT) if AHEAD_BOUNDARIES[a] < AHEAD_BOUNDARIES[first]})
-    early = AHEAD_BOUNDARIES[first] - min(AHEAD_BOUNDARIES)
-    near = AHEAD_BOUNDARIES[first] - min(b for b in AHEAD_BOUNDARIES if b > min(AHEAD_BOUNDARIES))
+    latest = max(AHEAD_BOUNDARIES)
+    on_time = [a for a in range(CONTEXT_COUNT) if AHEAD_BOUNDARIES[a] == latest]
+    near, far = sorted({latest - b for b in AHEAD_BOUNDARIES if b < latest})
+    near_group = [a for a in range(CONTEXT_COUNT) if latest - AHEAD_BOUNDARIES[a] == near]
+    far_group = [a for a in range(CONTEXT_COUNT) if latest - AHEAD_BOUNDARIES[a] == far]
     case.purpose = (
         f"All eight antennas have a delay of {AHEAD_DELAY} symbols, the same amplitude and noise, and symbol and "
         f"subcarrier rates {AHEAD_RATE:.1%} above 1/8 of the sample rate, so each antenna's dumps move one round "
         f"of eight cycles earlier every {round(1 / (8 * AHEAD_RATE))} symbols, at a point set by its symbol "
-        f"boundary. The boundaries of antennas {late[0]} and {late[1]} lie {near:.2f} samples, and those of "
-        f"antennas {late[2]} to {late[-1]} {early:.2f} samples, before those of the others, so in part of every "
-        "such period they dump a round before them. "
+        f"boundary. The boundaries of antennas {near_group[0]} and {near_group[-1]} lie {near:g} samples, and "
+        f"those of antennas {far_group[0]} to {far_group[-1]} {far:g} samples, before those of antennas "
+        f"{on_time[0]} to {on_time[-1]}, so for part of every such period each of them dumps a round earlier. "
         f"midrun.memh raises antenna {first}'s INDEX_OFFSET by {AHEAD_LEAD}. Its FIFO fills while k catches up "
         f"with its new indices, and from then on each new word of it brings the array under pressure. FIFOs "
         f"{first + 1} to {first + 4} then take turns of {AHEAD_PHASE} symbols. In the turn of FIFO X, the "
@@ -681,18 +683,20 @@ def generate_ahead():
         f"cycles after that of antenna X + {AHEAD_PARTNER}, with only the lead's word between them, and the "
         "alignment, acting under pressure, must wait for it. "
         f"Antenna {first}'s offset is then restored and antenna {second}'s raised by {AHEAD_LEAD}, and once "
-        f"antenna {second}'s FIFO is full, FIFOs {(second + 1) % 8} to {second + 3} and {(second + 4) % 8} take "
-        f"their turns in the same way. Finally antenna {second}'s offset is restored and the parked antennas "
-        "return, each repeating one index, which is dropped. Whether a word joins k or arrives behind it and "
-        "is dropped (LATE_COUNT) depends on the back end's timing within a few cycles. The array is out of "
-        "pressure, and LATE_COUNT stands still, well before the stimulus ends. TIMEOUT is 128, and every "
-        "antenna drops about 1,000 cycles after the stimulus ends.")
-    notes = ["Symbols of its turn in which each FIFO's word arrives five cycles after its partner's, with the "
-             "lead's word between: " + ", ".join(f"FIFO {fifo} {placed[fifo]}" for fifo in sorted(placed)) + ".",
+        f"antenna {second}'s FIFO is full, FIFOs {second + 1} to {CONTEXT_COUNT - 1} and "
+        f"{(second + 4) % CONTEXT_COUNT} take their turns in the same way. Finally antenna {second}'s offset is "
+        "restored and the parked antennas return, each repeating one index, which is dropped. Whether a word "
+        "joins k or arrives behind it and is dropped (LATE_COUNT) depends on the back end's timing within a few "
+        "cycles. The array is out of pressure, and LATE_COUNT stands still, well before the stimulus ends. "
+        "TIMEOUT is 128, and every antenna drops about 1,000 cycles after the stimulus ends.")
+    notes = [f"Symbols of its turn in which each FIFO's word arrives {AHEAD_GAP} cycles after that of antenna "
+             f"X + {AHEAD_PARTNER}, with the lead's word between: "
+             + ", ".join(f"FIFO {fifo} {placed[fifo]}" for fifo in sorted(placed)) + ".",
              "midrun.memh writes, as (stimulus word, address, value): "
              + "; ".join(f"({c}, 0x{a:03X}, 0x{d:04X})" for c, a, d in writes)
              + "; the model gives the same dumps for writes landing anywhere up to 20 cycles later."]
     write_set(case, config, front, words, signals, data, midrun=writes, notes=notes)
+
 
 def generate_timeout():
     case = workload_set()

@@ -2111,10 +2111,10 @@ module mikulov_ssc_tb;
     end
   endtask
 
-  // Antenna 0's offset raised by 254 and later restored. In between its FIFO holds about 254 words,
-  // its new words bring the array under pressure between the words of antennas 6 and 3 for the same
-  // index, and which of the others join an index is left to the RTL. Past the model's common stream
-  // only the property and the word count judge it.
+  // Antennas 0 and then 4 run 254 symbols ahead, so each of their words brings the array under
+  // pressure, while groups of three others are parked a symbol ahead. Every FIFO in turn then gets its
+  // word just as the alignment could act without it. Which words join an index is left to the RTL, and
+  // past the model's common stream only the property and the word count judge it.
   task automatic run_ahead();
     sample_source = SAMPLES_OFF;
     load_case("ahead");

@@ -52,10 +52,12 @@ def test_run_fails_on_fault(tmp_path, patch_name, run, first_error):
 
 
 @pytest.mark.parametrize("patch_name, run, messages", [
-    # FIFO 3 counts as empty under pressure while its first word is in the filter (the sign-off
-    # mutant of fifo_bank's arrival term, seed 2); in the ahead set k passes that word, which then
-    # stays in the FIFO for good
-    ("arrival_filter.patch", "+test=lag", ["the results stop at index", "are in no result, but LATE_COUNT"]),
+    # the FIFO counts as empty under pressure while its first word is in the filter (the sign-off
+    # mutant of fifo_bank's arrival term, which seed 2 puts in FIFO 3); in that FIFO's turn of the
+    # ahead set k passes the word, which then stays in the FIFO for good
+    ("arrival_filter_fifo0.patch", "+test=lag", ["the results stop at index", "are in no result, but LATE_COUNT"]),
+    ("arrival_filter_fifo3.patch", "+test=lag", ["the results stop at index", "are in no result, but LATE_COUNT"]),
+    ("arrival_filter_fifo7.patch", "+test=lag", ["the results stop at index", "are in no result, but LATE_COUNT"]),
     # a result labelled with the index before it, and one with a bit inverted, past the model's list
     ("result_label.patch", "+test=lag", ["repeats or goes back", "is no weighted sum", "are in no result"]),
     # LATE_COUNT counts every late word twice

@@ -57,8 +57,13 @@ def test_cases_regenerate_identically(tmp_path, monkeypatch):
         assert not mismatch and not errors, (name, mismatch, errors)
 
 
-def test_ahead_set_leaves_the_tail_to_the_back_end():
-    case, writes, (config, signals, data, words, front) = gen_cases.ahead_simulation()
+@pytest.fixture(scope="module")
+def ahead():
+    return gen_cases.ahead_simulation()
+
+
+def test_ahead_set_leaves_the_tail_to_the_back_end(ahead):
+    case, writes, turns, (config, signals, data, words, front) = ahead
     results, stream, agreed = gen_cases.back_end_outputs(front, config, len(words))
     # the back-end timings part, so expected.memh stops early and the bench's property judges the rest
     assert not agreed
@@ -73,12 +78,18 @@ def test_ahead_set_leaves_the_tail_to_the_back_end():
         # the bench reads LATE_COUNT just after the stimulus; it must stand still by then
         assert max(result.late_at) < len(words) - 64 * 16
 
-    # the first peer dumps five cycles before the second, and the ahead antenna's word comes between
-    ahead = gen_cases.AHEAD_ANTENNA
-    first, second = gen_cases.AHEAD_PEERS[:2]
-    cycles = {(d["antenna"], d["count"]): d["cycle"] for d in front.dumps}
-    symbols = range(gen_cases.AHEAD_RAISE_SYMBOL + gen_cases.AHEAD_LEAD, gen_cases.AHEAD_LOWER_SYMBOL)
-    placed = [n for n in symbols if (first, n) in cycles and (second, n) in cycles and (ahead, n) in cycles
-              and cycles[(second, n)] - cycles[(first, n)] == 5
-              and cycles[(first, n)] < cycles[(ahead, n)] < cycles[(second, n)]]
-    assert len(placed) > len(symbols) // 2
+
+def test_ahead_set_gives_every_fifo_its_turn(ahead):
+    case, writes, turns, (config, signals, data, words, front) = ahead
+    assert sorted(turns) == list(range(8))
+    assert {lead for lead, first, end in turns.values()} == set(gen_cases.AHEAD_LEADS)
+    # in its turn each FIFO's word arrives five cycles after its partner's with the lead's word between
+    placed = gen_cases.ahead_placements(front, turns)
+    assert min(placed.values()) >= 3, placed
+
+
+def test_ahead_placements_need_the_lead(ahead):
+    case, writes, turns, _ = ahead
+    # the same signals without the midrun writes: no antenna runs ahead, so nothing is placed
+    config, signals, data, words, front = gen_cases.simulate(case)
+    assert set(gen_cases.ahead_placements(front, turns).values()) == {0}
