@@ -17,3 +17,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 013-lead20,2026-12-22,d536165,route,0.000,0.00,0.039,1,-,1937866,-,macro lead 0.20 ns: skew 0.473 with derates but hold at the SRAM data inputs 0.039; flow's own timing; not adopted
 013-both,2026-12-22,d536165,route,0.000,0.00,0.047,1,-,1945744,-,hold margin 0.13 and macro lead 0.20: skew 0.472 with derates and hold 0.047; flow's own timing; not adopted
 014-release-1.0,2026-12-22,916ce01,signoff,0.000,0.00,0.050,0,0,1942575,44880,release 1.0: make signoff from a clean clone (30.6 min) SIGNOFF PASS; signoff --release SIGNOFF PASS (30 checks); whole DRC deck 862 rules 0 markers; own checks pass; stream property catches the seed-2 arrival-filter mutant; path classes recorded
+015-eco-reset-values,2026-12-23,200ab1c,eco,0.000,0.00,0.050,0,0,1942718,44906,release 1.1 ECO on 1.0's routed database: LOOP_GAINS reset 0x706060 (13 flops); 26 inverters in filler gaps; 0 removed or moved; 68 nets rerouted (60 changed and 8 by the router); frozen keeps pass; setup 0.719 (func 0.821 from 0.824); hold 0.050; whole DRC deck 0 markers
+016-release-1.1,2026-12-23,48f0986,signoff,0.000,0.00,0.050,0,0,1942718,44906,release 1.1: make signoff from a clean clone (46.5 min) rebuilds 1.0 (the DEF that run 015 started from) and the ECO (the DEF of run 015); SIGNOFF PASS for both configurations with every own check; signoff --release on the ECO SIGNOFF PASS (31 checks); whole DRC deck on the ECO's GDS 862 rules 0 markers
