@@ -14,7 +14,11 @@ constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
 here. Sizes, pin positions and timing figures below are from run 014, the
 layout of release 1.0, and its hand-off views. Its layout is that of run 010,
-the RTL-freeze layout, with the clock trunk's wires at full width.
+the RTL-freeze layout, with the clock trunk's wires at full width. Release
+1.1 (run 016) is an ECO on that layout that changes one reset value and adds
+26 cells in filler gaps. Its pins, abstract, constraints, clock tree,
+placement, power and drop are those of 1.0, and its worst func setup slack
+is 0.821 ns in place of 0.824 ns.
 
 Outline
 -------
@@ -604,7 +608,11 @@ found no marker (run 012), and the routine sign-off runs its main deck.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed layout into ``build/handoff``.
+``make handoff`` writes the views of the routed layout into ``build/handoff``,
+and ``make eco-handoff`` those of release 1.1 into ``build/handoff/1.1``, under
+the same names. Of the 1.1 views, the GDS, netlist, SPEF and Liberty models
+differ from 1.0's (no Liberty timing value by more than 1.9 ps). The LEF, the
+pin order, the four SDC files and the supply report's figures are the same.
 It runs from a clean checkout. Synthesis runs first when its netlist is
 missing or its inputs have changed, then every layout stage whose inputs or
 settings have changed, then the power and drop runs of both workloads with
@@ -793,6 +801,11 @@ after the edge.
      - 0.922 / 0.922 / +0.000
      - 0.575 / 0.575 / +0.000
      - 0.384 / 0.384 / +0.000
+
+The models of release 1.1, compared in the same way in run 016, agree with
+its layout just as closely: the largest difference is again +0.004 ns
+(``axi_in`` setup at the slow corner), and no entry of the table moves by
+more than 0.001 ns.
 
 The models agree with the layout to 0.004 ns at every corner, and the only
 difference is in the AXI inputs' setup. The figures hold at one point of the

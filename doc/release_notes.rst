@@ -1,6 +1,60 @@
 Mikulov-SSC release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 changes one reset value: LOOP_GAINS resets to 0x706060 in place
+of 0xA8C6B5, so that every loop of every antenna locks on the nominal signal
+without a write to it (*Mikulov-SSC specification*, *Dumps and the loop
+engine*). ID and every other register are as in 1.0. The change is an ECO on
+1.0's routed database. The 1.0 RTL, testbench and layout scripts stay as they
+are, and ``make`` still builds 1.0 from them. ``eco/rtl.patch`` and
+``eco/testbench.patch`` give the 1.1 RTL and testbench as patches, and
+``eco/reset_values.tcl`` is the scripted stage that changes the layout.
+
+Release 1.1 is built from commit 48f0986 by ``make signoff`` on a clean
+checkout in run 016, which rebuilds 1.0 and the ECO. The ECO's sign-off
+configuration (``signoff/mikulov_ssc_eco.toml``) passes in all four modes
+(``SIGNOFF PASS``), with its [frozen] check against 1.0's layout and its
+goals. So do ``signoff run --release`` on it, the kit's whole DRC deck on its
+GDS, and every check of the project's own on the ECO's layout and the patched
+RTL. 1.0's configuration passes as before on 1.0's layout.
+
+What the ECO changed (run 015):
+
+* 13 of the 24 LOOP_GAINS flops change their reset value. Each gets an
+  inverter on its functional D input and one at its Q pin, so it stores the
+  other polarity. The scan path keeps the flop's own Q, and the eight chains
+  shift as in 1.0.
+* 26 cells added in filler gaps, none removed, resized or moved; 60 nets
+  rewired or added and 8 more laid again by the router. Ports, pins, pin
+  order, outline, clock tree and placement are those of 1.0.
+* Worst setup slack 0.719 ns (capture, slow corner) and 0.821 ns in func
+  (0.824 in 1.0); hold 0.050 ns at the fast corner, as in 1.0. Power, drop
+  and current density are 1.0's figures.
+
+What the chip team must update: the GDS, the netlist, the SPEF of each
+corner and the Liberty models, which are in ``build/handoff/1.1``. The
+models' timing values move by at most 1.9 ps. The LEF, the pin order, the SDC
+of every mode and the supply report's figures are unchanged. Software that
+programs LOOP_GAINS after reset works with either release. Software that
+relies on the reset value must read LOOP_GAINS to tell the releases apart,
+since ID is the same.
+
+The testbench of both releases now exposes the FIFO arrival-filter fault in
+every FIFO, where 1.0's caught it only in FIFO 3. The path-class tables give
+the outputs less slack than sign-off does, and the cause is now known: the
+two timers read the reference register's clock differently under derates,
+and the tables' figures are the safe ones (integration notes, *Port timing*).
+
+What 1.1 leaves open: what 1.0 leaves open below, except the programming of
+LOOP_GAINS and the arrival-filter fault. The 1.0 notes said that SHIFTS must
+be programmed too; no field of SHIFTS reaches a loop, and its reset value
+stays. In the ECO the router laid eight nets again that the change does not
+touch, the clock root among them, and run 015 names them. The mutant draws
+with seeds 2 and 3 were not repeated with the changed ahead set.
+
 Release 1.0
 -----------
 
