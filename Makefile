@@ -134,32 +134,27 @@ include scripts/sim_checks.mk
 include scripts/layout_checks.mk
 
 # Sign-off from a clean checkout: the layout to its GDS and hand-off views,
-# then the release 1.1 ECO on that layout with its own views, the whole
-# sign-off run of each with its figures in runs/signoff.csv, and the
+# the whole sign-off run with its figures in runs/signoff.csv, and the
 # project's own checks of the targets that the sign-off command does not
 # measure, with the routed netlist proved equal to the RTL, and the worst path
-# of each path class. Every part runs,
-# and the target fails if any of them failed.
+# of each path class. Every part runs, and the target fails if any of them
+# failed.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_THREADS := 8
 
 include flow/margins.mk
-include eco/eco.mk
 
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) pnr-final handoff
-	$(MAKE) eco eco-handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k xcheck scanshift layout-checks bist-ir equiv margins NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --record --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # Continuous integration: model tests, lint, the sign-off command's function
-# checks of release 1.0 and of the release 1.1 patches, and the flow through
-# placement with its gate, equivalence proof, early sign-off and floorplan check
+# checks, and the flow through placement with its gate, equivalence proof,
+# early sign-off and floorplan check
 check:
 	bash scripts/run_checks.sh

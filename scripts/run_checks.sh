@@ -35,10 +35,6 @@ step cases-reproduce bash -c 'python3 -m model.gen_cases && git diff --exit-code
 step lint make lint
 step signoff-function signoff run signoff/mikulov_ssc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-# Release 1.1: the patched RTL and testbench
-step eco-patches make eco-source
-step eco-function signoff run signoff/mikulov_ssc_eco.toml --only lock,design,bench,mutants --out build/signoff/ci_eco_function
-
 # Flow through placement
 step synthesis make synth
 step placement make pnr-report

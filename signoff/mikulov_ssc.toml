@@ -1,7 +1,7 @@
 # Routine sign-off of the block: every check, with the kit's main DRC rules.
 include = "signoff/mikulov_ssc_block.toml"
 
-# Release 1.0: the RTL as committed and its routed layout
+# The RTL as committed and its routed layout
 [vars]
 design = "design.json"
 synth = "build/synth/mikulov_ssc.v"

@@ -1,8 +1,6 @@
-# The block's sign-off configuration, shared by every release and run: the
-# routine run and the whole DRC deck of release 1.0 (mikulov_ssc.toml,
-# mikulov_ssc_fulldeck.toml) and of the release 1.1 ECO (mikulov_ssc_eco.toml,
-# mikulov_ssc_eco_fulldeck.toml). Each of those names its design, netlist and
-# layout, from [vars].
+# The block's sign-off configuration, shared by the routine run and the whole
+# DRC deck (mikulov_ssc.toml, mikulov_ssc_fulldeck.toml). Each of those names
+# its design, netlist and layout, from [vars].
 include = "signoff/mikulov_ssc.limits.toml"
 design = "$design"
 patience = 3

@@ -3,7 +3,7 @@
 # an hour on this die. This one is run on each layout that is released.
 include = "signoff/mikulov_ssc_block.toml"
 
-# Release 1.0: the RTL as committed and its routed layout
+# The RTL as committed and its routed layout
 [vars]
 design = "design.json"
 synth = "build/synth/mikulov_ssc.v"

@@ -12,27 +12,30 @@ SystemVerilog RTL to a routed GDS and its hand-off views.
 
 ## Releases
 
-Release 1.1 is built from commit 48f0986, and the commits after it add only
-its records, documents and comments. It changes one reset value: LOOP_GAINS
-resets to 0x706060, with which every loop locks on the nominal signal, in
-place of 1.0's 0xA8C6B5, which the host had to overwrite. The change is an
-ECO on 1.0's routed database (`eco/`): the 1.0 RTL, testbench and layout
-scripts stay as they are and still build 1.0, the RTL and testbench changes
-are patches that make applies to a copy, and a scripted stage adds 26 cells
-to 1.0's layout and moves none. Its figures come from run 016, `make
-signoff` on a clean checkout of that commit, which rebuilds 1.0 and the ECO:
-both sign-off configurations pass in all four modes (`SIGNOFF PASS`), the
-ECO's with its [frozen] check against 1.0's layout and its goals, and so do
-`signoff run --release` on the ECO, the kit's whole DRC deck on its GDS, and
-every check of the project's own on both layouts.
+Head is the work in progress on release 1.2, a new layout of the same
+function that must take at least 15% less power at the sustained workload.
+It is not signed off yet. Release 1.1 is the last signed-off release, and its
+figures below are those that 1.2 is measured against.
 
-Release 1.0 is built from commit 916ce01 (run 014). The RTL is frozen
-(*Mikulov-SSC specification*, *RTL freeze*). *Mikulov-SSC release notes* say
-what each release contains, what the chip team must update for 1.1 and what
-is open.
+Release 1.1 is built from commit 48f0986 (run 016). It changes one reset
+value: LOOP_GAINS resets to 0x706060, with which every loop locks on the
+nominal signal, in place of 1.0's 0xA8C6B5, which the host had to overwrite.
+It was made as an ECO on 1.0's routed database, with the RTL and testbench
+changes as patches. Head has both patches folded into `rtl/` and `tb/`, so
+the ECO stage and its patches have left the build.
 
-`make handoff` builds what chip integration takes into `build/handoff` for
-1.0, and `make eco-handoff` the views of 1.1 into `build/handoff/1.1`: the
+Release 1.0 is built from commit 916ce01 (run 014). *Mikulov-SSC release
+notes* say what each release contains, what the chip team must update and
+what is open.
+
+Each release is rebuilt and signed off from a clean checkout of its commit:
+
+| Release | Commit | Command | Hand-off views |
+|---|---|---|---|
+| 1.0 | 916ce01 | `make signoff` | `build/handoff` |
+| 1.1 | 48f0986 | `make signoff` (1.0's layout, then the ECO on it) | `build/handoff/1.1` |
+
+`make handoff` builds what chip integration takes into `build/handoff`: the
 GDS, the final netlist, the abstract, the SDC of each mode, Liberty models of
 the func mode and SPEF at three corners, the pin order, the supply report (IR
 and EM) and the models timed against the flat layout. *Mikulov-SSC integration
@@ -91,8 +94,7 @@ Still open:
 - The sign-off equivalence of RTL and netlist rests on random simulation for
   127 of 33,453 compare points, in both releases.
 - The routine sign-off configurations leave the kit's extra DRC rules out,
-  which add about half an hour. `signoff/mikulov_ssc_fulldeck.toml` and
-  `signoff/mikulov_ssc_eco_fulldeck.toml` run them, and did so on the
+  which add about half an hour. `signoff/mikulov_ssc_fulldeck.toml` runs them, and did so on the
   released layouts.
 
 ## Building and checking
@@ -105,15 +107,13 @@ tools, their versions and the step that each runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: model tests, lint, the function sign-off checks of 1.0 and of the 1.1 patches, the flow through placement with its gate, equivalence, early sign-off and floorplan check |
+| `make check` | the test command: model tests, lint, the function sign-off checks, the flow through placement with its gate, equivalence, early sign-off and floorplan check |
 | `make synth` | synthesis into `build/synth` |
 | `make pnr-final` | layout to the final GDS, parasitics and timing reports |
 | `make handoff` | hand-off views in `build/handoff` from a clean checkout, synthesis included: GDS, LEF, netlist, SDC per mode, SPEF and Liberty per corner, pin order, supply report, models against flat timing |
 | `make margins` | worst setup and hold path of each path class in every mode, from the last sign-off run |
-| `make eco` | release 1.1: the patches applied to a copy in `build/eco/source`, its synthesis and testbench, and the ECO on 1.0's routed database to its GDS, SPEF and timing |
-| `make eco-handoff`, `make eco-checks` | the 1.1 hand-off views in `build/handoff/1.1`, and the project's own checks on the ECO's layout and the patched RTL |
-| `make signoff` | everything from a clean checkout: 1.0 to its GDS and hand-off, the ECO and its hand-off, the whole sign-off run of each, the project's own checks and the path classes of each |
-| `signoff run signoff/mikulov_ssc_fulldeck.toml --only drc --out build/signoff/fulldeck` | the kit's whole DRC deck, main and extra rules, on 1.0's layout (about 30 minutes); `mikulov_ssc_eco_fulldeck.toml` on the ECO's |
+| `make signoff` | everything from a clean checkout: the layout to its GDS and hand-off views, the whole sign-off run, the project's own checks and the path classes |
+| `signoff run signoff/mikulov_ssc_fulldeck.toml --only drc --out build/signoff/fulldeck` | the kit's whole DRC deck, main and extra rules, on the routed layout (about 30 minutes) |
 
 `build/` holds every result and is never committed. Each stage is redone
 when the contents of its inputs change.
