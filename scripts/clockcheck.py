@@ -54,6 +54,8 @@ def main():
     parser.add_argument("--macro-pins", type=int, required=True, help="macro clock pins that the figures must count")
     parser.add_argument("--max-insertion", type=float, default=3.0, help="ns")
     parser.add_argument("--max-skew", type=float, default=0.6, help="ns")
+    parser.add_argument("--max-derated-skew", type=float, default=None,
+                        help="ns, a tighter bound on the skew with derates; default --max-skew")
     args = parser.parse_args()
     clock, failures = "core_clk", []
 
@@ -65,6 +67,8 @@ def main():
             failures.append(f"the figures count {macros} macro clock pins, not {args.macro_pins}")
         for label, value in figures.items():
             limit = args.max_insertion if label == "insertion delay" else args.max_skew
+            if label == "skew with derates" and args.max_derated_skew is not None:
+                limit = min(limit, args.max_derated_skew)
             print(f"  {label:22s} {value:.3f} ns (limit {limit} ns)  {'ok' if value <= limit else 'OVER'}")
             if value > limit:
                 failures.append(f"{label} {value:.3f} ns over {limit} ns")

@@ -48,15 +48,18 @@ $(LAYOUT_DIR)/em_%.passed: $(LAYOUT_DIR)/grid_shapes.txt $(BUILD)/signoff/%_ir/r
 	  | tee $(LAYOUT_DIR)/em_$*.log
 	touch $@
 
-# Clock figures at the slow corner and the trunk's width and spacing
+# Clock figures at the slow corner and the trunk's width and spacing. Release
+# 1.2 keeps the skew with derates within release 1.1's 0.575 ns.
+LAYOUT_MAX_DERATED_SKEW_NS := 0.575
 $(LAYOUT_DIR)/clock.inputs: FORCE
 	@$(call stamp,$(FLOW_REPORTS)/6_final_timing_slow.rpt $(LAYOUT_DEF) $(LAYOUT_TECH_LEF) \
-	  scripts/clockcheck.py scripts/def_routing.py scripts/tech_lef.py,$(LAYOUT_MACRO_CLOCK_PINS))
+	  scripts/clockcheck.py scripts/def_routing.py scripts/tech_lef.py,$(LAYOUT_MACRO_CLOCK_PINS) $(LAYOUT_MAX_DERATED_SKEW_NS))
 
 $(LAYOUT_DIR)/clock.passed: $(LAYOUT_DIR)/clock.inputs
 	rm -f $@
 	$(PYTHON) scripts/clockcheck.py --report $(FLOW_REPORTS)/6_final_timing_slow.rpt --def $(LAYOUT_DEF) \
-	  --lef $(LAYOUT_TECH_LEF) --macro-pins $(LAYOUT_MACRO_CLOCK_PINS) | tee $(LAYOUT_DIR)/clock.log
+	  --lef $(LAYOUT_TECH_LEF) --macro-pins $(LAYOUT_MACRO_CLOCK_PINS) \
+	  --max-derated-skew $(LAYOUT_MAX_DERATED_SKEW_NS) | tee $(LAYOUT_DIR)/clock.log
 	touch $@
 
 # Utilization, outline, pins, keep-outs and scan chains

@@ -17,3 +17,14 @@ variant = "base"
 # notes) and are not run at block level.
 [decks]
 extra_rules = false
+
+# Release 1.2 recovers power on the same function. Power at the sustained
+# workload must be at least 15% below release 1.1's 60.8 mW, and setup slack
+# keeps 5% of the core period in every mode.
+[[goal]]
+figure = "power_mw"
+max = 51.7
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.357

@@ -13,10 +13,11 @@ CASES = os.path.join(ROOT, "tests", "cases", "clockcheck")
 LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
 
 
-def run_check(report="good.rpt", layout="good.def", macro_pins=40):
+def run_check(report="good.rpt", layout="good.def", macro_pins=40, derated=None):
+    more = [] if derated is None else ["--max-derated-skew", str(derated)]
     result = subprocess.run([sys.executable, CHECK, "--report", os.path.join(CASES, report),
-                             "--def", os.path.join(CASES, layout), "--lef", LEF, "--macro-pins", str(macro_pins)],
-                            capture_output=True, text=True)
+                             "--def", os.path.join(CASES, layout), "--lef", LEF, "--macro-pins", str(macro_pins)]
+                            + more, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -28,8 +29,14 @@ def test_good_clock_passes():
     assert "CLOCK CHECK PASSED" in output
 
 
+def test_derated_bound_at_its_figure_passes():
+    status, output = run_check(derated=0.575)
+    assert status == 0, output
+
+
 @pytest.mark.parametrize("case,arguments,failure", [
     ("skew", {"report": "skew.rpt"}, "FAIL skew over all sinks 0.641 ns over 0.6 ns"),
+    ("derated", {"derated": 0.574}, "FAIL skew with derates 0.575 ns over 0.574 ns"),
     ("macros", {"macro_pins": 41}, "FAIL the figures count 40 macro clock pins, not 41"),
     ("taper", {"layout": "taper.def"}, "FAIL core_clk_trunk_net_1: Metal4 segment 0.2 um wide (taper) over 1.00 um"),
     ("spacing", {"layout": "spacing.def"}, "FAIL core_clk_root: rule clock_trunk spacing on Metal3 is 0.21 um"),
