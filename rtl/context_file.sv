@@ -1,8 +1,11 @@
 // Per-antenna tracking state. Every field group has exactly one writer, and a
 // write is a load through that group's own clock gate, so no flop holds its
-// value through a mux. The pipeline reads a whole context through a registered
-// 8:1 mux, while the loop engine and the SNR estimator read their few fields
-// through muxes of their own.
+// value through a mux. Each group's data inputs are also held at zero except
+// in its own writes, because the shared write buses change nearly every cycle
+// and would otherwise keep switching the data pins of flops that load nothing.
+// The pipeline reads a whole context through a registered 8:1 mux, while the
+// loop engine and the SNR estimator read their few fields through muxes of
+// their own.
 module context_file #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT)
@@ -174,32 +177,43 @@ module context_file #(
     logic [23:0] stored_symbol_integ;
     logic        stored_done_toggle;
     logic [5:0]  stored_weight;
+    logic        sample_enable;
+    logic        symbol_enable;
+    logic        dump_enable;
+    logic        moment_enable;
+
+    // Group enables. They gate the clock and also zero the group's write data,
+    // so that a bus toggling for another antenna leaves these data pins still.
+    assign sample_enable = sample_write && write_antenna == ANTENNA_BITS'(a);
+    assign symbol_enable = symbol_write && write_antenna == ANTENNA_BITS'(a);
+    assign dump_enable = dump_write && write_antenna == ANTENNA_BITS'(a);
+    assign moment_enable = moment_write && write_antenna == ANTENNA_BITS'(a);
 
     // one clock gate per writer group
     clock_gate u_sample_gate (
       .clk         (clk),
-      .enable      (sample_write && write_antenna == ANTENNA_BITS'(a)),
+      .enable      (sample_enable),
       .test_enable (scan_en),
       .gated_clk   (sample_clock)
     );
 
     clock_gate u_symbol_gate (
       .clk         (clk),
-      .enable      (symbol_write && write_antenna == ANTENNA_BITS'(a)),
+      .enable      (symbol_enable),
       .test_enable (scan_en),
       .gated_clk   (symbol_clock)
     );
 
     clock_gate u_dump_gate (
       .clk         (clk),
-      .enable      (dump_write && write_antenna == ANTENNA_BITS'(a)),
+      .enable      (dump_enable),
       .test_enable (scan_en),
       .gated_clk   (dump_clock)
     );
 
     clock_gate u_moment_gate (
       .clk         (clk),
-      .enable      (moment_write && write_antenna == ANTENNA_BITS'(a)),
+      .enable      (moment_enable),
       .test_enable (scan_en),
       .gated_clk   (moment_clock)
     );
@@ -232,16 +246,16 @@ module context_file #(
         stored_transition_hold <= '0;
         stored_gap_count <= '0;
       end else begin
-        stored_carrier_phase <= write_carrier_phase;
-        stored_subcarrier_phase <= write_subcarrier_phase;
-        stored_symbol_phase <= write_symbol_phase;
-        stored_prompt_i <= write_prompt_i;
-        stored_prompt_q <= write_prompt_q;
-        stored_early <= write_early;
-        stored_late <= write_late;
-        stored_transition <= write_transition;
-        stored_transition_hold <= write_transition_hold;
-        stored_gap_count <= write_gap_count;
+        stored_carrier_phase <= write_carrier_phase & {24{sample_enable}};
+        stored_subcarrier_phase <= write_subcarrier_phase & {24{sample_enable}};
+        stored_symbol_phase <= write_symbol_phase & {24{sample_enable}};
+        stored_prompt_i <= write_prompt_i & {20{sample_enable}};
+        stored_prompt_q <= write_prompt_q & {20{sample_enable}};
+        stored_early <= write_early & {20{sample_enable}};
+        stored_late <= write_late & {20{sample_enable}};
+        stored_transition <= write_transition & {20{sample_enable}};
+        stored_transition_hold <= write_transition_hold & {20{sample_enable}};
+        stored_gap_count <= write_gap_count & {16{sample_enable}};
       end
     end
 
@@ -254,11 +268,11 @@ module context_file #(
         stored_sum_sq <= '0;
         stored_window_count <= '0;
       end else begin
-        stored_previous_sign <= write_previous_sign;
-        stored_symbol_count <= write_symbol_count;
-        stored_sum_abs <= write_sum_abs;
-        stored_sum_sq <= write_sum_sq;
-        stored_window_count <= write_window_count;
+        stored_previous_sign <= write_previous_sign & symbol_enable;
+        stored_symbol_count <= write_symbol_count & {16{symbol_enable}};
+        stored_sum_abs <= write_sum_abs & {18{symbol_enable}};
+        stored_sum_sq <= write_sum_sq & {27{symbol_enable}};
+        stored_window_count <= write_window_count & {8{symbol_enable}};
       end
     end
 
@@ -273,13 +287,13 @@ module context_file #(
         stored_held_previous_sign <= 1'b0;
         stored_dump_toggle <= 1'b0;
       end else begin
-        stored_held_prompt_negative <= dump_prompt_negative;
-        stored_held_prompt_q <= dump_prompt_q;
-        stored_held_early <= dump_early;
-        stored_held_late <= dump_late;
-        stored_held_transition_hold <= dump_transition_hold;
-        stored_held_previous_sign <= dump_previous_sign;
-        stored_dump_toggle <= dump_toggle_next;
+        stored_held_prompt_negative <= dump_prompt_negative & dump_enable;
+        stored_held_prompt_q <= dump_prompt_q & {20{dump_enable}};
+        stored_held_early <= dump_early & {20{dump_enable}};
+        stored_held_late <= dump_late & {20{dump_enable}};
+        stored_held_transition_hold <= dump_transition_hold & {20{dump_enable}};
+        stored_held_previous_sign <= dump_previous_sign & dump_enable;
+        stored_dump_toggle <= dump_toggle_next & dump_enable;
       end
     end
 
@@ -290,9 +304,9 @@ module context_file #(
         stored_held_sum_sq <= '0;
         stored_moment_toggle <= 1'b0;
       end else begin
-        stored_held_sum_abs <= moment_sum_abs;
-        stored_held_sum_sq <= moment_sum_sq;
-        stored_moment_toggle <= moment_toggle_next;
+        stored_held_sum_abs <= moment_sum_abs & {18{moment_enable}};
+        stored_held_sum_sq <= moment_sum_sq & {27{moment_enable}};
+        stored_moment_toggle <= moment_toggle_next & moment_enable;
       end
     end
 
