@@ -1,0 +1,936 @@
+#!/usr/bin/env python3
+"""Power breakdown of a sign-off power run, by unit, by group and by activity.
+
+Reads the folder that `signoff run CONFIG --only power --out DIR` fills:
+report.json, power/instances.tsv, power/clocks.log, activity/activity.tcl and
+parasitics/*.spef, with the Liberty of the kit for pin capacitance and the
+clock pins' internal power. A second run (--bist-run, the memory BIST
+activity) adds its own columns to the tables of units and groups.
+
+Fails with one message on a missing file, a missing figure or section, a line
+it cannot parse, or totals that disagree with report.json by more than 0.1%.
+"""
+import argparse
+import itertools
+import json
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+TOLERANCE = 1e-3  # relative, for totals against report.json
+CORE_TOGGLES = 2.8e8  # core_clk toggles per second at 140 MHz
+VOLTS = 1.08
+
+CONTEXT_GROUPS = {
+    "sample": ("carrier_phase", "subcarrier_phase", "symbol_phase", "prompt_i", "prompt_q", "early", "late",
+               "transition", "transition_hold", "gap_count"),
+    "symbol": ("previous_sign", "symbol_count", "sum_abs", "sum_sq", "window_count"),
+    "dump": ("held_prompt_negative", "held_prompt_q", "held_early", "held_late", "held_transition_hold",
+             "held_previous_sign", "dump_toggle"),
+    "moment": ("held_sum_abs", "held_sum_sq", "moment_toggle"),
+    "engine": ("carrier_freq", "subcarrier_freq", "symbol_freq", "carrier_integ", "subcarrier_integ",
+               "symbol_integ", "done_toggle"),
+    "weight": ("weight",),
+}
+FIELD_GROUP = {field: group for group, fields in CONTEXT_GROUPS.items() for field in fields}
+REPAIR_PREFIXES = ("rebuffer", "fanout", "load_slew", "max_cap", "input", "output", "remap", "split", "wire",
+                   "place", "repair")
+FILL_PREFIXES = ("FILLER", "ANTENNA", "eco_fill", "TAP", "PHY_", "DECAP", "fill")
+SPLIT_UNITS = ("u_fifos", "u_output")  # split into macros, u_ram wrappers, u_collar and the rest
+
+
+ACTIVITY_TRAILER = [
+    "foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_activity [get_ports *] "
+    "sta::set_power_input_port_activity] {",
+    "foreach object $objects {",
+    "set name [string map {\\\\ {} / .} [get_full_name $object]]",
+    "if {[info exists ::so::activity($name)]} { $setter $object {*}$::so::activity($name) }",
+    "}",
+    "}",
+]
+
+
+class Failure(Exception):
+    pass
+
+
+def fail(message):
+    raise Failure(message)
+
+
+def need(path):
+    path = Path(path)
+    if not path.is_file():
+        fail(f"missing file {path}")
+    return path
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+# ---------------------------------------------------------------- Liberty
+
+_LIB_TOKEN = re.compile(
+    r"(?P<comment>/\*.*?\*/)"
+    r"|(?P<close>\})"
+    r"|(?P<head>[A-Za-z_][\w.]*)\s*\((?P<args>[^)]*)\)\s*(?P<after>\{|;)?"
+    r"|(?P<key>[A-Za-z_][\w.]*)[ \t]*:[ \t]*(?P<value>\"(?:[^\"\\]|\\.)*\"|[^;{}\n]*?)[ \t]*(?:;|(?=\r?\n)|(?=\}))"
+    r"|(?P<space>\s+)", re.S)
+
+
+class Group:
+    __slots__ = ("kind", "args", "attrs", "complex", "children")
+
+    def __init__(self, kind, args):
+        self.kind, self.args = kind, args
+        self.attrs, self.complex, self.children = {}, {}, []
+
+    def name(self):
+        return self.args.strip().strip('"').strip()
+
+    def of(self, *kinds):
+        return [child for child in self.children if child.kind in kinds]
+
+
+def parse_liberty(path):
+    text = need(path).read_text(errors="replace").replace("\\\r\n", " ").replace("\\\n", " ")
+    root = Group("root", "")
+    stack = [root]
+    position = 0
+    while position < len(text):
+        match = _LIB_TOKEN.match(text, position)
+        if not match or match.end() == position:
+            line = text.count("\n", 0, position) + 1
+            fail(f"{path}:{line}: cannot parse Liberty text {text[position:position + 40]!r}")
+        position = match.end()
+        if match["close"]:
+            if len(stack) == 1:
+                fail(f"{path}: unbalanced '}}' at line {text.count(chr(10), 0, position) + 1}")
+            stack.pop()
+        elif match["head"]:
+            if match["after"] == "{":
+                group = Group(match["head"], match["args"])
+                stack[-1].children.append(group)
+                stack.append(group)
+            else:
+                stack[-1].complex[match["head"]] = match["args"]
+        elif match["key"]:
+            stack[-1].attrs[match["key"]] = match["value"].strip().strip('"')
+    if len(stack) != 1:
+        fail(f"{path}: unterminated group {stack[-1].kind}({stack[-1].args})")
+    libraries = root.of("library")
+    if not libraries:
+        fail(f"{path}: no library group")
+    return libraries[0]
+
+
+def _numbers(text):
+    return [float(value) for value in re.findall(r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?", text)]
+
+
+def _table(group):
+    values = _numbers(group.complex.get("values", ""))
+    if not values:
+        fail(f"Liberty table {group.kind}({group.args}) has no values")
+    index = _numbers(group.complex.get("index_1", ""))
+    if index and len(index) != len(values):
+        index = []  # a 2-D table: not a clock pin's, not used here
+    return index, values
+
+
+def _lookup(table, x):
+    index, values = table
+    if not index or len(values) == 1:
+        return values[0]
+    if x <= index[0]:
+        return values[0]
+    for (x0, y0), (x1, y1) in zip(zip(index, values), zip(index[1:], values[1:])):
+        if x <= x1:
+            return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+    return values[-1]
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.caps = {}  # pin: pF
+        self.direction = {}
+        self.clock_pins = []
+        self.clock_power = {}  # pin: [(when, rise table, fall table)]
+        self.inverted = set()  # outputs that are the complement of the state (Q_N)
+
+
+def load_cells(paths):
+    cells = {}
+    for path in paths:
+        library = parse_liberty(path)
+        unit = library.complex.get("capacitive_load_unit", "1,pf").replace('"', "").split(",")
+        try:
+            scale = float(unit[0]) * {"pf": 1.0, "ff": 1e-3}[unit[1].strip().lower()]
+        except (KeyError, ValueError, IndexError):
+            fail(f"{path}: capacitive_load_unit {unit} not understood")
+        types = {group.name(): group for group in library.of("type")}
+        for group in library.of("cell"):
+            cell = cells.setdefault(group.name(), Cell(group.name()))
+            for pin in group.of("pin", "bus"):
+                _add_pin(cell, pin, types, scale, path)
+    return cells
+
+
+def _expand(name, types, bus):
+    match = re.fullmatch(r"(.+)\[(\d+):(\d+)\]", name)
+    if match:
+        low, high = sorted((int(match[2]), int(match[3])))
+        return [f"{match[1]}[{bit}]" for bit in range(low, high + 1)]
+    if bus is not None and "[" not in name:
+        kind = types.get(bus.attrs.get("bus_type", ""))
+        if kind is None:
+            fail(f"bus {name} has no known bus_type")
+        low, high = sorted((int(kind.attrs["bit_from"]), int(kind.attrs["bit_to"])))
+        return [f"{name}[{bit}]" for bit in range(low, high + 1)]
+    return [name]
+
+
+def _add_pin(cell, group, types, scale, path, bus=None, inherited=None):
+    inherited = dict(inherited or {})
+    inherited.update({key: group.attrs[key] for key in ("direction", "capacitance", "clock") if key in group.attrs})
+    names = []
+    for name in group.name().split(","):
+        names += _expand(name.strip(), types, group if group.kind == "bus" else None)
+    for name in names:
+        if "capacitance" in inherited:
+            cell.caps[name] = float(inherited["capacitance"]) * scale
+        if "direction" in inherited:
+            cell.direction[name] = inherited["direction"]
+        if inherited.get("clock") == "true" and inherited.get("direction") == "input" and name not in cell.clock_pins:
+            cell.clock_pins.append(name)
+        if group.attrs.get("function", "").replace(" ", "") in ("IQN", "!IQ", "(!IQ)", "IQ'"):
+            cell.inverted.add(name)
+        powers = []
+        for power in group.of("internal_power"):
+            if "related_pin" in power.attrs:
+                continue  # an arc to an output: not the pin's own power
+            rise = [t for t in power.children if t.kind == "rise_power"]
+            fall = [t for t in power.children if t.kind == "fall_power"]
+            powers.append((power.attrs.get("when"), _table(rise[0]) if rise else ([], [0.0]),
+                           _table(fall[0]) if fall else ([], [0.0])))
+        if powers:
+            cell.clock_power[name] = powers
+    if group.kind == "bus":
+        for child in group.of("pin"):
+            _add_pin(cell, child, types, scale, path, group, inherited)
+
+
+_WHEN_WORD = re.compile(r"[A-Za-z_]\w*")
+
+
+def _when_function(text):
+    expression = text.replace("!", " not ").replace("*", " and ").replace("&", " and ")
+    expression = expression.replace("|", " or ").replace("+", " or ")
+    if "^" in expression or "'" in expression:
+        fail(f"Liberty when condition {text!r} not understood")
+    names = sorted(set(_WHEN_WORD.findall(expression)) - {"not", "and", "or"})
+    try:
+        code = compile(expression.strip(), "when", "eval")
+    except SyntaxError:
+        fail(f"Liberty when condition {text!r} not understood")
+    return names, code
+
+
+_WHEN_CACHE = {}
+
+
+def clock_pin_energy(cell, pin, slew, duty_of):
+    """Energy per toggle of an input pin (pJ) as the timer takes it: each internal_power group's mean of
+    rise and fall energy, weighted by the probability of its when condition (1 without one), the groups
+    added up. The probabilities come from the pins' duties, taken as independent, as the timer does."""
+    total = 0.0
+    for when, rise, fall in cell.clock_power.get(pin, ()):
+        energy = (_lookup(rise, slew) + _lookup(fall, slew)) / 2
+        if when is None:
+            total += energy
+            continue
+        if when not in _WHEN_CACHE:
+            _WHEN_CACHE[when] = _when_function(when)
+        names, code = _WHEN_CACHE[when]
+        probability = 0.0
+        for values in itertools.product((False, True), repeat=len(names)):
+            weight = 1.0
+            for name, value in zip(names, values):
+                duty = duty_of(name)
+                weight *= duty if value else 1 - duty
+            if weight and eval(code, {"__builtins__": {}}, dict(zip(names, values))):
+                probability += weight
+        total += probability * energy
+    return total
+
+
+# ---------------------------------------------------------------- run folder
+
+class Run:
+    def __init__(self, folder, with_nets):
+        self.folder = Path(folder)
+        if not self.folder.is_dir():
+            fail(f"missing run folder {self.folder}")
+        self.read_report()
+        self.read_instances()
+        self.read_clocks()
+        self.read_activity()
+        self.nets = self.read_spef() if with_nets else None
+
+    def read_report(self):
+        path = need(self.folder / "report.json")
+        try:
+            self.report = json.loads(path.read_text())
+        except json.JSONDecodeError as error:
+            fail(f"{path}: not JSON ({error})")
+        figures = self.report.get("figures")
+        if not isinstance(figures, dict):
+            fail(f"{path}: no figures")
+        self.figures = {}
+        for name in ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
+                     "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw", "workload_ns"):
+            value = figures.get(name)
+            if not isinstance(value, (int, float)) or isinstance(value, bool) or not math.isfinite(value):
+                fail(f"{path}: figure {name} is missing or not a number")
+            self.figures[name] = float(value)
+        power = self.report.get("checks", {}).get("power")
+        if not power or power.get("status") != "pass":
+            fail(f"{path}: the power check did not pass (status {power and power.get('status')})")
+
+    def read_instances(self):
+        path = need(self.folder / "power" / "instances.tsv")
+        lines = path.read_text().splitlines()
+        header = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+        if not lines or lines[0] != header:
+            fail(f"{path}:1: header is not {header!r}")
+        self.instances = {}
+        for number, line in enumerate(lines[1:], 2):
+            fields = line.split("\t")
+            if len(fields) != 6:
+                fail(f"{path}:{number}: cannot parse {line[:80]!r} (want 6 tab-separated fields)")
+            try:
+                values = [float(field) for field in fields[2:]]
+            except ValueError:
+                fail(f"{path}:{number}: cannot parse {line[:80]!r} (a power is not a number)")
+            if not all(math.isfinite(value) for value in values):
+                fail(f"{path}:{number}: a power is not finite")
+            if abs(values[0] + values[1] + values[2] - values[3]) > 1e-6 * max(abs(values[3]), 1e-12) + 1e-18:
+                fail(f"{path}:{number}: total_w is not internal + switching + leakage")
+            name = fields[0]
+            if name in self.instances:
+                fail(f"{path}:{number}: instance {name} given twice")
+            self.instances[name] = (fields[1], *values)
+        if not self.instances:
+            fail(f"{path}: no instances")
+
+    def read_clocks(self):
+        path = need(self.folder / "power" / "clocks.log")
+        self.group = {}
+        self.clocks = []
+        finished = False
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            if line.startswith("GROUP"):
+                match = re.fullmatch(r"GROUP (\w+) (\S+)", line)
+                if not match:
+                    fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+                self.group[match[2]] = match[1]
+            elif line.startswith("CLOCK"):
+                match = re.fullmatch(r"CLOCK (\S+) (\S+) (\d+)", line)
+                if not match:
+                    fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+                self.clocks.append((match[1], float(match[2]), int(match[3])))
+            elif line.startswith("Error"):
+                fail(f"{path}:{number}: {line}")
+            elif line == "SCRIPT FINISHED":
+                finished = True
+        if not finished:
+            fail(f"{path}: no SCRIPT FINISHED line, the timer's run did not end")
+        if not any(group == "sequential" for group in self.group.values()):
+            fail(f"{path}: no GROUP sequential line")
+        if unknown := sorted(set(self.group) - set(self.instances))[:3]:
+            fail(f"{path}: names instances that instances.tsv lacks: {', '.join(unknown)}")
+        # as the sign-off command groups: its last GROUP line wins, macros are macros, the rest combinational
+        self.group_of = {}
+        for name, (cell, *_) in self.instances.items():
+            group = self.group.get(name, "combinational")
+            if cell.startswith("RM_IHPSG13_"):
+                group = "macro"
+            self.group_of[name] = group
+
+    def read_activity(self):
+        path = need(self.folder / "activity" / "activity.tcl")
+        self.activity = {}
+        pattern = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
+        lines = path.read_text().splitlines()
+        for number, line in enumerate(lines, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            if line.startswith("foreach {objects setter}"):
+                # the block that applies the array to the timer's pins and ports ends the file
+                trailer = [text.strip() for text in lines[number - 1:] if text.strip()]
+                if trailer != ACTIVITY_TRAILER:
+                    fail(f"{path}:{number}: the closing block is not the one that applies the activity")
+                break
+            match = pattern.fullmatch(line.strip())
+            if not match:
+                fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+            try:
+                rate, duty = float(match[2]), float(match[3])
+            except ValueError:
+                fail(f"{path}:{number}: cannot parse {line[:80]!r} (not numbers)")
+            self.activity[unescape(match[1])] = (rate, duty)
+        if not self.activity:
+            fail(f"{path}: no activity")
+
+    def read_spef(self):
+        folder = self.folder / "parasitics"
+        files = sorted(folder.glob("*.spef")) if folder.is_dir() else []
+        if not files:
+            fail(f"missing file {folder}/*.spef")
+        preferred = [path for path in files if "slow" in path.name]
+        path = (preferred or files)[0]
+        names, nets = {}, {}
+        scale = None
+        delimiter = ":"
+        section = "header"
+        net = None
+
+        def name_of(token):
+            return names.get(token, token) if token.startswith("*") else unescape(token)
+
+        with open(path, errors="replace") as stream:
+            for number, raw in enumerate(stream, 1):
+                line = raw.strip()
+                if not line or line.startswith("//"):
+                    continue
+                if section in ("cap", "res") and line[0].isdigit():
+                    continue
+                parts = line.split()
+                word = parts[0]
+                if word == "*D_NET":
+                    if len(parts) != 3:
+                        fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+                    if scale is None:
+                        fail(f"{path}: no *C_UNIT before the first net")
+                    try:
+                        cap = float(parts[2]) * scale
+                    except ValueError:
+                        fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+                    net = {"name": name_of(parts[1]), "cap": cap, "pins": []}
+                    nets[net["name"]] = net
+                    section = "net"
+                elif word in ("*CONN", "*CAP", "*RES") and section in ("net", "conn", "cap", "res"):
+                    section = word[1:].lower()
+                elif word == "*END" and section in ("net", "conn", "cap", "res"):
+                    section, net = "between", None
+                elif section == "conn":
+                    if word not in ("*I", "*P") or len(parts) < 3:
+                        fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+                    if word == "*I":
+                        instance, _, pin = parts[1].rpartition(delimiter)
+                        if not instance:
+                            fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+                        net["pins"].append((name_of(instance), unescape(pin), parts[2]))
+                    else:
+                        net["pins"].append((None, name_of(parts[1]), parts[2]))
+                elif section in ("net", "cap", "res", "between"):
+                    fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+                elif word == "*NAME_MAP":
+                    section = "name_map"
+                elif word in ("*PORTS", "*POWER_NETS", "*GROUND_NETS", "*DEFINE", "*PDEFINE"):
+                    section = "ports"
+                elif re.fullmatch(r"\*\d+", word) and section == "name_map":
+                    if len(parts) != 2:
+                        fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+                    names[word] = unescape(parts[1])
+                elif section == "ports" and (re.fullmatch(r"\*\d+", word) or not word.startswith("*")):
+                    pass
+                elif word == "*C_UNIT":
+                    match = re.fullmatch(r"\*C_UNIT\s+(\S+)\s+(PF|FF)", line, re.I)
+                    if not match:
+                        fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+                    scale = float(match[1]) * (1.0 if match[2].upper() == "PF" else 1e-3)
+                    section = "header"
+                elif word.startswith("*"):
+                    if word == "*DELIMITER":
+                        delimiter = parts[1]
+                    section = "header"
+                else:
+                    fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+        if scale is None or not nets:
+            fail(f"{path}: no *C_UNIT or no *D_NET section")
+        self.spef = path
+        self.spef_scale = scale
+        return nets
+
+
+# ---------------------------------------------------------------- rows
+
+def context_row(name):
+    """The context file's row of an instance under u_context."""
+    match = re.match(r"u_context\.g_antenna\[(\d+)\]\.(.*)", name)
+    if match:
+        rest = match[2]
+        gate = re.match(r"u_(\w+?)_gate\.", rest)
+        if gate:
+            if gate[1] not in CONTEXT_GROUPS:
+                fail(f"cannot place {name}: no writer group {gate[1]}")
+            return f"u_context: {gate[1]} writer"
+        field = re.match(r"stored_([A-Za-z0-9_]+)", rest)
+        if field and field[1] in FIELD_GROUP:
+            return f"u_context: {FIELD_GROUP[field[1]]} writer"
+        fail(f"cannot place {name}: field {field[1] if field else rest} is in no writer group")
+    return "u_context: read path"
+
+
+def row_of(name, cell, group):
+    """The table row of an instance."""
+    if cell.startswith("sg13g2_slgcp"):
+        match = re.match(r"u_context\.g_antenna\[\d+\]\.u_(\w+?)_gate\.", name)
+        return "clock gates", (f"context {match[1]} writer" if match else "other")
+    if group == "clock":
+        return "clock tree buffers and inverters", None
+    if "." in name:
+        unit = name.split(".", 1)[0]
+        if unit in ("u_core_reset", "u_reg_reset"):
+            return "reset synchronizers", None
+        if unit == "u_context":
+            return context_row(name), None
+        if unit in SPLIT_UNITS:
+            if group == "macro":
+                return f"{unit}: SRAM macros", None
+            if re.match(rf"{unit}\.\w+\[\d+\]\.u_ram\.", name):
+                return f"{unit}: u_ram wrappers", None
+            if re.match(rf"{unit}\.\w+\[\d+\]\.u_collar\.", name):
+                return f"{unit}: u_collar BIST collars", None
+            return f"{unit}: rest", None
+        if group == "macro":
+            return f"{unit}: macros", None
+        return unit, None
+    if name.startswith("hold"):
+        return "hold buffers", None
+    if name.startswith("scan_lockup_"):
+        return "scan lockup latches", None
+    if name.startswith(REPAIR_PREFIXES):
+        return "repair buffers", None
+    if name.startswith(FILL_PREFIXES) or cell.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
+        return "top: fill and antenna cells", None
+    if name.startswith(("scan_en_", "scan_out_")):
+        return "top: scan enable and scan out buffers", None
+    if name.startswith("clkbuf") or name.startswith("core_clk_trunk"):
+        return "clock tree buffers and inverters", None
+    return "top: other cells", None
+
+
+ORDER = ["u_context: sample writer", "u_context: symbol writer", "u_context: dump writer",
+         "u_context: moment writer", "u_context: engine writer", "u_context: weight writer", "u_context: read path",
+         "u_pipeline", "u_engine", "u_snr", "u_fifos: SRAM macros", "u_fifos: u_ram wrappers",
+         "u_fifos: u_collar BIST collars", "u_fifos: rest", "u_align", "u_combiner", "u_output: SRAM macros",
+         "u_output: u_ram wrappers", "u_output: u_collar BIST collars", "u_output: rest", "u_axi", "u_regs",
+         "u_mbist", "u_input", "reset synchronizers", "clock tree buffers and inverters", "clock gates",
+         "hold buffers", "scan lockup latches", "repair buffers", "top: scan enable and scan out buffers",
+         "top: fill and antenna cells", "top: other cells"]
+
+
+def ordered(rows):
+    known = [row for row in ORDER if row in rows]
+    return known + sorted(set(rows) - set(ORDER))
+
+
+# ---------------------------------------------------------------- analysis
+
+class Analysis:
+    def __init__(self, run, cells, slew, toggles):
+        self.run, self.cells = run, cells
+        self.rows = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0])  # count, flops, internal, switching, leakage, total
+        self.subrows = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0])
+        self.row = {}
+        self.check_totals()
+        for name, (cell, internal, switching, leakage, total) in run.instances.items():
+            group = run.group_of[name]
+            row, sub = row_of(name, cell, group)
+            self.row[name] = row
+            for target in [self.rows[row]] + ([self.subrows[(row, sub)]] if sub else []):
+                target[0] += 1
+                target[1] += group == "sequential"
+                for index, value in enumerate((internal, switching, leakage, total), 2):
+                    target[index] += value
+        self.flop_analysis(slew, toggles)
+
+    def check_totals(self):
+        run = self.run
+        sums = [sum(values[index] for values in run.instances.values()) for index in range(1, 5)]
+        self.total_w = sums[3]
+        for name, value in zip(("internal_power_mw", "switching_power_mw", "leakage_power_mw", "power_mw"), sums):
+            agree(value * 1e3, run.figures[name], f"{run.folder}: instances.tsv {name}")
+        self.groups = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+        for name, (cell, *values) in run.instances.items():
+            target = self.groups[run.group_of[name]]
+            target[0] += 1
+            for index, value in enumerate(values, 1):
+                target[index] += value
+        for group in ("clock", "sequential", "combinational", "macro", "pad"):
+            agree(self.groups[group][4] * 1e3, run.figures[f"{group}_power_mw"], f"{run.folder}: {group} group")
+
+    def flop_analysis(self, slew, toggles):
+        run = self.run
+        threshold = 0.99 * toggles
+        self.flop = {}
+        for name, (cell_name, internal, switching, leakage, total) in run.instances.items():
+            if run.group_of[name] != "sequential":
+                continue
+            cell = self.cells.get(cell_name)
+            if cell is None:
+                fail(f"no Liberty for the register {name} ({cell_name})")
+            if not cell.clock_pins:
+                fail(f"the Liberty of {cell_name} ({name}) has no clock pin")
+            pin = cell.clock_pins[0]
+            rate = self.rate(f"{name}.{pin}")
+            outputs = [p for p in ("Q", "Q_N") if f"{name}.{p}" in run.activity]
+            if not outputs:
+                fail(f"{run.folder}: no activity for the output of {name}")
+            q_rate = self.rate(f"{name}.{outputs[0]}")
+            data = [p for p in ("D",) if f"{name}.{p}" in run.activity]
+            d_rate = self.rate(f"{name}.{data[0]}") if data else None
+
+            def duty_of(pin_name, name=name):
+                return run.activity.get(f"{name}.{pin_name}", (0.0, 0.5))[1]
+
+            energy = clock_pin_energy(cell, pin, slew, duty_of)  # pJ per toggle
+            data_w = sum(clock_pin_energy(cell, other, slew, duty_of) * 1e-12 * self.rate(f"{name}.{other}")
+                         for other in cell.clock_power if other not in cell.clock_pins
+                         and cell.direction.get(other) == "input" and f"{name}.{other}" in run.activity)
+            clock_w = min(energy * 1e-12 * rate, internal)
+            edges = rate / 2
+            unchanged = max(0.0, min(1.0, 1 - q_rate / edges)) if edges > 0 else None
+            self.flop[name] = {"rate": rate, "every": rate >= threshold, "unchanged": unchanged, "clock_w": clock_w,
+                               "internal": internal, "total": total, "d_rate": d_rate, "edges": edges,
+                               "data_w": data_w}
+
+    def rate(self, key):
+        if key not in self.run.activity:
+            fail(f"{self.run.folder}: no activity for {key}")
+        return self.run.activity[key][0]
+
+
+def agree(value, expected, what):
+    if abs(value - expected) > TOLERANCE * max(abs(expected), 1e-9) and abs(value - expected) > 1e-9:
+        fail(f"{what}: {value:.6g} mW against report.json's {expected:.6g} mW, more than 0.1% apart")
+
+
+# ---------------------------------------------------------------- nets
+
+def net_powers(run, cells, volts):
+    """Switching power of each net: P = 1/2 C V^2 TR, TR the driver's toggles per second (OpenSTA's form)."""
+    results = []
+    for net in run.nets.values():
+        drivers = [(instance, pin) for instance, pin, direction in net["pins"]
+                   if (instance is not None and direction == "O") or (instance is None and direction == "I")]
+        if not drivers:
+            continue
+        instance, pin = drivers[0]
+        key = f"{instance}.{pin}" if instance is not None else pin
+        if key not in run.activity:
+            continue
+        rate = run.activity[key][0]
+        pin_cap, loads = 0.0, 0
+        for load_instance, load_pin, direction in net["pins"]:
+            if load_instance is None or direction == "O":
+                continue
+            cell_name = run.instances.get(load_instance, (None,))[0]
+            cell = cells.get(cell_name)
+            if cell is None or load_pin not in cell.caps:
+                fail(f"no Liberty capacitance for {load_instance}.{load_pin} ({cell_name}) on net {net['name']}")
+            pin_cap += cell.caps[load_pin]
+            loads += 1
+        power = 0.5 * (net["cap"] + pin_cap) * 1e-12 * volts ** 2 * rate
+        results.append({"net": net["name"], "driver": key, "cell": run.instances.get(instance, ("port",))[0],
+                        "instance": instance, "rate": rate, "wire": net["cap"], "pins": pin_cap, "loads": loads,
+                        "power": power})
+    return results
+
+
+# ---------------------------------------------------------------- output
+
+def fmt_table(header, rows, align=None):
+    widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
+    align = align or ["<"] + [">"] * (len(header) - 1)
+    lines = ["  ".join(f"{str(cell):{a}{w}}" for cell, a, w in zip(header, align, widths)).rstrip()]
+    lines.append("  ".join("-" * w for w in widths))
+    for row in rows:
+        lines.append("  ".join(f"{str(cell):{a}{w}}" for cell, a, w in zip(row, align, widths)).rstrip())
+    return lines
+
+
+def mw(watts):
+    return f"{watts * 1e3:.3f}"
+
+
+def pct(part, whole):
+    return f"{100 * part / whole:.1f}%" if whole else "-"
+
+
+def write(analysis, bist, nets, args):
+    run = analysis.run
+    out = []
+    total = analysis.total_w
+    out.append(f"Power breakdown of {run.folder}")
+    out.append(f"sign-off {run.report.get('version', '?')}, configuration {run.report.get('name', '?')}, "
+               f"power_mw {run.figures['power_mw']:.3f} mW; instances.tsv adds up to {total * 1e3:.3f} mW "
+               f"({len(run.instances)} instances)")
+    if bist:
+        out.append(f"BIST run {bist.run.folder}: configuration {bist.run.report.get('name', '?')}, "
+                   f"power_mw {bist.run.figures['power_mw']:.3f} mW; instances.tsv {bist.total_w * 1e3:.3f} mW")
+    out.append(f"workload {run.figures['workload_ns']:.0f} ns; every-cycle clock: {args.clock_toggles:.4g} toggles/s; "
+               f"powers in mW")
+    out.append("")
+
+    # A: by unit
+    out.append("A. By unit (rows add up to the instances total; 'of which' lines are parts of the row above)")
+    header = ["row", "insts", "flops", "internal", "switching", "leakage", "total", "share"]
+    if bist:
+        header += ["BIST total", "BIST share"]
+    rows = []
+    names = ordered(set(analysis.rows) | (set(bist.rows) if bist else set()))
+    sums = [0, 0, 0.0, 0.0, 0.0, 0.0]
+    for name in names:
+        values = analysis.rows.get(name, [0, 0, 0.0, 0.0, 0.0, 0.0])
+        sums = [a + b for a, b in zip(sums, values)]
+        row = [name, values[0], values[1], mw(values[2]), mw(values[3]), mw(values[4]), mw(values[5]),
+               pct(values[5], total)]
+        if bist:
+            other = bist.rows.get(name, [0] * 6)
+            row += [mw(other[5]), pct(other[5], bist.total_w)]
+        rows.append(row)
+        for (parent, sub), values in sorted(analysis.subrows.items()):
+            if parent == name:
+                row = [f"  of which {sub}", values[0], values[1], mw(values[2]), mw(values[3]), mw(values[4]),
+                       mw(values[5]), pct(values[5], total)]
+                if bist:
+                    other = bist.subrows.get((parent, sub), [0] * 6)
+                    row += [mw(other[5]), pct(other[5], bist.total_w)]
+                rows.append(row)
+        if name == "clock tree buffers and inverters" and analysis.tree_under:
+            for group, watts in sorted(analysis.tree_under.items(), key=lambda item: -item[1][1]):
+                row = [f"  of which below {group} gates", watts[0], 0, "", "", "", mw(watts[1]), pct(watts[1], total)]
+                if bist:
+                    row += ["", ""]
+                rows.append(row)
+    if abs(sums[5] - total) > 1e-9 * max(total, 1):
+        fail("the rows do not add up to the instances total")
+    row = ["total", sums[0], sums[1], mw(sums[2]), mw(sums[3]), mw(sums[4]), mw(sums[5]), pct(sums[5], total)]
+    if bist:
+        row += [mw(bist.total_w), "100.0%"]
+    rows.append(row)
+    out += fmt_table(header, rows)
+    out.append("")
+
+    # B: by group
+    out.append("B. By group (the sign-off command's groups; the clock-pin part of the registers is an estimate)")
+    header = ["group", "insts", "internal", "switching", "leakage", "total", "share", "report.json"]
+    if bist:
+        header += ["BIST total", "BIST share"]
+    rows = []
+    for group, label in (("clock", "clock network (tree buffers, clock gates)"),
+                         ("sequential", "registers (flops, lockup latch)"),
+                         ("combinational", "combinational (incl. repair, hold and fill cells)"),
+                         ("macro", "SRAM macros"), ("pad", "pads")):
+        values = analysis.groups.get(group, [0, 0.0, 0.0, 0.0, 0.0])
+        row = [label, values[0], mw(values[1]), mw(values[2]), mw(values[3]), mw(values[4]), pct(values[4], total),
+               f"{run.figures[group + '_power_mw']:.3f}"]
+        if bist:
+            other = bist.groups.get(group, [0, 0.0, 0.0, 0.0, 0.0])
+            row += [mw(other[4]), pct(other[4], bist.total_w)]
+        rows.append(row)
+        if group == "sequential":
+            for part, analysis_of in (("clock pin (estimate)", lambda a: sum(f["clock_w"] for f in a.flop.values())),
+                                      ("rest (data, output, leakage)",
+                                       lambda a: a.groups["sequential"][4] - sum(f["clock_w"] for f in a.flop.values()))):
+                watts = analysis_of(analysis)
+                row = [f"  of which {part}", "", "", "", "", mw(watts), pct(watts, total), ""]
+                if bist:
+                    other = analysis_of(bist)
+                    row += [mw(other), pct(other, bist.total_w)]
+                rows.append(row)
+    row = ["total", len(run.instances), mw(analysis.groups_sum(1)), mw(analysis.groups_sum(2)),
+           mw(analysis.groups_sum(3)), mw(total), "100.0%", f"{run.figures['power_mw']:.3f}"]
+    if bist:
+        row += [mw(bist.total_w), "100.0%"]
+    rows.append(row)
+    out += fmt_table(header, rows)
+    out.append(f"Clock-pin estimate: per register, the Liberty internal_power groups of its clock pin at a "
+               f"{args.clock_slew} ns clock slew (mean of rise and fall), each weighted by the probability of its when "
+               f"condition from the pins' duties taken as independent (1 without a condition), times the clock pin's "
+               f"toggles per second, capped at the register's internal power. The timer's slews were not read.")
+    out.append("")
+
+    # B2: clock tree by cell
+    by_cell = defaultdict(lambda: [0, 0.0, 0.0])
+    for name, (cell, internal, switching, leakage, watts) in run.instances.items():
+        if analysis.row[name] == "clock tree buffers and inverters":
+            by_cell[cell][0] += 1
+            by_cell[cell][1] += watts
+            by_cell[cell][2] += switching
+    if by_cell:
+        out.append("B2. Clock tree buffers and inverters by cell (switching: of the nets they drive)")
+        rows = [[cell, values[0], mw(values[2]), mw(values[1]), pct(values[1], total)]
+                for cell, values in sorted(by_cell.items(), key=lambda item: -item[1][1])]
+        out += fmt_table(["cell", "insts", "switching", "total", "share"], rows)
+        out.append("")
+
+    # C: activity
+    out.append("C. Register activity (every cycle: clock pin at 0.99 x the core clock's toggles or more; unchanged: "
+               "1 - Q toggles / rising clock edges, per flop, averaged over the every-cycle flops; gated: clocked less "
+               "often)")
+    header = ["row", "flops", "every cycle", "unchanged", "P every", "clock pin est", "gated", "D toggles/edge",
+              "P gated", "not clock pin", "input pins est"]
+    rows = []
+    by_row = defaultdict(list)
+    for name, flop in analysis.flop.items():
+        by_row[analysis.row[name]].append(flop)
+        match = re.match(r"u_context\.g_antenna\[\d+\]\.stored_([A-Za-z0-9_]+)", name)
+    all_flops = list(analysis.flop.values())
+    for name in ordered(by_row) + ["all registers"]:
+        flops = all_flops if name == "all registers" else by_row[name]
+        every = [f for f in flops if f["every"]]
+        gated = [f for f in flops if not f["every"]]
+        unchanged = [f["unchanged"] for f in every if f["unchanged"] is not None]
+        d_rates = [f["d_rate"] / (args.clock_toggles / 2) for f in gated if f["d_rate"] is not None]
+        rows.append([name, len(flops), len(every), f"{100 * sum(unchanged) / len(unchanged):.1f}%" if unchanged else "-",
+                     mw(sum(f["total"] for f in every)), mw(sum(f["clock_w"] for f in every)), len(gated),
+                     f"{sum(d_rates) / len(d_rates):.3f}" if d_rates else "-", mw(sum(f["total"] for f in gated)),
+                     mw(sum(f["internal"] - f["clock_w"] for f in gated)), mw(sum(f["data_w"] for f in gated))])
+    out += fmt_table(header, rows)
+    out.append("P every, P gated: total power of those flops; clock pin est: the estimate of B; not clock pin: internal "
+               "power of the gated flops less their clock-pin estimate (data pins and output); input pins est: the Liberty "
+               "internal_power of the other input pins (D, SCD, SCE, RESET_B) times their toggles, as for the clock pin; D toggles/edge: the data "
+               "pin's toggles per core clock rising edge, mean over the gated flops.")
+    out.append("")
+
+    # C: fields of the context file
+    fields = defaultdict(list)
+    for name, flop in analysis.flop.items():
+        match = re.match(r"u_context\.g_antenna\[\d+\]\.stored_([A-Za-z0-9_]+)", name)
+        if match:
+            fields[match[1]].append(flop)
+    if fields:
+        out.append("C2. Context file fields (8 antennas together): clock pin toggles per rising core clock edge, "
+                   "data pin toggles per edge, power")
+        header = ["field", "writer", "flops", "clock/edge", "D/edge", "total", "internal", "not clock pin",
+                  "input pins est"]
+        rows = []
+        for field, flops in sorted(fields.items(), key=lambda item: -sum(f["total"] for f in item[1])):
+            edges = args.clock_toggles / 2
+            rows.append([field, FIELD_GROUP.get(field, "?"), len(flops),
+                         f"{sum(f['rate'] for f in flops) / len(flops) / 2 / edges:.4f}",
+                         f"{sum(f['d_rate'] or 0 for f in flops) / len(flops) / edges:.3f}",
+                         mw(sum(f["total"] for f in flops)), mw(sum(f["internal"] for f in flops)),
+                         mw(sum(f["internal"] - f["clock_w"] for f in flops)), mw(sum(f["data_w"] for f in flops))])
+        out += fmt_table(header, rows)
+        out.append("")
+
+    # C: nets
+    if nets is not None:
+        everything = sum(net["power"] for net in nets)
+        out.append(f"C3. The {args.nets} nets that switch most power, P = 1/2 x C x V^2 x TR with V = {args.volts} V, "
+                   f"TR the driver pin's toggles per second (so C V^2 f with f = TR/2), C = wire (SPEF *D_NET total, "
+                   f"coupling included, *C_UNIT {run.spef_scale:g} pF) + the load pins' Liberty capacitance. "
+                   f"All {len(nets)} driven nets together: {everything * 1e3:.3f} mW against the report's switching "
+                   f"{run.figures['switching_power_mw']:.3f} mW ({pct(everything, run.figures['switching_power_mw'] / 1e3)}).")
+        for label, chosen in (("clock network", [n for n in nets if n["instance"] is not None and
+                                                 run.group_of.get(n["instance"]) == "clock"]),
+                              ("all", nets)):
+            watts = sum(n["power"] for n in chosen)
+            wire = sum(n["power"] * n["wire"] / (n["wire"] + n["pins"]) for n in chosen if n["wire"] + n["pins"] > 0)
+            out.append(f"Nets driven by the {label}: {len(chosen)} nets, {watts * 1e3:.3f} mW, of which wire "
+                       f"{wire * 1e3:.3f} mW ({pct(wire, watts)}) and pins {(watts - wire) * 1e3:.3f} mW.")
+        header = ["net", "driver", "cell", "TR/s", "wire pF", "pins pF", "loads", "P", "driver's switching"]
+        rows = []
+        for net in sorted(nets, key=lambda item: -item["power"])[:args.nets]:
+            driver = run.instances.get(net["instance"])
+            rows.append([net["net"], net["driver"], net["cell"], f"{net['rate']:.4g}", f"{net['wire']:.4f}",
+                         f"{net['pins']:.4f}", net["loads"], mw(net["power"]), mw(driver[2]) if driver else "-"])
+        out += fmt_table(header, rows)
+        out.append("driver's switching: the timer's switching power of the driving instance (instances.tsv), all its "
+                   "outputs together.")
+    text = "\n".join(out) + "\n"
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text)
+    return text
+
+
+def clock_tree_under_gates(analysis, run):
+    """Clock tree buffers below each context writer group's gates, traced through the SPEF's connections."""
+    result = defaultdict(lambda: [0, 0.0])
+    if run.nets is None:
+        return result
+    driven = defaultdict(list)  # instance: nets it drives
+    for net in run.nets.values():
+        for instance, pin, direction in net["pins"]:
+            if instance is not None and direction == "O":
+                driven[instance].append(net)
+    for gate, (cell, *_) in run.instances.items():
+        match = re.match(r"u_context\.g_antenna\[\d+\]\.u_(\w+?)_gate\.", gate)
+        if not match or not cell.startswith("sg13g2_slgcp"):
+            continue
+        seen, todo = set(), [gate]
+        while todo:
+            current = todo.pop()
+            for net in driven.get(current, []):
+                for instance, pin, direction in net["pins"]:
+                    if (instance and direction == "I" and instance not in seen
+                            and analysis.row.get(instance) == "clock tree buffers and inverters"):
+                        seen.add(instance)
+                        todo.append(instance)
+        for instance in seen:
+            result[f"context {match[1]} writer"][0] += 1
+            result[f"context {match[1]} writer"][1] += run.instances[instance][4]
+    return result
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--run", required=True, help="sign-off power run folder (the workload)")
+    parser.add_argument("--bist-run", help="a second run folder (the memory BIST activity) for its own columns")
+    parser.add_argument("--out", required=True, help="table file to write")
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+    parser.add_argument("--liberty", action="append", help="Liberty file (repeat); default: the kit's slow corner "
+                        "standard cells and SRAM")
+    parser.add_argument("--clock-toggles", type=float, default=CORE_TOGGLES,
+                        help="core clock toggles per second (default 2.8e8, 140 MHz)")
+    parser.add_argument("--clock-slew", type=float, default=0.15, help="clock slew in ns for the clock-pin estimate")
+    parser.add_argument("--volts", type=float, default=VOLTS)
+    parser.add_argument("--nets", type=int, default=20, help="how many nets to list")
+    args = parser.parse_args(argv)
+    libs = args.liberty or [kit / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
+                            kit / "sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"]
+    try:
+        cells = load_cells(libs)
+        run = Run(args.run, with_nets=True)
+        analysis = Analysis(run, cells, args.clock_slew, args.clock_toggles)
+        analysis.tree_under = clock_tree_under_gates(analysis, run)
+        bist = None
+        if args.bist_run:
+            bist = Analysis(Run(args.bist_run, with_nets=False), cells, args.clock_slew, args.clock_toggles)
+        nets = net_powers(run, cells, args.volts)
+        write(analysis, bist, nets, args)
+    except Failure as error:
+        print(f"power_breakdown: {error}", file=sys.stderr)
+        return 1
+    print(f"power_breakdown: wrote {args.out}")
+    return 0
+
+
+def _groups_sum(self, index):
+    return sum(values[index] for values in self.groups.values())
+
+
+Analysis.groups_sum = _groups_sum
+
+if __name__ == "__main__":
+    sys.exit(main())
