@@ -842,12 +842,12 @@ def write(analysis, bist, nets, args):
                    f"coupling included, *C_UNIT {run.spef_scale:g} pF) + the load pins' Liberty capacitance. "
                    f"All {len(nets)} driven nets together: {everything * 1e3:.3f} mW against the report's switching "
                    f"{run.figures['switching_power_mw']:.3f} mW ({pct(everything, run.figures['switching_power_mw'] / 1e3)}).")
-        for label, chosen in (("clock network", [n for n in nets if n["instance"] is not None and
+        for label, chosen in (("the clock network", [n for n in nets if n["instance"] is not None and
                                                  run.group_of.get(n["instance"]) == "clock"]),
-                              ("all", nets)):
+                              ("any instance or port", nets)):
             watts = sum(n["power"] for n in chosen)
             wire = sum(n["power"] * n["wire"] / (n["wire"] + n["pins"]) for n in chosen if n["wire"] + n["pins"] > 0)
-            out.append(f"Nets driven by the {label}: {len(chosen)} nets, {watts * 1e3:.3f} mW, of which wire "
+            out.append(f"Nets driven by {label}: {len(chosen)} nets, {watts * 1e3:.3f} mW, of which wire "
                        f"{wire * 1e3:.3f} mW ({pct(wire, watts)}) and pins {(watts - wire) * 1e3:.3f} mW.")
         header = ["net", "driver", "cell", "TR/s", "wire pF", "pins pF", "loads", "P", "driver's switching"]
         rows = []
