@@ -19,3 +19,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 014-release-1.0,2026-12-22,916ce01,signoff,0.000,0.00,0.050,0,0,1942575,44880,release 1.0: make signoff from a clean clone (30.6 min) SIGNOFF PASS; signoff --release SIGNOFF PASS (30 checks); whole DRC deck 862 rules 0 markers; own checks pass; stream property catches the seed-2 arrival-filter mutant; path classes recorded
 015-eco-reset-values,2026-12-23,200ab1c,eco,0.000,0.00,0.050,0,0,1942718,44906,release 1.1 ECO on 1.0's routed database: LOOP_GAINS reset 0x706060 (13 flops); 26 inverters in filler gaps; 0 removed or moved; 68 nets rerouted (60 changed and 8 by the router); frozen keeps pass; setup 0.719 (func 0.821 from 0.824); hold 0.050; whole DRC deck 0 markers
 016-release-1.1,2026-12-23,48f0986,signoff,0.000,0.00,0.050,0,0,1942718,44906,release 1.1: make signoff from a clean clone (46.5 min) rebuilds 1.0 (the DEF that run 015 started from) and the ECO (the DEF of run 015); SIGNOFF PASS for both configurations with every own check; signoff --release on the ECO SIGNOFF PASS (31 checks); whole DRC deck on the ECO's GDS 862 rules 0 markers
+017-power-breakdown,2026-12-23,48f0986,power,-,-,-,-,-,-,-,release 1.1 power breakdown from its sign-off power runs (workload 60.806 mW and BIST 67.253 mW): registers 41.16 mW (5554 flops clocked every cycle 31.97 mW; about 22.3 mW at clock pins); clock tree 13.13 mW; gated context flops 7.86 mW at their data pins; every-cycle flops that hold 90% or more of their values 13.5 mW; hold buffers 0.05 mW; SRAMs 1.04 mW
