@@ -13,7 +13,8 @@ power runs are sign-off 1.6d's ``signoff run signoff/mikulov_ssc_eco.toml
 --only power`` (the workload, ``test=workload``, mode func, corner
 slow_1p08V_125C, 552,951 ns) and ``signoff run
 signoff/mikulov_ssc_eco_bist.toml --only power`` (the memory BIST activity),
-in ``/var/cache/mikulov/v11/build/signoff/eco_power`` and ``eco_bist_power``:
+with their folders in ``build/signoff/eco_power`` and ``build/signoff/eco_bist_power``
+of that clone:
 
 .. code-block:: text
 
@@ -41,9 +42,9 @@ Breakdown
 
 .. code-block:: text
 
-   Power breakdown of /var/cache/mikulov/v11/build/signoff/eco_power
+   Power breakdown of build/signoff/eco_power
    sign-off 1.6d, configuration mikulov_ssc_eco, power_mw 60.806 mW; instances.tsv adds up to 60.806 mW (161870 instances)
-   BIST run /var/cache/mikulov/v11/build/signoff/eco_bist_power: configuration mikulov_ssc_eco_bist, power_mw 67.253 mW; instances.tsv 67.253 mW
+   BIST run build/signoff/eco_bist_power: configuration mikulov_ssc_eco_bist, power_mw 67.253 mW; instances.tsv 67.253 mW
    workload 552951 ns; every-cycle clock: 2.8e+08 toggles/s; powers in mW
 
    A. By unit (rows add up to the instances total; 'of which' lines are parts of the row above)
