@@ -3,6 +3,11 @@
 // the active set, k and the FIFO's last index, and written one cycle later.
 // Port B keeps the oldest word in a head register, loaded from the capture
 // flops next to the macro, and a pop issues the next read in the same cycle.
+// Each FIFO has three clock gates. The write side opens on an arriving word,
+// a pending write or a flush, the read side on an arriving word, a head that
+// matches k, a read to issue or in flight, or a flush, and the head only when
+// a read is captured. The arrival and write data words are gated by their
+// valid bits.
 module fifo_bank #(
     parameter int CONTEXT_COUNT = 8,
     parameter int ANTENNA_BITS = $clog2(CONTEXT_COUNT),
@@ -10,6 +15,7 @@ module fifo_bank #(
 ) (
     input  logic                           clk,
     input  logic                           rst_n,
+    input  logic                           scan_en,
 
     input  logic                           cfg_run,
     input  logic [CONTEXT_COUNT-1:0]       cfg_active,
@@ -61,6 +67,8 @@ module fifo_bank #(
     logic [CONTEXT_COUNT-1:0] has_written;
     logic [CONTEXT_COUNT-1:0][15:0] last_index;
     logic [31:0] write_data;
+    logic incoming_clock;
+    logic write_data_clock;
 
     // Serial-number order of 16-bit indices
     function automatic logic at_or_past(input logic [15:0] index, input logic [15:0] reference);
@@ -82,10 +90,15 @@ module fifo_bank #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (sym_wr_valid) begin
-            incoming_word <= sym_wr_word;
-        end
+    clock_gate u_incoming_gate (
+        .clk         (clk),
+        .enable      (sym_wr_valid),
+        .test_enable (scan_en),
+        .gated_clk   (incoming_clock)
+    );
+
+    always_ff @(posedge incoming_clock) begin
+        incoming_word <= sym_wr_word;
     end
 
     // Write filter
@@ -100,10 +113,15 @@ module fifo_bank #(
     assign restart_load = writable & restart;
     assign restart_index = word_index;
 
-    always_ff @(posedge clk) begin
-        if (incoming_valid) begin
-            write_data <= incoming_word;
-        end
+    clock_gate u_write_data_gate (
+        .clk         (clk),
+        .enable      (incoming_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_data_clock)
+    );
+
+    always_ff @(posedge write_data_clock) begin
+        write_data <= incoming_word;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -134,6 +152,12 @@ module fifo_bank #(
         logic read_capture;
         logic [31:0] b_read_data;
         logic [31:0] a_read_data;
+        logic head_match;
+        logic write_busy;
+        logic read_busy;
+        logic write_clock;
+        logic read_clock;
+        logic head_clock;
 
         logic sram_bist_enable;
         logic sram_bist_a_select;
@@ -147,8 +171,36 @@ module fifo_bank #(
         assign arriving[a] = incoming_valid & (incoming_antenna == ANTENNA_BITS'(a));
         assign accept[a] = arriving[a] & writable & (restart | (index_allowed & order_allowed));
 
+        // Gate enables. The pop is decided too late for an enable, so the read
+        // side opens on the registered head matching k, which every pop needs.
+        assign unread = write_pointer != read_pointer;
+        assign head_match = loaded & (head[25:10] == read_index);
+        assign write_busy = arriving[a] | request | flush[a];
+        assign read_busy = arriving[a] | head_match | (unread & !loaded) | read_return | read_capture | flush[a];
+
+        clock_gate u_write_gate (
+            .clk         (clk),
+            .enable      (write_busy),
+            .test_enable (scan_en),
+            .gated_clk   (write_clock)
+        );
+
+        clock_gate u_read_gate (
+            .clk         (clk),
+            .enable      (read_busy),
+            .test_enable (scan_en),
+            .gated_clk   (read_clock)
+        );
+
+        clock_gate u_head_gate (
+            .clk         (clk),
+            .enable      (read_capture),
+            .test_enable (scan_en),
+            .gated_clk   (head_clock)
+        );
+
         // Write side
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge write_clock or negedge rst_n) begin
             if (!rst_n) begin
                 request <= 1'b0;
                 write_pointer <= 9'd0;
@@ -180,7 +232,7 @@ module fifo_bank #(
         assign count_popped = count_kept - 9'd1;
 
         // The pop comes late, so it only selects between the two sums.
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge read_clock or negedge rst_n) begin
             if (!rst_n) begin
                 count <= 9'd0;
             end else if (flush[a]) begin
@@ -196,11 +248,10 @@ module fifo_bank #(
         assign fifo_full[a] = (count + 9'(arriving[a])) >= 9'd255;
 
         // Read side: one word in flight or in the head at a time
-        assign unread = write_pointer != read_pointer;
         assign slot_free = !loaded & !read_return & !read_capture;
         assign issue = unread & !flush[a] & (slot_free | pop[a]);
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge read_clock or negedge rst_n) begin
             if (!rst_n) begin
                 read_pointer <= 9'd0;
                 read_return <= 1'b0;
@@ -225,10 +276,8 @@ module fifo_bank #(
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (read_capture) begin
-                head <= b_read_data;
-            end
+        always_ff @(posedge head_clock) begin
+            head <= b_read_data;
         end
 
         assign head_valid[a] = loaded;
@@ -237,6 +286,7 @@ module fifo_bank #(
         sram_2p_256x32 u_ram (
             .clk           (clk),
             .rst_n         (rst_n),
+            .scan_en       (scan_en),
             .a_write       (request & !bist_hold),
             .a_address     (write_pointer[7:0]),
             .a_data        (write_data),
@@ -256,6 +306,7 @@ module fifo_bank #(
         mbist_collar u_collar (
             .clk                (clk),
             .rst_n              (rst_n),
+            .scan_en            (scan_en),
             .bist_mode          (bist_mode),
             .bist_access        (bist_access),
             .bist_write         (bist_write),

@@ -2,9 +2,13 @@
 // The controller's broadcast is registered next to the macro, so each BIST
 // pin group hangs on one local flop. A read is compared when its data leaves
 // the wrapper's capture flops, and a mismatch sets a sticky fail bit.
+// Every flop of the collar is clocked through one gate, open while BIST mode
+// is on and for three cycles after it ends, which is how long the pins and
+// the compare pipeline take to settle once the broadcast stops changing.
 module mbist_collar (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        bist_mode,
     input  logic        bist_access,
@@ -38,9 +42,30 @@ module mbist_collar (
     logic port_capture;
     logic [31:0] captured;
     logic mismatch;
+    logic [1:0] mode_delayed;
+    logic active;
+    logic collar_clock;
+
+    // Collar clock gate
+    assign active = bist_mode | sram_bist_enable | (|mode_delayed);
+
+    clock_gate u_collar_gate (
+        .clk         (clk),
+        .enable      (active),
+        .test_enable (scan_en),
+        .gated_clk   (collar_clock)
+    );
+
+    always_ff @(posedge collar_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            mode_delayed <= 2'd0;
+        end else begin
+            mode_delayed <= {mode_delayed[0], sram_bist_enable};
+        end
+    end
 
     // Pin registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge collar_clock or negedge rst_n) begin
         if (!rst_n) begin
             sram_bist_enable <= 1'b0;
             sram_bist_a_select <= 1'b0;
@@ -63,7 +88,7 @@ module mbist_collar (
     assign check_issue = sram_bist_read & (sram_bist_a_select | sram_bist_b_select);
 
     // Compare pipeline
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge collar_clock or negedge rst_n) begin
         if (!rst_n) begin
             check_return <= 1'b0;
             check_capture <= 1'b0;
@@ -85,7 +110,7 @@ module mbist_collar (
     assign mismatch = expected_capture ? !(&captured) : (|captured);
 
     // Sticky fail
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge collar_clock or negedge rst_n) begin
         if (!rst_n) begin
             fail <= 1'b0;
         end else if (bist_clear) begin

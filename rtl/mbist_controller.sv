@@ -5,11 +5,15 @@
 // macros the same way. Each collar registers the broadcast access and
 // compares its own reads. The exit mirrors the entry, also when bist_en falls
 // early, and the status for BIST_STATUS holds until the next entry.
+// The sequence, broadcast and result flops are clocked through one gate that
+// opens on a BIST request or outside IDLE. The request, hold and status fail
+// flops stay on the free clock, because they follow inputs at any time.
 module mbist_controller #(
     parameter int MACRO_COUNT = 10
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
 
     input  logic                   bist_en,
     input  logic [MACRO_COUNT-1:0] fail_map,
@@ -63,6 +67,9 @@ module mbist_controller #(
     logic [7:0] address_next;
     logic port_next;
     logic group_next;
+
+    logic busy;
+    logic sequence_clock;
 
     // March C- elements: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
     function automatic logic access_is_write(input logic [2:0] step_element, input logic step_operation);
@@ -156,20 +163,36 @@ module mbist_controller #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= IDLE;
             bist_request <= 1'b0;
             bist_hold <= 1'b0;
+        end else begin
+            bist_request <= bist_en;
+            bist_hold <= bist_en | (state_next != IDLE);
+        end
+    end
+
+    // Sequence clock gate
+    assign busy = bist_request | (state != IDLE);
+
+    clock_gate u_sequence_gate (
+        .clk         (clk),
+        .enable      (busy),
+        .test_enable (scan_en),
+        .gated_clk   (sequence_clock)
+    );
+
+    always_ff @(posedge sequence_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
             bist_clear <= 1'b0;
         end else begin
             state <= state_next;
-            bist_request <= bist_en;
-            bist_hold <= bist_en | (state_next != IDLE);
             bist_clear <= state_next == ENTRY;
         end
     end
 
     // Broadcast to the collars
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sequence_clock or negedge rst_n) begin
         if (!rst_n) begin
             bist_mode <= 1'b0;
             bist_access <= 1'b0;
@@ -213,21 +236,28 @@ module mbist_controller #(
         end
     end
 
-    // Result
+    // Result. The collars' fail bits can still change after the sequence has
+    // returned to IDLE, so sts_bist_fail follows them on the free clock.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sts_bist_fail <= 1'b0;
+        end else begin
+            sts_bist_fail <= |fail_map;
+        end
+    end
+
+    always_ff @(posedge sequence_clock or negedge rst_n) begin
         if (!rst_n) begin
             drain_count <= 2'd0;
             bist_done <= 1'b0;
             bist_fail <= 1'b0;
             sts_bist_done <= 1'b0;
-            sts_bist_fail <= 1'b0;
         end else begin
             if (state_next == ENTRY) begin
                 sts_bist_done <= 1'b0;
             end else if (state == FINISH && state_next == DONE) begin
                 sts_bist_done <= 1'b1;
             end
-            sts_bist_fail <= |fail_map;
 
             if (state == FINISH) begin
                 drain_count <= drain_count + 2'd1;

@@ -572,6 +572,7 @@ module mikulov_ssc #(
     fifo_bank #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_fifos (
         .clk            (core_clk),
         .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
         .cfg_run        (cfg_run),
         .cfg_active     (cfg_active),
         .sts_locked     (sts_locked),
@@ -642,6 +643,7 @@ module mikulov_ssc #(
     output_buffer u_output (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .scan_en       (scan_en),
         .cfg_run       (cfg_run),
         .bist_hold     (bist_hold),
         .combine       (combine),
@@ -668,6 +670,7 @@ module mikulov_ssc #(
     mbist_controller #(.MACRO_COUNT(MACRO_COUNT)) u_mbist (
         .clk               (core_clk),
         .rst_n             (core_reset_n),
+        .scan_en           (scan_en),
         .bist_en           (bist_en),
         .fail_map          ({output_fail_map, fifo_fail_map}),
         .bist_hold         (bist_hold),

@@ -3,9 +3,13 @@
 // so a result in flight always finds room. Up to four words sit in the output
 // register, a three-word skid buffer and the read pipeline, so the buffer
 // delivers one word per cycle without sym_ready starting any read.
+// The pointers and fill level are clocked through a gate opened by a result,
+// a read issue, a freed word or a flush, and the output register and skid
+// buffer through one opened by a captured read or a non-empty skid buffer.
 module output_buffer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        cfg_run,
     input  logic        bist_hold,
@@ -63,24 +67,47 @@ module output_buffer (
     logic skid_pop;
     logic skid_push;
 
+    logic ring_busy;
+    logic output_busy;
+    logic ring_clock;
+    logic output_clock;
+
     assign flush = !cfg_run | bist_hold;
     assign write = result_valid & !flush;
     assign transfer = sym_valid & sym_ready;
 
     // Reservation and fill level. A transfer frees its word one cycle later,
-    // which keeps sym_ready out of the counters.
+    // which keeps sym_ready out of the counters. The reservation follows the
+    // alignment's late combine, so it stays on the free clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             taken <= 1'b0;
             reserved <= 10'd0;
-            stored <= 10'd0;
         end else if (flush) begin
             taken <= 1'b0;
             reserved <= 10'd0;
-            stored <= 10'd0;
         end else begin
             taken <= transfer;
             reserved <= reserved + 10'(combine) - 10'(taken);
+        end
+    end
+
+    // Ring clock gate
+    assign ring_busy = result_valid | issue | taken | flush;
+
+    clock_gate u_ring_gate (
+        .clk         (clk),
+        .enable      (ring_busy),
+        .test_enable (scan_en),
+        .gated_clk   (ring_clock)
+    );
+
+    always_ff @(posedge ring_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            stored <= 10'd0;
+        end else if (flush) begin
+            stored <= 10'd0;
+        end else begin
             stored <= stored + 10'(write) - 10'(taken);
         end
     end
@@ -89,7 +116,7 @@ module output_buffer (
     assign sts_out_level = stored;
 
     // Pointers
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge ring_clock or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 10'd0;
             read_pointer <= 10'd0;
@@ -138,8 +165,6 @@ module output_buffer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sym_valid <= 1'b0;
-            sym_data <= 16'd0;
-            sym_index <= 16'd0;
             skid_count <= 2'd0;
         end else if (flush) begin
             sym_valid <= 1'b0;
@@ -147,20 +172,40 @@ module output_buffer (
         end else begin
             if (skid_pop) begin
                 sym_valid <= 1'b1;
-                sym_index <= skid[0][31:16];
-                sym_data <= skid[0][15:0];
             end else if (take) begin
                 sym_valid <= read_capture;
-                if (read_capture) begin
-                    sym_index <= arrival_word[31:16];
-                    sym_data <= arrival_word[15:0];
-                end
             end
             skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The output words move only on a captured read or a skid pop, and a pop
+    // needs a non-empty skid buffer, so sym_ready stays out of the enable.
+    assign output_busy = read_capture | (skid_count != 2'd0);
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_busy),
+        .test_enable (scan_en),
+        .gated_clk   (output_clock)
+    );
+
+    always_ff @(posedge output_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            sym_data <= 16'd0;
+            sym_index <= 16'd0;
+        end else if (!flush) begin
+            if (skid_pop) begin
+                sym_index <= skid[0][31:16];
+                sym_data <= skid[0][15:0];
+            end else if (take && read_capture) begin
+                sym_index <= arrival_word[31:16];
+                sym_data <= arrival_word[15:0];
+            end
+        end
+    end
+
+    always_ff @(posedge output_clock) begin
         for (int i = 0; i < SKID_DEPTH; i++) begin
             if (skid_pop) begin
                 if (skid_push && 2'(i) == skid_count - 2'd1) begin
@@ -189,6 +234,7 @@ module output_buffer (
         sram_2p_256x32 u_ram (
             .clk           (clk),
             .rst_n         (rst_n),
+            .scan_en       (scan_en),
             .a_write       (write & (write_pointer[8] == 1'(b))),
             .a_address     (write_pointer[7:0]),
             .a_data        ({result_index, result_data}),
@@ -208,6 +254,7 @@ module output_buffer (
         mbist_collar u_collar (
             .clk                (clk),
             .rst_n              (rst_n),
+            .scan_en            (scan_en),
             .bist_mode          (bist_mode),
             .bist_access        (bist_access),
             .bist_write         (bist_write),

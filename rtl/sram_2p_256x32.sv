@@ -2,9 +2,13 @@
 // Port A writes and port B reads in normal operation, and the BIST collar
 // drives the macro's own BIST pins. Both DOUT buses are captured in flops
 // next to the macro, because read data arrives late in the cycle.
+// Each capture group sits behind its own clock gate, opened by a small flag
+// flop only in the cycle after a read was issued on that port, because the
+// captured data is never looked at in any other cycle.
 module sram_2p_256x32 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        a_write,
     input  logic [7:0]  a_address,
@@ -27,6 +31,10 @@ module sram_2p_256x32 (
 
     logic [31:0] a_dout;
     logic [31:0] b_dout;
+    logic a_read_issued;
+    logic b_read_issued;
+    logic a_capture_clock;
+    logic b_capture_clock;
 
     // Delay settings must be tied high, and port B never writes
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -66,9 +74,37 @@ module sram_2p_256x32 (
         .B_BIST_BM   ({32{1'b1}})
     );
 
+    // Reads issued. Port A reads only under BIST.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_read_issued <= 1'b0;
+            b_read_issued <= 1'b0;
+        end else begin
+            a_read_issued <= bist_enable & bist_a_select & bist_read;
+            b_read_issued <= bist_enable ? (bist_b_select & bist_read) : b_read;
+        end
+    end
+
     // DOUT capture
-    always_ff @(posedge clk) begin
+    clock_gate u_a_capture_gate (
+        .clk         (clk),
+        .enable      (a_read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (a_capture_clock)
+    );
+
+    clock_gate u_b_capture_gate (
+        .clk         (clk),
+        .enable      (b_read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (b_capture_clock)
+    );
+
+    always_ff @(posedge a_capture_clock) begin
         a_read_data <= a_dout;
+    end
+
+    always_ff @(posedge b_capture_clock) begin
         b_read_data <= b_dout;
     end
 
