@@ -290,6 +290,7 @@ module mikulov_ssc #(
     register_file #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_regs (
         .clk                    (core_clk),
         .rst_n                  (core_reset_n),
+        .scan_en                (scan_en),
         .core_going_down        (core_going_down),
         .reg_going_down         (reg_going_down),
         .req_toggle             (req_toggle),

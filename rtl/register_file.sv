@@ -4,11 +4,15 @@
 // read data and the toggle. No request is taken while either domain is going
 // down, and while the register domain goes down the response toggle follows
 // the request toggle without answering.
+// Every register sits behind a clock gate. The configuration groups are
+// clocked on their own write strobe, each status counter on its event or its
+// clear, and the response register while a request is pending.
 module register_file #(
     parameter int CONTEXT_COUNT = 8
 ) (
     input  logic                        clk,
     input  logic                        rst_n,
+    input  logic                        scan_en,
     input  logic                        core_going_down,
     input  logic                        reg_going_down,
 
@@ -113,6 +117,23 @@ module register_file #(
     logic [31:0] overrun_high;
     logic unused_write_bits;
 
+    logic control_clock;
+    logic shifts_clock;
+    logic carrier_clock;
+    logic subcarrier_clock;
+    logic symbol_clock;
+    logic gains_clock;
+    logic timeout_clock;
+    logic offset_clock;
+    logic dropped_clock;
+    logic discard_clock;
+    logic gap_clock;
+    logic lost_clock;
+    logic resync_clock;
+    logic late_clock;
+    logic overrun_clock;
+    logic response_clock;
+
     // Request decode
     assign request_pending = req_toggle != rsp_toggle;
     assign take = request_pending && !core_going_down && !reg_going_down;
@@ -158,7 +179,18 @@ module register_file #(
     end
 
     // Configuration registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Every gate of this file also opens while the core domain goes down, and
+    // the registers keep their load conditions so that those edges hold them.
+    // This lets each register take its reset value in a simulator that starts
+    // with the domain reset already low, where no edge of it ever arrives.
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (write_control || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (control_clock)
+    );
+
+    always_ff @(posedge control_clock or negedge rst_n) begin
         if (!rst_n) begin
             cfg_run <= 1'b0;
             ant_enable <= '1;
@@ -172,7 +204,14 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_shifts_gate (
+        .clk         (clk),
+        .enable      (write_shifts || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (shifts_clock)
+    );
+
+    always_ff @(posedge shifts_clock or negedge rst_n) begin
         if (!rst_n) begin
             cfg_soft_shift <= 4'd4;
             cfg_comb_shift <= 2'd2;
@@ -194,7 +233,14 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_carrier_gate (
+        .clk         (clk),
+        .enable      (write_carrier || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (carrier_clock)
+    );
+
+    always_ff @(posedge carrier_clock or negedge rst_n) begin
         if (!rst_n) begin
             cfg_carrier_nominal <= 24'h000000;
         end else if (write_carrier) begin
@@ -202,7 +248,14 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_subcarrier_gate (
+        .clk         (clk),
+        .enable      (write_subcarrier || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (subcarrier_clock)
+    );
+
+    always_ff @(posedge subcarrier_clock or negedge rst_n) begin
         if (!rst_n) begin
             cfg_subcarrier_nominal <= 24'h200000;
         end else if (write_subcarrier) begin
@@ -210,7 +263,14 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_symbol_gate (
+        .clk         (clk),
+        .enable      (write_symbol || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (symbol_clock)
+    );
+
+    always_ff @(posedge symbol_clock or negedge rst_n) begin
         if (!rst_n) begin
             cfg_symbol_nominal <= 24'h200000;
         end else if (write_symbol) begin
@@ -218,7 +278,14 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gains_gate (
+        .clk         (clk),
+        .enable      (write_gains || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (gains_clock)
+    );
+
+    always_ff @(posedge gains_clock or negedge rst_n) begin
         if (!rst_n) begin
             cfg_loop_gains <= 24'h706060;
         end else if (write_gains) begin
@@ -226,7 +293,14 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_timeout_gate (
+        .clk         (clk),
+        .enable      (write_timeout || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (timeout_clock)
+    );
+
+    always_ff @(posedge timeout_clock or negedge rst_n) begin
         if (!rst_n) begin
             cfg_timeout <= 16'h0400;
         end else if (write_timeout) begin
@@ -234,7 +308,16 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // One gate serves the whole offset block, and the entry select holds the
+    // other seven.
+    clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (write_offset_block || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (offset_clock)
+    );
+
+    always_ff @(posedge offset_clock or negedge rst_n) begin
         if (!rst_n) begin
             index_offset <= '0;
         end else begin
@@ -261,7 +344,14 @@ module register_file #(
     assign cfg_active = ant_enable & ~dropped;
 
     // Dropped antennas, a drop wins over the host's readmit
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_dropped_gate (
+        .clk         (clk),
+        .enable      ((write_dropped && req_wstrb[0]) || (ev_drop != '0) || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (dropped_clock)
+    );
+
+    always_ff @(posedge dropped_clock or negedge rst_n) begin
         if (!rst_n) begin
             dropped <= '0;
         end else if (write_dropped && req_wstrb[0]) begin
@@ -272,7 +362,14 @@ module register_file #(
     end
 
     // Saturating event counters, a clear wins over an increment
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_discard_gate (
+        .clk         (clk),
+        .enable      (clear_discard || ev_discard || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (discard_clock)
+    );
+
+    always_ff @(posedge discard_clock or negedge rst_n) begin
         if (!rst_n) begin
             discard_count <= '0;
         end else if (clear_discard) begin
@@ -282,7 +379,14 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gap_gate (
+        .clk         (clk),
+        .enable      (clear_gap || ev_gap || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (gap_clock)
+    );
+
+    always_ff @(posedge gap_clock or negedge rst_n) begin
         if (!rst_n) begin
             gap_count <= '0;
         end else if (clear_gap) begin
@@ -292,7 +396,14 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_lost_gate (
+        .clk         (clk),
+        .enable      (clear_lost || ev_lost || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (lost_clock)
+    );
+
+    always_ff @(posedge lost_clock or negedge rst_n) begin
         if (!rst_n) begin
             lost_count <= '0;
         end else if (clear_lost) begin
@@ -302,7 +413,14 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_resync_gate (
+        .clk         (clk),
+        .enable      (clear_resync || ev_resync || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (resync_clock)
+    );
+
+    always_ff @(posedge resync_clock or negedge rst_n) begin
         if (!rst_n) begin
             resync_count <= '0;
         end else if (clear_resync) begin
@@ -312,7 +430,14 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_late_gate (
+        .clk         (clk),
+        .enable      (clear_late || ev_late || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (late_clock)
+    );
+
+    always_ff @(posedge late_clock or negedge rst_n) begin
         if (!rst_n) begin
             late_count <= '0;
         end else if (clear_late) begin
@@ -322,7 +447,15 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // One gate for all overrun counters, each keeps its own clear and event
+    clock_gate u_overrun_gate (
+        .clk         (clk),
+        .enable      ((clear_overrun != '0) || (ev_overrun != '0) || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (overrun_clock)
+    );
+
+    always_ff @(posedge overrun_clock or negedge rst_n) begin
         if (!rst_n) begin
             overrun_count <= '0;
         end else begin
@@ -405,8 +538,16 @@ module register_file #(
         end
     end
 
-    // Response
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Response, clocked while a request is pending. Without one the response
+    // toggle already equals the request toggle.
+    clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (request_pending || core_going_down),
+        .test_enable (scan_en),
+        .gated_clk   (response_clock)
+    );
+
+    always_ff @(posedge response_clock or negedge rst_n) begin
         if (!rst_n) begin
             rsp_toggle <= 1'b0;
             rsp_rdata <= '0;
