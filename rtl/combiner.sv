@@ -2,11 +2,15 @@
 // The heads are registered with the pop mask, then come the products with the
 // first adder level, the rest of the adder tree, and rounding by COMB_SHIFT
 // with saturation, so a result leaves four cycles after its pop.
+// The input registers are clocked only on a combine and each later stage only
+// when the stage before it holds a valid symbol. Stage data has no reset and
+// is read only under its valid flag.
 module combiner #(
     parameter int CONTEXT_COUNT = 8
 ) (
     input  logic                           clk,
     input  logic                           rst_n,
+    input  logic                           scan_en,
 
     input  logic [1:0]                     cfg_comb_shift,
     input  logic                           flush,
@@ -42,8 +46,22 @@ module combiner #(
     logic signed [19:0] shifted;
     logic [15:0] saturated;
 
+    logic input_clock;
+    logic product_clock;
+    logic sum_clock;
+    logic result_clock;
+
     // Input registers
-    always_ff @(posedge clk) begin
+    // The combine decision comes through the alignment's head compare, so this
+    // enable arrives later in the cycle than any other gate enable here.
+    clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (combine),
+        .test_enable (scan_en),
+        .gated_clk   (input_clock)
+    );
+
+    always_ff @(posedge input_clock) begin
         input_index <= combine_index;
         for (int a = 0; a < CONTEXT_COUNT; a++) begin
             weight[a] <= head_word[a][31:26] & {6{combine_mask[a]}};
@@ -58,7 +76,14 @@ module combiner #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (input_valid),
+        .test_enable (scan_en),
+        .gated_clk   (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
         product_index <= input_index;
         for (int j = 0; j < PAIR_COUNT; j++) begin
             if (2 * j + 1 < CONTEXT_COUNT) begin
@@ -77,7 +102,14 @@ module combiner #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (product_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clock)
+    );
+
+    always_ff @(posedge sum_clock) begin
         sum_index <= product_index;
         sum <= tree_sum;
     end
@@ -100,7 +132,14 @@ module combiner #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
         result_index <= sum_index;
         result_data <= saturated;
     end

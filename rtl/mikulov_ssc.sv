@@ -629,6 +629,7 @@ module mikulov_ssc #(
     combiner #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_combiner (
         .clk            (core_clk),
         .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
         .cfg_comb_shift (cfg_comb_shift),
         .flush          (combiner_flush),
         .combine        (combine),
