@@ -3,6 +3,9 @@
 // engine pops the oldest entry, reads that antenna's snapshot and integrators,
 // and writes its frequency words, integrators and done toggle five cycles
 // later, so one update takes exactly six cycles.
+// The queue entries are clocked on a push, the gain shifts and the update's
+// antenna and done bit on a pop, and the integrator and frequency states on a
+// pop and in their own phase. Pointers, count and phase run on the free clock.
 module loop_engine #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT),
@@ -12,6 +15,7 @@ module loop_engine #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     sweep,
   input  logic [ANTENNA_BITS-1:0]  sweep_antenna,
 
@@ -63,14 +67,32 @@ module loop_engine #(
   logic [2:0]              phase;
   logic                    pop;
 
+  logic                    queue_clock;
+
   assign pop = !sweep & (phase == 3'd0) & (queue_count != '0);
   assign read_antenna = queue[head];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push_valid),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clock)
+  );
+
+  // A push in a sweep would write an entry that the sweep has just emptied,
+  // so the entry needs no sweep term.
+  always_ff @(posedge queue_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue[i] <= '0;
       end
+    end else begin
+      queue[tail] <= push_antenna;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       head <= '0;
       tail <= '0;
       queue_count <= '0;
@@ -80,7 +102,6 @@ module loop_engine #(
       queue_count <= '0;
     end else begin
       if (push_valid) begin
-        queue[tail] <= push_antenna;
         tail <= (tail == LAST_ENTRY) ? '0 : tail + 1'b1;
       end
       if (pop) begin
@@ -151,6 +172,9 @@ module loop_engine #(
   logic               done_state;
   logic [ANTENNA_BITS-1:0] update_antenna;
 
+  logic               pop_clock;
+  logic               integ_clock;
+
   function automatic logic signed [23:0] saturate24(input logic signed [24:0] value);
     if (value > 25'sd8388607) begin
       return 24'sd8388607;
@@ -161,8 +185,15 @@ module loop_engine #(
     return value[23:0];
   endfunction
 
-  // gain shifts in the pop cycle, integrators in phase 1
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gain shifts in the pop cycle
+  clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (pop_clock)
+  );
+
+  always_ff @(posedge pop_clock or negedge rst_n) begin
     if (!rst_n) begin
       carrier_proportional <= '0;
       carrier_integral <= '0;
@@ -170,24 +201,38 @@ module loop_engine #(
       subcarrier_integral <= '0;
       symbol_proportional <= '0;
       symbol_integral <= '0;
-      carrier_integ_state <= '0;
-      subcarrier_integ_state <= '0;
-      symbol_integ_state <= '0;
       done_state <= 1'b0;
       update_antenna <= '0;
-    end else if (pop) begin
+    end else begin
       carrier_proportional <= carrier_error >>> cfg_loop_gains[3:0];
       carrier_integral <= carrier_error >>> cfg_loop_gains[7:4];
       subcarrier_proportional <= subcarrier_error >>> cfg_loop_gains[11:8];
       subcarrier_integral <= subcarrier_error >>> cfg_loop_gains[15:12];
       symbol_proportional <= symbol_error >>> cfg_loop_gains[19:16];
       symbol_integral <= symbol_error >>> cfg_loop_gains[23:20];
+      done_state <= dump_toggle[read_antenna];
+      update_antenna <= read_antenna;
+    end
+  end
+
+  // integrators, taken in the pop cycle and summed in phase 1
+  clock_gate u_integ_gate (
+    .clk         (clk),
+    .enable      (pop | (phase == 3'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (integ_clock)
+  );
+
+  always_ff @(posedge integ_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_integ_state <= '0;
+      subcarrier_integ_state <= '0;
+      symbol_integ_state <= '0;
+    end else if (pop) begin
       carrier_integ_state <= carrier_integ;
       subcarrier_integ_state <= subcarrier_integ;
       symbol_integ_state <= symbol_integ;
-      done_state <= dump_toggle[read_antenna];
-      update_antenna <= read_antenna;
-    end else if (phase == 3'd1) begin
+    end else begin
       carrier_integ_state <= saturate24(25'(carrier_integ_state) + 25'(carrier_integral));
       subcarrier_integ_state <= saturate24(25'(subcarrier_integ_state) + 25'(subcarrier_integral));
       symbol_integ_state <= saturate24(25'(symbol_integ_state) + 25'(symbol_integral));
@@ -205,6 +250,7 @@ module loop_engine #(
   logic [23:0]        symbol_freq_state;
   logic signed [26:0] symbol_freq_sum;
   logic [23:0]        symbol_freq_clamped;
+  logic               freq_clock;
 
   assign symbol_freq_sum = $signed({3'b000, symbol_freq_state}) + 27'(symbol_integ_state) + 27'(symbol_proportional);
 
@@ -218,7 +264,14 @@ module loop_engine #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_freq_gate (
+    .clk         (clk),
+    .enable      (pop | (phase == 3'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (freq_clock)
+  );
+
+  always_ff @(posedge freq_clock or negedge rst_n) begin
     if (!rst_n) begin
       carrier_freq_state <= '0;
       subcarrier_freq_state <= '0;
@@ -227,7 +280,7 @@ module loop_engine #(
       carrier_freq_state <= cfg_carrier_nominal;
       subcarrier_freq_state <= cfg_subcarrier_nominal;
       symbol_freq_state <= cfg_symbol_nominal;
-    end else if (phase == 3'd2) begin
+    end else begin
       carrier_freq_state <= carrier_freq_state + carrier_integ_state + 24'(carrier_proportional);
       subcarrier_freq_state <= subcarrier_freq_state + subcarrier_integ_state + 24'(subcarrier_proportional);
       symbol_freq_state <= symbol_freq_clamped;

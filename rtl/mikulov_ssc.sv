@@ -522,6 +522,7 @@ module mikulov_ssc #(
     loop_engine #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_engine (
         .clk                      (core_clk),
         .rst_n                    (core_reset_n),
+        .scan_en                  (scan_en),
         .sweep                    (sweep),
         .sweep_antenna            (sweep_antenna),
         .cfg_carrier_nominal      (cfg_carrier_nominal),
