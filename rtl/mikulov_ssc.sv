@@ -557,6 +557,7 @@ module mikulov_ssc #(
     snr_estimator #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_snr (
         .clk              (core_clk),
         .rst_n            (core_reset_n),
+        .scan_en          (scan_en),
         .sweep            (sweep),
         .sweep_antenna    (sweep_antenna),
         .cfg_mom_log2     (cfg_mom_log2),

@@ -3,12 +3,16 @@
 // from its seen bit the snapshot is taken. The weight
 // min(63, (mean << WEIGHT_SHIFT) / variance) is worked out by a restoring
 // division and written at the end of the twelfth cycle.
+// The moments are clocked only when an update starts, the squared mean in
+// phase 1 and the divider in phases 2 to 9. Pointer, seen bits and phase run
+// on the free clock.
 module snr_estimator #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT)
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     sweep,
   input  logic [ANTENNA_BITS-1:0]  sweep_antenna,
 
@@ -87,28 +91,63 @@ module snr_estimator #(
   assign variance = (mean_large | difference[26] | (difference == 27'd0)) ? 26'd1 : difference[25:0];
   assign trial = {1'b0, remainder} - {1'b0, divisor};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        moment_clock;
+  logic        square_clock;
+  logic        divider_clock;
+
+  // Only the moments taken in the start cycle are ever used, so they are
+  // clocked on start alone and hold through the idle scan.
+  clock_gate u_moment_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (moment_clock)
+  );
+
+  always_ff @(posedge moment_clock or negedge rst_n) begin
     if (!rst_n) begin
       mean <= '0;
       mean_of_squares <= '0;
+      weight_shift <= '0;
+    end else begin
+      mean <= 17'(snapshot_sum_abs >> cfg_mom_log2);
+      mean_of_squares <= 26'(snapshot_sum_sq >> cfg_mom_log2);
+      weight_shift <= cfg_weight_shift;
+    end
+  end
+
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (phase == 4'd1),
+    .test_enable (scan_en),
+    .gated_clk   (square_clock)
+  );
+
+  always_ff @(posedge square_clock or negedge rst_n) begin
+    if (!rst_n) begin
       mean_squared <= '0;
       mean_large <= 1'b0;
+    end else begin
+      mean_squared <= mean[12:0] * mean[12:0];
+      mean_large <= mean[16:13] != 4'd0;
+    end
+  end
+
+  clock_gate u_divider_gate (
+    .clk         (clk),
+    .enable      ((phase >= 4'd2) && (phase <= 4'd9)),
+    .test_enable (scan_en),
+    .gated_clk   (divider_clock)
+  );
+
+  always_ff @(posedge divider_clock or negedge rst_n) begin
+    if (!rst_n) begin
       remainder <= '0;
       divisor <= '0;
       saturated <= 1'b0;
       quotient <= '0;
-      weight_shift <= '0;
     end else begin
       case (phase)
-        4'd0: begin
-          mean <= 17'(snapshot_sum_abs >> cfg_mom_log2);
-          mean_of_squares <= 26'(snapshot_sum_sq >> cfg_mom_log2);
-          weight_shift <= cfg_weight_shift;
-        end
-        4'd1: begin
-          mean_squared <= mean[12:0] * mean[12:0];
-          mean_large <= mean[16:13] != 4'd0;
-        end
         4'd2: begin
           remainder <= 32'(mean) << weight_shift;
           divisor <= {variance, 6'd0};
@@ -117,14 +156,13 @@ module snr_estimator #(
           saturated <= !trial[32];
           divisor <= divisor >> 1;
         end
-        4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9: begin
+        // phases 4 to 9, the gate is closed in all others
+        default: begin
           if (!trial[32]) begin
             remainder <= trial[31:0];
           end
           quotient <= {quotient[4:0], !trial[32]};
           divisor <= divisor >> 1;
-        end
-        default: begin
         end
       endcase
     end
