@@ -290,6 +290,7 @@ module mikulov_ssc #(
     register_file #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_regs (
         .clk                    (core_clk),
         .rst_n                  (core_reset_n),
+        .scan_en                (scan_en),
         .core_going_down        (core_going_down),
         .reg_going_down         (reg_going_down),
         .req_toggle             (req_toggle),
@@ -521,6 +522,7 @@ module mikulov_ssc #(
     loop_engine #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_engine (
         .clk                      (core_clk),
         .rst_n                    (core_reset_n),
+        .scan_en                  (scan_en),
         .sweep                    (sweep),
         .sweep_antenna            (sweep_antenna),
         .cfg_carrier_nominal      (cfg_carrier_nominal),
@@ -555,6 +557,7 @@ module mikulov_ssc #(
     snr_estimator #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_snr (
         .clk              (core_clk),
         .rst_n            (core_reset_n),
+        .scan_en          (scan_en),
         .sweep            (sweep),
         .sweep_antenna    (sweep_antenna),
         .cfg_mom_log2     (cfg_mom_log2),
@@ -629,6 +632,7 @@ module mikulov_ssc #(
     combiner #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_combiner (
         .clk            (core_clk),
         .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
         .cfg_comb_shift (cfg_comb_shift),
         .flush          (combiner_flush),
         .combine        (combine),
