@@ -1,3 +1,5 @@
+../../../rtl/clock_gate.sv
+../../../tb/models/sg13g2_slgcp_1.v
 ../../../rtl/reset_sync.sv
 ../../../rtl/axi_slave.sv
 ../../../rtl/register_file.sv

@@ -142,6 +142,7 @@ module control_tb;
     register_file u_regs (
         .clk(core_clk),
         .rst_n(core_reset_n),
+        .scan_en(1'b0),
         .core_going_down(core_going_down),
         .reg_going_down(reg_going_down),
         .req_toggle(req_toggle),
@@ -213,7 +214,7 @@ module control_tb;
         shadow_carrier = 24'h000000;
         shadow_subcarrier = 24'h200000;
         shadow_symbol = 24'h200000;
-        shadow_gains = 24'hA8C6B5;
+        shadow_gains = 24'h706060;
         shadow_timeout = 16'h0400;
         for (int a = 0; a < 8; a++) begin
             shadow_offset[a] = 16'h0000;
@@ -718,7 +719,7 @@ module control_tb;
         expect_read(12'h00C, 32'h00000000, "CARRIER_NOMINAL");
         expect_read(12'h010, 32'h00200000, "SUBCARRIER_NOMINAL");
         expect_read(12'h014, 32'h00200000, "SYMBOL_NOMINAL");
-        expect_read(12'h018, 32'h00A8C6B5, "LOOP_GAINS");
+        expect_read(12'h018, 32'h00706060, "LOOP_GAINS");
         expect_read(12'h01C, 32'h00000400, "TIMEOUT");
         for (int a = 0; a < 8; a++) begin
             expect_read(12'h040 + 12'(4 * a), 32'h0, $sformatf("INDEX_OFFSET[%0d]", a));

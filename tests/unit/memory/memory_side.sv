@@ -62,6 +62,7 @@ module memory_side (
     fifo_bank u_fifos (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (1'b0),
         .cfg_run         (cfg_run),
         .cfg_active      (cfg_active),
         .sts_locked      (sts_locked),
@@ -116,6 +117,7 @@ module memory_side (
     combiner u_combiner (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (1'b0),
         .cfg_comb_shift (cfg_comb_shift),
         .flush          (!cfg_run | bist_hold),
         .combine        (combine),
@@ -130,6 +132,7 @@ module memory_side (
     output_buffer u_output (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .cfg_run       (cfg_run),
         .bist_hold     (bist_hold),
         .combine       (combine),
@@ -156,6 +159,7 @@ module memory_side (
     mbist_controller u_mbist (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (1'b0),
         .bist_en           (bist_en),
         .fail_map          ({output_fail_map, fifo_fail_map}),
         .bist_hold         (bist_hold),

@@ -7,7 +7,7 @@ build=$root/build/memory/unit
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
-rtl="rtl/sram_2p_256x32.sv rtl/mbist_collar.sv rtl/mbist_controller.sv rtl/fifo_bank.sv rtl/alignment.sv rtl/combiner.sv rtl/output_buffer.sv"
+rtl="rtl/clock_gate.sv tb/models/sg13g2_slgcp_1.v rtl/sram_2p_256x32.sv rtl/mbist_collar.sv rtl/mbist_controller.sv rtl/fifo_bank.sv rtl/alignment.sv rtl/combiner.sv rtl/output_buffer.sv"
 model="$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 options="--binary --timing --timescale 1ns/1ps -j 3 +define+FUNCTIONAL tests/unit/memory/kit_model.vlt"
 

@@ -5,6 +5,7 @@ module sram_check_tb;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
+    logic scan_en = 1'b0;
     logic a_write = 1'b0;
     logic [7:0] a_address = 8'd0;
     logic [31:0] a_data = 32'd0;

@@ -187,7 +187,7 @@ module tracking_cluster #(
   );
 
   loop_engine #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_engine (
-    .clk, .rst_n, .sweep, .sweep_antenna,
+    .clk, .rst_n, .scan_en, .sweep, .sweep_antenna,
     .cfg_carrier_nominal, .cfg_subcarrier_nominal, .cfg_symbol_nominal, .cfg_loop_gains,
     .push_valid, .push_antenna,
     .read_antenna (engine_read_antenna),
@@ -200,7 +200,7 @@ module tracking_cluster #(
   );
 
   snr_estimator #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_snr (
-    .clk, .rst_n, .sweep, .sweep_antenna,
+    .clk, .rst_n, .scan_en, .sweep, .sweep_antenna,
     .cfg_mom_log2, .cfg_weight_shift,
     .moment_toggle,
     .read_antenna (estimator_read_antenna),
