@@ -203,7 +203,11 @@ pipeline's read in cycle c+1 or later. The next sample of the same slot is
 read in cycle t+9.
 
 Every context field has exactly one writer. A write is a clock-gated load from
-that writer's bus.
+that writer's bus. Each antenna's copy of a writer group also sees that bus
+through AND gates driven by the same enable as its clock gate, so its data
+pins stay at zero except in the cycle that writes it. The write buses carry a
+different antenna's state nearly every cycle, and without the AND gates every
+copy's data pins would follow them (see *Clock gating and data isolation*).
 
 .. list-table:: Context fields (per antenna)
    :header-rows: 1
@@ -741,6 +745,82 @@ target and also gives the DOUT capture the same margin. ``reg_clk`` has its own
 small tree at the north-west. Targets at the slow corner: insertion delay at
 most 3.0 ns and skew at most 0.6 ns over all ``core_clk`` sinks, macro clock
 pins included.
+
+Clock gating and data isolation
+-------------------------------
+
+A register group that loads only on an event sits behind its own clock gate
+(``clock_gate``, the kit's ``sg13g2_slgcp_1``), so that it is clocked only in
+the cycles in which it may change. Only the tracking pipeline's stages, the
+context file's read register, the sample input and a few control flops run
+on the free clock, because their values change in most cycles at the
+workload. Release 1.1 clocked 5,554 flops on every cycle, of which 2,999 held
+their value in 90% or more of the cycles (runs 017 and 018).
+
+Every gate's test enable is ``scan_en``, so scan shift clocks every flop. A
+gate's enable must come from a flop or shallow logic after one, because the
+gate samples it at its own clock pin, which the tree reaches earlier than the
+flops behind it. The alignment's late ``pop`` is kept out of every enable, so
+the FIFO count and read-side registers take an early superset of the cycles
+in which they change (a word arriving, a head that matches k, a read to issue
+or in flight, or a flush). An enable may open a gate in more cycles than its
+registers change, never in fewer.
+
+.. list-table:: Clock gate groups
+   :header-rows: 1
+
+   * - Unit
+     - Group (bits)
+     - Enable
+   * - ``context_file``, per antenna
+     - sample (208), symbol (70), dump (83), moment (46), engine (145),
+       weight (6)
+     - that writer's write of this antenna
+   * - ``sram_2p_256x32``, each of the ten
+     - port A capture (32), port B capture (32)
+     - a read issued on that port in the cycle before (a flag flop per port)
+   * - ``fifo_bank``
+     - arrival word (32), write data (32)
+     - their valid bits
+   * - ``fifo_bank``, per FIFO
+     - write side (27), read side and count (21), head (32)
+     - arriving word, pending write or flush; arriving word, head at k, read
+       to issue or in flight, or flush; captured read
+   * - ``mbist_collar``, each of the ten
+     - all registers (23)
+     - BIST mode, the collar's BIST enable, and three cycles after BIST mode
+       ends
+   * - ``output_buffer``
+     - pointers and store (30), output and skid registers (128)
+     - result, read issue, taken or flush; captured read or a word in the
+       skid buffer
+   * - ``mbist_controller``
+     - sequence (27)
+     - a BIST request or a state other than idle
+   * - ``register_file``
+     - each configuration register, each status counter, the response
+       (440 in 16 groups)
+     - its write strobe, its clear or event, a pending request; every gate
+       also opens while the core domain goes down
+   * - ``combiner``
+     - input (144), product (84), sum (35), result (32) stages
+     - the stage's valid input
+   * - ``loop_engine``
+     - queue (24), update (136), integrators (72), frequencies (72)
+     - a push, a pop, or the engine phase that writes the group
+   * - ``snr_estimator``
+     - moments (47), square (27), divider (71)
+     - the start of an update, or the phase that writes the group
+
+The register file's gates open while the core domain goes down, so that a
+reset held from power-up also sets the gated configuration registers in a
+simulation that never sees the reset fall. The collar's gate stays open for
+three cycles after BIST mode ends, so that its compare pipeline and the
+macro's BIST pins settle before it closes.
+
+The design holds 134 clock gates. Each gate drives its own branch of the
+tree, which the tree builder builds below the gate. The workload's power fell
+from 60.8 mW in release 1.1 to the figure of run 018.
 
 Power grid
 ----------
