@@ -5,7 +5,12 @@ The plan was reviewed before design work by reviewers who had no part in it
 and got only the requirements and the plan. They worked cases through it and
 reported the faults below, each with its failing case. A second reading of the
 plan against the requirements found four more cases (RC-1 to RC-4), and
-release 1.1 adds one found after release 1.0 (EC-1). Every
+release 1.1 adds one found after release 1.0 (EC-1). Release 1.2's clock
+gating and data isolation were reviewed in the same way by a reviewer who
+had no part in them and read only the requirements and the plan (PR-1 to
+PR-9). Where a finding rested on a reading that the plan's wording allowed
+but the design does not follow, the plan was made exact and the row says so.
+Every
 finding is settled in *Mikulov-SSC specification* and covered by a testbench
 run (``+test=NAME``), an assertion or a layout run. No tool was run by the
 reviews themselves; the figures in the failing cases are theirs.
@@ -276,3 +281,86 @@ through them. Its findings, each settled in the specification:
        1.0 layout. SHIFTS reaches no loop and keeps its value.
      - ``tests/model/test_reset_lock.py``; the second set of the release 1.1 testbench run ``regs``;
        runs 015 and 016.
+   * - PR-1
+     - high
+     - A word for an empty FIFO arrives, and the compared count moves only
+       once the macro has latched the write, a cycle after the arrival. If
+       the read side's gate opened only on the arrival, the count would miss
+       that cycle, no read would issue and k would never move.
+     - The read side's enable also holds a read to issue (words written and
+       not yet read, with no head loaded) and a read in flight, which the
+       latched write makes true. The plan now names these terms.
+     - Every run that moves words through the FIFOs (``workload``, ``lag``,
+       ``stall``) on the RTL and on both netlists; run 018.
+   * - PR-2
+     - high
+     - The output buffer's reservation count and LOST_COUNT change at the
+       combine, which comes from the alignment's late decision. Behind a gate
+       without that term the reservation is lost and the buffer overfills,
+       and with it the pop would end at a gate's enable pin inside the
+       one-cycle budget.
+     - The reservation count and the taken flag stay on the free clock, and
+       the lost-symbol event reaches the register file from a flop. The plan
+       now says so.
+     - ``stall`` (``sym_ready`` low for over 768 symbols, LOST_COUNT and the
+       stream against the model); sign-off's gating checks in every mode.
+   * - PR-3
+     - high
+     - ``reg_rst_n`` alone resets the slave's request toggle while the core's
+       response toggle, behind a closed gate, keeps its value.
+     - The response group opens whenever the two toggles differ, which that
+       reset makes true, so the core side follows as in release 1.1. The
+       plan now gives the enable.
+     - ``reg_reset`` (each domain reset alone in mid-traffic, an access in
+       the first cycle after).
+   * - PR-4
+     - medium
+     - If gated flops took their reset values through the clock, a core reset
+       alone would leave a closed group (the collars' fail bits, the FIFO
+       pointers) at its old value.
+     - Every reset is asynchronous from ``reset_sync`` and reaches gated
+       flops without a clock. The plan now says so, and gives the reason for
+       the register file's open gates in reset.
+     - ``core_reset``, ``reg_reset``, ``bist``; the four-state start-up
+       check; sign-off's gate-level runs from random starts.
+   * - PR-5
+     - medium
+     - An antenna is dropped with words in its FIFO. If flush meant only RUN
+       low and BIST, the FIFO's gates would stay closed and keep a stale head
+       and last index for its readmission.
+     - A FIFO's flush includes its antenna being inactive, as in release 1.1.
+       The plan now says so.
+     - ``timeout`` (drop and readmission against the model).
+   * - PR-6
+     - medium
+     - The plan gave no release 1.2 power, cell count or area, so the target
+       and the cost of the AND gates were not shown.
+     - The plan gives the power of run 018 and the cost of the isolation
+       (3,256 AND gates); the cell count, area and region density are in the
+       run records.
+     - Runs 017 and 018; the sign-off power_mw goal; the floorplan check.
+   * - PR-7
+     - low
+     - The rule that an enable may open in more cycles than its registers
+       change is false for the context file, which has no hold term. An
+       extra opening would load the bus.
+     - The context file's enables are exactly release 1.1's writes, and the
+       plan lists them. A flop that registers the event that opens its own
+       group stays on the free clock.
+     - ``regs`` (a SHIFTS write restarts the windows), ``workload`` (overrun
+       counters at 0), ``tags``, the mutant draws.
+   * - PR-8
+     - low
+     - The register file could not give every register its own gate within
+       16 gates, and the shared groups were not listed.
+     - The plan lists the 16 groups and their enables.
+     - Synthesis cell count (134 gates); ``regs``.
+   * - PR-9
+     - low
+     - An AND gate's enable stuck at 1 cannot be observed, because the flop
+       behind it is not clocked while the enable is low and shift selects
+       the scan input. These are 3,256 faults that no pattern detects.
+     - None. The block has no stuck-at coverage target, and these faults are
+       redundant by construction. Fault coverage at chip level must count
+       them as untestable (integration notes, *Scan*).
+     - Not covered; listed as open in the release notes.

@@ -203,9 +203,10 @@ pipeline's read in cycle c+1 or later. The next sample of the same slot is
 read in cycle t+9.
 
 Every context field has exactly one writer. A write is a clock-gated load from
-that writer's bus. Each antenna's copy of a writer group also sees that bus
-through AND gates driven by the same enable as its clock gate, so its data
-pins stay at zero except in the cycle that writes it. The write buses carry a
+that writer's bus. Each antenna's copy of the sample, symbol, dump and moment
+groups also sees its bus through AND gates driven by the same enable as its
+clock gate (407 bits an antenna, 3,256 AND gates), so its data pins stay at
+zero except in the cycle that writes it. The write buses carry a
 different antenna's state nearly every cycle, and without the AND gates every
 copy's data pins would follow them (see *Clock gating and data isolation*).
 
@@ -763,8 +764,25 @@ gate samples it at its own clock pin, which the tree reaches earlier than the
 flops behind it. The alignment's late ``pop`` is kept out of every enable, so
 the FIFO count and read-side registers take an early superset of the cycles
 in which they change (a word arriving, a head that matches k, a read to issue
-or in flight, or a flush). An enable may open a gate in more cycles than its
-registers change, never in fewer.
+or in flight, or a flush). The output buffer's reservation count and taken
+flag, which move with the combine, stay on the free clock, and the events
+that the register file counts reach it from flops. A flop that registers the
+event which opens its own group (such as the BIST request) stays on the free
+clock too.
+
+A group whose registers keep their value through a hold term may have a gate
+that opens in more cycles than its registers change, never in fewer. The
+context file has no hold term, so each of its enables is exactly the write of
+that group for that antenna, as in release 1.1: sample (an accepted slot or a
+sweep slot), symbol (a dump, a moment-window restart after a SHIFTS write, or
+a sweep), dump (a dump with no dump pending, or a sweep), moment (a window
+end), engine (an engine update) and weight (an estimator update).
+
+Every flop with a reset value takes it asynchronously from its domain's
+``reset_sync``, so no reset passes through a gate, and a reset of one domain
+alone clears the gated registers as it clears the others. A FIFO's flush is
+RUN low, the BIST hold, or its antenna inactive (dropped or disabled), so a
+dropped antenna's FIFO is emptied while its gates are open.
 
 .. list-table:: Clock gate groups
    :header-rows: 1
@@ -798,10 +816,14 @@ registers change, never in fewer.
      - sequence (27)
      - a BIST request or a state other than idle
    * - ``register_file``
-     - each configuration register, each status counter, the response
-       (440 in 16 groups)
-     - its write strobe, its clear or event, a pending request; every gate
-       also opens while the core domain goes down
+     - CONTROL (9), SHIFTS (14), the three NOMINAL words (24 each),
+       LOOP_GAINS (24), TIMEOUT (16), the eight INDEX_OFFSET words (128),
+       DROPPED (8), the discard, gap, lost and late counters (16 each), the
+       resync counter (8), the eight overrun counters (64), the response (33)
+     - its write strobe; for a status register its clear or its registered
+       event; for the response a request pending (the two toggles differ,
+       which a register-domain reset alone also makes true). Every gate also
+       opens while the core domain goes down.
    * - ``combiner``
      - input (144), product (84), sum (35), result (32) stages
      - the stage's valid input
@@ -812,9 +834,10 @@ registers change, never in fewer.
      - moments (47), square (27), divider (71)
      - the start of an update, or the phase that writes the group
 
-The register file's gates open while the core domain goes down, so that a
-reset held from power-up also sets the gated configuration registers in a
-simulation that never sees the reset fall. The collar's gate stays open for
+The register file's gates also open while the core domain goes down. In
+silicon the asynchronous reset alone sets those registers, but a simulation
+that starts with the reset already low sees no falling edge, and the open
+gates give the registers a clock edge in reset there as well. The collar's gate stays open for
 three cycles after BIST mode ends, so that its compare pipeline and the
 macro's BIST pins settle before it closes.
 
