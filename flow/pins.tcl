@@ -1,56 +1,46 @@
-# Pins by edge and port prefix
-source $::env(FLOW_DIR)/geometry.tcl
-set floor [floor_geometry]
+# Pins at the places of release 1.1
+#
+# The chip keeps release 1.1's abstract and pin order, so every signal pin goes
+# back to the centre, layer and edge that pin_places.txt gives it. Pins on
+# Metal2 cross the north and south edges, those on Metal3 the west and east.
 set block [ord::get_db_block]
-lassign [dict get $floor core] x0 y0 x1 y1
-set west [dict get $floor west_x]
-set height [dict get $floor height]
+set sizes {Metal2 {0.2 0.72} Metal3 {0.72 0.2}}
 
-# Ports by side, in the order the patterns are tried
-set sides {
-  left   {smp_* core_rst_n}
-  right  {sym_*}
-  top    {reg_clk reg_rst_n s_axi_*}
-  bottom {core_clk test_mode scan_* bist_*}
+set places [dict create]
+set stream [open $::env(FLOW_DIR)/pin_places.txt r]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*(#|port\s|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(west|east|north|south)\s+\d+\s+(\w+)\s+([\d.]+)\s+([\d.]+)$} $line -> name edge layer x y]} {
+    utl::error FLW 11 "pin_places.txt: cannot read '$line'."
+  }
+  if {$name in {VDD VSS}} {
+    continue
+  }
+  if {![dict exists $sizes $layer]} {
+    utl::error FLW 12 "pin_places.txt: $name on $layer, which no edge uses."
+  }
+  dict set places $name [list $layer $x $y]
 }
-set names [dict create left {} right {} top {} bottom {}]
+close $stream
+
+set placed 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
-  set side ""
-  foreach {edge patterns} $sides {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set side $edge
-        break
-      }
-    }
-    if {$side ne ""} {
-      break
-    }
+  if {![dict exists $places $name]} {
+    utl::error FLW 10 "Port $name has no place in pin_places.txt."
   }
-  if {$side eq ""} {
-    utl::error FLW 10 "Port $name has no edge."
-  }
-  dict lappend names $side $name
+  lassign [dict get $places $name] layer x y
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $sizes $layer] \
+    -force_to_die_boundary
+  dict unset places $name
+  incr placed
 }
-
-# The sample inputs along the whole west edge
-set_io_pin_constraint -pin_names [dict get $names left] -region left:$y0-$y1
-
-# Symbols leave through the output channel between the two output macros
-set low [expr {[dict get $floor out_lower_y] + $height}]
-set high [dict get $floor out_upper_y]
-set_io_pin_constraint -pin_names [dict get $names right] -region right:$low-$high
-
-# AXI above the logic region
-set_io_pin_constraint -pin_names [dict get $names top] -region top:$x0-$west
-
-# core_clk at the south-west corner, test and BIST pins east of it
-set clock_x [expr {$x0 + 5.0}]
-place_pin -pin_name core_clk -layer Metal2 -location [list $clock_x 0] \
-  -force_to_die_boundary
-set test_pins [lsearch -all -inline -not -exact [dict get $names bottom] core_clk]
-set_io_pin_constraint -pin_names $test_pins -region bottom:[expr {$clock_x + 20.0}]-$west
+if {[dict size $places]} {
+  utl::error FLW 13 "pin_places.txt places pins that the design lacks: [dict keys $places]"
+}
+utl::info FLW 14 "$placed signal pins placed as in release 1.1."
