@@ -79,3 +79,12 @@ $(HANDOFF)_power.txt: $(foreach workload,func bist,$(LAYOUT_DIR)/em_$(workload).
 	$(PYTHON) scripts/power_report.py --limits signoff/mikulov_ssc.limits.toml \
 	  --func $(BUILD)/signoff/func_ir/report.json $(LAYOUT_DIR)/em_func.log \
 	  --bist $(BUILD)/signoff/bist_ir/report.json $(LAYOUT_DIR)/em_bist.log --out $@
+
+# Abstract and pin order against those of an earlier release, whose hand-off
+# folder VIEWS_EARLIER names (release 1.1: build/handoff/1.1 of a build of
+# commit 48f0986)
+.PHONY: compare-views
+compare-views: $(HANDOFF).lef $(HANDOFF)_pins.txt
+	$(if $(VIEWS_EARLIER),,$(error VIEWS_EARLIER names no folder))
+	$(PYTHON) scripts/compare_views.py --lef $(VIEWS_EARLIER)/mikulov_ssc.lef $(HANDOFF).lef \
+	  --pins $(VIEWS_EARLIER)/mikulov_ssc_pins.txt $(HANDOFF)_pins.txt

@@ -28,7 +28,7 @@ step() {
 PLACED=build/flow/results/ihp-sg13g2/mikulov_ssc/base
 
 # Model and check scripts
-step model-tests python3 -m pytest -q -rs tests/model tests/floorplan tests/xcheck tests/scanshift tests/emcheck tests/clockcheck tests/power_report tests/power_breakdown tests/model_flat tests/margins
+step model-tests python3 -m pytest -q -rs tests/model tests/floorplan tests/xcheck tests/scanshift tests/emcheck tests/clockcheck tests/power_report tests/power_breakdown tests/compare_views tests/model_flat tests/margins
 step cases-reproduce bash -c 'python3 -m model.gen_cases && git diff --exit-code --stat -- tests/cases'
 
 # RTL and bench

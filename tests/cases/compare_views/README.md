@@ -1,0 +1,2 @@
+Hand-written: a two-pin abstract and its pin order, with copies that change
+only antenna figures, move one pin or are cut short, for tests/compare_views.
