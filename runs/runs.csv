@@ -20,3 +20,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 015-eco-reset-values,2026-12-23,200ab1c,eco,0.000,0.00,0.050,0,0,1942718,44906,release 1.1 ECO on 1.0's routed database: LOOP_GAINS reset 0x706060 (13 flops); 26 inverters in filler gaps; 0 removed or moved; 68 nets rerouted (60 changed and 8 by the router); frozen keeps pass; setup 0.719 (func 0.821 from 0.824); hold 0.050; whole DRC deck 0 markers
 016-release-1.1,2026-12-23,48f0986,signoff,0.000,0.00,0.050,0,0,1942718,44906,release 1.1: make signoff from a clean clone (46.5 min) rebuilds 1.0 (the DEF that run 015 started from) and the ECO (the DEF of run 015); SIGNOFF PASS for both configurations with every own check; signoff --release on the ECO SIGNOFF PASS (31 checks); whole DRC deck on the ECO's GDS 862 rules 0 markers
 017-power-breakdown,2026-12-23,48f0986,power,-,-,-,-,-,-,-,release 1.1 power breakdown from its sign-off power runs (workload 60.806 mW and BIST 67.253 mW): registers 41.16 mW (5554 flops clocked every cycle 31.97 mW; about 22.3 mW at clock pins); clock tree 13.13 mW; gated context flops 7.86 mW at their data pins; every-cycle flops that hold 90% or more of their values 13.5 mW; hold buffers 0.05 mW; SRAMs 1.04 mW
+018-isolation,2026-12-23,52dc76d,route,0.000,0.00,-,-,0,-,38124,context write data zeroed outside each antenna's writes (3256 AND gates); sign-off power 54.810 mW from 60.806; flow setup 0.490 ns at slow
+018-memory-gates,2026-12-23,bb2addf,route,0.000,0.00,0.072,-,0,-,37484,clock gates on SRAM capture FIFO output buffer collars and BIST controller (1739 flops); sign-off power 46.068 mW; SRAM power 1.042 to 0.141 mW
+018-control-gates,2026-12-23,224675d,route,0.000,0.00,0.038,-,0,-,37478,clock gates on register file combiner loop engine and SNR estimator (1184 flops); sign-off power 38.854 mW; clock network 9.027 mW; trunk stage reroutes one crowded net
+018-first-signoff,2026-12-23,edbc4bb,signoff,0.000,0.00,0.056,0,0,1008900,37468,make signoff SIGNOFF PASS in all four modes with every own check (setup 0.784 ns; skew 0.396 ns and 0.558 ns with derates); pin order differed from 1.1's so pins are placed at 1.1's places from f582e96
