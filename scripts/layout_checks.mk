@@ -26,17 +26,21 @@ $(LAYOUT_DIR)/grid_shapes.txt: $(LAYOUT_DIR)/shapes.inputs
 # folders, which every run empties.
 LAYOUT_IR_CONFIG_func := signoff/mikulov_ssc.toml
 LAYOUT_IR_CONFIG_bist := signoff/mikulov_ssc_bist.toml
+LAYOUT_IR_CHECKS_func := power,ir
+# The BIST run's power goal is judged with the figures that the locked goals
+# also read (throughput and die area)
+LAYOUT_IR_CHECKS_bist := power,ir,bench,placement,goals
 LAYOUT_IR_INPUTS = $(LAYOUT_DEF) $(FLOW_RESULTS)/6_final.v design.json $(RTL) $(BENCH_FILES) \
   signoff/mikulov_ssc.toml signoff/mikulov_ssc_block.toml signoff/mikulov_ssc.limits.toml \
   $(sort $(wildcard constraints/*.sdc))
 
 $(LAYOUT_DIR)/ir_%.inputs: FORCE
-	@$(call stamp,$(LAYOUT_IR_INPUTS) $(LAYOUT_IR_CONFIG_$*),)
+	@$(call stamp,$(LAYOUT_IR_INPUTS) $(LAYOUT_IR_CONFIG_$*),$(LAYOUT_IR_CHECKS_$*))
 
 .SECONDARY: $(foreach workload,func bist,$(LAYOUT_DIR)/ir_$(workload).inputs $(BUILD)/signoff/$(workload)_ir/report.json)
 
 $(BUILD)/signoff/%_ir/report.json: $(LAYOUT_DIR)/ir_%.inputs
-	signoff run $(LAYOUT_IR_CONFIG_$*) -j $(THREADS) --only power,ir --out $(@D)
+	signoff run $(LAYOUT_IR_CONFIG_$*) -j $(THREADS) --only $(LAYOUT_IR_CHECKS_$*) --out $(@D)
 
 # Current density against the technology LEF
 $(LAYOUT_DIR)/em.inputs: FORCE
