@@ -12,13 +12,20 @@ The core runs on ``core_clk`` at 140 MHz, and the AXI4-Lite slave on
 These notes give what a chip integrator needs to place, power, clock,
 constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
-here. Sizes, pin positions and timing figures below are from run 014, the
-layout of release 1.0, and its hand-off views. Its layout is that of run 010,
-the RTL-freeze layout, with the clock trunk's wires at full width. Release
-1.1 (run 016) is an ECO on that layout that changes one reset value and adds
-26 cells in filler gaps. Its pins, abstract, constraints, clock tree,
-placement, power and drop are those of 1.0, and its worst func setup slack
-is 0.821 ns in place of 0.824 ns.
+here. The figures below are from run 019, the release run of 1.2, and its
+hand-off views, unless they name another run. Release 1.2 is a new layout of
+the same function that takes 36% less power at the sustained workload
+(39.1 mW against 60.8 mW in 1.1). The register groups that load only on
+events sit behind 134 clock gates (48 in 1.1), and the context file's write
+data is held at zero outside each antenna's own writes by 3,256 AND gates
+(*Mikulov-SSC specification*, *Clock gating and data isolation*). The
+outline, the pin places and pin order and the supply taps are those of 1.1.
+Placement, clock tree and routing are new. The worst setup slack is 0.599 ns
+in func, capture and mbist, where 1.1 had 0.821 ns in func and mbist and
+0.719 ns in capture. The worst hold slack is 0.046 ns (0.050 ns in 1.1).
+Release 1.0 (run 014) had the layout of run 010, the RTL-freeze layout, and
+release 1.1 (run 016) was an ECO on it that changed one reset value and added
+26 cells in filler gaps.
 
 Outline
 -------
@@ -54,9 +61,11 @@ Pins
 ----
 
 Every signal pin is a 0.20 x 0.72 um shape at the die edge, on Metal2 on the
-north and south edges and on Metal3 on the west and east edges. The pins were
-placed by the layout flow within the spans below. The position of every pin is
-in the pin list of the hand-off.
+north and south edges and on Metal3 on the west and east edges. The layout flow
+of release 1.0 placed the pins within the spans below. From release 1.2 on,
+the flow places every signal pin at the centre and layer that it had in 1.1,
+so the hand-off's pin list, which gives the position of every pin, is the same
+as in 1.1 and 1.0.
 
 .. list-table:: Signal pins by edge, run 014
    :header-rows: 1
@@ -162,7 +171,7 @@ slow corner with the taps held at the supply (*Mikulov-SSC specification*,
 *Power grid*). The block takes far less than that. The memory BIST draws more
 than the sustained workload, so it sets the peak:
 
-.. list-table:: Block power and static drop, slow corner, run 014
+.. list-table:: Block power and static drop, slow corner, run 019
    :header-rows: 1
 
    * - Workload
@@ -171,20 +180,20 @@ than the sustained workload, so it sets the peak:
      - VSS drop (%)
      - Worst rail at 1.25 times (%)
    * - sustained workload
-     - 60.8
-     - 0.415
-     - 0.505
-     - 0.63
+     - 39.1
+     - 0.281
+     - 0.340
+     - 0.43
    * - memory BIST
-     - 67.3
-     - 0.448
-     - 0.546
-     - 0.68
+     - 46.8
+     - 0.320
+     - 0.389
+     - 0.49
 
-At 1.25 times the peak the block takes 0.68% of the supply inside its outline
-(7.4 mV of 1.08 V at the slow corner). If the chip holds each rail to 2% from
-its pads to every cell, the chip grid may drop up to 1.32% (14.3 mV) from its
-pads to the block's taps, with the block drawing 1.25 times 62 mA. The
+At 1.25 times the peak the block takes 0.49% of the supply inside its outline
+(5.2 mV of 1.08 V at the slow corner). If the chip holds each rail to 2% from
+its pads to every cell, the chip grid may drop up to 1.51% (16.3 mV) from its
+pads to the block's taps, with the block drawing 1.25 times 43 mA. The
 block's figures assume ideal taps, so the two drops add.
 
 Clocks
@@ -216,11 +225,19 @@ its own small tree in the north-west. Setup uncertainty is 0.21 ns and hold
 uncertainty 0.05 ns on both clocks in every mode. The clock structure and its
 targets are in *Mikulov-SSC specification*, *Clock structure*.
 
+From release 1.2 the ``core_clk`` tree holds 134 clock gates, against the 48
+of the context file alone in 1.1. Each gate drives its own branch, which the
+tree builder built below it, and a branch stands still in the cycles in which
+its gate is closed. At the workload the clock network takes 9.05 mW, against
+13.22 mW in 1.1 (run 017). The gates sit inside the block, so the top sees
+the same two clock pins, and the insertion delays and skews below include
+every sink behind a gate. ``reg_clk`` has no gates.
+
 The Liberty models carry the insertion delay from each clock pin to the
 block's registers as clock-tree-path arcs. At the smallest tabulated slew at
 the pin (0 ns), rising:
 
-.. list-table:: Insertion delay in the Liberty models, run 014
+.. list-table:: Insertion delay in the Liberty models, run 019
    :header-rows: 1
 
    * - Corner
@@ -229,53 +246,53 @@ the pin (0 ns), rising:
      - ``reg_clk`` (ns)
    * - slow
      - 1.08 V, 125 C
-     - 1.49 to 1.89
-     - 0.39 to 0.40
+     - 1.66 to 2.03
+     - 0.40 to 0.41
    * - typ
      - 1.20 V, 25 C
-     - 0.94 to 1.18
-     - 0.25
+     - 1.04 to 1.27
+     - 0.26
    * - fast
      - 1.32 V, -40 C
-     - 0.64 to 0.78
-     - 0.17
+     - 0.70 to 0.84
+     - 0.17 to 0.18
 
 The delays grow with the slew at the pin, by about 0.15 ns at the slow corner
-for a slew of 0.33 ns. The pins load the top's tree with 0.020 pF
-(``core_clk``) and 0.015 pF (``reg_clk``) at the slow corner.
+for a slew of 0.33 ns. The pins load the top's tree with 0.021 pF
+(``core_clk``) and 0.025 pF (``reg_clk``) at the slow corner.
 
 Inside the block the trees were timed flat with the routed parasitics. The
-SRAMs' clock pins lead the registers on purpose (about 0.29 ns at the slow
+SRAMs' clock pins lead the registers on purpose (about 0.24 ns at the slow
 corner), which gives their read paths room, and the skew below includes that
 lead. The block's own limits are 3.0 ns of insertion delay and 0.6 ns of skew.
 
-.. list-table:: Clock trees, run 014 (ns)
+.. list-table:: Clock trees, run 019 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - ``core_clk`` insertion delay, SRAMs and registers
-     - 1.652 to 2.070
-     - 0.702 to 0.846
+     - 1.825 to 2.219
+     - 0.770 to 0.913
    * - ``core_clk`` skew over all sinks
-     - 0.417
-     - 0.145
+     - 0.393
+     - 0.144
    * - ``core_clk`` skew with derates (0.95 early, 1.05 late)
-     - 0.575
-     - 0.212
+     - 0.567
+     - 0.217
    * - ``reg_clk`` insertion delay
-     - 0.480 to 0.483
-     - 0.202 to 0.203
+     - 0.504 to 0.510
+     - 0.211 to 0.214
    * - ``reg_clk`` skew with derates
-     - 0.048
-     - 0.021
+     - 0.053
+     - 0.023
 
 The top's tree must allow for two things:
 
 * The block's timing assumes that the rising edges of ``core_clk`` and
   ``reg_clk`` coincide at its two pins. Inside, the ``reg_clk`` registers are
-  clocked about 1.5 ns (slow corner) ahead of the ``core_clk`` registers, and
+  clocked about 1.6 ns (slow corner) ahead of the ``core_clk`` registers, and
   the crossings between the domains were closed with that offset. The top
   must therefore align the two clocks at the pins, not at the block's sinks,
   and the skew left between the pins, with the clocks' jitter, must fit in
@@ -353,7 +370,7 @@ With the outside taking its whole budget, the block leaves the margins below.
 Setup is at the slow corner and hold at the fast corner, each in the mode that
 times the ports, from the worst port of the group.
 
-.. list-table:: Margin at each budget, run 014 (ns)
+.. list-table:: Margin at each budget, run 019 (ns)
    :header-rows: 1
 
    * - Ports
@@ -362,59 +379,62 @@ times the ports, from the worst port of the group.
      - Hold slack
    * - ``smp_*``
      - func
-     - 2.451
-     - 0.090
+     - 2.084
+     - 0.095
    * - ``sym_ready``
      - func
-     - 1.023
-     - 0.146
+     - 0.773
+     - 0.162
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - func
-     - 2.243
-     - 0.147
+     - 2.263
+     - 0.112
    * - ``s_axi_*`` inputs
      - func
-     - 5.649
-     - 0.108
+     - 5.258
+     - 0.121
    * - ``s_axi_*`` outputs
      - func
-     - 7.626
-     - 0.143
+     - 7.363
+     - 0.161
    * - ``bist_en``
      - mbist
-     - 2.150
-     - 0.190
+     - 2.438
+     - 0.120
    * - ``bist_done``, ``bist_fail``
      - mbist
-     - 2.127
-     - 0.258
+     - 2.195
+     - 0.269
    * - ``scan_en``, ``scan_in``
      - shift
-     - 38.649
-     - 0.054
+     - 38.521
+     - 0.098
    * - ``scan_out``
      - shift
-     - 38.187
-     - 0.125
+     - 38.399
+     - 0.140
    * - ``core_rst_n``, ``reg_rst_n``
      - func, capture
-     - 5.943 (func), 0.732 (capture, direct clears)
+     - 6.236 (func), 1.184 (capture, direct clears)
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
 margins``), which reads the sign-off run's parasitics. At the registers and
-inputs its figures agree with the sign-off reports to within 0.013 ns. At the
-``core_clk`` outputs the sign-off reports give about 0.12 ns more setup slack
-and 0.05 ns more hold slack (``sym_valid`` 2.367 against 2.243 ns), and the
-table holds the lower figures. Each output budget is tied to the clock pin of
-the reference register (*Port timing*), and the two timers read that pin
+inputs its figures agree with the sign-off reports to within 0.002 ns. At the
+``core_clk`` outputs the sign-off reports give 0.09 to 0.13 ns more setup
+slack and about 0.05 ns more hold slack (``sym_valid`` 2.376 against
+2.263 ns), and at the ``s_axi_*`` outputs 0.02 ns and 0.01 ns more. The table
+holds the lower figures. Each output budget is tied to the clock pin of the
+reference register (*Port timing*), and the two timers read that pin
 differently under the 5% derates. Our own timing takes it as the capturing
 clock, early for setup and late for hold, and credits the clock path that it
 shares with the launching register. The sign-off timer reads it on the same
-side as the data, late for setup and early for hold, with no credit. Counted
-from the mean clock arrival itself, ``sym_valid`` has 2.270 ns, so the table
-errs on the safe side. With the derates at 1.0 the two timers agree within
-0.001 ns at every output. Run 015 traced this.
+side as the data, late for setup and early for hold, with no credit. Run 015
+traced this on the 1.1 layout. There, counted from the mean clock arrival
+itself, ``sym_valid`` had 2.270 ns against the table's 2.243 ns, so the table
+erred on the safe side, and with the derates at 1.0 the two timers agreed
+within 0.001 ns at every output. These two checks were not repeated on the
+1.2 layout.
 
 Resets
 ------
@@ -493,11 +513,19 @@ Scan
 ~~~~
 
 Every flop is a scan flop, stitched after placement into eight chains from
-``scan_in[i]`` to ``scan_out[i]``. In run 014 the chains hold 1,262 or 1,263
-flops each, and every chain starts and ends on ``core_clk`` flops. Chain 4
-also holds the 89 ``reg_clk`` flops as one block, which it leaves through a
-lockup latch back to ``core_clk`` flops. The clock gates are enabled by
-``scan_en``.
+``scan_in[i]`` to ``scan_out[i]``. In run 019 the chains hold 1,267 or 1,268
+flops each (10,139 in all), and every chain starts and ends on ``core_clk``
+flops. Chain 0 also holds the 89 ``reg_clk`` flops as one block after its
+first five flops, and it leaves them through a lockup latch back to
+``core_clk`` flops. Every clock gate has ``scan_en`` as its test enable, so
+shift clocks every flop.
+
+Note that the 3,256 data-isolation AND gates of the context file have an
+enable input whose stuck-at-1 fault no scan pattern can detect. The flop
+behind each gate is not clocked while the enable is low, and in shift it takes
+its scan input instead, so a stuck enable never changes what a flop
+captures. Chip-level fault coverage must therefore count these 3,256 faults
+as untestable.
 
 A tester runs scan as follows:
 
@@ -505,8 +533,8 @@ A tester runs scan as follows:
    ``core_rst_n`` and ``reg_rst_n`` high, because with ``test_mode`` high they
    clear their domains directly.
 2. Shift with ``scan_en`` high and both clocks at 50 ns with their rising
-   edges together, because chain 4 passes through both domains. The longest
-   chain needs 1,263 shift cycles (63.2 us).
+   edges together, because chain 0 passes through both domains. The longest
+   chain needs 1,268 shift cycles (63.4 us).
 3. Capture with ``scan_en`` low and the clocks at speed, 7.142 ns and
    14.284 ns, rising edges aligned.
 4. Unload the chains while the next pattern shifts in.
@@ -591,33 +619,54 @@ The following were not checked on the block, and fall to the chip:
   kit's cells, so DRC and LVS treat them as black boxes whose pins, spacing
   and shorts to their metal are checked. Their timing is the kit's Liberty
   views, and their function in simulation is the kit's model.
-* Antennas across the block's edge. The abstract has no antenna values on its
-  pins, so the chip's router must protect the wires that it brings to the
-  block's inputs. Inside, each input that the block reads drives one or two
-  small cells near its pin (a buffer, an inverter or a hold delay cell, some
-  with an antenna diode beside them). The eight AXI bits that no register
-  reads (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and
-  ``s_axi_wdata[31:28]``) drive nothing.
+* Antennas across the block's edge. The abstract gives the antenna figures of
+  the signal pins (the metal inside the block and the gate area behind each
+  input), and the chip's router must check the wires that it brings to the
+  block's inputs against them. In 1.2 they differ from 1.1's at 177 of the 186
+  signal pins, because they follow the wiring inside the block. Inside, each
+  input that the block reads drives one or two small cells near its pin (a
+  buffer, an inverter or a hold delay cell, some with an antenna diode beside
+  them). The eight AXI bits that no register reads (``s_axi_awaddr[1:0]``,
+  ``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:28]``) drive nothing.
 * Everything under chip-level conditions: the top's clock skew between the
   two clock pins, its input slews and loads, and the drop of the chip grid up
   to the taps (*Supply*).
 
-The kit's whole DRC deck, main and extra rules, was run on the layout and
-found no marker (run 012), and the routine sign-off runs its main deck.
+The kit's whole DRC deck, main and extra rules, found no marker on the layouts
+of 1.0 (run 012) and 1.1 (run 016). The routine sign-off runs its main deck,
+which found no marker on the 1.2 layout (run 019).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed layout into ``build/handoff``,
-and ``make eco-handoff`` those of release 1.1 into ``build/handoff/1.1``, under
-the same names. Of the 1.1 views, the GDS, netlist, SPEF and Liberty models
-differ from 1.0's (no Liberty timing value by more than 1.9 ps). The LEF, the
-pin order, the four SDC files and the supply report's figures are the same.
+``make handoff`` writes the views of the routed layout into ``build/handoff``.
 It runs from a clean checkout. Synthesis runs first when its netlist is
 missing or its inputs have changed, then every layout stage whose inputs or
 settings have changed, then the power and drop runs of both workloads with
 their current checks, and last the views. Each view is redone only when its
 own inputs change, so on an up-to-date build the target does nothing.
+
+Against release 1.1, the chip team must take every view of 1.2 but the pin
+order:
+
+* The GDS, netlist, SPEF, Liberty models and supply report are those of the
+  new layout.
+* The LEF equals 1.1's in outline, pin shapes and obstructions, but the
+  antenna figures of 177 of its 186 signal pins differ, because they follow
+  the wiring inside the block.
+* The four SDC files hold the same commands as 1.1's, but the port budgets are
+  tied to other reference registers (*Port timing*), because the tree is new.
+  They are ``u_context.g_antenna[2].stored_sum_sq[12]$_DFF_PP0_`` for
+  ``core_clk`` and ``u_axi.req_wdata[25]$_DFFE_PP0P_`` for ``reg_clk``, in
+  place of ``u_pipeline.s6_prompt_q[16]$_DFF_PP0_`` and
+  ``u_axi.waiting$_DFFE_PP0P_``.
+
+The pin order is 1.1's byte for byte, and with the outline and the supply taps
+it keeps the top's floorplan, pin and channel planning and supply connections
+as they were for 1.1. ``make compare-views``, with ``VIEWS_EARLIER`` naming an
+earlier release's hand-off folder, checks the abstract's outline, pins and
+obstructions and the pin order against that release and lists the pins whose
+antenna figures changed.
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +678,9 @@ own inputs change, so on an up-to-date build the target does nothing.
      - the final layout with the kit's cell and SRAM layouts merged in
      - the chip's GDS merge
    * - ``mikulov_ssc.lef``
-     - abstract of class BLOCK, 2,352.96 x 1,568.70 um, with the signal pins,
-       the supply taps as pins on TopMetal2 and an obstruction over the whole
-       outline on Metal1 to TopMetal2
+     - abstract of class BLOCK, 2,352.96 x 1,568.70 um, with the signal pins
+       and their antenna figures, the supply taps as pins on TopMetal2 and an
+       obstruction over the whole outline on Metal1 to TopMetal2
      - placing the block and routing the top
    * - ``mikulov_ssc.v``
      - the flat, scan-stitched netlist of the layout, without fill and supply
@@ -720,7 +769,7 @@ is the worst over its group's ports, in ns from the rising clock edge at the
 block's clock pin. A negative setup time means that the input may settle
 after the edge.
 
-.. list-table:: Model against flat timing, layout / model / difference (ns), run 014
+.. list-table:: Model against flat timing, layout / model / difference (ns), run 019
    :header-rows: 1
 
    * - Ports
@@ -732,85 +781,81 @@ after the edge.
    * - ``smp_*``
      - ``core_clk``
      - setup
-     - -0.812 / -0.812 / +0.000
-     - -0.510 / -0.510 / +0.000
-     - -0.345 / -0.345 / +0.000
+     - -0.575 / -0.575 / +0.000
+     - -0.405 / -0.405 / +0.000
+     - -0.329 / -0.329 / +0.000
    * - ``smp_*``
      - ``core_clk``
      - hold
-     - 1.434 / 1.434 / +0.000
-     - 0.873 / 0.873 / +0.000
-     - 0.569 / 0.569 / +0.000
-   * - ``sym_ready``
-     - ``core_clk``
-     - setup
-     - 0.252 / 0.252 / +0.000
-     - 0.131 / 0.131 / +0.000
-     - 0.043 / 0.043 / +0.000
-   * - ``sym_ready``
-     - ``core_clk``
-     - hold
-     - 0.965 / 0.965 / +0.000
-     - 0.612 / 0.612 / +0.000
-     - 0.427 / 0.427 / +0.000
-   * - ``sym_valid``, ``sym_data``, ``sym_index``
-     - ``core_clk``
-     - clock to output, max
-     - 2.683 / 2.683 / +0.000
-     - 1.661 / 1.661 / +0.000
-     - 1.096 / 1.096 / +0.000
-   * - ``sym_valid``, ``sym_data``, ``sym_index``
-     - ``core_clk``
-     - clock to output, min
-     - 2.299 / 2.299 / +0.000
      - 1.438 / 1.438 / +0.000
-     - 0.964 / 0.964 / +0.000
+     - 0.891 / 0.891 / +0.000
+     - 0.603 / 0.603 / +0.000
+   * - ``sym_ready``
+     - ``core_clk``
+     - setup
+     - 0.310 / 0.310 / +0.000
+     - 0.160 / 0.160 / +0.000
+     - 0.073 / 0.073 / +0.000
+   * - ``sym_ready``
+     - ``core_clk``
+     - hold
+     - 1.123 / 1.123 / +0.000
+     - 0.712 / 0.712 / +0.000
+     - 0.491 / 0.491 / +0.000
+   * - ``sym_valid``, ``sym_data``, ``sym_index``
+     - ``core_clk``
+     - clock to output, max
+     - 2.851 / 2.851 / +0.000
+     - 1.759 / 1.759 / +0.000
+     - 1.148 / 1.148 / +0.000
+   * - ``sym_valid``, ``sym_data``, ``sym_index``
+     - ``core_clk``
+     - clock to output, min
+     - 2.465 / 2.465 / +0.000
+     - 1.544 / 1.543 / -0.001
+     - 1.027 / 1.027 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, max
-     - 2.940 / 2.940 / +0.000
-     - 1.794 / 1.794 / +0.000
-     - 1.160 / 1.160 / +0.000
+     - 2.975 / 2.976 / +0.001
+     - 1.837 / 1.837 / +0.000
+     - 1.210 / 1.210 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, min
-     - 2.860 / 2.860 / +0.000
-     - 1.740 / 1.740 / +0.000
-     - 1.134 / 1.134 / +0.000
+     - 2.909 / 2.909 / +0.000
+     - 1.793 / 1.793 / +0.000
+     - 1.186 / 1.186 / +0.000
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - setup
-     - 2.149 / 2.153 / +0.004
-     - 1.280 / 1.283 / +0.003
-     - 0.815 / 0.818 / +0.003
+     - 2.498 / 2.498 / +0.000
+     - 1.468 / 1.468 / +0.000
+     - 0.909 / 0.910 / +0.001
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - hold
-     - -0.009 / -0.009 / +0.000
-     - -0.005 / -0.005 / +0.000
-     - 0.002 / 0.002 / +0.000
+     - -0.032 / -0.032 / +0.000
+     - -0.016 / -0.016 / +0.000
+     - -0.003 / -0.003 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, max
-     - 1.077 / 1.077 / +0.000
-     - 0.664 / 0.664 / +0.000
-     - 0.434 / 0.435 / +0.001
+     - 1.341 / 1.341 / +0.000
+     - 0.819 / 0.820 / +0.001
+     - 0.528 / 0.529 / +0.001
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, min
-     - 0.922 / 0.922 / +0.000
-     - 0.575 / 0.575 / +0.000
-     - 0.384 / 0.384 / +0.000
+     - 0.987 / 0.987 / +0.000
+     - 0.616 / 0.615 / -0.001
+     - 0.406 / 0.406 / +0.000
 
-The models of release 1.1, compared in the same way in run 016, agree with
-its layout just as closely: the largest difference is again +0.004 ns
-(``axi_in`` setup at the slow corner), and no entry of the table moves by
-more than 0.001 ns.
-
-The models agree with the layout to 0.004 ns at every corner, and the only
-difference is in the AXI inputs' setup. The figures hold at one point of the
-tables, zero slew at the inputs and 0.010 pF at the outputs. The model's
-tables carry the arcs over the slews and loads that the top gives.
+The models agree with the layout to 0.001 ns at every corner, and 30 of the
+36 entries agree exactly. Release 1.1's models differed by up to 0.004 ns, in
+the setup of the AXI inputs at the slow corner (run 016). The figures hold at
+one point of the tables, zero slew at the inputs and 0.010 pF at the outputs.
+The model's tables carry the arcs over the slews and loads that the top gives.
 
 Pin order
 ~~~~~~~~~
