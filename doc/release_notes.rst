@@ -1,8 +1,113 @@
 Mikulov-SSC release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the same function that takes 39.1 mW at the
+sustained workload, 36% less than 1.1's 60.8 mW, and 46.8 mW at the memory
+BIST's activity (67.3 mW in 1.1). Registers, ports and their behaviour are
+those of 1.1. It is built from commit 1f3ca4f by ``make signoff`` on a clean
+checkout in run 019, which passes every check in all four modes
+(``SIGNOFF PASS``) and every check of the project's own.
+So do ``signoff run --release`` on the same build and the kit's whole DRC
+deck with its extra rules (862 rules, no marker).
+
+Run 017 took 1.1's power apart from its sign-off power runs. Registers drew
+41.2 mW and the clock tree 13.1 mW. Of the 5,554 flops clocked on every cycle,
+2,999 held their value in 90% or more of the cycles (13.5 mW), and the seldom
+clocked context flops drew 7.9 mW at data pins that the shared write buses
+switch about every second cycle. Release 1.2 fixes both at their cause (run
+018, *Mikulov-SSC specification*, *Clock gating and data isolation*):
+
+* 86 more clock gates stop the register file, the SRAM wrappers' DOUT
+  capture, the FIFO controllers, the BIST collars and controller, the output
+  buffer, the combiner, the loop engine and the SNR estimator, in every cycle
+  in which their registers cannot change. The design has 134 gates.
+* 3,256 AND gates zero each antenna's copy of the context file's sample,
+  symbol, dump and moment write data except in the cycle that writes it.
+
+Power by unit at the workload, sign-off's power runs (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.1 (run 017)
+     - 1.2 (run 019)
+   * - tracking pipeline
+     - 17.10
+     - 17.45
+   * - clock tree buffers and clock gates
+     - 13.22
+     - 9.05
+   * - context file, sample, symbol, dump and moment groups
+     - 8.42
+     - 2.26
+   * - context file, read path and isolation gates
+     - 3.36
+     - 3.77
+   * - context file, engine and weight groups
+     - 0.57
+     - 0.52
+   * - FIFO bank with its SRAMs, wrappers and collars
+     - 6.86
+     - 1.19
+   * - output buffer with its SRAMs, wrappers and collars
+     - 1.74
+     - 0.14
+   * - register file
+     - 2.11
+     - 0.01
+   * - loop engine and SNR estimator
+     - 2.92
+     - 1.19
+   * - combiner and alignment
+     - 1.53
+     - 0.16
+   * - sample input, AXI slave, BIST controller, resets
+     - 1.22
+     - 1.11
+   * - repair, hold and other buffers
+     - 1.76
+     - 2.23
+   * - total
+     - 60.81
+     - 39.08
+
+Other figures of 1.2 against 1.1: setup slack 0.599 ns in func, capture and
+mbist (0.719 and 0.821 ns), hold 0.046 ns at the fast corner (0.050 ns),
+insertion delay up to 2.219 ns (2.070 ns), skew 0.393 ns and 0.567 ns with
+derates (0.417 and 0.575 ns), 762 hold buffers (1,295), 35,511 logic cells
+and flops (32,366), drop 0.34% and current density 20.9% of the LEF limit at
+the workload. The README gives every target.
+
+What the chip team must update: the GDS, the netlist, the SPEF of each
+corner, the Liberty models, the SDC of each mode as the timer writes it, and
+the supply report. The pin order and the supply taps are 1.1's, and so are
+the abstract's outline, pin shapes and obstructions (``make compare-views``
+against 1.1's views built from 48f0986). The abstract's antenna figures
+differ on 177 of its 186 signal pins, because they follow the wiring inside
+the block, so the chip's antenna check must read the 1.2 abstract. Software
+needs no change.
+
+What 1.2 leaves open: hold at the fast corner (0.046 ns) and the skew with
+derates (0.567 ns against 0.575 ns) remain the thinnest margins. The mutant
+draws with seeds 2 and 3 pass on 1.2's RTL (27 of 30 each, and 18 and 17 of
+20 in control logic), and so does the default draw, but their survivors stay
+until the testbench may change. Run 019 lists each with the test that would
+catch it, among them BIST select terms that the March C- run cannot tell
+apart while every macro is sound, the output buffer's bank select, the FIFO
+write's BIST hold term, RUN in the sample input and two terms of the new
+gate enables. The enable input of every isolation gate has a stuck-at-1 fault that no scan
+pattern detects (design review PR-9). Density and the SRAMs' insides still
+fall to the chip.
+
 Release 1.1
 -----------
+
+The files that this section names are those of commit 48f0986. From release
+1.2 on, the two patches are part of ``rtl/`` and ``tb/``.
 
 Release 1.1 changes one reset value: LOOP_GAINS resets to 0x706060 in place
 of 0xA8C6B5, so that every loop of every antenna locks on the nominal signal

@@ -843,7 +843,7 @@ macro's BIST pins settle before it closes.
 
 The design holds 134 clock gates. Each gate drives its own branch of the
 tree, which the tree builder builds below the gate. The workload's power fell
-from 60.8 mW in release 1.1 to the figure of run 018.
+from 60.8 mW in release 1.1 to 39.1 mW in release 1.2 (run 019).
 
 Power grid
 ----------

@@ -8,21 +8,25 @@ built in IHP SG13G2 at 140 MHz, with about 32,000 standard cells, ten 256x32
 two-port SRAMs, full scan in eight chains and a March C- memory BIST, from
 SystemVerilog RTL to a routed GDS and its hand-off views.
 
-![Routed layout of release 1.1](runs/layout.png)
+![Routed layout of release 1.2](runs/layout.png)
 
 ## Releases
 
-Head is the work in progress on release 1.2, a new layout of the same
-function that must take at least 15% less power at the sustained workload.
-It is not signed off yet. Release 1.1 is the last signed-off release, and its
-figures below are those that 1.2 is measured against.
+Release 1.2 is built from commit 1f3ca4f (run 019), and the commits after it
+add only its records, documents and comments. It is a new layout of the same
+function that takes 39.1 mW at the sustained workload, 36% less than 1.1's
+60.8 mW. Register groups that load only on events now sit behind 134 clock
+gates (48 in 1.1), and the context file's write data is zeroed outside each
+antenna's own writes (*Mikulov-SSC specification*, *Clock gating and data
+isolation*). The outline, the pins and pin order and the supply taps are
+1.1's. Run 017 breaks 1.1's power down and run 018 records the fixes.
 
 Release 1.1 is built from commit 48f0986 (run 016). It changes one reset
 value: LOOP_GAINS resets to 0x706060, with which every loop locks on the
 nominal signal, in place of 1.0's 0xA8C6B5, which the host had to overwrite.
 It was made as an ECO on 1.0's routed database, with the RTL and testbench
-changes as patches. Head has both patches folded into `rtl/` and `tb/`, so
-the ECO stage and its patches have left the build.
+changes as patches. From release 1.2 on, both patches are part of `rtl/` and
+`tb/`, and the ECO stage has left the build.
 
 Release 1.0 is built from commit 916ce01 (run 014). *Mikulov-SSC release
 notes* say what each release contains, what the chip team must update and
@@ -34,6 +38,7 @@ Each release is rebuilt and signed off from a clean checkout of its commit:
 |---|---|---|---|
 | 1.0 | 916ce01 | `make signoff` | `build/handoff` |
 | 1.1 | 48f0986 | `make signoff` (1.0's layout, then the ECO on it) | `build/handoff/1.1` |
+| 1.2 | 1f3ca4f | `make signoff` | `build/handoff` |
 
 `make handoff` builds what chip integration takes into `build/handoff`: the
 GDS, the final netlist, the abstract, the SDC of each mode, Liberty models of
@@ -43,59 +48,60 @@ notes*, *Hand-off views*, lists each file with its use.
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) with OCV unless named. Run 014
-is the release run of 1.0 and run 016 that of 1.1, whose ECO is recorded in
-run 015. The records of these and of the runs before them are in `runs/`.
-Where 1.1 gives the figure of 1.0 the column says so.
+Figures are at the slow corner (1.08 V, 125 C) with OCV unless named. Runs
+014, 016 and 019 are the release runs of 1.0, 1.1 and 1.2. The records of
+these and of the runs before them are in `runs/`.
 
-| Target | Required | 1.0, run 014 | 1.1, run 016 | Source |
-|---|---|---|---|---|
-| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna | 2,190 ksym/s, no overrun | 2,190 ksym/s, also with the loop settings at reset | testbench `+test=workload` (1.1 also `+test=regs`) |
-| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 32,366 | 32,366 and 26 ECO inverters | synthesis; ECO record |
-| Setup slack, core_clk 7.142 ns and reg_clk 14.284 ns, every mode | 0 ns or more | 0.719 ns (capture), 0.824 ns (func, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | sign-off |
-| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
-| core_clk insertion delay | at most 3.0 ns | 1.652 to 2.070 ns | as 1.0 (2.070 ns) | flow clock report |
-| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns | 0.417 ns (0.575 ns with derates) | as 1.0 | flow clock report |
-| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | as 1.0 | own clock check |
-| Static drop per rail at 1.25 times peak power | at most 2% | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | as 1.0 | sign-off ir and own current check |
-| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | as 1.0 | own current check |
-| Scan chains | 8, balanced within 5% | 8 chains of 1,262 or 1,263 flops | as 1.0, shifting through the ECO's netlist | own scan shift |
-| Memory BIST on the final netlist | passes | passes | passes | sign-off gatesim |
-| Utilization at RTL freeze | 53% of a 1.5:1 core | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | as 1.0 (the outline is kept) | sign-off |
-| Line and branch coverage | 90% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
-| Power, workload run | none | 60.8 mW (67.3 mW in BIST) | as 1.0 | sign-off |
-| DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
-| Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
-| Change against the released layout | the change's own cells and nets | none | 26 cells added, none removed or moved, 68 nets rerouted | sign-off frozen check and goals |
-| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | hand-off comparison |
+| Target | Required | 1.0, run 014 | 1.1, run 016 | 1.2, run 019 | Source |
+|---|---|---|---|---|---|
+| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna | 2,190 ksym/s, no overrun | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s | testbench `+test=workload`, `+test=regs` |
+| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1) | 60.8 mW | as 1.0 | 39.1 mW | sign-off power, goal power_mw |
+| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW | 67.3 mW | as 1.0 | 46.8 mW | sign-off power, goal power_mw |
+| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 32,366 | 32,366 and 26 ECO inverters | 35,511, with 3,256 isolation gates | synthesis |
+| Setup slack, core_clk 7.142 ns and reg_clk 14.284 ns, every mode | 0 ns or more (1.2: 0.357 ns) | 0.719 ns (capture), 0.824 ns (func, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.599 ns (func, capture, mbist) | sign-off, goal setup_slack_ns |
+| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.050 ns (fast) | 0.050 ns (fast) | 0.046 ns (fast) | sign-off |
+| core_clk insertion delay | at most 3.0 ns | 1.652 to 2.070 ns | as 1.0 | 1.825 to 2.219 ns | flow clock report |
+| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2: 0.575 ns with derates) | 0.417 ns (0.575 ns with derates) | as 1.0 | 0.393 ns (0.567 ns with derates) | flow clock report, own clock check |
+| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | own clock check |
+| Static drop per rail at 1.25 times peak power | at most 2% | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | as 1.0 | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | sign-off ir and own current check |
+| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | as 1.0 | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | own current check |
+| Scan chains | 8, balanced within 5% | 8 chains of 1,262 or 1,263 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,267 or 1,268 flops | own scan shift |
+| Memory BIST on the final netlist | passes | passes | passes | passes | sign-off gatesim |
+| Utilization at RTL freeze | 53% of a 1.5:1 core | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | as 1.0 (the outline is kept) | as 1.0, 55.3% after routing | sign-off, own floorplan check |
+| Line and branch coverage | 90% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
+| DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
+| Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
+| Pins, pin order and abstract against the released views | unchanged | none | as 1.0 | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | `make compare-views` |
+| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | within 0.001 ns at every corner | hand-off comparison |
 
 ## Open items
 
-Closed in 1.1: the host no longer has to program LOOP_GAINS after reset; the
-testbench's ahead set now exposes the FIFO arrival-filter fault in every FIFO
-(patches on FIFOs 0, 3 and 7 show it); the lower output slack of the own
-timing against sign-off is traced to how the two timers read the reference
-register's clock under derates (run 015, integration notes).
+Closed in 1.2: the power at the workload is 36% below 1.1's; the mutant
+draws with seeds 2 and 3 were repeated on 1.2's RTL (run 019, 27 of 30 each,
+with 18 and 17 of 20 in control logic); the hold buffers fell from 1,295 to
+762.
 
 Still open:
 
-- The thinnest margins are hold at the fast corner (0.050 ns, on scan chain
-  links between clock-gated branches) and the skew with derates (0.575 ns
-  against 0.6 ns). Run 013 tried a wider hold repair margin and a smaller
-  macro lead, and neither widened one without narrowing the other.
-- The mutant draws with seeds 2 and 3 (run 014: 27 and 26 of 30, the latter
-  at its bar) were not repeated after the ahead set changed. The default
-  draw passes for both releases.
-- In the ECO, the router laid 8 nets again that the change does not touch,
-  the clock root among them (one via moved at a trunk buffer's pin). The
-  nets_rerouted goal counts them, and run 015 names each.
+- The abstract's antenna figures follow the block's inner wiring, so 177 of
+  its 186 signal pins have figures other than 1.1's, although outline, pin
+  shapes, obstructions and pin order are 1.1's. The chip's antenna check must
+  read the 1.2 abstract.
+- The thinnest margins are hold at the fast corner (0.046 ns) and the skew
+  with derates (0.567 ns against 1.2's bound of 0.575 ns).
+- Survivors of the mutant draws that a better test would catch (run 019)
+  cannot be listed while the testbench is locked, since the draws pass their
+  bars and a pending row with nothing failing under it fails sign-off. They
+  are named in run 019 and the release notes.
+- The 3,256 isolation gates' enable stuck-at-1 faults are untestable by scan
+  (design review PR-9), to be counted as such in chip-level fault coverage.
 - Density is a chip-level check after the chip's fill and was not run. The
   SRAMs are the kit's black boxes to DRC and LVS.
 - The sign-off equivalence of RTL and netlist rests on random simulation for
-  127 of 33,453 compare points, in both releases.
-- The routine sign-off configurations leave the kit's extra DRC rules out,
-  which add about half an hour. `signoff/mikulov_ssc_fulldeck.toml` runs them, and did so on the
-  released layouts.
+  128 of 33,573 compare points.
+- The routine sign-off configuration leaves the kit's extra DRC rules out,
+  which add about half an hour. `signoff/mikulov_ssc_fulldeck.toml` runs
+  them, and did so on every released layout.
 
 ## Building and checking
 
@@ -112,6 +118,8 @@ tools, their versions and the step that each runs are listed in
 | `make pnr-final` | layout to the final GDS, parasitics and timing reports |
 | `make handoff` | hand-off views in `build/handoff` from a clean checkout, synthesis included: GDS, LEF, netlist, SDC per mode, SPEF and Liberty per corner, pin order, supply report, models against flat timing |
 | `make margins` | worst setup and hold path of each path class in every mode, from the last sign-off run |
+| `make power-breakdown` | power by unit, by group and by activity from the last sign-off run, with the memory BIST run beside it, in `build/power/breakdown.txt` |
+| `make compare-views VIEWS_EARLIER=DIR` | the abstract and pin order against those of an earlier release's hand-off folder |
 | `make signoff` | everything from a clean checkout: the layout to its GDS and hand-off views, the whole sign-off run, the project's own checks and the path classes |
 | `signoff run signoff/mikulov_ssc_fulldeck.toml --only drc --out build/signoff/fulldeck` | the kit's whole DRC deck, main and extra rules, on the routed layout (about 30 minutes) |
 
