@@ -845,6 +845,119 @@ The design holds 134 clock gates. Each gate drives its own branch of the
 tree, which the tree builder builds below the gate. The workload's power fell
 from 60.8 mW in release 1.1 to 39.1 mW in release 1.2 (run 019).
 
+Spare cells
+-----------
+
+Release 1.3 adds spare cells, so that a later fix can be made on the metal
+layers alone while the base layers stay as made. The spares sit in groups
+spread over the logic, and each group can make a small logic fix by itself.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs at rest
+   * - ``sg13g2_inv_2``
+     - 2
+     - A to the group's tie-low
+   * - ``sg13g2_buf_2``
+     - 1
+     - A to tie-low
+   * - ``sg13g2_nand2_1``
+     - 2
+     - A, B to tie-low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - A, B to tie-low
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - A1, A2, B1 to tie-low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - A0, A1, S to tie-low
+   * - ``sg13g2_sdfrbpq_1`` (resettable scan flop)
+     - 1
+     - D, SCD, SCE to tie-low, RESET_B to tie-high, CLK from the group's
+       clock gate
+   * - ``sg13g2_slgcp_1`` (clock gate)
+     - 1
+     - GATE, SCE to tie-low, CLK on a leaf of the ``core_clk`` tree
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the group's tie cells
+
+Every output is left open, except the clock gate's, which clocks the spare
+flop and nothing else. With its enable tied low the gate holds the flop's
+clock low, so the flop never switches. To use the flop, a metal-only change
+moves the gate's GATE pin from the tie-low to the tie-high (or to an enable
+from logic), and the flop is then clocked from the tree through a gate that
+the tree builder already balanced. No cell of the tree and no clock pin of a
+sink is touched. The flop's RESET_B is tied high, and a change that needs a
+reset joins it to the nearest ``core_clk`` domain reset net, which reaches
+every flop of the logic within a group's reach. Gates, flops and ties count
+as logic to the timer, so the flop is a clocked register in every mode and
+leaves no unclocked endpoint.
+
+The gate's clock pin is the only spare pin that switches. One gate's clock pin
+takes about 3 uW at the workload (its internal energy of about 0.011 pJ a
+cycle and 5 fF of pin and wire at 140 MHz), so a spare set of about 70 groups
+costs about 0.2 mW, and a few more tree buffers with it. The run records give
+the measured figure.
+
+Placement
+~~~~~~~~~
+
+The groups are placed with the rest of the design, after global placement and
+its repair and before detailed placement and the clock tree, so that the tree
+builder takes the spare gates as sinks. The sites follow the logic: every
+placed logic cell has a group within 150 um, measured as the Manhattan
+distance between the cell's centre and the group's centre. Sites start on a
+lattice of rows 130 um apart, with points 260 um apart along a row and every
+other row offset by 130 um. The diamonds of 130 um Manhattan radius around
+these points tile the core, and the 20 um left to 150 um absorb the
+legalizer's moves and a group's own extent. A lattice point
+whose diamond holds no logic cell is dropped, and one that falls on a macro,
+a halo or a blockage moves to the nearest free row. A logic cell that is then
+still farther than 130 um from every site gets a site of its own, so the
+channels beside the SRAM strips are covered too. The groups together hold at
+least 1.5% as many cells as the netlist's logic cells and flops. The
+floorplan check measures both rules on the placed and the routed layout, and
+fails beyond either.
+
+Each group's cells are placed in adjacent rows around its site and legalized
+with the rest. Every spare instance is named ``spare_<group>_<cell>`` (for
+example ``spare_017_nand2_0``), so that the prefix ``spare_`` names them all
+in a later change's frozen table. Spares other than the flop and the gate
+are dont_touch, so that the repairs neither remove nor size them. The tree
+builder must connect the gate's clock pin, so those two stay free, and the
+repairs leave them alone because nothing they drive is timed. The spares are
+added after the scan chains are stitched, so no spare is in a chain, and the
+eight chains keep their balance. Their tied inputs and the spare flops are
+untestable by scan, and the integration notes count them.
+
+``make handoff`` writes the spare-cell map from the routed database: each
+group with its instances, cells, places and the tie net of each input.
+
+Revision register
+-----------------
+
+REVISION (0x0F4) tells software which base layers and which metal revision
+it runs on. BASE_REVISION is a constant of the RTL, 0x13 for release 1.3's
+base layers. Each of the eight METAL_REVISION bits comes from a revision cell
+(``revision_cell``), a wrapper that holds a tie-high and a tie-low cell side
+by side with the bit's net strapped to one of them. Release 1.3 straps every
+bit to its tie-low, so METAL_REVISION reads 0. A metal-only change flips a
+bit by moving the strap from one tie output to the other, which needs only
+Metal1 and Metal2 between two abutting cells. The revision cells are
+dont_touch, placed by the flow in one row beside the register file's read
+path, and their instance names hold ``revision``, so that a change finds each
+bit's pair by query.
+
+ID names the register map and the context count. REVISION is new in release
+1.3, so the register map's version goes from 1 to 2, and ID reads 0x4D530208
+from release 1.3 on.
+
 Power grid
 ----------
 
