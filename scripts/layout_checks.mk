@@ -53,7 +53,7 @@ $(LAYOUT_DIR)/em_%.passed: $(LAYOUT_DIR)/grid_shapes.txt $(BUILD)/signoff/%_ir/r
 	touch $@
 
 # Clock figures at the slow corner and the trunk's width and spacing. Release
-# 1.2 keeps the skew with derates within release 1.1's 0.575 ns.
+# 1.2 and 1.3 keep the skew with derates within release 1.1's 0.575 ns.
 LAYOUT_MAX_DERATED_SKEW_NS := 0.575
 $(LAYOUT_DIR)/clock.inputs: FORCE
 	@$(call stamp,$(FLOW_REPORTS)/6_final_timing_slow.rpt $(LAYOUT_DEF) $(LAYOUT_TECH_LEF) \

@@ -18,12 +18,12 @@ variant = "base"
 [decks]
 extra_rules = false
 
-# Release 1.2 recovers power on the same function. Power at the sustained
-# workload must be at least 15% below release 1.1's 60.8 mW, and setup slack
-# keeps 5% of the core period in every mode.
+# Release 1.3 adds spare cells on a new layout of 1.2's function. Power at the
+# sustained workload may rise at most 3% above release 1.2's 39.08 mW, and
+# setup slack keeps 5% of the core period in every mode.
 [[goal]]
 figure = "power_mw"
-max = 51.7
+max = 40.3
 
 [[goal]]
 figure = "setup_slack_ns"

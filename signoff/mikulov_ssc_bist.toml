@@ -1,5 +1,5 @@
-# Power and static drop with the memory BIST run as the workload. No higher
-# than release 1.1's 67.3 mW at the same activity.
+# Power and static drop with the memory BIST run as the workload. At most 3%
+# above release 1.2's 46.78 mW at the same activity.
 include = "signoff/mikulov_ssc_block.toml"
 
 [vars]
@@ -15,4 +15,4 @@ workload = "test=bist"
 
 [[goal]]
 figure = "power_mw"
-max = 67.3
+max = 48.2
