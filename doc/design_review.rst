@@ -8,7 +8,8 @@ plan against the requirements found four more cases (RC-1 to RC-4), and
 release 1.1 adds one found after release 1.0 (EC-1). Release 1.2's clock
 gating and data isolation were reviewed in the same way by a reviewer who
 had no part in them and read only the requirements and the plan (PR-1 to
-PR-9). Where a finding rested on a reading that the plan's wording allowed
+PR-9), and release 1.3's spare cells and revision register by another such
+reviewer (RV-1 to RV-9). Where a finding rested on a reading that the plan's wording allowed
 but the design does not follow, the plan was made exact and the row says so.
 Every
 finding is settled in *Mikulov-SSC specification* and covered by a testbench
@@ -364,3 +365,92 @@ through them. Its findings, each settled in the specification:
        redundant by construction. Fault coverage at chip level must count
        them as untestable (integration notes, *Scan*).
      - Not covered; listed as open in the release notes.
+   * - RV-1
+     - high
+     - The interface still gave ID as 0x4D530108 and had no REVISION row, so
+       a test written from it would expect the old ID and read 0 at 0x0F4.
+       ID's fields were defined nowhere, so "the map version goes to 2" could
+       not be checked.
+     - *Mikulov-SSC interface* gives REVISION (0x0F4, 0x00001300 with its
+       fields), ID 0x4D530208 with its three fields, and what a host can tell
+       from ID, REVISION and LOOP_GAINS about each release.
+     - ``regs``: reads ID and REVISION and expects both values.
+   * - RV-2
+     - medium
+     - One tie-low per group would drive 22 inputs against the library's
+       fanout limit of 8, so every group would fail the fanout check, and a
+       repair could buffer the tie nets.
+     - Three tie-lows per group, at most eight inputs each; the tie nets are
+       dont_touch.
+     - Sign-off ``electrical`` on the routed layout; the spare map names each
+       input's tie net.
+   * - RV-3
+     - medium
+     - Read as adding the spares after the stage that continuous integration
+       checks, the floorplan check there would find no group and fail, or
+       the rules would be checked only outside it.
+     - The plan states that the spares are in the placed database, which
+       continuous integration's floorplan check reads (made exact).
+     - The floorplan check on ``3_place.def`` in continuous integration and
+       on the routed DEF in ``make signoff``.
+   * - RV-4
+     - medium
+     - The spare flop sits behind its gate's clock-to-output arc (0.17 to 0.20
+       ns at the slow corner). Left unbalanced, the spare flops would be the
+       latest sinks and add up to 0.2 ns to skew and insertion.
+     - The branch below a spare gate is built and balanced like a functional
+       gate's, and the spare flops count among the sinks of the clock
+       figures.
+     - The own clock check on the routed layout (skew with derates at most
+       0.575 ns, insertion at most 3.0 ns, spare flops included).
+   * - RV-5
+     - medium
+     - Synthesis could drop the unloaded tie-high and fold the tie-low's
+       constant into the read logic, and the floorplan's tie repair would
+       replace each tie by a new one beside its load, so the next change
+       would find no pair to flip.
+     - Synthesis keeps both cells and the bit's net; the flow sets them
+       dont_touch before the tie repair and places the eight pairs abutting
+       and fixed in one row.
+     - The routed layout's check of eight abutting pairs with each bit's net
+       on its own tie-low; ``regs`` reads METAL_REVISION 0 on the final
+       netlist (sign-off gatesim).
+   * - RV-6
+     - medium
+     - The plan did not say how sign-off treats about 1,000 constant spare
+       outputs, the spare flops outside every chain, the spare gates' test
+       enables tied low against the rule that every gate's is ``scan_en``,
+       or the registers that the RTL lacks.
+     - The sign-off configuration lists the spares' and revision cells'
+       constant outputs by name with the reason; the test-enable rule is
+       stated for the functional gates; spare outputs load nothing, so
+       equivalence is unaffected; the integration notes count the
+       untestable pins.
+     - Sign-off ``structure``, ``equiv`` and ``rtl``; the scan shift through
+       every chain of the routed netlist.
+   * - RV-7
+     - medium
+     - Every spare flop hung on ``core_clk``, so a fix in the AXI slave, which
+       runs on ``reg_clk``, had no flop on its own clock without touching the
+       ``reg_clk`` tree.
+     - A group within 150 um of a ``reg_clk`` flop has a second gate and
+       flop on a ``reg_clk`` leaf.
+     - The spare map lists the ``reg_clk`` gates; the own clock check counts
+       their flops among the ``reg_clk`` sinks.
+   * - RV-8
+     - low
+     - By area the lattice gives at least 100 groups, not about 70, and a
+       gate's pin and wire are 10 to 15 fF, not 5 fF, so the plan's 0.2 mW
+       understated the cost.
+     - The plan gives 100 to 120 groups and 0.3 to 0.45 mW with the added
+       leaf buffers.
+     - Sign-off power on the routed layout against the 40.3 mW goal, and the
+       measured cost in the run records.
+   * - RV-9
+     - low
+     - "Names hold revision" gave no pattern that a frozen table can use,
+       and the plan did not say that the spare map is marked as generated.
+     - Revision cells are named ``*revision_bit_<bit>*``; the spare map's
+       first line says that it is generated and by which script.
+     - ``make handoff``: the spare map's header; the routed layout's check of
+       the revision pairs finds them by that pattern.

@@ -758,7 +758,8 @@ on the free clock, because their values change in most cycles at the
 workload. Release 1.1 clocked 5,554 flops on every cycle, of which 2,999 held
 their value in 90% or more of the cycles (runs 017 and 018).
 
-Every gate's test enable is ``scan_en``, so scan shift clocks every flop. A
+Every functional gate's test enable is ``scan_en``, so scan shift clocks every
+functional flop. A
 gate's enable must come from a flop or shallow logic after one, because the
 gate samples it at its own clock pin, which the tree reaches earlier than the
 flops behind it. The alignment's late ``pop`` is kept out of every enable, so
@@ -841,8 +842,9 @@ gates give the registers a clock edge in reset there as well. The collar's gate 
 three cycles after BIST mode ends, so that its compare pipeline and the
 macro's BIST pins settle before it closes.
 
-The design holds 134 clock gates. Each gate drives its own branch of the
-tree, which the tree builder builds below the gate. The workload's power fell
+The design holds 134 clock gates, the spare groups' gates aside (*Spare
+cells*). Each gate drives its own branch of the tree, which the tree builder
+builds below the gate. The workload's power fell
 from 60.8 mW in release 1.1 to 39.1 mW in release 1.2 (run 019).
 
 Spare cells
@@ -860,84 +862,114 @@ spread over the logic, and each group can make a small logic fix by itself.
      - Inputs at rest
    * - ``sg13g2_inv_2``
      - 2
-     - A to the group's tie-low
+     - A to a tie-low
    * - ``sg13g2_buf_2``
      - 1
-     - A to tie-low
+     - A to a tie-low
    * - ``sg13g2_nand2_1``
      - 2
-     - A, B to tie-low
+     - A, B to a tie-low
    * - ``sg13g2_nor2_1``
      - 2
-     - A, B to tie-low
+     - A, B to a tie-low
    * - ``sg13g2_a21oi_1``
      - 1
-     - A1, A2, B1 to tie-low
+     - A1, A2, B1 to a tie-low
    * - ``sg13g2_mux2_1``
      - 1
-     - A0, A1, S to tie-low
+     - A0, A1, S to a tie-low
    * - ``sg13g2_sdfrbpq_1`` (resettable scan flop)
      - 1
-     - D, SCD, SCE to tie-low, RESET_B to tie-high, CLK from the group's
-       clock gate
+     - D, SCD, SCE to a tie-low, RESET_B to the tie-high, CLK from the
+       group's clock gate
    * - ``sg13g2_slgcp_1`` (clock gate)
      - 1
-     - GATE, SCE to tie-low, CLK on a leaf of the ``core_clk`` tree
-   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 1 each
-     - the group's tie cells
+     - GATE, SCE to a tie-low, CLK on a leaf of the ``core_clk`` tree
+   * - ``sg13g2_tielo``
+     - 3
+     - none (at most eight inputs each)
+   * - ``sg13g2_tiehi``
+     - 1
+     - none
+
+A group holds 22 inputs tied low, and the library allows a fanout of eight, so
+each group has three tie-lows. A group within 150 um of a ``reg_clk`` flop
+(the AXI slave's corner) has a second gate and flop, whose gate hangs on a
+leaf of the ``reg_clk`` tree, so that a fix in the register domain has a flop
+on its own clock. Its tie cells then hold 27 inputs, which the three
+tie-lows still take.
 
 Every output is left open, except the clock gate's, which clocks the spare
 flop and nothing else. With its enable tied low the gate holds the flop's
 clock low, so the flop never switches. To use the flop, a metal-only change
 moves the gate's GATE pin from the tie-low to the tie-high (or to an enable
-from logic), and the flop is then clocked from the tree through a gate that
-the tree builder already balanced. No cell of the tree and no clock pin of a
-sink is touched. The flop's RESET_B is tied high, and a change that needs a
-reset joins it to the nearest ``core_clk`` domain reset net, which reaches
-every flop of the logic within a group's reach. Gates, flops and ties count
-as logic to the timer, so the flop is a clocked register in every mode and
-leaves no unclocked endpoint.
+from logic), and the flop is then clocked from the tree through its gate. No
+cell of the tree and no clock pin of a sink is touched, and the gate's clock
+pin keeps its load, so the tree's timing stays as it was. The flop's RESET_B
+is tied high, and a change that needs a reset joins it to the nearest reset
+net of the flop's domain, which reaches every flop of the logic within a
+group's reach. The timer propagates the clock through a gate whatever its
+enable, so the spare flop is a clocked register in every mode and leaves no
+unclocked endpoint. Its tied pins are constants and start no path.
 
-The gate's clock pin is the only spare pin that switches. One gate's clock pin
-takes about 3 uW at the workload (its internal energy of about 0.011 pJ a
-cycle and 5 fF of pin and wire at 140 MHz), so a spare set of about 70 groups
-costs about 0.2 mW, and a few more tree buffers with it. The run records give
-the measured figure.
+The tree builder builds the branch below a spare gate as it builds the
+branches below the functional gates, so the spare flop's clock pin, not the
+gate's, is the balanced point, and the spare flops count among the sinks in
+the skew and insertion figures. A fix that uses a spare flop next to a
+free-running flop therefore sees the same clock as the gated flops around it.
+
+The gate's clock pin is the only spare pin that switches. One gate takes 3 to
+4 uW at the workload: its internal energy of about 0.011 pJ a cycle, and
+10 to 15 fF of pin and wire at 1.08 V and 140 MHz. The lattice below gives
+about 100 to 120 groups, so the spares cost 0.3 to 0.45 mW with the 13 or so
+leaf buffers that their gates add to the tree. The spare gate's output never
+switches in simulation, so the sign-off power run counts nothing there. The
+run records give the measured figure.
 
 Placement
 ~~~~~~~~~
 
 The groups are placed with the rest of the design, after global placement and
 its repair and before detailed placement and the clock tree, so that the tree
-builder takes the spare gates as sinks. The sites follow the logic: every
-placed logic cell has a group within 150 um, measured as the Manhattan
-distance between the cell's centre and the group's centre. Sites start on a
-lattice of rows 130 um apart, with points 260 um apart along a row and every
-other row offset by 130 um. The diamonds of 130 um Manhattan radius around
-these points tile the core, and the 20 um left to 150 um absorb the
-legalizer's moves and a group's own extent. A lattice point
-whose diamond holds no logic cell is dropped, and one that falls on a macro,
-a halo or a blockage moves to the nearest free row. A logic cell that is then
-still farther than 130 um from every site gets a site of its own, so the
-channels beside the SRAM strips are covered too. The groups together hold at
-least 1.5% as many cells as the netlist's logic cells and flops. The
-floorplan check measures both rules on the placed and the routed layout, and
-fails beyond either.
+builder takes the spare gates as sinks. The placed database (``3_place``),
+which continuous integration checks, therefore holds them. The sites follow
+the logic: every placed logic cell has a group within 150 um, measured as the
+Manhattan distance between the cell's centre and the group's centre. Sites
+start on a lattice of rows 130 um apart, with points 260 um apart along a row
+and every other row offset by 130 um. The diamonds of 130 um Manhattan radius
+around these points tile the core, and the 20 um left to 150 um absorb the
+legalizer's moves and a group's own extent. A lattice point whose diamond
+holds no logic cell is dropped, and one that falls on a macro, a halo or a
+blockage moves to the nearest free row. A logic cell that is then still
+farther than 130 um from every site gets a site of its own, so the channels
+beside the SRAM strips are covered too. The groups together hold at least
+1.5% as many cells as the netlist's logic cells and flops. The floorplan
+check measures both rules on the placed and on the routed layout, and fails
+beyond either. Clock tree and repair buffers added after placement must also
+lie within the reach, which the routed check shows.
 
 Each group's cells are placed in adjacent rows around its site and legalized
 with the rest. Every spare instance is named ``spare_<group>_<cell>`` (for
 example ``spare_017_nand2_0``), so that the prefix ``spare_`` names them all
-in a later change's frozen table. Spares other than the flop and the gate
-are dont_touch, so that the repairs neither remove nor size them. The tree
-builder must connect the gate's clock pin, so those two stay free, and the
-repairs leave them alone because nothing they drive is timed. The spares are
-added after the scan chains are stitched, so no spare is in a chain, and the
-eight chains keep their balance. Their tied inputs and the spare flops are
-untestable by scan, and the integration notes count them.
+in a later change's frozen table. Spares other than the flop and the gate,
+and the tie nets, are dont_touch, so that the repairs neither remove, size
+nor buffer them. The tree builder must connect the gate's clock pin, so those
+two stay free, and the repairs leave them alone because nothing they drive is
+timed. The spares are added after the scan chains are stitched, so no spare
+is in a chain, and the eight chains keep their balance. The spare gates'
+test enable is tied low, unlike the functional gates' (*Clock gating and data
+isolation*), so scan shift leaves the spare flops unclocked. Their tied
+inputs and the spare flops are untestable by scan, and the integration notes
+count them.
+
+The spares' outputs are constant, which the sign-off structure check flags.
+The sign-off configuration lists them by the prefix with that reason, and the
+unused outputs of the revision cells likewise. The spares' outputs load
+nothing, so equivalence with the RTL is unaffected.
 
 ``make handoff`` writes the spare-cell map from the routed database: each
-group with its instances, cells, places and the tie net of each input.
+group with its instances, cells, places and the tie net of each input. Its
+first line says that it is generated and by which script.
 
 Revision register
 -----------------
@@ -949,10 +981,18 @@ base layers. Each of the eight METAL_REVISION bits comes from a revision cell
 by side with the bit's net strapped to one of them. Release 1.3 straps every
 bit to its tie-low, so METAL_REVISION reads 0. A metal-only change flips a
 bit by moving the strap from one tie output to the other, which needs only
-Metal1 and Metal2 between two abutting cells. The revision cells are
-dont_touch, placed by the flow in one row beside the register file's read
-path, and their instance names hold ``revision``, so that a change finds each
-bit's pair by query.
+Metal1 and Metal2 between two abutting cells (their outputs lie about 1.6 um
+apart).
+
+The pairs must survive every step that would merge constants. Synthesis keeps
+both cells of every pair and the bit's net (the unused tie has no load, and a
+tie's constant would otherwise fold into the read logic). The flow sets them
+dont_touch before the floorplan's tie repair, which would otherwise replace
+each tie by a new one beside its load, and places the eight pairs abutting and
+fixed in one row beside the register file's read path. Their instance names
+hold ``revision_bit_<bit>``, so that a change finds each bit's pair by the
+query ``*revision_bit_3*``, say. The routed layout is checked for eight
+abutting pairs, each bit's net on its own tie-low.
 
 ID names the register map and the context count. REVISION is new in release
 1.3, so the register map's version goes from 1 to 2, and ID reads 0x4D530208
