@@ -19,9 +19,18 @@ proc clock_figures {clock corner file} {
   set macro_master $::env(SRAM_MASTER)
   set macros [get_cells -quiet -filter "ref_name == $macro_master" *]
   set macro_pins [get_pins -quiet -of_objects $macros -filter "name =~ *CLK"]
+  # A clock pin behind a clock gate whose enable is tied off (the spare
+  # flops) holds a constant, so the clock never reaches it. Such pins are
+  # counted apart.
   set register_pins {}
+  set held 0
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![get_property [$pin instance] is_macro]} {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr held
+    } else {
       lappend register_pins $pin
     }
   }
@@ -52,6 +61,7 @@ proc clock_figures {clock corner file} {
   set count [llength $register_late]
 
   puts $file [format "%s at %s: %d register and %d macro clock pins" $clock $corner $count [llength $macro_late]]
+  puts $file [format "  register clock pins held constant  %d" $held]
   puts $file [format "  insertion delay (late)          %.3f to %.3f ns" \
     [tcl::mathfunc::min {*}$all_late] [tcl::mathfunc::max {*}$all_late]]
   puts $file [format "  skew over all sinks (late)      %.3f ns" \

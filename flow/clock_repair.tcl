@@ -1,6 +1,9 @@
-# After the tree: trunk rule, clock and scan enable trees checked, port
-# budgets read against the built tree, then timing repair
+# After the tree: spare clock gates on its leaves, trunk rule, clock and scan
+# enable trees checked, port budgets read against the built tree, then timing
+# repair
 source $::env(FLOW_DIR)/clock_figures.tcl
+source $::env(FLOW_DIR)/spare_clocks.tcl
+spare_clocks_attach_all
 set block [ord::get_db_block]
 
 proc driven_net {inst} {

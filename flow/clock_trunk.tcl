@@ -1,4 +1,6 @@
 # core_clk trunk and macro lead, ahead of the tree builder
+source $::env(FLOW_DIR)/spare_clocks.tcl
+spare_clocks_detach
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

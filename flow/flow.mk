@@ -42,11 +42,11 @@ $(FLOW_SETTINGS)/handoff.mk: FORCE
 
 FLOW_FLOORPLAN_SCRIPTS = $(FLOW_SETTINGS)/place.mk $(addprefix $(FLOW_DIR)/,outline.py geometry.tcl tracks.tcl \
   route_layers.tcl pins.tcl pin_places.txt scan_swap.tcl macros.tcl blockages.tcl rows.tcl pdn.tcl supply_pins.tcl)
-FLOW_PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_release.tcl
+FLOW_PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_release.tcl spare_cells.tcl)
 FLOW_CTS_SCRIPTS = $(FLOW_SETTINGS)/cts.mk $(FLOW_SDC) \
-  $(addprefix $(FLOW_DIR)/,clock_trunk.tcl clock_repair.tcl clock_figures.tcl)
+  $(addprefix $(FLOW_DIR)/,clock_trunk.tcl clock_repair.tcl clock_figures.tcl spare_clocks.tcl)
 FLOW_ROUTE_SCRIPTS = $(FLOW_SETTINGS)/route.mk $(FLOW_DIR)/route_setup.tcl $(ROUTE_TOOL_TCL)
-FLOW_TIMING_SCRIPTS = $(FLOW_DIR)/report_timing.tcl $(FLOW_DIR)/clock_figures.tcl $(FLOW_SDC)
+FLOW_TIMING_SCRIPTS = $(addprefix $(FLOW_DIR)/,report_timing.tcl clock_figures.tcl spare_clocks.tcl) $(FLOW_SDC)
 
 # Timing of a stage at one corner, in a session with that corner alone
 # $(call flow_timing,STAGE,PARASITICS,CORNER)

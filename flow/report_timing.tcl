@@ -21,6 +21,13 @@ switch $::env(REPORT_PARASITICS) {
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC_FILE)
 
+# The spare gates' enables are tied low, so the timer stops their clocks at
+# the gates. They are taken off their ties in this session alone, so that the
+# clock figures count the spare flops as a change that enables a gate will
+# clock them.
+source $::env(FLOW_DIR)/spare_clocks.tcl
+set spare_freed [spare_enables_free [spare_gates [ord::get_db_block]]]
+
 set report [file join $::env(REPORTS_DIR) $::env(REPORT_STAGE)_timing_$corner.rpt]
 set file [open $report w]
 

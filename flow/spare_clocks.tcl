@@ -1,0 +1,384 @@
+# Spare clock gates around the tree builder. Taken as sinks, the gates got a
+# branch each and the core_clk tree grew by three levels and 0.3 ns of
+# insertion delay, so they are taken off their clocks before the tree is
+# built and joined to it afterwards, at a net whose timing balances the
+# spare flop. Nets that reach a macro are passed over: a far gate on one
+# slowed an SRAM's clock by 0.4 ns.
+
+proc spare_gates {block} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq $::env(SPARE_CLOCK_GATE)} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# Each gate's clock is kept by name for the attachment after the tree, in a
+# global because the hooks are sourced inside procs
+proc spare_clocks_detach {} {
+  set block [ord::get_db_block]
+  set ::spare_gate_clocks [dict create]
+  foreach gate [spare_gates $block] {
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+      utl::error FLW 115 "[$gate getName] is not on a clock port's net."
+    }
+    dict set ::spare_gate_clocks [$gate getName] [[lindex [$net getBTerms] 0] getName]
+    $clock disconnect
+  }
+  foreach clock [lsort -unique [dict values $::spare_gate_clocks]] {
+    set count [llength [lsearch -all [dict values $::spare_gate_clocks] $clock]]
+    utl::info FLW 120 "$count spare clock gates taken off $clock for the tree builder."
+  }
+}
+
+proc spare_clocks_attach_all {} {
+  set block [ord::get_db_block]
+  foreach clock [lsort -unique [dict values $::spare_gate_clocks]] {
+    set gates {}
+    dict for {name gate_clock} $::spare_gate_clocks {
+      if {$gate_clock eq $clock} {
+        lappend gates [$block findInst $name]
+      }
+    }
+    spare_clocks_attach $clock $gates
+  }
+}
+
+# Late arrival of the clock's rising edge at a pin at the slow corner, in ns
+proc spare_arrival {clock pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+  if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    return $late
+  }
+  return ""
+}
+
+proc spare_median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# Tree nets with room for a load: reached from the port through buffers and
+# inverters with the clock's own polarity, driven by a cell that the tree
+# builder placed, and with no macro among their loads. Each comes with its
+# driver's arrival and the places of its pins.
+proc spare_tree_nets {block clock limit} {
+  set found {}
+  set nets [list [list [[$block findBTerm $clock] getNet] 0]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach entry $nets {
+      lassign $entry net inverted
+      set loads 0
+      set macros 0
+      set places {}
+      set driver ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend places {*}[$inst getLocation]
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          continue
+        }
+        incr loads
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          incr macros
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName] -> kind]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [list [$out getNet] [expr {$inverted ^ ($kind eq "inv")}]]
+            }
+          }
+        }
+      }
+      if {$driver eq "" || $inverted || $macros > 0 || $loads >= $limit || [[$driver getInst] isDoNotTouch]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        set arrival [spare_arrival $clock $pin]
+        if {$arrival ne ""} {
+          lappend found [list $net $loads $places $arrival]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Enables off their tie nets, so that the timer carries the clock through the
+# spare gates while they are placed on the tree, and back
+proc spare_enables_free {gates} {
+  set freed {}
+  foreach gate $gates {
+    foreach name {GATE SCE} {
+      set iterm [$gate findITerm $name]
+      set net [$iterm getNet]
+      $net setDoNotTouch 0
+      $iterm disconnect
+      lappend freed [list $iterm $net]
+    }
+  }
+  return $freed
+}
+
+proc spare_enables_tie {freed} {
+  foreach entry $freed {
+    lassign $entry iterm net
+    $iterm connect $net
+  }
+  foreach entry $freed {
+    [lindex $entry 1] setDoNotTouch 1
+  }
+}
+
+# A spare gate's clock pin on a tree net, directly or through a buffer of its
+# own (master) at the net's pin px, py. The buffer keeps a long wire to the
+# gate off the tree net, whose other sinks it would slow.
+proc spare_hook {block clock gate net master px py} {
+  set pin [$gate findITerm CLK]
+  set old [$pin getNet]
+  if {$old ne "NULL"} {
+    $pin disconnect
+    if {[string match spare_clock_* [$old getName]]} {
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  if {$master eq ""} {
+    $pin connect $net
+    return ""
+  }
+  regexp {^spare_([0-9]+)_} [$gate getName] -> group
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "spare_clock_${group}_${clock}"]
+  set output [odb::dbNet_create $block "spare_clock_${group}_${clock}_net"]
+  $output setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $pin connect $output
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Best place for a gate at x, y among the tree nets with room and a pin within
+# reach: the least miss of the window, then the shortest distance. Each net is
+# tried directly within the join distance and behind each buffer master, with
+# the delays that the first round measured.
+proc spare_pick {nets limit current x y join within early late target delays bias} {
+  set best ""
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    lassign [lindex $nets $index] net loads places arrival
+    if {$loads >= $limit && $index != $current} {
+      continue
+    }
+    set near ""
+    foreach {px py} $places {
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$near eq "" || $distance < [lindex $near 0]} {
+        set near [list $distance $px $py]
+      }
+    }
+    lassign $near distance px py
+    if {$distance > $within && $index != $current} {
+      continue
+    }
+    set modes [dict keys [dict remove $delays gate]]
+    if {$distance <= $join} {
+      lappend modes ""
+    }
+    foreach mode $modes {
+      set delay [dict get $delays gate]
+      if {$mode ne ""} {
+        lassign [dict get $delays $mode] base slope
+        set delay [expr {$delay + $base + $slope * $distance}]
+      }
+      set end [expr {$arrival + $delay + $bias}]
+      set miss [expr {$end > $target + $late ? 2 * ($end - $target - $late) : max(0.0, $target - $early - $end)}]
+      set miss [expr {round($miss * 100) / 100.0}]
+      if {$best eq "" || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && $distance < [lindex $best 1])} {
+        set best [list $miss $distance $index $mode $px $py]
+      }
+    }
+  }
+  return $best
+}
+
+# The spare gates of one clock go onto its tree after the tree is built, so
+# that each spare flop's clock pin arrives within a window around the median
+# arrival of the clock's registers, as the tree builder balances a functional
+# gate's branch. A gate joins a tree net with room directly where
+# one of its pins lies within the join distance, or through a buffer or a
+# delay cell of its own there, at the nearest net within reach whose timing
+# fits, or else at the one that comes closest within four times the reach.
+# A first round puts every gate behind one of the buffer masters in turn at
+# its nearest net and measures the delays behind the buffers and the gates.
+# Each further round moves the spare flops that are still outside the window,
+# with what it measured behind each one.
+proc spare_clocks_attach {clock gates} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit $::env(SPARE_CLOCK_FANOUT)
+  set join [expr {$::env(SPARE_CLOCK_JOIN_UM) * $dbu}]
+  set reach [expr {$::env(SPARE_CLOCK_REACH_UM) * $dbu}]
+  set early $::env(SPARE_CLOCK_EARLY_NS)
+  set late $::env(SPARE_CLOCK_LATE_NS)
+  set masters $::env(SPARE_CLOCK_BUFFERS)
+  if {[llength $gates] == 0} {
+    return
+  }
+
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      set arrival [spare_arrival $clock $pin]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  set target [spare_median $arrivals]
+
+  set freed [spare_enables_free $gates]
+  set nets [spare_tree_nets $block $clock $limit]
+  set state [dict create]
+  set delays [dict create]
+  for {set round 0} {$round < $::env(SPARE_CLOCK_ROUNDS)} {incr round} {
+    set moved 0
+    set count 0
+    foreach gate $gates {
+      lassign [$gate getLocation] x y
+      set current -1
+      set bias 0.0
+      if {[dict exists $state [$gate getName]]} {
+        lassign [dict get $state [$gate getName]] current mode - bias
+      }
+      if {$round == 0} {
+        set round_delays [dict create gate 0.0 [lindex $masters [expr {$count % [llength $masters]}]] {0.0 0.0}]
+        set pick [spare_pick $nets $limit $current $x $y -1 inf 2e9 0.0 1e9 $round_delays 0.0]
+      } else {
+        set pick [spare_pick $nets $limit $current $x $y $join $reach $early $late $target $delays $bias]
+        if {$pick ne "" && [lindex $pick 0] > 0} {
+          set wide [spare_pick $nets $limit $current $x $y $join [expr {4 * $reach}] $early $late $target $delays $bias]
+          if {[lindex $wide 0] < [lindex $pick 0]} {
+            set pick $wide
+          }
+        }
+      }
+      incr count
+      if {$pick eq ""} {
+        utl::error FLW 116 "No net of the $clock tree has room for [$gate getName]."
+      }
+      lassign $pick miss distance index new_mode px py
+      if {$current == $index && $current >= 0 && $mode eq $new_mode} {
+        continue
+      }
+      if {$current >= 0} {
+        lset nets $current 1 [expr {[lindex [lindex $nets $current] 1] - 1}]
+      }
+      set buffer [spare_hook $block $clock $gate [lindex [lindex $nets $index] 0] $new_mode $px $py]
+      lset nets $index 1 [expr {[lindex [lindex $nets $index] 1] + 1}]
+      dict set state [$gate getName] [list $index $new_mode $buffer 0.0 [expr {$distance}]]
+      incr moved
+    }
+
+    # Time the spare flops. The first round measures the gates' delay and
+    # each buffer master's by distance, and every round keeps what the
+    # estimate missed by for each gate.
+    estimate_parasitics -placement
+    set errors {}
+    set gate_delays {}
+    set points [dict create]
+    foreach gate $gates {
+      lassign [dict get $state [$gate getName]] index mode buffer bias distance
+      set flop_pin ""
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set flop_pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      set end [spare_arrival $clock $flop_pin]
+      set at_gate [spare_arrival $clock [get_pins -quiet "[$gate getName]/CLK"]]
+      if {$end eq "" || $at_gate eq ""} {
+        utl::error FLW 118 "No arrival of $clock at the spare flop behind [$gate getName]."
+      }
+      set arrival [lindex [lindex $nets $index] 3]
+      lappend gate_delays [expr {$end - $at_gate}]
+      if {$mode ne ""} {
+        dict lappend points $mode [list $distance [expr {$at_gate - $arrival}]]
+      }
+      if {$round > 0} {
+        set estimate [dict get $delays gate]
+        if {$mode ne ""} {
+          lassign [dict get $delays $mode] base slope
+          set estimate [expr {$estimate + $base + $slope * $distance}]
+        }
+        dict set state [$gate getName] [list $index $mode $buffer [expr {$end - $arrival - $estimate}] $distance]
+      }
+      lappend errors [expr {$end - $target}]
+    }
+    if {$round == 0} {
+      dict set delays gate [spare_median $gate_delays]
+      dict for {mode mode_points} $points {
+        dict set delays $mode [spare_line $mode_points]
+      }
+    }
+    set outside 0
+    foreach error $errors {
+      incr outside [expr {$error > $late || $error < -$early}]
+    }
+    utl::info FLW 117 [format "%s spare gates, round %d: %d moved, flops %.3f to %.3f ns from the median register at %.3f ns, %d outside the window." \
+      $clock $round $moved [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $target $outside]
+    if {$round > 0 && $outside == 0} {
+      break
+    }
+  }
+  spare_enables_tie $freed
+  set buffers 0
+  foreach gate $gates {
+    set buffer [lindex [dict get $state [$gate getName]] 2]
+    if {$buffer ne ""} {
+      $buffer setDoNotTouch 1
+      incr buffers
+    }
+  }
+  global_connect
+  utl::info FLW 119 "[llength $gates] spare gates on the $clock tree, $buffers of them through a buffer or delay cell of their own."
+}
+
+# Least-squares line through points {x y}: intercept and slope
+proc spare_line {points} {
+  set n [llength $points]
+  set sx 0.0
+  set sy 0.0
+  set sxx 0.0
+  set sxy 0.0
+  foreach point $points {
+    lassign $point x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    set sxx [expr {$sxx + $x * $x}]
+    set sxy [expr {$sxy + $x * $y}]
+  }
+  set spread [expr {$n * $sxx - $sx * $sx}]
+  if {$spread <= 0} {
+    return [list [expr {$sy / $n}] 0.0]
+  }
+  set slope [expr {($n * $sxy - $sx * $sy) / $spread}]
+  return [list [expr {($sy - $slope * $sx) / $n}] $slope]
+}
