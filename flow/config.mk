@@ -94,8 +94,9 @@ export SCAN_FANOUT = 8
 # Spare cell groups, before detailed placement. Every logic cell is to have
 # a group within SPARE_REACH_UM. The lattice's diamonds of SPARE_RADIUS_UM
 # tile the core, and the rest of the reach absorbs the legalizer's moves and
-# a group's own extent. Each tie cell drives at most the library's fanout
-# limit of 8.
+# a group's own extent. Every group has a flop and gate on the first of
+# SPARE_CLOCKS, and one on each other clock that has a register within the
+# reach. Each tie cell drives at most the library's fanout limit of 8.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
 export SPARE_REACH_UM = 150
 export SPARE_RADIUS_UM = 130
@@ -105,7 +106,7 @@ export SPARE_MIN_SHARE = 0.015
 export SPARE_CELLS = sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_mux2_1 1
 export SPARE_FLOP = sg13g2_sdfrbpq_1
 export SPARE_CLOCK_GATE = sg13g2_slgcp_1
-export SPARE_CLOCK = core_clk
+export SPARE_CLOCKS = core_clk reg_clk
 export SPARE_TIE_LOW = sg13g2_tielo L_LO
 export SPARE_TIE_HIGH = sg13g2_tiehi L_HI
 export SPARE_TIE_FANOUT = 8
@@ -127,26 +128,27 @@ export CLOCK_TRUNK_STEP_UM = 400
 export CLOCK_TRUNK_LAYERS = Metal3-Metal4
 export CLOCK_LAYERS = Metal3-Metal5
 export CLOCK_TRUNK_RULE_LAYERS = Metal1:Metal5
-export CLOCK_MACRO_LEAD_NS = 0.25
+export CLOCK_MACRO_LEAD_NS = 0.20
 export CLOCK_SKEW_BOUND_NS = 0.15
 export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -apply_ndr none $(CLOCK_TREE_TOOL_ARGS)
 
 # Spare clock gates join the built tree after it, on a net with fewer loads
-# than the fanout limit, so that their flops arrive from SPARE_CLOCK_EARLY_NS
-# before the registers' median to SPARE_CLOCK_LATE_NS after it
-# (flow/spare_clocks.tcl). The window keeps them inside the registers' own
-# spread, above the macros' lead. A gate joins directly within SPARE_CLOCK_JOIN_UM of
-# a pin of the net and through a buffer or delay cell of its own up to
-# SPARE_CLOCK_REACH_UM, or farther where no net within reach fits.
+# than the fanout limit, so that their flops arrive SPARE_CLOCK_MARGIN_NS or
+# more inside the earliest sink and the latest register of their clock
+# (flow/spare_clocks.tcl). With a window of 0.25 ns before the median and
+# 0.05 ns after it, spare flops were the earliest and latest sinks and added
+# 0.05 ns of skew with derates. A gate joins directly within
+# SPARE_CLOCK_JOIN_UM of a pin of the net and through a buffer or delay cell
+# of its own up to SPARE_CLOCK_REACH_UM, or farther where no net within reach
+# fits.
 export SPARE_CLOCK_FANOUT = 8
-export SPARE_CLOCK_JOIN_UM = 40
+export SPARE_CLOCK_JOIN_UM = 60
 export SPARE_CLOCK_REACH_UM = 150
-export SPARE_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
-export SPARE_CLOCK_EARLY_NS = 0.25
-export SPARE_CLOCK_LATE_NS = 0.05
-export SPARE_CLOCK_ROUNDS = 6
+export SPARE_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+export SPARE_CLOCK_MARGIN_NS = 0.04
+export SPARE_CLOCK_ROUNDS = 8
 
 # Timing repair after the tree, against the port budgets that sign-off reads
 # from the built tree

@@ -214,7 +214,8 @@ for {set index 0} {$index < [llength $sites]} {incr index} {
 set dropped [expr {[llength $sites] - [llength $kept]}]
 set sites $kept
 
-# Count: the spare gates and flops (ties aside) against the logic cells
+# Count: the spare gates and flops of the first clock (ties aside) against
+# the logic cells
 set spare_gates [expr {[tcl::mathop::+ {*}[dict values $::env(SPARE_CELLS)]] + 2}]
 set needed [expr {int(ceil($::env(SPARE_MIN_SHARE) * [llength $logic]))}]
 if {[llength $sites] * $spare_gates < $needed} {
@@ -222,16 +223,41 @@ if {[llength $sites] * $spare_gates < $needed} {
     under $needed for [llength $logic] logic cells: lower SPARE_ROW_PITCH_UM."
 }
 
+# Clocks of the groups' flops: the first clock in every group, and each
+# further one in the groups within reach of one of its registers
+set reach [expr {$::env(SPARE_REACH_UM) * $dbu}]
+set group_clocks {}
+foreach site $sites {
+  lappend group_clocks [list [lindex $::env(SPARE_CLOCKS) 0]]
+}
+foreach clock [lrange $::env(SPARE_CLOCKS) 1 end] {
+  set places {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend places [spare_centre $inst]
+    }
+  }
+  for {set group 0} {$group < [llength $sites]} {incr group} {
+    lassign [lindex $sites $group] site_x site_y
+    foreach place $places {
+      if {abs([lindex $place 0] - $site_x) + abs([lindex $place 1] - $site_y) <= $reach} {
+        lset group_clocks $group [concat [lindex $group_clocks $group] $clock]
+        break
+      }
+    }
+  }
+}
+
 # Groups: the cells side by side in adjacent rows around the site, every
-# input tied, outputs open. The flop's clock comes from the group's clock
-# gate, whose clock pin joins the clock port's net as a sink of the tree.
+# input tied, outputs open. Each flop's clock comes from a clock gate of its
+# own, whose clock pin joins its clock port's net.
 set tie_low_master [$db findMaster [lindex $::env(SPARE_TIE_LOW) 0]]
 set tie_low_pin [lindex $::env(SPARE_TIE_LOW) 1]
 set tie_high_master [$db findMaster [lindex $::env(SPARE_TIE_HIGH) 0]]
 set tie_high_pin [lindex $::env(SPARE_TIE_HIGH) 1]
 set flop_master [$db findMaster $::env(SPARE_FLOP)]
 set gate_master [$db findMaster $::env(SPARE_CLOCK_GATE)]
-set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 
 proc spare_kind {master} {
   regsub {^sg13g2_} [$master getName] "" kind
@@ -251,13 +277,26 @@ proc spare_inst {block master group} {
 set made [dict create]
 set report [open $::env(REPORTS_DIR)/spare_cells.txt w]
 set total 0
+set tie_count 0
 for {set group 0} {$group < [llength $sites]} {incr group} {
   lassign [lindex $sites $group] site_x site_y
   set insts {}
   set low_loads {}
-  set flop [spare_inst $block $flop_master $group]
-  set gate [spare_inst $block $gate_master $group]
-  lappend insts $flop $gate
+  set high_loads {}
+  set clocked {}
+  foreach clock [lindex $group_clocks $group] {
+    set flop [spare_inst $block $flop_master $group]
+    set gate [spare_inst $block $gate_master $group]
+    lappend insts $flop $gate
+    lappend clocked $flop $gate
+    lappend low_loads [$flop findITerm D] [$flop findITerm SCD] [$flop findITerm SCE] \
+      [$gate findITerm GATE] [$gate findITerm SCE]
+    lappend high_loads [$flop findITerm RESET_B]
+    set gclk [odb::dbNet_create $block "[$gate getName]_gclk"]
+    [$gate findITerm GCLK] connect $gclk
+    [$flop findITerm CLK] connect $gclk
+    [$gate findITerm CLK] connect [[$block findBTerm $clock] getNet]
+  }
   foreach {name count} $::env(SPARE_CELLS) {
     for {set k 0} {$k < $count} {incr k} {
       set inst [spare_inst $block [$db findMaster $name] $group]
@@ -269,29 +308,20 @@ for {set group 0} {$group < [llength $sites]} {incr group} {
       }
     }
   }
-  lappend low_loads [$flop findITerm D] [$flop findITerm SCD] [$flop findITerm SCE] \
-    [$gate findITerm GATE] [$gate findITerm SCE]
 
-  set gclk [odb::dbNet_create $block [format "spare_%03d_gclk" $group]]
-  [$gate findITerm GCLK] connect $gclk
-  [$flop findITerm CLK] connect $gclk
-  [$gate findITerm CLK] connect $clock_net
-
-  set high [spare_inst $block $tie_high_master $group]
-  set high_net [odb::dbNet_create $block [format "spare_%03d_high" $group]]
-  [$high findITerm $tie_high_pin] connect $high_net
-  [$flop findITerm RESET_B] connect $high_net
-  set ties [list $high_net]
-  lappend insts $high
-  for {set first 0} {$first < [llength $low_loads]} {incr first $::env(SPARE_TIE_FANOUT)} {
-    set low [spare_inst $block $tie_low_master $group]
-    set low_net [odb::dbNet_create $block [format "spare_%03d_low_%d" $group [llength $ties]]]
-    [$low findITerm $tie_low_pin] connect $low_net
-    foreach iterm [lrange $low_loads $first [expr {$first + $::env(SPARE_TIE_FANOUT) - 1}]] {
-      $iterm connect $low_net
+  # Ties, each within the fanout limit
+  set ties {}
+  foreach {master pin loads} [list $tie_high_master $tie_high_pin $high_loads $tie_low_master $tie_low_pin $low_loads] {
+    for {set first 0} {$first < [llength $loads]} {incr first $::env(SPARE_TIE_FANOUT)} {
+      set tie [spare_inst $block $master $group]
+      set net [odb::dbNet_create $block "[$tie getName]_net"]
+      [$tie findITerm $pin] connect $net
+      foreach iterm [lrange $loads $first [expr {$first + $::env(SPARE_TIE_FANOUT) - 1}]] {
+        $iterm connect $net
+      }
+      lappend ties $net
+      lappend insts $tie
     }
-    lappend ties $low_net
-    lappend insts $low
   }
 
   # Side by side, each cell into the row that is least filled so far
@@ -313,7 +343,7 @@ for {set group 0} {$group < [llength $sites]} {incr group} {
   # Repairs must neither size nor remove the spares. The flop and the gate
   # stay free, because the tree builder connects the gate's clock pin.
   foreach inst $insts {
-    if {$inst ne $flop && $inst ne $gate} {
+    if {$inst ni $clocked} {
       $inst setDoNotTouch 1
     }
   }
@@ -326,10 +356,12 @@ for {set group 0} {$group < [llength $sites]} {incr group} {
     puts $report "  [$inst getName] [[$inst getMaster] getName]"
   }
   incr total [llength $insts]
+  incr tie_count [llength $ties]
 }
 close $report
 global_connect
 
+set gates_and_flops [expr {$total - $tie_count}]
 utl::info FLW 112 "Spare groups: [llength $sites] ($lattice_sites on the lattice, $added for $stray_count stray cells,\
-  $dropped dropped), $total cells, [expr {[llength $sites] * $spare_gates}] of them gates and flops\
-  for [llength $logic] logic cells ([format %.2f [expr {100.0 * [llength $sites] * $spare_gates / [llength $logic]}]]%)."
+  $dropped dropped), $total cells, $gates_and_flops of them gates and flops\
+  for [llength $logic] logic cells ([format %.2f [expr {100.0 * $gates_and_flops / [llength $logic]}]]%)."

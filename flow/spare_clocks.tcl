@@ -179,8 +179,12 @@ proc spare_hook {block clock gate net master px py} {
 # Best place for a gate at x, y among the tree nets with room and a pin within
 # reach: the least miss of the window, then the shortest distance. Each net is
 # tried directly within the join distance and behind each buffer master, with
-# the delays that the first round measured.
-proc spare_pick {nets limit current x y join within early late target delays bias} {
+# the delays that the first round measured up to the farthest distance it
+# measured them at, plus what the estimate missed by at the gate's last place
+# (bias), or with the flop's arrival itself where an earlier round measured it
+# there (known, by net index and master). With only_known, only those places
+# are tried.
+proc spare_pick {nets limit current x y join within early late target delays known bias only_known} {
   set best ""
   for {set index 0} {$index < [llength $nets]} {incr index} {
     lassign [lindex $nets $index] net loads places arrival
@@ -205,10 +209,20 @@ proc spare_pick {nets limit current x y join within early late target delays bia
     foreach mode $modes {
       set delay [dict get $delays gate]
       if {$mode ne ""} {
-        lassign [dict get $delays $mode] base slope
-        set delay [expr {$delay + $base + $slope * $distance}]
+        lassign [dict get $delays $mode] base slope curve farthest
+        set um [expr {$distance / 1000.0}]
+        if {$um > $farthest && ![dict exists $known "$index $mode"]} {
+          continue
+        }
+        set delay [expr {$delay + $base + $slope * $um + $curve * $um * $um}]
       }
-      set end [expr {$arrival + $delay + $bias}]
+      if {[dict exists $known "$index $mode"]} {
+        set end [dict get $known "$index $mode"]
+      } elseif {$only_known} {
+        continue
+      } else {
+        set end [expr {$arrival + $delay + $bias}]
+      }
       set miss [expr {$end > $target + $late ? 2 * ($end - $target - $late) : max(0.0, $target - $early - $end)}]
       set miss [expr {round($miss * 100) / 100.0}]
       if {$best eq "" || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && $distance < [lindex $best 1])} {
@@ -220,9 +234,9 @@ proc spare_pick {nets limit current x y join within early late target delays bia
 }
 
 # The spare gates of one clock go onto its tree after the tree is built, so
-# that each spare flop's clock pin arrives within a window around the median
-# arrival of the clock's registers, as the tree builder balances a functional
-# gate's branch. A gate joins a tree net with room directly where
+# that each spare flop's clock pin arrives within the spread of the clock's
+# own sinks, a margin inside the earliest sink and the latest register, as the
+# tree builder balances a functional gate's branch. A gate joins a tree net with room directly where
 # one of its pins lies within the join distance, or through a buffer or a
 # delay cell of its own there, at the nearest net within reach whose timing
 # fits, or else at the one that comes closest within four times the reach.
@@ -236,23 +250,28 @@ proc spare_clocks_attach {clock gates} {
   set limit $::env(SPARE_CLOCK_FANOUT)
   set join [expr {$::env(SPARE_CLOCK_JOIN_UM) * $dbu}]
   set reach [expr {$::env(SPARE_CLOCK_REACH_UM) * $dbu}]
-  set early $::env(SPARE_CLOCK_EARLY_NS)
-  set late $::env(SPARE_CLOCK_LATE_NS)
+  set margin $::env(SPARE_CLOCK_MARGIN_NS)
   set masters $::env(SPARE_CLOCK_BUFFERS)
   if {[llength $gates] == 0} {
     return
   }
 
   set arrivals {}
+  set macro_arrivals {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![get_property [$pin instance] is_macro]} {
-      set arrival [spare_arrival $clock $pin]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
-      }
+    set arrival [spare_arrival $clock $pin]
+    if {$arrival eq ""} {
+      continue
+    } elseif {[get_property [$pin instance] is_macro]} {
+      lappend macro_arrivals $arrival
+    } else {
+      lappend arrivals $arrival
     }
   }
   set target [spare_median $arrivals]
+  set first [tcl::mathfunc::min {*}$arrivals {*}$macro_arrivals]
+  set early [expr {max($margin / 2, $target - $first - $margin)}]
+  set late [expr {max($margin / 2, [tcl::mathfunc::max {*}$arrivals] - $target - $margin)}]
 
   set freed [spare_enables_free $gates]
   set nets [spare_tree_nets $block $clock $limit]
@@ -264,17 +283,22 @@ proc spare_clocks_attach {clock gates} {
     foreach gate $gates {
       lassign [$gate getLocation] x y
       set current -1
+      set mode ""
+      set known [dict create]
       set bias 0.0
       if {[dict exists $state [$gate getName]]} {
-        lassign [dict get $state [$gate getName]] current mode - bias
+        lassign [dict get $state [$gate getName]] current mode - - known bias
       }
+      set last [expr {$round == $::env(SPARE_CLOCK_ROUNDS) - 1}]
       if {$round == 0} {
-        set round_delays [dict create gate 0.0 [lindex $masters [expr {$count % [llength $masters]}]] {0.0 0.0}]
-        set pick [spare_pick $nets $limit $current $x $y -1 inf 2e9 0.0 1e9 $round_delays 0.0]
+        set round_delays [dict create gate 0.0 [lindex $masters [expr {$count % [llength $masters]}]] {0.0 0.0 0.0 inf}]
+        set pick [spare_pick $nets $limit $current $x $y -1 inf 2e9 0.0 1e9 $round_delays $known 0.0 0]
       } else {
-        set pick [spare_pick $nets $limit $current $x $y $join $reach $early $late $target $delays $bias]
-        if {$pick ne "" && [lindex $pick 0] > 0} {
-          set wide [spare_pick $nets $limit $current $x $y $join [expr {4 * $reach}] $early $late $target $delays $bias]
+        set pick [spare_pick $nets $limit $current $x $y $join [expr {$last ? "inf" : $reach}] $early $late $target \
+          $delays $known $bias $last]
+        if {$pick ne "" && [lindex $pick 0] > 0 && !$last} {
+          set wide [spare_pick $nets $limit $current $x $y $join [expr {4 * $reach}] $early $late $target \
+            $delays $known $bias 0]
           if {[lindex $wide 0] < [lindex $pick 0]} {
             set pick $wide
           }
@@ -293,19 +317,19 @@ proc spare_clocks_attach {clock gates} {
       }
       set buffer [spare_hook $block $clock $gate [lindex [lindex $nets $index] 0] $new_mode $px $py]
       lset nets $index 1 [expr {[lindex [lindex $nets $index] 1] + 1}]
-      dict set state [$gate getName] [list $index $new_mode $buffer 0.0 [expr {$distance}]]
+      dict set state [$gate getName] [list $index $new_mode $buffer $distance $known $bias]
       incr moved
     }
 
     # Time the spare flops. The first round measures the gates' delay and
-    # each buffer master's by distance, and every round keeps what the
-    # estimate missed by for each gate.
+    # each buffer master's by distance, and every round keeps each flop's
+    # arrival at the place it tried. The last round takes the best of them.
     estimate_parasitics -placement
     set errors {}
     set gate_delays {}
     set points [dict create]
     foreach gate $gates {
-      lassign [dict get $state [$gate getName]] index mode buffer bias distance
+      lassign [dict get $state [$gate getName]] index mode buffer distance known bias
       set flop_pin ""
       foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
@@ -320,30 +344,35 @@ proc spare_clocks_attach {clock gates} {
       set arrival [lindex [lindex $nets $index] 3]
       lappend gate_delays [expr {$end - $at_gate}]
       if {$mode ne ""} {
-        dict lappend points $mode [list $distance [expr {$at_gate - $arrival}]]
+        dict lappend points $mode [list [expr {$distance / 1000.0}] [expr {$at_gate - $arrival}]]
       }
+      dict set known "$index $mode" $end
       if {$round > 0} {
-        set estimate [dict get $delays gate]
+        set estimate [expr {$arrival + [dict get $delays gate]}]
         if {$mode ne ""} {
-          lassign [dict get $delays $mode] base slope
-          set estimate [expr {$estimate + $base + $slope * $distance}]
+          lassign [dict get $delays $mode] base slope curve
+          set um [expr {$distance / 1000.0}]
+          set estimate [expr {$estimate + $base + $slope * $um + $curve * $um * $um}]
         }
-        dict set state [$gate getName] [list $index $mode $buffer [expr {$end - $arrival - $estimate}] $distance]
+        set bias [expr {$end - $estimate}]
       }
+      dict set state [$gate getName] [list $index $mode $buffer $distance $known $bias]
       lappend errors [expr {$end - $target}]
     }
     if {$round == 0} {
       dict set delays gate [spare_median $gate_delays]
       dict for {mode mode_points} $points {
-        dict set delays $mode [spare_line $mode_points]
+        dict set delays $mode [concat [spare_fit $mode_points] \
+          [tcl::mathfunc::max {*}[lmap point $mode_points {lindex $point 0}]]]
       }
     }
     set outside 0
     foreach error $errors {
       incr outside [expr {$error > $late || $error < -$early}]
     }
-    utl::info FLW 117 [format "%s spare gates, round %d: %d moved, flops %.3f to %.3f ns from the median register at %.3f ns, %d outside the window." \
-      $clock $round $moved [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $target $outside]
+    utl::info FLW 117 [format "%s spare gates, round %d: %d moved, flops %.3f to %.3f ns from the median register at %.3f ns,\
+      %d outside the window of %.3f to %.3f ns." $clock $round $moved [tcl::mathfunc::min {*}$errors] \
+      [tcl::mathfunc::max {*}$errors] $target $outside [expr {-$early}] $late]
     if {$round > 0 && $outside == 0} {
       break
     }
@@ -361,24 +390,41 @@ proc spare_clocks_attach {clock gates} {
   utl::info FLW 119 "[llength $gates] spare gates on the $clock tree, $buffers of them through a buffer or delay cell of their own."
 }
 
-# Least-squares line through points {x y}: intercept and slope
-proc spare_line {points} {
-  set n [llength $points]
-  set sx 0.0
-  set sy 0.0
-  set sxx 0.0
-  set sxy 0.0
+# Least-squares parabola through points {x y}: its three coefficients, from
+# the constant up. Wire delay grows with the square of a long wire's length.
+proc spare_fit {points} {
+  set sums [lrepeat 5 0.0]
+  set moments [lrepeat 3 0.0]
   foreach point $points {
     lassign $point x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-    set sxx [expr {$sxx + $x * $x}]
-    set sxy [expr {$sxy + $x * $y}]
+    for {set power 0} {$power < 5} {incr power} {
+      lset sums $power [expr {[lindex $sums $power] + pow($x, $power)}]
+    }
+    for {set power 0} {$power < 3} {incr power} {
+      lset moments $power [expr {[lindex $moments $power] + $y * pow($x, $power)}]
+    }
   }
-  set spread [expr {$n * $sxx - $sx * $sx}]
-  if {$spread <= 0} {
-    return [list [expr {$sy / $n}] 0.0]
+
+  # Normal equations, solved by elimination
+  set rows {}
+  for {set row 0} {$row < 3} {incr row} {
+    lappend rows [list [lindex $sums $row] [lindex $sums [expr {$row + 1}]] [lindex $sums [expr {$row + 2}]] \
+      [lindex $moments $row]]
   }
-  set slope [expr {($n * $sxy - $sx * $sy) / $spread}]
-  return [list [expr {($sy - $slope * $sx) / $n}] $slope]
+  for {set pivot 0} {$pivot < 3} {incr pivot} {
+    set value [lindex $rows $pivot $pivot]
+    if {abs($value) < 1e-12} {
+      return [list [expr {[lindex $moments 0] / max(1.0, [lindex $sums 0])}] 0.0 0.0]
+    }
+    for {set row 0} {$row < 3} {incr row} {
+      if {$row == $pivot} {
+        continue
+      }
+      set factor [expr {[lindex $rows $row $pivot] / $value}]
+      for {set column 0} {$column < 4} {incr column} {
+        lset rows $row $column [expr {[lindex $rows $row $column] - $factor * [lindex $rows $pivot $column]}]
+      }
+    }
+  }
+  return [lmap row {0 1 2} {expr {[lindex $rows $row 3] / [lindex $rows $row $row]}}]
 }
