@@ -207,7 +207,8 @@ $(FLOW_REPORTS)/grid_drop.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/grid_drop
 	grep -E 'Percentage drop|Maximum current' $(FLOW_LOGS)/3_grid.log
 
 pnr-check: $(FLOW_RESULTS)/3_place.def
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $< --config $(FLOW_DIR)/config.mk
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $< --config $(FLOW_DIR)/config.mk \
+	  --spares $(FLOW_REPORTS)/spare_cells.txt
 
 pnr-clean:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT) \

@@ -30,6 +30,9 @@ FILL_CELLS = re.compile(r"^sg13g2_(fill|decap)")
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 TOLERANCE = 0.01  # um
 CHAIN_BALANCE = 0.05
+SPARE = re.compile(r"^spare_(\d+)_")
+TIE_CELLS = re.compile(r"^sg13g2_tie")
+ANTENNA_CELLS = re.compile(r"^sg13g2_antenna")
 
 
 class CheckError(Exception):
@@ -78,24 +81,34 @@ def number(config, name):
 # LEF
 
 def read_lef_sizes(paths):
-    """Sizes and classes of the sites and macros."""
+    """Sizes and classes of the sites and macros, and the signal input pins of each macro."""
     sizes = {}
     classes = {}
+    inputs = defaultdict(set)
     for path in paths:
         if not os.path.exists(path):
             raise CheckError(f"LEF {path} not found")
         name = None
+        pin = None
         for line in open(path, errors="replace"):
             words = line.split()
-            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+            if len(words) >= 2 and (words[0] == "MACRO" or words[0] == "SITE" and name is None):
                 name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "INPUT":
+                inputs[name].add(pin)
+            elif name and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                inputs[name].discard(pin)
+            elif name and pin and len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                pin = None
+            elif name and not pin and len(words) >= 4 and words[0] == "SIZE":
                 sizes[name] = (float(words[1]), float(words[3]))
-            elif name and len(words) >= 2 and words[0] == "CLASS":
+            elif name and not pin and len(words) >= 2 and words[0] == "CLASS":
                 classes[name] = " ".join(word for word in words[1:] if word != ";")
             elif name and len(words) >= 2 and words[0] == "END" and words[1] == name:
                 name = None
-    return sizes, classes
+    return sizes, classes, inputs
 
 
 # DEF
@@ -199,14 +212,33 @@ class Def:
                     self.routed_layers[words[index + 1]].add(name)
 
 
+def read_spare_report(path):
+    """Spare instances and their cells, as the flow's insertion report lists them."""
+    if not os.path.exists(path):
+        raise CheckError(f"spare report {path} not found")
+    inserted = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) == 5 and words[0] == "group" and words[2] == "site":
+            continue
+        if len(words) != 2 or not SPARE.match(words[0]):
+            raise CheckError(f"{path}: line not understood: {line.strip()}")
+        inserted[words[0]] = words[1]
+    if not inserted:
+        raise CheckError(f"{path} lists no spares")
+    return inserted
+
+
 # Rules
 
 class Checker:
-    def __init__(self, design, config, sizes, classes):
+    def __init__(self, design, config, sizes, classes, inputs=None, inserted=None):
         self.design = design
         self.config = config
         self.sizes = sizes
         self.classes = classes
+        self.inputs = inputs or {}
+        self.inserted = inserted
         self.failures = []
         self.notes = []
 
@@ -249,6 +281,7 @@ class Checker:
         self.check_layers()
         self.check_supply_pins()
         self.check_chains()
+        self.check_spares()
         self.report_regions()
 
     def find_macros(self):
@@ -281,7 +314,9 @@ class Checker:
 
     def check_utilization(self):
         """Cells and macros over the core. Fill, taps and the clock trees'
-        buffers of a routed layout are left out, as the plan has none."""
+        buffers of a routed layout are left out, as the plan has none. So are
+        the spare groups, which come on top of the netlist that the plan
+        sized the core for, and the figure with them is reported."""
         cx0, cy0, cx1, cy1 = self.core_box
         _, pin_net = self.connections()
         cells = 0.0
@@ -292,6 +327,8 @@ class Checker:
             width, height = self.size(master)
             if FILL_CELLS.match(master) or self.classes.get(master, "").startswith(PHYSICAL_CLASSES):
                 left_out["fill and taps"] += width * height
+            elif SPARE.match(name):
+                left_out["spare groups"] += width * height
             elif PASS_THROUGH.match(master) or INVERTERS.match(master):
                 output = pin_net.get((name, "Y" if INVERTERS.match(master) else "X"))
                 if self.design.net_use.get(output) == "CLOCK":
@@ -302,10 +339,13 @@ class Checker:
                 macros += width * height
             else:
                 cells += width * height
-        utilization = (cells + macros) / ((cx1 - cx0) * (cy1 - cy0))
+        core_area = (cx1 - cx0) * (cy1 - cy0)
+        utilization = (cells + macros) / core_area
         limit = number(self.config, "FLOOR_UTILIZATION") + number(self.config, "FLOOR_UTILIZATION_MARGIN")
         self.cell_area = cells
-        self.note(f"cells {cells:.0f} um2, macros {macros:.0f} um2, utilization {utilization:.3f} (limit {limit:.3f})")
+        with_spares = (cells + macros + left_out.get("spare groups", 0.0)) / core_area
+        self.note(f"cells {cells:.0f} um2, macros {macros:.0f} um2, utilization {utilization:.3f} (limit {limit:.3f}), "
+                  f"{with_spares:.3f} with the spare groups")
         if left_out:
             self.note("left out: " + ", ".join(f"{label} {area:.0f} um2" for label, area in sorted(left_out.items())))
         if utilization > limit:
@@ -509,7 +549,9 @@ class Checker:
                     found.append(("out", pin, inverted))
                 continue
             master = self.design.components.get(component, {}).get("master", "")
-            if SCAN_FLOPS.match(master) and pin == "SCD":
+            if SCAN_FLOPS.match(master) and pin == "SCD" and SPARE.match(component):
+                found.append(("spare", component, inverted))
+            elif SCAN_FLOPS.match(master) and pin == "SCD":
                 found.append(("flop", component, inverted))
             elif master == lockup and pin == "D":
                 found.append(("lockup", component, inverted))
@@ -586,6 +628,10 @@ class Checker:
                     break
                 kind, name, inverted = found[0]
                 inverted_links += inverted
+                if kind == "spare":
+                    self.fail("scan", f"chain {index} passes the spare flop {name}")
+                    length = None
+                    break
                 if kind == "out":
                     if name != f"scan_out[{index}]":
                         self.fail("scan", f"chain {index} ends at {name}")
@@ -610,7 +656,8 @@ class Checker:
                 if data and self.driver_ports(data, by_net, pin_net) & sync_ports:
                     self.fail("scan", f"chain {index} ends on the synchronizer first stage {last}")
         self.chain_lengths = lengths
-        flops = sum(1 for component in self.design.components.values() if SCAN_FLOPS.match(component["master"]))
+        flops = sum(1 for name, component in self.design.components.items()
+                    if SCAN_FLOPS.match(component["master"]) and not SPARE.match(name))
         self.note(f"scan chains: {lengths}, {sum(lengths)} of {flops} scan flops, {inverted_links} inverted links")
         if len(lengths) == count and lengths:
             spread = (max(lengths) - min(lengths)) / max(lengths)
@@ -637,6 +684,169 @@ class Checker:
                 self.fail("scan", f"chain {index} passes from {previous} to {port_domain} at {name} "
                                   "without a lockup latch")
             previous = clock
+
+    def clock_tree_cell(self, name, pin_net):
+        master = self.design.components[name]["master"]
+        if PASS_THROUGH.match(master) or INVERTERS.match(master):
+            output = pin_net.get((name, "Y" if INVERTERS.match(master) else "X"))
+            return self.design.net_use.get(output) == "CLOCK"
+        return False
+
+    def logic_cells(self, pin_net):
+        """Placed standard cells but fill, taps and other physical cells,
+        antenna diodes, ties, spares and the clock tree's buffers and
+        inverters. Clock gates and every other buffer count."""
+        cells = []
+        for name, component in self.design.components.items():
+            master = component["master"]
+            if name in self.macros or FILL_CELLS.match(master) or TIE_CELLS.match(master) \
+                    or ANTENNA_CELLS.match(master) or SPARE.match(name) \
+                    or self.classes.get(master, "").startswith(PHYSICAL_CLASSES + ("CORE ANTENNACELL",)) \
+                    or self.clock_tree_cell(name, pin_net):
+                continue
+            cells.append(name)
+        return cells
+
+    def centre(self, name):
+        x0, y0, x1, y1 = self.box(name)
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+    def check_spares(self):
+        """Spare groups: their cells and ties, each clock gate on its clock's
+        tree and clocking its own flop, a group within reach of every placed
+        cell but fill, ties and spares, and their count."""
+        reach = number(self.config, "SPARE_REACH_UM")
+        share = number(self.config, "SPARE_MIN_SHARE")
+        words = self.config.get("SPARE_CELLS", "").split()
+        contents = {master: int(count) for master, count in zip(words[::2], words[1::2])}
+        flop, gate = self.config.get("SPARE_FLOP"), self.config.get("SPARE_CLOCK_GATE")
+        clocks = self.config.get("SPARE_CLOCKS", "").split()
+        ties = [self.config.get(key, "").split() for key in ("SPARE_TIE_LOW", "SPARE_TIE_HIGH")]
+        if not contents or not flop or not gate or not clocks or any(len(tie) != 2 for tie in ties):
+            raise CheckError("config lacks the spare group settings")
+        (tie_low, low_pin), (tie_high, high_pin) = ties
+        by_net, pin_net = self.connections()
+
+        groups = defaultdict(list)
+        for name in self.design.components:
+            match = SPARE.match(name)
+            if match:
+                groups[match.group(1)].append(name)
+        if not groups:
+            self.fail("spares", "the layout has no spare groups")
+            return
+
+        # Contents and places
+        for group, names in sorted(groups.items()):
+            counts = defaultdict(int)
+            for name in names:
+                counts[self.design.components[name]["master"]] += 1
+                if self.design.components[name]["x"] is None:
+                    self.fail("spares", f"{name} is not placed")
+            wrong = [f"{counts[master]} {master}" for master, count in sorted(contents.items()) if counts[master] != count]
+            wrong += [f"{count} {master}" for master, count in sorted(counts.items())
+                      if master not in contents and master not in (tie_low, tie_high, flop, gate)]
+            if counts[flop] != counts[gate] or not 1 <= counts[flop] <= len(clocks):
+                wrong.append(f"{counts[flop]} {flop} and {counts[gate]} {gate}")
+            if wrong or counts[tie_low] < 1 or counts[tie_high] < 1:
+                self.fail("spares", f"group {group} holds {', '.join(wrong) or 'no tie cells of both kinds'}")
+
+        # Against the cells that the flow inserted
+        if self.inserted is not None:
+            found = {name: component["master"] for name, component in self.design.components.items()
+                     if SPARE.match(name)}
+            missing = sorted(set(self.inserted) - set(found))
+            extra = sorted(set(found) - set(self.inserted))
+            changed = sorted(name for name in set(found) & set(self.inserted) if found[name] != self.inserted[name])
+            for label, names in (("inserted but missing", missing), ("not inserted", extra),
+                                 ("of another cell than inserted", changed)):
+                if names:
+                    self.fail("spares", f"{len(names)} spares {label}: {', '.join(names[:5])}")
+            self.note(f"spares against the insertion report: {len(self.inserted)} inserted, {len(found)} found, "
+                      f"{len(missing)} missing, {len(extra)} extra, {len(changed)} changed")
+
+        # Inputs tied within the group, each flop clocked by its own gate
+        # alone (spare_NNN_sdfrbpq_K by spare_NNN_slgcp_K) and each gate's
+        # clock pin on the tree of the K-th clock
+        tree = any(self.clock_tree_cell(name, pin_net) for name in self.design.components)
+        untied = []
+        for group, names in sorted(groups.items()):
+            tie_pins = {(name, low_pin if self.design.components[name]["master"] == tie_low else high_pin):
+                        self.design.components[name]["master"]
+                        for name in names if self.design.components[name]["master"] in (tie_low, tie_high)}
+            for name in names:
+                master = self.design.components[name]["master"]
+                if master in (tie_low, tie_high):
+                    continue
+                index = int(name.rsplit("_", 1)[1])
+                own_gate = next((other for other in names if self.design.components[other]["master"] == gate
+                                 and int(other.rsplit("_", 1)[1]) == index), None)
+                for pin in sorted(self.inputs.get(master, ())):
+                    net = pin_net.get((name, pin))
+                    connected = set(by_net.get(net, [])) if net else set()
+                    if master == gate and pin == "CLK":
+                        clock = clocks[index] if index < len(clocks) else None
+                        self.check_spare_clock(name, net, by_net, pin_net, clock, tree)
+                    elif master == flop and pin == "CLK":
+                        if own_gate is None or connected != {(own_gate, "GCLK"), (name, "CLK")}:
+                            self.fail("spares", f"{name} is not clocked by its own clock gate alone")
+                    else:
+                        wanted = tie_high if master == flop and pin == "RESET_B" else tie_low
+                        drivers = [tie_pins[item] for item in connected if item in tie_pins]
+                        if drivers != [wanted] or any(not item[0].startswith(f"spare_{group}_") for item in connected):
+                            untied.append(f"{name}/{pin}")
+        if untied:
+            self.fail("spares", f"{len(untied)} spare inputs not on their group's own tie cell: {', '.join(untied[:5])}")
+
+        # Reach of every logic cell and the count
+        centres = {}
+        for group, names in groups.items():
+            points = [self.centre(name) for name in names if self.design.components[name]["x"] is not None]
+            if points:
+                centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        logic = [name for name in self.logic_cells(pin_net) if self.design.components[name]["x"] is not None]
+        tree_cells = [name for name, component in self.design.components.items()
+                      if component["x"] is not None and self.clock_tree_cell(name, pin_net)]
+        if not logic or not centres:
+            raise CheckError("no placed logic cells or spare groups to measure")
+        worst = (0.0, None, None)
+        beyond = 0
+        for name in logic + tree_cells:
+            x, y = self.centre(name)
+            distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in centres.items())
+            beyond += distance > reach + TOLERANCE
+            if distance > worst[0]:
+                worst = (distance, name, group)
+        self.note(f"spare groups: worst distance {worst[0]:.2f} um (limit {reach:g} um) over {len(logic)} logic "
+                  f"and {len(tree_cells)} clock tree cells, from {worst[1]} to group {worst[2]}")
+        if beyond:
+            self.fail("spares", f"{beyond} cells lie farther than {reach:g} um from every spare group, "
+                                f"the worst {worst[0]:.2f} um ({worst[1]})")
+        gates_and_flops = sum(1 for names in groups.values() for name in names
+                              if self.design.components[name]["master"] not in (tie_low, tie_high))
+        cells = sum(len(names) for names in groups.values())
+        self.note(f"spare groups: {len(groups)}, {cells} cells, {gates_and_flops} of them gates and flops for "
+                  f"{len(logic)} logic cells ({gates_and_flops / len(logic):.2%}, at least {share:.1%})")
+        if gates_and_flops < share * len(logic):
+            self.fail("spares", f"{gates_and_flops} spare gates and flops, under {share:.1%} of {len(logic)} logic cells")
+
+    def check_spare_clock(self, name, net, by_net, pin_net, clock, tree):
+        """Before the tree a spare gate's clock pin is on its clock port's
+        net; after it, on a net that a cell of the tree drives."""
+        root = self.clock_port(name, by_net, pin_net)
+        if clock is None or root != clock:
+            self.fail("spares", f"{name} is clocked from {root}, not {clock}")
+            return
+        connections = by_net.get(net, [])
+        if not tree:
+            if ("PIN", clock) not in connections:
+                self.fail("spares", f"{name} is not on the {clock} port's net")
+            return
+        drivers = [component for component, pin in connections if component != "PIN"
+                   and pin == ("Y" if INVERTERS.match(self.design.components[component]["master"]) else "X")
+                   and self.clock_tree_cell(component, pin_net)]
+        if not drivers:
+            self.fail("spares", f"{name} is not on a net of the {clock} tree ({net})")
 
     def report_regions(self):
         """Placement density by region: cell area over row area, by cell centre."""
@@ -705,6 +915,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--lef", action="append", help="LEF with cell sizes (default: the kit's cells and the SRAM)")
+    parser.add_argument("--spares", help="the flow's report of the spare cells it inserted")
     args = parser.parse_args()
 
     try:
@@ -714,9 +925,10 @@ def main():
             os.path.join(flow_home, "platforms", "ihp-sg13g2", "lef", "sg13g2_stdcell.lef"),
             config.get("ADDITIONAL_LEFS", ""),
         ]
-        sizes, classes = read_lef_sizes(lefs)
+        sizes, classes, inputs = read_lef_sizes(lefs)
         design = Def(args.def_path)
-        checker = Checker(design, config, sizes, classes)
+        inserted = read_spare_report(args.spares) if args.spares else None
+        checker = Checker(design, config, sizes, classes, inputs, inserted)
         checker.run()
     except CheckError as error:
         print(f"FLOORPLAN CHECK CANNOT RUN: {error}")

@@ -1,6 +1,6 @@
 # Own checks of the final layout: current density of the supply grid at the
 # functional and the memory BIST workloads, clock figures and trunk, and the
-# floorplan and scan chains
+# floorplan, scan chains and spare groups
 LAYOUT_DIR := $(BUILD)/layout_checks
 LAYOUT_DEF = $(FLOW_RESULTS)/6_final.def
 LAYOUT_MACRO_CLOCK_PINS := 40
@@ -66,13 +66,16 @@ $(LAYOUT_DIR)/clock.passed: $(LAYOUT_DIR)/clock.inputs
 	  --max-derated-skew $(LAYOUT_MAX_DERATED_SKEW_NS) | tee $(LAYOUT_DIR)/clock.log
 	touch $@
 
-# Utilization, outline, pins, keep-outs and scan chains
+# Utilization, outline, pins, keep-outs, scan chains and spare groups, the
+# spares against those that the placement inserted
+LAYOUT_SPARES = $(FLOW_REPORTS)/spare_cells.txt
 $(LAYOUT_DIR)/floorplan.inputs: FORCE
-	@$(call stamp,$(LAYOUT_DEF) flow/config.mk scripts/check_floorplan.py,)
+	@$(call stamp,$(LAYOUT_DEF) $(LAYOUT_SPARES) flow/config.mk scripts/check_floorplan.py,)
 
 $(LAYOUT_DIR)/floorplan.passed: $(LAYOUT_DIR)/floorplan.inputs
 	rm -f $@
-	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DEF) --config flow/config.mk | tee $(LAYOUT_DIR)/floorplan.log
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DEF) --config flow/config.mk --spares $(LAYOUT_SPARES) \
+	  | tee $(LAYOUT_DIR)/floorplan.log
 	touch $@
 
 # Supply report of the hand-off: drop and current density of both workloads

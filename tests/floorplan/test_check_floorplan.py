@@ -10,8 +10,15 @@ import pytest
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 CONFIG = os.path.join(ROOT, "flow", "config.mk")
-sys.path.insert(0, os.path.join(ROOT, "tests", "cases", "floorplan"))
+CASES = os.path.join(ROOT, "tests", "cases", "floorplan")
+sys.path.insert(0, CASES)
 import make_def  # noqa: E402
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+LEFS = [os.path.join(FLOW_HOME, "platforms", "ihp-sg13g2", "lef", name)
+        for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef")]
+LEFS += [os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
+                      "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"), make_def.TAP_LEF]
 
 
 def write_case(tmp_path, mutation):
@@ -20,9 +27,10 @@ def write_case(tmp_path, mutation):
     return path
 
 
-def run_check(def_path, config=CONFIG, lefs=()):
+def run_check(def_path, config=CONFIG, lefs=(), spares=None):
     result = subprocess.run([sys.executable, CHECK, "--def", str(def_path), "--config", str(config),
-                             *[argument for lef in lefs for argument in ("--lef", lef)]],
+                             *[argument for lef in lefs for argument in ("--lef", lef)],
+                             *(["--spares", str(spares)] if spares else [])],
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -32,13 +40,60 @@ def test_good_layout_passes(tmp_path):
     assert status == 0, output
     assert "FLOORPLAN CHECK PASSED" in output
     assert "scan chains: [3, 3, 3, 3, 3, 3, 3, 3]" in output
+    assert "spare groups: 1, 15 cells, 11 of them gates and flops for 34 logic cells" in output
 
 
 @pytest.mark.parametrize("mutation,rule", sorted(make_def.MUTATIONS.items()))
 def test_broken_layout_fails(tmp_path, mutation, rule):
-    status, output = run_check(write_case(tmp_path, mutation))
+    status, output = run_check(write_case(tmp_path, mutation), lefs=LEFS)
     assert status == 1, output
     assert f"FAIL {rule}:" in output, output
+
+
+def test_spare_flop_on_reg_clk_passes(tmp_path):
+    status, output = run_check(write_case(tmp_path, "reg_clk_pair"))
+    assert status == 0, output
+    assert "spare groups: 1, 18 cells, 13 of them gates and flops" in output
+
+
+def test_spare_groups_reach_every_region():
+    """The stored layouts: one spare group beside the chains, and the same
+    with logic in the central band that no group reaches."""
+    report = os.path.join(CASES, "spares_good.txt")
+    status, output = run_check(os.path.join(CASES, "spares_good.def"), spares=report)
+    assert status == 0, output
+    assert "spare groups: worst distance 121.42 um (limit 150 um)" in output
+    assert "15 inserted, 15 found, 0 missing, 0 extra, 0 changed" in output
+
+    status, output = run_check(os.path.join(CASES, "spares_no_group.def"), spares=report)
+    assert status == 1, output
+    assert "FAIL spares: 5 cells lie farther than 150 um from every spare group" in output
+
+
+def test_stored_layouts_follow_the_generator():
+    for name, mutation in (("spares_good", "good"), ("spares_no_group", "region_without_group")):
+        layout = make_def.mutate(make_def.Layout(CONFIG), mutation)
+        assert open(os.path.join(CASES, f"{name}.def")).read() == layout.text(), name
+    assert open(os.path.join(CASES, "spares_good.txt")).read() == \
+        make_def.mutate(make_def.Layout(CONFIG), "good").spare_report()
+
+
+def test_spares_against_the_insertion_report(tmp_path):
+    layout = make_def.mutate(make_def.Layout(CONFIG), "good")
+    report = tmp_path / "spare_cells.txt"
+    report.write_text(layout.spare_report() + "  spare_000_nand2_2 sg13g2_nand2_1\n")
+    status, output = run_check(write_case(tmp_path, "good"), spares=report)
+    assert status == 1, output
+    assert "FAIL spares: 1 spares inserted but missing: spare_000_nand2_2" in output
+
+    report.write_text(layout.spare_report().replace("spare_000_buf_0 sg13g2_buf_2", "spare_000_buf_0 sg13g2_buf_4"))
+    status, output = run_check(write_case(tmp_path, "good"), spares=report)
+    assert status == 1, output
+    assert "FAIL spares: 1 spares of another cell than inserted: spare_000_buf_0" in output
+
+    status, output = run_check(write_case(tmp_path, "good"), spares=tmp_path / "absent.txt")
+    assert status == 2, output
+    assert "CANNOT RUN" in output
 
 
 def test_overfull_core_fails(tmp_path):
@@ -52,11 +107,7 @@ def test_overfull_core_fails(tmp_path):
 
 
 def test_routed_layout_leaves_out_fill_taps_and_clock_buffers(tmp_path):
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    lefs = [os.path.join(flow_home, "platforms", "ihp-sg13g2", "lef", name)
-            for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef")]
-    lefs += [os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
-                          "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"), make_def.TAP_LEF]
+    lefs = LEFS
     status, output = run_check(write_case(tmp_path, "good"), lefs=lefs)
     assert status == 0, output
     planned = float(re.search(r"utilization ([\d.]+)", output).group(1))
@@ -70,7 +121,7 @@ def test_routed_layout_leaves_out_fill_taps_and_clock_buffers(tmp_path):
     status, output = run_check(write_case(tmp_path, "routed"), config, lefs)
     assert status == 0, output
     assert f"utilization {planned:.3f}" in output
-    assert re.search(r"left out: clock buffers 4536 um2, fill and taps (\d+) um2", output), output
+    assert re.search(r"left out: clock buffers 4536 um2, fill and taps (\d+) um2, spare groups 203 um2", output), output
 
     status, output = run_check(write_case(tmp_path, "routed_logic_buffers"), config, lefs)
     assert status == 1, output

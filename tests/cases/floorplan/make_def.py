@@ -2,7 +2,8 @@
 """Writes a small placed DEF that follows the floorplan, and broken copies of it.
 
 The good layout has the planned outline, the ten macros in their slots, a few
-rows, the ports on their edges, the supply taps and eight short scan chains.
+rows, the ports on their edges, the supply taps, eight short scan chains and
+one spare group beside them.
 Each mutation breaks one rule of scripts/check_floorplan.py.
 """
 
@@ -22,6 +23,13 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 
 
+# Signal inputs of the spare groups' cells
+SPARE_INPUTS = {
+    "sg13g2_inv_2": ["A"], "sg13g2_buf_2": ["A"], "sg13g2_nand2_1": ["A", "B"], "sg13g2_nor2_1": ["A", "B"],
+    "sg13g2_a21oi_1": ["A1", "A2", "B1"], "sg13g2_mux2_1": ["A0", "A1", "S"],
+}
+
+
 def read_numbers(config_path):
     numbers = {}
     for line in open(config_path):
@@ -29,6 +37,15 @@ def read_numbers(config_path):
         if match:
             numbers[match.group(1)] = float(match.group(2))
     return numbers
+
+
+def read_spare_cells(config_path):
+    for line in open(config_path):
+        match = re.match(r"^export\s+SPARE_CELLS\s*=\s*(.*)$", line)
+        if match:
+            words = match.group(1).split()
+            return [(master, int(count)) for master, count in zip(words[::2], words[1::2])]
+    raise ValueError(f"{config_path} has no SPARE_CELLS")
 
 
 def dbu(value):
@@ -39,6 +56,7 @@ class Layout:
     def __init__(self, config_path):
         n = read_numbers(config_path)
         self.n = n
+        self.spare_cells = read_spare_cells(config_path)
         macro_area = n["FLOOR_MACRO_COUNT"] * n["FLOOR_MACRO_WIDTH_UM"] * n["FLOOR_MACRO_HEIGHT_UM"]
         self.die, self.core = outline.outline(n["FLOOR_CELL_AREA_UM2"], macro_area, n["FLOOR_UTILIZATION"],
                                               n["FLOOR_ASPECT"], n["FLOOR_MARGIN_UM"])
@@ -72,6 +90,7 @@ class Layout:
         self.pins = []
         self.nets = []
         self.clock_nets = set()
+        self.spare_sites = {}
         self.wiring = []
 
     def add_rows(self):
@@ -101,7 +120,7 @@ class Layout:
             y = y0 + 0.3 if side == "south" else y1 - 0.3
             self.pins.append((name, net, direction, layer, (-100, -300, 100, 300), position, y))
 
-    def build(self, chain_lengths=(3,) * 8, sync_last=False, reg_first=False, lockup=True):
+    def build(self, chain_lengths=(3,) * 8, sync_last=False, reg_first=False, lockup=True, reg_pair=False):
         x0, y0, x1, y1 = self.core
         self.add_rows()
 
@@ -159,6 +178,7 @@ class Layout:
             self.components.append((buffer, "sg13g2_buf_4", "PLACED", x0 + 20, y0 + ROW_HEIGHT * 2, "N", None))
             self.nets.append((previous, [previous_pin, (buffer, "A")]))
             self.nets.append((f"scan_out[{index}]", [(buffer, "X"), ("PIN", f"scan_out[{index}]")]))
+        self.add_spare_group(0, x0 + 50, y0 + ROW_HEIGHT * 20, [core_clock, reg_clock] if reg_pair else [core_clock])
         self.nets.append(("core_clk", core_clock))
         self.nets.append(("gated_clk", gated_clock))
         self.nets.append(("reg_clk", reg_clock))
@@ -176,6 +196,58 @@ class Layout:
             y = self.die[3] - 8 if side == "north" else self.die[1] + 8
             for net, offset in (("VDD", half / 2), ("VSS", -half / 2)):
                 self.supply[net].append(["TopMetal2", width * fraction + offset, y])
+
+    def add_spare_group(self, group, x, y, clocks):
+        """A spare group as the flow inserts it, in three rows from x, y, with
+        a flop and gate on each of the clock nets' connection lists."""
+        cells = []
+        for index in range(len(clocks)):
+            cells += [(f"sdfrbpq_{index}", "sg13g2_sdfrbpq_1", 16.8), (f"slgcp_{index}", "sg13g2_slgcp_1", 8.16)]
+        for master, count in self.spare_cells:
+            kind = re.sub(r"_\d+$", "", master[len("sg13g2_"):])
+            cells += [(f"{kind}_{index}", master, 4.8) for index in range(count)]
+        prefix = f"spare_{group:03d}_"
+        self.spare_sites[group] = (x, y)
+        low_loads = []
+        for step, (suffix, master, width) in enumerate(cells):
+            name = prefix + (suffix if "_" in suffix else f"{suffix}_0")
+            self.components.append((name, master, "PLACED", x + 20 * (step // 3), y + ROW_HEIGHT * (step % 3),
+                                    "N", None))
+            low_loads += [(name, pin) for pin in SPARE_INPUTS.get(master, [])]
+        high_loads = []
+        for index, clock in enumerate(clocks):
+            flop, gate = f"{prefix}sdfrbpq_{index}", f"{prefix}slgcp_{index}"
+            low_loads += [(flop, "D"), (flop, "SCD"), (flop, "SCE"), (gate, "GATE"), (gate, "SCE")]
+            high_loads.append((flop, "RESET_B"))
+            clock.append((gate, "CLK"))
+            self.nets.append((f"{gate}_gclk", [(gate, "GCLK"), (flop, "CLK")]))
+        self.components.append((prefix + "tiehi_0", "sg13g2_tiehi", "PLACED", x, y - ROW_HEIGHT, "N", None))
+        self.nets.append((prefix + "high", [(prefix + "tiehi_0", "L_HI")] + high_loads))
+        for index in range(0, len(low_loads), 8):
+            tie = f"{prefix}tielo_{index // 8}"
+            self.components.append((tie, "sg13g2_tielo", "PLACED", x + 5 * (index // 8 + 1), y - ROW_HEIGHT, "N", None))
+            self.nets.append((f"{prefix}low_{index // 8}", [(tie, "L_LO")] + low_loads[index:index + 8]))
+
+    def spare_report(self):
+        """The insertion report of the flow for the spares of the layout."""
+        lines = []
+        for group, (x, y) in sorted(self.spare_sites.items()):
+            lines.append(f"group {group:03d} site {x:.2f} {y:.2f}")
+            lines += [f"  {name} {master}" for name, master, *_ in self.components
+                      if name.startswith(f"spare_{group:03d}_")]
+        return "\n".join(lines) + "\n"
+
+    def net(self, name):
+        return next(connections for net, connections in self.nets if net == name)
+
+    def detach(self, component, pin):
+        for _, connections in self.nets:
+            if (component, pin) in connections:
+                connections.remove((component, pin))
+
+    def move_pin(self, component, pin, net):
+        self.detach(component, pin)
+        self.net(net).append((component, pin))
 
     def text(self):
         lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN mikulov_ssc ;",
@@ -215,8 +287,9 @@ class Layout:
         lines.append("END DESIGN")
         return "\n".join(lines) + "\n"
 
-    def add_routed_cells(self, tree_use="CLOCK"):
-        """Fill, taps and a clock tree level, as a routed layout has them."""
+    def add_routed_cells(self, tree_use="CLOCK", spare_on_leaf=True):
+        """Fill, taps and a clock tree level beside the chains, as a routed
+        layout has them."""
         x0, y0 = self.core[:2]
         core_clock = next(connections for name, connections in self.nets if name == "core_clk")
         for index in range(300):
@@ -225,12 +298,14 @@ class Layout:
             self.components.append((f"TAP_{index}", TAP_CELL, "PLACED", x + 5, y, "N", None))
         for index in range(100):
             name = f"clkbuf_0_{index}_core_clk"
-            x, y = x0 + 50 + 20 * (index % 30), y0 + ROW_HEIGHT * (80 + index // 30)
+            x, y = x0 + 20 + 5 * (index % 20), y0 + ROW_HEIGHT * (42 + index // 20)
             self.components.append((name, "sg13g2_buf_16", "PLACED", x, y, "N", None))
             core_clock.append((name, "A"))
             self.nets.append((f"{name}_out", [(name, "X")]))
             if tree_use == "CLOCK":
                 self.clock_nets.add(f"{name}_out")
+        if spare_on_leaf:
+            self.move_pin("spare_000_slgcp_0", "CLK", "clkbuf_0_0_core_clk_out")
 
     def wiring_for(self, net):
         for name, layer in self.wiring:
@@ -300,6 +375,48 @@ def mutate(layout, mutation):
     elif mutation == "signal_above_metal5":
         layout.build()
         layout.wiring.append(("scan_in[0]", "TopMetal1"))
+    elif mutation == "region_without_group":
+        layout.build()
+        centre = sum(layout.band) / 2
+        for index in range(5):
+            layout.components.append((f"u_engine.band_{index}", "sg13g2_nand2_1", "PLACED",
+                                      layout.west + 200 + 10 * index, centre, "N", None))
+    elif mutation == "too_few_spares":
+        layout.build()
+        x0, y0 = layout.core[:2]
+        for index in range(800):
+            layout.components.append((f"u_engine.crowd_{index}", "sg13g2_nand2_1", "PLACED",
+                                      x0 + 100 + 2 * (index % 100), y0 + ROW_HEIGHT * (12 + index // 100), "N", None))
+    elif mutation == "spare_in_chain":
+        layout.build()
+        flop = "spare_000_sdfrbpq_0"
+        layout.move_pin(flop, "SCD", "chain3_flop0_q")
+        layout.detach("chain3_flop1", "SCD")
+        layout.nets.append(("spare_000_q", [(flop, "Q"), ("chain3_flop1", "SCD")]))
+    elif mutation == "untied_spare_input":
+        layout.build()
+        layout.move_pin("spare_000_nand2_1", "B", "chain2_flop1_q")
+    elif mutation == "spare_flop_on_clock":
+        layout.build()
+        layout.move_pin("spare_000_sdfrbpq_0", "CLK", "core_clk")
+    elif mutation == "spare_group_without_mux":
+        layout.build()
+        layout.components = [component for component in layout.components if component[0] != "spare_000_mux2_0"]
+        for _, connections in layout.nets:
+            connections[:] = [item for item in connections if item[0] != "spare_000_mux2_0"]
+    elif mutation == "routed_spare_gate_off_tree":
+        layout.build()
+        layout.add_routed_cells(spare_on_leaf=False)
+    elif mutation == "routed_buffer_out_of_reach":
+        layout.build()
+        layout.add_routed_cells()
+        name, master, status, x, y, orient, halo = layout.components[-1]
+        layout.components[-1] = (name, master, status, x + 400, y, orient, halo)
+    elif mutation == "reg_clk_pair":
+        layout.build(reg_pair=True)
+    elif mutation == "reg_clk_pair_on_core_clk":
+        layout.build(reg_pair=True)
+        layout.move_pin("spare_000_slgcp_1", "CLK", "core_clk")
     else:
         raise ValueError(f"unknown mutation {mutation}")
     return layout
@@ -320,13 +437,22 @@ MUTATIONS = {
     "square_die": "outline",
     "row_in_halo": "keepout",
     "signal_above_metal5": "layers",
+    "region_without_group": "spares",
+    "too_few_spares": "spares",
+    "spare_in_chain": "scan",
+    "untied_spare_input": "spares",
+    "spare_flop_on_clock": "spares",
+    "spare_group_without_mux": "spares",
+    "routed_spare_gate_off_tree": "spares",
+    "routed_buffer_out_of_reach": "spares",
+    "reg_clk_pair_on_core_clk": "spares",
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "config.mk"))
-    parser.add_argument("mutation", choices=["good", "routed", "routed_logic_buffers", *MUTATIONS])
+    parser.add_argument("mutation", choices=["good", "routed", "routed_logic_buffers", "reg_clk_pair", *MUTATIONS])
     parser.add_argument("output")
     args = parser.parse_args()
     layout = mutate(Layout(args.config), args.mutation)
