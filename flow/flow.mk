@@ -136,9 +136,9 @@ $(FLOW_REPORTS)/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	  RUN_LOG_NAME_STEM=6_picture
 	convert $@ -colors 64 $@
 
-# Hand-off: GDS, netlist, abstract and pin order, the constraints of each
-# mode, a functional timing model and parasitics for each corner, and the
-# supply report (its rule is in scripts/layout_checks.mk)
+# Hand-off: GDS, netlist, abstract and pin order, spare-cell map, the
+# constraints of each mode, a functional timing model and parasitics for each
+# corner, and the supply report (its rule is in scripts/layout_checks.mk)
 HANDOFF_DIR = $(FLOW_ROOT)/build/handoff
 HANDOFF = $(HANDOFF_DIR)/mikulov_ssc
 HANDOFF_MODES = func shift capture mbist
@@ -147,8 +147,8 @@ HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)_$(mode).sdc)
 HANDOFF_SPEF = $(foreach corner,$(FLOW_CORNERS),$(HANDOFF)_$(corner).spef)
 HANDOFF_LIB = $(foreach corner,$(FLOW_CORNERS),$(HANDOFF)_$(corner).lib)
 
-handoff: $(HANDOFF_COPIES) $(HANDOFF).lef $(HANDOFF)_pins.txt $(HANDOFF_SDC) $(HANDOFF_LIB) $(HANDOFF_SPEF) \
-  $(HANDOFF)_power.txt handoff-compare
+handoff: $(HANDOFF_COPIES) $(HANDOFF).lef $(HANDOFF)_pins.txt $(HANDOFF)_spares.txt $(HANDOFF_SDC) $(HANDOFF_LIB) \
+  $(HANDOFF_SPEF) $(HANDOFF)_power.txt handoff-compare
 
 $(HANDOFF).gds: $(FLOW_RESULTS)/6_final.gds
 $(HANDOFF).v: $(FLOW_RESULTS)/6_final.v
@@ -164,6 +164,11 @@ $(HANDOFF).lef $(HANDOFF)_pins.txt &: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/vi
 	mkdir -p $(HANDOFF_DIR)
 	VIEW_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/views_layout.tcl \
 	  RUN_LOG_NAME_STEM=7_views_layout
+
+# Spare-cell map: every spare with its group, cell, place and the net on each input
+$(HANDOFF)_spares.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/views_spares.tcl
+	mkdir -p $(HANDOFF_DIR)
+	VIEW_SPARES=$@ $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/views_spares.tcl RUN_LOG_NAME_STEM=7_views_spares
 
 # Constraints of each mode, read from the repository root at the flow's
 # corners and written out by the timer. A file that sources anything or names
