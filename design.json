@@ -19,6 +19,7 @@
     "rtl/combiner.sv",
     "rtl/output_buffer.sv",
     "rtl/axi_slave.sv",
+    "rtl/revision_cell.sv",
     "rtl/register_file.sv",
     "rtl/mikulov_ssc.sv"
   ],

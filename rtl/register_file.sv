@@ -78,14 +78,21 @@ module register_file #(
     localparam logic [11:2] ADDR_READ_INDEX = 10'h038;
     localparam logic [11:2] ADDR_OUT_LEVEL = 10'h039;
     localparam logic [11:2] ADDR_BIST_STATUS = 10'h03C;
+    localparam logic [11:2] ADDR_REVISION = 10'h03D;
 
-    localparam logic [31:0] ID_VALUE = {24'h4D5301, 8'(CONTEXT_COUNT)};
+    localparam logic [31:0] ID_VALUE = {24'h4D5302, 8'(CONTEXT_COUNT)};
+    localparam logic [7:0] BASE_REVISION = 8'h13;
+
+    // A metal-only change that moves a revision strap must flip its bit here
+    // too, so that the RTL stays equal to the layout.
+    localparam logic [7:0] METAL_STRAPS = 8'h00;
 
     logic request_pending;
     logic take;
     logic perform_write;
     logic [31:0] byte_mask;
     logic [31:0] read_data;
+    logic [7:0] metal_revision;
 
     logic [CONTEXT_COUNT-1:0] ant_enable;
     logic [3:0] mom_log2_written;
@@ -469,6 +476,39 @@ module register_file #(
         end
     end
 
+    // Metal revision cells
+    revision_cell #(.VALUE(METAL_STRAPS[0])) u_revision_bit_0 (
+        .level (metal_revision[0])
+    );
+
+    revision_cell #(.VALUE(METAL_STRAPS[1])) u_revision_bit_1 (
+        .level (metal_revision[1])
+    );
+
+    revision_cell #(.VALUE(METAL_STRAPS[2])) u_revision_bit_2 (
+        .level (metal_revision[2])
+    );
+
+    revision_cell #(.VALUE(METAL_STRAPS[3])) u_revision_bit_3 (
+        .level (metal_revision[3])
+    );
+
+    revision_cell #(.VALUE(METAL_STRAPS[4])) u_revision_bit_4 (
+        .level (metal_revision[4])
+    );
+
+    revision_cell #(.VALUE(METAL_STRAPS[5])) u_revision_bit_5 (
+        .level (metal_revision[5])
+    );
+
+    revision_cell #(.VALUE(METAL_STRAPS[6])) u_revision_bit_6 (
+        .level (metal_revision[6])
+    );
+
+    revision_cell #(.VALUE(METAL_STRAPS[7])) u_revision_bit_7 (
+        .level (metal_revision[7])
+    );
+
     // Read multiplexer
     always_comb begin
         overrun_low = '0;
@@ -532,6 +572,10 @@ module register_file #(
                     read_data[0] = sts_bist_done;
                     read_data[1] = sts_bist_fail;
                     read_data[16 +: CONTEXT_COUNT+2] = sts_bist_fail_map;
+                end
+                ADDR_REVISION: begin
+                    read_data[7:0] = metal_revision;
+                    read_data[15:8] = BASE_REVISION;
                 end
                 default: read_data = '0;
             endcase

@@ -9,7 +9,8 @@ passed=0
 failed=0
 
 for module in reset_sync axi_slave register_file; do
-    if verilator --lint-only -Wall --top-module $module rtl/$module.sv rtl/clock_gate.sv tb/models/sg13g2_slgcp_1.v \
+    if verilator --lint-only -Wall --top-module $module rtl/$module.sv rtl/clock_gate.sv rtl/revision_cell.sv \
+            tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v \
             > "$build/lint_$module.log" 2>&1; then
         echo "PASS lint $module"
         passed=$((passed + 1))

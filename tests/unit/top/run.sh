@@ -6,7 +6,8 @@ cd "$(dirname "$0")/../../.."
 build=build/control/top
 mkdir -p "$build"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models="$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/models/sg13g2_slgcp_1.v"
+models="$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/models/sg13g2_slgcp_1.v
+  tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v"
 rtl=$(ls rtl/*.sv)
 
 passed=0
