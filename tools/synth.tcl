@@ -43,9 +43,9 @@ set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 if {![llength $gates]} { error "no clock gate found in the design" }
 set_dont_touch $gates
 
-# Revision cells stay in pairs, and the read path keeps each bit's own net.
-# The tie-high of a bit strapped low drives nothing, so it would go without
-# dont_touch, and the constant would fold into the read logic.
+# Revision cells stay in pairs, each bit on a net of its own name with no
+# buffer. The tie-high of a bit strapped low drives nothing, so it would go
+# without dont_touch.
 set revision_cells [get_cells -quiet -filter "ref_name =~ sg13g2_tie*" u_regs/u_revision_bit_*/*]
 if {[llength $revision_cells] != 16} {
     error "expected 16 revision cells, found [llength $revision_cells]"
