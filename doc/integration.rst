@@ -580,7 +580,8 @@ register at once. A normal start goes as follows:
 
 1. With both clocks running, hold both resets low for at least four cycles of
    their clocks and release them. The block comes out unlocked with RUN at 0.
-2. Read ID (0x000), which returns 0x4D530108 for this block with 8 contexts.
+2. Read ID (0x000), which returns 0x4D530208 for this block with 8 contexts
+   from release 1.3 on (0x4D530108 before).
 3. Write the loop settings only where the signal differs from the nominal:
    SHIFTS (0x008), LOOP_GAINS (0x018) and TIMEOUT (0x01C). From release 1.1
    the reset values lock every loop on the nominal signal. Release 1.0 needs

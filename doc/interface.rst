@@ -189,8 +189,9 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x4D530108
-     - block identifier (8 contexts)
+     - 0x4D530208 (before release 1.3: 0x4D530108)
+     - [7:0] context count (8); [15:8] register map version (2); [31:16]
+       block code 0x4D53
    * - 0x004
      - CONTROL
      - RW
@@ -301,13 +302,24 @@ Registers
      - 0
      - [0] DONE; [1] FAIL; [25:16] per-macro fail bits (FIFO 0 to 7, then
        output macros 0 and 1)
+   * - 0x0F4
+     - REVISION
+     - RO
+     - 0x00001300
+     - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x13)
 
 All counters saturate. MOM_LOG2 acts as 1 when written 0 and as 8 when written
 above 8, and reads back as written.
 
-The reset values are those of release 1.1. Release 1.0 differs only in the
-reset value of LOOP_GAINS, given beside it. ID is the same in both, so a host
-that must tell them apart reads LOOP_GAINS before it writes it.
+METAL_REVISION tells software which metal-only change of the base layers it
+runs on. It reads 0 on release 1.3, and a later change that alters only the
+metal layers gives it a new value.
+
+The reset values are those of release 1.3. Earlier releases have no REVISION
+(0x0F4 reads 0) and the older ID given beside it, and release 1.0 also
+differs in the reset value of LOOP_GAINS. ID is the same in releases 1.0 to
+1.2, so a host that must tell 1.0 from the later two reads LOOP_GAINS before
+it writes it.
 
 Where requests meet
 -------------------

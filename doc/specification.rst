@@ -389,9 +389,11 @@ symbol loops slip after about 1,500 symbols. SHIFTS keeps its reset value
 0x08050204, because none of its fields reaches a loop. They scale the soft
 symbols, the weights and the combined sum.
 
-ID names the register map and the context count, not the release, and is
-0x4D530108 in releases 1.0 and 1.1 alike. The two differ only in the reset
-value of LOOP_GAINS, which a host can read before it writes the register.
+ID names the register map and the context count, not the release. It read
+0x4D530108 in releases 1.0 to 1.2, and reads 0x4D530208 from release 1.3 on,
+where REVISION raised the register map's version to 2 (*Revision register*).
+Releases 1.0 and 1.1 differ only in the reset value of LOOP_GAINS, which a
+host can read before it writes the register.
 
 SNR estimator
 ~~~~~~~~~~~~~
