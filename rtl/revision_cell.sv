@@ -1,6 +1,4 @@
-// One metal revision bit: a tie-high and a tie-low cell side by side, with the
-// bit strapped to the output that VALUE picks. Both cells are always placed,
-// so a metal-only change can move the strap to the other one.
+// Metal revision bit, strapped to one of two tie cells
 module revision_cell #(
     parameter bit VALUE = 1'b0
 ) (
@@ -10,6 +8,8 @@ module revision_cell #(
     logic high;
     logic low;
 
+    // Both cells are placed whatever VALUE is, so that a metal-only change
+    // can move the strap to the other output.
     sg13g2_tiehi u_tiehi (
         .L_HI (high)
     );
