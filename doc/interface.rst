@@ -189,7 +189,7 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x4D530208 (before release 1.3: 0x4D530108)
+     - 0x4D530208
      - [7:0] context count (8); [15:8] register map version (2); [31:16]
        block code 0x4D53
    * - 0x004
@@ -315,11 +315,32 @@ METAL_REVISION tells software which metal-only change of the base layers it
 runs on. It reads 0 on release 1.3, and a later change that alters only the
 metal layers gives it a new value.
 
-The reset values are those of release 1.3. Earlier releases have no REVISION
-(0x0F4 reads 0) and the older ID given beside it, and release 1.0 also
-differs in the reset value of LOOP_GAINS. ID is the same in releases 1.0 to
-1.2, so a host that must tell 1.0 from the later two reads LOOP_GAINS before
-it writes it.
+The reset values are those of release 1.3. A host tells the releases apart
+by ID, REVISION and the reset value of LOOP_GAINS, which it reads before it
+writes that register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - REVISION
+     - LOOP_GAINS at reset
+   * - 1.0
+     - 0x4D530108
+     - 0 (no register)
+     - 0x00A8C6B5
+   * - 1.1 and 1.2
+     - 0x4D530108
+     - 0 (no register)
+     - 0x00706060
+   * - 1.3
+     - 0x4D530208
+     - 0x00001300
+     - 0x00706060
+
+Releases 1.1 and 1.2 have the same registers and reset values, so no
+register tells them apart.
 
 Where requests meet
 -------------------
