@@ -46,6 +46,13 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 
+# Metal revision cells: dont_touch before the floorplan's dead-logic removal
+# and tie repair, and fixed in one row before detailed placement
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/revision_keep.tcl
+export REVISION_CELLS = *revision_bit_*
+export REVISION_NETS = *metal_revision*
+export REVISION_BITS = 8
+
 # Macros: channels between stacked macros whose pins face each other, and the
 # street between the two columns. The street and the output channel were
 # widened from 100 and 80 um at trial placement (runs/002).
@@ -97,7 +104,7 @@ export SCAN_FANOUT = 8
 # a group's own extent. Every group has a flop and gate on the first of
 # SPARE_CLOCKS, and one on each other clock that has a register within the
 # reach. Each tie cell drives at most the library's fanout limit of 8.
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_setup.tcl
 export SPARE_REACH_UM = 150
 export SPARE_RADIUS_UM = 130
 export SPARE_ROW_PITCH_UM = 130

@@ -41,8 +41,10 @@ $(FLOW_SETTINGS)/handoff.mk: FORCE
 	@$(call flow_settings,-)
 
 FLOW_FLOORPLAN_SCRIPTS = $(FLOW_SETTINGS)/place.mk $(addprefix $(FLOW_DIR)/,outline.py geometry.tcl tracks.tcl \
-  route_layers.tcl pins.tcl pin_places.txt scan_swap.tcl macros.tcl blockages.tcl rows.tcl pdn.tcl supply_pins.tcl)
-FLOW_PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_release.tcl spare_cells.tcl)
+  route_layers.tcl pins.tcl pin_places.txt scan_swap.tcl macros.tcl blockages.tcl rows.tcl pdn.tcl supply_pins.tcl \
+  revision_keep.tcl)
+FLOW_PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_release.tcl detail_place_setup.tcl \
+  revision_place.tcl spare_cells.tcl)
 FLOW_CTS_SCRIPTS = $(FLOW_SETTINGS)/cts.mk $(FLOW_SDC) \
   $(addprefix $(FLOW_DIR)/,clock_trunk.tcl clock_repair.tcl clock_figures.tcl spare_clocks.tcl)
 FLOW_ROUTE_SCRIPTS = $(FLOW_SETTINGS)/route.mk $(FLOW_DIR)/route_setup.tcl $(ROUTE_TOOL_TCL)

@@ -282,6 +282,7 @@ class Checker:
         self.check_supply_pins()
         self.check_chains()
         self.check_spares()
+        self.check_revision()
         self.report_regions()
 
     def find_macros(self):
@@ -847,6 +848,58 @@ class Checker:
                    and self.clock_tree_cell(component, pin_net)]
         if not drivers:
             self.fail("spares", f"{name} is not on a net of the {clock} tree ({net})")
+
+    def check_revision(self):
+        """Metal revision cells: a tie-low and a tie-high for each bit, the two
+        abutting, all in one row and fixed, and each bit's net on its own
+        tie-low and on no other tie."""
+        bits = int(number(self.config, "REVISION_BITS"))
+        cells_pattern = self.config.get("REVISION_CELLS")
+        nets_pattern = self.config.get("REVISION_NETS")
+        if not cells_pattern or not nets_pattern:
+            raise CheckError("config lacks REVISION_CELLS or REVISION_NETS")
+        tie_low, low_pin = self.config.get("SPARE_TIE_LOW", "").split()
+        tie_high, _ = self.config.get("SPARE_TIE_HIGH", "").split()
+        by_net, pin_net = self.connections()
+        pairs = defaultdict(dict)
+        cells = [name for name in self.design.components if glob_match(cells_pattern, name.replace("\\", ""))]
+        for name in cells:
+            match = re.search(r"revision_bit_(\d+)", name)
+            master = self.design.components[name]["master"]
+            if not match or master not in (tie_low, tie_high) or master in pairs[int(match.group(1))]:
+                self.fail("revision", f"{name} ({master}) is no single tie of a revision pair")
+                continue
+            pairs[int(match.group(1))][master] = name
+        if sorted(pairs) != list(range(bits)) or len(cells) != 2 * bits:
+            self.fail("revision", f"{len(cells)} revision cells in bits {sorted(pairs)}, not two in each of 0 to {bits - 1}")
+            return
+
+        rows = set()
+        for bit, pair in sorted(pairs.items()):
+            if len(pair) != 2:
+                self.fail("revision", f"bit {bit} lacks its tie-low or tie-high")
+                continue
+            low, high = pair[tie_low], pair[tie_high]
+            boxes = [self.box(name) for name in (low, high)]
+            rows.update(round(box[1], 2) for box in boxes)
+            for name in (low, high):
+                if self.design.components[name]["status"] != "FIXED":
+                    self.fail("revision", f"{name} is {self.design.components[name]['status']}, not FIXED")
+            side_by_side = abs(boxes[0][2] - boxes[1][0]) <= TOLERANCE or abs(boxes[1][2] - boxes[0][0]) <= TOLERANCE
+            if not side_by_side or abs(boxes[0][1] - boxes[1][1]) > TOLERANCE:
+                self.fail("revision", f"bit {bit}: {low} and {high} do not abut")
+            net = next((name for name in by_net if glob_match(nets_pattern, name.replace("\\", ""))
+                        and name.replace("\\", "").endswith(f"[{bit}]")), None)
+            if net is None:
+                self.fail("revision", f"bit {bit} has no net named like {nets_pattern}")
+                continue
+            ties = [component for component, pin in by_net[net]
+                    if TIE_CELLS.match(self.design.components.get(component, {}).get("master", ""))]
+            if ties != [low] or pin_net.get((low, low_pin)) != net:
+                self.fail("revision", f"bit {bit}: {net} is driven by {', '.join(ties) or 'no tie'}, not {low} alone")
+        if len(rows) != 1:
+            self.fail("revision", f"the revision cells lie in {len(rows)} rows, not one")
+        self.note(f"revision cells: {len(cells)} in {len(pairs)} pairs, rows at y {sorted(rows)} um")
 
     def report_regions(self):
         """Placement density by region: cell area over row area, by cell centre."""

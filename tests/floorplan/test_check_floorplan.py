@@ -40,7 +40,7 @@ def test_good_layout_passes(tmp_path):
     assert status == 0, output
     assert "FLOORPLAN CHECK PASSED" in output
     assert "scan chains: [3, 3, 3, 3, 3, 3, 3, 3]" in output
-    assert "spare groups: 1, 15 cells, 11 of them gates and flops for 34 logic cells" in output
+    assert "spare groups: 1, 15 cells, 11 of them gates and flops for 42 logic cells" in output
 
 
 @pytest.mark.parametrize("mutation,rule", sorted(make_def.MUTATIONS.items()))

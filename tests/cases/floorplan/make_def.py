@@ -179,6 +179,7 @@ class Layout:
             self.nets.append((previous, [previous_pin, (buffer, "A")]))
             self.nets.append((f"scan_out[{index}]", [(buffer, "X"), ("PIN", f"scan_out[{index}]")]))
         self.add_spare_group(0, x0 + 50, y0 + ROW_HEIGHT * 20, [core_clock, reg_clock] if reg_pair else [core_clock])
+        self.add_revision_row(x0 + 120, y0 + ROW_HEIGHT * 30)
         self.nets.append(("core_clk", core_clock))
         self.nets.append(("gated_clk", gated_clock))
         self.nets.append(("reg_clk", reg_clock))
@@ -227,6 +228,19 @@ class Layout:
             tie = f"{prefix}tielo_{index // 8}"
             self.components.append((tie, "sg13g2_tielo", "PLACED", x + 5 * (index // 8 + 1), y - ROW_HEIGHT, "N", None))
             self.nets.append((f"{prefix}low_{index // 8}", [(tie, "L_LO")] + low_loads[index:index + 8]))
+
+    def add_revision_row(self, x, y):
+        """Eight revision pairs abutting in one row, each bit's net read by a
+        cell of the register file's read path."""
+        for bit in range(8):
+            prefix = f"u_regs.u_revision_bit_{bit}."
+            low, high = prefix + "u_tielo", prefix + "u_tiehi"
+            self.components.append((low, "sg13g2_tielo", "FIXED", x + 3.84 * bit, y, "N", None))
+            self.components.append((high, "sg13g2_tiehi", "FIXED", x + 3.84 * bit + 1.92, y, "N", None))
+            reader = f"u_regs.read_revision_{bit}"
+            self.components.append((reader, "sg13g2_nand2_1", "PLACED", x + 4 * bit, y + ROW_HEIGHT, "N", None))
+            self.nets.append((f"u_regs.metal_revision\\[{bit}\\]", [(low, "L_LO"), (reader, "A")]))
+            self.nets.append((prefix + "_1_", [(high, "L_HI")]))
 
     def spare_report(self):
         """The insertion report of the flow for the spares of the layout."""
@@ -412,6 +426,22 @@ def mutate(layout, mutation):
         layout.add_routed_cells()
         name, master, status, x, y, orient, halo = layout.components[-1]
         layout.components[-1] = (name, master, status, x + 400, y, orient, halo)
+    elif mutation == "revision_tie_replaced":
+        layout.build()
+        x, y = layout.core[0] + 200, layout.core[1] + ROW_HEIGHT * 40
+        layout.components.append(("tie_repair_3", "sg13g2_tielo", "PLACED", x, y, "N", None))
+        layout.move_pin("u_regs.u_revision_bit_3.u_tielo", "L_LO", "u_regs.u_revision_bit_3._1_")
+        layout.net("u_regs.metal_revision\\[3\\]").append(("tie_repair_3", "L_LO"))
+    elif mutation == "revision_pair_apart":
+        layout.build()
+        index = next(i for i, component in enumerate(layout.components)
+                     if component[0] == "u_regs.u_revision_bit_5.u_tiehi")
+        name, master, status, x, y, orient, halo = layout.components[index]
+        layout.components[index] = (name, master, status, x, y + ROW_HEIGHT, orient, halo)
+    elif mutation == "revision_tie_duplicated":
+        layout.build()
+        layout.components.append(("u_regs.u_revision_bit_2.u_tielo_1", "sg13g2_tielo", "PLACED",
+                                  layout.core[0] + 300, layout.core[1] + ROW_HEIGHT * 40, "N", None))
     elif mutation == "reg_clk_pair":
         layout.build(reg_pair=True)
     elif mutation == "reg_clk_pair_on_core_clk":
@@ -446,6 +476,9 @@ MUTATIONS = {
     "routed_spare_gate_off_tree": "spares",
     "routed_buffer_out_of_reach": "spares",
     "reg_clk_pair_on_core_clk": "spares",
+    "revision_tie_replaced": "revision",
+    "revision_pair_apart": "revision",
+    "revision_tie_duplicated": "revision",
 }
 
 

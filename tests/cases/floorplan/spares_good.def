@@ -432,7 +432,7 @@ ROW ROW_424 CoreSite 1616160 816480 N DO 1464 BY 1 STEP 480 0 ;
 ROW ROW_425 CoreSite 1616160 820260 N DO 1464 BY 1 STEP 480 0 ;
 ROW ROW_426 CoreSite 1616160 824040 N DO 1464 BY 1 STEP 480 0 ;
 ROW ROW_427 CoreSite 1616160 827820 N DO 1464 BY 1 STEP 480 0 ;
-COMPONENTS 59 ;
+COMPONENTS 83 ;
     - clock_gate sg13g2_slgcp_1 + PLACED ( 54080 45360 ) N ;
     - chain0_flop0 sg13g2_sdfrbpq_1 + PLACED ( 54080 60480 ) N ;
     - chain0_flop1 sg13g2_sdfrbpq_1 + PLACED ( 84080 60480 ) N ;
@@ -482,6 +482,30 @@ COMPONENTS 59 ;
     - spare_000_tielo_0 sg13g2_tielo + PLACED ( 89080 94500 ) N ;
     - spare_000_tielo_1 sg13g2_tielo + PLACED ( 94080 94500 ) N ;
     - spare_000_tielo_2 sg13g2_tielo + PLACED ( 99080 94500 ) N ;
+    - u_regs.u_revision_bit_0.u_tielo sg13g2_tielo + FIXED ( 154080 136080 ) N ;
+    - u_regs.u_revision_bit_0.u_tiehi sg13g2_tiehi + FIXED ( 156000 136080 ) N ;
+    - u_regs.read_revision_0 sg13g2_nand2_1 + PLACED ( 154080 139860 ) N ;
+    - u_regs.u_revision_bit_1.u_tielo sg13g2_tielo + FIXED ( 157920 136080 ) N ;
+    - u_regs.u_revision_bit_1.u_tiehi sg13g2_tiehi + FIXED ( 159840 136080 ) N ;
+    - u_regs.read_revision_1 sg13g2_nand2_1 + PLACED ( 158080 139860 ) N ;
+    - u_regs.u_revision_bit_2.u_tielo sg13g2_tielo + FIXED ( 161760 136080 ) N ;
+    - u_regs.u_revision_bit_2.u_tiehi sg13g2_tiehi + FIXED ( 163680 136080 ) N ;
+    - u_regs.read_revision_2 sg13g2_nand2_1 + PLACED ( 162080 139860 ) N ;
+    - u_regs.u_revision_bit_3.u_tielo sg13g2_tielo + FIXED ( 165600 136080 ) N ;
+    - u_regs.u_revision_bit_3.u_tiehi sg13g2_tiehi + FIXED ( 167520 136080 ) N ;
+    - u_regs.read_revision_3 sg13g2_nand2_1 + PLACED ( 166080 139860 ) N ;
+    - u_regs.u_revision_bit_4.u_tielo sg13g2_tielo + FIXED ( 169440 136080 ) N ;
+    - u_regs.u_revision_bit_4.u_tiehi sg13g2_tiehi + FIXED ( 171360 136080 ) N ;
+    - u_regs.read_revision_4 sg13g2_nand2_1 + PLACED ( 170080 139860 ) N ;
+    - u_regs.u_revision_bit_5.u_tielo sg13g2_tielo + FIXED ( 173280 136080 ) N ;
+    - u_regs.u_revision_bit_5.u_tiehi sg13g2_tiehi + FIXED ( 175200 136080 ) N ;
+    - u_regs.read_revision_5 sg13g2_nand2_1 + PLACED ( 174080 139860 ) N ;
+    - u_regs.u_revision_bit_6.u_tielo sg13g2_tielo + FIXED ( 177120 136080 ) N ;
+    - u_regs.u_revision_bit_6.u_tiehi sg13g2_tiehi + FIXED ( 179040 136080 ) N ;
+    - u_regs.read_revision_6 sg13g2_nand2_1 + PLACED ( 178080 139860 ) N ;
+    - u_regs.u_revision_bit_7.u_tielo sg13g2_tielo + FIXED ( 180960 136080 ) N ;
+    - u_regs.u_revision_bit_7.u_tiehi sg13g2_tiehi + FIXED ( 182880 136080 ) N ;
+    - u_regs.read_revision_7 sg13g2_nand2_1 + PLACED ( 182080 139860 ) N ;
     - u_fifos.g_fifo\[0\].u_ram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 793220 1409050 ) N + HALO 10000 10000 10000 10000 ;
     - u_fifos.g_fifo\[1\].u_ram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 1616050 1409050 ) N + HALO 10000 10000 10000 10000 ;
     - u_fifos.g_fifo\[2\].u_ram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 793220 1192080 ) FS + HALO 10000 10000 10000 10000 ;
@@ -592,7 +616,7 @@ PINS 27 ;
       + PORT + LAYER TopMetal2 ( -10000 -8000 ) ( 10000 8000 )
         + FIXED ( 1757220 8000 ) N ;
 END PINS
-NETS 50 ;
+NETS 66 ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain0_flop0 SCD ) + USE SIGNAL ;
     - chain0_flop0_q ( chain0_flop0 Q ) ( chain0_flop1 SCD ) + USE SIGNAL ;
     - chain0_flop1_q ( chain0_flop1 Q ) ( scan_lockup_0_0 D ) + USE SIGNAL ;
@@ -639,6 +663,22 @@ NETS 50 ;
     - spare_000_low_0 ( spare_000_tielo_0 L_LO ) ( spare_000_inv_0 A ) ( spare_000_inv_1 A ) ( spare_000_buf_0 A ) ( spare_000_nand2_0 A ) ( spare_000_nand2_0 B ) ( spare_000_nand2_1 A ) ( spare_000_nand2_1 B ) ( spare_000_nor2_0 A ) + USE SIGNAL ;
     - spare_000_low_1 ( spare_000_tielo_1 L_LO ) ( spare_000_nor2_0 B ) ( spare_000_nor2_1 A ) ( spare_000_nor2_1 B ) ( spare_000_a21oi_0 A1 ) ( spare_000_a21oi_0 A2 ) ( spare_000_a21oi_0 B1 ) ( spare_000_mux2_0 A0 ) ( spare_000_mux2_0 A1 ) + USE SIGNAL ;
     - spare_000_low_2 ( spare_000_tielo_2 L_LO ) ( spare_000_mux2_0 S ) ( spare_000_sdfrbpq_0 D ) ( spare_000_sdfrbpq_0 SCD ) ( spare_000_sdfrbpq_0 SCE ) ( spare_000_slgcp_0 GATE ) ( spare_000_slgcp_0 SCE ) + USE SIGNAL ;
+    - u_regs.metal_revision\[0\] ( u_regs.u_revision_bit_0.u_tielo L_LO ) ( u_regs.read_revision_0 A ) + USE SIGNAL ;
+    - u_regs.u_revision_bit_0._1_ ( u_regs.u_revision_bit_0.u_tiehi L_HI ) + USE SIGNAL ;
+    - u_regs.metal_revision\[1\] ( u_regs.u_revision_bit_1.u_tielo L_LO ) ( u_regs.read_revision_1 A ) + USE SIGNAL ;
+    - u_regs.u_revision_bit_1._1_ ( u_regs.u_revision_bit_1.u_tiehi L_HI ) + USE SIGNAL ;
+    - u_regs.metal_revision\[2\] ( u_regs.u_revision_bit_2.u_tielo L_LO ) ( u_regs.read_revision_2 A ) + USE SIGNAL ;
+    - u_regs.u_revision_bit_2._1_ ( u_regs.u_revision_bit_2.u_tiehi L_HI ) + USE SIGNAL ;
+    - u_regs.metal_revision\[3\] ( u_regs.u_revision_bit_3.u_tielo L_LO ) ( u_regs.read_revision_3 A ) + USE SIGNAL ;
+    - u_regs.u_revision_bit_3._1_ ( u_regs.u_revision_bit_3.u_tiehi L_HI ) + USE SIGNAL ;
+    - u_regs.metal_revision\[4\] ( u_regs.u_revision_bit_4.u_tielo L_LO ) ( u_regs.read_revision_4 A ) + USE SIGNAL ;
+    - u_regs.u_revision_bit_4._1_ ( u_regs.u_revision_bit_4.u_tiehi L_HI ) + USE SIGNAL ;
+    - u_regs.metal_revision\[5\] ( u_regs.u_revision_bit_5.u_tielo L_LO ) ( u_regs.read_revision_5 A ) + USE SIGNAL ;
+    - u_regs.u_revision_bit_5._1_ ( u_regs.u_revision_bit_5.u_tiehi L_HI ) + USE SIGNAL ;
+    - u_regs.metal_revision\[6\] ( u_regs.u_revision_bit_6.u_tielo L_LO ) ( u_regs.read_revision_6 A ) + USE SIGNAL ;
+    - u_regs.u_revision_bit_6._1_ ( u_regs.u_revision_bit_6.u_tiehi L_HI ) + USE SIGNAL ;
+    - u_regs.metal_revision\[7\] ( u_regs.u_revision_bit_7.u_tielo L_LO ) ( u_regs.read_revision_7 A ) + USE SIGNAL ;
+    - u_regs.u_revision_bit_7._1_ ( u_regs.u_revision_bit_7.u_tiehi L_HI ) + USE SIGNAL ;
     - core_clk ( PIN core_clk ) ( clock_gate CLK ) ( chain0_flop0 CLK ) ( chain0_flop2 CLK ) ( chain2_flop0 CLK ) ( chain2_flop1 CLK ) ( chain2_flop2 CLK ) ( chain3_flop0 CLK ) ( chain3_flop1 CLK ) ( chain3_flop2 CLK ) ( chain4_flop0 CLK ) ( chain4_flop1 CLK ) ( chain4_flop2 CLK ) ( chain5_flop0 CLK ) ( chain5_flop1 CLK ) ( chain5_flop2 CLK ) ( chain6_flop0 CLK ) ( chain6_flop1 CLK ) ( chain6_flop2 CLK ) ( chain7_flop0 CLK ) ( u_core_reset_sync.stage1 CLK ) ( u_core_reset_sync.stage2 CLK ) ( spare_000_slgcp_0 CLK ) + USE SIGNAL ;
     - gated_clk ( clock_gate GCLK ) ( chain1_flop0 CLK ) ( chain1_flop1 CLK ) ( chain1_flop2 CLK ) + USE SIGNAL ;
     - reg_clk ( PIN reg_clk ) ( chain0_flop1 CLK ) ( scan_lockup_0_0 GATE_N ) + USE SIGNAL ;
