@@ -101,7 +101,9 @@ export SCAN_FANOUT = 8
 # Spare cell groups, before detailed placement. Every logic cell is to have
 # a group within SPARE_REACH_UM. The lattice's diamonds of SPARE_RADIUS_UM
 # tile the core, and the rest of the reach absorbs the legalizer's moves and
-# a group's own extent. Every group has a flop and gate on the first of
+# a group's own extent. The sites cover the macros' and the block's signal
+# pins as well as the logic, for the cells that repairs and the clock trunk
+# add later. Every group has a flop and gate on the first of
 # SPARE_CLOCKS, and one on each other clock that has a register within the
 # reach. Each tie cell drives at most the library's fanout limit of 8.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_setup.tcl
@@ -135,7 +137,7 @@ export CLOCK_TRUNK_STEP_UM = 400
 export CLOCK_TRUNK_LAYERS = Metal3-Metal4
 export CLOCK_LAYERS = Metal3-Metal5
 export CLOCK_TRUNK_RULE_LAYERS = Metal1:Metal5
-export CLOCK_MACRO_LEAD_NS = 0.20
+export CLOCK_MACRO_LEAD_NS = 0.23
 export CLOCK_SKEW_BOUND_NS = 0.15
 export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
@@ -149,13 +151,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # 0.05 ns of skew with derates. A gate joins directly within
 # SPARE_CLOCK_JOIN_UM of a pin of the net and through a buffer or delay cell
 # of its own up to SPARE_CLOCK_REACH_UM, or farther where no net within reach
-# fits.
+# fits. A wire beyond the reach counts SPARE_CLOCK_WIRE_NS_PER_UM more, as
+# much as such wires gained from the estimate to the routed layout (0.13 ns
+# on 426 um).
 export SPARE_CLOCK_FANOUT = 8
 export SPARE_CLOCK_JOIN_UM = 60
 export SPARE_CLOCK_REACH_UM = 150
-export SPARE_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+export SPARE_CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export SPARE_CLOCK_WIRE_NS_PER_UM = 0.0003
 export SPARE_CLOCK_MARGIN_NS = 0.04
-export SPARE_CLOCK_ROUNDS = 8
+export SPARE_CLOCK_ROUNDS = 10
 
 # Timing repair after the tree, against the port budgets that sign-off reads
 # from the built tree

@@ -30,6 +30,36 @@ if {[llength $logic] == 0} {
   utl::error FLW 110 "No logic cells to place spares among."
 }
 
+# Places that later cells may take: the signal pins of the macros and of the
+# block, whose nets the repairs and the clock trunk buffer after this step
+# (a repair inverter at an SRAM's far pins and the trunk's port buffer lay
+# 216 and 246 um from every group otherwise). Pins on the die's edge count
+# at the nearest point of the core.
+set places $logic
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+    lappend places [list $x $y]
+  }
+}
+
 # Lattice: rows a row pitch apart with points a point pitch apart, every
 # other row offset by half a point pitch, so that the diamonds of the radius
 # around the points tile the core. Each logic cell falls in the diamond of its
@@ -110,8 +140,8 @@ foreach point [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $held
 }
 set lattice_sites [llength $sites]
 
-# Logic cells still beyond the radius get sites of their own, at the centre
-# of the stray cells around them. A site counts a row height beyond the
+# Logic cells and pins still beyond the radius get sites of their own, at the
+# centre of the strays around them. A site counts a row height beyond the
 # radius, because moving a lattice point onto the middle of its row alone
 # would otherwise leave strays along every diamond's edge.
 proc spare_strays {logic sites radius} {
@@ -133,7 +163,7 @@ proc spare_strays {logic sites radius} {
 }
 
 set stray_radius [expr {$radius + $row_height}]
-set strays [spare_strays $logic $sites $stray_radius]
+set strays [spare_strays $places $sites $stray_radius]
 set stray_count [llength $strays]
 while {[llength $strays] > 0} {
   lassign [lindex [lsort -index 0 -integer $strays] 0] sx sy
@@ -157,10 +187,10 @@ while {[llength $strays] > 0} {
 }
 set added [expr {[llength $sites] - $lattice_sites}]
 
-# A site whose every logic cell is also within the radius of another site is
-# dropped, the sites with the fewest such cells first
+# A site whose every logic cell and pin is also within the radius of another
+# site is dropped, the sites with the fewest such places first
 set cover {}
-foreach cell $logic {
+foreach cell $places {
   lassign $cell x y
   set near {}
   for {set index 0} {$index < [llength $sites]} {incr index} {

@@ -180,12 +180,14 @@ proc spare_hook {block clock gate net master px py} {
 # reach: the least miss of the window, then the shortest distance. Each net is
 # tried directly within the join distance and behind each buffer master, with
 # the delays that the first round measured up to the farthest distance it
-# measured them at, plus what the estimate missed by at the gate's last place
+# measured them at (the first master, for the far gates, straight on beyond),
+# plus what the estimate missed by at the gate's last place
 # (bias), or with the flop's arrival itself where an earlier round measured it
 # there (known, by net index and master). With only_known, only those places
 # are tried.
-proc spare_pick {nets limit current x y join within early late target delays known bias only_known} {
+proc spare_pick {nets limit current x y join reach within early late target delays known bias only_known} {
   set best ""
+  set strong [lindex $::env(SPARE_CLOCK_BUFFERS) 0]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     lassign [lindex $nets $index] net loads places arrival
     if {$loads >= $limit && $index != $current} {
@@ -211,10 +213,12 @@ proc spare_pick {nets limit current x y join within early late target delays kno
       if {$mode ne ""} {
         lassign [dict get $delays $mode] base slope curve farthest
         set um [expr {$distance / 1000.0}]
-        if {$um > $farthest && ![dict exists $known "$index $mode"]} {
+        if {$um > $farthest && $mode ne $strong && ![dict exists $known "$index $mode"]} {
           continue
         }
-        set delay [expr {$delay + $base + $slope * $um + $curve * $um * $um}]
+        set span [expr {min($um, $farthest)}]
+        set delay [expr {$delay + $base + $slope * $span + $curve * $span * $span
+                         + ($slope + 2 * $curve * $span) * ($um - $span)}]
       }
       if {[dict exists $known "$index $mode"]} {
         set end [dict get $known "$index $mode"]
@@ -223,6 +227,7 @@ proc spare_pick {nets limit current x y join within early late target delays kno
       } else {
         set end [expr {$arrival + $delay + $bias}]
       }
+      set end [expr {$end + $::env(SPARE_CLOCK_WIRE_NS_PER_UM) * max(0.0, $distance - $reach) / 1000.0}]
       set miss [expr {$end > $target + $late ? 2 * ($end - $target - $late) : max(0.0, $target - $early - $end)}]
       set miss [expr {round($miss * 100) / 100.0}]
       if {$best eq "" || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && $distance < [lindex $best 1])} {
@@ -239,9 +244,12 @@ proc spare_pick {nets limit current x y join within early late target delays kno
 # tree builder balances a functional gate's branch. A gate joins a tree net with room directly where
 # one of its pins lies within the join distance, or through a buffer or a
 # delay cell of its own there, at the nearest net within reach whose timing
-# fits, or else at the one that comes closest within four times the reach.
-# A first round puts every gate behind one of the buffer masters in turn at
-# its nearest net and measures the delays behind the buffers and the gates.
+# fits, or else at the one that comes closest within six times the reach.
+# A first round puts every gate behind a buffer at its nearest net, the first
+# buffer master where that net lies beyond reach and the masters in turn
+# otherwise, and measures the delays behind the buffers and the gates. A wire
+# beyond reach counts an allowance by its length, because such wires came out
+# later once routed than the estimate had them.
 # Each further round moves the spare flops that are still outside the window,
 # with what it measured behind each one.
 proc spare_clocks_attach {clock gates} {
@@ -291,14 +299,18 @@ proc spare_clocks_attach {clock gates} {
       }
       set last [expr {$round == $::env(SPARE_CLOCK_ROUNDS) - 1}]
       if {$round == 0} {
-        set round_delays [dict create gate 0.0 [lindex $masters [expr {$count % [llength $masters]}]] {0.0 0.0 0.0 inf}]
-        set pick [spare_pick $nets $limit $current $x $y -1 inf 2e9 0.0 1e9 $round_delays $known 0.0 0]
+        set pick [spare_pick $nets $limit $current $x $y -1 inf inf 2e9 0.0 1e9 \
+          [dict create gate 0.0 [lindex $masters 0] {0.0 0.0 0.0 inf}] $known 0.0 0]
+        if {[lindex $pick 1] <= $reach} {
+          set master [lindex $masters [expr {$count % [llength $masters]}]]
+          lset pick 3 $master
+        }
       } else {
-        set pick [spare_pick $nets $limit $current $x $y $join [expr {$last ? "inf" : $reach}] $early $late $target \
-          $delays $known $bias $last]
+        set pick [spare_pick $nets $limit $current $x $y $join $reach [expr {$last ? "inf" : $reach}] $early $late \
+          $target $delays $known $bias $last]
         if {$pick ne "" && [lindex $pick 0] > 0 && !$last} {
-          set wide [spare_pick $nets $limit $current $x $y $join [expr {4 * $reach}] $early $late $target \
-            $delays $known $bias 0]
+          set wide [spare_pick $nets $limit $current $x $y $join $reach [expr {6 * $reach}] $early $late \
+            $target $delays $known $bias 0]
           if {[lindex $wide 0] < [lindex $pick 0]} {
             set pick $wide
           }
