@@ -154,8 +154,8 @@ signoff:
 	$(MAKE) -k xcheck scanshift layout-checks bist-ir equiv margins NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
-# Continuous integration: model tests, lint, the sign-off command's function
-# checks, and the flow through placement with its gate, equivalence proof,
-# early sign-off and floorplan check
+# Continuous integration: model tests, lint, the unit benches, the sign-off
+# command's function checks, and the flow through placement with its gate,
+# equivalence proof, early sign-off and floorplan check
 check:
 	bash scripts/run_checks.sh

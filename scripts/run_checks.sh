@@ -28,11 +28,12 @@ step() {
 PLACED=build/flow/results/ihp-sg13g2/mikulov_ssc/base
 
 # Model and check scripts
-step model-tests python3 -m pytest -q -rs tests/model tests/floorplan tests/xcheck tests/scanshift tests/emcheck tests/clockcheck tests/power_report tests/power_breakdown tests/compare_views tests/model_flat tests/margins
+step model-tests python3 -m pytest -q -rs tests/model tests/floorplan tests/xcheck tests/scanshift tests/emcheck tests/clockcheck tests/power_report tests/power_breakdown tests/compare_views tests/model_flat tests/margins tests/unit
 step cases-reproduce bash -c 'python3 -m model.gen_cases && git diff --exit-code --stat -- tests/cases'
 
 # RTL and bench
 step lint make lint
+step unit-benches make unit
 step signoff-function signoff run signoff/mikulov_ssc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Flow through placement

@@ -1,7 +1,8 @@
-# Four-state start-up check of the RTL and scan shift of the routed netlist
+# Four-state start-up check of the RTL, scan shift of the routed netlist and
+# the unit benches
 include tools/checks.mk
 
-.PHONY: xcheck scanshift
+.PHONY: xcheck scanshift unit
 
 # Four-state start-up. A run passes when the simulator exits cleanly and the
 # bench's verdict is XCHECK PASS.
@@ -45,3 +46,16 @@ $(SCANSHIFT_DIR)/passed: $(SCANSHIFT_DIR)/inputs
 	  --bench $(SCANSHIFT_BENCH) --sim "$(SCANSHIFT_SIM) $(SCANSHIFT_MODELS)" --out $(SCANSHIFT_DIR) \
 	  | tee $(SCANSHIFT_DIR)/result.txt
 	touch $@
+
+# Unit benches of tests/unit, one run.sh each. Every bench runs, and the
+# target fails if any of them failed.
+UNIT_BENCHES := control memory tracking top
+
+unit:
+	@failed=""; \
+	for bench in $(UNIT_BENCHES); do \
+	  echo "unit bench $$bench"; \
+	  bash tests/unit/$$bench/run.sh || failed="$$failed $$bench"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit benches failed:$$failed"; exit 1; fi; \
+	echo "unit benches: $(words $(UNIT_BENCHES)) passed"

@@ -113,7 +113,8 @@ tools, their versions and the step that each runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: model tests, lint, the function sign-off checks, the flow through placement with its gate, equivalence, early sign-off and floorplan check |
+| `make check` | the test command: model tests, lint, the unit benches, the function sign-off checks, the flow through placement with its gate, equivalence, early sign-off and floorplan check |
+| `make unit` | the unit benches of `tests/unit` (control side, memory side, tracking cluster, top-level smoke test), about a minute from an empty build folder |
 | `make synth` | synthesis into `build/synth` |
 | `make pnr-final` | layout to the final GDS, parasitics and timing reports |
 | `make handoff` | hand-off views in `build/handoff` from a clean checkout, synthesis included: GDS, LEF, netlist, SDC per mode, SPEF and Liberty per corner, pin order, supply report, models against flat timing |
@@ -125,6 +126,10 @@ tools, their versions and the step that each runs are listed in
 
 `build/` holds every result and is never committed. Each stage is redone
 when the contents of its inputs change.
+
+A unit bench exits with an error when any of its checks fails. The model
+tests include a run of each bench on RTL with a deliberate fault from
+`tests/cases/unit_faults`, which that bench must fail.
 
 ## Documents
 
