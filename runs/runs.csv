@@ -25,3 +25,10 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 018-control-gates,2026-12-23,224675d,route,0.000,0.00,0.038,-,0,-,37478,clock gates on register file combiner loop engine and SNR estimator (1184 flops); sign-off power 38.854 mW; clock network 9.027 mW; trunk stage reroutes one crowded net
 018-first-signoff,2026-12-23,edbc4bb,signoff,0.000,0.00,0.056,0,0,1008900,37468,make signoff SIGNOFF PASS in all four modes with every own check (setup 0.784 ns; skew 0.396 ns and 0.558 ns with derates); pin order differed from 1.1's so pins are placed at 1.1's places from f582e96
 019-release-1.2,2026-12-23,1f3ca4f,signoff,0.000,0.00,0.046,0,0,998530,37468,release 1.2: make signoff from a clean clone (32.8 min) SIGNOFF PASS in all four modes with every own check (power 39.077 mW workload and 46.78 mW BIST; setup 0.599 ns; skew 0.393 ns and 0.567 ns with derates); signoff --release SIGNOFF PASS (30 checks); whole DRC deck 862 rules 0 markers; pin order and abstract geometry equal to 1.1's
+021-rebuild-edbc4bb,2026-12-23,edbc4bb,signoff,0.000,0.00,0.056,-,-,1008939,37468,rebuild of run 018's layout on four threads: sign-off slack check gives setup 0.78441 ns and hold 0.056213 ns as run 018 did; worst path u_engine.head[1] to subcarrier_integral[9]
+021-rebuild-1f3ca4f,2026-12-23,1f3ca4f,signoff,0.000,0.00,0.046,-,-,998530,37468,rebuild of run 019's layout: setup 0.59896 ns and a DEF equal to the release build's; worst path a FIFO 3 read capture flop below its macro (0.147 pF); 106 func endpoints below 0.784 ns (84 from u_engine.head[1])
+021-draw2-edbc4bb,2026-12-23,edbc4bb,signoff,0.000,0.00,0.037,-,-,1009638,37468,global placement draw 2 (not a flow setting): setup 0.134 ns at the FIFO 2 collar compare; below the 0.357 ns goal
+021-draw3-edbc4bb,2026-12-23,edbc4bb,signoff,0.000,0.00,0.059,-,-,1001894,37468,global placement draw 3: setup 0.509 ns at u_regs.rsp_toggle to dropped[7]
+021-draw2-1f3ca4f,2026-12-23,1f3ca4f,signoff,0.000,0.00,0.001,-,-,1006965,37468,global placement draw 2: setup 0.736 ns at u_engine.head[1]; hold 0.001 ns at a FIFO write data pin
+021-draw3-1f3ca4f,2026-12-23,1f3ca4f,signoff,0.000,0.00,0.064,-,-,998809,37468,global placement draw 3: setup 0.393 ns at u_engine.head[1]
+021-margin75,2026-12-23,1f3ca4f,signoff,0.000,0.00,0.078,-,-,1010759,37468,repair setup margin 0.75 ns (not a flow setting): setup 0.580 ns; 11 endpoints below 0.784 ns all from u_engine.head[2]; not adopted
