@@ -32,3 +32,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 021-draw2-1f3ca4f,2026-12-23,1f3ca4f,signoff,0.000,0.00,0.001,-,-,1006965,37468,global placement draw 2: setup 0.736 ns at u_engine.head[1]; hold 0.001 ns at a FIFO write data pin
 021-draw3-1f3ca4f,2026-12-23,1f3ca4f,signoff,0.000,0.00,0.064,-,-,998809,37468,global placement draw 3: setup 0.393 ns at u_engine.head[1]
 021-margin75,2026-12-23,1f3ca4f,signoff,0.000,0.00,0.078,-,-,1010759,37468,repair setup margin 0.75 ns (not a flow setting): setup 0.580 ns; 11 endpoints below 0.784 ns all from u_engine.head[2]; not adopted
+022-synthesis-repeat,2026-12-23,1f3ca4f,synth,0.070,0.00,-,-,-,1711942,37478,12 syntheses in separate folders at 1 to 4 threads (two side by side) give the signed-off netlist byte for byte; 4814 and 4822 context flops belong to different commits (bit 0 of held_sum_sq removed as unread at 52dc76d and 1f3ca4f and kept at bb2addf); synthesis script unchanged
