@@ -254,7 +254,7 @@ module control_tb;
     // Expected read value of a writable or constant register
     function automatic logic [31:0] shadow_read(input logic [11:0] addr);
         case (addr[11:2])
-            10'h000: return 32'h4D530108;
+            10'h000: return 32'h4D530208;
             10'h001: return {16'h0, shadow_enable, 7'h0, shadow_run};
             10'h002: return shadow_shifts;
             10'h003: return {8'h0, shadow_carrier};
@@ -713,7 +713,7 @@ module control_tb;
     // Reset values
     task automatic test_reset_values();
         test_name = "reset_values";
-        expect_read(12'h000, 32'h4D530108, "ID");
+        expect_read(12'h000, 32'h4D530208, "ID");
         expect_read(12'h004, 32'h0000FF00, "CONTROL");
         expect_read(12'h008, 32'h08050204, "SHIFTS");
         expect_read(12'h00C, 32'h00000000, "CARRIER_NOMINAL");
@@ -739,6 +739,7 @@ module control_tb;
         expect_read(12'h0E0, 32'h0, "READ_INDEX");
         expect_read(12'h0E4, 32'h0, "OUT_LEVEL");
         expect_read(12'h0F0, 32'h0, "BIST_STATUS");
+        expect_read(12'h0F4, 32'h00001300, "REVISION");
         check(cfg_run == 1'b0 && cfg_active == 8'hFF && cfg_mom_log2 == 4'd5, "configuration outputs after reset");
     endtask
 
@@ -786,7 +787,7 @@ module control_tb;
 
         // Read-only and unmapped addresses
         expect_write(12'h000, 32'h12345678, 4'hF, "ID write");
-        expect_read(12'h000, 32'h4D530108, "ID after write");
+        expect_read(12'h000, 32'h4D530208, "ID after write");
         expect_write(12'h030, 32'hFFFFFFFF, 4'hF, "unmapped write");
         expect_write(12'h0C4, 32'hFFFFFFFF, 4'hF, "WEIGHT write");
         expect_write(12'hFFC, 32'hFFFFFFFF, 4'hF, "top write");

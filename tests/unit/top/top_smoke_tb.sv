@@ -252,7 +252,7 @@ module top_smoke_tb;
         repeat (10) @(posedge reg_clk);
 
         axi_read(12'h000, data);
-        if (data != 32'h4D530108) begin
+        if (data != 32'h4D530208) begin
             errors++;
             $display("SMOKE ERROR: ID reads %08h", data);
         end
