@@ -12,8 +12,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACRO := RM_IHPSG13_2P_256x32_c2_bm_bist
 SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/$(MACRO)_slow_1p08V_125C.lib
-MACRO_MODELS := $(KIT)/sg13g2_sram/verilog/$(MACRO).v \
-	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+MACRO_MODELS := tb/models/$(MACRO).v
 CELL_MODELS := tb/models/sg13g2_slgcp_1.v
 
 include tools/tools.mk

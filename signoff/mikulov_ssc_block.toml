@@ -31,6 +31,7 @@ sdc = ["constraints/mbist.sdc"]
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 
 # Scan is stitched by the layout flow
 [[inserted]]
