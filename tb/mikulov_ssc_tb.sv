@@ -368,7 +368,7 @@ module mikulov_ssc_tb;
   endfunction
 
   // Symbol checker
-  typedef enum int {CHECK_NONE, CHECK_EXACT, CHECK_SUBSET, CHECK_ZERO} check_mode_t;
+  typedef enum int {CHECK_NONE, CHECK_EXACT, CHECK_SUBSET, CHECK_ZERO, CHECK_TONE} check_mode_t;
 
   check_mode_t check_mode;
   bit list_tail_contiguous;
@@ -389,6 +389,7 @@ module mikulov_ssc_tb;
   int self_check_mask;
   int zero_skip;
   logic [15:0] first_index;
+  logic [15:0] last_data;
 
   function automatic void checker_restart(check_mode_t mode);
     check_mode = mode;
@@ -669,6 +670,13 @@ module mikulov_ssc_tb;
             fail($sformatf("symbol index %04h after %04h", index, last_index));
         end
       end
+      CHECK_TONE: begin
+        // Antenna a's soft symbols are 2^a at weight 16, so a result is four times the set of its antennas
+        if (data[1:0] != 0 || data == 0 || data > 16'd1020)
+          fail($sformatf("symbol %04h: data %04h is no set of the tone's antennas", index, data));
+        if (have_last && index != last_index + 16'd1)
+          fail($sformatf("symbol index %04h after %04h", index, last_index));
+      end
       default: begin
         outputs_unchecked++;
         if (have_last && !index_after(index, last_index))
@@ -676,6 +684,7 @@ module mikulov_ssc_tb;
       end
     endcase
     check_property(index, data);
+    last_data = data;
     if (!have_last)
       first_index = index;
     have_last = 1;
@@ -694,6 +703,10 @@ module mikulov_ssc_tb;
   bit bist_window;
   longint bist_done_cycles;
   bit bist_done_seen;
+
+  // Macros that the SRAM model makes faulty (+sram_fault=MACROS,...), in the
+  // order of BIST_STATUS's fail bits
+  logic [9:0] fault_map;
 
   function automatic void sample_core();
     case (ready_mode)
@@ -744,8 +757,8 @@ module mikulov_ssc_tb;
       assert (!bist_done && !bist_fail)
       else fail($sformatf("bist_done %b bist_fail %b outside BIST", bist_done, bist_fail));
     end else begin
-      assert (!bist_fail)
-      else fail("bist_fail high on fault-free macros");
+      assert (bist_fail == (bist_done && fault_map != 0))
+      else fail($sformatf("bist_fail %b with bist_done %b, faulty macros %03h", bist_fail, bist_done, fault_map));
       if (bist_done) begin
         bist_done_cycles++;
         bist_done_seen = 1;
@@ -841,7 +854,8 @@ module mikulov_ssc_tb;
   end
 
   // Sample input
-  typedef enum int {SAMPLES_OFF, SAMPLES_FILE, SAMPLES_MODEL, SAMPLES_MANUAL} sample_source_t;
+  typedef enum int {SAMPLES_OFF, SAMPLES_FILE, SAMPLES_MODEL, SAMPLES_MANUAL, SAMPLES_OUT_OF_RANGE, SAMPLES_TONE}
+    sample_source_t;
   typedef enum int {MODEL_PERFECT, MODEL_RANDOM, MODEL_RESYNC, MODEL_WITHHOLD, MODEL_IDLE} model_pattern_t;
 
   sample_source_t sample_source;
@@ -982,6 +996,33 @@ module mikulov_ssc_tb;
     model_step(valid, tag);
   endfunction
 
+  // A valid sample with a tag of 8 or more: discarded and a gap while locked, and never locked on
+  function automatic void drive_out_of_range();
+    logic [31:0] noise;
+    noise = random_word();
+    smp_valid = 1'b1;
+    smp_slot = {1'b1, noise[2:0]};
+    smp_i = noise[19:8];
+    smp_q = noise[31:20];
+  endfunction
+
+  // Every slot from tone_lock on gets its antenna's sample: a square wave in step with the nominal
+  // subcarrier, of amplitude 2^(a+1) for antenna a, on the I rail only. With the nominal words at
+  // eight samples per symbol and cycle, no carrier and symbols of one sign, every loop error is
+  // zero, and antenna a's soft symbols are 2^a at the reset value of SOFT_SHIFT.
+  longint tone_lock;
+
+  function automatic void drive_tone();
+    longint slot;
+    int amplitude;
+    slot = cycle + 1 - tone_lock;
+    amplitude = 2 << (slot % ANTENNAS);
+    smp_valid = 1'b1;
+    smp_slot = 4'(slot % ANTENNAS);
+    smp_i = 12'((slot / ANTENNAS) % 8 < 4 ? amplitude : -amplitude);
+    smp_q = 12'h0;
+  endfunction
+
   initial begin
     forever begin
       @(negedge core_clk);
@@ -1004,6 +1045,10 @@ module mikulov_ssc_tb;
           drive_model_sample();
         SAMPLES_MANUAL: begin
         end
+        SAMPLES_OUT_OF_RANGE:
+          drive_out_of_range();
+        SAMPLES_TONE:
+          drive_tone();
         default: begin
           smp_valid = 1'b0;
           {smp_slot, smp_i, smp_q} = 28'(random_word());
@@ -1512,6 +1557,30 @@ module mikulov_ssc_tb;
     run_done = 1;
   endtask
 
+  // The decoder holds sym_ready low from the start, so the first 512 results fill output macro 0 and
+  // then macro 1 before it drains them, and then the FIFOs' backlog
+  task automatic run_fill_banks();
+    sample_source = SAMPLES_OFF;
+    load_case("workload");
+    account_words_on = 0;
+    watchdog_cycles = cycle + 45000;
+    run_done = 0;
+    reset_both();
+    program_config();
+    ready_mode = READY_LOW;
+    self_check_mask = int'(ant_enable);
+    start_traffic(CHECK_EXACT);
+    wait_stimulus_word(600 * 64);
+    if (outputs_phase != 0)
+      fail("symbols taken while sym_ready was low");
+    expect_register(REG_OUT_LEVEL, 32'd512, "OUT_LEVEL with both output macros full");
+    ready_mode = READY_HIGH;
+    wait_outputs(560, 6000);
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT after both output macros were drained");
+    expect_no_overrun();
+    run_done = 1;
+  endtask
+
   // Fresh symbols only after a restart: each antenna joins with its first word
   // that the FIFO takes, and stays, so the contributing set only grows.
   function automatic void expect_fresh_start();
@@ -1525,6 +1594,20 @@ module mikulov_ssc_tb;
     subset_outputs_left = 64;
     subset_contiguous = 1;
   endfunction
+
+  // BIST_STATUS once the march is done: every faulty macro's bit, FAIL and DONE
+  function automatic logic [31:0] bist_status_done();
+    return {6'd0, fault_map, 14'd0, fault_map != 0, 1'b1};
+  endfunction
+
+  // After an abort DONE is low and only faulty macros may have failed so far
+  task automatic expect_aborted_status();
+    logic [31:0] status;
+    read_value(REG_BIST_STATUS, status);
+    if (status[0] || (status & 32'hFC00_FFFC) != 0 || (status[25:16] & ~fault_map) != 0 ||
+        status[1] != (status[25:16] != 0))
+      fail($sformatf("BIST_STATUS after an aborted march reads %08h, faulty macros %03h", status, fault_map));
+  endtask
 
   // One BIST entry during traffic; abort_after > 0 drops bist_en before the march ends
   task automatic bist_pass(input int abort_after);
@@ -1550,7 +1633,7 @@ module mikulov_ssc_tb;
         fail($sformatf("bist_done rose %0d cycles into the march", abort_after));
       bist_en = 1'b0;
       wait_cycles(10);
-      expect_register(REG_BIST_STATUS, 32'h0, "BIST_STATUS after an aborted march");
+      expect_aborted_status();
       fell_cycle = cycle;
     end else begin
       while (!bist_done) begin
@@ -1569,7 +1652,7 @@ module mikulov_ssc_tb;
       // The result holds while bist_en stays high
       done_count = bist_done_cycles;
       wait_cycles(40);
-      expect_register(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after a clean march");
+      expect_register(REG_BIST_STATUS, bist_status_done(), "BIST_STATUS after the march");
       wait_cycles(20);
       if (bist_done_cycles - done_count < cycle - done_cycle - 2 || !bist_done)
         fail("bist_done did not hold while bist_en stayed high");
@@ -1616,7 +1699,7 @@ module mikulov_ssc_tb;
       fail($sformatf("first symbol after BIST is %04h, last before was %04h, %0d symbol periods apart",
                      last_index, last_before, symbols_in_bist));
     if (abort_after == 0)
-      expect_register(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after exit");
+      expect_register(REG_BIST_STATUS, bist_status_done(), "BIST_STATUS after exit");
   endtask
 
   // Memory BIST entered during traffic: once aborted, once to the end
@@ -1685,7 +1768,7 @@ module mikulov_ssc_tb;
     wait_cycles(100);
     bist_en = 1'b0;
     wait_cycles(10);
-    expect_register(REG_BIST_STATUS, 32'h0, "BIST_STATUS after an aborted march");
+    expect_aborted_status();
     bist_window = 0;
     sym_quiet = 0;
     sym_drop_ok = 0;
@@ -1701,8 +1784,83 @@ module mikulov_ssc_tb;
     run_done = 1;
   endtask
 
-  // Core domain reset alone, with a transfer presented lead register cycles before it
-  task automatic core_reset_during(input bit read_in_flight, input int lead, input bit traffic, input bit bypass);
+  // BIST entered while a dump's word is on its way to its FIFO, for every FIFO and for the four
+  // cycles after the write-back. The tone's slots start with antenna 0 in cycle L, so antenna a's
+  // k-th write-back comes in cycle L + 64 (k + 1) + a. The word must not reach the FIFO: after the
+  // exit the first result holds only symbols dumped after it, and within three results every antenna
+  // joins. The moment window is set to 256 symbols, so the weights stay at 16 throughout.
+  task automatic run_bist_in_flight();
+    longint write_back;
+    longint exit_cycle;
+    int symbol;
+    int dropped;
+    run_done = 0;
+    watchdog_cycles = cycle + 20000;
+    sample_source = SAMPLES_OFF;
+    write_ok(REG_CONTROL, 32'h0000_FF00);
+    wait_cycles(4);
+    sym_quiet = 1;
+    write_ok(REG_SHIFTS, 32'h0808_0204);
+    write_ok(REG_CARRIER, 32'h0);
+    write_ok(REG_SUBCARRIER, 32'h0020_0000);
+    write_ok(REG_SYMBOL, 32'h0020_0000);
+    for (int a = 0; a < ANTENNAS; a++)
+      write_ok(REG_OFFSET + 12'(4 * a), 32'h0);
+    write_ok(REG_CONTROL, 32'h0000_FF01);
+    wait_cycles(40);
+    checker_restart(CHECK_TONE);
+    property_on = 0;
+    ready_mode = READY_HIGH;
+    sym_quiet = 0;
+    tone_lock = cycle + 1;
+    drive_tone();
+    sample_source = SAMPLES_TONE;
+    wait_outputs(4, 2000);
+    if (last_data != 16'd1020)
+      fail($sformatf("symbol %04h of the tone: data %04h, expected 03fc from all eight antennas", last_index,
+                     last_data));
+
+    for (int entry = 0; entry < 4 * ANTENNAS; entry++) begin
+      // The next write-back of this entry's antenna at least 20 cycles ahead
+      symbol = int'((cycle + 20 - tone_lock - entry / 4) / 64);
+      write_back = tone_lock + 64 * (symbol + 1) + entry / 4;
+      while (cycle < write_back + entry % 4)
+        @(negedge core_clk);
+      bist_window = 1;
+      sym_drop_ok = 1;
+      bist_en = 1'b1;
+      wait_cycles(2);
+      sym_quiet = 1;
+      wait_cycles(150);
+      bist_en = 1'b0;
+      wait_cycles(10);
+      expect_aborted_status();
+      exit_cycle = cycle;
+      bist_window = 0;
+      sym_quiet = 0;
+      sym_drop_ok = 0;
+      checker_restart(CHECK_TONE);
+      wait_outputs(3, 2000);
+      // Every symbol whose last write-back came 20 cycles or more before the exit was dropped
+      dropped = int'((exit_cycle - 20 - 7 - tone_lock) / 64) - 1;
+      if (trace)
+        $display("trace: entry %0d symbol %04h, symbols %04h to %04h after the exit, the last with data %04h", entry,
+                 symbol, first_index, last_index, last_data);
+      if (!index_after(first_index, 16'(dropped)) || cycle - exit_cycle > 300)
+        fail($sformatf("BIST entered %0d cycles after antenna %0d wrote back symbol %04h: first symbol after the exit %04h, %0d cycles after it",
+                       entry % 4, entry / 4, symbol, first_index, cycle - exit_cycle));
+      if (last_data != 16'd1020)
+        fail($sformatf("BIST entered %0d cycles after antenna %0d wrote back symbol %04h: third symbol after the exit %04h has data %04h, not all eight antennas",
+                       entry % 4, entry / 4, symbol, last_index, last_data));
+    end
+    sample_source = SAMPLES_OFF;
+    run_done = 1;
+  endtask
+
+  // Core domain reset alone, with a transfer presented lead register cycles before it. With traffic 1 a
+  // word waits on sym_* when the reset falls; with 2 the decoder takes a word at every edge up to the
+  // one at which the domain's reset asserts.
+  task automatic core_reset_during(input bit read_in_flight, input int lead, input int traffic, input bit bypass);
     logic [1:0] response;
     logic [1:0] weight_response;
     logic [31:0] data;
@@ -1715,11 +1873,16 @@ module mikulov_ssc_tb;
     first_done = 0;
     second_done = 0;
 
-    // A word waits on sym_* when the reset falls
-    if (traffic) begin
+    // A word waits on sym_* when the reset falls, or a backlog of about 40 words drains
+    if (traffic == 1) begin
       ready_mode = READY_LOW;
       while (!sym_valid)
         @(negedge core_clk);
+    end else if (traffic == 2) begin
+      ready_mode = READY_LOW;
+      wait_cycles(40 * 64);
+      ready_mode = READY_HIGH;
+      wait_cycles(2);
     end
     sym_drop_ok = 1;
     if (bypass) begin
@@ -1757,8 +1920,10 @@ module mikulov_ssc_tb;
       for (int edges = 1; edges <= 4; edges++) begin
         @(negedge core_clk);
         #(period_ns / 4.0);
-        if (traffic && edges < 4 && !sym_valid)
+        if (traffic != 0 && edges < 4 && !sym_valid)
           fail($sformatf("sym_valid fell %0d core edges after core_rst_n, before the domain's reset", edges));
+        if (traffic == 2 && edges < 4 && !sym_ready)
+          fail($sformatf("no word taken at core edge %0d after core_rst_n fell", edges + 1));
         if (edges == 4 && sym_valid)
           fail("sym_valid still high four core edges after core_rst_n fell");
       end
@@ -1867,6 +2032,13 @@ module mikulov_ssc_tb;
     start_traffic(CHECK_EXACT);
     wait_outputs(100, 20000);
     core_reset_during(1, 0, 1, 0);
+
+    // The decoder takes a word at the edge at which the domain's reset asserts
+    program_config();
+    ready_mode = READY_HIGH;
+    start_traffic(CHECK_EXACT);
+    wait_outputs(60, 20000);
+    core_reset_during(0, 1, 2, 0);
 
     program_config();
     ready_mode = READY_HIGH;
@@ -2051,7 +2223,7 @@ module mikulov_ssc_tb;
   task automatic run_tags();
     load_case("tags");
     account_words_on = 1;
-    watchdog_cycles = longint'(stimulus.size()) + 15000;
+    watchdog_cycles = longint'(stimulus.size()) + 20000;
     reset_both();
     program_config();
     ready_mode = READY_RANDOM;
@@ -2060,7 +2232,121 @@ module mikulov_ssc_tb;
     expect_no_overrun();
     expect_register(REG_LOST, 32'd0, "LOST_COUNT");
     expect_stream_complete();
+    run_fall_counts();
     run_done = 1;
+  endtask
+
+  // CONTROL written straight onto the bus, with the samples of the cycles around its acceptance
+  // driven from the same process: valid ones with tag 0 for the edges window_first to window_last
+  // after the acceptance edge, and out-of-range ones before and after them. Returns the number of
+  // the acceptance edge.
+  task automatic control_write_with_window(input logic [31:0] value, input int window_first,
+                                           input int window_last, output longint taken_cycle);
+    bit handshake;
+    bit response_taken;
+    axi_acquire();
+    sample_source = SAMPLES_MANUAL;
+    drive_out_of_range();
+    reg_edge();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_CONTROL;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
+    taken_cycle = -1;
+    for (int n = 0; taken_cycle < 0; n++) begin
+      handshake = !reg_clk && s_axi_awready && s_axi_wready;
+      @(negedge core_clk);
+      drive_out_of_range();
+      if (handshake) begin
+        taken_cycle = cycle;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end else if (n > 2 * AXI_PATIENCE) begin
+        fail("CONTROL write not accepted");
+        taken_cycle = cycle;
+      end
+    end
+
+    // The sample driven now is registered at the edge after the acceptance edge. BREADY is
+    // high throughout, so the response is taken at the first register edge that sees BVALID.
+    response_taken = 0;
+    for (int position = 1; position <= window_last || !response_taken; position++) begin
+      if (position >= window_first && position <= window_last) begin
+        smp_valid = 1'b1;
+        smp_slot = 4'd0;
+        {smp_i, smp_q} = 24'(random_word());
+      end
+      handshake = !reg_clk && s_axi_bvalid;
+      @(negedge core_clk);
+      drive_out_of_range();
+      response_taken |= handshake;
+      if (position > 2 * AXI_PATIENCE) begin
+        fail("no response to a CONTROL write");
+        break;
+      end
+    end
+    sample_source = SAMPLES_OUT_OF_RANGE;
+    axi_idle_values();
+    axi_busy = 0;
+  endtask
+
+  // RUN cleared while samples arrive: every slot after the lock is a gap and a discard until RUN
+  // falls. The lock takes the sample registered at the edge at which RUN rises, and the sample
+  // registered at the edge at which it falls is no longer used. We take it that both CONTROL writes
+  // take effect the same number of cycles after their acceptance, so the counts follow from the two
+  // acceptance edges alone. The rise is searched four edges at a time, so tag 0 mismatches the
+  // counter at most three times in a row and no resynchronization comes in.
+  task automatic run_fall_counts();
+    logic [31:0] status;
+    logic [31:0] control;
+    logic [31:0] discards;
+    logic [31:0] gaps;
+    longint rise_taken;
+    longint fall_taken;
+    int attempt;
+    control = {16'h0, ant_enable, 8'h00};
+    checker_restart(CHECK_NONE);
+    property_on = 0;
+    sym_drop_ok = 1;
+    ready_mode = READY_HIGH;
+    write_ok(REG_CONTROL, control);
+    sample_source = SAMPLES_OFF;
+    write_ok(REG_TIMEOUT, 32'h0);
+    write_ok(REG_DISCARD, 32'h0);
+    write_ok(REG_GAP, 32'h0);
+    write_ok(REG_RESYNC, 32'h0);
+    status = 0;
+    for (attempt = 0; attempt < 8 && !status[0]; attempt++) begin
+      wait_cycles(40);
+      control_write_with_window(control | 32'h1, 4 * attempt + 1, 4 * attempt + 4, rise_taken);
+      read_value(REG_STATUS, status);
+      if (!status[0]) begin
+        write_ok(REG_CONTROL, control);
+        sample_source = SAMPLES_OFF;
+      end
+    end
+    if (!status[0]) begin
+      fail("the counter did not lock within 32 edges of the write that set RUN");
+      return;
+    end
+    wait_cycles(200);
+    control_write_with_window(control, 1, 0, fall_taken);
+    wait_cycles(60);
+    sample_source = SAMPLES_OFF;
+    read_value(REG_DISCARD, discards);
+    read_value(REG_GAP, gaps);
+    $display("%s: RUN set at edge %0d, the counter locked within edges %0d to %0d after it; RUN cleared at edge %0d",
+             test_name, rise_taken, 4 * attempt - 3, 4 * attempt, fall_taken);
+    $display("%s: %0d discards and %0d gaps, %0d slots between the two writes", test_name, discards, gaps,
+             fall_taken - rise_taken - 1);
+    if (longint'(discards) != fall_taken - rise_taken - 1 || longint'(gaps) != fall_taken - rise_taken - 1)
+      fail($sformatf("RUN cleared while samples arrive: DISCARD_COUNT %0d, GAP_COUNT %0d, expected %0d each",
+                     discards, gaps, fall_taken - rise_taken - 1));
+    expect_register(REG_RESYNC, 32'h0, "RESYNC_COUNT with tag 0 and out-of-range tags");
+    expect_register(REG_STATUS, {16'h0, ant_enable, 8'h00}, "STATUS with RUN low");
+    sym_drop_ok = 0;
   endtask
 
   // Antenna 7 lags past the FIFOs' depth, then antenna 2's offset is lowered
@@ -2186,6 +2472,52 @@ module mikulov_ssc_tb;
     distance = int'(16'(first_index - last_before));
     if (distance < 10 || distance > 400)
       fail($sformatf("array restarted at index %04h after %04h", first_index, last_before));
+    run_done = 1;
+  endtask
+
+  // At 256 samples per symbol every result must leave before the next symbol's dumps, so that no
+  // FIFO holds its last word back until its next arrival. Every antenna gets zero samples, so its
+  // loops keep the nominal words, and the counter locks on antenna 0 in cycle L: antenna a's k-th
+  // symbol is then dumped in its slot written back in cycle L + 2048 (k + 1) + a.
+  task automatic run_drain();
+    longint lock_cycle;
+    longint first_dump;
+    run_done = 0;
+    watchdog_cycles = cycle + 14000;
+    sample_source = SAMPLES_OFF;
+    write_ok(REG_CONTROL, 32'h0000_FF00);
+    wait_cycles(4);
+    sym_quiet = 1;
+    write_ok(REG_TIMEOUT, 32'h0);
+    write_ok(REG_SYMBOL, 32'h0001_0000);
+    for (int a = 0; a < ANTENNAS; a++)
+      write_ok(REG_OFFSET + 12'(4 * a), 32'h0);
+    write_ok(REG_CONTROL, 32'h0000_FF01);
+    wait_cycles(40);
+    checker_restart(CHECK_ZERO);
+    property_on = 0;
+    ready_mode = READY_HIGH;
+    sym_quiet = 0;
+    sample_source = SAMPLES_MANUAL;
+    smp_valid = 1'b1;
+    smp_slot = 4'd0;
+    smp_i = 12'h0;
+    smp_q = 12'h0;
+    lock_cycle = cycle + 1;
+    @(negedge core_clk);
+    smp_valid = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      first_dump = lock_cycle + 2048 * (k + 1);
+      wait_outputs(k + 1, 4200);
+      $display("%s: symbol %04h taken %0d cycles after the first of its dumps", test_name, last_index,
+               cycle - first_dump);
+      if (last_index != 16'(k))
+        fail($sformatf("symbol %04h taken where %04h was due", last_index, k));
+      else if (cycle <= first_dump + 7 || cycle >= first_dump + 2048)
+        fail($sformatf("symbol %04h taken %0d cycles after the first of its dumps, not before the next symbol's",
+                       last_index, cycle - first_dump));
+    end
+    sample_source = SAMPLES_OFF;
     run_done = 1;
   endtask
 
@@ -2685,6 +3017,7 @@ module mikulov_ssc_tb;
   endtask
 
   initial begin
+    string fault_text;
     errors = 0;
     run_start = 0;
     checks_on = 0;
@@ -2727,6 +3060,9 @@ module mikulov_ssc_tb;
     subset_feasible = '0;
     subset_outputs_left = 0;
     subset_contiguous = 0;
+    fault_map = '0;
+    if ($value$plusargs("sram_fault=%s", fault_text))
+      fault_map = 10'(fault_text.atohex());
 
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -2799,6 +3135,7 @@ module mikulov_ssc_tb;
     wait (run_start);
     if (test_name == "bist_full") begin
       run_bist_full();
+      run_bist_in_flight();
       finish_run();
     end
   end
@@ -2840,6 +3177,7 @@ module mikulov_ssc_tb;
     wait (run_start);
     if (test_name == "timeout") begin
       run_timeout();
+      run_drain();
       finish_run();
     end
   end
@@ -2867,6 +3205,7 @@ module mikulov_ssc_tb;
     if (test_name == "short") begin
       run_hand_set("short", READY_RANDOM);
       run_hand_set("clamp", READY_HIGH);
+      run_fill_banks();
       finish_run();
     end
   end
