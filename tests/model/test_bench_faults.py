@@ -3,6 +3,7 @@
 import os
 import shutil
 import subprocess
+from pathlib import Path
 
 import pytest
 
@@ -10,19 +11,24 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 FAULTS = os.path.join(ROOT, "tests", "cases", "bench_faults")
 
 
+def bench_runs(tmp_path, runs, rtl_dir):
+    runs_file = tmp_path / "runs.txt"
+    runs_file.write_text("".join(run + "\n" for run in runs))
+    sources = " ".join(sorted(str(path) for path in rtl_dir.glob("*.sv")))
+    result = subprocess.run(["make", "--no-print-directory", "bench", f"BENCH_DIR={tmp_path / 'bench'}",
+                             f"BENCH_RUNS={runs_file}", f"RTL={sources}"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=1800)
+    return result.returncode, result.stdout + result.stderr
+
+
 def bench_with_fault(tmp_path, patch_name, run):
     shutil.copytree(os.path.join(ROOT, "rtl"), tmp_path / "rtl")
     with open(os.path.join(FAULTS, patch_name)) as patch:
         applied = subprocess.run(["patch", "-p1", "-d", str(tmp_path)], stdin=patch, capture_output=True, text=True)
     assert applied.returncode == 0, applied.stdout + applied.stderr
-    runs = tmp_path / "runs.txt"
-    runs.write_text(run + "\n")
-    sources = " ".join(sorted(str(path) for path in (tmp_path / "rtl").glob("*.sv")))
-    result = subprocess.run(["make", "--no-print-directory", "bench", f"BENCH_DIR={tmp_path / 'bench'}",
-                             f"BENCH_RUNS={runs}", f"RTL={sources}"],
-                            cwd=ROOT, capture_output=True, text=True, timeout=1800)
+    status, output = bench_runs(tmp_path, [run], tmp_path / "rtl")
     log = tmp_path / "bench" / "runs" / "01.log"
-    return result.returncode, result.stdout + result.stderr, log.read_text() if log.exists() else ""
+    return status, output, log.read_text() if log.exists() else ""
 
 
 @pytest.mark.parametrize("patch_name, run, first_error", [
@@ -41,6 +47,19 @@ def bench_with_fault(tmp_path, patch_name, run):
     ("register_flag.patch", "+test=reg_reset", "was performed"),
     # the alignment still acts in the first cycle of BIST
     ("bist_entry.patch", "+test=bist_full", "READ_INDEX moved"),
+    # FIFO 3 reads a word only at its next arrival: a whole symbol late at 256 samples per symbol
+    ("read_issue_fifo3.patch", "+test=timeout", "not before the next symbol's"),
+    # the slot in the cycle in which RUN falls is still counted
+    ("run_fall.patch", "+test=tags", "RUN cleared while samples arrive"),
+    # a word taken at the edge of the core reset is freed again once RUN is set
+    ("taken_held.patch", "+test=core_reset", "of 60 symbols within"),
+    # a pending FIFO write outlives the BIST hold, and its antenna never joins a result again
+    ("bist_in_flight.patch", "+test=bist_full", "not all eight antennas"),
+    # output macro 1 writes one address low; only the phase that fills both macros reaches it
+    ("bank1_address.patch", "+test=short", "where 00f4 was expected"),
+    # a collar that skips one port's march misses a fault seen through that port alone
+    ("collar_port_a.patch", "+test=bist +sram_fault=3ff,a,sa1,c5,7", "reads 03fb0003, expected 03ff0003"),
+    ("collar_port_b.patch", "+test=bist +sram_fault=3ff,b,sa0,e2,18", "reads 01ff0003, expected 03ff0003"),
 ])
 def test_run_fails_on_fault(tmp_path, patch_name, run, first_error):
     status, output, log = bench_with_fault(tmp_path, patch_name, run)
@@ -72,3 +91,26 @@ def test_stream_property_fails_on_fault(tmp_path, patch_name, run, messages):
     assert errors and messages[0] in errors[0], log
     for message in messages[1:]:
         assert any(message in error for error in errors), (message, errors)
+
+
+# Faulty macros from the SRAM model's plusarg, on the RTL as it stands: March C- must report exactly
+# these macros. Faults seen through port A or port B alone, in all ten macros, need every collar's
+# select term of that port; a coupling fault and a single output macro check the fail bits' order.
+MACRO_FAULT_RUNS = [
+    "+test=bist +sram_fault=3ff,a,sa1,c5,7",
+    "+test=bist +sram_fault=3ff,b,sa0,e2,18",
+    "+test=bist +sram_fault=040,ab,cf1,9b,3,9a",
+    "+test=bist +sram_fault=200,ab,sa0,f0,31",
+    "+test=bist_full +sram_fault=3ff,ab,sa1,c5,7",
+]
+
+
+def test_bist_reports_faulty_macros(tmp_path):
+    status, output = bench_runs(tmp_path, MACRO_FAULT_RUNS, Path(ROOT) / "rtl")
+    assert status == 0, output
+    assert f"{len(MACRO_FAULT_RUNS)} runs, 0 failed" in output, output
+    for number, run in enumerate(MACRO_FAULT_RUNS, start=1):
+        log = (tmp_path / "bench" / "runs" / f"{number:02d}.log").read_text()
+        mask = int(run.split("=")[-1].split(",")[0], 16)
+        faulty = [line for line in log.splitlines() if line.startswith("sram fault: macro")]
+        assert len(faulty) == bin(mask).count("1"), (run, faulty)
