@@ -26,6 +26,7 @@ module mikulov_ssc_tb;
   localparam logic [11:0] REG_READ_INDEX  = 12'h0E0;
   localparam logic [11:0] REG_OUT_LEVEL   = 12'h0E4;
   localparam logic [11:0] REG_BIST_STATUS = 12'h0F0;
+  localparam logic [11:0] REG_REVISION    = 12'h0F4;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -1857,6 +1858,9 @@ module mikulov_ssc_tb;
     run_done = 1;
   endtask
 
+  // ID as read after the first reset: the core reset runs judge the crossing, and the regs run the value
+  logic [31:0] id_value;
+
   // Core domain reset alone, with a transfer presented lead register cycles before it. With traffic 1 a
   // word waits on sym_* when the reset falls; with 2 the decoder takes a word at every edge up to the
   // one at which the domain's reset asserts.
@@ -1889,7 +1893,7 @@ module mikulov_ssc_tb;
       // In test mode with the port high there is no reset and no flag: the bus works
       test_mode = 1'b1;
       wait_cycles(4);
-      expect_register(REG_ID, 32'h4D53_0108, "ID in test mode before the reset");
+      expect_register(REG_ID, id_value, "ID in test mode before the reset");
     end
     reg_edge();
     fork
@@ -1982,7 +1986,7 @@ module mikulov_ssc_tb;
     end
     if (response != OKAY && response != SLVERR)
       fail($sformatf("transfer in flight at the core reset: response %b", response));
-    if (read_in_flight && response == OKAY && data != 32'h4D53_0108)
+    if (read_in_flight && response == OKAY && data != id_value)
       fail($sformatf("read in flight at the core reset returned %08h with OKAY", data));
     if (read_in_flight && response == SLVERR && data != 32'h0)
       fail($sformatf("read answered SLVERR at the core reset returned %08h, not 0", data));
@@ -2012,6 +2016,7 @@ module mikulov_ssc_tb;
     load_case("workload");
     watchdog_cycles = 70000;
     reset_both();
+    read_value(REG_ID, id_value);
     program_config();
     ready_mode = READY_HIGH;
     start_traffic(CHECK_EXACT);
@@ -2640,7 +2645,8 @@ module mikulov_ssc_tb;
 
   function automatic logic [31:0] register_reset(logic [11:0] address);
     case (address)
-      REG_ID:          return 32'h4D53_0108;
+      REG_ID:          return 32'h4D53_0208;
+      REG_REVISION:    return 32'h0000_1300;
       REG_CONTROL:     return 32'h0000_FF00;
       REG_SHIFTS:      return 32'h0805_0204;
       REG_SUBCARRIER:  return 32'h0020_0000;
@@ -2685,7 +2691,7 @@ module mikulov_ssc_tb;
     sym_quiet = 1;
 
     unmapped = '{12'h020, 12'h024, 12'h03C, 12'h060, 12'h07C, 12'h09C, 12'h0A8, 12'h0BC, 12'h0E8,
-                 12'h0EC, 12'h0F4, 12'h0FC, 12'h100, 12'h104, 12'h140, 12'h184, 12'h200, 12'h404, 12'h800,
+                 12'h0EC, 12'h0F8, 12'h0FC, 12'h100, 12'h104, 12'h140, 12'h184, 12'h200, 12'h404, 12'h800,
                  12'h804, 12'h8C0, 12'hFFC};
     writable = '{REG_CONTROL, REG_SHIFTS, REG_CARRIER, REG_SUBCARRIER, REG_SYMBOL, REG_LOOP_GAINS, REG_TIMEOUT};
     for (int a = 0; a < ANTENNAS; a++)
@@ -2702,7 +2708,8 @@ module mikulov_ssc_tb;
         fail($sformatf("register %03h after reset reads %08h, expected %08h", address, data,
                        register_reset(address)));
     end
-    expect_register(12'h003, 32'h4D53_0108, "ID at an address with low bits set");
+    expect_register(12'h003, 32'h4D53_0208, "ID at an address with low bits set");
+    expect_register(12'h0F6, 32'h0000_1300, "REVISION at an address with low bits set");
     expect_register(12'h005, 32'h0000_FF00, "CONTROL at an address with low bits set");
 
     // Unmapped addresses read 0 and take writes with OKAY
