@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 018-control-gates,2026-12-23,224675d,route,0.000,0.00,0.038,-,0,-,37478,clock gates on register file combiner loop engine and SNR estimator (1184 flops); sign-off power 38.854 mW; clock network 9.027 mW; trunk stage reroutes one crowded net
 018-first-signoff,2026-12-23,edbc4bb,signoff,0.000,0.00,0.056,0,0,1008900,37468,make signoff SIGNOFF PASS in all four modes with every own check (setup 0.784 ns; skew 0.396 ns and 0.558 ns with derates); pin order differed from 1.1's so pins are placed at 1.1's places from f582e96
 019-release-1.2,2026-12-23,1f3ca4f,signoff,0.000,0.00,0.046,0,0,998530,37468,release 1.2: make signoff from a clean clone (32.8 min) SIGNOFF PASS in all four modes with every own check (power 39.077 mW workload and 46.78 mW BIST; setup 0.599 ns; skew 0.393 ns and 0.567 ns with derates); signoff --release SIGNOFF PASS (30 checks); whole DRC deck 862 rules 0 markers; pin order and abstract geometry equal to 1.1's
+020-bench-gaps,2026-12-23,21fdfb8,bench,-,-,-,-,-,-,-,new bench phases in timeout tags core_reset bist_full and short pass on 1.2 RTL (1f3ca4f) and find no fault; own SRAM model with plusarg faults: March C- reports exactly the faulty macros; mutants now caught: default 110 and seed 3 21 in the draw and seed 2 13 and 102 and seed 3 105 with the fault runs; seed 2 2 and 99 and seed 3 100 and 104 shown equivalent; regs fails on 1.2 only on ID 0x4D530208 and REVISION 0x00001300 (pending); 714106 bench cycles and 7.24 s of runs
