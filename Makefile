@@ -12,6 +12,8 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACRO := RM_IHPSG13_2P_256x32_c2_bm_bist
 SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/$(MACRO)_slow_1p08V_125C.lib
+
+# Simulation models of the macro and the clock gate cell
 MACRO_MODELS := tb/models/$(MACRO).v
 CELL_MODELS := tb/models/sg13g2_slgcp_1.v
 
