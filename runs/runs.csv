@@ -34,3 +34,14 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 021-draw3-1f3ca4f,2026-12-23,1f3ca4f,signoff,0.000,0.00,0.064,-,-,998809,37468,global placement draw 3: setup 0.393 ns at u_engine.head[1]
 021-margin75,2026-12-23,1f3ca4f,signoff,0.000,0.00,0.078,-,-,1010759,37468,repair setup margin 0.75 ns (not a flow setting): setup 0.580 ns; 11 endpoints below 0.784 ns all from u_engine.head[2]; not adopted
 022-synthesis-repeat,2026-12-23,1f3ca4f,synth,0.070,0.00,-,-,-,1711942,37478,12 syntheses in separate folders at 1 to 4 threads (two side by side) give the signed-off netlist byte for byte; 4814 and 4822 context flops belong to different commits (bit 0 of held_sum_sq removed as unread at 52dc76d and 1f3ca4f and kept at bb2addf); synthesis script unchanged
+023-sinks,2026-12-23,9c41bbf,route,0.000,0.00,-,-,-,-,37468,106 spare groups with their gates as sinks of the tree builder (work tree): core_clk tree 19 levels (16 without them) and 133 one-load nets; insertion 2.499 ns and skew 0.438 ns (0.634 with derates) with the spare flops unclocked to the timer; not adopted
+023-leaf,2026-12-23,9c41bbf,route,0.000,0.00,-,-,-,-,37468,spare gates taken off the clock for the tree builder and joined to the nearest leaf after it (work tree): a far gate on an SRAM clock leaf gave 8 slew violations (0.98 ns at FIFO 3) and setup 0.244 ns; skew 0.551 ns (0.719 with derates)
+023-leaf-buffered,2026-12-23,9c41bbf,route,0.000,0.00,-,-,-,-,37468,leaves of macros passed over and gates beyond 40 um behind a buffer of their own (work tree): setup 0.584 ns; skew 0.405 ns and 0.574 with derates with the spare flops not counted; the spare flops would arrive a gate delay after their leaves
+023-timed,2026-12-23,9c41bbf,route,0.000,0.00,0.055,-,-,-,37468,spare gates joined by timing at the registers' median and spare flops counted in the clock figures (work tree): one spare flop 0.295 ns past the median; skew with derates 0.749 ns
+023-window,2026-12-23,1620a99,route,0.000,0.00,0.016,-,-,-,37468,window of 0.25 ns before to 0.05 ns after the median: spare flops inside it; skew with derates 0.588 ns set by FIFO 3 collar registers and the SRAM clock lead; setup 0.662 ns
+023-lead20,2026-12-23,1620a99,route,0.000,0.00,0.012,-,-,-,37468,macro lead 0.20 ns and a reg_clk flop and gate in the 9 groups at the AXI slave (work tree): skew with derates 0.576 ns; setup 0.620 ns; not adopted
+023-join60,2026-12-23,f9497e0,route,0.000,0.00,-0.007,-,-,-,37468,lead 0.20 ns with direct joins up to 60 um: hold at the SRAM inputs -0.007 ns at the fast corner (3 endpoints); skew with derates 0.595 ns; not adopted
+023-revision,2026-12-23,66e8447,route,0.000,0.00,0.041,-,-,-,37504,revision register RTL and the revision row; lead back at 0.25 ns (work tree): a spare flop 0.337 ns late gave 0.826 ns of skew with derates; floorplan check fails on the trunk's port buffer (246 um) and a repair inverter (216 um) beyond every group
+023-best-place,2026-12-23,535fce5,route,0.000,0.00,0.049,-,-,-,37504,each spare gate keeps the best place it was timed at (work tree): spare flops inside the registers' spread; skew with derates 0.576 ns against the 0.575 ns bound; setup 0.544 ns
+023-rows,2026-12-23,535fce5,route,0.000,0.00,0.041,-,-,-,37504,sites cover every row and lead 0.23 ns (work tree): 136 groups; floorplan check passes (worst 134.74 um); a far spare flop 0.49 ns early gave 0.733 ns of skew with derates; not adopted
+023-spare-cells,2026-12-23,03988b1,signoff,0.000,0.00,0.054,-,0,1031534,37504,120 groups (1824 spares) covering logic and pins; lead 0.23 ns; sign-off slack and electrical pass (setup 0.516 ns capture slow; hold 0.054 ns fast); power 39.884 mW (spares 0.98 mW); core_clk skew 0.395 ns and 0.558 ns with derates; insertion 2.114 ns; placement routing antenna and drc pass; structure equiv and rtl pass; placed and routed netlists equivalent; worst spare distance 134.53 um
