@@ -2,6 +2,34 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A spare flop whose clock net holds it and its own spare gate alone, with
+# the gate's enable on a tie-low
+proc spare_held {block flop} {
+  set net [[[$block findInst $flop] findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set gate [net_driver $net]
+  if {$gate eq "" || ![string match spare_* [$gate getName]]} {
+    return 0
+  }
+  set enable [[$gate findITerm GATE] getNet]
+  if {$enable eq "NULL"} {
+    return 0
+  }
+  set tie [net_driver $enable]
+  return [expr {$tie ne "" && [[$tie getMaster] getName] eq [lindex $::env(SPARE_TIE_LOW) 0]}]
+}
+
 set failures 0
 
 # Constraints read again, so that a name matching nothing is seen here
@@ -28,10 +56,23 @@ set file [open $setup_log r]
 set setup_text [string trim [read $file]]
 close $file
 # An endpoint that check_setup lists but a set_max_delay bounds (the reset
-# synchronizers' first stages) is constrained in the sign-off sense.
+# synchronizers' first stages) is constrained in the sign-off sense. The
+# timer stops the clock at a spare gate whose enable is tied low, so a spare
+# flop clocked by its own spare gate alone is unclocked by design; the
+# summary's count must then be exactly those flops.
+set block [ord::get_db_block]
+set held 0
+set unclocked 0
 foreach line [split $setup_text "\n"] {
   set line [string trim $line]
   if {$line eq "" || [regexp {unconstrained endpoints} $line]} {
+    continue
+  }
+  if {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> unclocked]} {
+    continue
+  }
+  if {[regexp {^(spare_[0-9]+_sdfrbpq_[0-9]+)/CLK$} $line -> flop] && [spare_held $block $flop]} {
+    incr held
     continue
   }
   set pins [get_pins -quiet $line]
@@ -45,6 +86,11 @@ foreach line [split $setup_text "\n"] {
   puts "GATE FAIL check_setup: $line"
   incr failures
 }
+if {$unclocked != $held} {
+  puts "GATE FAIL check_setup: $unclocked unclocked register pins, $held of them spare flops held by their gates"
+  incr failures
+}
+puts "GATE note: $held spare flops held by their gates' tied enables"
 
 # Macros: placed, fixed, inside the core, on the grid, not overlapping
 set block [ord::get_db_block]
