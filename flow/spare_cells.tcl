@@ -1,6 +1,6 @@
 # Spare cell groups, added after global placement and its repair so that
-# detailed placement legalizes them and the tree builder takes their clock
-# gates as sinks
+# detailed placement legalizes them with the rest. Their clock gates go onto
+# the trees after the tree builder (spare_clocks.tcl).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

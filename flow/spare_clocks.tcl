@@ -240,18 +240,20 @@ proc spare_pick {nets limit current x y join reach within early late target dela
 
 # The spare gates of one clock go onto its tree after the tree is built, so
 # that each spare flop's clock pin arrives within the spread of the clock's
-# own sinks, a margin inside the earliest sink and the latest register, as the
-# tree builder balances a functional gate's branch. A gate joins a tree net with room directly where
-# one of its pins lies within the join distance, or through a buffer or a
-# delay cell of its own there, at the nearest net within reach whose timing
-# fits, or else at the one that comes closest within six times the reach.
-# A first round puts every gate behind a buffer at its nearest net, the first
-# buffer master where that net lies beyond reach and the masters in turn
-# otherwise, and measures the delays behind the buffers and the gates. A wire
-# beyond reach counts an allowance by its length, because such wires came out
-# later once routed than the estimate had them.
-# Each further round moves the spare flops that are still outside the window,
-# with what it measured behind each one.
+# own sinks, a margin inside the earliest sink and the latest register, as
+# the tree builder balances a functional gate's branch. A gate joins a tree
+# net with room directly where one of its pins lies within the join
+# distance, or through a buffer or a delay cell of its own there, at the
+# nearest net within reach whose timing fits, or else at the one that comes
+# closest within six times the reach.
+#
+# A first round puts every gate behind a buffer at its nearest net, the
+# first buffer master where that net lies beyond reach and the masters in
+# turn otherwise, and measures the delays behind the buffers and the gates. A
+# wire beyond reach counts an allowance by its length, because such wires
+# came out later once routed than the estimate had them. Each further round
+# moves the spare flops that are still outside the window, with what it
+# measured behind each one.
 proc spare_clocks_attach {clock gates} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
