@@ -398,11 +398,13 @@ through them. Its findings, each settled in the specification:
      - The spare flop sits behind its gate's clock-to-output arc (0.17 to 0.20
        ns at the slow corner). Left unbalanced, the spare flops would be the
        latest sinks and add up to 0.2 ns to skew and insertion.
-     - The branch below a spare gate is built and balanced like a functional
-       gate's, and the spare flops count among the sinks of the clock
-       figures.
-     - The own clock check on the routed layout (skew with derates at most
-       0.575 ns, insertion at most 3.0 ns, spare flops included).
+     - Each spare gate is joined to the built tree at the net where its flop
+       arrives within the spread of its clock's registers, because the tree
+       builder made the tree three levels deeper with the gates as sinks
+       (run 023); the spare flops count among the sinks of the clock figures.
+     - Run 023 and the own clock check on the routed layout (skew with
+       derates at most 0.575 ns, insertion at most 3.0 ns, spare flops
+       included).
    * - RV-5
      - medium
      - Synthesis could drop the unloaded tie-high and fold the tie-low's
@@ -421,11 +423,11 @@ through them. Its findings, each settled in the specification:
        outputs, the spare flops outside every chain, the spare gates' test
        enables tied low against the rule that every gate's is ``scan_en``,
        or the registers that the RTL lacks.
-     - The sign-off configuration lists the spares' and revision cells'
-       constant outputs by name with the reason; the test-enable rule is
-       stated for the functional gates; spare outputs load nothing, so
-       equivalence is unaffected; the integration notes count the
-       untestable pins.
+     - The test-enable rule is stated for the functional gates; spare outputs
+       load nothing, so equivalence is unaffected; the integration notes
+       count the untestable pins. The structure check flags neither the
+       spares' nor the revision cells' open outputs, so the configuration
+       lists none (an entry that matches nothing fails).
      - Sign-off ``structure``, ``equiv`` and ``rtl``; the scan shift through
        every chain of the routed netlist.
    * - RV-7
@@ -442,8 +444,8 @@ through them. Its findings, each settled in the specification:
      - By area the lattice gives at least 100 groups, not about 70, and a
        gate's pin and wire are 10 to 15 fF, not 5 fF, so the plan's 0.2 mW
        understated the cost.
-     - The plan gives 100 to 120 groups and 0.3 to 0.45 mW with the added
-       leaf buffers.
+     - The plan gives the measured 120 groups and 0.98 mW, most of it in the
+       buffers that join the spare gates to the trees.
      - Sign-off power on the routed layout against the 40.3 mW goal, and the
        measured cost in the run records.
    * - RV-9

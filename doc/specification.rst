@@ -886,7 +886,7 @@ spread over the logic, and each group can make a small logic fix by itself.
        group's clock gate
    * - ``sg13g2_slgcp_1`` (clock gate)
      - 1
-     - GATE, SCE to a tie-low, CLK on a leaf of the ``core_clk`` tree
+     - GATE, SCE to a tie-low, CLK on a net of the ``core_clk`` tree
    * - ``sg13g2_tielo``
      - 3
      - none (at most eight inputs each)
@@ -896,10 +896,10 @@ spread over the logic, and each group can make a small logic fix by itself.
 
 A group holds 22 inputs tied low, and the library allows a fanout of eight, so
 each group has three tie-lows. A group within 150 um of a ``reg_clk`` flop
-(the AXI slave's corner) has a second gate and flop, whose gate hangs on a
-leaf of the ``reg_clk`` tree, so that a fix in the register domain has a flop
-on its own clock. Its tie cells then hold 27 inputs, which the three
-tie-lows still take.
+(the AXI slave's corner) has a second gate and flop, whose gate hangs on the
+``reg_clk`` tree, so that a fix in the register domain has a flop on its own
+clock. Its tie cells then hold 27 inputs, so such a group has a fourth
+tie-low.
 
 Every output is left open, except the clock gate's, which clocks the spare
 flop and nothing else. With its enable tied low the gate holds the flop's
@@ -910,31 +910,37 @@ cell of the tree and no clock pin of a sink is touched, and the gate's clock
 pin keeps its load, so the tree's timing stays as it was. The flop's RESET_B
 is tied high, and a change that needs a reset joins it to the nearest reset
 net of the flop's domain, which reaches every flop of the logic within a
-group's reach. The timer propagates the clock through a gate whatever its
-enable, so the spare flop is a clocked register in every mode and leaves no
-unclocked endpoint. Its tied pins are constants and start no path.
+group's reach. The timer stops the clock at a gate whose enable is tied low, so
+sign-off sees the spare flops as unclocked pins that start and end no path,
+and its constrained check passes with them. The project's own clock figures
+and the placement gate free the spare gates' enables in their own session,
+so that the spare flops count among the sinks there, and the gate fails on
+any unclocked register pin that is not such a flop.
 
-The tree builder builds the branch below a spare gate as it builds the
-branches below the functional gates, so the spare flop's clock pin, not the
-gate's, is the balanced point, and the spare flops count among the sinks in
-the skew and insertion figures. A fix that uses a spare flop next to a
-free-running flop therefore sees the same clock as the gated flops around it.
+The tree builder does not take the spare gates as sinks: with them, it gave
+each gate a branch of its own and built the ``core_clk`` tree three levels
+deeper, with 2.50 ns of insertion and 0.634 ns of skew with derates (run
+023). The flow therefore takes the gates off the clock before the tree is
+built and joins each one afterwards to a net of the built tree with room,
+directly or through a buffer or delay cell of its own, at the net where its
+flop arrives within the spread of its clock's registers. A fix that uses a
+spare flop next to a free-running flop therefore sees the same clock as the
+registers around it.
 
-The gate's clock pin is the only spare pin that switches. One gate takes 3 to
-4 uW at the workload: its internal energy of about 0.011 pJ a cycle, and
-10 to 15 fF of pin and wire at 1.08 V and 140 MHz. The lattice below gives
-about 100 to 120 groups, so the spares cost 0.3 to 0.45 mW with the 13 or so
-leaf buffers that their gates add to the tree. The spare gate's output never
-switches in simulation, so the sign-off power run counts nothing there. The
-run records give the measured figure.
+The gate's clock pin is the only spare pin that switches, with the buffers
+and wires that join the gates to the trees. Run 023 measured 120 groups
+costing 0.98 mW at the workload: 0.19 mW in the gates' clock pins and
+0.79 mW in their 99 joining buffers and delay cells and the wires to them.
+The spare gate's output never switches in simulation, so the sign-off power
+run counts nothing behind it.
 
 Placement
 ~~~~~~~~~
 
 The groups are placed with the rest of the design, after global placement and
-its repair and before detailed placement and the clock tree, so that the tree
-builder takes the spare gates as sinks. The placed database (``3_place``),
-which continuous integration checks, therefore holds them. The sites follow
+its repair and before detailed placement and the clock tree. The placed
+database (``3_place``), which continuous integration checks, therefore holds
+them. The sites follow
 the logic: every placed logic cell has a group within 150 um, measured as the
 Manhattan distance between the cell's centre and the group's centre. Sites
 start on a lattice of rows 130 um apart, with points 260 um apart along a row
@@ -944,18 +950,22 @@ legalizer's moves and a group's own extent. A lattice point whose diamond
 holds no logic cell is dropped, and one that falls on a macro, a halo or a
 blockage moves to the nearest free row. A logic cell that is then still
 farther than 130 um from every site gets a site of its own, so the channels
-beside the SRAM strips are covered too. The groups together hold at least
+beside the SRAM strips are covered too. The signal pins of the macros and the
+block get sites in the same way, because the repair and trunk buffers that
+later steps add sit beside them (without these, the trunk's port buffer ended
+246 um from every group). The groups together hold at least
 1.5% as many cells as the netlist's logic cells and flops. The floorplan
 check measures both rules on the placed and on the routed layout, and fails
 beyond either. Clock tree and repair buffers added after placement must also
 lie within the reach, which the routed check shows.
 
 Each group's cells are placed in adjacent rows around its site and legalized
-with the rest. Every spare instance is named ``spare_<group>_<cell>`` (for
-example ``spare_017_nand2_0``), so that the prefix ``spare_`` names them all
-in a later change's frozen table. Spares other than the flop and the gate,
+with the rest. Every spare instance is named ``spare_<group>_<cell>_<index>``
+(for example ``spare_017_nand2_0``), and the buffers that join a group's gates
+to the trees ``spare_clock_<group>_<clock>``, so that the prefix ``spare_``
+names them all in a later change's frozen table. Spares other than the flop and the gate,
 and the tie nets, are dont_touch, so that the repairs neither remove, size
-nor buffer them. The tree builder must connect the gate's clock pin, so those
+nor buffer them. The flow joins the gate's clock pin after the tree, so those
 two stay free, and the repairs leave them alone because nothing they drive is
 timed. The spares are added after the scan chains are stitched, so no spare
 is in a chain, and the eight chains keep their balance. The spare gates'
@@ -964,10 +974,9 @@ isolation*), so scan shift leaves the spare flops unclocked. Their tied
 inputs and the spare flops are untestable by scan, and the integration notes
 count them.
 
-The spares' outputs are constant, which the sign-off structure check flags.
-The sign-off configuration lists them by the prefix with that reason, and the
-unused outputs of the revision cells likewise. The spares' outputs load
-nothing, so equivalence with the RTL is unaffected.
+The sign-off structure check flags neither the spares' open outputs nor the
+revision cells', so none is listed in the sign-off configuration. The spares'
+outputs load nothing, so equivalence with the RTL is unaffected.
 
 ``make handoff`` writes the spare-cell map from the routed database: each
 group with its instances, cells, places and the tie net of each input. Its
