@@ -607,6 +607,38 @@ effects given in *Mikulov-SSC interface*, *Where requests meet*. A clean
 restart writes RUN to 0, programs, and sets RUN again. Note that RUN falling
 empties the FIFOs and the output buffer.
 
+Spare cells and metal revision
+------------------------------
+
+From release 1.3 the block carries spare cells and a metal revision, so that
+a fix can be made on the metal layers alone (*Mikulov-SSC specification*,
+*Spare cells* and *Revision register*). The 120 spare groups of run 023 hold
+1,824 cells: in each, two inverters, a buffer, two NAND2, two NOR2, an
+AND-OR-invert, a mux, a resettable scan flop behind its own clock gate, and
+the tie cells that hold every input. The eight groups beside the AXI slave
+also have a flop and gate on ``reg_clk``. Every logic cell has a group within
+150 um. ``mikulov_ssc_spares.txt`` (*Hand-off views*) lists every spare with
+its group, place and the net on each input, and every spare's name starts
+with ``spare_``.
+
+The spares change nothing that the chip sees at the pins. Their gates' clock
+pins and the buffers that join them to the trees draw about 1 mW of the
+block's power (run 023), which the power figures include.
+
+For the chip's fault coverage the spares are untestable by design: 2,808
+tied inputs and the 128 spare flops, whose clocks are held low and which are
+in no scan chain, together with every pin of the 1,824 spare cells and the
+99 buffers that join the spare gates to the trees, none of which reaches an
+output or a scan chain. The eight revision cells' tie pairs are constant
+too. These come on top of the 3,256 isolation-gate enable faults (*Scan*).
+
+REVISION (0x0F4) reads 0x00001300 in release 1.3: base layers 0x13, metal
+revision 0. A later metal-only change that flips METAL_REVISION bits also
+changes what the register reads, so the host can tell a metal fix from the
+part it was made on. The revision cells are the sixteen tie cells named
+``*revision_bit_<bit>*``, fixed in one row beside the register file's read
+logic.
+
 Not checked at block level
 --------------------------
 
@@ -619,7 +651,10 @@ The following were not checked on the block, and fall to the chip:
 * The SRAMs' insides. The ten RM_IHPSG13_2P_256x32_c2_bm_bist macros are the
   kit's cells, so DRC and LVS treat them as black boxes whose pins, spacing
   and shorts to their metal are checked. Their timing is the kit's Liberty
-  views, and their function in simulation is the kit's model.
+  views. In simulation they are a model of the project's own, written from
+  the kit's datasheet behaviour, which a bench holds to the kit's model on
+  random accesses and which can take a fault for the memory BIST's runs (run
+  020).
 * Antennas across the block's edge. The abstract gives the antenna figures of
   the signal pins (the metal inside the block and the gate area behind each
   input), and the chip's router must check the wires that it brings to the
