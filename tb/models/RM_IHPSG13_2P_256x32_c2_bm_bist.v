@@ -45,24 +45,28 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     reg [31:0] b_read;
 
     // Fault selection, off by default:
-    //   +sram_fault=MACROS,PORTS,KIND,WORD,BIT[,AGGRESSOR]
-    // MACROS is a hex mask in the order of BIST_STATUS (FIFO 0 to 7, then output macros 0 and 1),
-    // and each instance takes its own number from its instance path. With KIND sa0 or sa1, bit BIT
-    // of word WORD (hex) reads as 0 or 1 through PORTS (a, b or ab), so a fault of one port stands
-    // for a broken read path of that port. With cf0 or cf1 the fault is a coupling in the array,
-    // with PORTS ab: every write to word AGGRESSOR (hex) forces bit BIT of word WORD to 0 or 1.
+    //   +sram_fault=MACROS,PORTS,KIND,WORD,BIT[,AGGRESSOR][:MACROS,PORTS,...]
+    // Each group separated by a colon gives one fault to the macros of its MACROS, a hex mask in the
+    // order of BIST_STATUS (FIFO 0 to 7, then output macros 0 and 1), and no macro may be named twice.
+    // Each instance takes its own number from its instance path. With KIND sa0 or sa1, bit BIT of
+    // word WORD (hex) reads as 0 or 1 through PORTS (a, b or ab), so a fault of one port stands for a
+    // broken read path of that port. With wsa0 or wsa1 that bit is stored as 0 or 1 when the word is
+    // written through PORTS, a broken write path. With cf0 or cf1 the fault is a coupling in the
+    // array, with PORTS ab: every write to word AGGRESSOR (hex) forces bit BIT of word WORD to 0 or 1.
     reg        fault_port_a;
     reg        fault_port_b;
+    reg        fault_write_a;
+    reg        fault_write_b;
     reg        fault_coupling;
     reg        fault_value;
     reg [7:0]  fault_word;
     reg [4:0]  fault_bit;
     reg [7:0]  fault_aggressor;
 
-    function automatic integer field_end(input string text, input integer start);
+    function automatic integer field_end(input string text, input integer start, input byte separator);
         integer position;
         position = start;
-        while (position < text.len() && text.getc(position) != ",")
+        while (position < text.len() && text.getc(position) != separator)
             position = position + 1;
         return position;
     endfunction
@@ -80,66 +84,86 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
     initial begin : fault_setup
         string text;
+        string group;
         string path;
         string fields [6];
         integer count;
         integer start;
         integer stop;
+        integer group_start;
+        integer group_stop;
         integer number;
         reg [31:0] macros;
+        reg [31:0] named;
+        reg read_kind;
+        reg write_kind;
         fault_port_a = 1'b0;
         fault_port_b = 1'b0;
+        fault_write_a = 1'b0;
+        fault_write_b = 1'b0;
         fault_coupling = 1'b0;
         fault_value = 1'b0;
         fault_word = 8'd0;
         fault_bit = 5'd0;
         fault_aggressor = 8'd0;
         if ($value$plusargs("sram_fault=%s", text)) begin
-            count = 0;
-            start = 0;
-            while (start <= text.len() && count < 6) begin
-                stop = field_end(text, start);
-                fields[count] = text.substr(start, stop - 1);
-                count = count + 1;
-                start = stop + 1;
-            end
-            if (count < 5 || start <= text.len())
-                $error("%m: +sram_fault=%s needs MACROS,PORTS,KIND,WORD,BIT[,AGGRESSOR]", text);
             path = $sformatf("%m");
             path = path.substr(0, path.len() - 13);
             number = macro_number(path);
-            macros = fields[0].atohex();
             if (number < 0)
                 $error("%m: no macro number in the instance path for +sram_fault");
-            else if (macros[number]) begin
-                fault_port_a = fields[1] == "a" || fields[1] == "ab";
-                fault_port_b = fields[1] == "b" || fields[1] == "ab";
-                fault_coupling = fields[2] == "cf0" || fields[2] == "cf1";
-                fault_value = fields[2] == "sa1" || fields[2] == "cf1";
-                fault_word = 8'(fields[3].atohex());
-                fault_bit = 5'(fields[4].atoi());
-                if (!(fault_port_a || fault_port_b) || !(fault_coupling || fields[2] == "sa0" || fields[2] == "sa1"))
-                    $error("%m: +sram_fault=%s has an unknown port or kind", text);
-                if (fault_coupling) begin
-                    if (count != 6 || fields[1] != "ab")
-                        $error("%m: a coupling fault takes ports ab and an aggressor word");
-                    else
-                        fault_aggressor = 8'(fields[5].atohex());
-                    // The fault is in the array, so reads are left alone
-                    fault_port_a = 1'b0;
-                    fault_port_b = 1'b0;
+            named = 32'd0;
+            group_start = 0;
+            while (group_start <= text.len()) begin
+                group_stop = field_end(text, group_start, ":");
+                group = text.substr(group_start, group_stop - 1);
+                group_start = group_stop + 1;
+                count = 0;
+                start = 0;
+                while (start <= group.len() && count < 6) begin
+                    stop = field_end(group, start, ",");
+                    fields[count] = group.substr(start, stop - 1);
+                    count = count + 1;
+                    start = stop + 1;
                 end
-                $display("sram fault: macro %0d (%s) %s bit %0d of word %02h, %s", number, path, fields[2],
-                         fault_bit, fault_word,
-                         fault_coupling ? $sformatf("aggressor word %02h", fault_aggressor) : {"ports ", fields[1]});
+                if (count < 5 || start <= group.len())
+                    $error("%m: +sram_fault group %s needs MACROS,PORTS,KIND,WORD,BIT[,AGGRESSOR]", group);
+                macros = fields[0].atohex();
+                if ((macros & named) != 0)
+                    $error("%m: +sram_fault=%s names a macro in more than one group", text);
+                named = named | macros;
+                if (number >= 0 && macros[number]) begin
+                    read_kind = fields[2] == "sa0" || fields[2] == "sa1";
+                    write_kind = fields[2] == "wsa0" || fields[2] == "wsa1";
+                    fault_coupling = fields[2] == "cf0" || fields[2] == "cf1";
+                    fault_value = fields[2] == "sa1" || fields[2] == "wsa1" || fields[2] == "cf1";
+                    fault_word = 8'(fields[3].atohex());
+                    fault_bit = 5'(fields[4].atoi());
+                    if (!(fields[1] == "a" || fields[1] == "b" || fields[1] == "ab") ||
+                        !(read_kind || write_kind || fault_coupling))
+                        $error("%m: +sram_fault group %s has an unknown port or kind", group);
+                    fault_port_a = read_kind && fields[1] != "b";
+                    fault_port_b = read_kind && fields[1] != "a";
+                    fault_write_a = write_kind && fields[1] != "b";
+                    fault_write_b = write_kind && fields[1] != "a";
+                    if (fault_coupling) begin
+                        if (count != 6 || fields[1] != "ab")
+                            $error("%m: a coupling fault takes ports ab and an aggressor word");
+                        else
+                            fault_aggressor = 8'(fields[5].atohex());
+                    end
+                    $display("sram fault: macro %0d (%s) %s bit %0d of word %02h, %s", number, path, fields[2],
+                             fault_bit, fault_word,
+                             fault_coupling ? $sformatf("aggressor word %02h", fault_aggressor) : {"ports ", fields[1]});
+                end
             end
         end
     end
 
-    function automatic [31:0] read_word(input [7:0] address, input [31:0] word, input port_faulty);
-        read_word = word;
+    function automatic [31:0] apply_fault(input [7:0] address, input [31:0] word, input port_faulty);
+        apply_fault = word;
         if (port_faulty && address == fault_word)
-            read_word[fault_bit] = fault_value;
+            apply_fault[fault_bit] = fault_value;
     endfunction
 
     // Port selection: each port takes its BIST pins while its BIST_EN is high
@@ -165,26 +189,26 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     // Port A
     always @(posedge a_clock) begin
         if (a_enable && a_write) begin
-            memory[a_address] <= a_merged;
+            memory[a_address] <= apply_fault(a_address, a_merged, fault_write_a);
             if (fault_coupling && a_address == fault_aggressor)
                 memory[fault_word][fault_bit] <= fault_value;
             if (a_read_enable)
-                a_read <= read_word(a_address, a_merged, fault_port_a);
+                a_read <= apply_fault(a_address, apply_fault(a_address, a_merged, fault_write_a), fault_port_a);
         end else if (a_enable && a_read_enable) begin
-            a_read <= read_word(a_address, memory[a_address], fault_port_a);
+            a_read <= apply_fault(a_address, memory[a_address], fault_port_a);
         end
     end
 
     // Port B
     always @(posedge b_clock) begin
         if (b_enable && b_write) begin
-            memory[b_address] <= b_merged;
+            memory[b_address] <= apply_fault(b_address, b_merged, fault_write_b);
             if (fault_coupling && b_address == fault_aggressor)
                 memory[fault_word][fault_bit] <= fault_value;
             if (b_read_enable)
-                b_read <= read_word(b_address, b_merged, fault_port_b);
+                b_read <= apply_fault(b_address, apply_fault(b_address, b_merged, fault_write_b), fault_port_b);
         end else if (b_enable && b_read_enable) begin
-            b_read <= read_word(b_address, memory[b_address], fault_port_b);
+            b_read <= apply_fault(b_address, memory[b_address], fault_port_b);
         end
     end
 
