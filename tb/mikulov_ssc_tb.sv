@@ -709,6 +709,20 @@ module mikulov_ssc_tb;
   // order of BIST_STATUS's fail bits
   logic [9:0] fault_map;
 
+  // Each group of the plusarg, up to a colon, begins with its mask
+  function automatic logic [9:0] faulty_macros(string text);
+    logic [9:0] macros;
+    int start;
+    macros = '0;
+    start = 0;
+    for (int n = 0; n <= text.len(); n++)
+      if (n == text.len() || text[n] == ":") begin
+        macros |= 10'(text.substr(start, n - 1).atohex());
+        start = n + 1;
+      end
+    return macros;
+  endfunction
+
   function automatic void sample_core();
     case (ready_mode)
       READY_LOW:
@@ -1855,6 +1869,32 @@ module mikulov_ssc_tb;
                        entry % 4, entry / 4, symbol, last_index, last_data));
     end
     sample_source = SAMPLES_OFF;
+    run_done = 1;
+  endtask
+
+  // A whole march during traffic. The bist_full and core_reset runs take faulty macros from the SRAM
+  // model: every macro has a fault that only its port A march finds in one of them, and one that only
+  // its port B march finds in the other, so every collar's two select terms must act. The faults are
+  // read faults of port A and write faults of port B, which no traffic meets at any word, because
+  // port A reads and port B writes only under BIST.
+  task automatic run_bist_faulty();
+    sample_source = SAMPLES_OFF;
+    load_case("workload");
+    watchdog_cycles = cycle + 40000;
+    run_done = 0;
+    reset_both();
+    program_config();
+    ready_mode = READY_HIGH;
+    self_check_mask = int'(ant_enable);
+    start_traffic(CHECK_EXACT);
+    wait_outputs(40, 20000);
+    $display("%s: whole march with faulty macros %03h", test_name, fault_map);
+    bist_pass(0);
+    wait_outputs(100, 20000);
+    if (check_mode != CHECK_EXACT)
+      fail("the stream after the march with faulty macros never matched the model");
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT after the march with faulty macros");
+    expect_no_overrun();
     run_done = 1;
   endtask
 
@@ -3069,7 +3109,7 @@ module mikulov_ssc_tb;
     subset_contiguous = 0;
     fault_map = '0;
     if ($value$plusargs("sram_fault=%s", fault_text))
-      fault_map = 10'(fault_text.atohex());
+      fault_map = faulty_macros(fault_text);
 
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -3143,6 +3183,7 @@ module mikulov_ssc_tb;
     if (test_name == "bist_full") begin
       run_bist_full();
       run_bist_in_flight();
+      run_bist_faulty();
       finish_run();
     end
   end
@@ -3151,6 +3192,7 @@ module mikulov_ssc_tb;
     wait (run_start);
     if (test_name == "core_reset") begin
       run_core_reset();
+      run_bist_faulty();
       finish_run();
     end
   end
