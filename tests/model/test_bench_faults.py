@@ -1,5 +1,6 @@
 """Each bench run fails on RTL with the fault that its set or sequence is built to show."""
 
+import json
 import os
 import shutil
 import subprocess
@@ -9,6 +10,22 @@ import pytest
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 FAULTS = os.path.join(ROOT, "tests", "cases", "bench_faults")
+
+with open(os.path.join(ROOT, "design.json")) as design:
+    SIGNOFF_RUNS = json.load(design)["bench"]["plusargs"]
+
+
+def signoff_run(test):
+    """The sign-off run of a test, with the plusargs that design.json gives it."""
+    return next(run for run in SIGNOFF_RUNS if run.split()[0] == f"+test={test}")
+
+
+def fault_mask(run):
+    """Macros made faulty by a run's +sram_fault, the OR of every group's mask."""
+    for argument in run.split():
+        if argument.startswith("+sram_fault="):
+            return sum(int(group.split(",")[0], 16) for group in argument.split("=", 1)[1].split(":"))
+    return 0
 
 
 def bench_runs(tmp_path, runs, rtl_dir):
@@ -57,9 +74,12 @@ def bench_with_fault(tmp_path, patch_name, run):
     ("bist_in_flight.patch", "+test=bist_full", "not all eight antennas"),
     # output macro 1 writes one address low; only the phase that fills both macros reaches it
     ("bank1_address.patch", "+test=short", "where 00f4 was expected"),
-    # a collar that skips one port's march misses a fault seen through that port alone
-    ("collar_port_a.patch", "+test=bist +sram_fault=3ff,a,sa1,c5,7", "reads 03fb0003, expected 03ff0003"),
-    ("collar_port_b.patch", "+test=bist +sram_fault=3ff,b,sa0,e2,18", "reads 01ff0003, expected 03ff0003"),
+    # a collar that skips one port's march misses a fault that only that port's march finds; the
+    # sign-off runs bist_full and core_reset hold such faults for every collar's two ports
+    ("collar_port_a.patch", signoff_run("bist_full"), "reads 03fb0003, expected 03ff0003"),
+    ("collar_port_b.patch", signoff_run("bist_full"), "reads 01ff0003, expected 03ff0003"),
+    ("collar_fifo0_port_b.patch", signoff_run("core_reset"), "reads 03fe0003, expected 03ff0003"),
+    ("collar_bank0_port_a.patch", signoff_run("core_reset"), "reads 02ff0003, expected 03ff0003"),
 ])
 def test_run_fails_on_fault(tmp_path, patch_name, run, first_error):
     status, output, log = bench_with_fault(tmp_path, patch_name, run)
@@ -95,14 +115,16 @@ def test_stream_property_fails_on_fault(tmp_path, patch_name, run, messages):
 
 # Faulty macros from the SRAM model's plusarg, on the RTL as it stands: March C- must report exactly
 # these macros. Faults seen through port A or port B alone, in all ten macros, need every collar's
-# select term of that port; a coupling fault and a single output macro check the fail bits' order.
+# select term of that port; a coupling fault and a single output macro check the fail bits' order,
+# and write faults in two groups the plusarg's groups. The sign-off runs that carry faults come last.
 MACRO_FAULT_RUNS = [
     "+test=bist +sram_fault=3ff,a,sa1,c5,7",
     "+test=bist +sram_fault=3ff,b,sa0,e2,18",
     "+test=bist +sram_fault=040,ab,cf1,9b,3,9a",
     "+test=bist +sram_fault=200,ab,sa0,f0,31",
+    "+test=bist +sram_fault=00f,b,wsa1,3a,25:300,a,wsa0,f0,2",
     "+test=bist_full +sram_fault=3ff,ab,sa1,c5,7",
-]
+] + [run for run in SIGNOFF_RUNS if "+sram_fault=" in run]
 
 
 def test_bist_reports_faulty_macros(tmp_path):
@@ -111,6 +133,6 @@ def test_bist_reports_faulty_macros(tmp_path):
     assert f"{len(MACRO_FAULT_RUNS)} runs, 0 failed" in output, output
     for number, run in enumerate(MACRO_FAULT_RUNS, start=1):
         log = (tmp_path / "bench" / "runs" / f"{number:02d}.log").read_text()
-        mask = int(run.split("=")[-1].split(",")[0], 16)
+        mask = fault_mask(run)
         faulty = [line for line in log.splitlines() if line.startswith("sram fault: macro")]
         assert len(faulty) == bin(mask).count("1"), (run, faulty)

@@ -24,20 +24,22 @@ def compare(tmp_path, runs, model=MODEL):
 
 def test_model_matches_kit_core(tmp_path):
     assert os.path.exists(KIT_CORE), KIT_CORE
-    # mask 2 names macro 1, which the bench's single instance (macro 0) is not
-    status, output, logs = compare(tmp_path, ["+seed=1", "+sram_fault=2,ab,sa1,3,7"])
+    # the masks name macros 1, 2 and 3, and the bench's single instance is macro 0
+    status, output, logs = compare(tmp_path, ["+seed=1", "+sram_fault=2,ab,sa1,3,7",
+                                              "+sram_fault=2,a,sa1,3,7:c,b,wsa0,5,1"])
     assert status == 0, output
-    assert "2 runs, 0 failed" in output, output
+    assert "3 runs, 0 failed" in output, output
     for log in logs:
         assert "BENCH PASS" in log and "0 errors" in log, log
         assert "sram fault" not in log, log
 
 
 def test_comparison_fails_on_faults(tmp_path):
-    runs = ["+sram_fault=1,a,sa1,3,7", "+sram_fault=1,b,sa0,c5,20", "+sram_fault=1,ab,cf1,4,9,5"]
+    runs = ["+sram_fault=1,a,sa1,3,7", "+sram_fault=1,b,sa0,c5,20", "+sram_fault=1,ab,cf1,4,9,5",
+            "+sram_fault=1,a,wsa0,2,11", "+sram_fault=1,b,wsa1,6,30", "+sram_fault=6,a,sa1,3,7:1,b,wsa1,6,30"]
     status, output, logs = compare(tmp_path, runs)
     assert status != 0, output
-    assert "3 runs, 3 failed" in output, output
+    assert f"{len(runs)} runs, {len(runs)} failed" in output, output
     for run, log in zip(runs, logs):
         assert "sram fault: macro 0" in log, log
         errors = [line for line in log.splitlines() if line.startswith("BENCH ERROR")]
@@ -52,3 +54,9 @@ def test_comparison_fails_on_bad_model(tmp_path):
     status, output, logs = compare(tmp_path, ["+seed=1"], model=str(tmp_path / MODEL))
     assert status != 0 and "1 runs, 1 failed" in output, output
     assert "BENCH ERROR" in logs[0] and "BENCH FAIL" in logs[0], logs[0]
+
+
+def test_macro_named_twice_fails(tmp_path):
+    status, output, logs = compare(tmp_path, ["+sram_fault=3,a,sa1,3,7:1,b,wsa0,4,2"])
+    assert status != 0 and "1 runs, 1 failed" in output, output
+    assert "names a macro in more than one group" in logs[0], logs[0]
