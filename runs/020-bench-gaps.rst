@@ -100,11 +100,13 @@ the kit's core: ``tests/sram_model/sram_model_tb.sv`` drives both of them with
 kind of fault and on a model without write-through
 (``tests/cases/sram_model/write_through.patch``).
 
-The fault comes from ``+sram_fault=MACROS,PORTS,KIND,WORD,BIT[,AGGRESSOR]``.
+The fault comes from ``+sram_fault=MACROS,PORTS,KIND,WORD,BIT[,AGGRESSOR]``,
+and several such groups can be joined with colons, each for its own macros.
 MACROS is a mask in the order of BIST_STATUS, and each instance takes its
 number from ``g_fifo[a]`` or ``g_bank[b]`` in its path (``%m``). KIND is a
 stuck-at 0 or 1 of one bit of one word as read through port A, port B or both,
-or a coupling fault in the array. The bench reads the same mask and expects
+a stuck-at 0 or 1 of that bit as written through a port (``wsa0``, ``wsa1``),
+or a coupling fault in the array. The bench reads the same masks and expects
 it in BIST_STATUS. A fault seen through port A alone is found only by the
 port A march, so it needs that collar's port A select term, and the same holds
 for port B. A single run cannot test both terms of one collar, because the
@@ -121,9 +123,9 @@ they exercise all twenty select terms:
    +test=bist_full +sram_fault=3ff,ab,sa1,c5,7  aborted after 100 cycles, 0
 
 The words lie above those that the bist run's traffic reaches, so the stream
-checks stay on. These runs are not among the twelve runs of
-``design.json``, which take no fault, so sign-off's own mutant draw cannot see
-them (below).
+checks stay on. These five runs are given by hand. Two of the twelve sign-off
+runs now carry faults of their own, as described under *Faulty macros in the
+sign-off runs*.
 
 Mutant draws
 ------------
@@ -189,7 +191,91 @@ surviving, with the reason:
   valid bits hide them.
 * Output bank 1's capture gate held open (default 13 and 17). The capture then
   loads what the macro holds, so only power changes.
-* The three select-term mutants above, in the draw itself.
+* The three select-term mutants above, in the draw itself, until the
+  sign-off runs took faults (below).
+
+Faulty macros in the sign-off runs
+----------------------------------
+
+The draws above still counted the select-term mutants as survivors, because
+no run of ``design.json`` took a fault. Now bist_full and core_reset end with
+a whole march during workload traffic, and each carries faults in all ten
+macros. In bist_full, FIFOs 0 to 4 have a read fault of port A and the other
+five a write fault of port B. In core_reset it is the other way round:
+
+.. code-block:: text
+
+   +test=bist_full +sram_fault=01f,a,sa1,c5,7:3e0,b,wsa0,e2,18
+   +test=core_reset +sram_fault=01f,b,wsa1,3a,25:3e0,a,sa0,5c,12
+
+Only the port A march can find a port A read fault, and only the port B march
+a port B write fault, so each of the 20 select terms is needed by exactly one
+of the two runs. Port A reads and port B writes only under BIST, so the
+traffic never meets these faults, whatever the word. The bist run stays
+fault-free. A traced build of the bench before and after the change gives the
+bist run the same trace on the RTL over all 4,520 signals of ``dut`` (48.9
+million value changes), so the BIST power run's activity has not changed. ``tests/model/test_bench_runs.py`` checks that
+``tb/runs.txt`` and ``design.json`` hold the same runs, that the bist run has
+no fault, that the fault runs use only these two kinds, and that all 20 terms
+are covered. Four bad lists in ``tests/cases/bench_runs`` make it fail.
+
+We cut each collar's port A and port B access in turn, in a copy of the RTL,
+and ran both fault runs each time. Each of the 20 cuts failed exactly one
+run, on its fail bit:
+
+.. code-block:: text
+
+   BENCH ERROR at core cycle 83034: BIST_STATUS after the march: register 0f0 reads 03fe0003, expected 03ff0003
+   BENCH ERROR at core cycle 50110: BIST_STATUS after the march: register 0f0 reads 01ff0003, expected 03ff0003
+
+Four of these cuts are kept as ``collar_port_a.patch``,
+``collar_port_b.patch`` (both failing bist_full), ``collar_fifo0_port_b.patch``
+and ``collar_bank0_port_a.patch`` (both failing core_reset) in
+``tests/cases/bench_faults``.
+
+The draws were run again at commit 520db11, which has release 1.3's register
+file. The columns headed "before" are the draws above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, before
+     - All modules, now
+     - Control logic, before
+     - Control logic, now
+   * - default
+     - 27 of 30
+     - 27 of 30
+     - 20 of 20
+     - 20 of 20
+   * - seed 2
+     - 27 of 30
+     - 28 of 30
+     - 18 of 20
+     - 19 of 20
+   * - seed 3
+     - 28 of 30
+     - 28 of 30
+     - 17 of 20
+     - 18 of 20
+
+Seed 2's 13 (FIFO 3, port A) and 102 (FIFO 5, port B) and seed 3's 105
+(FIFO 1, port A) are now caught in the draw by bist_full. The default draw
+has no select term stuck at 0 (its mutant 7 inverts one, and the bist run
+catches it). Every other verdict is as before, although a few mutants of the
+register file were drawn anew because release 1.3 changed its text, and all
+of them are caught. The survivors left are default 13, 17 and 24, seed 2
+numbers 2, 5 and 99, and seed 3 numbers 10, 12, 100 and 104, for the reasons
+given above.
+
+With the two longer runs the twelve runs simulate 760,314 cycles, and the
+sign-off bench takes 7.00 s of runs (``rtl_simulation_s``) and 33 s with its
+build. bist_full takes 0.86 s and core_reset 0.60 s. ``make bench``,
+``make lint`` and ``python3 -m pytest -q tests/model`` (63 tests) pass, and
+the case sets reproduce. The gate-level simulation of the synthesized netlist
+passes all twelve runs from every start. The final netlist's was not run,
+because this build folder has no layout, and coverage was not measured again.
 
 The restart flag
 ----------------
