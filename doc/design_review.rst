@@ -437,8 +437,10 @@ through them. Its findings, each settled in the specification:
        ``reg_clk`` tree.
      - A group within 150 um of a ``reg_clk`` flop has a second gate and
        flop on a ``reg_clk`` leaf.
-     - The spare map lists the ``reg_clk`` gates; the own clock check counts
-       their flops among the ``reg_clk`` sinks.
+     - The spare map lists the eight ``reg_clk`` gates and flops, and the
+       floorplan check holds every spare gate to its own clock's tree (run
+       023). Their flops arrive up to 0.13 ns after the ``reg_clk``
+       registers, which no bound covers (open).
    * - RV-8
      - low
      - By area the lattice gives at least 100 groups, not about 70, and a

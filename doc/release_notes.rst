@@ -1,6 +1,83 @@
 Mikulov-SSC release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 prepares the block for a fix on the metal layers alone. It is a
+new layout of 1.2's function with two additions (*Mikulov-SSC
+specification*, *Spare cells* and *Revision register*):
+
+* 120 groups of spare cells, 1,824 cells in all, each group with two
+  inverters, a buffer, two NAND2, two NOR2, an AND-OR-invert, a mux and a
+  resettable scan flop behind a clock gate of its own, every input tied and
+  every output open. Every logic cell has a group within 150 um (worst
+  134.5 um), and a change can use a spare flop by restrapping its gate's
+  enable, without touching the clock tree's cells or sinks. The groups beside
+  the AXI slave also carry a flop on ``reg_clk``.
+* REVISION (0x0F4), which reads 0x00001300: base layers 0x13 and a metal
+  revision of 0, whose eight bits each come from a tie-high and tie-low pair
+  that a metal-only change can restrap. ID reads 0x4D530208, because the
+  register map's version goes from 1 to 2.
+
+The outline, the pin places and pin order and the supply taps are 1.2's. It
+is built from commit 7be8595 by ``make signoff`` on a clean checkout in run
+024, which passes every check in all four modes (``SIGNOFF PASS``) and every
+check of the project's own.
+So do ``signoff run --release`` on the same build (30 checks, nothing
+pending) and the kit's whole DRC deck with its extra rules (862 rules, no
+marker).
+
+The testbench was extended to close the gaps that run 019's mutant draws
+showed, and every new test was run first on 1.2's RTL (run 020). None of them
+fails there, so 1.2 has no known fault from this work. The new tests end one
+antenna's stream and wait for its last symbol, fill both output-buffer
+macros before the decoder drains them, clear RUN while samples arrive, reset
+the core while the decoder takes a word, enter the BIST with a word in flight
+to each FIFO, and run the memory BIST against faulty macros. For the last, the
+SRAMs are simulated by a model of the project's own that takes a stuck-at or
+coupling fault in chosen macros, and two of the sign-off runs carry faults
+that only the port A march or only the port B march can find, so every
+collar's select terms are exercised. The mutant draws on 1.3's RTL catch 27,
+28 and 28 of 30, and 20, 19 and 18 of 20 in control logic (default, seeds 2
+and 3).
+
+Figures of 1.3 against 1.2: power 39.9 mW at the workload (39.1 mW, goal at
+most 40.3 mW) and 47.6 mW at the memory BIST's activity (46.8 mW, goal at
+most 48.2 mW), of which the spares take about 1 mW (run 023); setup slack
+0.516 ns in capture and 0.619 ns in func and mbist (0.599 ns); hold 0.054 ns
+at the fast corner (0.046 ns); insertion delay up to 2.114 ns (2.219 ns);
+skew 0.395 ns and 0.558 ns with derates, spare flops included (0.393 and
+0.567 ns); 35,564 logic cells and flops (35,511); eight chains of 1,268 or
+1,269 flops; drop 0.36% and current density 21.8% of the LEF limit at the
+workload. The README gives every target.
+
+Two findings of the 1.2 review are settled. The setup figure's fall from
+0.784 ns (run 018) to 0.599 ns (run 019) came from a different placement
+draw after the pins moved, not from the pins themselves: other draws of the
+same netlists gave 0.134 to 0.784 ns (run 021). Two syntheses of one commit
+give the same netlist; the 4,814 and 4,822 context flops came from different
+commits (run 022).
+
+What the chip team must update: the GDS, the netlist, the SPEF of each
+corner, the Liberty models, the SDC of each mode, the supply report and the
+abstract, whose antenna figures differ from 1.2's at 181 of its 186 signal pins. The pin order
+and the abstract's outline, pin shapes and obstructions are 1.2's (``make
+compare-views`` against 1.2's views built from 1f3ca4f). The hand-off adds
+the spare-cell map (``mikulov_ssc_spares.txt``). Chip-level fault coverage
+must count the spares' pins as untestable, beside the isolation gates'
+enables (integration notes, *Spare cells and metal revision*). Software
+that checks ID must accept 0x4D530208, and can read REVISION to tell the
+base layers and a later metal revision.
+
+What 1.3 leaves open: the mutant survivors that no test at the ports can
+catch (run 020 gives each with its reason); setup slack that moves with the
+placement draw (run 021); hold at the fast corner (0.054 ns) and the skew
+with derates (0.558 ns against 0.575 ns) as the thinnest margins; the
+``reg_clk`` spare flops, which arrive up to 0.13 ns after that clock's
+registers; the untestable enable faults of design review PR-9. Density and
+the SRAMs' insides still fall to the chip.
+
 Release 1.2
 -----------
 

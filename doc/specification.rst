@@ -1034,5 +1034,8 @@ RTL freeze
 The RTL is frozen at the netlist that sized the die above (3,691,088 um2).
 From freeze on, an RTL change needs a reason from a report, a review finding
 or a failing test, and the change and its reason are recorded in the run
-records. Coverage of 90% of lines and branches is part of the continuous
+records. Release 1.1 changed the reset value of LOOP_GAINS (run 015), release
+1.2 added the clock gates and the data isolation (run 018), and release 1.3
+adds the REVISION register with its revision cells (run 024), all on the
+frozen outline. Coverage of 90% of lines and branches is part of the continuous
 integration from freeze on.

@@ -6,11 +6,24 @@ in one time-shared pipeline, aligns their soft symbols in one SRAM FIFO per
 antenna and hands the weighted sum to the decoder. The block `mikulov_ssc` is
 built in IHP SG13G2 at 140 MHz, with about 32,000 standard cells, ten 256x32
 two-port SRAMs, full scan in eight chains and a March C- memory BIST, from
-SystemVerilog RTL to a routed GDS and its hand-off views.
+SystemVerilog RTL to a routed GDS and its hand-off views. Spare cell groups
+and a metal revision register let a later fix be made on the metal layers
+alone.
 
-![Routed layout of release 1.2](runs/layout.png)
+![Routed layout of release 1.3](runs/layout.png)
 
 ## Releases
+
+Release 1.3 is built from commit 7be8595 (run 024), and the commits after it
+add only its records, documents and comments. It is a new layout of 1.2's
+function on 1.2's outline, pins, pin order and supply taps, with 120 groups of
+spare cells (1,824 cells within 150 um of every logic cell) and a REVISION
+register (0x0F4) whose eight metal revision bits each come from a tie-high and
+tie-low pair that a metal-only change can restrap (*Mikulov-SSC
+specification*, *Spare cells* and *Revision register*). ID reads 0x4D530208,
+for the register map's version 2. The testbench closes the gaps that run
+019's mutant draws showed, and found no fault in 1.2 (run 020). The spares
+cost about 1 mW, and the workload takes 39.9 mW.
 
 Release 1.2 is built from commit 1f3ca4f (run 019), and the commits after it
 add only its records, documents and comments. It is a new layout of the same
@@ -39,66 +52,79 @@ Each release is rebuilt and signed off from a clean checkout of its commit:
 | 1.0 | 916ce01 | `make signoff` | `build/handoff` |
 | 1.1 | 48f0986 | `make signoff` (1.0's layout, then the ECO on it) | `build/handoff/1.1` |
 | 1.2 | 1f3ca4f | `make signoff` | `build/handoff` |
+| 1.3 | 7be8595 | `make signoff` | `build/handoff` |
 
 `make handoff` builds what chip integration takes into `build/handoff`: the
 GDS, the final netlist, the abstract, the SDC of each mode, Liberty models of
 the func mode and SPEF at three corners, the pin order, the supply report (IR
-and EM) and the models timed against the flat layout. *Mikulov-SSC integration
-notes*, *Hand-off views*, lists each file with its use.
+and EM), the spare-cell map and the models timed against the flat layout.
+*Mikulov-SSC integration notes*, *Hand-off views*, lists each file with its
+use.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with OCV unless named. Runs
-014, 016 and 019 are the release runs of 1.0, 1.1 and 1.2. The records of
-these and of the runs before them are in `runs/`.
+014, 016, 019 and 024 are the release runs of 1.0, 1.1, 1.2 and 1.3. The
+records of these and of the runs before them are in `runs/`.
 
-| Target | Required | 1.0, run 014 | 1.1, run 016 | 1.2, run 019 | Source |
-|---|---|---|---|---|---|
-| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna | 2,190 ksym/s, no overrun | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s | testbench `+test=workload`, `+test=regs` |
-| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1) | 60.8 mW | as 1.0 | 39.1 mW | sign-off power, goal power_mw |
-| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW | 67.3 mW | as 1.0 | 46.8 mW | sign-off power, goal power_mw |
-| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 32,366 | 32,366 and 26 ECO inverters | 35,511, with 3,256 isolation gates | synthesis |
-| Setup slack, core_clk 7.142 ns and reg_clk 14.284 ns, every mode | 0 ns or more (1.2: 0.357 ns) | 0.719 ns (capture), 0.824 ns (func, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.599 ns (func, capture, mbist) | sign-off, goal setup_slack_ns |
-| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.050 ns (fast) | 0.050 ns (fast) | 0.046 ns (fast) | sign-off |
-| core_clk insertion delay | at most 3.0 ns | 1.652 to 2.070 ns | as 1.0 | 1.825 to 2.219 ns | flow clock report |
-| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2: 0.575 ns with derates) | 0.417 ns (0.575 ns with derates) | as 1.0 | 0.393 ns (0.567 ns with derates) | flow clock report, own clock check |
-| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | own clock check |
-| Static drop per rail at 1.25 times peak power | at most 2% | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | as 1.0 | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | sign-off ir and own current check |
-| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | as 1.0 | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | own current check |
-| Scan chains | 8, balanced within 5% | 8 chains of 1,262 or 1,263 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,267 or 1,268 flops | own scan shift |
-| Memory BIST on the final netlist | passes | passes | passes | passes | sign-off gatesim |
-| Utilization at RTL freeze | 53% of a 1.5:1 core | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | as 1.0 (the outline is kept) | as 1.0, 55.3% after routing | sign-off, own floorplan check |
-| Line and branch coverage | 90% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
-| DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
-| Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
-| Pins, pin order and abstract against the released views | unchanged | none | as 1.0 | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | `make compare-views` |
-| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | within 0.001 ns at every corner | hand-off comparison |
+| Target | Required | 1.0, run 014 | 1.1, run 016 | 1.2, run 019 | 1.3, run 024 | Source |
+|---|---|---|---|---|---|---|
+| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna | 2,190 ksym/s, no overrun | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s | 2,190 ksym/s | testbench `+test=workload`, `+test=regs` |
+| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3: at most 40.3 mW (3% above 1.2) | 60.8 mW | as 1.0 | 39.1 mW | 39.9 mW | sign-off power, goal power_mw |
+| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3: at most 48.2 mW | 67.3 mW | as 1.0 | 46.8 mW | 47.6 mW | sign-off power, goal power_mw |
+| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 32,366 | 32,366 and 26 ECO inverters | 35,511, with 3,256 isolation gates | 35,564, and 1,824 spare cells | synthesis |
+| Setup slack, core_clk 7.142 ns and reg_clk 14.284 ns, every mode | 0 ns or more (1.2 and 1.3: 0.357 ns) | 0.719 ns (capture), 0.824 ns (func, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | sign-off, goal setup_slack_ns |
+| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.050 ns (fast) | 0.050 ns (fast) | 0.046 ns (fast) | 0.054 ns (fast) | sign-off |
+| core_clk insertion delay | at most 3.0 ns | 1.652 to 2.070 ns | as 1.0 | 1.825 to 2.219 ns | up to 2.114 ns | flow clock report |
+| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 and 1.3: 0.575 ns with derates) | 0.417 ns (0.575 ns with derates) | as 1.0 | 0.393 ns (0.567 ns with derates) | 0.395 ns (0.558 ns with derates), spare flops included | flow clock report, own clock check |
+| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
+| Static drop per rail at 1.25 times peak power | at most 2% | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | as 1.0 | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | sign-off ir and own current check |
+| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | as 1.0 | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | own current check |
+| Scan chains | 8, balanced within 5% | 8 chains of 1,262 or 1,263 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,267 or 1,268 flops | 8 chains of 1,268 or 1,269 flops, no spare on a chain | own scan shift |
+| Spare groups within reach of every logic cell | within 150 um | none | none | none | 120 groups, worst 134.5 um | own floorplan check |
+| Spare cells | at least 1.5% of the logic cells and flops | none | none | none | 1,824 cells, of which 1,336 gates and flops (2.98%) | own floorplan check |
+| Memory BIST on the final netlist | passes | passes | passes | passes | passes, and reports every faulty macro | sign-off gatesim |
+| Utilization at RTL freeze | 53% of a 1.5:1 core | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | as 1.0 (the outline is kept) | as 1.0, 55.3% after routing | as 1.0, 55.5% after routing (56.2% with the spares) | sign-off, own floorplan check |
+| Line and branch coverage | 90% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | 99.4% and 98.0% | sign-off |
+| DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
+| Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
+| Pins, pin order and abstract against the released views | unchanged | none | as 1.0 | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | `make compare-views` |
+| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | within 0.001 ns at every corner | within 0.002 ns at every corner | hand-off comparison |
 
 ## Open items
 
-Closed in 1.2: the power at the workload is 36% below 1.1's; the mutant
-draws with seeds 2 and 3 were repeated on 1.2's RTL (run 019, 27 of 30 each,
-with 18 and 17 of 20 in control logic); the hold buffers fell from 1,295 to
-762.
+Closed in 1.3: spare cells and a metal revision for a metal-only fix; the
+testbench's known gaps (run 020), with every survivor of run 019 that a test
+at the ports can catch now caught (the FIFO read side's read-to-issue term,
+RUN in the sample input, and the BIST select terms of every collar against
+faulty macros); the unit benches run in `make check`; the setup figure's
+fall from 0.784 to 0.599 ns in 1.2 is traced (run 021: the placement draw,
+not the pins); two syntheses of one commit give one netlist (run 022).
 
 Still open:
 
-- The abstract's antenna figures follow the block's inner wiring, so 177 of
-  its 186 signal pins have figures other than 1.1's, although outline, pin
-  shapes, obstructions and pin order are 1.1's. The chip's antenna check must
-  read the 1.2 abstract.
-- The thinnest margins are hold at the fast corner (0.046 ns) and the skew
-  with derates (0.567 ns against 1.2's bound of 0.575 ns).
-- Survivors of the mutant draws that a better test would catch (run 019)
-  cannot be listed while the testbench is locked, since the draws pass their
-  bars and a pending row with nothing failing under it fails sign-off. They
-  are named in run 019 and the release notes.
-- The 3,256 isolation gates' enable stuck-at-1 faults are untestable by scan
-  (design review PR-9), to be counted as such in chip-level fault coverage.
+- The mutant survivors that no test at the ports can catch stand in run 020
+  with their reasons: lost resets of registers written before any read, the
+  output buffer's capture gate held open, and four mutants shown to change
+  no output (the restart flag among them).
+- The setup slack depends on the placement draw: run 021's draws of 1.2's
+  netlist gave 0.134 to 0.784 ns. A later change that moves the placement
+  must be judged over several draws, and the fixes named in run 021 (SRAM
+  read capture at each macro's data edge, a compact loop engine) were not
+  tried.
+- The abstract's antenna figures follow the block's inner wiring and differ
+  from 1.2's at 181 of its 186 signal pins. The chip's antenna check must read the 1.3 abstract.
+- The thinnest margins are hold at the fast corner (0.054 ns) and the skew
+  with derates (0.558 ns against the bound of 0.575 ns). The reg_clk spare
+  flops arrive up to 0.13 ns after the reg_clk registers (run 023), which no
+  bound covers.
+- The 3,256 isolation gates' enable stuck-at-1 faults (design review PR-9)
+  and the spare cells' pins are untestable by scan, to be counted as such in
+  chip-level fault coverage (integration notes).
 - Density is a chip-level check after the chip's fill and was not run. The
   SRAMs are the kit's black boxes to DRC and LVS.
 - The sign-off equivalence of RTL and netlist rests on random simulation for
-  128 of 33,573 compare points.
+  128 of 33,597 compare points (the combiner's pair sums).
 - The routine sign-off configuration leaves the kit's extra DRC rules out,
   which add about half an hour. `signoff/mikulov_ssc_fulldeck.toml` runs
   them, and did so on every released layout.
@@ -112,7 +138,7 @@ tools, their versions and the step that each runs are listed in
 [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
-|---|---|
+|---|---|---|
 | `make check` | the test command: model tests, lint, the unit benches, the function sign-off checks, the flow through placement with its gate, equivalence, early sign-off and floorplan check |
 | `make unit` | the unit benches of `tests/unit` (control side, memory side, tracking cluster, top-level smoke test), about a minute from an empty build folder |
 | `make synth` | synthesis into `build/synth` |
