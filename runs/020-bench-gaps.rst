@@ -314,10 +314,10 @@ errors:
    BENCH ERROR at core cycle 692: ID at an address with low bits set: register 003 reads 4d530108, expected 4d530208
    BENCH ERROR at core cycle 702: REVISION at an address with low bits set: register 0f6 reads 00000000, expected 00001300
 
-``tb/pending`` lists the regs run, and the coverage and mutant runs that stop
-at it, until release 1.3's register file is merged. With release 1.3's register
-file (commit 2a891ba) and its tie cell models, the regs and core_reset runs
-pass. core_reset now compares a read in flight with the ID
+``tb/pending`` listed the regs run, and the coverage and mutant runs that stop
+at it, while the bench ran on 1.2's RTL. With release 1.3's register file
+(commit 2a891ba) and its tie cell models, the regs and core_reset runs pass,
+and the rows left when the two were merged (commit 64cd537). core_reset now compares a read in flight with the ID
 that it reads after its first reset, so only regs judges the value.
 
 Bench time
