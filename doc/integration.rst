@@ -12,20 +12,27 @@ The core runs on ``core_clk`` at 140 MHz, and the AXI4-Lite slave on
 These notes give what a chip integrator needs to place, power, clock,
 constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
-here. The figures below are from run 019, the release run of 1.2, and its
-hand-off views, unless they name another run. Release 1.2 is a new layout of
-the same function that takes 36% less power at the sustained workload
-(39.1 mW against 60.8 mW in 1.1). The register groups that load only on
-events sit behind 134 clock gates (48 in 1.1), and the context file's write
-data is held at zero outside each antenna's own writes by 3,256 AND gates
-(*Mikulov-SSC specification*, *Clock gating and data isolation*). The
-outline, the pin places and pin order and the supply taps are those of 1.1.
-Placement, clock tree and routing are new. The worst setup slack is 0.599 ns
-in func, capture and mbist, where 1.1 had 0.821 ns in func and mbist and
-0.719 ns in capture. The worst hold slack is 0.046 ns (0.050 ns in 1.1).
-Release 1.0 (run 014) had the layout of run 010, the RTL-freeze layout, and
-release 1.1 (run 016) was an ECO on it that changed one reset value and added
-26 cells in filler gaps.
+here. The figures below are from run 024, the release run of 1.3, and its
+hand-off views, unless they name another run. Release 1.3 is a new layout of
+1.2's function that adds 120 groups of spare cells and a REVISION register,
+so that a later fix can be made on the metal layers alone and software can
+tell which revision it runs on (*Spare cells and metal revision*). The
+outline, the pin places and pin order and the supply taps are those of 1.2
+and 1.1. Placement, clock tree and routing are new. The block takes 39.9 mW
+at the sustained workload (39.1 mW in 1.2). The worst setup slack is
+0.516 ns in capture and 0.619 ns in func and mbist, and the worst hold slack
+is 0.054 ns.
+
+Release 1.2 (run 019) was a new layout of the same function that took 36% less
+power at the sustained workload than 1.1 (39.1 mW against 60.8 mW). The
+register groups that load only on events sit behind 134 clock gates (48 in
+1.1), and the context file's write data is held at zero outside each antenna's
+own writes by 3,256 AND gates (*Mikulov-SSC specification*, *Clock gating and
+data isolation*). Its worst setup slack was 0.599 ns in func, capture and
+mbist, where 1.1 had 0.821 ns in func and mbist and 0.719 ns in capture, and
+its worst hold slack 0.046 ns (0.050 ns in 1.1). Release 1.0 (run 014) had the
+layout of run 010, the RTL-freeze layout, and release 1.1 (run 016) was an ECO
+on it that changed one reset value and added 26 cells in filler gaps.
 
 Outline
 -------
@@ -171,7 +178,7 @@ slow corner with the taps held at the supply (*Mikulov-SSC specification*,
 *Power grid*). The block takes far less than that. The memory BIST draws more
 than the sustained workload, so it sets the peak:
 
-.. list-table:: Block power and static drop, slow corner, run 019
+.. list-table:: Block power and static drop, slow corner, run 024
    :header-rows: 1
 
    * - Workload
@@ -180,20 +187,20 @@ than the sustained workload, so it sets the peak:
      - VSS drop (%)
      - Worst rail at 1.25 times (%)
    * - sustained workload
-     - 39.1
-     - 0.281
-     - 0.340
-     - 0.43
+     - 39.9
+     - 0.297
+     - 0.357
+     - 0.45
    * - memory BIST
-     - 46.8
-     - 0.320
-     - 0.389
-     - 0.49
+     - 47.6
+     - 0.337
+     - 0.406
+     - 0.51
 
-At 1.25 times the peak the block takes 0.49% of the supply inside its outline
-(5.2 mV of 1.08 V at the slow corner). If the chip holds each rail to 2% from
-its pads to every cell, the chip grid may drop up to 1.51% (16.3 mV) from its
-pads to the block's taps, with the block drawing 1.25 times 43 mA. The
+At 1.25 times the peak the block takes 0.51% of the supply inside its outline
+(5.5 mV of 1.08 V at the slow corner). If the chip holds each rail to 2% from
+its pads to every cell, the chip grid may drop up to 1.49% (16.1 mV) from its
+pads to the block's taps, with the block drawing 1.25 times 44 mA. The
 block's figures assume ideal taps, so the two drops add.
 
 Clocks
@@ -228,16 +235,19 @@ targets are in *Mikulov-SSC specification*, *Clock structure*.
 From release 1.2 the ``core_clk`` tree holds 134 clock gates, against the 48
 of the context file alone in 1.1. Each gate drives its own branch, which the
 tree builder built below it, and a branch stands still in the cycles in which
-its gate is closed. At the workload the clock network takes 9.05 mW, against
-13.22 mW in 1.1 (run 017). The gates sit inside the block, so the top sees
-the same two clock pins, and the insertion delays and skews below include
-every sink behind a gate. ``reg_clk`` has no gates.
+its gate is closed. At the workload the clock network takes 9.65 mW, against
+9.05 mW in 1.2 and 13.22 mW in 1.1 (run 017). The gates sit inside the
+block, so the top sees the same two clock pins, and the insertion delays and
+skews below include every sink behind a gate. ``reg_clk`` has no functional
+gates. From release 1.3 the trees also carry the 128 spare gates, 120 on
+``core_clk`` and eight on ``reg_clk``, which were joined to the built trees
+and stay closed (*Spare cells and metal revision*).
 
 The Liberty models carry the insertion delay from each clock pin to the
 block's registers as clock-tree-path arcs. At the smallest tabulated slew at
 the pin (0 ns), rising:
 
-.. list-table:: Insertion delay in the Liberty models, run 019
+.. list-table:: Insertion delay in the Liberty models, run 024
    :header-rows: 1
 
    * - Corner
@@ -246,53 +256,57 @@ the pin (0 ns), rising:
      - ``reg_clk`` (ns)
    * - slow
      - 1.08 V, 125 C
-     - 1.66 to 2.03
-     - 0.40 to 0.41
+     - 1.56 to 1.93
+     - 0.38 to 0.46
    * - typ
      - 1.20 V, 25 C
-     - 1.04 to 1.27
-     - 0.26
+     - 0.96 to 1.20
+     - 0.24 to 0.29
    * - fast
      - 1.32 V, -40 C
-     - 0.70 to 0.84
-     - 0.17 to 0.18
+     - 0.63 to 0.79
+     - 0.17 to 0.19
 
 The delays grow with the slew at the pin, by about 0.15 ns at the slow corner
 for a slew of 0.33 ns. The pins load the top's tree with 0.021 pF
-(``core_clk``) and 0.025 pF (``reg_clk``) at the slow corner.
+(``core_clk``) and 0.051 pF (``reg_clk``) at the slow corner.
 
 Inside the block the trees were timed flat with the routed parasitics. The
-SRAMs' clock pins lead the registers on purpose (about 0.24 ns at the slow
+SRAMs' clock pins lead the registers on purpose (about 0.27 ns at the slow
 corner), which gives their read paths room, and the skew below includes that
 lead. The block's own limits are 3.0 ns of insertion delay and 0.6 ns of skew.
 
-.. list-table:: Clock trees, run 019 (ns)
+.. list-table:: Clock trees, run 024 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - ``core_clk`` insertion delay, SRAMs and registers
-     - 1.825 to 2.219
-     - 0.770 to 0.913
+     - 1.719 to 2.114
+     - 0.692 to 0.863
    * - ``core_clk`` skew over all sinks
-     - 0.393
-     - 0.144
+     - 0.395
+     - 0.171
    * - ``core_clk`` skew with derates (0.95 early, 1.05 late)
-     - 0.567
-     - 0.217
+     - 0.558
+     - 0.237
    * - ``reg_clk`` insertion delay
-     - 0.504 to 0.510
-     - 0.211 to 0.214
+     - 0.544 to 0.669
+     - 0.222 to 0.263
    * - ``reg_clk`` skew with derates
-     - 0.053
-     - 0.023
+     - 0.177
+     - 0.062
+
+The spare flops count among the sinks here. The eight on ``reg_clk`` arrive
+up to 0.13 ns after that clock's own registers, so they set the upper end of
+its insertion delay and most of its skew.
 
 The top's tree must allow for two things:
 
 * The block's timing assumes that the rising edges of ``core_clk`` and
   ``reg_clk`` coincide at its two pins. Inside, the ``reg_clk`` registers are
-  clocked about 1.6 ns (slow corner) ahead of the ``core_clk`` registers, and
+  clocked about 1.5 ns (slow corner) ahead of the ``core_clk`` registers, and
   the crossings between the domains were closed with that offset. The top
   must therefore align the two clocks at the pins, not at the block's sinks,
   and the skew left between the pins, with the clocks' jitter, must fit in
@@ -370,7 +384,7 @@ With the outside taking its whole budget, the block leaves the margins below.
 Setup is at the slow corner and hold at the fast corner, each in the mode that
 times the ports, from the worst port of the group.
 
-.. list-table:: Margin at each budget, run 019 (ns)
+.. list-table:: Margin at each budget, run 024 (ns)
    :header-rows: 1
 
    * - Ports
@@ -379,62 +393,65 @@ times the ports, from the worst port of the group.
      - Hold slack
    * - ``smp_*``
      - func
-     - 2.084
-     - 0.095
+     - 2.435
+     - 0.111
    * - ``sym_ready``
      - func
-     - 0.773
-     - 0.162
+     - 0.716
+     - 0.213
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - func
-     - 2.263
-     - 0.112
+     - 2.211
+     - 0.091
    * - ``s_axi_*`` inputs
      - func
-     - 5.258
-     - 0.121
+     - 4.497
+     - 0.136
    * - ``s_axi_*`` outputs
      - func
-     - 7.363
-     - 0.161
+     - 7.209
+     - 0.194
    * - ``bist_en``
      - mbist
-     - 2.438
-     - 0.120
+     - 2.337
+     - 0.144
    * - ``bist_done``, ``bist_fail``
      - mbist
-     - 2.195
-     - 0.269
+     - 1.983
+     - 0.295
    * - ``scan_en``, ``scan_in``
      - shift
-     - 38.521
-     - 0.098
+     - 38.336
+     - 0.105
    * - ``scan_out``
      - shift
-     - 38.399
-     - 0.140
+     - 38.415
+     - 0.154
    * - ``core_rst_n``, ``reg_rst_n``
      - func, capture
-     - 6.236 (func), 1.184 (capture, direct clears)
+     - 5.665 (func), 0.516 (capture, direct clears)
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
 margins``), which reads the sign-off run's parasitics. At the registers and
-inputs its figures agree with the sign-off reports to within 0.002 ns. At the
-``core_clk`` outputs the sign-off reports give 0.09 to 0.13 ns more setup
-slack and about 0.05 ns more hold slack (``sym_valid`` 2.376 against
-2.263 ns), and at the ``s_axi_*`` outputs 0.02 ns and 0.01 ns more. The table
-holds the lower figures. Each output budget is tied to the clock pin of the
-reference register (*Port timing*), and the two timers read that pin
-differently under the 5% derates. Our own timing takes it as the capturing
-clock, early for setup and late for hold, and credits the clock path that it
-shares with the launching register. The sign-off timer reads it on the same
-side as the data, late for setup and early for hold, with no credit. Run 015
-traced this on the 1.1 layout. There, counted from the mean clock arrival
-itself, ``sym_valid`` had 2.270 ns against the table's 2.243 ns, so the table
-erred on the safe side, and with the derates at 1.0 the two timers agreed
-within 0.001 ns at every output. These two checks were not repeated on the
-1.2 layout.
+inputs its figures agree with the sign-off reports to within 0.002 ns, except
+the reset bound in capture, where the path-class table reads 0.531 ns and the
+sign-off report 0.516 ns, because sign-off gives one gate of the path a slower
+input slew (0.134 against 0.102 ns). The table above holds the sign-off
+figure there. At the ``core_clk`` outputs the sign-off reports
+give about 0.13 ns more setup slack and about 0.05 ns more hold slack
+(``sym_data[10]`` 2.338 against 2.211 ns), and at the ``s_axi_*`` outputs
+0.02 ns and 0.01 ns more. At the outputs the table holds the lower figures.
+Each output budget is tied to the clock pin of the reference register (*Port
+timing*), and the two timers read that pin differently under the 5% derates.
+Our own timing takes it as the capturing clock, early for setup and late for
+hold, and credits the clock path that it shares with the launching register.
+The sign-off timer reads it on the same side as the data, late for setup and
+early for hold, with no credit. Run 015 traced this on the 1.1 layout. There,
+counted from the mean clock arrival itself, ``sym_valid`` had 2.270 ns against
+the table's 2.243 ns, so the table erred on the safe side, and with the
+derates at 1.0 the two timers agreed within 0.001 ns at every output. These
+two checks were not repeated on the layouts of 1.2 and 1.3.
 
 Resets
 ------
@@ -512,13 +529,15 @@ drive it.
 Scan
 ~~~~
 
-Every flop is a scan flop, stitched after placement into eight chains from
-``scan_in[i]`` to ``scan_out[i]``. In run 019 the chains hold 1,267 or 1,268
-flops each (10,139 in all), and every chain starts and ends on ``core_clk``
-flops. Chain 0 also holds the 89 ``reg_clk`` flops as one block after its
-first five flops, and it leaves them through a lockup latch back to
-``core_clk`` flops. Every clock gate has ``scan_en`` as its test enable, so
-shift clocks every flop.
+Every flop is a scan flop, and all but the 128 spare flops are stitched after
+placement into eight chains from ``scan_in[i]`` to ``scan_out[i]``. In run
+024 the chains hold 1,268 or 1,269 flops each (10,147 in all), and every
+chain starts and ends on ``core_clk`` flops. Chain 0 also holds the 89
+``reg_clk`` flops as one block after its first 168 flops, and it leaves them
+through a lockup latch back to ``core_clk`` flops. Every functional clock
+gate has ``scan_en`` as its test enable, so shift clocks every flop of the
+chains. The spare gates' test enable is tied low, so the spare flops stay
+unclocked in shift as well.
 
 Note that the 3,256 data-isolation AND gates of the context file have an
 enable input whose stuck-at-1 fault no scan pattern can detect. The flop
@@ -534,7 +553,7 @@ A tester runs scan as follows:
    clear their domains directly.
 2. Shift with ``scan_en`` high and both clocks at 50 ns with their rising
    edges together, because chain 0 passes through both domains. The longest
-   chain needs 1,268 shift cycles (63.4 us).
+   chain needs 1,269 shift cycles (63.45 us).
 3. Capture with ``scan_en`` low and the clocks at speed, 7.142 ns and
    14.284 ns, rising edges aligned.
 4. Unload the chains while the next pattern shifts in.
@@ -612,7 +631,7 @@ Spare cells and metal revision
 
 From release 1.3 the block carries spare cells and a metal revision, so that
 a fix can be made on the metal layers alone (*Mikulov-SSC specification*,
-*Spare cells* and *Revision register*). The 120 spare groups of run 023 hold
+*Spare cells* and *Revision register*). The 120 spare groups of run 024 hold
 1,824 cells: in each, two inverters, a buffer, two NAND2, two NOR2, an
 AND-OR-invert, a mux, a resettable scan flop behind its own clock gate, and
 the tie cells that hold every input. The eight groups beside the AXI slave
@@ -658,7 +677,7 @@ The following were not checked on the block, and fall to the chip:
 * Antennas across the block's edge. The abstract gives the antenna figures of
   the signal pins (the metal inside the block and the gate area behind each
   input), and the chip's router must check the wires that it brings to the
-  block's inputs against them. In 1.2 they differ from 1.1's at 177 of the 186
+  block's inputs against them. In 1.3 they differ from 1.2's at 181 of the 186
   signal pins, because they follow the wiring inside the block. Inside, each
   input that the block reads drives one or two small cells near its pin (a
   buffer, an inverter or a hold delay cell, some with an antenna diode beside
@@ -669,7 +688,8 @@ The following were not checked on the block, and fall to the chip:
   to the taps (*Supply*).
 
 The kit's whole DRC deck, main and extra rules, found no marker on the layouts
-of 1.0 (run 012), 1.1 (run 016) and 1.2 (run 019, 862 rules).
+of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019) and 1.3 (run 024), the last two
+with 862 rules.
 
 Hand-off views
 --------------
@@ -681,27 +701,29 @@ settings have changed, then the power and drop runs of both workloads with
 their current checks, and last the views. Each view is redone only when its
 own inputs change, so on an up-to-date build the target does nothing.
 
-Against release 1.1, the chip team must take every view of 1.2 but the pin
+Against release 1.2, the chip team must take every view of 1.3 but the pin
 order:
 
 * The GDS, netlist, SPEF, Liberty models and supply report are those of the
   new layout.
-* The LEF equals 1.1's in outline, pin shapes and obstructions, but the
-  antenna figures of 177 of its 186 signal pins differ, because they follow
+* The LEF equals 1.2's in outline, pin shapes and obstructions, but the
+  antenna figures of 181 of its 186 signal pins differ, because they follow
   the wiring inside the block.
-* The four SDC files hold the same commands as 1.1's, but the port budgets are
+* The four SDC files hold the same commands as 1.2's, but the port budgets are
   tied to other reference registers (*Port timing*), because the tree is new.
-  They are ``u_context.g_antenna[2].stored_sum_sq[12]$_DFF_PP0_`` for
-  ``core_clk`` and ``u_axi.req_wdata[25]$_DFFE_PP0P_`` for ``reg_clk``, in
-  place of ``u_pipeline.s6_prompt_q[16]$_DFF_PP0_`` and
-  ``u_axi.waiting$_DFFE_PP0P_``.
+  They are ``u_pipeline.s7_dump$_DFF_PP0_`` for ``core_clk`` and
+  ``u_axi.req_wdata[9]$_DFFE_PP0P_`` for ``reg_clk``, in place of
+  ``u_context.g_antenna[2].stored_sum_sq[12]$_DFF_PP0_`` and
+  ``u_axi.req_wdata[25]$_DFFE_PP0P_``.
+* The spare-cell map (``mikulov_ssc_spares.txt``) is new, and a later
+  metal-only change picks its spares from it.
 
-The pin order is 1.1's byte for byte, and with the outline and the supply taps
+The pin order is 1.2's byte for byte, and with the outline and the supply taps
 it keeps the top's floorplan, pin and channel planning and supply connections
-as they were for 1.1. ``make compare-views``, with ``VIEWS_EARLIER`` naming an
-earlier release's hand-off folder, checks the abstract's outline, pins and
-obstructions and the pin order against that release and lists the pins whose
-antenna figures changed.
+as they were for 1.2 and 1.1. ``make compare-views``, with ``VIEWS_EARLIER``
+naming an earlier release's hand-off folder, checks the abstract's outline,
+pins and obstructions and the pin order against that release and lists the
+pins whose antenna figures changed.
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +832,7 @@ is the worst over its group's ports, in ns from the rising clock edge at the
 block's clock pin. A negative setup time means that the input may settle
 after the edge.
 
-.. list-table:: Model against flat timing, layout / model / difference (ns), run 019
+.. list-table:: Model against flat timing, layout / model / difference (ns), run 024
    :header-rows: 1
 
    * - Ports
@@ -822,81 +844,82 @@ after the edge.
    * - ``smp_*``
      - ``core_clk``
      - setup
-     - -0.575 / -0.575 / +0.000
-     - -0.405 / -0.405 / +0.000
-     - -0.329 / -0.329 / +0.000
+     - -0.859 / -0.859 / +0.000
+     - -0.554 / -0.554 / +0.000
+     - -0.379 / -0.379 / +0.000
    * - ``smp_*``
      - ``core_clk``
      - hold
-     - 1.438 / 1.438 / +0.000
-     - 0.891 / 0.891 / +0.000
-     - 0.603 / 0.603 / +0.000
+     - 1.266 / 1.266 / +0.000
+     - 0.784 / 0.784 / +0.000
+     - 0.514 / 0.514 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - setup
-     - 0.310 / 0.310 / +0.000
-     - 0.160 / 0.160 / +0.000
-     - 0.073 / 0.073 / +0.000
+     - 0.441 / 0.441 / +0.000
+     - 0.265 / 0.265 / +0.000
+     - 0.153 / 0.153 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - hold
-     - 1.123 / 1.123 / +0.000
-     - 0.712 / 0.712 / +0.000
-     - 0.491 / 0.491 / +0.000
-   * - ``sym_valid``, ``sym_data``, ``sym_index``
-     - ``core_clk``
-     - clock to output, max
-     - 2.851 / 2.851 / +0.000
-     - 1.759 / 1.759 / +0.000
-     - 1.148 / 1.148 / +0.000
-   * - ``sym_valid``, ``sym_data``, ``sym_index``
-     - ``core_clk``
-     - clock to output, min
-     - 2.465 / 2.465 / +0.000
-     - 1.544 / 1.543 / -0.001
-     - 1.027 / 1.027 / +0.000
-   * - ``bist_done``, ``bist_fail``
-     - ``core_clk``
-     - clock to output, max
-     - 2.975 / 2.976 / +0.001
-     - 1.837 / 1.837 / +0.000
-     - 1.210 / 1.210 / +0.000
-   * - ``bist_done``, ``bist_fail``
-     - ``core_clk``
-     - clock to output, min
-     - 2.909 / 2.909 / +0.000
-     - 1.793 / 1.793 / +0.000
-     - 1.186 / 1.186 / +0.000
-   * - ``s_axi_*`` inputs
-     - ``reg_clk``
-     - setup
-     - 2.498 / 2.498 / +0.000
-     - 1.468 / 1.468 / +0.000
-     - 0.909 / 0.910 / +0.001
-   * - ``s_axi_*`` inputs
-     - ``reg_clk``
-     - hold
-     - -0.032 / -0.032 / +0.000
-     - -0.016 / -0.016 / +0.000
-     - -0.003 / -0.003 / +0.000
-   * - ``s_axi_*`` outputs
-     - ``reg_clk``
-     - clock to output, max
-     - 1.341 / 1.341 / +0.000
-     - 0.819 / 0.820 / +0.001
-     - 0.528 / 0.529 / +0.001
-   * - ``s_axi_*`` outputs
-     - ``reg_clk``
-     - clock to output, min
-     - 0.987 / 0.987 / +0.000
-     - 0.616 / 0.615 / -0.001
+     - 0.979 / 0.979 / +0.000
+     - 0.605 / 0.605 / +0.000
      - 0.406 / 0.406 / +0.000
+   * - ``sym_valid``, ``sym_data``, ``sym_index``
+     - ``core_clk``
+     - clock to output, max
+     - 2.807 / 2.807 / +0.000
+     - 1.709 / 1.710 / +0.001
+     - 1.098 / 1.098 / +0.000
+   * - ``sym_valid``, ``sym_data``, ``sym_index``
+     - ``core_clk``
+     - clock to output, min
+     - 2.419 / 2.419 / +0.000
+     - 1.489 / 1.489 / +0.000
+     - 0.971 / 0.971 / +0.000
+   * - ``bist_done``, ``bist_fail``
+     - ``core_clk``
+     - clock to output, max
+     - 3.068 / 3.068 / +0.000
+     - 1.877 / 1.877 / +0.000
+     - 1.212 / 1.212 / +0.000
+   * - ``bist_done``, ``bist_fail``
+     - ``core_clk``
+     - clock to output, min
+     - 2.889 / 2.888 / -0.001
+     - 1.771 / 1.769 / -0.002
+     - 1.154 / 1.153 / -0.001
+   * - ``s_axi_*`` inputs
+     - ``reg_clk``
+     - setup
+     - 3.248 / 3.248 / +0.000
+     - 1.920 / 1.921 / +0.001
+     - 1.204 / 1.206 / +0.002
+   * - ``s_axi_*`` inputs
+     - ``reg_clk``
+     - hold
+     - -0.120 / -0.120 / +0.000
+     - -0.064 / -0.064 / +0.000
+     - -0.028 / -0.028 / +0.000
+   * - ``s_axi_*`` outputs
+     - ``reg_clk``
+     - clock to output, max
+     - 1.458 / 1.459 / +0.001
+     - 0.880 / 0.880 / +0.000
+     - 0.558 / 0.559 / +0.001
+   * - ``s_axi_*`` outputs
+     - ``reg_clk``
+     - clock to output, min
+     - 1.059 / 1.059 / +0.000
+     - 0.653 / 0.653 / +0.000
+     - 0.431 / 0.431 / +0.000
 
-The models agree with the layout to 0.001 ns at every corner, and 30 of the
-36 entries agree exactly. Release 1.1's models differed by up to 0.004 ns, in
-the setup of the AXI inputs at the slow corner (run 016). The figures hold at
-one point of the tables, zero slew at the inputs and 0.010 pF at the outputs.
-The model's tables carry the arcs over the slews and loads that the top gives.
+The models agree with the layout to within 0.002 ns at every corner, and 28 of
+the 36 entries agree exactly. Release 1.1's models differed by up to 0.004 ns,
+in the setup of the AXI inputs at the slow corner (run 016). The figures hold
+at one point of the tables, zero slew at the inputs and 0.010 pF at the
+outputs. The model's tables carry the arcs over the slews and loads that the
+top gives.
 
 Pin order
 ~~~~~~~~~
