@@ -28,7 +28,13 @@ step() {
 PLACED=build/flow/results/ihp-sg13g2/mikulov_ssc/base
 
 # Model and check scripts
-step model-tests python3 -m pytest -q -rs tests/model tests/floorplan tests/xcheck tests/scanshift tests/emcheck tests/clockcheck tests/power_report tests/power_breakdown tests/compare_views tests/model_flat tests/margins tests/unit
+# The fault tests each build a testbench of their own, so they run four at a
+# time where pytest-xdist is installed
+PARALLEL=()
+if python3 -c "import xdist" 2>/dev/null; then
+    PARALLEL=(-n 4)
+fi
+step model-tests python3 -m pytest -q -rs "${PARALLEL[@]}" tests/model tests/floorplan tests/xcheck tests/scanshift tests/emcheck tests/clockcheck tests/power_report tests/power_breakdown tests/compare_views tests/model_flat tests/margins tests/unit
 step cases-reproduce bash -c 'python3 -m model.gen_cases && git diff --exit-code --stat -- tests/cases'
 
 # RTL and bench
