@@ -132,8 +132,9 @@ Still open:
 ## Building and checking
 
 The project needs the IHP SG13G2 kit at `$PDK_ROOT`, OpenROAD-flow-scripts at
-`$FLOW_HOME`, Verilator, Python 3 with pytest (and pytest-xdist, with which the model tests run four at a time), and the `signoff` command, which
-is the project's sign-off. The synthesis, layout, simulation and equivalence
+`$FLOW_HOME`, Verilator, Python 3 with pytest (and pytest-xdist, with which
+the model tests run four at a time), and the `signoff` command, which is the
+project's sign-off. The synthesis, layout, simulation and equivalence
 tools, their versions and the step that each runs are listed in
 [tools/README.rst](tools/README.rst).
 
