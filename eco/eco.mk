@@ -35,3 +35,97 @@ endif
 eco-bench: $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/bench RTL="$(ECO_RTL)" \
 	  BENCH_FILES="$(sort $(wildcard $(ECO_SOURCE)/tb/*.sv))" BENCH_RUNS=$(ECO_SOURCE)/tb/runs.txt
+
+# The netlist change on 1.3's routed database, before routing. Its start is
+# checked against the digest of the routed DEF that release 1.3 signed off
+# (run 024), and the stage stops on a difference.
+ECO_VARIANT := eco
+ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
+BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mikulov_ssc/base
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mikulov_ssc/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mikulov_ssc/$(ECO_VARIANT)
+ECO_START_DIGEST := fd3ee41763e56d966449316fca74d3b30715ba4d6e75a87d9d7a441cae3f5f47
+ECO_NETLIST := $(ECO_DIR)/netlist/$(TOP).v
+
+.PHONY: eco-start eco-netlist eco-netlist-equiv
+
+eco-start: $(ECO_DIR)/start.checked
+
+$(ECO_DIR)/start.checked: $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	digest=$$(sha256sum < $< | cut -d' ' -f1); \
+	if [ "$$digest" != "$(ECO_START_DIGEST)" ]; then \
+	  echo "ECO start: $< has digest $$digest, not release 1.3's $(ECO_START_DIGEST)"; exit 1; fi
+	echo "$(ECO_START_DIGEST)  $<" > $@
+
+eco-netlist: $(ECO_NETLIST)
+
+$(ECO_NETLIST) $(ECO_RESULTS)/6_0_edits.odb $(ECO_DIR)/changes.txt &: $(ECO_DIR)/start.checked \
+  eco/weight_hold_netlist.tcl eco/weight_hold_edits.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(@D)
+	ECO_DB_IN=$(BASE_RESULTS)/6_final.odb ECO_DB_OUT=$(ECO_RESULTS)/6_0_edits.odb ECO_DIR=$(FLOW_ROOT)/eco \
+	  ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_CHANGES=$(abspath $(ECO_DIR)/changes.txt) \
+	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/eco/weight_hold_netlist.tcl RUN_LOG_NAME_STEM=6_0_edits
+
+# The change proved equal to the patched RTL before it is routed
+eco-netlist-equiv: $(ECO_NETLIST) eco-synth
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_NETLIST) RTL="$(ECO_RTL)" \
+	  SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_HINTS=$(ECO_DIR)/synth/stages
+
+# The route, in a scratch session where every net that the change leaves
+# alone is frozen; only the changed nets' wires come out of it
+BASE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mikulov_ssc/base
+BASE_SETTINGS = $(FLOW_WORK)/settings/base
+ECO_SCRIPTS := eco/weight_hold_edits.tcl eco/wire_steps.tcl
+ECO_WIRES := $(ECO_DIR)/wires.tcl
+
+.PHONY: eco eco-route eco-final eco-wires eco-handoff eco-checks
+
+eco: eco-bench eco-final eco-wires
+
+eco-route: $(ECO_WIRES)
+
+$(ECO_WIRES): $(ECO_DIR)/start.checked $(ECO_SCRIPTS) eco/weight_hold_route.tcl $(FLOW_DIR)/route_setup.tcl \
+  $(BASE_SETTINGS)/route.mk
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	ECO_DB_IN=$(BASE_RESULTS)/6_final.odb ECO_WIRES=$(abspath $@) ECO_DIR=$(FLOW_ROOT)/eco \
+	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/eco/weight_hold_route.tcl RUN_LOG_NAME_STEM=6_0_route
+
+# 1.3's database with the change and those wires, checked for violations
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WIRES) eco/weight_hold_wires.tcl
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_DB_IN=$(BASE_RESULTS)/6_final.odb ECO_DB_OUT=$@ ECO_WIRES=$(abspath $(ECO_WIRES)) ECO_DIR=$(FLOW_ROOT)/eco \
+	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/eco/weight_hold_wires.tcl RUN_LOG_NAME_STEM=6_0_wires
+
+ECO_FINAL = $(addprefix $(ECO_RESULTS)/6_final.,odb def v sdc spef)
+ECO_CORNER_SPEF = $(foreach corner,$(FLOW_CORNERS),$(ECO_RESULTS)/6_final_$(corner).spef)
+
+eco-final: $(ECO_RESULTS)/6_final.gds $(ECO_CORNER_SPEF) $(ECO_REPORTS)/6_final_timing_slow.rpt \
+  $(ECO_REPORTS)/6_final_timing_fast.rpt $(ECO_REPORTS)/layout.png
+
+$(ECO_FINAL) &: $(ECO_RESULTS)/6_1_fill.odb $(BASE_SETTINGS)/final.mk
+	$(ECO_FLOW_MAKE) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW_MAKE) do-gds
+
+$(ECO_CORNER_SPEF) &: $(ECO_RESULTS)/6_final.spef $(FLOW_DIR)/final_spef.tcl
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/final_spef.tcl RUN_LOG_NAME_STEM=6_spef
+
+$(ECO_REPORTS)/6_final_timing_%.rpt: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_%.spef $(FLOW_TIMING_SCRIPTS)
+	$(call flow_timing,6_final,$(ECO_RESULTS)/6_final_$*.spef,$*) FLOW_VARIANT=$(ECO_VARIANT)
+
+$(ECO_REPORTS)/layout.png: $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=900 \
+	  $(ECO_FLOW_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) NUM_CORES=2 RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
+	  RUN_LOG_NAME_STEM=6_picture
+	convert $@ -colors 64 $@
+
+# Every net but the change's keeps its wiring word for word, and the cells,
+# pins and supply wiring are 1.3's
+eco-wires: $(ECO_REPORTS)/eco_wires.txt
+
+$(ECO_REPORTS)/eco_wires.txt: $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/changes.txt \
+  scripts/eco_wires.py
+	$(PYTHON) scripts/eco_wires.py $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/changes.txt $@.new
+	mv $@.new $@

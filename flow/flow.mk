@@ -10,6 +10,9 @@ FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/mikulov_ssc.v
 FLOW_SDC ?= $(FLOW_ROOT)/build/synth/mikulov_ssc.sdc
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
+# A variant that an ECO script makes from a routed database has no stages of
+# its own: its final files come from the ECO's rules (eco/eco.mk)
+FLOW_ECO_VARIANTS := eco
 FLOW_THREADS ?= 8
 FLOW_PICTURE_EXE ?= $(shell command -v openroad)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT)
@@ -117,6 +120,8 @@ FLOW_FINAL = $(addprefix $(FLOW_RESULTS)/6_final.,odb def v sdc spef)
 FLOW_CORNERS = slow typ fast
 FLOW_CORNER_SPEF = $(foreach corner,$(FLOW_CORNERS),$(FLOW_RESULTS)/6_final_$(corner).spef)
 
+ifeq ($(filter $(FLOW_VARIANT),$(FLOW_ECO_VARIANTS)),)
+
 pnr-final: $(FLOW_RESULTS)/6_final.gds $(FLOW_CORNER_SPEF) $(FLOW_REPORTS)/6_final_timing_slow.rpt \
   $(FLOW_REPORTS)/6_final_timing_fast.rpt $(FLOW_REPORTS)/layout.png
 
@@ -137,6 +142,7 @@ $(FLOW_REPORTS)/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) NUM_CORES=2 RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
 	  RUN_LOG_NAME_STEM=6_picture
 	convert $@ -colors 64 $@
+endif
 
 # Hand-off: GDS, netlist, abstract and pin order, spare-cell map, the
 # constraints of each mode, a functional timing model and parasitics for each
