@@ -2,7 +2,7 @@
 # database. The 1.3 RTL, testbench and layout scripts stay as they are; the
 # patches here are applied to a copy, which is synthesized for the equivalence
 # proof and simulated with the changed testbench.
-ECO_DIR := $(BUILD)/eco
+ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/testbench.patch)
 ECO_RTL = $(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))
@@ -129,3 +129,33 @@ $(ECO_REPORTS)/eco_wires.txt: $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final
   scripts/eco_wires.py
 	$(PYTHON) scripts/eco_wires.py $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/changes.txt $@.new
 	mv $@.new $@
+
+# Hand-off views of release 1.4 beside those of 1.3 (build/handoff), and the
+# project's own checks of the ECO: each runs as for 1.3, on the ECO's layout
+# and the patched RTL, in folders of its own. Scan chains and the spare
+# insertion report are 1.3's, since the change keeps both.
+ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
+ECO_HANDOFF_DIR := $(FLOW_ROOT)/build/handoff/1.4
+ECO_CHECK_VARIABLES = FLOW_VARIANT=$(ECO_VARIANT) BUILD=$(ECO_DIR)/checks RTL="$(ECO_RTL)" \
+  BENCH_FILES="$(sort $(wildcard $(ECO_SOURCE)/tb/*.sv))" NETLIST=$(ECO_RESULTS)/6_final.v \
+  SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_HINTS=$(ECO_DIR)/synth/stages MARGIN_RUN=$(ECO_SIGNOFF_OUT) \
+  SCANSHIFT_REPORT=$(BASE_REPORTS)/scan_chains.txt LAYOUT_SPARES=$(BASE_REPORTS)/spare_cells.txt \
+  LAYOUT_REVISION=1 LAYOUT_USED_SPARES=$(ECO_DIR)/changes.txt HANDOFF_USED_SPARES=$(ECO_DIR)/changes.txt \
+  LAYOUT_IR_CONFIG_func=signoff/$(TOP)_eco.toml LAYOUT_IR_CONFIG_bist=signoff/$(TOP)_eco_bist.toml \
+  HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+eco-handoff: eco-final eco-synth $(ECO_HANDOFF_DIR)/mikulov_ssc_changes.txt
+	$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARIABLES)
+
+$(ECO_HANDOFF_DIR)/mikulov_ssc_changes.txt: $(ECO_DIR)/changes.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+eco-checks: eco-final eco-synth eco-wires
+	$(MAKE) --no-print-directory -k xcheck scanshift layout-checks bist-ir equiv margins $(ECO_CHECK_VARIABLES)
+
+# 'make handoff' gives both releases' views, unless ECO_HANDOFF is 0
+ECO_HANDOFF ?= 1
+ifeq ($(FLOW_VARIANT)-$(ECO_HANDOFF),base-1)
+handoff: eco-handoff
+endif
