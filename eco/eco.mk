@@ -70,7 +70,7 @@ $(ECO_NETLIST) $(ECO_RESULTS)/6_0_edits.odb $(ECO_DIR)/changes.txt &: $(ECO_DIR)
 # The change proved equal to the patched RTL before it is routed
 eco-netlist-equiv: $(ECO_NETLIST) eco-synth
 	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_NETLIST) RTL="$(ECO_RTL)" \
-	  SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_HINTS=$(ECO_DIR)/synth/stages
+	  SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_HINTS=$(ECO_DIR)/synth/stages EQUIV_RENAMES=eco/registers.txt
 
 # The route, in a scratch session where every net that the change leaves
 # alone is frozen; only the changed nets' wires come out of it
@@ -138,7 +138,8 @@ ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
 ECO_HANDOFF_DIR := $(FLOW_ROOT)/build/handoff/1.4
 ECO_CHECK_VARIABLES = FLOW_VARIANT=$(ECO_VARIANT) BUILD=$(ECO_DIR)/checks RTL="$(ECO_RTL)" \
   BENCH_FILES="$(sort $(wildcard $(ECO_SOURCE)/tb/*.sv))" NETLIST=$(ECO_RESULTS)/6_final.v \
-  SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_HINTS=$(ECO_DIR)/synth/stages MARGIN_RUN=$(ECO_SIGNOFF_OUT) \
+  SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_HINTS=$(ECO_DIR)/synth/stages EQUIV_RENAMES=eco/registers.txt \
+  MARGIN_RUN=$(ECO_SIGNOFF_OUT) \
   SCANSHIFT_REPORT=$(BASE_REPORTS)/scan_chains.txt LAYOUT_SPARES=$(BASE_REPORTS)/spare_cells.txt \
   LAYOUT_REVISION=1 LAYOUT_USED_SPARES=$(ECO_DIR)/changes.txt HANDOFF_USED_SPARES=$(ECO_DIR)/changes.txt \
   LAYOUT_IR_CONFIG_func=signoff/$(TOP)_eco.toml LAYOUT_IR_CONFIG_bist=signoff/$(TOP)_eco_bist.toml \

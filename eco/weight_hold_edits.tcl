@@ -172,37 +172,25 @@ if {[llength $moved] > 1} {
 
 set revision_bit [eco_net u_regs.metal_revision\[0\] u_regs.u_revision_bit_0.u_tielo L_LO]
 set revision_high [eco_net u_regs.u_revision_bit_0._1_ u_regs.u_revision_bit_0.u_tiehi L_HI]
-eco_connect u_regs.u_revision_bit_0.u_tielo L_LO NULL
 eco_connect u_regs.u_revision_bit_0.u_tiehi L_HI $revision_bit
+eco_connect u_regs.u_revision_bit_0.u_tielo L_LO $revision_high
 [eco_inst u_regs.u_revision_bit_0.u_tielo] setDoNotTouch 1
 [eco_inst u_regs.u_revision_bit_0.u_tiehi] setDoNotTouch 1
 $revision_bit setDoNotTouch 1
 
-# A tie net left with no load goes, with its wire, and its cell's output is
-# left open like the other unused spare outputs
+# A tie net left with no load keeps its cell's output but loses its wire.
+# The netlist keeps every cell connected, as a cell with no net at all would
+# count as removed.
 set removed {}
 set rewired {}
 foreach name [lsort -unique [lmap net $touched {$net getName}]] {
   set net [$block findNet $name]
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers $iterm
-    } else {
-      incr loads
-    }
-  }
-  if {$loads > 0} {
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+    lappend removed $name
+  } else {
     lappend rewired $name
-    continue
   }
-  foreach iterm $drivers {
-    [$iterm getInst] setDoNotTouch 0
-    $iterm disconnect
-  }
-  odb::dbNet_destroy $net
-  lappend removed $name
 }
 set created [lmap net $created {$net getName}]
 set rewired [lsort [lmap name $rewired {expr {$name in $created ? [continue] : $name}}]]

@@ -65,9 +65,13 @@ if {[llength [$block getInsts]] != $cells_before} {
 set stream [open $::env(ECO_WIRES) w]
 foreach name $changed {
   set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getWire] ne "NULL"} {
+    puts $stream [list $name [wire_steps $net]]
+  } elseif {$pins < 2} {
+    puts $stream [list $name {}]
+  } else {
     utl::error FLW 410 "Net $name has no wire after the route."
   }
-  puts $stream [list $name [wire_steps $net]]
 }
 close $stream

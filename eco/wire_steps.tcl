@@ -1,5 +1,6 @@
 # A net's wire as a list of steps that name their layers, vias and pins, so
-# that it can be written to a file in one session and encoded in another
+# that it can be written to a file in one session and encoded in another. An
+# empty list leaves the net without a wire.
 
 proc wire_steps {net} {
   set decoder [odb::dbWireDecoder]
@@ -41,6 +42,9 @@ proc encode_steps {net steps} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  if {![llength $steps]} {
+    return
   }
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
