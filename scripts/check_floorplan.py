@@ -232,13 +232,14 @@ def read_spare_report(path):
 # Rules
 
 class Checker:
-    def __init__(self, design, config, sizes, classes, inputs=None, inserted=None):
+    def __init__(self, design, config, sizes, classes, inputs=None, inserted=None, revision=0):
         self.design = design
         self.config = config
         self.sizes = sizes
         self.classes = classes
         self.inputs = inputs or {}
         self.inserted = inserted
+        self.revision = revision
         self.failures = []
         self.notes = []
 
@@ -851,15 +852,20 @@ class Checker:
 
     def check_revision(self):
         """Metal revision cells: a tie-low and a tie-high for each bit, the two
-        abutting, all in one row and fixed, and each bit's net on its own
-        tie-low and on no other tie."""
+        abutting, all in one row and fixed. Each bit's net is on the tie of
+        its value in the revision and on no other tie, and the pair's other
+        tie drives nothing."""
         bits = int(number(self.config, "REVISION_BITS"))
         cells_pattern = self.config.get("REVISION_CELLS")
         nets_pattern = self.config.get("REVISION_NETS")
         if not cells_pattern or not nets_pattern:
             raise CheckError("config lacks REVISION_CELLS or REVISION_NETS")
-        tie_low, low_pin = self.config.get("SPARE_TIE_LOW", "").split()
-        tie_high, _ = self.config.get("SPARE_TIE_HIGH", "").split()
+        if not 0 <= self.revision < 1 << bits:
+            raise CheckError(f"revision {self.revision} does not fit in {bits} bits")
+        ties = [self.config.get(key, "").split() for key in ("SPARE_TIE_LOW", "SPARE_TIE_HIGH")]
+        if any(len(tie) != 2 for tie in ties):
+            raise CheckError("config lacks SPARE_TIE_LOW or SPARE_TIE_HIGH")
+        (tie_low, low_pin), (tie_high, high_pin) = ties
         by_net, pin_net = self.connections()
         pairs = defaultdict(dict)
         cells = [name for name in self.design.components if glob_match(cells_pattern, name.replace("\\", ""))]
@@ -893,13 +899,24 @@ class Checker:
             if net is None:
                 self.fail("revision", f"bit {bit} has no net named like {nets_pattern}")
                 continue
-            ties = [component for component, pin in by_net[net]
-                    if TIE_CELLS.match(self.design.components.get(component, {}).get("master", ""))]
-            if ties != [low] or pin_net.get((low, low_pin)) != net:
-                self.fail("revision", f"bit {bit}: {net} is driven by {', '.join(ties) or 'no tie'}, not {low} alone")
+            if self.revision >> bit & 1:
+                (tie, pin), (other, other_pin) = (high, high_pin), (low, low_pin)
+            else:
+                (tie, pin), (other, other_pin) = (low, low_pin), (high, high_pin)
+            drivers = [component for component, _ in by_net[net]
+                       if TIE_CELLS.match(self.design.components.get(component, {}).get("master", ""))]
+            if drivers != [tie] or pin_net.get((tie, pin)) != net:
+                self.fail("revision", f"bit {bit}: {net} is driven by {', '.join(drivers) or 'no tie'}, "
+                                      f"not {tie} alone")
+            other_net = pin_net.get((other, other_pin))
+            if other_net not in (None, net) and by_net[other_net] != [(other, other_pin)]:
+                loads = [f"{component}/{load}" for component, load in by_net[other_net]
+                         if (component, load) != (other, other_pin)]
+                self.fail("revision", f"bit {bit}: {other} drives {', '.join(loads[:5])} on {other_net}")
         if len(rows) != 1:
             self.fail("revision", f"the revision cells lie in {len(rows)} rows, not one")
-        self.note(f"revision cells: {len(cells)} in {len(pairs)} pairs, rows at y {sorted(rows)} um")
+        self.note(f"revision cells: {len(cells)} in {len(pairs)} pairs, rows at y {sorted(rows)} um, "
+                  f"value {self.revision:#04x}")
 
     def report_regions(self):
         """Placement density by region: cell area over row area, by cell centre."""
@@ -969,6 +986,8 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--lef", action="append", help="LEF with cell sizes (default: the kit's cells and the SRAM)")
     parser.add_argument("--spares", help="the flow's report of the spare cells it inserted")
+    parser.add_argument("--revision", type=int, default=0,
+                        help="metal revision: bit b's net is on its tie-high where bit b is 1 (default 0)")
     args = parser.parse_args()
 
     try:
@@ -981,7 +1000,7 @@ def main():
         sizes, classes, inputs = read_lef_sizes(lefs)
         design = Def(args.def_path)
         inserted = read_spare_report(args.spares) if args.spares else None
-        checker = Checker(design, config, sizes, classes, inputs, inserted)
+        checker = Checker(design, config, sizes, classes, inputs, inserted, args.revision)
         checker.run()
     except CheckError as error:
         print(f"FLOORPLAN CHECK CANNOT RUN: {error}")

@@ -27,10 +27,10 @@ def write_case(tmp_path, mutation):
     return path
 
 
-def run_check(def_path, config=CONFIG, lefs=(), spares=None):
+def run_check(def_path, config=CONFIG, lefs=(), spares=None, options=()):
     result = subprocess.run([sys.executable, CHECK, "--def", str(def_path), "--config", str(config),
                              *[argument for lef in lefs for argument in ("--lef", lef)],
-                             *(["--spares", str(spares)] if spares else [])],
+                             *(["--spares", str(spares)] if spares else []), *map(str, options)],
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -132,3 +132,33 @@ def test_missing_layout_cannot_pass(tmp_path):
     status, output = run_check(tmp_path / "absent.def")
     assert status == 2, output
     assert "CANNOT RUN" in output
+
+
+def test_revision_bits_follow_the_value(tmp_path):
+    bit = "bit 0: u_regs.metal_revision\\[0\\] is driven by u_regs.u_revision_bit_0.u_{}, not u_regs.u_revision_bit_0.u_{} alone"
+    status, output = run_check(write_case(tmp_path, "good"))
+    assert status == 0, output
+    assert "value 0x00" in output
+
+    # Bit 0 moved onto its tie-high, as a metal change does it
+    high = write_case(tmp_path, "revision_bit0_high")
+    status, output = run_check(high)
+    assert status == 1, output
+    assert "FAIL revision: " + bit.format("tiehi", "tielo") in output
+    status, output = run_check(high, options=["--revision", 1])
+    assert status == 0, output
+    assert "value 0x01" in output
+
+    status, output = run_check(write_case(tmp_path, "good"), options=["--revision", 1])
+    assert status == 1, output
+    assert "FAIL revision: " + bit.format("tielo", "tiehi") in output
+    assert [line[:14] for line in output.splitlines() if line.startswith("FAIL ")] == ["FAIL revision:"], output
+
+    # The pair's other tie must drive nothing
+    status, output = run_check(write_case(tmp_path, "revision_low_tie_drives"), options=["--revision", 1])
+    assert status == 1, output
+    assert "FAIL revision: bit 0: u_regs.u_revision_bit_0.u_tielo drives u_regs.read_revision_1/B" in output
+
+    status, output = run_check(high, options=["--revision", 256])
+    assert status == 2, output
+    assert "CANNOT RUN: revision 256 does not fit in 8 bits" in output

@@ -442,6 +442,14 @@ def mutate(layout, mutation):
         layout.build()
         layout.components.append(("u_regs.u_revision_bit_2.u_tielo_1", "sg13g2_tielo", "PLACED",
                                   layout.core[0] + 300, layout.core[1] + ROW_HEIGHT * 40, "N", None))
+    elif mutation in ("revision_bit0_high", "revision_low_tie_drives"):
+        layout.build()
+        prefix = "u_regs.u_revision_bit_0."
+        layout.move_pin(prefix + "u_tiehi", "L_HI", "u_regs.metal_revision\\[0\\]")
+        layout.nets = [net for net in layout.nets if net[0] != prefix + "_1_"]
+        layout.detach(prefix + "u_tielo", "L_LO")
+        if mutation == "revision_low_tie_drives":
+            layout.nets.append((prefix + "_0_", [(prefix + "u_tielo", "L_LO"), ("u_regs.read_revision_1", "B")]))
     elif mutation == "reg_clk_pair":
         layout.build(reg_pair=True)
     elif mutation == "reg_clk_pair_on_core_clk":
@@ -479,13 +487,15 @@ MUTATIONS = {
     "revision_tie_replaced": "revision",
     "revision_pair_apart": "revision",
     "revision_tie_duplicated": "revision",
+    "revision_bit0_high": "revision",
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "config.mk"))
-    parser.add_argument("mutation", choices=["good", "routed", "routed_logic_buffers", "reg_clk_pair", *MUTATIONS])
+    parser.add_argument("mutation", choices=["good", "routed", "routed_logic_buffers", "reg_clk_pair",
+                                             "revision_low_tie_drives", *MUTATIONS])
     parser.add_argument("output")
     args = parser.parse_args()
     layout = mutate(Layout(args.config), args.mutation)
