@@ -229,10 +229,33 @@ def read_spare_report(path):
     return inserted
 
 
+def read_change_list(path):
+    """Spares that a metal change uses, with the net on each of their pins,
+    from the change's list of cells and nets."""
+    if not os.path.exists(path):
+        raise CheckError(f"change list {path} not found")
+    used = {}
+    changes = 0
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        pins = [re.fullmatch(r"([^=]+)=(\S+)", word) for word in words[3:]]
+        if words[0] == "cell" and len(words) >= 3 and all(pins) and words[1] not in used:
+            used[words[1]] = (words[2], {match.group(1): match.group(2) for match in pins})
+        elif not (words[0] == "net" and len(words) == 3 and words[1] in ("added", "rewired", "removed", "moved")):
+            raise CheckError(f"{path}: line not understood: {line.strip()}")
+        changes += 1
+    if not changes:
+        raise CheckError(f"{path} lists no change")
+    return used
+
+
 # Rules
 
 class Checker:
-    def __init__(self, design, config, sizes, classes, inputs=None, inserted=None, revision=0):
+    def __init__(self, design, config, sizes, classes, inputs=None, inserted=None, revision=0, used=None,
+                 used_name=None):
         self.design = design
         self.config = config
         self.sizes = sizes
@@ -240,6 +263,8 @@ class Checker:
         self.inputs = inputs or {}
         self.inserted = inserted
         self.revision = revision
+        self.used = used
+        self.used_name = used_name
         self.failures = []
         self.notes = []
 
@@ -767,9 +792,33 @@ class Checker:
             self.note(f"spares against the insertion report: {len(self.inserted)} inserted, {len(found)} found, "
                       f"{len(missing)} missing, {len(extra)} extra, {len(changed)} changed")
 
+        # Spares that a metal change has used
+        used = self.used or {}
+        differ = []
+        for name, (master, pins) in sorted(used.items()):
+            if not SPARE.match(name) or name not in self.design.components:
+                self.fail("spares", f"{name} in the change list is not a spare of the layout")
+                continue
+            if self.design.components[name]["master"] != master:
+                self.fail("spares", f"{name} is {self.design.components[name]['master']}, "
+                                    f"not {master} as in the change list")
+            for pin, net in sorted(pins.items()):
+                actual = pin_net.get((name, pin), "-")
+                if actual.replace("\\", "") != net.replace("\\", ""):
+                    differ.append(f"{name}/{pin} on {actual}, not {net}")
+        if differ:
+            self.fail("spares", f"{len(differ)} pins of used spares differ from the change list: "
+                                f"{', '.join(differ[:5])}")
+        used = {name: pins for name, (_, pins) in used.items() if SPARE.match(name) and name in self.design.components}
+        if self.used is not None:
+            used_groups = sorted({SPARE.match(name).group(1) for name in used})
+            self.note(f"change list {self.used_name}: {len(used)} spares used in {len(used_groups)} groups "
+                      f"({', '.join(used_groups)}): {', '.join(sorted(used)[:10])}")
+
         # Inputs tied within the group, each flop clocked by its own gate
         # alone (spare_NNN_sdfrbpq_K by spare_NNN_slgcp_K) and each gate's
-        # clock pin on the tree of the K-th clock
+        # clock pin on the tree of the K-th clock. A pin that the change list
+        # names need not be tied, as it was checked against the list above.
         tree = any(self.clock_tree_cell(name, pin_net) for name in self.design.components)
         untied = []
         for group, names in sorted(groups.items()):
@@ -792,7 +841,7 @@ class Checker:
                     elif master == flop and pin == "CLK":
                         if own_gate is None or connected != {(own_gate, "GCLK"), (name, "CLK")}:
                             self.fail("spares", f"{name} is not clocked by its own clock gate alone")
-                    else:
+                    elif pin not in used.get(name, {}):
                         wanted = tie_high if master == flop and pin == "RESET_B" else tie_low
                         drivers = [tie_pins[item] for item in connected if item in tie_pins]
                         if drivers != [wanted] or any(not item[0].startswith(f"spare_{group}_") for item in connected):
@@ -801,36 +850,68 @@ class Checker:
             self.fail("spares", f"{len(untied)} spare inputs not on their group's own tie cell: {', '.join(untied[:5])}")
 
         # Reach of every logic cell and the count
-        centres = {}
-        for group, names in groups.items():
-            points = [self.centre(name) for name in names if self.design.components[name]["x"] is not None]
-            if points:
-                centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         logic = [name for name in self.logic_cells(pin_net) if self.design.components[name]["x"] is not None]
         tree_cells = [name for name, component in self.design.components.items()
                       if component["x"] is not None and self.clock_tree_cell(name, pin_net)]
+        centres = self.group_centres(groups, set())
         if not logic or not centres:
             raise CheckError("no placed logic cells or spare groups to measure")
-        worst = (0.0, None, None)
-        beyond = 0
-        for name in logic + tree_cells:
-            x, y = self.centre(name)
-            distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in centres.items())
-            beyond += distance > reach + TOLERANCE
-            if distance > worst[0]:
-                worst = (distance, name, group)
+        worst, beyond = self.farthest(logic + tree_cells, centres, reach)
         self.note(f"spare groups: worst distance {worst[0]:.2f} um (limit {reach:g} um) over {len(logic)} logic "
                   f"and {len(tree_cells)} clock tree cells, from {worst[1]} to group {worst[2]}")
         if beyond:
             self.fail("spares", f"{beyond} cells lie farther than {reach:g} um from every spare group, "
                                 f"the worst {worst[0]:.2f} um ({worst[1]})")
-        gates_and_flops = sum(1 for names in groups.values() for name in names
-                              if self.design.components[name]["master"] not in (tie_low, tie_high))
+        spare_logic = {name for names in groups.values() for name in names
+                       if self.design.components[name]["master"] not in (tie_low, tie_high)}
+        gates_and_flops = len(spare_logic)
         cells = sum(len(names) for names in groups.values())
         self.note(f"spare groups: {len(groups)}, {cells} cells, {gates_and_flops} of them gates and flops for "
                   f"{len(logic)} logic cells ({gates_and_flops / len(logic):.2%}, at least {share:.1%})")
         if gates_and_flops < share * len(logic):
             self.fail("spares", f"{gates_and_flops} spare gates and flops, under {share:.1%} of {len(logic)} logic cells")
+
+        # The same figures for what the change leaves to the next one. The
+        # used spares count as logic, and a group counts while it keeps an
+        # unused gate or flop. These are reported, not held to the limits,
+        # which the layout as inserted has met above.
+        if self.used is None:
+            return
+        changed = sorted(name for name in used if name in spare_logic and self.design.components[name]["x"] is not None)
+        unused_logic = spare_logic - set(used)
+        free = {group: names for group, names in groups.items() if unused_logic & set(names)}
+        centres = self.group_centres(free, set(used))
+        if not centres:
+            self.note("unused spares: none, as the change uses every spare gate and flop")
+            return
+        worst, beyond = self.farthest(logic + changed + tree_cells, centres, reach)
+        unused = len(unused_logic)
+        total = len(logic) + len(changed)
+        self.note(f"unused spares: {unused} gates and flops for {total} logic cells ({unused / total:.2%}), "
+                  f"worst distance {worst[0]:.2f} um from {worst[1]} to group {worst[2]} over the {len(free)} groups "
+                  f"that keep one, {beyond} cells beyond {reach:g} um")
+
+    def group_centres(self, groups, leave_out):
+        centres = {}
+        for group, names in groups.items():
+            points = [self.centre(name) for name in names
+                      if name not in leave_out and self.design.components[name]["x"] is not None]
+            if points:
+                centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        return centres
+
+    def farthest(self, names, centres, reach):
+        """Distance of each cell to its nearest group: the worst, with its
+        cell and group, and the count beyond reach."""
+        worst = (0.0, None, None)
+        beyond = 0
+        for name in names:
+            x, y = self.centre(name)
+            distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in centres.items())
+            beyond += distance > reach + TOLERANCE
+            if distance > worst[0]:
+                worst = (distance, name, group)
+        return worst, beyond
 
     def check_spare_clock(self, name, net, by_net, pin_net, clock, tree):
         """Before the tree a spare gate's clock pin is on its clock port's
@@ -988,6 +1069,7 @@ def main():
     parser.add_argument("--spares", help="the flow's report of the spare cells it inserted")
     parser.add_argument("--revision", type=int, default=0,
                         help="metal revision: bit b's net is on its tie-high where bit b is 1 (default 0)")
+    parser.add_argument("--used", help="change list of a metal change, whose spares need not be tied")
     args = parser.parse_args()
 
     try:
@@ -1000,7 +1082,9 @@ def main():
         sizes, classes, inputs = read_lef_sizes(lefs)
         design = Def(args.def_path)
         inserted = read_spare_report(args.spares) if args.spares else None
-        checker = Checker(design, config, sizes, classes, inputs, inserted, args.revision)
+        used = read_change_list(args.used) if args.used else None
+        checker = Checker(design, config, sizes, classes, inputs, inserted, args.revision, used,
+                          os.path.basename(args.used or ""))
         checker.run()
     except CheckError as error:
         print(f"FLOORPLAN CHECK CANNOT RUN: {error}")

@@ -76,6 +76,8 @@ def test_stored_layouts_follow_the_generator():
         assert open(os.path.join(CASES, f"{name}.def")).read() == layout.text(), name
     assert open(os.path.join(CASES, "spares_good.txt")).read() == \
         make_def.mutate(make_def.Layout(CONFIG), "good").spare_report()
+    for name in make_def.CHANGE_LISTS:
+        assert open(os.path.join(CASES, name)).read() == make_def.change_list(CONFIG, name), name
 
 
 def test_spares_against_the_insertion_report(tmp_path):
@@ -135,7 +137,8 @@ def test_missing_layout_cannot_pass(tmp_path):
 
 
 def test_revision_bits_follow_the_value(tmp_path):
-    bit = "bit 0: u_regs.metal_revision\\[0\\] is driven by u_regs.u_revision_bit_0.u_{}, not u_regs.u_revision_bit_0.u_{} alone"
+    bit = ("bit 0: u_regs.metal_revision\\[0\\] is driven by u_regs.u_revision_bit_0.u_{}, "
+           "not u_regs.u_revision_bit_0.u_{} alone")
     status, output = run_check(write_case(tmp_path, "good"))
     assert status == 0, output
     assert "value 0x00" in output
@@ -162,3 +165,51 @@ def test_revision_bits_follow_the_value(tmp_path):
     status, output = run_check(high, options=["--revision", 256])
     assert status == 2, output
     assert "CANNOT RUN: revision 256 does not fit in 8 bits" in output
+
+
+def test_spares_used_by_a_metal_change(tmp_path):
+    used = write_case(tmp_path, "spare_used_in_logic")
+    status, output = run_check(used)
+    assert status == 1, output
+    assert "FAIL spares: 2 spare inputs not on their group's own tie cell: spare_000_nand2_0/A, " \
+        "spare_000_nand2_0/B" in output
+
+    status, output = run_check(used, options=["--used", os.path.join(CASES, "changes_spare_used.txt")])
+    assert status == 0, output
+    assert "change list changes_spare_used.txt: 1 spares used in 1 groups (000): spare_000_nand2_0" in output
+    assert "spare groups: 1, 15 cells, 11 of them gates and flops for 42 logic cells" in output
+    assert re.search(r"unused spares: 10 gates and flops for 43 logic cells \(23.26%\), worst distance [\d.]+ um "
+                     r"from \S+ to group 000 over the 1 groups that keep one, 0 cells beyond 150 um", output), output
+
+    # The list must carry the layout's nets, and name spares alone
+    status, output = run_check(used, options=["--used", os.path.join(CASES, "changes_other_net.txt")])
+    assert status == 1, output
+    assert "FAIL spares: 1 pins of used spares differ from the change list: " \
+        "spare_000_nand2_0/B on chain4_flop0_q, not chain5_flop0_q" in output
+    status, output = run_check(used, options=["--used", os.path.join(CASES, "changes_not_spare.txt")])
+    assert status == 1, output
+    assert "FAIL spares: u_regs.read_revision_2 in the change list is not a spare of the layout" in output
+
+    status, output = run_check(used, options=["--used", os.path.join(CASES, "changes_unparsed.txt")])
+    assert status == 2, output
+    assert "line not understood: net renamed eco_spare_y" in output
+    status, output = run_check(used, options=["--used", tmp_path / "absent.txt"])
+    assert status == 2, output
+    assert "CANNOT RUN" in output
+
+
+def test_unused_spares_stay_checked(tmp_path):
+    """A spare that the list does not name must still be tied, and a used
+    flop must still be clocked by its own gate alone."""
+    status, output = run_check(write_case(tmp_path, "untied_spare_input"),
+                               options=["--used", os.path.join(CASES, "changes_spare_used.txt")])
+    assert status == 1, output
+    assert "FAIL spares: 1 spare inputs not on their group's own tie cell: spare_000_nand2_1/B" in output
+
+    layout = make_def.mutate(make_def.Layout(CONFIG), "spare_flop_on_clock")
+    changes = tmp_path / "changes.txt"
+    changes.write_text(layout.change_list(["spare_000_sdfrbpq_0"]))
+    status, output = run_check(write_case(tmp_path, "spare_flop_on_clock"), options=["--used", changes])
+    assert status == 1, output
+    assert "1 spares used in 1 groups" in output
+    assert "FAIL spares: spare_000_sdfrbpq_0 is not clocked by its own clock gate alone" in output

@@ -92,6 +92,7 @@ class Layout:
         self.clock_nets = set()
         self.spare_sites = {}
         self.wiring = []
+        self.changed_nets = []
 
     def add_rows(self):
         x0, y0, x1, y1 = self.core
@@ -250,6 +251,21 @@ class Layout:
             lines += [f"  {name} {master}" for name, master, *_ in self.components
                       if name.startswith(f"spare_{group:03d}_")]
         return "\n".join(lines) + "\n"
+
+    def change_list(self, cells, replaced=None, extra=()):
+        """A metal change's list of the spares it uses, with the net on each
+        of their connected pins, and of the nets it changes. The replaced
+        pins are given another net than the layout's."""
+        replaced = replaced or {}
+        masters = {name: master for name, master, *_ in self.components}
+        lines = ["# Change list of a metal change on the test layout"]
+        for name in cells:
+            pins = sorted((pin, net) for net, connections in self.nets for component, pin in connections
+                          if component == name)
+            lines.append(f"cell {name} {masters[name]} "
+                         + " ".join(f"{pin}={replaced.get((name, pin), net)}" for pin, net in pins))
+        lines += [f"net {kind} {net}" for kind, net in self.changed_nets]
+        return "\n".join(lines + list(extra)) + "\n"
 
     def net(self, name):
         return next(connections for net, connections in self.nets if net == name)
@@ -450,6 +466,15 @@ def mutate(layout, mutation):
         layout.detach(prefix + "u_tielo", "L_LO")
         if mutation == "revision_low_tie_drives":
             layout.nets.append((prefix + "_0_", [(prefix + "u_tielo", "L_LO"), ("u_regs.read_revision_1", "B")]))
+    elif mutation == "spare_used_in_logic":
+        layout.build()
+        spare = "spare_000_nand2_0"
+        tied = next(net for net, connections in layout.nets if (spare, "A") in connections)
+        layout.move_pin(spare, "A", "chain2_flop1_q")
+        layout.move_pin(spare, "B", "chain4_flop0_q")
+        layout.nets.append(("eco_spare_y", [(spare, "Y"), ("u_regs.read_revision_2", "B")]))
+        layout.changed_nets = [("added", "eco_spare_y"), ("rewired", "chain2_flop1_q"),
+                               ("rewired", "chain4_flop0_q"), ("rewired", tied)]
     elif mutation == "reg_clk_pair":
         layout.build(reg_pair=True)
     elif mutation == "reg_clk_pair_on_core_clk":
@@ -488,19 +513,39 @@ MUTATIONS = {
     "revision_pair_apart": "revision",
     "revision_tie_duplicated": "revision",
     "revision_bit0_high": "revision",
+    "spare_used_in_logic": "spares",
 }
+
+# Stored change lists: the layout, the spares named, pins given another net
+# than the layout's, and lines added
+CHANGE_LISTS = {
+    "changes_spare_used.txt": ("spare_used_in_logic", ["spare_000_nand2_0"], {}, ()),
+    "changes_other_net.txt": ("spare_used_in_logic", ["spare_000_nand2_0"],
+                              {("spare_000_nand2_0", "B"): "chain5_flop0_q"}, ()),
+    "changes_not_spare.txt": ("spare_used_in_logic", ["spare_000_nand2_0", "u_regs.read_revision_2"], {}, ()),
+    "changes_unparsed.txt": ("spare_used_in_logic", ["spare_000_nand2_0"], {}, ("net renamed eco_spare_y",)),
+}
+
+
+def change_list(config_path, name):
+    mutation, cells, replaced, extra = CHANGE_LISTS[name]
+    return mutate(Layout(config_path), mutation).change_list(cells, replaced, extra)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "config.mk"))
     parser.add_argument("mutation", choices=["good", "routed", "routed_logic_buffers", "reg_clk_pair",
-                                             "revision_low_tie_drives", *MUTATIONS])
+                                             "revision_low_tie_drives", *MUTATIONS, *CHANGE_LISTS],
+                        help="a layout, or the name of a stored change list")
     parser.add_argument("output")
     args = parser.parse_args()
-    layout = mutate(Layout(args.config), args.mutation)
+    if args.mutation in CHANGE_LISTS:
+        text = change_list(args.config, args.mutation)
+    else:
+        text = mutate(Layout(args.config), args.mutation).text()
     with open(args.output, "w") as handle:
-        handle.write(layout.text())
+        handle.write(text)
 
 
 if __name__ == "__main__":
