@@ -67,14 +67,20 @@ $(LAYOUT_DIR)/clock.passed: $(LAYOUT_DIR)/clock.inputs
 	touch $@
 
 # Utilization, outline, pins, keep-outs, scan chains and spare groups, the
-# spares against those that the placement inserted
+# spares against those that the placement inserted. After a metal change,
+# LAYOUT_REVISION gives the metal revision that the revision cells must hold
+# and LAYOUT_USED_SPARES the change list, whose spares need not be tied.
 LAYOUT_SPARES = $(FLOW_REPORTS)/spare_cells.txt
+LAYOUT_REVISION ?= 0
+LAYOUT_USED_SPARES ?=
+LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_DEF) $(LAYOUT_SPARES) $(LAYOUT_USED_SPARES) flow/config.mk scripts/check_floorplan.py
 $(LAYOUT_DIR)/floorplan.inputs: FORCE
-	@$(call stamp,$(LAYOUT_DEF) $(LAYOUT_SPARES) flow/config.mk scripts/check_floorplan.py,)
+	@$(call stamp,$(LAYOUT_FLOORPLAN_INPUTS),$(LAYOUT_REVISION) $(LAYOUT_USED_SPARES))
 
 $(LAYOUT_DIR)/floorplan.passed: $(LAYOUT_DIR)/floorplan.inputs
 	rm -f $@
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DEF) --config flow/config.mk --spares $(LAYOUT_SPARES) \
+	  --revision $(LAYOUT_REVISION) $(if $(LAYOUT_USED_SPARES),--used $(LAYOUT_USED_SPARES)) \
 	  | tee $(LAYOUT_DIR)/floorplan.log
 	touch $@
 
