@@ -173,10 +173,14 @@ $(HANDOFF).lef $(HANDOFF)_pins.txt &: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/vi
 	VIEW_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/views_layout.tcl \
 	  RUN_LOG_NAME_STEM=7_views_layout
 
-# Spare-cell map: every spare with its group, cell, place and the net on each input
-$(HANDOFF)_spares.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/views_spares.tcl
+# Spare-cell map: every spare with its group, cell, place and the net on each
+# pin. After a metal change, HANDOFF_USED_SPARES names its change list, and the
+# map marks the spares that the change used.
+HANDOFF_USED_SPARES ?=
+$(HANDOFF)_spares.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/views_spares.tcl $(HANDOFF_USED_SPARES)
 	mkdir -p $(HANDOFF_DIR)
-	VIEW_SPARES=$@ $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/views_spares.tcl RUN_LOG_NAME_STEM=7_views_spares
+	VIEW_SPARES=$@ $(if $(HANDOFF_USED_SPARES),VIEW_SPARES_USED=$(abspath $(HANDOFF_USED_SPARES))) \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/views_spares.tcl RUN_LOG_NAME_STEM=7_views_spares
 
 # Constraints of each mode, read from the repository root at the flow's
 # corners and written out by the timer. A file that sources anything or names
