@@ -79,7 +79,7 @@ BASE_SETTINGS = $(FLOW_WORK)/settings/base
 ECO_SCRIPTS := eco/weight_hold_edits.tcl eco/wire_steps.tcl
 ECO_WIRES := $(ECO_DIR)/wires.tcl
 
-.PHONY: eco eco-route eco-final eco-wires eco-handoff eco-checks
+.PHONY: eco eco-route eco-final eco-paths eco-wires eco-handoff eco-checks
 
 eco: eco-bench eco-final eco-wires
 
@@ -100,7 +100,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WIRES) eco/weight_hold_wires.tcl
 ECO_FINAL = $(addprefix $(ECO_RESULTS)/6_final.,odb def v sdc spef)
 ECO_CORNER_SPEF = $(foreach corner,$(FLOW_CORNERS),$(ECO_RESULTS)/6_final_$(corner).spef)
 
-eco-final: $(ECO_RESULTS)/6_final.gds $(ECO_CORNER_SPEF) $(ECO_REPORTS)/6_final_timing_slow.rpt \
+eco-final: $(ECO_RESULTS)/6_final.gds $(ECO_CORNER_SPEF) $(ECO_REPORTS)/6_final_timing_slow.rpt eco-paths \
   $(ECO_REPORTS)/6_final_timing_fast.rpt $(ECO_REPORTS)/layout.png
 
 $(ECO_FINAL) &: $(ECO_RESULTS)/6_1_fill.odb $(BASE_SETTINGS)/final.mk
@@ -160,3 +160,11 @@ ECO_HANDOFF ?= 1
 ifeq ($(FLOW_VARIANT)-$(ECO_HANDOFF),base-1)
 handoff: eco-handoff
 endif
+
+# Worst paths through each used spare at the slow and fast corners
+eco-paths: $(ECO_REPORTS)/eco_paths_slow.rpt $(ECO_REPORTS)/eco_paths_fast.rpt
+
+$(ECO_REPORTS)/eco_paths_%.rpt: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_%.spef $(ECO_DIR)/changes.txt \
+  eco/eco_paths.tcl
+	ECO_CHANGES=$(abspath $(ECO_DIR)/changes.txt) ECO_PATHS=$@ $(ECO_FLOW_MAKE) run CORNERS=$* \
+	  RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_paths.tcl RUN_LOG_NAME_STEM=6_eco_paths_$*
