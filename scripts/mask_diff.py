@@ -271,11 +271,13 @@ def report(rows, old, new, flat):
 
     changed = [row for row in rows if row["changed"]]
     masks = [row["name"] for row in changed if row["group"] == "metal" and row["class"] == "drawing"]
-    others = [f"{row['name']}.{row['class']}" for row in changed if row["group"] == "metal" and row["class"] != "drawing"]
+    others = [f"{row['name']}.{row['class']}" for row in changed
+              if row["group"] == "metal" and row["class"] != "drawing"]
     front = [f"{row['name']}.{row['class']}" for row in changed if row["group"] == "front-end"]
     marked = sum(row["marked"] for row in rows)
     lines += ["",
-              f"{len(rows)} layers, {len(changed)} changed; {marked:.1f} um2 of layer area compared flat",
+              f"{len(rows)} layers, {len(changed)} changed",
+              f"layer area XORed flat: {marked:.1f} um2",
               f"metal and via masks that change: {', '.join(masks) or 'none'}",
               f"metal pin, text and boundary layers that change: {', '.join(others) or 'none'}",
               f"front-end layers that change: {', '.join(front) or 'none'}"]
