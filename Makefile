@@ -134,6 +134,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs $(NETLIST) | $(SYNTH_NETLIST)
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
 include scripts/power.mk
+include scripts/mask.mk
 
 # Sign-off of the release from a clean checkout: release 1.3's layout, the
 # release 1.4 ECO on it and both releases' hand-off views, the ECO's whole
