@@ -145,8 +145,21 @@ ECO_CHECK_VARIABLES = FLOW_VARIANT=$(ECO_VARIANT) BUILD=$(ECO_DIR)/checks RTL="$
   LAYOUT_IR_CONFIG_func=signoff/$(TOP)_eco.toml LAYOUT_IR_CONFIG_bist=signoff/$(TOP)_eco_bist.toml \
   HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
-eco-handoff: eco-final eco-synth $(ECO_HANDOFF_DIR)/mikulov_ssc_changes.txt
-	$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARIABLES)
+eco-handoff: eco-final eco-synth $(ECO_HANDOFF_DIR)/mikulov_ssc_changes.txt $(ECO_DIR)/eco_used_cells.txt \
+  $(ECO_DIR)/eco_nets.txt
+	$(MAKE) --no-print-directory handoff mask-list spare-picture $(ECO_CHECK_VARIABLES) \
+	  MASK_OLD_GDS=$(BASE_RESULTS)/6_final.gds MASK_NEW_GDS=$(ECO_RESULTS)/6_final.gds \
+	  SPARE_PICTURE_LAYOUT=$(ECO_RESULTS)/6_final.gds SPARE_PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
+	  SPARE_PICTURE_MAP=$(ECO_HANDOFF_DIR)/mikulov_ssc_spares.txt SPARE_PICTURE_USED=$(ECO_DIR)/eco_used_cells.txt \
+	  SPARE_PICTURE_NETS=$(ECO_DIR)/eco_nets.txt
+
+# The spares in use and the nets that the change adds or rewires, for the picture
+$(ECO_DIR)/eco_used_cells.txt: $(ECO_DIR)/changes.txt
+	{ echo "# Generated from the change list by eco/eco.mk"; awk '$$1 == "cell" { print $$2 }' $<; } > $@
+
+$(ECO_DIR)/eco_nets.txt: $(ECO_DIR)/changes.txt
+	{ echo "# Generated from the change list by eco/eco.mk"; \
+	  awk '$$1 == "net" && ($$2 == "added" || $$2 == "rewired" || $$2 == "moved") { print $$3 }' $<; } > $@
 
 $(ECO_HANDOFF_DIR)/mikulov_ssc_changes.txt: $(ECO_DIR)/changes.txt
 	mkdir -p $(@D)
