@@ -159,7 +159,7 @@ $(ECO_DIR)/eco_used_cells.txt: $(ECO_DIR)/changes.txt
 
 $(ECO_DIR)/eco_nets.txt: $(ECO_DIR)/changes.txt
 	{ echo "# Generated from the change list by eco/eco.mk"; \
-	  awk '$$1 == "net" && ($$2 == "added" || $$2 == "rewired" || $$2 == "moved") { print $$3 }' $<; } > $@
+	  awk '$$1 == "net" && ($$2 == "added" || $$2 == "rewired") { print $$3 }' $<; } > $@
 
 $(ECO_HANDOFF_DIR)/mikulov_ssc_changes.txt: $(ECO_DIR)/changes.txt
 	mkdir -p $(@D)

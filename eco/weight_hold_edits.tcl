@@ -120,6 +120,13 @@ eco_connect spare_059_sdfrbpq_0 D $hold_next
 eco_connect spare_059_sdfrbpq_0 RESET_B $core_reset
 eco_connect spare_059_sdfrbpq_0 Q $hold
 
+# In shift the gate opens on the scan enable and the flop loads its tied scan
+# input, so that it holds a known 0 in every test pattern while staying off
+# the chains. The enable is the CONTROL gate's own scan enable branch.
+set scan_enable [[eco_iterm u_regs.u_control_gate.u_cell SCE] getNet]
+eco_connect spare_059_slgcp_0 SCE $scan_enable
+eco_connect spare_059_sdfrbpq_0 SCE $scan_enable
+
 # Read-back at CONTROL[1]
 set read_data_1 [eco_new_net eco_read_data_1]
 set read_data_1_held_n [eco_new_net eco_read_data_1_n]
@@ -142,34 +149,8 @@ eco_connect spare_047_inv_0 Y $write_phase_held_n
 eco_connect u_context._07074_ B $write_phase_held_n
 eco_connect u_context._07086_ A $write_phase_held_n
 
-# Revision bit 0 from its tie-high. In 1.3's layout a neighbour's Metal2
-# wire runs over that tie-high's output pin and leaves no way in, so the nets
-# with Metal2 over the pin are listed to be moved aside: the router may lay
-# them again, and no other net that the change leaves alone.
-set tie_pin [[eco_iterm u_regs.u_revision_bit_0.u_tiehi L_HI] getBBox]
-set above [[$block getTech] findLayer Metal2]
-set moved {}
-set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {![$shape isVia] && [$shape getTechLayer] eq $above
-        && [$shape xMax] > [$tie_pin xMin] && [$shape xMin] < [$tie_pin xMax]
-        && [$shape yMax] > [$tie_pin yMin] && [$shape yMin] < [$tie_pin yMax]} {
-      lappend moved [$net getName]
-      break
-    }
-  }
-}
-if {[llength $moved] > 1} {
-  utl::error FLW 408 "More than one net runs over the tie-high's pin: [join $moved {, }]."
-}
-
+# Revision bit 0 from its tie-high. Its wire is drawn by hand in the route
+# (eco/revision_wire.tcl), since neighbours cover the tie-high's pin.
 set revision_bit [eco_net u_regs.metal_revision\[0\] u_regs.u_revision_bit_0.u_tielo L_LO]
 set revision_high [eco_net u_regs.u_revision_bit_0._1_ u_regs.u_revision_bit_0.u_tiehi L_HI]
 eco_connect u_regs.u_revision_bit_0.u_tiehi L_HI $revision_bit
@@ -194,6 +175,5 @@ foreach name [lsort -unique [lmap net $touched {$net getName}]] {
 }
 set created [lmap net $created {$net getName}]
 set rewired [lsort [lmap name $rewired {expr {$name in $created ? [continue] : $name}}]]
-set moved [lsort [lmap name $moved {expr {$name in $rewired || $name in $removed ? [continue] : $name}}]]
 utl::info FLW 407 "[llength $used] spare cells used, [llength $created] nets added,\
-  [llength $rewired] rewired, [llength $removed] removed and [llength $moved] to be moved aside ([join $moved {, }])."
+  [llength $rewired] rewired and [llength $removed] removed."

@@ -15,17 +15,22 @@ source $::env(FLOW_DIR)/route_setup.tcl
 global_route -start_incremental
 source $::env(ECO_DIR)/weight_hold_edits.tcl
 
-# The rewired nets lose their wires and are laid again, and the nets over the
-# tie-high's pin may be moved
+# The rewired nets lose their wires and are laid again, but for revision bit
+# 0's strap, which is drawn by hand
+source $::env(ECO_DIR)/revision_wire.tcl
+set strap [$block findNet {u_regs.metal_revision[0]}]
 foreach name $rewired {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set net [$block findNet $name]
+  if {$net ne $strap && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
+lassign [revision_wire $block $strap [$block findInst u_regs.u_revision_bit_0.u_tiehi]] old_x old_y track_x via_y pin_x
+utl::info FLW 415 "Revision strap: the Via1 at ($old_x, $old_y) goes, a new one at ($track_x, $via_y)\
+  runs on Metal1 to ($pin_x, $via_y) in the tie-high's pin."
 
 # Frozen nets
-set changed [concat $created $rewired $moved]
+set changed [concat $created $rewired]
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set frozen 0

@@ -19,7 +19,7 @@ while {[gets $stream line] >= 0} {
   lappend wired $name
 }
 close $stream
-if {[lsort $wired] ne [lsort [concat $created $rewired $moved]]} {
+if {[lsort $wired] ne [lsort [concat $created $rewired]]} {
   utl::error FLW 422 "The route's nets are not the change's."
 }
 if {[llength [$block getInsts]] != $cells_before} {

@@ -42,8 +42,8 @@ figure = "cells_moved"
 max = 0
 
 # The change's own nets, counted by eco/weight_hold_netlist.tcl at the head of
-# its change list: the 6 nets it adds and the 16 it rewires, less revision
+# its change list: the 6 nets it adds and the 17 it rewires, less revision
 # bit 0's spare tie net, which carries no wire before or after the change
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 22
