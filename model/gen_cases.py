@@ -8,7 +8,7 @@ from dataclasses import dataclass, field, replace
 import numpy as np
 
 from model.mikulov_model import (
-    CONTEXT_COUNT, COS_TABLE, REG_DISCARD_COUNT, REG_DROPPED, REG_GAP_COUNT, REG_INDEX_OFFSET,
+    CONTEXT_COUNT, COS_TABLE, REG_CONTROL, REG_DISCARD_COUNT, REG_DROPPED, REG_GAP_COUNT, REG_INDEX_OFFSET,
     REG_LATE_COUNT, REG_LOOP_GAINS, REG_OVERRUN_HI, REG_OVERRUN_LO, REG_READ_INDEX, REG_RESYNC_COUNT, REG_SHIFTS,
     REG_WEIGHT, SIN_TABLE,
     BackEndTiming, Config, FrontEnd, mix, round_shift, run_back_end, split_word,
@@ -55,6 +55,7 @@ class CaseSet:
     stops: dict = field(default_factory=dict)   # antenna: stimulus word from which it is silent
     unwritten: tuple = ()                         # registers left at their reset values
     rate: float = RATE_OFFSET                     # symbol and subcarrier rate above 1/8 of the sample rate
+    weight_hold: int = 0                          # CONTROL.WEIGHT_HOLD written with RUN (release 1.4)
 
 
 def workload_set():
@@ -87,6 +88,7 @@ def make_config(case):
     config.timeout = case.timeout
     offsets = case.offsets if case.offsets is not None else [-d for d in case.delays]
     config.index_offset = list(offsets)
+    config.weight_hold = case.weight_hold
     return config
 
 
@@ -1027,6 +1029,224 @@ def generate_clamp():
     return front, stream, agreed
 
 
+# hold set (release 1.4): CONTROL.WEIGHT_HOLD is written with RUN before the lock, so the weights stay at 16;
+# it is released, set again before three antennas fade to a quarter of their amplitude, and released again.
+# The host's accesses during the stimulus go to host.memh as (stimulus word, operation, address, value), in
+# order. A write or read acts at the first core edge after the slave accepts it, and the bench fails if that
+# edge does not end a cycle within HOST_WINDOW of the word. Every listed result holds for any such edge.
+HOST_WRITE = 1
+HOST_READ = 2
+HOST_REG_RESET = 3
+HOST_WINDOW = 24
+HOST_SPACING = 40
+HOST_RESET_SPACING = 160
+HOLD_SHIFTS = (4, 3, 4, 9)
+HOLD_FADED = (0, 2, 6)
+HOLD_FADE = 4
+HOLD_FADE_SYMBOL = 330
+HOLD_SYMBOLS = 540
+# (symbol, WEIGHT_HOLD) of the CONTROL writes after the lock
+HOLD_WRITES = ((112, 0), (300, 1), (464, 0))
+HOLD_REG_RESET_SYMBOL = 306
+# weight checks: (symbol, kind). "after" reads come HOLD_REPLAY_MARGIN cycles after the window of the release at
+# that symbol and before each antenna's next estimate, so an estimate of the hold written at the release shows.
+HOLD_CHECKS = ((72, "held"), (112, "after"), (150, "free"), (420, "held"), (464, "after"), (500, "free"))
+HOLD_REPLAY_MARGIN = 128
+
+
+def hold_case():
+    case = workload_set()
+    case.name = "hold"
+    case.shifts = HOLD_SHIFTS
+    case.cycles = 64 * HOLD_SYMBOLS
+    case.seed = 61
+    case.weight_hold = 1
+    return case
+
+
+def hold_words(case):
+    """Round-robin words in which the faded antennas drop to 1/HOLD_FADE of their amplitude, same noise."""
+    signals = make_signals(case)
+    data, streams = make_streams(case, signals)
+    faded = [replace(signal, amplitude=signal.amplitude / HOLD_FADE) for signal in signals]
+    _, weak = make_streams(case, faded)
+    sample = 8 * HOLD_FADE_SYMBOL
+    for a in HOLD_FADED:
+        streams[a] = tuple(np.concatenate([streams[a][rail][:sample], weak[a][rail][sample:]]) for rail in (0, 1))
+    return round_robin(streams, case.cycles)
+
+
+def clear_of(cycles, word, margin=2):
+    return not any(word - margin <= cycle <= word + HOST_WINDOW + margin for cycle in cycles)
+
+
+def hold_writes(front, config):
+    """CONTROL writes of the schedule, each with no estimate completed anywhere in its window."""
+    completions = sorted(job["write"] for job in front.weight_writes + front.held_estimates)
+    writes = []
+    for symbol, hold in HOLD_WRITES:
+        word = 64 * symbol
+        while not clear_of(completions, word):
+            word += 1
+        writes.append((word, REG_CONTROL, (config.ant_enable << 8) | (hold << 1) | 1))
+    return writes
+
+
+def weight_at(history, cycle):
+    value = history[0][1]
+    for write, weight in history:
+        if write < cycle:
+            value = weight
+    return value
+
+
+def stable_read(history, word, limit=None):
+    """First word from this one at which a read sees one weight wherever it lands, before limit."""
+    writes = [write for write, _ in history[1:]]
+    while not clear_of(writes, word):
+        word += 1
+    if limit is not None and word + HOST_WINDOW + 2 >= limit:
+        return None
+    return word
+
+
+def free_word(word, taken, spacing=HOST_SPACING):
+    """word, or the first one after it that keeps spacing from every access already placed."""
+    moved = True
+    while moved:
+        moved = False
+        for other, room in taken:
+            if other - spacing < word < other + max(spacing, room):
+                word = other + max(spacing, room)
+                moved = True
+    return word
+
+
+def generate_hold():
+    case = hold_case()
+    words = hold_words(case)
+    config = make_config(case)
+
+    # estimates complete at the same cycles whatever WEIGHT_HOLD does, so a run without writes places them
+    probe = simulate(case, words=words)[4]
+    writes = hold_writes(probe, config)
+
+    def run(landing, hold=1):
+        variant = replace(case, weight_hold=hold)
+        midrun = [(word + landing, address, data if hold else data & ~2) for word, address, data in writes]
+        return simulate(variant, words=words, midrun=midrun)
+
+    config, signals, data, words, front = run(HOST_WINDOW // 2)
+    for landing in (0, HOST_WINDOW):
+        other = run(landing)[4]
+        if [d["word"] for d in other.dumps] != [d["word"] for d in front.dumps] or \
+                other.weight_writes != front.weight_writes:
+            raise ValueError("a CONTROL write of the hold set is not clear of the estimates")
+    free = run(HOST_WINDOW // 2, hold=0)[4]
+    history = weight_history(front, config)
+    free_history = weight_history(free, config)
+
+    # host accesses: the writes, a read of CONTROL after each, the register reset and the weight checks
+    taken = [(word, 0) for word, _, _ in writes]
+    host = []
+    for word, address, value in writes:
+        host.append((word, HOST_WRITE, address, value))
+        read = free_word(word + HOST_SPACING, taken)
+        taken.append((read, 0))
+        host.append((read, HOST_READ, REG_CONTROL, value))
+    reset = free_word(64 * HOLD_REG_RESET_SYMBOL, taken, HOST_RESET_SPACING)
+    taken.append((reset, HOST_RESET_SPACING))
+    host.append((reset, HOST_REG_RESET, 0, 0))
+    read = free_word(reset + HOST_RESET_SPACING, taken)
+    taken.append((read, 0))
+    host.append((read, HOST_READ, REG_CONTROL, writes[1][2]))
+
+    releases = {64 * symbol: word for word, (symbol, hold) in zip([w for w, _, _ in writes], HOLD_WRITES) if not hold}
+    checks = []
+    for symbol, kind in HOLD_CHECKS:
+        word = releases[64 * symbol] + HOST_WINDOW + HOLD_REPLAY_MARGIN if kind == "after" else 64 * symbol
+        for a in range(CONTEXT_COUNT):
+            limit = None
+            if kind == "after":
+                limit = min(w for w, _ in history[a][1:] if w > word)
+            read = stable_read(history[a], free_word(word, taken), limit)
+            while read is not None and free_word(read, taken) != read:
+                read = stable_read(history[a], free_word(read, taken), limit)
+            if read is None:
+                raise ValueError(f"no room to read WEIGHT[{a}] at symbol {symbol}")
+            taken.append((read, 0))
+            value = weight_at(history[a], read)
+            host.append((read, HOST_READ, REG_WEIGHT + 4 * a, value))
+            checks.append((symbol, kind, a, read, value, weight_at(free_history[a], read)))
+            word = read + HOST_SPACING
+    host.sort()
+
+    # each check must be able to fail: the held weights differ from the free ones, no estimate of the
+    # hold is written at its release, and the weights move once released
+    first_release = HOLD_WRITES[0][0]
+    held_value = {a: weight_at(history[a], writes[1][0] + HOST_WINDOW) for a in range(CONTEXT_COUNT)}
+    for symbol, kind, a, read, value, free_value in checks:
+        start_value = 16 if symbol <= first_release else held_value[a]
+        if kind in ("held", "after") and value != start_value:
+            raise ValueError(f"WEIGHT[{a}] moved during the hold at symbol {symbol}")
+    held_checks = [symbol for symbol, kind in HOLD_CHECKS if kind == "held"]
+    free_checks = [symbol for symbol, kind in HOLD_CHECKS if kind == "free"]
+    for symbol in held_checks:
+        moved = [a for s, kind, a, read, value, free_value in checks if s == symbol and value != free_value]
+        if len(moved) < 6 or (symbol > HOLD_FADE_SYMBOL and not set(HOLD_FADED) <= set(moved)):
+            raise ValueError(f"the free weights at symbol {symbol} differ only on antennas {moved}")
+    for symbol, previous in zip(free_checks, held_checks):
+        before = {a: value for s, kind, a, read, value, free_value in checks if s == previous}
+        moved = [a for s, kind, a, read, value, free_value in checks if s == symbol and value != before[a]]
+        if len(moved) < 6:
+            raise ValueError(f"only antennas {moved} took a new weight after the release before symbol {symbol}")
+    for release in (0, 2):
+        landing = writes[release][0] + HOST_WINDOW
+        last = {}
+        for job in front.held_estimates:
+            if job["write"] < landing:
+                last[job["antenna"]] = job["weight"]
+        replayed = [a for a in last if last[a] != weight_at(history[a], landing)]
+        if len(replayed) < 6:
+            raise ValueError(f"a replay of the held estimates at release {release} would change only {replayed}")
+
+    results, stream, agreed = back_end_outputs(front, config, len(words))
+    free_stream = back_end_outputs(free, config, len(words))[1]
+    differing = sum(1 for one, other in zip(stream, free_stream) if one != other)
+    if differing < 100:
+        raise ValueError(f"only {differing} results tell the held weights from the free ones")
+
+    notes = [
+        f"CONTROL writes, as (stimulus word, value): "
+        + "; ".join(f"({word}, 0x{value:08X})" for word, _, value in writes)
+        + f". Each is clear of every estimate from 2 cycles before its word to {HOST_WINDOW + 2} after, and the "
+        f"model gives the same dumps and weights wherever in the first {HOST_WINDOW} cycles it lands.",
+        f"Antennas {', '.join(str(a) for a in HOLD_FADED)} fade to 1/{HOLD_FADE} of their amplitude from their "
+        f"sample {8 * HOLD_FADE_SYMBOL} (stimulus word {64 * HOLD_FADE_SYMBOL}), with the same noise.",
+        f"Results that differ from those of the same run without WEIGHT_HOLD: {differing} of {len(stream)}.",
+        "Estimates made and dropped in the two holds, by antenna: "
+        + "; ".join(f"{a}: " + ", ".join(str(sum(1 for job in front.held_estimates if job["antenna"] == a
+                                                  and low <= job["write"] < high))
+                                         for low, high in ((0, writes[0][0]), (writes[1][0], writes[2][0])))
+                    for a in range(CONTEXT_COUNT)) + ".",
+        "Weight checks in host.memh, as (symbol, kind, antenna, word, weight, weight without the hold): "
+        + "; ".join(f"({s}, {k}, {a}, {r}, {v}, {f})" for s, k, a, r, v, f in checks) + ".",
+    ]
+    purpose = (
+        "WEIGHT_HOLD (CONTROL[1], release 1.4) on the workload's signals with MOM_LOG2 4, so that every antenna "
+        "gets a new estimate every 16 symbols. config.memh writes CONTROL with RUN and WEIGHT_HOLD together, so "
+        "from the lock every estimate is made and dropped and the weights stay at 16. host.memh releases the hold "
+        f"at symbol {HOLD_WRITES[0][0]}, sets it again at symbol {HOLD_WRITES[1][0]}, pulses reg_rst_n alone at "
+        f"symbol {HOLD_REG_RESET_SYMBOL}, fades antennas {', '.join(str(a) for a in HOLD_FADED)} at symbol "
+        f"{HOLD_FADE_SYMBOL} and releases the hold at symbol {HOLD_WRITES[2][0]}. It reads CONTROL after each "
+        "write and after the reset, and each antenna's weight during both holds, just after each release (the "
+        "weight the hold left, since estimates made during a hold are not replayed) and after the next estimates.")
+    case.purpose = purpose
+    write_set(case, config, front, words, signals, data, notes=notes)
+    comments = ["stimulus word, operation (1 write, 2 read and compare, 3 reg_rst_n pulse), address, value"]
+    write_pairs(os.path.join(CASES_ROOT, case.name), "host.memh", host, comments, width=4)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gains", type=lambda v: int(v, 16), default=None,
@@ -1056,6 +1276,7 @@ GENERATORS = {
     "grid": generate_grid,
     "short": generate_short,
     "clamp": generate_clamp,
+    "hold": generate_hold,
 }
 
 

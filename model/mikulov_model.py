@@ -72,6 +72,7 @@ def mix(sample_i, sample_q, carrier_phase):
 @dataclass
 class Config:
     run: int = 1
+    weight_hold: int = 0
     ant_enable: int = 0xFF
     soft_shift: int = 4
     comb_shift: int = 2
@@ -91,7 +92,7 @@ class Config:
 
     @property
     def control_word(self):
-        return self.run | (self.ant_enable << 8)
+        return self.run | (self.weight_hold << 1) | (self.ant_enable << 8)
 
     @property
     def effective_mom_log2(self):
@@ -135,6 +136,7 @@ class Config:
             self.index_offset[(address - REG_INDEX_OFFSET) // 4] = wrap_signed(data, 16)
         elif address == REG_CONTROL:
             self.run = data & 1
+            self.weight_hold = (data >> 1) & 1
             self.ant_enable = (data >> 8) & 0xFF
         else:
             raise ValueError(f"model has no write for register 0x{address:03X}")
@@ -262,6 +264,7 @@ class FrontEndResult:
     bubbles: list          # (cycle, antenna) of bubble slots
     final_contexts: list
     gap_count_at: dict
+    held_estimates: list = field(default_factory=list)   # estimator jobs completed under WEIGHT_HOLD
 
 
 class FrontEnd:
@@ -320,6 +323,7 @@ class FrontEnd:
         overrun = [0] * CONTEXT_COUNT
         dumps, fifo_writes, engine_updates, weight_writes, drops, slots = [], [], [], [], [], []
         gap_count_at = {}
+        held_estimates = []
 
         for cycle in range(total_cycles):
             edge_writes = []
@@ -383,8 +387,12 @@ class FrontEnd:
                 else:
                     pointer = (pointer + 1) % CONTEXT_COUNT
             if estimator_job is not None and estimator_job["write"] == cycle:
-                edge_writes.append(("weight", estimator_job))
-                weight_writes.append(estimator_job)
+                # WEIGHT_HOLD as it stands in the write cycle: the estimate is used up either way
+                if config.weight_hold:
+                    held_estimates.append(estimator_job)
+                else:
+                    edge_writes.append(("weight", estimator_job))
+                    weight_writes.append(estimator_job)
                 estimator_job = None
                 pointer = (pointer + 1) % CONTEXT_COUNT
 
@@ -469,6 +477,7 @@ class FrontEnd:
             counters={"discard": discard_count, "gap": gap_count, "resync": resync_count},
             overrun=overrun, dropped=dropped, slots=slots, bubbles=bubbles,
             final_contexts=[c.fields() for c in contexts], gap_count_at=gap_count_at,
+            held_estimates=held_estimates,
         )
 
     def _process(self, t, antenna, accepted, sample_i, sample_q, context):

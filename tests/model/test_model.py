@@ -5,7 +5,7 @@ import math
 import pytest
 
 from model.mikulov_model import (
-    COS_TABLE, SIN_TABLE, BackEndTiming, Config, FrontEnd, FrontEndResult, combine,
+    COS_TABLE, REG_CONTROL, SIN_TABLE, BackEndTiming, Config, FrontEnd, FrontEndResult, combine,
     estimator_weight, fifo_word, index_behind, mix, round_shift, run_back_end, saturate,
 )
 from model.signal import sample_word
@@ -193,6 +193,63 @@ def test_estimator_timing_by_hand():
     dumps = [d for d in front.dumps if d["antenna"] == 0]
     assert dumps[2]["cycle"] == 184 and dumps[2]["weight"] == 51
     assert dumps[1]["weight"] == 16
+
+
+# WEIGHT_HOLD (release 1.4)
+
+def hold_front(hold=0, midrun=()):
+    config = hand_config()
+    config.weight_hold = hold
+    return FrontEnd(config).run(slot_words(0, hand_samples(), 400), midrun=midrun, trace_antennas={0})
+
+
+def antenna_0_writes(front):
+    return [(job["write"], job["weight"]) for job in front.weight_writes if job["antenna"] == 0]
+
+
+def test_control_word_carries_weight_hold():
+    config = Config()
+    config.apply_write(REG_CONTROL, 0x0000A503)
+    assert (config.run, config.weight_hold, config.ant_enable) == (1, 1, 0xA5)
+    assert config.control_word == 0x0000A503
+    config.apply_write(REG_CONTROL, 0x0000FF01)
+    assert config.weight_hold == 0 and Config().control_word == 0x0000FF01
+
+
+def test_held_estimate_writes_nothing():
+    free = hold_front()
+    held = hold_front(hold=1)
+    # the estimate that writes 51 at the end of 147 runs its twelve cycles and is dropped
+    assert antenna_0_writes(free)[0] == (147, 51)
+    assert antenna_0_writes(held) == []
+    job = [j for j in held.held_estimates if j["antenna"] == 0][0]
+    assert (job["start"], job["write"], job["weight"]) == (136, 147, 51)
+    # the third symbol takes the weight that stood at its read: 51 free, 16 held
+    assert [d["weight"] for d in free.dumps if d["antenna"] == 0][2] == 51
+    third = [d for d in held.dumps if d["antenna"] == 0][2]
+    assert third["weight"] == 16 and third["word"] >> 26 == 16
+    # the pipeline and the estimator's timing do not see the hold
+    assert [d["values"] for d in held.dumps] == [d["values"] for d in free.dumps]
+    assert [j["start"] for j in held.held_estimates] == [j["start"] for j in free.weight_writes]
+
+
+def test_hold_acts_at_the_write_edge():
+    # a CONTROL write applies at the edge that ends its cycle; the estimate writes at the end of 147
+    def writes_147(hold, landing, control):
+        return (147, 51) in antenna_0_writes(hold_front(hold, [(landing, REG_CONTROL, control)]))
+
+    assert not writes_147(0, 146, 0xFF03)
+    assert writes_147(0, 147, 0xFF03)
+    assert writes_147(1, 146, 0xFF01)
+    assert not writes_147(1, 147, 0xFF01)
+
+
+def test_release_does_not_replay_held_estimates():
+    free = hold_front()
+    released = hold_front(hold=1, midrun=[(160, REG_CONTROL, 0xFF01)])
+    # after the release the weight stays 16 until the next estimate, which writes what it would free
+    assert antenna_0_writes(released) == [w for w in antenna_0_writes(free) if w[0] > 160]
+    assert all(write > 160 + 12 for write, _ in antenna_0_writes(released))
 
 
 # engine queue and overruns
