@@ -171,9 +171,15 @@ and a read (ARVALID) are both waiting in the same cycle, the write is taken
 first, so a read of the register being written returns the new value. AW and W
 may arrive in either order or together; the slave takes them together.
 
-A write reaches the core domain a few core cycles after acceptance and takes
-effect at one core clock edge, for every field of the register at once. There
-is no atomicity across registers.
+A write or read that the slave accepts at a register clock edge is performed
+in the core domain at the next core clock edge, half a register cycle later.
+Every field of a written register changes at that one edge, so RUN,
+WEIGHT_HOLD and ANT_ENABLE of one CONTROL write take effect together. A read
+returns the value that the register holds in the core cycle that ends at that
+edge. The slave raises BVALID or RVALID only after it, so a host that has the
+write response knows that the write is in effect. A transfer that meets a
+reset of either domain is performed whole or not at all, as *Resets* in the
+specification describes. There is no atomicity across registers.
 
 Registers
 ---------
@@ -196,7 +202,8 @@ Registers
      - CONTROL
      - RW
      - 0x0000FF00
-     - [0] RUN; [15:8] ANT_ENABLE
+     - [0] RUN; [1] WEIGHT_HOLD (from release 1.4, reads 0 before);
+       [15:8] ANT_ENABLE
    * - 0x008
      - SHIFTS
      - RW
@@ -305,17 +312,19 @@ Registers
    * - 0x0F4
      - REVISION
      - RO
-     - 0x00001300
+     - 0x00001301 (release 1.3: 0x00001300)
      - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x13)
 
 All counters saturate. MOM_LOG2 acts as 1 when written 0 and as 8 when written
 above 8, and reads back as written.
 
 METAL_REVISION tells software which metal-only change of the base layers it
-runs on. It reads 0 on release 1.3, and a later change that alters only the
-metal layers gives it a new value.
+runs on. It reads 0 on release 1.3 and 1 on release 1.4, which is made on 1.3's
+base layers. A host uses WEIGHT_HOLD only where BASE_REVISION is 0x13 and
+METAL_REVISION is 1 or more. On release 1.3 the bit is not stored, so a write
+of 1 is lost and CONTROL[1] reads 0.
 
-The reset values are those of release 1.3. A host tells the releases apart
+The reset values are those of release 1.4. A host tells the releases apart
 by ID, REVISION and the reset value of LOOP_GAINS, which it reads before it
 writes that register:
 
@@ -338,9 +347,40 @@ writes that register:
      - 0x4D530208
      - 0x00001300
      - 0x00706060
+   * - 1.4
+     - 0x4D530208
+     - 0x00001301
+     - 0x00706060
 
 Releases 1.1 and 1.2 have the same registers and reset values, so no
 register tells them apart.
+
+Holding the weights
+-------------------
+
+WEIGHT_HOLD (release 1.4) freezes the combining weights. While it is 1, the
+SNR estimator goes on taking its moment snapshots, but no estimate writes its
+weight, so every WEIGHT[a] and the weight that each new symbol carries into
+the combiner keep their values. When it is cleared, each antenna's next
+completed estimate writes its weight again. Estimates completed during the
+hold are dropped, not replayed, so the weights move again about one moment
+window (2^MOM_LOG2 symbols) after the release. A host uses the hold to keep
+the combination steady across an event that would spoil the estimates, such
+as a known fade or a reconfiguration of the front end:
+
+1. Read REVISION and check for BASE_REVISION 0x13 and METAL_REVISION 1 or
+   more.
+2. Write CONTROL with RUN, WEIGHT_HOLD and ANT_ENABLE as they should stand
+   (for example 0x0000FF03). The weights are held once the write response
+   arrives.
+3. Write CONTROL again with WEIGHT_HOLD clear (0x0000FF01) when the event is
+   over.
+
+WEIGHT_HOLD is written by byte lane 0 with RUN, so a write that sets RUN
+without WEIGHT_HOLD releases the hold. It does not stop the initialization:
+while the slot counter is unlocked, every weight is set to 16, so a hold set
+with RUN before the lock keeps every weight at 16 until it is released. A core
+reset clears it, and a register domain reset alone leaves it set.
 
 Where requests meet
 -------------------
@@ -388,5 +428,9 @@ Where requests meet
        254 more, then one symbol per new arrival is lost and counted
    * - A write to SHIFTS while symbols flow
      - every antenna's moment window restarts at its next slot
+   * - CONTROL write that changes WEIGHT_HOLD at the edge at which an
+       estimate writes its weight (release 1.4)
+     - the estimate follows WEIGHT_HOLD as it stood before that edge: a hold
+       set at that edge lets it write, a release at that edge drops it
    * - A write to a NOMINAL register while unlocked
      - the counter locks only two full sweep rounds after the write

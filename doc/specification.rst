@@ -416,6 +416,45 @@ A weight is used for the symbols whose S1 read comes after its write, and it
 travels with each symbol in its FIFO word, so the weight that multiplies a
 soft symbol is fixed when the symbol is dumped.
 
+The estimator does not look at the active set. A dropped antenna's slots are
+still processed, with zero samples while it is silent, so its moment windows
+go on filling. Once a window of zero soft symbols completes, its estimate has
+a mean of 0 and writes a weight of 0. Neither the drop nor the readmission
+writes the weight, so a readmitted antenna rejoins with the last weight that
+an estimate wrote, and its next completed window sets it again.
+
+Weight hold (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds CONTROL[1], WEIGHT_HOLD. While it is 1, the estimator still
+scans, takes its snapshots, flips its seen bits and divides, but the write at
+the end of the twelfth cycle is left out. The estimate is used up, and no
+later write repeats it. Every WEIGHT[a], and so the weight that each new
+symbol carries to its FIFO, keeps its value. The write at the edge that ends
+cycle T+11 follows WEIGHT_HOLD as it stands in cycle T+11, so a CONTROL write
+that takes effect at that same edge does not yet change it. When the hold is
+cleared, each antenna's weight changes at its next completed estimate, which
+comes up to one moment window later.
+
+The hold leaves the initialization alone: the sweep writes 16 into every
+weight in every cycle in which the slot counter is unlocked, whatever
+WEIGHT_HOLD holds. A single CONTROL write that sets RUN and WEIGHT_HOLD
+together changes both at one edge, so the counter locks with the hold already
+in force and every weight stays at 16 until the hold is released. A write that
+clears RUN and sets WEIGHT_HOLD returns every weight to 16 all the same.
+
+A dropped antenna gets no weight while the hold is set, as every other
+antenna. Its weight therefore does not fall to 0 while it is silent, and when
+the host readmits it during the hold it rejoins the combination with the
+weight that it had when the hold was set. After the release, its next
+completed estimate may still cover some of the silent symbols, and then
+writes a low weight until the following window.
+
+WEIGHT_HOLD is a configuration bit of the core domain. A core reset clears it
+with the rest of CONTROL and returns every weight to 16, and a register
+domain reset alone leaves it as it was. Release 1.3 has no such bit, and its
+CONTROL[1] reads 0.
+
 Initialization
 ~~~~~~~~~~~~~~
 
@@ -427,9 +466,9 @@ its own write port, one antenna per cycle in turn:
   snapshot is not written;
 * engine fields: each frequency word takes its NOMINAL register, integrators
   0; the engine queue is empty;
-* estimator: weights take 16, each seen bit takes its moment toggle, and the
-  pointer rests at 0, so the estimator's first comparison, in the cycle in
-  which the counter locks, is of antenna 0;
+* estimator: weights take 16 (whatever WEIGHT_HOLD holds), each seen bit
+  takes its moment toggle, and the pointer rests at 0, so the estimator's
+  first comparison, in the cycle in which the counter locks, is of antenna 0;
 * the per-antenna gap counters are 0 and DROPPED keeps its value.
 
 The lock rule (two full sweep rounds since the counter became unlocked and
@@ -587,8 +626,9 @@ Core domain reset alone (``core_rst_n`` low, ``reg_rst_n`` high):
   in flight between the domains is discarded, so nothing stale is performed
   or answered after the reset. A transfer answered before the slave saw the
   flag keeps its OKAY.
-* In reset, all configuration returns to its reset values, the contexts and
-  counters clear, and the FIFOs and output buffer empty. ``sym_valid`` is low.
+* In reset, all configuration returns to its reset values (WEIGHT_HOLD to 0),
+  the contexts and counters clear, every weight returns to 16, and the FIFOs
+  and output buffer empty. ``sym_valid`` is low.
 * After release the slot counter is unlocked and RUN is 0, so the host
   programs the block again.
 
@@ -602,8 +642,8 @@ Register domain reset alone (``reg_rst_n`` low, ``core_rst_n`` high):
 * The slave's readies, BVALID and RVALID are low in reset. A transfer that was
   accepted but not answered is lost with the reset, as the AXI master is reset
   with it.
-* The core domain keeps running with its configuration: samples, symbols and
-  ``sym_*`` are not disturbed.
+* The core domain keeps running with its configuration, WEIGHT_HOLD included:
+  samples, symbols and ``sym_*`` are not disturbed.
 
 After either reset ends, the first AXI request, in the first ``reg_clk`` cycle
 after release, is accepted as soon as the readies rise (the master holds VALID
@@ -819,8 +859,8 @@ dropped antenna's FIFO is emptied while its gates are open.
      - sequence (27)
      - a BIST request or a state other than idle
    * - ``register_file``
-     - CONTROL (9), SHIFTS (14), the three NOMINAL words (24 each),
-       LOOP_GAINS (24), TIMEOUT (16), the eight INDEX_OFFSET words (128),
+     - CONTROL (9, in release 1.4 10), SHIFTS (14), the three NOMINAL words
+       (24 each), LOOP_GAINS (24), TIMEOUT (16), the eight INDEX_OFFSET words (128),
        DROPPED (8), the discard, gap, lost and late counters (16 each), the
        resync counter (8), the eight overrun counters (64), the response (33)
      - its write strobe; for a status register its clear or its registered
@@ -990,10 +1030,11 @@ it runs on. BASE_REVISION is a constant of the RTL, 0x13 for release 1.3's
 base layers. Each of the eight METAL_REVISION bits comes from a revision cell
 (``revision_cell``), a wrapper that holds a tie-high and a tie-low cell side
 by side with the bit's net strapped to one of them. Release 1.3 straps every
-bit to its tie-low, so METAL_REVISION reads 0. A metal-only change flips a
-bit by moving the strap from one tie output to the other, which needs only
-Metal1 and Metal2 between two abutting cells (their outputs lie about 1.6 um
-apart).
+bit to its tie-low, so METAL_REVISION reads 0. Release 1.4 moves the strap of
+bit 0 to its tie-high, so METAL_REVISION reads 1 and REVISION 0x00001301. A
+metal-only change flips a bit by moving the strap from one tie output to the
+other, which needs only Metal1 and Metal2 between two abutting cells (their
+outputs lie about 1.6 um apart).
 
 The pairs must survive every step that would merge constants. Synthesis keeps
 both cells of every pair and the bit's net (the unused tie has no load, and a
@@ -1007,7 +1048,8 @@ abutting pairs, each bit's net on its own tie-low.
 
 ID names the register map and the context count. REVISION is new in release
 1.3, so the register map's version goes from 1 to 2, and ID reads 0x4D530208
-from release 1.3 on.
+from release 1.3 on. Release 1.4 adds a field to CONTROL but no register, so
+ID stays as it is, and software finds WEIGHT_HOLD by METAL_REVISION.
 
 Power grid
 ----------
