@@ -67,10 +67,19 @@ $(ECO_NETLIST) $(ECO_RESULTS)/6_0_edits.odb $(ECO_DIR)/changes.txt &: $(ECO_DIR)
 	  ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_CHANGES=$(abspath $(ECO_DIR)/changes.txt) \
 	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/eco/weight_hold_netlist.tcl RUN_LOG_NAME_STEM=6_0_edits
 
-# The change proved equal to the patched RTL before it is routed
-eco-netlist-equiv: $(ECO_NETLIST) eco-synth
-	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_NETLIST) RTL="$(ECO_RTL)" \
-	  SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_HINTS=$(ECO_DIR)/synth/stages EQUIV_RENAMES=eco/registers.txt
+# The change proved equal to the patched RTL before it is routed, in two
+# steps: the resynthesis of the patched RTL against that RTL, and the changed
+# netlist against the resynthesis. The prover finds no pairing of registers
+# when it takes the changed netlist against the RTL directly (run 026).
+.PHONY: eco-synth-equiv
+ECO_EQUIV_VARIABLES = RTL="$(ECO_RTL)" SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_HINTS=$(ECO_DIR)/synth/stages
+
+eco-synth-equiv: eco-synth
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_DIR)/synth/$(TOP).v $(ECO_EQUIV_VARIABLES)
+
+eco-netlist-equiv: $(ECO_NETLIST) eco-synth-equiv
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_NETLIST) $(ECO_EQUIV_VARIABLES) \
+	  EQUIV_GOLDEN=$(ECO_DIR)/synth/$(TOP).v EQUIV_RENAMES=eco/registers.txt
 
 # The route, in a scratch session where every net that the change leaves
 # alone is frozen; only the changed nets' wires come out of it
@@ -139,7 +148,7 @@ ECO_HANDOFF_DIR := $(FLOW_ROOT)/build/handoff/1.4
 ECO_CHECK_VARIABLES = FLOW_VARIANT=$(ECO_VARIANT) BUILD=$(ECO_DIR)/checks RTL="$(ECO_RTL)" \
   BENCH_FILES="$(sort $(wildcard $(ECO_SOURCE)/tb/*.sv))" NETLIST=$(ECO_RESULTS)/6_final.v \
   SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_HINTS=$(ECO_DIR)/synth/stages EQUIV_RENAMES=eco/registers.txt \
-  MARGIN_RUN=$(ECO_SIGNOFF_OUT) \
+  EQUIV_GOLDEN=$(ECO_DIR)/synth/$(TOP).v MARGIN_RUN=$(ECO_SIGNOFF_OUT) \
   SCANSHIFT_REPORT=$(BASE_REPORTS)/scan_chains.txt LAYOUT_SPARES=$(BASE_REPORTS)/spare_cells.txt \
   LAYOUT_REVISION=1 LAYOUT_USED_SPARES=$(ECO_DIR)/changes.txt HANDOFF_USED_SPARES=$(ECO_DIR)/changes.txt \
   LAYOUT_IR_CONFIG_func=signoff/$(TOP)_eco.toml LAYOUT_IR_CONFIG_bist=signoff/$(TOP)_eco_bist.toml \
@@ -165,7 +174,7 @@ $(ECO_HANDOFF_DIR)/mikulov_ssc_changes.txt: $(ECO_DIR)/changes.txt
 	mkdir -p $(@D)
 	cp $< $@
 
-eco-checks: eco-final eco-synth eco-wires
+eco-checks: eco-final eco-synth-equiv eco-wires
 	$(MAKE) --no-print-directory -k xcheck scanshift layout-checks bist-ir equiv margins $(ECO_CHECK_VARIABLES)
 
 # 'make handoff' gives both releases' views, unless ECO_HANDOFF is 0
