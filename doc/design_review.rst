@@ -9,7 +9,10 @@ release 1.1 adds one found after release 1.0 (EC-1). Release 1.2's clock
 gating and data isolation were reviewed in the same way by a reviewer who
 had no part in them and read only the requirements and the plan (PR-1 to
 PR-9), and release 1.3's spare cells and revision register by another such
-reviewer (RV-1 to RV-9). Where a finding rested on a reading that the plan's wording allowed
+reviewer (RV-1 to RV-9). Release 1.4's metal-only change was reviewed before
+it was routed by a reviewer who had no part in it and read only the
+requirements, the plan and the change's netlist and routes (EC4-1 to EC4-4).
+Where a finding rested on a reading that the plan's wording allowed
 but the design does not follow, the plan was made exact and the row says so.
 Every
 finding is settled in *Mikulov-SSC specification* and covered by a testbench
@@ -458,3 +461,53 @@ through them. Its findings, each settled in the specification:
        first line says that it is generated and by which script.
      - ``make handoff``: the spare map's header; the routed layout's check of
        the revision pairs finds them by that pattern.
+   * - EC4-1
+     - high
+     - The first route of the change moved ``_0419_``, a net outside the
+       change (``u_pipeline.s7_drop[0]``, which enables the DROPPED register's
+       clock gate and feeds a scan hop). Its Metal2 covers revision bit 0's
+       tie-high pin, so the router moved it to reach the pin. That breaks the
+       rule that every other net keeps its wires, and the nets_rerouted goal.
+     - The router runs with every other net frozen, and revision bit 0's
+       strap is drawn by hand: Metal1 from the tie-high's pin westward inside
+       the cell, a Via1 onto the free Metal2 track between ``_1786_`` and
+       ``_0419_`` (0.28 um from each), into the net's own Metal3. The old Via1
+       to the tie-low goes. The plan's *Revision register* now asks the next
+       base layers to keep both tie outputs of every pair free of other wiring.
+     - Run 026: the wiring comparison finds 23 nets changed, all the change's
+       own; sign-off nets_rerouted 22 (goal 22); DRC and LVS clean.
+   * - EC4-2
+     - medium
+     - The hold flop's clock gate and its scan enable were tied low, so in
+       shift the flop was clocked by shifting data and held an unknown value
+       in every pattern. That value reaches the weight gates' enables and read
+       data bit 1 in capture, and ATPG would report the tied test enable.
+     - Both scan enables of the hold flop and its gate join the CONTROL gate's
+       own scan enable branch. In shift the flop loads its tied scan input and
+       holds 0. It stays off the chains, which are 1.3's. The integration
+       notes count the faults that stay untestable.
+     - Run 026 (change list: ``scan_en_l0_514`` rewired); the scan chain flush
+       on the ECO netlist; sign-off slack in shift mode.
+   * - EC4-3
+     - medium
+     - Clearing RUN while WEIGHT_HOLD is 1 lets the initialization sweep write
+       16 into every weight while CONTROL still reads the hold as set. The
+       requirement's wording ("every WEIGHT keeps its value") would have a
+       testbench written from it fail.
+     - The plan states the rule: the hold stops the estimator's writes, never
+       the sweep's, so RUN low (or no lock) always returns the weights to 16.
+       *Mikulov-SSC interface* says it in the CONTROL table and in the table
+       of where requests meet.
+     - ``+test=grid`` (hold set): one write that clears RUN and sets
+       WEIGHT_HOLD must leave 16 in every weight; fault patch
+       ``hold_gates_sweep`` fails it.
+   * - EC4-4
+     - low
+     - The routed layout's revision check and the hand-off spare map still
+       described 1.3: bit 0 on its tie-high failed the check, and the map
+       listed the seven used spares as free.
+     - The floorplan check takes the release's revision value and the change
+       list (``--revision``, ``--used``). The 1.4 spare map marks each used
+       spare ``eco`` with its new nets. Group 059 has no free flop left.
+     - The floorplan check on 1.4's layout (run 027); ``make handoff``:
+       ``build/handoff/1.4/mikulov_ssc_spares.txt``.

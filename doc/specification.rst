@@ -1012,7 +1012,10 @@ is in a chain, and the eight chains keep their balance. The spare gates'
 test enable is tied low, unlike the functional gates' (*Clock gating and data
 isolation*), so scan shift leaves the spare flops unclocked. Their tied
 inputs and the spare flops are untestable by scan, and the integration notes
-count them.
+count them. A change that uses a spare flop joins the scan enable of the flop
+and of its gate to the nearest branch of the scan enable: in shift the gate
+then opens and the flop loads its tied scan input, so that it holds a known 0
+in every test pattern while staying off the chains (release 1.4 does so).
 
 The sign-off structure check flags neither the spares' open outputs nor the
 revision cells', so none is listed in the sign-off configuration. The spares'
@@ -1036,6 +1039,18 @@ metal-only change flips a bit by moving the strap from one tie output to the
 other, which needs only Metal1 and Metal2 between two abutting cells (their
 outputs lie about 1.6 um apart).
 
+The base layers do not keep the tie outputs free of other wiring. In 1.3's
+layout the Metal2 wire of a neighbouring net runs straight over bit 0's
+tie-high output, and the next track west carries another, so the router finds
+no way into the pin without moving a net outside the change. Release 1.4
+therefore draws the strap by hand: a Metal1 run from the pin westward inside
+the tie-high cell, where the cell has no other Metal1, a Via1 onto the free
+Metal2 track between the two neighbours (0.28 um from each), and a Via2 into
+the bit's own Metal3, which already passes above. The old Via1 on the
+tie-low goes. The next base layers should put a routing blockage on Metal2
+over both tie outputs of every pair, or route a stub from each up to Metal3,
+so that a later strap needs no hand-drawn wire.
+
 The pairs must survive every step that would merge constants. Synthesis keeps
 both cells of every pair and the bit's net (the unused tie has no load, and a
 tie's constant would otherwise fold into the read logic). The flow sets them
@@ -1044,7 +1059,63 @@ each tie by a new one beside its load, and places the eight pairs abutting and
 fixed in one row beside the register file's read path. Their instance names
 hold ``revision_bit_<bit>``, so that a change finds each bit's pair by the
 query ``*revision_bit_3*``, say. The routed layout is checked for eight
-abutting pairs, each bit's net on its own tie-low.
+abutting pairs, each bit's net on its own tie-low, or on its own tie-high
+where the release's METAL_REVISION sets the bit (bit 0 in release 1.4).
+
+Release 1.4 metal change
+------------------------
+
+Release 1.4 makes WEIGHT_HOLD on 1.3's routed database from 1.3's spare
+cells, on Metal1 to Metal5 alone (``eco/``). The change is designed as a
+netlist first, from nets of 1.3's netlist whose function the proof confirms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Part
+     - Spares (group)
+     - Inputs and loads
+   * - Hold register
+     - ``spare_059_sdfrbpq_0`` with its gate ``spare_059_slgcp_0`` and
+       ``spare_059_mux2_0`` (059, beside the CONTROL logic)
+     - The gate takes the CONTROL gate's enable (``write_control`` or
+       ``core_going_down``), the mux selects write data bit 1 where RUN's load
+       is selected (``write_control`` and byte lane 0) and the flop's own Q
+       otherwise. Reset from the CONTROL register's reset branch. Scan enable
+       of flop and gate from the CONTROL gate's branch, scan input tied low.
+   * - Read-back
+     - ``spare_068_inv_0``, ``spare_068_a21oi_0`` (068, beside the read mux)
+     - Read data bit 1 ORed with the hold where CONTROL is addressed, in place
+       of the NOR4 that fed the response register's bit 1.
+   * - Write gating
+     - ``spare_047_nor2_0``, ``spare_047_inv_0`` (047, beside the weight gate
+       decoders)
+     - The estimator's "not write phase" term ORed with the hold, at the two
+       decoder inputs that form the eight weight clock gate enables with the
+       sweep terms. The estimator's own pointer and phase logic keeps the
+       original term.
+   * - Revision bit 0
+     - The pair ``u_regs.u_revision_bit_0``
+     - Strap moved to the tie-high, as drawn in *Revision register*.
+
+The spares are taken from the spare-cell map by name, and every 1.3 net is
+found by name and checked by the cell and pin that drive it. No cell is
+added, removed, moved or resized. A tie net that loses its last load keeps
+its tie cell's output, since a cell with no net at all would count as
+removed. The router runs in a scratch session in which every net that the
+change leaves alone is frozen as special wiring, and only the changed nets'
+wires are carried into 1.3's database, where the whole layout is checked for
+violations again. The clock trunk's nets keep their non-default rule there,
+since special wiring would lose it, and the router leaves them alone because
+no changed net comes near them. Antennas are cured by metal bridges only. A
+comparison of the routed DEF with 1.3's fails on any other net whose wiring
+changed, on any change of a cell, pin or supply wire, and on a listed net left
+as it was.
+
+The hold register is a live sink of ``core_clk`` through the spare gate that
+1.3 joined to the tree after it was built, so the tree's cells and sinks stay
+as they were. It is not on a chain.
 
 ID names the register map and the context count. REVISION is new in release
 1.3, so the register map's version goes from 1 to 2, and ID reads 0x4D530208
