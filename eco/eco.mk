@@ -62,7 +62,7 @@ eco-netlist: $(ECO_NETLIST)
 
 $(ECO_NETLIST) $(ECO_RESULTS)/6_0_edits.odb $(ECO_DIR)/changes.txt &: $(ECO_DIR)/start.checked \
   eco/weight_hold_netlist.tcl eco/weight_hold_edits.tcl
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(@D)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(dir $(ECO_NETLIST)) $(ECO_DIR)
 	ECO_DB_IN=$(BASE_RESULTS)/6_final.odb ECO_DB_OUT=$(ECO_RESULTS)/6_0_edits.odb ECO_DIR=$(FLOW_ROOT)/eco \
 	  ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_CHANGES=$(abspath $(ECO_DIR)/changes.txt) \
 	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/eco/weight_hold_netlist.tcl RUN_LOG_NAME_STEM=6_0_edits
