@@ -160,7 +160,8 @@ eco-handoff: eco-final eco-synth $(ECO_HANDOFF_DIR)/mikulov_ssc_changes.txt $(EC
 	  MASK_OLD_GDS=$(BASE_RESULTS)/6_final.gds MASK_NEW_GDS=$(ECO_RESULTS)/6_final.gds \
 	  SPARE_PICTURE_LAYOUT=$(ECO_RESULTS)/6_final.gds SPARE_PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
 	  SPARE_PICTURE_MAP=$(ECO_HANDOFF_DIR)/mikulov_ssc_spares.txt SPARE_PICTURE_USED=$(ECO_DIR)/eco_used_cells.txt \
-	  SPARE_PICTURE_NETS=$(ECO_DIR)/eco_nets.txt
+	  SPARE_PICTURE_NETS=$(ECO_DIR)/eco_nets.txt \
+	  SPARE_PICTURE_TITLE="Release 1.4: the spare groups of mikulov_ssc, with the spares and nets of the metal change"
 
 # The spares in use and the nets that the change adds or rewires, for the picture
 $(ECO_DIR)/eco_used_cells.txt: $(ECO_DIR)/changes.txt

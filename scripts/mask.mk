@@ -34,6 +34,7 @@ spare-picture:
 	mkdir -p $(MASK_DIR)
 	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/spare_picture.py --layout $(SPARE_PICTURE_LAYOUT) \
 	  --spares $(SPARE_PICTURE_MAP) --out $(MASK_DIR)/$(TOP)_spares.png \
+	  $(if $(SPARE_PICTURE_TITLE),--title "$(SPARE_PICTURE_TITLE)") \
 	  $(if $(filter %.def,$(SPARE_PICTURE_LAYOUT)),$(addprefix --lef ,$(SPARE_PICTURE_LEFS))) \
 	  $(if $(wildcard $(SPARE_PICTURE_USED)),--used $(SPARE_PICTURE_USED)) \
 	  $(if $(wildcard $(SPARE_PICTURE_NETS)),--nets $(SPARE_PICTURE_NETS) --def $(SPARE_PICTURE_DEF))

@@ -221,7 +221,7 @@ def main():
                 raise CannotRun("net wires come from a DEF: give --def")
             wires = read_net_wires(def_path, set(read_names(args.nets, "nets")))
         layout = read_layout(args.layout, args.lef)
-        title = args.title or f"Spare cells of {layout.top_cell().name} in {args.layout}"
+        title = args.title or f"Spare cells of {layout.top_cell().name} in {os.path.basename(args.layout)}"
         marks, view_box = draw_marks(layout, spares, set(used), wires, title)
         render(layout, marks, view_box, args.out, args.width)
     except CannotRun as error:
