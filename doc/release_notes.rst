@@ -1,6 +1,89 @@
 Mikulov-SSC release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 adds one function, CONTROL[1] WEIGHT_HOLD, and is made on 1.3's
+routed database on the metal layers alone, from 1.3's own spare cells. While
+WEIGHT_HOLD is 1 the SNR estimator writes no new weight: every WEIGHT[a], and
+the weight that travels with each symbol into the combiner, keeps its value,
+while the moments and the estimator's scan go on. The initialization sweep
+still writes 16 into every weight, so clearing RUN or losing the lock returns
+the weights to 16 whatever WEIGHT_HOLD holds. WEIGHT_HOLD resets to 0 with
+the core domain and reads back at CONTROL[1] (*Mikulov-SSC interface*,
+*Mikulov-SSC specification*, *Weight hold*). REVISION reads 0x00001301: the
+base layers are still 0x13, and METAL_REVISION is 1. ID stays 0x4D530208.
+
+The change uses seven spare cells in three groups (a flop behind its own gate
+and a mux beside the register file for the register, an inverter and an
+AND-OR-invert for the read-back, a NOR2 and an inverter for the write
+gating), and revision bit 0's strap moves to its tie-high
+(*Mikulov-SSC specification*, *Release 1.4 metal change*; the change list is
+``mikulov_ssc_changes.txt`` in the hand-off). No cell is added, removed, moved
+or resized; the router lays only the change's 23 nets (6 added, 17 rewired),
+and every other net keeps its wires and vias word for word (run 026). The
+RTL and testbench changes are patches on 1.3's sources (``eco/rtl.patch``,
+``eco/testbench.patch``), so ``rtl/`` and ``tb/`` remain 1.3's.
+
+Masks. The layer-by-layer comparison of 1.4's GDS with 1.3's
+(``mikulov_ssc_masks.txt``) finds Metal1, Via1, Metal2, Via2, Metal3, Via3,
+Metal4, Via4 and Metal5 changed, and no other layer: every front-end layer,
+Cont and the grid's TopVia1, TopMetal1, TopVia2 and TopMetal2 are 1.3's.
+Metal1 changes only by revision bit 0's strap (0.09 um2).
+
+It is built from commit acab9dc by ``make signoff`` on a clean checkout in
+run 027, which builds 1.3's layout (its routed DEF equal to run 024's by
+digest), makes the ECO on it and signs the ECO off: every check passes in all four
+modes (``SIGNOFF PASS``), the frozen check among them (ports, pins, pin
+order, outline, clock tree, base layers and the grid's layers above Metal5,
+with 0 cells added, removed, resized or moved and 22 nets rerouted, the
+change's own count), and so does every check of the project's own.
+So do ``signoff run --release`` on the same build (31 checks, nothing
+pending) and the kit's whole DRC deck with its extra rules (862 rules, no
+marker).
+
+Figures of 1.4 against 1.3: power 39.9 mW at the workload (39.9 mW, goal at
+most 40.3 mW) and 47.6 mW at the memory BIST's activity (47.6 mW, goal at
+most 48.2 mW); setup slack 0.513 ns in capture and 0.616 ns in func and mbist
+(0.516 and 0.619 ns); hold 0.054 ns at the fast corner (the same); insertion
+delay, skew and skew with derates 2.114, 0.395 and 0.558 ns, the hold
+register a live sink (the same); drop 0.36% and current density 21.8% of the
+LEF limit at the workload (the same); line and branch coverage 99.4% and
+98.2%; the eight scan chains are 1.3's. The worst path through the new cells
+has 1.168 ns of setup slack (the read-back) and 0.429 ns of hold slack (run
+026).
+
+The bench checks the hold bit for bit against the model in the grid run
+(hold set before the lock, released, set again while three antennas fade,
+through a register-domain reset, and one write that clears RUN and sets the
+hold), across a core reset and in the register run, and each new check fails
+on a deliberate fault patch (run 025). The interface now states the edge at
+which a register write takes effect, and the RUN-cleared test rests on it.
+The mutant draws on the patched RTL catch 27, 28 and 28 of 30, and 20, 19
+and 18 of 20 in control logic, as for 1.3.
+
+What the chip team must update: the GDS (metal layers only), the netlist, the
+SPEF of each corner, the Liberty models, the supply report and the spare-cell
+map, which now marks the seven spares in use with their new nets. The LEF,
+pin order, SDC and supply taps do not change: ``make compare-views`` finds
+the pin order, the abstract and its antenna figures equal to 1.3's, and the
+LEF and the four SDC files are byte for byte 1.3's. The Liberty values move
+by at most 0.015 ns. Chip-level fault
+coverage counts the hold register and its cells as given in the integration
+notes. Software finds WEIGHT_HOLD by METAL_REVISION of 1 or more with
+BASE_REVISION 0x13; on 1.3 CONTROL[1] reads 0 and is ignored.
+
+What 1.4 leaves open: the worst setup path's 2.03 ns of hold delay cells on
+the reset flag's shared logic, which only the next base layers can move
+(run 024); the revision pairs' tie outputs, which the next base layers should
+keep free of other wiring so that a strap needs no hand-drawn wire; group 059,
+which has no free flop left; a dropped and readmitted antenna under the hold,
+specified but not tested bit for bit (run 025); the change's proof, which
+goes through the resynthesis of the patched RTL because the prover found no
+pairing of registers against the RTL directly (run 026). What 1.3 left open
+stays open.
+
 Release 1.3
 -----------
 

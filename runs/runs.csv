@@ -47,3 +47,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 023-spare-cells,2026-12-23,03988b1,signoff,0.000,0.00,0.054,-,0,1031534,37504,120 groups (1824 spares) covering logic and pins; lead 0.23 ns; sign-off slack and electrical pass (setup 0.516 ns capture slow; hold 0.054 ns fast); power 39.884 mW (spares 0.98 mW); core_clk skew 0.395 ns and 0.558 ns with derates; insertion 2.114 ns; placement routing antenna and drc pass; structure equiv and rtl pass; placed and routed netlists equivalent; worst spare distance 134.53 um
 024-release-1.3,2026-12-23,7be8595,signoff,0.000,0.00,0.054,0,0,1031534,37494,release 1.3: make signoff from a clean clone (26.2 min) SIGNOFF PASS in all four modes with every own check (power 39.884 mW workload and 47.60 mW BIST; setup 0.516 ns capture and 0.619 ns func; skew 0.395 ns and 0.558 ns with derates; 120 spare groups within 134.53 um); signoff --release SIGNOFF PASS (30 checks); pin order and abstract geometry equal to 1.2's
 025-weight-hold-bench,2026-12-23,1e3489d,bench,-,-,-,-,-,-,-,release 1.4 bench (eco/testbench.patch) on the patched RTL: hold set in the grid run checked bit for bit against the model; hold across a core reset; WEIGHT_HOLD read-back and REVISION 0x00001301 in regs; RUN-cleared phase locks at the first core edge after the write as the interface now states; eight fault patches each fail their check; mutants default 27/30 20/20 seed 2 28/30 19/20 seed 3 28/30 18/20; 810856 bench cycles and 7.39 s of runs
+026-eco-weight-hold,2026-12-23,172bcaf,eco,0.000,0.00,0.054,-,0,1031534,37494,release 1.4 ECO on 1.3's routed database (start checked by digest): 7 spares in groups 047/059/068 and revision bit 0 to its tie-high; proof before routing in two steps through the resynthesis (direct proof against the RTL undecided in five settings); route with every other net frozen: all nets free moved _0419_ and two trunk nets (24 nets), all frozen found no access to the tie-high pin, hand-drawn strap adopted: 23 nets changed all the change's own; 0 violations; worst slack through the new cells 1.168 ns setup and 0.429 ns hold
+027-release-1.4,2026-12-23,acab9dc,signoff,0.000,0.00,0.054,0,0,1031534,37494,release 1.4: make signoff from a clean clone (44.4 min) builds 1.3's layout (routed DEF equal to run 024's by digest) and the ECO on it; SIGNOFF PASS in all four modes with frozen (0 cells added removed resized moved; 22 nets rerouted) and every own check; power 39.886 mW workload and 47.61 mW BIST; setup 0.513 ns capture and 0.616 ns func; signoff --release SIGNOFF PASS (31 checks); whole DRC deck 862 rules 0 markers; mask list: Metal1 to Metal5 and Via1 to Via4 change, no front-end layer; LEF pin order and SDC equal to 1.3's

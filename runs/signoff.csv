@@ -20,16 +20,16 @@ mikulov_ssc_eco,bench_cycles,77422
 mikulov_ssc_eco,bench_ksym_per_s,2190
 mikulov_ssc_eco,bench_steady_end_ns,484874
 mikulov_ssc_eco,bench_steady_start_ns,66638
-mikulov_ssc_eco,cell_area_um2,980052
+mikulov_ssc_eco,cell_area_um2,1.03153e+06
 mikulov_ssc_eco,core_area_um2,3.48053e+06
 mikulov_ssc_eco,die_area_um2,3.69109e+06
-mikulov_ssc_eco,excepted_endpoints,39678
+mikulov_ssc_eco,excepted_endpoints,40014
 mikulov_ssc_eco,exceptions,20
-mikulov_ssc_eco,hold_slack_ns,0.05022
+mikulov_ssc_eco,hold_slack_ns,0.054241
 mikulov_ssc_eco,max_delays_ns,71.426
 mikulov_ssc_eco,period_ns,7.142
-mikulov_ssc_eco,power_mw,60.8059
-mikulov_ssc_eco,setup_slack_ns,0.719234
-mikulov_ssc_eco,synth_cells,34199
-mikulov_ssc_eco,timed_endpoints,121648
-mikulov_ssc_eco,wire_length_um,2.80259e+06
+mikulov_ssc_eco,power_mw,39.8857
+mikulov_ssc_eco,setup_slack_ns,0.512672
+mikulov_ssc_eco,synth_cells,37499
+mikulov_ssc_eco,timed_endpoints,122576
+mikulov_ssc_eco,wire_length_um,3.30049e+06

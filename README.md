@@ -8,11 +8,28 @@ built in IHP SG13G2 at 140 MHz, with about 32,000 standard cells, ten 256x32
 two-port SRAMs, full scan in eight chains and a March C- memory BIST, from
 SystemVerilog RTL to a routed GDS and its hand-off views. Spare cell groups
 and a metal revision register let a later fix be made on the metal layers
-alone.
+alone, and release 1.4 is such a fix.
 
-![Routed layout of release 1.3](runs/layout.png)
+![Routed layout of release 1.4](runs/layout.png)
+
+![Spare groups of release 1.4, with the spares and nets of its metal change](runs/spares.png)
 
 ## Releases
+
+Release 1.4 is built from commit acab9dc (run 027), and the commits after it
+add only its records and documents and take the build's folder names out of
+the mask list's and the spare picture's headers. It adds CONTROL[1]
+WEIGHT_HOLD, which keeps the SNR estimator from writing new weights while
+set, and reads REVISION as 0x00001301 (*Mikulov-SSC interface*,
+*Mikulov-SSC specification*, *Weight hold* and *Release 1.4 metal change*).
+It is a metal-only change on 1.3's routed database, made from seven of 1.3's
+spare cells with no cell added, removed, moved or resized and only the
+change's own 23 nets routed (run 026), so every mask below Metal1 is 1.3's.
+The RTL and testbench changes are patches on 1.3's sources
+(`eco/rtl.patch`, `eco/testbench.patch`), so `rtl/` and `tb/` stay 1.3's, and
+`make signoff` builds 1.3's layout, checks it against run 024's by digest and
+makes the ECO on it (`eco/eco.mk`). The bench checks the hold bit for bit
+against the model (run 025).
 
 Release 1.3 is built from commit 7be8595 (run 024), and the commits after it
 add only its records, documents and comments. It is a new layout of 1.2's
@@ -53,45 +70,60 @@ Each release is rebuilt and signed off from a clean checkout of its commit:
 | 1.1 | 48f0986 | `make signoff` (1.0's layout, then the ECO on it) | `build/handoff/1.1` |
 | 1.2 | 1f3ca4f | `make signoff` | `build/handoff` |
 | 1.3 | 7be8595 | `make signoff` | `build/handoff` |
+| 1.4 | acab9dc | `make signoff` (1.3's layout, then the ECO on it) | `build/handoff/1.4` |
 
-`make handoff` builds what chip integration takes into `build/handoff`: the
+From 1.4 on, `make signoff-1.3` signs off the 1.3 layout that the ECO starts
+from. `make handoff` builds what chip integration takes into `build/handoff`
+(1.3's layout) and `build/handoff/1.4`: the
 GDS, the final netlist, the abstract, the SDC of each mode, Liberty models of
 the func mode and SPEF at three corners, the pin order, the supply report (IR
 and EM), the spare-cell map and the models timed against the flat layout.
-*Mikulov-SSC integration notes*, *Hand-off views*, lists each file with its
-use.
+1.4's folder adds the ECO's change list (`mikulov_ssc_changes.txt`), the
+mask list against 1.3's GDS (`mikulov_ssc_masks.txt`) and a picture of the
+spare groups with the spares in use (`mikulov_ssc_spares.png`), and its
+spare-cell map marks the spares in use. *Mikulov-SSC integration notes*,
+*Hand-off views*, lists each file with its use.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with OCV unless named. Runs
-014, 016, 019 and 024 are the release runs of 1.0, 1.1, 1.2 and 1.3. The
+014, 016, 019, 024 and 027 are the release runs of 1.0, 1.1, 1.2, 1.3 and
+1.4. The
 records of these and of the runs before them are in `runs/`.
 
-| Target | Required | 1.0, run 014 | 1.1, run 016 | 1.2, run 019 | 1.3, run 024 | Source |
-|---|---|---|---|---|---|---|
-| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna | 2,190 ksym/s, no overrun | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s | 2,190 ksym/s | testbench `+test=workload`, `+test=regs` |
-| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3: at most 40.3 mW (3% above 1.2) | 60.8 mW | as 1.0 | 39.1 mW | 39.9 mW | sign-off power, goal power_mw |
-| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3: at most 48.2 mW | 67.3 mW | as 1.0 | 46.8 mW | 47.6 mW | sign-off power, goal power_mw |
-| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 32,366 | 32,366 and 26 ECO inverters | 35,511, with 3,256 isolation gates | 35,564, and 1,824 spare cells | synthesis |
-| Setup slack, core_clk 7.142 ns and reg_clk 14.284 ns, every mode | 0 ns or more (1.2 and 1.3: 0.357 ns) | 0.719 ns (capture), 0.824 ns (func, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | sign-off, goal setup_slack_ns |
-| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.050 ns (fast) | 0.050 ns (fast) | 0.046 ns (fast) | 0.054 ns (fast) | sign-off |
-| core_clk insertion delay | at most 3.0 ns | 1.652 to 2.070 ns | as 1.0 | 1.825 to 2.219 ns | up to 2.114 ns | flow clock report |
-| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 and 1.3: 0.575 ns with derates) | 0.417 ns (0.575 ns with derates) | as 1.0 | 0.393 ns (0.567 ns with derates) | 0.395 ns (0.558 ns with derates), spare flops included | flow clock report, own clock check |
-| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
-| Static drop per rail at 1.25 times peak power | at most 2% | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | as 1.0 | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | sign-off ir and own current check |
-| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | as 1.0 | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | own current check |
-| Scan chains | 8, balanced within 5% | 8 chains of 1,262 or 1,263 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,267 or 1,268 flops | 8 chains of 1,268 or 1,269 flops, no spare on a chain | own scan shift |
-| Spare groups within reach of every logic cell | within 150 um | none | none | none | 120 groups, worst 134.5 um | own floorplan check |
-| Spare cells | at least 1.5% of the logic cells and flops | none | none | none | 1,824 cells, of which 1,336 gates and flops (2.98%) | own floorplan check |
-| Memory BIST on the final netlist | passes | passes | passes | passes | passes, and reports every faulty macro | sign-off gatesim |
-| Utilization at RTL freeze | 53% of a 1.5:1 core | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | as 1.0 (the outline is kept) | as 1.0, 55.3% after routing | as 1.0, 55.5% after routing (56.2% with the spares) | sign-off, own floorplan check |
-| Line and branch coverage | 90% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | 99.4% and 98.0% | sign-off |
-| DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
-| Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
-| Pins, pin order and abstract against the released views | unchanged | none | as 1.0 | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | `make compare-views` |
-| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | within 0.001 ns at every corner | within 0.002 ns at every corner | hand-off comparison |
+| Target | Required | 1.0, run 014 | 1.1, run 016 | 1.2, run 019 | 1.3, run 024 | 1.4, run 027 | Source |
+|---|---|---|---|---|---|---|---|
+| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna | 2,190 ksym/s, no overrun | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | testbench `+test=workload`, `+test=regs` |
+| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 and 1.4: at most 40.3 mW (3% above 1.2) | 60.8 mW | as 1.0 | 39.1 mW | 39.9 mW | 39.9 mW | sign-off power, goal power_mw |
+| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 and 1.4: at most 48.2 mW | 67.3 mW | as 1.0 | 46.8 mW | 47.6 mW | 47.6 mW | sign-off power, goal power_mw |
+| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 32,366 | 32,366 and 26 ECO inverters | 35,511, with 3,256 isolation gates | 35,564, and 1,824 spare cells | 1.3's, with 7 spares in use | synthesis |
+| Setup slack, core_clk 7.142 ns and reg_clk 14.284 ns, every mode | 0 ns or more (1.2 to 1.4: 0.357 ns) | 0.719 ns (capture), 0.824 ns (func, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | sign-off, goal setup_slack_ns |
+| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.050 ns (fast) | 0.050 ns (fast) | 0.046 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | sign-off |
+| core_clk insertion delay | at most 3.0 ns | 1.652 to 2.070 ns | as 1.0 | 1.825 to 2.219 ns | up to 2.114 ns | up to 2.114 ns | flow clock report |
+| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.4: 0.575 ns with derates) | 0.417 ns (0.575 ns with derates) | as 1.0 | 0.393 ns (0.567 ns with derates) | 0.395 ns (0.558 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | flow clock report, own clock check |
+| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | as 1.3 | own clock check |
+| Static drop per rail at 1.25 times peak power | at most 2% | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | as 1.0 | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | sign-off ir and own current check |
+| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | as 1.0 | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 21.8%, 26.1% at the BIST run's activity | own current check |
+| Scan chains | 8, balanced within 5% | 8 chains of 1,262 or 1,263 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,267 or 1,268 flops | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | own scan shift |
+| Spare groups within reach of every logic cell | within 150 um | none | none | none | 120 groups, worst 134.5 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | own floorplan check |
+| Spare cells | at least 1.5% of the logic cells and flops | none | none | none | 1,824 cells, of which 1,336 gates and flops (2.98%) | 7 used, 1,329 free gates and flops (2.97%) | own floorplan check |
+| Memory BIST on the final netlist | passes | passes | passes | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | sign-off gatesim |
+| Utilization at RTL freeze | 53% of a 1.5:1 core | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | as 1.0 (the outline is kept) | as 1.0, 55.3% after routing | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.3 | sign-off, own floorplan check |
+| Line and branch coverage | 90% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | 99.4% and 98.0% | 99.4% and 98.2% | sign-off |
+| DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
+| Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row (31 checks) | `signoff run --release` |
+| Pins, pin order and abstract against the released views | unchanged | none | as 1.0 | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | `make compare-views` |
+| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | within 0.001 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | hand-off comparison |
+| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | - | 26 cells added in filler gaps, 68 nets rerouted | - | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | sign-off frozen, own wiring comparison, mask list |
 
 ## Open items
+
+Closed in 1.4: WEIGHT_HOLD, specified, modelled, tested and made on the metal
+layers alone from 1.3's spare cells; METAL_REVISION 1; the interface states
+the core edge at which a register write takes effect, and the RUN-cleared
+test rests on that alone (run 025); the design review of the change (EC4-1 to
+EC4-4), whose findings led to the hand-drawn revision strap and to the hold
+flop's scan enable.
 
 Closed in 1.3: spare cells and a metal revision for a metal-only fix; the
 testbench's known gaps (run 020), with every survivor of run 019 that a test
@@ -103,6 +135,23 @@ not the pins); two syntheses of one commit give one netlist (run 022).
 
 Still open:
 
+- The worst setup path of func and capture (the reset synchronizer's
+  going-down flag into the SHIFTS register's enable) carries 2.03 ns of hold
+  delay cells that the hold repair put on logic shared with a shorter path
+  (run 024 traces it). A metal-only change cannot remove them; the next base
+  layers should pad the shorter path's own branch or take the flag from a
+  flop of its own beside the register file.
+- 1.3's layout runs other nets' Metal2 over the revision cells' tie outputs,
+  so 1.4's strap had to be drawn by hand. The next base layers should keep
+  both tie outputs of every pair free (a Metal2 blockage or a stub up to
+  Metal3).
+- Group 059 beside the register file has no free flop left after 1.4.
+- Under the hold, a dropped and readmitted antenna is specified but not
+  tested bit for bit: the model cannot readmit an antenna (run 025).
+- The prover could not pair the registers of 1.4's netlist with the patched
+  RTL directly, so the change is proved in two steps through the resynthesis
+  of the patched RTL (run 026).
+
 - The mutant survivors that no test at the ports can catch stand in run 020
   with their reasons: lost resets of registers written before any read, the
   output buffer's capture gate held open, and four mutants shown to change
@@ -113,18 +162,21 @@ Still open:
   read capture at each macro's data edge, a compact loop engine) were not
   tried.
 - The abstract's antenna figures follow the block's inner wiring and differ
-  from 1.2's at 181 of its 186 signal pins. The chip's antenna check must read the 1.3 abstract.
+  from 1.2's at 181 of its 186 signal pins. The chip's antenna check must
+  read the 1.3 abstract, which 1.4's equals.
 - The thinnest margins are hold at the fast corner (0.054 ns) and the skew
-  with derates (0.558 ns against the bound of 0.575 ns). The reg_clk spare
+  with derates (0.558 ns against the bound of 0.575 ns), in 1.3 and 1.4. The reg_clk spare
   flops arrive up to 0.13 ns after the reg_clk registers (run 023), which no
   bound covers.
-- The 3,256 isolation gates' enable stuck-at-1 faults (design review PR-9)
-  and the spare cells' pins are untestable by scan, to be counted as such in
+- The 3,256 isolation gates' enable stuck-at-1 faults (design review PR-9),
+  the spare cells' pins and, in 1.4, about 20 faults of the hold register
+  that need it at 1 are untestable by scan, to be counted as such in
   chip-level fault coverage (integration notes).
 - Density is a chip-level check after the chip's fill and was not run. The
   SRAMs are the kit's black boxes to DRC and LVS.
 - The sign-off equivalence of RTL and netlist rests on random simulation for
-  128 of 33,597 compare points (the combiner's pair sums).
+  128 of 33,597 compare points in 1.3 and 127 of 33,600 in 1.4 (the
+  combiner's pair sums).
 - The routine sign-off configuration leaves the kit's extra DRC rules out,
   which add about half an hour. `signoff/mikulov_ssc_fulldeck.toml` runs
   them, and did so on every released layout.
@@ -139,17 +191,22 @@ tools, their versions and the step that each runs are listed in
 [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
-|---|---|---|
-| `make check` | the test command: model tests, lint, the unit benches, the function sign-off checks, the flow through placement with its gate, equivalence, early sign-off and floorplan check |
+|---|---|
+| `make check` | the test command: model tests, lint, the unit benches, the function sign-off checks of 1.3 and of 1.4 (the patched bench and mutants), the flow through placement with its gate, equivalence, early sign-off and floorplan check |
 | `make unit` | the unit benches of `tests/unit` (control side, memory side, tracking cluster, top-level smoke test), about a minute from an empty build folder |
 | `make synth` | synthesis into `build/synth` |
 | `make pnr-final` | layout to the final GDS, parasitics and timing reports |
-| `make handoff` | hand-off views in `build/handoff` from a clean checkout, synthesis included: GDS, LEF, netlist, SDC per mode, SPEF and Liberty per corner, pin order, supply report, models against flat timing |
+| `make handoff` | hand-off views from a clean checkout, synthesis included, in `build/handoff` (1.3's layout) and `build/handoff/1.4` (the ECO): GDS, LEF, netlist, SDC per mode, SPEF and Liberty per corner, pin order, supply report, spare-cell map, models against flat timing; for 1.4 also the change list, the mask list and the spare picture |
+| `make eco-source`, `eco-bench`, `eco-synth` | the patched RTL and testbench in `build/eco/source`, the patched bench, the resynthesis of the patched RTL |
+| `make eco-netlist`, `eco-netlist-equiv` | release 1.4's netlist change on 1.3's routed database, before routing, and its proof against the patched RTL |
+| `make eco`, `eco-wires`, `eco-checks` | the ECO routed and finished, the comparison of its wiring with 1.3's, and the project's own checks on it |
+| `make mask-list`, `spare-picture` | the mask list of the ECO's GDS against 1.3's, and the picture of the spare groups |
 | `make margins` | worst setup and hold path of each path class in every mode, from the last sign-off run |
 | `make power-breakdown` | power by unit, by group and by activity from the last sign-off run, with the memory BIST run beside it, in `build/power/breakdown.txt` |
 | `make compare-views VIEWS_EARLIER=DIR` | the abstract and pin order against those of an earlier release's hand-off folder |
-| `make signoff` | everything from a clean checkout: the layout to its GDS and hand-off views, the whole sign-off run, the project's own checks and the path classes |
-| `signoff run signoff/mikulov_ssc_fulldeck.toml --only drc --out build/signoff/fulldeck` | the kit's whole DRC deck, main and extra rules, on the routed layout (about 30 minutes) |
+| `make signoff` | everything from a clean checkout: 1.3's layout, the 1.4 ECO on it, both releases' hand-off views, the whole sign-off run of 1.4 (`signoff/mikulov_ssc_eco.toml`), the project's own checks and the path classes, about 45 minutes |
+| `make signoff-1.3` | the same for 1.3's layout alone, with `signoff/mikulov_ssc.toml` |
+| `signoff run signoff/mikulov_ssc_eco_fulldeck.toml --only drc --out build/signoff/eco_fulldeck` | the kit's whole DRC deck, main and extra rules, on 1.4's layout (about 30 minutes; `mikulov_ssc_fulldeck.toml` for 1.3's) |
 
 `build/` holds every result and is never committed. Each stage is redone
 when the contents of its inputs change.
