@@ -138,7 +138,7 @@ Release bars and the whole deck
 -------------------------------
 
 ``signoff run signoff/mikulov_ssc_eco.toml --release`` on the same build, with
-the lock and the record against this run's figures, took 54 minutes beside
+the lock and the record against this run's figures, took 18.2 minutes, its first six beside
 the whole deck:
 
 .. code-block:: text
