@@ -134,34 +134,22 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs $(NETLIST) | $(SYNTH_NETLIST)
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
 include scripts/power.mk
-include scripts/mask.mk
 
-# Sign-off of the release from a clean checkout: release 1.3's layout, the
-# release 1.4 ECO on it and both releases' hand-off views, the ECO's whole
-# sign-off run with its figures in runs/signoff.csv, and the project's own
-# checks of the targets that the sign-off command does not measure, with the
-# routed netlist proved equal to the patched RTL, and the worst path of each
-# path class. Every part runs, and the target fails if any of them failed.
+# Sign-off from a clean checkout: the layout to its GDS and hand-off views,
+# the whole sign-off run with its figures in runs/signoff.csv, and the
+# project's own checks of the targets that the sign-off command does not
+# measure, with the routed netlist proved equal to the RTL, and the worst path
+# of each path class. Every part runs, and the target fails if any of them
+# failed.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_THREADS := 8
 
 include flow/margins.mk
-include eco/eco.mk
 
-.PHONY: signoff signoff-1.3
+.PHONY: signoff
 signoff:
 	$(MAKE) synth
-	$(MAKE) pnr-final
-	$(MAKE) eco handoff
-	status=0; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --record --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
-	exit $$status
-
-# Release 1.3's own sign-off, on the layout that the ECO starts from
-signoff-1.3:
-	$(MAKE) synth
-	$(MAKE) pnr-final handoff ECO_HANDOFF=0
+	$(MAKE) pnr-final handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k xcheck scanshift layout-checks bist-ir equiv margins NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \

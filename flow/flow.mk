@@ -10,9 +10,6 @@ FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/mikulov_ssc.v
 FLOW_SDC ?= $(FLOW_ROOT)/build/synth/mikulov_ssc.sdc
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
-# A variant that an ECO script makes from a routed database has no stages of
-# its own: its final files come from the ECO's rules (eco/eco.mk)
-FLOW_ECO_VARIANTS := eco
 FLOW_THREADS ?= 8
 FLOW_PICTURE_EXE ?= $(shell command -v openroad)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT)
@@ -120,8 +117,6 @@ FLOW_FINAL = $(addprefix $(FLOW_RESULTS)/6_final.,odb def v sdc spef)
 FLOW_CORNERS = slow typ fast
 FLOW_CORNER_SPEF = $(foreach corner,$(FLOW_CORNERS),$(FLOW_RESULTS)/6_final_$(corner).spef)
 
-ifeq ($(filter $(FLOW_VARIANT),$(FLOW_ECO_VARIANTS)),)
-
 pnr-final: $(FLOW_RESULTS)/6_final.gds $(FLOW_CORNER_SPEF) $(FLOW_REPORTS)/6_final_timing_slow.rpt \
   $(FLOW_REPORTS)/6_final_timing_fast.rpt $(FLOW_REPORTS)/layout.png
 
@@ -142,7 +137,6 @@ $(FLOW_REPORTS)/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) NUM_CORES=2 RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
 	  RUN_LOG_NAME_STEM=6_picture
 	convert $@ -colors 64 $@
-endif
 
 # Hand-off: GDS, netlist, abstract and pin order, spare-cell map, the
 # constraints of each mode, a functional timing model and parasitics for each
@@ -155,7 +149,8 @@ HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)_$(mode).sdc)
 HANDOFF_SPEF = $(foreach corner,$(FLOW_CORNERS),$(HANDOFF)_$(corner).spef)
 HANDOFF_LIB = $(foreach corner,$(FLOW_CORNERS),$(HANDOFF)_$(corner).lib)
 
-handoff: $(HANDOFF_COPIES) $(HANDOFF).lef $(HANDOFF)_pins.txt $(HANDOFF)_spares.txt $(HANDOFF_SDC) $(HANDOFF_LIB) \
+handoff: $(HANDOFF_COPIES) $(HANDOFF).lef $(HANDOFF)_pins.txt $(HANDOFF)_spares.txt $(HANDOFF)_spares.png \
+  $(HANDOFF_SDC) $(HANDOFF_LIB) \
   $(HANDOFF_SPEF) $(HANDOFF)_power.txt handoff-compare
 
 $(HANDOFF).gds: $(FLOW_RESULTS)/6_final.gds
@@ -181,6 +176,11 @@ $(HANDOFF)_spares.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/views_spares.tcl 
 	mkdir -p $(HANDOFF_DIR)
 	VIEW_SPARES=$@ $(if $(HANDOFF_USED_SPARES),VIEW_SPARES_USED=$(abspath $(HANDOFF_USED_SPARES))) \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/views_spares.tcl RUN_LOG_NAME_STEM=7_views_spares
+
+# Picture of the spare groups on the routed layout
+$(HANDOFF)_spares.png: $(FLOW_RESULTS)/6_final.gds $(HANDOFF)_spares.txt $(FLOW_ROOT)/scripts/spare_picture.py
+	QT_QPA_PLATFORM=offscreen python3 $(FLOW_ROOT)/scripts/spare_picture.py --layout $< \
+	  --spares $(HANDOFF)_spares.txt --title "Mikulov-SSC spare groups" --out $@
 
 # Constraints of each mode, read from the repository root at the flow's
 # corners and written out by the timer. A file that sources anything or names

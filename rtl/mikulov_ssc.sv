@@ -65,6 +65,7 @@ module mikulov_ssc #(
 
     // Configuration
     logic                        cfg_run;
+    logic                        cfg_weight_hold;
     logic [CONTEXT_COUNT-1:0]    cfg_active;
     logic [3:0]                  cfg_soft_shift;
     logic [1:0]                  cfg_comb_shift;
@@ -301,6 +302,7 @@ module mikulov_ssc #(
         .rsp_toggle             (rsp_toggle),
         .rsp_rdata              (rsp_rdata),
         .cfg_run                (cfg_run),
+        .cfg_weight_hold        (cfg_weight_hold),
         .cfg_active             (cfg_active),
         .cfg_soft_shift         (cfg_soft_shift),
         .cfg_comb_shift         (cfg_comb_shift),
@@ -562,6 +564,7 @@ module mikulov_ssc #(
         .sweep_antenna    (sweep_antenna),
         .cfg_mom_log2     (cfg_mom_log2),
         .cfg_weight_shift (cfg_weight_shift),
+        .cfg_weight_hold  (cfg_weight_hold),
         .moment_toggle    (moment_toggle),
         .read_antenna     (estimator_read_antenna),
         .snapshot_sum_abs (snapshot_sum_abs),

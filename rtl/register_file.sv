@@ -25,6 +25,7 @@ module register_file #(
     output logic [31:0]                 rsp_rdata,
 
     output logic                        cfg_run,
+    output logic                        cfg_weight_hold,
     output logic [CONTEXT_COUNT-1:0]    cfg_active,
     output logic [3:0]                  cfg_soft_shift,
     output logic [1:0]                  cfg_comb_shift,
@@ -81,7 +82,7 @@ module register_file #(
     localparam logic [11:2] ADDR_REVISION = 10'h03D;
 
     localparam logic [31:0] ID_VALUE = {24'h4D5302, 8'(CONTEXT_COUNT)};
-    localparam logic [7:0] BASE_REVISION = 8'h13;
+    localparam logic [7:0] BASE_REVISION = 8'h15;
 
     // A metal-only change that moves a revision strap must flip its bit here
     // too, so that the RTL stays equal to the layout.
@@ -200,10 +201,12 @@ module register_file #(
     always_ff @(posedge control_clock or negedge rst_n) begin
         if (!rst_n) begin
             cfg_run <= 1'b0;
+            cfg_weight_hold <= 1'b0;
             ant_enable <= '1;
         end else if (write_control) begin
             if (req_wstrb[0]) begin
                 cfg_run <= req_wdata[0];
+                cfg_weight_hold <= req_wdata[1];
             end
             if (req_wstrb[1]) begin
                 ant_enable <= req_wdata[8 +: CONTEXT_COUNT];
@@ -541,6 +544,7 @@ module register_file #(
                 ADDR_ID: read_data = ID_VALUE;
                 ADDR_CONTROL: begin
                     read_data[0] = cfg_run;
+                    read_data[1] = cfg_weight_hold;
                     read_data[8 +: CONTEXT_COUNT] = ant_enable;
                 end
                 ADDR_SHIFTS: begin

@@ -19,6 +19,7 @@ module snr_estimator #(
   // configuration
   input  logic [3:0]               cfg_mom_log2,
   input  logic [3:0]               cfg_weight_shift,
+  input  logic                     cfg_weight_hold,
 
   // context read
   input  logic [CONTEXT_COUNT-1:0] moment_toggle,
@@ -168,8 +169,9 @@ module snr_estimator #(
     end
   end
 
-  // write port, also the sweep's
-  assign weight_write = sweep | (phase == WRITE_PHASE);
+  // write port, also the sweep's. While the weights are held, an estimate
+  // still runs its twelve cycles but writes nothing.
+  assign weight_write = sweep | ((phase == WRITE_PHASE) & !cfg_weight_hold);
   assign weight_antenna = sweep ? sweep_antenna : pointer;
   assign weight_value = sweep ? INITIAL_WEIGHT : saturated ? 6'd63 : quotient;
 

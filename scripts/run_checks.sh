@@ -34,17 +34,13 @@ PARALLEL=()
 if python3 -c "import xdist" 2>/dev/null; then
     PARALLEL=(-n 4)
 fi
-step model-tests python3 -m pytest -q -rs "${PARALLEL[@]}" tests/model tests/floorplan tests/xcheck tests/scanshift tests/emcheck tests/clockcheck tests/power_report tests/power_breakdown tests/compare_views tests/model_flat tests/margins tests/unit tests/eco_wires tests/mask_diff
+step model-tests python3 -m pytest -q -rs "${PARALLEL[@]}" tests/model tests/floorplan tests/xcheck tests/scanshift tests/emcheck tests/clockcheck tests/power_report tests/power_breakdown tests/compare_views tests/model_flat tests/margins tests/unit
 step cases-reproduce bash -c 'python3 -m model.gen_cases && git diff --exit-code --stat -- tests/cases'
 
 # RTL and bench
 step lint make lint
 step unit-benches make unit
 step signoff-function signoff run signoff/mikulov_ssc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-
-# Release 1.4's patched RTL and testbench
-step eco-bench make eco-bench
-step eco-signoff-function bash -c 'make eco-source && signoff run signoff/mikulov_ssc_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function'
 
 # Flow through placement
 step synthesis make synth

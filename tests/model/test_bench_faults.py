@@ -113,6 +113,32 @@ def test_stream_property_fails_on_fault(tmp_path, patch_name, run, messages):
         assert any(message in error for error in errors), (message, errors)
 
 
+@pytest.mark.parametrize("patch_name, run, messages", [
+    # estimates written under the hold: the first result already carries estimated weights
+    ("hold_not_gating.patch", "+test=grid", ["symbol fff4: data f8d1, expected f944 (stream position 0)"]),
+    # RUN cleared under the hold leaves the weights where they were
+    ("hold_gates_sweep.patch", "+test=grid", ["with RUN cleared and WEIGHT_HOLD set, not the sweep's 16"]),
+    # the last estimate of a hold is written at its release: the results that carry it come first, then
+    # the weight reads just after the release
+    ("held_estimate_replayed.patch", "+test=grid", ["symbol 004a: data f384, expected f466",
+                                                    "register 0c0 reads 00000031 at stimulus word 7418, model 00000010"]),
+    # a register domain reset alone clears the hold
+    ("register_reset_clears_hold.patch", "+test=grid", ["register 004 reads 0000ff01"]),
+    ("read_back_missing.patch", "+test=regs", ["all ones written: register 004 reads 0000ff01, expected 0000ff03"]),
+    ("hold_wrong_lane.patch", "+test=regs", ["CONTROL byte 1 strobe beside WEIGHT_HOLD: register 004 reads 00003c00"]),
+    ("hold_not_reset.patch", "+test=core_reset", ["CONTROL after the core reset: register 004 reads 0000ff02"]),
+])
+def test_weight_hold_check_fails_on_fault(tmp_path, patch_name, run, messages):
+    status, output, log = bench_with_fault(tmp_path, patch_name, run)
+    assert status != 0, output
+    assert f"FAIL  {run}" in output and "1 runs, 1 failed" in output, output
+    assert "BENCH FAIL" in log and "BENCH PASS" not in log
+    errors = [line.split(": ", 1)[1] for line in log.splitlines() if line.startswith("BENCH ERROR")]
+    assert errors and messages[0] in errors[0], log
+    for message in messages[1:]:
+        assert any(message in error for error in errors), (message, errors)
+
+
 # Faulty macros from the SRAM model's plusarg, on the RTL as it stands: March C- must report exactly
 # these macros. Faults seen through port A or port B alone, in all ten macros, need every collar's
 # select term of that port; a coupling fault and a single output macro check the fail bits' order,
