@@ -24,11 +24,9 @@ endef
 # Equivalence: gatesyn writes the reference, eqcheck proves the netlist. The
 # job runs in the real path of its folder, with its inputs in in/, because
 # eqcheck refuses links and inputs in its own folder.
-# $(1): folder, $(2): netlist, $(3): output ports that the netlist lacks.
-# With EQUIV_GOLDEN the reference is that netlist (with the same ports hidden)
-# in place of the RTL's, and the reference's boxes stay the RTL's.
+# $(1): folder, $(2): netlist, $(3): output ports that the netlist lacks
 EQUIV_VERSION = $(shell gatesyn --version; eqcheck --version)
-EQUIV_FILES = tools/eqcheck/job.yaml.in tools/eqcheck/hide_ports.py $(EQUIV_RENAMES) $(EQUIV_GOLDEN)
+EQUIV_FILES = tools/eqcheck/job.yaml.in tools/eqcheck/hide_ports.py
 EQUIV_HINTS = $(BUILD)/synth/stages
 EQUIV_BUDGET_S := 3600
 define EQUIV_COMMANDS
@@ -36,11 +34,10 @@ rm -rf $(1)/in $(1)/report.json; mkdir -p $(1)/in
 gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) $(addprefix --remove-port ,$(3)) \
   --findings $(1)/in/ref.v.found --threads $(THREADS) -o $(1)/in/ref.v $(RTL) > $(1)/reference.log 2>&1 \
   || { tail -n 20 $(1)/reference.log; exit 1; }
-$(if $(EQUIV_GOLDEN),$(PYTHON) tools/eqcheck/hide_ports.py $(EQUIV_GOLDEN) $(1)/in/ref.v $(3))
-$(PYTHON) tools/eqcheck/hide_ports.py $(if $(EQUIV_RENAMES),--rename $(EQUIV_RENAMES)) $(2) $(1)/in/net.v $(3)
+$(PYTHON) tools/eqcheck/hide_ports.py $(2) $(1)/in/net.v $(3)
 cp -r $(EQUIV_HINTS) $(1)/in/stages
 sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|; s|,\]|]|" \
-  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $(if $(EQUIV_GOLDEN),-e "/^coarse_cells:/d") tools/eqcheck/job.yaml.in > $(1)/job.yaml
+  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/eqcheck/job.yaml.in > $(1)/job.yaml
 cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1 \
   || { status=$$?; tail -n 30 run.log; echo "equivalence: exit $$status, not proved"; exit 1; }
 tail -n 1 $(1)/run.log
