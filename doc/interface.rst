@@ -312,19 +312,25 @@ Registers
    * - 0x0F4
      - REVISION
      - RO
-     - 0x00001301 (release 1.3: 0x00001300)
-     - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x13)
+     - 0x00001500
+     - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x15)
 
 All counters saturate. MOM_LOG2 acts as 1 when written 0 and as 8 when written
 above 8, and reads back as written.
 
-METAL_REVISION tells software which metal-only change of the base layers it
-runs on. It reads 0 on release 1.3 and 1 on release 1.4, which is made on 1.3's
-base layers. A host uses WEIGHT_HOLD only where BASE_REVISION is 0x13 and
+BASE_REVISION names the base layers, and METAL_REVISION the metal-only
+change of those base layers that the part carries. Release 1.3's base layers
+read 0x13, and release 1.4 is a metal change on them (METAL_REVISION 1).
+Release 1.5 is a new set of base layers (0x15) with WEIGHT_HOLD in them, and
+has no metal revision yet, so it reads 0x00001500. A host uses WEIGHT_HOLD
+where BASE_REVISION is 0x15 or more, or where BASE_REVISION is 0x13 and
 METAL_REVISION is 1 or more. On release 1.3 the bit is not stored, so a write
-of 1 is lost and CONTROL[1] reads 0.
+of 1 is lost and CONTROL[1] reads 0. A later metal change of the 1.5 base
+layers will raise METAL_REVISION and keep BASE_REVISION, so software must
+test BASE_REVISION for a feature of the base layers and never the whole
+REVISION value.
 
-The reset values are those of release 1.4. A host tells the releases apart
+The reset values are those of release 1.5, which equal 1.4's. A host tells the releases apart
 by ID, REVISION and the reset value of LOOP_GAINS, which it reads before it
 writes that register:
 
@@ -351,6 +357,10 @@ writes that register:
      - 0x4D530208
      - 0x00001301
      - 0x00706060
+   * - 1.5
+     - 0x4D530208
+     - 0x00001500
+     - 0x00706060
 
 Releases 1.1 and 1.2 have the same registers and reset values, so no
 register tells them apart.
@@ -358,7 +368,7 @@ register tells them apart.
 Holding the weights
 -------------------
 
-WEIGHT_HOLD (release 1.4) freezes the combining weights. While it is 1, the
+WEIGHT_HOLD (from release 1.4) freezes the combining weights. While it is 1, the
 SNR estimator goes on taking its moment snapshots, but no estimate writes its
 weight, so every WEIGHT[a] and the weight that each new symbol carries into
 the combiner keep their values. When it is cleared, each antenna's next
@@ -368,8 +378,8 @@ window (2^MOM_LOG2 symbols) after the release. A host uses the hold to keep
 the combination steady across an event that would spoil the estimates, such
 as a known fade or a reconfiguration of the front end:
 
-1. Read REVISION and check for BASE_REVISION 0x13 and METAL_REVISION 1 or
-   more.
+1. Read REVISION and check for BASE_REVISION 0x15 or more, or for
+   BASE_REVISION 0x13 with METAL_REVISION 1 or more.
 2. Write CONTROL with RUN, WEIGHT_HOLD and ANT_ENABLE as they should stand
    (for example 0x0000FF03). The weights are held once the write response
    arrives.
@@ -429,7 +439,7 @@ Where requests meet
    * - A write to SHIFTS while symbols flow
      - every antenna's moment window restarts at its next slot
    * - CONTROL write that changes WEIGHT_HOLD at the edge at which an
-       estimate writes its weight (release 1.4)
+       estimate writes its weight (from release 1.4)
      - the estimate follows WEIGHT_HOLD as it stood before that edge: a hold
        set at that edge lets it write, a release at that edge drops it
    * - A write to a NOMINAL register while unlocked
