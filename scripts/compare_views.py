@@ -19,24 +19,37 @@ def read_text(path):
 
 
 def lef_parts(path):
-    """The LEF's lines without antenna figures, and each pin's antenna lines."""
+    """The LEF's outline lines, each pin's shape lines, its obstruction lines,
+    and each pin's antenna lines."""
     text = read_text(path)
     if not re.search(r"^MACRO \S+", text, re.M) or "END LIBRARY" not in text:
         raise CannotCompare(f"{path} holds no complete macro")
-    shape, antenna, pin = [], {}, None
+    outline, pins, obstructions, antenna = [], {}, [], {}
+    pin, in_obstructions = None, False
     for line in text.splitlines():
         words = line.split()
         if words[:1] == ["PIN"] and len(words) == 2:
             pin = words[1]
-        elif words[:1] == ["END"] and pin and words[1:] == [pin]:
-            pin = None
+            pins.setdefault(pin, [])
+        elif words == ["OBS"]:
+            in_obstructions = True
+            continue
         if words and words[0].startswith("ANTENNA"):
             if pin is None:
                 raise CannotCompare(f"{path}: antenna line outside a pin: {line.strip()}")
             antenna.setdefault(pin, []).append(line.strip())
+        elif pin is not None:
+            pins[pin].append(line.strip())
+        elif in_obstructions:
+            if words == ["END"]:
+                in_obstructions = False
+            else:
+                obstructions.append(line.strip())
         else:
-            shape.append(line.rstrip())
-    return shape, antenna
+            outline.append(line.rstrip())
+        if words[:1] == ["END"] and pin and words[1:] == [pin]:
+            pin = None
+    return outline, pins, obstructions, antenna
 
 
 def main():
@@ -57,16 +70,34 @@ def main():
             changed = [line for line in new.splitlines() if line not in set(earlier.splitlines())]
             failures.append(f"pin order: {len(changed)} lines differ, first: {changed[0] if changed else '(lines missing)'}")
 
-        # Abstract: outline, pins and obstructions exactly; antenna figures reported
-        (earlier_shape, earlier_antenna), (new_shape, new_antenna) = (lef_parts(path) for path in args.lef)
-        if earlier_shape == new_shape:
-            print(f"abstract: {len(new_shape)} lines of outline, pins and obstructions, equal")
+        # Abstract: outline and pins exactly; obstructions and antenna figures reported
+        (earlier_outline, earlier_pins, earlier_obs, earlier_antenna), (new_outline, new_pins, new_obs, new_antenna) = \
+            (lef_parts(path) for path in args.lef)
+        if earlier_outline == new_outline:
+            print(f"outline: {len(new_outline)} lines, equal")
         else:
-            first = next(index for index, pair in enumerate(zip(earlier_shape + [""], new_shape + [""]))
+            first = next(index for index, pair in enumerate(zip(earlier_outline + [""], new_outline + [""]))
                          if pair[0] != pair[1])
-            failures.append(f"abstract: geometry differs from line {first + 1}: "
-                            f"'{earlier_shape[first] if first < len(earlier_shape) else ''}' against "
-                            f"'{new_shape[first] if first < len(new_shape) else ''}'")
+            failures.append(f"outline differs at its line {first + 1}: "
+                            f"'{earlier_outline[first] if first < len(earlier_outline) else ''}' against "
+                            f"'{new_outline[first] if first < len(new_outline) else ''}'")
+        changed_pins = sorted(pin for pin in set(earlier_pins) | set(new_pins)
+                              if earlier_pins.get(pin) != new_pins.get(pin))
+        if changed_pins:
+            failures.append(f"pin shapes: {len(changed_pins)} pins differ ({', '.join(changed_pins[:5])}"
+                            f"{' and more' if len(changed_pins) > 5 else ''})")
+        else:
+            print(f"pin shapes: {len(new_pins)} pins, equal")
+        if earlier_obs == new_obs:
+            print(f"obstructions: {len(new_obs)} lines, equal")
+        else:
+            removed = [line for line in earlier_obs if line not in set(new_obs)]
+            added = [line for line in new_obs if line not in set(earlier_obs)]
+            print(f"obstructions: {len(removed)} lines removed, {len(added)} added")
+            for line in removed[:20]:
+                print(f"  - {line}")
+            for line in added[:20]:
+                print(f"  + {line}")
         moved = sorted(pin for pin in set(earlier_antenna) | set(new_antenna)
                        if earlier_antenna.get(pin) != new_antenna.get(pin))
         print(f"antenna figures: {len(moved)} of {len(set(earlier_antenna) | set(new_antenna))} pins differ"

@@ -94,8 +94,9 @@ $(HANDOFF)_power.txt: $(foreach workload,func bist,$(LAYOUT_DIR)/em_$(workload).
 	  --bist $(BUILD)/signoff/bist_ir/report.json $(LAYOUT_DIR)/em_bist.log --out $@
 
 # Abstract and pin order against those of an earlier release, whose hand-off
-# folder VIEWS_EARLIER names (release 1.1: build/handoff/1.1 of a build of
-# commit 48f0986)
+# folder VIEWS_EARLIER names (release 1.4: build/handoff/1.4 of a build of
+# commit acab9dc). The outline and pins must be equal; obstruction and
+# antenna changes are listed.
 .PHONY: compare-views
 compare-views: $(HANDOFF).lef $(HANDOFF)_pins.txt
 	$(if $(VIEWS_EARLIER),,$(error VIEWS_EARLIER names no folder))

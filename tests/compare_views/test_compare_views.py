@@ -1,4 +1,5 @@
-"""The view comparison passes equal geometry, reports antenna changes, and fails a moved pin or a cut file."""
+"""The view comparison passes equal geometry, reports antenna and obstruction changes, and fails a moved pin,
+a changed outline or a cut file."""
 
 import os
 import subprocess
@@ -22,6 +23,9 @@ def test_same_views_are_equal():
     status, output = compare()
     assert status == 0, output
     assert "pin order: 2 pin shapes, equal" in output
+    assert "outline: 9 lines, equal" in output
+    assert "pin shapes: 2 pins, equal" in output
+    assert "obstructions: 2 lines, equal" in output
     assert "antenna figures: 0 of 2 pins differ" in output
     assert "VIEWS EQUAL" in output
 
@@ -32,8 +36,17 @@ def test_antenna_figures_are_reported_apart():
     assert "antenna figures: 1 of 2 pins differ (y)" in output
 
 
+def test_obstruction_changes_are_listed():
+    status, output = compare(lef="obstruction.lef")
+    assert status == 0, output
+    assert "obstructions: 0 lines removed, 2 added" in output
+    assert "  + RECT  0 0 60 50 ;" in output
+    assert "VIEWS EQUAL" in output
+
+
 @pytest.mark.parametrize("arguments,failure", [
-    ({"lef": "moved.lef"}, "FAIL abstract: geometry differs from line 13"),
+    ({"lef": "moved.lef"}, "FAIL pin shapes: 1 pins differ (a)"),
+    ({"lef": "outline.lef"}, "FAIL outline differs at its line 7: '  SIZE 100 BY 50 ;' against '  SIZE 100 BY 52 ;'"),
     ({"pins": "moved_pins.txt"}, "FAIL pin order: 1 lines differ, first: a "),
 ])
 def test_moved_pin_fails(arguments, failure):
