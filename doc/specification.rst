@@ -423,10 +423,11 @@ a mean of 0 and writes a weight of 0. Neither the drop nor the readmission
 writes the weight, so a readmitted antenna rejoins with the last weight that
 an estimate wrote, and its next completed window sets it again.
 
-Weight hold (release 1.4)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Weight hold
+~~~~~~~~~~~
 
-Release 1.4 adds CONTROL[1], WEIGHT_HOLD. While it is 1, the estimator still
+CONTROL[1] is WEIGHT_HOLD. Release 1.4 added it to 1.3's base layers as a
+metal change, and from release 1.5 it is part of the RTL. While it is 1, the estimator still
 scans, takes its snapshots, flips its seen bits and divides, but the write at
 the end of the twelfth cycle is left out. The estimate is used up, and no
 later write repeats it. Every WEIGHT[a], and so the weight that each new
@@ -859,7 +860,7 @@ dropped antenna's FIFO is emptied while its gates are open.
      - sequence (27)
      - a BIST request or a state other than idle
    * - ``register_file``
-     - CONTROL (9, in release 1.4 10), SHIFTS (14), the three NOMINAL words
+     - CONTROL (10), SHIFTS (14), the three NOMINAL words
        (24 each), LOOP_GAINS (24), TIMEOUT (16), the eight INDEX_OFFSET words (128),
        DROPPED (8), the discard, gap, lost and late counters (16 each), the
        resync counter (8), the eight overrun counters (64), the response (33)
@@ -1029,27 +1030,21 @@ Revision register
 -----------------
 
 REVISION (0x0F4) tells software which base layers and which metal revision
-it runs on. BASE_REVISION is a constant of the RTL, 0x13 for release 1.3's
-base layers. Each of the eight METAL_REVISION bits comes from a revision cell
-(``revision_cell``), a wrapper that holds a tie-high and a tie-low cell side
-by side with the bit's net strapped to one of them. Release 1.3 straps every
-bit to its tie-low, so METAL_REVISION reads 0. Release 1.4 moves the strap of
-bit 0 to its tie-high, so METAL_REVISION reads 1 and REVISION 0x00001301. A
-metal-only change flips a bit by moving the strap from one tie output to the
-other, which needs only Metal1 and Metal2 between two abutting cells (their
-outputs lie about 1.6 um apart).
+it runs on. BASE_REVISION is a constant of the RTL, 0x15 for release 1.5's
+base layers (0x13 for 1.3's). Each of the eight METAL_REVISION bits comes
+from a revision cell (``revision_cell``), a wrapper that holds a tie-high and
+a tie-low cell side by side with the bit's net strapped to one of them. A new
+set of base layers straps every bit to its tie-low, so release 1.5 reads
+0x00001500. A metal-only change flips a bit by moving the strap from one tie
+output to the other, which needs only Metal1 and Metal2 between two abutting
+cells (their outputs lie about 1.6 um apart). Release 1.4 did so for bit 0 on
+1.3's base layers and read 0x00001301.
 
-The base layers do not keep the tie outputs free of other wiring. In 1.3's
-layout the Metal2 wire of a neighbouring net runs straight over bit 0's
-tie-high output, and the next track west carries another, so the router finds
-no way into the pin without moving a net outside the change. Release 1.4
-therefore draws the strap by hand: a Metal1 run from the pin westward inside
-the tie-high cell, where the cell has no other Metal1, a Via1 onto the free
-Metal2 track between the two neighbours (0.28 um from each), and a Via2 into
-the bit's own Metal3, which already passes above. The old Via1 on the
-tie-low goes. The next base layers should put a routing blockage on Metal2
-over both tie outputs of every pair, or route a stub from each up to Metal3,
-so that a later strap needs no hand-drawn wire.
+1.3's layout did not keep the tie outputs free of other wiring. The Metal2
+wire of a neighbouring net ran straight over bit 0's tie-high output, so 1.4's
+strap had to be drawn by hand. From release 1.5 the flow keeps both tie
+outputs of every pair free of other nets' wiring (@TIE_METHOD@), and the
+routed layout is checked for it, so that a later strap is ordinary routing.
 
 The pairs must survive every step that would merge constants. Synthesis keeps
 both cells of every pair and the bit's net (the unused tie has no load, and a
@@ -1060,67 +1055,14 @@ fixed in one row beside the register file's read path. Their instance names
 hold ``revision_bit_<bit>``, so that a change finds each bit's pair by the
 query ``*revision_bit_3*``, say. The routed layout is checked for eight
 abutting pairs, each bit's net on its own tie-low, or on its own tie-high
-where the release's METAL_REVISION sets the bit (bit 0 in release 1.4).
-
-Release 1.4 metal change
-------------------------
-
-Release 1.4 makes WEIGHT_HOLD on 1.3's routed database from 1.3's spare
-cells, on Metal1 to Metal5 alone (``eco/``). The change is designed as a
-netlist first, from nets of 1.3's netlist whose function the proof confirms:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 38
-
-   * - Part
-     - Spares (group)
-     - Inputs and loads
-   * - Hold register
-     - ``spare_059_sdfrbpq_0`` with its gate ``spare_059_slgcp_0`` and
-       ``spare_059_mux2_0`` (059, beside the CONTROL logic)
-     - The gate takes the CONTROL gate's enable (``write_control`` or
-       ``core_going_down``), the mux selects write data bit 1 where RUN's load
-       is selected (``write_control`` and byte lane 0) and the flop's own Q
-       otherwise. Reset from the CONTROL register's reset branch. Scan enable
-       of flop and gate from the CONTROL gate's branch, scan input tied low.
-   * - Read-back
-     - ``spare_068_inv_0``, ``spare_068_a21oi_0`` (068, beside the read mux)
-     - Read data bit 1 ORed with the hold where CONTROL is addressed, in place
-       of the NOR4 that fed the response register's bit 1.
-   * - Write gating
-     - ``spare_047_nor2_0``, ``spare_047_inv_0`` (047, beside the weight gate
-       decoders)
-     - The estimator's "not write phase" term ORed with the hold, at the two
-       decoder inputs that form the eight weight clock gate enables with the
-       sweep terms. The estimator's own pointer and phase logic keeps the
-       original term.
-   * - Revision bit 0
-     - The pair ``u_regs.u_revision_bit_0``
-     - Strap moved to the tie-high, as drawn in *Revision register*.
-
-The spares are taken from the spare-cell map by name, and every 1.3 net is
-found by name and checked by the cell and pin that drive it. No cell is
-added, removed, moved or resized. A tie net that loses its last load keeps
-its tie cell's output, since a cell with no net at all would count as
-removed. The router runs in a scratch session in which every net that the
-change leaves alone is frozen as special wiring, and only the changed nets'
-wires are carried into 1.3's database, where the whole layout is checked for
-violations again. The clock trunk's nets keep their non-default rule there,
-since special wiring would lose it, and the router leaves them alone because
-no changed net comes near them. Antennas are cured by metal bridges only. A
-comparison of the routed DEF with 1.3's fails on any other net whose wiring
-changed, on any change of a cell, pin or supply wire, and on a listed net left
-as it was.
-
-The hold register is a live sink of ``core_clk`` through the spare gate that
-1.3 joined to the tree after it was built, so the tree's cells and sinks stay
-as they were. It is not on a chain.
+where the release's METAL_REVISION sets the bit, and for no other net's wire
+or via over either tie output.
 
 ID names the register map and the context count. REVISION is new in release
 1.3, so the register map's version goes from 1 to 2, and ID reads 0x4D530208
-from release 1.3 on. Release 1.4 adds a field to CONTROL but no register, so
-ID stays as it is, and software finds WEIGHT_HOLD by METAL_REVISION.
+from release 1.3 on. Releases 1.4 and 1.5 add a field to CONTROL but no
+register, so ID stays as it is. Software finds WEIGHT_HOLD by BASE_REVISION
+0x15 or more, or by BASE_REVISION 0x13 with METAL_REVISION 1 or more.
 
 Power grid
 ----------

@@ -192,21 +192,17 @@ tools, their versions and the step that each runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: model tests, lint, the unit benches, the function sign-off checks of 1.3 and of 1.4 (the patched bench and mutants), the flow through placement with its gate, equivalence, early sign-off and floorplan check |
+| `make check` | the test command: model tests, lint, the unit benches, the function sign-off checks (bench, coverage and mutants), the flow through placement with its gate, equivalence, early sign-off and floorplan check |
 | `make unit` | the unit benches of `tests/unit` (control side, memory side, tracking cluster, top-level smoke test), about a minute from an empty build folder |
+| `make bench` | the testbench's twelve runs of `tb/runs.txt` at the core clock period `BENCH_PERIOD_NS` (7.142 ns unless given) |
 | `make synth` | synthesis into `build/synth` |
 | `make pnr-final` | layout to the final GDS, parasitics and timing reports |
-| `make handoff` | hand-off views from a clean checkout, synthesis included, in `build/handoff` (1.3's layout) and `build/handoff/1.4` (the ECO): GDS, LEF, netlist, SDC per mode, SPEF and Liberty per corner, pin order, supply report, spare-cell map, models against flat timing; for 1.4 also the change list, the mask list and the spare picture |
-| `make eco-source`, `eco-bench`, `eco-synth` | the patched RTL and testbench in `build/eco/source`, the patched bench, the resynthesis of the patched RTL |
-| `make eco-netlist`, `eco-netlist-equiv` | release 1.4's netlist change on 1.3's routed database, before routing, and its proof against the patched RTL |
-| `make eco`, `eco-wires`, `eco-checks` | the ECO routed and finished, the comparison of its wiring with 1.3's, and the project's own checks on it |
-| `make mask-list`, `spare-picture` | the mask list of the ECO's GDS against 1.3's, and the picture of the spare groups |
+| `make handoff` | hand-off views from a clean checkout, synthesis included, in `build/handoff`: GDS, LEF, netlist, SDC per mode, SPEF and Liberty per corner, pin order, supply report, spare-cell map and its picture, models against flat timing |
 | `make margins` | worst setup and hold path of each path class in every mode, from the last sign-off run |
 | `make power-breakdown` | power by unit, by group and by activity from the last sign-off run, with the memory BIST run beside it, in `build/power/breakdown.txt` |
-| `make compare-views VIEWS_EARLIER=DIR` | the abstract and pin order against those of an earlier release's hand-off folder |
-| `make signoff` | everything from a clean checkout: 1.3's layout, the 1.4 ECO on it, both releases' hand-off views, the whole sign-off run of 1.4 (`signoff/mikulov_ssc_eco.toml`), the project's own checks and the path classes, about 45 minutes |
-| `make signoff-1.3` | the same for 1.3's layout alone, with `signoff/mikulov_ssc.toml` |
-| `signoff run signoff/mikulov_ssc_eco_fulldeck.toml --only drc --out build/signoff/eco_fulldeck` | the kit's whole DRC deck, main and extra rules, on 1.4's layout (about 30 minutes; `mikulov_ssc_fulldeck.toml` for 1.3's) |
+| `make compare-views VIEWS_EARLIER=DIR` | the pin order, outline and pin shapes against those of an earlier release's hand-off folder, with changed obstructions and antenna figures listed |
+| `make signoff` | everything from a clean checkout: the layout, its hand-off views, the whole sign-off run (`signoff/mikulov_ssc.toml`), the project's own checks and the path classes |
+| `signoff run signoff/mikulov_ssc_fulldeck.toml --only drc --out build/signoff/fulldeck` | the kit's whole DRC deck, main and extra rules, on the routed layout (about 30 minutes) |
 
 `build/` holds every result and is never committed. Each stage is redone
 when the contents of its inputs change.
