@@ -12,15 +12,15 @@ variant = "base"
 # that only that set holds). They add about half an hour on this die, and a
 # release run of over 10,000 cells leaves them out as well.
 # mikulov_ssc_fulldeck.toml runs them, and runs.csv in runs/ names each run of
-# it on a released layout (runs 012 and 014).
+# it on a released layout.
 # The density rules are a chip-level check after the chip's fill (integration
 # notes) and are not run at block level.
 [decks]
 extra_rules = false
 
-# Release 1.3 adds spare cells on a new layout of 1.2's function. Power at the
-# sustained workload may rise at most 3% above release 1.2's 39.08 mW, and
-# setup slack keeps 5% of the core period in every mode.
+# Releases 1.3 to 1.5 keep these goals. Power at the sustained workload may
+# rise at most 3% above release 1.2's 39.08 mW (the spare cells came in 1.3),
+# and setup slack keeps 5% of the core period in every mode.
 [[goal]]
 figure = "power_mw"
 max = 40.3
