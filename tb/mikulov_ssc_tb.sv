@@ -36,7 +36,6 @@ module mikulov_ssc_tb;
   localparam int AXI_PATIENCE = 400;
 
   // Register values
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_1500;
   localparam logic [31:0] CONTROL_RUN = 32'h0000_0001;
   localparam logic [31:0] CONTROL_WEIGHT_HOLD = 32'h0000_0002;
 
@@ -2855,10 +2854,36 @@ module mikulov_ssc_tb;
     endcase
   endfunction
 
+  // REVISION belongs to the release, so it comes from the run list (+revision=, eight hex digits)
+  logic [31:0] revision_value;
+  bit revision_given;
+
+  function automatic void read_revision();
+    string text;
+    revision_given = 0;
+    revision_value = 'x;
+    if (!$value$plusargs("revision=%s", text)) begin
+      fail("this run reads REVISION, but its run list entry gives no +revision= with the value to expect");
+      return;
+    end
+    if (text.len() != 8) begin
+      fail($sformatf("+revision=%s is not eight hex digits", text));
+      return;
+    end
+    for (int n = 0; n < 8; n++)
+      if (!is_hex_digit(text[n])) begin
+        fail($sformatf("+revision=%s is not eight hex digits", text));
+        return;
+      end
+    revision_value = 32'(text.atohex());
+    revision_given = 1;
+    $display("%s: REVISION expected to read %08h", test_name, revision_value);
+  endfunction
+
   function automatic logic [31:0] register_reset(logic [11:0] address);
     case (address)
       REG_ID:          return 32'h4D53_0208;
-      REG_REVISION:    return REVISION_VALUE;
+      REG_REVISION:    return revision_value;
       REG_CONTROL:     return 32'h0000_FF00;
       REG_SHIFTS:      return 32'h0805_0204;
       REG_SUBCARRIER:  return 32'h0020_0000;
@@ -2897,6 +2922,7 @@ module mikulov_ssc_tb;
     int rounds;
     longint lock_cycle;
     watchdog_cycles = 120000;
+    read_revision();
     reset_both();
     ready_mode = READY_RANDOM;
     checker_restart(CHECK_NONE);
@@ -2916,12 +2942,15 @@ module mikulov_ssc_tb;
         // ACTIVE is ANT_ENABLE without DROPPED, so it may show 0xFF where the table says 0
         if (data[0] != 1'b0 || (data & 32'hFFFF_00FE) != 0 || (data[15:8] != 8'h00 && data[15:8] != 8'hFF))
           fail($sformatf("STATUS after reset reads %08h", data));
+      end else if (address == REG_REVISION && !revision_given) begin
+        continue;
       end else if (data != register_reset(address))
         fail($sformatf("register %03h after reset reads %08h, expected %08h", address, data,
                        register_reset(address)));
     end
     expect_register(12'h003, 32'h4D53_0208, "ID at an address with low bits set");
-    expect_register(12'h0F6, REVISION_VALUE, "REVISION at an address with low bits set");
+    if (revision_given)
+      expect_register(12'h0F6, revision_value, "REVISION at an address with low bits set");
     expect_register(12'h005, 32'h0000_FF00, "CONTROL at an address with low bits set");
 
     // Unmapped addresses read 0 and take writes with OKAY

@@ -124,8 +124,9 @@ def test_stream_property_fails_on_fault(tmp_path, patch_name, run, messages):
                                                     "register 0c0 reads 00000031 at stimulus word 7418, model 00000010"]),
     # a register domain reset alone clears the hold
     ("register_reset_clears_hold.patch", "+test=grid", ["register 004 reads 0000ff01"]),
-    ("read_back_missing.patch", "+test=regs", ["all ones written: register 004 reads 0000ff01, expected 0000ff03"]),
-    ("hold_wrong_lane.patch", "+test=regs", ["CONTROL byte 1 strobe beside WEIGHT_HOLD: register 004 reads 00003c00"]),
+    ("read_back_missing.patch", signoff_run("regs"), ["all ones written: register 004 reads 0000ff01, expected 0000ff03"]),
+    ("hold_wrong_lane.patch", signoff_run("regs"),
+     ["CONTROL byte 1 strobe beside WEIGHT_HOLD: register 004 reads 00003c00"]),
     ("hold_not_reset.patch", "+test=core_reset", ["CONTROL after the core reset: register 004 reads 0000ff02"]),
 ])
 def test_weight_hold_check_fails_on_fault(tmp_path, patch_name, run, messages):
@@ -137,6 +138,34 @@ def test_weight_hold_check_fails_on_fault(tmp_path, patch_name, run, messages):
     assert errors and messages[0] in errors[0], log
     for message in messages[1:]:
         assert any(message in error for error in errors), (message, errors)
+
+
+# REVISION against the value of the run list: a wrong base revision or metal strap in the RTL fails the
+# regs run, and so does a regs run whose entry gives no value or a malformed one
+@pytest.mark.parametrize("patch_name, first_error", [
+    ("revision_base.patch", "register 0f4 after reset reads 00001400, expected 00001500"),
+    ("revision_strap.patch", "register 0f4 after reset reads 00001501, expected 00001500"),
+])
+def test_revision_fault_fails_regs(tmp_path, patch_name, first_error):
+    run = signoff_run("regs")
+    assert "+revision=" in run
+    status, output, log = bench_with_fault(tmp_path, patch_name, run)
+    assert status != 0, output
+    assert f"FAIL  {run}" in output and "1 runs, 1 failed" in output, output
+    assert "BENCH FAIL" in log and "BENCH PASS" not in log
+    assert first_error in log.split("BENCH ERROR", 1)[1].splitlines()[0], log
+
+
+def test_revision_comes_from_the_run_list(tmp_path):
+    runs = ["+test=regs", "+test=regs +revision=1500", "+test=regs +revision=00001400"]
+    first_errors = ["gives no +revision= with the value to expect", "+revision=1500 is not eight hex digits",
+                    "register 0f4 after reset reads 00001500, expected 00001400"]
+    status, output = bench_runs(tmp_path, runs, Path(ROOT) / "rtl")
+    assert status != 0 and f"{len(runs)} runs, {len(runs)} failed" in output, output
+    for number, first_error in enumerate(first_errors, start=1):
+        log = (tmp_path / "bench" / "runs" / f"{number:02d}.log").read_text()
+        assert "BENCH FAIL" in log and "BENCH PASS" not in log
+        assert first_error in log.split("BENCH ERROR", 1)[1].splitlines()[0], log
 
 
 # Faulty macros from the SRAM model's plusarg, on the RTL as it stands: March C- must report exactly

@@ -1,8 +1,10 @@
-"""The bench's run lists: tb/runs.txt and design.json agree, the bist run stays fault-free, and the
-fault runs give every collar select term a fault that only its own port's march finds."""
+"""The bench's run lists: tb/runs.txt and design.json agree, the bist run stays fault-free, the fault
+runs give every collar select term a fault that only its own port's march finds, and the run that reads
+REVISION is given the value to expect."""
 
 import json
 import os
+import re
 
 import pytest
 
@@ -12,6 +14,10 @@ MACROS = 10
 
 # Runs that end with a whole march; the bist run is the BIST power workload and takes no fault
 WHOLE_MARCH = {"bist_full", "core_reset"}
+
+# Runs that read REVISION, whose value belongs to the release and comes from the run list
+REVISION_READERS = {"regs"}
+REVISION_ARGUMENT = re.compile(r"\+revision=[0-9A-Fa-f]{8}$")
 
 
 def read_runs(design_file, runs_file):
@@ -38,6 +44,9 @@ def run_list_problems(design_file, runs_file):
     tests = {run.split()[0].removeprefix("+test="): run for run in signoff}
     if "bist" not in tests or fault_groups(tests["bist"]):
         problems.append(f"the bist run must be there without a fault: {tests.get('bist')}")
+    for test in sorted(REVISION_READERS):
+        if test not in tests or not any(REVISION_ARGUMENT.match(argument) for argument in tests[test].split()):
+            problems.append(f"the {test} run reads REVISION and needs +revision= with eight hex digits: {tests.get(test)}")
 
     # Port A reads and port B writes only under BIST, so only those faults stay out of the traffic
     covered = set()
@@ -64,6 +73,7 @@ def test_signoff_runs():
     ("faulty_bist", "the bist run must be there without a fault"),
     ("traffic_fault", "a fault that the traffic can meet (3e0,b,sa0,e2,18)"),
     ("term_missing", "without a fault that only their port's march finds: 9a"),
+    ("revision_missing", "the regs run reads REVISION and needs +revision="),
 ])
 def test_bad_run_lists(case, problem):
     folder = os.path.join(CASES, case)

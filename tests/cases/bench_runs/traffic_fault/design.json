@@ -9,7 +9,7 @@
       "+test=tags",
       "+test=lag",
       "+test=timeout",
-      "+test=regs",
+      "+test=regs +revision=00001500",
       "+test=grid",
       "+test=short",
       "+test=bist_full +sram_fault=01f,a,sa1,c5,7:3e0,b,sa0,e2,18"
