@@ -1483,7 +1483,10 @@ module mikulov_ssc_tb;
   endtask
 
   // Runs
-  // Sustained peak: every antenna at full rate, decoder always ready
+  // Sustained peak: every antenna at full rate, decoder always ready. The requirement of 2,100 ksym/s
+  // is stated for the 140 MHz core clock.
+  localparam real MOST_CYCLES_PER_SYMBOL = 140.0e3 / 2100.0;
+
   task automatic run_workload(string name = "workload");
     int first;
     int last;
@@ -1492,6 +1495,7 @@ module mikulov_ssc_tb;
     realtime start_time;
     realtime end_time;
     real rate;
+    real cycles_per_symbol;
     load_case(name);
     account_words_on = 1;
     watchdog_cycles = cycle + longint'(stimulus.size()) + 15000;
@@ -1510,11 +1514,16 @@ module mikulov_ssc_tb;
     window_end = cycle;
     end_time = $realtime;
     rate = real'(last - first) * 1.0e6 / (real'(window_end - window_start) * period_ns);
+    cycles_per_symbol = real'(window_end - window_start) / real'(last - first);
     $display("FIGURE ksym_per_s %0d", int'($floor(rate)));
     $display("FIGURE steady_start_ns %0d", int'(start_time));
     $display("FIGURE steady_end_ns %0d", int'(end_time));
-    if (rate < 2100.0)
-      fail($sformatf("combined rate %0.1f ksym/s is below 2,100", rate));
+    $display("%s: %0.3f core cycles per combined symbol, at most %0.3f allowed", name, cycles_per_symbol,
+             MOST_CYCLES_PER_SYMBOL);
+    // Judged in cycles, so that the check holds at any clock period
+    if (cycles_per_symbol > MOST_CYCLES_PER_SYMBOL)
+      fail($sformatf("%0.3f core cycles per combined symbol (%0.1f ksym/s at %0.3f ns), more than the %0.3f of 2,100 ksym/s at 140 MHz",
+                     cycles_per_symbol, rate, period_ns, MOST_CYCLES_PER_SYMBOL));
 
     check_final();
     expect_no_overrun();

@@ -68,6 +68,8 @@ def bench_with_fault(tmp_path, patch_name, run):
     ("read_issue_fifo3.patch", "+test=timeout", "not before the next symbol's"),
     # the slot in the cycle in which RUN falls is still counted
     ("run_fall.patch", "+test=tags", "RUN cleared while samples arrive"),
+    # the alignment acts once in 70 cycles, slower than 2,100 ksym/s at 140 MHz, judged in cycles
+    ("slow_alignment.patch", "+test=workload", "core cycles per combined symbol"),
     # a word taken at the edge of the core reset is freed again once RUN is set
     ("taken_held.patch", "+test=core_reset", "of 60 symbols within"),
     # a pending FIFO write outlives the BIST hold, and its antenna never joins a result again
