@@ -10,7 +10,7 @@ import numpy as np
 from model.mikulov_model import (
     CONTEXT_COUNT, COS_TABLE, REG_CONTROL, REG_DISCARD_COUNT, REG_DROPPED, REG_GAP_COUNT, REG_INDEX_OFFSET,
     REG_LATE_COUNT, REG_LOOP_GAINS, REG_OVERRUN_HI, REG_OVERRUN_LO, REG_READ_INDEX, REG_RESYNC_COUNT, REG_SHIFTS,
-    REG_WEIGHT, SIN_TABLE,
+    REG_STATUS, REG_WEIGHT, SIN_TABLE,
     BackEndTiming, Config, FrontEnd, mix, round_shift, run_back_end, split_word,
 )
 from model.signal import AntennaSignal, antenna_samples, make_data, sample_word
@@ -24,10 +24,10 @@ DATA_SEED = 7
 
 # back-end latencies tried: outputs that differ between them are decided by back-end timing
 TIMINGS = (
-    BackEndTiming(0, 2, 1, 0),
-    BackEndTiming(1, 3, 2, 1),
-    BackEndTiming(2, 5, 3, 2),
-    BackEndTiming(3, 8, 3, 4),
+    BackEndTiming(0, 2, 1, 0, 0),
+    BackEndTiming(1, 3, 2, 1, 1),
+    BackEndTiming(2, 5, 3, 2, 2),
+    BackEndTiming(3, 8, 3, 4, 3),
 )
 
 RATE_OFFSET = 1.25e-3
@@ -56,6 +56,7 @@ class CaseSet:
     unwritten: tuple = ()                         # registers left at their reset values
     rate: float = RATE_OFFSET                     # symbol and subcarrier rate above 1/8 of the sample rate
     weight_hold: int = 0                          # CONTROL.WEIGHT_HOLD written with RUN (release 1.4)
+    silences: tuple = ()                          # (antenna, first, end stimulus word) left out of the lock figures
 
 
 def workload_set():
@@ -135,6 +136,8 @@ def measure_lock(case, signals, data, front, stimulus_end, settle=SETTLE_SYMBOLS
             if dump["antenna"] != a or dump["count"] < settle:
                 continue
             if dump["cycle"] >= min(stimulus_end, case.stops.get(a, stimulus_end)):
+                continue
+            if any(antenna == a and first <= dump["cycle"] < end for antenna, first, end in case.silences):
                 continue
             symbol = dump["count"] - signal.delay
             bit = -1 if dump["soft"] < 0 else 1
@@ -286,9 +289,9 @@ def final_pairs(config, front, stimulus_end, results, extra=()):
     else:
         pairs.append("READ_INDEX still changes at the check or depends on back-end timing, not listed")
     dropped = 0
-    for cycle, antenna in front.drops:
+    for cycle, value in front.dropped_at:
         if cycle < check:
-            dropped |= 1 << antenna
+            dropped = value
         elif cycle <= check + FINAL_WINDOW:
             dropped = None
             break
@@ -1247,6 +1250,212 @@ def generate_hold():
     write_pairs(os.path.join(CASES_ROOT, case.name), "host.memh", host, comments, width=4)
 
 
+# readmit set: one antenna falls silent, is dropped by the timeout, is readmitted once while still silent (and
+# drops again) and once after it delivers again, with the weights free. Then WEIGHT_HOLD is set, a second antenna
+# falls silent, is dropped and readmitted under the hold, and the hold is released while that antenna's next
+# moment window still covers some of its silent symbols. The host's accesses go to host.memh as in the hold set.
+READMIT_SYMBOLS = 540
+READMIT_SEED = 71
+READMIT_TIMEOUT = 64
+# (antenna, first silent symbol, first symbol delivered again)
+READMIT_FREE = (6, 150, 230)
+READMIT_HELD = (0, 330, 420)
+READMIT_SILENT_SYMBOL = 190
+READMIT_FREE_SYMBOL = 236
+READMIT_HOLD_SYMBOL = 300
+READMIT_HELD_SYMBOL = 423
+READMIT_RELEASE_SYMBOL = 427
+# (symbol, antenna) of the weight reads
+READMIT_WEIGHT_READS = ((200, 6), (240, 6), (280, 6), (320, 0), (390, 0), (436, 0), (470, 0))
+# (symbol, register) of the status reads
+READMIT_STATUS_READS = ((175, REG_DROPPED), (175, REG_STATUS), (200, REG_DROPPED), (245, REG_DROPPED),
+                        (245, REG_STATUS), (360, REG_DROPPED), (360, REG_STATUS), (428, REG_DROPPED),
+                        (428, REG_STATUS))
+READMIT_LEAST_DIFFERENCES = 20
+
+
+def readmit_case():
+    case = workload_set()
+    case.name = "readmit"
+    case.shifts = HOLD_SHIFTS
+    case.timeout = READMIT_TIMEOUT
+    case.cycles = 64 * READMIT_SYMBOLS
+    case.seed = READMIT_SEED
+    case.settle = 100
+    case.silences = tuple((antenna, 64 * first, 64 * end) for antenna, first, end in (READMIT_FREE, READMIT_HELD))
+    return case
+
+
+def readmit_words(case):
+    """Round-robin words with smp_valid low in each silent antenna's slots."""
+    signals = make_signals(case)
+    data, streams = make_streams(case, signals)
+    words = round_robin(streams, case.cycles)
+    for antenna, first, last in (READMIT_FREE, READMIT_HELD):
+        for n in range(64 * first, 64 * last):
+            if n % CONTEXT_COUNT == antenna:
+                words[n] = sample_word(0, antenna, 0, 0)
+    return words
+
+
+def readmit_clear_word(front, antenna, word):
+    """First word from this one whose window keeps 8 cycles from every arrival of the antenna's words."""
+    arrivals = [s8 for s8, a, _, _ in front.fifo_writes if a == antenna]
+    while any(word - 8 <= s8 <= word + HOST_WINDOW + 8 for s8 in arrivals):
+        word += 1
+    return word
+
+
+def dropped_history(front):
+    return [(-1, 0)] + list(front.dropped_at)
+
+
+def status_value(config, dropped):
+    return 1 | ((config.ant_enable & ~dropped & 0xFF) << 8)
+
+
+def generate_readmit():
+    case = readmit_case()
+    words = readmit_words(case)
+    config = make_config(case)
+    free_antenna, held_antenna = READMIT_FREE[0], READMIT_HELD[0]
+
+    # host writes as (word, address, value), placed on a run without them
+    probe = simulate(case, words=words)[4]
+    completions = sorted(job["write"] for job in probe.weight_writes + probe.held_estimates)
+
+    def control_word(symbol):
+        word = 64 * symbol
+        while not clear_of(completions, word):
+            word += 1
+        return word
+
+    control = config.ant_enable << 8
+    writes = [
+        (64 * READMIT_SILENT_SYMBOL, REG_DROPPED, 1 << free_antenna),
+        (readmit_clear_word(probe, free_antenna, 64 * READMIT_FREE_SYMBOL), REG_DROPPED, 1 << free_antenna),
+        (control_word(READMIT_HOLD_SYMBOL), REG_CONTROL, control | 3),
+        (readmit_clear_word(probe, held_antenna, 64 * READMIT_HELD_SYMBOL), REG_DROPPED, 1 << held_antenna),
+        (control_word(READMIT_RELEASE_SYMBOL), REG_CONTROL, control | 1),
+    ]
+
+    def run(landing, plan=writes):
+        midrun = [(word + landing, address, value) for word, address, value in plan]
+        return simulate(case, words=words, midrun=midrun)
+
+    config, signals, data, words, front = run(HOST_WINDOW // 2)
+    variants = [run(landing)[4] for landing in (0, HOST_WINDOW)]
+    results, stream, agreed = back_end_outputs(front, config, len(words))
+    if not agreed:
+        raise ValueError("back-end timing decides part of the readmit set's stream")
+    for other in variants:
+        if back_end_outputs(other, config, len(words))[1] != stream or other.weight_writes != front.weight_writes:
+            raise ValueError("a host write of the readmit set moves the stream or the weights")
+
+    # host accesses: the writes, a read of CONTROL after each CONTROL write, the weight and status reads
+    taken = [(word, 0) for word, _, _ in writes]
+    host = [(word, HOST_WRITE, address, value) for word, address, value in writes]
+    for word, address, value in writes:
+        if address == REG_CONTROL:
+            read = free_word(word + HOST_SPACING, taken)
+            taken.append((read, 0))
+            host.append((read, HOST_READ, REG_CONTROL, value))
+
+    history = weight_history(front, config)
+    fronts = [front] + variants
+
+    def place_read(word, histories):
+        read = stable_read(histories[0], free_word(word, taken))
+        while free_word(read, taken) != read or any(not clear_of([w for w, _ in h[1:]], read) for h in histories):
+            read = stable_read(histories[0], free_word(read + 1, taken))
+        taken.append((read, 0))
+        values = {weight_at(h, read) for h in histories} | {weight_at(h, read + HOST_WINDOW + 2) for h in histories}
+        if len(values) != 1:
+            raise ValueError(f"a read at word {read} of the readmit set sees more than one value")
+        return read, values.pop()
+
+    reads = []
+    for symbol, antenna in READMIT_WEIGHT_READS:
+        read, value = place_read(64 * symbol, [weight_history(f, config)[antenna] for f in fronts])
+        host.append((read, HOST_READ, REG_WEIGHT + 4 * antenna, value))
+        reads.append((symbol, f"WEIGHT[{antenna}]", read, value))
+    for symbol, address in READMIT_STATUS_READS:
+        read, dropped = place_read(64 * symbol, [dropped_history(f) for f in fronts])
+        value = dropped if address == REG_DROPPED else status_value(config, dropped)
+        host.append((read, HOST_READ, address, value))
+        reads.append((symbol, "DROPPED" if address == REG_DROPPED else "STATUS", read, value))
+    host.sort()
+
+    # the drops and readmissions that the set is built on
+    drops = [(cycle, antenna) for cycle, antenna in front.drops if cycle < len(words)]
+    readmits = list(front.readmits)
+    if [a for _, a in drops] != [free_antenna, free_antenna, held_antenna] or \
+            [a for _, a in readmits] != [free_antenna, free_antenna, held_antenna]:
+        raise ValueError(f"the readmit set drops {drops} and readmits {readmits}")
+    held_value = weight_at(history[held_antenna], writes[2][0] + HOST_WINDOW)
+    if held_value == 16 or weight_at(history[held_antenna], writes[3][0]) != held_value:
+        raise ValueError("the held antenna does not keep an estimated weight through its silence")
+
+    # each check must be able to fail: the same set without the hold, without either readmission, and the
+    # weight that the free antenna falls to while silent
+    def differences(plan):
+        other = run(HOST_WINDOW // 2, plan)[4]
+        other_stream = back_end_outputs(other, config, len(words))[1]
+        return sum(1 for one, two in zip(stream, other_stream) if one != two) + abs(len(stream) - len(other_stream))
+
+    without_hold = [(w, a, v & ~2 if a == REG_CONTROL else v) for w, a, v in writes]
+    counts = {
+        "without the hold": differences(without_hold),
+        f"without antenna {free_antenna}'s readmission": differences([writes[0]] + writes[2:]),
+        f"without antenna {held_antenna}'s readmission": differences(writes[:3] + writes[4:]),
+    }
+    for what, count in counts.items():
+        if count < READMIT_LEAST_DIFFERENCES:
+            raise ValueError(f"only {count} results tell the readmit set from the same set {what}")
+    free_history = weight_history(run(HOST_WINDOW // 2, without_hold)[4], config)
+    silent_weight = weight_at(history[free_antenna], 64 * READMIT_FREE[2])
+    held_free = weight_at(free_history[held_antenna], 64 * READMIT_HELD[2])
+    if silent_weight != 0 or held_free != 0:
+        raise ValueError("a silent antenna's weight does not fall to 0 without the hold")
+    release_weight = [w for c, w in history[held_antenna] if c > writes[4][0]][0]
+
+    notes = [
+        f"Antenna {free_antenna} is silent (smp_valid low in its slots) from symbol {READMIT_FREE[1]} to "
+        f"{READMIT_FREE[2] - 1} and antenna {held_antenna} from symbol {READMIT_HELD[1]} to "
+        f"{READMIT_HELD[2] - 1}, stimulus words {64 * READMIT_FREE[1]} and {64 * READMIT_HELD[1]} on. The symbol "
+        "errors above leave out the dumps of the silent symbols.",
+        "Host writes, as (stimulus word, address, value): "
+        + "; ".join(f"({word}, 0x{address:03X}, 0x{value:08X})" for word, address, value in writes)
+        + f". The model gives the same stream and weights wherever in the first {HOST_WINDOW} cycles they land, "
+        "every back-end latency tried included; each readmission of a delivering antenna keeps 8 cycles from "
+        "its words' arrivals, and each CONTROL write is clear of every estimate.",
+        "Drops and readmissions (cycle, antenna) with the writes landing 12 cycles after their words: "
+        f"drops {drops}, readmissions {readmits}.",
+        f"WEIGHT[{free_antenna}] falls to {silent_weight} while silent. WEIGHT[{held_antenna}] is held at "
+        f"{held_value} through its silence and readmission (without the hold it falls to {held_free}); the "
+        f"first estimate after the release writes {release_weight}.",
+        "Results that differ from those of the same set "
+        + ", ".join(f"{what}: {count}" for what, count in counts.items()) + f", of {len(stream)}.",
+        "Reads in host.memh, as (symbol, register, word, value): "
+        + "; ".join(f"({s}, {r}, {w}, 0x{v:X})" for s, r, w, v in reads) + ".",
+        "The model's back end was also run with readmission latencies of 0 to 3 cycles.",
+    ]
+    case.purpose = (
+        f"Drop and readmission on the workload's signals with MOM_LOG2 4 and TIMEOUT {READMIT_TIMEOUT}. Antenna "
+        f"{free_antenna} falls silent at symbol {READMIT_FREE[1]} and is dropped 64 slots later; its weight "
+        "falls to 0 once a moment window of zero soft symbols completes. host.memh readmits it at symbol "
+        f"{READMIT_SILENT_SYMBOL} while it is still silent, so it drops again in its next slot, and again at "
+        f"symbol {READMIT_FREE_SYMBOL}, after it delivers again from symbol {READMIT_FREE[2]}, so it rejoins "
+        "with an empty FIFO and the weights that its next estimates write. WEIGHT_HOLD is set at symbol "
+        f"{READMIT_HOLD_SYMBOL}, antenna {held_antenna} falls silent at {READMIT_HELD[1]}, delivers again from "
+        f"{READMIT_HELD[2]} and is readmitted at {READMIT_HELD_SYMBOL}, with the weight that it had when the hold "
+        f"was set. The hold is released at symbol {READMIT_RELEASE_SYMBOL}, and the antenna's next estimate still "
+        "covers some of its silent symbols. At the end of the stimulus every antenna times out.")
+    write_set(case, config, front, words, signals, data, midrun=(), notes=notes)
+    comments = ["stimulus word, operation (1 write, 2 read and compare, 3 reg_rst_n pulse), address, value"]
+    write_pairs(os.path.join(CASES_ROOT, case.name), "host.memh", host, comments, width=4)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gains", type=lambda v: int(v, 16), default=None,
@@ -1277,6 +1486,7 @@ GENERATORS = {
     "short": generate_short,
     "clamp": generate_clamp,
     "hold": generate_hold,
+    "readmit": generate_readmit,
 }
 
 

@@ -18,6 +18,7 @@ REG_SYMBOL_NOMINAL = 0x014
 REG_LOOP_GAINS = 0x018
 REG_TIMEOUT = 0x01C
 REG_INDEX_OFFSET = 0x040
+REG_STATUS = 0x080
 REG_DROPPED = 0x084
 REG_DISCARD_COUNT = 0x088
 REG_GAP_COUNT = 0x08C
@@ -265,6 +266,8 @@ class FrontEndResult:
     final_contexts: list
     gap_count_at: dict
     held_estimates: list = field(default_factory=list)   # estimator jobs completed under WEIGHT_HOLD
+    readmits: list = field(default_factory=list)         # (cycle, antenna) of DROPPED writes that readmit
+    dropped_at: list = field(default_factory=list)       # (cycle, DROPPED) after every edge that changes it
 
 
 class FrontEnd:
@@ -324,6 +327,8 @@ class FrontEnd:
         dumps, fifo_writes, engine_updates, weight_writes, drops, slots = [], [], [], [], [], []
         gap_count_at = {}
         held_estimates = []
+        readmits = []
+        dropped_at = []
 
         for cycle in range(total_cycles):
             edge_writes = []
@@ -346,8 +351,7 @@ class FrontEnd:
                         edge_writes.append(("queue", antenna))
                     dumps.append(dump)
                     fifo_writes.append((cycle, antenna, dump["word"], item["s0"]))
-                if item["drop"] and not (dropped >> antenna) & 1:
-                    drops.append((cycle, antenna))
+                if item["drop"]:
                     edge_writes.append(("drop", antenna))
                 edge_writes.append(("context", antenna, writeback))
                 if trace_antennas is not None and antenna in trace_antennas:
@@ -439,6 +443,7 @@ class FrontEnd:
             counter = next_counter
 
             # edge that ends the cycle
+            drop_mask = 0
             for write in edge_writes:
                 kind = write[0]
                 if kind == "context":
@@ -458,16 +463,29 @@ class FrontEnd:
                 elif kind == "weight":
                     contexts[write[1]["antenna"]].weight = write[1]["weight"]
                 elif kind == "drop":
-                    dropped |= 1 << write[1]
+                    drop_mask |= 1 << write[1]
+            readmit_mask = 0
             while midrun_position < len(pending_midrun) and pending_midrun[midrun_position][0] == cycle:
                 _, address, data = pending_midrun[midrun_position]
                 if address == REG_DROPPED:
-                    dropped &= ~data & 0xFF
+                    readmit_mask |= data & 0xFF
                 else:
                     config.apply_write(address, data)
                 if address == REG_SHIFTS:
                     self.window_restart = [True] * CONTEXT_COUNT
                 midrun_position += 1
+
+            # DROPPED: a drop at the edge of a readmitting write wins, and the bit stays set
+            changed = (dropped & ~readmit_mask) | drop_mask
+            if changed != dropped:
+                for antenna in range(CONTEXT_COUNT):
+                    was, now = (dropped >> antenna) & 1, (changed >> antenna) & 1
+                    if now and not was:
+                        drops.append((cycle, antenna))
+                    elif was and not now:
+                        readmits.append((cycle, antenna))
+                dropped = changed
+                dropped_at.append((cycle, dropped))
             if cycle in gap_count_marks:
                 gap_count_at[cycle] = gap_count
 
@@ -477,7 +495,7 @@ class FrontEnd:
             counters={"discard": discard_count, "gap": gap_count, "resync": resync_count},
             overrun=overrun, dropped=dropped, slots=slots, bubbles=bubbles,
             final_contexts=[c.fields() for c in contexts], gap_count_at=gap_count_at,
-            held_estimates=held_estimates,
+            held_estimates=held_estimates, readmits=readmits, dropped_at=dropped_at,
         )
 
     def _process(self, t, antenna, accepted, sample_i, sample_q, context):
@@ -577,6 +595,7 @@ class BackEndTiming:
     read_delay: int = 3      # FIFO write to the word's earliest head-valid cycle
     refill_delay: int = 2    # pop to the next head-valid cycle (at most 3)
     drop_delay: int = 1      # S8 cycle of the dropping slot to the antenna leaving the active set
+    readmit_delay: int = 1   # cycle of the readmitting DROPPED write to the antenna's first active cycle
 
 
 @dataclass
@@ -602,6 +621,9 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
         leave.setdefault(cycle + timing.drop_delay, []).append(antenna)
     for cycle, antenna in active_changes:
         leave.setdefault(cycle, []).append(antenna)
+    join = {}
+    for cycle, antenna in front.readmits:
+        join.setdefault(cycle + timing.readmit_delay, []).append(antenna)
 
     active = [bool((config.ant_enable >> a) & 1) for a in range(CONTEXT_COUNT)]
     pending = [deque() for _ in range(CONTEXT_COUNT)]    # (write cycle, word, S0 cycle)
@@ -622,6 +644,10 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
         return bool(queue) and max(queue[0][0], head_free[antenna]) <= cycle
 
     for cycle in range(front.cycles):
+        # a readmitted antenna rejoins with an empty FIFO; a drop in the same cycle comes after it
+        for antenna in join.get(cycle, ()):
+            if (config.ant_enable >> antenna) & 1:
+                active[antenna] = True
         for antenna in leave.get(cycle, ()):
             if active[antenna]:
                 active[antenna] = False

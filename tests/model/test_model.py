@@ -5,7 +5,7 @@ import math
 import pytest
 
 from model.mikulov_model import (
-    COS_TABLE, REG_CONTROL, SIN_TABLE, BackEndTiming, Config, FrontEnd, FrontEndResult, combine,
+    COS_TABLE, REG_CONTROL, REG_DROPPED, SIN_TABLE, BackEndTiming, Config, FrontEnd, FrontEndResult, combine,
     estimator_weight, fifo_word, index_behind, mix, round_shift, run_back_end, saturate,
 )
 from model.signal import sample_word
@@ -312,3 +312,102 @@ def test_alignment_restart_late_words_and_combiner():
 def test_combiner_saturates():
     assert combine([fifo_word(63, 0, 511)] * 8, 0) == 32767
     assert combine([fifo_word(63, 0, -512)] * 8, 0) == -32768
+
+
+# timeout, drop and readmission
+
+def silent_front(hold=0, midrun=(), timeout=16, cycles=800):
+    """Antenna 0 delivers the hand samples (three symbols) and then falls silent."""
+    config = hand_config()
+    config.timeout = timeout
+    config.weight_hold = hold
+    return FrontEnd(config).run(slot_words(0, hand_samples()[:16], cycles), midrun=midrun, trace_antennas={0})
+
+
+def antenna_0_gaps(front):
+    return {record.cycle: record.fields["gap_count"] for record in front.slots if record.fields}
+
+
+def test_timeout_drops_in_the_slot_that_reaches_it():
+    front = silent_front()
+    gaps = antenna_0_gaps(front)
+    # sample 15 is accepted in cycle 120; the gap count reaches 16 in the slot of cycle 248, whose S8 is 256
+    assert gaps[120] == 0 and gaps[128] == 1 and gaps[248] == 16
+    assert [cycle for cycle, antenna in front.drops if antenna == 0] == [256]
+    assert min(cycle for cycle, value in front.dropped_at if value & 1) == 256
+    # the gap count goes on while dropped, and saturates
+    assert gaps[648] == 66
+    assert silent_front(timeout=0).drops == []
+
+
+def test_readmission_while_silent_drops_again_in_the_next_slot():
+    # written at the end of cycle 300: active from 301, dropped again at the S8 edge of the slot of 296
+    front = silent_front(midrun=[(300, REG_DROPPED, 0x01)])
+    assert (300, 0) in front.readmits
+    assert [cycle for cycle, antenna in front.drops if antenna == 0] == [256, 304]
+    assert [(cycle, value & 1) for cycle, value in front.dropped_at if cycle >= 256][:3] == [(256, 1), (300, 0),
+                                                                                           (304, 1)]
+    # the write leaves the other bits and the gap count alone
+    assert antenna_0_gaps(front) == antenna_0_gaps(silent_front())
+
+
+def test_drop_at_the_edge_of_a_readmission_wins():
+    # the slot of cycle 296 drops at the end of 304: a readmission at that edge leaves the bit set
+    front = silent_front(midrun=[(300, REG_DROPPED, 0x01), (304, REG_DROPPED, 0x01)])
+    assert [cycle for cycle, antenna in front.readmits if antenna == 0] == [300]
+    assert [cycle for cycle, antenna in front.drops if antenna == 0] == [256, 304]
+    later = silent_front(midrun=[(300, REG_DROPPED, 0x01), (305, REG_DROPPED, 0x01)])
+    assert [cycle for cycle, antenna in later.readmits if antenna == 0] == [300, 305]
+    assert [cycle for cycle, antenna in later.drops if antenna == 0] == [256, 304, 312]
+
+
+def test_dropped_antenna_keeps_its_weight_under_the_hold():
+    free = silent_front()
+    # with the weights free, a window of zero soft symbols writes 0
+    writes = antenna_0_writes(free)
+    assert writes[0] == (147, 51) and writes[-1][1] == 0
+    zero = next(write for write, weight in writes if weight == 0)
+    assert zero > 256
+    # held from before the first estimate: no write at all, and the dumps after the readmission carry 16
+    held = silent_front(hold=1, midrun=[(600, REG_DROPPED, 0x01)])
+    assert antenna_0_writes(held) == []
+    assert [d["weight"] for d in held.dumps if d["antenna"] == 0 and d["cycle"] > 600] == [16] * 3
+    # neither the drop nor the readmission writes the weight
+    readmitted = silent_front(midrun=[(600, REG_DROPPED, 0x01)])
+    assert antenna_0_writes(readmitted) == writes
+
+
+def readmit_front(writes, drops, readmits, cycles=300):
+    front = synthetic_front(writes, cycles)
+    front.drops = drops
+    front.readmits = readmits
+    return front
+
+
+def test_readmitted_antenna_rejoins_with_an_empty_fifo():
+    config = Config()
+    config.ant_enable = 0x03
+    config.comb_shift = 0
+    writes = [
+        (10, 0, fifo_word(1, 0x0010, 5), 2),       # loads k = 0x0010
+        (12, 1, fifo_word(1, 0x0010, 7), 4),
+        (40, 0, fifo_word(1, 0x0011, 5), 32),
+        (42, 1, fifo_word(1, 0x0011, 7), 34),
+        (70, 0, fifo_word(1, 0x0012, 5), 62),      # antenna 1 drops in 60: its word of 0x0012 is refused
+        (72, 1, fifo_word(1, 0x0012, 7), 64),
+        (100, 0, fifo_word(1, 0x0013, 5), 92),
+        (130, 0, fifo_word(1, 0x0014, 5), 122),
+        (132, 1, fifo_word(1, 0x0014, 7), 124),    # readmitted in 120: joins at 0x0014
+        (160, 0, fifo_word(1, 0x0015, 5), 152),
+        (162, 1, fifo_word(1, 0x0015, 7), 154),
+    ]
+    for timing in (BackEndTiming(0, 2, 1, 0, 0), BackEndTiming(3, 8, 3, 4, 3)):
+        result = run_back_end(readmit_front(writes, [(56, 1)], [(120, 1)]), config, timing)
+        values = [(k, v, heads) for k, v, heads, _, _ in result.outputs]
+        assert values == [(0x10, 12, (0, 1)), (0x11, 12, (0, 1)), (0x12, 5, (0,)), (0x13, 5, (0,)),
+                          (0x14, 12, (0, 1)), (0x15, 12, (0, 1))]
+        assert [word >> 10 & 0xFFFF for word in result.written[1]] == [0x10, 0x11, 0x14, 0x15]
+        assert result.late == 0
+    # without the readmission antenna 1 stays out
+    result = run_back_end(readmit_front(writes, [(56, 1)], []), config, BackEndTiming())
+    assert [heads for _, _, heads, _, _ in result.outputs][-2:] == [(0,), (0,)]
