@@ -452,7 +452,10 @@ writes a low weight until the following window.
 
 WEIGHT_HOLD is a configuration bit of the core domain. A core reset clears it
 with the rest of CONTROL and returns every weight to 16, and a register
-domain reset alone leaves it as it was. Release 1.3 has no such bit, and its
+domain reset alone leaves it as it was. A core reset also clears DROPPED, so
+an antenna dropped during a hold is readmitted by the reset itself and
+rejoins, once RUN is set again, with the initial weight of 16 rather than the
+weight it had when the hold was set. Release 1.3 has no such bit, and its
 CONTROL[1] reads 0.
 
 Initialization

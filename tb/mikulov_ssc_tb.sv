@@ -887,6 +887,7 @@ module mikulov_ssc_tb;
   typedef enum int {MODEL_PERFECT, MODEL_RANDOM, MODEL_RESYNC, MODEL_WITHHOLD, MODEL_IDLE} model_pattern_t;
 
   sample_source_t sample_source;
+  logic [7:0] silent_slots;
   int stimulus_position;
   longint stimulus_start_cycle;
   longint stimulus_end_cycle;
@@ -1058,7 +1059,9 @@ module mikulov_ssc_tb;
       case (sample_source)
         SAMPLES_FILE: begin
           if (stimulus_position < stimulus.size()) begin
-            smp_valid = stimulus[stimulus_position][28];
+            // A silenced antenna's slots get smp_valid low, tags of 8 or more pass as they are
+            smp_valid = stimulus[stimulus_position][28] &&
+                        (stimulus[stimulus_position][27] || !silent_slots[stimulus[stimulus_position][26:24]]);
             smp_slot = stimulus[stimulus_position][27:24];
             smp_i = stimulus[stimulus_position][23:12];
             smp_q = stimulus[stimulus_position][11:0];
@@ -2129,8 +2132,10 @@ module mikulov_ssc_tb;
   endtask
 
   // WEIGHT_HOLD set with RUN once the estimator has written weights: they keep their values for two
-  // moment windows, and a core reset clears the hold with the rest of CONTROL and returns every weight
-  // to 16. The stream is not judged once the hold is set, because the model's weights move on.
+  // moment windows, also that of antenna 3, which falls silent and is dropped under the hold. A core
+  // reset clears the hold with the rest of CONTROL, clears DROPPED, so that the reset itself readmits
+  // antenna 3, and returns every weight to 16. The stream is not judged once the hold is set, because
+  // the model's weights move on.
   task automatic hold_across_core_reset();
     logic [31:0] control;
     logic [5:0] held[ANTENNAS];
@@ -2152,14 +2157,21 @@ module mikulov_ssc_tb;
         estimated++;
     if (estimated == 0)
       fail("no weight was estimated before the hold");
-    // Two of the workload's moment windows (32 symbols each) and a margin: every antenna estimates again
+    // Antenna 3 drops after 64 silent slots. Two of the workload's moment windows (32 symbols each) and a
+    // margin follow: every antenna estimates again, antenna 3 at last from zero soft symbols.
+    write_ok(REG_TIMEOUT, 32'd64);
+    silent_slots = 8'h08;
     wait_cycles(2 * 32 * 64 + 200);
+    expect_register(REG_DROPPED, 32'h08, "DROPPED with antenna 3 silent under WEIGHT_HOLD");
     read_weights(weights);
     for (int a = 0; a < ANTENNAS; a++)
       if (weights[a] != held[a])
-        fail($sformatf("WEIGHT[%0d] went from %0d to %0d under WEIGHT_HOLD", a, held[a], weights[a]));
+        fail($sformatf("WEIGHT[%0d] went from %0d to %0d under WEIGHT_HOLD%s", a, held[a], weights[a],
+                       a == 3 ? ", silent and dropped" : ""));
 
     core_reset_during(0, 0, 1, 0);
+    silent_slots = '0;
+    expect_register(REG_DROPPED, 32'h0, "DROPPED after a core reset under WEIGHT_HOLD");
     read_weights(weights);
     for (int a = 0; a < ANTENNAS; a++)
       if (weights[a] != 6'd16)
@@ -2697,6 +2709,36 @@ module mikulov_ssc_tb;
     distance = int'(16'(first_index - last_before));
     if (distance < 10 || distance > 400)
       fail($sformatf("array restarted at index %04h after %04h", first_index, last_before));
+    run_done = 1;
+  endtask
+
+  // Drop and readmission against the model: antenna 6 drops while silent with the weights free, is
+  // readmitted once while still silent and once after it delivers again; then, under WEIGHT_HOLD,
+  // antenna 0 drops and is readmitted with its held weight before the hold is released. Stream,
+  // DROPPED, STATUS and the weights read follow the model. A dropped antenna's FIFO is emptied with
+  // its words, so neither the word count nor the files' own sum applies.
+  task automatic run_readmit();
+    sample_source = SAMPLES_OFF;
+    load_case("readmit");
+    account_words_on = 0;
+    host_words = read_words({case_dir, "/host.memh"}, 1);
+    host_done = 0;
+    watchdog_cycles = cycle + longint'(stimulus.size()) + 15000;
+    run_done = 0;
+    reset_both();
+    program_config();
+    ready_mode = READY_RANDOM;
+    self_check_mask = 0;
+    start_traffic(CHECK_EXACT);
+    fork
+      host_sequence();
+    join_none
+    check_final();
+    if (!host_done)
+      fail("host.memh was not worked through by the end of the stimulus");
+    expect_no_overrun();
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT");
+    expect_stream_complete();
     run_done = 1;
   endtask
 
@@ -3312,6 +3354,7 @@ module mikulov_ssc_tb;
     r_held = 0;
     axi_busy = 0;
     sample_source = SAMPLES_OFF;
+    silent_slots = '0;
     stimulus_position = 0;
     stimulus_end_cycle = -1;
     model_pattern = MODEL_IDLE;
@@ -3450,6 +3493,7 @@ module mikulov_ssc_tb;
     if (test_name == "timeout") begin
       run_timeout();
       run_drain();
+      run_readmit();
       finish_run();
     end
   end

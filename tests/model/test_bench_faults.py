@@ -142,6 +142,32 @@ def test_weight_hold_check_fails_on_fault(tmp_path, patch_name, run, messages):
         assert any(message in error for error in errors), (message, errors)
 
 
+# Drop and readmission under WEIGHT_HOLD: the readmit set of the timeout run, and the silent antenna of the
+# core reset run's hold phase
+@pytest.mark.parametrize("patch_name, run, messages", [
+    # a readmission under the hold is ignored: DROPPED keeps antenna 0's bit, and it stays out of the results
+    ("readmit_ignored_under_hold.patch", "+test=timeout",
+     ["register 084 reads 00000001 at stimulus word 27408, model 00000000",
+      "register 080 reads 0000fe01 at stimulus word 27448, model 0000ff01",
+      "symbol 019c: data 0a73, expected 0d4b (stream position 424)"]),
+    # the hold spares dropped antennas: antenna 0's weight falls to 0 while silent, and it rejoins with 0
+    ("hold_spares_dropped.patch", "+test=timeout",
+     ["register 0c0 reads 00000000 at stimulus word 24960, model 0000001d",
+      "symbol 019c: data 0a73, expected 0d4b (stream position 424)"]),
+    ("hold_spares_dropped.patch", signoff_run("core_reset"),
+     ["WEIGHT[3] went from 47 to 0 under WEIGHT_HOLD, silent and dropped"]),
+])
+def test_readmission_check_fails_on_fault(tmp_path, patch_name, run, messages):
+    status, output, log = bench_with_fault(tmp_path, patch_name, run)
+    assert status != 0, output
+    assert f"FAIL  {run}" in output and "1 runs, 1 failed" in output, output
+    assert "BENCH FAIL" in log and "BENCH PASS" not in log
+    errors = [line.split(": ", 1)[1] for line in log.splitlines() if line.startswith("BENCH ERROR")]
+    assert errors and messages[0] in errors[0], log
+    for message in messages[1:]:
+        assert any(message in error for error in errors), (message, errors)
+
+
 # REVISION against the value of the run list: a wrong base revision or metal strap in the RTL fails the
 # regs run, and so does a regs run whose entry gives no value or a malformed one
 @pytest.mark.parametrize("patch_name, first_error", [
