@@ -36,7 +36,6 @@ module mikulov_ssc_tb;
   localparam int AXI_PATIENCE = 400;
 
   // Register values
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_1500;
   localparam logic [31:0] CONTROL_RUN = 32'h0000_0001;
   localparam logic [31:0] CONTROL_WEIGHT_HOLD = 32'h0000_0002;
 
@@ -888,6 +887,7 @@ module mikulov_ssc_tb;
   typedef enum int {MODEL_PERFECT, MODEL_RANDOM, MODEL_RESYNC, MODEL_WITHHOLD, MODEL_IDLE} model_pattern_t;
 
   sample_source_t sample_source;
+  logic [7:0] silent_slots;
   int stimulus_position;
   longint stimulus_start_cycle;
   longint stimulus_end_cycle;
@@ -1059,7 +1059,9 @@ module mikulov_ssc_tb;
       case (sample_source)
         SAMPLES_FILE: begin
           if (stimulus_position < stimulus.size()) begin
-            smp_valid = stimulus[stimulus_position][28];
+            // A silenced antenna's slots get smp_valid low, tags of 8 or more pass as they are
+            smp_valid = stimulus[stimulus_position][28] &&
+                        (stimulus[stimulus_position][27] || !silent_slots[stimulus[stimulus_position][26:24]]);
             smp_slot = stimulus[stimulus_position][27:24];
             smp_i = stimulus[stimulus_position][23:12];
             smp_q = stimulus[stimulus_position][11:0];
@@ -1484,7 +1486,10 @@ module mikulov_ssc_tb;
   endtask
 
   // Runs
-  // Sustained peak: every antenna at full rate, decoder always ready
+  // Sustained peak: every antenna at full rate, decoder always ready. The requirement of 2,100 ksym/s
+  // is stated for the 140 MHz core clock.
+  localparam real MOST_CYCLES_PER_SYMBOL = 140.0e3 / 2100.0;
+
   task automatic run_workload(string name = "workload");
     int first;
     int last;
@@ -1493,6 +1498,7 @@ module mikulov_ssc_tb;
     realtime start_time;
     realtime end_time;
     real rate;
+    real cycles_per_symbol;
     load_case(name);
     account_words_on = 1;
     watchdog_cycles = cycle + longint'(stimulus.size()) + 15000;
@@ -1511,11 +1517,16 @@ module mikulov_ssc_tb;
     window_end = cycle;
     end_time = $realtime;
     rate = real'(last - first) * 1.0e6 / (real'(window_end - window_start) * period_ns);
+    cycles_per_symbol = real'(window_end - window_start) / real'(last - first);
     $display("FIGURE ksym_per_s %0d", int'($floor(rate)));
     $display("FIGURE steady_start_ns %0d", int'(start_time));
     $display("FIGURE steady_end_ns %0d", int'(end_time));
-    if (rate < 2100.0)
-      fail($sformatf("combined rate %0.1f ksym/s is below 2,100", rate));
+    $display("%s: %0.3f core cycles per combined symbol, at most %0.3f allowed", name, cycles_per_symbol,
+             MOST_CYCLES_PER_SYMBOL);
+    // Judged in cycles, so that the check holds at any clock period
+    if (cycles_per_symbol > MOST_CYCLES_PER_SYMBOL)
+      fail($sformatf("%0.3f core cycles per combined symbol (%0.1f ksym/s at %0.3f ns), more than the %0.3f of 2,100 ksym/s at 140 MHz",
+                     cycles_per_symbol, rate, period_ns, MOST_CYCLES_PER_SYMBOL));
 
     check_final();
     expect_no_overrun();
@@ -2121,8 +2132,10 @@ module mikulov_ssc_tb;
   endtask
 
   // WEIGHT_HOLD set with RUN once the estimator has written weights: they keep their values for two
-  // moment windows, and a core reset clears the hold with the rest of CONTROL and returns every weight
-  // to 16. The stream is not judged once the hold is set, because the model's weights move on.
+  // moment windows, also that of antenna 3, which falls silent and is dropped under the hold. A core
+  // reset clears the hold with the rest of CONTROL, clears DROPPED, so that the reset itself readmits
+  // antenna 3, and returns every weight to 16. The stream is not judged once the hold is set, because
+  // the model's weights move on.
   task automatic hold_across_core_reset();
     logic [31:0] control;
     logic [5:0] held[ANTENNAS];
@@ -2144,14 +2157,21 @@ module mikulov_ssc_tb;
         estimated++;
     if (estimated == 0)
       fail("no weight was estimated before the hold");
-    // Two of the workload's moment windows (32 symbols each) and a margin: every antenna estimates again
+    // Antenna 3 drops after 64 silent slots. Two of the workload's moment windows (32 symbols each) and a
+    // margin follow: every antenna estimates again, antenna 3 at last from zero soft symbols.
+    write_ok(REG_TIMEOUT, 32'd64);
+    silent_slots = 8'h08;
     wait_cycles(2 * 32 * 64 + 200);
+    expect_register(REG_DROPPED, 32'h08, "DROPPED with antenna 3 silent under WEIGHT_HOLD");
     read_weights(weights);
     for (int a = 0; a < ANTENNAS; a++)
       if (weights[a] != held[a])
-        fail($sformatf("WEIGHT[%0d] went from %0d to %0d under WEIGHT_HOLD", a, held[a], weights[a]));
+        fail($sformatf("WEIGHT[%0d] went from %0d to %0d under WEIGHT_HOLD%s", a, held[a], weights[a],
+                       a == 3 ? ", silent and dropped" : ""));
 
     core_reset_during(0, 0, 1, 0);
+    silent_slots = '0;
+    expect_register(REG_DROPPED, 32'h0, "DROPPED after a core reset under WEIGHT_HOLD");
     read_weights(weights);
     for (int a = 0; a < ANTENNAS; a++)
       if (weights[a] != 6'd16)
@@ -2692,6 +2712,36 @@ module mikulov_ssc_tb;
     run_done = 1;
   endtask
 
+  // Drop and readmission against the model: antenna 6 drops while silent with the weights free, is
+  // readmitted once while still silent and once after it delivers again; then, under WEIGHT_HOLD,
+  // antenna 0 drops and is readmitted with its held weight before the hold is released. Stream,
+  // DROPPED, STATUS and the weights read follow the model. A dropped antenna's FIFO is emptied with
+  // its words, so neither the word count nor the files' own sum applies.
+  task automatic run_readmit();
+    sample_source = SAMPLES_OFF;
+    load_case("readmit");
+    account_words_on = 0;
+    host_words = read_words({case_dir, "/host.memh"}, 1);
+    host_done = 0;
+    watchdog_cycles = cycle + longint'(stimulus.size()) + 15000;
+    run_done = 0;
+    reset_both();
+    program_config();
+    ready_mode = READY_RANDOM;
+    self_check_mask = 0;
+    start_traffic(CHECK_EXACT);
+    fork
+      host_sequence();
+    join_none
+    check_final();
+    if (!host_done)
+      fail("host.memh was not worked through by the end of the stimulus");
+    expect_no_overrun();
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT");
+    expect_stream_complete();
+    run_done = 1;
+  endtask
+
   // At 256 samples per symbol every result must leave before the next symbol's dumps, so that no
   // FIFO holds its last word back until its next arrival. Every antenna gets zero samples, so its
   // loops keep the nominal words, and the counter locks on antenna 0 in cycle L: antenna a's k-th
@@ -2855,10 +2905,36 @@ module mikulov_ssc_tb;
     endcase
   endfunction
 
+  // REVISION belongs to the release, so it comes from the run list (+revision=, eight hex digits)
+  logic [31:0] revision_value;
+  bit revision_given;
+
+  function automatic void read_revision();
+    string text;
+    revision_given = 0;
+    revision_value = 'x;
+    if (!$value$plusargs("revision=%s", text)) begin
+      fail("this run reads REVISION, but its run list entry gives no +revision= with the value to expect");
+      return;
+    end
+    if (text.len() != 8) begin
+      fail($sformatf("+revision=%s is not eight hex digits", text));
+      return;
+    end
+    for (int n = 0; n < 8; n++)
+      if (!is_hex_digit(text[n])) begin
+        fail($sformatf("+revision=%s is not eight hex digits", text));
+        return;
+      end
+    revision_value = 32'(text.atohex());
+    revision_given = 1;
+    $display("%s: REVISION expected to read %08h", test_name, revision_value);
+  endfunction
+
   function automatic logic [31:0] register_reset(logic [11:0] address);
     case (address)
       REG_ID:          return 32'h4D53_0208;
-      REG_REVISION:    return REVISION_VALUE;
+      REG_REVISION:    return revision_value;
       REG_CONTROL:     return 32'h0000_FF00;
       REG_SHIFTS:      return 32'h0805_0204;
       REG_SUBCARRIER:  return 32'h0020_0000;
@@ -2897,6 +2973,7 @@ module mikulov_ssc_tb;
     int rounds;
     longint lock_cycle;
     watchdog_cycles = 120000;
+    read_revision();
     reset_both();
     ready_mode = READY_RANDOM;
     checker_restart(CHECK_NONE);
@@ -2916,12 +2993,15 @@ module mikulov_ssc_tb;
         // ACTIVE is ANT_ENABLE without DROPPED, so it may show 0xFF where the table says 0
         if (data[0] != 1'b0 || (data & 32'hFFFF_00FE) != 0 || (data[15:8] != 8'h00 && data[15:8] != 8'hFF))
           fail($sformatf("STATUS after reset reads %08h", data));
+      end else if (address == REG_REVISION && !revision_given) begin
+        continue;
       end else if (data != register_reset(address))
         fail($sformatf("register %03h after reset reads %08h, expected %08h", address, data,
                        register_reset(address)));
     end
     expect_register(12'h003, 32'h4D53_0208, "ID at an address with low bits set");
-    expect_register(12'h0F6, REVISION_VALUE, "REVISION at an address with low bits set");
+    if (revision_given)
+      expect_register(12'h0F6, revision_value, "REVISION at an address with low bits set");
     expect_register(12'h005, 32'h0000_FF00, "CONTROL at an address with low bits set");
 
     // Unmapped addresses read 0 and take writes with OKAY
@@ -3274,6 +3354,7 @@ module mikulov_ssc_tb;
     r_held = 0;
     axi_busy = 0;
     sample_source = SAMPLES_OFF;
+    silent_slots = '0;
     stimulus_position = 0;
     stimulus_end_cycle = -1;
     model_pattern = MODEL_IDLE;
@@ -3412,6 +3493,7 @@ module mikulov_ssc_tb;
     if (test_name == "timeout") begin
       run_timeout();
       run_drain();
+      run_readmit();
       finish_run();
     end
   end
