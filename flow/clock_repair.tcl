@@ -52,6 +52,10 @@ set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC_FILE)
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/crossing_hold.tcl
+set crossing_cells [crossing_hold_pad reg_clk core_clk]
+detailed_placement
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -77,6 +81,7 @@ if {[llength $levels] == 0 || $widest > $::env(SCAN_FANOUT)} {
 
 set report [file join $::env(REPORTS_DIR) 4_clock.rpt]
 set file [open $report w]
+puts $file "Delay cells on the crossings ahead of the repair: [llength $crossing_cells]"
 puts $file "Cells added by the repair after the tree: $added"
 puts $file "$::env(SCAN_ENABLE_PORT) tree: buffers by level $levels, widest net $widest loads, $sinks pins"
 foreach clock {core_clk reg_clk} {

@@ -169,6 +169,17 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export REPAIR_SDC_FILE = $(FLOW_SDC)
 export HOLD_SLACK_MARGIN = 0.1
 
+# Crossings from reg_clk into core_clk get their hold padding at the
+# launching register's output ahead of the repair (flow/crossing_hold.tcl).
+# The target lies above the repair's margin so that the repair after global
+# route, on longer wires, finds nothing left to pad on the shared logic. A
+# launching pin whose setup slack is under CROSSING_SETUP_KEEP_NS gets none.
+export CROSSING_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
+export CROSSING_HOLD_SMALL_NS = 0.12
+export CROSSING_HOLD_TARGET_NS = 0.15
+export CROSSING_SETUP_KEEP_NS = 1.5
+export CROSSING_HOLD_ROUNDS = 6
+
 # Global route
 # The adjustments take capacity off the lower layers, which the pins and the
 # rails crowd, so that detailed routing has room there. They are set at the

@@ -46,7 +46,7 @@ FLOW_FLOORPLAN_SCRIPTS = $(FLOW_SETTINGS)/place.mk $(addprefix $(FLOW_DIR)/,outl
 FLOW_PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_release.tcl detail_place_setup.tcl \
   revision_place.tcl spare_cells.tcl)
 FLOW_CTS_SCRIPTS = $(FLOW_SETTINGS)/cts.mk $(FLOW_SDC) \
-  $(addprefix $(FLOW_DIR)/,clock_trunk.tcl clock_repair.tcl clock_figures.tcl spare_clocks.tcl)
+  $(addprefix $(FLOW_DIR)/,clock_trunk.tcl clock_repair.tcl clock_figures.tcl spare_clocks.tcl crossing_hold.tcl)
 FLOW_ROUTE_SCRIPTS = $(FLOW_SETTINGS)/route.mk $(FLOW_DIR)/route_setup.tcl $(ROUTE_TOOL_TCL)
 FLOW_TIMING_SCRIPTS = $(addprefix $(FLOW_DIR)/,report_timing.tcl clock_figures.tcl spare_clocks.tcl) $(FLOW_SDC)
 
