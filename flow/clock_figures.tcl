@@ -72,6 +72,25 @@ proc clock_figures {clock corner file} {
     [lindex $register_late 0] [lindex $register_late [expr {$count / 100}]] \
     [lindex $register_late [expr {$count / 2}]] [lindex $register_late [expr {$count - 1 - $count / 100}]] \
     [lindex $register_late end] [clock_mean $register_late]]
+
+  # Spare flops apart from the clock's own registers
+  set spare_late {}
+  set own_late {}
+  foreach pin $register_pins late [lrange $all_late 0 [expr {[llength $register_pins] - 1}]] {
+    if {[string match spare_* [get_full_name [$pin instance]]]} {
+      lappend spare_late $late
+    } else {
+      lappend own_late $late
+    }
+  }
+  if {[llength $spare_late] > 0} {
+    puts $file [format "  spare flops (late)              %d, %.3f to %.3f ns, other registers %.3f to %.3f ns" \
+      [llength $spare_late] [tcl::mathfunc::min {*}$spare_late] [tcl::mathfunc::max {*}$spare_late] \
+      [tcl::mathfunc::min {*}$own_late] [tcl::mathfunc::max {*}$own_late]]
+  } else {
+    puts $file [format "  spare flops (late)              0, other registers %.3f to %.3f ns" \
+      [tcl::mathfunc::min {*}$own_late] [tcl::mathfunc::max {*}$own_late]]
+  }
   if {[llength $macro_late] > 0} {
     puts $file [format "  macros: min %.3f, max %.3f, mean %.3f ns" \
       [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late] [clock_mean $macro_late]]

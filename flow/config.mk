@@ -159,6 +159,11 @@ export SPARE_CLOCK_JOIN_UM = 60
 export SPARE_CLOCK_REACH_UM = 150
 export SPARE_CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export SPARE_CLOCK_WIRE_NS_PER_UM = 0.0003
+# A flop still early after the rounds has its join cell stepped through this
+# list, slowest last. On the reg_clk tree buf_2 left the flops 0.08 to 0.11 ns
+# early and dlygate4sd1 made them 0.06 to 0.18 ns late, hence buf_1 between.
+export SPARE_CLOCK_TRIM_BUFFERS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
+  sg13g2_dlygate4sd3_1
 export SPARE_CLOCK_MARGIN_NS = 0.04
 export SPARE_CLOCK_ROUNDS = 10
 

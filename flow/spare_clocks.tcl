@@ -391,6 +391,7 @@ proc spare_clocks_attach {clock gates} {
       break
     }
   }
+  spare_trim $clock $gates $state $target $early $late
   spare_enables_tie $freed
   set buffers 0
   foreach gate $gates {
@@ -441,4 +442,63 @@ proc spare_fit {points} {
     }
   }
   return [lmap row {0 1 2} {expr {[lindex $rows $row 3] / [lindex $rows $row $row]}}]
+}
+
+# Flops still early after the rounds sit behind a join cell that is too fast
+# for them. Where no net of the tree has room at the right arrival, as on the
+# small reg_clk tree whose inner nets are inverted and whose leaves are full,
+# the rounds can only choose among the masters that they measured, which for
+# gates beyond reach is the strong buffer alone. Each such join cell is
+# therefore swapped for the next slower master in SPARE_CLOCK_TRIM_BUFFERS, timed,
+# and swapped back if its flop then ends late.
+proc spare_trim {clock gates state target early late} {
+  set masters $::env(SPARE_CLOCK_TRIM_BUFFERS)
+  set swaps 0
+  set trying {}
+  foreach gate $gates {
+    set buffer [lindex [dict get $state [$gate getName]] 2]
+    if {$buffer ne ""} {
+      lappend trying [list $gate $buffer]
+    }
+  }
+  while {[llength $trying] > 0} {
+    set swapped {}
+    foreach entry $trying {
+      lassign $entry gate buffer
+      set end [spare_flop_arrival $clock $gate]
+      set index [lsearch -exact $masters [[$buffer getMaster] getName]]
+      if {$end eq "" || $end - $target >= -$early || $index < 0 || $index + 1 >= [llength $masters]} {
+        continue
+      }
+      replace_cell [get_cells [$buffer getName]] [lindex $masters [expr {$index + 1}]]
+      lappend swapped [list $gate $buffer [lindex $masters $index]]
+    }
+    estimate_parasitics -placement
+    set trying {}
+    foreach entry $swapped {
+      lassign $entry gate buffer previous
+      set end [spare_flop_arrival $clock $gate]
+      utl::info FLW 127 [format "%s: %s to %s, flop %.3f ns from the median register." [$gate getName] $previous \
+        [[$buffer getMaster] getName] [expr {$end - $target}]]
+      if {$end - $target > $late} {
+        replace_cell [get_cells [$buffer getName]] $previous
+      } else {
+        incr swaps
+        lappend trying [list $gate $buffer]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set errors [lmap gate $gates {expr {[spare_flop_arrival $clock $gate] - $target}}]
+  utl::info FLW 126 [format "%s spare gates: %d join cells made slower, flops %.3f to %.3f ns from the median register." \
+    $clock $swaps [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+}
+
+proc spare_flop_arrival {clock gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [spare_arrival $clock [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  return ""
 }
