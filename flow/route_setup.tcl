@@ -10,3 +10,33 @@ foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # The trunk keeps to CLOCK_TRUNK_LAYERS, which cross no macro; the router's
 # own command for a net's layers comes with the tool
 source $::env(ROUTE_TOOL_TCL)
+
+# Revision tie outputs kept free of other nets' wiring up to Metal3, so that a
+# metal revision can move a bit's strap without moving another net. The
+# unused tie's output gets a routing blockage on Metal2 and Metal3 over its
+# pin. The strapped tie's own net reaches its pin through Via1 on the one
+# Metal2 track that crosses it, so that pin is blocked on Metal3 alone.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set keepouts 0
+foreach inst [$block getInsts] {
+  if {![string match $::env(REVISION_CELLS) [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set layers {Metal2 Metal3}
+    if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set layers {Metal3}
+    }
+    set box [$iterm getBBox]
+    foreach layer $layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      incr keepouts
+    }
+  }
+}
+utl::info FLW 128 "$keepouts routing blockages over the revision tie outputs."
