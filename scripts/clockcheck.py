@@ -10,10 +10,12 @@ from def_routing import connections, read_def, segments
 from tech_lef import CannotRun, read_layers, rule
 
 TOLERANCE_UM = 1e-6
+TOLERANCE_NS = 1e-6
 BUFFERS = re.compile(r"^sg13g2_(buf|inv)_")
 FIGURES = (("insertion delay", r"insertion delay \(late\)\s+[\d.]+ to ([\d.]+) ns"),
            ("skew over all sinks", r"skew over all sinks \(late\)\s+([\d.]+) ns"),
            ("skew with derates", r"skew with derates \(late-early\)\s+([\d.]+) ns"))
+SPARES = re.compile(r"spare flops \(late\)\s+(\d+)(?:, ([\d.]+) to ([\d.]+) ns)?, other registers ([\d.]+) to ([\d.]+) ns")
 
 
 def read_figures(path, clock, corner):
@@ -31,6 +33,29 @@ def read_figures(path, clock, corner):
             raise CannotRun(f"{path}: the {clock} figures lack the {label}")
         figures[label] = float(match.group(1))
     return int(block.group(1)), int(block.group(2)), figures
+
+
+def read_spares(path, clock, corner):
+    """Spare flop count, their earliest and latest arrival, and the span of the clock's other registers."""
+    if not os.path.isfile(path):
+        raise CannotRun(f"no timing report at {path}")
+    block = re.search(rf"^{clock} at {corner}: .*\n((?:  .*\n)+)", open(path).read(), re.M)
+    if not block:
+        raise CannotRun(f"{path} has no figures of {clock} at {corner}")
+    match = SPARES.search(block.group(1))
+    if not match:
+        raise CannotRun(f"{path}: the {clock} figures lack the spare flops")
+    count = int(match.group(1))
+    spares = (float(match.group(2)), float(match.group(3))) if count else None
+    return count, spares, (float(match.group(4)), float(match.group(5)))
+
+
+def spare_window(text):
+    clock, _, bound = text.partition("=")
+    try:
+        return clock, float(bound)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text} is not CLOCK=NS")
 
 
 def trunk_nets(masters, nets, port):
@@ -56,6 +81,8 @@ def main():
     parser.add_argument("--max-skew", type=float, default=0.6, help="ns")
     parser.add_argument("--max-derated-skew", type=float, default=None,
                         help="ns, a tighter bound on the skew with derates; default --max-skew")
+    parser.add_argument("--spare-window", type=spare_window, action="append", default=[], metavar="CLOCK=NS",
+                        help="the clock's spare flops must arrive within its other registers' span widened by NS")
     args = parser.parse_args()
     clock, failures = "core_clk", []
 
@@ -72,6 +99,23 @@ def main():
             print(f"  {label:22s} {value:.3f} ns (limit {limit} ns)  {'ok' if value <= limit else 'OVER'}")
             if value > limit:
                 failures.append(f"{label} {value:.3f} ns over {limit} ns")
+
+        # Spare flops within their clock's register span
+        for spare_clock, window in args.spare_window:
+            count, spares, own = read_spares(args.report, spare_clock, "slow")
+            if not count:
+                failures.append(f"{spare_clock} has no spare flops")
+                continue
+            low, high = own[0] - window, own[1] + window
+            inside = low - TOLERANCE_NS <= spares[0] and spares[1] <= high + TOLERANCE_NS
+            print(f"{spare_clock} spare flops: {count}, {spares[0]:.3f} to {spares[1]:.3f} ns against registers "
+                  f"{own[0]:.3f} to {own[1]:.3f} ns (window {low:.3f} to {high:.3f} ns)  {'ok' if inside else 'OUTSIDE'}")
+            if spares[0] < low - TOLERANCE_NS:
+                failures.append(f"{spare_clock} spare flop at {spares[0]:.3f} ns, {own[0] - spares[0]:.3f} ns before "
+                                f"the earliest register, over {window} ns")
+            if spares[1] > high + TOLERANCE_NS:
+                failures.append(f"{spare_clock} spare flop at {spares[1]:.3f} ns, {spares[1] - own[1]:.3f} ns after "
+                                f"the latest register, over {window} ns")
 
         # Trunk: twice the least width on every segment, twice the least spacing in its rule
         layers = read_layers(args.lef)
