@@ -33,6 +33,10 @@ CHAIN_BALANCE = 0.05
 SPARE = re.compile(r"^spare_(\d+)_")
 TIE_CELLS = re.compile(r"^sg13g2_tie")
 ANTENNA_CELLS = re.compile(r"^sg13g2_antenna")
+# Words of a routing statement that name no via
+ROUTING_WORDS = {"MASK", "STYLE", "VIRTUAL", "TAPER", "TAPERRULE", "RECT", "DO", "BY", "STEP", "NEW"}
+# Layers over a revision tie's output that other nets must keep off
+TIE_KEEPOUT_LAYERS = ("Metal1", "Via1", "Metal2", "Via2", "Metal3")
 
 
 class CheckError(Exception):
@@ -111,6 +115,47 @@ def read_lef_sizes(paths):
     return sizes, classes, inputs
 
 
+def read_lef_shapes(paths, masters):
+    """Pin rectangles of the given masters, the metal and cut rectangles of
+    each fixed via, and the default width of each routing layer."""
+    pins = defaultdict(list)
+    vias = {}
+    widths = {}
+    for path in paths:
+        if not path or not os.path.exists(path):
+            continue
+        text = re.sub(r"#.*", "", open(path, errors="replace").read())
+        for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+            if re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M) and width:
+                widths[name] = float(width.group(1))
+        for name, body in re.findall(r"^\s*VIA\s+(\S+)[^\n]*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S | re.I):
+            vias[name] = shapes_by_layer(body)
+        for master in masters:
+            match = re.search(rf"^MACRO {master}\s*$(.*?)^END {master}\s*$", text, re.M | re.S)
+            if not match:
+                continue
+            for pin, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", match.group(1), re.M | re.S):
+                pins[(master, pin)] += [rect for rects in shapes_by_layer(body).values() for rect in rects]
+    return pins, vias, widths
+
+
+def shapes_by_layer(body):
+    shapes = defaultdict(list)
+    layer = None
+    for words in (line.split() for line in body.splitlines()):
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer:
+            shapes[layer].append(tuple(float(value) for value in words[1:5]))
+    return shapes
+
+
+def overlap(a, b):
+    """True where two rectangles share area, not only an edge."""
+    return min(a[2], b[2]) - max(a[0], b[0]) > TOLERANCE / 10 and min(a[3], b[3]) - max(a[1], b[1]) > TOLERANCE / 10
+
+
 # DEF
 
 class Def:
@@ -125,7 +170,8 @@ class Def:
         self.nets = {}
         self.net_use = {}
         self.routed_layers = defaultdict(set)
-        self.parse(open(path, errors="replace").read())
+        self.text = open(path, errors="replace").read()
+        self.parse(self.text)
         if self.units is None or self.die is None:
             raise CheckError(f"DEF {path} has no UNITS or DIEAREA")
         if not self.components or not self.pins or not self.nets:
@@ -212,6 +258,118 @@ class Def:
                     self.routed_layers[words[index + 1]].add(name)
 
 
+def def_vias(design):
+    """Metal and cut rectangles of the vias that the DEF defines, from their
+    rectangles or their via rule's cut array, in um around the via's origin."""
+    vias = {}
+    for statement in design.section(design.text, "VIAS").split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        shapes = defaultdict(list)
+        if "VIARULE" in words:
+            def values(key, count):
+                index = words.index(key)
+                return [int(value) for value in words[index + 1:index + 1 + count]]
+            cut_x, cut_y = values("CUTSIZE", 2)
+            space_x, space_y = values("CUTSPACING", 2)
+            bottom, cut, top = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+            enclosure = values("ENCLOSURE", 4)
+            rows, columns = values("ROWCOL", 2) if "ROWCOL" in words else (1, 1)
+            width = columns * cut_x + (columns - 1) * space_x
+            height = rows * cut_y + (rows - 1) * space_y
+            shapes[cut].append(tuple(design.um(v) for v in (-width / 2, -height / 2, width / 2, height / 2)))
+            for layer, ex, ey in ((bottom, enclosure[0], enclosure[1]), (top, enclosure[2], enclosure[3])):
+                shapes[layer].append(tuple(design.um(v) for v in (-width / 2 - ex, -height / 2 - ey,
+                                                                   width / 2 + ex, height / 2 + ey)))
+        else:
+            for match in re.finditer(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+                shapes[match.group(1)].append(tuple(design.um(value) for value in match.groups()[1:]))
+        vias[words[1]] = shapes
+    return vias
+
+
+def routing_shapes(design, vias, widths, area, layers):
+    """Wires, vias and patches of every regular and special net on the given
+    layers that reach into area, as {net: [(layer, rect)]}. A wire is drawn
+    at its given width, or the net's rule's or the layer's default, and runs
+    half its width past each end."""
+    found = defaultdict(list)
+    rules = {}
+    for statement in design.section(design.text, "NONDEFAULTRULES").split(";"):
+        words = statement.split()
+        if len(words) >= 2 and words[0] == "-":
+            layer = None
+            for key, value in zip(words, words[1:]):
+                if key == "LAYER":
+                    layer = value
+                elif key == "WIDTH" and layer:
+                    rules.setdefault(words[1], {})[layer] = design.um(value)
+    number = re.compile(r"^-?\d+$")
+
+    def keep(net, layer, rect):
+        if layer in layers and overlap(rect, area):
+            found[net].append((layer, rect))
+
+    for section in ("SPECIALNETS", "NETS"):
+        for statement in design.section(design.text, section).split(";"):
+            words = statement.split()
+            if len(words) < 2 or words[0] != "-" or not any(word in ("ROUTED", "FIXED", "COVER") for word in words):
+                continue
+            net = words[1]
+            rule = words[words.index("NONDEFAULTRULE") + 1] if "NONDEFAULTRULE" in words else None
+            index = 0
+            layer = width = point = None
+            while index < len(words):
+                word = words[index]
+                if word in ("ROUTED", "FIXED", "COVER", "NEW") and index + 1 < len(words):
+                    layer, point, index = words[index + 1], None, index + 2
+                    width = rules.get(rule, {}).get(layer, widths.get(layer))
+                    if section == "SPECIALNETS" and index < len(words) and number.match(words[index]):
+                        width, index = design.um(words[index]), index + 1
+                    continue
+                if word == "RECT" and index + 1 < len(words) and words[index + 1] != "(":
+                    # + RECT LAYER ( x0 y0 ) ( x1 y1 ) of a special net
+                    values = [design.um(words[index + offset]) for offset in (3, 4, 7, 8)]
+                    keep(net, words[index + 1], tuple(values))
+                    index += 10
+                    continue
+                if word == "RECT" and point:
+                    dx0, dy0, dx1, dy1 = (design.um(words[index + offset]) for offset in (2, 3, 4, 5))
+                    keep(net, layer, (point[0] + dx0, point[1] + dy0, point[0] + dx1, point[1] + dy1))
+                    index += 7
+                    continue
+                if word == "(" and layer:
+                    x, y = words[index + 1:index + 3]
+                    new = (point[0] if x == "*" else design.um(x), point[1] if y == "*" else design.um(y))
+                    if point and width is not None:
+                        half = width / 2
+                        keep(net, layer, (min(point[0], new[0]) - half, min(point[1], new[1]) - half,
+                                          max(point[0], new[0]) + half, max(point[1], new[1]) + half))
+                    point, index = new, words.index(")", index) + 1
+                    continue
+                if word == "TAPERRULE":
+                    index += 2
+                    continue
+                if word == "+":
+                    if words[index + 1:index + 2] == ["SHAPE"]:
+                        index += 3
+                    else:
+                        layer, index = None, index + 1
+                    continue
+                if layer and point and word not in ROUTING_WORDS and re.match(r"^[A-Za-z]\w*$", word):
+                    if word in vias:
+                        for via_layer, rects in vias[word].items():
+                            for rect in rects:
+                                keep(net, via_layer, (point[0] + rect[0], point[1] + rect[1],
+                                                      point[0] + rect[2], point[1] + rect[3]))
+                    elif overlap((point[0] - 5, point[1] - 5, point[0] + 5, point[1] + 5), area):
+                        raise CheckError(f"{net}: via {word} near the revision cells is defined neither "
+                                         "in the DEF nor in a LEF")
+                index += 1
+    return found
+
+
 def read_spare_report(path):
     """Spare instances and their cells, as the flow's insertion report lists them."""
     if not os.path.exists(path):
@@ -255,7 +413,7 @@ def read_change_list(path):
 
 class Checker:
     def __init__(self, design, config, sizes, classes, inputs=None, inserted=None, revision=0, used=None,
-                 used_name=None):
+                 used_name=None, shapes=None):
         self.design = design
         self.config = config
         self.sizes = sizes
@@ -265,6 +423,7 @@ class Checker:
         self.revision = revision
         self.used = used
         self.used_name = used_name
+        self.shapes = shapes
         self.failures = []
         self.notes = []
 
@@ -996,8 +1155,57 @@ class Checker:
                 self.fail("revision", f"bit {bit}: {other} drives {', '.join(loads[:5])} on {other_net}")
         if len(rows) != 1:
             self.fail("revision", f"the revision cells lie in {len(rows)} rows, not one")
+        self.check_tie_keepout([(pair[tie_low], low_pin) for pair in pairs.values() if tie_low in pair]
+                               + [(pair[tie_high], high_pin) for pair in pairs.values() if tie_high in pair], pin_net)
         self.note(f"revision cells: {len(cells)} in {len(pairs)} pairs, rows at y {sorted(rows)} um, "
                   f"value {self.revision:#04x}")
+
+    def pin_rects(self, name, pin):
+        """A placed cell's pin rectangles in the layout, in um."""
+        component = self.design.components[name]
+        rects = self.shapes[0].get((component["master"], pin)) if self.shapes else None
+        if not rects:
+            raise CheckError(f"no LEF shapes for pin {pin} of {component['master']}")
+        width, height = self.size(component["master"])
+        x, y, orient = component["x"], component["y"], component["orient"]
+        flips = {"N": (False, False), "FS": (False, True), "S": (True, True), "FN": (True, False)}
+        if orient not in flips:
+            raise CheckError(f"{name} is placed {orient}, which the tie check does not turn")
+        mirror_x, mirror_y = flips[orient]
+        placed = []
+        for x0, y0, x1, y1 in rects:
+            if mirror_x:
+                x0, x1 = width - x1, width - x0
+            if mirror_y:
+                y0, y1 = height - y1, height - y0
+            placed.append((x + x0, y + y0, x + x1, y + y1))
+        return placed
+
+    def check_tie_keepout(self, ties, pin_net):
+        """No other net's wire, via or patch overlaps a revision tie's output
+        pin, on its own layer or over it up to Metal3. A tie's own net may
+        cover its pin."""
+        if not ties:
+            return
+        rects = {(name, pin): self.pin_rects(name, pin) for name, pin in ties}
+        every = [rect for shapes in rects.values() for rect in shapes]
+        area = (min(r[0] for r in every), min(r[1] for r in every), max(r[2] for r in every), max(r[3] for r in every))
+        vias = dict(self.shapes[1])
+        vias.update(def_vias(self.design))
+        found = routing_shapes(self.design, vias, self.shapes[2], area, TIE_KEEPOUT_LAYERS)
+        covered = 0
+        for (name, pin), pin_shapes in sorted(rects.items()):
+            own = pin_net.get((name, pin))
+            for net, shapes in sorted(found.items()):
+                if net == own:
+                    continue
+                hits = sorted({layer for layer, rect in shapes if any(overlap(rect, shape) for shape in pin_shapes)})
+                if hits:
+                    covered += 1
+                    self.fail("revision", f"{name}/{pin}: {net} covers the tie output on {', '.join(hits)}")
+        routed = sum(len(shapes) for shapes in found.values())
+        self.note(f"revision tie outputs: {len(rects)} pins, {routed} routed shapes of {len(found)} nets "
+                  f"around them on {TIE_KEEPOUT_LAYERS[0]} to {TIE_KEEPOUT_LAYERS[-1]}, {covered} covering one")
 
     def report_regions(self):
         """Placement density by region: cell area over row area, by cell centre."""
@@ -1080,11 +1288,13 @@ def main():
             config.get("ADDITIONAL_LEFS", ""),
         ]
         sizes, classes, inputs = read_lef_sizes(lefs)
+        ties = [config.get(key, "").split()[:1] for key in ("SPARE_TIE_LOW", "SPARE_TIE_HIGH")]
+        shapes = read_lef_shapes(lefs, [tie[0] for tie in ties if tie])
         design = Def(args.def_path)
         inserted = read_spare_report(args.spares) if args.spares else None
         used = read_change_list(args.used) if args.used else None
         checker = Checker(design, config, sizes, classes, inputs, inserted, args.revision, used,
-                          os.path.basename(args.used or ""))
+                          os.path.basename(args.used or ""), shapes)
         checker.run()
     except CheckError as error:
         print(f"FLOORPLAN CHECK CANNOT RUN: {error}")
