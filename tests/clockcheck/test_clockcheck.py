@@ -13,8 +13,9 @@ CASES = os.path.join(ROOT, "tests", "cases", "clockcheck")
 LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
 
 
-def run_check(report="good.rpt", layout="good.def", macro_pins=40, derated=None):
+def run_check(report="good.rpt", layout="good.def", macro_pins=40, derated=None, spares=None):
     more = [] if derated is None else ["--max-derated-skew", str(derated)]
+    more += [] if spares is None else ["--spare-window", spares]
     result = subprocess.run([sys.executable, CHECK, "--report", os.path.join(CASES, report),
                              "--def", os.path.join(CASES, layout), "--lef", LEF, "--macro-pins", str(macro_pins)]
                             + more, capture_output=True, text=True)
@@ -51,3 +52,26 @@ def test_report_without_figures_cannot_pass():
     status, output = run_check(report="good.def")
     assert status == 2, output
     assert "has no figures of core_clk at slow" in output
+
+
+def test_reg_clk_spares_within_their_window_pass():
+    status, output = run_check(report="spares.rpt", spares="reg_clk=0.05")
+    assert status == 0, output
+    assert ("reg_clk spare flops: 8, 0.470 to 0.500 ns against registers 0.480 to 0.483 ns "
+            "(window 0.430 to 0.533 ns)  ok") in output
+
+
+@pytest.mark.parametrize("report,failure", [
+    ("spares_early.rpt", "FAIL reg_clk spare flop at 0.372 ns, 0.108 ns before the earliest register, over 0.05 ns"),
+    ("spares_none.rpt", "FAIL reg_clk has no spare flops"),
+])
+def test_reg_clk_spares_outside_their_window_fail(report, failure):
+    status, output = run_check(report=report, spares="reg_clk=0.05")
+    assert status == 1, output
+    assert failure in output, output
+
+
+def test_report_without_spare_figures_cannot_pass():
+    status, output = run_check(spares="reg_clk=0.05")
+    assert status == 2, output
+    assert "the reg_clk figures lack the spare flops" in output

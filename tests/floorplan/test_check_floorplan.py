@@ -213,3 +213,25 @@ def test_unused_spares_stay_checked(tmp_path):
     assert status == 1, output
     assert "1 spares used in 1 groups" in output
     assert "FAIL spares: spare_000_sdfrbpq_0 is not clocked by its own clock gate alone" in output
+
+
+def test_revision_tie_output_covered_by_another_net(tmp_path):
+    """The stored layout has another net's Metal2 wire along the track over
+    bit 0's tie-high output; the check fails it and passes the tie-low's own
+    net stacked up to Metal3 over its pin."""
+    stored = os.path.join(CASES, "revision_covered.def")
+    assert open(stored).read() == make_def.mutate(make_def.Layout(CONFIG), "revision_tie_high_covered").text()
+    status, output = run_check(stored)
+    assert status == 1, output
+    assert ("FAIL revision: u_regs.u_revision_bit_0.u_tiehi/L_HI: u_regs.cover_0 covers the tie output "
+            "on Metal2") in output
+    assert "16 pins, 1 routed shapes of 1 nets around them on Metal1 to Metal3, 1 covering one" in output
+
+    status, output = run_check(write_case(tmp_path, "revision_tie_low_covered"))
+    assert status == 1, output
+    assert [line for line in output.splitlines() if line.startswith("FAIL ")] == [
+        "FAIL revision: u_regs.u_revision_bit_3.u_tielo/L_LO: u_regs.cover_3 covers the tie output on Metal3"]
+
+    status, output = run_check(write_case(tmp_path, "revision_own_stub"))
+    assert status == 0, output
+    assert "4 routed shapes of 1 nets around them on Metal1 to Metal3, 0 covering one" in output

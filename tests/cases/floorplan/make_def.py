@@ -92,6 +92,7 @@ class Layout:
         self.clock_nets = set()
         self.spare_sites = {}
         self.wiring = []
+        self.routes = {}
         self.changed_nets = []
 
     def add_rows(self):
@@ -233,6 +234,7 @@ class Layout:
     def add_revision_row(self, x, y):
         """Eight revision pairs abutting in one row, each bit's net read by a
         cell of the register file's read path."""
+        self.revision_origin = (x, y)
         for bit in range(8):
             prefix = f"u_regs.u_revision_bit_{bit}."
             low, high = prefix + "u_tielo", prefix + "u_tiehi"
@@ -341,7 +343,17 @@ class Layout:
         for name, layer in self.wiring:
             if name == net:
                 return f"\n      + ROUTED {layer} ( 100000 100000 ) ( 200000 * )"
+        if net in self.routes:
+            return "\n      + ROUTED " + "\n      NEW ".join(self.routes[net])
         return ""
+
+    def route_near_revision(self, net, bit, tie, layer, points, via=None):
+        """Wiring of a net over one revision tie, at offsets in um from the
+        tie's corner."""
+        x, y = self.revision_origin
+        x += 3.84 * bit + (1.92 if tie == "tiehi" else 0.0)
+        text = " ".join(f"( {dbu(x + dx)} {dbu(y + dy)} )" for dx, dy in points)
+        self.routes.setdefault(net, []).append(f"{layer} {text}" + (f" {via}" if via else ""))
 
 
 def mutate(layout, mutation):
@@ -475,6 +487,22 @@ def mutate(layout, mutation):
         layout.nets.append(("eco_spare_y", [(spare, "Y"), ("u_regs.read_revision_2", "B")]))
         layout.changed_nets = [("added", "eco_spare_y"), ("rewired", "chain2_flop1_q"),
                                ("rewired", "chain4_flop0_q"), ("rewired", tied)]
+    elif mutation in ("revision_tie_high_covered", "revision_tie_low_covered", "revision_own_stub"):
+        # Another net's Metal2 wire along the track over bit 0's tie-high
+        # output, another's Metal3 wire across bit 3's tie-low output, or bit
+        # 0's own net stacked up from its tie-low, which is allowed
+        layout.build()
+        if mutation == "revision_tie_high_covered":
+            layout.nets.append(("u_regs.cover_0", [("u_regs.read_revision_5", "B")]))
+            layout.route_near_revision("u_regs.cover_0", 0, "tiehi", "Metal2", [(1.44, -4.0), (1.44, 6.0)])
+        elif mutation == "revision_tie_low_covered":
+            layout.nets.append(("u_regs.cover_3", [("u_regs.read_revision_6", "B")]))
+            layout.route_near_revision("u_regs.cover_3", 3, "tielo", "Metal3", [(0.6, 0.84), (2.4, 0.84)])
+        else:
+            net = "u_regs.metal_revision\\[0\\]"
+            layout.route_near_revision(net, 0, "tielo", "Metal1", [(1.44, 0.84)], "Via1_XY")
+            layout.route_near_revision(net, 0, "tielo", "Metal2", [(1.44, 0.84), (1.44, 3.4)], "Via2_YX")
+            layout.route_near_revision(net, 0, "tielo", "Metal3", [(1.44, 3.4), (-4.0, 3.4)])
     elif mutation == "reg_clk_pair":
         layout.build(reg_pair=True)
     elif mutation == "reg_clk_pair_on_core_clk":
@@ -513,6 +541,8 @@ MUTATIONS = {
     "revision_pair_apart": "revision",
     "revision_tie_duplicated": "revision",
     "revision_bit0_high": "revision",
+    "revision_tie_high_covered": "revision",
+    "revision_tie_low_covered": "revision",
     "spare_used_in_logic": "spares",
 }
 
@@ -536,7 +566,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "config.mk"))
     parser.add_argument("mutation", choices=["good", "routed", "routed_logic_buffers", "reg_clk_pair",
-                                             "revision_low_tie_drives", *MUTATIONS, *CHANGE_LISTS],
+                                             "revision_low_tie_drives", "revision_own_stub", *MUTATIONS, *CHANGE_LISTS],
                         help="a layout, or the name of a stored change list")
     parser.add_argument("output")
     args = parser.parse_args()
