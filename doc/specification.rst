@@ -599,6 +599,12 @@ Clocks
 aligned. Only the AXI slave's request (address, data, strobes and a request
 toggle) and the register file's response cross between them, and they are
 timed as synchronous paths. The configuration flops sit on ``core_clk``.
+Inside the block the ``reg_clk`` registers are clocked well ahead of the
+``core_clk`` registers, so every request path into the core domain needs hold
+padding. The flow puts those delay cells on the request registers' outputs
+before the timing repair, because the repair put them on the register file's
+enable logic, which the core domain's own paths share, and slowed the worst
+setup path by 1.8 ns.
 
 Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns on both clocks in
 every mode.
@@ -964,9 +970,22 @@ deeper, with 2.50 ns of insertion and 0.634 ns of skew with derates (run
 023). The flow therefore takes the gates off the clock before the tree is
 built and joins each one afterwards to a net of the built tree with room,
 directly or through a buffer or delay cell of its own, at the net where its
-flop arrives within the spread of its clock's registers. A fix that uses a
-spare flop next to a free-running flop therefore sees the same clock as the
-registers around it.
+flop arrives within the spread of its clock's registers. A flop that is still
+early after that has its joining cell swapped for the next slower one (buf_4,
+buf_2, buf_1, then the delay cells) as long as it stays inside the spread. A
+fix that uses a spare flop next to a free-running flop therefore sees the
+same clock as the registers around it.
+
+The spare flops count among the sinks of the clock figures. Those of
+``core_clk`` are bounded by that clock's targets (insertion delay at most
+3.0 ns and skew at most 0.6 ns, 0.575 ns with derates). The ``reg_clk``
+registers all arrive within about 0.02 ns of each other, so that clock's
+skew limit would let its spare flops sit far outside them. Each ``reg_clk``
+spare flop must therefore arrive no more than 0.05 ns before the earliest or
+after the latest ``reg_clk`` register at the slow corner. The 0.05 ns is the
+hold uncertainty, so a metal fix that puts a spare flop among the AXI
+slave's registers is covered by the margins they were timed with and needs
+no hold padding that only the base layers could add.
 
 The gate's clock pin is the only spare pin that switches, with the buffers
 and wires that join the gates to the trees. Run 023 measured 120 groups
@@ -1043,8 +1062,12 @@ cells (their outputs lie about 1.6 um apart). Release 1.4 did so for bit 0 on
 1.3's layout did not keep the tie outputs free of other wiring. The Metal2
 wire of a neighbouring net ran straight over bit 0's tie-high output, so 1.4's
 strap had to be drawn by hand. From release 1.5 the flow keeps both tie
-outputs of every pair free of other nets' wiring (@TIE_METHOD@), and the
+outputs of every pair free of other nets' wiring, and the
 routed layout is checked for it, so that a later strap is ordinary routing.
+Before global routing the flow places routing blockages over the unused
+tie's output on Metal2 and Metal3, and over the strapped tie's output on
+Metal3 alone, because the bit's own net reaches that pin through a via on
+the one Metal2 track that crosses it.
 
 The pairs must survive every step that would merge constants. Synthesis keeps
 both cells of every pair and the bit's net (the unused tie has no load, and a
@@ -1055,8 +1078,14 @@ fixed in one row beside the register file's read path. Their instance names
 hold ``revision_bit_<bit>``, so that a change finds each bit's pair by the
 query ``*revision_bit_3*``, say. The routed layout is checked for eight
 abutting pairs, each bit's net on its own tie-low, or on its own tie-high
-where the release's METAL_REVISION sets the bit, and for no other net's wire
-or via over either tie output.
+where the release's METAL_REVISION sets the bit, and for no other net's
+wiring over either tie output. The floorplan check reads every wire, via and
+patch of the final DEF's regular and special nets, and a tie output counts
+as covered when a shape of any net other than the pin's own, on Metal1,
+Via1, Metal2, Via2 or Metal3, shares area with one of the pin's rectangles
+(an edge that only touches the pin does not count). Wires are taken at their
+width with half a width past each end, as DEF draws them. A via that the
+check cannot resolve near the revision cells makes it fail.
 
 ID names the register map and the context count. REVISION is new in release
 1.3, so the register map's version goes from 1 to 2, and ID reads 0x4D530208
