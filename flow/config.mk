@@ -159,6 +159,11 @@ export SPARE_CLOCK_JOIN_UM = 60
 export SPARE_CLOCK_REACH_UM = 150
 export SPARE_CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export SPARE_CLOCK_WIRE_NS_PER_UM = 0.0003
+# A flop still early after the rounds has its join cell stepped through this
+# list, slowest last. On the reg_clk tree buf_2 left the flops 0.08 to 0.11 ns
+# early and dlygate4sd1 made them 0.06 to 0.18 ns late, hence buf_1 between.
+export SPARE_CLOCK_TRIM_BUFFERS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
+  sg13g2_dlygate4sd3_1
 export SPARE_CLOCK_MARGIN_NS = 0.04
 export SPARE_CLOCK_ROUNDS = 10
 
@@ -168,6 +173,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export REPAIR_SDC_FILE = $(FLOW_SDC)
 export HOLD_SLACK_MARGIN = 0.1
+
+# Crossings from reg_clk into core_clk get their hold padding at the
+# launching register's output ahead of the repair (flow/crossing_hold.tcl).
+# The target lies above the repair's margin so that the repair after global
+# route, on longer wires, finds nothing left to pad on the shared logic. A
+# launching pin whose setup slack is under CROSSING_SETUP_KEEP_NS gets none.
+export CROSSING_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
+export CROSSING_HOLD_SMALL_NS = 0.12
+export CROSSING_HOLD_TARGET_NS = 0.15
+export CROSSING_SETUP_KEEP_NS = 1.5
+export CROSSING_HOLD_ROUNDS = 6
 
 # Global route
 # The adjustments take capacity off the lower layers, which the pins and the
