@@ -792,9 +792,13 @@ to the first buffer level of the tree near the sink centroid, on Metal3 and
 Metal4 over logic and on Metal5 only where it crosses a macro. The tree builder
 gets a skew bound, and its leaf clusters keep the library's fanout limit of 8.
 The macros' input hold time at the slow corner is 0.85 to 1.0 ns while their
-setup time is negative, so their clock pins are clocked a few hundred
-picoseconds ahead of the flops around them. That lead stays inside the skew
-target and also gives the DOUT capture the same margin. ``reg_clk`` has its own
+setup time is negative, so the tree builder clocks their pins 0.15 ns ahead
+of the flops around them, and the hold repair pads the rest. That lead counts
+in the skew target and also gives the DOUT capture the same margin. Up to
+release 1.4 it was 0.23 ns. The routed clock wires into the macro strips come
+out later than the tree builder's estimate, so the registers there end up to
+0.2 ns after the median register, and with the larger lead the skew with
+derates had no room for both (run 031). ``reg_clk`` has its own
 small tree at the north-west. Targets at the slow corner: insertion delay at
 most 3.0 ns and skew at most 0.6 ns over all ``core_clk`` sinks, macro clock
 pins included.

@@ -109,6 +109,7 @@ export SCAN_FANOUT = 8
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_setup.tcl
 export SPARE_REACH_UM = 150
 export SPARE_RADIUS_UM = 130
+export SPARE_KEEP_MARGIN_UM = 40
 export SPARE_ROW_PITCH_UM = 130
 export SPARE_POINT_PITCH_UM = 260
 export SPARE_MIN_SHARE = 0.015
@@ -130,14 +131,16 @@ export MAX_ROUTING_LAYER = Metal5
 # sink centroid, set up ahead of the tree builder. The macros' clock pins get a
 # negative latency there, which the tree builder builds as skew, so that they
 # lead the flops by CLOCK_MACRO_LEAD_NS. The skew bound counts the tree alone,
-# without that lead.
+# without that lead. With 0.23 ns of lead the routed layout's skew with
+# derates came to 0.68 to 0.70 ns, because the registers of the macro strips
+# end later than the tree builder's estimate (run 031).
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_STEP_UM = 400
 export CLOCK_TRUNK_LAYERS = Metal3-Metal4
 export CLOCK_LAYERS = Metal3-Metal5
 export CLOCK_TRUNK_RULE_LAYERS = Metal1:Metal5
-export CLOCK_MACRO_LEAD_NS = 0.23
+export CLOCK_MACRO_LEAD_NS = 0.15
 export CLOCK_SKEW_BOUND_NS = 0.15
 export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
@@ -164,7 +167,11 @@ export SPARE_CLOCK_WIRE_NS_PER_UM = 0.0003
 # early and dlygate4sd1 made them 0.06 to 0.18 ns late, hence buf_1 between.
 export SPARE_CLOCK_TRIM_BUFFERS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
   sg13g2_dlygate4sd3_1
-export SPARE_CLOCK_MARGIN_NS = 0.04
+# The margin also covers the routed wires' growth over the estimate, which
+# is larger for the registers of the macro strips than for the spare flops
+# among the logic. With 0.04 ns the earliest spare flop ended 0.23 ns ahead of
+# the median register after routing and set the skew with derates.
+export SPARE_CLOCK_MARGIN_NS = 0.10
 export SPARE_CLOCK_ROUNDS = 10
 
 # Timing repair after the tree, against the port budgets that sign-off reads

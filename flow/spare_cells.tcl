@@ -188,18 +188,29 @@ while {[llength $strays] > 0} {
 set added [expr {[llength $sites] - $lattice_sites}]
 
 # A site whose every logic cell and pin is also within the radius of another
-# site is dropped, the sites with the fewest such places first
+# site, less SPARE_KEEP_MARGIN_UM, is dropped, the sites with the fewest such
+# places first. The margin keeps a group near the cells that the clock trees
+# and repairs add after this step (a leaf buffer in the macro street and the
+# reg_clk root buffer ended 163 to 187 um from every group without it).
+set keep_radius [expr {$stray_radius - $::env(SPARE_KEEP_MARGIN_UM) * $dbu}]
 set cover {}
+set cover_kept {}
 foreach cell $places {
   lassign $cell x y
   set near {}
+  set near_kept {}
   for {set index 0} {$index < [llength $sites]} {incr index} {
     lassign [lindex $sites $index] sx sy
-    if {abs($x - $sx) + abs($y - $sy) <= $stray_radius} {
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$distance <= $stray_radius} {
       lappend near $index
+    }
+    if {$distance <= $keep_radius} {
+      lappend near_kept $index
     }
   }
   lappend cover $near
+  lappend cover_kept $near_kept
 }
 set alive [lrepeat [llength $sites] 1]
 set own [lrepeat [llength $sites] 0]
@@ -215,12 +226,12 @@ for {set index 0} {$index < [llength $sites]} {incr index} {
 foreach entry [lsort -integer -index 1 $order] {
   set index [lindex $entry 0]
   set needed_here 0
-  foreach near $cover {
+  foreach near $cover near_kept $cover_kept {
     if {$index ni $near} {
       continue
     }
     set others 0
-    foreach other $near {
+    foreach other $near_kept {
       if {$other != $index && [lindex $alive $other]} {
         set others 1
         break
