@@ -36,7 +36,8 @@ if {$parameters ne "-"} {
     foreach parameter [split $parameters ,] { lappend options -parameter $parameter }
 }
 read_rtl -top $top {*}$options {*}$sources
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/flow.sdc"}]
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # Clock gates stay as placed
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
@@ -118,8 +119,8 @@ foreach unit [concat [lsort [dict keys [dict remove $units TOTAL]]] TOTAL] {
 close $table
 
 # The flow's constraints as one file, with the shared parts written in
-set text "# Written by synthesis from constraints/flow.sdc, with its sourced parts in place\n"
-set stream [open constraints/flow.sdc r]
+set text "# Written by synthesis from $sdc_file, with its sourced parts in place\n"
+set stream [open $sdc_file r]
 while {[gets $stream line] >= 0} {
     if {[regexp {^source (constraints/\S+)$} $line -> part]} {
         set inner [open $part r]

@@ -13,11 +13,16 @@ SIM_OWN_LINES = ^- (.*Verilog \$$finish|S i m u l a t i o n|Verilator: )
 
 # Synthesis: gatesyn, running tools/synth.tcl
 # $(1): output folder, $(2): top parameters (NAME=VALUE,... or -)
+# SYNTH_SDC names the constraints, which read their parts from constraints/.
+# A line of an SDC file that gatesyn cannot run is only a warning (SDC-002),
+# so such a warning fails the run here.
 SYNTH_VERSION = $(shell gatesyn --version)
+SYNTH_SDC ?= constraints/flow.sdc
 define SYNTH_COMMANDS
 rm -rf $(1)/stages $(1)/run.json
-gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(RTL) > $(1)/synth.log 2>&1 \
+SYNTH_SDC=$(SYNTH_SDC) gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(RTL) > $(1)/synth.log 2>&1 \
   || { tail -n 40 $(1)/synth.log; exit 1; }
+! grep -E 'SDC-002\] [^ :]*\.sdc' $(1)/synth.log
 grep -E 'FLOW-04[0-2]|PROOF-001' $(1)/synth.log
 endef
 
