@@ -1,0 +1,20 @@
+# Memory BIST mode of the 160 MHz survey
+set core_period 6.25
+set reg_period 12.5
+set scan_input_ns 3.2
+set scan_output_ns 3.5
+source constraints/clocks.sdc
+
+# test_mode and scan_en low; bist_en is left free because its port budget is
+# timed in this mode
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+source constraints/ports.sdc
+source constraints/resets.sdc
+
+# Idle scan pins
+# scan_in reaches no capturing register while scan_en is low, but the scan
+# input checks of the cells carry no condition.
+set_false_path -from [get_ports scan_in*]
+# The tester reads scan_out only while shifting.
+set_false_path -to [get_ports scan_out*]
