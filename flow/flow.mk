@@ -243,3 +243,4 @@ $(FLOW_REPORTS)/gate.passed: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/place_gate.
 	touch $@
 
 include $(FLOW_DIR)/views_check.mk
+include $(FLOW_DIR)/survey/survey.mk
