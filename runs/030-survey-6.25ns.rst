@@ -531,6 +531,13 @@ figure below 6.0 ns is claimed, because the retimed logic was not measured.
 Not done
 --------
 
+Two figures come from one-off timer queries on the same databases that
+``make survey`` does not repeat: the read enables' and write inputs' slack
+at the macro pins, and ``sym_ready`` on 1.5's layout at 7.142 ns. The first
+path tables stopped on the script's own check that its slack agrees with
+the path report (the timer's property is in ns, not seconds), and the
+tables above come from the mended script.
+
 * Detailed route, extraction, sign-off timing and hold at sign-off were not
   run. How far setup moves from global-route estimates to the extracted
   layout was not measured for this design.
