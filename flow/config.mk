@@ -190,6 +190,8 @@ export CROSSING_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
 export CROSSING_HOLD_SMALL_NS = 0.12
 export CROSSING_HOLD_TARGET_NS = 0.15
 export CROSSING_SETUP_KEEP_NS = 1.5
+# Slow-corner delays of the two cells as run 029 read them (0.216 and 0.619 ns)
+export CROSSING_HOLD_SLOW_DELAYS = 0.25 0.65
 export CROSSING_HOLD_ROUNDS = 6
 
 # Global route
