@@ -80,6 +80,7 @@ module control_tb;
     logic ev_shifts_written;
 
     logic cfg_run;
+    logic cfg_weight_hold;
     logic [7:0] cfg_active;
     logic [3:0] cfg_soft_shift;
     logic [1:0] cfg_comb_shift;
@@ -153,6 +154,7 @@ module control_tb;
         .rsp_toggle(rsp_toggle),
         .rsp_rdata(rsp_rdata),
         .cfg_run(cfg_run),
+        .cfg_weight_hold(cfg_weight_hold),
         .cfg_active(cfg_active),
         .cfg_soft_shift(cfg_soft_shift),
         .cfg_comb_shift(cfg_comb_shift),
@@ -196,8 +198,33 @@ module control_tb;
         end
     endfunction
 
+    // REVISION changes with every release, so the run list gives it (+revision=, eight hex digits)
+    logic [31:0] expected_revision;
+
+    function automatic void read_revision();
+        string text;
+        bit hex_digits;
+        if (!$value$plusargs("revision=%s", text)) begin
+            $display("FAIL [revision]: the bench reads REVISION, but no +revision= gives the value to expect");
+            $fatal(1, "control_tb: +revision= missing");
+        end
+        hex_digits = (text.len() == 8);
+        for (int n = 0; n < text.len(); n++) begin
+            if (!(text[n] inside {["0":"9"], ["a":"f"], ["A":"F"]})) begin
+                hex_digits = 1'b0;
+            end
+        end
+        if (!hex_digits) begin
+            $display("FAIL [revision]: +revision=%s is not eight hex digits", text);
+            $fatal(1, "control_tb: +revision= malformed");
+        end
+        expected_revision = text.atohex();
+        $display("control_tb: REVISION expected to read %08h", expected_revision);
+    endfunction
+
     // Shadow of the writable registers
     logic        shadow_run;
+    logic        shadow_weight_hold;
     logic [7:0]  shadow_enable;
     logic [31:0] shadow_shifts;
     logic [23:0] shadow_carrier;
@@ -209,6 +236,7 @@ module control_tb;
 
     function automatic void shadow_reset();
         shadow_run = 1'b0;
+        shadow_weight_hold = 1'b0;
         shadow_enable = 8'hFF;
         shadow_shifts = 32'h08050204;
         shadow_carrier = 24'h000000;
@@ -231,10 +259,11 @@ module control_tb;
 
     function automatic void shadow_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobes);
         logic [31:0] control;
-        control = merge({16'h0, shadow_enable, 7'h0, shadow_run}, data, strobes);
+        control = merge({16'h0, shadow_enable, 6'h0, shadow_weight_hold, shadow_run}, data, strobes);
         case (addr[11:2])
             10'h001: begin
                 shadow_run = control[0];
+                shadow_weight_hold = control[1];
                 shadow_enable = control[15:8];
             end
             10'h002: shadow_shifts = merge(shadow_shifts, data, strobes) & 32'h0F0F030F;
@@ -255,7 +284,7 @@ module control_tb;
     function automatic logic [31:0] shadow_read(input logic [11:0] addr);
         case (addr[11:2])
             10'h000: return 32'h4D530208;
-            10'h001: return {16'h0, shadow_enable, 7'h0, shadow_run};
+            10'h001: return {16'h0, shadow_enable, 6'h0, shadow_weight_hold, shadow_run};
             10'h002: return shadow_shifts;
             10'h003: return {8'h0, shadow_carrier};
             10'h004: return {8'h0, shadow_subcarrier};
@@ -575,6 +604,7 @@ module control_tb;
                 shadow_mom_log2 = 8;
             end
             check(cfg_run == shadow_run, "cfg_run differs");
+            check(cfg_weight_hold == shadow_weight_hold, "cfg_weight_hold differs");
             check(cfg_active == (shadow_enable & ~u_regs.dropped), "cfg_active differs");
             check(cfg_soft_shift == shadow_shifts[3:0], "cfg_soft_shift differs");
             check(cfg_comb_shift == shadow_shifts[9:8], "cfg_comb_shift differs");
@@ -739,8 +769,8 @@ module control_tb;
         expect_read(12'h0E0, 32'h0, "READ_INDEX");
         expect_read(12'h0E4, 32'h0, "OUT_LEVEL");
         expect_read(12'h0F0, 32'h0, "BIST_STATUS");
-        expect_read(12'h0F4, 32'h00001300, "REVISION");
-        check(cfg_run == 1'b0 && cfg_active == 8'hFF && cfg_mom_log2 == 4'd5, "configuration outputs after reset");
+        expect_read(12'h0F4, expected_revision, "REVISION");
+        check(cfg_run == 1'b0 && !cfg_weight_hold && cfg_active == 8'hFF && cfg_mom_log2 == 4'd5, "configuration outputs after reset");
     endtask
 
     // Writes, strobes and read-back
@@ -886,6 +916,12 @@ module control_tb;
 
     task automatic test_counters();
         test_name = "counters";
+        expect_write(12'h004, 32'h0000FF02, 4'hF, "CONTROL WEIGHT_HOLD alone");
+        check(cfg_weight_hold && !cfg_run, "cfg_weight_hold set without cfg_run");
+        expect_read(12'h004, 32'h0000FF02, "CONTROL with WEIGHT_HOLD");
+        expect_write(12'h004, 32'h00000001, 4'b0001, "CONTROL byte 0, RUN only");
+        check(!cfg_weight_hold && cfg_run, "cfg_weight_hold cleared by the byte 0 write");
+        expect_read(12'h004, 32'h0000FF01, "CONTROL with RUN");
         expect_write(12'h004, 32'h0000FF00, 4'hF, "CONTROL all antennas enabled");
         pulse_events(5);
         expect_read(12'h088, 32'd5, "DISCARD_COUNT after 5");
@@ -1267,6 +1303,7 @@ module control_tb;
             seed = 1;
         end
         void'($urandom(seed));
+        read_revision();
         shadow_reset();
         power_on_reset();
         test_reset_values();
