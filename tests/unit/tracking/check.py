@@ -13,6 +13,12 @@ SYMBOL_LATENCY = 8
 GAP_LATENCY = 2
 OVERRUN_LATENCY = 1
 
+# host.memh accesses act this many cycles after their stimulus word, as in the bench
+HOST_LATENCY = 10
+HOST_WRITE = 1
+HOST_READ = 2
+HOST_READABLE = {0x004: "CONTROL", 0x084: "DROPPED", **{0x0C0 + 4 * a: f"WEIGHT[{a}]" for a in range(CONTEXT_COUNT)}}
+
 
 def read_memh(path):
     words = []
@@ -29,6 +35,20 @@ def read_pairs(path):
         if words[position] == 0xFFFFFFFF and words[position + 1] == 0xFFFFFFFF:
             return pairs
         pairs.append((words[position], words[position + 1]))
+    raise ValueError(f"{path} has no terminator")
+
+
+def read_host(cases):
+    """(word, operation, address, value) of host.memh, or none without it."""
+    path = f"{cases}/host.memh"
+    if not os.path.exists(path):
+        return []
+    words = read_memh(path)
+    accesses = []
+    for position in range(0, len(words) - 3, 4):
+        if words[position] == 0xFFFFFFFF:
+            return accesses
+        accesses.append(tuple(words[position:position + 4]))
     raise ValueError(f"{path} has no terminator")
 
 
@@ -57,6 +77,9 @@ def model_updates(cases, total):
         config, words, midrun = load_set(os.path.basename(os.path.abspath(cases)))
     finally:
         os.chdir(here)
+    midrun = sorted(midrun + [(word + HOST_LATENCY, address, value)
+                              for word, operation, address, value in read_host(cases)
+                              if operation == HOST_WRITE])
     front = FrontEnd(config).run(words, extra_cycles=total - len(words) + lock_word(words), midrun=midrun)
     updates = []
     for job in front.engine_updates:
@@ -94,6 +117,7 @@ def main():
 
     symbols = [[] for _ in range(CONTEXT_COUNT)]
     updates = []
+    host_reads = []
     counts = {"discard": 0, "gap": 0, "resync": 0}
     overrun = [0] * CONTEXT_COUNT
     final = None
@@ -117,6 +141,8 @@ def main():
                         overrun[antenna] = min(0xFF, overrun[antenna] + 1)
             elif kind in "EU" and cycle < total:
                 updates.append((cycle, kind, " ".join(fields[2:])))
+            elif kind == "Q":
+                host_reads.append((cycle, int(fields[2], 16), int(fields[3], 16)))
             elif kind == "F":
                 final = (int(fields[2], 16), int(fields[3], 16))
     if final is None:
@@ -175,6 +201,29 @@ def main():
         else:
             failed += 1
             print(f"FAIL {options.name} {name}: got {got}, expected {value}")
+
+    # host reads during the run, in host.memh order
+    expected_reads = [(word, address, value) for word, operation, address, value in read_host(options.cases)
+                      if operation == HOST_READ]
+    for position, (word, address, value) in enumerate(expected_reads):
+        name = HOST_READABLE.get(address)
+        if name is None:
+            failed += 1
+            print(f"FAIL {options.name} read {position}: host.memh reads 0x{address:03X}, which this bench cannot read")
+        elif position >= len(host_reads) or host_reads[position][1] != address:
+            failed += 1
+            print(f"FAIL {options.name} read {position} of {name} at word {word}: missing from the log")
+        elif host_reads[position][2] != value:
+            failed += 1
+            print(f"FAIL {options.name} read {position} of {name} at word {word} (cycle {host_reads[position][0]}): "
+                  f"got 0x{host_reads[position][2]:08X}, expected 0x{value:08X}")
+        else:
+            passed += 1
+    if expected_reads:
+        print(f"{'PASS' if len(host_reads) == len(expected_reads) else 'FAIL'} {options.name} host reads: "
+              f"{len(host_reads)} logged, {len(expected_reads)} in host.memh")
+        if len(host_reads) != len(expected_reads):
+            failed += 1
 
     # engine and estimator writes, cycle by cycle, against the model's own run
     mismatch = compare_updates(options.cases, total, updates)

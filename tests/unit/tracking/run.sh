@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Unit test of the tracking cluster against the model's FIFO words and status.
-# Usage: tests/unit/tracking/run.sh [SET ...]   (default: workload tags)
+# Usage: tests/unit/tracking/run.sh [SET ...]   (default: workload tags hold)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -8,7 +8,7 @@ here=$root/tests/unit/tracking
 build=$root/build/unit_tracking
 sets=("$@")
 if [ ${#sets[@]} -eq 0 ]; then
-  sets=(workload tags)
+  sets=(workload tags hold)
 fi
 
 mkdir -p "$build"
@@ -39,8 +39,12 @@ for set in "${sets[@]}"; do
   if [ -f "$cases/midrun.memh" ]; then
     midrun=+midrun
   fi
+  host=
+  if [ -f "$cases/host.memh" ]; then
+    host=+host
+  fi
   rm -f "$log"
-  if ! "$build/obj/tracking_tb" +cases="$cases" +log="$log" $midrun > "$build/$set.out" 2>&1; then
+  if ! "$build/obj/tracking_tb" +cases="$cases" +log="$log" $midrun $host > "$build/$set.out" 2>&1; then
     echo "FAIL $set: the simulation stopped with an error, see $build/$set.out"
     grep -m 3 "Error" "$build/$set.out" || true
     status=1

@@ -10,6 +10,7 @@ module tracking_cluster #(
   input  logic [11:0]                 smp_q,
   input  logic                        scan_en,
   input  logic                        cfg_run,
+  input  logic                        cfg_weight_hold,
   input  logic                        ev_nominal_written,
   input  logic                        ev_shifts_written,
   input  logic [3:0]                  cfg_soft_shift,
@@ -201,7 +202,7 @@ module tracking_cluster #(
 
   snr_estimator #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_snr (
     .clk, .rst_n, .scan_en, .sweep, .sweep_antenna,
-    .cfg_mom_log2, .cfg_weight_shift,
+    .cfg_mom_log2, .cfg_weight_shift, .cfg_weight_hold,
     .moment_toggle,
     .read_antenna (estimator_read_antenna),
     .snapshot_sum_abs, .snapshot_sum_sq,

@@ -17,6 +17,7 @@ module tracking_tb;
 
   // configuration registers, reset values of the register map
   logic        cfg_run = 1'b0;
+  logic        cfg_weight_hold = 1'b0;
   logic [7:0]  cfg_enable = 8'hFF;
   logic [7:0]  dropped = 8'h00;
   logic [3:0]  cfg_soft_shift = 4'd4;
@@ -63,6 +64,8 @@ module tracking_tb;
   int          config_length;
   logic [31:0] midrun_words [] = new[MAX_CONFIG];
   int          midrun_length;
+  logic [31:0] host_words [] = new[MAX_CONFIG];
+  int          host_length;
   int          stimulus_length;
   int          lock_word;
   int          start_cycle;
@@ -178,6 +181,7 @@ module tracking_tb;
       case (write_address)
         12'h004: begin
           cfg_run <= write_data[0];
+          cfg_weight_hold <= write_data[1];
           cfg_enable <= write_data[15:8];
         end
         12'h008: begin
@@ -202,6 +206,20 @@ module tracking_tb;
       endcase
     end
   end
+
+  // registers a host read can see from this cluster, else all ones
+  function automatic logic [31:0] register_value(input logic [11:0] address);
+    if (address == 12'h004) begin
+      return {16'h0, cfg_enable, 6'h0, cfg_weight_hold, cfg_run};
+    end
+    if (address == 12'h084) begin
+      return {24'h0, dropped};
+    end
+    if (address >= 12'h0C0 && address < 12'h0E0) begin
+      return {26'h0, sts_weights[6 * address[4:2] +: 6]};
+    end
+    return 32'hFFFFFFFF;
+  endfunction
 
   // one write, at the edge that ends the current cycle
   task automatic apply_write(input logic [31:0] address, input logic [31:0] data);
@@ -230,6 +248,10 @@ module tracking_tb;
     midrun_length = 0;
     if ($test$plusargs("midrun")) begin
       midrun_length = read_words({case_dir, "/midrun.memh"}, midrun_words, MAX_CONFIG);
+    end
+    host_length = 0;
+    if ($test$plusargs("host")) begin
+      host_length = read_words({case_dir, "/host.memh"}, host_words, MAX_CONFIG);
     end
     stimulus_length = read_words({case_dir, "/stimulus.memh"}, stimulus, MAX_WORDS);
     lock_word = -1;
@@ -278,6 +300,34 @@ module tracking_tb;
                midrun_words[position + 2]);
       apply_write(midrun_words[position + 1], midrun_words[position + 2]);
       position += 3;
+    end
+
+    // Host accesses act at the same latency as the writes above. A read logs
+    // what the register would return, for check.py to compare with host.memh.
+    position = 0;
+    while (position + 3 < host_length && host_words[position] != 32'hFFFFFFFF) begin
+      if (cycle > start_cycle + int'(host_words[position]) + MIDRUN_LATENCY) begin
+        $fatal(1, "host.memh: the access at word %0d comes too soon after the one before", host_words[position]);
+      end
+      wait (cycle == start_cycle + int'(host_words[position]) + MIDRUN_LATENCY);
+      case (host_words[position + 1])
+        32'd1: begin
+          $display("cycle %0d: register %03h written with %08h", cycle - lock_cycle, host_words[position + 2][11:0],
+                   host_words[position + 3]);
+          apply_write(host_words[position + 2], host_words[position + 3]);
+        end
+        32'd2: begin
+          @(negedge clk);
+          $fdisplay(log_file, "Q %0d %03h %08h", cycle - lock_cycle, host_words[position + 2][11:0],
+                    register_value(host_words[position + 2][11:0]));
+        end
+        32'd3: begin
+          // reg_rst_n alone leaves the core domain, and so this cluster, untouched
+          $display("cycle %0d: register domain reset, no effect here", cycle - lock_cycle);
+        end
+        default: $fatal(1, "host.memh: unknown operation %0d", host_words[position + 1]);
+      endcase
+      position += 4;
     end
     wait (cycle == lock_cycle + stimulus_length - lock_word + idle_cycles + 4);
     $fclose(log_file);
