@@ -17,7 +17,7 @@ OVERRUN_LATENCY = 1
 HOST_LATENCY = 10
 HOST_WRITE = 1
 HOST_READ = 2
-HOST_READABLE = {0x004: "CONTROL", 0x084: "DROPPED", **{0x0C0 + 4 * a: f"WEIGHT[{a}]" for a in range(CONTEXT_COUNT)}}
+HOST_READABLE = {0x004: "CONTROL", 0x080: "STATUS", 0x084: "DROPPED", **{0x0C0 + 4 * a: f"WEIGHT[{a}]" for a in range(CONTEXT_COUNT)}}
 
 
 def read_memh(path):

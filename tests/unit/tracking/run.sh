@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Unit test of the tracking cluster against the model's FIFO words and status.
-# Usage: tests/unit/tracking/run.sh [SET ...]   (default: workload tags hold)
+# Usage: tests/unit/tracking/run.sh [SET ...]   (default: workload tags hold readmit)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -8,7 +8,7 @@ here=$root/tests/unit/tracking
 build=$root/build/unit_tracking
 sets=("$@")
 if [ ${#sets[@]} -eq 0 ]; then
-  sets=(workload tags hold)
+  sets=(workload tags hold readmit)
 fi
 
 mkdir -p "$build"

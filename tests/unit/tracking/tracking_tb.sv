@@ -212,6 +212,9 @@ module tracking_tb;
     if (address == 12'h004) begin
       return {16'h0, cfg_enable, 6'h0, cfg_weight_hold, cfg_run};
     end
+    if (address == 12'h080) begin
+      return {16'h0, cfg_enable & ~dropped, 7'h0, sts_locked};
+    end
     if (address == 12'h084) begin
       return {24'h0, dropped};
     end
