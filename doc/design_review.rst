@@ -442,8 +442,8 @@ through them. Its findings, each settled in the specification:
        flop on a ``reg_clk`` leaf.
      - The spare map lists the eight ``reg_clk`` gates and flops, and the
        floorplan check holds every spare gate to its own clock's tree (run
-       023). Their flops arrive up to 0.13 ns after the ``reg_clk``
-       registers, which no bound covers (open).
+       023). From release 1.5 the clock check holds their flops within
+       0.05 ns of the ``reg_clk`` registers (run 029).
    * - RV-8
      - low
      - By area the lattice gives at least 100 groups, not about 70, and a

@@ -604,10 +604,13 @@ toggle) and the register file's response cross between them, and they are
 timed as synchronous paths. The configuration flops sit on ``core_clk``.
 Inside the block the ``reg_clk`` registers are clocked well ahead of the
 ``core_clk`` registers, so every request path into the core domain needs hold
-padding. The flow puts those delay cells on the request registers' outputs
-before the timing repair, because the repair put them on the register file's
-enable logic, which the core domain's own paths share, and slowed the worst
-setup path by 1.8 ns.
+padding, and so does the register domain's going-down flag where the core
+domain reads it. The flow puts those delay cells at each launching register,
+in front of the load pins through which its short paths into the core domain
+leave, before the timing repair. The repair had put them on the register
+file's enable logic, which the core domain's own paths share, and slowed the
+worst setup path by 1.8 ns. The register domain's own loads of the same
+registers (its reset distribution and the scan paths) get no delay cell.
 
 Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns on both clocks in
 every mode.
