@@ -12,6 +12,12 @@ PR-9), and release 1.3's spare cells and revision register by another such
 reviewer (RV-1 to RV-9). Release 1.4's metal-only change was reviewed before
 it was routed by a reviewer who had no part in it and read only the
 requirements, the plan and the change's netlist and routes (EC4-1 to EC4-4).
+Release 1.5's fold of 1.4 into the sources, its bench changes and its
+base-layer fixes were reviewed by a reviewer who had no part in them and read
+only the requirements, the plan and the changes (RV5-1 to RV5-6). That review
+ran the testbench, the unit benches and the timer on the layout it was given,
+and compared the folded RTL with 1.4's proved sources as text, without a new
+equivalence proof.
 Where a finding rested on a reading that the plan's wording allowed
 but the design does not follow, the plan was made exact and the row says so.
 Every
@@ -511,3 +517,66 @@ through them. Its findings, each settled in the specification:
        spare ``eco`` with its new nets. Group 059 has no free flop left.
      - The floorplan check on 1.4's layout (run 027); ``make handoff``:
        ``build/handoff/1.4/mikulov_ssc_spares.txt``.
+   * - RV5-1
+     - high
+     - After the fold, ``make unit`` failed: the control unit bench expected
+       REVISION 0x00001300 with no ``+revision=`` and its CONTROL model had
+       no WEIGHT_HOLD (a read of 0x004 gave 0000ff03 against 0000ff01), and
+       the tracking cluster left ``cfg_weight_hold`` unconnected, so that
+       bench did not build.
+     - The control bench takes REVISION from ``+revision=`` and fails
+       without it or on a value that is not eight hex digits; its CONTROL
+       model holds bit 1. The tracking bench drives the hold from the host
+       writes of the ``hold`` and ``readmit`` sets.
+     - ``make unit``; the unit fault tests (no plusarg, a malformed value,
+       00001400, and ``weight_hold_ignored`` against the tracking bench).
+   * - RV5-2
+     - medium
+     - The crossing padding's setup guard read the first path group's slack
+       through a launching pin, the recovery check's 11.07 ns for
+       ``u_reg_reset.stage4`` where its crossing has 2.32 ns, and judged it
+       before the cell went in. At 6.25 ns that crossing would have been
+       padded below the 1.5 ns that the guard keeps.
+     - The guard takes the worst setup slack into ``core_clk`` registers
+       through the padded load pins, less the chosen cell's slow-corner
+       delay.
+     - The flow log of run 032 (the guard held back no pin) and the
+       sign-off slack check. The slack that the guard used for each pin is
+       not logged.
+   * - RV5-3
+     - low
+     - The padding went on the launching register's whole output net, so
+       the register domain's own reset distribution was delayed by about
+       0.84 ns, and scan paths and the lockup latch took delay cells too.
+     - The cells go in front of the load pins through which the short
+       crossings leave, and the register domain's loads of the same
+       registers get none.
+     - Run 032: no timing path from a crossing delay cell ends on a
+       ``reg_clk`` register.
+   * - RV5-4
+     - medium
+     - Five cells of the first 1.5 layouts lay up to 186.9 um from every
+       spare group, against the reach of 150 um: clock tree and repair
+       buffers placed after the groups, where the placement step had dropped
+       a site as covered exactly by others.
+     - A site is dropped only where another covers each of its cells and
+       pins with 40 um to spare (``SPARE_KEEP_MARGIN_UM``), 123 groups.
+     - The floorplan check on the routed layout (runs 031 and 032).
+   * - RV5-5
+     - low
+     - The README still described main as 1.3's sources with the ECO on
+       them, named ``eco/eco.mk`` and a ``signoff-1.3`` target that no
+       longer exist.
+     - The README describes 1.5 and says how each earlier release is
+       rebuilt from its commit.
+     - The README of the release commit. No check reads it.
+   * - RV5-6
+     - low
+     - The routing blockages over the revision tie outputs stay in the
+       routed database, and a strap move needs Via1 and Metal2 over the free
+       tie's output, which the Metal2 blockage forbids, so a metal change
+       that does not delete it cannot route the strap. The final DEF does
+       not carry the blockages.
+     - The specification (*Revision register*) and the integration notes
+       state that a metal change first deletes the bit's blockages.
+     - None run: no trial strap was routed on 1.5's database.

@@ -1077,7 +1077,10 @@ routed layout is checked for it, so that a later strap is ordinary routing.
 Before global routing the flow places routing blockages over the unused
 tie's output on Metal2 and Metal3, and over the strapped tie's output on
 Metal3 alone, because the bit's own net reaches that pin through a via on
-the one Metal2 track that crosses it.
+the one Metal2 track that crosses it. The blockages stay in the routed
+database but are not written to the final DEF. A metal change that moves a
+strap must first delete that bit's blockages in the database it starts from,
+because the new strap needs Via1 and Metal2 over the free tie's output.
 
 The pairs must survive every step that would merge constants. Synthesis keeps
 both cells of every pair and the bit's net (the unused tie has no load, and a
