@@ -12,26 +12,49 @@ The core runs on ``core_clk`` at 140 MHz, and the AXI4-Lite slave on
 These notes give what a chip integrator needs to place, power, clock,
 constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
-here. The figures below are from run 024, the release run of 1.3, and its
+here. The figures below are from run 032, the release run of 1.5, and its
 hand-off views, unless they name another run.
 
-Release 1.4 (run 027) is a metal-only change on 1.3's layout that adds
-CONTROL[1] WEIGHT_HOLD from seven of 1.3's spare cells and moves revision bit
-0 to its tie-high (*Mikulov-SSC specification*, *Release 1.4 metal change*).
-Its cells, their places, the pins, the clock tree and every mask below Metal1
-are 1.3's, so the figures of this document that follow from them hold for
-1.4 unchanged. Where 1.4 differs, the text says so, and its views are in
-``build/handoff/1.4`` (*Hand-off views*).
+Release 1.5 (run 032) is a new layout on new base layers. It carries release
+1.4's function, CONTROL[1] WEIGHT_HOLD, in the RTL, so the register is an
+ordinary flop of the register file on a scan chain, and REVISION reads
+0x00001500 (*Mikulov-SSC specification*, *Weight hold* and *Revision
+register*). ID stays 0x4D530208. The outline, the pins, the pin order and the
+supply taps are those of 1.3 and 1.4. Placement, clock tree and routing are
+new, and the layout flow changed in these points (runs 029 and 031):
 
-Release 1.3 is a new layout of
-1.2's function that adds 120 groups of spare cells and a REVISION register,
-so that a later fix can be made on the metal layers alone and software can
-tell which revision it runs on (*Spare cells and metal revision*). The
-outline, the pin places and pin order and the supply taps are those of 1.2
-and 1.1. Placement, clock tree and routing are new. The block takes 39.9 mW
-at the sustained workload (39.1 mW in 1.2). The worst setup slack is
-0.516 ns in capture and 0.619 ns in func and mbist, and the worst hold slack
-is 0.054 ns.
+* The hold of the crossings from ``reg_clk`` into ``core_clk`` is padded at
+  the launching AXI request registers.
+* Routing blockages keep the revision tie outputs free of other nets'
+  wiring, and the routed layout is checked for it.
+* The ``reg_clk`` spare flops are held within 0.05 ns of that clock's
+  registers.
+* The SRAM clock pins lead their neighbouring flops by 0.15 ns (0.23 ns up
+  to 1.4), and the spare flops' window starts 0.10 ns inside the earliest
+  sink.
+* A spare site is dropped only where another site covers its cells with
+  40 um to spare, which keeps 123 spare groups (120 in 1.3). Every spare is
+  free.
+
+The block takes 40.1 mW at the sustained workload (39.9 mW in 1.3 and 1.4).
+The worst setup slack is 0.598 ns in func, capture and mbist, and the worst
+hold slack 0.061 ns.
+
+Release 1.4 (run 027) was a metal-only change on 1.3's layout that added
+CONTROL[1] WEIGHT_HOLD from seven of 1.3's spare cells and moved revision bit
+0 to its tie-high (*Mikulov-SSC release notes*, *Release 1.4*). Its cells,
+their places, the pins, the clock tree and every mask below Metal1 were
+1.3's. Its views came with a change list and a mask list against 1.3's GDS.
+The current flow has no ECO stage, so 1.4's views are rebuilt from commit
+acab9dc.
+
+Release 1.3 (run 024) was a new layout of 1.2's function that added 120
+groups of spare cells and a REVISION register, so that a later fix could be
+made on the metal layers alone and software could tell which revision it
+runs on (*Spare cells and metal revision*). The outline, the pin places and
+pin order and the supply taps were those of 1.2 and 1.1. It took 39.9 mW at
+the sustained workload (39.1 mW in 1.2). Its worst setup slack was 0.516 ns
+in capture and 0.619 ns in func and mbist, and its worst hold slack 0.054 ns.
 
 Release 1.2 (run 019) was a new layout of the same function that took 36% less
 power at the sustained workload than 1.1 (39.1 mW against 60.8 mW). The
@@ -188,7 +211,7 @@ slow corner with the taps held at the supply (*Mikulov-SSC specification*,
 *Power grid*). The block takes far less than that. The memory BIST draws more
 than the sustained workload, so it sets the peak:
 
-.. list-table:: Block power and static drop, slow corner, run 024
+.. list-table:: Block power and static drop, slow corner, run 032
    :header-rows: 1
 
    * - Workload
@@ -197,21 +220,23 @@ than the sustained workload, so it sets the peak:
      - VSS drop (%)
      - Worst rail at 1.25 times (%)
    * - sustained workload
-     - 39.9
-     - 0.297
-     - 0.357
-     - 0.45
+     - 40.14
+     - 0.301
+     - 0.364
+     - 0.454
    * - memory BIST
-     - 47.6
-     - 0.337
-     - 0.406
-     - 0.51
+     - 47.86
+     - 0.340
+     - 0.412
+     - 0.515
 
-At 1.25 times the peak the block takes 0.51% of the supply inside its outline
-(5.5 mV of 1.08 V at the slow corner). If the chip holds each rail to 2% from
-its pads to every cell, the chip grid may drop up to 1.49% (16.1 mV) from its
-pads to the block's taps, with the block drawing 1.25 times 44 mA. The
-block's figures assume ideal taps, so the two drops add.
+At 1.25 times the peak the block takes 0.515% of the supply inside its
+outline (5.6 mV of 1.08 V at the slow corner). If the chip holds each rail to
+2% from its pads to every cell, the chip grid may drop up to 1.48% (16.0 mV)
+from its pads to the block's taps, with the block drawing 1.25 times 44 mA.
+The block's figures assume ideal taps, so the two drops add. The worst
+current density at 1.25 times the current is 26.0% of the LEF limit (memory
+BIST, VDD, Metal5), against the limit of 60%.
 
 Clocks
 ------
@@ -245,19 +270,20 @@ targets are in *Mikulov-SSC specification*, *Clock structure*.
 From release 1.2 the ``core_clk`` tree holds 134 clock gates, against the 48
 of the context file alone in 1.1. Each gate drives its own branch, which the
 tree builder built below it, and a branch stands still in the cycles in which
-its gate is closed. At the workload the clock network takes 9.65 mW, against
-9.05 mW in 1.2 and 13.22 mW in 1.1 (run 017). The gates sit inside the
-block, so the top sees the same two clock pins, and the insertion delays and
-skews below include every sink behind a gate. ``reg_clk`` has no functional
-gates. From release 1.3 the trees also carry the 128 spare gates, 120 on
-``core_clk`` and eight on ``reg_clk``, which were joined to the built trees
-and stay closed (*Spare cells and metal revision*).
+its gate is closed. At the workload the clock network takes 9.82 mW, against
+9.65 mW in 1.3 (run 024), 9.05 mW in 1.2 and 13.22 mW in 1.1 (run 017). The
+gates sit inside the block, so the top sees the same two clock pins, and the
+insertion delays and skews below include every sink behind a gate.
+``reg_clk`` has no functional gates. From release 1.3 the trees also carry
+the spare gates, which are joined to the built trees and stay closed (*Spare
+cells and metal revision*). In 1.5 these are 128 gates, 123 on ``core_clk``
+and five on ``reg_clk`` (120 and eight in 1.3).
 
 The Liberty models carry the insertion delay from each clock pin to the
 block's registers as clock-tree-path arcs. At the smallest tabulated slew at
 the pin (0 ns), rising:
 
-.. list-table:: Insertion delay in the Liberty models, run 024
+.. list-table:: Insertion delay in the Liberty models, run 032
    :header-rows: 1
 
    * - Corner
@@ -266,57 +292,67 @@ the pin (0 ns), rising:
      - ``reg_clk`` (ns)
    * - slow
      - 1.08 V, 125 C
-     - 1.56 to 1.93
-     - 0.38 to 0.46
+     - 1.83 to 2.12
+     - 0.36 to 0.38
    * - typ
      - 1.20 V, 25 C
-     - 0.96 to 1.20
-     - 0.24 to 0.29
+     - 1.14 to 1.32
+     - 0.23 to 0.24
    * - fast
      - 1.32 V, -40 C
-     - 0.63 to 0.79
-     - 0.17 to 0.19
+     - 0.75 to 0.87
+     - 0.16 to 0.17
 
 The delays grow with the slew at the pin, by about 0.15 ns at the slow corner
 for a slew of 0.33 ns. The pins load the top's tree with 0.021 pF
-(``core_clk``) and 0.051 pF (``reg_clk``) at the slow corner.
+(``core_clk``) and 0.073 pF (``reg_clk``) at the slow corner. In 1.3 the
+slow model gave 1.56 to 1.93 ns and 0.38 to 0.46 ns, with 0.051 pF on
+``reg_clk`` (run 024).
 
 Inside the block the trees were timed flat with the routed parasitics. The
-SRAMs' clock pins lead the registers on purpose (about 0.27 ns at the slow
-corner), which gives their read paths room, and the skew below includes that
-lead. The block's own limits are 3.0 ns of insertion delay and 0.6 ns of skew.
+SRAMs' clock pins lead the registers on purpose, which gives their read paths
+room, and the skew below includes that lead. The tree builder aims at a lead
+of 0.15 ns (0.23 ns up to 1.4). At the slow corner the macros lead the mean
+register by 0.116 ns and the 1,286 registers at their pins by 0.156 ns
+(0.266 and 0.282 ns in 1.3). The block's own limits are 3.0 ns of insertion
+delay and 0.6 ns of skew, and 0.575 ns of skew with derates.
 
-.. list-table:: Clock trees, run 024 (ns)
+.. list-table:: Clock trees, run 032 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - ``core_clk`` insertion delay, SRAMs and registers
-     - 1.719 to 2.114
-     - 0.692 to 0.863
+     - 1.996 to 2.314
+     - 0.809 to 0.941
    * - ``core_clk`` skew over all sinks
-     - 0.395
-     - 0.171
+     - 0.319
+     - 0.131
    * - ``core_clk`` skew with derates (0.95 early, 1.05 late)
-     - 0.558
-     - 0.237
+     - 0.509
+     - 0.209
    * - ``reg_clk`` insertion delay
-     - 0.544 to 0.669
-     - 0.222 to 0.263
+     - 0.570 to 0.614
+     - 0.229 to 0.251
    * - ``reg_clk`` skew with derates
-     - 0.177
-     - 0.062
+     - 0.098
+     - 0.044
 
-The spare flops count among the sinks here. The eight on ``reg_clk`` arrive
-up to 0.13 ns after that clock's own registers, so they set the upper end of
-its insertion delay and most of its skew.
+The spare flops count among the sinks here. On ``core_clk`` they arrive from
+1.996 to 2.266 ns at the slow corner, against 2.007 to 2.314 ns for the other
+registers, so the earliest sink is a spare flop. The five on ``reg_clk``
+arrive from 0.599 to 0.614 ns, up to 0.030 ns after that clock's own
+registers (0.570 to 0.584 ns), within the bound of 0.05 ns that the
+specification sets for them. They still set the upper end of that clock's
+insertion delay and most of its skew. In 1.3 the eight ``reg_clk`` spare
+flops arrived up to 0.13 ns after the registers.
 
 The top's tree must allow for two things:
 
 * The block's timing assumes that the rising edges of ``core_clk`` and
   ``reg_clk`` coincide at its two pins. Inside, the ``reg_clk`` registers are
-  clocked about 1.5 ns (slow corner) ahead of the ``core_clk`` registers, and
+  clocked about 1.6 ns (slow corner) ahead of the ``core_clk`` registers, and
   the crossings between the domains were closed with that offset. The top
   must therefore align the two clocks at the pins, not at the block's sinks,
   and the skew left between the pins, with the clocks' jitter, must fit in
@@ -394,7 +430,7 @@ With the outside taking its whole budget, the block leaves the margins below.
 Setup is at the slow corner and hold at the fast corner, each in the mode that
 times the ports, from the worst port of the group.
 
-.. list-table:: Margin at each budget, run 024 (ns)
+.. list-table:: Margin at each budget, run 032 (ns)
    :header-rows: 1
 
    * - Ports
@@ -403,55 +439,61 @@ times the ports, from the worst port of the group.
      - Hold slack
    * - ``smp_*``
      - func
-     - 2.435
-     - 0.111
+     - 2.126
+     - 0.068
    * - ``sym_ready``
      - func
-     - 0.716
-     - 0.213
+     - 0.924
+     - 0.141
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - func
-     - 2.211
-     - 0.091
+     - 2.112
+     - 0.111
    * - ``s_axi_*`` inputs
      - func
-     - 4.497
-     - 0.136
+     - 5.847
+     - 0.112
    * - ``s_axi_*`` outputs
      - func
-     - 7.209
-     - 0.194
+     - 7.455
+     - 0.153
    * - ``bist_en``
      - mbist
-     - 2.337
-     - 0.144
+     - 2.462
+     - 0.092
    * - ``bist_done``, ``bist_fail``
      - mbist
-     - 1.983
-     - 0.295
+     - 1.948
+     - 0.297
    * - ``scan_en``, ``scan_in``
      - shift
-     - 38.336
-     - 0.105
+     - 38.537
+     - 0.100
    * - ``scan_out``
      - shift
-     - 38.415
-     - 0.154
+     - 38.433
+     - 0.149
    * - ``core_rst_n``, ``reg_rst_n``
      - func, capture
-     - 5.665 (func), 0.516 (capture, direct clears)
+     - 6.123 (func), 1.911 (capture, direct clears)
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
-margins``), which reads the sign-off run's parasitics. At the registers and
-inputs its figures agree with the sign-off reports to within 0.002 ns, except
-the reset bound in capture, where the path-class table reads 0.531 ns and the
-sign-off report 0.516 ns, because sign-off gives one gate of the path a slower
-input slew (0.134 against 0.102 ns). The table above holds the sign-off
-figure there. At the ``core_clk`` outputs the sign-off reports
-give about 0.13 ns more setup slack and about 0.05 ns more hold slack
-(``sym_data[10]`` 2.338 against 2.211 ns), and at the ``s_axi_*`` outputs
-0.02 ns and 0.01 ns more. At the outputs the table holds the lower figures.
+margins``), which reads the sign-off run's parasitics. We compared them with
+the worst figures of the sign-off report of run 032, and in every case
+compared the table's figure is the lower one. At the outputs the sign-off report
+gives more setup slack, 2.252 against 2.112 ns at ``sym_valid``, 2.066
+against 1.948 ns at ``bist_fail`` and 38.526 against 38.433 ns at
+``scan_out[7]``, and more hold slack at the ``s_axi_*`` outputs (0.160
+against 0.153 ns). For the reset in capture it gives 1.993 against 1.911 ns.
+At the registers the worst hold slack agrees (0.061 ns on the same FIFO write
+data path), while the worst setup slack of the path classes, 0.555 ns, lies
+0.043 ns below the sign-off figure of 0.598 ns, from the same start point
+(``u_engine.head[2]``) to another bit of the same register
+(``u_engine.carrier_proportional[12]`` against ``[9]``). That difference
+was not traced, and the inputs were not compared port by port on this
+layout.
+
 Each output budget is tied to the clock pin of the reference register (*Port
 timing*), and the two timers read that pin differently under the 5% derates.
 Our own timing takes it as the capturing clock, early for setup and late for
@@ -461,7 +503,7 @@ early for hold, with no credit. Run 015 traced this on the 1.1 layout. There,
 counted from the mean clock arrival itself, ``sym_valid`` had 2.270 ns against
 the table's 2.243 ns, so the table erred on the safe side, and with the
 derates at 1.0 the two timers agreed within 0.001 ns at every output. These
-two checks were not repeated on the layouts of 1.2 and 1.3.
+two checks were not repeated on the later layouts.
 
 Resets
 ------
@@ -541,16 +583,16 @@ Scan
 
 Every flop is a scan flop, and all but the 128 spare flops are stitched after
 placement into eight chains from ``scan_in[i]`` to ``scan_out[i]``. In run
-024 the chains hold 1,268 or 1,269 flops each (10,147 in all), and every
-chain starts and ends on ``core_clk`` flops. Chain 0 also holds the 89
-``reg_clk`` flops as one block after its first 168 flops, and it leaves them
-through a lockup latch back to ``core_clk`` flops. Every functional clock
-gate has ``scan_en`` as its test enable, so shift clocks every flop of the
-chains. The spare gates' test enable is tied low, so the spare flops stay
-unclocked in shift as well. In 1.4 the spare flop that holds WEIGHT_HOLD
-(``spare_059_sdfrbpq_0``) and its gate take ``scan_en``: in shift the flop
-loads its tied scan input and holds 0, so it is a known value in every
-pattern, and it stays off the chains, which are 1.3's.
+032 the chains hold 1,267 or 1,268 flops each (10,140 in all, 1,268 or 1,269
+and 10,147 in 1.3), and every chain starts and ends on ``core_clk`` flops.
+Chain 0 also holds the 89 ``reg_clk`` flops as one block after its first 15
+flops, and it leaves them through a lockup latch back to ``core_clk`` flops.
+Every functional clock gate has ``scan_en`` as its test enable, so shift
+clocks every flop of the chains. The spare gates' test enable is tied low, so
+the spare flops stay unclocked in shift as well. From 1.5 the WEIGHT_HOLD
+register is an ordinary flop of the register file
+(``u_regs.cfg_weight_hold``, on chain 7). In 1.4 it was a spare flop that
+loaded a known 0 in shift and stayed off the chains.
 
 Note that the 3,256 data-isolation AND gates of the context file have an
 enable input whose stuck-at-1 fault no scan pattern can detect. The flop
@@ -566,7 +608,7 @@ A tester runs scan as follows:
    clear their domains directly.
 2. Shift with ``scan_en`` high and both clocks at 50 ns with their rising
    edges together, because chain 0 passes through both domains. The longest
-   chain needs 1,269 shift cycles (63.45 us).
+   chain needs 1,268 shift cycles (63.40 us).
 3. Capture with ``scan_en`` low and the clocks at speed, 7.142 ns and
    14.284 ns, rising edges aligned.
 4. Unload the chains while the next pattern shifts in.
@@ -644,49 +686,52 @@ Spare cells and metal revision
 
 From release 1.3 the block carries spare cells and a metal revision, so that
 a fix can be made on the metal layers alone (*Mikulov-SSC specification*,
-*Spare cells* and *Revision register*). The 120 spare groups of run 024 hold
-1,824 cells: in each, two inverters, a buffer, two NAND2, two NOR2, an
-AND-OR-invert, a mux, a resettable scan flop behind its own clock gate, and
-the tie cells that hold every input. The eight groups beside the AXI slave
-also have a flop and gate on ``reg_clk``. Every logic cell has a group within
-150 um. ``mikulov_ssc_spares.txt`` (*Hand-off views*) lists every spare with
-its group, place and the net on each input, and every spare's name starts
-with ``spare_``.
+*Spare cells* and *Revision register*). The 123 spare groups of run 032 hold
+1,860 cells (120 groups and 1,824 cells in 1.3). Each holds two inverters, a
+buffer, two NAND2, two NOR2, an AND-OR-invert, a mux, a resettable scan flop
+behind its own clock gate, and the tie cells that hold every input. The five
+groups beside the AXI slave also have a flop and gate on ``reg_clk``. Every
+logic cell and clock tree cell has a group within 134.0 um, against the
+reach of 150 um. In 1.5 every spare is free, and the 1,363 spare gates and
+flops amount to 3.06% of the 44,480 logic cells. ``mikulov_ssc_spares.txt``
+(*Hand-off views*) lists every spare with its group, place and the net on
+each input, and every spare's name starts with ``spare_``.
 
 The spares change nothing that the chip sees at the pins. Their gates' clock
-pins and the buffers that join them to the trees draw about 1 mW of the
+pins and the cells that join them to the trees draw about 1 mW of the
 block's power (run 023), which the power figures include.
 
-For the chip's fault coverage the spares are untestable by design: 2,808
-tied inputs and the 128 spare flops, whose clocks are held low and which are
-in no scan chain, together with every pin of the 1,824 spare cells and the
-99 buffers that join the spare gates to the trees, none of which reaches an
-output or a scan chain. The eight revision cells' tie pairs are constant
-too. These come on top of the 3,256 isolation-gate enable faults (*Scan*).
+For the chip's fault coverage the spares are untestable by design: 2,859
+tied inputs and the 128 spare flops (123 on ``core_clk``, five on
+``reg_clk``), whose clocks are held low and which are in no scan chain,
+together with every pin of the 1,860 spare cells and the 95 buffers and
+delay cells that join the ``core_clk`` spare gates to the tree, none of
+which reaches an output or a scan chain. The five ``reg_clk`` spare gates sit
+directly on nets of their tree. The eight revision cells' tie pairs are
+constant too. These come on top of the 3,256 isolation-gate enable faults
+(*Scan*). In 1.3 the counts were 2,808 tied inputs, 128 flops, 1,824 cells
+and 99 joining buffers.
 
-Release 1.4 uses seven spares, which its spare-cell map marks ``eco`` with
-their new nets: ``spare_059_sdfrbpq_0``, ``spare_059_slgcp_0`` and
-``spare_059_mux2_0`` (the WEIGHT_HOLD register), ``spare_068_inv_0`` and
-``spare_068_a21oi_0`` (its read-back) and ``spare_047_nor2_0`` and
-``spare_047_inv_0`` (the gating of the estimator's writes). 1,329 spare gates
-and flops remain free, every logic cell still within 134.5 um of a group that
-has them. Group 059 beside the register file has no free flop left.
+We counted these from the spare map of run 032. The tied inputs are the
+inputs whose net is a spare tie net (``spare_<group>_tielo_<n>_net`` or
+``spare_<group>_tiehi_0_net``): 2,731 tied low and 128 tied high (each
+flop's RESET_B), which is 23 per group and 29 per ``reg_clk`` group. The
+flops are the 128 ``sg13g2_sdfrbpq_1`` rows, and their gates' clock nets
+show 123 on ``core_clk`` and five on ``reg_clk``. The joining cells are the
+95 ``spare_clock_*`` instances of the final DEF.
 
-For fault coverage in 1.4, the register's state is a known 0 in every scan
-pattern, so the faults that need it at 1 are untestable: its output stuck at
-0 with its three branches, the read-back gate's input from the CONTROL
-address decode, and the faults of the flop's own mux, gate enable, data and
-reset pins, which only this flop observes (about 20 faults, against the
-block's some 10^5). The seven cells leave the spares' count of untestable
-tied inputs (2,808 in 1.3, now 2,793), and the used flop leaves the 128
-spare flops (127).
-
-REVISION (0x0F4) reads 0x00001300 in release 1.3 (base layers 0x13, metal
-revision 0) and 0x00001301 in release 1.4. A later metal-only change that flips METAL_REVISION bits also
-changes what the register reads, so the host can tell a metal fix from the
-part it was made on. The revision cells are the sixteen tie cells named
+REVISION (0x0F4) reads 0x00001500 in release 1.5 (BASE_REVISION 0x15,
+METAL_REVISION 0). It read 0x00001300 in release 1.3 and 0x00001301 in
+release 1.4, a metal change on 1.3's base layers. A later metal-only change
+of 1.5 flips METAL_REVISION bits and keeps BASE_REVISION, so the register
+then reads 0x000015xx and the host can tell a metal fix from the part it was
+made on. The revision cells are the sixteen tie cells named
 ``*revision_bit_<bit>*``, fixed in one row beside the register file's read
-logic.
+logic. From 1.5, routing blockages keep both tie outputs of every pair free
+of other nets' wiring up to Metal3, and the routed layout is checked for it
+(run 032 finds 58 shapes of 17 nets around the pairs and none over a tie
+output). A metal revision therefore moves a strap by ordinary routing and
+needs no hand-drawn wire, which 1.4's strap on bit 0 did.
 
 Not checked at block level
 --------------------------
@@ -707,8 +752,10 @@ The following were not checked on the block, and fall to the chip:
 * Antennas across the block's edge. The abstract gives the antenna figures of
   the signal pins (the metal inside the block and the gate area behind each
   input), and the chip's router must check the wires that it brings to the
-  block's inputs against them. In 1.3 they differ from 1.2's at 181 of the 186
-  signal pins, because they follow the wiring inside the block. Inside, each
+  block's inputs against them. They follow the wiring inside the block, so
+  they change with every new layout. In 1.3 they differed from 1.2's at 181
+  of the 186 signal pins. 1.5's differ from 1.4's, and the pins whose figures
+  changed are listed in run 032's record (``make compare-views``). Inside, each
   input that the block reads drives one or two small cells near its pin (a
   buffer, an inverter or a hold delay cell, some with an antenna diode beside
   them). The eight AXI bits that no register reads (``s_axi_awaddr[1:0]``,
@@ -719,7 +766,9 @@ The following were not checked on the block, and fall to the chip:
 
 The kit's whole DRC deck, main and extra rules, found no marker on the layouts
 of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024) and 1.4 (run
-027), the last three with 862 rules.
+027), the last three with 862 rules. On 1.5's layout the whole deck has not
+yet been run to completion. The sign-off command's own DRC, antenna and
+routing checks pass in run 032, with no router violation.
 
 Hand-off views
 --------------
@@ -731,42 +780,38 @@ settings have changed, then the power and drop runs of both workloads with
 their current checks, and last the views. Each view is redone only when its
 own inputs change, so on an up-to-date build the target does nothing.
 
-Against release 1.2, the chip team must take every view of 1.3 but the pin
+Against release 1.4, the chip team must take every view of 1.5 but the pin
 order:
 
-* The GDS, netlist, SPEF, Liberty models and supply report are those of the
-  new layout.
-* The LEF equals 1.2's in outline, pin shapes and obstructions, but the
-  antenna figures of 181 of its 186 signal pins differ, because they follow
-  the wiring inside the block.
-* The four SDC files hold the same commands as 1.2's, but the port budgets are
+* The GDS (every layer, base and metal), netlist, SPEF, Liberty models,
+  supply report, spare-cell map and spare picture are those of the new
+  layout.
+* The LEF equals 1.4's in outline, pin shapes and obstructions. With the
+  antenna lines set aside, a ``diff`` of the two files finds no difference.
+  The antenna figures of its signal pins follow the new wiring inside the
+  block. ``make compare-views`` against 1.4's views lists the pins whose
+  figures changed, and its result is in run 032's record.
+* The four SDC files hold the same commands as 1.4's, but the port budgets are
   tied to other reference registers (*Port timing*), because the tree is new.
-  They are ``u_pipeline.s7_dump$_DFF_PP0_`` for ``core_clk`` and
-  ``u_axi.req_wdata[9]$_DFFE_PP0P_`` for ``reg_clk``, in place of
-  ``u_context.g_antenna[2].stored_sum_sq[12]$_DFF_PP0_`` and
-  ``u_axi.req_wdata[25]$_DFFE_PP0P_``.
-* The spare-cell map (``mikulov_ssc_spares.txt``) is new, and a later
-  metal-only change picks its spares from it.
+  They are ``u_engine.subcarrier_proportional[13]$_DFF_PP0_`` for
+  ``core_clk`` and ``u_axi.s_axi_rdata[23]$_DFFE_PP0P_`` for ``reg_clk``, in
+  place of ``u_pipeline.s7_dump$_DFF_PP0_`` and
+  ``u_axi.req_wdata[9]$_DFFE_PP0P_``. With the reference pins set aside, a
+  ``diff`` of each file against 1.4's finds no other line changed.
+* The spare-cell map has no ``use`` column, since 1.5 uses no spare.
 
-Release 1.4's views are in ``build/handoff/1.4``, written by the same rules
-from the ECO's layout, with three more files: the change list
-(``mikulov_ssc_changes.txt``, generated by the ECO's netlist stage), the mask
-list against 1.3's GDS (``mikulov_ssc_masks.txt``) and a picture of the spare
-groups with the spares and nets of the change (``mikulov_ssc_spares.png``).
-Against 1.3 (run 027), the chip team must take the GDS (its metal and via
-layers from Metal1 to Metal5 change, no other), the netlist, the SPEF of each
-corner, the Liberty models (values differ by at most 0.015 ns, at the largest
-load of ``s_axi_rdata[14]``), the supply report and the spare-cell map, which
-marks the seven spares in use ``eco`` with their new nets in an ``outputs`` and
-a ``use`` column. The LEF, the pin order and the four SDC files are 1.3's byte
-for byte.
+1.4's views came with two more files, a change list and a mask list against
+1.3's GDS. 1.5 has neither, and 1.4's views are rebuilt from commit acab9dc.
 
-The pin order is 1.2's byte for byte, and with the outline and the supply taps
+The pin order (``mikulov_ssc_pins.txt``) of run 032 is 1.4's byte for byte,
+and so equals that of 1.3, 1.2 and 1.1. With the outline and the supply taps
 it keeps the top's floorplan, pin and channel planning and supply connections
-as they were for 1.2 and 1.1. ``make compare-views``, with ``VIEWS_EARLIER``
-naming an earlier release's hand-off folder, checks the abstract's outline,
-pins and obstructions and the pin order against that release and lists the
-pins whose antenna figures changed.
+as they were. ``make compare-views``, with ``VIEWS_EARLIER`` naming an
+earlier release's hand-off folder, checks the abstract's outline, pins and
+obstructions and the pin order against that release and lists the pins whose
+antenna figures changed.
+
+``make handoff`` writes these files into ``build/handoff``:
 
 .. list-table::
    :header-rows: 1
@@ -807,26 +852,20 @@ pins whose antenna figures changed.
    * - ``mikulov_ssc_spares.txt``
      - every spare cell of the routed layout with its group, cell, lower-left
        corner and orientation, the net on each input (the tie nets, and the
-       clock nets of the spare gates and flops) and on each output; in 1.4 a
-       ``use`` column marks the spares that the change uses; its first line
-       marks it as generated by ``flow/views_spares.tcl``
+       clock nets of the spare gates and flops) and on each output, with a
+       first line that marks it as generated by ``flow/views_spares.tcl``
      - a later metal-only change, which picks its spares from it
-   * - ``mikulov_ssc_changes.txt`` (1.4)
-     - the spares that the change uses with the net on each pin, and the nets
-       that it adds or rewires, generated by ``eco/weight_hold_netlist.tcl``
-     - tracing the change in the netlist and layout
-   * - ``mikulov_ssc_masks.txt`` (1.4)
-     - every GDS layer against 1.3's, with the mask layers that change,
-       generated by ``scripts/mask_diff.py``
-     - the mask order for the metal revision
-   * - ``mikulov_ssc_spares.png`` (1.4)
-     - the routed layout with every spare group boxed, the spares in use and
-       the change's nets
-     - seeing which groups are left for a later change
+   * - ``mikulov_ssc_spares.png``
+     - a picture of the routed layout with every spare group boxed
+     - seeing where the groups lie before a later change
    * - ``mikulov_ssc_power.txt``
      - static drop and current density of the block's grid at both workloads,
        against their limits
      - the chip's supply budget
+   * - ``mikulov_ssc_model_vs_flat.txt``
+     - each Liberty model timed against the routed layout at its corner
+       (*Model against flat timing*)
+     - judging the models before use
 
 Constraints
 ~~~~~~~~~~~
@@ -888,7 +927,7 @@ is the worst over its group's ports, in ns from the rising clock edge at the
 block's clock pin. A negative setup time means that the input may settle
 after the edge.
 
-.. list-table:: Model against flat timing, layout / model / difference (ns), run 024
+.. list-table:: Model against flat timing, layout / model / difference (ns), run 032
    :header-rows: 1
 
    * - Ports
@@ -900,80 +939,82 @@ after the edge.
    * - ``smp_*``
      - ``core_clk``
      - setup
-     - -0.859 / -0.859 / +0.000
-     - -0.554 / -0.554 / +0.000
-     - -0.379 / -0.379 / +0.000
+     - -0.655 / -0.655 / +0.000
+     - -0.461 / -0.461 / +0.000
+     - -0.362 / -0.362 / +0.000
    * - ``smp_*``
      - ``core_clk``
      - hold
-     - 1.266 / 1.266 / +0.000
-     - 0.784 / 0.784 / +0.000
-     - 0.514 / 0.514 / +0.000
+     - 1.587 / 1.587 / +0.000
+     - 0.977 / 0.977 / +0.000
+     - 0.646 / 0.646 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - setup
-     - 0.441 / 0.441 / +0.000
-     - 0.265 / 0.265 / +0.000
-     - 0.153 / 0.153 / +0.000
+     - 0.103 / 0.103 / +0.000
+     - 0.027 / 0.027 / +0.000
+     - -0.018 / -0.018 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - hold
-     - 0.979 / 0.979 / +0.000
-     - 0.605 / 0.605 / +0.000
-     - 0.406 / 0.406 / +0.000
+     - 1.278 / 1.278 / +0.000
+     - 0.788 / 0.788 / +0.000
+     - 0.524 / 0.524 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, max
-     - 2.807 / 2.807 / +0.000
-     - 1.709 / 1.710 / +0.001
-     - 1.098 / 1.098 / +0.000
+     - 2.980 / 2.980 / +0.000
+     - 1.823 / 1.823 / +0.000
+     - 1.179 / 1.179 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, min
-     - 2.419 / 2.419 / +0.000
-     - 1.489 / 1.489 / +0.000
-     - 0.971 / 0.971 / +0.000
+     - 2.506 / 2.506 / +0.000
+     - 1.557 / 1.556 / -0.001
+     - 1.032 / 1.032 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, max
-     - 3.068 / 3.068 / +0.000
-     - 1.877 / 1.877 / +0.000
-     - 1.212 / 1.212 / +0.000
+     - 3.282 / 3.282 / +0.000
+     - 2.000 / 2.000 / +0.000
+     - 1.283 / 1.283 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, min
-     - 2.889 / 2.888 / -0.001
-     - 1.771 / 1.769 / -0.002
-     - 1.154 / 1.153 / -0.001
+     - 3.138 / 3.137 / -0.001
+     - 1.911 / 1.911 / +0.000
+     - 1.236 / 1.235 / -0.001
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - setup
-     - 3.248 / 3.248 / +0.000
-     - 1.920 / 1.921 / +0.001
-     - 1.204 / 1.206 / +0.002
+     - 1.979 / 1.982 / +0.003
+     - 1.192 / 1.195 / +0.003
+     - 0.756 / 0.759 / +0.003
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - hold
-     - -0.120 / -0.120 / +0.000
-     - -0.064 / -0.064 / +0.000
-     - -0.028 / -0.028 / +0.000
+     - -0.033 / -0.033 / +0.000
+     - -0.019 / -0.019 / +0.000
+     - -0.006 / -0.006 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, max
-     - 1.458 / 1.459 / +0.001
-     - 0.880 / 0.880 / +0.000
-     - 0.558 / 0.559 / +0.001
+     - 1.179 / 1.180 / +0.001
+     - 0.722 / 0.722 / +0.000
+     - 0.469 / 0.469 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, min
-     - 1.059 / 1.059 / +0.000
-     - 0.653 / 0.653 / +0.000
-     - 0.431 / 0.431 / +0.000
+     - 0.936 / 0.936 / +0.000
+     - 0.583 / 0.583 / +0.000
+     - 0.387 / 0.387 / +0.000
 
-The models agree with the layout to within 0.002 ns at every corner, and 28 of
-the 36 entries agree exactly. Release 1.4's models, compared in the same way
-in run 027, also agree within 0.002 ns. Release 1.1's models differed by up to 0.004 ns,
-in the setup of the AXI inputs at the slow corner (run 016). The figures hold
+The models agree with the layout to within 0.003 ns at every corner, and 29 of
+the 36 entries agree exactly. The largest difference is the setup of the AXI
+inputs, 0.003 ns at each corner. The models of 1.3 (run 024) and 1.4 (run
+027), compared in the same way, agreed within 0.002 ns, and release 1.1's
+differed by up to 0.004 ns, in the setup of the AXI inputs at the slow corner
+(run 016). The figures hold
 at one point of the tables, zero slew at the inputs and 0.010 pF at the
 outputs. The model's tables carry the arcs over the slews and loads that the
 top gives.
