@@ -49,3 +49,12 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 025-weight-hold-bench,2026-12-23,1e3489d,bench,-,-,-,-,-,-,-,release 1.4 bench (eco/testbench.patch) on the patched RTL: hold set in the grid run checked bit for bit against the model; hold across a core reset; WEIGHT_HOLD read-back and REVISION 0x00001301 in regs; RUN-cleared phase locks at the first core edge after the write as the interface now states; eight fault patches each fail their check; mutants default 27/30 20/20 seed 2 28/30 19/20 seed 3 28/30 18/20; 810856 bench cycles and 7.39 s of runs
 026-eco-weight-hold,2026-12-23,172bcaf,eco,0.000,0.00,0.054,-,0,1031534,37494,release 1.4 ECO on 1.3's routed database (start checked by digest): 7 spares in groups 047/059/068 and revision bit 0 to its tie-high; proof before routing in two steps through the resynthesis (direct proof against the RTL undecided in five settings); route with every other net frozen: all nets free moved _0419_ and two trunk nets (24 nets), all frozen found no access to the tie-high pin, hand-drawn strap adopted: 23 nets changed all the change's own; 0 violations; worst slack through the new cells 1.168 ns setup and 0.429 ns hold
 027-release-1.4,2026-12-23,acab9dc,signoff,0.000,0.00,0.054,0,0,1031534,37494,release 1.4: make signoff from a clean clone (44.4 min) builds 1.3's layout (routed DEF equal to run 024's by digest) and the ECO on it; SIGNOFF PASS in all four modes with frozen (0 cells added removed resized moved; 22 nets rerouted) and every own check; power 39.886 mW workload and 47.61 mW BIST; setup 0.513 ns capture and 0.616 ns func; signoff --release SIGNOFF PASS (31 checks); whole DRC deck 862 rules 0 markers; mask list: Metal1 to Metal5 and Via1 to Via4 change, no front-end layer; LEF pin order and SDC equal to 1.3's
+028-bench-1.5,2026-12-23,6327983,bench,-,-,-,-,-,-,-,release 1.5 bench: REVISION from the run list (+revision=00001500); throughput in core cycles per symbol; readmit set bit for bit free and under WEIGHT_HOLD; 12 of 12 runs pass at 7.142/6.25/9.0 ns (2190/2502/1738 ksym/s); mutants 27/30 28/30 28/30
+029-baseline-main,2026-12-23,9b7f743,signoff,0.000,0.00,0.067,0,0,1021600,37492,main after the fold (8 threads): sign-off passes but for record; own clock check over (skew with derates 0.698 ns) and spare reach 186.9 um
+029-base-layer-fixes,2026-12-23,18a0adf,signoff,0.000,0.00,0.030,0,0,1026460,37492,crossing hold cells at the request registers; tie blockages; reg_clk spare bound; SIGNOFF PASS (setup 0.749 ns; 40.03 mW) but own checks over: skew with derates 0.679 ns and spare reach 186.9 um
+030-survey-draw1,2026-12-23,98c3a68,grt,0.000,0.00,0.100,0,-,1044367,51912,survey at 6.25 ns (cells and area without macros); worst class slack 0.092 ns (FIFO 3 SRAM read)
+030-survey-draw2,2026-12-23,98c3a68,grt,0.000,0.00,0.101,1,-,1047246,52573,survey at 6.25 ns; worst 0.157 ns
+030-survey-draw3,2026-12-23,98c3a68,grt,0.000,0.00,0.102,0,-,1042790,52211,survey at 6.25 ns; worst 0.157 ns
+031-clock-skew,2026-12-23,b48bacf,signoff,0.000,0.00,0.061,0,0,-,37492,macro lead 0.15 ns and spare window margin 0.10 ns: skew with derates 0.509 ns; spare keep margin: 123 groups worst 134.0 um; --only power slack clocks (40.14 mW; setup 0.598 ns)
+032-release-1.5-candidate,2026-12-23,a762c21,signoff,0.000,0.00,0.061,0,0,-,37492,make signoff on a clean clone (35 min) SIGNOFF PASS and every own check; superseded after design review RV5-1 to RV5-3
+032-release-1.5,2026-12-24,655ae9a,signoff,0.000,0.00,0.057,0,0,1026332,37492,release 1.5: make signoff on a clean clone (34 min) SIGNOFF PASS in all four modes and every own check (setup 0.740 ns; 40.17 mW and 47.88 mW BIST; skew 0.322 ns and 0.513 ns with derates; spares 123 groups worst 133.9 um); compare-views against 1.4 equal (antenna figures of 185 of 186 pins differ); --release and whole DRC deck not finished in this session

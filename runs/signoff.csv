@@ -3,19 +3,19 @@ mikulov_ssc,bench_cycles,77422
 mikulov_ssc,bench_ksym_per_s,2190
 mikulov_ssc,bench_steady_end_ns,484874
 mikulov_ssc,bench_steady_start_ns,66638
-mikulov_ssc,cell_area_um2,1.02646e+06
+mikulov_ssc,cell_area_um2,1.02633e+06
 mikulov_ssc,core_area_um2,3.48053e+06
 mikulov_ssc,die_area_um2,3.69109e+06
 mikulov_ssc,excepted_endpoints,39974
 mikulov_ssc,exceptions,20
-mikulov_ssc,hold_slack_ns,0.029851
+mikulov_ssc,hold_slack_ns,0.056515
 mikulov_ssc,max_delays_ns,71.426
 mikulov_ssc,period_ns,7.142
-mikulov_ssc,power_mw,40.0334
-mikulov_ssc,setup_slack_ns,0.748912
+mikulov_ssc,power_mw,40.1657
+mikulov_ssc,setup_slack_ns,0.740203
 mikulov_ssc,synth_cells,37492
 mikulov_ssc,timed_endpoints,122480
-mikulov_ssc,wire_length_um,3.30216e+06
+mikulov_ssc,wire_length_um,3.31127e+06
 mikulov_ssc_eco,bench_cycles,77422
 mikulov_ssc_eco,bench_ksym_per_s,2190
 mikulov_ssc_eco,bench_steady_end_ns,484874
