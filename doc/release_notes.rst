@@ -1,6 +1,63 @@
 Mikulov-SSC release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 is a new set of base layers with release 1.4's function at
+140 MHz, on 1.3's outline, pins, pin order and supply taps. WEIGHT_HOLD is
+now part of ``rtl/`` and ``tb/``, and REVISION reads 0x00001500 (base layers
+0x15, no metal revision). ID stays 0x4D530208. Every mask changes.
+
+It clears what 1.4's metal change could not (runs 029 and 031):
+
+* The hold padding of the ``reg_clk`` to ``core_clk`` crossings sits in front
+  of each request register's own short paths instead of on the register
+  file's shared enable logic. The reset flag's path into SHIFTS lost its
+  1.78 ns of delay cells.
+* Both tie outputs of every revision pair are kept free of other nets'
+  wiring up to Metal3 by routing blockages, and the floorplan check reads the
+  routed layout and fails on a covered pin. A metal change deletes the bit's
+  blockages before it routes a strap.
+* The ``reg_clk`` spare flops are held within 0.05 ns of that clock's
+  registers by the clock check.
+* The spares are laid afresh: 123 groups, 1,860 cells, worst distance
+  133.9 um. The macro clock lead is 0.15 ns (0.23 ns before), so that the
+  skew with derates stays within its bound on the routed layout.
+
+The bench takes the expected REVISION from its run list, checks a dropped
+and readmitted antenna against the model bit for bit with the hold set and
+clear, and passes unchanged at 6.25 ns (run 028). Run 030 measures 1.5's
+placed timing at 6.25 ns.
+
+It is built from commit 655ae9a by ``make signoff`` on a clean checkout in
+run 032 (34 minutes): ``SIGNOFF PASS`` in all four modes, and every check of
+the project's own passes. Figures: power 40.17 mW at the workload (goal at
+most 40.3 mW) and 47.88 mW at the memory BIST's activity (at most 48.2 mW);
+setup slack 0.740 ns in every mode but shift; hold 0.057 ns at the fast
+corner; ``core_clk`` insertion 2.008 to 2.330 ns, skew 0.322 ns and
+0.513 ns with derates, spares included; drop 0.376% and 0.455% per rail at
+1.25 times the workload's power; current density at most 26.0% of the LEF
+limit; eight chains of 1,267 or 1,268 flops; mutant draws 27, 28 and 28 of
+30 (run 028). ``make compare-views`` against 1.4's views finds the pin order,
+outline, pin shapes and obstructions equal, and antenna figures that differ
+at 185 of 186 pins.
+
+What the chip team and software must update: every view (GDS on all
+layers, netlist, SPEF, Liberty, SDC, supply report, spare map and picture,
+abstract with its antenna figures). Software finds WEIGHT_HOLD by
+BASE_REVISION 0x15 or more, and a 1.5 part has no metal revision yet.
+
+What stays open: ``signoff run --release`` and the kit's whole DRC deck were
+started on run 032's build but did not finish before this release's records
+were written, so neither result is claimed here. The survey's conclusion
+(run 030): about 6.48 ns with 5% margin as built, about 6.15 to 6.3 ns with
+physical fixes and RTL retiming, with the SRAM read as the floor. The
+design review's suspected items that were not shown (a four-state read of
+REVISION without the plusarg, the DROPPED byte strobe at 9 or 10 contexts)
+are unchecked. What 1.3 and 1.4 left open otherwise stays open, except the
+items above.
+
 Release 1.4
 -----------
 

@@ -8,13 +8,22 @@ built in IHP SG13G2 at 140 MHz, with about 32,000 standard cells, ten 256x32
 two-port SRAMs, full scan in eight chains and a March C- memory BIST, from
 SystemVerilog RTL to a routed GDS and its hand-off views. Spare cell groups
 and a metal revision register let a later fix be made on the metal layers
-alone, and release 1.4 is such a fix.
+alone. Release 1.5 is a new set of base layers with 1.4's function in the
+sources.
 
-![Routed layout of release 1.4](runs/layout.png)
+![Routed layout of release 1.5](runs/layout.png)
 
-![Spare groups of release 1.4, with the spares and nets of its metal change](runs/spares.png)
+![Spare groups of release 1.5](runs/spares.png)
 
 ## Releases
+
+Release 1.5 is built from commit 655ae9a (run 032), and the commits after
+it add only its records and documents. It is 1.4's function on new base
+layers, with WEIGHT_HOLD in `rtl/` and `tb/` and REVISION 0x00001500, and it
+fixes what 1.4's metal change could not: the crossings' hold padding, the
+revision tie outputs kept free, the `reg_clk` spare flops bounded, and the
+spares laid afresh (runs 029 and 031). *Mikulov-SSC release notes*,
+*Release 1.5*, say what changed and what is open.
 
 Release 1.4 is built from commit acab9dc (run 027), and the commits after it
 add only its records and documents and take the build's folder names out of
@@ -71,10 +80,11 @@ Each release is rebuilt and signed off from a clean checkout of its commit:
 | 1.2 | 1f3ca4f | `make signoff` | `build/handoff` |
 | 1.3 | 7be8595 | `make signoff` | `build/handoff` |
 | 1.4 | acab9dc | `make signoff` (1.3's layout, then the ECO on it) | `build/handoff/1.4` |
+| 1.5 | 655ae9a | `make signoff` | `build/handoff` |
 
-From 1.4 on, `make signoff-1.3` signs off the 1.3 layout that the ECO starts
-from. `make handoff` builds what chip integration takes into `build/handoff`
-(1.3's layout) and `build/handoff/1.4`: the
+At 1.4's commit, `make signoff-1.3` signs off the 1.3 layout that its ECO
+starts from. On main, `make handoff` builds what chip integration takes into
+`build/handoff`: the
 GDS, the final netlist, the abstract, the SDC of each mode, Liberty models of
 the func mode and SPEF at three corners, the pin order, the supply report (IR
 and EM), the spare-cell map and the models timed against the flat layout.
@@ -87,36 +97,45 @@ spare-cell map marks the spares in use. *Mikulov-SSC integration notes*,
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with OCV unless named. Runs
-014, 016, 019, 024 and 027 are the release runs of 1.0, 1.1, 1.2, 1.3 and
-1.4. The
+014, 016, 019, 024, 027 and 032 are the release runs of 1.0 to 1.5. The
 records of these and of the runs before them are in `runs/`.
 
-| Target | Required | 1.0, run 014 | 1.1, run 016 | 1.2, run 019 | 1.3, run 024 | 1.4, run 027 | Source |
-|---|---|---|---|---|---|---|---|
-| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna | 2,190 ksym/s, no overrun | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | testbench `+test=workload`, `+test=regs` |
-| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 and 1.4: at most 40.3 mW (3% above 1.2) | 60.8 mW | as 1.0 | 39.1 mW | 39.9 mW | 39.9 mW | sign-off power, goal power_mw |
-| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 and 1.4: at most 48.2 mW | 67.3 mW | as 1.0 | 46.8 mW | 47.6 mW | 47.6 mW | sign-off power, goal power_mw |
-| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 32,366 | 32,366 and 26 ECO inverters | 35,511, with 3,256 isolation gates | 35,564, and 1,824 spare cells | 1.3's, with 7 spares in use | synthesis |
-| Setup slack, core_clk 7.142 ns and reg_clk 14.284 ns, every mode | 0 ns or more (1.2 to 1.4: 0.357 ns) | 0.719 ns (capture), 0.824 ns (func, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | sign-off, goal setup_slack_ns |
-| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.050 ns (fast) | 0.050 ns (fast) | 0.046 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | sign-off |
-| core_clk insertion delay | at most 3.0 ns | 1.652 to 2.070 ns | as 1.0 | 1.825 to 2.219 ns | up to 2.114 ns | up to 2.114 ns | flow clock report |
-| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.4: 0.575 ns with derates) | 0.417 ns (0.575 ns with derates) | as 1.0 | 0.393 ns (0.567 ns with derates) | 0.395 ns (0.558 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | flow clock report, own clock check |
-| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | as 1.3 | own clock check |
-| Static drop per rail at 1.25 times peak power | at most 2% | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | as 1.0 | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | sign-off ir and own current check |
-| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | as 1.0 | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 21.8%, 26.1% at the BIST run's activity | own current check |
-| Scan chains | 8, balanced within 5% | 8 chains of 1,262 or 1,263 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,267 or 1,268 flops | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | own scan shift |
-| Spare groups within reach of every logic cell | within 150 um | none | none | none | 120 groups, worst 134.5 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | own floorplan check |
-| Spare cells | at least 1.5% of the logic cells and flops | none | none | none | 1,824 cells, of which 1,336 gates and flops (2.98%) | 7 used, 1,329 free gates and flops (2.97%) | own floorplan check |
-| Memory BIST on the final netlist | passes | passes | passes | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | sign-off gatesim |
-| Utilization at RTL freeze | 53% of a 1.5:1 core | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | as 1.0 (the outline is kept) | as 1.0, 55.3% after routing | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.3 | sign-off, own floorplan check |
-| Line and branch coverage | 90% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | 99.4% and 98.0% | 99.4% and 98.2% | sign-off |
-| DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
-| Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row (31 checks) | `signoff run --release` |
-| Pins, pin order and abstract against the released views | unchanged | none | as 1.0 | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | `make compare-views` |
-| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | within 0.001 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | hand-off comparison |
-| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | - | 26 cells added in filler gaps, 68 nets rerouted | - | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | sign-off frozen, own wiring comparison, mask list |
+| Target | Required | 1.0, run 014 | 1.1, run 016 | 1.2, run 019 | 1.3, run 024 | 1.4, run 027 | 1.5, run 032 | Source |
+|---|---|---|---|---|---|---|---|---|
+| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna | 2,190 ksym/s, no overrun | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s (2,502 at 6.25 ns) | testbench `+test=workload`, `+test=regs` |
+| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 and 1.4: at most 40.3 mW (3% above 1.2) | 60.8 mW | as 1.0 | 39.1 mW | 39.9 mW | 39.9 mW | 40.2 mW | sign-off power, goal power_mw |
+| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 and 1.4: at most 48.2 mW | 67.3 mW | as 1.0 | 46.8 mW | 47.6 mW | 47.6 mW | 47.9 mW | sign-off power, goal power_mw |
+| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 32,366 | 32,366 and 26 ECO inverters | 35,511, with 3,256 isolation gates | 35,564, and 1,824 spare cells | 1.3's, with 7 spares in use | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | synthesis |
+| Setup slack, core_clk 7.142 ns and reg_clk 14.284 ns, every mode | 0 ns or more (1.2 to 1.4: 0.357 ns) | 0.719 ns (capture), 0.824 ns (func, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.740 ns (func, capture, mbist) | sign-off, goal setup_slack_ns |
+| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.050 ns (fast) | 0.050 ns (fast) | 0.046 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.057 ns (fast) | sign-off |
+| core_clk insertion delay | at most 3.0 ns | 1.652 to 2.070 ns | as 1.0 | 1.825 to 2.219 ns | up to 2.114 ns | up to 2.114 ns | up to 2.330 ns | flow clock report |
+| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.4: 0.575 ns with derates) | 0.417 ns (0.575 ns with derates) | as 1.0 | 0.393 ns (0.567 ns with derates) | 0.395 ns (0.558 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.322 ns (0.513 ns with derates), spare flops included | flow clock report, own clock check |
+| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | as 1.3 | own clock check passes (run 032) | own clock check |
+| Static drop per rail at 1.25 times peak power | at most 2% | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | as 1.0 | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | sign-off ir and own current check |
+| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | as 1.0 | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 21.8%, 26.1% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | own current check |
+| Scan chains | 8, balanced within 5% | 8 chains of 1,262 or 1,263 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,267 or 1,268 flops | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,267 or 1,268 flops | own scan shift |
+| Spare groups within reach of every logic cell | within 150 um | none | none | none | 120 groups, worst 134.5 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 123 groups, worst 133.9 um | own floorplan check |
+| Spare cells | at least 1.5% of the logic cells and flops | none | none | none | 1,824 cells, of which 1,336 gates and flops (2.98%) | 7 used, 1,329 free gates and flops (2.97%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | own floorplan check |
+| Memory BIST on the final netlist | passes | passes | passes | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | sign-off gatesim |
+| Utilization at RTL freeze | 53% of a 1.5:1 core | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | as 1.0 (the outline is kept) | as 1.0, 55.3% after routing | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.3 | as 1.0, 55.4% after routing (56.1% with the spares) | sign-off, own floorplan check |
+| Line and branch coverage | 90% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | 99.4% and 98.0% | 99.4% and 98.2% | passes (figures in run 032's report) | sign-off |
+| DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | not finished in this release's records | whole DRC deck |
+| Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row (31 checks) | not finished in this release's records | `signoff run --release` |
+| Pins, pin order and abstract against the released views | unchanged | none | as 1.0 | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | `make compare-views` |
+| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | within 0.001 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | in the hand-off (run 032) | hand-off comparison |
+| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | - | 26 cells added in filler gaps, 68 nets rerouted | - | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | sign-off frozen, own wiring comparison, mask list |
 
 ## Open items
+
+Closed in 1.5: WEIGHT_HOLD in the sources; the reset flag's hold delay cells,
+the revision tie outputs, the `reg_clk` spare flops' bound and the spare
+reach (runs 029 and 031); readmission under the hold tested bit for bit
+(run 028); the design review RV5-1 to RV5-6. Open in 1.5: `signoff run
+--release` and the whole DRC deck on run 032's build did not finish before
+these records; the placed-timing survey at 6.25 ns (run 030) concludes about
+6.48 ns with 5% margin as built and about 6.15 to 6.3 ns with physical fixes
+and retiming, the SRAM read being the floor. The items below are those of
+1.4 and earlier; the first two were closed by 1.5.
 
 Closed in 1.4: WEIGHT_HOLD, specified, modelled, tested and made on the metal
 layers alone from 1.3's spare cells; METAL_REVISION 1; the interface states
