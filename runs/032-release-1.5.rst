@@ -1,0 +1,26 @@
+032 Release 1.5
+===============
+
+``make signoff`` on a clean clone of 655ae9a took 34 minutes and ended with
+``SIGNOFF PASS mikulov_ssc: 28 passed`` and every own check passing
+(``EM CHECK PASSED`` at both workloads, ``SCANSHIFT PASSED``, ``CLOCK CHECK
+PASSED``, ``FLOORPLAN CHECK PASSED``, the routed netlist proved equal to the
+RTL). A first candidate at a762c21 passed the same way in 35 minutes and was
+superseded by the design review's RV5-1 to RV5-3 (unit benches, and the
+crossing padding's setup guard and load pins).
+
+.. code-block:: text
+
+   figures: power_mw=40.166 setup_slack_ns=0.740 hold_slack_ns=0.0565
+   core_clk: insertion 2.008 to 2.330 ns, skew 0.322 ns, 0.513 ns with derates
+   spare groups: 123, 1860 cells, worst distance 133.93 um
+   scan chains: [1268, 1267, 1268, 1267, 1268, 1267, 1268, 1267]
+   func VDD 0.301 %, VSS 0.364 %; bist VDD 0.340 %, VSS 0.412 % (measured)
+   compare-views against 1.4: pin order, outline, pin shapes, obstructions equal;
+   antenna figures: 185 of 186 pins differ
+
+``signoff run --release`` and the whole DRC deck
+(``signoff/mikulov_ssc_fulldeck.toml``) were started on this build but had
+not finished when these records were written, so their results are not
+claimed. ``runs/layout.png`` and ``runs/spares.png`` are this run's
+pictures.
