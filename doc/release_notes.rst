@@ -48,9 +48,10 @@ layers, netlist, SPEF, Liberty, SDC, supply report, spare map and picture,
 abstract with its antenna figures). Software finds WEIGHT_HOLD by
 BASE_REVISION 0x15 or more, and a 1.5 part has no metal revision yet.
 
-What stays open: ``signoff run --release`` and the kit's whole DRC deck were
-started on run 032's build but did not finish before this release's records
-were written, so neither result is claimed here. The survey's conclusion
+``signoff run --release`` on the same build passes (29 checks, nothing
+pending). What stays open: the kit's whole DRC deck was started on run 032's
+build but had not finished when these records were written, so its result is
+not claimed. The survey's conclusion
 (run 030): about 6.48 ns with 5% margin as built, about 6.15 to 6.3 ns with
 physical fixes and RTL retiming, with the SRAM read as the floor. The
 design review's suspected items that were not shown (a four-state read of

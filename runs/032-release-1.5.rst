@@ -19,8 +19,10 @@ crossing padding's setup guard and load pins).
    compare-views against 1.4: pin order, outline, pin shapes, obstructions equal;
    antenna figures: 185 of 186 pins differ
 
-``signoff run --release`` and the whole DRC deck
-(``signoff/mikulov_ssc_fulldeck.toml``) were started on this build but had
-not finished when these records were written, so their results are not
-claimed. ``runs/layout.png`` and ``runs/spares.png`` are this run's
+``signoff run --release`` on this build: ``SIGNOFF PASS mikulov_ssc: 29
+passed; not applicable: lock, frozen, rebuilt, levels, faults``. The whole
+DRC deck (``signoff/mikulov_ssc_fulldeck.toml``) was started on this build
+but had not finished when these records were written, so its result is not
+claimed. CI (``.ci/run`` on a clean clone of a4026e2, whose design files are
+655ae9a's, with an empty HOME): 11 of 11 checks passed in 19 minutes. ``runs/layout.png`` and ``runs/spares.png`` are this run's
 pictures.

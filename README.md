@@ -130,9 +130,9 @@ records of these and of the runs before them are in `runs/`.
 Closed in 1.5: WEIGHT_HOLD in the sources; the reset flag's hold delay cells,
 the revision tie outputs, the `reg_clk` spare flops' bound and the spare
 reach (runs 029 and 031); readmission under the hold tested bit for bit
-(run 028); the design review RV5-1 to RV5-6. Open in 1.5: `signoff run
---release` and the whole DRC deck on run 032's build did not finish before
-these records; the placed-timing survey at 6.25 ns (run 030) concludes about
+(run 028); the design review RV5-1 to RV5-6. `signoff run --release` passes on
+run 032's build. Open in 1.5: the whole DRC deck on that build had not
+finished when these records were written; the placed-timing survey at 6.25 ns (run 030) concludes about
 6.48 ns with 5% margin as built and about 6.15 to 6.3 ns with physical fixes
 and retiming, the SRAM read being the floor. The items below are those of
 1.4 and earlier; the first two were closed by 1.5.
