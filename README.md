@@ -120,7 +120,7 @@ records of these and of the runs before them are in `runs/`.
 | Utilization at RTL freeze | 53% of a 1.5:1 core | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | as 1.0 (the outline is kept) | as 1.0, 55.3% after routing | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.3 | as 1.0, 55.4% after routing (56.1% with the spares) | sign-off, own floorplan check |
 | Line and branch coverage | 90% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | 99.4% and 98.0% | 99.4% and 98.2% | passes (figures in run 032's report) | sign-off |
 | DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | not finished in this release's records | whole DRC deck |
-| Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row (31 checks) | not finished in this release's records | `signoff run --release` |
+| Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row (29 checks) | `signoff run --release` |
 | Pins, pin order and abstract against the released views | unchanged | none | as 1.0 | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | `make compare-views` |
 | Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | within 0.001 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | in the hand-off (run 032) | hand-off comparison |
 | Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | - | 26 cells added in filler gaps, 68 nets rerouted | - | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | sign-off frozen, own wiring comparison, mask list |
