@@ -242,5 +242,25 @@ $(FLOW_REPORTS)/gate.passed: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/place_gate.
 	FLOW_GATE_SDC=$(abspath $(FLOW_SDC)) $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/place_gate.tcl RUN_LOG_NAME_STEM=3_gate
 	touch $@
 
+# Hold padding of a layout by the endpoints it serves, at the fast corner in
+# one mode. HOLD_LAYOUT may name another build's results folder, which is
+# only read, and the session's own folders and log go under HOLD_DIR. A
+# stage before the final one is timed on the estimate that its repair saw.
+HOLD_LAYOUT ?= $(FLOW_RESULTS)
+HOLD_STAGE ?= 6_final
+HOLD_MODE ?= func
+HOLD_DIR ?= $(FLOW_ROOT)/build/hold_cells/$(HOLD_STAGE)_$(HOLD_MODE)
+HOLD_TABLES = $(addprefix $(HOLD_DIR)/,cells.tsv endpoints.tsv classes.tsv paths.rpt)
+
+.PHONY: hold-cells
+hold-cells: $(HOLD_TABLES)
+
+$(HOLD_TABLES) &: $(HOLD_LAYOUT)/$(HOLD_STAGE).odb $(if $(filter 6_final,$(HOLD_STAGE)),$(HOLD_LAYOUT)/6_final_fast.spef) \
+  $(FLOW_DIR)/hold_cells.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+	mkdir -p $(HOLD_DIR)
+	HOLD_LAYOUT=$(abspath $(HOLD_LAYOUT)) HOLD_STAGE=$(HOLD_STAGE) HOLD_MODE=$(HOLD_MODE) HOLD_OUT=$(abspath $(HOLD_DIR)) \
+	  $(FLOW_MAKE) run WORK_HOME=$(abspath $(HOLD_DIR))/work CORNERS=fast NUM_CORES=1 \
+	  RUN_SCRIPT=$(FLOW_DIR)/hold_cells.tcl RUN_LOG_NAME_STEM=hold_cells
+
 include $(FLOW_DIR)/views_check.mk
 include $(FLOW_DIR)/survey/survey.mk
