@@ -58,3 +58,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 031-clock-skew,2026-12-23,b48bacf,signoff,0.000,0.00,0.061,0,0,-,37492,macro lead 0.15 ns and spare window margin 0.10 ns: skew with derates 0.509 ns; spare keep margin: 123 groups worst 134.0 um; --only power slack clocks (40.14 mW; setup 0.598 ns)
 032-release-1.5-candidate,2026-12-23,a762c21,signoff,0.000,0.00,0.061,0,0,-,37492,make signoff on a clean clone (35 min) SIGNOFF PASS and every own check; superseded after design review RV5-1 to RV5-3
 032-release-1.5,2026-12-24,655ae9a,signoff,0.000,0.00,0.057,0,0,1026332,37492,release 1.5: make signoff on a clean clone (34 min) SIGNOFF PASS in all four modes and every own check (setup 0.740 ns; 40.17 mW and 47.88 mW BIST; skew 0.322 ns and 0.513 ns with derates; spares 123 groups worst 133.9 um); compare-views against 1.4 equal (antenna figures of 185 of 186 pins differ); --release SIGNOFF PASS (29 checks); whole DRC deck not finished when recorded
+033-hold-padding,2026-12-24,a7cab08,analysis,-,-,-,-,-,-,-,hold cells of run 029 (rebuilt from 18a0adf and equal to its record) and of 1.5 (run 032 build) by the endpoints they serve at the fast corner in func: 358 to 523 delay cells (5659.7 to 8209.4 um2); SRAM inputs 225 to 317 as the macro lead at fast falls from 0.106 to 0.057 ns; reg_clk to core_clk crossings 88 to 125 (crossing step 61 to 93) as their clock difference grows 0.597 to 0.672 ns; u_regs D pins 10 to 49 with their need not reproduced; run 031 counted 515 on b48bacf
