@@ -4,7 +4,7 @@
 Run 031 found that the hold padding grew from run 029's layout (18a0adf) to
 1.5's, and traced only the crossings' share of it. Here every hold cell of both
 final layouts is classed by the endpoints it serves, with ``make hold-cells``
-(``flow/hold_cells.tcl``, a7cab08), at the fast corner on each layout's final
+(``flow/hold_cells.tcl``, 6dce306), at the fast corner on each layout's final
 fast parasitics and ``constraints/func.sdc``. A cell counts in the class of its
 worst hold path through its output, and lists the other classes it serves. For
 each class the script also gives the medians over its endpoints of the launch
