@@ -22,7 +22,8 @@ crossing padding's setup guard and load pins).
 ``signoff run --release`` on this build: ``SIGNOFF PASS mikulov_ssc: 29
 passed; not applicable: lock, frozen, rebuilt, levels, faults``. The whole
 DRC deck (``signoff/mikulov_ssc_fulldeck.toml``) was started on this build
-but had not finished when these records were written, so its result is not
-claimed. CI (``.ci/run`` on a clean clone of a4026e2, whose design files are
+but had not finished when these records were written, and the build was lost
+with its machine. Run 034 built the same commit again, with equal sign-off
+figures, and ran the whole deck on it: 862 rules, no marker. CI (``.ci/run`` on a clean clone of a4026e2, whose design files are
 655ae9a's, with an empty HOME): 11 of 11 checks passed in 19 minutes. ``runs/layout.png`` and ``runs/spares.png`` are this run's
 pictures.

@@ -47,8 +47,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 023-spare-cells,2026-12-23,03988b1,signoff,0.000,0.00,0.054,-,0,1031534,37504,120 groups (1824 spares) covering logic and pins; lead 0.23 ns; sign-off slack and electrical pass (setup 0.516 ns capture slow; hold 0.054 ns fast); power 39.884 mW (spares 0.98 mW); core_clk skew 0.395 ns and 0.558 ns with derates; insertion 2.114 ns; placement routing antenna and drc pass; structure equiv and rtl pass; placed and routed netlists equivalent; worst spare distance 134.53 um
 024-release-1.3,2026-12-23,7be8595,signoff,0.000,0.00,0.054,0,0,1031534,37494,release 1.3: make signoff from a clean clone (26.2 min) SIGNOFF PASS in all four modes with every own check (power 39.884 mW workload and 47.60 mW BIST; setup 0.516 ns capture and 0.619 ns func; skew 0.395 ns and 0.558 ns with derates; 120 spare groups within 134.53 um); signoff --release SIGNOFF PASS (30 checks); pin order and abstract geometry equal to 1.2's
 025-weight-hold-bench,2026-12-23,1e3489d,bench,-,-,-,-,-,-,-,release 1.4 bench (eco/testbench.patch) on the patched RTL: hold set in the grid run checked bit for bit against the model; hold across a core reset; WEIGHT_HOLD read-back and REVISION 0x00001301 in regs; RUN-cleared phase locks at the first core edge after the write as the interface now states; eight fault patches each fail their check; mutants default 27/30 20/20 seed 2 28/30 19/20 seed 3 28/30 18/20; 810856 bench cycles and 7.39 s of runs
-026-eco-weight-hold,2026-12-23,172bcaf,eco,0.000,0.00,0.054,-,0,1031534,37494,release 1.4 ECO on 1.3's routed database (start checked by digest): 7 spares in groups 047/059/068 and revision bit 0 to its tie-high; proof before routing in two steps through the resynthesis (direct proof against the RTL undecided in five settings); route with every other net frozen: all nets free moved _0419_ and two trunk nets (24 nets), all frozen found no access to the tie-high pin, hand-drawn strap adopted: 23 nets changed all the change's own; 0 violations; worst slack through the new cells 1.168 ns setup and 0.429 ns hold
-027-release-1.4,2026-12-23,acab9dc,signoff,0.000,0.00,0.054,0,0,1031534,37494,release 1.4: make signoff from a clean clone (44.4 min) builds 1.3's layout (routed DEF equal to run 024's by digest) and the ECO on it; SIGNOFF PASS in all four modes with frozen (0 cells added removed resized moved; 22 nets rerouted) and every own check; power 39.886 mW workload and 47.61 mW BIST; setup 0.513 ns capture and 0.616 ns func; signoff --release SIGNOFF PASS (31 checks); whole DRC deck 862 rules 0 markers; mask list: Metal1 to Metal5 and Via1 to Via4 change, no front-end layer; LEF pin order and SDC equal to 1.3's
+026-eco-weight-hold,2026-12-23,172bcaf,eco,0.000,0.00,0.054,-,0,1031534,37494,"release 1.4 ECO on 1.3's routed database (start checked by digest): 7 spares in groups 047/059/068 and revision bit 0 to its tie-high; proof before routing in two steps through the resynthesis (direct proof against the RTL undecided in five settings); route with every other net frozen: all nets free moved _0419_ and two trunk nets (24 nets), all frozen found no access to the tie-high pin, hand-drawn strap adopted: 23 nets changed all the change's own; 0 violations; worst slack through the new cells 1.168 ns setup and 0.429 ns hold"
+027-release-1.4,2026-12-23,acab9dc,signoff,0.000,0.00,0.054,0,0,1031534,37494,"release 1.4: make signoff from a clean clone (44.4 min) builds 1.3's layout (routed DEF equal to run 024's by digest) and the ECO on it; SIGNOFF PASS in all four modes with frozen (0 cells added removed resized moved; 22 nets rerouted) and every own check; power 39.886 mW workload and 47.61 mW BIST; setup 0.513 ns capture and 0.616 ns func; signoff --release SIGNOFF PASS (31 checks); whole DRC deck 862 rules 0 markers; mask list: Metal1 to Metal5 and Via1 to Via4 change, no front-end layer; LEF pin order and SDC equal to 1.3's"
 028-bench-1.5,2026-12-23,6327983,bench,-,-,-,-,-,-,-,release 1.5 bench: REVISION from the run list (+revision=00001500); throughput in core cycles per symbol; readmit set bit for bit free and under WEIGHT_HOLD; 12 of 12 runs pass at 7.142/6.25/9.0 ns (2190/2502/1738 ksym/s); mutants 27/30 28/30 28/30
 029-baseline-main,2026-12-23,9b7f743,signoff,0.000,0.00,0.067,0,0,1021600,37492,main after the fold (8 threads): sign-off passes but for record; own clock check over (skew with derates 0.698 ns) and spare reach 186.9 um
 029-base-layer-fixes,2026-12-23,18a0adf,signoff,0.000,0.00,0.030,0,0,1026460,37492,crossing hold cells at the request registers; tie blockages; reg_clk spare bound; SIGNOFF PASS (setup 0.749 ns; 40.03 mW) but own checks over: skew with derates 0.679 ns and spare reach 186.9 um
@@ -58,4 +58,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 031-clock-skew,2026-12-23,b48bacf,signoff,0.000,0.00,0.061,0,0,-,37492,macro lead 0.15 ns and spare window margin 0.10 ns: skew with derates 0.509 ns; spare keep margin: 123 groups worst 134.0 um; --only power slack clocks (40.14 mW; setup 0.598 ns)
 032-release-1.5-candidate,2026-12-23,a762c21,signoff,0.000,0.00,0.061,0,0,-,37492,make signoff on a clean clone (35 min) SIGNOFF PASS and every own check; superseded after design review RV5-1 to RV5-3
 032-release-1.5,2026-12-24,655ae9a,signoff,0.000,0.00,0.057,0,0,1026332,37492,release 1.5: make signoff on a clean clone (34 min) SIGNOFF PASS in all four modes and every own check (setup 0.740 ns; 40.17 mW and 47.88 mW BIST; skew 0.322 ns and 0.513 ns with derates; spares 123 groups worst 133.9 um); compare-views against 1.4 equal (antenna figures of 185 of 186 pins differ); --release SIGNOFF PASS (29 checks); whole DRC deck not finished when recorded
-033-hold-padding,2026-12-24,a7cab08,analysis,-,-,-,-,-,-,-,hold cells of run 029 (rebuilt from 18a0adf and equal to its record) and of 1.5 (run 032 build) by the endpoints they serve at the fast corner in func: 358 to 523 delay cells (5659.7 to 8209.4 um2); SRAM inputs 225 to 317 as the macro lead at fast falls from 0.106 to 0.057 ns; reg_clk to core_clk crossings 88 to 125 (crossing step 61 to 93) as their clock difference grows 0.597 to 0.672 ns; u_regs D pins 10 to 49 with their need not reproduced; run 031 counted 515 on b48bacf
+033-hold-padding,2026-12-24,6dce306,analysis,-,-,-,-,-,-,-,hold cells of run 029 (rebuilt from 18a0adf and equal to its record) and of 1.5 (run 032 build) by the endpoints they serve at the fast corner in func: 358 to 523 delay cells (5659.7 to 8209.4 um2); SRAM inputs 225 to 317 as the macro lead at fast falls from 0.106 to 0.057 ns; reg_clk to core_clk crossings 88 to 125 (crossing step 61 to 93) as their clock difference grows 0.597 to 0.672 ns; u_regs D pins 10 to 49 with their need not reproduced; run 031 counted 515 on b48bacf
+034-release-1.5-drc-deck,2026-12-24,655ae9a,signoff,0.000,0.00,0.057,0,0,1026332,37492,release 1.5 built again on a clean clone (make signoff 36 min; SIGNOFF PASS and every own check; figures equal run 032's); whole DRC deck 862 rules 0 markers (36 min); compare-views against 1.4 rebuilt from acab9dc equal (antenna figures of 185 of 186 pins differ)
