@@ -13,7 +13,8 @@ These notes give what a chip integrator needs to place, power, clock,
 constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
 here. The figures below are from run 032, the release run of 1.5, and its
-hand-off views, unless they name another run.
+hand-off views, unless they name another run. They were read off run 034's
+build of the same commit, whose sign-off figures equal run 032's.
 
 Release 1.5 (run 032) is a new layout on new base layers. It carries release
 1.4's function, CONTROL[1] WEIGHT_HOLD, in the RTL, so the register is an
@@ -36,9 +37,9 @@ new, and the layout flow changed in these points (runs 029 and 031):
   40 um to spare, which keeps 123 spare groups (120 in 1.3). Every spare is
   free.
 
-The block takes 40.1 mW at the sustained workload (39.9 mW in 1.3 and 1.4).
-The worst setup slack is 0.598 ns in func, capture and mbist, and the worst
-hold slack 0.061 ns.
+The block takes 40.2 mW at the sustained workload (39.9 mW in 1.3 and 1.4).
+The worst setup slack is 0.740 ns in func, capture and mbist, and the worst
+hold slack 0.057 ns.
 
 Release 1.4 (run 027) was a metal-only change on 1.3's layout that added
 CONTROL[1] WEIGHT_HOLD from seven of 1.3's spare cells and moved revision bit
@@ -220,12 +221,12 @@ than the sustained workload, so it sets the peak:
      - VSS drop (%)
      - Worst rail at 1.25 times (%)
    * - sustained workload
-     - 40.14
+     - 40.17
      - 0.301
      - 0.364
-     - 0.454
+     - 0.455
    * - memory BIST
-     - 47.86
+     - 47.88
      - 0.340
      - 0.412
      - 0.515
@@ -292,11 +293,11 @@ the pin (0 ns), rising:
      - ``reg_clk`` (ns)
    * - slow
      - 1.08 V, 125 C
-     - 1.83 to 2.12
-     - 0.36 to 0.38
+     - 1.85 to 2.14
+     - 0.36 to 0.37
    * - typ
      - 1.20 V, 25 C
-     - 1.14 to 1.32
+     - 1.15 to 1.32
      - 0.23 to 0.24
    * - fast
      - 1.32 V, -40 C
@@ -305,7 +306,7 @@ the pin (0 ns), rising:
 
 The delays grow with the slew at the pin, by about 0.15 ns at the slow corner
 for a slew of 0.33 ns. The pins load the top's tree with 0.021 pF
-(``core_clk``) and 0.073 pF (``reg_clk``) at the slow corner. In 1.3 the
+(``core_clk``) and 0.072 pF (``reg_clk``) at the slow corner. In 1.3 the
 slow model gave 1.56 to 1.93 ns and 0.38 to 0.46 ns, with 0.051 pF on
 ``reg_clk`` (run 024).
 
@@ -313,7 +314,7 @@ Inside the block the trees were timed flat with the routed parasitics. The
 SRAMs' clock pins lead the registers on purpose, which gives their read paths
 room, and the skew below includes that lead. The tree builder aims at a lead
 of 0.15 ns (0.23 ns up to 1.4). At the slow corner the macros lead the mean
-register by 0.116 ns and the 1,286 registers at their pins by 0.156 ns
+register by 0.113 ns and the 1,286 registers at their pins by 0.155 ns
 (0.266 and 0.282 ns in 1.3). The block's own limits are 3.0 ns of insertion
 delay and 0.6 ns of skew, and 0.575 ns of skew with derates.
 
@@ -324,26 +325,26 @@ delay and 0.6 ns of skew, and 0.575 ns of skew with derates.
      - Slow
      - Fast
    * - ``core_clk`` insertion delay, SRAMs and registers
-     - 1.996 to 2.314
-     - 0.809 to 0.941
+     - 2.008 to 2.330
+     - 0.814 to 0.943
    * - ``core_clk`` skew over all sinks
-     - 0.319
-     - 0.131
+     - 0.322
+     - 0.130
    * - ``core_clk`` skew with derates (0.95 early, 1.05 late)
-     - 0.509
-     - 0.209
+     - 0.513
+     - 0.207
    * - ``reg_clk`` insertion delay
-     - 0.570 to 0.614
+     - 0.567 to 0.613
      - 0.229 to 0.251
    * - ``reg_clk`` skew with derates
-     - 0.098
+     - 0.100
      - 0.044
 
 The spare flops count among the sinks here. On ``core_clk`` they arrive from
-1.996 to 2.266 ns at the slow corner, against 2.007 to 2.314 ns for the other
+2.008 to 2.269 ns at the slow corner, against 2.025 to 2.330 ns for the other
 registers, so the earliest sink is a spare flop. The five on ``reg_clk``
-arrive from 0.599 to 0.614 ns, up to 0.030 ns after that clock's own
-registers (0.570 to 0.584 ns), within the bound of 0.05 ns that the
+arrive from 0.599 to 0.613 ns, up to 0.032 ns after that clock's own
+registers (0.567 to 0.581 ns), within the bound of 0.05 ns that the
 specification sets for them. They still set the upper end of that clock's
 insertion delay and most of its skew. In 1.3 the eight ``reg_clk`` spare
 flops arrived up to 0.13 ns after the registers.
@@ -439,60 +440,59 @@ times the ports, from the worst port of the group.
      - Hold slack
    * - ``smp_*``
      - func
-     - 2.126
-     - 0.068
+     - 2.130
+     - 0.076
    * - ``sym_ready``
      - func
-     - 0.924
-     - 0.141
+     - 0.911
+     - 0.160
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - func
-     - 2.112
-     - 0.111
+     - 2.130
+     - 0.105
    * - ``s_axi_*`` inputs
      - func
-     - 5.847
+     - 5.826
      - 0.112
    * - ``s_axi_*`` outputs
      - func
-     - 7.455
+     - 7.442
      - 0.153
    * - ``bist_en``
      - mbist
-     - 2.462
-     - 0.092
+     - 2.435
+     - 0.106
    * - ``bist_done``, ``bist_fail``
      - mbist
-     - 1.948
-     - 0.297
+     - 1.900
+     - 0.316
    * - ``scan_en``, ``scan_in``
      - shift
-     - 38.537
-     - 0.100
+     - 38.451
+     - 0.112
    * - ``scan_out``
      - shift
-     - 38.433
-     - 0.149
+     - 38.418
+     - 0.169
    * - ``core_rst_n``, ``reg_rst_n``
      - func, capture
-     - 6.123 (func), 1.911 (capture, direct clears)
+     - 6.143 (func), 1.323 (capture, direct clears)
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
 margins``), which reads the sign-off run's parasitics. We compared them with
-the worst figures of the sign-off report of run 032, and in every case
-compared the table's figure is the lower one. At the outputs the sign-off report
-gives more setup slack, 2.252 against 2.112 ns at ``sym_valid``, 2.066
-against 1.948 ns at ``bist_fail`` and 38.526 against 38.433 ns at
+the worst figures of the sign-off report of run 032. At the ports the table's
+figure is the lower one in every case compared. At the outputs the sign-off
+report gives more setup slack, 2.271 against 2.130 ns at ``sym_valid``, 2.019
+against 1.900 ns at ``bist_fail`` and 38.511 against 38.418 ns at
 ``scan_out[7]``, and more hold slack at the ``s_axi_*`` outputs (0.160
-against 0.153 ns). For the reset in capture it gives 1.993 against 1.911 ns.
-At the registers the worst hold slack agrees (0.061 ns on the same FIFO write
-data path), while the worst setup slack of the path classes, 0.555 ns, lies
-0.043 ns below the sign-off figure of 0.598 ns, from the same start point
-(``u_engine.head[2]``) to another bit of the same register
-(``u_engine.carrier_proportional[12]`` against ``[9]``). That difference
-was not traced, and the inputs were not compared port by port on this
-layout.
+against 0.153 ns). For the reset in capture it gives 1.324 against 1.323 ns.
+At the registers the two agree on the same paths to within 0.001 ns. The
+worst setup slack of the path classes is 0.739 ns against the sign-off
+figure of 0.740 ns (``u_engine.head[1]`` to
+``u_engine.carrier_proportional[13]``), and the worst hold slack 0.0567 ns
+against 0.0565 ns (``u_fifos.write_data[8]`` into FIFO 2's data input). The
+inputs were not compared port by port on this layout.
 
 Each output budget is tied to the clock pin of the reference register (*Port
 timing*), and the two timers read that pin differently under the 5% derates.
@@ -691,9 +691,9 @@ a fix can be made on the metal layers alone (*Mikulov-SSC specification*,
 buffer, two NAND2, two NOR2, an AND-OR-invert, a mux, a resettable scan flop
 behind its own clock gate, and the tie cells that hold every input. The five
 groups beside the AXI slave also have a flop and gate on ``reg_clk``. Every
-logic cell and clock tree cell has a group within 134.0 um, against the
+logic cell and clock tree cell has a group within 133.9 um, against the
 reach of 150 um. In 1.5 every spare is free, and the 1,363 spare gates and
-flops amount to 3.06% of the 44,480 logic cells. ``mikulov_ssc_spares.txt``
+flops amount to 3.07% of the 44,426 logic cells. ``mikulov_ssc_spares.txt``
 (*Hand-off views*) lists every spare with its group, place and the net on
 each input, and every spare's name starts with ``spare_``.
 
@@ -729,7 +729,7 @@ made on. The revision cells are the sixteen tie cells named
 ``*revision_bit_<bit>*``, fixed in one row beside the register file's read
 logic. From 1.5, routing blockages keep both tie outputs of every pair free
 of other nets' wiring up to Metal3, and the routed layout is checked for it
-(run 032 finds 58 shapes of 17 nets around the pairs and none over a tie
+(run 032 finds 66 shapes of 18 nets around the pairs and none over a tie
 output). A metal revision therefore moves a strap by ordinary routing and
 needs no hand-drawn wire, which 1.4's strap on bit 0 did.
 
@@ -754,8 +754,8 @@ The following were not checked on the block, and fall to the chip:
   input), and the chip's router must check the wires that it brings to the
   block's inputs against them. They follow the wiring inside the block, so
   they change with every new layout. In 1.3 they differed from 1.2's at 181
-  of the 186 signal pins. 1.5's differ from 1.4's, and the pins whose figures
-  changed are listed in run 032's record (``make compare-views``). Inside, each
+  of the 186 signal pins, and 1.5's differ from 1.4's at 185 (``make
+  compare-views``, runs 032 and 034). Inside, each
   input that the block reads drives one or two small cells near its pin (a
   buffer, an inverter or a hold delay cell, some with an antenna diode beside
   them). The eight AXI bits that no register reads (``s_axi_awaddr[1:0]``,
@@ -765,10 +765,10 @@ The following were not checked on the block, and fall to the chip:
   to the taps (*Supply*).
 
 The kit's whole DRC deck, main and extra rules, found no marker on the layouts
-of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024) and 1.4 (run
-027), the last three with 862 rules. On 1.5's layout the whole deck has not
-yet been run to completion. The sign-off command's own DRC, antenna and
-routing checks pass in run 032, with no router violation.
+of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024), 1.4 (run 027)
+and 1.5 (run 034, on 655ae9a built again), the last four with 862 rules. The
+sign-off command's own DRC, antenna and routing checks pass in run 032, with
+no router violation.
 
 Hand-off views
 --------------
@@ -789,15 +789,15 @@ order:
 * The LEF equals 1.4's in outline, pin shapes and obstructions. With the
   antenna lines set aside, a ``diff`` of the two files finds no difference.
   The antenna figures of its signal pins follow the new wiring inside the
-  block. ``make compare-views`` against 1.4's views lists the pins whose
-  figures changed, and its result is in run 032's record.
+  block, and differ from 1.4's at 185 of the 186 signal pins (``make
+  compare-views``, runs 032 and 034).
 * The four SDC files hold the same commands as 1.4's, but the port budgets are
   tied to other reference registers (*Port timing*), because the tree is new.
-  They are ``u_engine.subcarrier_proportional[13]$_DFF_PP0_`` for
-  ``core_clk`` and ``u_axi.s_axi_rdata[23]$_DFFE_PP0P_`` for ``reg_clk``, in
+  They are ``u_context.g_antenna[2].stored_subcarrier_freq[16]$_DFF_PP0_``
+  for ``core_clk`` and ``u_axi.s_axi_rdata[16]$_DFFE_PP0P_`` for ``reg_clk``, in
   place of ``u_pipeline.s7_dump$_DFF_PP0_`` and
   ``u_axi.req_wdata[9]$_DFFE_PP0P_``. With the reference pins set aside, a
-  ``diff`` of each file against 1.4's finds no other line changed.
+  ``diff`` of each file against 1.4's finds no other line changed (run 034).
 * The spare-cell map has no ``use`` column, since 1.5 uses no spare.
 
 1.4's views came with two more files, a change list and a mask list against
@@ -939,77 +939,77 @@ after the edge.
    * - ``smp_*``
      - ``core_clk``
      - setup
-     - -0.655 / -0.655 / +0.000
-     - -0.461 / -0.461 / +0.000
-     - -0.362 / -0.362 / +0.000
+     - -0.677 / -0.677 / +0.000
+     - -0.474 / -0.474 / +0.000
+     - -0.352 / -0.352 / +0.000
    * - ``smp_*``
      - ``core_clk``
      - hold
-     - 1.587 / 1.587 / +0.000
-     - 0.977 / 0.977 / +0.000
+     - 1.590 / 1.590 / +0.000
+     - 0.979 / 0.979 / +0.000
      - 0.646 / 0.646 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - setup
-     - 0.103 / 0.103 / +0.000
-     - 0.027 / 0.027 / +0.000
-     - -0.018 / -0.018 / +0.000
+     - 0.080 / 0.080 / +0.000
+     - 0.016 / 0.016 / +0.000
+     - -0.013 / -0.013 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - hold
      - 1.278 / 1.278 / +0.000
      - 0.788 / 0.788 / +0.000
-     - 0.524 / 0.524 / +0.000
+     - 0.523 / 0.523 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, max
-     - 2.980 / 2.980 / +0.000
-     - 1.823 / 1.823 / +0.000
-     - 1.179 / 1.179 / +0.000
+     - 2.983 / 2.983 / +0.000
+     - 1.825 / 1.825 / +0.000
+     - 1.181 / 1.181 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, min
-     - 2.506 / 2.506 / +0.000
-     - 1.557 / 1.556 / -0.001
-     - 1.032 / 1.032 / +0.000
+     - 2.519 / 2.519 / +0.000
+     - 1.565 / 1.565 / +0.000
+     - 1.037 / 1.037 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, max
-     - 3.282 / 3.282 / +0.000
-     - 2.000 / 2.000 / +0.000
-     - 1.283 / 1.283 / +0.000
+     - 3.329 / 3.329 / +0.000
+     - 2.027 / 2.028 / +0.001
+     - 1.299 / 1.299 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, min
-     - 3.138 / 3.137 / -0.001
-     - 1.911 / 1.911 / +0.000
-     - 1.236 / 1.235 / -0.001
+     - 3.209 / 3.208 / -0.001
+     - 1.951 / 1.950 / -0.001
+     - 1.259 / 1.258 / -0.001
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - setup
-     - 1.979 / 1.982 / +0.003
-     - 1.192 / 1.195 / +0.003
-     - 0.756 / 0.759 / +0.003
+     - 1.991 / 1.994 / +0.003
+     - 1.195 / 1.198 / +0.003
+     - 0.761 / 0.764 / +0.003
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - hold
-     - -0.033 / -0.033 / +0.000
-     - -0.019 / -0.019 / +0.000
-     - -0.006 / -0.006 / +0.000
+     - -0.035 / -0.035 / +0.000
+     - -0.020 / -0.020 / +0.000
+     - -0.007 / -0.007 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, max
-     - 1.179 / 1.180 / +0.001
-     - 0.722 / 0.722 / +0.000
-     - 0.469 / 0.469 / +0.000
+     - 1.187 / 1.188 / +0.001
+     - 0.731 / 0.732 / +0.001
+     - 0.473 / 0.473 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, min
-     - 0.936 / 0.936 / +0.000
-     - 0.583 / 0.583 / +0.000
+     - 0.935 / 0.935 / +0.000
+     - 0.583 / 0.582 / -0.001
      - 0.387 / 0.387 / +0.000
 
-The models agree with the layout to within 0.003 ns at every corner, and 29 of
+The models agree with the layout to within 0.003 ns at every corner, and 26 of
 the 36 entries agree exactly. The largest difference is the setup of the AXI
 inputs, 0.003 ns at each corner. The models of 1.3 (run 024) and 1.4 (run
 027), compared in the same way, agreed within 0.002 ns, and release 1.1's
