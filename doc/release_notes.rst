@@ -49,14 +49,20 @@ abstract with its antenna figures). Software finds WEIGHT_HOLD by
 BASE_REVISION 0x15 or more, and a 1.5 part has no metal revision yet.
 
 ``signoff run --release`` on the same build passes (29 checks, nothing
-pending). What stays open: the kit's whole DRC deck was started on run 032's
-build but had not finished when these records were written, so its result is
-not claimed. The survey's conclusion
-(run 030): about 6.48 ns with 5% margin as built, about 6.15 to 6.3 ns with
-physical fixes and RTL retiming, with the SRAM read as the floor. The
-design review's suspected items that were not shown (a four-state read of
-REVISION without the plusarg, the DROPPED byte strobe at 9 or 10 contexts)
-are unchecked. What 1.3 and 1.4 left open otherwise stays open, except the
+pending). The kit's whole DRC deck, main and extra rules, finds no marker
+over its 862 rules on the layout of 655ae9a built again from a clean clone
+(run 034), whose sign-off figures equal run 032's.
+
+What stays open: the survey's conclusion (run 030) is about 6.48 ns with 5%
+margin as built, and about 6.15 to 6.3 ns with physical fixes and RTL
+retiming, with the SRAM read as the floor. The hold padding as a whole grew
+from 358 delay cells in run 029 to 523 in 1.5 (run 033). Most of the growth
+is on SRAM inputs and on the crossings and follows the clock change of run
+031, but 39 cells at register file D pins have a need that our own timing
+does not reproduce, and 80 of the 93 crossing cells are more than their paths
+need on the final layout. The design review's suspected items that were not
+shown (a four-state read of REVISION without the plusarg, the DROPPED byte
+strobe at 9 or 10 contexts) are unchecked. What 1.3 and 1.4 left open otherwise stays open, except the
 items above.
 
 Release 1.4

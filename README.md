@@ -119,10 +119,10 @@ records of these and of the runs before them are in `runs/`.
 | Memory BIST on the final netlist | passes | passes | passes | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | sign-off gatesim |
 | Utilization at RTL freeze | 53% of a 1.5:1 core | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | as 1.0 (the outline is kept) | as 1.0, 55.3% after routing | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.3 | as 1.0, 55.4% after routing (56.1% with the spares) | sign-off, own floorplan check |
 | Line and branch coverage | 90% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | 99.4% and 98.0% | 99.4% and 98.2% | passes (figures in run 032's report) | sign-off |
-| DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | not finished in this release's records | whole DRC deck |
+| DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | whole DRC deck |
 | Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row (29 checks) | `signoff run --release` |
 | Pins, pin order and abstract against the released views | unchanged | none | as 1.0 | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | `make compare-views` |
-| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | within 0.001 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | in the hand-off (run 032) | hand-off comparison |
+| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | within 0.001 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.003 ns at every corner | hand-off comparison |
 | Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | - | 26 cells added in filler gaps, 68 nets rerouted | - | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | sign-off frozen, own wiring comparison, mask list |
 
 ## Open items
@@ -131,10 +131,15 @@ Closed in 1.5: WEIGHT_HOLD in the sources; the reset flag's hold delay cells,
 the revision tie outputs, the `reg_clk` spare flops' bound and the spare
 reach (runs 029 and 031); readmission under the hold tested bit for bit
 (run 028); the design review RV5-1 to RV5-6. `signoff run --release` passes on
-run 032's build. Open in 1.5: the whole DRC deck on that build had not
-finished when these records were written; the placed-timing survey at 6.25 ns (run 030) concludes about
-6.48 ns with 5% margin as built and about 6.15 to 6.3 ns with physical fixes
-and retiming, the SRAM read being the floor. The items below are those of
+run 032's build, and the kit's whole DRC deck finds no marker on the same
+commit's layout built again (run 034). Open in 1.5: the placed-timing survey
+at 6.25 ns (run 030) concludes about 6.48 ns with 5% margin as built and about
+6.15 to 6.3 ns with physical fixes and retiming, the SRAM read being the
+floor. The hold padding grew from 358 delay cells in run 029 to 523 in 1.5
+(run 033): 92 more sit on SRAM inputs, where the smaller macro clock lead
+halved the macros' lead at the fast corner, 37 on the crossings, and 39 at
+register file D pins whose need our own timing does not reproduce; 80 of the
+93 crossing cells are more than their paths need on the final layout. The items below are those of
 1.4 and earlier; the first two were closed by 1.5.
 
 Closed in 1.4: WEIGHT_HOLD, specified, modelled, tested and made on the metal
@@ -218,6 +223,7 @@ tools, their versions and the step that each runs are listed in
 | `make pnr-final` | layout to the final GDS, parasitics and timing reports |
 | `make handoff` | hand-off views from a clean checkout, synthesis included, in `build/handoff`: GDS, LEF, netlist, SDC per mode, SPEF and Liberty per corner, pin order, supply report, spare-cell map and its picture, models against flat timing |
 | `make margins` | worst setup and hold path of each path class in every mode, from the last sign-off run |
+| `make hold-cells` | the hold padding of the final layout by the endpoints that each delay cell serves, at the fast corner in func mode, in `build/hold_cells` (`HOLD_LAYOUT`, `HOLD_STAGE` and `HOLD_MODE` choose another layout, stage or mode) |
 | `make power-breakdown` | power by unit, by group and by activity from the last sign-off run, with the memory BIST run beside it, in `build/power/breakdown.txt` |
 | `make compare-views VIEWS_EARLIER=DIR` | the pin order, outline and pin shapes against those of an earlier release's hand-off folder, with changed obstructions and antenna figures listed |
 | `make signoff` | everything from a clean checkout: the layout, its hand-off views, the whole sign-off run (`signoff/mikulov_ssc.toml`), the project's own checks and the path classes |
