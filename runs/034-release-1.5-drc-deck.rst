@@ -46,7 +46,10 @@ Views against 1.4
 
 Release 1.4's views were built again from a clean clone of acab9dc (``make
 synth``, ``make pnr-final``, ``make eco handoff``), and ``make compare-views
-VIEWS_EARLIER=`` that folder was run on this build.
+VIEWS_EARLIER=`` that folder was run on this build. We stopped that build once
+1.4's LEF, pin list, SDC and Liberty files were written, during the power run
+of its supply report, so 1.4's supply report and model comparison were not
+rebuilt here.
 
 .. code-block:: text
 
