@@ -73,3 +73,6 @@ delays, margins at each budget, the model comparison, spare and revision
 counts, SDC reference registers) were refreshed from this build. They had
 been taken from the candidate build of a762c21, whose layout differs slightly
 from 655ae9a's.
+
+CI (``.ci/run`` on a clean clone of 653ef3d, whose design and flow files are
+main's, with an empty HOME) passed 11 of 11 checks in 17 minutes.
