@@ -63,7 +63,7 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(sort $(wildcard tb/*.sv))
 BENCH_INPUTS := $(MACRO_MODELS) $(CELL_MODELS) $(RTL) $(BENCH_FILES)
 BENCH_RUNS := tb/runs.txt
-BENCH_PERIOD_NS := 7.142
+BENCH_PERIOD_NS := 6.25
 
 bench: $(BENCH_DIR)/passed
 

@@ -27,13 +27,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.142,
-      "target_ns": 7.142
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "reg_clk",
-      "period_ns": 14.284,
-      "target_ns": 14.284
+      "period_ns": 12.5,
+      "target_ns": 12.5
     }
   ],
   "reset": {
@@ -62,15 +62,15 @@
       "+test=workload",
       "+test=stall",
       "+test=bist",
+      "+test=bist_full +sram_fault=01f,a,sa1,c5,7:3e0,b,wsa0,e2,18",
       "+test=core_reset +sram_fault=01f,b,wsa1,3a,25:3e0,a,sa0,5c,12",
       "+test=reg_reset",
       "+test=tags",
       "+test=lag",
       "+test=timeout",
-      "+test=regs +revision=00001500",
+      "+test=regs +revision=00002000",
       "+test=grid",
-      "+test=short",
-      "+test=bist_full +sram_fault=01f,a,sa1,c5,7:3e0,b,wsa0,e2,18"
+      "+test=short"
     ],
     "timescale": "1ns/1ps"
   },

@@ -65,10 +65,10 @@ def control_bench(tmp_path_factory):
     # run without the release's REVISION
     ([], "FAIL [revision]: the bench reads REVISION, but no +revision= gives the value to expect"),
     # four digits, and a letter that is no hex digit
-    (["+revision=1500"], "FAIL [revision]: +revision=1500 is not eight hex digits"),
+    (["+revision=2000"], "FAIL [revision]: +revision=2000 is not eight hex digits"),
     (["+revision=0000150G"], "FAIL [revision]: +revision=0000150G is not eight hex digits"),
     # release 1.4's value against 1.5's RTL
-    (["+revision=00001400"], "REVISION: read 00001500, expected 00001400"),
+    (["+revision=00001500"], "REVISION: read 00002000, expected 00001500"),
 ])
 def test_control_bench_revision(control_bench, plusargs, failure):
     result = subprocess.run([str(control_bench), "+seed=1"] + plusargs, capture_output=True, text=True,

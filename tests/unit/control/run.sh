@@ -27,7 +27,7 @@ if ! verilator --binary --timing -j 3 -Wno-fatal --timescale 1ps/1ps --top-modul
 else
     for seed in ${SEEDS:-1 2 3}; do
         log=$build/seed$seed.log
-        if "$build/obj/Vcontrol_tb" +seed=$seed +revision=00001500 > "$log" 2>&1 && grep -q '^control_tb: [0-9]* passed, 0 failed$' "$log"; then
+        if "$build/obj/Vcontrol_tb" +seed=$seed +revision=00002000 > "$log" 2>&1 && grep -q '^control_tb: [0-9]* passed, 0 failed$' "$log"; then
             echo "PASS seed $seed: $(grep '^control_tb: [0-9]* passed' "$log")"
             passed=$((passed + 1))
         else
