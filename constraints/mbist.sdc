@@ -1,6 +1,6 @@
 # Memory BIST mode: clocks at speed, bist_en timed at its port
-set core_period 7.142
-set reg_period 14.284
+set core_period 6.25
+set reg_period 12.5
 set scan_input_ns 3.2
 set scan_output_ns 3.5
 source constraints/clocks.sdc

@@ -25,8 +25,8 @@ switch $side {
 
 # Clocks at the block's pins. Both sides get the same plain setting, without
 # uncertainty, derates or driving cells, so that each figure is the arc itself.
-set core_period 7.142
-set reg_period 14.284
+set core_period 6.25
+set reg_period 12.5
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_propagated_clock [all_clocks]

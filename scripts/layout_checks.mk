@@ -53,10 +53,11 @@ $(LAYOUT_DIR)/em_%.passed: $(LAYOUT_DIR)/grid_shapes.txt $(BUILD)/signoff/%_ir/r
 	touch $@
 
 # Clock figures at the slow corner and the trunk's width and spacing. Release
-# 1.2 and 1.3 keep the skew with derates within release 1.1's 0.575 ns. The
+# 2.0 keeps the skew with derates within the requirement's 0.6 ns, as the
+# skew without them (releases 1.2 to 1.5 kept release 1.1's 0.575 ns). The
 # reg_clk spare flops must arrive within the hold uncertainty of that clock's
 # registers (doc/specification.rst, Spare cells).
-LAYOUT_MAX_DERATED_SKEW_NS := 0.575
+LAYOUT_MAX_DERATED_SKEW_NS := 0.6
 LAYOUT_SPARE_WINDOWS := reg_clk=0.05
 $(LAYOUT_DIR)/clock.inputs: FORCE
 	@$(call stamp,$(FLOW_REPORTS)/6_final_timing_slow.rpt $(LAYOUT_DEF) $(LAYOUT_TECH_LEF) \

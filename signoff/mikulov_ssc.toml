@@ -18,13 +18,14 @@ variant = "base"
 [decks]
 extra_rules = false
 
-# Releases 1.3 to 1.5 keep these goals. Power at the sustained workload may
-# rise at most 3% above release 1.2's 39.08 mW (the spare cells came in 1.3),
-# and setup slack keeps 5% of the core period in every mode.
+# Release 2.0's goals at core_clk 6.25 ns. Power at the sustained workload
+# keeps the energy per symbol of the 1.3 to 1.5 goal (40.3 mW at 7.142 ns,
+# times 7.142/6.25, to 0.1 mW), and setup slack keeps 5% of the core
+# period in every mode.
 [[goal]]
 figure = "power_mw"
-max = 40.3
+max = 46.1
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.357
+min = 0.313

@@ -1,5 +1,6 @@
-# Power and static drop with the memory BIST run as the workload. At most 3%
-# above release 1.2's 46.78 mW at the same activity.
+# Power and static drop with the memory BIST run as the workload. Release
+# 2.0 at core_clk 6.25 ns keeps the energy per cycle of the 1.3 to 1.5 goal
+# (48.2 mW at 7.142 ns, times 7.142/6.25, to 0.1 mW).
 include = "signoff/mikulov_ssc_block.toml"
 
 [vars]
@@ -15,4 +16,4 @@ workload = "test=bist"
 
 [[goal]]
 figure = "power_mw"
-max = 48.2
+max = 55.1

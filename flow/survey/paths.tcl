@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 set mode $::env(SURVEY_MODE)
 set margin $::env(SURVEY_MARGIN_NS)
 cd $::env(SURVEY_ROOT)
-read_sdc flow/survey/$mode.sdc
+read_sdc constraints/$mode.sdc
 
 # Path classes, first match wins. Each rule gives a regular expression for
 # the startpoint and one for the endpoint (instance/pin or port); a rule with

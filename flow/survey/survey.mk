@@ -1,10 +1,9 @@
-# Placed-timing survey at core_clk 6.25 ns and reg_clk 12.5 ns
-# Synthesis at the survey's period into its own folder, three placement draws
-# taken through the clock tree and global route, then the path tables. The
-# design files and flow settings are release 1.5's.
+# Placed-timing survey at the block's clocks (core_clk 6.25 ns, reg_clk
+# 12.5 ns): synthesis into its own folder, three placement draws taken
+# through the clock tree and global route, then the path tables. It reads the
+# design files, the constraints and the flow settings as they stand.
 SURVEY_DIR := $(BUILD)/survey
 SURVEY_SYNTH := $(SURVEY_DIR)/synth
-SURVEY_SDC := flow/survey/flow.sdc
 SURVEY_DRAWS := 1 2 3
 SURVEY_MODES := func capture mbist shift
 SURVEY_THREADS := 4
@@ -20,7 +19,7 @@ SURVEY_FLOW_ARGS = FLOW_NETLIST=$(SURVEY_SYNTH)/$(TOP).v FLOW_SDC=$(SURVEY_SYNTH
 survey: $(SURVEY_DIR)/classes.txt
 
 survey-synth:
-	$(MAKE) synth SYNTH_DIR=$(SURVEY_SYNTH) SYNTH_SDC=$(SURVEY_SDC) SYNTH_INPUTS="$(SYNTH_INPUTS) $(SURVEY_SDC)"
+	$(MAKE) synth SYNTH_DIR=$(SURVEY_SYNTH)
 
 # Draw N is the global placer's seed N (seed 1 is the placer's default, as in
 # the release builds)
@@ -33,7 +32,7 @@ SURVEY_TABLES = $(foreach mode,$(SURVEY_MODES),$(FLOW_REPORTS)/survey_$(mode).ts
 
 survey-paths: $(SURVEY_TABLES)
 
-$(SURVEY_TABLES): $(FLOW_REPORTS)/survey_%.tsv: $(FLOW_RESULTS)/5_1_grt.odb flow/survey/paths.tcl flow/survey/%.sdc \
+$(SURVEY_TABLES): $(FLOW_REPORTS)/survey_%.tsv: $(FLOW_RESULTS)/5_1_grt.odb flow/survey/paths.tcl \
   $(wildcard constraints/*.sdc)
 	SURVEY_MODE=$* SURVEY_ROOT=$(CURDIR) SURVEY_OUT=$(abspath $(basename $@)) SURVEY_MARGIN_NS=$(SURVEY_MARGIN_NS) \
 	  $(FLOW_MAKE) run NUM_CORES=1 CORNERS=slow RUN_SCRIPT=$(abspath flow/survey/paths.tcl) \
