@@ -44,12 +44,12 @@ def read_table(path, mode):
     return rows
 
 
-def summarize(draws, modes, margin):
+def summarize(draws, modes, margin, stem="survey"):
     """Worst row per class and draw over the modes given."""
     worst = {}
     for draw, folder in draws:
         for mode in modes:
-            for row in read_table(folder / f"survey_{mode}.tsv", mode):
+            for row in read_table(folder / f"{stem}_{mode}.tsv", mode):
                 key = (row["class"], draw)
                 if key not in worst or row["slack_ns"] < worst[key]["slack_ns"]:
                     worst[key] = dict(row, draw=draw)
@@ -97,6 +97,7 @@ def main(argv=None):
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--margin", type=float, required=True, help="setup margin in ns")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--stem", default="survey", help="tables STEM_MODE.tsv: survey (global route) or extracted")
     args = parser.parse_args(argv)
 
     draws = []
@@ -111,11 +112,11 @@ def main(argv=None):
     if not at_speed:
         raise SystemExit("no mode at speed given")
     with open(args.out, "w") as out:
-        names, rows = summarize(draws, at_speed, args.margin)
+        names, rows = summarize(draws, at_speed, args.margin, args.stem)
         write_report(out, names, rows, args.margin,
                      f"Setup slack by class (ns), worst of {', '.join(at_speed)} in each draw")
         for mode in slow:
-            names, rows = summarize(draws, [mode], args.margin)
+            names, rows = summarize(draws, [mode], args.margin, args.stem)
             write_report(out, names, rows, args.margin, f"Setup slack by class (ns), {mode}")
     sys.stdout.write(pathlib.Path(args.out).read_text())
 

@@ -2,9 +2,21 @@
 # on a draw's global-route database and the survey's constraints
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_1_grt.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -global_routing
+# A routed database with sign-off's extracted parasitics in place of the
+# global route's estimate, when SURVEY_SPEF names them
+if {[info exists ::env(SURVEY_SPEF)]} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(SURVEY_DEF)
+  read_spef $::env(SURVEY_SPEF)
+} else {
+  read_db $::env(RESULTS_DIR)/5_1_grt.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+}
 set ::clock_tree_built 1
 set mode $::env(SURVEY_MODE)
 set margin $::env(SURVEY_MARGIN_NS)
@@ -26,6 +38,8 @@ set rules [list \
   sample_input {^smp_} {^u_input\.} either \
   axi_registers {^s_axi_|^u_axi\.|^u_regs\.} {^s_axi_|^u_axi\.|^u_regs\.} either \
   bist_port_a_read {\.u_ram\.u_macro/A_DOUT} - start \
+  sram_read_inputs - {\.u_ram\.u_macro/B_(MEN|REN|ADDR)} end \
+  sram_capture_out {\.u_ram\.g_lane\[\d\]\.[ab]_lane_data} - start \
   fifo_read $fifo_macro "${fifo_macro}B_" either \
   fifo_write - "${fifo_macro}A_" end \
   output_sram_read $output_macro "${output_macro}B_" either \
