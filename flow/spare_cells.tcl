@@ -183,7 +183,15 @@ while {[llength $strays] > 0} {
     set site [spare_snap $free $sx $sy]
   }
   lappend sites $site
-  set strays [spare_strays $strays [list $site] $stray_radius]
+  set left [spare_strays $strays [list $site] $stray_radius]
+  # A stray that no free row can serve within the radius stays uncovered,
+  # and the floorplan check reports its distance
+  if {[llength $left] == [llength $strays]} {
+    utl::warn FLW 155 [format "No spare site within reach of the cell at %.2f %.2f um." \
+      [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}]]
+    set left [lrange [lsort -index 0 -integer $left] 1 end]
+  }
+  set strays $left
 }
 set added [expr {[llength $sites] - $lattice_sites}]
 
