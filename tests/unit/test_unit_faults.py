@@ -1,5 +1,5 @@
 """Each unit bench fails on RTL with a fault that its own checks are built to see, and the control
-bench fails without a valid +revision=."""
+bench fails without a valid +revision= and, in four states, on a revision bit that reads X or Z."""
 
 import os
 import shutil
@@ -9,16 +9,17 @@ import pytest
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 FAULTS = os.path.join(ROOT, "tests", "cases", "unit_faults")
+BENCH_FAULTS = os.path.join(ROOT, "tests", "cases", "bench_faults")
 
 
-def bench_tree(tmp_path, patch_name):
+def bench_tree(tmp_path, patch_name, faults=FAULTS):
     """A copy of the files the unit benches read, with the fault patched into its RTL."""
     for folder in ("rtl", "tb", "tools", "model", os.path.join("tests", "unit")):
         shutil.copytree(os.path.join(ROOT, folder), tmp_path / folder,
                         ignore=shutil.ignore_patterns("__pycache__", "test_*.py"))
     os.symlink(os.path.join(ROOT, "tests", "cases"), tmp_path / "tests" / "cases")
     if patch_name:
-        with open(os.path.join(FAULTS, patch_name)) as patch:
+        with open(os.path.join(faults, patch_name)) as patch:
             applied = subprocess.run(["patch", "-p1", "-d", str(tmp_path)], stdin=patch,
                                      capture_output=True, text=True)
         assert applied.returncode == 0, applied.stdout + applied.stderr
@@ -77,3 +78,50 @@ def test_control_bench_revision(control_bench, plusargs, failure):
     assert result.returncode != 0, output
     assert failure in output, output
     assert "passed, 0 failed" not in output, output
+
+
+# A revision bit that nothing drives, or whose tie-low output is open, reads X or Z in four states and 0
+# in two. The four-state control bench fails on its REVISION read, the two-state build fails only at the
+# lint of its run.sh, and its REVISION read passes.
+UNKNOWN_REVISION = [("revision_tie_floating.patch", "000020zz"), ("revision_bit_open.patch", "0000200X")]
+
+
+def make_output(*arguments):
+    result = subprocess.run(["make", "--no-print-directory", *arguments], cwd=ROOT, capture_output=True, text=True,
+                            timeout=600)
+    return result.returncode, result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("patch_name, read", UNKNOWN_REVISION)
+def test_control_four_state_fails_on_unknown_revision(tmp_path, patch_name, read):
+    tree = bench_tree(tmp_path / "tree", patch_name, BENCH_FAULTS)
+    status, design = make_output("--eval", "show-design: ; @echo $(CONTROL4_DESIGN)", "show-design")
+    assert status == 0 and "rtl/register_file.sv" in design, design
+    design = " ".join(str(tree / path) for path in design.split())
+    status, output = make_output("control-four-state", f"CONTROL4_DIR={tmp_path / 'run'}", f"CONTROL4_DESIGN={design}",
+                                 "CONTROL4_SEEDS=1")
+    assert status != 0, output
+    assert f"REVISION: read {read}, expected 00002000" in output, output
+    assert "FAIL seed 1" in output and "PASS seed" not in output, output
+
+
+@pytest.fixture(scope="module", params=[patch_name for patch_name, _ in UNKNOWN_REVISION])
+def unknown_revision_run(request, tmp_path_factory):
+    tree = bench_tree(tmp_path_factory.mktemp("unknown_revision"), request.param, BENCH_FAULTS)
+    result = subprocess.run(["bash", str(tree / "tests" / "unit" / "control" / "run.sh")], cwd=tree,
+                            capture_output=True, text=True, timeout=900, env={**os.environ, "SEEDS": "1"})
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_control_lint_fails_on_unknown_revision(unknown_revision_run):
+    status, output = unknown_revision_run
+    assert status != 0, output
+    assert "FAIL lint register_file" in output, output
+    # the seed's own checks, REVISION among them, all pass in two states
+    assert "PASS seed 1: control_tb:" in output, output
+
+
+@pytest.mark.xfail(strict=True, reason="the two-state build reads the undriven revision bit as 0, the value expected")
+def test_control_two_state_read_fails_on_unknown_revision(unknown_revision_run):
+    status, output = unknown_revision_run
+    assert "FAIL seed 1" in output, output
