@@ -115,6 +115,8 @@ module register_file #(
     logic write_timeout;
     logic write_offset_block;
     logic write_dropped;
+    logic readmit_write;
+    logic [CONTEXT_COUNT-1:0] readmit;
     logic clear_discard;
     logic clear_gap;
     logic clear_lost;
@@ -208,9 +210,8 @@ module register_file #(
                 cfg_run <= req_wdata[0];
                 cfg_weight_hold <= req_wdata[1];
             end
-            if (req_wstrb[1]) begin
-                ant_enable <= req_wdata[8 +: CONTEXT_COUNT];
-            end
+            ant_enable <= (ant_enable & ~byte_mask[8 +: CONTEXT_COUNT]) |
+                          (req_wdata[8 +: CONTEXT_COUNT] & byte_mask[8 +: CONTEXT_COUNT]);
         end
     end
 
@@ -353,10 +354,16 @@ module register_file #(
     assign cfg_index_offset = index_offset;
     assign cfg_active = ant_enable & ~dropped;
 
-    // Dropped antennas, a drop wins over the host's readmit
+    // Dropped antennas, a drop wins over the host's readmit. Past eight
+    // antennas the bits reach byte 1, and each byte readmits on its own strobe.
+    localparam int ANTENNA_BYTES = (CONTEXT_COUNT + 7) / 8;
+
+    assign readmit_write = write_dropped && (req_wstrb[ANTENNA_BYTES-1:0] != '0);
+    assign readmit = req_wdata[CONTEXT_COUNT-1:0] & byte_mask[CONTEXT_COUNT-1:0];
+
     clock_gate u_dropped_gate (
         .clk         (clk),
-        .enable      ((write_dropped && req_wstrb[0]) || (ev_drop != '0) || core_going_down),
+        .enable      (readmit_write || (ev_drop != '0) || core_going_down),
         .test_enable (scan_en),
         .gated_clk   (dropped_clock)
     );
@@ -364,8 +371,8 @@ module register_file #(
     always_ff @(posedge dropped_clock or negedge rst_n) begin
         if (!rst_n) begin
             dropped <= '0;
-        end else if (write_dropped && req_wstrb[0]) begin
-            dropped <= (dropped & ~req_wdata[CONTEXT_COUNT-1:0]) | ev_drop;
+        end else if (readmit_write) begin
+            dropped <= (dropped & ~readmit) | ev_drop;
         end else begin
             dropped <= dropped | ev_drop;
         end
