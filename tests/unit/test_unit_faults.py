@@ -43,6 +43,15 @@ def run_bench(tree, bench):
     ("tracking", "weight_hold_ignored.patch", "FAIL hold read 0 of WEIGHT[0] at word 4608"),
     # bit 0 of every weighted sum inverted
     ("top", "result_bit.patch", "FAIL smoke"),
+    # past eight contexts, DROPPED's byte 1 readmits on strobe 0 and ANT_ENABLE's byte 2 is written on
+    # strobe 1, as in release 1.5; both are invisible at eight
+    ("strobes", "dropped_strobe_0.patch",
+     "FAIL [N=9] DROPPED after ffffffff written with strobes 0001: 084 reads 00000000, expected 00000100"),
+    ("strobes", "enable_strobe_1.patch",
+     "FAIL [N=9] CONTROL 00000000 after ffffffff written with strobes 0010: 004 reads 0001ff00, expected 0000ff00"),
+    # DROPPED readmits whatever the strobes
+    ("strobes", "dropped_any_strobe.patch",
+     "FAIL [N=8] DROPPED after ffffffff written with strobes 0000: 084 reads 00000000, expected 000000ff"),
 ])
 def test_bench_fails_on_fault(tmp_path, bench, patch_name, failure):
     status, output = run_bench(bench_tree(tmp_path, patch_name), bench)

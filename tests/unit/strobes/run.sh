@@ -33,7 +33,8 @@ else
         passed=$((passed + 1))
     else
         echo "FAIL strobes (see $log)"
-        grep -m 12 -E '^(FAIL|strobes_tb: N=)' "$log"
+        grep -m 9 '^FAIL' "$log"
+        grep '^strobes_tb: N=' "$log"
         failed=$((failed + 1))
     fi
 fi
