@@ -162,8 +162,11 @@ AXI4-Lite
 ---------
 
 The slave has no AWPROT or ARPROT. Addresses are byte addresses and the low
-two bits are ignored. Write strobes select bytes. A read of an address that
-holds no register returns 0 with OKAY, and a write to it is ignored with OKAY.
+two bits are ignored. Write strobes select bytes. In DROPPED a 1 readmits its
+antenna only in a byte whose strobe is set, and a counter clears whole when
+the strobe of any byte that it occupies is set (for OVERRUN_LO and OVERRUN_HI,
+each antenna's own byte). A read of an address that holds no register returns
+0 with OKAY, and a write to it is ignored with OKAY.
 Responses are OKAY (0) or SLVERR (2) as in *Resets* of the specification.
 
 The slave handles one transfer at a time. When a write (AWVALID and WVALID)
