@@ -580,3 +580,39 @@ through them. Its findings, each settled in the specification:
      - The specification (*Revision register*) and the integration notes
        state that a metal change first deletes the bit's blockages.
      - None run: no trial strap was routed on 1.5's database.
+   * - RV6-S1
+     - low
+     - Without ``+revision=`` both benches fail, and the expected value can
+       never be X. A revision bit that reads X or Z passes the reset-value
+       loop of ``regs``, which compares with ``!=``. Only its read at 0x0F6
+       (``!==``) fails the run, and only in four states. The two-state build
+       that sign-off uses reads such a bit as 0 and passes, and ``make lint``
+       does too. The loop passes an X reset value of any register that is
+       not read again with ``!==``.
+     - The testbench is held and keeps this weakness. ``make
+       bench-four-state`` runs the run list in four states, and ``make
+       unit`` runs the control bench in four states, where an X or Z read
+       fails a check. The ``-Wall`` lint of the unit benches flags an
+       undriven or open tie output.
+     - ``tests/model/test_bench_four_state.py``: 12 runs pass, and ``regs``
+       fails on ``revision_tie_floating`` (000020zz) and
+       ``revision_bit_open`` (0000200X) with the 0x0F6 error alone;
+       ``tests/unit/test_unit_faults.py``: the four-state control bench fails
+       on both, the two-state one fails only at its lint (its REVISION read
+       is a strict expected failure); ``make bench`` on both patches passes.
+   * - RV6-S2
+     - medium
+     - At 9 or 10 contexts DROPPED readmitted bits 8 and up on strobe 0 alone
+       and ignored strobe 1, and ANT_ENABLE wrote bits 16 and up on strobe 1
+       alone and ignored strobe 2. Nothing changed at 8 contexts. The
+       interface said only that write strobes select bytes. INDEX_OFFSET,
+       WEIGHT and OVERRUN hold eight antennas, so antennas 8 and 9 alias
+       antennas 0, 1 and 4 there.
+     - DROPPED readmits and ANT_ENABLE is written by byte lane. The netlist
+       of the RTL before the change is proved equivalent to the RTL after
+       it. *Mikulov-SSC interface* states the strobe rule for DROPPED and the
+       counters. The eight-entry registers past eight contexts stay open.
+     - ``make unit`` (strobe bench, all 16 strobe patterns at 8, 9 and 10
+       contexts: 264 of 2,634 checks failed before the fix, 0 after); fault
+       patches ``dropped_strobe_0`` and ``enable_strobe_1`` fail it at 9 and
+       10 only, and ``dropped_any_strobe`` fails it at 8 too.
