@@ -143,8 +143,8 @@ module fifo_bank #(
         logic [8:0] write_pointer;
         logic [8:0] read_pointer;
         logic [8:0] count;
-        logic [8:0] count_kept;
-        logic [8:0] count_popped;
+        logic [8:0] count_up;
+        logic [8:0] count_down;
         logic unread;
         logic slot_free;
         logic issue;
@@ -228,24 +228,26 @@ module fifo_bank #(
         // Words held. A write counts as pending from the filter cycle, one
         // cycle after its request, so that the pipeline's long wires stay off
         // the alignment's decision path.
-        assign count_kept = count + 9'(accept[a]);
-        assign count_popped = count_kept - 9'd1;
+        assign count_up = count + 9'd1;
+        assign count_down = count - 9'd1;
 
-        // The pop comes late, so it only selects between the two sums.
+        // The accept and the pop both come late, so they only select between
+        // sums taken from the count alone.
         always_ff @(posedge read_clock or negedge rst_n) begin
             if (!rst_n) begin
                 count <= 9'd0;
             end else if (flush[a]) begin
                 count <= 9'd0;
             end else if (pop[a]) begin
-                count <= count_popped;
+                count <= accept[a] ? count : count_down;
             end else begin
-                count <= count_kept;
+                count <= accept[a] ? count_up : count;
             end
         end
 
         assign fifo_empty[a] = (count == 9'd0) & !arriving[a];
-        assign fifo_full[a] = (count + 9'(arriving[a])) >= 9'd255;
+        // count + arriving >= 255, with the arrival as the last select
+        assign fifo_full[a] = arriving[a] ? (count >= 9'd254) & (count != 9'd511) : (count >= 9'd255);
 
         // Read side: one word in flight or in the head at a time
         assign slot_free = !loaded & !read_return & !read_capture;
