@@ -1,5 +1,8 @@
-// Carrier removal: rotates the sample by the table's cosine and sine. The four
-// products are registered first, then the rounded and saturated sums.
+// Carrier removal: rotates the sample by the table's cosine and sine. Each
+// product is taken in two parts, the sample times the table value's signed
+// top five bits and times its low five bits, and the eight parts are
+// registered. The second cycle adds the parts of each output, then rounds and
+// saturates the sums.
 module complex_mixer (
   input  logic               clk,
   input  logic               rst_n,
@@ -11,10 +14,20 @@ module complex_mixer (
   output logic signed [11:0] mixed_q
 );
 
-  logic signed [21:0] i_cosine;
-  logic signed [21:0] q_sine;
-  logic signed [21:0] q_cosine;
-  logic signed [21:0] i_sine;
+  logic signed [4:0]  cosine_high;
+  logic signed [5:0]  cosine_low;
+  logic signed [4:0]  sine_high;
+  logic signed [5:0]  sine_low;
+  logic signed [16:0] i_cosine_high;
+  logic signed [16:0] i_cosine_low;
+  logic signed [16:0] q_sine_high;
+  logic signed [16:0] q_sine_low;
+  logic signed [16:0] q_cosine_high;
+  logic signed [16:0] q_cosine_low;
+  logic signed [16:0] i_sine_high;
+  logic signed [16:0] i_sine_low;
+  logic signed [23:0] sum_i;
+  logic signed [23:0] sum_q;
   logic signed [14:0] rounded_i;
   logic signed [14:0] rounded_q;
 
@@ -28,24 +41,40 @@ module complex_mixer (
     return value[11:0];
   endfunction
 
-  // products
+  // table value = high * 32 + low
+  assign cosine_high = cosine[9:5];
+  assign cosine_low = {1'b0, cosine[4:0]};
+  assign sine_high = sine[9:5];
+  assign sine_low = {1'b0, sine[4:0]};
+
+  // partial products
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      i_cosine <= '0;
-      q_sine <= '0;
-      q_cosine <= '0;
-      i_sine <= '0;
+      i_cosine_high <= '0;
+      i_cosine_low <= '0;
+      q_sine_high <= '0;
+      q_sine_low <= '0;
+      q_cosine_high <= '0;
+      q_cosine_low <= '0;
+      i_sine_high <= '0;
+      i_sine_low <= '0;
     end else begin
-      i_cosine <= sample_i * cosine;
-      q_sine <= sample_q * sine;
-      q_cosine <= sample_q * cosine;
-      i_sine <= sample_i * sine;
+      i_cosine_high <= sample_i * cosine_high;
+      i_cosine_low <= sample_i * cosine_low;
+      q_sine_high <= sample_q * sine_high;
+      q_sine_low <= sample_q * sine_low;
+      q_cosine_high <= sample_q * cosine_high;
+      q_cosine_low <= sample_q * cosine_low;
+      i_sine_high <= sample_i * sine_high;
+      i_sine_low <= sample_i * sine_low;
     end
   end
 
-  // round by 2^9 and saturate
-  assign rounded_i = 15'((24'(i_cosine) + 24'(q_sine) + 24'sd256) >>> 9);
-  assign rounded_q = 15'((24'(q_cosine) - 24'(i_sine) + 24'sd256) >>> 9);
+  // sum, round by 2^9 and saturate
+  assign sum_i = (24'(i_cosine_high) <<< 5) + (24'(q_sine_high) <<< 5) + 24'(i_cosine_low) + 24'(q_sine_low) + 24'sd256;
+  assign sum_q = (24'(q_cosine_high) <<< 5) - (24'(i_sine_high) <<< 5) + 24'(q_cosine_low) - 24'(i_sine_low) + 24'sd256;
+  assign rounded_i = 15'(sum_i >>> 9);
+  assign rounded_q = 15'(sum_q >>> 9);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

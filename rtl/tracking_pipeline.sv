@@ -118,23 +118,31 @@ module tracking_pipeline #(
   end
 
   // S2: NCOs, subcarrier references, symbol timing, gap count
-  logic [24:0] symbol_sum;
+  logic [12:0] symbol_low_sum;
   logic        early_negative;
   logic        late_negative;
   logic [15:0] gap_next;
+  logic [15:0] timeout_less_one;
+  logic [12:0] carrier_low_sum;
+  logic [12:0] subcarrier_low_sum;
 
   logic                    s2_valid;
   logic [ANTENNA_BITS-1:0] s2_antenna;
   logic [11:0]             s2_sample_i;
   logic [11:0]             s2_sample_q;
-  logic [23:0]             s2_carrier_phase;
-  logic [23:0]             s2_subcarrier_phase;
-  logic [23:0]             s2_symbol_phase;
+  logic [11:0]             s2_carrier_phase_low;
+  logic [11:0]             s2_carrier_phase_high;
+  logic                    s2_carrier_carry;
+  logic [11:0]             s2_subcarrier_phase_low;
+  logic [11:0]             s2_subcarrier_phase_high;
+  logic                    s2_subcarrier_carry;
+  logic [11:0]             s2_symbol_phase_low;
+  logic [12:0]             s2_symbol_phase_high;
+  logic                    s2_symbol_carry;
+  logic                    s2_symbol_first_half;
   logic                    s2_prompt_negative;
   logic                    s2_early_negative;
   logic                    s2_late_negative;
-  logic                    s2_dump;
-  logic                    s2_mid;
   logic [15:0]             s2_gap_count;
   logic                    s2_drop;
   logic [19:0]             s2_prompt_i;
@@ -157,11 +165,21 @@ module tracking_pipeline #(
   logic signed [9:0]       s2_sine;
   logic signed [9:0]       s2_cosine;
 
-  assign symbol_sum = {1'b0, read_symbol_phase} + {1'b0, read_symbol_freq};
   // sign bit of the phase plus and minus 2^21
   assign early_negative = read_subcarrier_phase[23] ^ (read_subcarrier_phase[22] & read_subcarrier_phase[21]);
   assign late_negative = read_subcarrier_phase[23] ^ !(read_subcarrier_phase[22] | read_subcarrier_phase[21]);
   assign gap_next = slot_accepted ? 16'd0 : (read_gap_count == 16'hFFFF) ? 16'hFFFF : read_gap_count + 16'd1;
+
+  // The drop test compares the gap count before its increment, against the
+  // timeout less one, to keep the increment off the context file's path.
+  assign timeout_less_one = s1_timeout - 16'd1;
+
+  // The phases are only written back in S8, and the dump and mid-symbol
+  // flags are first used in S5, so the carry between the halves of each phase
+  // sum is added one cycle later, in S3.
+  assign carrier_low_sum = {1'b0, read_carrier_phase[11:0]} + {1'b0, read_carrier_freq[11:0]};
+  assign subcarrier_low_sum = {1'b0, read_subcarrier_phase[11:0]} + {1'b0, read_subcarrier_freq[11:0]};
+  assign symbol_low_sum = {1'b0, read_symbol_phase[11:0]} + {1'b0, read_symbol_freq[11:0]};
 
   sincos_table u_sincos (
     .clk    (clk),
@@ -177,14 +195,19 @@ module tracking_pipeline #(
       s2_antenna <= '0;
       s2_sample_i <= '0;
       s2_sample_q <= '0;
-      s2_carrier_phase <= '0;
-      s2_subcarrier_phase <= '0;
-      s2_symbol_phase <= '0;
+      s2_carrier_phase_low <= '0;
+      s2_carrier_phase_high <= '0;
+      s2_carrier_carry <= 1'b0;
+      s2_subcarrier_phase_low <= '0;
+      s2_subcarrier_phase_high <= '0;
+      s2_subcarrier_carry <= 1'b0;
+      s2_symbol_phase_low <= '0;
+      s2_symbol_phase_high <= '0;
+      s2_symbol_carry <= 1'b0;
+      s2_symbol_first_half <= 1'b0;
       s2_prompt_negative <= 1'b0;
       s2_early_negative <= 1'b0;
       s2_late_negative <= 1'b0;
-      s2_dump <= 1'b0;
-      s2_mid <= 1'b0;
       s2_gap_count <= '0;
       s2_drop <= 1'b0;
       s2_prompt_i <= '0;
@@ -209,16 +232,21 @@ module tracking_pipeline #(
       s2_antenna <= slot_antenna;
       s2_sample_i <= slot_i;
       s2_sample_q <= slot_q;
-      s2_carrier_phase <= read_carrier_phase + read_carrier_freq;
-      s2_subcarrier_phase <= read_subcarrier_phase + read_subcarrier_freq;
-      s2_symbol_phase <= symbol_sum[23:0];
+      s2_carrier_phase_low <= carrier_low_sum[11:0];
+      s2_carrier_phase_high <= read_carrier_phase[23:12] + read_carrier_freq[23:12];
+      s2_carrier_carry <= carrier_low_sum[12];
+      s2_subcarrier_phase_low <= subcarrier_low_sum[11:0];
+      s2_subcarrier_phase_high <= read_subcarrier_phase[23:12] + read_subcarrier_freq[23:12];
+      s2_subcarrier_carry <= subcarrier_low_sum[12];
+      s2_symbol_phase_low <= symbol_low_sum[11:0];
+      s2_symbol_phase_high <= {1'b0, read_symbol_phase[23:12]} + {1'b0, read_symbol_freq[23:12]};
+      s2_symbol_carry <= symbol_low_sum[12];
+      s2_symbol_first_half <= !read_symbol_phase[23];
       s2_prompt_negative <= read_subcarrier_phase[23];
       s2_early_negative <= early_negative;
       s2_late_negative <= late_negative;
-      s2_dump <= symbol_sum[24];
-      s2_mid <= !read_symbol_phase[23] & symbol_sum[23] & !symbol_sum[24];
       s2_gap_count <= gap_next;
-      s2_drop <= (s1_timeout != 16'd0) & (gap_next >= s1_timeout);
+      s2_drop <= (s1_timeout != 16'd0) & !slot_accepted & (read_gap_count >= timeout_less_one);
       s2_prompt_i <= read_prompt_i;
       s2_prompt_q <= read_prompt_q;
       s2_early <= read_early;
@@ -253,6 +281,11 @@ module tracking_pipeline #(
     .mixed_i  (s4_mixed_i),
     .mixed_q  (s4_mixed_q)
   );
+
+  // symbol phase carry, dump and mid-symbol
+  logic [12:0] symbol_high_sum;
+
+  assign symbol_high_sum = s2_symbol_phase_high + 13'(s2_symbol_carry);
 
   logic                    s3_valid;
   logic [ANTENNA_BITS-1:0] s3_antenna;
@@ -318,14 +351,14 @@ module tracking_pipeline #(
     end else begin
       s3_valid <= s2_valid & !sweep;
       s3_antenna <= s2_antenna;
-      s3_carrier_phase <= s2_carrier_phase;
-      s3_subcarrier_phase <= s2_subcarrier_phase;
-      s3_symbol_phase <= s2_symbol_phase;
+      s3_carrier_phase <= {s2_carrier_phase_high + 12'(s2_carrier_carry), s2_carrier_phase_low};
+      s3_subcarrier_phase <= {s2_subcarrier_phase_high + 12'(s2_subcarrier_carry), s2_subcarrier_phase_low};
+      s3_symbol_phase <= {symbol_high_sum[11:0], s2_symbol_phase_low};
       s3_prompt_negative <= s2_prompt_negative;
       s3_early_negative <= s2_early_negative;
       s3_late_negative <= s2_late_negative;
-      s3_dump <= s2_dump;
-      s3_mid <= s2_mid;
+      s3_dump <= symbol_high_sum[12];
+      s3_mid <= s2_symbol_first_half & symbol_high_sum[11] & !symbol_high_sum[12];
       s3_gap_count <= s2_gap_count;
       s3_drop <= s2_drop;
       s3_prompt_i <= s2_prompt_i;

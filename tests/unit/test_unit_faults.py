@@ -52,6 +52,8 @@ def run_bench(tree, bench):
     # DROPPED readmits whatever the strobes
     ("strobes", "dropped_any_strobe.patch",
      "FAIL [N=8] DROPPED after ffffffff written with strobes 0000: 084 reads 00000000, expected 000000ff"),
+    # the low part of the cosine taken as signed in the mixer's split products
+    ("mixer", "mixer_low_sign.patch", "FAIL sweep"),
 ])
 def test_bench_fails_on_fault(tmp_path, bench, patch_name, failure):
     status, output = run_bench(bench_tree(tmp_path, patch_name), bench)
