@@ -2,9 +2,9 @@
 // Port A writes and port B reads in normal operation, and the BIST collar
 // drives the macro's own BIST pins. Both DOUT buses are captured in flops
 // next to the macro, because read data arrives late in the cycle.
-// Each capture group sits behind its own clock gate, opened by a small flag
-// flop only in the cycle after a read was issued on that port, because the
-// captured data is never looked at in any other cycle.
+// Each byte lane of a capture group sits behind its own clock gate, opened
+// by a small flag flop only in the cycle after a read was issued on that
+// port, because the captured data is never looked at in any other cycle.
 module sram_2p_256x32 (
     input  logic        clk,
     input  logic        rst_n,
@@ -33,8 +33,6 @@ module sram_2p_256x32 (
     logic [31:0] b_dout;
     logic a_read_issued;
     logic b_read_issued;
-    logic a_capture_clock;
-    logic b_capture_clock;
 
     // Delay settings must be tied high, and port B never writes
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -85,27 +83,39 @@ module sram_2p_256x32 (
         end
     end
 
-    // DOUT capture
-    clock_gate u_a_capture_gate (
-        .clk         (clk),
-        .enable      (a_read_issued),
-        .test_enable (scan_en),
-        .gated_clk   (a_capture_clock)
-    );
+    // DOUT capture, behind one clock gate a byte lane. The flops stand
+    // under their DOUT pins along the macro's edge, so a lane's gate keeps its
+    // clock wires short.
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        logic a_capture_clock;
+        logic b_capture_clock;
+        logic [7:0] a_lane_data;
+        logic [7:0] b_lane_data;
 
-    clock_gate u_b_capture_gate (
-        .clk         (clk),
-        .enable      (b_read_issued),
-        .test_enable (scan_en),
-        .gated_clk   (b_capture_clock)
-    );
+        clock_gate u_a_capture_gate (
+            .clk         (clk),
+            .enable      (a_read_issued),
+            .test_enable (scan_en),
+            .gated_clk   (a_capture_clock)
+        );
 
-    always_ff @(posedge a_capture_clock) begin
-        a_read_data <= a_dout;
-    end
+        clock_gate u_b_capture_gate (
+            .clk         (clk),
+            .enable      (b_read_issued),
+            .test_enable (scan_en),
+            .gated_clk   (b_capture_clock)
+        );
 
-    always_ff @(posedge b_capture_clock) begin
-        b_read_data <= b_dout;
+        always_ff @(posedge a_capture_clock) begin
+            a_lane_data <= a_dout[lane * 8 +: 8];
+        end
+
+        always_ff @(posedge b_capture_clock) begin
+            b_lane_data <= b_dout[lane * 8 +: 8];
+        end
+
+        assign a_read_data[lane * 8 +: 8] = a_lane_data;
+        assign b_read_data[lane * 8 +: 8] = b_lane_data;
     end
 
     // Access checks
