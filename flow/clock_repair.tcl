@@ -54,6 +54,8 @@ estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/crossing_hold.tcl
 set crossing_cells [crossing_hold_pad reg_clk core_clk]
+source $::env(FLOW_DIR)/capture_clock.tcl
+set capture_cells [capture_clock_lag]
 detailed_placement
 
 set before [dict create]
@@ -82,6 +84,7 @@ if {[llength $levels] == 0 || $widest > $::env(SCAN_FANOUT)} {
 set report [file join $::env(REPORTS_DIR) 4_clock.rpt]
 set file [open $report w]
 puts $file "Delay cells on the crossings ahead of the repair: [llength $crossing_cells]"
+puts $file "Delay cells behind the read capture clock gates: [llength $capture_cells]"
 puts $file "Cells added by the repair after the tree: $added"
 puts $file "$::env(SCAN_ENABLE_PORT) tree: buffers by level $levels, widest net $widest loads, $sinks pins"
 foreach clock {core_clk reg_clk} {

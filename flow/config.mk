@@ -86,6 +86,10 @@ export SUPPLY_TAP_DEPTH_UM = 16
 export GRID_ACTIVITY = 0.2
 
 # Placement
+# The read capture flops sit FIRM beside their macro's DOUT pins before
+# global placement, port B in the nearest row and port A in the next.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture_place.tcl
+export CAPTURE_PORTS = B A
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_release.tcl
@@ -140,7 +144,7 @@ export CLOCK_TRUNK_STEP_UM = 400
 export CLOCK_TRUNK_LAYERS = Metal3-Metal4
 export CLOCK_LAYERS = Metal3-Metal5
 export CLOCK_TRUNK_RULE_LAYERS = Metal1:Metal5
-export CLOCK_MACRO_LEAD_NS = 0.15
+export CLOCK_MACRO_LEAD_NS = 0.25
 export CLOCK_SKEW_BOUND_NS = 0.15
 export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
@@ -180,6 +184,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export REPAIR_SDC_FILE = $(FLOW_SDC)
 export HOLD_SLACK_MARGIN = 0.1
+# The repairs after the tree and after global route work every path under
+# this margin, which covers the 5% margin of the period and part of what the
+# routed wires add to the estimate
+export SETUP_SLACK_MARGIN = 0.35
+
+# Each read capture lane is clocked CAPTURE_CLOCK_LAG_NS after its macro,
+# by delay cells in front of its clock gate, within the latest register's
+# arrival (flow/capture_clock.tcl). The delays are the cells' slow-corner
+# delays into one gate pin, which pick the cell; each is measured after it
+# goes in.
+export CAPTURE_CLOCK_LAG_NS = 0.35
+export CAPTURE_CLOCK_CELLS = sg13g2_buf_2 0.07 sg13g2_buf_1 0.10 sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd2_1 0.40 \
+  sg13g2_dlygate4sd3_1 0.62
+export CAPTURE_CLOCK_ROUNDS = 4
 
 # Crossings from reg_clk into core_clk get their hold padding at the
 # launching register's output ahead of the repair (flow/crossing_hold.tcl).
