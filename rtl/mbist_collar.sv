@@ -40,7 +40,12 @@ module mbist_collar (
     logic expected_capture;
     logic port_return;
     logic port_capture;
-    logic [31:0] captured;
+    logic a_all_ones;
+    logic a_any_one;
+    logic b_all_ones;
+    logic b_any_one;
+    logic a_mismatch;
+    logic b_mismatch;
     logic mismatch;
     logic [1:0] mode_delayed;
     logic active;
@@ -106,8 +111,16 @@ module mbist_collar (
         end
     end
 
-    assign captured = port_capture ? b_read_data : a_read_data;
-    assign mismatch = expected_capture ? !(&captured) : (|captured);
+    // Each port's word is reduced on its own and the port picks the result,
+    // so that port_capture drives one select in place of 32 spread along
+    // the macro's edge
+    assign a_all_ones = &a_read_data;
+    assign a_any_one = |a_read_data;
+    assign b_all_ones = &b_read_data;
+    assign b_any_one = |b_read_data;
+    assign a_mismatch = expected_capture ? !a_all_ones : a_any_one;
+    assign b_mismatch = expected_capture ? !b_all_ones : b_any_one;
+    assign mismatch = port_capture ? b_mismatch : a_mismatch;
 
     // Sticky fail
     always_ff @(posedge collar_clock or negedge rst_n) begin
