@@ -3,9 +3,10 @@
 # The macro's read access takes most of the period, so each DOUT capture
 # lane is clocked CAPTURE_CLOCK_LAG_NS or more after its macro's clock pin.
 # The lag is built after the tree, with delay cells in front of the lane's
-# clock gate, and never takes a lane's latest flop past the latest register
-# of the rest of the tree, so that the skew over all sinks keeps its width.
-# Arrivals are the late ones at the slow corner.
+# clock gate, and never takes a lane's latest flop more than
+# CAPTURE_CLOCK_ROOM_NS past the latest register of the rest of the tree, so
+# that the skew over all sinks keeps its width. Arrivals are the late ones at
+# the slow corner, on the estimate after the tree.
 source $::env(FLOW_DIR)/clock_figures.tcl
 
 proc capture_late {pin} {
@@ -85,7 +86,7 @@ proc capture_clock_lag {} {
       set first [tcl::mathfunc::min {*}$arrivals]
       set last [tcl::mathfunc::max {*}$arrivals]
       set lag [expr {$first - $macro_time}]
-      set room [expr {$latest - $last}]
+      set room [expr {$latest + $::env(CAPTURE_CLOCK_ROOM_NS) - $last}]
       set need [expr {min($target - $lag, $room)}]
 
       # The largest cell whose delay fits what is needed and the room left
