@@ -795,16 +795,26 @@ to the first buffer level of the tree near the sink centroid, on Metal3 and
 Metal4 over logic and on Metal5 only where it crosses a macro. The tree builder
 gets a skew bound, and its leaf clusters keep the library's fanout limit of 8.
 The macros' input hold time at the slow corner is 0.85 to 1.0 ns while their
-setup time is negative, so the tree builder clocks their pins 0.15 ns ahead
+setup time is negative, so the tree builder clocks their pins 0.25 ns ahead
 of the flops around them, and the hold repair pads the rest. That lead counts
-in the skew target and also gives the DOUT capture the same margin. Up to
-release 1.4 it was 0.23 ns. The routed clock wires into the macro strips come
-out later than the tree builder's estimate, so the registers there end up to
-0.2 ns after the median register, and with the larger lead the skew with
-derates had no room for both (run 031). ``reg_clk`` has its own
-small tree at the north-west. Targets at the slow corner: insertion delay at
-most 3.0 ns and skew at most 0.6 ns over all ``core_clk`` sinks, macro clock
-pins included.
+in the skew target. It was 0.23 ns up to release 1.4 and 0.15 ns in 1.5.
+
+The macro's read access at the slow corner is 5.56 to 5.63 ns of the 6.25 ns
+period, so the read capture is planned at the macro. Each DOUT bit's capture
+flop stands FIRM under its pin, in the first row outside the macro's halo for
+port B and the next row for port A, before global placement. Each byte lane
+of a port has its own clock gate, so its eight flops get a short gated clock
+(one gate a port, spread over the macro's 700 um edge, lengthened the whole
+tree by about 0.2 ns). After the tree, each lane is clocked up to 0.35 ns
+after its macro's clock pin by delay cells in front of its gate, as long as
+its latest flop stays ahead of the latest register elsewhere, so that the
+skew over all sinks keeps its width. With the far capture flop of 1.5, behind
+a repair buffer, and a capture clock up to 0.19 ns ahead of the macro's, the
+reads had -0.04 ns at 6.25 ns (run 035).
+
+``reg_clk`` has its own small tree at the north-west. Targets at the slow
+corner: insertion delay at most 3.0 ns and skew at most 0.6 ns over all
+``core_clk`` sinks, macro clock pins included, with and without derates.
 
 Clock gating and data isolation
 -------------------------------
@@ -855,7 +865,7 @@ dropped antenna's FIFO is emptied while its gates are open.
        weight (6)
      - that writer's write of this antenna
    * - ``sram_2p_256x32``, each of the ten
-     - port A capture (32), port B capture (32)
+     - port A capture (4 x 8), port B capture (4 x 8), one gate a byte lane
      - a read issued on that port in the cycle before (a flag flop per port)
    * - ``fifo_bank``
      - arrival word (32), write data (32)
