@@ -5,7 +5,8 @@
 // later, so one update takes exactly six cycles.
 // The queue entries are clocked on a push, the gain shifts and the update's
 // antenna and done bit on a pop, and the integrator and frequency states on a
-// pop and in their own phase. Pointers, count and phase run on the free clock.
+// pop and in their own phase. Pointers, count, phase and the head entry run
+// on the free clock.
 module loop_engine #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT),
@@ -62,15 +63,18 @@ module loop_engine #(
   // its next dump finds the previous one pending until the update is written.
   logic [ANTENNA_BITS-1:0] queue [QUEUE_DEPTH];
   logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS-1:0] head_next;
   logic [POINTER_BITS-1:0] tail;
   logic [COUNT_BITS-1:0]   queue_count;
   logic [2:0]              phase;
   logic                    pop;
+  logic [ANTENNA_BITS-1:0] head_entry;
+  logic [ANTENNA_BITS-1:0] head_entry_next;
 
   logic                    queue_clock;
 
   assign pop = !sweep & (phase == 3'd0) & (queue_count != '0);
-  assign read_antenna = queue[head];
+  assign read_antenna = head_entry;
 
   clock_gate u_queue_gate (
     .clk         (clk),
@@ -111,12 +115,36 @@ module loop_engine #(
     end
   end
 
+  // The context read is addressed from a register that holds queue[head], to
+  // keep the queue's multiplexer off the path into the gain shifts. It takes
+  // the entry at the next head, or the antenna pushed into that entry.
+  always_comb begin
+    head_next = head;
+    if (sweep) begin
+      head_next = '0;
+    end else if (pop) begin
+      head_next = (head == LAST_ENTRY) ? '0 : head + 1'b1;
+    end
+  end
+
+  assign head_entry_next = (push_valid && tail == head_next) ? push_antenna : queue[head_next];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_entry <= '0;
+    end else begin
+      head_entry <= head_entry_next;
+    end
+  end
+
   // A push into a full queue would mean an antenna queued twice.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else if (rst_n) begin
       assert (!(push_valid && !pop && queue_count == COUNT_BITS'(QUEUE_DEPTH)))
         else $error("loop_engine: push into a full queue");
+      assert (head_entry == queue[head])
+        else $error("loop_engine: head entry %0d differs from queue[head] %0d", head_entry, queue[head]);
     end
   end
 
