@@ -54,6 +54,10 @@ def run_bench(tree, bench):
      "FAIL [N=8] DROPPED after ffffffff written with strobes 0000: 084 reads 00000000, expected 000000ff"),
     # the low part of the cosine taken as signed in the mixer's split products
     ("mixer", "mixer_low_sign.patch", "FAIL sweep"),
+    # the loop engine's head entry misses a push into an empty queue, seen by the bench's queue model
+    # and by the engine's own assertion
+    ("engine", "engine_head_bypass.patch", "FAIL cycle"),
+    ("engine", "engine_head_bypass.patch", "loop_engine: head entry"),
 ])
 def test_bench_fails_on_fault(tmp_path, bench, patch_name, failure):
     status, output = run_bench(bench_tree(tmp_path, patch_name), bench)
