@@ -165,17 +165,22 @@ module loop_engine #(
 
   // errors from the snapshot, read in the pop cycle
   logic signed [20:0] prompt_q_wide;
-  logic signed [20:0] early_minus_late;
+  logic signed [19:0] subcarrier_minuend;
+  logic signed [19:0] subcarrier_subtrahend;
   logic signed [20:0] hold_wide;
   logic signed [21:0] carrier_error;
   logic signed [21:0] subcarrier_error;
   logic signed [21:0] symbol_error;
 
   assign prompt_q_wide = 21'($signed(snapshot_prompt_q));
-  assign early_minus_late = 21'($signed(snapshot_early)) - 21'($signed(snapshot_late));
   assign hold_wide = 21'($signed(snapshot_transition_hold));
   assign carrier_error = snapshot_prompt_negative ? -22'(prompt_q_wide) : 22'(prompt_q_wide);
-  assign subcarrier_error = snapshot_prompt_negative ? -22'(early_minus_late) : 22'(early_minus_late);
+
+  // The sign is applied by swapping the operands, so the subcarrier error
+  // takes one carry chain and not a difference and its negation in series.
+  assign subcarrier_minuend = snapshot_prompt_negative ? $signed(snapshot_late) : $signed(snapshot_early);
+  assign subcarrier_subtrahend = snapshot_prompt_negative ? $signed(snapshot_early) : $signed(snapshot_late);
+  assign subcarrier_error = 22'(subcarrier_minuend) - 22'(subcarrier_subtrahend);
 
   // (sp - pp) / 2 is +1, -1 or 0
   always_comb begin
