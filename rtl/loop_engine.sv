@@ -168,13 +168,26 @@ module loop_engine #(
   logic signed [19:0] subcarrier_minuend;
   logic signed [19:0] subcarrier_subtrahend;
   logic signed [20:0] hold_wide;
-  logic signed [21:0] carrier_error;
+  logic signed [21:0] carrier_flipped;
+  logic signed [21:0] carrier_proportional_low;
+  logic signed [21:0] carrier_integral_low;
   logic signed [21:0] subcarrier_error;
-  logic signed [21:0] symbol_error;
+  logic               symbol_negative;
+  logic signed [21:0] symbol_flipped;
+  logic signed [21:0] symbol_proportional_low;
+  logic signed [21:0] symbol_integral_low;
 
   assign prompt_q_wide = 21'($signed(snapshot_prompt_q));
   assign hold_wide = 21'($signed(snapshot_transition_hold));
-  assign carrier_error = snapshot_prompt_negative ? -22'(prompt_q_wide) : 22'(prompt_q_wide);
+
+  // A negative carrier or symbol error is shifted in ones' complement. The +1
+  // that completes its negation is kept as a carry bit for the integrator and
+  // frequency sums, which keeps the negation's carry chain out of the pop
+  // cycle. The carry is set when the bits shifted out of e are all zero, the
+  // one case in which (~e + 1) >>> g and ~e >>> g differ.
+  assign carrier_flipped = 22'(prompt_q_wide) ^ {22{snapshot_prompt_negative}};
+  assign carrier_proportional_low = 22'(prompt_q_wide) & ~(22'h3FFFFF << cfg_loop_gains[3:0]);
+  assign carrier_integral_low = 22'(prompt_q_wide) & ~(22'h3FFFFF << cfg_loop_gains[7:4]);
 
   // The sign is applied by swapping the operands, so the subcarrier error
   // takes one carry chain and not a difference and its negation in series.
@@ -183,22 +196,31 @@ module loop_engine #(
   assign subcarrier_error = 22'(subcarrier_minuend) - 22'(subcarrier_subtrahend);
 
   // (sp - pp) / 2 is +1, -1 or 0
+  assign symbol_negative = snapshot_prompt_negative & !snapshot_previous_sign;
+
   always_comb begin
     if (snapshot_prompt_negative == snapshot_previous_sign) begin
-      symbol_error = '0;
+      symbol_flipped = '0;
     end else if (snapshot_prompt_negative) begin
-      symbol_error = -22'(hold_wide);
+      symbol_flipped = ~22'(hold_wide);
     end else begin
-      symbol_error = 22'(hold_wide);
+      symbol_flipped = 22'(hold_wide);
     end
   end
 
+  assign symbol_proportional_low = 22'(hold_wide) & ~(22'h3FFFFF << cfg_loop_gains[19:16]);
+  assign symbol_integral_low = 22'(hold_wide) & ~(22'h3FFFFF << cfg_loop_gains[23:20]);
+
   logic signed [21:0] carrier_proportional;
+  logic               carrier_proportional_carry;
   logic signed [21:0] carrier_integral;
+  logic               carrier_integral_carry;
   logic signed [21:0] subcarrier_proportional;
   logic signed [21:0] subcarrier_integral;
   logic signed [21:0] symbol_proportional;
+  logic               symbol_proportional_carry;
   logic signed [21:0] symbol_integral;
+  logic               symbol_integral_carry;
   logic signed [23:0] carrier_integ_state;
   logic signed [23:0] subcarrier_integ_state;
   logic signed [23:0] symbol_integ_state;
@@ -229,20 +251,28 @@ module loop_engine #(
   always_ff @(posedge pop_clock or negedge rst_n) begin
     if (!rst_n) begin
       carrier_proportional <= '0;
+      carrier_proportional_carry <= 1'b0;
       carrier_integral <= '0;
+      carrier_integral_carry <= 1'b0;
       subcarrier_proportional <= '0;
       subcarrier_integral <= '0;
       symbol_proportional <= '0;
+      symbol_proportional_carry <= 1'b0;
       symbol_integral <= '0;
+      symbol_integral_carry <= 1'b0;
       done_state <= 1'b0;
       update_antenna <= '0;
     end else begin
-      carrier_proportional <= carrier_error >>> cfg_loop_gains[3:0];
-      carrier_integral <= carrier_error >>> cfg_loop_gains[7:4];
+      carrier_proportional <= carrier_flipped >>> cfg_loop_gains[3:0];
+      carrier_proportional_carry <= snapshot_prompt_negative & (carrier_proportional_low == '0);
+      carrier_integral <= carrier_flipped >>> cfg_loop_gains[7:4];
+      carrier_integral_carry <= snapshot_prompt_negative & (carrier_integral_low == '0);
       subcarrier_proportional <= subcarrier_error >>> cfg_loop_gains[11:8];
       subcarrier_integral <= subcarrier_error >>> cfg_loop_gains[15:12];
-      symbol_proportional <= symbol_error >>> cfg_loop_gains[19:16];
-      symbol_integral <= symbol_error >>> cfg_loop_gains[23:20];
+      symbol_proportional <= symbol_flipped >>> cfg_loop_gains[19:16];
+      symbol_proportional_carry <= symbol_negative & (symbol_proportional_low == '0);
+      symbol_integral <= symbol_flipped >>> cfg_loop_gains[23:20];
+      symbol_integral_carry <= symbol_negative & (symbol_integral_low == '0);
       done_state <= dump_toggle[read_antenna];
       update_antenna <= read_antenna;
     end
@@ -266,9 +296,9 @@ module loop_engine #(
       subcarrier_integ_state <= subcarrier_integ;
       symbol_integ_state <= symbol_integ;
     end else begin
-      carrier_integ_state <= saturate24(25'(carrier_integ_state) + 25'(carrier_integral));
+      carrier_integ_state <= saturate24(25'(carrier_integ_state) + 25'(carrier_integral) + 25'(carrier_integral_carry));
       subcarrier_integ_state <= saturate24(25'(subcarrier_integ_state) + 25'(subcarrier_integral));
-      symbol_integ_state <= saturate24(25'(symbol_integ_state) + 25'(symbol_integral));
+      symbol_integ_state <= saturate24(25'(symbol_integ_state) + 25'(symbol_integral) + 25'(symbol_integral_carry));
     end
   end
 
@@ -285,7 +315,8 @@ module loop_engine #(
   logic [23:0]        symbol_freq_clamped;
   logic               freq_clock;
 
-  assign symbol_freq_sum = $signed({3'b000, symbol_freq_state}) + 27'(symbol_integ_state) + 27'(symbol_proportional);
+  assign symbol_freq_sum = $signed({3'b000, symbol_freq_state}) + 27'(symbol_integ_state) + 27'(symbol_proportional)
+                           + 27'(symbol_proportional_carry);
 
   always_comb begin
     if (symbol_freq_sum < SYMBOL_FREQ_MIN) begin
@@ -314,7 +345,8 @@ module loop_engine #(
       subcarrier_freq_state <= cfg_subcarrier_nominal;
       symbol_freq_state <= cfg_symbol_nominal;
     end else begin
-      carrier_freq_state <= carrier_freq_state + carrier_integ_state + 24'(carrier_proportional);
+      carrier_freq_state <= carrier_freq_state + carrier_integ_state + 24'(carrier_proportional)
+                            + 24'(carrier_proportional_carry);
       subcarrier_freq_state <= subcarrier_freq_state + subcarrier_integ_state + 24'(subcarrier_proportional);
       symbol_freq_state <= symbol_freq_clamped;
     end
