@@ -58,6 +58,8 @@ def run_bench(tree, bench):
     # and by the engine's own assertion
     ("engine", "engine_head_bypass.patch", "FAIL cycle"),
     ("engine", "engine_head_bypass.patch", "loop_engine: head entry"),
+    # the carrier integral's carry set on every negative error
+    ("engine", "engine_carrier_carry.patch", "carrier written as"),
 ])
 def test_bench_fails_on_fault(tmp_path, bench, patch_name, failure):
     status, output = run_bench(bench_tree(tmp_path, patch_name), bench)

@@ -1,4 +1,4 @@
-// Unit testbench for the loop engine's queue, read address and write timing
+// Unit testbench for the loop engine's queue, read address, write timing and loop arithmetic
 `timescale 1ps / 1ps
 
 module engine_tb;
@@ -99,6 +99,83 @@ module engine_tb;
   logic [2:0]  update_antenna = '0;
   logic        update_done = 1'b0;
   int          sweep_left = 0;
+  logic [23:0] expected_freq [3];
+  logic [23:0] expected_integ [3];
+
+  function automatic logic signed [23:0] saturate(input logic signed [24:0] value);
+    if (value > 25'sd8388607) begin
+      return 24'sd8388607;
+    end
+    if (value < -25'sd8388608) begin
+      return -24'sd8388608;
+    end
+    return value[23:0];
+  endfunction
+
+  // One update as the loop equations give it: each error negated when the
+  // prompt is negative, then shifted by its gains
+  task automatic model_update();
+    logic signed [21:0] error [3];
+    logic signed [21:0] proportional;
+    logic signed [21:0] integral;
+    logic signed [23:0] integ [3];
+    logic [23:0]        nominal [3];
+    logic signed [26:0] symbol_sum;
+    error[0] = 22'($signed(snapshot_prompt_q));
+    error[1] = 22'($signed(snapshot_early)) - 22'($signed(snapshot_late));
+    error[2] = (snapshot_prompt_negative == snapshot_previous_sign) ? 22'sd0 : 22'($signed(snapshot_transition_hold));
+    integ[0] = carrier_integ;
+    integ[1] = subcarrier_integ;
+    integ[2] = symbol_integ;
+    nominal[0] = cfg_carrier_nominal;
+    nominal[1] = cfg_subcarrier_nominal;
+    nominal[2] = cfg_symbol_nominal;
+    for (int loop = 0; loop < 3; loop++) begin
+      if (snapshot_prompt_negative) begin
+        error[loop] = -error[loop];
+      end
+      proportional = error[loop] >>> cfg_loop_gains[8 * loop +: 4];
+      integral = error[loop] >>> cfg_loop_gains[8 * loop + 4 +: 4];
+      expected_integ[loop] = saturate(25'(integ[loop]) + 25'(integral));
+      if (loop < 2) begin
+        expected_freq[loop] = nominal[loop] + expected_integ[loop] + 24'(proportional);
+      end else begin
+        symbol_sum = $signed({3'b000, nominal[loop]}) + 27'($signed(expected_integ[loop])) + 27'(proportional);
+        if (symbol_sum < 27'sh010000) begin
+          expected_freq[loop] = 24'h010000;
+        end else if (symbol_sum > 27'sh400000) begin
+          expected_freq[loop] = 24'h400000;
+        end else begin
+          expected_freq[loop] = symbol_sum[23:0];
+        end
+      end
+    end
+  endtask
+
+  // Random words with their low bits often cleared, which sets the carry of a
+  // negated error shifted right, and the extremes of the range
+  function automatic logic [19:0] error_word();
+    logic [19:0] word;
+    word = 20'($urandom);
+    case ($urandom_range(7))
+      0: word = word & (20'hFFFFF << $urandom_range(19));
+      1: word = 20'h80000;
+      2: word = 20'h7FFFF;
+      3: word = '0;
+      default: ;
+    endcase
+    return word;
+  endfunction
+
+  function automatic logic [23:0] integ_word();
+    logic [23:0] word;
+    word = 24'($urandom);
+    case ($urandom_range(3))
+      0: word = {word[0] ? 4'hF : 4'h0, word[19:0]} ^ 24'h800000;
+      default: ;
+    endcase
+    return word;
+  endfunction
 
   function automatic void check(input bit ok, input string what);
     checks++;
@@ -126,22 +203,31 @@ module engine_tb;
         check(engine_antenna == update_antenna && engine_done_toggle == update_done,
               $sformatf("update of antenna %0d written as %0d, done %0b against %0b", update_antenna,
                         engine_antenna, engine_done_toggle, update_done));
+        check(engine_carrier_freq == expected_freq[0] && engine_carrier_integ == expected_integ[0],
+              $sformatf("carrier written as %06h %06h, expected %06h %06h", engine_carrier_freq,
+                        engine_carrier_integ, expected_freq[0], expected_integ[0]));
+        check(engine_subcarrier_freq == expected_freq[1] && engine_subcarrier_integ == expected_integ[1],
+              $sformatf("subcarrier written as %06h %06h, expected %06h %06h", engine_subcarrier_freq,
+                        engine_subcarrier_integ, expected_freq[1], expected_integ[1]));
+        check(engine_symbol_freq == expected_freq[2] && engine_symbol_integ == expected_integ[2],
+              $sformatf("symbol loop written as %06h %06h, expected %06h %06h", engine_symbol_freq,
+                        engine_symbol_integ, expected_freq[2], expected_integ[2]));
       end
     end
 
     // next inputs
     snapshot_prompt_negative = 1'($urandom);
-    snapshot_prompt_q = 20'($urandom);
-    snapshot_early = 20'($urandom);
-    snapshot_late = 20'($urandom);
-    snapshot_transition_hold = 20'($urandom);
+    snapshot_prompt_q = error_word();
+    snapshot_early = error_word();
+    snapshot_late = error_word();
+    snapshot_transition_hold = error_word();
     snapshot_previous_sign = 1'($urandom);
-    carrier_integ = 24'($urandom);
-    subcarrier_integ = 24'($urandom);
-    symbol_integ = 24'($urandom);
+    carrier_integ = integ_word();
+    subcarrier_integ = integ_word();
+    symbol_integ = integ_word();
     dump_toggle = 8'($urandom);
     done_toggle = 8'($urandom);
-    if ($urandom_range(999) == 0) begin
+    if ($urandom_range(99) == 0) begin
       cfg_loop_gains = 24'($urandom);
     end
 
@@ -189,6 +275,7 @@ module engine_tb;
         if (pop) begin
           update_antenna = model_queue.pop_front();
           update_done = dump_toggle[update_antenna];
+          model_update();
           update_phase = 1;
           pops++;
         end
