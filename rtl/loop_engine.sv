@@ -4,9 +4,9 @@
 // and writes its frequency words, integrators and done toggle five cycles
 // later, so one update takes exactly six cycles.
 // The queue entries are clocked on a push, the gain shifts and the update's
-// antenna and done bit on a pop, and the integrator and frequency states on a
-// pop and in their own phase. Pointers, count, phase and the head entry run
-// on the free clock.
+// antenna and done bit on a pop, and the integrator and frequency states and
+// the carrier and symbol proportional terms on a pop and in their own phase.
+// Pointers, count, phase and the head entry run on the free clock.
 module loop_engine #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT),
@@ -250,26 +250,22 @@ module loop_engine #(
 
   always_ff @(posedge pop_clock or negedge rst_n) begin
     if (!rst_n) begin
-      carrier_proportional <= '0;
       carrier_proportional_carry <= 1'b0;
       carrier_integral <= '0;
       carrier_integral_carry <= 1'b0;
       subcarrier_proportional <= '0;
       subcarrier_integral <= '0;
-      symbol_proportional <= '0;
       symbol_proportional_carry <= 1'b0;
       symbol_integral <= '0;
       symbol_integral_carry <= 1'b0;
       done_state <= 1'b0;
       update_antenna <= '0;
     end else begin
-      carrier_proportional <= carrier_flipped >>> cfg_loop_gains[3:0];
       carrier_proportional_carry <= snapshot_prompt_negative & (carrier_proportional_low == '0);
       carrier_integral <= carrier_flipped >>> cfg_loop_gains[7:4];
       carrier_integral_carry <= snapshot_prompt_negative & (carrier_integral_low == '0);
       subcarrier_proportional <= subcarrier_error >>> cfg_loop_gains[11:8];
       subcarrier_integral <= subcarrier_error >>> cfg_loop_gains[15:12];
-      symbol_proportional <= symbol_flipped >>> cfg_loop_gains[19:16];
       symbol_proportional_carry <= symbol_negative & (symbol_proportional_low == '0);
       symbol_integral <= symbol_flipped >>> cfg_loop_gains[23:20];
       symbol_integral_carry <= symbol_negative & (symbol_integral_low == '0);
@@ -278,7 +274,9 @@ module loop_engine #(
     end
   end
 
-  // integrators, taken in the pop cycle and summed in phase 1
+  // Integrators, taken in the pop cycle and summed in phase 1. The carrier and
+  // symbol proportional terms are shifted in the pop cycle and take their carry
+  // in phase 1, so the frequency sums keep three operands.
   clock_gate u_integ_gate (
     .clk         (clk),
     .enable      (pop | (phase == 3'd1)),
@@ -291,11 +289,17 @@ module loop_engine #(
       carrier_integ_state <= '0;
       subcarrier_integ_state <= '0;
       symbol_integ_state <= '0;
+      carrier_proportional <= '0;
+      symbol_proportional <= '0;
     end else if (pop) begin
       carrier_integ_state <= carrier_integ;
       subcarrier_integ_state <= subcarrier_integ;
       symbol_integ_state <= symbol_integ;
+      carrier_proportional <= carrier_flipped >>> cfg_loop_gains[3:0];
+      symbol_proportional <= symbol_flipped >>> cfg_loop_gains[19:16];
     end else begin
+      carrier_proportional <= carrier_proportional + 22'(carrier_proportional_carry);
+      symbol_proportional <= symbol_proportional + 22'(symbol_proportional_carry);
       carrier_integ_state <= saturate24(25'(carrier_integ_state) + 25'(carrier_integral) + 25'(carrier_integral_carry));
       subcarrier_integ_state <= saturate24(25'(subcarrier_integ_state) + 25'(subcarrier_integral));
       symbol_integ_state <= saturate24(25'(symbol_integ_state) + 25'(symbol_integral) + 25'(symbol_integral_carry));
@@ -315,8 +319,7 @@ module loop_engine #(
   logic [23:0]        symbol_freq_clamped;
   logic               freq_clock;
 
-  assign symbol_freq_sum = $signed({3'b000, symbol_freq_state}) + 27'(symbol_integ_state) + 27'(symbol_proportional)
-                           + 27'(symbol_proportional_carry);
+  assign symbol_freq_sum = $signed({3'b000, symbol_freq_state}) + 27'(symbol_integ_state) + 27'(symbol_proportional);
 
   always_comb begin
     if (symbol_freq_sum < SYMBOL_FREQ_MIN) begin
@@ -345,8 +348,7 @@ module loop_engine #(
       subcarrier_freq_state <= cfg_subcarrier_nominal;
       symbol_freq_state <= cfg_symbol_nominal;
     end else begin
-      carrier_freq_state <= carrier_freq_state + carrier_integ_state + 24'(carrier_proportional)
-                            + 24'(carrier_proportional_carry);
+      carrier_freq_state <= carrier_freq_state + carrier_integ_state + 24'(carrier_proportional);
       subcarrier_freq_state <= subcarrier_freq_state + subcarrier_integ_state + 24'(subcarrier_proportional);
       symbol_freq_state <= symbol_freq_clamped;
     end
