@@ -3,9 +3,9 @@
 // from its seen bit the snapshot is taken. The weight
 // min(63, (mean << WEIGHT_SHIFT) / variance) is worked out by a restoring
 // division and written at the end of the twelfth cycle.
-// The moments are clocked only when an update starts, the squared mean in
-// phase 1 and the divider in phases 2 to 9. Pointer, seen bits and phase run
-// on the free clock.
+// The moments are clocked only when an update starts, the square's partial
+// products in phase 1 and the divider in phases 2 to 9. Pointer, seen bits and
+// phase run on the free clock.
 module snr_estimator #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT)
@@ -77,7 +77,10 @@ module snr_estimator #(
   // moments and division
   logic [16:0] mean;
   logic [25:0] mean_of_squares;
-  logic [25:0] mean_squared;
+  logic [5:0]  mean_high;
+  logic [6:0]  mean_low;
+  logic [25:0] square_outer;
+  logic [12:0] square_cross;
   logic        mean_large;
   logic [26:0] difference;
   logic [25:0] variance;
@@ -88,7 +91,13 @@ module snr_estimator #(
   logic [5:0]  quotient;
   logic [3:0]  weight_shift;
 
-  assign difference = {1'b0, mean_of_squares} - {1'b0, mean_squared};
+  // The square of mean[12:0] is taken in phase 1 as three partial products of
+  // its high and low parts, and their sum is formed in phase 2 within the
+  // variance's subtraction. The high and low squares do not overlap, so they
+  // share one word.
+  assign mean_high = mean[12:7];
+  assign mean_low = mean[6:0];
+  assign difference = {1'b0, mean_of_squares} - {1'b0, square_outer} - (27'(square_cross) << 8);
   assign variance = (mean_large | difference[26] | (difference == 27'd0)) ? 26'd1 : difference[25:0];
   assign trial = {1'b0, remainder} - {1'b0, divisor};
 
@@ -126,11 +135,23 @@ module snr_estimator #(
 
   always_ff @(posedge square_clock or negedge rst_n) begin
     if (!rst_n) begin
-      mean_squared <= '0;
+      square_outer <= '0;
+      square_cross <= '0;
       mean_large <= 1'b0;
     end else begin
-      mean_squared <= mean[12:0] * mean[12:0];
+      square_outer <= {12'(mean_high) * 12'(mean_high), 14'(mean_low) * 14'(mean_low)};
+      square_cross <= 13'(mean_high) * 13'(mean_low);
       mean_large <= mean[16:13] != 4'd0;
+    end
+  end
+
+  // The partial products must sum to the square that the variance needs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (phase == 4'd2) begin
+      assert (26'(square_outer + (26'(square_cross) << 8)) == 26'(mean[12:0]) * 26'(mean[12:0]))
+        else $error("snr_estimator: partial products %07h and %04h are not the square of %04h", square_outer,
+                    square_cross, mean[12:0]);
     end
   end
 
