@@ -60,6 +60,8 @@ def run_bench(tree, bench):
     ("engine", "engine_head_bypass.patch", "loop_engine: head entry"),
     # the carrier integral's carry set on every negative error
     ("engine", "engine_carrier_carry.patch", "carrier written as"),
+    # the SNR estimator's cross product of the mean's high and low parts one too large
+    ("tracking", "snr_square_cross.patch", "snr_estimator: partial products"),
 ])
 def test_bench_fails_on_fault(tmp_path, bench, patch_name, failure):
     status, output = run_bench(bench_tree(tmp_path, patch_name), bench)
