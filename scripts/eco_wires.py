@@ -1,0 +1,137 @@
+"""Which nets a metal-only change has wired anew.
+
+Compares the routed DEF before and after the change: the cells, pins and
+supply wiring must be the same, and every net but those that the change list
+names must keep its connections and wiring word for word. Writes the nets
+that differ and exits 1 if any of them is not the change's own.
+
+    python3 scripts/eco_wires.py BEFORE.def AFTER.def CHANGES.txt REPORT.txt
+"""
+
+import os
+import sys
+
+
+class CannotRun(Exception):
+    pass
+
+
+def shown(path):
+    """A path as the report prints it: relative to the working folder when inside it."""
+    relative = os.path.relpath(os.path.abspath(path))
+    return path if relative.startswith("..") else relative
+
+
+def sections(path):
+    """Each section of a DEF as its statements, keyed by the statement's name."""
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+    found = {}
+    section = None
+    statement = []
+    with stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+                    section = words[0]
+                    found[section] = {}
+                continue
+            if words[:2] == ["END", section]:
+                section = None
+                continue
+            statement += words
+            if statement[-1] != ";":
+                continue
+            if statement[0] != "-" or len(statement) < 3:
+                raise CannotRun(f"{path}: unreadable {section} statement {' '.join(statement[:6])}")
+            found[section][statement[1]] = statement
+            statement = []
+    for name in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+        if name not in found:
+            raise CannotRun(f"{path}: no {name} section")
+        if not found[name]:
+            raise CannotRun(f"{path}: empty {name} section")
+    return found
+
+
+def change_nets(path):
+    """Nets that the change list names as added, rewired or removed."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+    nets = {}
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith("#") or words[0] == "cell":
+            continue
+        if words[0] != "net" or len(words) != 3 or words[1] not in ("added", "rewired", "removed", "moved"):
+            raise CannotRun(f"{path}: unreadable line {line!r}")
+        nets[words[2]] = words[1]
+    if not nets:
+        raise CannotRun(f"{path}: the change names no net")
+    return nets
+
+
+def compare(before, after, changes):
+    """Lines of the report, and the faults found."""
+    faults = []
+    for section in ("COMPONENTS", "PINS", "SPECIALNETS"):
+        old, new = before[section], after[section]
+        if old.keys() != new.keys():
+            faults.append(f"{section}: {len(old.keys() ^ new.keys())} names differ")
+        differing = [name for name in old.keys() & new.keys() if old[name] != new[name]]
+        if differing:
+            faults.append(f"{section}: {len(differing)} statements differ, first {sorted(differing)[0]}")
+    old, new = before["NETS"], after["NETS"]
+    lines = []
+    changed = 0
+    for name in sorted(old.keys() | new.keys()):
+        if name in old and name in new and old[name] == new[name]:
+            continue
+        kind = "added" if name not in old else "removed" if name not in new else "wired anew"
+        changed += 1
+        listed = changes.get(name)
+        if listed is None:
+            faults.append(f"net {name} {kind}, and the change does not name it")
+        elif (kind == "added") != (listed == "added") or (kind == "removed") != (listed == "removed"):
+            faults.append(f"net {name} {kind}, but the change lists it {listed}")
+        lines.append(f"{name} {kind}")
+    for name, listed in sorted(changes.items()):
+        if listed in ("rewired", "moved") and name in old and name in new and old[name] == new[name]:
+            faults.append(f"net {name} is listed as rewired but is unchanged")
+    kept = len(old.keys() & new.keys()) - sum(1 for line in lines if line.endswith("anew"))
+    summary = [f"nets before {len(old)}, after {len(new)}, wired anew or added or removed {changed}, "
+               f"kept word for word {kept}"]
+    return summary + lines, faults
+
+
+def main(argv):
+    if len(argv) != 5:
+        print(__doc__.strip().splitlines()[-1].strip(), file=sys.stderr)
+        return 2
+    before_path, after_path, changes_path, report_path = argv[1:]
+    try:
+        lines, faults = compare(sections(before_path), sections(after_path), change_nets(changes_path))
+    except CannotRun as error:
+        print(f"eco wires: {error}", file=sys.stderr)
+        return 1
+    with open(report_path, "w") as report:
+        report.write("# Generated by scripts/eco_wires.py; do not edit\n")
+        report.write(f"# before {shown(before_path)}\n# after {shown(after_path)}\n")
+        for line in lines + [f"FAULT {fault}" for fault in faults]:
+            report.write(line + "\n")
+    print(lines[0])
+    for fault in faults:
+        print(f"FAULT {fault}")
+    print("eco wires: " + ("FAIL" if faults else "PASS"))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
