@@ -145,6 +145,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_THREADS := 8
 
 include flow/margins.mk
+include metal/metal.mk
 
 .PHONY: signoff
 signoff:
