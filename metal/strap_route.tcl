@@ -45,11 +45,12 @@ foreach net [$block getNets] {
 utl::info FLW 460 "$frozen nets frozen as special wiring."
 
 set drc_report $::env(REPORTS_DIR)/strap_route_drc.rpt
+file delete -force $drc_report
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/strap_congestion.rpt
 detailed_route -output_drc $drc_report -verbose 1 {*}$strap_route_tool_args \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-if {[file exists $drc_report] && [file size $drc_report] > 0} {
-  utl::error FLW 461 "The strap's route leaves violations, see $drc_report."
+if {![file exists $drc_report] || [file size $drc_report] > 0} {
+  utl::error FLW 461 "The strap's route leaves violations or no report, see $drc_report."
 }
 if {[llength [$block getInsts]] != $cells_before} {
   utl::error FLW 462 "The cell count went from $cells_before to [llength [$block getInsts]]."

@@ -23,9 +23,10 @@ if {[llength $wired] != 1} {
 
 # The whole layout checked again, with the new wire and blockages in it
 set drc_report $::env(REPORTS_DIR)/strap_drc.rpt
+file delete -force $drc_report
 drt::check_drc -output_file $drc_report
-if {[file exists $drc_report] && [file size $drc_report] > 0} {
-  utl::error FLW 472 "The layout has violations, see $drc_report."
+if {![file exists $drc_report] || [file size $drc_report] > 0} {
+  utl::error FLW 472 "The layout has violations or no report, see $drc_report."
 }
 set faults [wiring_faults]
 if {$faults != 0} {
