@@ -227,6 +227,7 @@ tools, their versions and the step that each runs are listed in
 | `make hold-cells` | the hold padding of the final layout by the endpoints that each delay cell serves, at the fast corner in func mode, in `build/hold_cells` (`HOLD_LAYOUT`, `HOLD_STAGE` and `HOLD_MODE` choose another layout, stage or mode) |
 | `make power-breakdown` | power by unit, by group and by activity from the last sign-off run, with the memory BIST run beside it, in `build/power/breakdown.txt` |
 | `make compare-views VIEWS_EARLIER=DIR` | the pin order, outline and pin shapes against those of an earlier release's hand-off folder, with changed obstructions and antenna figures listed |
+| `make metal-trial` | a trial metal revision, never released: revision bit 0's strap moved to its tie-high on the routed database of `METAL_BASE` (the base layout unless given; `METAL_BASE_REPORTS`, `METAL_BASE_SYNTH` and `METAL_RTL_COMMIT` name its spare report, synthesis and commit), routed alone into the `metal1` variant and held to the start by the wiring comparison, the mask list, the routed revision check, equivalence with `METAL_STRAPS` 8'h01 and sign-off's frozen, DRC and LVS checks (`signoff/mikulov_ssc_metal_trial.toml`), in `build/metal_trial` |
 | `make signoff` | everything from a clean checkout: the layout, its hand-off views, the whole sign-off run (`signoff/mikulov_ssc.toml`), the project's own checks and the path classes |
 | `signoff run signoff/mikulov_ssc_fulldeck.toml --only drc --out build/signoff/fulldeck` | the kit's whole DRC deck, main and extra rules, on the routed layout (about 30 minutes) |
 
