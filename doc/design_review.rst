@@ -579,7 +579,10 @@ through them. Its findings, each settled in the specification:
        not carry the blockages.
      - The specification (*Revision register*) and the integration notes
        state that a metal change first deletes the bit's blockages.
-     - None run: no trial strap was routed on 1.5's database.
+     - Run 036: ``make metal-trial`` on 1.5's routed database deletes bit
+       0's three blockages, routes its strap to the tie-high alone with no
+       violation, and passes the routed revision check at revision 1 and
+       sign-off's frozen, DRC and LVS checks.
    * - RV6-S1
      - low
      - Without ``+revision=`` both benches fail, and the expected value can
