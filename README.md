@@ -4,12 +4,13 @@ Mikulov-SSC is the symbol-stream combining demodulator of a deep-space arraying
 receiver. It tracks the carrier, subcarrier and symbol timing of eight antennas
 in one time-shared pipeline, aligns their soft symbols in one SRAM FIFO per
 antenna and hands the weighted sum to the decoder. The block `mikulov_ssc` is
-built in IHP SG13G2 at 140 MHz, with about 32,000 standard cells, ten 256x32
-two-port SRAMs, full scan in eight chains and a March C- memory BIST, from
+built in IHP SG13G2 with about 32,000 standard cells, ten 256x32 two-port
+SRAMs, full scan in eight chains and a March C- memory BIST, from
 SystemVerilog RTL to a routed GDS and its hand-off views. Spare cell groups
 and a metal revision register let a later fix be made on the metal layers
-alone. Release 1.5 is a new set of base layers with 1.4's function in the
-sources.
+alone. Releases 1.0 to 1.5 run at 140 MHz (core_clk 7.142 ns), and release
+1.5 is a new set of base layers with 1.4's function in the sources. Main is
+moving to release 2.0 at core_clk 6.25 ns and reg_clk 12.5 ns.
 
 ![Routed layout of release 1.5](runs/layout.png)
 
@@ -17,25 +18,29 @@ sources.
 
 ## Releases
 
-Release 1.5 is built from commit 655ae9a (run 032), and the commits after
-it add only its records and documents. It is 1.4's function on new base
-layers, with WEIGHT_HOLD in `rtl/` and `tb/` and REVISION 0x00001500, and it
-fixes what 1.4's metal change could not: the crossings' hold padding, the
-revision tie outputs kept free, the `reg_clk` spare flops bounded, and the
-spares laid afresh (runs 029 and 031). *Mikulov-SSC release notes*,
-*Release 1.5*, say what changed and what is open.
+*Release 2.0: its commit, release run and changes are to be added here once
+it is built.*
+
+Release 1.5 is built from commit 655ae9a (run 032), and run 034 built the same
+commit again for the kit's whole DRC deck. The commits after it up to 3989be9
+add its records, its documents and `make hold-cells`, and 2.0's work starts at
+ab4ba3b. It is 1.4's function on new base layers, with WEIGHT_HOLD in `rtl/`
+and `tb/` and REVISION 0x00001500, and it fixes what 1.4's metal change could
+not: the crossings' hold padding, the revision tie outputs kept free, the
+`reg_clk` spare flops bounded, and the spares laid afresh (runs 029 and 031).
+*Mikulov-SSC release notes*, *Release 1.5*, say what changed and what is open.
 
 Release 1.4 is built from commit acab9dc (run 027), and the commits after it
 add only its records and documents and take the build's folder names out of
 the mask list's and the spare picture's headers. It adds CONTROL[1]
-WEIGHT_HOLD, which keeps the SNR estimator from writing new weights while
-set, and reads REVISION as 0x00001301 (*Mikulov-SSC interface*,
-*Mikulov-SSC specification*, *Weight hold* and *Release 1.4 metal change*).
-It is a metal-only change on 1.3's routed database, made from seven of 1.3's
-spare cells with no cell added, removed, moved or resized and only the
-change's own 23 nets routed (run 026), so every mask below Metal1 is 1.3's.
-The RTL and testbench changes are patches on 1.3's sources
-(`eco/rtl.patch`, `eco/testbench.patch`), so `rtl/` and `tb/` stay 1.3's, and
+WEIGHT_HOLD, which keeps the SNR estimator from writing new weights while set,
+and reads REVISION as 0x00001301 (*Mikulov-SSC interface*, *Mikulov-SSC
+specification*, *Weight hold* and *Release 1.4 metal change*). It is a
+metal-only change on 1.3's routed database, made from seven of 1.3's spare
+cells with no cell added, removed, moved or resized and only the change's own
+23 nets routed (run 026), so every mask below Metal1 is 1.3's. The RTL and
+testbench changes are patches on 1.3's sources (`eco/rtl.patch`,
+`eco/testbench.patch`), so at acab9dc `rtl/` and `tb/` are 1.3's, and its
 `make signoff` builds 1.3's layout, checks it against run 024's by digest and
 makes the ECO on it (`eco/eco.mk`). The bench checks the hold bit for bit
 against the model (run 025).
@@ -75,72 +80,77 @@ Each release is rebuilt and signed off from a clean checkout of its commit:
 
 | Release | Commit | Command | Hand-off views |
 |---|---|---|---|
-| 1.0 | 916ce01 | `make signoff` | `build/handoff` |
-| 1.1 | 48f0986 | `make signoff` (1.0's layout, then the ECO on it) | `build/handoff/1.1` |
-| 1.2 | 1f3ca4f | `make signoff` | `build/handoff` |
-| 1.3 | 7be8595 | `make signoff` | `build/handoff` |
-| 1.4 | acab9dc | `make signoff` (1.3's layout, then the ECO on it) | `build/handoff/1.4` |
+| 2.0 | to be added | | |
 | 1.5 | 655ae9a | `make signoff` | `build/handoff` |
+| 1.4 | acab9dc | `make signoff` (1.3's layout, then the ECO on it) | `build/handoff/1.4` |
+| 1.3 | 7be8595 | `make signoff` | `build/handoff` |
+| 1.2 | 1f3ca4f | `make signoff` | `build/handoff` |
+| 1.1 | 48f0986 | `make signoff` (1.0's layout, then the ECO on it) | `build/handoff/1.1` |
+| 1.0 | 916ce01 | `make signoff` | `build/handoff` |
 
 At 1.4's commit, `make signoff-1.3` signs off the 1.3 layout that its ECO
 starts from. On main, `make handoff` builds what chip integration takes into
-`build/handoff`: the
-GDS, the final netlist, the abstract, the SDC of each mode, Liberty models of
-the func mode and SPEF at three corners, the pin order, the supply report (IR
-and EM), the spare-cell map and the models timed against the flat layout.
-1.4's folder adds the ECO's change list (`mikulov_ssc_changes.txt`), the
-mask list against 1.3's GDS (`mikulov_ssc_masks.txt`) and a picture of the
-spare groups with the spares in use (`mikulov_ssc_spares.png`), and its
-spare-cell map marks the spares in use. *Mikulov-SSC integration notes*,
-*Hand-off views*, lists each file with its use.
+`build/handoff`: the GDS, the final netlist, the abstract, the SDC of each
+mode, Liberty models of the func mode and SPEF at three corners, the pin
+order, the supply report (IR and EM), the spare-cell map and the models timed
+against the flat layout. 1.4's folder adds the ECO's change list
+(`mikulov_ssc_changes.txt`), the mask list against 1.3's GDS
+(`mikulov_ssc_masks.txt`) and a picture of the spare groups with the spares in
+use (`mikulov_ssc_spares.png`), and its spare-cell map marks the spares in
+use. *Mikulov-SSC integration notes*, *Hand-off views*, lists each file with
+its use.
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) with OCV unless named. Runs
-014, 016, 019, 024, 027 and 032 are the release runs of 1.0 to 1.5. The
-records of these and of the runs before them are in `runs/`.
+Figures are at the slow corner (1.08 V, 125 C) with OCV unless named. Each
+column names its release run and commit, and the 2.0 column is left for the
+figures of 2.0's release run. Run 032's build of 1.5 was lost before its
+whole DRC deck had finished, so run 034 built 655ae9a again, with sign-off
+figures equal to run 032's, and the 1.5 figures marked run 034 come from
+that build. The records of these and of the runs before them are in `runs/`.
 
-| Target | Required | 1.0, run 014 | 1.1, run 016 | 1.2, run 019 | 1.3, run 024 | 1.4, run 027 | 1.5, run 032 | Source |
-|---|---|---|---|---|---|---|---|---|
-| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna | 2,190 ksym/s, no overrun | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s (2,502 at 6.25 ns) | testbench `+test=workload`, `+test=regs` |
-| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 and 1.4: at most 40.3 mW (3% above 1.2) | 60.8 mW | as 1.0 | 39.1 mW | 39.9 mW | 39.9 mW | 40.2 mW | sign-off power, goal power_mw |
-| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 and 1.4: at most 48.2 mW | 67.3 mW | as 1.0 | 46.8 mW | 47.6 mW | 47.6 mW | 47.9 mW | sign-off power, goal power_mw |
-| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 32,366 | 32,366 and 26 ECO inverters | 35,511, with 3,256 isolation gates | 35,564, and 1,824 spare cells | 1.3's, with 7 spares in use | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | synthesis |
-| Setup slack, core_clk 7.142 ns and reg_clk 14.284 ns, every mode | 0 ns or more (1.2 to 1.4: 0.357 ns) | 0.719 ns (capture), 0.824 ns (func, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.740 ns (func, capture, mbist) | sign-off, goal setup_slack_ns |
-| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.050 ns (fast) | 0.050 ns (fast) | 0.046 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.057 ns (fast) | sign-off |
-| core_clk insertion delay | at most 3.0 ns | 1.652 to 2.070 ns | as 1.0 | 1.825 to 2.219 ns | up to 2.114 ns | up to 2.114 ns | up to 2.330 ns | flow clock report |
-| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.4: 0.575 ns with derates) | 0.417 ns (0.575 ns with derates) | as 1.0 | 0.393 ns (0.567 ns with derates) | 0.395 ns (0.558 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.322 ns (0.513 ns with derates), spare flops included | flow clock report, own clock check |
-| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | as 1.3 | own clock check passes (run 032) | own clock check |
-| Static drop per rail at 1.25 times peak power | at most 2% | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | as 1.0 | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | sign-off ir and own current check |
-| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | as 1.0 | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 21.8%, 26.1% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | own current check |
-| Scan chains | 8, balanced within 5% | 8 chains of 1,262 or 1,263 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,267 or 1,268 flops | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,267 or 1,268 flops | own scan shift |
-| Spare groups within reach of every logic cell | within 150 um | none | none | none | 120 groups, worst 134.5 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 123 groups, worst 133.9 um | own floorplan check |
-| Spare cells | at least 1.5% of the logic cells and flops | none | none | none | 1,824 cells, of which 1,336 gates and flops (2.98%) | 7 used, 1,329 free gates and flops (2.97%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | own floorplan check |
-| Memory BIST on the final netlist | passes | passes | passes | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | sign-off gatesim |
-| Utilization at RTL freeze | 53% of a 1.5:1 core | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | as 1.0 (the outline is kept) | as 1.0, 55.3% after routing | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.3 | as 1.0, 55.4% after routing (56.1% with the spares) | sign-off, own floorplan check |
-| Line and branch coverage | 90% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | 99.4% and 98.0% | 99.4% and 98.2% | passes (figures in run 032's report) | sign-off |
-| DRC, the kit's main and extra rules | no marker | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | whole DRC deck |
-| Release bars | nothing open | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row (29 checks) | `signoff run --release` |
-| Pins, pin order and abstract against the released views | unchanged | none | as 1.0 | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | `make compare-views` |
-| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.004 ns at every corner | within 0.001 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.003 ns at every corner | hand-off comparison |
-| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | - | 26 cells added in filler gaps, 68 nets rerouted | - | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | sign-off frozen, own wiring comparison, mask list |
+| Target | Required | 2.0 (to be added) | 1.5, run 032, 655ae9a | 1.4, run 027, acab9dc | 1.3, run 024, 7be8595 | 1.2, run 019, 1f3ca4f | 1.1, run 016, 48f0986 | 1.0, run 014, 916ce01 | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna |  | 2,190 ksym/s (2,502 at 6.25 ns) | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s, no overrun | testbench `+test=workload`, `+test=regs` |
+| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 to 1.5: at most 40.3 mW (3% above 1.2) |  | 40.2 mW | 39.9 mW | 39.9 mW | 39.1 mW | as 1.0 | 60.8 mW | sign-off power, goal power_mw |
+| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 to 1.5: at most 48.2 mW |  | 47.9 mW | 47.6 mW | 47.6 mW | 46.8 mW | as 1.0 | 67.3 mW | sign-off power, goal power_mw |
+| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 |  | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | 1.3's, with 7 spares in use | 35,564, and 1,824 spare cells | 35,511, with 3,256 isolation gates | 32,366 and 26 ECO inverters | 32,366 | synthesis |
+| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns) |  | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
+| Hold slack, slow and fast corner, every mode | 0 ns or more |  | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
+| core_clk insertion delay | at most 3.0 ns |  | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
+| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates) |  | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
+| Clock trunk width, port to first buffer level | twice the minimum on every segment |  | 0.40 um on all 72 segments of the six trunk nets, spacing rule 0.42 um, 13 pin access patches not judged (run 034) | as 1.3 | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
+| Static drop per rail at 1.25 times peak power | at most 2% |  | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
+| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit |  | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
+| Scan chains | 8, balanced within 5% |  | 8 chains of 1,267 or 1,268 flops | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 8 chains of 1,267 or 1,268 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,262 or 1,263 flops | own scan shift |
+| Spare groups within reach of every logic cell | within 150 um |  | 123 groups, worst 133.9 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 120 groups, worst 134.5 um | none | none | none | own floorplan check |
+| Spare cells | at least 1.5% of the logic cells and flops |  | 1,860 cells, of which 1,363 gates and flops (3.07%) | 7 used, 1,329 free gates and flops (2.97%) | 1,824 cells, of which 1,336 gates and flops (2.98%) | none | none | none | own floorplan check |
+| Memory BIST on the final netlist | passes |  | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | passes | passes | sign-off gatesim |
+| Utilization at RTL freeze | 53% of a 1.5:1 core |  | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
+| Line and branch coverage | 90% |  | 99.4% and 98.2% (run 034) | 99.4% and 98.2% | 99.4% and 98.0% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
+| DRC, the kit's main and extra rules | no marker |  | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
+| Release bars | nothing open |  | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
+| Pins, pin order and abstract against the released views | unchanged |  | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | as 1.0 | none | `make compare-views` |
+| Hand-off timing models against the flat layout | none |  | within 0.003 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.001 ns at every corner | within 0.004 ns at every corner | within 0.004 ns at every corner | hand-off comparison |
+| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed |  | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | - | 26 cells added in filler gaps, 68 nets rerouted | - | sign-off frozen, own wiring comparison, mask list |
 
 ## Open items
 
-Closed in 1.5: WEIGHT_HOLD in the sources; the reset flag's hold delay cells,
-the revision tie outputs, the `reg_clk` spare flops' bound and the spare
-reach (runs 029 and 031); readmission under the hold tested bit for bit
-(run 028); the design review RV5-1 to RV5-6. `signoff run --release` passes on
-run 032's build, and the kit's whole DRC deck finds no marker on the same
-commit's layout built again (run 034). Open in 1.5: the placed-timing survey
-at 6.25 ns (run 030) concludes about 6.48 ns with 5% margin as built and about
-6.15 to 6.3 ns with physical fixes and retiming, the SRAM read being the
-floor. The hold padding grew from 358 delay cells in run 029 to 523 in 1.5
-(run 033): 92 more sit on SRAM inputs, where the smaller macro clock lead
-halved the macros' lead at the fast corner, 37 on the crossings, and 39 at
-register file D pins whose need our own timing does not reproduce; 80 of the
-93 crossing cells are more than their paths need on the final layout. The items below are those of
-1.4 and earlier; the first two were closed by 1.5.
+Release 1.5 closed these items of 1.4 and earlier:
+
+- WEIGHT_HOLD is part of `rtl/` and `tb/`.
+- The bench checks a dropped and readmitted antenna against the model bit for
+  bit, with the hold set and clear (run 028).
+- The crossings' hold padding sits in front of each request register's own
+  short paths, so the reset flag's path into SHIFTS no longer carries the
+  delay cells that 1.3 and 1.4 had on the shared logic (runs 024 and 029).
+- Both tie outputs of every revision pair are kept free of other nets up to
+  Metal3 by routing blockages, and the floorplan check fails on a covered pin
+  (run 029, design review RV5-6).
+- The spares are laid afresh, 123 groups with every spare free, so group
+  059's lack of a free flop is gone, and the `reg_clk` spare flops are held
+  within 0.05 ns of that clock's registers (runs 029 and 031).
+- The design review's RV5-1 to RV5-6 are settled.
 
 Closed in 1.4: WEIGHT_HOLD, specified, modelled, tested and made on the metal
 layers alone from 1.3's spare cells; METAL_REVISION 1; the interface states
@@ -159,23 +169,27 @@ not the pins); two syntheses of one commit give one netlist (run 022).
 
 Still open:
 
-- The worst setup path of func and capture (the reset synchronizer's
-  going-down flag into the SHIFTS register's enable) carries 2.03 ns of hold
-  delay cells that the hold repair put on logic shared with a shorter path
-  (run 024 traces it). A metal-only change cannot remove them; the next base
-  layers should pad the shorter path's own branch or take the flag from a
-  flop of its own beside the register file.
-- 1.3's layout runs other nets' Metal2 over the revision cells' tie outputs,
-  so 1.4's strap had to be drawn by hand. The next base layers should keep
-  both tie outputs of every pair free (a Metal2 blockage or a stub up to
-  Metal3).
-- Group 059 beside the register file has no free flop left after 1.4.
-- Under the hold, a dropped and readmitted antenna is specified but not
-  tested bit for bit: the model cannot readmit an antenna (run 025).
+- The placed-timing survey at 6.25 ns (run 030) concludes about 6.48 ns with
+  5% margin as 1.5 is built, and about 6.15 to 6.3 ns with physical fixes and
+  retiming, the SRAM read being the floor.
+- The hold padding grew from 358 delay cells in run 029 to 523 in 1.5 (run
+  033). Of the growth, 92 cells sit on SRAM inputs, where the smaller macro
+  clock lead halved the macros' lead at the fast corner, 37 on the crossings
+  and 39 at register file D pins whose need our own timing does not
+  reproduce. 80 of the 93 crossing cells are more than their paths need on
+  the final layout.
+- No strap has been routed on 1.5's database as a trial. A metal change must
+  first delete the bit's routing blockages, which the final DEF does not
+  carry (design review RV5-6).
+- The held testbench's two-state build passes a revision bit that reads X or
+  Z. Only `make bench-four-state` and the control bench's four-state run
+  catch it (design review RV6-S1).
+- Past eight contexts INDEX_OFFSET, WEIGHT and OVERRUN hold eight antennas,
+  and 1.5's RTL also takes the DROPPED and ANT_ENABLE byte strobes wrongly
+  there (design review RV6-S2). Releases 1.0 to 1.5 are built with eight.
 - The prover could not pair the registers of 1.4's netlist with the patched
-  RTL directly, so the change is proved in two steps through the resynthesis
-  of the patched RTL (run 026).
-
+  RTL directly, so that change is proved in two steps through the
+  resynthesis of the patched RTL (run 026).
 - The mutant survivors that no test at the ports can catch stand in run 020
   with their reasons: lost resets of registers written before any read, the
   output buffer's capture gate held open, and four mutants shown to change
@@ -184,14 +198,12 @@ Still open:
   netlist gave 0.134 to 0.784 ns. A later change that moves the placement
   must be judged over several draws, and the fixes named in run 021 (SRAM
   read capture at each macro's data edge, a compact loop engine) were not
-  tried.
-- The abstract's antenna figures follow the block's inner wiring and differ
-  from 1.2's at 181 of its 186 signal pins. The chip's antenna check must
-  read the 1.3 abstract, which 1.4's equals.
-- The thinnest margins are hold at the fast corner (0.054 ns) and the skew
-  with derates (0.558 ns against the bound of 0.575 ns), in 1.3 and 1.4. The reg_clk spare
-  flops arrive up to 0.13 ns after the reg_clk registers (run 023), which no
-  bound covers.
+  tried up to 1.5.
+- The abstract's antenna figures follow the block's inner wiring, and 1.5's
+  differ from 1.4's at 185 of its 186 signal pins. The chip's antenna check
+  must read the 1.5 abstract.
+- The thinnest margins of 1.5 are hold at the fast corner (0.057 ns) and the
+  skew with derates (0.513 ns against the bound of 0.575 ns).
 - The 3,256 isolation gates' enable stuck-at-1 faults (design review PR-9),
   the spare cells' pins and, in 1.4, about 20 faults of the hold register
   that need it at 1 are untestable by scan, to be counted as such in
@@ -200,10 +212,13 @@ Still open:
   SRAMs are the kit's black boxes to DRC and LVS.
 - The sign-off equivalence of RTL and netlist rests on random simulation for
   128 of 33,597 compare points in 1.3 and 127 of 33,600 in 1.4 (the
-  combiner's pair sums).
+  combiner's pair sums). In 1.5 it is 128 of 33,576 (run 034): 56 pair sum
+  bits, 64 bits of the mixer's products and 8 of the SNR estimator's squared
+  mean.
 - The routine sign-off configuration leaves the kit's extra DRC rules out,
   which add about half an hour. `signoff/mikulov_ssc_fulldeck.toml` runs
-  them, and did so on every released layout.
+  them, and did so on every released layout (for 1.5 on its commit built
+  again, run 034).
 
 ## Building and checking
 
@@ -218,7 +233,7 @@ tools, their versions and the step that each runs are listed in
 |---|---|
 | `make check` | the test command: model tests, lint, the unit benches, the function sign-off checks (bench, coverage and mutants), the flow through placement with its gate, equivalence, early sign-off and floorplan check |
 | `make unit` | the unit benches of `tests/unit` (control side, memory side, tracking cluster, top-level smoke test, byte strobes at 8, 9 and 10 contexts) and the control bench again in four states, about a minute from an empty build folder |
-| `make bench` | the testbench's twelve runs of `tb/runs.txt` at the core clock period `BENCH_PERIOD_NS` (7.142 ns unless given) |
+| `make bench` | the testbench's twelve runs of `tb/runs.txt` at the core clock period `BENCH_PERIOD_NS` (6.25 ns unless given) |
 | `make bench-four-state` | the same runs in the four-state simulator, where a bit that nothing drives reads X or Z instead of 0 (about 6 s) |
 | `make synth` | synthesis into `build/synth` |
 | `make pnr-final` | layout to the final GDS, parasitics and timing reports |
