@@ -6,3 +6,13 @@ set scan_output_ns 3.5
 source constraints/clocks.sdc
 source constraints/ports.sdc
 source constraints/resets.sdc
+
+# scan_en is held by case analysis in every sign-off mode, and the tester
+# moves it only at the shift period. This file leaves it free at speed with
+# the core clock's BIST budget, which the reg_clk registers, on their far
+# shorter tree, cannot meet within half a register period. Their setup from
+# scan_en is left out so that the repair does not work on it. Its hold, and
+# its setup into core_clk registers, stay timed, which keeps its buffer tree
+# bounded (with no setup bound at all, the hold repair grew it past the
+# fanout limit).
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
