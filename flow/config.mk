@@ -144,7 +144,7 @@ export CLOCK_TRUNK_STEP_UM = 400
 export CLOCK_TRUNK_LAYERS = Metal3-Metal4
 export CLOCK_LAYERS = Metal3-Metal5
 export CLOCK_TRUNK_RULE_LAYERS = Metal1:Metal5
-export CLOCK_MACRO_LEAD_NS = 0.23
+export CLOCK_MACRO_LEAD_NS = 0.30
 export CLOCK_SKEW_BOUND_NS = 0.15
 export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
@@ -194,11 +194,11 @@ export SETUP_SLACK_MARGIN = 0.35
 # arrival (flow/capture_clock.tcl). The delays are the cells' slow-corner
 # delays into one gate pin, which pick the cell; each is measured after it
 # goes in.
-export CAPTURE_CLOCK_LAG_NS = 0.35
-# The routed wires took the latest register 0.14 ns past the estimate after
-# the tree, and the lanes' own short clocks not at all (run 035), so a lane
-# may end this far past the estimated latest register
-export CAPTURE_CLOCK_ROOM_NS = 0.08
+export CAPTURE_CLOCK_LAG_NS = 0.25
+# A lane clocked late takes its time from the BIST collar's compare, which
+# gathers the lanes of a whole macro edge, so no lane may end past the latest
+# register (at 0.08 ns past it the compare missed by 0.38 ns, run 035)
+export CAPTURE_CLOCK_ROOM_NS = 0.0
 export CAPTURE_CLOCK_CELLS = sg13g2_buf_2 0.07 sg13g2_buf_1 0.10 sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd2_1 0.40 \
   sg13g2_dlygate4sd3_1 0.62
 export CAPTURE_CLOCK_ROUNDS = 4
