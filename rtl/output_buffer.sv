@@ -1,11 +1,11 @@
 // 512-word result ring in two SRAMs with a valid/ready output stage.
 // A word is reserved when it is combined and freed when the decoder takes it,
 // so a result in flight always finds room. Up to four words sit in the output
-// register, a three-word skid buffer and the read pipeline, so the buffer
-// delivers one word per cycle without sym_ready starting any read.
+// ring (the word on show and three behind it) and the read pipeline, so the
+// buffer delivers one word per cycle without sym_ready starting any read.
 // The pointers and fill level are clocked through a gate opened by a result,
-// a read issue, a freed word or a flush, and the output register and skid
-// buffer through one opened by a captured read or a non-empty skid buffer.
+// a read issue, a freed word or a flush, and the output ring through one
+// opened by a captured read.
 module output_buffer (
     input  logic        clk,
     input  logic        rst_n,
@@ -40,6 +40,7 @@ module output_buffer (
 );
 
     localparam int SKID_DEPTH = 3;
+    localparam int OUTPUT_SLOTS = SKID_DEPTH + 1;
     localparam int READ_CREDITS = SKID_DEPTH + 1;
 
     logic flush;
@@ -61,8 +62,18 @@ module output_buffer (
     logic [31:0] arrival_word;
 
     logic [1:0][31:0] b_read_data;
-    logic [SKID_DEPTH-1:0][31:0] skid;
+    logic [OUTPUT_SLOTS-1:0][31:0] output_ring;
+    logic [1:0] shown_slot;
+    logic [3:0][OUTPUT_SLOTS-1:0] shown_select;
+    logic [1:0] write_slot;
+    logic [31:0] shown_word;
     logic [1:0] skid_count;
+    logic word_waiting;
+    logic [1:0] shown_before;
+    logic valid_before;
+    logic load_if_ready;
+    logic load_if_stalled;
+    logic load;
     logic take;
     logic skid_pop;
     logic skid_push;
@@ -81,13 +92,10 @@ module output_buffer (
     // alignment's late combine, so it stays on the free clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            taken <= 1'b0;
             reserved <= 10'd0;
         end else if (flush) begin
-            taken <= 1'b0;
             reserved <= 10'd0;
         end else begin
-            taken <= transfer;
             reserved <= reserved + 10'(combine) - 10'(taken);
         end
     end
@@ -157,31 +165,49 @@ module output_buffer (
 
     assign arrival_word = b_read_data[capture_bank];
 
-    // Output register and skid buffer
+    // Output ring
+    // sym_data and sym_index show the word at shown_slot, and the skid words
+    // wait in the slots after it. A transfer moves the pointer, so sym_ready
+    // reaches the pointer and the counters and none of the words. An arriving
+    // word is written after the waiting ones whether or not it is shown at
+    // once, into a slot that the read credits keep free. Each byte of the
+    // outputs has its own one-hot copy of the pointer, which keeps the path
+    // to the ports at one select level.
     assign take = transfer | !sym_valid;
+    assign word_waiting = read_capture | (skid_count != 2'd0);
     assign skid_pop = take & (skid_count != 2'd0);
     assign skid_push = read_capture & !(take & (skid_count == 2'd0));
+    assign write_slot = shown_slot + 2'd1 + skid_count;
+
+    // The pointer's load for sym_ready high and low, from registered state
+    assign load_if_ready = word_waiting;
+    assign load_if_stalled = word_waiting & !sym_valid;
+    assign load = sym_ready ? load_if_ready : load_if_stalled;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sym_valid <= 1'b0;
             skid_count <= 2'd0;
+            shown_slot <= 2'd0;
+            shown_select <= {4{OUTPUT_SLOTS'(1)}};
         end else if (flush) begin
             sym_valid <= 1'b0;
             skid_count <= 2'd0;
         end else begin
-            if (skid_pop) begin
-                sym_valid <= 1'b1;
-            end else if (take) begin
-                sym_valid <= read_capture;
+            if (take) begin
+                sym_valid <= word_waiting;
             end
             skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+            if (load) begin
+                shown_slot <= shown_slot + 2'd1;
+                for (int lane = 0; lane < 4; lane++) begin
+                    shown_select[lane] <= {shown_select[lane][OUTPUT_SLOTS-2:0], shown_select[lane][OUTPUT_SLOTS-1]};
+                end
+            end
         end
     end
 
-    // The output words move only on a captured read or a skid pop, and a pop
-    // needs a non-empty skid buffer, so sym_ready stays out of the enable.
-    assign output_busy = read_capture | (skid_count != 2'd0);
+    assign output_busy = read_capture;
 
     clock_gate u_output_gate (
         .clk         (clk),
@@ -192,32 +218,40 @@ module output_buffer (
 
     always_ff @(posedge output_clock or negedge rst_n) begin
         if (!rst_n) begin
-            sym_data <= 16'd0;
-            sym_index <= 16'd0;
-        end else if (!flush) begin
-            if (skid_pop) begin
-                sym_index <= skid[0][31:16];
-                sym_data <= skid[0][15:0];
-            end else if (take && read_capture) begin
-                sym_index <= arrival_word[31:16];
-                sym_data <= arrival_word[15:0];
+            output_ring <= '0;
+        end else if (read_capture) begin
+            output_ring[write_slot] <= arrival_word;
+        end
+    end
+
+    // AND-OR select, one-hot so no slot takes priority
+    always_comb begin
+        shown_word = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int slot = 0; slot < OUTPUT_SLOTS; slot++) begin
+                shown_word[8*lane +: 8] |= {8{shown_select[lane][slot]}} & output_ring[slot][8*lane +: 8];
             end
         end
     end
 
-    always_ff @(posedge output_clock) begin
-        for (int i = 0; i < SKID_DEPTH; i++) begin
-            if (skid_pop) begin
-                if (skid_push && 2'(i) == skid_count - 2'd1) begin
-                    skid[i] <= arrival_word;
-                end else if (i + 1 < SKID_DEPTH) begin
-                    skid[i] <= skid[i + 1];
-                end
-            end else if (skid_push && 2'(i) == skid_count) begin
-                skid[i] <= arrival_word;
-            end
+    assign sym_index = shown_word[31:16];
+    assign sym_data = shown_word[15:0];
+
+    // A transfer, read back a cycle later from the pointer and the valid flag
+    // against their values before it. The counters take it from here rather
+    // than from a flop behind sym_ready, whose short path from the port was
+    // the one that hold repair padded.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shown_before <= 2'd0;
+            valid_before <= 1'b0;
+        end else begin
+            shown_before <= shown_slot;
+            valid_before <= sym_valid & !flush;
         end
     end
+
+    assign taken = valid_before & ((shown_slot != shown_before) | !sym_valid);
 
     // Macros
     for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -284,6 +318,12 @@ module output_buffer (
         end else if (rst_n) begin
             assert (!(skid_push && !skid_pop && skid_count == 2'(SKID_DEPTH)))
                 else $error("output_buffer: skid buffer overrun");
+            assert (!(read_capture && sym_valid && write_slot == shown_slot))
+                else $error("output_buffer: arriving word over the shown one");
+            for (int lane = 0; lane < 4; lane++) begin
+                assert (shown_select[lane] == OUTPUT_SLOTS'(1) << shown_slot)
+                    else $error("output_buffer: byte %0d shows another slot", lane);
+            end
             assert (!(write && (write_pointer - read_pointer) >= 10'd512))
                 else $error("output_buffer: write into a full ring");
             assert (!(combine && reserved[9]))

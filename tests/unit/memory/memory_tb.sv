@@ -546,6 +546,18 @@ module memory_tb;
         $finish;
     endtask
 
+    // A byte select of the output ring forced onto another slot must stop the
+    // run (cycles from tests/cases/output_ring)
+    initial begin
+        int break_cycle;
+        if ($value$plusargs("break_select=%d", break_cycle)) begin
+            repeat (break_cycle) @(posedge clk);
+            force dut.u_output.shown_select[2] = {dut.u_output.shown_select[2][2:0], dut.u_output.shown_select[2][3]};
+            repeat (2) @(posedge clk);
+            release dut.u_output.shown_select[2];
+        end
+    end
+
     // Watchdog
     initial begin
         #(HALF_PERIOD_NS * 2.0 * 200000.0);

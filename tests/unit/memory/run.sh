@@ -1,5 +1,6 @@
 #!/bin/bash
-# Builds and runs the memory-side unit benches with Verilator and the SRAM kit model
+# Builds and runs the memory-side unit benches with Verilator and the SRAM kit model, and proves the
+# output ring equal to release 1.5's output stage
 set -u
 cd "$(dirname "$0")/../../.."
 root=$PWD
@@ -54,6 +55,19 @@ else
             failed=$((failed + 1))
         fi
     done
+
+    # The ring's select check must fire on a byte select forced onto another slot
+    for cycle in $(cat tests/cases/output_ring/break_cycles.txt); do
+        log=$build/memory_tb.break_select$cycle.log
+        "$build/memory_tb/Vmemory_tb" +test=ready +cases=tests/cases/workload +break_select=$cycle > "$log" 2>&1
+        if grep -q 'output_buffer: byte 2 shows another slot' "$log"; then
+            echo "PASS ring select check fires at cycle $cycle"
+            passed=$((passed + 1))
+        else
+            echo "FAIL ring select check silent at cycle $cycle (see $log)"
+            failed=$((failed + 1))
+        fi
+    done
 fi
 
 # The wrapper's assertions must stop a run on each illegal pattern and stay quiet on the legal one.
@@ -81,6 +95,53 @@ else
         failed=$((failed + 1))
     done
 fi
+
+# The output ring is proved equal to release 1.5's output register and
+# shifting skid buffer (SymbiYosys, PDR), and the proof must fail on a ring
+# that writes one slot too far
+prove_ring() {
+    local stage=$1 expected=$2 name=$3
+    local work=$build/ring_$name
+    rm -rf "$work" "$work.sby"
+    cat > "$work.sby" <<END
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_slang ring_clock_gate.sv ring_reference.sv ring_stage.sv ring_miter.sv --top ring_miter
+prep -top ring_miter
+async2sync
+dffunmap
+
+[files]
+$root/tests/unit/memory/ring_clock_gate.sv
+$root/tests/unit/memory/ring_reference.sv
+ring_stage.sv $stage
+$root/tests/unit/memory/ring_miter.sv
+END
+    (cd "$build" && timeout 600 sby -f "ring_$name.sby" > "ring_$name.log" 2>&1)
+    local result=none
+    grep -q "DONE (PASS, rc=0)" "$build/ring_$name.log" && result=PASS
+    grep -q "DONE (FAIL, rc=2)" "$build/ring_$name.log" && result=FAIL
+    if [ "$result" = "$expected" ]; then
+        echo "PASS ring proof $name: $result as expected"
+        passed=$((passed + 1))
+    else
+        echo "FAIL ring proof $name: $result, expected $expected (see $build/ring_$name.log)"
+        failed=$((failed + 1))
+    fi
+}
+
+if python3 tests/unit/memory/ring_extract.py rtl/output_buffer.sv "$build/ring_stage.sv"; then
+    prove_ring "$build/ring_stage.sv" PASS rtl
+else
+    echo "FAIL ring proof rtl: the output ring could not be extracted"
+    failed=$((failed + 1))
+fi
+prove_ring "$root/tests/cases/output_ring/wrong_slot.sv" FAIL wrong_slot
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
