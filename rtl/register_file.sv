@@ -90,6 +90,9 @@ module register_file #(
 
     logic request_pending;
     logic take;
+    logic rsp_toggle_decode;
+    logic response_pending;
+    logic response_take;
     logic perform_write;
     logic [31:0] byte_mask;
     logic [31:0] read_data;
@@ -145,8 +148,14 @@ module register_file #(
     logic response_clock;
 
     // Request decode
-    assign request_pending = req_toggle != rsp_toggle;
+    // The writes are decoded against a copy of the response toggle. The
+    // response register and its gate keep the original, so the request
+    // toggle reaches them through gates of their own, and the hold padding
+    // that those short crossings need stays off the write decode.
+    assign request_pending = req_toggle != rsp_toggle_decode;
     assign take = request_pending && !core_going_down && !reg_going_down;
+    assign response_pending = req_toggle != rsp_toggle;
+    assign response_take = response_pending && !core_going_down && !reg_going_down;
     assign perform_write = take && req_write;
 
     always_comb begin
@@ -597,7 +606,7 @@ module register_file #(
     // toggle already equals the request toggle.
     clock_gate u_response_gate (
         .clk         (clk),
-        .enable      (request_pending || core_going_down),
+        .enable      (response_pending || core_going_down),
         .test_enable (scan_en),
         .gated_clk   (response_clock)
     );
@@ -605,12 +614,26 @@ module register_file #(
     always_ff @(posedge response_clock or negedge rst_n) begin
         if (!rst_n) begin
             rsp_toggle <= 1'b0;
+            rsp_toggle_decode <= 1'b0;
             rsp_rdata <= '0;
         end else if (reg_going_down) begin
             rsp_toggle <= req_toggle;
-        end else if (take) begin
+            rsp_toggle_decode <= req_toggle;
+        end else if (response_take) begin
             rsp_toggle <= req_toggle;
+            rsp_toggle_decode <= req_toggle;
             rsp_rdata <= read_data;
+        end
+    end
+
+    // The decode copy follows the response toggle.
+    // The synchronized reset is unknown for its first edges in a four-state
+    // start, so the check waits until it is known to be released.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+        end else if (rst_n) begin
+            assert (rsp_toggle_decode == rsp_toggle)
+                else $error("register_file: decode copy of the response toggle differs");
         end
     end
 

@@ -1297,6 +1297,22 @@ module control_tb;
                  accepted_count, performed_count, error_count, performed_then_refused, lost_count);
     endtask
 
+    // A decode copy of the response toggle forced away from the original
+    // must stop the run (cycles from tests/cases/register_copy)
+    initial begin
+        int break_cycle;
+        if ($value$plusargs("break_copy=%d", break_cycle)) begin
+            repeat (break_cycle) @(posedge core_clk);
+            if (u_regs.rsp_toggle) begin
+                force u_regs.rsp_toggle_decode = 1'b0;
+            end else begin
+                force u_regs.rsp_toggle_decode = 1'b1;
+            end
+            repeat (2) @(posedge core_clk);
+            release u_regs.rsp_toggle_decode;
+        end
+    end
+
     initial begin
         int seed;
         if (!$value$plusargs("seed=%d", seed)) begin

@@ -36,6 +36,19 @@ else
             failed=$((failed + 1))
         fi
     done
+
+    # The decode copy check must fire on a copy forced away from the original
+    for cycle in $(cat tests/cases/register_copy/break_cycles.txt); do
+        log=$build/break_copy$cycle.log
+        if ! "$build/obj/Vcontrol_tb" +seed=1 +revision=00002000 +break_copy=$cycle > "$log" 2>&1 \
+                && grep -q 'decode copy of the response toggle differs' "$log"; then
+            echo "PASS decode copy check fires at cycle $cycle"
+            passed=$((passed + 1))
+        else
+            echo "FAIL decode copy check silent at cycle $cycle (see $log)"
+            failed=$((failed + 1))
+        fi
+    done
 fi
 
 echo "$passed passed, $failed failed"
