@@ -718,9 +718,11 @@ the macros' BIST ports. The sequence, in ``core_clk`` cycles:
    (FIFOs 5 to 7 and output macros 0 and 1), five macros at a time. Each group
    runs the full march through port A, then again through port B. The
    elements are: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0,
-   with data all zeros (0) and all ones (1). Each read is compared one cycle
-   later in the macro's collar, and a mismatch sets that macro's sticky fail
-   bit.
+   with data all zeros (0) and all ones (1). Each read's captured word is
+   reduced by byte lane in the macro's collar one cycle later, the lanes'
+   results are compared in the next cycle, and a mismatch sets that macro's
+   sticky fail bit. The sequence drains for five cycles after the last
+   access before ``bist_done`` rises.
 4. ``bist_done`` rises and ``bist_fail`` shows the OR of the fail bits. Both
    hold while ``bist_en`` stays high. BIST_STATUS gives the per-macro bits.
 5. When ``bist_en`` falls: one idle cycle, A_BIST_EN and B_BIST_EN fall, one
@@ -876,7 +878,7 @@ dropped antenna's FIFO is emptied while its gates are open.
        to issue or in flight, or flush; captured read
    * - ``mbist_collar``, each of the ten
      - all registers (23)
-     - BIST mode, the collar's BIST enable, and three cycles after BIST mode
+     - BIST mode, the collar's BIST enable, and four cycles after BIST mode
        ends
    * - ``output_buffer``
      - pointers and store (30), output and skid registers (128)
@@ -908,7 +910,7 @@ The register file's gates also open while the core domain goes down. In
 silicon the asynchronous reset alone sets those registers, but a simulation
 that starts with the reset already low sees no falling edge, and the open
 gates give the registers a clock edge in reset there as well. The collar's gate stays open for
-three cycles after BIST mode ends, so that its compare pipeline and the
+four cycles after BIST mode ends, so that its compare pipeline and the
 macro's BIST pins settle before it closes.
 
 The design holds 134 clock gates, the spare groups' gates aside (*Spare

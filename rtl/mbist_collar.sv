@@ -3,7 +3,7 @@
 // pin group hangs on one local flop. A read is compared when its data leaves
 // the wrapper's capture flops, and a mismatch sets a sticky fail bit.
 // Every flop of the collar is clocked through one gate, open while BIST mode
-// is on and for three cycles after it ends, which is how long the pins and
+// is on and for four cycles after it ends, which is how long the pins and
 // the compare pipeline take to settle once the broadcast stops changing.
 module mbist_collar (
     input  logic        clk,
@@ -40,14 +40,12 @@ module mbist_collar (
     logic expected_capture;
     logic port_return;
     logic port_capture;
-    logic a_all_ones;
-    logic a_any_one;
-    logic b_all_ones;
-    logic b_any_one;
-    logic a_mismatch;
-    logic b_mismatch;
+    logic [3:0] lane_all_ones;
+    logic [3:0] lane_any_one;
+    logic check_compare;
+    logic expected_compare;
     logic mismatch;
-    logic [1:0] mode_delayed;
+    logic [2:0] mode_delayed;
     logic active;
     logic collar_clock;
 
@@ -63,9 +61,9 @@ module mbist_collar (
 
     always_ff @(posedge collar_clock or negedge rst_n) begin
         if (!rst_n) begin
-            mode_delayed <= 2'd0;
+            mode_delayed <= 3'd0;
         end else begin
-            mode_delayed <= {mode_delayed[0], sram_bist_enable};
+            mode_delayed <= {mode_delayed[1:0], sram_bist_enable};
         end
     end
 
@@ -111,16 +109,26 @@ module mbist_collar (
         end
     end
 
-    // Each port's word is reduced on its own and the port picks the result,
-    // so that port_capture drives one select in place of 32 spread along
-    // the macro's edge
-    assign a_all_ones = &a_read_data;
-    assign a_any_one = |a_read_data;
-    assign b_all_ones = &b_read_data;
-    assign b_any_one = |b_read_data;
-    assign a_mismatch = expected_capture ? !a_all_ones : a_any_one;
-    assign b_mismatch = expected_capture ? !b_all_ones : b_any_one;
-    assign mismatch = port_capture ? b_mismatch : a_mismatch;
+    // Each byte lane of the port read is reduced in its own register, next
+    // to the lane's capture flops along the macro's edge, and the lanes'
+    // results are compared a cycle later
+    always_ff @(posedge collar_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_all_ones <= 4'd0;
+            lane_any_one <= 4'd0;
+            check_compare <= 1'b0;
+            expected_compare <= 1'b0;
+        end else begin
+            for (int lane = 0; lane < 4; lane++) begin
+                lane_all_ones[lane] <= port_capture ? &b_read_data[lane * 8 +: 8] : &a_read_data[lane * 8 +: 8];
+                lane_any_one[lane] <= port_capture ? |b_read_data[lane * 8 +: 8] : |a_read_data[lane * 8 +: 8];
+            end
+            check_compare <= check_capture;
+            expected_compare <= expected_capture;
+        end
+    end
+
+    assign mismatch = expected_compare ? !(&lane_all_ones) : (|lane_any_one);
 
     // Sticky fail
     always_ff @(posedge collar_clock or negedge rst_n) begin
@@ -128,8 +136,17 @@ module mbist_collar (
             fail <= 1'b0;
         end else if (bist_clear) begin
             fail <= 1'b0;
-        end else if (check_capture && mismatch) begin
+        end else if (check_compare && mismatch) begin
             fail <= 1'b1;
+        end
+    end
+
+    // The gate must not close on a read still in the compare pipeline
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+        end else if (rst_n) begin
+            assert (active || !(check_return || check_capture || check_compare))
+                else $error("mbist_collar: clock gate closed with a read in the compare pipeline");
         end
     end
 

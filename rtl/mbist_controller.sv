@@ -53,7 +53,7 @@ module mbist_controller #(
     logic bist_request;
     logic [2:0] element;
     logic operation;
-    logic [1:0] drain_count;
+    logic [2:0] drain_count;
 
     logic last_operation;
     logic descending;
@@ -143,7 +143,7 @@ module mbist_controller #(
             FINISH: begin
                 if (!bist_request) begin
                     state_next = DISABLE;
-                end else if (drain_count == 2'd3) begin
+                end else if (drain_count == 3'd4) begin
                     state_next = DONE;
                 end
             end
@@ -248,7 +248,7 @@ module mbist_controller #(
 
     always_ff @(posedge sequence_clock or negedge rst_n) begin
         if (!rst_n) begin
-            drain_count <= 2'd0;
+            drain_count <= 3'd0;
             bist_done <= 1'b0;
             bist_fail <= 1'b0;
             sts_bist_done <= 1'b0;
@@ -260,9 +260,9 @@ module mbist_controller #(
             end
 
             if (state == FINISH) begin
-                drain_count <= drain_count + 2'd1;
+                drain_count <= drain_count + 3'd1;
             end else begin
-                drain_count <= 2'd0;
+                drain_count <= 3'd0;
             end
 
             if (state == FINISH && state_next == DONE) begin

@@ -219,3 +219,13 @@ def test_bist_reports_faulty_macros(tmp_path):
         mask = fault_mask(run)
         faulty = [line for line in log.splitlines() if line.startswith("sram fault: macro")]
         assert len(faulty) == bin(mask).count("1"), (run, faulty)
+
+
+def test_collar_tail_fails_on_short_gate(tmp_path):
+    """The collar's gate closes one cycle after BIST mode, with reads still being compared: the
+    collar's assertion stops the bist run."""
+    status, output, log = bench_with_fault(tmp_path, "collar_tail_short.patch", "+test=bist")
+    assert status != 0, output
+    assert "FAIL  +test=bist" in output, output
+    assert "clock gate closed with a read in the compare pipeline" in log, log
+    assert "BENCH PASS" not in log
