@@ -7,8 +7,10 @@ the context loop and the number formats are in *Mikulov-SSC specification*.
 Ports
 -----
 
-Every input is registered at the clock edge on which it arrives, and every
-output leaves from a flop.
+Every input is registered at the clock edge on which it arrives, and no input
+reaches an output in the same cycle. Every output leaves from a flop, except
+``sym_data`` and ``sym_index``, which pass one AND-OR select level from the
+output buffer's ring registers, driven by registered pointers.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ output leaves from a flop.
      - 1
      - 
      - south
-     - core clock, 140 MHz
+     - core clock, 160 MHz
    * - ``core_rst_n``
      - in
      - 1
@@ -78,7 +80,7 @@ output leaves from a flop.
      - 1
      - 
      - north
-     - register clock, 70 MHz, synchronous to ``core_clk``
+     - register clock, 80 MHz, synchronous to ``core_clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -315,8 +317,8 @@ Registers
    * - 0x0F4
      - REVISION
      - RO
-     - 0x00001500
-     - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x15)
+     - 0x00002000
+     - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x20)
 
 All counters saturate. MOM_LOG2 acts as 1 when written 0 and as 8 when written
 above 8, and reads back as written.
@@ -325,17 +327,18 @@ BASE_REVISION names the base layers, and METAL_REVISION the metal-only
 change of those base layers that the part carries. Release 1.3's base layers
 read 0x13, and release 1.4 is a metal change on them (METAL_REVISION 1).
 Release 1.5 is a new set of base layers (0x15) with WEIGHT_HOLD in them, and
-has no metal revision yet, so it reads 0x00001500. A host uses WEIGHT_HOLD
+read 0x00001500. Release 2.0 is again a new set of base layers (0x20) and has
+no metal revision yet, so it reads 0x00002000. A host uses WEIGHT_HOLD
 where BASE_REVISION is 0x15 or more, or where BASE_REVISION is 0x13 and
 METAL_REVISION is 1 or more. On release 1.3 the bit is not stored, so a write
-of 1 is lost and CONTROL[1] reads 0. A later metal change of the 1.5 base
+of 1 is lost and CONTROL[1] reads 0. A later metal change of the 2.0 base
 layers will raise METAL_REVISION and keep BASE_REVISION, so software must
 test BASE_REVISION for a feature of the base layers and never the whole
 REVISION value.
 
-The reset values are those of release 1.5, which equal 1.4's. A host tells the releases apart
-by ID, REVISION and the reset value of LOOP_GAINS, which it reads before it
-writes that register:
+The reset values are those of release 2.0, which equal 1.5's and 1.4's. A
+host tells the releases apart by ID, REVISION and the reset value of
+LOOP_GAINS, which it reads before it writes that register:
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +366,10 @@ writes that register:
    * - 1.5
      - 0x4D530208
      - 0x00001500
+     - 0x00706060
+   * - 2.0
+     - 0x4D530208
+     - 0x00002000
      - 0x00706060
 
 Releases 1.1 and 1.2 have the same registers and reset values, so no

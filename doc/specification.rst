@@ -13,9 +13,10 @@ the combiner then forms the weighted sum that the decoder drains from a
 512-entry output buffer. Configuration and status use AXI4-Lite.
 
 The block is one flat level, ``mikulov_ssc``, in IHP SG13G2. The core clock
-runs at 140 MHz (7.142 ns), the aggregate sample rate. The register clock runs
-at 70 MHz and is derived from the core clock at chip level, synchronous 2:1
-with rising edges aligned.
+runs at 160 MHz (6.25 ns), the aggregate sample rate. The register clock runs
+at 80 MHz and is derived from the core clock at chip level, synchronous 2:1
+with rising edges aligned. Releases 1.0 to 1.5 ran the core clock at 140 MHz
+and the register clock at 70 MHz.
 
 This document is the specification that the RTL, the reference model
 (``model/``) and the testbench are written from. The ports and registers, and
@@ -27,7 +28,7 @@ Sizes and rates
 ---------------
 
 The sizing parameter is ``CONTEXT_COUNT`` (N), 8 in this design. Each antenna
-context brings one FIFO macro, and each antenna's sample rate is 140/N MS/s.
+context brings one FIFO macro, and each antenna's sample rate is 160/N MS/s.
 
 .. list-table::
    :header-rows: 1
@@ -36,18 +37,19 @@ context brings one FIFO macro, and each antenna's sample rate is 140/N MS/s.
      - Value
      - Derivation
    * - Per-antenna sample rate
-     - 17.5 MS/s
-     - 140 MHz / 8
+     - 20 MS/s
+     - 160 MHz / 8
    * - Highest symbol rate per antenna
-     - 2.1875 Msym/s
-     - 17.5 MS/s at 8 samples per symbol (the requirement is 2.1)
+     - 2.5 Msym/s
+     - 20 MS/s at 8 samples per symbol (the requirement is 2.1)
    * - Samples per symbol
      - 8 to 256
      - 8 is the least the loops are specified for; 256 keeps the arm
        accumulators (20 bits) from overflowing with 12-bit samples
    * - Combined symbol rate at ``sym_*``
-     - 2.1875 Msym/s
-     - one output per symbol index, all antennas at the same rate
+     - 2.5 Msym/s
+     - one output per symbol index, all antennas at the same rate (the
+       testbench measures 2,502 ksym/s at 6.25 ns in ``make bench``)
    * - Cycles per symbol at full rate
      - 64
      - 8 slots times 8 samples
@@ -558,9 +560,11 @@ macro. Each word is ``{index[15:0], result[15:0]}``. The buffer counts *reserved
 words: stored words plus results in flight in the combiner. The alignment
 combines only while reserved words are below 512, so a result always has room.
 A word is reserved when it is combined and freed when the decoder takes it.
-The read side prefetches the oldest stored word into the output registers and
-presents it on ``sym_valid``, ``sym_data`` and ``sym_index``. Only words whose
-write the macro has latched are read.
+The read side prefetches stored words into a four-word output ring and
+presents the oldest on ``sym_valid``, ``sym_data`` and ``sym_index``. Each
+byte of the outputs selects its ring word through its own one-hot copy of the
+ring's read pointer, so a transfer moves only the pointers and ``sym_ready``
+reaches no data word. Only words whose write the macro has latched are read.
 
 ``sym_*`` follows valid/ready: a transfer happens at a rising edge of
 ``core_clk`` with ``sym_valid`` and ``sym_ready`` both high. ``sym_data`` and
@@ -590,12 +594,12 @@ Clocks
      - Domain
    * - ``core_clk``
      - south edge, west end
-     - 7.142 ns
+     - 6.25 ns
      - sample input, pipeline, context file, engine, estimator, FIFOs,
        combiner, output buffer, register file, BIST
    * - ``reg_clk``
      - north edge, west part, among the AXI pins
-     - 14.284 ns
+     - 12.5 ns
      - AXI4-Lite slave
 
 ``reg_clk`` is synchronous to ``core_clk`` at half its rate with rising edges
@@ -611,6 +615,10 @@ leave, before the timing repair. The repair had put them on the register
 file's enable logic, which the core domain's own paths share, and slowed the
 worst setup path by 1.8 ns. The register domain's own loads of the same
 registers (its reset distribution and the scan paths) get no delay cell.
+The register file decodes writes against a copy of its response toggle, and
+the response register and its gate keep the original. The request toggle
+therefore reaches the write decode and the response through separate gates,
+and the padding on the short crossing into the response stays off the decode.
 
 Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns on both clocks in
 every mode.
@@ -678,7 +686,7 @@ Modes
      - 0
      - 0
      - 0
-     - 7.142 / 14.284 ns
+     - 6.25 / 12.5 ns
    * - shift
      - 1
      - 1
@@ -688,12 +696,12 @@ Modes
      - 1
      - 0
      - 0
-     - 7.142 / 14.284 ns
+     - 6.25 / 12.5 ns
    * - mbist
      - 0
      - 0
      - 1
-     - 7.142 / 14.284 ns
+     - 6.25 / 12.5 ns
 
 Scan. Full scan in eight chains, balanced within 5%, is inserted after
 synthesis: ``scan_in[i]`` to ``scan_out[i]``. A chain that passes from
@@ -738,8 +746,9 @@ bits found so far. BIST_STATUS keeps its bits until the next entry clears
 them.
 
 No macro port is enabled in the cycle before or after A_BIST_EN or B_BIST_EN
-changes. A march of one port takes 10 x 256 accesses, so the whole BIST takes
-about 10,300 cycles (74 us).
+changes. A march of one port takes 10 x 256 accesses, so the four marches take
+10,240 cycles, and ``bist_done`` rises 10,248 cycles after ``bist_en`` (64 us
+at 6.25 ns, from the testbench's bist run).
 
 Floorplan
 ---------
@@ -836,11 +845,11 @@ gate samples it at its own clock pin, which the tree reaches earlier than the
 flops behind it. The alignment's late ``pop`` is kept out of every enable, so
 the FIFO count and read-side registers take an early superset of the cycles
 in which they change (a word arriving, a head that matches k, a read to issue
-or in flight, or a flush). The output buffer's reservation count and taken
-flag, which move with the combine, stay on the free clock, and the events
-that the register file counts reach it from flops. A flop that registers the
-event which opens its own group (such as the BIST request) stays on the free
-clock too.
+or in flight, or a flush). The output buffer's reservation count, which
+moves with the combine, its ring's read pointers and the flops from which it
+learns of a transfer stay on the free clock, and the events that the register
+file counts reach it from flops. A flop that registers the event which opens
+its own group (such as the BIST request) stays on the free clock too.
 
 A group whose registers keep their value through a hold term may have a gate
 that opens in more cycles than its registers change, never in fewer. The
@@ -877,13 +886,13 @@ dropped antenna's FIFO is emptied while its gates are open.
      - arriving word, pending write or flush; arriving word, head at k, read
        to issue or in flight, or flush; captured read
    * - ``mbist_collar``, each of the ten
-     - all registers (23)
+     - all registers (34), the byte-lane reduction and its compare stage
+       included
      - BIST mode, the collar's BIST enable, and four cycles after BIST mode
        ends
    * - ``output_buffer``
-     - pointers and store (30), output and skid registers (128)
-     - result, read issue, taken or flush; captured read or a word in the
-       skid buffer
+     - pointers and store (30), output ring (4 x 32)
+     - result, read issue, taken or flush; captured read
    * - ``mbist_controller``
      - sequence (27)
      - a BIST request or a state other than idle
@@ -891,7 +900,8 @@ dropped antenna's FIFO is emptied while its gates are open.
      - CONTROL (10), SHIFTS (14), the three NOMINAL words
        (24 each), LOOP_GAINS (24), TIMEOUT (16), the eight INDEX_OFFSET words (128),
        DROPPED (8), the discard, gap, lost and late counters (16 each), the
-       resync counter (8), the eight overrun counters (64), the response (33)
+       resync counter (8), the eight overrun counters (64), the response (34,
+       with the write decode's copy of its toggle)
      - its write strobe; for a status register its clear or its registered
        event; for the response a request pending (the two toggles differ,
        which a register-domain reset alone also makes true). Every gate also
@@ -900,10 +910,11 @@ dropped antenna's FIFO is emptied while its gates are open.
      - input (144), product (84), sum (35), result (32) stages
      - the stage's valid input
    * - ``loop_engine``
-     - queue (24), update (136), integrators (72), frequencies (72)
+     - queue (24), update (96), integrators and the carrier and symbol
+       proportional terms (116), frequencies (72)
      - a push, a pop, or the engine phase that writes the group
    * - ``snr_estimator``
-     - moments (47), square (27), divider (71)
+     - moments (47), square's partial products (40), divider (71)
      - the start of an update, or the phase that writes the group
 
 The register file's gates also open while the core domain goes down. In
@@ -913,10 +924,11 @@ gates give the registers a clock edge in reset there as well. The collar's gate 
 four cycles after BIST mode ends, so that its compare pipeline and the
 macro's BIST pins settle before it closes.
 
-The design holds 134 clock gates, the spare groups' gates aside (*Spare
-cells*). Each gate drives its own branch of the tree, which the tree builder
-builds below the gate. The workload's power fell
-from 60.8 mW in release 1.1 to 39.1 mW in release 1.2 (run 019).
+The RTL holds 194 clock gates, the spare groups' gates aside (*Spare
+cells*). Release 1.5 held 134, with one capture gate a port in each SRAM
+wrapper where 2.0 has one a byte lane. Each gate drives its own branch of the
+tree, which the tree builder builds below the gate. The workload's power at
+140 MHz fell from 60.8 mW in release 1.1 to 39.1 mW in release 1.2 (run 019).
 
 Spare cells
 -----------
@@ -1011,8 +1023,8 @@ no hold padding that only the base layers could add.
 
 The gate's clock pin is the only spare pin that switches, with the buffers
 and wires that join the gates to the trees. Run 023 measured 120 groups
-costing 0.98 mW at the workload: 0.19 mW in the gates' clock pins and
-0.79 mW in their 99 joining buffers and delay cells and the wires to them.
+costing 0.98 mW at the workload at 140 MHz: 0.19 mW in the gates' clock pins
+and 0.79 mW in their 99 joining buffers and delay cells and the wires to them.
 The spare gate's output never switches in simulation, so the sign-off power
 run counts nothing behind it.
 
@@ -1071,14 +1083,15 @@ Revision register
 -----------------
 
 REVISION (0x0F4) tells software which base layers and which metal revision
-it runs on. BASE_REVISION is a constant of the RTL, 0x15 for release 1.5's
-base layers (0x13 for 1.3's). Each of the eight METAL_REVISION bits comes
-from a revision cell (``revision_cell``), a wrapper that holds a tie-high and
-a tie-low cell side by side with the bit's net strapped to one of them. A new
-set of base layers straps every bit to its tie-low, so release 1.5 reads
-0x00001500. A metal-only change flips a bit by moving the strap from one tie
-output to the other, which needs only Metal1 and Metal2 between two abutting
-cells (their outputs lie about 1.6 um apart). Release 1.4 did so for bit 0 on
+it runs on. BASE_REVISION is a constant of the RTL, 0x20 for release 2.0's
+base layers (0x15 for 1.5's and 0x13 for 1.3's). Each of the eight
+METAL_REVISION bits comes from a revision cell (``revision_cell``), a wrapper
+that holds a tie-high and a tie-low cell side by side with the bit's net
+strapped to one of them. A new set of base layers straps every bit to its
+tie-low, so release 2.0 reads 0x00002000, as 1.5 read 0x00001500. A
+metal-only change flips a bit by moving the strap from one tie output to the
+other, which needs only Metal1 and Metal2 between two abutting cells (their
+outputs lie about 1.6 um apart). Release 1.4 did so for bit 0 on
 1.3's base layers and read 0x00001301.
 
 1.3's layout did not keep the tie outputs free of other wiring. The Metal2
@@ -1115,8 +1128,9 @@ check cannot resolve near the revision cells makes it fail.
 ID names the register map and the context count. REVISION is new in release
 1.3, so the register map's version goes from 1 to 2, and ID reads 0x4D530208
 from release 1.3 on. Releases 1.4 and 1.5 add a field to CONTROL but no
-register, so ID stays as it is. Software finds WEIGHT_HOLD by BASE_REVISION
-0x15 or more, or by BASE_REVISION 0x13 with METAL_REVISION 1 or more.
+register, and 2.0 leaves the register map unchanged, so ID stays as it is.
+Software finds WEIGHT_HOLD by BASE_REVISION 0x15 or more, or by
+BASE_REVISION 0x13 with METAL_REVISION 1 or more.
 
 Power grid
 ----------
