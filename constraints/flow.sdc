@@ -16,3 +16,8 @@ source constraints/resets.sdc
 # bounded (with no setup bound at all, the hold repair grew it past the
 # fanout limit).
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
+
+# Slews stay short in the repairs, because a weak cell on a long wire came
+# out up to twice as slow at sign-off as the global route's estimate (1.5 ns
+# into a clock gate's enable, run 035)
+set_max_transition 0.6 [current_design]
