@@ -1,6 +1,8 @@
 # Functional mode
-set core_period 6.25
-set reg_period 12.5
+# A run at a slower grade sets both periods before this file. A session that
+# reads a second mode must unset them first, or it keeps the first mode's.
+if {![info exists core_period]} { set core_period 6.25 }
+if {![info exists reg_period]} { set reg_period 12.5 }
 set scan_input_ns 3.2
 set scan_output_ns 3.5
 source constraints/clocks.sdc
