@@ -31,7 +31,7 @@ LAYOUT_IR_CHECKS_func := power,ir
 # also read (throughput and die area)
 LAYOUT_IR_CHECKS_bist := power,ir,bench,placement,goals
 LAYOUT_IR_INPUTS = $(LAYOUT_DEF) $(FLOW_RESULTS)/6_final.v design.json $(RTL) $(BENCH_FILES) \
-  signoff/mikulov_ssc.toml signoff/mikulov_ssc_block.toml signoff/mikulov_ssc.limits.toml \
+  signoff/mikulov_ssc.toml signoff/mikulov_ssc_block.toml signoff/mikulov_ssc_modes.toml signoff/mikulov_ssc.limits.toml \
   $(sort $(wildcard constraints/*.sdc))
 
 $(LAYOUT_DIR)/ir_%.inputs: FORCE
@@ -99,9 +99,9 @@ $(HANDOFF)_power.txt: $(foreach workload,func bist,$(LAYOUT_DIR)/em_$(workload).
 	  --bist $(BUILD)/signoff/bist_ir/report.json $(LAYOUT_DIR)/em_bist.log --out $@
 
 # Abstract and pin order against those of an earlier release, whose hand-off
-# folder VIEWS_EARLIER names (release 1.4: build/handoff/1.4 of a build of
-# commit acab9dc). The outline and pins must be equal; obstruction and
-# antenna changes are listed.
+# folder VIEWS_EARLIER names (release 1.5: build/handoff of a clean build of
+# commit 655ae9a). The pin order, outline and pin shapes must be equal.
+# Obstruction and antenna changes are listed and fail nothing.
 .PHONY: compare-views
 compare-views: $(HANDOFF).lef $(HANDOFF)_pins.txt
 	$(if $(VIEWS_EARLIER),,$(error VIEWS_EARLIER names no folder))

@@ -1,5 +1,5 @@
 # Routine sign-off of the block: every check, with the kit's main DRC rules.
-include = "signoff/mikulov_ssc_block.toml"
+include = ["signoff/mikulov_ssc_block.toml", "signoff/mikulov_ssc_modes.toml"]
 
 # The RTL as committed and its routed layout
 [vars]

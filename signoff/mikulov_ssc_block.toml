@@ -1,6 +1,6 @@
-# The block's sign-off configuration, shared by the routine run and the whole
-# DRC deck (mikulov_ssc.toml, mikulov_ssc_fulldeck.toml). Each of those names
-# its design, netlist and layout, from [vars].
+# The block's sign-off configuration, shared by the routine run, the BIST
+# workload, the whole DRC deck and the timing run at 140 MHz. Each of those
+# names its design, netlist and layout from [vars], and its modes.
 include = "signoff/mikulov_ssc.limits.toml"
 design = "$design"
 patience = 3
@@ -10,23 +10,6 @@ related_clocks = [["core_clk", "reg_clk"]]
 synth = "$synth"
 def = "build/flow/results/ihp-sg13g2/mikulov_ssc/$variant/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/mikulov_ssc/$variant/6_final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
 
 # Memories
 [[macro]]
