@@ -156,6 +156,19 @@ signoff:
 	$(MAKE) -k xcheck scanshift layout-checks bist-ir equiv margins NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
+# Timing of the final layout at the 140 MHz grade. It reads the layout that
+# make pnr-final left and builds nothing. Any check that fails fails the
+# target, and an item open on the pending list is printed with its reason.
+SIGNOFF_140MHZ_OUT := $(BUILD)/signoff/$(TOP)_140mhz
+SIGNOFF_140MHZ_CHECKS := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+
+.PHONY: signoff-140mhz
+signoff-140mhz:
+	signoff run signoff/$(TOP)_140mhz.toml --only $(SIGNOFF_140MHZ_CHECKS) -j $(SIGNOFF_THREADS) \
+	  --out $(SIGNOFF_140MHZ_OUT)
+	$(PYTHON) -c 'import json, sys; print(*(f"{name} {value:.3f}" for name, value in json.load(open(sys.argv[1]))["figures"].items() \
+	  if name.startswith(("setup_slack_", "hold_slack_"))), sep="\n")' $(SIGNOFF_140MHZ_OUT)/report.json
+
 # Continuous integration: model tests, lint, the unit benches, the sign-off
 # command's function checks, and the flow through placement with its gate,
 # equivalence proof, early sign-off and floorplan check

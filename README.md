@@ -244,6 +244,7 @@ tools, their versions and the step that each runs are listed in
 | `make compare-views VIEWS_EARLIER=DIR` | the pin order, outline and pin shapes against those of an earlier release's hand-off folder, with changed obstructions and antenna figures listed |
 | `make metal-trial` | a trial metal revision, never released: revision bit 0's strap moved to its tie-high on the routed database of `METAL_BASE` (the base layout unless given; `METAL_BASE_REPORTS`, `METAL_BASE_SYNTH` and `METAL_RTL_COMMIT` name its spare report, synthesis and commit), routed alone into the `metal1` variant and held to the start by the wiring comparison, the mask list, the routed revision check, equivalence with `METAL_STRAPS` 8'h01 and sign-off's frozen, DRC and LVS checks (`signoff/mikulov_ssc_metal_trial.toml`), in `build/metal_trial` |
 | `make signoff` | everything from a clean checkout: the layout, its hand-off views, the whole sign-off run (`signoff/mikulov_ssc.toml`), the project's own checks and the path classes |
+| `make signoff-140mhz` | the timing checks of the sign-off command on the final layout at the 140 MHz grade (core_clk 7.142 ns, reg_clk 14.284 ns, shift at 50 ns), from `signoff/mikulov_ssc_140mhz.toml`, into `build/signoff/mikulov_ssc_140mhz`, with the worst setup and hold slack of each mode and corner |
 | `signoff run signoff/mikulov_ssc_fulldeck.toml --only drc --out build/signoff/fulldeck` | the kit's whole DRC deck, main and extra rules, on the routed layout (about 30 minutes) |
 
 `build/` holds every result and is never committed. Each stage is redone
