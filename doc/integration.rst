@@ -807,9 +807,9 @@ The pin order (``mikulov_ssc_pins.txt``) of run 032 is 1.4's byte for byte,
 and so equals that of 1.3, 1.2 and 1.1. With the outline and the supply taps
 it keeps the top's floorplan, pin and channel planning and supply connections
 as they were. ``make compare-views``, with ``VIEWS_EARLIER`` naming an
-earlier release's hand-off folder, checks the abstract's outline, pins and
-obstructions and the pin order against that release and lists the pins whose
-antenna figures changed.
+earlier release's hand-off folder, checks the pin order, the abstract's outline
+and its pin shapes against that release. It lists the obstruction lines that
+changed and the pins whose antenna figures changed, and neither fails it.
 
 ``make handoff`` writes these files into ``build/handoff``:
 
