@@ -32,18 +32,18 @@ Timing at 140 MHz
 -----------------
 
 ``make signoff-140mhz SIGNOFF_THREADS=4`` (the target's default is 8 threads)
-ran eight timing checks in 6.6 minutes:
+ran eight timing checks in 6.3 minutes:
 
 .. code-block:: text
 
    PASS  parasitics   3 of 3 items passed, 199 s
-   PASS  electrical   37 of 37 items passed, 200 s
-   PASS  corners      18 of 18 items passed, 201 s
+   PASS  electrical   37 of 37 items passed, 199 s
+   PASS  corners      18 of 18 items passed, 200 s
    PASS  slack        78 of 78 items passed, 201 s
-   PASS  clocks       29 of 29 items passed, 395 s
-   PASS  exceptions   3 of 3 items passed, 395 s
-   PASS  constrained  33 of 33 items passed, 395 s
-   OPEN  sdc          37 of 39 items passed, 396 s
+   PASS  clocks       29 of 29 items passed, 377 s
+   PASS  exceptions   3 of 3 items passed, 377 s
+   PASS  constrained  33 of 33 items passed, 377 s
+   OPEN  sdc          37 of 39 items passed, 377 s
            fail target/core_clk: 7.142 ns (at most 6.25), the shortest period of any mode, against the design's target_ns [open: ...]
            fail target/reg_clk: 14.284 ns (at most 12.5), the shortest period of any mode, against the design's target_ns [open: ...]
    figures: period_ns=7.142 setup_slack_ns=0.9114 hold_slack_ns=0.046712

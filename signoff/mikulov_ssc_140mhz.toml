@@ -1,7 +1,4 @@
-# Timing of release 2.0's layout at the 140 MHz grade (core_clk 7.142 ns,
-# reg_clk 14.284 ns, scan shift at 20 MHz as in every release). The at-speed
-# modes read the release's own constraint files, which keep these periods when
-# they are set first. The port budgets are absolute and stay as they are.
+# Release 2.0's layout timed at the 140 MHz grade
 include = "signoff/mikulov_ssc_block.toml"
 
 [vars]
@@ -9,10 +6,10 @@ design = "design.json"
 synth = "build/synth/mikulov_ssc.v"
 variant = "base"
 
-[decks]
-extra_rules = false
-
 # Modes
+# The at-speed modes pass 7.142 ns and 14.284 ns to the release's own
+# constraint files, which keep periods that are set before them. Shift stays
+# at 50 ns, and the port budgets are absolute, as in the release.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
