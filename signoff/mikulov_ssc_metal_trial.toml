@@ -2,7 +2,7 @@
 # database (metal/metal.mk), judged with --only frozen,drc,lvs. It is never
 # released. The start is the copy of the routed database that the stage
 # starts from.
-include = "signoff/mikulov_ssc_block.toml"
+include = ["signoff/mikulov_ssc_block.toml", "signoff/mikulov_ssc_modes.toml"]
 
 [vars]
 design = "design.json"
