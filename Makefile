@@ -157,15 +157,21 @@ signoff:
 	exit $$status
 
 # Timing of the final layout at the 140 MHz grade. It reads the layout that
-# make pnr-final left and builds nothing. Any check that fails fails the
-# target, and an item open on the pending list is printed with its reason.
+# make pnr-final left and builds nothing. A partial run exits 0 unless a check
+# fails, so each check must also be seen to pass, or to be open only on rows
+# of the pending list, whose reasons it prints.
 SIGNOFF_140MHZ_OUT := $(BUILD)/signoff/$(TOP)_140mhz
+SIGNOFF_140MHZ_LOG := $(BUILD)/signoff/$(TOP)_140mhz.log
 SIGNOFF_140MHZ_CHECKS := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
 .PHONY: signoff-140mhz
 signoff-140mhz:
+	mkdir -p $(dir $(SIGNOFF_140MHZ_LOG))
 	signoff run signoff/$(TOP)_140mhz.toml --only $(SIGNOFF_140MHZ_CHECKS) -j $(SIGNOFF_THREADS) \
-	  --out $(SIGNOFF_140MHZ_OUT)
+	  --out $(SIGNOFF_140MHZ_OUT) | tee $(SIGNOFF_140MHZ_LOG)
+	for check in $$(echo $(SIGNOFF_140MHZ_CHECKS) | tr , ' '); do \
+	  grep -qE "^(PASS|OPEN)  $$check " $(SIGNOFF_140MHZ_LOG) || { echo "$$check was not seen to pass"; exit 1; }; \
+	done
 	$(PYTHON) -c 'import json, sys; print(*(f"{name} {value:.3f}" for name, value in json.load(open(sys.argv[1]))["figures"].items() \
 	  if name.startswith(("setup_slack_", "hold_slack_"))), sep="\n")' $(SIGNOFF_140MHZ_OUT)/report.json
 

@@ -61,3 +61,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 033-hold-padding,2026-12-24,6dce306,analysis,-,-,-,-,-,-,-,hold cells of run 029 (rebuilt from 18a0adf and equal to its record) and of 1.5 (run 032 build) by the endpoints they serve at the fast corner in func: 358 to 523 delay cells (5659.7 to 8209.4 um2); SRAM inputs 225 to 317 as the macro lead at fast falls from 0.106 to 0.057 ns; reg_clk to core_clk crossings 88 to 125 (crossing step 61 to 93) as their clock difference grows 0.597 to 0.672 ns; u_regs D pins 10 to 49 with their need not reproduced; run 031 counted 515 on b48bacf
 034-release-1.5-drc-deck,2026-12-24,655ae9a,signoff,0.000,0.00,0.057,0,0,1026332,37492,release 1.5 built again on a clean clone (make signoff 36 min; SIGNOFF PASS and every own check; figures equal run 032's); whole DRC deck 862 rules 0 markers (36 min); compare-views against 1.4 rebuilt from acab9dc equal (antenna figures of 185 of 186 pins differ)
 036-metal-trial-1.5db,2026-12-24,d7edd67,metal-trial,-,-,-,-,0,-,-,"trial metal revision (never released): make metal-trial on release 1.5's routed database (clean clone of 655ae9a) moves revision bit 0 to its tie-high after deleting its three blockages; the strap routed alone with no violation, 2 nets changed (1 rerouted), masks Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5; floorplan check at revision 1, proof with METAL_STRAPS 8'h01, frozen (every metal layer but the strap), DRC and LVS pass (17 min)"
+037-timing-140mhz,2026-12-24,3477f2e,signoff,0.000,0.00,0.058,-,-,-,-,2.0 layout timed at 140 MHz by make signoff-140mhz: 7 of 8 timing checks pass and sdc is open only on the design.json targets of 6.25 and 12.5 ns; setup 0.996 ns and hold 0.058 ns in every mode at speed; shift hold 0.058 ns; compare-views against 1.5 (655ae9a) equal (antenna figures of 184 of 186 pins differ)
