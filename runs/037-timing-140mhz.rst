@@ -29,18 +29,18 @@ Timing at 140 MHz
 -----------------
 
 ``make signoff-140mhz SIGNOFF_THREADS=4`` (the target's default is 8 threads)
-ran eight timing checks in 5.7 minutes:
+ran eight timing checks in 5.2 minutes:
 
 .. code-block:: text
 
-   PASS  electrical   37 of 37 items passed, 185 s
-   PASS  parasitics   3 of 3 items passed, 185 s
-   PASS  corners      18 of 18 items passed, 186 s
-   PASS  slack        78 of 78 items passed, 187 s
-   PASS  clocks       29 of 29 items passed, 338 s
-   PASS  exceptions   3 of 3 items passed, 338 s
-   PASS  constrained  33 of 33 items passed, 338 s
-   OPEN  sdc          37 of 39 items passed, 338 s
+   PASS  parasitics   3 of 3 items passed, 151 s
+   PASS  electrical   37 of 37 items passed, 152 s
+   PASS  corners      18 of 18 items passed, 152 s
+   PASS  slack        78 of 78 items passed, 153 s
+   PASS  constrained  33 of 33 items passed, 310 s
+   PASS  clocks       29 of 29 items passed, 310 s
+   PASS  exceptions   3 of 3 items passed, 310 s
+   OPEN  sdc          37 of 39 items passed, 310 s
            fail target/core_clk: 7.142 ns (at most 6.25), the shortest period of any mode, against the design's target_ns [open: ...]
            fail target/reg_clk: 14.284 ns (at most 12.5), the shortest period of any mode, against the design's target_ns [open: ...]
    figures: period_ns=7.142 setup_slack_ns=0.99582 hold_slack_ns=0.05768
@@ -54,8 +54,8 @@ file's 7.142 ns, uncertainty, derates, port budgets, drivers and loads). A
 first run, made before the pending row on an earlier layout of the same build
 folder, ended in ``SIGNOFF FAIL`` on those two items alone, and the make
 target failed with it. The target also fails when a check is not seen to pass
-or to be open in the printed results (tried once by hand on the log with the
-clocks line taken out).
+or to be open in the printed results (tried once by hand on this run's log
+with the clocks line taken out).
 
 Worst slack in each mode, in ns:
 
