@@ -18,6 +18,12 @@ only the requirements, the plan and the changes (RV5-1 to RV5-6). That review
 ran the testbench, the unit benches and the timer on the layout it was given,
 and compared the folded RTL with 1.4's proved sources as text, without a new
 equivalence proof.
+Release 2.0's changes for the 160 MHz grade were reviewed by a reviewer who
+had no part in them and read only the requirements, the plan and the
+changes (RV20-1 to RV20-7). That review ran the testbench, the unit benches
+and the timer on a layout built from the working tree of the time, whose
+settings it names. Rows RV6-S1 and RV6-S2 settle the two suspicions that
+1.5's review left unshown.
 Where a finding rested on a reading that the plan's wording allowed
 but the design does not follow, the plan was made exact and the row says so.
 Every
@@ -619,3 +625,67 @@ through them. Its findings, each settled in the specification:
        contexts: 264 of 2,634 checks failed before the fix, 0 after); fault
        patches ``dropped_strobe_0`` and ``enable_strobe_1`` fail it at 9 and
        10 only, and ``dropped_any_strobe`` fails it at 8 too.
+   * - RV20-1
+     - high
+     - The BIST collar's compare paid for the capture lanes' clocks: from
+       ``u_output.g_bank[0].u_ram.g_lane[2].b_lane_data[4]`` to that
+       collar's ``fail`` the reduction along the macro's edge missed by
+       0.101 ns (nand4_1 1.120, nor4_1 1.503 ns), the only failing endpoint.
+     - The collar reduces the read word by byte lane into registers of its
+       own and compares the lanes' results a cycle later. Its gate stays
+       open four cycles after BIST mode and the sequence drains five, so
+       BIST takes 10,248 cycles (10,247 before), inside the bench's window.
+     - ``make bench`` (``bist``: 10,248 cycles); the collar's assertion that
+       its gate never closes on a read being compared, which the fault patch
+       ``collar_tail_short`` fails; the release run's slack check.
+   * - RV20-2
+     - high
+     - The skew over all ``core_clk`` sinks with derates came to 0.666 ns
+       against 0.6 ns (0.464 ns without derates). The earliest sink is a
+       macro's clock pin, set by the lead, and the routed lanes came out up
+       to 0.122 ns later than estimated, against the latest register's
+       0.070 ns.
+     - The lanes are held within the latest register with no room. The lead
+       that the reads need (0.30 ns) and the skew bound with derates cannot
+       both hold on this tree: the target stays missed and is listed with
+       its four trials (run 035 and the release record).
+     - The clock check of the release run; the README's open items.
+   * - RV20-3
+     - medium
+     - The plan, the settings and the records disagreed on the lead (0.25
+       against 0.23 ns), on the lanes' bound, and named a run record not yet
+       committed.
+     - *Mikulov-SSC specification* (*Clock structure*) gives the lead,
+       lag and bound of ``flow/config.mk``; run 035 is committed.
+     - Reading the specification against ``flow/config.mk``.
+   * - RV20-4
+     - medium
+     - The plan still described 140 MHz: clocks, rates, mode table and the
+       reset bound.
+     - The specification, the interface and the integration notes give 6.25
+       and 12.5 ns, 20 MS/s and 2.5 Msym/s, and keep 140 MHz as history.
+     - Reading the documents; the bench's throughput line (2,502 ksym/s).
+   * - RV20-5
+     - medium
+     - ``sym_ready`` had about 0.02 ns at 6.25 ns by 1.5's figures, because
+       it reached 132 flops through ``take``.
+     - The output register and skid buffer became a four-word ring, so
+       ``sym_ready`` reaches 21 flops and no data word.
+     - The held bench's backpressure runs; the ring's proof against 1.5's
+       output stage in the memory unit bench; the release run's port slack.
+   * - RV20-6
+     - medium
+     - The power goals of 46.1 and 55.1 mW leave 0.2 and 0.4 mW over 1.5's
+       figures scaled, while 2.0 adds clock load.
+     - Measured on every 2.0 layout and broken down (``make
+       power-breakdown``). The goals are missed and listed with the three
+       attempts made.
+     - Sign-off's power runs of the release build.
+   * - RV20-7
+     - low
+     - The reason given for the flow's scan_en exception was wrong: no mode
+       times scan_en, since every sign-off mode holds it by case analysis.
+     - The reason now says so, and why its setup into core_clk registers
+       stays timed (its buffer tree stays bounded).
+     - ``constraints/flow.sdc``.
+
