@@ -1,6 +1,64 @@
 Mikulov-SSC release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 160 MHz speed grade: ``core_clk`` at 6.25 ns and
+``reg_clk`` at 12.5 ns, synchronous 2:1, on new base layers with 1.5's
+function, outline, pins, pin order and supply taps. Scan shift stays at
+50 ns. REVISION reads 0x00002000 (BASE_REVISION 0x20, no metal revision), and
+ID stays 0x4D530208. Every mask changes.
+
+What changed, by class of run 030 (runs 035 and 038):
+
+* SRAM reads: the capture flops stand FIRM under their macro's DOUT pins, each
+  byte lane behind its own clock gate, and the macros lead the flops by
+  0.30 ns (0.15 ns in 1.5). The reads went from -0.037 ns to 0.343 ns.
+* Loop engine, SNR estimator, NCO and mixer, FIFO count: retimed inside their
+  modules with every port unchanged to the cycle.
+* ``sym_ready``: the output register and skid buffer are a four-word ring, so
+  ``sym_ready`` reaches 21 flops and no data word. ``sym_data`` and
+  ``sym_index`` pass one select level after their registers.
+* Register file: the write decode uses a copy of the response toggle. Past
+  eight contexts, DROPPED and ANT_ENABLE now follow their byte strobes
+  (design review RV6-S2).
+* BIST collar: the read word is reduced by byte lane a cycle after capture
+  and compared in the next, so the march takes 10,248 cycles (10,247).
+* Flow: the repairs work every path under 0.35 ns and keep slews under
+  0.6 ns.
+
+It is built from commit 0a010cd by ``make signoff`` on a clean checkout in
+run 039 (34 minutes). Sign-off passes every check but the goals, whose power
+goals are pending rows: ``SIGNOFF OPEN``. Setup slack is 0.343 ns in func,
+capture and mbist, hold 0.029 ns at the fast corner, power 48.78 mW at the
+workload and 57.93 mW at the BIST run's activity, ``core_clk`` insertion
+1.938 to 2.426 ns and skew 0.489 ns (0.673 ns with derates), drop 0.44% and
+0.50%, current density at most 32.1% of the LEF limit, eight chains of 1,291
+or 1,292 flops, coverage 99.6% and 98.2%, mutants 29 of 30 and 20 of 20. The
+kit's whole DRC deck finds no marker. Timed at 7.142 and 14.284 ns the same
+layout has 1.235 ns of setup and 0.029 ns of hold in every mode (run 037's
+configuration), so 2.0 serves a 140 MHz chip. ``make compare-views``
+against 1.5's views finds the pin order, outline, pin shapes and obstructions
+equal and antenna figures that differ at 185 of 186 pins.
+
+What the chip team and software must update: the clocks (160 and 80 MHz),
+every view (GDS, netlist, abstract with its antenna figures, SDC of each
+mode at the new clocks, Liberty and SPEF at three corners, supply report,
+spare map and picture), the models, the power (48.8 and 57.9 mW), and
+REVISION 0x00002000. Software sees the same register map, and finds
+WEIGHT_HOLD by BASE_REVISION 0x15 or more as before. At 140 MHz, 2.0
+replaces 1.5 for timing, but it takes about 7% more power than 1.5 at the
+same clock's activity scaled, so a 140 MHz chip that is bound by power keeps
+1.5.
+
+What stays open: the power goals; the skew with derates (0.673 ns against
+0.6 ns); the ``reg_clk`` spare flops' bound (0.099 ns against 0.05 ns) and the
+utilization after routing (57.4% against the flow's 56%); the reads' margin
+in other placement draws; the trial metal revision, which passed on 1.5's
+layout (run 036) but leaves one Metal2 spacing violation on 2.0's (run 039);
+and the hold cells at the register file's D pins. The README lists them.
+
 Release 1.5
 -----------
 

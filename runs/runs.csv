@@ -62,3 +62,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 034-release-1.5-drc-deck,2026-12-24,655ae9a,signoff,0.000,0.00,0.057,0,0,1026332,37492,release 1.5 built again on a clean clone (make signoff 36 min; SIGNOFF PASS and every own check; figures equal run 032's); whole DRC deck 862 rules 0 markers (36 min); compare-views against 1.4 rebuilt from acab9dc equal (antenna figures of 185 of 186 pins differ)
 036-metal-trial-1.5db,2026-12-24,d7edd67,metal-trial,-,-,-,-,0,-,-,"trial metal revision (never released): make metal-trial on release 1.5's routed database (clean clone of 655ae9a) moves revision bit 0 to its tie-high after deleting its three blockages; the strap routed alone with no violation, 2 nets changed (1 rerouted), masks Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5; floorplan check at revision 1, proof with METAL_STRAPS 8'h01, frozen (every metal layer but the strap), DRC and LVS pass (17 min)"
 037-timing-140mhz,2026-12-24,3477f2e,signoff,0.000,0.00,0.058,-,-,-,-,2.0 layout timed at 140 MHz by make signoff-140mhz: 7 of 8 timing checks pass and sdc is open only on the design.json targets of 6.25 and 12.5 ns; setup 0.996 ns and hold 0.058 ns in every mode at speed; shift hold 0.058 ns; compare-views against 1.5 (655ae9a) equal (antenna figures of 184 of 186 pins differ)
+035-read-capture,2026-12-24,c739bfb,grt,0.000,0.00,0.100,0,-,-,-,read capture trials cap lane walk walkb delay at global route over three draws; lane1 signed off for timing (setup 0.037 ns; reads 0.316 ns or more)
+038-closure-rc4,2026-12-24,0a010cd,signoff,0.000,0.00,0.029,0,-,1101771,38858,release draw with every fix; slack clocks power electrical: setup 0.343 ns; 48.78 and 57.93 mW; skew with derates 0.673 ns
+039-release-2.0,2026-12-24,0a010cd,signoff,0.000,0.00,0.029,0,0,1101771,38858,release 2.0: make signoff on a clean clone (34 min) SIGNOFF OPEN on the pending power goals; whole DRC deck 0 markers; 140 MHz timing passes; views equal to 1.5; metal trial stops on one Metal2 spacing violation
