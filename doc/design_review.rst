@@ -662,8 +662,9 @@ through them. Its findings, each settled in the specification:
      - medium
      - The plan still described 140 MHz: clocks, rates, mode table and the
        reset bound.
-     - The specification, the interface and the integration notes give 6.25
-       and 12.5 ns, 20 MS/s and 2.5 Msym/s, and keep 140 MHz as history.
+     - The specification and the interface give 6.25 and 12.5 ns, 20 MS/s
+       and 2.5 Msym/s, and keep 140 MHz as history. The integration notes
+       still give 1.5's clocks and figures (an open item of 2.0).
      - Reading the documents; the bench's throughput line (2,502 ksym/s).
    * - RV20-5
      - medium
