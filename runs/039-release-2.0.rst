@@ -49,5 +49,6 @@ which the router laid over 2,537 um, meets frozen wiring on Metal2 beside the
 revision row. On 1.5's layout the same stage passed (run 036). Not tried:
 another route for the strap.
 
-``signoff run --release`` was still running when these records were
-written; with the power goals pending it cannot pass.
+``signoff run --release`` gives ``SIGNOFF FAIL mikulov_ssc (not signed
+off): 28 passed; failed: goals``: under the release bars the pending power
+goals fail, and every other check passes.

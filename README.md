@@ -142,7 +142,7 @@ that build. The records of these and of the runs before them are in `runs/`.
 | Utilization at RTL freeze | 53% of a 1.5:1 core | as 1.0; 57.4% after routing, over the flow's own 56% (open) | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
 | Line and branch coverage | 90% | 99.6% and 98.2% | 99.4% and 98.2% (run 034) | 99.4% and 98.2% | 99.4% and 98.0% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
 | DRC, the kit's main and extra rules | no marker | no marker (run 039, the whole deck on the release build) | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
-| Release bars | nothing open | not met: the power goals are pending rows, so `--release` cannot pass | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
+| Release bars | nothing open | SIGNOFF FAIL on the power goals alone (28 checks pass, run 039) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
 | Pins, pin order and abstract against the released views | unchanged | pin order, outline, pin shapes and obstructions equal to 1.5's; antenna figures of 185 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | as 1.0 | none | `make compare-views` |
 | Hand-off timing models against the flat layout | none | within 0.003 ns at every corner | within 0.003 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.001 ns at every corner | within 0.004 ns at every corner | within 0.004 ns at every corner | hand-off comparison |
 | Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | trial METAL 1 on 2.0's layout: the strap leaves one Metal2 spacing violation (open, run 039) | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | - | 26 cells added in filler gaps, 68 nets rerouted | - | sign-off frozen, own wiring comparison, mask list |
