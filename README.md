@@ -174,6 +174,11 @@ Release 2.0 leaves these open (runs 035, 038 and 039):
   cause, not shown (run 038).
 - The integration notes' figures are release 1.5's; 2.0's hand-off views
   carry 2.0's.
+- The bench fault test `taken_held` fails (a listed miss): 1.5's fault no
+  longer applies to the output ring, and its counterpart on the ring (the
+  record of the word shown before, not reset and not cleared by a flush)
+  passes the held bench's `core_reset` run, so the bench does not show it.
+  Whether that fault is harmless on the ring was not worked out.
 
 Release 1.5 closed these items of 1.4 and earlier:
 
