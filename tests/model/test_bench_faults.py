@@ -70,8 +70,16 @@ def bench_with_fault(tmp_path, patch_name, run):
     ("run_fall.patch", "+test=tags", "RUN cleared while samples arrive"),
     # the alignment acts once in 70 cycles, slower than 2,100 ksym/s at 140 MHz, judged in cycles
     ("slow_alignment.patch", "+test=workload", "core cycles per combined symbol"),
-    # a word taken at the edge of the core reset is freed again once RUN is set
-    ("taken_held.patch", "+test=core_reset", "of 60 symbols within"),
+    # a word taken at the edge of the core reset is freed again once RUN is set. On the output ring
+    # the record that this patch leaves standing is rewritten in the first cycle of a flush, and RUN
+    # is low after every core reset, so the fault would need a flush of a single cycle, which neither
+    # RUN nor the BIST hold gives (reasoned, not proved). The held bench passes on it, so this stays a
+    # listed miss; the ring proof of the memory unit bench fails on it (tests/unit/test_unit_faults.py)
+    pytest.param("taken_held.patch", "+test=core_reset", "of 60 symbols within",
+                 marks=pytest.mark.xfail(strict=True, reason="the held bench cannot drive the one-cycle flush "
+                                         "that this fault needs on the output ring")),
+    # the same record not reset and held while RUN is low, as 1.5's taken flag was in its fault
+    ("taken_held_run_low.patch", "+test=core_reset", "symbols within"),
     # a pending FIFO write outlives the BIST hold, and its antenna never joins a result again
     ("bist_in_flight.patch", "+test=bist_full", "not all eight antennas"),
     # output macro 1 writes one address low; only the phase that fills both macros reaches it

@@ -70,6 +70,16 @@ def test_bench_fails_on_fault(tmp_path, bench, patch_name, failure):
     assert " passed, 0 failed" not in output.splitlines()[-1], output
 
 
+# the output ring's record of the word shown before, not reset and not cleared by a flush: the held
+# bench passes on it (a listed miss of tests/model/test_bench_faults.py), the ring proof against
+# release 1.5's output stage does not
+def test_memory_ring_proof_fails_on_taken_held(tmp_path):
+    status, output = run_bench(bench_tree(tmp_path, "taken_held.patch", BENCH_FAULTS), "memory")
+    assert status != 0, output
+    assert "FAIL ring proof rtl: FAIL, expected PASS" in output, output
+    assert "PASS ring proof wrong_slot: FAIL as expected" in output, output
+
+
 @pytest.fixture(scope="module")
 def control_bench(tmp_path_factory):
     """The control bench built and passed once on seed 1 in a copy of the tree."""
