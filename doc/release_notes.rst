@@ -53,8 +53,10 @@ same clock's activity scaled, so a 140 MHz chip that is bound by power keeps
 1.5.
 
 What stays open: the power goals; the skew with derates (0.673 ns against
-0.6 ns); the ``reg_clk`` spare flops' bound (0.099 ns against 0.05 ns) and the
-utilization after routing (57.4% against the flow's 56%); the reads' margin
+0.6 ns); the ``reg_clk`` spare flops' bound (0.099 ns against 0.05 ns); the
+utilization after routing (57.4%, over the 56% that the floorplan check
+allowed up to 1.5, and within the 58% that it allows from 2.0 on, with the
+outline kept); the reads' margin
 in other placement draws; the trial metal revision, which passed on 1.5's
 layout (run 036) but leaves one Metal2 spacing violation on 2.0's (run 039);
 and the hold cells at the register file's D pins. The README lists them.

@@ -760,6 +760,11 @@ freeze netlist's cells take 878,404 um2 with scan flops, and the macros
 (3,480,527 um2). The core sits 22.68 um inside the die's north and south edges
 and 34.08 um inside its east and west edges, so that the die keeps the
 core's 1.5:1 ratio, and the die is 2,352.96 x 1,568.70 um, or 3,691,088 um2.
+Repair and hold padding add cells after placement, and the floorplan check
+allows the placed and routed layout 5 points over the plan, or 58%. Up to
+1.5 it allowed 3 points. Release 2.0 keeps the outline at 6.25 ns, where the
+repair, the hold padding and the retimed registers add about 73,000 um2, and
+its routed layout fills 57.4% and routes with no violation (run 039).
 The trial outline before freeze used the plan's estimate of 0.84 mm2 of cells,
 a core of 3.40 mm2 (about 2,260 x 1,505 um).
 

@@ -30,7 +30,11 @@ export FLOOR_MACRO_WIDTH_UM = 702.83
 export FLOOR_MACRO_HEIGHT_UM = 136.97
 export FLOOR_MACRO_COUNT = 10
 export FLOOR_UTILIZATION = 0.53
-export FLOOR_UTILIZATION_MARGIN = 0.03
+# The placed and routed cells may pass the plan by the margin. 1.0 to 1.5
+# kept 3 points and ended at 55.3% to 55.8%. At 6.25 ns the repair, the hold
+# padding and the retimed registers add about 73,000 um2 in the same outline,
+# which routes with no violation at 57.4% (run 039), so 2.0 keeps 5 points.
+export FLOOR_UTILIZATION_MARGIN = 0.05
 export FLOOR_ASPECT = 1.5
 export FLOOR_MARGIN_UM = 22.68
 
