@@ -6,40 +6,69 @@ holds the whole demodulator with its ten RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAMs, its own clock trees and its own power grid, so the chip sees a
 rectangle with signal pins on all four edges and five supply taps per rail.
 Samples enter on the west edge and combined symbols leave on the east edge.
-The core runs on ``core_clk`` at 140 MHz, and the AXI4-Lite slave on
-``reg_clk`` at 70 MHz.
+The core runs on ``core_clk`` at 160 MHz (6.25 ns), and the AXI4-Lite slave
+on ``reg_clk`` at 80 MHz (12.5 ns). The same layout also times at the
+140 MHz grade of releases 1.0 to 1.5 (*At 140 MHz*).
 
 These notes give what a chip integrator needs to place, power, clock,
 constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
-here. The figures below are from run 032, the release run of 1.5, and its
-hand-off views, unless they name another run. They were read off run 034's
-build of the same commit, whose sign-off figures equal run 032's.
+here. The figures below are from run 039, the release run of 2.0 (commit
+0a010cd), with its sign-off reports and its hand-off views, unless they name
+another run.
 
-Release 1.5 (run 032) is a new layout on new base layers. It carries release
-1.4's function, CONTROL[1] WEIGHT_HOLD, in the RTL, so the register is an
-ordinary flop of the register file on a scan chain, and REVISION reads
+Release 2.0 (run 039) is the 160 MHz speed grade, on new base layers with
+1.5's function, outline, pins, pin order and supply taps. Every mask changes.
+To reach 6.25 ns the SRAM read capture flops stand under their macro's DOUT
+pins behind one clock gate a byte lane, the macros lead the flops by 0.30 ns,
+the loop engine, SNR estimator, mixer and FIFO count are retimed inside their
+modules, the output buffer is a four-word ring, and the BIST collar compares
+by byte lane a cycle later (runs 035 and 038, *Mikulov-SSC release notes*,
+*Release 2.0*). REVISION reads 0x00002000, and ID stays 0x4D530208.
+
+Sign-off passes every check but its goals. The worst setup slack is 0.343 ns
+in func, capture and mbist and the worst hold slack 0.029 ns. The block takes
+48.78 mW at the sustained workload and 57.93 mW at the memory BIST's
+activity, which misses 2.0's power goals of 46.1 and 55.1 mW. Those goals
+are pending rows, so the release run ends ``SIGNOFF OPEN`` and ``signoff run
+--release`` fails on them alone. The project's own clock check also misses
+the skew bound with derates and the window of the ``reg_clk`` spare flops
+(*Open items*).
+
+For the chip team, 2.0 differs from 1.5 in these points:
+
+* ``core_clk`` runs at 6.25 ns and ``reg_clk`` at 12.5 ns in func, capture
+  and mbist, so the SDC of these modes has new periods and reset bounds.
+  Shift stays at 50 ns, and the port budgets keep their values in ns (*Port
+  timing*).
+* Every view is new but the pin order. The abstract equals 1.5's but for the
+  antenna figures of 185 of the 186 signal pins (*Hand-off views*).
+* The clock trees are new. The slow model gives 1.77 to 2.23 ns of
+  ``core_clk`` insertion delay (1.85 to 2.14 ns in 1.5), and ``reg_clk``
+  loads the top's tree with 0.037 pF (0.072 pF) (*Clocks*).
+* ``sym_data`` and ``sym_index`` now pass one AND-OR select level after the
+  output ring's registers (*Mikulov-SSC interface*, *Ports*). The latest
+  clock-to-output of the symbol outputs is 3.736 ns at the slow corner,
+  against 2.983 ns in 1.5 (*Model against flat timing*).
+* The power is 48.78 mW at the workload and 57.93 mW at the memory BIST's
+  activity, against 40.17 and 47.88 mW, and the drop and current density
+  grow with it (*Supply*).
+* The memory BIST takes 10,248 cycles (10,247), and the scan chains hold
+  1,291 or 1,292 flops (1,267 or 1,268).
+* The spares are laid afresh in 128 groups (123), every spare free.
+
+Release 1.5 (run 032) was a new layout of 1.4's function at 140 MHz on new
+base layers. It carried CONTROL[1] WEIGHT_HOLD in the RTL, so the register is
+an ordinary flop of the register file on a scan chain, and REVISION read
 0x00001500 (*Mikulov-SSC specification*, *Weight hold* and *Revision
-register*). ID stays 0x4D530208. The outline, the pins, the pin order and the
-supply taps are those of 1.3 and 1.4. Placement, clock tree and routing are
-new, and the layout flow changed in these points (runs 029 and 031):
-
-* The hold of the crossings from ``reg_clk`` into ``core_clk`` is padded at
-  the launching AXI request registers.
-* Routing blockages keep the revision tie outputs free of other nets'
-  wiring, and the routed layout is checked for it.
-* The ``reg_clk`` spare flops are held within 0.05 ns of that clock's
-  registers.
-* The SRAM clock pins lead their neighbouring flops by 0.15 ns (0.23 ns up
-  to 1.4), and the spare flops' window starts 0.10 ns inside the earliest
-  sink.
-* A spare site is dropped only where another site covers its cells with
-  40 um to spare, which keeps 123 spare groups (120 in 1.3). Every spare is
-  free.
-
-The block takes 40.2 mW at the sustained workload (39.9 mW in 1.3 and 1.4).
-The worst setup slack is 0.740 ns in func, capture and mbist, and the worst
-hold slack 0.057 ns.
+register*). Its flow padded the hold of the crossings from ``reg_clk`` into
+``core_clk`` at the launching AXI request registers, kept the revision tie
+outputs free of other nets' wiring, held the ``reg_clk`` spare flops within
+0.05 ns of that clock's registers, set the SRAM clock pins' lead to 0.15 ns
+and laid 123 spare groups (runs 029 and 031). 2.0 keeps these points but
+the lead, which is 0.30 ns, and the spare flops' window, which it misses. 1.5
+took 40.2 mW at the sustained workload, with a worst setup slack of 0.740 ns
+in func, capture and mbist and a worst hold slack of 0.057 ns.
 
 Release 1.4 (run 027) was a metal-only change on 1.3's layout that added
 CONTROL[1] WEIGHT_HOLD from seven of 1.3's spare cells and moved revision bit
@@ -74,13 +103,14 @@ Outline
 The block is a 1.5:1 rectangle, long east-west, with its origin at the
 south-west corner. The core is sized so that the freeze netlist's cells with
 scan and the ten macros fill 53% of it (*Mikulov-SSC specification*,
-*Floorplan*).
+*Floorplan*). The outline is run 010's, and run 039's floorplan check reads
+the same die and core.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Run 010
+     - Run 010, run 039
    * - Die
      - 2,352.96 x 1,568.70 um (3.691 mm2)
    * - Core
@@ -106,9 +136,9 @@ north and south edges and on Metal3 on the west and east edges. The layout flow
 of release 1.0 placed the pins within the spans below. From release 1.2 on,
 the flow places every signal pin at the centre and layer that it had in 1.1,
 so the hand-off's pin list, which gives the position of every pin, is the same
-as in 1.1 and 1.0.
+as in 1.1 and 1.0. Run 039's pin list equals 1.5's byte for byte.
 
-.. list-table:: Signal pins by edge, run 014
+.. list-table:: Signal pins by edge, run 014 (unchanged in run 039)
    :header-rows: 1
 
    * - Edge
@@ -160,7 +190,7 @@ fractions of the die width W. Each tap is a pair of pads, one VDD and one VSS,
 12 um wide and 16 um deep from the die edge, 15 um apart on neighbouring
 TopMetal1 straps. A via array joins each pad to its strap.
 
-.. list-table:: Supply taps, run 014
+.. list-table:: Supply taps, run 014 (unchanged in run 039)
    :header-rows: 1
 
    * - Tap
@@ -209,10 +239,10 @@ across the die edge.
 The block's own limit is a drop of 2% of the supply per rail at 1.25 times its
 peak power, which is 1.6% at the sustained workload's power, judged at the
 slow corner with the taps held at the supply (*Mikulov-SSC specification*,
-*Power grid*). The block takes far less than that. The memory BIST draws more
-than the sustained workload, so it sets the peak:
+*Power grid*). The memory BIST draws more than the sustained workload, so it
+sets the peak:
 
-.. list-table:: Block power and static drop, slow corner, run 032
+.. list-table:: Block power and static drop, slow corner, run 039
    :header-rows: 1
 
    * - Workload
@@ -221,23 +251,32 @@ than the sustained workload, so it sets the peak:
      - VSS drop (%)
      - Worst rail at 1.25 times (%)
    * - sustained workload
-     - 40.17
-     - 0.301
-     - 0.364
-     - 0.455
+     - 48.78
+     - 0.353
+     - 0.438
+     - 0.547
    * - memory BIST
-     - 47.88
-     - 0.340
-     - 0.412
-     - 0.515
+     - 57.93
+     - 0.399
+     - 0.495
+     - 0.619
 
-At 1.25 times the peak the block takes 0.515% of the supply inside its
-outline (5.6 mV of 1.08 V at the slow corner). If the chip holds each rail to
-2% from its pads to every cell, the chip grid may drop up to 1.48% (16.0 mV)
-from its pads to the block's taps, with the block drawing 1.25 times 44 mA.
+At 1.25 times the peak the block takes 0.619% of the supply inside its
+outline (6.7 mV of 1.08 V at the slow corner). If the chip holds each rail to
+2% from its pads to every cell, the chip grid may drop up to 1.38% (14.9 mV)
+from its pads to the block's taps, with the block drawing 1.25 times 54 mA.
 The block's figures assume ideal taps, so the two drops add. The worst
-current density at 1.25 times the current is 26.0% of the LEF limit (memory
-BIST, VDD, Metal5), against the limit of 60%.
+current density at 1.25 times the current is 32.1% of the LEF limit (memory
+BIST, VDD, Metal5), against the limit of 60%. In 1.5 the peak drop was
+0.515% and the worst current density 26.0% (run 032).
+
+Both powers miss 2.0's goals of 46.1 mW at the workload and 55.1 mW at the
+memory BIST's activity. The clock tree that reaches the capture lanes along
+the macro edges and the flops of the pipeline, which takes a sample in every
+cycle and so cannot be gated, set the figure, and three attempts to recover
+it failed (run 038). The chip's supply budget must use the figures above.
+Note that the power runs take their activity from a simulation without cell
+delays, so glitch power is left out.
 
 Clocks
 ------
@@ -252,12 +291,12 @@ Clocks
      - Domain
    * - ``core_clk``
      - south edge, x 38.88 um
-     - 7.142 ns (140 MHz)
+     - 6.25 ns (160 MHz)
      - source
      - everything but the AXI slave
    * - ``reg_clk``
      - north edge, x 701.28 um
-     - 14.284 ns (70 MHz)
+     - 12.5 ns (80 MHz)
      - made from ``core_clk`` at chip level, synchronous 2:1, rising edges
        aligned
      - AXI4-Lite slave
@@ -268,23 +307,24 @@ its own small tree in the north-west. Setup uncertainty is 0.21 ns and hold
 uncertainty 0.05 ns on both clocks in every mode. The clock structure and its
 targets are in *Mikulov-SSC specification*, *Clock structure*.
 
-From release 1.2 the ``core_clk`` tree holds 134 clock gates, against the 48
-of the context file alone in 1.1. Each gate drives its own branch, which the
-tree builder built below it, and a branch stands still in the cycles in which
-its gate is closed. At the workload the clock network takes 9.82 mW, against
-9.65 mW in 1.3 (run 024), 9.05 mW in 1.2 and 13.22 mW in 1.1 (run 017). The
-gates sit inside the block, so the top sees the same two clock pins, and the
+The ``core_clk`` tree holds 194 functional clock gates (134 in 1.2 to 1.5).
+Of these, 80 gate the SRAM read capture, one for each byte lane of each
+macro port, where 1.5 had one gate a port. Each gate drives its own branch,
+which the tree builder built below it, and a branch stands still in the
+cycles in which its gate is closed. At the workload the clock network takes
+12.67 mW at 160 MHz, against 9.82 mW in 1.5 at 140 MHz (run 032). The gates
+sit inside the block, so the top sees the same two clock pins, and the
 insertion delays and skews below include every sink behind a gate.
-``reg_clk`` has no functional gates. From release 1.3 the trees also carry
-the spare gates, which are joined to the built trees and stay closed (*Spare
-cells and metal revision*). In 1.5 these are 128 gates, 123 on ``core_clk``
-and five on ``reg_clk`` (120 and eight in 1.3).
+``reg_clk`` has no functional gates. The trees also carry the spare gates,
+which are joined to the built trees and stay closed (*Spare cells and metal
+revision*). In 2.0 these are 133 gates, 128 on ``core_clk`` and five on
+``reg_clk`` (123 and five in 1.5).
 
 The Liberty models carry the insertion delay from each clock pin to the
 block's registers as clock-tree-path arcs. At the smallest tabulated slew at
 the pin (0 ns), rising:
 
-.. list-table:: Insertion delay in the Liberty models, run 032
+.. list-table:: Insertion delay in the Liberty models, run 039
    :header-rows: 1
 
    * - Corner
@@ -293,67 +333,94 @@ the pin (0 ns), rising:
      - ``reg_clk`` (ns)
    * - slow
      - 1.08 V, 125 C
-     - 1.85 to 2.14
-     - 0.36 to 0.37
+     - 1.77 to 2.23
+     - 0.40 to 0.42
    * - typ
      - 1.20 V, 25 C
-     - 1.15 to 1.32
-     - 0.23 to 0.24
+     - 1.10 to 1.38
+     - 0.26 to 0.27
    * - fast
      - 1.32 V, -40 C
-     - 0.75 to 0.87
-     - 0.16 to 0.17
+     - 0.73 to 0.92
+     - 0.18
 
 The delays grow with the slew at the pin, by about 0.15 ns at the slow corner
 for a slew of 0.33 ns. The pins load the top's tree with 0.021 pF
-(``core_clk``) and 0.072 pF (``reg_clk``) at the slow corner. In 1.3 the
-slow model gave 1.56 to 1.93 ns and 0.38 to 0.46 ns, with 0.051 pF on
-``reg_clk`` (run 024).
+(``core_clk``) and 0.037 pF (``reg_clk``) at the slow corner. In 1.5 the
+slow model gave 1.85 to 2.14 ns and 0.36 to 0.37 ns, with 0.072 pF on
+``reg_clk`` (run 032).
 
 Inside the block the trees were timed flat with the routed parasitics. The
-SRAMs' clock pins lead the registers on purpose, which gives their read paths
-room, and the skew below includes that lead. The tree builder aims at a lead
-of 0.15 ns (0.23 ns up to 1.4). At the slow corner the macros lead the mean
-register by 0.113 ns and the 1,286 registers at their pins by 0.155 ns
-(0.266 and 0.282 ns in 1.3). The block's own limits are 3.0 ns of insertion
-delay and 0.6 ns of skew, and 0.575 ns of skew with derates.
+SRAMs' clock pins lead the registers on purpose. The lead covers part of the
+macros' long input hold time, and because the read capture flops are clocked
+after their macro, it gives each read more of the period. The skew below
+includes that lead. The tree builder aims at a lead of 0.30 ns (0.15 ns in
+1.5, 0.23 ns up to 1.4). At the slow corner the macros lead the mean register
+by 0.309 ns and the 1,286 registers at their pins by 0.361 ns (0.113 and
+0.155 ns in 1.5), and the earliest of those registers arrives 0.228 ns after
+the latest macro. The block's own limits are 3.0 ns of insertion delay and
+0.6 ns of skew over all sinks, with and without derates (0.575 ns with
+derates up to 1.5).
 
-.. list-table:: Clock trees, run 032 (ns)
+.. list-table:: Clock trees, run 039 and run 032 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
+     - Slow, 1.5
    * - ``core_clk`` insertion delay, SRAMs and registers
+     - 1.938 to 2.426
+     - 0.797 to 0.993
      - 2.008 to 2.330
-     - 0.814 to 0.943
    * - ``core_clk`` skew over all sinks
+     - 0.489
+     - 0.196
      - 0.322
-     - 0.130
    * - ``core_clk`` skew with derates (0.95 early, 1.05 late)
+     - 0.673
+     - 0.272
      - 0.513
-     - 0.207
    * - ``reg_clk`` insertion delay
+     - 0.541 to 0.644
+     - 0.226 to 0.258
      - 0.567 to 0.613
-     - 0.229 to 0.251
    * - ``reg_clk`` skew with derates
+     - 0.154
+     - 0.053
      - 0.100
-     - 0.044
 
-The spare flops count among the sinks here. On ``core_clk`` they arrive from
-2.008 to 2.269 ns at the slow corner, against 2.025 to 2.330 ns for the other
-registers, so the earliest sink is a spare flop. The five on ``reg_clk``
-arrive from 0.599 to 0.613 ns, up to 0.032 ns after that clock's own
-registers (0.567 to 0.581 ns), within the bound of 0.05 ns that the
-specification sets for them. They still set the upper end of that clock's
-insertion delay and most of its skew. In 1.3 the eight ``reg_clk`` spare
-flops arrived up to 0.13 ns after the registers.
+The skew with derates misses the bound of 0.6 ns and stays open. Its
+earliest sinks are the macros' clock pins, which the lead sets, and its
+latest the capture lanes and the latest registers. Four trials to meet both
+the reads and the bound failed (runs 035 and 038). Sign-off times every path
+with the tree as built, and its slack, hold and clocks checks pass, so the
+miss is against the block's own target and not a failing path. Without
+derates the skew is 0.489 ns.
+
+Each byte lane of each macro port has its own clock gate and its eight
+capture flops, which stand FIRM under the macro's DOUT pins. The flow clocks
+every lane at least 0.25 ns after its macro, with delay cells in front of
+the lane's gate where the tree leaves it earlier, and never after the latest
+register elsewhere, because the BIST collar's compare gathers the lanes of a
+whole macro edge. At the tree stage of run 039 the tree alone put every lane
+0.264 to 0.406 ns after its macro, so no delay cell went in. The lanes are
+sinks like any other, and the top sees them only in the insertion delay and
+skew above.
+
+The spare flops count among the sinks here. On ``core_clk`` the 128 spare
+flops arrive from 1.992 to 2.373 ns at the slow corner, inside the other
+registers' 1.938 to 2.426 ns, so they set neither end. The five on
+``reg_clk`` arrive from 0.611 to 0.644 ns, up to 0.099 ns after that clock's
+own registers (0.541 to 0.545 ns), which misses the bound of 0.05 ns that the
+specification sets for them (*Open items*). They set the upper end of that
+clock's insertion delay and most of its skew.
 
 The top's tree must allow for two things:
 
 * The block's timing assumes that the rising edges of ``core_clk`` and
   ``reg_clk`` coincide at its two pins. Inside, the ``reg_clk`` registers are
-  clocked about 1.6 ns (slow corner) ahead of the ``core_clk`` registers, and
+  clocked about 1.7 ns (slow corner) ahead of the ``core_clk`` registers, and
   the crossings between the domains were closed with that offset. The top
   must therefore align the two clocks at the pins, not at the block's sinks,
   and the skew left between the pins, with the clocks' jitter, must fit in
@@ -363,6 +430,100 @@ The top's tree must allow for two things:
   is a sink with the block's insertion delay behind it. The top's tree should
   reach the pin earlier than those flops by about that delay, which it reads
   from the models' clock-tree-path arcs.
+
+Hold padding
+~~~~~~~~~~~~
+
+The hold padding lies inside the block and asks nothing of the top but the
+aligned clock pins above. As from 1.5, the crossings from ``reg_clk`` into
+``core_clk`` are padded at the launching AXI request registers, in front of
+the load pins through which their short paths leave. Their worst hold slack
+is 0.212 ns at the fast corner and their worst setup slack 0.774 ns at the
+slow corner, with the uncertainty already taken (run 039, ``make margins``).
+Skew between the two pins moves these margins. Over the whole block the
+worst hold slack is 0.029 ns at the fast corner, from FIFO 4's read pointer
+into its macro's B_ADDR[3], which is the thinnest margin of the release
+(0.057 ns in 1.5).
+
+``make hold-cells`` counts the padding by the endpoints that each delay cell
+serves, at the fast corner in func mode. Run 038 ran it on 1.5's layout (run
+034's build of 655ae9a) and on its rc4 build of 2.0's settings, whose
+sign-off figures equal run 039's:
+
+.. list-table:: Hold padding, run 038
+   :header-rows: 1
+
+   * - Class
+     - 1.5, delay cells (all cells)
+     - 2.0, delay cells (all cells)
+   * - SRAM inputs
+     - 317 (556)
+     - 268 (433)
+   * - ``reg_clk`` to ``core_clk`` crossings
+     - 136 (139)
+     - 153 (163)
+   * - ``u_regs`` D pins
+     - 49 (115)
+     - 210 (255)
+   * - other
+     - 64 (97)
+     - 59 (103)
+   * - total
+     - 566 (907), 8,866 um2
+     - 690 (954), 10,641 um2
+
+The larger macro lead took 49 delay cells off the SRAM inputs. On the final
+layout 160 of the crossings' 163 cells are more than their paths need, as
+in 1.5. The 210 delay cells at the register file's D pins have no need in
+one-corner timing. The likely cause is the two-corner repair on gated clocks,
+which was not shown (run 038). The hold buffers take 0.049 mW of the
+workload's power.
+
+At 140 MHz
+~~~~~~~~~~
+
+The same layout serves a 140 MHz chip. ``make signoff-140mhz`` times it with
+``core_clk`` at 7.142 ns and ``reg_clk`` at 14.284 ns in func, capture and
+mbist, and with shift at 50 ns, from the release's own constraint files with
+the two periods set before them. In run 039 every timing check that it runs
+passed (parasitics, electrical, corners, slack, exceptions, clocks and
+constrained). The sdc check is open on its two target items alone, which
+compare the shortest period with the design's 160 MHz targets and cannot
+pass at the slower grade.
+
+.. list-table:: Worst slack at 140 MHz, run 039 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - func, capture, mbist
+     - 1.235
+     - 2.655
+     - 0.126
+     - 0.029
+   * - shift (50 ns)
+     - 22.823
+     - 24.066
+     - 0.126
+     - 0.029
+
+The hand-off views serve both grades. The Liberty models give arcs and define
+no clock, so they hold at either period. The at-speed SDC files of 2.0 differ from 1.5's only in the two clock
+periods, the two reset bounds and the reference pins (*Hand-off views*), so a
+140 MHz chip sets the periods of ``core_clk`` and ``reg_clk`` to 7.142 and
+14.284 ns and the bounds on ``core_rst_n`` and ``reg_rst_n`` to the same
+values, which is what ``make signoff-140mhz`` times. The shift file stays as
+it is. The port budgets are in ns, so the top keeps them, and the block's
+setup margins at the ports grow with the longer period while its hold
+margins stay. The memory BIST then takes 73.2 us, and the NOMINAL frequency
+words step at 17.5 MS/s per antenna (*Programming*).
+
+The power at 140 MHz was not measured. Run 038 finds 2.0's clock tree and
+pipeline above 1.5's power scaled to the same clock, so a 140 MHz chip that
+is bound by power keeps 1.5.
 
 Port timing
 -----------
@@ -375,7 +536,9 @@ takes the rest of the period less the uncertainty. For an output, the top's
 path from the pin through to its capturing flop's setup may take the budget.
 The minimum of 0 means that the top's paths are checked for hold against the
 same edge. In the hand-off constraints each budget is tied to the clock pin of
-the register whose arrival lies closest to that mean.
+the register whose arrival lies closest to that mean. The budgets are given in
+ns and are 1.5's, so at 6.25 ns the block keeps less of each period than it
+did at 7.142 ns.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -423,15 +586,18 @@ the register whose arrival lies closest to that mean.
 
 The resets have no clock outside. The path from ``core_rst_n`` to the first
 stage of its synchronizer, and in scan test mode to the domain's clears, is
-bounded to one ``core_clk`` period (7.142 ns) from the pin, and ``reg_rst_n``
-likewise to one ``reg_clk`` period (14.284 ns). Neither has a hold check.
-``test_mode`` is static and has no budget.
+bounded to one ``core_clk`` period (6.25 ns) from the pin, and ``reg_rst_n``
+likewise to one ``reg_clk`` period (12.5 ns). In shift both are bounded to
+50 ns. Neither has a hold check. ``test_mode`` is static and has no budget.
+``scan_en`` is held by case analysis in every mode, low at speed and high in
+shift, so no mode times a path from it although the files give it a budget.
+The constraints assume that the tester moves it only at the shift period.
 
 With the outside taking its whole budget, the block leaves the margins below.
 Setup is at the slow corner and hold at the fast corner, each in the mode that
 times the ports, from the worst port of the group.
 
-.. list-table:: Margin at each budget, run 032 (ns)
+.. list-table:: Margin at each budget, run 039 (ns)
    :header-rows: 1
 
    * - Ports
@@ -440,59 +606,62 @@ times the ports, from the worst port of the group.
      - Hold slack
    * - ``smp_*``
      - func
-     - 2.130
-     - 0.076
+     - 1.427
+     - 0.088
    * - ``sym_ready``
      - func
-     - 0.911
-     - 0.160
+     - 0.755
+     - 0.120
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - func
-     - 2.130
-     - 0.105
+     - 0.680
+     - 0.156
    * - ``s_axi_*`` inputs
      - func
-     - 5.826
-     - 0.112
+     - 3.819
+     - 0.114
    * - ``s_axi_*`` outputs
      - func
-     - 7.442
-     - 0.153
+     - 5.851
+     - 0.136
    * - ``bist_en``
      - mbist
-     - 2.435
-     - 0.106
+     - 1.397
+     - 0.136
    * - ``bist_done``, ``bist_fail``
      - mbist
-     - 1.900
-     - 0.316
-   * - ``scan_en``, ``scan_in``
+     - 1.103
+     - 0.317
+   * - ``scan_in``
      - shift
-     - 38.451
-     - 0.112
+     - 38.435
+     - 0.073
    * - ``scan_out``
      - shift
-     - 38.418
-     - 0.169
+     - 38.228
+     - 0.128
    * - ``core_rst_n``, ``reg_rst_n``
      - func, capture
-     - 6.143 (func), 1.323 (capture, direct clears)
+     - 5.397 (func), 1.078 (capture, direct clears)
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
-margins``), which reads the sign-off run's parasitics. We compared them with
-the worst figures of the sign-off report of run 032. At the ports the table's
-figure is the lower one in every case compared. At the outputs the sign-off
-report gives more setup slack, 2.271 against 2.130 ns at ``sym_valid``, 2.019
-against 1.900 ns at ``bist_fail`` and 38.511 against 38.418 ns at
-``scan_out[7]``, and more hold slack at the ``s_axi_*`` outputs (0.160
-against 0.153 ns). For the reset in capture it gives 1.324 against 1.323 ns.
-At the registers the two agree on the same paths to within 0.001 ns. The
-worst setup slack of the path classes is 0.739 ns against the sign-off
-figure of 0.740 ns (``u_engine.head[1]`` to
-``u_engine.carrier_proportional[13]``), and the worst hold slack 0.0567 ns
-against 0.0565 ns (``u_fifos.write_data[8]`` into FIFO 2's data input). The
-inputs were not compared port by port on this layout.
+margins``), which reads the sign-off run's parasitics. Against the worst
+figure of each group in run 039's sign-off timing, the outputs have more
+slack at sign-off. In setup sign-off gives 0.736 against 0.680 ns at
+``sym_index[2]``, 5.871 against 5.851 ns at ``s_axi_rdata[30]``, 1.210
+against 1.103 ns at ``bist_fail`` and 38.335 against 38.228 ns at
+``scan_out[7]``. In hold it gives 0.223 against 0.156 ns at
+``sym_index[14]``, 0.149 against 0.136 ns at ``s_axi_bresp[0]``, 0.373
+against 0.317 ns at ``bist_done`` and 0.166 against 0.128 ns at
+``scan_out[3]``. At the inputs and resets the two agree within 0.001 ns, but
+the sign-off figure is now the lower one in setup, by up to 0.001 ns (1.4268
+against 1.4273 ns at ``smp_slot[0]``, for example). At the registers they
+agree as well. The worst setup slack of the path classes is 0.3432 ns against
+the sign-off figure of 0.3431 ns (FIFO 5's port A into its lane 0 capture
+flop), and the worst hold slack 0.0291 ns against 0.0289 ns (FIFO 4's read
+pointer into its macro's B_ADDR[3]). The inputs were compared by the worst
+port of each group, not port by port.
 
 Each output budget is tied to the clock pin of the reference register (*Port
 timing*), and the two timers read that pin differently under the 5% derates.
@@ -514,9 +683,9 @@ synchronizes both assertion and release, so a domain enters reset four clock
 edges after its pin falls and leaves it four edges after the pin rises. The
 synchronizers have no reset of their own, so the clocks must run while a reset
 is low, at power-up too. Each reset must stay low for at least four cycles of
-its domain's clock (28.6 ns for ``core_rst_n``, 57.1 ns for ``reg_rst_n``).
-With ``test_mode`` high the synchronizers are bypassed and each pin clears its
-domain directly.
+its domain's clock (25.0 ns for ``core_rst_n`` and 50.0 ns for ``reg_rst_n``
+at 160 MHz, 28.6 and 57.1 ns at 140 MHz). With ``test_mode`` high the
+synchronizers are bypassed and each pin clears its domain directly.
 
 At power-up the two resets may be released in either order, and together is
 the usual choice. While the core domain is still in reset, the AXI slave keeps
@@ -552,7 +721,7 @@ The block has four modes, set by three pins.
      - 0
      - 0
      - 0
-     - 7.142 / 14.284 ns
+     - 6.25 / 12.5 ns
      - ``scan_in``, ``scan_out``, ``bist_done``, ``bist_fail``
    * - shift
      - 1
@@ -564,35 +733,35 @@ The block has four modes, set by three pins.
      - 1
      - 0
      - 0
-     - 7.142 / 14.284 ns
+     - 6.25 / 12.5 ns
      - ``scan_in``, ``scan_out``, ``bist_done``, ``bist_fail``
    * - mbist
      - 0
      - 0
      - 1
-     - 7.142 / 14.284 ns
+     - 6.25 / 12.5 ns
      - ``scan_in``, ``scan_out``
 
-In normal operation the chip ties or drives ``test_mode``, ``scan_en`` and
-``bist_en`` low. Note that ``bist_en`` is the only way to start the memory
-BIST, so a chip that wants the BIST in the field must give software a way to
-drive it.
+At the 140 MHz grade func, capture and mbist run at 7.142 / 14.284 ns, and
+shift stays at 50 ns. In normal operation the chip ties or drives
+``test_mode``, ``scan_en`` and ``bist_en`` low. Note that ``bist_en`` is the
+only way to start the memory BIST, so a chip that wants the BIST in the field
+must give software a way to drive it.
 
 Scan
 ~~~~
 
-Every flop is a scan flop, and all but the 128 spare flops are stitched after
+Every flop is a scan flop, and all but the 133 spare flops are stitched after
 placement into eight chains from ``scan_in[i]`` to ``scan_out[i]``. In run
-032 the chains hold 1,267 or 1,268 flops each (10,140 in all, 1,268 or 1,269
-and 10,147 in 1.3), and every chain starts and ends on ``core_clk`` flops.
-Chain 0 also holds the 89 ``reg_clk`` flops as one block after its first 15
+039 the chains hold 1,291 or 1,292 flops each (10,335 in all, 1,267 or 1,268
+and 10,140 in 1.5), and every chain starts and ends on ``core_clk`` flops.
+Chain 0 also holds the 89 ``reg_clk`` flops as one block after its first five
 flops, and it leaves them through a lockup latch back to ``core_clk`` flops.
 Every functional clock gate has ``scan_en`` as its test enable, so shift
 clocks every flop of the chains. The spare gates' test enable is tied low, so
-the spare flops stay unclocked in shift as well. From 1.5 the WEIGHT_HOLD
-register is an ordinary flop of the register file
-(``u_regs.cfg_weight_hold``, on chain 7). In 1.4 it was a spare flop that
-loaded a known 0 in shift and stayed off the chains.
+the spare flops stay unclocked in shift as well. The WEIGHT_HOLD register is
+an ordinary flop of the register file (``u_regs.cfg_weight_hold``, on chain
+7), as from 1.5.
 
 Note that the 3,256 data-isolation AND gates of the context file have an
 enable input whose stuck-at-1 fault no scan pattern can detect. The flop
@@ -608,9 +777,9 @@ A tester runs scan as follows:
    clear their domains directly.
 2. Shift with ``scan_en`` high and both clocks at 50 ns with their rising
    edges together, because chain 0 passes through both domains. The longest
-   chain needs 1,268 shift cycles (63.40 us).
-3. Capture with ``scan_en`` low and the clocks at speed, 7.142 ns and
-   14.284 ns, rising edges aligned.
+   chain needs 1,292 shift cycles (64.60 us).
+3. Capture with ``scan_en`` low and the clocks at speed, 6.25 ns and 12.5 ns
+   (7.142 ns and 14.284 ns on a 140 MHz chip), rising edges aligned.
 4. Unload the chains while the next pattern shifts in.
 
 The chains are stitched in the hand-off netlist, so their order can be traced
@@ -628,8 +797,11 @@ speed and both resets released:
 
 1. Raise ``bist_en``. Memory accesses stop at the ``core_clk`` edge that
    registers it, and ``sym_valid`` falls at the next edge.
-2. Wait for ``bist_done``, which rises 10,247 ``core_clk`` cycles (73.2 us)
-   after ``bist_en`` (testbench run ``bist``).
+2. Wait for ``bist_done``, which rises 10,248 ``core_clk`` cycles after
+   ``bist_en`` (64.05 us at 6.25 ns, 73.2 us at 7.142 ns). The testbench run
+   ``bist`` measures it in run 039's sign-off, on the RTL and on the final
+   netlist. 1.5 took 10,247 cycles, because 2.0's collar compares each read a
+   cycle later.
 3. Read ``bist_fail``, which is valid while ``bist_done`` is high. For the
    failing macro, read BIST_STATUS (0x0F0). Bits [25:16] are the per-macro
    fail bits, FIFO 0 to 7 and then output macros 0 and 1.
@@ -655,15 +827,18 @@ register at once. A normal start goes as follows:
 1. With both clocks running, hold both resets low for at least four cycles of
    their clocks and release them. The block comes out unlocked with RUN at 0.
 2. Read ID (0x000), which returns 0x4D530208 for this block with 8 contexts
-   from release 1.3 on (0x4D530108 before).
+   from release 1.3 on (0x4D530108 before). REVISION (0x0F4) reads 0x00002000
+   on 2.0.
 3. Write the loop settings only where the signal differs from the nominal:
    SHIFTS (0x008), LOOP_GAINS (0x018) and TIMEOUT (0x01C). From release 1.1
    the reset values lock every loop on the nominal signal. Release 1.0 needs
    LOOP_GAINS written (0x806060 in the workload).
 4. Write the nominal frequency words CARRIER_NOMINAL (0x00C),
    SUBCARRIER_NOMINAL (0x010) and SYMBOL_NOMINAL (0x014). Each is a 24-bit
-   phase step per sample of one antenna, at 17.5 MS/s. For example,
-   SYMBOL_NOMINAL = 0x200000 gives 8 samples per symbol.
+   phase step per sample of one antenna, at 20 MS/s with ``core_clk`` at
+   160 MHz and at 17.5 MS/s on a 140 MHz chip, so the host computes them for
+   the chip's own clock. For example, SYMBOL_NOMINAL = 0x200000 gives 8
+   samples per symbol at either rate.
 5. Write INDEX_OFFSET[a] (0x040 + 4a) for every antenna whose symbols arrive
    later or earlier than the others'.
 6. Write CONTROL (0x004) with the antennas in ANT_ENABLE and RUN set, for
@@ -686,52 +861,68 @@ Spare cells and metal revision
 
 From release 1.3 the block carries spare cells and a metal revision, so that
 a fix can be made on the metal layers alone (*Mikulov-SSC specification*,
-*Spare cells* and *Revision register*). The 123 spare groups of run 032 hold
-1,860 cells (120 groups and 1,824 cells in 1.3). Each holds two inverters, a
+*Spare cells* and *Revision register*). The 128 spare groups of run 039 hold
+1,935 cells (123 groups and 1,860 cells in 1.5). Each holds two inverters, a
 buffer, two NAND2, two NOR2, an AND-OR-invert, a mux, a resettable scan flop
 behind its own clock gate, and the tie cells that hold every input. The five
 groups beside the AXI slave also have a flop and gate on ``reg_clk``. Every
-logic cell and clock tree cell has a group within 133.9 um, against the
-reach of 150 um. In 1.5 every spare is free, and the 1,363 spare gates and
-flops amount to 3.07% of the 44,426 logic cells. ``mikulov_ssc_spares.txt``
-(*Hand-off views*) lists every spare with its group, place and the net on
-each input, and every spare's name starts with ``spare_``.
+logic cell and clock tree cell has a group within 133.7 um, against the
+reach of 150 um. In 2.0 every spare is free, and the 1,418 spare gates and
+flops amount to 2.84% of the 49,924 logic cells, against the floor of 1.5%.
+``mikulov_ssc_spares.txt`` (*Hand-off views*) lists every spare with its
+group, place and the net on each input, and every spare's name starts with
+``spare_``.
 
 The spares change nothing that the chip sees at the pins. Their gates' clock
-pins and the cells that join them to the trees draw about 1 mW of the
-block's power (run 023), which the power figures include.
+pins and the cells that join them to the trees drew about 1 mW of the
+block's power at 140 MHz (run 023, on 1.3's 120 groups), and the power
+figures include them. Their share was not measured apart on 2.0.
 
-For the chip's fault coverage the spares are untestable by design: 2,859
-tied inputs and the 128 spare flops (123 on ``core_clk``, five on
+The five ``reg_clk`` spare flops arrive up to 0.099 ns after that clock's
+latest register, outside the 0.05 ns window that the specification sets so
+that a fix among the AXI slave's registers is covered by the margins those
+registers were timed with (*Clocks*). A metal fix that uses one of them is
+not covered by those margins, and may need hold padding that only new base
+layers could add.
+
+For the chip's fault coverage the spares are untestable by design: 2,974
+tied inputs and the 133 spare flops (128 on ``core_clk``, five on
 ``reg_clk``), whose clocks are held low and which are in no scan chain,
-together with every pin of the 1,860 spare cells and the 95 buffers and
-delay cells that join the ``core_clk`` spare gates to the tree, none of
-which reaches an output or a scan chain. The five ``reg_clk`` spare gates sit
-directly on nets of their tree. The eight revision cells' tie pairs are
-constant too. These come on top of the 3,256 isolation-gate enable faults
-(*Scan*). In 1.3 the counts were 2,808 tied inputs, 128 flops, 1,824 cells
-and 99 joining buffers.
+together with every pin of the 1,935 spare cells and the 115 buffers and
+delay cells that join the spare gates to the trees (110 on ``core_clk``, five
+on ``reg_clk``), none of which reaches an output or a scan chain. The other
+18 ``core_clk`` spare gates sit directly on nets of their tree. The eight
+revision cells' tie pairs are constant too. These come on top of the 3,256
+isolation-gate enable faults (*Scan*). In 1.5 the counts were 2,859 tied
+inputs, 128 flops, 1,860 cells and 95 joining cells, with the five
+``reg_clk`` gates directly on their tree.
 
-We counted these from the spare map of run 032. The tied inputs are the
+These were counted from the spare map of run 039. The tied inputs are the
 inputs whose net is a spare tie net (``spare_<group>_tielo_<n>_net`` or
-``spare_<group>_tiehi_0_net``): 2,731 tied low and 128 tied high (each
-flop's RESET_B), which is 23 per group and 29 per ``reg_clk`` group. The
-flops are the 128 ``sg13g2_sdfrbpq_1`` rows, and their gates' clock nets
-show 123 on ``core_clk`` and five on ``reg_clk``. The joining cells are the
-95 ``spare_clock_*`` instances of the final DEF.
+``spare_<group>_tiehi_0_net``). Of them 2,841 are tied low and 133 tied high
+(each flop's RESET_B), which is 23 per group and 29 per ``reg_clk`` group. The
+flops are the 133 ``sg13g2_sdfrbpq_1`` rows, and their gates' clock nets
+show 128 on ``core_clk`` and five on ``reg_clk``. The joining cells are the
+115 ``spare_clock_*`` instances of the final DEF.
 
-REVISION (0x0F4) reads 0x00001500 in release 1.5 (BASE_REVISION 0x15,
-METAL_REVISION 0). It read 0x00001300 in release 1.3 and 0x00001301 in
-release 1.4, a metal change on 1.3's base layers. A later metal-only change
-of 1.5 flips METAL_REVISION bits and keeps BASE_REVISION, so the register
-then reads 0x000015xx and the host can tell a metal fix from the part it was
-made on. The revision cells are the sixteen tie cells named
-``*revision_bit_<bit>*``, fixed in one row beside the register file's read
-logic. From 1.5, routing blockages keep both tie outputs of every pair free
-of other nets' wiring up to Metal3, and the routed layout is checked for it
-(run 032 finds 66 shapes of 18 nets around the pairs and none over a tie
-output). A metal revision therefore moves a strap by ordinary routing and
-needs no hand-drawn wire, which 1.4's strap on bit 0 did.
+REVISION (0x0F4) reads 0x00002000 in release 2.0 (BASE_REVISION 0x20,
+METAL_REVISION 0). It read 0x00001300 in release 1.3, 0x00001301 in release
+1.4, a metal change on 1.3's base layers, and 0x00001500 in release 1.5. A
+later metal-only change of 2.0 flips METAL_REVISION bits and keeps
+BASE_REVISION, so the register then reads 0x000020xx and the host can tell a
+metal fix from the part it was made on. The revision cells are the sixteen
+tie cells named ``*revision_bit_<bit>*``, fixed in one row beside the
+register file's read logic (at y 1,035.72 um in run 039). Routing blockages
+keep both tie outputs of every pair free of other nets' wiring up to Metal3,
+and the routed layout is checked for it (run 039 finds 43 shapes of 14 nets
+around the pairs and none over a tie output).
+
+A metal revision should therefore move a strap by ordinary routing, and on
+1.5's layout a trial one did (run 036). On 2.0's layout the same trial
+(``make metal-trial``, run 039) stopped at its route. The strap of bit 0 left
+one Metal2 spacing violation against the frozen wiring of a register file net
+beside the revision row, so no trial layout or mask list exists for 2.0, and
+another route for the strap was not tried (*Open items*).
 
 Not checked at block level
 --------------------------
@@ -753,22 +944,42 @@ The following were not checked on the block, and fall to the chip:
   the signal pins (the metal inside the block and the gate area behind each
   input), and the chip's router must check the wires that it brings to the
   block's inputs against them. They follow the wiring inside the block, so
-  they change with every new layout. In 1.3 they differed from 1.2's at 181
-  of the 186 signal pins, and 1.5's differ from 1.4's at 185 (``make
-  compare-views``, runs 032 and 034). Inside, each
-  input that the block reads drives one or two small cells near its pin (a
-  buffer, an inverter or a hold delay cell, some with an antenna diode beside
-  them). The eight AXI bits that no register reads (``s_axi_awaddr[1:0]``,
-  ``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:28]``) drive nothing.
+  they change with every new layout. 2.0's differ from 1.5's at 185 of the
+  186 signal pins (``make compare-views``, run 039), as 1.5's did from 1.4's
+  (runs 032 and 034). Inside, each input that the block reads drives one or
+  two small cells near its pin (a buffer, an inverter or a hold delay cell,
+  some with an antenna diode beside them). The eight AXI bits that no
+  register reads (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and
+  ``s_axi_wdata[31:28]``) drive nothing.
 * Everything under chip-level conditions: the top's clock skew between the
   two clock pins, its input slews and loads, and the drop of the chip grid up
   to the taps (*Supply*).
 
 The kit's whole DRC deck, main and extra rules, found no marker on the layouts
-of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024), 1.4 (run 027)
-and 1.5 (run 034, on 655ae9a built again), the last four with 862 rules. The
-sign-off command's own DRC, antenna and routing checks pass in run 032, with
-no router violation.
+of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024), 1.4 (run 027),
+1.5 (run 034, on 655ae9a built again) and 2.0 (run 039), the last five with
+862 rules. The sign-off command's own DRC, antenna and routing checks pass in
+run 039, with no router violation.
+
+Open items
+----------
+
+These items of release 2.0 are open and concern the chip.
+
+* Power. The block takes 48.78 mW at the workload and 57.93 mW at the memory
+  BIST's activity, over 2.0's goals of 46.1 and 55.1 mW (runs 038 and 039).
+  The goals stand as pending rows, and ``signoff run --release`` fails on
+  them.
+* Skew with derates. ``core_clk`` has 0.673 ns over all sinks with derates,
+  against the block's bound of 0.6 ns (0.489 ns without derates). Sign-off's
+  timing passes with it (*Clocks*).
+* The ``reg_clk`` spare flops end 0.099 ns after that clock's latest
+  register, over their bound of 0.05 ns, so a metal fix that uses one is not
+  covered by the AXI slave's margins (*Spare cells and metal revision*).
+* The trial metal revision on 2.0's layout leaves one Metal2 spacing
+  violation, so a metal-only fix of 2.0 has not yet been shown to route
+  (run 039). On 1.5's layout it passed (run 036).
+* The power at 140 MHz was not measured (*At 140 MHz*).
 
 Hand-off views
 --------------
@@ -780,36 +991,38 @@ settings have changed, then the power and drop runs of both workloads with
 their current checks, and last the views. Each view is redone only when its
 own inputs change, so on an up-to-date build the target does nothing.
 
-Against release 1.4, the chip team must take every view of 1.5 but the pin
+Against release 1.5, the chip team must take every view of 2.0 but the pin
 order:
 
 * The GDS (every layer, base and metal), netlist, SPEF, Liberty models,
   supply report, spare-cell map and spare picture are those of the new
   layout.
-* The LEF equals 1.4's in outline, pin shapes and obstructions. With the
+* The LEF equals 1.5's in outline, pin shapes and obstructions. With the
   antenna lines set aside, a ``diff`` of the two files finds no difference.
   The antenna figures of its signal pins follow the new wiring inside the
-  block, and differ from 1.4's at 185 of the 186 signal pins (``make
-  compare-views``, runs 032 and 034).
-* The four SDC files hold the same commands as 1.4's, but the port budgets are
-  tied to other reference registers (*Port timing*), because the tree is new.
-  They are ``u_context.g_antenna[2].stored_subcarrier_freq[16]$_DFF_PP0_``
-  for ``core_clk`` and ``u_axi.s_axi_rdata[16]$_DFFE_PP0P_`` for ``reg_clk``, in
-  place of ``u_pipeline.s7_dump$_DFF_PP0_`` and
-  ``u_axi.req_wdata[9]$_DFFE_PP0P_``. With the reference pins set aside, a
-  ``diff`` of each file against 1.4's finds no other line changed (run 034).
-* The spare-cell map has no ``use`` column, since 1.5 uses no spare.
+  block, and differ from 1.5's at 185 of the 186 signal pins (``make
+  compare-views``, run 039).
+* The four SDC files hold the same commands as 1.5's. In func, capture and
+  mbist the clock periods are 6.25 and 12.5 ns, and the reset bounds follow
+  them. The port budgets are tied to other reference registers (*Port
+  timing*), because the tree is new. They are
+  ``u_pipeline.s6_soft[5]$_DFF_PP0_`` for ``core_clk`` and
+  ``u_axi.req_addr[11]$_DFFE_PP0P_`` for ``reg_clk``, in place of
+  ``u_context.g_antenna[2].stored_subcarrier_freq[16]$_DFF_PP0_`` and
+  ``u_axi.s_axi_rdata[16]$_DFFE_PP0P_``. With the periods, the reset bounds
+  and the reference pins set aside, a ``diff`` of each file against 1.5's
+  finds no other line changed.
+* The spare-cell map has no ``use`` column, since 2.0 uses no spare.
 
-1.4's views came with two more files, a change list and a mask list against
-1.3's GDS. 1.5 has neither, and 1.4's views are rebuilt from commit acab9dc.
-
-The pin order (``mikulov_ssc_pins.txt``) of run 032 is 1.4's byte for byte,
-and so equals that of 1.3, 1.2 and 1.1. With the outline and the supply taps
+The pin order (``mikulov_ssc_pins.txt``) of run 039 is 1.5's byte for byte,
+and so equals that of 1.4 back to 1.1. With the outline and the supply taps
 it keeps the top's floorplan, pin and channel planning and supply connections
 as they were. ``make compare-views``, with ``VIEWS_EARLIER`` naming an
 earlier release's hand-off folder, checks the pin order, the abstract's outline
 and its pin shapes against that release. It lists the obstruction lines that
-changed and the pins whose antenna figures changed, and neither fails it.
+changed and the pins whose antenna figures changed, and neither fails it. In
+run 039 it found the pin order (204 pin shapes), the outline, the 196 pin
+shapes and the obstructions equal to 1.5's.
 
 ``make handoff`` writes these files into ``build/handoff``:
 
@@ -833,7 +1046,7 @@ changed and the pins whose antenna figures changed, and neither fails it.
      - top-level simulation, equivalence, scan patterns, flat timing
    * - ``mikulov_ssc_func.sdc``, ``mikulov_ssc_shift.sdc``,
        ``mikulov_ssc_capture.sdc``, ``mikulov_ssc_mbist.sdc``
-     - the constraints of each mode of *Modes*
+     - the constraints of each mode of *Modes*, at 160 MHz
      - flat timing of the block in each mode
    * - ``mikulov_ssc_slow.lib``, ``mikulov_ssc_typ.lib``,
        ``mikulov_ssc_fast.lib``
@@ -927,7 +1140,7 @@ is the worst over its group's ports, in ns from the rising clock edge at the
 block's clock pin. A negative setup time means that the input may settle
 after the edge.
 
-.. list-table:: Model against flat timing, layout / model / difference (ns), run 032
+.. list-table:: Model against flat timing, layout / model / difference (ns), run 039
    :header-rows: 1
 
    * - Ports
@@ -939,85 +1152,91 @@ after the edge.
    * - ``smp_*``
      - ``core_clk``
      - setup
-     - -0.677 / -0.677 / +0.000
-     - -0.474 / -0.474 / +0.000
-     - -0.352 / -0.352 / +0.000
+     - -1.002 / -1.002 / +0.000
+     - -0.633 / -0.633 / +0.000
+     - -0.433 / -0.433 / +0.000
    * - ``smp_*``
      - ``core_clk``
      - hold
-     - 1.590 / 1.590 / +0.000
-     - 0.979 / 0.979 / +0.000
-     - 0.646 / 0.646 / +0.000
+     - 1.625 / 1.625 / +0.000
+     - 1.008 / 1.008 / +0.000
+     - 0.682 / 0.682 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - setup
-     - 0.080 / 0.080 / +0.000
-     - 0.016 / 0.016 / +0.000
-     - -0.013 / -0.013 / +0.000
+     - -0.818 / -0.818 / +0.000
+     - -0.508 / -0.508 / +0.000
+     - -0.361 / -0.361 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - hold
-     - 1.278 / 1.278 / +0.000
-     - 0.788 / 0.788 / +0.000
-     - 0.523 / 0.523 / +0.000
+     - 1.511 / 1.511 / +0.000
+     - 0.939 / 0.939 / +0.000
+     - 0.633 / 0.633 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, max
-     - 2.983 / 2.983 / +0.000
-     - 1.825 / 1.825 / +0.000
-     - 1.181 / 1.181 / +0.000
+     - 3.736 / 3.736 / +0.000
+     - 2.282 / 2.282 / +0.000
+     - 1.484 / 1.484 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, min
-     - 2.519 / 2.519 / +0.000
-     - 1.565 / 1.565 / +0.000
-     - 1.037 / 1.037 / +0.000
+     - 2.860 / 2.859 / -0.001
+     - 1.776 / 1.776 / +0.000
+     - 1.177 / 1.176 / -0.001
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, max
-     - 3.329 / 3.329 / +0.000
-     - 2.027 / 2.028 / +0.001
-     - 1.299 / 1.299 / +0.000
+     - 3.363 / 3.364 / +0.001
+     - 2.058 / 2.058 / +0.000
+     - 1.334 / 1.334 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, min
-     - 3.209 / 3.208 / -0.001
-     - 1.951 / 1.950 / -0.001
-     - 1.259 / 1.258 / -0.001
+     - 3.267 / 3.264 / -0.003
+     - 2.007 / 2.007 / +0.000
+     - 1.306 / 1.306 / +0.000
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - setup
-     - 1.991 / 1.994 / +0.003
-     - 1.195 / 1.198 / +0.003
-     - 0.761 / 0.764 / +0.003
+     - 2.194 / 2.196 / +0.002
+     - 1.319 / 1.322 / +0.003
+     - 0.832 / 0.835 / +0.003
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - hold
-     - -0.035 / -0.035 / +0.000
-     - -0.020 / -0.020 / +0.000
-     - -0.007 / -0.007 / +0.000
+     - -0.019 / -0.019 / +0.000
+     - -0.004 / -0.004 / +0.000
+     - 0.006 / 0.006 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, max
-     - 1.187 / 1.188 / +0.001
-     - 0.731 / 0.732 / +0.001
-     - 0.473 / 0.473 / +0.000
+     - 1.079 / 1.079 / +0.000
+     - 0.673 / 0.673 / +0.000
+     - 0.447 / 0.448 / +0.001
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, min
-     - 0.935 / 0.935 / +0.000
-     - 0.583 / 0.582 / -0.001
-     - 0.387 / 0.387 / +0.000
+     - 0.921 / 0.921 / +0.000
+     - 0.578 / 0.578 / +0.000
+     - 0.390 / 0.390 / +0.000
 
-The models agree with the layout to within 0.003 ns at every corner, and 26 of
-the 36 entries agree exactly. The largest difference is the setup of the AXI
-inputs, 0.003 ns at each corner. The models of 1.3 (run 024) and 1.4 (run
-027), compared in the same way, agreed within 0.002 ns, and release 1.1's
-differed by up to 0.004 ns, in the setup of the AXI inputs at the slow corner
-(run 016). The figures hold
-at one point of the tables, zero slew at the inputs and 0.010 pF at the
-outputs. The model's tables carry the arcs over the slews and loads that the
-top gives.
+The models agree with the layout to within 0.003 ns at every corner, and 28 of
+the 36 entries agree exactly. The largest differences, 0.003 ns, are in the
+setup of the AXI inputs at the typ and fast corners and in the earliest
+change of ``bist_done`` and ``bist_fail`` at the slow corner. The models of
+1.5 (run 032), compared in the same way, agreed within 0.003 ns, those of 1.3
+(run 024) and 1.4 (run 027) within 0.002 ns, and release 1.1's differed by
+up to 0.004 ns (run 016). The figures hold at one point of the tables, zero
+slew at the inputs and 0.010 pF at the outputs. The model's tables carry the
+arcs over the slews and loads that the top gives.
+
+Against 1.5 (run 032) the arcs moved with the new tree and the output ring.
+At the slow corner ``smp_*`` may settle 1.002 ns after the edge (0.677 ns in
+1.5), and ``sym_ready`` 0.818 ns after it, where 1.5 needed it 0.080 ns
+before. The ``s_axi_*`` inputs need 2.194 ns of setup (1.991 ns), and the
+latest symbol output changes 3.736 ns after the edge (2.983 ns).
 
 Pin order
 ~~~~~~~~~
