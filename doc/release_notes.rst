@@ -33,10 +33,11 @@ run 039 (34 minutes). Sign-off passes every check but the goals, whose power
 goals are pending rows: ``SIGNOFF OPEN``. Setup slack is 0.343 ns in func,
 capture and mbist, hold 0.029 ns at the fast corner, power 48.78 mW at the
 workload and 57.93 mW at the BIST run's activity, ``core_clk`` insertion
-1.938 to 2.426 ns and skew 0.489 ns (0.673 ns with derates), drop 0.44% and
-0.50%, current density at most 32.1% of the LEF limit, eight chains of 1,291
-or 1,292 flops, coverage 99.6% and 98.2%, mutants 29 of 30 and 20 of 20. The
-kit's whole DRC deck finds no marker. Timed at 7.142 and 14.284 ns the same
+1.938 to 2.426 ns and skew 0.489 ns (0.673 ns with derates), drop 0.44%
+and 0.50% at the measured power (0.55% and 0.62% at 1.25 times), current
+density at most 32.1% of the LEF limit, eight chains of 1,291 or 1,292
+flops, coverage 99.6% and 98.2%, mutants 29 of 30 and 20 of 20. The kit's
+whole DRC deck finds no marker. Timed at 7.142 and 14.284 ns the same
 layout has 1.235 ns of setup and 0.029 ns of hold in every mode (run 037's
 configuration), so 2.0 serves a 140 MHz chip. ``make compare-views``
 against 1.5's views finds the pin order, outline, pin shapes and obstructions

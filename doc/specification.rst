@@ -811,7 +811,7 @@ to the first buffer level of the tree near the sink centroid, on Metal3 and
 Metal4 over logic and on Metal5 only where it crosses a macro. The tree builder
 gets a skew bound, and its leaf clusters keep the library's fanout limit of 8.
 The macros' input hold time at the slow corner is 0.85 to 1.0 ns while their
-setup time is negative, so the tree builder clocks their pins 0.25 ns ahead
+setup time is negative, so the tree builder clocks their pins 0.30 ns ahead
 of the flops around them, and the hold repair pads the rest. That lead counts
 in the skew target. It was 0.23 ns up to release 1.4 and 0.15 ns in 1.5.
 
@@ -821,7 +821,7 @@ flop stands FIRM under its pin, in the first row outside the macro's halo for
 port B and the next row for port A, before global placement. Each byte lane
 of a port has its own clock gate, so its eight flops get a short gated clock
 (one gate a port, spread over the macro's 700 um edge, lengthened the whole
-tree by about 0.2 ns). After the tree, each lane is clocked up to 0.35 ns
+tree by about 0.2 ns). After the tree, each lane is clocked up to 0.25 ns
 after its macro's clock pin by delay cells in front of its gate, as long as
 its latest flop stays ahead of the latest register elsewhere, so that the
 skew over all sinks keeps its width. With the far capture flop of 1.5, behind
@@ -1017,7 +1017,8 @@ same clock as the registers around it.
 
 The spare flops count among the sinks of the clock figures. Those of
 ``core_clk`` are bounded by that clock's targets (insertion delay at most
-3.0 ns and skew at most 0.6 ns, 0.575 ns with derates). The ``reg_clk``
+3.0 ns and skew at most 0.6 ns, also with derates, 0.575 ns with derates up
+to 1.5). The ``reg_clk``
 registers all arrive within about 0.02 ns of each other, so that clock's
 skew limit would let its spare flops sit far outside them. Each ``reg_clk``
 spare flop must therefore arrive no more than 0.05 ns before the earliest or

@@ -128,13 +128,13 @@ that build. The records of these and of the runs before them are in `runs/`.
 | Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 to 1.5: at most 40.3 mW (3% above 1.2); 2.0: at most 46.1 mW | 48.8 mW, over the 2.0 goal of 46.1 mW (pending) | 40.2 mW | 39.9 mW | 39.9 mW | 39.1 mW | as 1.0 | 60.8 mW | sign-off power, goal power_mw |
 | Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 to 1.5: at most 48.2 mW; 2.0: at most 55.1 mW | 57.9 mW, over the 2.0 goal of 55.1 mW (pending) | 47.9 mW | 47.6 mW | 47.6 mW | 46.8 mW | as 1.0 | 67.3 mW | sign-off power, goal power_mw |
 | Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 38,858 after synthesis, 36,915 logic cells and flops, and 1,935 spare cells | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | 1.3's, with 7 spares in use | 35,564, and 1,824 spare cells | 35,511, with 3,256 isolation gates | 32,366 and 26 ECO inverters | 32,366 | synthesis |
-| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0: 0.313 ns) | 0.343 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 0.996 ns at 7.142 ns (run 037) | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
+| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0: 0.313 ns) | 0.343 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.235 ns at 7.142 ns (run 039) | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
 | Hold slack, slow and fast corner, every mode | 0 ns or more | 0.029 ns (fast) | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
 | core_clk insertion delay | at most 3.0 ns | 1.938 to 2.426 ns | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
 | core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates; 2.0: 0.6 ns with derates too) | 0.489 ns; 0.673 ns with derates, over 0.6 ns (open) | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
 | Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um on every trunk segment, spacing rule 0.42 um | 0.40 um on all 72 segments of the six trunk nets, spacing rule 0.42 um, 13 pin access patches not judged (run 034) | as 1.3 | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
-| Static drop per rail at 1.25 times peak power | at most 2% | 0.44% at the workload; 0.50% at the BIST run's activity | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
-| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 17.7% (Metal1), 32.1% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
+| Static drop per rail at 1.25 times peak power | at most 2% | 0.55% (0.44% at the workload's own power); 0.62% at the BIST run's activity (run 039) | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
+| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 26.6% (Metal5), 32.1% at the BIST run's activity (run 039) | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
 | Scan chains | 8, balanced within 5% | 8 chains of 1,291 or 1,292 flops | 8 chains of 1,267 or 1,268 flops | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 8 chains of 1,267 or 1,268 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,262 or 1,263 flops | own scan shift |
 | Spare groups within reach of every logic cell | within 150 um | 128 groups, worst 133.7 um | 123 groups, worst 133.9 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 120 groups, worst 134.5 um | none | none | none | own floorplan check |
 | Spare cells | at least 1.5% of the logic cells and flops | 1,935 cells, of which 1,418 gates and flops (2.84%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | 7 used, 1,329 free gates and flops (2.97%) | 1,824 cells, of which 1,336 gates and flops (2.98%) | none | none | none | own floorplan check |
