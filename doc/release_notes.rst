@@ -49,8 +49,9 @@ mode at the new clocks, Liberty and SPEF at three corners, supply report,
 spare map and picture), the models, the power (48.8 and 57.9 mW), and
 REVISION 0x00002000. Software sees the same register map, and finds
 WEIGHT_HOLD by BASE_REVISION 0x15 or more as before. At 140 MHz, 2.0
-replaces 1.5 for timing, but it takes about 7% more power than 1.5 at the
-same clock's activity scaled, so a 140 MHz chip that is bound by power keeps
+replaces 1.5 for timing, but it takes about 6% more power than 1.5 (its
+48.78 mW scaled by 6.25/7.142 is 42.7 mW, against 1.5's 40.17 mW; power at
+140 MHz was not measured), so a 140 MHz chip that is bound by power keeps
 1.5.
 
 What stays open: the power goals; the skew with derates (0.673 ns against
