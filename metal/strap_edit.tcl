@@ -76,14 +76,28 @@ foreach object $objects flag $kept {
   $object setDoNotTouch $flag
 }
 
-# The pair's blockages for the new straps
+# The pair's blockages for the new straps. The strap's old wire is passed
+# over, since it is about to be replaced.
+set changed_nets [list [$strap_net getName] [$free_net getName]]
 foreach iterm [list $low_output $high_output] {
-  set box [$iterm getBBox]
+  set pin [$iterm getBBox]
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   foreach layer [expr {[strapped $iterm] ? "Metal3" : "Metal2 Metal3"}] {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set box [blockage_box $block $iterm $layer $changed_nets]
+    if {![llength $box]} {
+      utl::error FLW 455 "Other nets' wiring leaves no room for a $layer blockage over $name."
+    }
+    lassign $box x0 y0 x1 y1 trimmed
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    if {[llength $trimmed]} {
+      set dbu [$block getDbUnitsPerMicron]
+      utl::info FLW 457 [format "The %s blockage over %s is trimmed from (%.3f %.3f)-(%.3f %.3f) to\
+        (%.3f %.3f)-(%.3f %.3f) um, clear of %s." $layer $name \
+        {*}[lmap value [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax] $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}] \
+        [join $trimmed ", "]]
+    }
   }
 }
-set changed_nets [list [$strap_net getName] [$free_net getName]]
 utl::info FLW 456 "Revision bit $bit: [$strap_net getName] moved from [$low getName]/$low_pin to\
   [$high getName]/$high_pin, [$free_net getName] now on the tie-low; [llength $old_blockages] blockages\
   deleted and 3 laid for the new straps."
