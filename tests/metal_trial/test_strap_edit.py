@@ -1,6 +1,7 @@
 """The strap edit of a metal revision moves revision bit 0 to its tie-high with
 the blockages of the new straps, and stops on a pair that is not at its base
-value, that lacks a blockage or whose free tie drives a load. The blockage
+value, that lacks a blockage or whose free tie drives a load. A blockage laid
+beside another net's wire is trimmed to keep the layer's spacing. The blockage
 rule flags a tie output without its blockages."""
 
 import os
@@ -74,4 +75,32 @@ def test_free_tie_with_a_load_stops():
     status, output = edit("free_loaded.def", moved=True)
     assert status != 0
     assert "FLW-0453" in output
+    assert "AFTER" not in output
+
+
+def test_blockage_beside_a_wire_is_trimmed():
+    status, output = edit("neighbour.def", moved=True)
+    assert status == 0, output
+    assert ("The Metal2 blockage over u_regs.u_revision_bit_0.u_tielo/L_LO is trimmed from (3.015 6.330)-(3.505 7.075)"
+            " to (3.190 6.330)-(3.505 7.075) um, clear of u_regs.neighbour_net_0." in output)
+    after = pins(output, "AFTER")
+    assert after["u_regs.u_revision_bit_0.u_tielo/L_LO"] == ("u_regs.u_revision_bit_0._1_", "Metal2 Metal3", "free")
+    assert output.count("FLW-0457") == 1
+    assert "FAULT" not in output
+
+
+def test_untrimmed_blockage_beside_a_wire_is_a_fault():
+    status, output = edit("neighbour_untrimmed.def", moved=False)
+    assert status == 0, output
+    assert ("BEFORE FAULT u_regs.u_revision_bit_0.u_tielo/L_LO has blockages on {Metal3}, not on {Metal2 Metal3}"
+            in output)
+
+
+def test_wire_across_the_freed_pin_stops():
+    status, output = edit("neighbour_across.def", moved=False)
+    assert status == 0, output
+    assert "FAULT" not in output
+    status, output = edit("neighbour_across.def", moved=True)
+    assert status != 0
+    assert "FLW-0455" in output
     assert "AFTER" not in output

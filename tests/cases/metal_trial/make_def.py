@@ -21,11 +21,12 @@ def pin_box(origin_x, pin):
     return (origin_x + pin[0], ROW_Y + pin[1], origin_x + pin[2], ROW_Y + pin[3])
 
 
-def write(name, high_bits=(), missing=(), loaded_free=()):
+def write(name, high_bits=(), missing=(), loaded_free=(), neighbours=()):
     """A DEF whose bits in high_bits are strapped to their tie-high. Each tie
     output gets the flow's blockages but those named in missing, as
     (bit, "low" or "high", layer). A bit in loaded_free has a load on its free
-    tie's net."""
+    tie's net. Each of neighbours is a wire of a net of its own, as (layer,
+    (x0, y0), (x1, y1)) at the wire's centre line."""
     components = []
     nets = []
     blockages = []
@@ -54,6 +55,11 @@ def write(name, high_bits=(), missing=(), loaded_free=()):
                     continue
                 x0, y0, x1, y1 = pin_box(origin, pin)
                 blockages.append(f"    - LAYER {layer} RECT ( {x0} {y0} ) ( {x1} {y1} ) ;")
+    for number, (layer, start, end) in enumerate(neighbours):
+        load = f"u_regs.neighbour_{number}"
+        components.append(f"    - {load} sg13g2_inv_1 + PLACED ( {1920 + 1440 * (number + 2 * BITS)} 0 ) N ;")
+        nets.append(f"    - u_regs.neighbour_net_{number} ( {load} A ) + ROUTED {layer} ( {start[0]} {start[1]} )"
+                    f" ( {end[0]} {end[1]} ) + USE SIGNAL ;")
     width = PAIR_X + 2 * 1920 * BITS + 1920
     sites = width // 480
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN mikulov_ssc ;",
@@ -71,3 +77,12 @@ write("start.def")
 write("bit0_high.def", high_bits=(0,))
 write("blockage_missing.def", missing=((0, "high", "Metal2"),))
 write("free_loaded.def", loaded_free=(0,))
+
+# A Metal2 wire on the track left of bit 0's tie-low, 0.035 um from its pin's
+# box, as u_regs._0227_ runs on release 2.0's database, and one across the pin
+LOW_0 = pin_box(pair(0)[0], LOW_PIN)
+BESIDE = ("Metal2", (LOW_0[0] - 35 - 100, LOW_0[1] - 300), (LOW_0[0] - 35 - 100, LOW_0[3] + 300))
+ACROSS = ("Metal2", (3360, LOW_0[1] - 300), (3360, LOW_0[3] + 300))
+write("neighbour.def", neighbours=(BESIDE,))
+write("neighbour_untrimmed.def", high_bits=(0,), neighbours=(BESIDE,))
+write("neighbour_across.def", neighbours=(ACROSS,))
