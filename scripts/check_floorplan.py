@@ -409,6 +409,19 @@ def read_change_list(path):
     return used
 
 
+def read_start_misses(path):
+    """The misses of this check's own output on the layout that a metal change
+    started from, which must end on its closing line."""
+    if not os.path.exists(path):
+        raise CheckError(f"start log {path} not found")
+    lines = [line.rstrip("\n") for line in open(path) if line.strip()]
+    misses = [line[len("FAIL "):] for line in lines if line.startswith("FAIL ")]
+    closing = lines[-1] if lines else ""
+    if closing != ("FLOORPLAN CHECK PASSED" if not misses else f"FLOORPLAN CHECK FAILED: {len(misses)} misses"):
+        raise CheckError(f"{path} does not end on the check's closing line for its {len(misses)} misses")
+    return misses
+
+
 # Rules
 
 class Checker:
@@ -1278,6 +1291,8 @@ def main():
     parser.add_argument("--revision", type=int, default=0,
                         help="metal revision: bit b's net is on its tie-high where bit b is 1 (default 0)")
     parser.add_argument("--used", help="change list of a metal change, whose spares need not be tied")
+    parser.add_argument("--start-log", help="this check's output on the layout that a metal change started from: "
+                        "a miss that it lists word for word is carried over and does not fail")
     args = parser.parse_args()
 
     try:
@@ -1293,6 +1308,7 @@ def main():
         design = Def(args.def_path)
         inserted = read_spare_report(args.spares) if args.spares else None
         used = read_change_list(args.used) if args.used else None
+        start_misses = read_start_misses(args.start_log) if args.start_log else []
         checker = Checker(design, config, sizes, classes, inputs, inserted, args.revision, used,
                           os.path.basename(args.used or ""), shapes)
         checker.run()
@@ -1302,11 +1318,14 @@ def main():
 
     for line in checker.notes:
         print(line)
+    misses = [line for line in checker.failures if line not in start_misses]
     for line in checker.failures:
-        print(f"FAIL {line}")
-    if checker.failures:
-        print(f"FLOORPLAN CHECK FAILED: {len(checker.failures)} misses")
+        print(f"{'FAIL' if line in misses else 'CARRIED'} {line}")
+    if misses:
+        print(f"FLOORPLAN CHECK FAILED: {len(misses)} misses")
         return 1
+    if len(misses) < len(checker.failures):
+        print(f"{len(checker.failures)} misses of the start carried over")
     print("FLOORPLAN CHECK PASSED")
     return 0
 

@@ -235,3 +235,34 @@ def test_revision_tie_output_covered_by_another_net(tmp_path):
     status, output = run_check(write_case(tmp_path, "revision_own_stub"))
     assert status == 0, output
     assert "4 routed shapes of 1 nets around them on Metal1 to Metal3, 0 covering one" in output
+
+
+def test_miss_of_the_start_is_carried(tmp_path):
+    layout = write_case(tmp_path, "square_die")
+    status, output = run_check(layout)
+    assert status == 1, output
+    start_log = tmp_path / "start.log"
+    start_log.write_text(output)
+    status, output = run_check(layout, options=("--start-log", start_log))
+    assert status == 0, output
+    assert re.search(r"^CARRIED outline: ", output, re.M), output
+    assert not re.search(r"^FAIL ", output, re.M), output
+    assert "FLOORPLAN CHECK PASSED" in output
+
+
+def test_miss_that_the_start_lacks_fails(tmp_path):
+    status, output = run_check(write_case(tmp_path, "good"))
+    assert status == 0, output
+    start_log = tmp_path / "start.log"
+    start_log.write_text(output)
+    status, output = run_check(write_case(tmp_path, "square_die"), options=("--start-log", start_log))
+    assert status == 1, output
+    assert re.search(r"^FAIL outline: ", output, re.M), output
+    assert "CARRIED" not in output
+
+
+def test_start_log_without_its_closing_line_cannot_run(tmp_path):
+    status, output = run_check(write_case(tmp_path, "square_die"),
+                               options=("--start-log", os.path.join(CASES, "start_log_cut.txt")))
+    assert status == 2, output
+    assert "FLOORPLAN CHECK CANNOT RUN" in output
