@@ -98,10 +98,22 @@ $(METAL_DIR)/masks.txt: $(METAL_RESULTS)/6_final.gds scripts/mask_diff.py
 	mv $@.new $@
 
 # The revision pairs of the routed DEF hold the trial's revision, and no
-# other net covers a tie output
-$(METAL_DIR)/floorplan.log: $(METAL_RESULTS)/6_final.def flow/config.mk scripts/check_floorplan.py
+# other net covers a tie output. The start is checked first, at its own
+# revision. A miss of the start's own (2.0's utilization) cannot be mended by
+# metal, so it is carried over and listed, and any other miss fails.
+METAL_START_REVISION := 0
+
+$(METAL_DIR)/floorplan_start.log: $(METAL_START)/copied flow/config.mk scripts/check_floorplan.py
+	status=0; $(PYTHON) scripts/check_floorplan.py --def $(METAL_START)/6_final.def --config flow/config.mk \
+	  --spares $(METAL_START)/spare_cells.txt --revision $(METAL_START_REVISION) > $@.new || status=$$?; \
+	[ $$status -le 1 ] || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+$(METAL_DIR)/floorplan.log: $(METAL_RESULTS)/6_final.def $(METAL_DIR)/floorplan_start.log flow/config.mk \
+  scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk --spares $(METAL_START)/spare_cells.txt \
-	  --revision $(METAL_REVISION) > $@.new || { tail -n 20 $@.new; exit 1; }
+	  --revision $(METAL_REVISION) --start-log $(METAL_DIR)/floorplan_start.log > $@.new || { tail -n 20 $@.new; exit 1; }
+	grep -E '^(CARRIED|FAIL) |carried over' $@.new || true
 	mv $@.new $@
 
 # The final database keeps every pair's blockages for its straps, for a later
