@@ -588,7 +588,10 @@ through them. Its findings, each settled in the specification:
      - Run 036: ``make metal-trial`` on 1.5's routed database deletes bit
        0's three blockages, routes its strap to the tie-high alone with no
        violation, and passes the routed revision check at revision 1 and
-       sign-off's frozen, DRC and LVS checks.
+       sign-off's frozen, DRC and LVS checks. Run 040 does the same on 2.0's
+       database once the stage trims a blockage that it lays, so that the
+       blockage keeps the layer's spacing from frozen wiring (a Metal2 wire
+       passed the freed tie-low 0.035 um away).
    * - RV6-S1
      - low
      - Without ``+revision=`` both benches fail, and the expected value can

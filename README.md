@@ -169,9 +169,11 @@ Release 2.0 leaves these open (runs 035, 038 and 039):
   release build at 0a010cd was checked against 56% and failed on it.
 - The SRAM reads pass at sign-off in the release draw (0.343 ns worst) but read
   0.23 to 0.31 ns at global route in placement draws 2 and 3.
-- The trial metal revision on 2.0's layout stops: the strap's route leaves
-  one Metal2 spacing violation against frozen wiring (run 039). On 1.5's
-  layout it passed every check (run 036).
+- The trial metal revision passes on 2.0's layout (run 040) and on 1.5's
+  (run 036). Run 040 ran with the floorplan check's earlier 56% bound, so the
+  start's utilization miss was carried over into the trial's revision check.
+  With the 58% bound there is nothing to carry over; the trial was not run
+  again with it.
 - 210 hold delay cells at the register file's D pins have no need in
   one-corner timing; the two-corner repair on gated clocks is the likely
   cause, not shown (run 038).
@@ -294,7 +296,7 @@ tools, their versions and the step that each runs are listed in
 | `make hold-cells` | the hold padding of the final layout by the endpoints that each delay cell serves, at the fast corner in func mode, in `build/hold_cells` (`HOLD_LAYOUT`, `HOLD_STAGE` and `HOLD_MODE` choose another layout, stage or mode) |
 | `make power-breakdown` | power by unit, by group and by activity from the last sign-off run, with the memory BIST run beside it, in `build/power/breakdown.txt` |
 | `make compare-views VIEWS_EARLIER=DIR` | the pin order, outline and pin shapes against those of an earlier release's hand-off folder, with changed obstructions and antenna figures listed |
-| `make metal-trial` | a trial metal revision, never released: revision bit 0's strap moved to its tie-high on the routed database of `METAL_BASE` (the base layout unless given; `METAL_BASE_REPORTS`, `METAL_BASE_SYNTH` and `METAL_RTL_COMMIT` name its spare report, synthesis and commit), routed alone into the `metal1` variant and held to the start by the wiring comparison, the mask list, the routed revision check, equivalence with `METAL_STRAPS` 8'h01 and sign-off's frozen, DRC and LVS checks (`signoff/mikulov_ssc_metal_trial.toml`), in `build/metal_trial` |
+| `make metal-trial` | a trial metal revision, never released: revision bit 0's strap moved to its tie-high on the routed database of `METAL_BASE` (the base layout unless given; `METAL_BASE_REPORTS`, `METAL_BASE_SYNTH` and `METAL_RTL_COMMIT` name its spare report, synthesis and commit), routed alone into the `metal1` variant and held to the start by the wiring comparison, the mask list, the routed revision check (a miss that the start already has is carried over), equivalence with `METAL_STRAPS` 8'h01 and sign-off's frozen, DRC and LVS checks (`signoff/mikulov_ssc_metal_trial.toml`), in `build/metal_trial` |
 | `make signoff` | everything from a clean checkout: the layout, its hand-off views, the whole sign-off run (`signoff/mikulov_ssc.toml`), the project's own checks and the path classes |
 | `make signoff-140mhz` | the timing checks of the sign-off command on the final layout at the 140 MHz grade (core_clk 7.142 ns, reg_clk 14.284 ns, shift at 50 ns), from `signoff/mikulov_ssc_140mhz.toml`, into `build/signoff/mikulov_ssc_140mhz`, with the worst setup and hold slack of each mode and corner |
 | `signoff run signoff/mikulov_ssc_fulldeck.toml --only drc --out build/signoff/fulldeck` | the kit's whole DRC deck, main and extra rules, on the routed layout (about 30 minutes) |
