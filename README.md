@@ -155,9 +155,11 @@ Release 2.0 leaves these open (runs 035, 038 and 039):
   against 2.0's goals of 46.1 and 55.1 mW, listed in `signoff/pending`. The
   clock tree that reaches the capture lanes along the macro edges, the
   mixer's new flops and the repairs' slew bound add about 2.5 mW over 1.5
-  scaled to 6.25 ns. Three attempts (the flow's power recovery, which stops
-  on a timer error, a lower repair margin, a looser slew bound) did not
-  recover it, so `signoff run --release` does not pass.
+  scaled to 6.25 ns. Four attempts (the flow's power recovery, which stops
+  on a timer error with two corners loaded and in a session of one corner
+  gives about 0.6% for 0.07 ns or more of setup, run 043; a lower repair
+  margin; a looser slew bound) did not recover it, so `signoff run
+  --release` does not pass.
 - Skew with derates: 0.673 ns against 0.6 ns (0.489 ns without derates). The
   reads need the macros 0.30 ns ahead of the flops, which sets the earliest
   sink; four trials are in runs 035 and 038. The own clock check fails on it.
