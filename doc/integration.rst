@@ -274,7 +274,8 @@ Both powers miss 2.0's goals of 46.1 mW at the workload and 55.1 mW at the
 memory BIST's activity. The clock tree that reaches the capture lanes along
 the macro edges and the flops of the pipeline, which takes a sample in every
 cycle and so cannot be gated, set the figure, and four attempts to recover
-it failed (runs 038 and 043). The chip's supply budget must use the figures above.
+it failed (runs 038 and 043). The chip's supply budget must use the figures
+above.
 Note that the power runs take their activity from a simulation without cell
 delays, so glitch power is left out.
 
