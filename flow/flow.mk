@@ -262,5 +262,34 @@ $(HOLD_TABLES) &: $(HOLD_LAYOUT)/$(HOLD_STAGE).odb $(if $(filter 6_final,$(HOLD_
 	  $(FLOW_MAKE) run WORK_HOME=$(abspath $(HOLD_DIR))/work CORNERS=fast NUM_CORES=1 \
 	  RUN_SCRIPT=$(FLOW_DIR)/hold_cells.tcl RUN_LOG_NAME_STEM=hold_cells
 
+# Hold at the register file's padded pins, timed with the fast corner alone,
+# the slow corner alone and both: on the global route database after its
+# repair, on that stage rebuilt up to its repair (in both corners, as the flow
+# runs it), and after the repair's setup pass. Each session also runs the
+# repair passes named in its call. TRACE_LAYOUT may name another build's
+# results folder, which is only read.
+TRACE_LAYOUT ?= $(FLOW_RESULTS)
+TRACE_DIR ?= $(FLOW_ROOT)/build/hold_trace
+trace_layout = $(abspath $(TRACE_LAYOUT))
+trace_dir = $(abspath $(TRACE_DIR))
+# $(call trace_run,STEP,DATABASE,SDC,PASSES,CORNERS)
+trace_run = TRACE_OUT=$(trace_dir) TRACE_CELLS=$(trace_dir)/cells.tsv TRACE_STEP=$(1) TRACE_DB=$(2) \
+  TRACE_SDC=$(3) TRACE_REPAIR="$(4)" $(FLOW_MAKE) run WORK_HOME=$(trace_dir)/work CORNERS="$(5)" \
+  NUM_CORES=$(FLOW_THREADS) RUN_SCRIPT=$(FLOW_DIR)/hold_trace.tcl RUN_LOG_NAME_STEM=hold_trace_$(1)_$(subst $() ,_,$(5))
+
+.PHONY: hold-trace
+hold-trace: $(TRACE_LAYOUT)/4_cts.odb $(TRACE_LAYOUT)/5_1_grt.odb $(FLOW_DIR)/hold_trace.tcl
+	mkdir -p $(TRACE_DIR)
+	$(call trace_run,route,$(trace_layout)/4_cts.odb,$(trace_layout)/4_cts.sdc,,slow fast)
+	$(call trace_run,padded,$(trace_layout)/5_1_grt.odb,$(trace_layout)/5_1_grt.sdc,,fast)
+	$(call trace_run,padded,$(trace_layout)/5_1_grt.odb,$(trace_layout)/5_1_grt.sdc,,slow)
+	$(call trace_run,padded,$(trace_layout)/5_1_grt.odb,$(trace_layout)/5_1_grt.sdc,,slow fast)
+	$(call trace_run,before,$(trace_dir)/5_1_grt_before_repair.odb,$(trace_layout)/4_cts.sdc,hold,fast)
+	$(call trace_run,before,$(trace_dir)/5_1_grt_before_repair.odb,$(trace_layout)/4_cts.sdc,hold,slow)
+	$(call trace_run,before,$(trace_dir)/5_1_grt_before_repair.odb,$(trace_layout)/4_cts.sdc,setup hold,slow fast)
+	$(call trace_run,flow,$(trace_dir)/5_1_grt_before_repair.odb,$(trace_layout)/4_cts.sdc,flow,slow fast)
+	$(call trace_run,after_setup,$(trace_dir)/5_1_grt_after_setup.odb,$(trace_layout)/4_cts.sdc,hold,fast)
+	$(call trace_run,after_setup,$(trace_dir)/5_1_grt_after_setup.odb,$(trace_layout)/4_cts.sdc,hold,slow fast)
+
 include $(FLOW_DIR)/views_check.mk
 include $(FLOW_DIR)/survey/survey.mk
