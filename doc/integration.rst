@@ -476,9 +476,10 @@ sign-off figures equal run 039's:
 The larger macro lead took 49 delay cells off the SRAM inputs. On the final
 layout 160 of the crossings' 163 cells are more than their paths need, as
 in 1.5. The 210 delay cells at the register file's D pins have no need in
-one-corner timing. The likely cause is the two-corner repair on gated clocks,
-which was not shown (run 038). The hold buffers take 0.049 mW of the
-workload's power.
+one-corner timing (run 038). They come from the hold repair after global
+route, and a repair with the fast corner alone pads the same pins, so timing
+both corners in one session is not the cause (run 042). The hold buffers take
+0.049 mW of the workload's power.
 
 At 140 MHz
 ~~~~~~~~~~

@@ -17,7 +17,7 @@ them are in ``5_1_grt.odb``. That repair also runs with both corners loaded.
 Experiment
 ----------
 
-``make hold-trace`` (``flow/hold_trace.tcl``, commit b9850dc) reads release
+``make hold-trace`` (``flow/hold_trace.tcl``, commit 8565823) reads release
 2.0's clean-clone build of 0a010cd, and only reads it. It takes the padded
 pins from ``5_1_grt.odb``, as every repair cell that reaches a ``u_regs`` D or
 clock gate enable pin through repeaters (217 cells on 217 pins, 199 of them

@@ -177,8 +177,10 @@ Release 2.0 leaves these open (runs 035, 038 and 039):
   With the 58% bound there is nothing to carry over; the trial was not run
   again with it.
 - 210 hold delay cells at the register file's D pins have no need in
-  one-corner timing; the two-corner repair on gated clocks is the likely
-  cause, not shown (run 038).
+  one-corner timing (run 038). They come from the hold repair after global
+  route, and not from its timing both corners in one session: a hold pass
+  with the fast corner alone pads the same pins (run 042). Why the pass pads
+  pins that are already above its margin is not known.
 - The integration notes' figures are release 1.5's; 2.0's hand-off views
   carry 2.0's.
 - The bench fault test `taken_held` fails, and stays in as an expected
