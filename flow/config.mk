@@ -170,6 +170,13 @@ export SPARE_CLOCK_JOIN_UM = 60
 export SPARE_CLOCK_REACH_UM = 150
 export SPARE_CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export SPARE_CLOCK_WIRE_NS_PER_UM = 0.0003
+# An inverted tree net takes a gate through an inverter of its own. On the
+# 2.0 reg_clk tree the gate adds 0.14 ns, so its clock pin must see the edge
+# at about 0.41 ns. The root net arrives at 0.29 ns and the fastest buffer
+# there added 0.18 ns, which put every flop 0.075 ns or more late, while the
+# leaves arrive at 0.56 ns. An inverter on a second-level net (0.36 ns,
+# inverted) lands the flops at the registers.
+export SPARE_CLOCK_INVERTERS = sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1
 # A flop still early after the rounds has its join cell stepped through this
 # list, slowest last. On the reg_clk tree buf_2 left the flops 0.08 to 0.11 ns
 # early and dlygate4sd1 made them 0.06 to 0.18 ns late, hence buf_1 between.

@@ -48,13 +48,21 @@ proc spare_clocks_attach_all {} {
   }
 }
 
-# Late arrival of the clock's rising edge at a pin at the slow corner, in ns
-proc spare_arrival {clock pin} {
+# Late arrival of the clock's rising edge at a pin at the slow corner, in ns,
+# as a rising (r) or, past an odd number of inverters, a falling (f) edge
+proc spare_arrival {clock pin {edge r}} {
   with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
-  if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
-    return $late
+  if {[regexp "\\($clock \\^\\) r \\S+:(\\S+) f \\S+:(\\S+)" $text -> rise fall]} {
+    set late [expr {$edge eq "f" ? $fall : $rise}]
+    if {[string is double -strict $late]} {
+      return $late
+    }
   }
   return ""
+}
+
+proc spare_inverters {} {
+  return [expr {[info exists ::env(SPARE_CLOCK_INVERTERS)] ? $::env(SPARE_CLOCK_INVERTERS) : ""}]
 }
 
 proc spare_median {values} {
@@ -63,9 +71,10 @@ proc spare_median {values} {
 }
 
 # Tree nets with room for a load: reached from the port through buffers and
-# inverters with the clock's own polarity, driven by a cell that the tree
-# builder placed, and with no macro among their loads. Each comes with its
-# driver's arrival and the places of its pins.
+# inverters, driven by a cell that the tree builder placed, and with no macro
+# among their loads. Each comes with its driver's arrival, the places of its
+# pins and whether it carries the clock inverted. Inverted nets are taken
+# only where SPARE_CLOCK_INVERTERS names cells to join them.
 proc spare_tree_nets {block clock limit} {
   set found {}
   set nets [list [list [[$block findBTerm $clock] getNet] 0]]
@@ -96,14 +105,15 @@ proc spare_tree_nets {block clock limit} {
           }
         }
       }
-      if {$driver eq "" || $inverted || $macros > 0 || $loads >= $limit || [[$driver getInst] isDoNotTouch]} {
+      if {$driver eq "" || ($inverted && [spare_inverters] eq "") || $macros > 0 || $loads >= $limit
+          || [[$driver getInst] isDoNotTouch]} {
         continue
       }
       set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
       if {[llength $pin] == 1} {
-        set arrival [spare_arrival $clock $pin]
+        set arrival [spare_arrival $clock $pin [expr {$inverted ? "f" : "r"}]]
         if {$arrival ne ""} {
-          lappend found [list $net $loads $places $arrival]
+          lappend found [list $net $loads $places $arrival $inverted]
         }
       }
     }
@@ -184,12 +194,14 @@ proc spare_hook {block clock gate net master px py} {
 # plus what the estimate missed by at the gate's last place
 # (bias), or with the flop's arrival itself where an earlier round measured it
 # there (known, by net index and master). With only_known, only those places
-# are tried.
+# are tried. An inverted net is joined through an inverter alone, never
+# directly.
 proc spare_pick {nets limit current x y join reach within early late target delays known bias only_known} {
   set best ""
-  set strong [lindex $::env(SPARE_CLOCK_BUFFERS) 0]
   for {set index 0} {$index < [llength $nets]} {incr index} {
-    lassign [lindex $nets $index] net loads places arrival
+    lassign [lindex $nets $index] net loads places arrival inverted
+    set cells [expr {$inverted ? [spare_inverters] : $::env(SPARE_CLOCK_BUFFERS)}]
+    set strong [lindex $cells 0]
     if {$loads >= $limit && $index != $current} {
       continue
     }
@@ -204,8 +216,10 @@ proc spare_pick {nets limit current x y join reach within early late target dela
     if {$distance > $within && $index != $current} {
       continue
     }
-    set modes [dict keys [dict remove $delays gate]]
-    if {$distance <= $join} {
+    set modes [lmap mode [dict keys [dict remove $delays gate]] {
+      expr {[lsearch -exact $cells $mode] >= 0 ? $mode : [continue]}
+    }]
+    if {$distance <= $join && !$inverted} {
       lappend modes ""
     }
     foreach mode $modes {
@@ -249,11 +263,12 @@ proc spare_pick {nets limit current x y join reach within early late target dela
 #
 # A first round puts every gate behind a buffer at its nearest net, the
 # first buffer master where that net lies beyond reach and the masters in
-# turn otherwise, and measures the delays behind the buffers and the gates. A
-# wire beyond reach counts an allowance by its length, because such wires
-# came out later once routed than the estimate had them. Each further round
-# moves the spare flops that are still outside the window, with what it
-# measured behind each one.
+# turn otherwise, and measures the delays behind the buffers and the gates.
+# Where the tree has inverted nets with room, a second round does the same
+# with the inverters at the nearest inverted net. A wire beyond reach counts
+# an allowance by its length, because such wires came out later once routed
+# than the estimate had them. Each further round moves the spare flops that
+# are still outside the window, with what it measured behind each one.
 proc spare_clocks_attach {clock gates} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -285,6 +300,10 @@ proc spare_clocks_attach {clock gates} {
 
   set freed [spare_enables_free $gates]
   set nets [spare_tree_nets $block $clock $limit]
+  set probes [list $masters]
+  if {[lsearch -exact -index 4 $nets 1] >= 0} {
+    lappend probes [spare_inverters]
+  }
   set state [dict create]
   set delays [dict create]
   for {set round 0} {$round < $::env(SPARE_CLOCK_ROUNDS)} {incr round} {
@@ -300,12 +319,15 @@ proc spare_clocks_attach {clock gates} {
         lassign [dict get $state [$gate getName]] current mode - - known bias
       }
       set last [expr {$round == $::env(SPARE_CLOCK_ROUNDS) - 1}]
-      if {$round == 0} {
+      if {$round < [llength $probes]} {
+        set cells [lindex $probes $round]
         set pick [spare_pick $nets $limit $current $x $y -1 inf inf 2e9 0.0 1e9 \
-          [dict create gate 0.0 [lindex $masters 0] {0.0 0.0 0.0 inf}] $known 0.0 0]
+          [dict create gate 0.0 [lindex $cells 0] {0.0 0.0 0.0 inf}] $known 0.0 0]
+        if {$pick eq "" && $round > 0} {
+          continue
+        }
         if {[lindex $pick 1] <= $reach} {
-          set master [lindex $masters [expr {$count % [llength $masters]}]]
-          lset pick 3 $master
+          lset pick 3 [lindex $cells [expr {$count % [llength $cells]}]]
         }
       } else {
         set pick [spare_pick $nets $limit $current $x $y $join $reach [expr {$last ? "inf" : $reach}] $early $late \
@@ -335,8 +357,8 @@ proc spare_clocks_attach {clock gates} {
       incr moved
     }
 
-    # Time the spare flops. The first round measures the gates' delay and
-    # each buffer master's by distance, and every round keeps each flop's
+    # Time the spare flops. The first rounds measure the gates' delay and
+    # each join master's by distance, and every round keeps each flop's
     # arrival at the place it tried. The last round takes the best of them.
     estimate_parasitics -placement
     set errors {}
@@ -361,7 +383,7 @@ proc spare_clocks_attach {clock gates} {
         dict lappend points $mode [list [expr {$distance / 1000.0}] [expr {$at_gate - $arrival}]]
       }
       dict set known "$index $mode" $end
-      if {$round > 0} {
+      if {$round >= [llength $probes]} {
         set estimate [expr {$arrival + [dict get $delays gate]}]
         if {$mode ne ""} {
           lassign [dict get $delays $mode] base slope curve
@@ -375,6 +397,8 @@ proc spare_clocks_attach {clock gates} {
     }
     if {$round == 0} {
       dict set delays gate [spare_median $gate_delays]
+    }
+    if {$round < [llength $probes]} {
       dict for {mode mode_points} $points {
         dict set delays $mode [concat [spare_fit $mode_points] \
           [tcl::mathfunc::max {*}[lmap point $mode_points {lindex $point 0}]]]
@@ -387,7 +411,7 @@ proc spare_clocks_attach {clock gates} {
     utl::info FLW 117 [format "%s spare gates, round %d: %d moved, flops %.3f to %.3f ns from the median register at %.3f ns,\
       %d outside the window of %.3f to %.3f ns." $clock $round $moved [tcl::mathfunc::min {*}$errors] \
       [tcl::mathfunc::max {*}$errors] $target $outside [expr {-$early}] $late]
-    if {$round > 0 && $outside == 0} {
+    if {$round >= [llength $probes] && $outside == 0} {
       break
     }
   }
@@ -402,12 +426,21 @@ proc spare_clocks_attach {clock gates} {
     }
   }
   global_connect
-  utl::info FLW 119 "[llength $gates] spare gates on the $clock tree, $buffers of them through a buffer or delay cell of their own."
+  utl::info FLW 119 "[llength $gates] spare gates on the $clock tree, $buffers of them through a join cell of their own."
 }
 
 # Least-squares parabola through points {x y}: its three coefficients, from
 # the constant up. Wire delay grows with the square of a long wire's length.
+# Points at fewer than three distances give their mean delay alone: a slope
+# through two close points is mostly the difference of their nets' arrivals,
+# and extrapolated to a far gate it overshot by 0.12 ns.
 proc spare_fit {points} {
+  set distances [lmap point $points {lindex $point 0}]
+  if {[llength [lsort -unique -real $distances]] < 3} {
+    set delays [lmap point $points {lindex $point 1}]
+    return [list [expr {[tcl::mathop::+ 0.0 {*}$delays] / [llength $delays]}] 0.0 0.0]
+  }
+
   set sums [lrepeat 5 0.0]
   set moments [lrepeat 3 0.0]
   foreach point $points {
@@ -445,14 +478,13 @@ proc spare_fit {points} {
 }
 
 # Flops still early after the rounds sit behind a join cell that is too fast
-# for them. Where no net of the tree has room at the right arrival, as on the
-# small reg_clk tree whose inner nets are inverted and whose leaves are full,
-# the rounds can only choose among the masters that they measured, which for
+# for them. Where no net of the tree has room at the right arrival, the
+# rounds can only choose among the masters that they measured, which for
 # gates beyond reach is the strong buffer alone. Each such join cell is
-# therefore swapped for the next slower master in SPARE_CLOCK_TRIM_BUFFERS, timed,
-# and swapped back if its flop then ends late.
+# therefore swapped for the next slower master in SPARE_CLOCK_TRIM_BUFFERS,
+# or in SPARE_CLOCK_INVERTERS for an inverter, timed, and swapped back if its
+# flop then ends late.
 proc spare_trim {clock gates state target early late} {
-  set masters $::env(SPARE_CLOCK_TRIM_BUFFERS)
   set swaps 0
   set trying {}
   foreach gate $gates {
@@ -466,6 +498,10 @@ proc spare_trim {clock gates state target early late} {
     foreach entry $trying {
       lassign $entry gate buffer
       set end [spare_flop_arrival $clock $gate]
+      set masters $::env(SPARE_CLOCK_TRIM_BUFFERS)
+      if {[lsearch -exact [spare_inverters] [[$buffer getMaster] getName]] >= 0} {
+        set masters [spare_inverters]
+      }
       set index [lsearch -exact $masters [[$buffer getMaster] getName]]
       if {$end eq "" || $end - $target >= -$early || $index < 0 || $index + 1 >= [llength $masters]} {
         continue
