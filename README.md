@@ -163,8 +163,12 @@ Release 2.0 leaves these open (runs 035, 038 and 039):
 - Skew with derates: 0.673 ns against 0.6 ns (0.489 ns without derates). The
   reads need the macros 0.30 ns ahead of the flops, which sets the earliest
   sink; four trials are in runs 035 and 038. The own clock check fails on it.
-- The `reg_clk` spare flops end 0.099 ns after that clock's latest register,
-  over the 0.05 ns bound, an own-check miss of the release build.
+- The `reg_clk` spare flops of the release build end 0.099 ns after that
+  clock's latest register, over the 0.05 ns bound. The flow after 0a010cd
+  joins their gates through inverters on the tree's inverted second level,
+  and its layout has them 0.018 ns early to 0.011 ns late (run 041). That
+  layout was timed (setup 0.318 ns, hold 0.036 ns, 48.76 mW) but not signed
+  off in full, so it is not a release; 2.0 stays the layout of 0a010cd.
 - Utilization after routing is 57.4%, over the 56% that the floorplan check
   allowed up to 1.5. The outline is kept, so the check now allows 5 points
   over the plan's 53% (*Mikulov-SSC specification*, *Floorplan*). The
