@@ -54,14 +54,17 @@ replaces 1.5 for timing, but it takes about 6% more power than 1.5 (its
 140 MHz was not measured), so a 140 MHz chip that is bound by power keeps
 1.5.
 
-What stays open: the power goals; the skew with derates (0.673 ns against
-0.6 ns); the ``reg_clk`` spare flops' bound (0.099 ns against 0.05 ns); the
-utilization after routing (57.4%, over the 56% that the floorplan check
-allowed up to 1.5, and within the 58% that it allows from 2.0 on, with the
-outline kept); the reads' margin
-in other placement draws; the trial metal revision, which passed on 1.5's
-layout (run 036) but leaves one Metal2 spacing violation on 2.0's (run 039);
-and the hold cells at the register file's D pins. The README lists them.
+What stays open: the power goals, after four attempts (runs 038 and 043);
+the skew with derates (0.673 ns against 0.6 ns); the ``reg_clk`` spare
+flops' bound (0.099 ns against 0.05 ns in this layout, met by the flow's
+join through inverters after the release, run 041); the utilization after
+routing (57.4%, over the 56% that the floorplan check allowed up to 1.5, and
+within the 58% that it allows from 2.0 on, with the outline kept); the reads'
+margin in other placement draws; and the hold cells at the register file's D
+pins, which are not caused by timing both corners in one session (run 042).
+The trial metal revision, which run 039 stopped on a Metal2 spacing
+violation, passes on 2.0's layout once the stage trims a blockage that it
+lays beside frozen wiring (run 040). The README lists the open items.
 
 Release 1.5
 -----------
