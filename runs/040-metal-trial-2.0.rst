@@ -219,6 +219,24 @@ had no violation, and the strap's wire file was byte for byte run 036's. The
 mended blockage check passes run 036's trial database. The rest of the stage
 was not run again on 1.5.
 
+Again with the 58% bound
+------------------------
+
+The floorplan check's bound moved to 58% after this run (*Mikulov-SSC
+specification*, *Floorplan*). The stage ran again at c39495d, in a clean
+clone with ``METAL_BASE``, ``METAL_BASE_REPORTS`` and ``METAL_BASE_SYNTH``
+naming run 039's build, in 19.6 minutes beside other jobs. The start and the
+trial pass the floorplan check with nothing carried over (utilization 0.574,
+limit 0.580), the blockage was trimmed as above, the route had no violation,
+and sign-off's checks passed:
+
+.. code-block:: text
+
+   PASS  frozen       21 of 21 items passed, 162 s
+   PASS  drc          3 of 3 items passed, 698 s
+   PASS  lvs          10 of 10 items passed, 1030 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=1 drc_violations=0
+
 Not checked
 -----------
 
