@@ -186,6 +186,10 @@ Release 2.0 leaves these open (runs 035, 038 and 039):
   pins that are already above its margin is not known.
 - The integration notes' figures are release 1.5's; 2.0's hand-off views
   carry 2.0's.
+- The layout stages are remade when a script they read is newer than their
+  database, not by the scripts' contents as the other stages are. Settings
+  are compared by content. A build folder copied into a fresh clone is
+  therefore rebuilt from the floorplan on; a stale result does not follow.
 - The bench fault test `taken_held` fails, and stays in as an expected
   failure: 1.5's fault no longer applies to the output ring, and its
   counterpart on the ring (the record of the word shown before, not reset and
