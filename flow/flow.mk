@@ -40,6 +40,22 @@ $(FLOW_SETTINGS)/final.mk: FORCE
 $(FLOW_SETTINGS)/handoff.mk: FORCE
 	@$(call flow_settings,-)
 
+# A stage stands on the contents of the scripts and settings it reads, not on
+# their dates: it depends on a file of their checksums (paths from the
+# repository root), which is rewritten only when one of them changes. Results
+# that one stage hands the next are compared by date, as only the flow writes
+# them.
+# $(eval $(call flow_sum_rule,FOLDER,NAME,FILES))
+flow_sums = mkdir -p $(@D); \
+	(cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(abspath $(filter-out FORCE,$^)))) > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define flow_sum_rule
+$(1)/$(2).sum: $(3) FORCE
+	@$$(flow_sums)
+endef
+FLOW_SUMS = $(FLOW_WORK)/sums/$(FLOW_VARIANT)
+flow_sum = $(FLOW_SUMS)/$(1).sum
+
 FLOW_FLOORPLAN_SCRIPTS = $(FLOW_SETTINGS)/place.mk $(addprefix $(FLOW_DIR)/,outline.py geometry.tcl tracks.tcl \
   route_layers.tcl pins.tcl pin_places.txt scan_swap.tcl macros.tcl blockages.tcl rows.tcl pdn.tcl supply_pins.tcl \
   revision_keep.tcl)
@@ -49,6 +65,20 @@ FLOW_CTS_SCRIPTS = $(FLOW_SETTINGS)/cts.mk $(FLOW_SDC) \
   $(addprefix $(FLOW_DIR)/,clock_trunk.tcl clock_repair.tcl clock_figures.tcl spare_clocks.tcl crossing_hold.tcl)
 FLOW_ROUTE_SCRIPTS = $(FLOW_SETTINGS)/route.mk $(FLOW_DIR)/route_setup.tcl $(ROUTE_TOOL_TCL)
 FLOW_TIMING_SCRIPTS = $(addprefix $(FLOW_DIR)/,report_timing.tcl clock_figures.tcl spare_clocks.tcl) $(FLOW_SDC)
+
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),synth,$(FLOW_NETLIST) $(FLOW_SDC)))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),floorplan,$(FLOW_FLOORPLAN_SCRIPTS)))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),place,$(FLOW_PLACE_SCRIPTS)))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),cts,$(FLOW_CTS_SCRIPTS)))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),route,$(FLOW_ROUTE_SCRIPTS)))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),timing,$(FLOW_TIMING_SCRIPTS)))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),trunk,$(FLOW_DIR)/trunk_width.tcl))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),final,$(FLOW_SETTINGS)/final.mk))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),spef,$(FLOW_DIR)/final_spef.tcl))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),picture,$(FLOW_DIR)/picture.tcl))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),report_place,$(FLOW_DIR)/report_place.tcl))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),grid,$(FLOW_DIR)/grid_drop.tcl))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),gate,$(FLOW_DIR)/place_gate.tcl $(FLOW_SDC)))
 
 # Timing of a stage at one corner, in a session with that corner alone
 # $(call flow_timing,STAGE,PARASITICS,CORNER)
@@ -63,7 +93,7 @@ pnr-place: $(FLOW_RESULTS)/3_place.odb
 pnr-report: $(FLOW_REPORTS)/placement.rpt $(FLOW_REPORTS)/placement.png
 
 # Synthesis hands over the netlist and the constraints
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST) $(FLOW_SDC)
+$(FLOW_RESULTS)/1_synth.odb: $(call flow_sum,synth)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -76,19 +106,19 @@ ifeq ($(abspath $(FLOW_NETLIST)),$(abspath $(SYNTH_NETLIST)))
 $(FLOW_NETLIST) $(FLOW_SDC): $(SYNTH_NETLIST) ;
 endif
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_SCRIPTS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call flow_sum,floorplan)
 	$(FLOW_MAKE) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE_SCRIPTS)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call flow_sum,place)
 	$(FLOW_MAKE) do-place
 
 # Clock trees and the timing repair after them
 pnr-cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPORTS)/4_cts_timing_slow.rpt $(FLOW_REPORTS)/4_cts_timing_fast.rpt
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_SCRIPTS)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call flow_sum,cts)
 	$(FLOW_MAKE) do-cts
 
-$(FLOW_REPORTS)/4_cts_timing_%.rpt: $(FLOW_RESULTS)/4_cts.odb $(FLOW_TIMING_SCRIPTS)
+$(FLOW_REPORTS)/4_cts_timing_%.rpt: $(FLOW_RESULTS)/4_cts.odb $(call flow_sum,timing)
 	$(call flow_timing,4_cts,placement,$*)
 
 # Global route, repair on its wires and antenna diodes; then detailed route,
@@ -98,14 +128,14 @@ pnr-route: $(FLOW_RESULTS)/5_route.odb
 
 # The router writes a congestion report only where some edge is over its
 # capacity, so old ones are cleared first
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_SCRIPTS)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call flow_sum,route)
 	rm -f $(FLOW_REPORTS)/congestion*.rpt
 	$(FLOW_MAKE) do-5_1_grt
 
-$(FLOW_REPORTS)/5_1_grt_timing_%.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_TIMING_SCRIPTS)
+$(FLOW_REPORTS)/5_1_grt_timing_%.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(call flow_sum,timing)
 	$(call flow_timing,5_1_grt,global_routing,$*)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/trunk_width.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call flow_sum,trunk)
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	TRUNK_DB_IN=$(FLOW_RESULTS)/5_3_fillcell.odb TRUNK_DB_OUT=$(FLOW_RESULTS)/5_route.odb \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/trunk_width.tcl RUN_LOG_NAME_STEM=5_4_trunk
@@ -120,19 +150,19 @@ FLOW_CORNER_SPEF = $(foreach corner,$(FLOW_CORNERS),$(FLOW_RESULTS)/6_final_$(co
 pnr-final: $(FLOW_RESULTS)/6_final.gds $(FLOW_CORNER_SPEF) $(FLOW_REPORTS)/6_final_timing_slow.rpt \
   $(FLOW_REPORTS)/6_final_timing_fast.rpt $(FLOW_REPORTS)/layout.png
 
-$(FLOW_FINAL) &: $(FLOW_RESULTS)/5_route.odb $(FLOW_SETTINGS)/final.mk
+$(FLOW_FINAL) &: $(FLOW_RESULTS)/5_route.odb $(call flow_sum,final)
 	$(FLOW_MAKE) do-finish
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE) do-gds
 
-$(FLOW_CORNER_SPEF) &: $(FLOW_RESULTS)/6_final.spef $(FLOW_DIR)/final_spef.tcl
+$(FLOW_CORNER_SPEF) &: $(FLOW_RESULTS)/6_final.spef $(call flow_sum,spef)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/final_spef.tcl RUN_LOG_NAME_STEM=6_spef
 
-$(FLOW_REPORTS)/6_final_timing_%.rpt: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_%.spef $(FLOW_TIMING_SCRIPTS)
+$(FLOW_REPORTS)/6_final_timing_%.rpt: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_%.spef $(call flow_sum,timing)
 	$(call flow_timing,6_final,$(FLOW_RESULTS)/6_final_$*.spef,$*)
 
-$(FLOW_REPORTS)/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+$(FLOW_REPORTS)/layout.png: $(FLOW_RESULTS)/6_final.def $(call flow_sum,picture)
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=900 \
 	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) NUM_CORES=2 RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
 	  RUN_LOG_NAME_STEM=6_picture
@@ -163,7 +193,8 @@ $(HANDOFF_SPEF): $(HANDOFF)_%.spef: $(FLOW_RESULTS)/6_final_%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF).lef $(HANDOFF)_pins.txt &: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/views_layout.tcl $(FLOW_SETTINGS)/handoff.mk
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),views_layout,$(FLOW_DIR)/views_layout.tcl $(FLOW_SETTINGS)/handoff.mk))
+$(HANDOFF).lef $(HANDOFF)_pins.txt &: $(FLOW_RESULTS)/6_final.odb $(call flow_sum,views_layout)
 	mkdir -p $(HANDOFF_DIR)
 	VIEW_DIR=$(HANDOFF_DIR) $(FLOW_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/views_layout.tcl \
 	  RUN_LOG_NAME_STEM=7_views_layout
@@ -172,13 +203,15 @@ $(HANDOFF).lef $(HANDOFF)_pins.txt &: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/vi
 # pin. After a metal change, HANDOFF_USED_SPARES names its change list, and the
 # map marks the spares that the change used.
 HANDOFF_USED_SPARES ?=
-$(HANDOFF)_spares.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/views_spares.tcl $(HANDOFF_USED_SPARES)
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),views_spares,$(FLOW_DIR)/views_spares.tcl $(HANDOFF_USED_SPARES)))
+$(HANDOFF)_spares.txt: $(FLOW_RESULTS)/6_final.odb $(call flow_sum,views_spares)
 	mkdir -p $(HANDOFF_DIR)
 	VIEW_SPARES=$@ $(if $(HANDOFF_USED_SPARES),VIEW_SPARES_USED=$(abspath $(HANDOFF_USED_SPARES))) \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/views_spares.tcl RUN_LOG_NAME_STEM=7_views_spares
 
 # Picture of the spare groups on the routed layout
-$(HANDOFF)_spares.png: $(FLOW_RESULTS)/6_final.gds $(HANDOFF)_spares.txt $(FLOW_ROOT)/scripts/spare_picture.py
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),spare_picture,$(FLOW_ROOT)/scripts/spare_picture.py))
+$(HANDOFF)_spares.png: $(FLOW_RESULTS)/6_final.gds $(HANDOFF)_spares.txt $(call flow_sum,spare_picture)
 	QT_QPA_PLATFORM=offscreen python3 $(FLOW_ROOT)/scripts/spare_picture.py --layout $< \
 	  --spares $(HANDOFF)_spares.txt --title "Mikulov-SSC spare groups" --out $@
 
@@ -188,8 +221,10 @@ $(HANDOFF)_spares.png: $(FLOW_RESULTS)/6_final.gds $(HANDOFF)_spares.txt $(FLOW_
 HANDOFF_SDC_PARTS = $(addprefix $(FLOW_ROOT)/constraints/,clocks.sdc ports.sdc resets.sdc)
 handoff_portable = ! grep -nE '^[[:space:]]*source[[:space:]]|(^|[[:space:]{"[])(~|\.{1,2})?/|\.(sdc|tcl)([[:space:]]|$$)' $(1)
 
-$(HANDOFF_SDC): $(HANDOFF)_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(HANDOFF_SDC_PARTS) $(FLOW_RESULTS)/6_final.odb \
-  $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef $(FLOW_DIR)/views_sdc.tcl
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call flow_sum_rule,$(FLOW_SUMS),views_sdc_$(mode),$(FLOW_ROOT)/constraints/$(mode).sdc \
+  $(HANDOFF_SDC_PARTS) $(FLOW_DIR)/views_sdc.tcl)))
+$(HANDOFF_SDC): $(HANDOFF)_%.sdc: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_slow.spef \
+  $(FLOW_RESULTS)/6_final_fast.spef $(call flow_sum,views_sdc_%)
 	mkdir -p $(HANDOFF_DIR)
 	VIEW_MODE=$* VIEW_SDC=$@ $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/views_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_$*
 	$(call handoff_portable,$@)
@@ -197,20 +232,23 @@ $(HANDOFF_SDC): $(HANDOFF)_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(HANDOFF_SDC_P
 # Timing models of the functional mode, one corner to a session. The model
 # would count a driving cell into every arc, and derates into its checks but
 # not its clock arcs, and the top applies its own, so both are left out.
-$(FLOW_RESULTS)/6_final_model.sdc: $(HANDOFF)_func.sdc $(FLOW_DIR)/flow.mk
-	grep -v -E '^set_(driving_cell|timing_derate)' $< > $@
+$(FLOW_RESULTS)/6_final_model.sdc: $(HANDOFF)_func.sdc FORCE
+	grep -v -E '^set_(driving_cell|timing_derate)' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),views_timing,$(FLOW_DIR)/views_timing.tcl))
 $(HANDOFF_LIB): $(HANDOFF)_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_model.sdc \
-  $(FLOW_RESULTS)/6_final_%.spef $(FLOW_DIR)/views_timing.tcl
+  $(FLOW_RESULTS)/6_final_%.spef $(call flow_sum,views_timing)
 	mkdir -p $(HANDOFF_DIR)
 	VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(FLOW_RESULTS)/6_final_model.sdc $(FLOW_MAKE) run CORNERS=$* \
 	  RUN_SCRIPT=$(FLOW_DIR)/views_timing.tcl RUN_LOG_NAME_STEM=7_views_$*
 
 # Timing, congestion and the DEF of the placed design
-$(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v $(FLOW_REPORTS)/placement.rpt &: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/report_place.tcl
+$(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v $(FLOW_REPORTS)/placement.rpt &: $(FLOW_RESULTS)/3_place.odb \
+  $(call flow_sum,report_place)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
-$(FLOW_REPORTS)/placement.png: $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/picture.tcl
+$(FLOW_REPORTS)/placement.png: $(FLOW_RESULTS)/3_place.def $(call flow_sum,picture)
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=900 \
 	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_PICTURE_EXE) NUM_CORES=2 RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
 	  RUN_LOG_NAME_STEM=3_picture
@@ -219,7 +257,7 @@ $(FLOW_REPORTS)/placement.png: $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/picture.t
 # Static drop of each rail fed at its taps
 pnr-grid: $(FLOW_REPORTS)/grid_drop.rpt
 
-$(FLOW_REPORTS)/grid_drop.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/grid_drop.tcl
+$(FLOW_REPORTS)/grid_drop.rpt: $(FLOW_RESULTS)/3_place.odb $(call flow_sum,grid)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/grid_drop.tcl RUN_LOG_NAME_STEM=3_grid
 	grep -E 'Percentage drop|Maximum current' $(FLOW_LOGS)/3_grid.log
 
@@ -237,7 +275,7 @@ pnr-clean:
 # unconstrained endpoints, illegal macros and unconnected supplies fail it
 pnr-gate: $(FLOW_REPORTS)/gate.passed
 
-$(FLOW_REPORTS)/gate.passed: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/place_gate.tcl $(FLOW_SDC)
+$(FLOW_REPORTS)/gate.passed: $(FLOW_RESULTS)/3_place.odb $(call flow_sum,gate)
 	rm -f $@
 	FLOW_GATE_SDC=$(abspath $(FLOW_SDC)) $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/place_gate.tcl RUN_LOG_NAME_STEM=3_gate
 	touch $@
@@ -255,8 +293,9 @@ HOLD_TABLES = $(addprefix $(HOLD_DIR)/,cells.tsv endpoints.tsv classes.tsv paths
 .PHONY: hold-cells
 hold-cells: $(HOLD_TABLES)
 
+$(eval $(call flow_sum_rule,$(HOLD_DIR),inputs,$(FLOW_DIR)/hold_cells.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)))
 $(HOLD_TABLES) &: $(HOLD_LAYOUT)/$(HOLD_STAGE).odb $(if $(filter 6_final,$(HOLD_STAGE)),$(HOLD_LAYOUT)/6_final_fast.spef) \
-  $(FLOW_DIR)/hold_cells.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+  $(HOLD_DIR)/inputs.sum
 	mkdir -p $(HOLD_DIR)
 	HOLD_LAYOUT=$(abspath $(HOLD_LAYOUT)) HOLD_STAGE=$(HOLD_STAGE) HOLD_MODE=$(HOLD_MODE) HOLD_OUT=$(abspath $(HOLD_DIR)) \
 	  $(FLOW_MAKE) run WORK_HOME=$(abspath $(HOLD_DIR))/work CORNERS=fast NUM_CORES=1 \

@@ -54,13 +54,23 @@ metal-route: $(METAL_RESULTS)/6_1_fill.odb
 
 METAL_EDIT_SCRIPTS := $(addprefix metal/,strap_edit.tcl blockage_rule.tcl wire_steps.tcl) tools/metal_trial.tcl
 
-$(METAL_DIR)/wires.tcl $(METAL_DIR)/changes.txt &: $(METAL_START)/copied $(METAL_EDIT_SCRIPTS) metal/strap_route.tcl
+# Scripts, checks and settings count by their contents (flow/flow.mk)
+METAL_SUMS := $(METAL_DIR)/sums
+$(eval $(call flow_sum_rule,$(METAL_SUMS),route,$(METAL_EDIT_SCRIPTS) metal/strap_route.tcl))
+$(eval $(call flow_sum_rule,$(METAL_SUMS),wires,$(METAL_EDIT_SCRIPTS) metal/strap_wires.tcl))
+$(eval $(call flow_sum_rule,$(METAL_SUMS),eco_wires,scripts/eco_wires.py))
+$(eval $(call flow_sum_rule,$(METAL_SUMS),mask_diff,scripts/mask_diff.py))
+$(eval $(call flow_sum_rule,$(METAL_SUMS),floorplan,flow/config.mk scripts/check_floorplan.py))
+$(eval $(call flow_sum_rule,$(METAL_SUMS),blockages,metal/blockage_rule.tcl metal/blockage_check.tcl))
+$(eval $(call flow_sum_rule,$(METAL_SUMS),signoff,signoff/$(TOP)_metal_trial.toml))
+
+$(METAL_DIR)/wires.tcl $(METAL_DIR)/changes.txt &: $(METAL_START)/copied $(METAL_SUMS)/route.sum
 	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
 	$(METAL_ENV) METAL_DB_IN=$(abspath $(METAL_START)/6_final.odb) METAL_WIRES=$(abspath $(METAL_DIR)/wires.tcl) \
 	  METAL_CHANGES=$(abspath $(METAL_DIR)/changes.txt) \
 	  $(METAL_FLOW_MAKE) run RUN_SCRIPT=$(METAL_SCRIPTS)/strap_route.tcl RUN_LOG_NAME_STEM=6_0_strap_route
 
-$(METAL_RESULTS)/6_1_fill.odb: $(METAL_DIR)/wires.tcl $(METAL_EDIT_SCRIPTS) metal/strap_wires.tcl
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_DIR)/wires.tcl $(METAL_SUMS)/wires.sum
 	cp $(METAL_START)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
 	$(METAL_ENV) METAL_DB_IN=$(abspath $(METAL_START)/6_final.odb) METAL_DB_OUT=$@ \
 	  METAL_WIRES=$(abspath $(METAL_DIR)/wires.tcl) \
@@ -88,12 +98,12 @@ metal-checks: $(addprefix $(METAL_DIR)/,wires.txt masks.txt floorplan.log blocka
 
 # Every net but the strap's keeps its connections and wiring word for word,
 # and the cells, pins and supply wiring are the start's
-$(METAL_DIR)/wires.txt: $(METAL_RESULTS)/6_final.def $(METAL_DIR)/changes.txt scripts/eco_wires.py
+$(METAL_DIR)/wires.txt: $(METAL_RESULTS)/6_final.def $(METAL_DIR)/changes.txt $(METAL_SUMS)/eco_wires.sum
 	$(PYTHON) scripts/eco_wires.py $(METAL_START)/6_final.def $< $(METAL_DIR)/changes.txt $@.new
 	mv $@.new $@
 
 # Which GDS layers differ; any layer below Metal1 fails
-$(METAL_DIR)/masks.txt: $(METAL_RESULTS)/6_final.gds scripts/mask_diff.py
+$(METAL_DIR)/masks.txt: $(METAL_RESULTS)/6_final.gds $(METAL_SUMS)/mask_diff.sum
 	$(PYTHON) scripts/mask_diff.py $(METAL_START)/6_final.gds $< --threads $(METAL_THREADS) --out $@.new
 	mv $@.new $@
 
@@ -103,14 +113,13 @@ $(METAL_DIR)/masks.txt: $(METAL_RESULTS)/6_final.gds scripts/mask_diff.py
 # metal, so it is carried over and listed, and any other miss fails.
 METAL_START_REVISION := 0
 
-$(METAL_DIR)/floorplan_start.log: $(METAL_START)/copied flow/config.mk scripts/check_floorplan.py
+$(METAL_DIR)/floorplan_start.log: $(METAL_START)/copied $(METAL_SUMS)/floorplan.sum
 	status=0; $(PYTHON) scripts/check_floorplan.py --def $(METAL_START)/6_final.def --config flow/config.mk \
 	  --spares $(METAL_START)/spare_cells.txt --revision $(METAL_START_REVISION) > $@.new || status=$$?; \
 	[ $$status -le 1 ] || { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
-$(METAL_DIR)/floorplan.log: $(METAL_RESULTS)/6_final.def $(METAL_DIR)/floorplan_start.log flow/config.mk \
-  scripts/check_floorplan.py
+$(METAL_DIR)/floorplan.log: $(METAL_RESULTS)/6_final.def $(METAL_DIR)/floorplan_start.log $(METAL_SUMS)/floorplan.sum
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk --spares $(METAL_START)/spare_cells.txt \
 	  --revision $(METAL_REVISION) --start-log $(METAL_DIR)/floorplan_start.log > $@.new || { tail -n 20 $@.new; exit 1; }
 	grep -E '^(CARRIED|FAIL) |carried over' $@.new || true
@@ -118,7 +127,7 @@ $(METAL_DIR)/floorplan.log: $(METAL_RESULTS)/6_final.def $(METAL_DIR)/floorplan_
 
 # The final database keeps every pair's blockages for its straps, for a later
 # change
-$(METAL_DIR)/blockages.passed: $(METAL_RESULTS)/6_final.odb metal/blockage_rule.tcl metal/blockage_check.tcl
+$(METAL_DIR)/blockages.passed: $(METAL_RESULTS)/6_final.odb $(METAL_SUMS)/blockages.sum
 	rm -f $@
 	METAL_SCRIPTS=$(METAL_SCRIPTS) METAL_DB=$< \
 	  $(METAL_FLOW_MAKE) run RUN_SCRIPT=$(METAL_SCRIPTS)/blockage_check.tcl RUN_LOG_NAME_STEM=6_strap_blockages
@@ -146,8 +155,7 @@ $(METAL_DIR)/equiv.passed: $(METAL_SOURCE)/applied $(METAL_RESULTS)/6_final.v
 # Sign-off's frozen check against the start, with DRC and LVS of the GDS. A
 # partial run exits 0 unless a check fails, and each of the three must be
 # seen to pass.
-$(METAL_DIR)/signoff.passed: $(METAL_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.def \
-  signoff/$(TOP)_metal_trial.toml
+$(METAL_DIR)/signoff.passed: $(METAL_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.def $(METAL_SUMS)/signoff.sum
 	rm -f $@
 	signoff run signoff/$(TOP)_metal_trial.toml -j $(METAL_THREADS) --only frozen,drc,lvs -v \
 	  --out $(METAL_SIGNOFF_OUT) > $(METAL_DIR)/signoff.log 2>&1 || { tail -n 40 $(METAL_DIR)/signoff.log; exit 1; }

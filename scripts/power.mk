@@ -10,4 +10,5 @@ POWER_DIR := $(BUILD)/power
 power-breakdown:
 	mkdir -p $(POWER_DIR)
 	$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) $(if $(POWER_BIST_RUN),--bist-run $(POWER_BIST_RUN)) \
+	  --design design.json \
 	  --out $(POWER_DIR)/breakdown.txt

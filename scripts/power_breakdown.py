@@ -21,7 +21,6 @@ from collections import defaultdict
 from pathlib import Path
 
 TOLERANCE = 1e-3  # relative, for totals against report.json
-CORE_TOGGLES = 2.8e8  # core_clk toggles per second at 140 MHz
 VOLTS = 1.08
 
 CONTEXT_GROUPS = {
@@ -893,6 +892,20 @@ def clock_tree_under_gates(analysis, run):
     return result
 
 
+def design_toggles(path):
+    """Core clock toggles per second from design.json's core_clk period: two a period."""
+    if not path:
+        raise Failure("no clock: give --clock-toggles or --design")
+    try:
+        clocks = json.loads(Path(path).read_text())["clocks"]
+        period = [clock["period_ns"] for clock in clocks if clock["port"] == "core_clk"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Failure(f"{path}: cannot read the core_clk period ({error})")
+    if len(period) != 1 or not period[0] > 0:
+        raise Failure(f"{path}: want one core_clk with a period above 0, found {period}")
+    return 2e9 / period[0]
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--run", required=True, help="sign-off power run folder (the workload)")
@@ -901,8 +914,9 @@ def main(argv=None):
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     parser.add_argument("--liberty", action="append", help="Liberty file (repeat); default: the kit's slow corner "
                         "standard cells and SRAM")
-    parser.add_argument("--clock-toggles", type=float, default=CORE_TOGGLES,
-                        help="core clock toggles per second (default 2.8e8, 140 MHz)")
+    parser.add_argument("--clock-toggles", type=float,
+                        help="core clock toggles per second (default: two a period of design.json's core_clk)")
+    parser.add_argument("--design", help="design.json whose core_clk period gives the clock toggles")
     parser.add_argument("--clock-slew", type=float, default=0.15, help="clock slew in ns for the clock-pin estimate")
     parser.add_argument("--volts", type=float, default=VOLTS)
     parser.add_argument("--nets", type=int, default=20, help="how many nets to list")
@@ -910,6 +924,8 @@ def main(argv=None):
     libs = args.liberty or [kit / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
                             kit / "sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"]
     try:
+        if args.clock_toggles is None:
+            args.clock_toggles = design_toggles(args.design)
         cells = load_cells(libs)
         run = Run(args.run, with_nets=True)
         analysis = Analysis(run, cells, args.clock_slew, args.clock_toggles)

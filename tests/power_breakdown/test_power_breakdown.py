@@ -15,9 +15,9 @@ SCRIPT = os.path.join(ROOT, "scripts", "power_breakdown.py")
 CASE = os.path.join(ROOT, "tests", "cases", "power_breakdown")
 
 
-def breakdown(run, out, *extra):
+def breakdown(run, out, *extra, clock=("--clock-toggles", "2.8e8")):
     command = [sys.executable, SCRIPT, "--run", str(run), "--out", str(out),
-               "--liberty", os.path.join(CASE, "cells.lib"), *extra]
+               "--liberty", os.path.join(CASE, "cells.lib"), *clock, *extra]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -116,3 +116,24 @@ def test_a_group_that_disagrees_fails(run, tmp_path):
     status, output = breakdown(run, tmp_path / "out.txt")
     assert status != 0
     assert "macro group" in output
+
+
+def test_the_clock_comes_from_the_design(run, tmp_path):
+    design = tmp_path / "design.json"
+    design.write_text(json.dumps({"clocks": [{"port": "core_clk", "period_ns": 6.25},
+                                             {"port": "reg_clk", "period_ns": 12.5}]}))
+    out = tmp_path / "breakdown.txt"
+    status, output = breakdown(run, out, clock=("--design", str(design)))
+    assert status == 0, output
+    assert "every-cycle clock: 3.2e+08 toggles/s" in out.read_text()
+
+
+def test_no_clock_fails(run, tmp_path):
+    out = tmp_path / "breakdown.txt"
+    status, output = breakdown(run, out, clock=())
+    assert status != 0 and "no clock" in output
+    design = tmp_path / "design.json"
+    design.write_text(json.dumps({"clocks": [{"port": "reg_clk", "period_ns": 12.5}]}))
+    status, output = breakdown(run, out, clock=("--design", str(design)))
+    assert status != 0 and "want one core_clk" in output
+    assert not out.exists()

@@ -186,10 +186,6 @@ Release 2.0 leaves these open (runs 035, 038 and 039):
   pins that are already above its margin is not known.
 - The integration notes' figures are release 1.5's; 2.0's hand-off views
   carry 2.0's.
-- The layout stages are remade when a script they read is newer than their
-  database, not by the scripts' contents as the other stages are. Settings
-  are compared by content. A build folder copied into a fresh clone is
-  therefore rebuilt from the floorplan on; a stale result does not follow.
 - The bench fault test `taken_held` fails, and stays in as an expected
   failure: 1.5's fault no longer applies to the output ring, and its
   counterpart on the ring (the record of the word shown before, not reset and
@@ -313,7 +309,9 @@ tools, their versions and the step that each runs are listed in
 | `signoff run signoff/mikulov_ssc_fulldeck.toml --only drc --out build/signoff/fulldeck` | the kit's whole DRC deck, main and extra rules, on the routed layout (about 30 minutes) |
 
 `build/` holds every result and is never committed. Each stage is redone
-when the contents of its inputs change.
+when the contents of its inputs change: the layout stages through a file of
+the checksums of the scripts and settings that each reads (`tests/flow_sums`
+shows that newer dates alone remake nothing).
 
 A unit bench exits with an error when any of its checks fails. The model
 tests include a run of each bench on RTL with a deliberate fault from
