@@ -330,5 +330,28 @@ hold-trace: $(TRACE_LAYOUT)/4_cts.odb $(TRACE_LAYOUT)/5_1_grt.odb $(FLOW_DIR)/ho
 	$(call trace_run,after_setup,$(trace_dir)/5_1_grt_after_setup.odb,$(trace_layout)/4_cts.sdc,hold,fast)
 	$(call trace_run,after_setup,$(trace_dir)/5_1_grt_after_setup.odb,$(trace_layout)/4_cts.sdc,hold,slow fast)
 
+# The hold pass alone on the global route stage rebuilt up to its repair, in
+# the fast corner: as the stage runs it, at half the margin, with nothing kept
+# in hand at endpoints that meet the margin, and one fix at a time. Then the
+# stage's whole repair in both corners, as it runs and with nothing kept in
+# hand. It reads the database and cell list that hold-trace leaves in
+# TRACE_DIR. Paths are reported through three register file pins that meet
+# the margin before the repair and are padded by it.
+TRACE_PATH_PINS ?= u_regs.cfg_soft_shift[3]$$_DFFE_PP0P_/D u_regs.cfg_carrier_nominal[6]$$_DFFE_PP0P_/D \
+  u_regs.dropped[3]$$_DFF_PP0_/D
+trace_before = $(trace_dir)/5_1_grt_before_repair.odb
+-include $(FLOW_ROOT)/tools/hold_trace.mk
+
+trace_env = TRACE_PATH_PINS='$(TRACE_PATH_PINS)' TRACE_MISSED_ARGS='$(TRACE_MISSED_ARGS)'
+
+.PHONY: hold-cascade
+hold-cascade: $(TRACE_DIR)/5_1_grt_before_repair.odb $(TRACE_DIR)/cells.tsv $(FLOW_DIR)/hold_trace.tcl
+	$(trace_env) $(call trace_run,before,$(trace_before),$(trace_layout)/4_cts.sdc,hold,fast)
+	$(trace_env) $(call trace_run,missed,$(trace_before),$(trace_layout)/4_cts.sdc,missed,fast)
+	$(trace_env) $(call trace_run,half,$(trace_before),$(trace_layout)/4_cts.sdc,hold,fast) HOLD_SLACK_MARGIN=0.05
+	$(trace_env) $(call trace_run,single,$(trace_before),$(trace_layout)/4_cts.sdc,fixes,fast)
+	$(trace_env) $(call trace_run,stage,$(trace_before),$(trace_layout)/4_cts.sdc,stage,slow fast)
+	$(trace_env) $(call trace_run,stage_missed,$(trace_before),$(trace_layout)/4_cts.sdc,stage_missed,slow fast)
+
 include $(FLOW_DIR)/views_check.mk
 include $(FLOW_DIR)/survey/survey.mk

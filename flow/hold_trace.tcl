@@ -295,13 +295,189 @@ foreach cell $cells {
 }
 close $file
 
+# Hold slack of every timed endpoint
+proc endpoint_slacks {} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max 1e3 -group_path_count 10000000 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+
+# Hold slack at every input pin, the worst of the paths through it
+proc pin_slacks {} {
+  set slacks [dict create]
+  foreach pin [get_pins -hierarchical -filter direction==input *] {
+    dict set slacks [get_full_name $pin] [get_property $pin slack_min]
+  }
+  return $slacks
+}
+
+proc slack_of {slacks pin} {
+  if {[dict exists $slacks $pin]} {
+    return [dict get $slacks $pin]
+  }
+  return ""
+}
+
+proc new_cells {known} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $known [$inst getName]] && [is_padding [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Paths through chosen pins, and the other loads on each net of the path
+# that fans out
+proc path_report {name} {
+  set file [open $name w]
+  close $file
+  set chosen [expr {[info exists ::env(TRACE_PATH_PINS)] ? $::env(TRACE_PATH_PINS) : ""}]
+  foreach pin [split $chosen] {
+    if {$pin eq ""} {
+      continue
+    }
+    sta::redirect_file_append_begin $name
+    report_checks -path_delay min -through [get_pins $pin] -format full_clock_expanded \
+      -fields {fanout cap slew} -digits 3
+    sta::redirect_file_end
+    set file [open $name a]
+    set paths [find_timing_paths -path_delay min -through [get_pins $pin] -group_path_count 1 -endpoint_path_count 1]
+    foreach point [get_property [lindex $paths 0] points] {
+      set path_pin [get_property $point pin]
+      if {[catch {get_nets -of_objects $path_pin} net] || [get_property $path_pin direction] ne "output"} {
+        continue
+      }
+      set loads [get_pins -of_objects $net -filter direction==input]
+      if {[llength $loads] < 2} {
+        continue
+      }
+      puts $file "Loads of [get_full_name $path_pin]:"
+      foreach load $loads {
+        puts $file "  [get_full_name $load] [ns [get_property $load slack_min]]"
+      }
+    }
+    puts $file ""
+    close $file
+  }
+}
+
+proc masters {} {
+  global block
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+  return $names
+}
+
+# Hold pass one fix at a time
+# Every fix is a call of its own, so the slacks that it starts from are the
+# ones timed just before it. A row per pin that a new cell reaches, with its
+# slack before and after the fix, and a row per fix in the second table with
+# the endpoints that met the margin before it and miss it after.
+proc fix_table {name} {
+  global margin start_slack
+  set limit [expr {[info exists ::env(TRACE_FIXES)] ? $::env(TRACE_FIXES) : 1000}]
+  set file [open $name w]
+  puts $file [join {fix cell master endpoint before_ns start_ns after_ns} \t]
+  set fix_file [open [file rootname $name]_summary.tsv w]
+  puts $fix_file [join {fix under_before cells resized dropped dropped_endpoints} \t]
+  set slacks [endpoint_slacks]
+  set pin_before [pin_slacks]
+  set known [masters]
+  set idle 0
+  for {set fix 1} {$fix <= $limit && $idle < 3} {incr fix} {
+    set under 0
+    dict for {pin value} $slacks {
+      if {$value < $margin} {
+        incr under
+      }
+    }
+    repair_timing -hold -hold_margin $margin -max_iterations 1
+    set cells [new_cells $known]
+    set now [masters]
+    set resized 0
+    dict for {inst master} $known {
+      if {[dict exists $now $inst] && [dict get $now $inst] ne $master} {
+        incr resized
+      }
+    }
+    set after [endpoint_slacks]
+    set pin_after [pin_slacks]
+    foreach inst $cells {
+      foreach pin [reach $inst] {
+        puts $file [join [list $fix [$inst getName] [[$inst getMaster] getName] $pin [ns [slack_of $pin_before $pin]] \
+          [ns [slack_of $start_slack $pin]] [ns [slack_of $pin_after $pin]]] \t]
+      }
+    }
+    set dropped {}
+    dict for {pin value} $after {
+      set old [slack_of $slacks $pin]
+      if {$value < $margin && $old ne "" && $old >= $margin} {
+        lappend dropped "$pin [ns $old] [ns $value]"
+      }
+    }
+    puts $fix_file [join [list $fix $under [llength $cells] $resized [llength $dropped] [join $dropped ", "]] \t]
+    flush $file
+    flush $fix_file
+    set idle [expr {[llength $cells] || $resized ? 0 : $idle + 1}]
+    set slacks $after
+    set pin_before $pin_after
+    set known $now
+  }
+  close $file
+  close $fix_file
+  set calls [expr {$fix - 1}]
+  if {$idle >= 3} {
+    return "fixes: $calls calls, the last three without a change"
+  }
+  return "fixes: stopped at the limit of $limit calls"
+}
+
+# The router's option for keeping nothing in hand at endpoints that meet the
+# margin is set with the tool settings
+proc missed_args {} {
+  if {![info exists ::env(TRACE_MISSED_ARGS)] || $::env(TRACE_MISSED_ARGS) eq ""} {
+    utl::error FLW 162 "TRACE_MISSED_ARGS is not set."
+  }
+  return $::env(TRACE_MISSED_ARGS)
+}
+
+# Area, power at default activity and worst slacks
+proc design_report {name} {
+  global corners
+  sta::redirect_file_begin $name
+  report_design_area
+  foreach corner $corners {
+    report_power -corner $corner -digits 5
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  sta::redirect_file_end
+}
+
 # Repair passes, in this session's corners
 # setup and hold are the two halves of the repair alone, flow is the repair
-# as the stage runs it. After each pass the padded pins are timed again, and
-# the cells added so far are listed with the pins that they reach.
+# through the flow's helper, and stage is the repair with the stage's own
+# options. missed and stage_missed keep nothing in hand at endpoints that
+# meet the margin, and fixes is the hold pass one fix at a time. After each
+# pass the padded pins are timed again, and the cells added so far are listed
+# with the pins that they reach and the least slack of those pins before the
+# first pass.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
+}
+
+if {[llength $::env(TRACE_REPAIR)]} {
+  set start_slack [pin_slacks]
+  path_report $out/paths_$::env(TRACE_STEP)_$tag.rpt
+  design_report $out/design_$::env(TRACE_STEP)_$tag.rpt
 }
 foreach pass $::env(TRACE_REPAIR) {
   switch $pass {
@@ -311,6 +487,20 @@ foreach pass $::env(TRACE_REPAIR) {
     }
     hold {
       repair_timing -hold -hold_margin $margin -verbose
+    }
+    missed {
+      repair_timing -hold -hold_margin $margin {*}[missed_args] -verbose
+    }
+    stage {
+      repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $margin -repair_tns $::env(TNS_END_PERCENT) \
+        -verbose
+    }
+    stage_missed {
+      repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $margin -repair_tns $::env(TNS_END_PERCENT) \
+        {*}[missed_args] -verbose
+    }
+    fixes {
+      set fix_end [fix_table $out/fixes_$::env(TRACE_STEP)_$tag.tsv]
     }
     flow {
       repair_timing_helper
@@ -325,14 +515,26 @@ foreach pass $::env(TRACE_REPAIR) {
   set added_regs 0
   set added_pins 0
   set file [open $out/added_$::env(TRACE_STEP)_${label}_$tag.tsv w]
-  puts $file [join {cell master pins} \t]
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] || ![is_padding [$inst getName]]} {
-      continue
-    }
+  set added_met 0
+  set added_area 0.0
+  set micron [$block getDbUnitsPerMicron]
+  puts $file [join {cell master pins start_slack_ns} \t]
+  foreach inst [new_cells $before] {
     incr added
+    set master [$inst getMaster]
+    set added_area [expr {$added_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
     set reached [reach $inst]
-    puts $file [join [list [$inst getName] [[$inst getMaster] getName] [join $reached " "]] \t]
+    set least ""
+    foreach pin $reached {
+      set value [slack_of $start_slack $pin]
+      if {$value ne "" && ($least eq "" || $value < $least)} {
+        set least $value
+      }
+    }
+    if {$least ne "" && $least >= $margin} {
+      incr added_met
+    }
+    puts $file [join [list [$inst getName] [[$inst getMaster] getName] [join $reached " "] [ns $least]] \t]
     if {[llength [lsearch -all -inline -regexp $reached {^u_regs\.[^/]*/(D|GATE)$}]]} {
       incr added_regs
     }
@@ -345,7 +547,14 @@ foreach pass $::env(TRACE_REPAIR) {
   }
   close $file
   summary $summary_file "After $label"
-  puts $summary_file "  hold cells added: $added, $added_regs at u_regs D or enable pins, $added_pins at the padded pins"
+  puts $summary_file "  hold cells added: $added, $added_regs at u_regs D or enable pins, $added_pins at the padded pins,\
+    [format %.0f $added_area] um2"
+  puts $summary_file "  cells whose pins all met the margin before the repair: $added_met"
+  if {$pass eq "fixes"} {
+    puts $summary_file "  $fix_end"
+  }
+  path_report $out/paths_$::env(TRACE_STEP)_${label}_$tag.rpt
+  design_report $out/design_$::env(TRACE_STEP)_${label}_$tag.rpt
 }
 close $summary_file
 utl::info FLW 160 "Hold trace $::env(TRACE_STEP) with $corners: [llength $cells] cells, [llength $pins] pins."
