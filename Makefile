@@ -23,9 +23,10 @@ include tools/tools.mk
 
 # A stage is redone when its inputs' contents change, not their dates. The
 # stamp file holds a hash of the inputs and of the command, and is rewritten
-# only when that hash changes.
+# only when that hash changes. Files are named from the repository root, so
+# that a build folder copied into another clone is not redone.
 # $(call stamp,FILES,COMMAND TEXT)
-stamp = mkdir -p $(@D); { sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new; \
+stamp = mkdir -p $(@D); { sha256sum $(patsubst $(CURDIR)/%,%,$(abspath $(1))); echo "$(2)"; } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Test cases from the reference model, remade when the model changes

@@ -181,9 +181,11 @@ Release 2.0 leaves these open (runs 035, 038 and 039):
   0.23 to 0.31 ns at global route in placement draws 2 and 3.
 - 210 hold delay cells at the register file's D pins have no need in
   one-corner timing (run 038). They come from the hold repair after global
-  route, and not from its timing both corners in one session: a hold pass
-  with the fast corner alone pads the same pins (run 042). Why the pass pads
-  pins that are already above its margin is not known.
+  route, which pads endpoints that meet its 0.1 ns margin narrowly as well
+  as those that miss it, up to about 0.2 ns of slack (runs 042 and 045).
+  Without that slack in hand the stage's repair adds 59 hold cells instead
+  of 362 and every endpoint still meets the margin. No layout was routed or
+  signed off that way, so the release keeps the padding.
 - The integration notes' figures are release 1.5's; 2.0's hand-off views
   carry 2.0's.
 - The bench fault test `taken_held` fails, and stays in as an expected
