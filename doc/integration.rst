@@ -13,11 +13,12 @@ on ``reg_clk`` at 80 MHz (12.5 ns). The same layout also times at the
 These notes give what a chip integrator needs to place, power, clock,
 constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
-here. The figures below are from run 039, the release run of 2.0 (commit
-0a010cd), with its sign-off reports and its hand-off views, unless they name
-another run.
+here. The figures below are from run 044, the release run of 2.0 (commit
+13b12c1), with its sign-off reports and its hand-off views, unless they name
+another run. Run 039 (commit 0a010cd) was the first cut of 2.0 and is
+superseded.
 
-Release 2.0 (run 039) is the 160 MHz speed grade, on new base layers with
+Release 2.0 (run 044) is the 160 MHz speed grade, on new base layers with
 1.5's function, outline, pins, pin order and supply taps. Every mask changes.
 To reach 6.25 ns the SRAM read capture flops stand under their macro's DOUT
 pins behind one clock gate a byte lane, the macros lead the flops by 0.30 ns,
@@ -26,14 +27,13 @@ modules, the output buffer is a four-word ring, and the BIST collar compares
 by byte lane a cycle later (runs 035 and 038, *Mikulov-SSC release notes*,
 *Release 2.0*). REVISION reads 0x00002000, and ID stays 0x4D530208.
 
-Sign-off passes every check but its goals. The worst setup slack is 0.343 ns
-in func, capture and mbist and the worst hold slack 0.029 ns. The block takes
-48.78 mW at the sustained workload and 57.93 mW at the memory BIST's
+Sign-off passes every check but its goals. The worst setup slack is 0.318 ns
+in func, capture and mbist and the worst hold slack 0.036 ns. The block takes
+48.76 mW at the sustained workload and 57.91 mW at the memory BIST's
 activity, which misses 2.0's power goals of 46.1 and 55.1 mW. Those goals
 are pending rows, so the release run ends ``SIGNOFF OPEN`` and ``signoff run
 --release`` fails on them alone. The project's own clock check also misses
-the skew bound with derates and the window of the ``reg_clk`` spare flops
-(*Open items*).
+the skew bound with derates (*Open items*).
 
 For the chip team, 2.0 differs from 1.5 in these points:
 
@@ -43,14 +43,14 @@ For the chip team, 2.0 differs from 1.5 in these points:
   timing*).
 * Every view is new but the pin order. The abstract equals 1.5's but for the
   antenna figures of 185 of the 186 signal pins (*Hand-off views*).
-* The clock trees are new. The slow model gives 1.77 to 2.23 ns of
+* The clock trees are new. The slow model gives 1.76 to 2.24 ns of
   ``core_clk`` insertion delay (1.85 to 2.14 ns in 1.5), and ``reg_clk``
   loads the top's tree with 0.037 pF (0.072 pF) (*Clocks*).
 * ``sym_data`` and ``sym_index`` now pass one AND-OR select level after the
   output ring's registers (*Mikulov-SSC interface*, *Ports*). The latest
-  clock-to-output of the symbol outputs is 3.736 ns at the slow corner,
+  clock-to-output of the symbol outputs is 3.755 ns at the slow corner,
   against 2.983 ns in 1.5 (*Model against flat timing*).
-* The power is 48.78 mW at the workload and 57.93 mW at the memory BIST's
+* The power is 48.76 mW at the workload and 57.91 mW at the memory BIST's
   activity, against 40.17 and 47.88 mW, and the drop and current density
   grow with it (*Supply*).
 * The memory BIST takes 10,248 cycles (10,247), and the scan chains hold
@@ -66,9 +66,9 @@ register*). Its flow padded the hold of the crossings from ``reg_clk`` into
 outputs free of other nets' wiring, held the ``reg_clk`` spare flops within
 0.05 ns of that clock's registers, set the SRAM clock pins' lead to 0.15 ns
 and laid 123 spare groups (runs 029 and 031). 2.0 keeps these points but
-the lead, which is 0.30 ns, and the spare flops' window, which it misses. 1.5
-took 40.2 mW at the sustained workload, with a worst setup slack of 0.740 ns
-in func, capture and mbist and a worst hold slack of 0.057 ns.
+the lead, which is 0.30 ns. 1.5 took 40.2 mW at the sustained workload, with
+a worst setup slack of 0.740 ns in func, capture and mbist and a worst hold
+slack of 0.057 ns.
 
 Release 1.4 (run 027) was a metal-only change on 1.3's layout that added
 CONTROL[1] WEIGHT_HOLD from seven of 1.3's spare cells and moved revision bit
@@ -103,14 +103,14 @@ Outline
 The block is a 1.5:1 rectangle, long east-west, with its origin at the
 south-west corner. The core is sized so that the freeze netlist's cells with
 scan and the ten macros fill 53% of it (*Mikulov-SSC specification*,
-*Floorplan*). The outline is run 010's, and run 039's floorplan check reads
+*Floorplan*). The outline is run 010's, and run 044's floorplan check reads
 the same die and core.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Run 010, run 039
+     - Run 010, run 044
    * - Die
      - 2,352.96 x 1,568.70 um (3.691 mm2)
    * - Core
@@ -136,9 +136,9 @@ north and south edges and on Metal3 on the west and east edges. The layout flow
 of release 1.0 placed the pins within the spans below. From release 1.2 on,
 the flow places every signal pin at the centre and layer that it had in 1.1,
 so the hand-off's pin list, which gives the position of every pin, is the same
-as in 1.1 and 1.0. Run 039's pin list equals 1.5's byte for byte.
+as in 1.1 and 1.0. Run 044's pin list equals 1.5's byte for byte.
 
-.. list-table:: Signal pins by edge, run 014 (unchanged in run 039)
+.. list-table:: Signal pins by edge, run 014 (unchanged in run 044)
    :header-rows: 1
 
    * - Edge
@@ -190,7 +190,7 @@ fractions of the die width W. Each tap is a pair of pads, one VDD and one VSS,
 12 um wide and 16 um deep from the die edge, 15 um apart on neighbouring
 TopMetal1 straps. A via array joins each pad to its strap.
 
-.. list-table:: Supply taps, run 014 (unchanged in run 039)
+.. list-table:: Supply taps, run 014 (unchanged in run 044)
    :header-rows: 1
 
    * - Tap
@@ -242,7 +242,7 @@ slow corner with the taps held at the supply (*Mikulov-SSC specification*,
 *Power grid*). The memory BIST draws more than the sustained workload, so it
 sets the peak:
 
-.. list-table:: Block power and static drop, slow corner, run 039
+.. list-table:: Block power and static drop, slow corner, run 044
    :header-rows: 1
 
    * - Workload
@@ -251,17 +251,17 @@ sets the peak:
      - VSS drop (%)
      - Worst rail at 1.25 times (%)
    * - sustained workload
-     - 48.78
+     - 48.76
      - 0.353
-     - 0.438
-     - 0.547
+     - 0.440
+     - 0.550
    * - memory BIST
-     - 57.93
+     - 57.91
      - 0.399
-     - 0.495
-     - 0.619
+     - 0.497
+     - 0.622
 
-At 1.25 times the peak the block takes 0.619% of the supply inside its
+At 1.25 times the peak the block takes 0.622% of the supply inside its
 outline (6.7 mV of 1.08 V at the slow corner). If the chip holds each rail to
 2% from its pads to every cell, the chip grid may drop up to 1.38% (14.9 mV)
 from its pads to the block's taps, with the block drawing 1.25 times 54 mA.
@@ -313,7 +313,7 @@ Of these, 80 gate the SRAM read capture, one for each byte lane of each
 macro port, where 1.5 had one gate a port. Each gate drives its own branch,
 which the tree builder built below it, and a branch stands still in the
 cycles in which its gate is closed. At the workload the clock network takes
-12.67 mW at 160 MHz, against 9.82 mW in 1.5 at 140 MHz (run 032). The gates
+12.68 mW at 160 MHz, against 9.82 mW in 1.5 at 140 MHz (run 032). The gates
 sit inside the block, so the top sees the same two clock pins, and the
 insertion delays and skews below include every sink behind a gate.
 ``reg_clk`` has no functional gates. The trees also carry the spare gates,
@@ -325,7 +325,7 @@ The Liberty models carry the insertion delay from each clock pin to the
 block's registers as clock-tree-path arcs. At the smallest tabulated slew at
 the pin (0 ns), rising:
 
-.. list-table:: Insertion delay in the Liberty models, run 039
+.. list-table:: Insertion delay in the Liberty models, run 044
    :header-rows: 1
 
    * - Corner
@@ -334,12 +334,12 @@ the pin (0 ns), rising:
      - ``reg_clk`` (ns)
    * - slow
      - 1.08 V, 125 C
-     - 1.77 to 2.23
-     - 0.40 to 0.42
+     - 1.76 to 2.24
+     - 0.40 to 0.41
    * - typ
      - 1.20 V, 25 C
-     - 1.10 to 1.38
-     - 0.26 to 0.27
+     - 1.10 to 1.39
+     - 0.26
    * - fast
      - 1.32 V, -40 C
      - 0.73 to 0.92
@@ -357,13 +357,13 @@ macros' long input hold time, and because the read capture flops are clocked
 after their macro, it gives each read more of the period. The skew below
 includes that lead. The tree builder aims at a lead of 0.30 ns (0.15 ns in
 1.5, 0.23 ns up to 1.4). At the slow corner the macros lead the mean register
-by 0.309 ns and the 1,286 registers at their pins by 0.361 ns (0.113 and
-0.155 ns in 1.5), and the earliest of those registers arrives 0.228 ns after
+by 0.312 ns and the 1,286 registers at their pins by 0.361 ns (0.113 and
+0.155 ns in 1.5), and the earliest of those registers arrives 0.237 ns after
 the latest macro. The block's own limits are 3.0 ns of insertion delay and
 0.6 ns of skew over all sinks, with and without derates (0.575 ns with
 derates up to 1.5).
 
-.. list-table:: Clock trees, run 039 and run 032 (ns)
+.. list-table:: Clock trees, run 044 and run 032 (ns)
    :header-rows: 1
 
    * - Figure
@@ -371,24 +371,24 @@ derates up to 1.5).
      - Fast
      - Slow, 1.5
    * - ``core_clk`` insertion delay, SRAMs and registers
-     - 1.938 to 2.426
-     - 0.797 to 0.993
+     - 1.935 to 2.433
+     - 0.796 to 0.998
      - 2.008 to 2.330
    * - ``core_clk`` skew over all sinks
-     - 0.489
-     - 0.196
+     - 0.498
+     - 0.202
      - 0.322
    * - ``core_clk`` skew with derates (0.95 early, 1.05 late)
-     - 0.673
-     - 0.272
+     - 0.683
+     - 0.278
      - 0.513
    * - ``reg_clk`` insertion delay
-     - 0.541 to 0.644
-     - 0.226 to 0.258
+     - 0.516 to 0.554
+     - 0.213 to 0.227
      - 0.567 to 0.613
    * - ``reg_clk`` skew with derates
-     - 0.154
-     - 0.053
+     - 0.087
+     - 0.034
      - 0.100
 
 The skew with derates misses the bound of 0.6 ns and stays open. Its
@@ -397,25 +397,25 @@ latest the capture lanes and the latest registers. Four trials to meet both
 the reads and the bound failed (runs 035 and 038). Sign-off times every path
 with the tree as built, and its slack, hold and clocks checks pass, so the
 miss is against the block's own target and not a failing path. Without
-derates the skew is 0.489 ns.
+derates the skew is 0.498 ns.
 
 Each byte lane of each macro port has its own clock gate and its eight
 capture flops, which stand FIRM under the macro's DOUT pins. The flow clocks
 every lane at least 0.25 ns after its macro, with delay cells in front of
 the lane's gate where the tree leaves it earlier, and never after the latest
 register elsewhere, because the BIST collar's compare gathers the lanes of a
-whole macro edge. At the tree stage of run 039 the tree alone put every lane
+whole macro edge. At the tree stage of run 044 the tree alone put every lane
 0.264 to 0.406 ns after its macro, so no delay cell went in. The lanes are
 sinks like any other, and the top sees them only in the insertion delay and
 skew above.
 
 The spare flops count among the sinks here. On ``core_clk`` the 128 spare
-flops arrive from 1.992 to 2.373 ns at the slow corner, inside the other
-registers' 1.938 to 2.426 ns, so they set neither end. The five on
-``reg_clk`` arrive from 0.611 to 0.644 ns, up to 0.099 ns after that clock's
-own registers (0.541 to 0.545 ns), which misses the bound of 0.05 ns that the
-specification sets for them (*Open items*). They set the upper end of that
-clock's insertion delay and most of its skew.
+flops arrive from 1.994 to 2.380 ns at the slow corner, inside the other
+registers' 1.935 to 2.433 ns, so they set neither end. The five on
+``reg_clk`` arrive from 0.516 to 0.554 ns, against 0.534 to 0.543 ns for that
+clock's own registers, which keeps them within the bound of 0.05 ns that the
+specification sets for them. They set both ends of that clock's insertion
+delay and most of its skew.
 
 The top's tree must allow for two things:
 
@@ -439,17 +439,17 @@ The hold padding lies inside the block and asks nothing of the top but the
 aligned clock pins above. As from 1.5, the crossings from ``reg_clk`` into
 ``core_clk`` are padded at the launching AXI request registers, in front of
 the load pins through which their short paths leave. Their worst hold slack
-is 0.212 ns at the fast corner and their worst setup slack 0.774 ns at the
-slow corner, with the uncertainty already taken (run 039, ``make margins``).
+is 0.235 ns at the fast corner and their worst setup slack 0.922 ns at the
+slow corner, with the uncertainty already taken (run 044, ``make margins``).
 Skew between the two pins moves these margins. Over the whole block the
-worst hold slack is 0.029 ns at the fast corner, from FIFO 4's read pointer
-into its macro's B_ADDR[3], which is the thinnest margin of the release
-(0.057 ns in 1.5).
+worst hold slack is 0.036 ns at the fast corner, from the combiner's
+``result_index[4]`` into output macro 1's A_DIN[20], which is the thinnest
+margin of the release (0.057 ns in 1.5).
 
 ``make hold-cells`` counts the padding by the endpoints that each delay cell
 serves, at the fast corner in func mode. Run 038 ran it on 1.5's layout (run
 034's build of 655ae9a) and on its rc4 build of 2.0's settings, whose
-sign-off figures equal run 039's:
+sign-off figures equal those of run 039, the first cut of 2.0:
 
 .. list-table:: Hold padding, run 038
    :header-rows: 1
@@ -487,13 +487,13 @@ At 140 MHz
 The same layout serves a 140 MHz chip. ``make signoff-140mhz`` times it with
 ``core_clk`` at 7.142 ns and ``reg_clk`` at 14.284 ns in func, capture and
 mbist, and with shift at 50 ns, from the release's own constraint files with
-the two periods set before them. In run 039 every timing check that it runs
+the two periods set before them. In run 044 every timing check that it runs
 passed (parasitics, electrical, corners, slack, exceptions, clocks and
 constrained). The sdc check is open on its two target items alone, which
 compare the shortest period with the design's 160 MHz targets and cannot
 pass at the slower grade.
 
-.. list-table:: Worst slack at 140 MHz, run 039 (ns)
+.. list-table:: Worst slack at 140 MHz, run 044 (ns)
    :header-rows: 1
 
    * - Mode
@@ -502,15 +502,15 @@ pass at the slower grade.
      - Hold, slow
      - Hold, fast
    * - func, capture, mbist
-     - 1.235
-     - 2.655
-     - 0.126
-     - 0.029
+     - 1.210
+     - 2.643
+     - 0.139
+     - 0.036
    * - shift (50 ns)
-     - 22.823
-     - 24.066
-     - 0.126
-     - 0.029
+     - 22.726
+     - 24.031
+     - 0.139
+     - 0.036
 
 The hand-off views serve both grades. The Liberty models give arcs and define
 no clock, so they hold at either period. The at-speed SDC files of 2.0 differ from 1.5's only in the two clock
@@ -599,7 +599,7 @@ With the outside taking its whole budget, the block leaves the margins below.
 Setup is at the slow corner and hold at the fast corner, each in the mode that
 times the ports, from the worst port of the group.
 
-.. list-table:: Margin at each budget, run 039 (ns)
+.. list-table:: Margin at each budget, run 044 (ns)
    :header-rows: 1
 
    * - Ports
@@ -608,62 +608,63 @@ times the ports, from the worst port of the group.
      - Hold slack
    * - ``smp_*``
      - func
-     - 1.427
-     - 0.088
+     - 1.491
+     - 0.080
    * - ``sym_ready``
      - func
-     - 0.755
-     - 0.120
+     - 0.734
+     - 0.134
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - func
-     - 0.680
-     - 0.156
+     - 0.593
+     - 0.168
    * - ``s_axi_*`` inputs
      - func
-     - 3.819
-     - 0.114
+     - 3.805
+     - 0.117
    * - ``s_axi_*`` outputs
      - func
-     - 5.851
-     - 0.136
+     - 5.833
+     - 0.132
    * - ``bist_en``
      - mbist
-     - 1.397
-     - 0.136
+     - 1.436
+     - 0.118
    * - ``bist_done``, ``bist_fail``
      - mbist
-     - 1.103
-     - 0.317
+     - 1.043
+     - 0.309
    * - ``scan_in``
      - shift
-     - 38.435
-     - 0.073
+     - 38.424
+     - 0.064
    * - ``scan_out``
      - shift
-     - 38.228
-     - 0.128
+     - 38.164
+     - 0.121
    * - ``core_rst_n``, ``reg_rst_n``
      - func, capture
-     - 5.397 (func), 1.078 (capture, direct clears)
+     - 5.482 (func), 1.071 (capture, direct clears)
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
 margins``), which reads the sign-off run's parasitics. Against the worst
-figure of each group in run 039's sign-off timing, the outputs have more
-slack at sign-off. In setup sign-off gives 0.736 against 0.680 ns at
-``sym_index[2]``, 5.871 against 5.851 ns at ``s_axi_rdata[30]``, 1.210
-against 1.103 ns at ``bist_fail`` and 38.335 against 38.228 ns at
-``scan_out[7]``. In hold it gives 0.223 against 0.156 ns at
-``sym_index[14]``, 0.149 against 0.136 ns at ``s_axi_bresp[0]``, 0.373
-against 0.317 ns at ``bist_done`` and 0.166 against 0.128 ns at
-``scan_out[3]``. At the inputs and resets the two agree within 0.001 ns, but
-the sign-off figure is now the lower one in setup, by up to 0.001 ns (1.4268
-against 1.4273 ns at ``smp_slot[0]``, for example). At the registers they
-agree as well. The worst setup slack of the path classes is 0.3432 ns against
-the sign-off figure of 0.3431 ns (FIFO 5's port A into its lane 0 capture
-flop), and the worst hold slack 0.0291 ns against 0.0289 ns (FIFO 4's read
-pointer into its macro's B_ADDR[3]). The inputs were compared by the worst
-port of each group, not port by port.
+figure of each group in run 044's sign-off timing, the outputs have more slack
+at sign-off. In setup sign-off gives 0.740 against 0.593 ns at
+``sym_data[4]``, 5.861 against 5.833 ns at ``s_axi_rdata[30]``, 1.190 against
+1.043 ns at ``bist_fail`` and 38.312 against 38.164 ns at ``scan_out[7]``. In
+hold it gives 0.234 against 0.168 ns at ``sym_index[14]``, 0.145 against 0.132
+ns at ``s_axi_bvalid``, 0.364 against 0.309 ns at ``bist_done``, and 0.171 ns
+at ``scan_out[3]`` against 0.121 ns at ``scan_out[5]``. At the inputs and
+resets the two agree within 0.001 ns. In setup the sign-off figure is the
+lower one at ``sym_ready``, ``bist_en`` and ``scan_in`` (38.4231 against
+38.4238 ns at ``scan_in[1]``, for example), and the same or the higher one at
+the other inputs and the resets. At the registers they agree as well. The
+worst setup slack of the path classes is 0.3178 ns against the sign-off figure
+of 0.3180 ns (FIFO 7's port A into its lane 0 capture flop), and the worst
+hold slack 0.0363 ns against 0.0361 ns (the combiner's ``result_index[4]``
+into output macro 1's A_DIN[20]). The inputs were compared by the worst port
+of each group, not port by port.
 
 Each output budget is tied to the clock pin of the reference register (*Port
 timing*), and the two timers read that pin differently under the 5% derates.
@@ -755,7 +756,7 @@ Scan
 
 Every flop is a scan flop, and all but the 133 spare flops are stitched after
 placement into eight chains from ``scan_in[i]`` to ``scan_out[i]``. In run
-039 the chains hold 1,291 or 1,292 flops each (10,335 in all, 1,267 or 1,268
+044 the chains hold 1,291 or 1,292 flops each (10,335 in all, 1,267 or 1,268
 and 10,140 in 1.5), and every chain starts and ends on ``core_clk`` flops.
 Chain 0 also holds the 89 ``reg_clk`` flops as one block after its first five
 flops, and it leaves them through a lockup latch back to ``core_clk`` flops.
@@ -801,7 +802,7 @@ speed and both resets released:
    registers it, and ``sym_valid`` falls at the next edge.
 2. Wait for ``bist_done``, which rises 10,248 ``core_clk`` cycles after
    ``bist_en`` (64.05 us at 6.25 ns, 73.2 us at 7.142 ns). The testbench run
-   ``bist`` measures it in run 039's sign-off, on the RTL and on the final
+   ``bist`` measures it in run 044's sign-off, on the RTL and on the final
    netlist. 1.5 took 10,247 cycles, because 2.0's collar compares each read a
    cycle later.
 3. Read ``bist_fail``, which is valid while ``bist_done`` is high. For the
@@ -863,14 +864,14 @@ Spare cells and metal revision
 
 From release 1.3 the block carries spare cells and a metal revision, so that
 a fix can be made on the metal layers alone (*Mikulov-SSC specification*,
-*Spare cells* and *Revision register*). The 128 spare groups of run 039 hold
+*Spare cells* and *Revision register*). The 128 spare groups of run 044 hold
 1,935 cells (123 groups and 1,860 cells in 1.5). Each holds two inverters, a
 buffer, two NAND2, two NOR2, an AND-OR-invert, a mux, a resettable scan flop
 behind its own clock gate, and the tie cells that hold every input. The five
 groups beside the AXI slave also have a flop and gate on ``reg_clk``. Every
 logic cell and clock tree cell has a group within 133.7 um, against the
 reach of 150 um. In 2.0 every spare is free, and the 1,418 spare gates and
-flops amount to 2.84% of the 49,924 logic cells, against the floor of 1.5%.
+flops amount to 2.84% of the 49,921 logic cells, against the floor of 1.5%.
 ``mikulov_ssc_spares.txt`` (*Hand-off views*) lists every spare with its
 group, place and the net on each input, and every spare's name starts with
 ``spare_``.
@@ -880,26 +881,25 @@ pins and the cells that join them to the trees drew about 1 mW of the
 block's power at 140 MHz (run 023, on 1.3's 120 groups), and the power
 figures include them. Their share was not measured apart on 2.0.
 
-The five ``reg_clk`` spare flops arrive up to 0.099 ns after that clock's
-latest register, outside the 0.05 ns window that the specification sets so
-that a fix among the AXI slave's registers is covered by the margins those
-registers were timed with (*Clocks*). A metal fix that uses one of them is
-not covered by those margins, and may need hold padding that only new base
-layers could add.
+The five ``reg_clk`` spare flops arrive within 0.05 ns of that clock's
+registers, the window that the specification sets so that a fix among the
+AXI slave's registers is covered by the margins those registers were timed
+with (*Clocks*). Their gates hang on the inverted first level of the
+``reg_clk`` tree, each through an inverter of its own.
 
-For the chip's fault coverage the spares are untestable by design: 2,974
-tied inputs and the 133 spare flops (128 on ``core_clk``, five on
-``reg_clk``), whose clocks are held low and which are in no scan chain,
-together with every pin of the 1,935 spare cells and the 115 buffers and
-delay cells that join the spare gates to the trees (110 on ``core_clk``, five
-on ``reg_clk``), none of which reaches an output or a scan chain. The other
-18 ``core_clk`` spare gates sit directly on nets of their tree. The eight
+For the chip's fault coverage the spares are untestable by design: 2,974 tied
+inputs and the 133 spare flops (128 on ``core_clk``, five on ``reg_clk``),
+whose clocks are held low and which are in no scan chain, together with every
+pin of the 1,935 spare cells and the 115 cells that join the spare gates to
+the trees (110 buffers and delay cells on ``core_clk``, five inverters on
+``reg_clk``), none of which reaches an output or a scan chain. The other 18
+``core_clk`` spare gates sit directly on nets of their tree. The eight
 revision cells' tie pairs are constant too. These come on top of the 3,256
 isolation-gate enable faults (*Scan*). In 1.5 the counts were 2,859 tied
-inputs, 128 flops, 1,860 cells and 95 joining cells, with the five
-``reg_clk`` gates directly on their tree.
+inputs, 128 flops, 1,860 cells and 95 joining cells, with the five ``reg_clk``
+gates directly on their tree.
 
-These were counted from the spare map of run 039. The tied inputs are the
+These were counted from the spare map of run 044. The tied inputs are the
 inputs whose net is a spare tie net (``spare_<group>_tielo_<n>_net`` or
 ``spare_<group>_tiehi_0_net``). Of them 2,841 are tied low and 133 tied high
 (each flop's RESET_B), which is 23 per group and 29 per ``reg_clk`` group. The
@@ -914,17 +914,19 @@ later metal-only change of 2.0 flips METAL_REVISION bits and keeps
 BASE_REVISION, so the register then reads 0x000020xx and the host can tell a
 metal fix from the part it was made on. The revision cells are the sixteen
 tie cells named ``*revision_bit_<bit>*``, fixed in one row beside the
-register file's read logic (at y 1,035.72 um in run 039). Routing blockages
+register file's read logic (at y 1,035.72 um in run 044). Routing blockages
 keep both tie outputs of every pair free of other nets' wiring up to Metal3,
-and the routed layout is checked for it (run 039 finds 43 shapes of 14 nets
+and the routed layout is checked for it (run 044 finds 41 shapes of 15 nets
 around the pairs and none over a tie output).
 
 A metal revision should therefore move a strap by ordinary routing, and on
-1.5's layout a trial one did (run 036). On 2.0's layout the same trial
-(``make metal-trial``, run 039) stopped at its route. The strap of bit 0 left
-one Metal2 spacing violation against the frozen wiring of a register file net
-beside the revision row, so no trial layout or mask list exists for 2.0, and
-another route for the strap was not tried (*Open items*).
+1.5's layout a trial one did (run 036). On 2.0's first cut the same trial
+(``make metal-trial``, run 039) stopped at its route with one Metal2 spacing
+violation between a frozen register file net and the blockage laid over the
+freed tie-low. With that blockage trimmed it passed on the same layout (run
+040). On the release layout the trial passes as well (run 044). It moves
+revision bit 0 to its tie-high, wires 2 nets anew (1 rerouted), changes the
+Metal2 and Via1 masks alone, and passes the frozen, DRC and LVS checks.
 
 Not checked at block level
 --------------------------
@@ -947,7 +949,7 @@ The following were not checked on the block, and fall to the chip:
   input), and the chip's router must check the wires that it brings to the
   block's inputs against them. They follow the wiring inside the block, so
   they change with every new layout. 2.0's differ from 1.5's at 185 of the
-  186 signal pins (``make compare-views``, run 039), as 1.5's did from 1.4's
+  186 signal pins (``make compare-views``, run 044), as 1.5's did from 1.4's
   (runs 032 and 034). Inside, each input that the block reads drives one or
   two small cells near its pin (a buffer, an inverter or a hold delay cell,
   some with an antenna diode beside them). The eight AXI bits that no
@@ -959,28 +961,22 @@ The following were not checked on the block, and fall to the chip:
 
 The kit's whole DRC deck, main and extra rules, found no marker on the layouts
 of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024), 1.4 (run 027),
-1.5 (run 034, on 655ae9a built again) and 2.0 (run 039), the last five with
-862 rules. The sign-off command's own DRC, antenna and routing checks pass in
-run 039, with no router violation.
+1.5 (run 034, on 655ae9a built again) and 2.0 (run 044, as on the first cut
+in run 039), the last five with 862 rules. The sign-off command's own DRC,
+antenna and routing checks pass in run 044, with no router violation.
 
 Open items
 ----------
 
 These items of release 2.0 are open and concern the chip.
 
-* Power. The block takes 48.78 mW at the workload and 57.93 mW at the memory
-  BIST's activity, over 2.0's goals of 46.1 and 55.1 mW (runs 038 and 039).
+* Power. The block takes 48.76 mW at the workload and 57.91 mW at the memory
+  BIST's activity, over 2.0's goals of 46.1 and 55.1 mW (runs 038 and 044).
   The goals stand as pending rows, and ``signoff run --release`` fails on
   them.
-* Skew with derates. ``core_clk`` has 0.673 ns over all sinks with derates,
-  against the block's bound of 0.6 ns (0.489 ns without derates). Sign-off's
+* Skew with derates. ``core_clk`` has 0.683 ns over all sinks with derates,
+  against the block's bound of 0.6 ns (0.498 ns without derates). Sign-off's
   timing passes with it (*Clocks*).
-* The ``reg_clk`` spare flops end 0.099 ns after that clock's latest
-  register, over their bound of 0.05 ns, so a metal fix that uses one is not
-  covered by the AXI slave's margins (*Spare cells and metal revision*).
-* The trial metal revision on 2.0's layout leaves one Metal2 spacing
-  violation, so a metal-only fix of 2.0 has not yet been shown to route
-  (run 039). On 1.5's layout it passed (run 036).
 * The power at 140 MHz was not measured (*At 140 MHz*).
 
 Hand-off views
@@ -1003,27 +999,28 @@ order:
   antenna lines set aside, a ``diff`` of the two files finds no difference.
   The antenna figures of its signal pins follow the new wiring inside the
   block, and differ from 1.5's at 185 of the 186 signal pins (``make
-  compare-views``, run 039).
+  compare-views``, run 044).
 * The four SDC files hold the same commands as 1.5's. In func, capture and
   mbist the clock periods are 6.25 and 12.5 ns, and the reset bounds follow
   them. The port budgets are tied to other reference registers (*Port
   timing*), because the tree is new. They are
-  ``u_pipeline.s6_soft[5]$_DFF_PP0_`` for ``core_clk`` and
-  ``u_axi.req_addr[11]$_DFFE_PP0P_`` for ``reg_clk``, in place of
+  ``u_context.g_antenna[0].stored_subcarrier_freq[15]$_DFF_PP0_`` for
+  ``core_clk`` and ``u_axi.s_axi_rdata[17]$_DFFE_PP0P_`` for ``reg_clk``, in
+  place of
   ``u_context.g_antenna[2].stored_subcarrier_freq[16]$_DFF_PP0_`` and
   ``u_axi.s_axi_rdata[16]$_DFFE_PP0P_``. With the periods, the reset bounds
   and the reference pins set aside, a ``diff`` of each file against 1.5's
   finds no other line changed.
 * The spare-cell map has no ``use`` column, since 2.0 uses no spare.
 
-The pin order (``mikulov_ssc_pins.txt``) of run 039 is 1.5's byte for byte,
+The pin order (``mikulov_ssc_pins.txt``) of run 044 is 1.5's byte for byte,
 and so equals that of 1.4 back to 1.1. With the outline and the supply taps
 it keeps the top's floorplan, pin and channel planning and supply connections
 as they were. ``make compare-views``, with ``VIEWS_EARLIER`` naming an
 earlier release's hand-off folder, checks the pin order, the abstract's outline
 and its pin shapes against that release. It lists the obstruction lines that
 changed and the pins whose antenna figures changed, and neither fails it. In
-run 039 it found the pin order (204 pin shapes), the outline, the 196 pin
+run 044 it found the pin order (204 pin shapes), the outline, the 196 pin
 shapes and the obstructions equal to 1.5's.
 
 ``make handoff`` writes these files into ``build/handoff``:
@@ -1142,7 +1139,7 @@ is the worst over its group's ports, in ns from the rising clock edge at the
 block's clock pin. A negative setup time means that the input may settle
 after the edge.
 
-.. list-table:: Model against flat timing, layout / model / difference (ns), run 039
+.. list-table:: Model against flat timing, layout / model / difference (ns), run 044
    :header-rows: 1
 
    * - Ports
@@ -1154,79 +1151,79 @@ after the edge.
    * - ``smp_*``
      - ``core_clk``
      - setup
-     - -1.002 / -1.002 / +0.000
-     - -0.633 / -0.633 / +0.000
-     - -0.433 / -0.433 / +0.000
+     - -1.070 / -1.070 / +0.000
+     - -0.675 / -0.675 / +0.000
+     - -0.465 / -0.465 / +0.000
    * - ``smp_*``
      - ``core_clk``
      - hold
-     - 1.625 / 1.625 / +0.000
-     - 1.008 / 1.008 / +0.000
-     - 0.682 / 0.682 / +0.000
+     - 1.648 / 1.648 / +0.000
+     - 1.019 / 1.019 / +0.000
+     - 0.687 / 0.687 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - setup
-     - -0.818 / -0.818 / +0.000
-     - -0.508 / -0.508 / +0.000
-     - -0.361 / -0.361 / +0.000
+     - -0.803 / -0.803 / +0.000
+     - -0.499 / -0.499 / +0.000
+     - -0.355 / -0.355 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - hold
-     - 1.511 / 1.511 / +0.000
-     - 0.939 / 0.939 / +0.000
-     - 0.633 / 0.633 / +0.000
+     - 1.507 / 1.507 / +0.000
+     - 0.935 / 0.935 / +0.000
+     - 0.630 / 0.630 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, max
-     - 3.736 / 3.736 / +0.000
-     - 2.282 / 2.282 / +0.000
-     - 1.484 / 1.484 / +0.000
+     - 3.755 / 3.756 / +0.001
+     - 2.291 / 2.292 / +0.001
+     - 1.491 / 1.491 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, min
-     - 2.860 / 2.859 / -0.001
-     - 1.776 / 1.776 / +0.000
-     - 1.177 / 1.176 / -0.001
+     - 2.866 / 2.865 / -0.001
+     - 1.780 / 1.779 / -0.001
+     - 1.179 / 1.178 / -0.001
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, max
-     - 3.363 / 3.364 / +0.001
-     - 2.058 / 2.058 / +0.000
-     - 1.334 / 1.334 / +0.000
+     - 3.368 / 3.368 / +0.000
+     - 2.057 / 2.058 / +0.001
+     - 1.333 / 1.333 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, min
-     - 3.267 / 3.264 / -0.003
-     - 2.007 / 2.007 / +0.000
-     - 1.306 / 1.306 / +0.000
+     - 3.227 / 3.224 / -0.003
+     - 1.989 / 1.987 / -0.002
+     - 1.295 / 1.295 / +0.000
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - setup
-     - 2.194 / 2.196 / +0.002
-     - 1.319 / 1.322 / +0.003
-     - 0.832 / 0.835 / +0.003
+     - 2.215 / 2.218 / +0.003
+     - 1.333 / 1.335 / +0.002
+     - 0.839 / 0.842 / +0.003
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - hold
-     - -0.019 / -0.019 / +0.000
-     - -0.004 / -0.004 / +0.000
-     - 0.006 / 0.006 / +0.000
+     - -0.024 / -0.024 / +0.000
+     - -0.009 / -0.009 / +0.000
+     - 0.003 / 0.003 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, max
-     - 1.079 / 1.079 / +0.000
-     - 0.673 / 0.673 / +0.000
-     - 0.447 / 0.448 / +0.001
+     - 1.084 / 1.085 / +0.001
+     - 0.673 / 0.674 / +0.001
+     - 0.445 / 0.446 / +0.001
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, min
-     - 0.921 / 0.921 / +0.000
-     - 0.578 / 0.578 / +0.000
-     - 0.390 / 0.390 / +0.000
+     - 0.905 / 0.905 / +0.000
+     - 0.568 / 0.568 / +0.000
+     - 0.385 / 0.385 / +0.000
 
-The models agree with the layout to within 0.003 ns at every corner, and 28 of
+The models agree with the layout to within 0.003 ns at every corner, and 22 of
 the 36 entries agree exactly. The largest differences, 0.003 ns, are in the
-setup of the AXI inputs at the typ and fast corners and in the earliest
+setup of the AXI inputs at the slow and fast corners and in the earliest
 change of ``bist_done`` and ``bist_fail`` at the slow corner. The models of
 1.5 (run 032), compared in the same way, agreed within 0.003 ns, those of 1.3
 (run 024) and 1.4 (run 027) within 0.002 ns, and release 1.1's differed by
@@ -1235,10 +1232,10 @@ slew at the inputs and 0.010 pF at the outputs. The model's tables carry the
 arcs over the slews and loads that the top gives.
 
 Against 1.5 (run 032) the arcs moved with the new tree and the output ring.
-At the slow corner ``smp_*`` may settle 1.002 ns after the edge (0.677 ns in
-1.5), and ``sym_ready`` 0.818 ns after it, where 1.5 needed it 0.080 ns
-before. The ``s_axi_*`` inputs need 2.194 ns of setup (1.991 ns), and the
-latest symbol output changes 3.736 ns after the edge (2.983 ns).
+At the slow corner ``smp_*`` may settle 1.070 ns after the edge (0.677 ns in
+1.5), and ``sym_ready`` 0.803 ns after it, where 1.5 needed it 0.080 ns
+before. The ``s_axi_*`` inputs need 2.215 ns of setup (1.991 ns), and the
+latest symbol output changes 3.755 ns after the edge (2.983 ns).
 
 Pin order
 ~~~~~~~~~
