@@ -14,7 +14,7 @@ What changed, by class of run 030 (runs 035 and 038):
 
 * SRAM reads: the capture flops stand FIRM under their macro's DOUT pins, each
   byte lane behind its own clock gate, and the macros lead the flops by
-  0.30 ns (0.15 ns in 1.5). The reads went from -0.037 ns to 0.343 ns.
+  0.30 ns (0.15 ns in 1.5). The reads went from -0.037 ns to 0.318 ns (0.343 ns in the first cut).
 * Loop engine, SNR estimator, NCO and mixer, FIFO count: retimed inside their
   modules with every port unchanged to the cycle.
 * ``sym_ready``: the output register and skid buffer are a four-word ring, so
@@ -26,19 +26,24 @@ What changed, by class of run 030 (runs 035 and 038):
 * BIST collar: the read word is reduced by byte lane a cycle after capture
   and compared in the next, so the march takes 10,248 cycles (10,247).
 * Flow: the repairs work every path under 0.35 ns and keep slews under
-  0.6 ns.
+  0.6 ns. The ``reg_clk`` spare gates join the tree's inverted nets through
+  inverters of their own, so that their flops arrive among that clock's
+  registers (run 041).
 
-It is built from commit 0a010cd by ``make signoff`` on a clean checkout in
-run 039 (34 minutes). Sign-off passes every check but the goals, whose power
-goals are pending rows: ``SIGNOFF OPEN``. Setup slack is 0.343 ns in func,
-capture and mbist, hold 0.029 ns at the fast corner, power 48.78 mW at the
-workload and 57.93 mW at the BIST run's activity, ``core_clk`` insertion
-1.938 to 2.426 ns and skew 0.489 ns (0.673 ns with derates), drop 0.44%
+It is built from commit 13b12c1 by ``make signoff`` on a clean checkout in
+run 044 (34 minutes). A first cut at 0a010cd (run 039) missed the ``reg_clk``
+spare flops' bound and is superseded. Sign-off passes every check but the
+goals, whose power goals are pending rows: ``SIGNOFF OPEN``. Setup slack is
+0.318 ns in func, capture and mbist, hold 0.036 ns at the fast corner, power
+48.76 mW at the workload and 57.91 mW at the BIST run's activity,
+``core_clk`` insertion 1.935 to 2.433 ns and skew 0.498 ns (0.683 ns with
+derates), the ``reg_clk`` spare flops at 0.516 to 0.554 ns among registers
+at 0.534 to 0.543 ns, drop 0.44%
 and 0.50% at the measured power (0.55% and 0.62% at 1.25 times), current
 density at most 32.1% of the LEF limit, eight chains of 1,291 or 1,292
 flops, coverage 99.6% and 98.2%, mutants 29 of 30 and 20 of 20. The kit's
 whole DRC deck finds no marker. Timed at 7.142 and 14.284 ns the same
-layout has 1.235 ns of setup and 0.029 ns of hold in every mode (run 037's
+layout has 1.210 ns of setup and 0.036 ns of hold in every mode (run 037's
 configuration), so 2.0 serves a 140 MHz chip. ``make compare-views``
 against 1.5's views finds the pin order, outline, pin shapes and obstructions
 equal and antenna figures that differ at 185 of 186 pins.
@@ -50,21 +55,21 @@ spare map and picture), the models, the power (48.8 and 57.9 mW), and
 REVISION 0x00002000. Software sees the same register map, and finds
 WEIGHT_HOLD by BASE_REVISION 0x15 or more as before. At 140 MHz, 2.0
 replaces 1.5 for timing, but it takes about 6% more power than 1.5 (its
-48.78 mW scaled by 6.25/7.142 is 42.7 mW, against 1.5's 40.17 mW; power at
+48.76 mW scaled by 6.25/7.142 is 42.7 mW, against 1.5's 40.17 mW; power at
 140 MHz was not measured), so a 140 MHz chip that is bound by power keeps
 1.5.
 
 What stays open: the power goals, after four attempts (runs 038 and 043);
-the skew with derates (0.673 ns against 0.6 ns); the ``reg_clk`` spare
-flops' bound (0.099 ns against 0.05 ns in this layout, met by the flow's
-join through inverters after the release, run 041); the utilization after
-routing (57.4%, over the 56% that the floorplan check allowed up to 1.5, and
-within the 58% that it allows from 2.0 on, with the outline kept); the reads'
-margin in other placement draws; and the hold cells at the register file's D
-pins, which are not caused by timing both corners in one session (run 042).
+the skew with derates (0.683 ns against 0.6 ns); the reads' margin in other
+placement draws; and the hold cells at the register file's D pins, which
+the repair after global route adds at endpoints that already meet its
+margin (runs 042 and 045; not changed in this release). The utilization
+after routing is 57.4%, over the 56% that the floorplan check allowed up to
+1.5 and within the 58% that it allows from 2.0 on, with the outline kept.
 The trial metal revision, which run 039 stopped on a Metal2 spacing
 violation, passes on 2.0's layout once the stage trims a blockage that it
-lays beside frozen wiring (run 040). The README lists the open items.
+lays beside frozen wiring (run 040), and passes on the release layout with
+Metal2 and Via1 changed alone (run 044). The README lists the open items.
 
 Release 1.5
 -----------

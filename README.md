@@ -15,28 +15,26 @@ layout also times at 140 MHz. Releases 1.0 to 1.5 run at 140 MHz (core_clk
 
 ![Routed layout of release 2.0](runs/layout.png)
 
-![Spare groups of release 1.5](runs/spares.png)
+![Spare groups of release 2.0](runs/spares.png)
 
 ## Releases
 
-Release 2.0 is built from commit 0a010cd (run 039). The commits after it add
-its records, documents and tests, the metal trial's blockage trim (run 040),
-the floorplan check's 58% bound, and the `reg_clk` spare gates' join through
-inverters (run 041), so a layout built from them differs from the release in
-those joins. It is the 160 MHz speed grade: the read capture
+Release 2.0 is built from commit 13b12c1 (run 044). A first cut at 0a010cd
+(run 039) missed the `reg_clk` spare flops' bound, which the flow has met
+since by joining their gates through inverters (run 041), and run 044 took
+its place. The commits after 13b12c1 add records, documents, tests and trace
+targets, and change no input of the layout stages. It is the 160 MHz speed
+grade: the read capture
 flops stand under their macro's DOUT pins behind one clock gate a byte lane,
 the macros lead the flops by 0.30 ns, the loop engine, SNR estimator, mixer,
 NCO sums and FIFO count are retimed inside their modules, the output buffer
 is a four-word ring so that `sym_ready` reaches no data word, and the BIST
 collar compares by byte lane a cycle later (runs 035 and 038). REVISION reads
-0x00002000. It signs off with setup 0.343 ns in every mode and every check
+0x00002000. It signs off with setup 0.318 ns in every mode and every check
 passing but the power goals, which are listed as pending. The project's own
-clock check misses the skew bound with derates and the `reg_clk` spare
-flops' bound, and its floorplan check the 56% of 1.5 (open items below).
+clock check misses the skew bound with derates (open items below).
 *Mikulov-SSC release notes*, *Release 2.0*, say what changed, what the chip
 team and software must update and what is open.
-
-The spare picture above is 1.5's.
 
 Release 1.5 is built from commit 655ae9a (run 032), and run 034 built the same
 commit again for the kit's whole DRC deck. The commits after it up to 3989be9
@@ -97,7 +95,7 @@ Each release is rebuilt and signed off from a clean checkout of its commit:
 
 | Release | Commit | Command | Hand-off views |
 |---|---|---|---|
-| 2.0 | 0a010cd | `make signoff` | `build/handoff` |
+| 2.0 | 13b12c1 | `make signoff` | `build/handoff` |
 | 1.5 | 655ae9a | `make signoff` | `build/handoff` |
 | 1.4 | acab9dc | `make signoff` (1.3's layout, then the ECO on it) | `build/handoff/1.4` |
 | 1.3 | 7be8595 | `make signoff` | `build/handoff` |
@@ -120,40 +118,39 @@ its use.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with OCV unless named. Each
-column names its release run and commit, and the 2.0 column is left for the
-figures of 2.0's release run. Run 032's build of 1.5 was lost before its
+column names its release run and commit. Run 032's build of 1.5 was lost before its
 whole DRC deck had finished, so run 034 built 655ae9a again, with sign-off
 figures equal to run 032's, and the 1.5 figures marked run 034 come from
 that build. The records of these and of the runs before them are in `runs/`.
 
-| Target | Required | 2.0, run 039, 0a010cd | 1.5, run 032, 655ae9a | 1.4, run 027, acab9dc | 1.3, run 024, 7be8595 | 1.2, run 019, 1f3ca4f | 1.1, run 016, 48f0986 | 1.0, run 014, 916ce01 | Source |
+| Target | Required | 2.0, run 044, 13b12c1 | 1.5, run 032, 655ae9a | 1.4, run 027, acab9dc | 1.3, run 024, 7be8595 | 1.2, run 019, 1f3ca4f | 1.1, run 016, 48f0986 | 1.0, run 014, 916ce01 | Source |
 |---|---|---|---|---|---|---|---|---|---|
 | Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna (2.0: 2,400) | 2,502 ksym/s | 2,190 ksym/s (2,502 at 6.25 ns) | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s, no overrun | testbench `+test=workload`, `+test=regs` |
 | Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 to 1.5: at most 40.3 mW (3% above 1.2); 2.0: at most 46.1 mW | 48.8 mW, over the 2.0 goal of 46.1 mW (pending) | 40.2 mW | 39.9 mW | 39.9 mW | 39.1 mW | as 1.0 | 60.8 mW | sign-off power, goal power_mw |
 | Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 to 1.5: at most 48.2 mW; 2.0: at most 55.1 mW | 57.9 mW, over the 2.0 goal of 55.1 mW (pending) | 47.9 mW | 47.6 mW | 47.6 mW | 46.8 mW | as 1.0 | 67.3 mW | sign-off power, goal power_mw |
 | Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 38,858 after synthesis, 36,915 logic cells and flops, and 1,935 spare cells | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | 1.3's, with 7 spares in use | 35,564, and 1,824 spare cells | 35,511, with 3,256 isolation gates | 32,366 and 26 ECO inverters | 32,366 | synthesis |
-| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0: 0.313 ns) | 0.343 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.235 ns at 7.142 ns (run 039) | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
-| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.029 ns (fast) | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
-| core_clk insertion delay | at most 3.0 ns | 1.938 to 2.426 ns | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
-| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates; 2.0: 0.6 ns with derates too) | 0.489 ns; 0.673 ns with derates, over 0.6 ns (open) | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
+| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0: 0.313 ns) | 0.318 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.210 ns at 7.142 ns | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
+| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.036 ns (fast) | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
+| core_clk insertion delay | at most 3.0 ns | 1.935 to 2.433 ns | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
+| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates; 2.0: 0.6 ns with derates too) | 0.498 ns; 0.683 ns with derates, over 0.6 ns (open) | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
 | Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um on every trunk segment, spacing rule 0.42 um | 0.40 um on all 72 segments of the six trunk nets, spacing rule 0.42 um, 13 pin access patches not judged (run 034) | as 1.3 | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
-| Static drop per rail at 1.25 times peak power | at most 2% | 0.55% (0.44% at the workload's own power); 0.62% at the BIST run's activity (run 039) | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
-| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 26.6% (Metal5), 32.1% at the BIST run's activity (run 039) | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
+| Static drop per rail at 1.25 times peak power | at most 2% | 0.55% (0.44% at the workload's own power); 0.62% at the BIST run's activity | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
+| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 26.6% (Metal5), 32.1% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
 | Scan chains | 8, balanced within 5% | 8 chains of 1,291 or 1,292 flops | 8 chains of 1,267 or 1,268 flops | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 8 chains of 1,267 or 1,268 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,262 or 1,263 flops | own scan shift |
 | Spare groups within reach of every logic cell | within 150 um | 128 groups, worst 133.7 um | 123 groups, worst 133.9 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 120 groups, worst 134.5 um | none | none | none | own floorplan check |
 | Spare cells | at least 1.5% of the logic cells and flops | 1,935 cells, of which 1,418 gates and flops (2.84%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | 7 used, 1,329 free gates and flops (2.97%) | 1,824 cells, of which 1,336 gates and flops (2.98%) | none | none | none | own floorplan check |
 | Memory BIST on the final netlist | passes | passes (gatesim), 10,248 cycles | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | passes | passes | sign-off gatesim |
 | Utilization at RTL freeze | 53% of a 1.5:1 core | as 1.0; 57.4% after routing (the floorplan check allows 58% from 2.0, 56% before) | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
 | Line and branch coverage | 90% | 99.6% and 98.2% | 99.4% and 98.2% (run 034) | 99.4% and 98.2% | 99.4% and 98.0% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
-| DRC, the kit's main and extra rules | no marker | no marker (run 039, the whole deck on the release build) | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
-| Release bars | nothing open | SIGNOFF FAIL on the power goals alone (28 checks pass, run 039) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
+| DRC, the kit's main and extra rules | no marker | no marker (the whole deck on the release build) | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
+| Release bars | nothing open | SIGNOFF FAIL on the power goals alone (28 checks pass) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
 | Pins, pin order and abstract against the released views | unchanged | pin order, outline, pin shapes and obstructions equal to 1.5's; antenna figures of 185 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | as 1.0 | none | `make compare-views` |
 | Hand-off timing models against the flat layout | none | within 0.003 ns at every corner | within 0.003 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.001 ns at every corner | within 0.004 ns at every corner | within 0.004 ns at every corner | hand-off comparison |
-| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | trial METAL 1 on 2.0's layout, never released: 0 cells changed; 1 net rerouted; Metal2, Via1, Via2 and Metal3 changed (run 040) | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | - | 26 cells added in filler gaps, 68 nets rerouted | - | sign-off frozen, own wiring comparison, mask list |
+| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | trial METAL 1 on 2.0's layout, never released: 0 cells changed; 1 net rerouted; Metal2 and Via1 changed (Metal2, Via1, Via2 and Metal3 on run 040's layout) | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | - | 26 cells added in filler gaps, 68 nets rerouted | - | sign-off frozen, own wiring comparison, mask list |
 
 ## Open items
 
-Release 2.0 leaves these open (runs 035, 038 and 039):
+Release 2.0 leaves these open (runs 035, 038 and 044):
 
 - Power: 48.8 mW at the workload and 57.9 mW at the BIST run's activity,
   against 2.0's goals of 46.1 and 55.1 mW, listed in `signoff/pending`. The
@@ -164,20 +161,14 @@ Release 2.0 leaves these open (runs 035, 038 and 039):
   gives about 0.6% for 0.07 ns or more of setup, run 043; a lower repair
   margin; a looser slew bound) did not recover it, so `signoff run
   --release` does not pass.
-- Skew with derates: 0.673 ns against 0.6 ns (0.489 ns without derates). The
+- Skew with derates: 0.683 ns against 0.6 ns (0.498 ns without derates). The
   reads need the macros 0.30 ns ahead of the flops, which sets the earliest
   sink; four trials are in runs 035 and 038. The own clock check fails on it.
-- The `reg_clk` spare flops of the release build end 0.099 ns after that
-  clock's latest register, over the 0.05 ns bound. The flow after 0a010cd
-  joins their gates through inverters on the tree's inverted second level,
-  and its layout has them 0.018 ns early to 0.011 ns late (run 041). That
-  layout was timed (setup 0.318 ns, hold 0.036 ns, 48.76 mW) but not signed
-  off in full, so it is not a release; 2.0 stays the layout of 0a010cd.
 - Utilization after routing is 57.4%, over the 56% that the floorplan check
-  allowed up to 1.5. The outline is kept, so the check now allows 5 points
-  over the plan's 53% (*Mikulov-SSC specification*, *Floorplan*). The
-  release build at 0a010cd was checked against 56% and failed on it.
-- The SRAM reads pass at sign-off in the release draw (0.343 ns worst) but read
+  allowed up to 1.5. The outline is kept, so the check allows 5 points over
+  the plan's 53% from 2.0 on (*Mikulov-SSC specification*, *Floorplan*).
+- The SRAM reads pass at sign-off in the release draw (0.318 ns worst, 0.005 ns
+  over the goal) but read
   0.23 to 0.31 ns at global route in placement draws 2 and 3.
 - 210 hold delay cells at the register file's D pins have no need in
   one-corner timing (run 038). They come from the hold repair after global
@@ -186,8 +177,6 @@ Release 2.0 leaves these open (runs 035, 038 and 039):
   Without that slack in hand the stage's repair adds 59 hold cells instead
   of 362 and every endpoint still meets the margin. No layout was routed or
   signed off that way, so the release keeps the padding.
-- The integration notes' figures are release 1.5's; 2.0's hand-off views
-  carry 2.0's.
 - The bench fault test `taken_held` fails, and stays in as an expected
   failure: 1.5's fault no longer applies to the output ring, and its
   counterpart on the ring (the record of the word shown before, not reset and
