@@ -7,3 +7,7 @@ CLOCK_TREE_TOOL_ARGS = -max_skew $(CLOCK_SKEW_BOUND_NS) -latency_as_skew
 
 # Global route: laypnr keeps the trunk nets to their layers
 export ROUTE_TOOL_TCL = $(FLOW_DIR)/../tools/trunk_layers.tcl
+
+# Repair after global route: laypnr's hold pass keeps nothing in hand at ends
+# that already meet the margin, where ROUTE_HOLD_MISSED_ONLY is 1
+export ROUTE_REPAIR_TOOL_ARGS = $(if $(filter 1,$(ROUTE_HOLD_MISSED_ONLY)),-hold_missed_only)
