@@ -237,6 +237,12 @@ export CROSSING_HOLD_ROUNDS = 6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.4 Metal4 0.1 Metal5 0.15
 
+# At 1 the hold pass of the repair pads only the ends that miss
+# HOLD_SLACK_MARGIN. At 0 it also pads ends that meet the margin narrowly, up
+# to about 0.2 ns of slack. On release 2.0's stage rebuilt up to its repair
+# that took 362 hold cells against 59 (run 045).
+export ROUTE_HOLD_MISSED_ONLY ?= 0
+
 # Detailed route, antennas and fill. Decap cells break rule M1.b, so the rows
 # are filled with plain fill cells.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

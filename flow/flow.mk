@@ -24,9 +24,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The settings of a stage are config.mk up to the section of the next stage,
 # and the tool include. Each is kept in a file that is rewritten only when its
 # text changes, so that a later stage's setting reruns that stage alone.
+# Settings that a variant may set on the command line are written in with
+# their values, because the text of config.mk does not show them.
+# $(call flow_settings,NEXT SECTION,VARIABLES)
 FLOW_SETTINGS = $(FLOW_WORK)/settings/$(FLOW_VARIANT)
 flow_settings = mkdir -p $(@D); \
-	{ awk '$$0 == "\# $(1)" { exit } { print }' $(FLOW_DIR)/config.mk; cat $(FLOW_ROOT)/tools/flow_tools.mk; } > $@.new; \
+	{ awk '$$0 == "\# $(1)" { exit } { print }' $(FLOW_DIR)/config.mk; cat $(FLOW_ROOT)/tools/flow_tools.mk; \
+	  $(foreach name,$(2),echo '$(name) = $($(name))';) } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_SETTINGS)/place.mk: FORCE
@@ -34,7 +38,7 @@ $(FLOW_SETTINGS)/place.mk: FORCE
 $(FLOW_SETTINGS)/cts.mk: FORCE
 	@$(call flow_settings,Global route)
 $(FLOW_SETTINGS)/route.mk: FORCE
-	@$(call flow_settings,Final layout)
+	@$(call flow_settings,Final layout,ROUTE_HOLD_MISSED_ONLY)
 $(FLOW_SETTINGS)/final.mk: FORCE
 	@$(call flow_settings,Hand-off views)
 $(FLOW_SETTINGS)/handoff.mk: FORCE

@@ -11,6 +11,15 @@ foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # own command for a net's layers comes with the tool
 source $::env(ROUTE_TOOL_TCL)
 
+# Repair options of the tool's own, added to the stock helper's call
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_TOOL_ARGS]} {
+  rename repair_timing_helper repair_timing_stock_helper
+  proc repair_timing_helper {args} {
+    repair_timing_stock_helper {*}$args {*}$::env(ROUTE_REPAIR_TOOL_ARGS)
+  }
+  utl::info FLW 129 "Repair after global route adds $::env(ROUTE_REPAIR_TOOL_ARGS)."
+}
+
 # Revision tie outputs kept free of other nets' wiring up to Metal3, so that a
 # metal revision can move a bit's strap without moving another net. The
 # unused tie's output gets a routing blockage on Metal2 and Metal3 over its
