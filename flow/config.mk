@@ -240,8 +240,10 @@ export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.4 Metal4 0.1 Metal5 0.15
 # At 1 the hold pass of the repair pads only the ends that miss
 # HOLD_SLACK_MARGIN. At 0 it also pads ends that meet the margin narrowly, up
 # to about 0.2 ns of slack. On release 2.0's stage rebuilt up to its repair
-# that took 362 hold cells against 59 (run 045).
-export ROUTE_HOLD_MISSED_ONLY ?= 0
+# that took 362 hold cells against 59 (run 045). Routed and signed off at 1,
+# release 2.0's layout kept hold at every corner (0.032 ns fast, 0.036 ns at
+# 0) with 652 padding cells instead of 977 (run 046).
+export ROUTE_HOLD_MISSED_ONLY ?= 1
 
 # Detailed route, antennas and fill. Decap cells break rule M1.b, so the rows
 # are filled with plain fill cells.
