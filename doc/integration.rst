@@ -13,23 +13,26 @@ on ``reg_clk`` at 80 MHz (12.5 ns). The same layout also times at the
 These notes give what a chip integrator needs to place, power, clock,
 constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
-here. The figures below are from run 044, the release run of 2.0 (commit
-13b12c1), with its sign-off reports and its hand-off views, unless they name
-another run. Run 039 (commit 0a010cd) was the first cut of 2.0 and is
-superseded.
+here. The figures below are from run 047, the release run of 2.0 (commit
+e2486d4), with its sign-off reports and its hand-off views, unless they name
+another run. The earlier cuts of 2.0, run 039 (commit 0a010cd) and run 044
+(commit 13b12c1), are superseded.
 
-Release 2.0 (run 044) is the 160 MHz speed grade, on new base layers with
+Release 2.0 (run 047) is the 160 MHz speed grade, on new base layers with
 1.5's function, outline, pins, pin order and supply taps. Every mask changes.
 To reach 6.25 ns the SRAM read capture flops stand under their macro's DOUT
 pins behind one clock gate a byte lane, the macros lead the flops by 0.30 ns,
 the loop engine, SNR estimator, mixer and FIFO count are retimed inside their
 modules, the output buffer is a four-word ring, and the BIST collar compares
 by byte lane a cycle later (runs 035 and 038, *Mikulov-SSC release notes*,
-*Release 2.0*). REVISION reads 0x00002000, and ID stays 0x4D530208.
+*Release 2.0*). Since the third cut the hold repair after global route keeps
+no slack in hand at endpoints that already meet its margin, which leaves 652
+padding cells where run 044 had 977 (runs 045 and 046). REVISION reads
+0x00002000, and ID stays 0x4D530208.
 
-Sign-off passes every check but its goals. The worst setup slack is 0.318 ns
-in func, capture and mbist and the worst hold slack 0.036 ns. The block takes
-48.76 mW at the sustained workload and 57.91 mW at the memory BIST's
+Sign-off passes every check but its goals. The worst setup slack is 0.327 ns
+in func, capture and mbist and the worst hold slack 0.032 ns. The block takes
+48.68 mW at the sustained workload and 57.83 mW at the memory BIST's
 activity, which misses 2.0's power goals of 46.1 and 55.1 mW. Those goals
 are pending rows, so the release run ends ``SIGNOFF OPEN`` and ``signoff run
 --release`` fails on them alone. The project's own clock check also misses
@@ -43,14 +46,14 @@ For the chip team, 2.0 differs from 1.5 in these points:
   timing*).
 * Every view is new but the pin order. The abstract equals 1.5's but for the
   antenna figures of 185 of the 186 signal pins (*Hand-off views*).
-* The clock trees are new. The slow model gives 1.76 to 2.24 ns of
+* The clock trees are new. The slow model gives 1.76 to 2.23 ns of
   ``core_clk`` insertion delay (1.85 to 2.14 ns in 1.5), and ``reg_clk``
   loads the top's tree with 0.037 pF (0.072 pF) (*Clocks*).
 * ``sym_data`` and ``sym_index`` now pass one AND-OR select level after the
   output ring's registers (*Mikulov-SSC interface*, *Ports*). The latest
-  clock-to-output of the symbol outputs is 3.755 ns at the slow corner,
+  clock-to-output of the symbol outputs is 3.757 ns at the slow corner,
   against 2.983 ns in 1.5 (*Model against flat timing*).
-* The power is 48.76 mW at the workload and 57.91 mW at the memory BIST's
+* The power is 48.68 mW at the workload and 57.83 mW at the memory BIST's
   activity, against 40.17 and 47.88 mW, and the drop and current density
   grow with it (*Supply*).
 * The memory BIST takes 10,248 cycles (10,247), and the scan chains hold
@@ -103,14 +106,14 @@ Outline
 The block is a 1.5:1 rectangle, long east-west, with its origin at the
 south-west corner. The core is sized so that the freeze netlist's cells with
 scan and the ten macros fill 53% of it (*Mikulov-SSC specification*,
-*Floorplan*). The outline is run 010's, and run 044's floorplan check reads
+*Floorplan*). The outline is run 010's, and run 047's floorplan check reads
 the same die and core.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Run 010, run 044
+     - Run 010, run 047
    * - Die
      - 2,352.96 x 1,568.70 um (3.691 mm2)
    * - Core
@@ -136,9 +139,9 @@ north and south edges and on Metal3 on the west and east edges. The layout flow
 of release 1.0 placed the pins within the spans below. From release 1.2 on,
 the flow places every signal pin at the centre and layer that it had in 1.1,
 so the hand-off's pin list, which gives the position of every pin, is the same
-as in 1.1 and 1.0. Run 044's pin list equals 1.5's byte for byte.
+as in 1.1 and 1.0. Run 047's pin list equals 1.5's byte for byte.
 
-.. list-table:: Signal pins by edge, run 014 (unchanged in run 044)
+.. list-table:: Signal pins by edge, run 014 (unchanged in run 047)
    :header-rows: 1
 
    * - Edge
@@ -190,7 +193,7 @@ fractions of the die width W. Each tap is a pair of pads, one VDD and one VSS,
 12 um wide and 16 um deep from the die edge, 15 um apart on neighbouring
 TopMetal1 straps. A via array joins each pad to its strap.
 
-.. list-table:: Supply taps, run 014 (unchanged in run 044)
+.. list-table:: Supply taps, run 014 (unchanged in run 047)
    :header-rows: 1
 
    * - Tap
@@ -242,7 +245,7 @@ slow corner with the taps held at the supply (*Mikulov-SSC specification*,
 *Power grid*). The memory BIST draws more than the sustained workload, so it
 sets the peak:
 
-.. list-table:: Block power and static drop, slow corner, run 044
+.. list-table:: Block power and static drop, slow corner, run 047
    :header-rows: 1
 
    * - Workload
@@ -251,22 +254,22 @@ sets the peak:
      - VSS drop (%)
      - Worst rail at 1.25 times (%)
    * - sustained workload
-     - 48.76
-     - 0.353
-     - 0.440
-     - 0.550
+     - 48.68
+     - 0.352
+     - 0.439
+     - 0.549
    * - memory BIST
-     - 57.91
-     - 0.399
+     - 57.83
+     - 0.398
      - 0.497
-     - 0.622
+     - 0.621
 
-At 1.25 times the peak the block takes 0.622% of the supply inside its
+At 1.25 times the peak the block takes 0.621% of the supply inside its
 outline (6.7 mV of 1.08 V at the slow corner). If the chip holds each rail to
 2% from its pads to every cell, the chip grid may drop up to 1.38% (14.9 mV)
 from its pads to the block's taps, with the block drawing 1.25 times 54 mA.
 The block's figures assume ideal taps, so the two drops add. The worst
-current density at 1.25 times the current is 32.1% of the LEF limit (memory
+current density at 1.25 times the current is 32.0% of the LEF limit (memory
 BIST, VDD, Metal5), against the limit of 60%. In 1.5 the peak drop was
 0.515% and the worst current density 26.0% (run 032).
 
@@ -313,7 +316,7 @@ Of these, 80 gate the SRAM read capture, one for each byte lane of each
 macro port, where 1.5 had one gate a port. Each gate drives its own branch,
 which the tree builder built below it, and a branch stands still in the
 cycles in which its gate is closed. At the workload the clock network takes
-12.68 mW at 160 MHz, against 9.82 mW in 1.5 at 140 MHz (run 032). The gates
+12.69 mW at 160 MHz, against 9.82 mW in 1.5 at 140 MHz (run 032). The gates
 sit inside the block, so the top sees the same two clock pins, and the
 insertion delays and skews below include every sink behind a gate.
 ``reg_clk`` has no functional gates. The trees also carry the spare gates,
@@ -325,7 +328,7 @@ The Liberty models carry the insertion delay from each clock pin to the
 block's registers as clock-tree-path arcs. At the smallest tabulated slew at
 the pin (0 ns), rising:
 
-.. list-table:: Insertion delay in the Liberty models, run 044
+.. list-table:: Insertion delay in the Liberty models, run 047
    :header-rows: 1
 
    * - Corner
@@ -334,11 +337,11 @@ the pin (0 ns), rising:
      - ``reg_clk`` (ns)
    * - slow
      - 1.08 V, 125 C
-     - 1.76 to 2.24
+     - 1.76 to 2.23
      - 0.40 to 0.41
    * - typ
      - 1.20 V, 25 C
-     - 1.10 to 1.39
+     - 1.09 to 1.38
      - 0.26
    * - fast
      - 1.32 V, -40 C
@@ -357,13 +360,13 @@ macros' long input hold time, and because the read capture flops are clocked
 after their macro, it gives each read more of the period. The skew below
 includes that lead. The tree builder aims at a lead of 0.30 ns (0.15 ns in
 1.5, 0.23 ns up to 1.4). At the slow corner the macros lead the mean register
-by 0.312 ns and the 1,286 registers at their pins by 0.361 ns (0.113 and
-0.155 ns in 1.5), and the earliest of those registers arrives 0.237 ns after
+by 0.316 ns and the 1,286 registers at their pins by 0.363 ns (0.113 and
+0.155 ns in 1.5), and the earliest of those registers arrives 0.239 ns after
 the latest macro. The block's own limits are 3.0 ns of insertion delay and
 0.6 ns of skew over all sinks, with and without derates (0.575 ns with
 derates up to 1.5).
 
-.. list-table:: Clock trees, run 044 and run 032 (ns)
+.. list-table:: Clock trees, run 047 and run 032 (ns)
    :header-rows: 1
 
    * - Figure
@@ -371,23 +374,23 @@ derates up to 1.5).
      - Fast
      - Slow, 1.5
    * - ``core_clk`` insertion delay, SRAMs and registers
-     - 1.935 to 2.433
-     - 0.796 to 0.998
+     - 1.931 to 2.428
+     - 0.794 to 0.992
      - 2.008 to 2.330
    * - ``core_clk`` skew over all sinks
-     - 0.498
-     - 0.202
+     - 0.497
+     - 0.198
      - 0.322
    * - ``core_clk`` skew with derates (0.95 early, 1.05 late)
-     - 0.683
-     - 0.278
+     - 0.680
+     - 0.274
      - 0.513
    * - ``reg_clk`` insertion delay
-     - 0.516 to 0.554
-     - 0.213 to 0.227
+     - 0.518 to 0.559
+     - 0.214 to 0.227
      - 0.567 to 0.613
    * - ``reg_clk`` skew with derates
-     - 0.087
+     - 0.090
      - 0.034
      - 0.100
 
@@ -397,22 +400,22 @@ latest the capture lanes and the latest registers. Four trials to meet both
 the reads and the bound failed (runs 035 and 038). Sign-off times every path
 with the tree as built, and its slack, hold and clocks checks pass, so the
 miss is against the block's own target and not a failing path. Without
-derates the skew is 0.498 ns.
+derates the skew is 0.497 ns.
 
 Each byte lane of each macro port has its own clock gate and its eight
 capture flops, which stand FIRM under the macro's DOUT pins. The flow clocks
 every lane at least 0.25 ns after its macro, with delay cells in front of
 the lane's gate where the tree leaves it earlier, and never after the latest
 register elsewhere, because the BIST collar's compare gathers the lanes of a
-whole macro edge. At the tree stage of run 044 the tree alone put every lane
+whole macro edge. At the tree stage of run 047 the tree alone put every lane
 0.264 to 0.406 ns after its macro, so no delay cell went in. The lanes are
 sinks like any other, and the top sees them only in the insertion delay and
 skew above.
 
 The spare flops count among the sinks here. On ``core_clk`` the 128 spare
-flops arrive from 1.994 to 2.380 ns at the slow corner, inside the other
-registers' 1.935 to 2.433 ns, so they set neither end. The five on
-``reg_clk`` arrive from 0.516 to 0.554 ns, against 0.534 to 0.543 ns for that
+flops arrive from 1.996 to 2.389 ns at the slow corner, inside the other
+registers' 1.931 to 2.428 ns, so they set neither end. The five on
+``reg_clk`` arrive from 0.518 to 0.559 ns, against 0.537 to 0.545 ns for that
 clock's own registers, which keeps them within the bound of 0.05 ns that the
 specification sets for them. They set both ends of that clock's insertion
 delay and most of its skew.
@@ -439,19 +442,19 @@ The hold padding lies inside the block and asks nothing of the top but the
 aligned clock pins above. As from 1.5, the crossings from ``reg_clk`` into
 ``core_clk`` are padded at the launching AXI request registers, in front of
 the load pins through which their short paths leave. Their worst hold slack
-is 0.235 ns at the fast corner and their worst setup slack 0.922 ns at the
-slow corner, with the uncertainty already taken (run 044, ``make margins``).
+is 0.121 ns at the fast corner and their worst setup slack 1.395 ns at the
+slow corner, with the uncertainty already taken (run 047, ``make margins``).
 Skew between the two pins moves these margins. Over the whole block the
-worst hold slack is 0.036 ns at the fast corner, from the combiner's
-``result_index[4]`` into output macro 1's A_DIN[20], which is the thinnest
+worst hold slack is 0.032 ns at the fast corner, from the FIFOs' write
+register ``write_data[0]`` into FIFO 5's A_DIN[0], which is the thinnest
 margin of the release (0.057 ns in 1.5).
 
 ``make hold-cells`` counts the padding by the endpoints that each delay cell
 serves, at the fast corner in func mode. Run 038 ran it on 1.5's layout (run
-034's build of 655ae9a) and on its rc4 build of 2.0's settings, whose
-sign-off figures equal those of run 039, the first cut of 2.0:
+034's build of 655ae9a), and run 046 on the layout whose DEF run 047 built
+again and signed off:
 
-.. list-table:: Hold padding, run 038
+.. list-table:: Hold padding, run 038 (1.5) and run 046 (2.0)
    :header-rows: 1
 
    * - Class
@@ -459,27 +462,28 @@ sign-off figures equal those of run 039, the first cut of 2.0:
      - 2.0, delay cells (all cells)
    * - SRAM inputs
      - 317 (556)
-     - 268 (433)
+     - 265 (417)
    * - ``reg_clk`` to ``core_clk`` crossings
      - 136 (139)
-     - 153 (163)
+     - 120 (130)
    * - ``u_regs`` D pins
      - 49 (115)
-     - 210 (255)
+     - 1 (3)
    * - other
      - 64 (97)
-     - 59 (103)
+     - 59 (102)
    * - total
      - 566 (907), 8,866 um2
-     - 690 (954), 10,641 um2
+     - 445 (652), 7,007 um2
 
-The larger macro lead took 49 delay cells off the SRAM inputs. On the final
-layout 160 of the crossings' 163 cells are more than their paths need, as
-in 1.5. The 210 delay cells at the register file's D pins have no need in
-one-corner timing (run 038). They come from the hold repair after global
-route, and a repair with the fast corner alone pads the same pins, so timing
-both corners in one session is not the cause (run 042). The hold buffers take
-0.049 mW of the workload's power.
+The larger macro lead took 49 delay cells off the SRAM inputs (run 038). On
+the release layout 49 of the crossings' 130 cells are more than their paths
+need. The register file's D pins keep 3 cells, where run 044's layout had
+265. Those cells padded endpoints that already met the repair's margin,
+because the hold repair after global route kept slack in hand there (run
+045). The release flow now lets that repair pad only the endpoints that miss
+the margin (run 046). In run 038 the hold buffers took 0.049 mW of the
+workload's power, which was not measured again.
 
 At 140 MHz
 ~~~~~~~~~~
@@ -487,13 +491,13 @@ At 140 MHz
 The same layout serves a 140 MHz chip. ``make signoff-140mhz`` times it with
 ``core_clk`` at 7.142 ns and ``reg_clk`` at 14.284 ns in func, capture and
 mbist, and with shift at 50 ns, from the release's own constraint files with
-the two periods set before them. In run 044 every timing check that it runs
+the two periods set before them. In run 047 every timing check that it runs
 passed (parasitics, electrical, corners, slack, exceptions, clocks and
 constrained). The sdc check is open on its two target items alone, which
 compare the shortest period with the design's 160 MHz targets and cannot
 pass at the slower grade.
 
-.. list-table:: Worst slack at 140 MHz, run 044 (ns)
+.. list-table:: Worst slack at 140 MHz, run 047 (ns)
    :header-rows: 1
 
    * - Mode
@@ -502,15 +506,15 @@ pass at the slower grade.
      - Hold, slow
      - Hold, fast
    * - func, capture, mbist
-     - 1.210
-     - 2.643
-     - 0.139
-     - 0.036
+     - 1.219
+     - 2.569
+     - 0.095
+     - 0.032
    * - shift (50 ns)
-     - 22.726
-     - 24.031
-     - 0.139
-     - 0.036
+     - 23.501
+     - 24.360
+     - 0.095
+     - 0.032
 
 The hand-off views serve both grades. The Liberty models give arcs and define
 no clock, so they hold at either period. The at-speed SDC files of 2.0 differ from 1.5's only in the two clock
@@ -599,7 +603,7 @@ With the outside taking its whole budget, the block leaves the margins below.
 Setup is at the slow corner and hold at the fast corner, each in the mode that
 times the ports, from the worst port of the group.
 
-.. list-table:: Margin at each budget, run 044 (ns)
+.. list-table:: Margin at each budget, run 047 (ns)
    :header-rows: 1
 
    * - Ports
@@ -608,63 +612,63 @@ times the ports, from the worst port of the group.
      - Hold slack
    * - ``smp_*``
      - func
-     - 1.491
-     - 0.080
+     - 1.515
+     - 0.084
    * - ``sym_ready``
      - func
-     - 0.734
-     - 0.134
+     - 0.560
+     - 0.132
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - func
-     - 0.593
-     - 0.168
+     - 0.591
+     - 0.174
    * - ``s_axi_*`` inputs
      - func
-     - 3.805
+     - 3.779
      - 0.117
    * - ``s_axi_*`` outputs
      - func
-     - 5.833
+     - 5.847
      - 0.132
    * - ``bist_en``
      - mbist
-     - 1.436
-     - 0.118
+     - 1.430
+     - 0.119
    * - ``bist_done``, ``bist_fail``
      - mbist
-     - 1.043
-     - 0.309
+     - 0.940
+     - 0.319
    * - ``scan_in``
      - shift
-     - 38.424
-     - 0.064
+     - 38.493
+     - 0.062
    * - ``scan_out``
      - shift
-     - 38.164
-     - 0.121
+     - 38.231
+     - 0.103
    * - ``core_rst_n``, ``reg_rst_n``
      - func, capture
-     - 5.482 (func), 1.071 (capture, direct clears)
+     - 5.475 (func), 1.278 (capture, direct clears)
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
 margins``), which reads the sign-off run's parasitics. Against the worst
-figure of each group in run 044's sign-off timing, the outputs have more slack
-at sign-off. In setup sign-off gives 0.740 against 0.593 ns at
-``sym_data[4]``, 5.861 against 5.833 ns at ``s_axi_rdata[30]``, 1.190 against
-1.043 ns at ``bist_fail`` and 38.312 against 38.164 ns at ``scan_out[7]``. In
-hold it gives 0.234 against 0.168 ns at ``sym_index[14]``, 0.145 against 0.132
-ns at ``s_axi_bvalid``, 0.364 against 0.309 ns at ``bist_done``, and 0.171 ns
-at ``scan_out[3]`` against 0.121 ns at ``scan_out[5]``. At the inputs and
-resets the two agree within 0.001 ns. In setup the sign-off figure is the
-lower one at ``sym_ready``, ``bist_en`` and ``scan_in`` (38.4231 against
-38.4238 ns at ``scan_in[1]``, for example), and the same or the higher one at
-the other inputs and the resets. At the registers they agree as well. The
-worst setup slack of the path classes is 0.3178 ns against the sign-off figure
-of 0.3180 ns (FIFO 7's port A into its lane 0 capture flop), and the worst
-hold slack 0.0363 ns against 0.0361 ns (the combiner's ``result_index[4]``
-into output macro 1's A_DIN[20]). The inputs were compared by the worst port
-of each group, not port by port.
+figure of each group in run 047's sign-off timing, the outputs have more slack
+at sign-off. In setup sign-off gives 0.739 against 0.591 ns at
+``sym_data[4]``, 5.875 against 5.847 ns at ``s_axi_rdata[27]``, 1.087 against
+0.940 ns at ``bist_fail``, and 38.370 ns at ``scan_out[0]`` against 38.231 ns
+at ``scan_out[7]``. In hold it gives 0.230 against 0.174 ns at
+``sym_index[10]``, 0.145 against 0.132 ns at ``s_axi_bvalid``, 0.384 against
+0.319 ns at ``bist_done`` and 0.169 against 0.103 ns at ``scan_out[3]``. At
+the inputs and resets the two agree within 0.001 ns. In setup the sign-off
+figure is the lower one at ``smp_*``, ``sym_ready``, ``bist_en`` and
+``scan_in`` (38.4926 against 38.4935 ns at ``scan_in[1]``, for example), and
+the same or the higher one at the AXI inputs and the resets. At the registers
+they agree as well. The worst setup slack of the path classes is 0.3262 ns
+against the sign-off figure of 0.3269 ns (FIFO 5's port A into its lane 0
+capture flop), and the worst hold slack 0.0322 ns against 0.0321 ns (the
+FIFOs' ``write_data[0]`` into FIFO 5's A_DIN[0]). The inputs were compared by
+the worst port of each group, not port by port.
 
 Each output budget is tied to the clock pin of the reference register (*Port
 timing*), and the two timers read that pin differently under the 5% derates.
@@ -756,7 +760,7 @@ Scan
 
 Every flop is a scan flop, and all but the 133 spare flops are stitched after
 placement into eight chains from ``scan_in[i]`` to ``scan_out[i]``. In run
-044 the chains hold 1,291 or 1,292 flops each (10,335 in all, 1,267 or 1,268
+047 the chains hold 1,291 or 1,292 flops each (10,335 in all, 1,267 or 1,268
 and 10,140 in 1.5), and every chain starts and ends on ``core_clk`` flops.
 Chain 0 also holds the 89 ``reg_clk`` flops as one block after its first five
 flops, and it leaves them through a lockup latch back to ``core_clk`` flops.
@@ -802,7 +806,7 @@ speed and both resets released:
    registers it, and ``sym_valid`` falls at the next edge.
 2. Wait for ``bist_done``, which rises 10,248 ``core_clk`` cycles after
    ``bist_en`` (64.05 us at 6.25 ns, 73.2 us at 7.142 ns). The testbench run
-   ``bist`` measures it in run 044's sign-off, on the RTL and on the final
+   ``bist`` measures it in run 047's sign-off, on the RTL and on the final
    netlist. 1.5 took 10,247 cycles, because 2.0's collar compares each read a
    cycle later.
 3. Read ``bist_fail``, which is valid while ``bist_done`` is high. For the
@@ -864,14 +868,14 @@ Spare cells and metal revision
 
 From release 1.3 the block carries spare cells and a metal revision, so that
 a fix can be made on the metal layers alone (*Mikulov-SSC specification*,
-*Spare cells* and *Revision register*). The 128 spare groups of run 044 hold
+*Spare cells* and *Revision register*). The 128 spare groups of run 047 hold
 1,935 cells (123 groups and 1,860 cells in 1.5). Each holds two inverters, a
 buffer, two NAND2, two NOR2, an AND-OR-invert, a mux, a resettable scan flop
 behind its own clock gate, and the tie cells that hold every input. The five
 groups beside the AXI slave also have a flop and gate on ``reg_clk``. Every
 logic cell and clock tree cell has a group within 133.7 um, against the
 reach of 150 um. In 2.0 every spare is free, and the 1,418 spare gates and
-flops amount to 2.84% of the 49,921 logic cells, against the floor of 1.5%.
+flops amount to 2.87% of the 49,421 logic cells, against the floor of 1.5%.
 ``mikulov_ssc_spares.txt`` (*Hand-off views*) lists every spare with its
 group, place and the net on each input, and every spare's name starts with
 ``spare_``.
@@ -899,7 +903,7 @@ isolation-gate enable faults (*Scan*). In 1.5 the counts were 2,859 tied
 inputs, 128 flops, 1,860 cells and 95 joining cells, with the five ``reg_clk``
 gates directly on their tree.
 
-These were counted from the spare map of run 044. The tied inputs are the
+These were counted from the spare map of run 047. The tied inputs are the
 inputs whose net is a spare tie net (``spare_<group>_tielo_<n>_net`` or
 ``spare_<group>_tiehi_0_net``). Of them 2,841 are tied low and 133 tied high
 (each flop's RESET_B), which is 23 per group and 29 per ``reg_clk`` group. The
@@ -914,17 +918,17 @@ later metal-only change of 2.0 flips METAL_REVISION bits and keeps
 BASE_REVISION, so the register then reads 0x000020xx and the host can tell a
 metal fix from the part it was made on. The revision cells are the sixteen
 tie cells named ``*revision_bit_<bit>*``, fixed in one row beside the
-register file's read logic (at y 1,035.72 um in run 044). Routing blockages
+register file's read logic (at y 1,035.72 um in run 047). Routing blockages
 keep both tie outputs of every pair free of other nets' wiring up to Metal3,
-and the routed layout is checked for it (run 044 finds 41 shapes of 15 nets
+and the routed layout is checked for it (run 047 finds 41 shapes of 15 nets
 around the pairs and none over a tie output).
 
 A metal revision should therefore move a strap by ordinary routing, and on
 1.5's layout a trial one did (run 036). On 2.0's first cut the same trial
-(``make metal-trial``, run 039) stopped at its route with one Metal2 spacing
-violation between a frozen register file net and the blockage laid over the
-freed tie-low. With that blockage trimmed it passed on the same layout (run
-040). On the release layout the trial passes as well (run 044). It moves
+(``make metal-trial``, run 039) stopped at its route on the blockage laid
+over the freed tie-low. With that blockage trimmed it passed there (run 040)
+and on the second cut (run 044), and it passes on the release layout (run
+047). It moves
 revision bit 0 to its tie-high, wires 2 nets anew (1 rerouted), changes the
 Metal2 and Via1 masks alone, and passes the frozen, DRC and LVS checks.
 
@@ -949,7 +953,7 @@ The following were not checked on the block, and fall to the chip:
   input), and the chip's router must check the wires that it brings to the
   block's inputs against them. They follow the wiring inside the block, so
   they change with every new layout. 2.0's differ from 1.5's at 185 of the
-  186 signal pins (``make compare-views``, run 044), as 1.5's did from 1.4's
+  186 signal pins (``make compare-views``, run 047), as 1.5's did from 1.4's
   (runs 032 and 034). Inside, each input that the block reads drives one or
   two small cells near its pin (a buffer, an inverter or a hold delay cell,
   some with an antenna diode beside them). The eight AXI bits that no
@@ -961,21 +965,21 @@ The following were not checked on the block, and fall to the chip:
 
 The kit's whole DRC deck, main and extra rules, found no marker on the layouts
 of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024), 1.4 (run 027),
-1.5 (run 034, on 655ae9a built again) and 2.0 (run 044, as on the first cut
-in run 039), the last five with 862 rules. The sign-off command's own DRC,
-antenna and routing checks pass in run 044, with no router violation.
+1.5 (run 034, on 655ae9a built again) and 2.0 (run 047, as on the earlier
+cuts in runs 039 and 044), the last five with 862 rules. The sign-off command's own DRC,
+antenna and routing checks pass in run 047, with no router violation.
 
 Open items
 ----------
 
 These items of release 2.0 are open and concern the chip.
 
-* Power. The block takes 48.76 mW at the workload and 57.91 mW at the memory
-  BIST's activity, over 2.0's goals of 46.1 and 55.1 mW (runs 038 and 044).
+* Power. The block takes 48.68 mW at the workload and 57.83 mW at the memory
+  BIST's activity, over 2.0's goals of 46.1 and 55.1 mW (runs 038 and 047).
   The goals stand as pending rows, and ``signoff run --release`` fails on
   them.
-* Skew with derates. ``core_clk`` has 0.683 ns over all sinks with derates,
-  against the block's bound of 0.6 ns (0.498 ns without derates). Sign-off's
+* Skew with derates. ``core_clk`` has 0.680 ns over all sinks with derates,
+  against the block's bound of 0.6 ns (0.497 ns without derates). Sign-off's
   timing passes with it (*Clocks*).
 * The power at 140 MHz was not measured (*At 140 MHz*).
 
@@ -999,12 +1003,12 @@ order:
   antenna lines set aside, a ``diff`` of the two files finds no difference.
   The antenna figures of its signal pins follow the new wiring inside the
   block, and differ from 1.5's at 185 of the 186 signal pins (``make
-  compare-views``, run 044).
+  compare-views``, run 047).
 * The four SDC files hold the same commands as 1.5's. In func, capture and
   mbist the clock periods are 6.25 and 12.5 ns, and the reset bounds follow
   them. The port budgets are tied to other reference registers (*Port
   timing*), because the tree is new. They are
-  ``u_context.g_antenna[0].stored_subcarrier_freq[15]$_DFF_PP0_`` for
+  ``u_context.g_antenna[1].stored_symbol_integ[3]$_DFF_PP0_`` for
   ``core_clk`` and ``u_axi.s_axi_rdata[17]$_DFFE_PP0P_`` for ``reg_clk``, in
   place of
   ``u_context.g_antenna[2].stored_subcarrier_freq[16]$_DFF_PP0_`` and
@@ -1013,14 +1017,14 @@ order:
   finds no other line changed.
 * The spare-cell map has no ``use`` column, since 2.0 uses no spare.
 
-The pin order (``mikulov_ssc_pins.txt``) of run 044 is 1.5's byte for byte,
+The pin order (``mikulov_ssc_pins.txt``) of run 047 is 1.5's byte for byte,
 and so equals that of 1.4 back to 1.1. With the outline and the supply taps
 it keeps the top's floorplan, pin and channel planning and supply connections
 as they were. ``make compare-views``, with ``VIEWS_EARLIER`` naming an
 earlier release's hand-off folder, checks the pin order, the abstract's outline
 and its pin shapes against that release. It lists the obstruction lines that
 changed and the pins whose antenna figures changed, and neither fails it. In
-run 044 it found the pin order (204 pin shapes), the outline, the 196 pin
+run 047 it found the pin order (204 pin shapes), the outline, the 196 pin
 shapes and the obstructions equal to 1.5's.
 
 ``make handoff`` writes these files into ``build/handoff``:
@@ -1139,7 +1143,7 @@ is the worst over its group's ports, in ns from the rising clock edge at the
 block's clock pin. A negative setup time means that the input may settle
 after the edge.
 
-.. list-table:: Model against flat timing, layout / model / difference (ns), run 044
+.. list-table:: Model against flat timing, layout / model / difference (ns), run 047
    :header-rows: 1
 
    * - Ports
@@ -1151,80 +1155,80 @@ after the edge.
    * - ``smp_*``
      - ``core_clk``
      - setup
-     - -1.070 / -1.070 / +0.000
-     - -0.675 / -0.675 / +0.000
-     - -0.465 / -0.465 / +0.000
+     - -1.078 / -1.078 / +0.000
+     - -0.679 / -0.679 / +0.000
+     - -0.467 / -0.467 / +0.000
    * - ``smp_*``
      - ``core_clk``
      - hold
-     - 1.648 / 1.648 / +0.000
-     - 1.019 / 1.019 / +0.000
-     - 0.687 / 0.687 / +0.000
+     - 1.642 / 1.642 / +0.000
+     - 1.015 / 1.015 / +0.000
+     - 0.685 / 0.685 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - setup
-     - -0.803 / -0.803 / +0.000
-     - -0.499 / -0.499 / +0.000
-     - -0.355 / -0.355 / +0.000
+     - -0.625 / -0.625 / +0.000
+     - -0.385 / -0.385 / +0.000
+     - -0.280 / -0.280 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - hold
-     - 1.507 / 1.507 / +0.000
-     - 0.935 / 0.935 / +0.000
-     - 0.630 / 0.630 / +0.000
+     - 1.500 / 1.500 / +0.000
+     - 0.932 / 0.932 / +0.000
+     - 0.628 / 0.628 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, max
-     - 3.755 / 3.756 / +0.001
-     - 2.291 / 2.292 / +0.001
-     - 1.491 / 1.491 / +0.000
+     - 3.757 / 3.758 / +0.001
+     - 2.293 / 2.293 / +0.000
+     - 1.492 / 1.493 / +0.001
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, min
-     - 2.866 / 2.865 / -0.001
-     - 1.780 / 1.779 / -0.001
-     - 1.179 / 1.178 / -0.001
+     - 2.863 / 2.862 / -0.001
+     - 1.778 / 1.777 / -0.001
+     - 1.177 / 1.177 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, max
-     - 3.368 / 3.368 / +0.000
-     - 2.057 / 2.058 / +0.001
-     - 1.333 / 1.333 / +0.000
+     - 3.460 / 3.460 / +0.000
+     - 2.109 / 2.109 / +0.000
+     - 1.364 / 1.364 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, min
-     - 3.227 / 3.224 / -0.003
-     - 1.989 / 1.987 / -0.002
-     - 1.295 / 1.295 / +0.000
+     - 3.278 / 3.275 / -0.003
+     - 2.018 / 2.015 / -0.003
+     - 1.312 / 1.311 / -0.001
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - setup
-     - 2.215 / 2.218 / +0.003
-     - 1.333 / 1.335 / +0.002
-     - 0.839 / 0.842 / +0.003
+     - 2.235 / 2.237 / +0.002
+     - 1.344 / 1.346 / +0.002
+     - 0.846 / 0.849 / +0.003
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - hold
      - -0.024 / -0.024 / +0.000
      - -0.009 / -0.009 / +0.000
-     - 0.003 / 0.003 / +0.000
+     - 0.004 / 0.004 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, max
-     - 1.084 / 1.085 / +0.001
-     - 0.673 / 0.674 / +0.001
+     - 1.074 / 1.074 / +0.000
+     - 0.667 / 0.668 / +0.001
      - 0.445 / 0.446 / +0.001
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, min
-     - 0.905 / 0.905 / +0.000
-     - 0.568 / 0.568 / +0.000
+     - 0.906 / 0.906 / +0.000
+     - 0.569 / 0.569 / +0.000
      - 0.385 / 0.385 / +0.000
 
-The models agree with the layout to within 0.003 ns at every corner, and 22 of
+The models agree with the layout to within 0.003 ns at every corner, and 24 of
 the 36 entries agree exactly. The largest differences, 0.003 ns, are in the
-setup of the AXI inputs at the slow and fast corners and in the earliest
-change of ``bist_done`` and ``bist_fail`` at the slow corner. The models of
+setup of the AXI inputs at the fast corner and in the earliest change of
+``bist_done`` and ``bist_fail`` at the slow and typ corners. The models of
 1.5 (run 032), compared in the same way, agreed within 0.003 ns, those of 1.3
 (run 024) and 1.4 (run 027) within 0.002 ns, and release 1.1's differed by
 up to 0.004 ns (run 016). The figures hold at one point of the tables, zero
@@ -1232,10 +1236,10 @@ slew at the inputs and 0.010 pF at the outputs. The model's tables carry the
 arcs over the slews and loads that the top gives.
 
 Against 1.5 (run 032) the arcs moved with the new tree and the output ring.
-At the slow corner ``smp_*`` may settle 1.070 ns after the edge (0.677 ns in
-1.5), and ``sym_ready`` 0.803 ns after it, where 1.5 needed it 0.080 ns
-before. The ``s_axi_*`` inputs need 2.215 ns of setup (1.991 ns), and the
-latest symbol output changes 3.755 ns after the edge (2.983 ns).
+At the slow corner ``smp_*`` may settle 1.078 ns after the edge (0.677 ns in
+1.5), and ``sym_ready`` 0.625 ns after it, where 1.5 needed it 0.080 ns
+before. The ``s_axi_*`` inputs need 2.235 ns of setup (1.991 ns), and the
+latest symbol output changes 3.757 ns after the edge (2.983 ns).
 
 Pin order
 ~~~~~~~~~
