@@ -591,8 +591,8 @@ through them. Its findings, each settled in the specification:
        sign-off's frozen, DRC and LVS checks. Run 040 does the same on 2.0's
        database once the stage trims a blockage that it lays, so that the
        blockage keeps the layer's spacing from frozen wiring (a Metal2 wire
-       passed the freed tie-low 0.035 um away). Run 044 passes on the
-       release layout, with Metal2 and Via1 changed alone.
+       passed the freed tie-low 0.035 um away). Runs 044 and 047 pass
+       on the later cuts of the release, with Metal2 and Via1 changed alone.
    * - RV6-S1
      - low
      - Without ``+revision=`` both benches fail, and the expected value can

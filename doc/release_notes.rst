@@ -14,7 +14,7 @@ What changed, by class of run 030 (runs 035 and 038):
 
 * SRAM reads: the capture flops stand FIRM under their macro's DOUT pins, each
   byte lane behind its own clock gate, and the macros lead the flops by
-  0.30 ns (0.15 ns in 1.5). The reads went from -0.037 ns to 0.318 ns (0.343 ns in the first cut).
+  0.30 ns (0.15 ns in 1.5). The reads went from -0.037 ns to 0.326 ns.
 * Loop engine, SNR estimator, NCO and mixer, FIFO count: retimed inside their
   modules with every port unchanged to the cycle.
 * ``sym_ready``: the output register and skid buffer are a four-word ring, so
@@ -28,22 +28,25 @@ What changed, by class of run 030 (runs 035 and 038):
 * Flow: the repairs work every path under 0.35 ns and keep slews under
   0.6 ns. The ``reg_clk`` spare gates join the tree's inverted nets through
   inverters of their own, so that their flops arrive among that clock's
-  registers (run 041).
+  registers (run 041). The hold repair after global route pads only the
+  endpoints that miss its margin, which leaves 652 padding cells instead of
+  977, 3 of them at the register file instead of 265 (runs 045 and 046).
 
-It is built from commit 13b12c1 by ``make signoff`` on a clean checkout in
-run 044 (34 minutes). A first cut at 0a010cd (run 039) missed the ``reg_clk``
-spare flops' bound and is superseded. Sign-off passes every check but the
-goals, whose power goals are pending rows: ``SIGNOFF OPEN``. Setup slack is
-0.318 ns in func, capture and mbist, hold 0.036 ns at the fast corner, power
-48.76 mW at the workload and 57.91 mW at the BIST run's activity,
-``core_clk`` insertion 1.935 to 2.433 ns and skew 0.498 ns (0.683 ns with
-derates), the ``reg_clk`` spare flops at 0.516 to 0.554 ns among registers
-at 0.534 to 0.543 ns, drop 0.44%
+It is built from commit e2486d4 by ``make signoff`` on a clean checkout in
+run 047 (33 minutes). Two earlier cuts are superseded: 0a010cd (run 039)
+missed the ``reg_clk`` spare flops' bound, and 13b12c1 (run 044) had the
+hold repair's surplus padding. Sign-off passes every check but the goals,
+whose power goals are pending rows: ``SIGNOFF OPEN``. Setup slack is
+0.327 ns in func, capture and mbist, hold 0.032 ns at the fast corner, power
+48.68 mW at the workload and 57.83 mW at the BIST run's activity,
+``core_clk`` insertion 1.931 to 2.428 ns and skew 0.497 ns (0.680 ns with
+derates), the ``reg_clk`` spare flops at 0.518 to 0.559 ns among registers
+at 0.537 to 0.545 ns, drop 0.44%
 and 0.50% at the measured power (0.55% and 0.62% at 1.25 times), current
-density at most 32.1% of the LEF limit, eight chains of 1,291 or 1,292
+density at most 32.0% of the LEF limit, eight chains of 1,291 or 1,292
 flops, coverage 99.6% and 98.2%, mutants 29 of 30 and 20 of 20. The kit's
 whole DRC deck finds no marker. Timed at 7.142 and 14.284 ns the same
-layout has 1.210 ns of setup and 0.036 ns of hold in every mode (run 037's
+layout has 1.219 ns of setup and 0.032 ns of hold in every mode (run 037's
 configuration), so 2.0 serves a 140 MHz chip. ``make compare-views``
 against 1.5's views finds the pin order, outline, pin shapes and obstructions
 equal and antenna figures that differ at 185 of 186 pins.
@@ -51,25 +54,23 @@ equal and antenna figures that differ at 185 of 186 pins.
 What the chip team and software must update: the clocks (160 and 80 MHz),
 every view (GDS, netlist, abstract with its antenna figures, SDC of each
 mode at the new clocks, Liberty and SPEF at three corners, supply report,
-spare map and picture), the models, the power (48.8 and 57.9 mW), and
+spare map and picture), the models, the power (48.7 and 57.8 mW), and
 REVISION 0x00002000. Software sees the same register map, and finds
 WEIGHT_HOLD by BASE_REVISION 0x15 or more as before. At 140 MHz, 2.0
 replaces 1.5 for timing, but it takes about 6% more power than 1.5 (its
-48.76 mW scaled by 6.25/7.142 is 42.7 mW, against 1.5's 40.17 mW; power at
+48.68 mW scaled by 6.25/7.142 is 42.6 mW, against 1.5's 40.17 mW; power at
 140 MHz was not measured), so a 140 MHz chip that is bound by power keeps
 1.5.
 
 What stays open: the power goals, after four attempts (runs 038 and 043);
-the skew with derates (0.683 ns against 0.6 ns); the reads' margin in other
-placement draws; and the hold cells at the register file's D pins, which
-the repair after global route adds at endpoints that already meet its
-margin (runs 042 and 045; not changed in this release). The utilization
-after routing is 57.4%, over the 56% that the floorplan check allowed up to
-1.5 and within the 58% that it allows from 2.0 on, with the outline kept.
-The trial metal revision, which run 039 stopped on a Metal2 spacing
-violation, passes on 2.0's layout once the stage trims a blockage that it
-lays beside frozen wiring (run 040), and passes on the release layout with
-Metal2 and Via1 changed alone (run 044). The README lists the open items.
+the skew with derates (0.680 ns against 0.6 ns); and the reads' margin in
+other placement draws. The utilization after routing is 57.1%, over the
+56% that the floorplan check allowed up to 1.5 and within the 58% that it
+allows from 2.0 on, with the outline kept. The trial metal revision, which
+run 039 stopped on a Metal2 spacing violation, passes on 2.0's layout once
+the stage trims a blockage that it lays beside frozen wiring (run 040), and
+passes on the release layout with Metal2 and Via1 changed alone (runs 044
+and 047). The README lists the open items.
 
 Release 1.5
 -----------

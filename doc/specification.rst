@@ -764,7 +764,9 @@ Repair and hold padding add cells after placement, and the floorplan check
 allows the placed and routed layout 5 points over the plan, or 58%. Up to
 1.5 it allowed 3 points. Release 2.0 keeps the outline at 6.25 ns, where the
 repair, the hold padding and the retimed registers add about 73,000 um2, and
-its routed layout fills 57.4% and routes with no violation (runs 039 and 044).
+its routed layout fills 57.4% and routes with no violation (runs 039 and
+044), and 57.1% once the hold repair pads only the endpoints that miss its
+margin (run 047).
 The trial outline before freeze used the plan's estimate of 0.84 mm2 of cells,
 a core of 3.40 mm2 (about 2,260 x 1,505 um).
 

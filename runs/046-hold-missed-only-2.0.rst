@@ -188,6 +188,6 @@ Only the checks listed above were run on the variant. The rest of sign-off
 (bench, equivalence, the RTL check, crossings, placement, static drop and
 the whole DRC deck among them) was not, nor were the hand-off views, the
 current density checks and ``make margins``. The base variant's sign-off
-was not repeated, because its layout is the release's. The release flow
-keeps ``ROUTE_HOLD_MISSED_ONLY = 0``. The tables stay in ``build/`` and are
-not kept.
+was not repeated, because its layout is the release's. The tables stay in
+``build/`` and are not kept. The next commit makes 1 the flow's default, and
+run 047 signs off release 2.0 that way in full.

@@ -75,3 +75,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 044-release-2.0,2026-12-24,13b12c1,signoff,0.000,0.00,0.036,0,0,1102070,38858,"release 2.0 cut again from main: make signoff on a clean clone (34 min) SIGNOFF OPEN on the pending power goals (48.76 and 57.91 mW); setup 0.318 ns; reg_clk spare flops within their bound and floorplan check passes; skew with derates 0.683 ns over 0.6 ns; whole DRC deck 0 markers; 140 MHz setup 1.210 ns; views equal to 1.5; metal trial passes (Metal2 Via1, 2 nets); --release fails on the goals alone"
 045-hold-cascade-2.0,2026-12-24,1e5096d,grt,0.000,0.00,0.100,-,-,-,-,"make hold-cascade on the global route stage of release 2.0 (0a010cd) rebuilt up to its repair: the hold pass pads endpoints that meet the 0.1 ns margin narrowly, up to about 0.2 ns, whatever the margin (372 cells at 0.05 ns against 369 at 0.1 ns); no cascade (137 single-fix calls, one SRAM pin pushed under the margin, no u_regs pin); with nothing kept in hand the stage's repair adds 59 hold cells instead of 362 (572 against 4,661 um2, 0.10 mW less at default activity), all endpoints at the margin or above; not routed or signed off that way"
 046-hold-missed-only-2.0,2026-12-24,7c56b5f,signoff,0.000,0.00,0.032,-,0,2054017,55731,"full layout with ROUTE_HOLD_MISSED_ONLY=1 (repair after global route keeps no hold slack in hand), against release 2.0 rebuilt at the same commit: 63 hold cells after global route instead of 385, padding 652 cells instead of 977 (u_regs 3 instead of 265); slack clocks power electrical drc lvs antenna routing pass: setup 0.327 ns (0.318), hold 0.032 ns fast in every mode (0.036), 48.68 / 57.83 mW (48.76 / 57.91), utilization 57.1% (57.4%); clock check still fails on core_clk skew with derates 0.680 ns; release default unchanged"
+047-release-2.0,2026-12-24,e2486d4,signoff,0.000,0.00,0.032,0,0,1091350,38858,"release 2.0 cut from e2486d4 with the hold repair padding only endpoints that miss its margin: make signoff on a clean clone (33 min) SIGNOFF OPEN on the pending power goals (48.68 and 57.83 mW); setup 0.327 ns; hold 0.032 ns; 652 padding cells (3 at u_regs); utilization 57.1%; skew with derates 0.680 ns over 0.6 ns; whole DRC deck 0 markers; 140 MHz setup 1.219 ns; views equal to 1.5; metal trial passes (Metal2 Via1, 2 nets); --release fails on the goals alone"

@@ -19,18 +19,19 @@ layout also times at 140 MHz. Releases 1.0 to 1.5 run at 140 MHz (core_clk
 
 ## Releases
 
-Release 2.0 is built from commit 13b12c1 (run 044). A first cut at 0a010cd
-(run 039) missed the `reg_clk` spare flops' bound, which the flow has met
-since by joining their gates through inverters (run 041), and run 044 took
-its place. The commits after 13b12c1 add records, documents, tests and trace
-targets, and change no input of the layout stages. It is the 160 MHz speed
-grade: the read capture
-flops stand under their macro's DOUT pins behind one clock gate a byte lane,
+Release 2.0 is built from commit e2486d4 (run 047). Two earlier cuts are
+superseded: 0a010cd (run 039) missed the `reg_clk` spare flops' bound, which
+the flow has met since by joining their gates through inverters (run 041),
+and 13b12c1 (run 044) kept the hold repair's padding at endpoints that
+already met its margin, which the flow now leaves out (runs 045 and 046).
+The commits after e2486d4 add records and documents and change no input of
+the layout stages. It is the 160 MHz speed grade: the read capture flops
+stand under their macro's DOUT pins behind one clock gate a byte lane,
 the macros lead the flops by 0.30 ns, the loop engine, SNR estimator, mixer,
 NCO sums and FIFO count are retimed inside their modules, the output buffer
 is a four-word ring so that `sym_ready` reaches no data word, and the BIST
 collar compares by byte lane a cycle later (runs 035 and 038). REVISION reads
-0x00002000. It signs off with setup 0.318 ns in every mode and every check
+0x00002000. It signs off with setup 0.327 ns in every mode and every check
 passing but the power goals, which are listed as pending. The project's own
 clock check misses the skew bound with derates (open items below).
 *Mikulov-SSC release notes*, *Release 2.0*, say what changed, what the chip
@@ -95,7 +96,7 @@ Each release is rebuilt and signed off from a clean checkout of its commit:
 
 | Release | Commit | Command | Hand-off views |
 |---|---|---|---|
-| 2.0 | 13b12c1 | `make signoff` | `build/handoff` |
+| 2.0 | e2486d4 | `make signoff` | `build/handoff` |
 | 1.5 | 655ae9a | `make signoff` | `build/handoff` |
 | 1.4 | acab9dc | `make signoff` (1.3's layout, then the ECO on it) | `build/handoff/1.4` |
 | 1.3 | 7be8595 | `make signoff` | `build/handoff` |
@@ -123,24 +124,24 @@ whole DRC deck had finished, so run 034 built 655ae9a again, with sign-off
 figures equal to run 032's, and the 1.5 figures marked run 034 come from
 that build. The records of these and of the runs before them are in `runs/`.
 
-| Target | Required | 2.0, run 044, 13b12c1 | 1.5, run 032, 655ae9a | 1.4, run 027, acab9dc | 1.3, run 024, 7be8595 | 1.2, run 019, 1f3ca4f | 1.1, run 016, 48f0986 | 1.0, run 014, 916ce01 | Source |
+| Target | Required | 2.0, run 047, e2486d4 | 1.5, run 032, 655ae9a | 1.4, run 027, acab9dc | 1.3, run 024, 7be8595 | 1.2, run 019, 1f3ca4f | 1.1, run 016, 48f0986 | 1.0, run 014, 916ce01 | Source |
 |---|---|---|---|---|---|---|---|---|---|
 | Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna (2.0: 2,400) | 2,502 ksym/s | 2,190 ksym/s (2,502 at 6.25 ns) | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s, no overrun | testbench `+test=workload`, `+test=regs` |
-| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 to 1.5: at most 40.3 mW (3% above 1.2); 2.0: at most 46.1 mW | 48.8 mW, over the 2.0 goal of 46.1 mW (pending) | 40.2 mW | 39.9 mW | 39.9 mW | 39.1 mW | as 1.0 | 60.8 mW | sign-off power, goal power_mw |
-| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 to 1.5: at most 48.2 mW; 2.0: at most 55.1 mW | 57.9 mW, over the 2.0 goal of 55.1 mW (pending) | 47.9 mW | 47.6 mW | 47.6 mW | 46.8 mW | as 1.0 | 67.3 mW | sign-off power, goal power_mw |
+| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 to 1.5: at most 40.3 mW (3% above 1.2); 2.0: at most 46.1 mW | 48.7 mW, over the 2.0 goal of 46.1 mW (pending) | 40.2 mW | 39.9 mW | 39.9 mW | 39.1 mW | as 1.0 | 60.8 mW | sign-off power, goal power_mw |
+| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 to 1.5: at most 48.2 mW; 2.0: at most 55.1 mW | 57.8 mW, over the 2.0 goal of 55.1 mW (pending) | 47.9 mW | 47.6 mW | 47.6 mW | 46.8 mW | as 1.0 | 67.3 mW | sign-off power, goal power_mw |
 | Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 38,858 after synthesis, 36,915 logic cells and flops, and 1,935 spare cells | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | 1.3's, with 7 spares in use | 35,564, and 1,824 spare cells | 35,511, with 3,256 isolation gates | 32,366 and 26 ECO inverters | 32,366 | synthesis |
-| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0: 0.313 ns) | 0.318 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.210 ns at 7.142 ns | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
-| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.036 ns (fast) | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
-| core_clk insertion delay | at most 3.0 ns | 1.935 to 2.433 ns | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
-| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates; 2.0: 0.6 ns with derates too) | 0.498 ns; 0.683 ns with derates, over 0.6 ns (open) | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
+| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0: 0.313 ns) | 0.327 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.219 ns at 7.142 ns | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
+| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.032 ns (fast) | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
+| core_clk insertion delay | at most 3.0 ns | 1.931 to 2.428 ns | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
+| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates; 2.0: 0.6 ns with derates too) | 0.497 ns; 0.680 ns with derates, over 0.6 ns (open) | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
 | Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um on every trunk segment, spacing rule 0.42 um | 0.40 um on all 72 segments of the six trunk nets, spacing rule 0.42 um, 13 pin access patches not judged (run 034) | as 1.3 | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
 | Static drop per rail at 1.25 times peak power | at most 2% | 0.55% (0.44% at the workload's own power); 0.62% at the BIST run's activity | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
-| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 26.6% (Metal5), 32.1% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
+| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 26.5% (Metal5), 32.0% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
 | Scan chains | 8, balanced within 5% | 8 chains of 1,291 or 1,292 flops | 8 chains of 1,267 or 1,268 flops | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 8 chains of 1,267 or 1,268 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,262 or 1,263 flops | own scan shift |
 | Spare groups within reach of every logic cell | within 150 um | 128 groups, worst 133.7 um | 123 groups, worst 133.9 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 120 groups, worst 134.5 um | none | none | none | own floorplan check |
-| Spare cells | at least 1.5% of the logic cells and flops | 1,935 cells, of which 1,418 gates and flops (2.84%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | 7 used, 1,329 free gates and flops (2.97%) | 1,824 cells, of which 1,336 gates and flops (2.98%) | none | none | none | own floorplan check |
+| Spare cells | at least 1.5% of the logic cells and flops | 1,935 cells, of which 1,418 gates and flops (2.87%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | 7 used, 1,329 free gates and flops (2.97%) | 1,824 cells, of which 1,336 gates and flops (2.98%) | none | none | none | own floorplan check |
 | Memory BIST on the final netlist | passes | passes (gatesim), 10,248 cycles | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | passes | passes | sign-off gatesim |
-| Utilization at RTL freeze | 53% of a 1.5:1 core | as 1.0; 57.4% after routing (the floorplan check allows 58% from 2.0, 56% before) | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
+| Utilization at RTL freeze | 53% of a 1.5:1 core | as 1.0; 57.1% after routing (the floorplan check allows 58% from 2.0, 56% before) | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
 | Line and branch coverage | 90% | 99.6% and 98.2% | 99.4% and 98.2% (run 034) | 99.4% and 98.2% | 99.4% and 98.0% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
 | DRC, the kit's main and extra rules | no marker | no marker (the whole deck on the release build) | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
 | Release bars | nothing open | SIGNOFF FAIL on the power goals alone (28 checks pass) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
@@ -150,9 +151,9 @@ that build. The records of these and of the runs before them are in `runs/`.
 
 ## Open items
 
-Release 2.0 leaves these open (runs 035, 038 and 044):
+Release 2.0 leaves these open (runs 035, 038 and 047):
 
-- Power: 48.8 mW at the workload and 57.9 mW at the BIST run's activity,
+- Power: 48.7 mW at the workload and 57.8 mW at the BIST run's activity,
   against 2.0's goals of 46.1 and 55.1 mW, listed in `signoff/pending`. The
   clock tree that reaches the capture lanes along the macro edges, the
   mixer's new flops and the repairs' slew bound add about 2.5 mW over 1.5
@@ -161,22 +162,15 @@ Release 2.0 leaves these open (runs 035, 038 and 044):
   gives about 0.6% for 0.07 ns or more of setup, run 043; a lower repair
   margin; a looser slew bound) did not recover it, so `signoff run
   --release` does not pass.
-- Skew with derates: 0.683 ns against 0.6 ns (0.498 ns without derates). The
+- Skew with derates: 0.680 ns against 0.6 ns (0.497 ns without derates). The
   reads need the macros 0.30 ns ahead of the flops, which sets the earliest
   sink; four trials are in runs 035 and 038. The own clock check fails on it.
-- Utilization after routing is 57.4%, over the 56% that the floorplan check
+- Utilization after routing is 57.1%, over the 56% that the floorplan check
   allowed up to 1.5. The outline is kept, so the check allows 5 points over
   the plan's 53% from 2.0 on (*Mikulov-SSC specification*, *Floorplan*).
-- The SRAM reads pass at sign-off in the release draw (0.318 ns worst, 0.005 ns
+- The SRAM reads pass at sign-off in the release draw (0.326 ns worst, 0.013 ns
   over the goal) but read
   0.23 to 0.31 ns at global route in placement draws 2 and 3.
-- 210 hold delay cells at the register file's D pins have no need in
-  one-corner timing (run 038). They come from the hold repair after global
-  route, which pads endpoints that meet its 0.1 ns margin narrowly as well
-  as those that miss it, up to about 0.2 ns of slack (runs 042 and 045).
-  Without that slack in hand the stage's repair adds 59 hold cells instead
-  of 362 and every endpoint still meets the margin. No layout was routed or
-  signed off that way, so the release keeps the padding.
 - The bench fault test `taken_held` fails, and stays in as an expected
   failure: 1.5's fault no longer applies to the output ring, and its
   counterpart on the ring (the record of the word shown before, not reset and
@@ -187,6 +181,19 @@ Release 2.0 leaves these open (runs 035, 038 and 044):
   memory unit bench's proof of the ring against 1.5's output stage fails on
   the fault, and the held bench fails on the record held while RUN is low
   (`taken_held_run_low`), the form that 1.5's fault took.
+
+Release 2.0 closed these items of 1.5:
+
+- The hold padding at the register file's D pins came from the repair after
+  global route, which also padded endpoints that met its 0.1 ns margin, up to
+  about 0.2 ns of slack (runs 042 and 045). The repair now pads only the
+  endpoints that miss the margin: 3 cells are left there instead of 265, and
+  652 in the design instead of 977, with hold met at every corner (runs 046
+  and 047).
+- A trial strap has been routed on 2.0's routed database, by metal alone
+  (runs 040 and 047, design review RV5-6).
+- The `reg_clk` spare flops arrive among that clock's registers through
+  inverters of their own on the tree's inverted nets (run 041).
 
 Release 1.5 closed these items of 1.4 and earlier:
 
