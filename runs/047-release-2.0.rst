@@ -95,6 +95,13 @@ Under the release bars the pending power goals fail and every other check
 passes: ``SIGNOFF FAIL mikulov_ssc (not signed off): 28 passed; failed:
 goals``.
 
+A fresh clone of bfa139d got a copy of this build's synthesis, layout,
+hand-off and layout check folders (dates kept) and ran ``make pnr-final
+handoff``. No layout stage, view or model comparison was redone; only the
+supply runs, whose sign-off folders were not copied, ran again. In run 044's
+copy the comparison was still timed again, before its stamps named their
+files from the repository root.
+
 Not done
 --------
 
