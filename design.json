@@ -68,7 +68,7 @@
       "+test=tags",
       "+test=lag",
       "+test=timeout",
-      "+test=regs +revision=00002000",
+      "+test=regs +revision=00002100",
       "+test=grid",
       "+test=short"
     ],
