@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Power breakdown of a sign-off power run, by unit, by group and by activity.
+"""Power breakdown of a sign-off power run, by unit, by group and by activity, and with --causes by cause.
 
 Reads the folder that `signoff run CONFIG --only power --out DIR` fills:
 report.json, power/instances.tsv, power/clocks.log, activity/activity.tcl and
 parasitics/*.spef, with the Liberty of the kit for pin capacitance and the
 clock pins' internal power. A second run (--bist-run, the memory BIST
-activity) adds its own columns to the tables of units and groups.
+activity) adds its own columns to the tables of units and groups. The cause
+sections trace the clock nets over the SPEF's connections, and an earlier
+release's run (--earlier-run) adds its figures scaled to this core clock.
 
 Fails with one message on a missing file, a missing figure or section, a line
 it cannot parse, or totals that disagree with report.json by more than 0.1%.
@@ -674,7 +676,7 @@ def pct(part, whole):
     return f"{100 * part / whole:.1f}%" if whole else "-"
 
 
-def write(analysis, bist, nets, args):
+def write(analysis, bist, nets, args, causes=()):
     run = analysis.run
     out = []
     total = analysis.total_w
@@ -857,6 +859,8 @@ def write(analysis, bist, nets, args):
         out += fmt_table(header, rows)
         out.append("driver's switching: the timer's switching power of the driving instance (instances.tsv), all its "
                    "outputs together.")
+        out.append("")
+    out += causes
     text = "\n".join(out) + "\n"
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(text)
@@ -892,6 +896,628 @@ def clock_tree_under_gates(analysis, run):
     return result
 
 
+CLOCK_PORTS = ("core_clk", "reg_clk")
+MACRO_CLOCK_PINS = ("A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK")
+CAPTURE_GATE = re.compile(r"(.+)\.u_ram\.(?:g_lane\[\d+\]\.)?u_([ab])_capture_gate\.")
+TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate)")
+PART_ORDER = ["port and trunk", "free-running tree", "macro edges", "reg_clk tree", "no sink"]
+BUFFER_PREFIXES = ("rebuffer", "fanout", "load_slew", "max_cap", "split", "remap", "input", "output", "wire",
+                   "hold", "crossing_hold")
+HOLD_THRESHOLD = 0.5
+
+
+def gate_group(name):
+    capture = CAPTURE_GATE.match(name)
+    if capture:
+        return f"capture gates, port {capture[2].upper()}"
+    context = re.match(r"u_context\.g_antenna\[\d+\]\.u_(\w+?)_gate\.", name)
+    if context:
+        return f"context {context[1]} writer"
+    if name.startswith("spare_"):
+        return "spare gates"
+    if ".u_collar." in name:
+        return "BIST collars"
+    if name.startswith("u_regs."):
+        return "u_regs gates"
+    return re.sub(r"\[\d+\]", "[*]", name.removesuffix(".u_cell"))
+
+
+def macro_of(name):
+    """The macro whose capture lane or clock pin a name belongs to (its sram_2p_256x32 instance)."""
+    match = re.match(r"(.+?)\.u_ram\.", name)
+    return match[1] if match else name
+
+
+def register_name(name):
+    """The RTL register of a flop instance: the name less its bit indices and the synthesis suffix."""
+    base = name.split("$_", 1)[0]
+    return re.sub(r"(\[\d+\])+$", "", base)
+
+
+def register_group(name, row):
+    """The group of a register for section E: the pipeline by stage, every other unit by its row of A."""
+    match = re.match(r"u_pipeline\.(s\d+)_", name)
+    if match:
+        return f"u_pipeline: stage {match[1][1:]}"
+    match = re.match(r"u_pipeline\.u_(\w+)\.", name)
+    if match:
+        return f"u_pipeline: {match[1]}"
+    if name.startswith("u_pipeline."):
+        return "u_pipeline: other"
+    return row
+
+
+# ---------------------------------------------------------------- D: clock network
+
+class ClockNetwork:
+    """The clock nets traced from the clock ports through buffers, inverters, delay cells and clock gates to the
+    registers' clock pins and the macros' clock pins, over the SPEF's connections. Every tree cell and gate gets a
+    part: a tree cell below a gate is in that gate group's subtree; any other tree cell is placed by what its
+    fanout cone reaches (free-running registers and non-capture gates, capture-lane gates and macro clock pins,
+    or both)."""
+
+    def __init__(self, run, cells, flop_clock_w):
+        if run.nets is None:
+            fail(f"{run.folder}: the clock network needs the SPEF")
+        self.run = run
+        driven = defaultdict(list)
+        port_net = {}
+        for net in run.nets.values():
+            for instance, pin, direction in net["pins"]:
+                if instance is not None and direction == "O":
+                    driven[instance].append(net)
+                elif instance is None and direction == "I" and pin in CLOCK_PORTS:
+                    port_net[pin] = net
+        if "core_clk" not in port_net:
+            fail(f"{run.spef}: no net driven by the port core_clk")
+        self.port_net = port_net
+        self.clock = {}  # tree cell or gate: its clock
+        self.gate = {}  # tree cell: group of the gate above it, if any
+        self.children = defaultdict(list)  # tree cell or gate: tree cells and gates it drives
+        self.sinks = defaultdict(list)  # driver (None for a port): (kind, detail, instance)
+        self.gates = {}  # gate: group
+        self.outside = []  # tree cells that the sign-off command does not group as clock
+        self.other_sinks = defaultdict(int)  # cell.pin: count
+        stack = [(None, net, port, None) for port, net in port_net.items()]
+        while stack:
+            driver, net, clock, above = stack.pop()
+            for instance, pin, direction in net["pins"]:
+                if instance is None or direction != "I":
+                    continue
+                if instance not in run.instances:
+                    fail(f"{run.spef}: clock net {net['name']} reaches {instance}, which instances.tsv lacks")
+                cell = run.instances[instance][0]
+                group = run.group_of[instance]
+                if cell.startswith("sg13g2_slgcp") and pin == "CLK":
+                    kind = "gate"
+                elif TREE_CELL.match(cell) and group != "sequential":
+                    kind = "tree"
+                elif group == "sequential" and cells.get(cell) and pin in cells[cell].clock_pins:
+                    self.sinks[driver].append(("register", None, instance))
+                    continue
+                elif group == "macro" and pin in MACRO_CLOCK_PINS:
+                    self.sinks[driver].append(("macro pin", macro_of(instance), instance))
+                    continue
+                else:
+                    self.other_sinks[f"{cell}.{pin}"] += 1
+                    self.sinks[driver].append(("other", None, instance))
+                    continue
+                if instance in self.clock:
+                    fail(f"{run.spef}: {instance} is reached twice on the clock network (net {net['name']})")
+                self.clock[instance] = clock
+                self.children[driver].append(instance)
+                if kind == "gate":
+                    self.gates[instance] = gate_group(instance)
+                    self.gate[instance] = above
+                    below = self.gates[instance]
+                else:
+                    self.gate[instance] = above
+                    below = above
+                if group != "clock":
+                    self.outside.append(instance)
+                for next_net in driven.get(instance, []):
+                    stack.append((instance, next_net, clock, below))
+        self.flop_clock_w = flop_clock_w
+        self.assign_parts()
+
+    def reach(self, instance, memo):
+        """What the fanout cone of a tree cell or port reaches: ({'free', 'edge'}, macros)."""
+        if instance in memo:
+            return memo[instance]
+        kinds, macros = set(), set()
+        for kind, detail, sink in self.sinks.get(instance, ()):
+            if kind == "macro pin":
+                kinds.add("edge")
+                macros.add(detail)
+            else:
+                kinds.add("free")
+        for child in self.children.get(instance, ()):
+            if child in self.gates:
+                if self.gates[child].startswith("capture gates"):
+                    kinds.add("edge")
+                    macros.add(macro_of(child))
+                else:
+                    kinds.add("free")
+            else:
+                child_kinds, child_macros = self.reach(child, memo)
+                kinds |= child_kinds
+                macros |= child_macros
+        memo[instance] = (kinds, macros)
+        return memo[instance]
+
+    def assign_parts(self):
+        memo = {}
+        self.part, self.macro = {}, {}
+        order = []  # parents before children, so that the recursion below stays shallow
+        todo = list(self.children.get(None, ()))
+        while todo:
+            instance = todo.pop()
+            order.append(instance)
+            todo.extend(self.children.get(instance, ()))
+        for instance in reversed(order):
+            self.reach(instance, memo)
+        for instance in order:
+            if instance in self.gates:
+                self.part[instance] = f"gates: {self.gates[instance]}"
+            elif self.gate[instance] is not None:
+                self.part[instance] = f"gated: {self.gate[instance]}"
+            elif self.clock[instance] != "core_clk":
+                self.part[instance] = f"{self.clock[instance]} tree"
+            else:
+                kinds, macros = memo[instance]
+                if kinds == {"free", "edge"}:
+                    self.part[instance] = "port and trunk"
+                elif kinds == {"edge"}:
+                    self.part[instance] = "macro edges"
+                    self.macro[instance] = next(iter(macros)) if len(macros) == 1 else "several macros"
+                elif kinds == {"free"}:
+                    self.part[instance] = "free-running tree"
+                else:
+                    self.part[instance] = "no sink"
+
+    def net_caps(self, instance, cells):
+        """Wire and load pin capacitance (pF) of the nets that an instance drives."""
+        wire = pins = 0.0
+        for net in self.driven_nets(instance):
+            wire += net["cap"]
+            for load, pin, direction in net["pins"]:
+                if load is None or direction == "O":
+                    continue
+                cell = cells.get(self.run.instances.get(load, (None,))[0])
+                if cell is None or pin not in cell.caps:
+                    fail(f"no Liberty capacitance for {load}.{pin} on clock net {net['name']}")
+                pins += cell.caps[pin]
+        return wire, pins
+
+    def driven_nets(self, instance):
+        if not hasattr(self, "_driven"):
+            self._driven = defaultdict(list)
+            for net in self.run.nets.values():
+                for load, pin, direction in net["pins"]:
+                    if load is not None and direction == "O":
+                        self._driven[load].append(net)
+        return self._driven.get(instance, [])
+
+    def summary(self, cells, bist=None, scale=1.0):
+        """Per part: count, wire pF, pin pF, internal, switching, leakage, total W, register sinks, their clock-pin
+        estimate, BIST total; and per part and cell: count, wire pF, total W."""
+        parts = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0, 0.0, 0.0])
+        kinds = defaultdict(lambda: [0, 0.0, 0.0])
+        for instance, part in self.part.items():
+            cell, internal, switching, leakage, total = self.run.instances[instance]
+            wire, pins = self.net_caps(instance, cells)
+            row = parts[part]
+            dynamic = (internal + switching) * scale
+            for index, value in enumerate((1, wire, pins, internal * scale, switching * scale, leakage,
+                                           dynamic + leakage), 0):
+                row[index] += value
+            for kind, detail, sink in self.sinks.get(instance, ()):
+                if kind == "register":
+                    row[7] += 1
+                    row[8] += self.flop_clock_w.get(sink, 0.0) * scale
+            if bist is not None:
+                row[9] += bist.instances.get(instance, (None, 0, 0, 0, 0))[4]
+            kind_row = kinds[(part, cell)]
+            kind_row[0] += 1
+            kind_row[1] += wire
+            kind_row[2] += dynamic + leakage
+        for kind, detail, sink in self.sinks.get(None, ()):
+            if kind == "register":
+                parts["port and trunk"][7] += 1
+        return parts, kinds
+
+
+def part_order(parts):
+    def key(name):
+        if name in PART_ORDER:
+            return (0, PART_ORDER.index(name), name)
+        return (1 if name.startswith("gated:") else 2, 0, name)
+    return sorted(parts, key=key)
+
+
+def clock_section(network, cells, bist_run, earlier, earlier_scale):
+    out = ["D. Clock network by part. A tree cell belongs to the part that its fanout cone reaches: 'macro edges' "
+           "reach only capture-lane gates and macro clock pins, 'free-running tree' only registers and the other "
+           "gates, 'port and trunk' both; 'gated: G' lies below a gate of group G; 'gates: G' are the gates. "
+           "wire pF: SPEF total of the nets each drives; pins pF: Liberty capacitance of their loads; reg sinks: "
+           "register clock pins on those nets, with their clock-pin estimate of B."]
+    parts, kinds = network.summary(cells, bist_run)
+    earlier_parts = earlier_kinds = None
+    if earlier is not None:
+        earlier_parts, earlier_kinds = earlier.summary(cells, None, earlier_scale)
+    header = ["part", "cells", "wire pF", "pins pF", "internal", "switching", "total", "reg sinks", "reg clock pins"]
+    if bist_run is not None:
+        header.append("BIST total")
+    if earlier is not None:
+        header += ["1.5 cells", "1.5 wire pF", "1.5 total (scaled)", "change"]
+    rows = []
+    sums = defaultdict(float)
+    for part in part_order(set(parts) | set(earlier_parts or ())):
+        values = parts.get(part, [0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0, 0.0, 0.0])
+        row = [part, values[0], f"{values[1]:.3f}", f"{values[2]:.3f}", mw(values[3]), mw(values[4]), mw(values[6]),
+               values[7], mw(values[8])]
+        for index in (0, 1, 6, 8, 9):
+            sums[index] += values[index]
+        if bist_run is not None:
+            row.append(mw(values[9]))
+        if earlier is not None:
+            before = earlier_parts.get(part, [0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0, 0.0, 0.0])
+            row += [before[0], f"{before[1]:.3f}", mw(before[6]), f"{(values[6] - before[6]) * 1e3:+.3f}"]
+            sums["before"] += before[6]
+            sums["before cells"] += before[0]
+        rows.append(row)
+    row = ["total", int(sums[0]), f"{sums[1]:.3f}", "", "", "", mw(sums[6]), "", mw(sums[8])]
+    if bist_run is not None:
+        row.append(mw(sums[9]))
+    if earlier is not None:
+        row += [int(sums["before cells"]), "", mw(sums["before"]), f"{(sums[6] - sums['before']) * 1e3:+.3f}"]
+    rows.append(row)
+    out += fmt_table(header, rows)
+    grouped = sum(1 for name in network.run.instances if network.run.group_of[name] == "clock")
+    outside = defaultdict(int)
+    for instance in network.outside:
+        outside[f"{network.part[instance]} ({network.run.group_of[instance]})"] += 1
+    outside = f" ({', '.join(f'{k} x{v}' for k, v in sorted(outside.items()))})" if outside else ""
+    out.append(f"Traced {len(network.part)} tree cells and gates from {', '.join(sorted(network.port_net))}; the "
+               f"sign-off command groups {grouped} instances as clock. Traced cells outside its clock group: "
+               f"{len(network.outside)}{outside}. Loads that are neither a register clock pin, a gate, a tree cell nor a "
+               f"macro clock pin: {sum(network.other_sinks.values())}"
+               + (f" ({', '.join(f'{k} x{v}' for k, v in sorted(network.other_sinks.items()))})"
+                  if network.other_sinks else "") + ".")
+    if earlier is not None:
+        out.append(f"1.5 columns: the earlier run {earlier.run.folder}, its dynamic power times {earlier_scale:.4f} "
+                   f"(the ratio of the core clock periods), leakage as it was.")
+    out.append("")
+
+    out.append("D2. Clock network parts by cell (count, wire pF of the nets they drive, total power)")
+    header = ["part", "cell", "cells", "wire pF", "total"]
+    if earlier is not None:
+        header += ["1.5 cells", "change", "1.5 wire pF", "1.5 total (scaled)"]
+    rows = []
+    names = set(kinds) | set(earlier_kinds or ())
+    for part in part_order({part for part, cell in names}):
+        for cell in sorted({cell for name, cell in names if name == part},
+                           key=lambda c: (-kinds.get((part, c), [0, 0, 0])[2], c)):
+            values = kinds.get((part, cell), [0, 0.0, 0.0])
+            row = [part, cell, values[0], f"{values[1]:.3f}", mw(values[2])]
+            if earlier is not None:
+                before = earlier_kinds.get((part, cell), [0, 0.0, 0.0])
+                row += [before[0], f"{values[0] - before[0]:+d}", f"{before[1]:.3f}", mw(before[2])]
+            rows.append(row)
+    out += fmt_table(header, rows, ["<", "<"] + [">"] * (len(header) - 2))
+    out.append("")
+
+    edges = defaultdict(lambda: [0, 0.0, 0.0])
+    for instance, macro in network.macro.items():
+        cell, *_, total = network.run.instances[instance]
+        wire, pins = network.net_caps(instance, cells)
+        edges[macro][0] += 1
+        edges[macro][1] += wire
+        edges[macro][2] += total
+    if edges:
+        out.append("D3. Macro edges by macro (tree cells whose cone reaches that macro's lanes and clock pins alone)")
+        rows = [[macro, values[0], f"{values[1]:.3f}", mw(values[2])] for macro, values in sorted(edges.items())]
+        out += fmt_table(["macro", "cells", "wire pF", "total"], rows)
+        out.append("")
+    return out
+
+
+# ---------------------------------------------------------------- E: registers
+
+def register_tables(analysis):
+    """Per group (E) and per free-running RTL register (E2). A flop is free-running when its clock pin toggles at
+    0.99 x the core clock or more; the fraction of cycles in which its D differs from Q is its Q toggles per
+    rising clock edge, since a flop clocked every cycle changes Q at an edge exactly when D differs from Q."""
+    run = analysis.run
+    groups = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0])  # flops, free, internal free, gated, total free, gated
+    registers = defaultdict(list)
+    for name, flop in analysis.flop.items():
+        group = register_group(name, analysis.row[name])
+        row = groups[group]
+        row[0] += 1
+        if flop["every"]:
+            row[1] += 1
+            row[2] += flop["internal"]
+            row[4] += flop["total"]
+            registers[(group, register_name(name))].append((name, flop))
+        else:
+            row[3] += flop["internal"]
+            row[5] += flop["total"]
+    table = []
+    for (group, register), flops in registers.items():
+        changed = []
+        for name, flop in flops:
+            outputs = [pin for pin in ("Q", "Q_N") if f"{name}.{pin}" in run.activity]
+            q_rate = run.activity[f"{name}.{outputs[0]}"][0]
+            if q_rate > flop["edges"] * (1 + TOLERANCE):
+                fail(f"{run.folder}: {name} toggles Q {q_rate:.4g} times a second, more than its "
+                     f"{flop['edges']:.4g} clock edges")
+            changed.append(min(1.0, q_rate / flop["edges"]))
+        low, high = max(changed), min(1.0, sum(changed))
+        independent = 1 - math.prod(1 - value for value in changed)
+        verdict = "holds" if high < HOLD_THRESHOLD else "changes" if low >= HOLD_THRESHOLD else "unknown"
+        table.append({"group": group, "register": register, "flops": len(flops),
+                      "mean": sum(changed) / len(changed), "low": low, "high": high, "verdict": verdict,
+                      "independent": independent,
+                      "internal": sum(flop["internal"] for _, flop in flops),
+                      "total": sum(flop["total"] for _, flop in flops)})
+    return groups, table
+
+
+def register_section(analysis, earlier_analysis, earlier_scale):
+    groups, table = register_tables(analysis)
+    before = register_tables(earlier_analysis)[0] if earlier_analysis is not None else None
+    out = ["E. Registers by group, free-running (clock pin at 0.99 x the core clock's toggles or more) against "
+           "gated: flops and internal power"]
+    header = ["group", "flops", "free", "gated", "internal free", "internal gated", "total free", "total gated"]
+    if before is not None:
+        header += ["1.5 free", "1.5 internal free (scaled)", "change"]
+    rows = []
+    sums = [0, 0, 0.0, 0.0, 0.0, 0.0, 0, 0.0]
+    for group in sorted(set(groups) | set(before or ()), key=lambda g: (-groups.get(g, [0, 0, 0.0])[2], g)):
+        values = groups.get(group, [0, 0, 0.0, 0.0, 0.0, 0.0])
+        row = [group, values[0], values[1], values[0] - values[1], mw(values[2]), mw(values[3]), mw(values[4]),
+               mw(values[5])]
+        for index in range(6):
+            sums[index] += values[index]
+        if before is not None:
+            earlier = before.get(group, [0, 0, 0.0])
+            row += [earlier[1], mw(earlier[2] * earlier_scale), f"{(values[2] - earlier[2] * earlier_scale) * 1e3:+.3f}"]
+            sums[6] += earlier[1]
+            sums[7] += earlier[2] * earlier_scale
+        rows.append(row)
+    row = ["total", sums[0], sums[1], sums[0] - sums[1], mw(sums[2]), mw(sums[3]), mw(sums[4]), mw(sums[5])]
+    if before is not None:
+        row += [sums[6], mw(sums[7]), f"{(sums[2] - sums[7]) * 1e3:+.3f}"]
+    rows.append(row)
+    out += fmt_table(header, rows)
+    if before is not None:
+        out.append(f"1.5 columns: internal power times {earlier_scale:.4f}; the earlier run's groups by the same names.")
+    out.append("")
+
+    out.append(f"E2. Free-running registers by RTL name: D differs from Q in a fraction of the workload's cycles. Per "
+               f"flop that fraction is its Q toggles per rising clock edge (the activity file counts one value per "
+               f"time step, so a Q that changes at an edge toggles once). The activity file has no joint counts, so "
+               f"the fraction of cycles in which any bit of a register changes lies between its busiest bit (low) "
+               f"and the sum over its bits (high, at most 1). holds: high under {HOLD_THRESHOLD}; changes: low at "
+               f"{HOLD_THRESHOLD} or more; unknown: between. indep.: the fraction if the bits changed independently, an "
+               f"estimate that decides nothing. Over the whole run, reset and idle tail included.")
+    header = ["group", "register", "flops", "mean bit", "low", "high", "indep.", "verdict", "internal", "total"]
+    rows = [[entry["group"], entry["register"], entry["flops"], f"{entry['mean']:.3f}", f"{entry['low']:.3f}",
+             f"{entry['high']:.3f}", f"{entry['independent']:.3f}", entry["verdict"], mw(entry["internal"]),
+             mw(entry["total"])]
+            for entry in sorted(table, key=lambda item: (item["group"], -item["total"], item["register"]))]
+    out += fmt_table(header, rows, ["<", "<"] + [">"] * (len(header) - 2))
+    counts = defaultdict(lambda: [0, 0, 0.0])
+    for entry in table:
+        counts[entry["verdict"]][0] += 1
+        counts[entry["verdict"]][1] += entry["flops"]
+        counts[entry["verdict"]][2] += entry["total"]
+    out.append("By verdict: " + ", ".join(f"{verdict} {values[0]} registers, {values[1]} flops, {mw(values[2])} mW"
+                                          for verdict, values in sorted(counts.items())) + ".")
+    out.append("")
+    return out, table
+
+
+def candidates_text(table, run):
+    lines = [f"Free-running registers whose value holds in most workload cycles, from {run.folder}",
+             "(power breakdown section E2: the sum over a register's bits of Q toggles per clock edge is under "
+             f"{HOLD_THRESHOLD}, so every bit together changes in fewer than half the cycles)",
+             "", "register  flops  changed (low-high)  internal mW  total mW"]
+    held = sorted((entry for entry in table if entry["verdict"] == "holds"),
+                  key=lambda item: (-item["total"], item["register"]))
+    for entry in held:
+        lines.append(f"{entry['register']}  {entry['flops']}  {entry['low']:.3f}-{entry['high']:.3f}  "
+                     f"{mw(entry['internal'])}  {mw(entry['total'])}")
+    lines.append(f"total: {len(held)} registers, {sum(e['flops'] for e in held)} flops, "
+                 f"{mw(sum(e['total'] for e in held))} mW")
+    unknown = sorted((entry for entry in table if entry["verdict"] == "unknown"),
+                     key=lambda item: (-item["total"], item["register"]))
+    if unknown:
+        lines += ["", "Not decided by the activity file (busiest bit under the bound, sum of bits over it):"]
+        for entry in unknown:
+            lines.append(f"{entry['register']}  {entry['flops']}  {entry['low']:.3f}-{entry['high']:.3f}  "
+                         f"{mw(entry['internal'])}  {mw(entry['total'])}")
+    return "\n".join(lines) + "\n"
+
+
+# ---------------------------------------------------------------- F: macros
+
+def macro_section(analyses, cells, slew):
+    out = ["F. SRAM macros by port and pin: the Liberty internal_power of each pin (when conditions weighted by the "
+           "pins' duties taken as independent, as the timer does) times its toggles, added over the macros of each "
+           "unit; 'timer' is the instances' internal power, switching and leakage are the instances'."]
+    header = ["run", "unit", "pin", "toggles/s per macro", "estimate"]
+    rows = []
+    for label, analysis in analyses:
+        run = analysis.run
+        units = defaultdict(lambda: defaultdict(lambda: [0.0, 0.0]))
+        timer = defaultdict(lambda: [0.0, 0.0, 0.0, 0])
+        for name, (cell_name, internal, switching, leakage, total) in run.instances.items():
+            if run.group_of[name] != "macro":
+                continue
+            cell = cells.get(cell_name)
+            if cell is None:
+                fail(f"no Liberty for the macro {name} ({cell_name})")
+            unit = name.split(".", 1)[0]
+            timer[unit][0] += internal
+            timer[unit][1] += switching
+            timer[unit][2] += leakage
+            timer[unit][3] += 1
+
+            def duty_of(pin, name=name):
+                return run.activity.get(f"{name}.{pin}", (0.0, 0.0))[1]
+
+            for pin in cell.clock_power:
+                key = f"{name}.{pin}"
+                if key not in run.activity:
+                    fail(f"{run.folder}: no activity for the macro pin {key}, which has internal power")
+                rate = run.activity[key][0]
+                watts = clock_pin_energy(cell, pin, slew, duty_of) * 1e-12 * rate
+                label_pin = pin if pin in MACRO_CLOCK_PINS else f"{pin[0]} other pins"
+                units[unit][label_pin][0] += watts
+                units[unit][label_pin][1] += rate
+        if not timer:
+            fail(f"{run.folder}: no macro instances")
+        for unit in sorted(units):
+            count = timer[unit][3]
+            estimate = 0.0
+            for pin in sorted(units[unit], key=lambda p: (p not in MACRO_CLOCK_PINS, p)):
+                watts, rate = units[unit][pin]
+                estimate += watts
+                rows.append([label, unit, pin, f"{rate / count:.4g}" if pin in MACRO_CLOCK_PINS else "", mw(watts)])
+            rows.append([label, unit, f"pins together ({count} macros)", "", mw(estimate)])
+            rows.append([label, unit, "timer: internal, switching, leakage", "",
+                         f"{mw(timer[unit][0])}, {mw(timer[unit][1])}, {mw(timer[unit][2])}"])
+    out += fmt_table(header, rows, ["<", "<", "<", ">", ">"])
+    out.append("")
+    return out
+
+
+# ---------------------------------------------------------------- G, H: buffers and logic
+
+def buffer_kind(name):
+    for prefix in sorted(BUFFER_PREFIXES, key=len, reverse=True):
+        if name.startswith(prefix):
+            return prefix
+    return None
+
+
+def buffer_rows(analysis, scale=1.0):
+    rows = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for name, (cell, internal, switching, leakage, total) in analysis.run.instances.items():
+        if "." in name or analysis.run.group_of[name] != "combinational":
+            continue
+        kind = buffer_kind(name)
+        if kind is None:
+            continue
+        # The repair renames logic it remaps; every other prefix must name a buffer, inverter or delay cell
+        if kind != "remap" and not TREE_CELL.match(cell):
+            fail(f"{analysis.run.folder}: {name} is a {cell}, not a buffer, inverter or delay cell")
+        row = rows[kind]
+        row[0] += 1
+        row[1] += internal * scale
+        row[2] += switching * scale
+        row[3] += (internal + switching) * scale + leakage
+    return rows
+
+
+def logic_rows(analysis, scale=1.0):
+    rows = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for name, (cell, internal, switching, leakage, total) in analysis.run.instances.items():
+        if "." not in name or analysis.run.group_of[name] != "combinational":
+            continue
+        unit = register_group(name, analysis.row[name])
+        if unit.startswith("clock"):
+            continue
+        if unit not in ORDER and not unit.startswith("u_pipeline: "):
+            fail(f"{analysis.run.folder}: cannot place the logic cell {name}: {unit} is not a unit of the breakdown")
+        row = rows[unit]
+        row[0] += 1
+        row[1] += internal * scale
+        row[2] += switching * scale
+        row[3] += (internal + switching) * scale + leakage
+    return rows
+
+
+def rest_section(analysis, bist, earlier_analysis, earlier_scale):
+    out = []
+    for title, rows_of, note in (
+            ("G. Repair, slew and hold cells by the flow's name prefix (top-level cells outside the clock network)",
+             buffer_rows, "rebuffer, fanout, split: timing and fanout repair; load_slew, max_cap: slew and load "
+                          "repair; remap: logic the repair resized or remapped; input, output: port buffers; hold, "
+                          "crossing_hold: hold padding."),
+            ("H. Logic by unit (combinational cells inside each unit, the pipeline by stage as in E)",
+             logic_rows, None)):
+        out.append(title)
+        rows = rows_of(analysis)
+        bist_rows = rows_of(bist) if bist is not None else None
+        before = rows_of(earlier_analysis, earlier_scale) if earlier_analysis is not None else None
+        header = ["row", "cells", "internal", "switching", "total"]
+        if bist_rows is not None:
+            header.append("BIST total")
+        if before is not None:
+            header += ["1.5 cells", "1.5 total (scaled)", "change"]
+        table = []
+        sums = [0, 0.0, 0.0, 0.0, 0.0, 0, 0.0]
+        for name in sorted(set(rows) | set(before or ()), key=lambda n: (-rows.get(n, [0, 0, 0, 0.0])[3], n)):
+            values = rows.get(name, [0, 0.0, 0.0, 0.0])
+            row = [name, values[0], mw(values[1]), mw(values[2]), mw(values[3])]
+            for index in range(4):
+                sums[index] += values[index]
+            if bist_rows is not None:
+                other = bist_rows.get(name, [0, 0.0, 0.0, 0.0])
+                row.append(mw(other[3]))
+                sums[4] += other[3]
+            if before is not None:
+                earlier = before.get(name, [0, 0.0, 0.0, 0.0])
+                row += [earlier[0], mw(earlier[3]), f"{(values[3] - earlier[3]) * 1e3:+.3f}"]
+                sums[5] += earlier[0]
+                sums[6] += earlier[3]
+            table.append(row)
+        row = ["total", sums[0], mw(sums[1]), mw(sums[2]), mw(sums[3])]
+        if bist_rows is not None:
+            row.append(mw(sums[4]))
+        if before is not None:
+            row += [sums[5], mw(sums[6]), f"{(sums[3] - sums[6]) * 1e3:+.3f}"]
+        table.append(row)
+        out += fmt_table(header, table)
+        if note:
+            out.append(note)
+        out.append("")
+    return out
+
+
+# ---------------------------------------------------------------- I: SRAM reads
+
+def read_fractions(run):
+    """Fraction of cycles in which each macro port reads: the duty of the wrapper's a_read_issued and b_read_issued
+    flops, which hold 'the port read in the last cycle', from the functional or the BIST pins alike."""
+    found = {}
+    for key, (rate, duty) in run.activity.items():
+        match = re.fullmatch(r"(.+)\.([ab])_read_issued\$_DFF_\w+\.Q", key)
+        if match:
+            found[(macro_of(key), match[2].upper())] = duty
+    macros = {macro_of(name) for name in run.instances if run.group_of[name] == "macro"}
+    missing = sorted(f"{macro} port {port}" for macro in macros for port in "AB" if (macro, port) not in found)
+    if missing:
+        fail(f"{run.folder}: no activity for the read flag of {', '.join(missing[:3])}")
+    return found
+
+
+def reads_section(runs):
+    out = ["I. SRAM port reads: fraction of the run's time that the wrapper's read flag (a_read_issued, "
+           "b_read_issued, one cycle after the read) is high, i.e. of core cycles with a read on that port"]
+    header = ["macro"] + [f"{label} port {port}" for label, _ in runs for port in "AB"]
+    fractions = [read_fractions(run) for _, run in runs]
+    macros = sorted({macro for found in fractions for macro, port in found})
+    rows = [[macro] + [f"{100 * found.get((macro, port), 0.0):.2f}%" for found in fractions for port in "AB"]
+            for macro in macros]
+    out += fmt_table(header, rows)
+    out.append("")
+    return out
+
+
 def design_toggles(path):
     """Core clock toggles per second from design.json's core_clk period: two a period."""
     if not path:
@@ -910,6 +1536,11 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--run", required=True, help="sign-off power run folder (the workload)")
     parser.add_argument("--bist-run", help="a second run folder (the memory BIST activity) for its own columns")
+    parser.add_argument("--causes", action="store_true", help="add sections D to I: clock network parts, registers "
+                        "free-running and gated, macros by pin, repair and hold cells, logic by unit, SRAM reads")
+    parser.add_argument("--earlier-run", help="the workload run of an earlier release, for the columns of D to H")
+    parser.add_argument("--earlier-design", help="design.json of the earlier release (its core clock period)")
+    parser.add_argument("--candidates", help="file for the free-running registers that hold in most cycles")
     parser.add_argument("--out", required=True, help="table file to write")
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     parser.add_argument("--liberty", action="append", help="Liberty file (repeat); default: the kit's slow corner "
@@ -926,6 +1557,10 @@ def main(argv=None):
     try:
         if args.clock_toggles is None:
             args.clock_toggles = design_toggles(args.design)
+        if bool(args.earlier_run) != bool(args.earlier_design):
+            fail("--earlier-run and --earlier-design go together")
+        if (args.earlier_run or args.candidates) and not args.causes:
+            fail("--earlier-run and --candidates need --causes")
         cells = load_cells(libs)
         run = Run(args.run, with_nets=True)
         analysis = Analysis(run, cells, args.clock_slew, args.clock_toggles)
@@ -933,8 +1568,28 @@ def main(argv=None):
         bist = None
         if args.bist_run:
             bist = Analysis(Run(args.bist_run, with_nets=False), cells, args.clock_slew, args.clock_toggles)
+        earlier = earlier_network = None
+        scale = 1.0
+        if args.earlier_run:
+            earlier_toggles = design_toggles(args.earlier_design)
+            scale = args.clock_toggles / earlier_toggles
+            earlier = Analysis(Run(args.earlier_run, with_nets=True), cells, args.clock_slew, earlier_toggles)
+            earlier_network = ClockNetwork(earlier.run, cells,
+                                           {name: flop["clock_w"] for name, flop in earlier.flop.items()})
         nets = net_powers(run, cells, args.volts)
-        write(analysis, bist, nets, args)
+        causes, table = [], []
+        if args.causes:
+            network = ClockNetwork(run, cells, {name: flop["clock_w"] for name, flop in analysis.flop.items()})
+            causes = clock_section(network, cells, bist.run if bist else None, earlier_network, scale)
+            registers, table = register_section(analysis, earlier, scale)
+            causes += registers
+            causes += macro_section([("workload", analysis)] + ([("BIST", bist)] if bist else []), cells,
+                                    args.clock_slew)
+            causes += rest_section(analysis, bist, earlier, scale)
+            causes += reads_section([("workload", run)] + ([("BIST", bist.run)] if bist else []))
+        write(analysis, bist, nets, args, causes)
+        if args.candidates:
+            Path(args.candidates).write_text(candidates_text(table, run))
     except Failure as error:
         print(f"power_breakdown: {error}", file=sys.stderr)
         return 1
