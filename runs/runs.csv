@@ -76,4 +76,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 045-hold-cascade-2.0,2026-12-24,1e5096d,grt,0.000,0.00,0.100,-,-,-,-,"make hold-cascade on the global route stage of release 2.0 (0a010cd) rebuilt up to its repair: the hold pass pads endpoints that meet the 0.1 ns margin narrowly, up to about 0.2 ns, whatever the margin (372 cells at 0.05 ns against 369 at 0.1 ns); no cascade (137 single-fix calls, one SRAM pin pushed under the margin, no u_regs pin); with nothing kept in hand the stage's repair adds 59 hold cells instead of 362 (572 against 4,661 um2, 0.10 mW less at default activity), all endpoints at the margin or above; not routed or signed off that way"
 046-hold-missed-only-2.0,2026-12-24,7c56b5f,signoff,0.000,0.00,0.032,-,0,2054017,55731,"full layout with ROUTE_HOLD_MISSED_ONLY=1 (repair after global route keeps no hold slack in hand), against release 2.0 rebuilt at the same commit: 63 hold cells after global route instead of 385, padding 652 cells instead of 977 (u_regs 3 instead of 265); slack clocks power electrical drc lvs antenna routing pass: setup 0.327 ns (0.318), hold 0.032 ns fast in every mode (0.036), 48.68 / 57.83 mW (48.76 / 57.91), utilization 57.1% (57.4%); clock check still fails on core_clk skew with derates 0.680 ns; release default unchanged"
 047-release-2.0,2026-12-24,e2486d4,signoff,0.000,0.00,0.032,0,0,1091350,38858,"release 2.0 cut from e2486d4 with the hold repair padding only endpoints that miss its margin: make signoff on a clean clone (33 min) SIGNOFF OPEN on the pending power goals (48.68 and 57.83 mW); setup 0.327 ns; hold 0.032 ns; 652 padding cells (3 at u_regs); utilization 57.1%; skew with derates 0.680 ns over 0.6 ns; whole DRC deck 0 markers; 140 MHz setup 1.219 ns; views equal to 1.5; metal trial passes (Metal2 Via1, 2 nets); --release fails on the goals alone"
-048-power-breakdown-2.0,2026-12-24,-,power,-,-,-,-,-,-,-,"power figure repeatability and breakdown by cause on release 2.0 (run 047 build) against 1.5 (run 034) scaled by 7.142/6.25: a second build of e2486d4 gives a byte-equal DEF (also on four threads) and 48.680846829137955 / 57.82831842730232 mW, equal to run 047 to the last digit; 2.0 is 2.79 mW over 1.5 scaled, of which clock network +1.48 (trunk +0.67, free-running tree +0.73, lane gates +0.11, macro edges +0.004), repair cells +1.48, free-running register internal +0.58, logic -0.44; the extra buf_4 and buf_8 stand in the free-running tree and trunk, not on the macro edges; 170 free-running registers (602 flops, 3.19 mW) hold in most cycles, 74 (1412 flops, 12.76 mW) undecided by the activity file; FIFO port B reads in 1.5% of cycles, port A never at the workload"
+048-power-breakdown-2.0,2026-12-24,e2486d4,power,-,-,-,-,-,-,-,"power figure repeatability and breakdown by cause on release 2.0 (run 047 build) against 1.5 (run 034) scaled by 7.142/6.25: a second build of e2486d4 gives a byte-equal DEF (also on four threads) and 48.680846829137955 / 57.82831842730232 mW, equal to run 047 to the last digit; 2.0 is 2.79 mW over 1.5 scaled, of which clock network +1.48 (trunk +0.67, free-running tree +0.73, lane gates +0.11, macro edges +0.004), repair cells +1.48, free-running register internal +0.58, logic -0.44; the extra buf_4 and buf_8 stand in the free-running tree and trunk, not on the macro edges; 170 free-running registers (602 flops, 3.19 mW) hold in most cycles, 74 (1412 flops, 12.76 mW) undecided by the activity file; FIFO port B reads in 1.5% of cycles, port A never at the workload"
