@@ -5,6 +5,8 @@
 // Each byte lane of a capture group sits behind its own clock gate, opened
 // by a small flag flop only in the cycle after a read was issued on that
 // port, because the captured data is never looked at in any other cycle.
+// A port gate on the same flag feeds the four lane gates, so that the clock
+// branch along the macro's edge is quiet between reads.
 module sram_2p_256x32 (
     input  logic        clk,
     input  logic        rst_n,
@@ -83,6 +85,24 @@ module sram_2p_256x32 (
         end
     end
 
+    // Port gates
+    logic a_port_clock;
+    logic b_port_clock;
+
+    clock_gate u_a_port_gate (
+        .clk         (clk),
+        .enable      (a_read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (a_port_clock)
+    );
+
+    clock_gate u_b_port_gate (
+        .clk         (clk),
+        .enable      (b_read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (b_port_clock)
+    );
+
     // DOUT capture, behind one clock gate a byte lane. The flops stand
     // under their DOUT pins along the macro's edge, so a lane's gate keeps its
     // clock wires short.
@@ -93,14 +113,14 @@ module sram_2p_256x32 (
         logic [7:0] b_lane_data;
 
         clock_gate u_a_capture_gate (
-            .clk         (clk),
+            .clk         (a_port_clock),
             .enable      (a_read_issued),
             .test_enable (scan_en),
             .gated_clk   (a_capture_clock)
         );
 
         clock_gate u_b_capture_gate (
-            .clk         (clk),
+            .clk         (b_port_clock),
             .enable      (b_read_issued),
             .test_enable (scan_en),
             .gated_clk   (b_capture_clock)
