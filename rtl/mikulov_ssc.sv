@@ -448,6 +448,7 @@ module mikulov_ssc #(
     tracking_pipeline #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_pipeline (
         .clk                    (core_clk),
         .rst_n                  (core_reset_n),
+        .scan_en                (scan_en),
         .cfg_soft_shift         (cfg_soft_shift),
         .cfg_mom_log2           (cfg_mom_log2),
         .cfg_timeout            (cfg_timeout),

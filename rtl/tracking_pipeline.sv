@@ -3,13 +3,16 @@
 // the subcarrier and transition arms and form the soft symbol and its square on
 // a dump. In S8 the moment sums are accumulated, the dump is tested against the
 // engine's done toggle, and the context, the snapshots and the FIFO word are
-// written.
+// written. The few fields that seldom change (gap and symbol counts, window
+// counts, moment and soft shifts) sit behind one clock gate a stage, opened
+// only in a cycle in which one of them takes a new value.
 module tracking_pipeline #(
   parameter int CONTEXT_COUNT = 8,
   localparam int ANTENNA_BITS = $clog2(CONTEXT_COUNT)
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // configuration
   input  logic [3:0]                   cfg_soft_shift,
@@ -208,7 +211,6 @@ module tracking_pipeline #(
       s2_prompt_negative <= 1'b0;
       s2_early_negative <= 1'b0;
       s2_late_negative <= 1'b0;
-      s2_gap_count <= '0;
       s2_drop <= 1'b0;
       s2_prompt_i <= '0;
       s2_prompt_q <= '0;
@@ -217,15 +219,11 @@ module tracking_pipeline #(
       s2_transition <= '0;
       s2_transition_hold <= '0;
       s2_previous_sign <= 1'b0;
-      s2_symbol_count <= '0;
       s2_sum_abs <= '0;
       s2_sum_sq <= '0;
-      s2_window_count <= '0;
       s2_weight <= '0;
       s2_dump_toggle <= 1'b0;
       s2_restart <= 1'b0;
-      s2_mom_log2 <= '0;
-      s2_soft_shift <= '0;
       s2_moment_toggle <= 1'b0;
     end else begin
       s2_valid <= slot_valid & !sweep;
@@ -245,7 +243,6 @@ module tracking_pipeline #(
       s2_prompt_negative <= read_subcarrier_phase[23];
       s2_early_negative <= early_negative;
       s2_late_negative <= late_negative;
-      s2_gap_count <= gap_next;
       s2_drop <= (s1_timeout != 16'd0) & !slot_accepted & (read_gap_count >= timeout_less_one);
       s2_prompt_i <= read_prompt_i;
       s2_prompt_q <= read_prompt_q;
@@ -254,16 +251,45 @@ module tracking_pipeline #(
       s2_transition <= read_transition;
       s2_transition_hold <= read_transition_hold;
       s2_previous_sign <= read_previous_sign;
-      s2_symbol_count <= read_symbol_count;
       s2_sum_abs <= slot_restart ? 18'd0 : read_sum_abs;
       s2_sum_sq <= slot_restart ? 27'd0 : read_sum_sq;
-      s2_window_count <= slot_restart ? 8'd0 : read_window_count;
       s2_weight <= read_weight;
       s2_dump_toggle <= read_dump_toggle;
       s2_restart <= slot_restart;
+      s2_moment_toggle <= read_moment_toggle;
+    end
+  end
+
+  // S2 fields that seldom change, clocked only when one of them does
+  logic s2_held_load;
+  logic s2_held_clock;
+
+  assign s2_held_load = gap_next != s2_gap_count
+      | read_symbol_count != s2_symbol_count
+      | (slot_restart ? 8'd0 : read_window_count) != s2_window_count
+      | s1_mom_log2 != s2_mom_log2
+      | s1_soft_shift != s2_soft_shift;
+
+  clock_gate u_s2_held_gate (
+    .clk         (clk),
+    .enable      (s2_held_load),
+    .test_enable (scan_en),
+    .gated_clk   (s2_held_clock)
+  );
+
+  always_ff @(posedge s2_held_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_gap_count <= '0;
+      s2_symbol_count <= '0;
+      s2_window_count <= '0;
+      s2_mom_log2 <= '0;
+      s2_soft_shift <= '0;
+    end else begin
+      s2_gap_count <= gap_next;
+      s2_symbol_count <= read_symbol_count;
+      s2_window_count <= slot_restart ? 8'd0 : read_window_count;
       s2_mom_log2 <= s1_mom_log2;
       s2_soft_shift <= s1_soft_shift;
-      s2_moment_toggle <= read_moment_toggle;
     end
   end
 
@@ -329,7 +355,6 @@ module tracking_pipeline #(
       s3_late_negative <= 1'b0;
       s3_dump <= 1'b0;
       s3_mid <= 1'b0;
-      s3_gap_count <= '0;
       s3_drop <= 1'b0;
       s3_prompt_i <= '0;
       s3_prompt_q <= '0;
@@ -338,15 +363,11 @@ module tracking_pipeline #(
       s3_transition <= '0;
       s3_transition_hold <= '0;
       s3_previous_sign <= 1'b0;
-      s3_symbol_count <= '0;
       s3_sum_abs <= '0;
       s3_sum_sq <= '0;
-      s3_window_count <= '0;
       s3_weight <= '0;
       s3_dump_toggle <= 1'b0;
       s3_restart <= 1'b0;
-      s3_mom_log2 <= '0;
-      s3_soft_shift <= '0;
       s3_moment_toggle <= 1'b0;
     end else begin
       s3_valid <= s2_valid & !sweep;
@@ -359,7 +380,6 @@ module tracking_pipeline #(
       s3_late_negative <= s2_late_negative;
       s3_dump <= symbol_high_sum[12];
       s3_mid <= s2_symbol_first_half & symbol_high_sum[11] & !symbol_high_sum[12];
-      s3_gap_count <= s2_gap_count;
       s3_drop <= s2_drop;
       s3_prompt_i <= s2_prompt_i;
       s3_prompt_q <= s2_prompt_q;
@@ -368,16 +388,45 @@ module tracking_pipeline #(
       s3_transition <= s2_transition;
       s3_transition_hold <= s2_transition_hold;
       s3_previous_sign <= s2_previous_sign;
-      s3_symbol_count <= s2_symbol_count;
       s3_sum_abs <= s2_sum_abs;
       s3_sum_sq <= s2_sum_sq;
-      s3_window_count <= s2_window_count;
       s3_weight <= s2_weight;
       s3_dump_toggle <= s2_dump_toggle;
       s3_restart <= s2_restart;
+      s3_moment_toggle <= s2_moment_toggle;
+    end
+  end
+
+  // S3 fields that seldom change, clocked only when one of them does
+  logic s3_held_load;
+  logic s3_held_clock;
+
+  assign s3_held_load = s2_gap_count != s3_gap_count
+      | s2_symbol_count != s3_symbol_count
+      | s2_window_count != s3_window_count
+      | s2_mom_log2 != s3_mom_log2
+      | s2_soft_shift != s3_soft_shift;
+
+  clock_gate u_s3_held_gate (
+    .clk         (clk),
+    .enable      (s3_held_load),
+    .test_enable (scan_en),
+    .gated_clk   (s3_held_clock)
+  );
+
+  always_ff @(posedge s3_held_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_gap_count <= '0;
+      s3_symbol_count <= '0;
+      s3_window_count <= '0;
+      s3_mom_log2 <= '0;
+      s3_soft_shift <= '0;
+    end else begin
+      s3_gap_count <= s2_gap_count;
+      s3_symbol_count <= s2_symbol_count;
+      s3_window_count <= s2_window_count;
       s3_mom_log2 <= s2_mom_log2;
       s3_soft_shift <= s2_soft_shift;
-      s3_moment_toggle <= s2_moment_toggle;
     end
   end
 
@@ -423,7 +472,6 @@ module tracking_pipeline #(
       s4_late_negative <= 1'b0;
       s4_dump <= 1'b0;
       s4_mid <= 1'b0;
-      s4_gap_count <= '0;
       s4_drop <= 1'b0;
       s4_prompt_i <= '0;
       s4_prompt_q <= '0;
@@ -432,15 +480,11 @@ module tracking_pipeline #(
       s4_transition <= '0;
       s4_transition_hold <= '0;
       s4_previous_sign <= 1'b0;
-      s4_symbol_count <= '0;
       s4_sum_abs <= '0;
       s4_sum_sq <= '0;
-      s4_window_count <= '0;
       s4_weight <= '0;
       s4_dump_toggle <= 1'b0;
       s4_restart <= 1'b0;
-      s4_mom_log2 <= '0;
-      s4_soft_shift <= '0;
       s4_moment_toggle <= 1'b0;
     end else begin
       s4_valid <= s3_valid & !sweep;
@@ -453,7 +497,6 @@ module tracking_pipeline #(
       s4_late_negative <= s3_late_negative;
       s4_dump <= s3_dump;
       s4_mid <= s3_mid;
-      s4_gap_count <= s3_gap_count;
       s4_drop <= s3_drop;
       s4_prompt_i <= s3_prompt_i;
       s4_prompt_q <= s3_prompt_q;
@@ -462,16 +505,45 @@ module tracking_pipeline #(
       s4_transition <= s3_transition;
       s4_transition_hold <= s3_transition_hold;
       s4_previous_sign <= s3_previous_sign;
-      s4_symbol_count <= s3_symbol_count;
       s4_sum_abs <= s3_sum_abs;
       s4_sum_sq <= s3_sum_sq;
-      s4_window_count <= s3_window_count;
       s4_weight <= s3_weight;
       s4_dump_toggle <= s3_dump_toggle;
       s4_restart <= s3_restart;
+      s4_moment_toggle <= s3_moment_toggle;
+    end
+  end
+
+  // S4 fields that seldom change, clocked only when one of them does
+  logic s4_held_load;
+  logic s4_held_clock;
+
+  assign s4_held_load = s3_gap_count != s4_gap_count
+      | s3_symbol_count != s4_symbol_count
+      | s3_window_count != s4_window_count
+      | s3_mom_log2 != s4_mom_log2
+      | s3_soft_shift != s4_soft_shift;
+
+  clock_gate u_s4_held_gate (
+    .clk         (clk),
+    .enable      (s4_held_load),
+    .test_enable (scan_en),
+    .gated_clk   (s4_held_clock)
+  );
+
+  always_ff @(posedge s4_held_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_gap_count <= '0;
+      s4_symbol_count <= '0;
+      s4_window_count <= '0;
+      s4_mom_log2 <= '0;
+      s4_soft_shift <= '0;
+    end else begin
+      s4_gap_count <= s3_gap_count;
+      s4_symbol_count <= s3_symbol_count;
+      s4_window_count <= s3_window_count;
       s4_mom_log2 <= s3_mom_log2;
       s4_soft_shift <= s3_soft_shift;
-      s4_moment_toggle <= s3_moment_toggle;
     end
   end
 
@@ -526,7 +598,6 @@ module tracking_pipeline #(
       s5_subcarrier_phase <= '0;
       s5_symbol_phase <= '0;
       s5_dump <= 1'b0;
-      s5_gap_count <= '0;
       s5_drop <= 1'b0;
       s5_prompt_i <= '0;
       s5_prompt_q <= '0;
@@ -535,15 +606,11 @@ module tracking_pipeline #(
       s5_transition <= '0;
       s5_transition_hold <= '0;
       s5_previous_sign <= 1'b0;
-      s5_symbol_count <= '0;
       s5_sum_abs <= '0;
       s5_sum_sq <= '0;
-      s5_window_count <= '0;
       s5_weight <= '0;
       s5_dump_toggle <= 1'b0;
       s5_restart <= 1'b0;
-      s5_mom_log2 <= '0;
-      s5_soft_shift <= '0;
       s5_moment_toggle <= 1'b0;
     end else begin
       s5_valid <= s4_valid & !sweep;
@@ -552,7 +619,6 @@ module tracking_pipeline #(
       s5_subcarrier_phase <= s4_subcarrier_phase;
       s5_symbol_phase <= s4_symbol_phase;
       s5_dump <= s4_dump;
-      s5_gap_count <= s4_gap_count;
       s5_drop <= s4_drop;
       s5_prompt_i <= prompt_i_sum;
       s5_prompt_q <= prompt_q_sum;
@@ -561,16 +627,45 @@ module tracking_pipeline #(
       s5_transition <= s4_mid ? 20'd0 : transition_sum;
       s5_transition_hold <= s4_mid ? transition_sum : s4_transition_hold;
       s5_previous_sign <= s4_previous_sign;
-      s5_symbol_count <= s4_symbol_count;
       s5_sum_abs <= s4_sum_abs;
       s5_sum_sq <= s4_sum_sq;
-      s5_window_count <= s4_window_count;
       s5_weight <= s4_weight;
       s5_dump_toggle <= s4_dump_toggle;
       s5_restart <= s4_restart;
+      s5_moment_toggle <= s4_moment_toggle;
+    end
+  end
+
+  // S5 fields that seldom change, clocked only when one of them does
+  logic s5_held_load;
+  logic s5_held_clock;
+
+  assign s5_held_load = s4_gap_count != s5_gap_count
+      | s4_symbol_count != s5_symbol_count
+      | s4_window_count != s5_window_count
+      | s4_mom_log2 != s5_mom_log2
+      | s4_soft_shift != s5_soft_shift;
+
+  clock_gate u_s5_held_gate (
+    .clk         (clk),
+    .enable      (s5_held_load),
+    .test_enable (scan_en),
+    .gated_clk   (s5_held_clock)
+  );
+
+  always_ff @(posedge s5_held_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_gap_count <= '0;
+      s5_symbol_count <= '0;
+      s5_window_count <= '0;
+      s5_mom_log2 <= '0;
+      s5_soft_shift <= '0;
+    end else begin
+      s5_gap_count <= s4_gap_count;
+      s5_symbol_count <= s4_symbol_count;
+      s5_window_count <= s4_window_count;
       s5_mom_log2 <= s4_mom_log2;
       s5_soft_shift <= s4_soft_shift;
-      s5_moment_toggle <= s4_moment_toggle;
     end
   end
 
@@ -620,7 +715,6 @@ module tracking_pipeline #(
       s6_subcarrier_phase <= '0;
       s6_symbol_phase <= '0;
       s6_dump <= 1'b0;
-      s6_gap_count <= '0;
       s6_drop <= 1'b0;
       s6_prompt_i <= '0;
       s6_prompt_q <= '0;
@@ -629,16 +723,13 @@ module tracking_pipeline #(
       s6_transition <= '0;
       s6_transition_hold <= '0;
       s6_previous_sign <= 1'b0;
-      s6_symbol_count <= '0;
       s6_index <= '0;
       s6_soft <= '0;
       s6_sum_abs <= '0;
       s6_sum_sq <= '0;
-      s6_window_count <= '0;
       s6_weight <= '0;
       s6_dump_toggle <= 1'b0;
       s6_restart <= 1'b0;
-      s6_mom_log2 <= '0;
       s6_moment_toggle <= 1'b0;
     end else begin
       s6_valid <= s5_valid & !sweep;
@@ -647,7 +738,6 @@ module tracking_pipeline #(
       s6_subcarrier_phase <= s5_subcarrier_phase;
       s6_symbol_phase <= s5_symbol_phase;
       s6_dump <= s5_dump;
-      s6_gap_count <= s5_gap_count;
       s6_drop <= s5_drop;
       s6_prompt_i <= s5_prompt_i;
       s6_prompt_q <= s5_prompt_q;
@@ -656,17 +746,44 @@ module tracking_pipeline #(
       s6_transition <= s5_transition;
       s6_transition_hold <= s5_transition_hold;
       s6_previous_sign <= s5_previous_sign;
-      s6_symbol_count <= s5_symbol_count + 16'(s5_dump);
       s6_index <= s5_symbol_count + index_offset;
       s6_soft <= soft_symbol;
       s6_sum_abs <= s5_sum_abs;
       s6_sum_sq <= s5_sum_sq;
-      s6_window_count <= s5_window_count;
       s6_weight <= s5_weight;
       s6_dump_toggle <= s5_dump_toggle;
       s6_restart <= s5_restart;
-      s6_mom_log2 <= s5_mom_log2;
       s6_moment_toggle <= s5_moment_toggle;
+    end
+  end
+
+  // S6 fields that seldom change, clocked only when one of them does
+  logic s6_held_load;
+  logic s6_held_clock;
+
+  assign s6_held_load = s5_gap_count != s6_gap_count
+      | (s5_symbol_count + 16'(s5_dump)) != s6_symbol_count
+      | s5_window_count != s6_window_count
+      | s5_mom_log2 != s6_mom_log2;
+
+  clock_gate u_s6_held_gate (
+    .clk         (clk),
+    .enable      (s6_held_load),
+    .test_enable (scan_en),
+    .gated_clk   (s6_held_clock)
+  );
+
+  always_ff @(posedge s6_held_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_gap_count <= '0;
+      s6_symbol_count <= '0;
+      s6_window_count <= '0;
+      s6_mom_log2 <= '0;
+    end else begin
+      s6_gap_count <= s5_gap_count;
+      s6_symbol_count <= s5_symbol_count + 16'(s5_dump);
+      s6_window_count <= s5_window_count;
+      s6_mom_log2 <= s5_mom_log2;
     end
   end
 
@@ -722,7 +839,6 @@ module tracking_pipeline #(
       s7_subcarrier_phase <= '0;
       s7_symbol_phase <= '0;
       s7_dump <= 1'b0;
-      s7_gap_count <= '0;
       s7_drop <= '0;
       s7_prompt_i <= '0;
       s7_prompt_q <= '0;
@@ -731,14 +847,12 @@ module tracking_pipeline #(
       s7_transition <= '0;
       s7_transition_hold <= '0;
       s7_previous_sign <= 1'b0;
-      s7_symbol_count <= '0;
       s7_index <= '0;
       s7_soft <= '0;
       s7_soft_magnitude <= '0;
       s7_soft_square <= '0;
       s7_sum_abs <= '0;
       s7_sum_sq <= '0;
-      s7_window_count <= '0;
       s7_window_end <= 1'b0;
       s7_weight <= '0;
       s7_dump_toggle <= 1'b0;
@@ -752,7 +866,6 @@ module tracking_pipeline #(
       s7_subcarrier_phase <= s6_subcarrier_phase;
       s7_symbol_phase <= s6_symbol_phase;
       s7_dump <= s6_dump;
-      s7_gap_count <= s6_gap_count;
       s7_drop <= (s6_valid & s6_drop & !sweep) ? CONTEXT_COUNT'(1) << s6_antenna : '0;
       s7_prompt_i <= s6_prompt_i;
       s7_prompt_q <= s6_prompt_q;
@@ -761,19 +874,44 @@ module tracking_pipeline #(
       s7_transition <= s6_transition;
       s7_transition_hold <= s6_transition_hold;
       s7_previous_sign <= s6_previous_sign;
-      s7_symbol_count <= s6_symbol_count;
       s7_index <= s6_index;
       s7_soft <= s6_soft;
       s7_soft_magnitude <= s6_dump ? soft_magnitude : 10'd0;
       s7_soft_square <= s6_dump ? soft_square : 19'd0;
       s7_sum_abs <= s6_sum_abs;
       s7_sum_sq <= s6_sum_sq;
-      s7_window_count <= window_end ? 8'd0 : window_next[7:0];
       s7_window_end <= window_end;
       s7_weight <= s6_weight;
       s7_dump_toggle <= s6_dump_toggle;
       s7_restart <= s6_restart;
       s7_moment_toggle <= s6_moment_toggle;
+    end
+  end
+
+  // S7 fields that seldom change, clocked only when one of them does
+  logic s7_held_load;
+  logic s7_held_clock;
+
+  assign s7_held_load = s6_gap_count != s7_gap_count
+      | s6_symbol_count != s7_symbol_count
+      | (window_end ? 8'd0 : window_next[7:0]) != s7_window_count;
+
+  clock_gate u_s7_held_gate (
+    .clk         (clk),
+    .enable      (s7_held_load),
+    .test_enable (scan_en),
+    .gated_clk   (s7_held_clock)
+  );
+
+  always_ff @(posedge s7_held_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s7_gap_count <= '0;
+      s7_symbol_count <= '0;
+      s7_window_count <= '0;
+    end else begin
+      s7_gap_count <= s6_gap_count;
+      s7_symbol_count <= s6_symbol_count;
+      s7_window_count <= window_end ? 8'd0 : window_next[7:0];
     end
   end
 

@@ -165,7 +165,7 @@ module tracking_cluster #(
   );
 
   tracking_pipeline #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_pipeline (
-    .clk, .rst_n,
+    .clk, .rst_n, .scan_en,
     .cfg_soft_shift, .cfg_mom_log2, .cfg_timeout, .cfg_index_offset,
     .slot_valid, .slot_antenna, .slot_accepted, .slot_restart, .slot_i, .slot_q, .sweep, .sweep_antenna,
     .read_carrier_phase, .read_subcarrier_phase, .read_symbol_phase,
