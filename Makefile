@@ -135,6 +135,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs $(NETLIST) | $(SYNTH_NETLIST)
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
 include scripts/power.mk
+include scripts/gate_proof.mk
 
 # Sign-off from a clean checkout: the layout to its GDS and hand-off views,
 # the whole sign-off run with its figures in runs/signoff.csv, and the
