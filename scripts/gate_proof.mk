@@ -34,3 +34,28 @@ $(GATE_PROOF_DIR)/%/passed: $(GATE_PROOF_DIR)/%/inputs
 	$(call GATE_PROOF_CHECK,$(@D)/own,$*,$(addprefix $(GATE_PROOF_RTL)/,$(GATE_PROOF_FILES_$*)),$(@D)/net)
 	grep -qx equal $(@D)/release/result.txt && grep -qx equal $(@D)/own/result.txt
 	touch $@
+
+# Gate openings and field changes in the testbench's runs and the tracking
+# unit bench's sets, from builds of both with counters bound into every
+# gated unit
+.PHONY: gate-activity
+
+GATE_ACTIVITY_DIR := $(BUILD)/gate_activity
+GATE_ACTIVITY_MONITOR := tests/gate_proof/gate_activity.sv
+GATE_ACTIVITY_SETS := workload tags hold readmit
+TRACKING_UNIT_FILES := tests/unit/tracking/tracking_tb.sv tests/unit/tracking/tracking_cluster.sv \
+	$(addprefix rtl/,sample_input.sv context_file.sv tracking_pipeline.sv sincos_table.sv sine_rom.sv \
+	complex_mixer.sv loop_engine.sv snr_estimator.sv clock_gate.sv) tb/models/sg13g2_slgcp_1.v
+
+gate-activity: BENCH_DIR = $(GATE_ACTIVITY_DIR)/bench
+gate-activity:
+	rm -rf $(GATE_ACTIVITY_DIR); mkdir -p $(GATE_ACTIVITY_DIR)/bench $(GATE_ACTIVITY_DIR)/runs
+	$(BENCH_BUILD_COMMAND) $(BENCH_INPUTS) $(GATE_ACTIVITY_MONITOR) > $(GATE_ACTIVITY_DIR)/bench/build.log 2>&1 \
+	  || { tail -n 20 $(GATE_ACTIVITY_DIR)/bench/build.log; exit 1; }
+	verilator --binary --timing -j $(THREADS) --top-module tracking_tb -Mdir $(GATE_ACTIVITY_DIR)/tracking \
+	  -o tracking_tb $(TRACKING_UNIT_FILES) $(GATE_ACTIVITY_MONITOR) > $(GATE_ACTIVITY_DIR)/tracking.log 2>&1 \
+	  || { tail -n 20 $(GATE_ACTIVITY_DIR)/tracking.log; exit 1; }
+	$(PYTHON) scripts/gate_activity.py --bench $(GATE_ACTIVITY_DIR)/bench/obj/bench --runs $(BENCH_RUNS) \
+	  --period $(BENCH_PERIOD_NS) --unit $(GATE_ACTIVITY_DIR)/tracking/tracking_tb \
+	  --check tests/unit/tracking/check.py --cases tests/cases --sets $(GATE_ACTIVITY_SETS) \
+	  --out $(GATE_ACTIVITY_DIR)/runs | tee $(GATE_ACTIVITY_DIR)/activity.txt

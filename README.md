@@ -295,6 +295,7 @@ tools, their versions and the step that each runs are listed in
 | `make bench` | the testbench's twelve runs of `tb/runs.txt` at the core clock period `BENCH_PERIOD_NS` (6.25 ns unless given) |
 | `make bench-four-state` | the same runs in the four-state simulator, where a bit that nothing drives reads X or Z instead of 0 (about 6 s) |
 | `make gate-proof` | the clock-gated pipeline and SRAM wrapper proved equal to release 2.0's RTL of each unit at every output, from reset and with `scan_en` low, in `build/gate_proof` (about 8 s, run 051) |
+| `make gate-activity` | the testbench's runs and the tracking unit bench's sets again, with counters bound into the gated units, and a table of how often each clock gate opens and each field behind it changes, in `build/gate_activity` (about 90 s, run 051) |
 | `make synth` | synthesis into `build/synth` |
 | `make pnr-final` | layout to the final GDS, parasitics and timing reports |
 | `make handoff` | hand-off views from a clean checkout, synthesis included, in `build/handoff`: GDS, LEF, netlist, SDC per mode, SPEF and Liberty per corner, pin order, supply report, spare-cell map and its picture, models against flat timing |
