@@ -252,6 +252,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Final layout
+# The extraction takes the via resistances of the technology LEF, not those
+# of the platform's RC settings, which are a tenth of them (run 049).
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_vias.tcl
 # The extraction rules give one capacitance. The slow corner is read with
 # 12% more and the fast one with 12% less, as the max and min RC corners.
 export RC_CORNER_SCALES = slow 1.12 typ 1.0 fast 0.88
