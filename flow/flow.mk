@@ -84,10 +84,11 @@ $(eval $(call flow_sum_rule,$(FLOW_SUMS),report_place,$(FLOW_DIR)/report_place.t
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),grid,$(FLOW_DIR)/grid_drop.tcl))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),gate,$(FLOW_DIR)/place_gate.tcl $(FLOW_SDC)))
 
-# Timing of a stage at one corner, in a session with that corner alone
-# $(call flow_timing,STAGE,PARASITICS,CORNER)
-flow_timing = REPORT_STAGE=$(1) REPORT_PARASITICS=$(2) $(FLOW_MAKE) run CORNERS=$(3) \
-  RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing_$(3)
+# Timing of a stage at one corner, in a session with that corner alone,
+# against the flow constraints or a sign-off mode's
+# $(call flow_timing,STAGE,PARASITICS,CORNER[,MODE])
+flow_timing = REPORT_STAGE=$(1) REPORT_PARASITICS=$(2) REPORT_MODE=$(4) $(FLOW_MAKE) run CORNERS=$(3) \
+  RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=$(1)$(if $(4),_$(4))_timing_$(3)
 
 .PHONY: pnr-floorplan pnr-place pnr-report pnr-grid pnr-check pnr-clean pnr-cts pnr-grt pnr-route \
   pnr-final handoff
@@ -146,13 +147,17 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call flow_sum,trunk)
 
 # Final database, DEF, netlist and extracted parasitics, then the GDS with the
 # kit's cell and SRAM layouts merged in, the parasitics of each corner, the
-# timing at the slow and fast corners and a picture
+# timing at the slow and fast corners and a picture. The final layout is also
+# timed in each sign-off mode, whose constraints hold scan_en and the test
+# inputs where the flow constraints leave them free (run 049).
 FLOW_FINAL = $(addprefix $(FLOW_RESULTS)/6_final.,odb def v sdc spef)
 FLOW_CORNERS = slow typ fast
 FLOW_CORNER_SPEF = $(foreach corner,$(FLOW_CORNERS),$(FLOW_RESULTS)/6_final_$(corner).spef)
+FLOW_MODES = func shift capture mbist
+FLOW_MODE_TIMING = $(foreach mode,$(FLOW_MODES),$(foreach corner,slow fast,$(FLOW_REPORTS)/6_final_$(mode)_timing_$(corner).rpt))
 
 pnr-final: $(FLOW_RESULTS)/6_final.gds $(FLOW_CORNER_SPEF) $(FLOW_REPORTS)/6_final_timing_slow.rpt \
-  $(FLOW_REPORTS)/6_final_timing_fast.rpt $(FLOW_REPORTS)/layout.png
+  $(FLOW_REPORTS)/6_final_timing_fast.rpt $(FLOW_MODE_TIMING) $(FLOW_REPORTS)/layout.png
 
 $(FLOW_FINAL) &: $(FLOW_RESULTS)/5_route.odb $(call flow_sum,final)
 	$(FLOW_MAKE) do-finish
@@ -165,6 +170,16 @@ $(FLOW_CORNER_SPEF) &: $(FLOW_RESULTS)/6_final.spef $(call flow_sum,spef)
 
 $(FLOW_REPORTS)/6_final_timing_%.rpt: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_%.spef $(call flow_sum,timing)
 	$(call flow_timing,6_final,$(FLOW_RESULTS)/6_final_$*.spef,$*)
+
+FLOW_MODE_PARTS = $(addprefix $(FLOW_ROOT)/constraints/,clocks.sdc ports.sdc resets.sdc)
+define flow_mode_timing
+$$(eval $$(call flow_sum_rule,$$(FLOW_SUMS),timing_$(1),$$(FLOW_TIMING_SCRIPTS) $$(FLOW_ROOT)/constraints/$(1).sdc \
+  $$(FLOW_MODE_PARTS)))
+$$(FLOW_REPORTS)/6_final_$(1)_timing_%.rpt: $$(FLOW_RESULTS)/6_final.odb $$(FLOW_RESULTS)/6_final_%.spef \
+  $$(call flow_sum,timing_$(1))
+	$$(call flow_timing,6_final,$$(FLOW_RESULTS)/6_final_$$*.spef,$$*,$(1))
+endef
+$(foreach mode,$(FLOW_MODES),$(eval $(call flow_mode_timing,$(mode))))
 
 $(FLOW_REPORTS)/layout.png: $(FLOW_RESULTS)/6_final.def $(call flow_sum,picture)
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=900 \

@@ -1,5 +1,5 @@
 # Timing of a stage at the one corner loaded, against the flow constraints
-# read on the built tree as sign-off reads them
+# or a sign-off mode's, read on the built tree as sign-off reads them
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/clock_figures.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -19,7 +19,20 @@ switch $::env(REPORT_PARASITICS) {
   }
 }
 set ::clock_tree_built 1
-read_sdc $::env(REPAIR_SDC_FILE)
+set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : ""}]
+if {$mode eq ""} {
+  set constraints $::env(REPAIR_SDC_FILE)
+  read_sdc $constraints
+  set name $::env(REPORT_STAGE)_timing_$corner
+} else {
+  # A mode's file sources its parts by paths from the repository root
+  set constraints constraints/$mode.sdc
+  set here [pwd]
+  cd [file dirname $::env(FLOW_DIR)]
+  read_sdc $constraints
+  cd $here
+  set name $::env(REPORT_STAGE)_${mode}_timing_$corner
+}
 
 # The spare gates' enables are tied low, so the timer stops their clocks at
 # the gates. They are taken off their ties in this session alone, so that the
@@ -28,7 +41,7 @@ read_sdc $::env(REPAIR_SDC_FILE)
 source $::env(FLOW_DIR)/spare_clocks.tcl
 set spare_freed [spare_enables_free [spare_gates [ord::get_db_block]]]
 
-set report [file join $::env(REPORTS_DIR) $::env(REPORT_STAGE)_timing_$corner.rpt]
+set report [file join $::env(REPORTS_DIR) $name.rpt]
 set file [open $report w]
 
 # Endpoints that miss, by check
@@ -45,7 +58,7 @@ with_output_to_variable tns {report_tns -digits 3}
 with_output_to_variable worst_setup {report_worst_slack -max -digits 3}
 with_output_to_variable worst_hold {report_worst_slack -min -digits 3}
 with_output_to_variable tns_hold {report_tns -min -digits 3}
-puts $file "$::env(REPORT_STAGE) at $corner, parasitics: $::env(REPORT_PARASITICS)"
+puts $file "$::env(REPORT_STAGE) at $corner, parasitics: $::env(REPORT_PARASITICS), constraints: $constraints"
 puts $file "setup [string trim $worst_setup], [string trim $wns], [string trim $tns], [failing max] failing endpoints"
 puts $file "hold [string trim $worst_hold], [string trim $tns_hold], [failing min] failing endpoints"
 foreach check {max_slew max_capacitance max_fanout} {
