@@ -372,5 +372,36 @@ hold-cascade: $(TRACE_DIR)/5_1_grt_before_repair.odb $(TRACE_DIR)/cells.tsv $(FL
 	$(trace_env) $(call trace_run,stage,$(trace_before),$(trace_layout)/4_cts.sdc,stage,slow fast)
 	$(trace_env) $(call trace_run,stage_missed,$(trace_before),$(trace_layout)/4_cts.sdc,stage_missed,slow fast)
 
+# Setup at the slow corner of a routed layout, from the flow's own reading
+# to sign-off's, one difference at a time: sign-off's extraction, the spare
+# gates' enables left tied, the functional mode's constraints, and clocks set
+# propagated with the SPEF read again after them. COMPARE_LAYOUT and
+# COMPARE_SIGNOFF may name another build's results and sign-off folders,
+# which are only read.
+COMPARE_LAYOUT ?= $(FLOW_RESULTS)
+COMPARE_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/mikulov_ssc
+COMPARE_DIR ?= $(FLOW_ROOT)/build/timing_compare
+COMPARE_PINS ?=
+compare_layout = $(abspath $(COMPARE_LAYOUT))
+compare_signoff_spef = $(abspath $(COMPARE_SIGNOFF))/parasitics/slow_1p08V_125C.spef
+# $(call compare_step,NAME,SPEF,SDC,STEPS)
+compare_step = COMPARE_DB=$(compare_layout)/6_final.odb COMPARE_SPEF=$(2) COMPARE_SDC=$(3) COMPARE_STEPS='$(4)' \
+  COMPARE_OUT=$(abspath $(COMPARE_DIR))/$(1) COMPARE_PINS='$(COMPARE_PINS)' $(FLOW_MAKE) run \
+  WORK_HOME=$(abspath $(COMPARE_DIR))/work CORNERS=slow NUM_CORES=4 RUN_SCRIPT=$(FLOW_DIR)/timing_compare.tcl \
+  RUN_LOG_NAME_STEM=$(1) > $(COMPARE_DIR)/$(1).log 2>&1 || { tail -n 20 $(COMPARE_DIR)/$(1).log; exit 1; }
+COMPARE_STEPS = flow spef tied sdc session
+
+.PHONY: timing-compare
+timing-compare: $(COMPARE_LAYOUT)/6_final.odb $(COMPARE_LAYOUT)/6_final_slow.spef $(FLOW_DIR)/timing_compare.tcl
+	mkdir -p $(COMPARE_DIR)
+	$(call compare_step,flow,$(compare_layout)/6_final_slow.spef,$(compare_layout)/1_2_yosys.sdc,spares)
+	$(call compare_step,spef,$(compare_signoff_spef),$(compare_layout)/1_2_yosys.sdc,spares)
+	$(call compare_step,tied,$(compare_signoff_spef),$(compare_layout)/1_2_yosys.sdc,)
+	$(call compare_step,sdc,$(compare_signoff_spef),constraints/func.sdc,)
+	$(call compare_step,session,$(compare_signoff_spef),constraints/func.sdc,propagate reread)
+	python3 $(FLOW_ROOT)/scripts/timing_compare.py \
+	  --signoff $(abspath $(COMPARE_SIGNOFF))/timing/func/slow_1p08V_125C/sta.tsv \
+	  $(foreach step,$(COMPARE_STEPS),$(step)=$(COMPARE_DIR)/$(step).tsv) | tee $(COMPARE_DIR)/steps.tsv
+
 include $(FLOW_DIR)/views_check.mk
 include $(FLOW_DIR)/survey/survey.mk

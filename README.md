@@ -303,6 +303,7 @@ tools, their versions and the step that each runs are listed in
 | `make hold-cells` | the hold padding of the final layout by the endpoints that each delay cell serves, at the fast corner in func mode, in `build/hold_cells` (`HOLD_LAYOUT`, `HOLD_STAGE` and `HOLD_MODE` choose another layout, stage or mode) |
 | `make hold-trace` | hold at the register file's padded pins timed with the fast corner alone, the slow corner alone and both, on the global route stage and on that stage rebuilt up to its repair, in `build/hold_trace` (`TRACE_LAYOUT` names another build's results) |
 | `make hold-cascade` | after `make hold-trace`, the repair's hold pass on the stage that it rebuilt, whole, at half the margin, one fix per call and with no slack kept in hand at endpoints that meet the margin, each new cell listed with the slack of the pins it reaches (run 045) |
+| `make timing-compare` | setup at the slow corner of the final layout stepped from the flow's own reading to sign-off's (sign-off's extraction, spare enables tied, func constraints, clocks propagated and the SPEF read again), each step's worst path and its endpoints against sign-off's, in `build/timing_compare` (`COMPARE_LAYOUT` and `COMPARE_SIGNOFF` name another build's results and sign-off folders, run 049) |
 | `make power-breakdown` | power by unit, by group, by activity and by cause (clock network parts, free-running and gated registers, macros by pin, repair and hold cells, logic by unit, SRAM reads) from the last sign-off run, with the memory BIST run beside it and an earlier release's run if `POWER_EARLIER_RUN` and `POWER_EARLIER_DESIGN` name it, in `build/power/breakdown.txt`, and the free-running registers that hold in most cycles in `build/power/candidates.txt` |
 | `make compare-views VIEWS_EARLIER=DIR` | the pin order, outline and pin shapes against those of an earlier release's hand-off folder, with changed obstructions and antenna figures listed |
 | `make metal-trial` | a trial metal revision, never released: revision bit 0's strap moved to its tie-high on the routed database of `METAL_BASE` (the base layout unless given; `METAL_BASE_REPORTS`, `METAL_BASE_SYNTH` and `METAL_RTL_COMMIT` name its spare report, synthesis and commit), routed alone into the `metal1` variant and held to the start by the wiring comparison, the mask list, the routed revision check (a miss that the start already has is carried over), equivalence with `METAL_STRAPS` 8'h01 and sign-off's frozen, DRC and LVS checks (`signoff/mikulov_ssc_metal_trial.toml`), in `build/metal_trial` |
