@@ -64,9 +64,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 037-timing-140mhz,2026-12-24,3477f2e,signoff,0.000,0.00,0.058,-,-,-,-,2.0 layout timed at 140 MHz by make signoff-140mhz: 7 of 8 timing checks pass and sdc is open only on the design.json targets of 6.25 and 12.5 ns; setup 0.996 ns and hold 0.058 ns in every mode at speed; shift hold 0.058 ns; compare-views against 1.5 (655ae9a) equal (antenna figures of 184 of 186 pins differ)
 035-read-capture,2026-12-24,c739bfb,grt,0.000,0.00,0.100,0,-,-,-,read capture trials cap lane walk walkb delay at global route over three draws; lane1 signed off for timing (setup 0.037 ns; reads 0.316 ns or more)
 038-closure-rc4,2026-12-24,0a010cd,signoff,0.000,0.00,0.029,0,-,1101771,38858,release draw with every fix; slack clocks power electrical: setup 0.343 ns; 48.78 and 57.93 mW; skew with derates 0.673 ns
-035-read-capture,2026-12-24,c739bfb,grt,0.000,0.00,0.100,0,-,-,-,read capture trials cap lane walk walkb delay at global route over three draws; lane1 signed off for timing (setup 0.037 ns; reads 0.316 ns or more)
-038-closure-rc4,2026-12-24,0a010cd,signoff,0.000,0.00,0.029,0,-,1101771,38858,release draw with every fix; slack clocks power electrical: setup 0.343 ns; 48.78 and 57.93 mW; skew with derates 0.673 ns
-039-release-2.0,2026-12-24,0a010cd,signoff,0.000,0.00,0.029,0,0,1101771,38858,release 2.0: make signoff on a clean clone (34 min) SIGNOFF OPEN on the pending power goals; whole DRC deck 0 markers; 140 MHz timing passes; views equal to 1.5; metal trial stops on one Metal2 spacing violation
 039-release-2.0,2026-12-24,0a010cd,signoff,0.000,0.00,0.029,0,0,1101771,38858,release 2.0: make signoff on a clean clone (34 min) SIGNOFF OPEN on the pending power goals; whole DRC deck 0 markers; 140 MHz timing passes; views equal to 1.5; metal trial stops on one Metal2 spacing violation
 040-metal-trial-2.0,2026-12-24,23381b5,metal-trial,-,-,-,-,0,-,-,"trial metal revision (never released): make metal-trial on release 2.0's routed database (clean clone of 0a010cd); run 039's violation was the freed tie-low's new Metal2 blockage 0.035 um from frozen u_regs._0227_, and that blockage is now trimmed to keep the 0.21 um spacing; the strap routed alone with no violation, 2 nets changed (1 rerouted), masks Metal2 Via1 Via2 Metal3; floorplan check at revision 1 with the start's utilization miss carried, proof with METAL_STRAPS 8'h01, frozen, DRC and LVS pass (16.2 min)"
 041-reg-clk-spares-2.0,2026-12-24,143a6a4,signoff,0.000,0.00,0.036,0,0,-,-,"reg_clk spare gates joined through inv_4 on the inverted second-level nets: spare flops 0.516 to 0.554 ns against registers 0.534 to 0.543 ns (0.611 to 0.644 at release); slack clocks power: setup 0.318 ns, hold 0.036 ns, 48.76 mW; clock check still fails on core_clk skew with derates 0.683 ns"
