@@ -668,7 +668,8 @@ through them. Its findings, each settled in the specification:
        reset bound.
      - The specification and the interface give 6.25 and 12.5 ns, 20 MS/s
        and 2.5 Msym/s, and keep 140 MHz as history. The integration notes
-       still give 1.5's clocks and figures (an open item of 2.0).
+       give 2.0's clocks (6.25 and 12.5 ns) with the figures of its release
+       run (run 047).
      - Reading the documents; the bench's throughput line (2,502 ksym/s).
    * - RV20-5
      - medium
