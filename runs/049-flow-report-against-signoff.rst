@@ -160,8 +160,9 @@ extraction takes it. Sign-off sets the kit's values before it extracts.
 
 With the kit's vias the layout tool's resistance is sign-off's within 0.4%.
 Its capacitance stays 4.0% higher in total, and sign-off's is 7.5% lower on
-the median net. The extractors differ, not the rules. Of the layout tool's
-older extraction versions, e6c046fa comes to 1.4% above sign-off.
+the median net. The extractors differ, not the rules. An older version of
+the layout tool's extractor comes to 1.4% above sign-off (its lines are in
+``tools/logs/049-flow-report-against-signoff.txt``).
 
 The two differences move paths in opposite directions. On the flow's worst
 path the launch and capture clocks leave the trunk on different branches.
@@ -228,7 +229,6 @@ of its ``6_1_fill.odb`` (``make do-6_report``, then the ``run`` sessions of
 
    [INFO FLW-0082] Via1: 2.0 to 20 ohms per cut.
    [INFO FLW-0082] TopVia1: 0.4 to 4.0 ohms per cut.
-   [INFO RCX-0045] Extract 55173 nets, 840717 pieces of metal, 792297 ccs
 
 .. list-table:: Final reports before and after the change (ns), against sign-off
    :header-rows: 1
@@ -272,7 +272,7 @@ Open and unchecked
 ------------------
 
 - The rest of the gap is the extractors' capacitance. It was not closed. An
-  older extraction version of the layout tool (e6c046fa) brought the worst
+  older version of the layout tool's extractor brought the worst
   to 0.325 ns and the mean offset to -0.001 ns, but with a wider spread
   (-0.042 to +0.020 ns at 1% and 99%), and was not adopted.
 - Hold at the fast corner now reads 0.007 ns above sign-off at the same
