@@ -17,7 +17,9 @@ source constraints/resets.sdc
 # fanout limit).
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
 
-# Slews stay short in the repairs, because a weak cell on a long wire came
-# out up to twice as slow at sign-off as the global route's estimate (1.5 ns
-# into a clock gate's enable, run 035)
-set_max_transition 0.6 [current_design]
+# Data slews stay short in the repairs, because a weak cell on a long wire
+# came out up to twice as slow at sign-off as the global route's estimate
+# (1.5 ns into a clock gate's enable, run 035). Without the bound the reset
+# net's recovery fell to 0.03 ns. The clock network is left to the library's
+# limit: the same bound on the tree cost 0.7 mW of tree buffers (run 052).
+set_max_transition -data_path 0.6 [get_clocks {core_clk reg_clk}]
