@@ -204,8 +204,9 @@ export SETUP_SLACK_MARGIN = 0.35
 # by delay cells in front of its clock gate, bounded by the latest register's
 # arrival (flow/capture_clock.tcl). The delays are the cells' slow-corner
 # delays into one gate pin, which pick the cell; each is measured after it
-# goes in.
-export CAPTURE_CLOCK_LAG_NS = 0.25
+# goes in. With 0.25 ns the reads of the port gates' layout read 0.296 ns at
+# sign-off. Behind a port gate the delay cells toggle only on reads.
+export CAPTURE_CLOCK_LAG_NS = 0.35
 # A lane clocked late takes its time from the BIST collar's compare, which
 # gathers the lanes of a whole macro edge, so no lane may end past the latest
 # register (at 0.08 ns past it the compare missed by 0.38 ns, run 035)
