@@ -131,6 +131,12 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs $(NETLIST) | $(SYNTH_NETLIST)
 	$(call EQUIV_COMMANDS,$(EQUIV_DIR),$(NETLIST),$(EQUIV_HIDDEN))
 	touch $@
 
+# Flush proofs of the output buffer on the whole block, with their bad inputs
+# (tests/flush, about a minute)
+.PHONY: flush-proof
+flush-proof:
+	bash tests/flush/run.sh
+
 -include flow/flow.mk
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
