@@ -34,7 +34,7 @@ PARALLEL=()
 if python3 -c "import xdist" 2>/dev/null; then
     PARALLEL=(-n 4)
 fi
-step model-tests python3 -m pytest -q -rs "${PARALLEL[@]}" tests/model tests/floorplan tests/xcheck tests/scanshift tests/emcheck tests/clockcheck tests/power_report tests/power_breakdown tests/compare_views tests/eco_wires tests/mask_diff tests/metal_trial tests/model_flat tests/margins tests/survey tests/flow_sums tests/runs_table tests/unit tests/gate_proof
+step model-tests python3 -m pytest -q -rs "${PARALLEL[@]}" tests/model tests/floorplan tests/xcheck tests/scanshift tests/emcheck tests/clockcheck tests/power_report tests/power_breakdown tests/compare_views tests/eco_wires tests/mask_diff tests/metal_trial tests/model_flat tests/margins tests/survey tests/flow_sums tests/runs_table tests/unit tests/gate_proof tests/flush
 step cases-reproduce bash -c 'python3 -m model.gen_cases && git diff --exit-code --stat -- tests/cases'
 
 # RTL and bench
