@@ -72,9 +72,11 @@ def bench_with_fault(tmp_path, patch_name, run):
     ("slow_alignment.patch", "+test=workload", "core cycles per combined symbol"),
     # a word taken at the edge of the core reset is freed again once RUN is set. On the output ring
     # the record that this patch leaves standing is rewritten in the first cycle of a flush, and RUN
-    # is low after every core reset, so the fault would need a flush of a single cycle, which neither
-    # RUN nor the BIST hold gives (reasoned, not proved). The held bench passes on it, so this stays a
-    # listed miss; the ring proof of the memory unit bench fails on it (tests/unit/test_unit_faults.py)
+    # is low after every core reset, so the fault would need a flush of a single cycle. The flush
+    # proofs on the whole block (tests/flush, run 050) show that every flush lasts at least four
+    # cycles and that, with this patch, the record outside reset and flush always equals the
+    # release RTL's. The held bench passes on it, so this stays a listed miss; the ring proof of
+    # the memory unit bench fails on it (tests/unit/test_unit_faults.py)
     pytest.param("taken_held.patch", "+test=core_reset", "of 60 symbols within",
                  marks=pytest.mark.xfail(strict=True, reason="the held bench cannot drive the one-cycle flush "
                                          "that this fault needs on the output ring")),
