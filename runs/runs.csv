@@ -75,4 +75,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 047-release-2.0,2026-12-24,e2486d4,signoff,0.000,0.00,0.032,0,0,1091350,38858,"release 2.0 cut from e2486d4 with the hold repair padding only endpoints that miss its margin: make signoff on a clean clone (33 min) SIGNOFF OPEN on the pending power goals (48.68 and 57.83 mW); setup 0.327 ns; hold 0.032 ns; 652 padding cells (3 at u_regs); utilization 57.1%; skew with derates 0.680 ns over 0.6 ns; whole DRC deck 0 markers; 140 MHz setup 1.219 ns; views equal to 1.5; metal trial passes (Metal2 Via1, 2 nets); --release fails on the goals alone"
 048-power-breakdown-2.0,2026-12-24,e2486d4,power,-,-,-,-,-,-,-,"power figure repeatability and breakdown by cause on release 2.0 (run 047 build) against 1.5 (run 034) scaled by 7.142/6.25: a second build of e2486d4 gives a byte-equal DEF (also on four threads) and 48.680846829137955 / 57.82831842730232 mW, equal to run 047 to the last digit; 2.0 is 2.79 mW over 1.5 scaled, of which clock network +1.48 (trunk +0.67, free-running tree +0.73, lane gates +0.11, macro edges +0.004), repair cells +1.48, free-running register internal +0.58, logic -0.44; the extra buf_4 and buf_8 stand in the free-running tree and trunk, not on the macro edges; 170 free-running registers (602 flops, 3.19 mW) hold in most cycles, 74 (1412 flops, 12.76 mW) undecided by the activity file; FIFO port B reads in 1.5% of cycles, port A never at the workload"
 049-flow-report-against-signoff,2026-12-24,e2486d4,analysis,-,-,-,-,-,-,-,"flow final report against sign-off on release 2.0 (run 047 build, e2486d4) by make timing-compare in the layout tool timer: flow 0.292 ns, sign-off SPEF 0.224 ns (scan_en free at speed in the flow constraints), func constraints 0.326 ns against sign-off 0.327 ns; the flow extraction took vias at a tenth of the kit resistance (set_layer_rc in the cut layers) and its extractor gives 4% more capacitance; the final stage now extracts with the kit vias and times each sign-off mode: func 0.278 ns, flow constraints 0.193 ns, fast hold 0.039 ns (sign-off 0.032)"
+050-flush-length-proof,2026-12-24,909cc1f,formal,-,-,-,-,-,-,-,"make flush-proof (SymbiYosys, PDR) on the whole block of release 2.1: no flush of the output buffer lasts a single cycle and every flush lasts at least four (proved, 0.92 and 5.22 s); a flush of four cycles is reached (BIST hold from a one-cycle bist_en); with taken_held the record equals the release RTL's out of reset and flush (proved, 0.50 s); each check fails on its bad input (one-cycle BIST hold, RUN reset high); 70 s in all; k-induction at depth 40 undecided"
 051-held-gates-proof,2026-12-24,55dc18b,equiv,-,-,-,-,-,-,-,"release 2.1 held-field gates (S2 to S7) and SRAM port gates (uncommitted change on 909cc1f) proved equal to release 2.0 (e2486d4) unit by unit with make gate-proof: netlist equal to 2.0 RTL and to 2.1 RTL from one reset clock, scan_en 0, registers free; tracking_pipeline 470 outputs (3.2 s), sram_2p_256x32 64 outputs and 308 macro pins (0.4 s); whole target about 8 s; each of three broken enables gives a difference; make bench 12 of 12 and make unit 8 of 8 pass; gates open in 2% to 17% of cycles; soft_shift left out of the S2 enable passes both benches and fails only the proof; scan mode and gate timing not checked"
