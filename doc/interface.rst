@@ -317,8 +317,8 @@ Registers
    * - 0x0F4
      - REVISION
      - RO
-     - 0x00002000
-     - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x20)
+     - 0x00002100
+     - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x21)
 
 All counters saturate. MOM_LOG2 acts as 1 when written 0 and as 8 when written
 above 8, and reads back as written.
@@ -328,15 +328,16 @@ change of those base layers that the part carries. Release 1.3's base layers
 read 0x13, and release 1.4 is a metal change on them (METAL_REVISION 1).
 Release 1.5 is a new set of base layers (0x15) with WEIGHT_HOLD in them, and
 read 0x00001500. Release 2.0 is again a new set of base layers (0x20) and has
-no metal revision yet, so it reads 0x00002000. A host uses WEIGHT_HOLD
+no metal revision, so it reads 0x00002000. Release 2.1 is a new set of base
+layers of 2.0's function (0x21) and reads 0x00002100. A host uses WEIGHT_HOLD
 where BASE_REVISION is 0x15 or more, or where BASE_REVISION is 0x13 and
 METAL_REVISION is 1 or more. On release 1.3 the bit is not stored, so a write
-of 1 is lost and CONTROL[1] reads 0. A later metal change of the 2.0 base
+of 1 is lost and CONTROL[1] reads 0. A later metal change of the 2.1 base
 layers will raise METAL_REVISION and keep BASE_REVISION, so software must
 test BASE_REVISION for a feature of the base layers and never the whole
 REVISION value.
 
-The reset values are those of release 2.0, which equal 1.5's and 1.4's. A
+The reset values are those of release 2.1, which equal 2.0's, 1.5's and 1.4's. A
 host tells the releases apart by ID, REVISION and the reset value of
 LOOP_GAINS, which it reads before it writes that register:
 
@@ -370,6 +371,10 @@ LOOP_GAINS, which it reads before it writes that register:
    * - 2.0
      - 0x4D530208
      - 0x00002000
+     - 0x00706060
+   * - 2.1
+     - 0x4D530208
+     - 0x00002100
      - 0x00706060
 
 Releases 1.1 and 1.2 have the same registers and reset values, so no
