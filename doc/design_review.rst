@@ -695,3 +695,151 @@ through them. Its findings, each settled in the specification:
        stays timed (its buffer tree stays bounded).
      - ``constraints/flow.sdc``.
 
+
+Release 2.1
+-----------
+
+Release 2.1's power changes (port gates in front of the read capture lanes,
+clock gates on the tracking pipeline's seldom-changing fields, the slew
+bound limited to data paths, and a capture lag of 0.35 ns) were reviewed
+before they were merged by a reviewer who had no part in them and read only
+the requirements, the plan, the change and the files that it touches or that
+read them. This review ran tools on the
+change. It ran the held testbench (all 12 runs pass), with a counter bound to
+each new enable in a build of its own that is not kept. It also ran synthesis,
+the timer on the synthesized netlist, and the flow up to the built tree
+(``make pnr-cts``, four threads) with the timer at both corners. For
+comparison it ran the same flow on 2.0's sources, which stopped at the scan
+enable check after the tree builder's summary, so no 2.0 figure below comes
+from after the tree. It also ran an equivalence job of 2.1's RTL against
+2.0's netlist. The layout was not routed, and no sign-off run, gate-level
+simulation or scan shift simulation was made. Figures from the tree are
+placement estimates at the slow corner unless a row says otherwise.
+Hold at the fast corner on that estimate was checked and is met at the new
+gates' enables (0.259 ns at the lane gates, 0.468 ns at the port gates,
+0.430 ns at the pipeline gates) and at the capture flops (1.619 ns). The
+enables come from ``core_clk`` flops and the configuration stays in the core
+domain, so no new crossing was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV21-1
+     - medium
+     - The pipeline gates save power only while every antenna's symbol,
+       window and gap counts are equal, because each stage holds a
+       different antenna in every cycle. The workload clears all counts at
+       the same start and runs about 9,600 symbols, so they stay equal.
+       Shown in the workload: S2 to S5 and S7 open in 3,910 of 77,396
+       cycles (5.1%) and S6 in 7,535 (9.7%). In ``timeout``, with one
+       antenna dropped, S2 opens in 14.3% of cycles. Suspected in operation:
+       antennas at different Doppler rates drift apart by whole symbols over
+       a pass. Once two antennas differ, every stage opens in almost every
+       cycle, so the power run at 160 MHz overstates the saving.
+     - Keep the configuration fields (moment and soft shifts) behind a
+       gate and put the counts back on the free clock. If the gates stay,
+       the power claim must state that it rests on equal counts.
+     - To settle: a unit run with counts that differ per antenna (a
+       symbol apart, and a dropped antenna) that reports each gate's open
+       fraction, and the power run of both activities. The held
+       ``workload`` cannot be changed for it.
+   * - RV21-2
+     - medium
+     - The read capture lanes end past the latest register and some fall
+       short of the lag. The lag pass only reports both (FLW-0153 and
+       FLW-0154) and never fails. Shown after the tree: "70 delay cells, 13
+       of 80 groups short of 0.350 ns, latest other register 2.302 ns". 60
+       of the 80 groups end after 2.302 ns, the latest at 2.348 ns
+       (``u_fifos.g_fifo[3]`` lane B2), and the shortest lag is 0.279 ns
+       (``g_fifo[3]`` B0). The lanes are now the latest sinks, with skew with
+       derates at 0.628 ns against 0.6 ns. Run 038 measured 0.778 ns for lanes
+       let past the latest register. 2.0's sources gave "0 delay cells, 1 of
+       80 groups short of 0.250 ns" at the same step. Suspected cause: the
+       port gate's delay now sits in every lane's path, on top of the higher
+       target. The collar's compare is not at risk (3.543 ns) and the
+       reads keep 0.297 ns.
+     - Count the port gate in the lag, or lower ``CAPTURE_CLOCK_LAG_NS``
+       until every lane fits within the latest register. The lag pass
+       should fail when a lane ends past its bound.
+     - To settle: the clock check and the read paths of a routed 2.1
+       layout in a sign-off run. Until then the skew target of 2.0's open
+       list applies with a larger miss.
+   * - RV21-3
+     - medium
+     - The slew bound now reaches only the data paths of the two clocks.
+       After the tree, the timer reports 30 slew violations at slow, most of
+       them at clock gate enables: ``u_snr.u_square_gate`` GATE at 1.51 ns,
+       ``u_output.u_ring_gate`` at 1.44 ns and ``u_fifos.g_fifo[3].u_read_gate``
+       at 1.05 ns against 0.60 ns. This is the case that the constraint's own
+       comment cites from run 035. Shown on 2.1. It is not known whether
+       2.0 shows the same at this step, because its rebuild stopped before
+       the timing report. The expected gain was not seen either. The tree
+       builder kept its own slew target: the largest clock slew is 0.127 ns
+       (a macro's ``A_CLK``), and the builder reports 103.1 ps at a register
+       against 97.0 ps for 2.0. Nets that no clock reaches (``test_mode``,
+       the reset ports) are left with no project bound at all (suspected).
+     - Restore ``set_max_transition 0.6 [current_design]``. Relax the clock
+       network, if that is wanted, with a separate ``-clock_path`` value
+       and a written reason. Note that the macros' clock pins keep their
+       own limit of 0.595 ns.
+     - To settle: slew violations after global route and after routing, and
+       sign-off's electrical check and power, for both constraint sets on
+       one netlist.
+   * - RV21-4
+     - medium
+     - 2.1 is said to keep 2.0's function, but no proof was made. Shown:
+       an equivalence job of 2.1's RTL against 2.0's synthesized netlist
+       ended INCONCLUSIVE (exit 2) after its 750 s search. The 26 new
+       gates had no partner and 1,255 registers stayed unknown. The 12
+       bench runs pass on 2.1's RTL, and in each of them the new gates
+       open and close. Not run here: the proof of 2.1's netlist against
+       its own RTL, the gate-level runs, the scan shift simulation through
+       the new gates' test enables, and BIST on the netlist.
+     - Prove the pipeline and the SRAM wrapper unit by unit against 2.0
+       with the reset named and a larger budget. Each pipeline gate opens
+       exactly when a next value differs from the held one, and each port
+       gate has its lanes' enable, so with the gates read as load enables
+       the registers match one for one.
+     - To settle: that proof, ``make equiv`` on 2.1, and sign-off's
+       gatesim, scan shift and BIST runs on the routed netlist.
+   * - RV21-5
+     - low
+     - Each lane gate now has the same enable as the port gate that feeds it,
+       so it gates nothing more and only adds a gate delay to the capture
+       clock. Release 2.0 had moved from one gate a port to one a lane
+       because a port gate's net along the 700 um edge lengthened the tree.
+       Shown after the tree: ``core_clk`` latency 1,817.5 to 2,149.7 ps and
+       349,200 um of clock wire, against 1,725.9 to 2,070.3 ps and 332,873 um
+       for 2.0. The netlists also differ in the pipeline gates, so not all of
+       the difference comes from the port gates. The 20 port gates also put
+       20 more ``scan_en`` loads at the macro edges. The flow times
+       ``scan_en`` at speed, and one of the two worst setup ends after the
+       tree is a new port gate's test enable (``g_fifo[7].u_a_port_gate``,
+       -0.272 ns, 48 ends failing). Sign-off holds ``scan_en`` constant.
+     - Drive the lane flops from the port gate with no lane gates, or keep
+       the lane gates on the free clock and drop the port gate. Compare the
+       two in the power run.
+     - To settle: sign-off's power and clock checks of both structures on a
+       routed layout.
+   * - RV21-6
+     - low
+     - The specification does not describe 2.1. *Clock structure* still
+       gives a lag of up to 0.25 ns. *Clock gating and data isolation*
+       still says that the pipeline stages run on the free clock and that
+       an enable comes from a flop or shallow logic. The gate table lacks
+       the port gates and the held groups, and the count of 194 gates is
+       now 220 (synthesis reports 220 ``sg13g2_slgcp_1``). Shown: the
+       S2 enable leaves ``u_context.read_gap_count[0]`` and passes
+       through 20 cells (arrival 3.594 ns on the synthesized netlist). Its
+       slack after the tree is 0.715 ns, so the deep enable is legal but
+       breaks the stated rule.
+     - Update the specification with the change, or follow its rule by
+       registering the enable one stage earlier.
+     - Reading the specification against the RTL and
+       ``flow/config.mk``.
