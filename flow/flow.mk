@@ -67,7 +67,7 @@ FLOW_PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_release.tcl d
   revision_place.tcl spare_cells.tcl)
 FLOW_CTS_SCRIPTS = $(FLOW_SETTINGS)/cts.mk $(FLOW_SDC) \
   $(addprefix $(FLOW_DIR)/,clock_trunk.tcl clock_repair.tcl clock_figures.tcl spare_clocks.tcl crossing_hold.tcl)
-FLOW_ROUTE_SCRIPTS = $(FLOW_SETTINGS)/route.mk $(FLOW_DIR)/route_setup.tcl $(ROUTE_TOOL_TCL)
+FLOW_ROUTE_SCRIPTS = $(FLOW_SETTINGS)/route.mk $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/tech_vias.tcl $(ROUTE_TOOL_TCL)
 FLOW_TIMING_SCRIPTS = $(addprefix $(FLOW_DIR)/,report_timing.tcl clock_figures.tcl spare_clocks.tcl) $(FLOW_SDC)
 
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),synth,$(FLOW_NETLIST) $(FLOW_SDC)))
@@ -77,7 +77,7 @@ $(eval $(call flow_sum_rule,$(FLOW_SUMS),cts,$(FLOW_CTS_SCRIPTS)))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),route,$(FLOW_ROUTE_SCRIPTS)))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),timing,$(FLOW_TIMING_SCRIPTS)))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),trunk,$(FLOW_DIR)/trunk_width.tcl))
-$(eval $(call flow_sum_rule,$(FLOW_SUMS),final,$(FLOW_SETTINGS)/final.mk $(FLOW_DIR)/final_vias.tcl))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),final,$(FLOW_SETTINGS)/final.mk $(FLOW_DIR)/final_vias.tcl $(FLOW_DIR)/tech_vias.tcl))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),spef,$(FLOW_DIR)/final_spef.tcl))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),picture,$(FLOW_DIR)/picture.tcl))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),report_place,$(FLOW_DIR)/report_place.tcl))

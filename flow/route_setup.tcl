@@ -7,6 +7,17 @@ foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# The estimates of the repair after global route take the vias at the
+# technology LEF's resistance. The platform's RC settings give a tenth of it,
+# which left the macros' clock pins early enough in the estimate to hide a
+# hold miss of 0.016 ns into an SRAM address at sign-off (trial t5, run 052).
+source $::env(FLOW_DIR)/tech_vias.tcl
+dict for {name ohms} [tech_via_resistances] {
+  if {[[[ord::get_db] getTech] findLayer $name] ne "NULL" && [string match *Via* $name]} {
+    set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
 # The trunk keeps to CLOCK_TRUNK_LAYERS, which cross no macro; the router's
 # own command for a net's layers comes with the tool
 source $::env(ROUTE_TOOL_TCL)
