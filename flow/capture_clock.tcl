@@ -87,12 +87,14 @@ proc capture_clock_lag {} {
       set last [tcl::mathfunc::max {*}$arrivals]
       set lag [expr {$first - $macro_time}]
       set room [expr {$latest + $::env(CAPTURE_CLOCK_ROOM_NS) - $last}]
-      set need [expr {min($target - $lag, $room)}]
+      set missing [expr {$target - $lag}]
 
-      # The largest cell whose delay fits what is needed and the room left
+      # The largest cell that fits the room left and passes what is needed by
+      # no more than the overshoot. With 0.02 ns over, a lane short by less
+      # than 0.05 ns took no cell, as the fastest one adds 0.07 ns.
       set chosen {}
       foreach {cell delay} $::env(CAPTURE_CLOCK_CELLS) {
-        if {$delay <= $need + 0.02} {
+        if {$delay <= $room && $delay <= $missing + $::env(CAPTURE_CLOCK_OVERSHOOT_NS)} {
           set chosen $cell
         }
       }

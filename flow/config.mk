@@ -208,9 +208,12 @@ export SETUP_SLACK_MARGIN = 0.35
 # sign-off. Behind a port gate the delay cells toggle only on reads.
 export CAPTURE_CLOCK_LAG_NS = 0.35
 # A lane clocked late takes its time from the BIST collar's compare, which
-# gathers the lanes of a whole macro edge, so no lane may end past the latest
-# register (at 0.08 ns past it the compare missed by 0.38 ns, run 035)
-export CAPTURE_CLOCK_ROOM_NS = 0.0
+# gathered the lanes of a whole macro edge in one cycle (at 0.08 ns past the
+# latest register it missed by 0.38 ns, run 035). The collar has compared
+# lane by lane a cycle later since 2.0 (3.5 ns of slack after the tree in
+# 2.1's review), so a lane may end up to 0.05 ns past the latest register.
+export CAPTURE_CLOCK_ROOM_NS = 0.05
+export CAPTURE_CLOCK_OVERSHOOT_NS = 0.05
 export CAPTURE_CLOCK_CELLS = sg13g2_buf_2 0.07 sg13g2_buf_1 0.10 sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd2_1 0.40 \
   sg13g2_dlygate4sd3_1 0.62
 export CAPTURE_CLOCK_ROUNDS = 4
