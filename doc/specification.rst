@@ -822,11 +822,15 @@ period, so the read capture is planned at the macro. Each DOUT bit's capture
 flop stands FIRM under its pin, in the first row outside the macro's halo for
 port B and the next row for port A, before global placement. Each byte lane
 of a port has its own clock gate, so its eight flops get a short gated clock
-(one gate a port, spread over the macro's 700 um edge, lengthened the whole
-tree by about 0.2 ns). After the tree, each lane is clocked up to 0.25 ns
-after its macro's clock pin by delay cells in front of its gate, as long as
-its latest flop stays ahead of the latest register elsewhere, so that the
-skew over all sinks keeps its width. With the far capture flop of 1.5, behind
+(one gate a port driving the flops directly, spread over the macro's 700 um
+edge, lengthened the whole tree by about 0.2 ns). From release 2.1 a port
+gate with the same enable feeds the port's four lane gates, so the branch
+along the macro's edge is quiet between reads. After the tree, each lane is
+clocked at least 0.35 ns after its macro's clock pin (0.25 ns in 2.0) by
+delay cells in front of its lane gate, which toggle only on reads. A lane
+takes the largest cell that passes the target by 0.05 ns at most, and its
+latest flop may end up to 0.05 ns past the latest register elsewhere (none
+past it in 2.0), as the BIST collar compares lane by lane a cycle later. With the far capture flop of 1.5, behind
 a repair buffer, and a capture clock up to 0.19 ns ahead of the macro's, the
 reads had -0.04 ns at 6.25 ns (run 035).
 
@@ -842,14 +846,23 @@ A register group that loads only on an event sits behind its own clock gate
 the cycles in which it may change. Only the tracking pipeline's stages, the
 context file's read register, the sample input and a few control flops run
 on the free clock, because their values change in most cycles at the
-workload. Release 1.1 clocked 5,554 flops on every cycle, of which 2,999 held
+workload. From release 2.1 the pipeline's fields that seldom change (gap,
+symbol and window counts, moment and soft shifts) sit behind one gate a
+stage from S2 to S7, whose enable is true exactly when one of the group's
+next values differs from the value held. Each stage holds a different
+antenna in every cycle, so such a gate stays closed only while the antennas
+agree on those fields. At the workload they do, and the gates open in 5% to
+10% of cycles; an antenna whose counts differ from the others' keeps them
+open (design review RV21-1). Release 1.1 clocked 5,554 flops on every cycle, of which 2,999 held
 their value in 90% or more of the cycles (runs 017 and 018).
 
 Every functional gate's test enable is ``scan_en``, so scan shift clocks every
 functional flop. A
 gate's enable must come from a flop or shallow logic after one, because the
 gate samples it at its own clock pin, which the tree reaches earlier than the
-flops behind it. The alignment's late ``pop`` is kept out of every enable, so
+flops behind it. The pipeline's held-field enables are the exception: they
+compare the group's next values with its present ones, up to 20 cells deep
+at S2, and keep about 2.2 ns of slack at the gate after synthesis. The alignment's late ``pop`` is kept out of every enable, so
 the FIFO count and read-side registers take an early superset of the cycles
 in which they change (a word arriving, a head that matches k, a read to issue
 or in flight, or a flush). The output buffer's reservation count, which
@@ -884,7 +897,12 @@ dropped antenna's FIFO is emptied while its gates are open.
      - that writer's write of this antenna
    * - ``sram_2p_256x32``, each of the ten
      - port A capture (4 x 8), port B capture (4 x 8), one gate a byte lane
-     - a read issued on that port in the cycle before (a flag flop per port)
+       behind one gate a port
+     - a read issued on that port in the cycle before (a flag flop per port),
+       at the port gate and at each lane gate
+   * - ``tracking_pipeline``, S2 to S7
+     - held fields (48 a stage at S2 to S5, 44 at S6, 40 at S7)
+     - a next value of the group differs from the value held
    * - ``fifo_bank``
      - arrival word (32), write data (32)
      - their valid bits
@@ -931,9 +949,10 @@ gates give the registers a clock edge in reset there as well. The collar's gate 
 four cycles after BIST mode ends, so that its compare pipeline and the
 macro's BIST pins settle before it closes.
 
-The RTL holds 194 clock gates, the spare groups' gates aside (*Spare
-cells*). Release 1.5 held 134, with one capture gate a port in each SRAM
-wrapper where 2.0 has one a byte lane. Each gate drives its own branch of the
+The RTL holds 220 clock gates, the spare groups' gates aside (*Spare
+cells*): 2.0's 194, a port gate on each of the ten macros' two ports and
+six held-field gates in the pipeline. Release 1.5 held 134, with one
+capture gate a port in each SRAM wrapper where 2.0 has one a byte lane. Each gate drives its own branch of the
 tree, which the tree builder builds below the gate. The workload's power at
 140 MHz fell from 60.8 mW in release 1.1 to 39.1 mW in release 1.2 (run 019).
 
