@@ -63,6 +63,66 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing_helper
+
+# Scan enable nets over the fanout limit, which the repair's buffer removal
+# can leave (17 loads on one net in placement draw 2, run 053): their loads
+# go behind new leaf buffers in groups along x
+proc scan_enable_split {} {
+  set block [ord::get_db_block]
+  set limit $::env(SCAN_FANOUT)
+  set nets [list [$block findNet $::env(SCAN_ENABLE_PORT)]]
+  set split 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lappend loads $iterm
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+      if {[llength $loads] <= $limit} {
+        continue
+      }
+      set sorted [lsort -integer -index 0 [lmap iterm $loads {
+        list [lindex [[$iterm getInst] getLocation] 0] $iterm
+      }]]
+      set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+      if {$groups > $limit} {
+        utl::error FLW 55 "[$net getName] has [llength $loads] loads, more than one level of leaf buffers can take."
+      }
+      for {set group 0} {$group < $groups} {incr group} {
+        set pins {}
+        foreach entry [lrange $sorted [expr {$group * $limit}] [expr {($group + 1) * $limit - 1}]] {
+          set iterm [lindex $entry 1]
+          lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+            -filter "name == [[$iterm getMTerm] getName]"]
+        }
+        set inst [insert_buffer -load_pins $pins -buffer_cell $::env(SCAN_LEAF_BUFFER) \
+          -buffer_name scan_en_split -net_name scan_en_split_net]
+        foreach out [[$block findInst [get_full_name $inst]] getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+      utl::warn FLW 56 "[$net getName] had [llength $loads] loads: split behind $groups buffers."
+      incr split
+    }
+    set nets $next
+  }
+  return $split
+}
+scan_enable_split
 detailed_placement
 check_placement -verbose
 
