@@ -23,6 +23,27 @@ set trunk_nets [list core_clk]
 for {set step 0} {[$block findInst core_clk_trunk_$step] ne "NULL"} {incr step} {
   lappend trunk_nets [[driven_net [$block findInst core_clk_trunk_$step]] getName]
 }
+
+# The tree's first buffers may stand in a chain of one load each, which the
+# rule must also cover, up to the first net that branches (with the tree
+# built to the library's slew limit, two such nets ran at the least width)
+while 1 {
+  set net [$block findNet [lindex $trunk_nets end]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^sg13g2_(buf|inv)_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    break
+  }
+  set next [driven_net [[lindex $loads 0] getInst]]
+  if {$next eq "NULL" || [lsearch -exact $trunk_nets [$next getName]] >= 0} {
+    break
+  }
+  lappend trunk_nets [$next getName]
+}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
