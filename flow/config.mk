@@ -187,6 +187,11 @@ export SPARE_CLOCK_TRIM_BUFFERS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_
 # among the logic. With 0.04 ns the earliest spare flop ended 0.23 ns ahead of
 # the median register after routing and set the skew with derates.
 export SPARE_CLOCK_MARGIN_NS = 0.10
+# On a tree whose registers arrive within a few picoseconds, as reg_clk's, a
+# spare flop may stand this far ahead of the median at most. With 0.05 ns a
+# flop 0.049 ns early on the estimate ended 0.088 ns ahead of the earliest
+# routed register (run 054).
+export SPARE_CLOCK_EARLY_NS = 0.02
 export SPARE_CLOCK_ROUNDS = 10
 
 # Timing repair after the tree, against the port budgets that sign-off reads

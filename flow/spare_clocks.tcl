@@ -295,7 +295,7 @@ proc spare_clocks_attach {clock gates} {
   }
   set target [spare_median $arrivals]
   set first [tcl::mathfunc::min {*}$arrivals {*}$macro_arrivals]
-  set early [expr {max($margin / 2, $target - $first - $margin)}]
+  set early [expr {max($::env(SPARE_CLOCK_EARLY_NS), $target - $first - $margin)}]
   set late [expr {max($margin / 2, [tcl::mathfunc::max {*}$arrivals] - $target - $margin)}]
 
   set freed [spare_enables_free $gates]
