@@ -843,3 +843,35 @@ domain, so no new crossing was found.
        registering the enable one stage earlier.
      - Reading the specification against the RTL and
        ``flow/config.mk``.
+
+What release 2.1 did with these rows, and the test or run that covers each:
+
+* RV21-1: the gates stay, and the specification (*Clock gating and data
+  isolation*) says that their saving rests on antennas that agree. The bench
+  runs open them in 2% to 17% of cycles (``make gate-activity``, run 051).
+  The power at the bench's timeout run, with one antenna dropped, is
+  41.72 mW on trial t8's layout against 44.99 mW on 2.0's
+  (``signoff/mikulov_ssc_timeout.toml``, run 052). A pass whose antennas'
+  symbol counts drift apart was not simulated, so this stays open.
+* RV21-2: a lane now takes a delay cell that passes the target by up to
+  0.05 ns and may end 0.05 ns past the latest register, since the collar
+  compares lane by lane (4 of 80 lanes short instead of 13). The skew over
+  all sinks stays within 0.6 ns and the skew with derates is over it, a
+  listed miss; without the room a read lane's hold failed (trials t11 and
+  t12, run 052). Covered by the own clock check and sign-off's slack in the
+  release run (run 055) and in placement draws 2 and 3 (run 053).
+* RV21-3: the bound stays on the data paths alone. The slew misses after
+  the tree are repaired at global route, whose report shows none, and
+  sign-off's electrical and slack checks pass with no clock gate enable among
+  the worst ends (run 055). Putting 2.0's bound back on the tree cost
+  2.1 mW and broke the skew bound (trial t9, run 052).
+* RV21-4: the pipeline and the SRAM wrapper are proved equal to 2.0's RTL
+  unit by unit from reset with scan enable low (``make gate-proof``, run
+  051). The release run proves the netlist against 2.1's RTL and runs
+  gate-level BIST and the scan shift of all eight chains (run 055).
+* RV21-5: the lane gates are kept. Dropping them would hang 32 flops on one
+  gate along the macro's edge, which lengthened the tree in run 035; the
+  two structures were not compared in the power run. The port gates' test
+  enables are timed at speed only in the flow's own constraints.
+* RV21-6: fixed; the specification describes 2.1's gates, the lag and the
+  exception of the held-field enables.
