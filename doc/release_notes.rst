@@ -1,6 +1,74 @@
 Mikulov-SSC release notes
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 is 2.0's function at 160 MHz on new base layers that take less
+power, with 2.0's outline, pins, pin order and supply taps. The clocks stay
+at 6.25, 12.5 and 50 ns, with BIST at speed. REVISION reads 0x00002100
+(BASE_REVISION 0x21, no metal revision), and ID stays 0x4D530208. Every mask
+changes.
+
+What changed (run 052):
+
+* Read capture: a port clock gate on each SRAM port's read-issued flag feeds
+  the port's four lane gates, so the clock branch along the macro's edge is
+  quiet between reads. The lanes are clocked at least 0.35 ns after their
+  macro (0.25 ns in 2.0) by delay cells behind the port gate, and a lane may
+  end up to 0.05 ns past the latest register.
+* Tracking pipeline: the gap, symbol and window counts and the moment and
+  soft shifts of stages S2 to S7 (276 flops) sit behind one clock gate a
+  stage, opened exactly when one of them takes a new value. Run 051 proves
+  both RTL changes equal to 2.0's from reset with scan enable low.
+* Flow: the 0.6 ns slew bound holds the data paths only, and the tree is
+  built to the library's limit, with the trunk's rule down to its first
+  branch. The repair after global route estimates vias at the technology
+  LEF's resistance, which pads a hold miss into an SRAM address that the
+  estimate had hidden. The final extraction uses the same via resistance,
+  and the final layout is also timed in each sign-off mode (run 049).
+  Scan enable nets over the fanout limit after the repair are split.
+
+It is built from commit 0af75d7 by ``make signoff`` on a clean checkout in
+run 055: ``SIGNOFF PASS`` in all four modes (28 checks),
+with setup slack 0.380 ns in func, capture and mbist, hold 0.021 ns at the
+fast corner, power 45.17 mW at the workload and 54.28 mW at the BIST run's
+activity, ``core_clk`` insertion 2.033 to 2.613 ns and skew 0.581 ns
+(0.774 ns with derates), the ``reg_clk`` spare flops at 0.588 to 0.644 ns
+among registers at 0.600 to 0.610 ns, drop 0.40% and 0.45% at the measured
+power (0.50% and 0.57% at 1.25 times), current density at most 30.1% of the
+LEF limit, eight chains of 1,292 or 1,293 flops, utilization 57.8% (58%
+allowed), coverage 99.6% and 98.3%, mutants 28 of 30 and 20 of 20. Every own
+check passes but the clock check, on the skew with derates. The kit's whole DRC deck (862 rules) finds no marker. Timed at
+7.142 and 14.284 ns the same layout has 1.272 ns of setup and 0.021 ns of
+hold in every mode. ``make compare-views`` against 2.0's views (run 047's
+build of e2486d4, which run 048 rebuilt byte for byte) finds the pin order,
+outline, pin shapes and obstructions equal and antenna figures that differ
+at 184 of 186 pins. The trial metal revision on 2.1's routed database, never released, passes: 2 nets changed (1 rerouted), Metal2, Via1, Via2 and Metal3, no cell changed, with frozen, DRC, LVS and the equivalence with METAL_STRAPS 8'h01 passing. ``signoff run --release`` gives ``SIGNOFF PASS`` with no pending row (29 checks). A first cut at e7a070b (run 054)
+signed off too, but its own clock check failed on the trunk's rule and a
+``reg_clk`` spare flop as well, which 0af75d7 fixes. Placement draws 2 and 3
+were routed and signed off for slack: 0.397 and 0.312 ns, the second at one
+BIST port A read 0.0007 ns short of the goal (run 053).
+
+What the chip team and software must update: the power (45.17 mW at the
+workload and 54.28 mW in BIST, against 48.7 and 57.8 mW in 2.0), every view
+(GDS, netlist, abstract with its antenna figures, Liberty and SPEF at three
+corners, supply report, spare map and picture) and the models, the SDC of
+each mode (the port budgets are 2.0's, and only their reference
+registers moved), and REVISION 0x00002100. The register map, the clocks and
+the pins are 2.0's. 2.1 replaces 2.0: it has 2.0's function, timing grade
+and outline at less power. At 140 MHz it replaces 1.5 for timing
+(1.272 ns of setup at 7.142 ns), and its power there was not measured.
+
+What stays open: the skew with derates (0.774 ns against 0.6 ns, over
+2.0's 0.680 ns); the held-field gates' saving rests on antennas whose counts
+agree, as at the locked workload (at the timeout run, with one antenna
+dropped, 2.1 takes 41.72 mW against 2.0's 44.99 mW; a pass whose antennas'
+symbol counts drift apart was not simulated, design review RV21-1); a fault
+that leaves the soft shift out of the S2 gate's enable passes both
+benches and is caught only by the proof of run 051. The README lists the
+open items.
+
 Release 2.0
 -----------
 

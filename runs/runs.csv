@@ -77,3 +77,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 049-flow-report-against-signoff,2026-12-24,e2486d4,analysis,-,-,-,-,-,-,-,"flow final report against sign-off on release 2.0 (run 047 build, e2486d4) by make timing-compare in the layout tool timer: flow 0.292 ns, sign-off SPEF 0.224 ns (scan_en free at speed in the flow constraints), func constraints 0.326 ns against sign-off 0.327 ns; the flow extraction took vias at a tenth of the kit resistance (set_layer_rc in the cut layers) and its extractor gives 4% more capacitance; the final stage now extracts with the kit vias and times each sign-off mode: func 0.278 ns, flow constraints 0.193 ns, fast hold 0.039 ns (sign-off 0.032)"
 050-flush-length-proof,2026-12-24,909cc1f,formal,-,-,-,-,-,-,-,"make flush-proof (SymbiYosys, PDR) on the whole block of release 2.1: no flush of the output buffer lasts a single cycle and every flush lasts at least four (proved, 0.92 and 5.22 s); a flush of four cycles is reached (BIST hold from a one-cycle bist_en); with taken_held the record equals the release RTL's out of reset and flush (proved, 0.50 s); each check fails on its bad input (one-cycle BIST hold, RUN reset high); 70 s in all; k-induction at depth 40 undecided"
 051-held-gates-proof,2026-12-24,55dc18b,equiv,-,-,-,-,-,-,-,"release 2.1 held-field gates (S2 to S7) and SRAM port gates (uncommitted change on 909cc1f) proved equal to release 2.0 (e2486d4) unit by unit with make gate-proof: netlist equal to 2.0 RTL and to 2.1 RTL from one reset clock, scan_en 0, registers free; tracking_pipeline 470 outputs (3.2 s), sram_2p_256x32 64 outputs and 308 macro pins (0.4 s); whole target about 8 s; each of three broken enables gives a difference; make bench 12 of 12 and make unit 8 of 8 pass; gates open in 2% to 17% of cycles; soft_shift left out of the S2 enable passes both benches and fails only the proof; scan mode and gate timing not checked"
+052-power-recovery-2.1,2026-12-24,0af75d7,signoff,0.000,0.00,0.021,-,-,-,-,"power recovery of 2.1 trial by trial on the release draw: port gates, slew bound off the tree, held-field gates, read lag 0.35 ns, kit via resistance in the repair, trunk rule down the first chain, spare window; 48.68 to 45.17 mW, BIST 54.25 mW (t8), setup 0.380 ns, hold 0.021 ns (t11); dropped: bound on gate enables alone (reset recovery 0.030 ns), data bound 1.0 ns, 2.0's bound on the tree (47.26 mW, skew 0.620 ns), no room past the latest register (hold -0.005 ns)"
+053-draws-2.1,2026-12-25,0af75d7,signoff,0.000,0.00,0.039,-,-,-,-,"placement draws 2 and 3 routed and signed off for slack: 0.397 and 0.312 ns (draw 3 short of 0.313 ns by 0.0007 ns at one BIST port A read, its lane without a delay cell), hold 0.057 and 0.039 ns; with the first cut's flow 0.402 and 0.386 ns after the scan enable split that draw 2 needed"
+054-release-2.1-first-cut,2026-12-25,e7a070b,signoff,0.000,0.00,0.016,0,-,-,39117,"first cut of 2.1: SIGNOFF PASS (28 checks, 45.14 mW) but the own clock check failed on the tree's first chain without the trunk rule, a reg_clk spare flop 0.088 ns early and the skew with derates (0.776 ns); superseded by run 055"
+055-release-2.1,2026-12-25,0af75d7,signoff,0.000,0.00,0.021,0,0,1113697,39117,"release 2.1 cut from 0af75d7: make signoff on a clean clone SIGNOFF PASS (28 checks), 45.17 and 54.28 mW, setup 0.380 ns, hold 0.021 ns, skew 0.581 ns and 0.774 ns with derates (own clock check fails on it alone), utilization 57.8%; whole DRC deck 0 markers; 140 MHz setup 1.272 ns; views equal to 2.0 with 184 antenna figures changed; metal trial passes (Metal2, Via1, Via2, Metal3); signoff --release SIGNOFF PASS (29 checks)"

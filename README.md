@@ -8,24 +8,45 @@ built in IHP SG13G2 with about 32,000 standard cells, ten 256x32 two-port
 SRAMs, full scan in eight chains and a March C- memory BIST, from
 SystemVerilog RTL to a routed GDS and its hand-off views. Spare cell groups
 and a metal revision register let a later fix be made on the metal layers
-alone. Release 2.0 runs core_clk at 160 MHz (6.25 ns) and reg_clk at
-80 MHz, on new base layers with 1.5's function, outline and pins, and its
-layout also times at 140 MHz. Releases 1.0 to 1.5 run at 140 MHz (core_clk
-7.142 ns).
+alone. Releases 2.0 and 2.1 run core_clk at 160 MHz (6.25 ns) and reg_clk
+at 80 MHz, on base layers of their own with 1.5's function, outline and pins,
+and their layouts also time at 140 MHz. Release 2.1 takes 2.0's function at
+less power. Releases 1.0 to 1.5 run at 140 MHz (core_clk 7.142 ns).
 
-![Routed layout of release 2.0](runs/layout.png)
+![Routed layout of release 2.1](runs/layout.png)
 
-![Spare groups of release 2.0](runs/spares.png)
+![Spare groups of release 2.1](runs/spares.png)
 
 ## Releases
+
+Release 2.1 is built from commit 0af75d7 (run 055). It is 2.0's function,
+outline, pins, pin order and supply taps on new base layers that recover the
+power at its causes (run 052): a port clock gate on each SRAM port's read
+flag ahead of its four lane gates, so that the clock branch along the
+macro's edge is quiet between reads; one clock gate a stage on the tracking
+pipeline's fields that seldom change, opened only when one of them takes a
+new value; the flow's slew bound on the data paths alone, so that the tree
+is built to the library's limit, with the trunk's rule down to the tree's
+first branch; the read lanes clocked 0.35 ns after their macro; and the
+repair after global route estimating vias at the kit's resistance. REVISION
+reads 0x00002100. It signs off with SIGNOFF PASS in every mode, 45.17 mW at
+the workload and 54.28 mW in BIST (goals 46.1 and 55.1 mW), setup 0.380 ns
+and hold 0.021 ns, and `signoff run --release` passes with no pending row (29 checks). The project's own
+clock check still misses the skew bound with derates (open items below). A
+first cut at e7a070b (run 054) was superseded: its tree's top ran without
+the trunk's rule and a `reg_clk` spare flop left its window. The commits
+after 0af75d7 add records and documents only.
+*Mikulov-SSC release notes*, *Release 2.1*, say what changed, what the chip
+team must update and what is open.
 
 Release 2.0 is built from commit e2486d4 (run 047). Two earlier cuts are
 superseded: 0a010cd (run 039) missed the `reg_clk` spare flops' bound, which
 the flow has met since by joining their gates through inverters (run 041),
 and 13b12c1 (run 044) kept the hold repair's padding at endpoints that
 already met its margin, which the flow now leaves out (runs 045 and 046).
-The commits after e2486d4 add records and documents and change no input of
-the layout stages. It is the 160 MHz speed grade: the read capture flops
+The commits after e2486d4 up to 02e0cf3 add records and documents and change
+no input of the layout stages, and 2.1's work starts at 909cc1f. It is the
+160 MHz speed grade: the read capture flops
 stand under their macro's DOUT pins behind one clock gate a byte lane,
 the macros lead the flops by 0.30 ns, the loop engine, SNR estimator, mixer,
 NCO sums and FIFO count are retimed inside their modules, the output buffer
@@ -96,6 +117,7 @@ Each release is rebuilt and signed off from a clean checkout of its commit:
 
 | Release | Commit | Command | Hand-off views |
 |---|---|---|---|
+| 2.1 | 0af75d7 | `make signoff` | `build/handoff` |
 | 2.0 | e2486d4 | `make signoff` | `build/handoff` |
 | 1.5 | 655ae9a | `make signoff` | `build/handoff` |
 | 1.4 | acab9dc | `make signoff` (1.3's layout, then the ECO on it) | `build/handoff/1.4` |
@@ -124,63 +146,74 @@ whole DRC deck had finished, so run 034 built 655ae9a again, with sign-off
 figures equal to run 032's, and the 1.5 figures marked run 034 come from
 that build. The records of these and of the runs before them are in `runs/`.
 
-| Target | Required | 2.0, run 047, e2486d4 | 1.5, run 032, 655ae9a | 1.4, run 027, acab9dc | 1.3, run 024, 7be8595 | 1.2, run 019, 1f3ca4f | 1.1, run 016, 48f0986 | 1.0, run 014, 916ce01 | Source |
-|---|---|---|---|---|---|---|---|---|---|
-| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna (2.0: 2,400) | 2,502 ksym/s | 2,190 ksym/s (2,502 at 6.25 ns) | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s, no overrun | testbench `+test=workload`, `+test=regs` |
-| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 to 1.5: at most 40.3 mW (3% above 1.2); 2.0: at most 46.1 mW | 48.7 mW, over the 2.0 goal of 46.1 mW (pending) | 40.2 mW | 39.9 mW | 39.9 mW | 39.1 mW | as 1.0 | 60.8 mW | sign-off power, goal power_mw |
-| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 to 1.5: at most 48.2 mW; 2.0: at most 55.1 mW | 57.8 mW, over the 2.0 goal of 55.1 mW (pending) | 47.9 mW | 47.6 mW | 47.6 mW | 46.8 mW | as 1.0 | 67.3 mW | sign-off power, goal power_mw |
-| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 38,858 after synthesis, 36,915 logic cells and flops, and 1,935 spare cells | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | 1.3's, with 7 spares in use | 35,564, and 1,824 spare cells | 35,511, with 3,256 isolation gates | 32,366 and 26 ECO inverters | 32,366 | synthesis |
-| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0: 0.313 ns) | 0.327 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.219 ns at 7.142 ns | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
-| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.032 ns (fast) | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
-| core_clk insertion delay | at most 3.0 ns | 1.931 to 2.428 ns | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
-| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates; 2.0: 0.6 ns with derates too) | 0.497 ns; 0.680 ns with derates, over 0.6 ns (open) | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
-| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um on every trunk segment, spacing rule 0.42 um | 0.40 um on all 72 segments of the six trunk nets, spacing rule 0.42 um, 13 pin access patches not judged (run 034) | as 1.3 | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
-| Static drop per rail at 1.25 times peak power | at most 2% | 0.55% (0.44% at the workload's own power); 0.62% at the BIST run's activity | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
-| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 26.5% (Metal5), 32.0% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
-| Scan chains | 8, balanced within 5% | 8 chains of 1,291 or 1,292 flops | 8 chains of 1,267 or 1,268 flops | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 8 chains of 1,267 or 1,268 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,262 or 1,263 flops | own scan shift |
-| Spare groups within reach of every logic cell | within 150 um | 128 groups, worst 133.7 um | 123 groups, worst 133.9 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 120 groups, worst 134.5 um | none | none | none | own floorplan check |
-| Spare cells | at least 1.5% of the logic cells and flops | 1,935 cells, of which 1,418 gates and flops (2.87%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | 7 used, 1,329 free gates and flops (2.97%) | 1,824 cells, of which 1,336 gates and flops (2.98%) | none | none | none | own floorplan check |
-| Memory BIST on the final netlist | passes | passes (gatesim), 10,248 cycles | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | passes | passes | sign-off gatesim |
-| Utilization at RTL freeze | 53% of a 1.5:1 core | as 1.0; 57.1% after routing (the floorplan check allows 58% from 2.0, 56% before) | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
-| Line and branch coverage | 90% | 99.6% and 98.2% | 99.4% and 98.2% (run 034) | 99.4% and 98.2% | 99.4% and 98.0% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
-| DRC, the kit's main and extra rules | no marker | no marker (the whole deck on the release build) | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
-| Release bars | nothing open | SIGNOFF FAIL on the power goals alone (28 checks pass) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
-| Pins, pin order and abstract against the released views | unchanged | pin order, outline, pin shapes and obstructions equal to 1.5's; antenna figures of 185 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | as 1.0 | none | `make compare-views` |
-| Hand-off timing models against the flat layout | none | within 0.003 ns at every corner | within 0.003 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.001 ns at every corner | within 0.004 ns at every corner | within 0.004 ns at every corner | hand-off comparison |
-| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | trial METAL 1 on 2.0's layout, never released: 0 cells changed; 1 net rerouted; Metal2 and Via1 changed (Metal2, Via1, Via2 and Metal3 on run 040's layout) | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | - | 26 cells added in filler gaps, 68 nets rerouted | - | sign-off frozen, own wiring comparison, mask list |
+| Target | Required | 2.1, run 055, 0af75d7 | 2.0, run 047, e2486d4 | 1.5, run 032, 655ae9a | 1.4, run 027, acab9dc | 1.3, run 024, 7be8595 | 1.2, run 019, 1f3ca4f | 1.1, run 016, 48f0986 | 1.0, run 014, 916ce01 | Source |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna (2.0 and 2.1: 2,400) | 2,502 ksym/s | 2,502 ksym/s | 2,190 ksym/s (2,502 at 6.25 ns) | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s, no overrun | testbench `+test=workload`, `+test=regs` |
+| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 to 1.5: at most 40.3 mW (3% above 1.2); 2.0 and 2.1: at most 46.1 mW | 45.2 mW, within the goal of 46.1 mW | 48.7 mW, over the 2.0 goal of 46.1 mW (pending) | 40.2 mW | 39.9 mW | 39.9 mW | 39.1 mW | as 1.0 | 60.8 mW | sign-off power, goal power_mw |
+| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 to 1.5: at most 48.2 mW; 2.0 and 2.1: at most 55.1 mW | 54.3 mW, within the goal of 55.1 mW | 57.8 mW, over the 2.0 goal of 55.1 mW (pending) | 47.9 mW | 47.6 mW | 47.6 mW | 46.8 mW | as 1.0 | 67.3 mW | sign-off power, goal power_mw |
+| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 39,117 after synthesis, 37,199 logic cells and flops, and 1,875 spare cells | 38,858 after synthesis, 36,915 logic cells and flops, and 1,935 spare cells | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | 1.3's, with 7 spares in use | 35,564, and 1,824 spare cells | 35,511, with 3,256 isolation gates | 32,366 and 26 ECO inverters | 32,366 | synthesis |
+| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0 and 2.1: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0 and 2.1: 0.313 ns) | 0.380 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.272 ns at 7.142 ns | 0.327 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.219 ns at 7.142 ns | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
+| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.021 ns (fast) | 0.032 ns (fast) | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
+| core_clk insertion delay | at most 3.0 ns | 2.033 to 2.613 ns | 1.931 to 2.428 ns | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
+| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates; 2.0 and 2.1: 0.6 ns with derates too) | 0.581 ns; 0.774 ns with derates, over 0.6 ns (open) | 0.497 ns; 0.680 ns with derates, over 0.6 ns (open) | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
+| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um on every segment of the eight trunk nets (the six of the trunk and the tree's first two), spacing rule 0.42 um | 0.40 um on every trunk segment, spacing rule 0.42 um | 0.40 um on all 72 segments of the six trunk nets, spacing rule 0.42 um, 13 pin access patches not judged (run 034) | as 1.3 | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
+| Static drop per rail at 1.25 times peak power | at most 2% | 0.50% (0.40% at the workload's own power); 0.57% at the BIST run's activity | 0.55% (0.44% at the workload's own power); 0.62% at the BIST run's activity | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
+| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 24.6% (Metal5), 30.1% at the BIST run's activity | worst 26.5% (Metal5), 32.0% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
+| Scan chains | 8, balanced within 5% | 8 chains of 1,292 or 1,293 flops | 8 chains of 1,291 or 1,292 flops | 8 chains of 1,267 or 1,268 flops | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 8 chains of 1,267 or 1,268 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,262 or 1,263 flops | own scan shift |
+| Spare groups within reach of every logic cell | within 150 um | 124 groups, worst 133.7 um | 128 groups, worst 133.7 um | 123 groups, worst 133.9 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 120 groups, worst 134.5 um | none | none | none | own floorplan check |
+| Spare cells | at least 1.5% of the logic cells and flops | 1,875 cells, of which 1,374 gates and flops (2.75%) | 1,935 cells, of which 1,418 gates and flops (2.87%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | 7 used, 1,329 free gates and flops (2.97%) | 1,824 cells, of which 1,336 gates and flops (2.98%) | none | none | none | own floorplan check |
+| Memory BIST on the final netlist | passes | passes (gatesim) | passes (gatesim), 10,248 cycles | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | passes | passes | sign-off gatesim |
+| Utilization at RTL freeze | 53% of a 1.5:1 core | as 1.0; 57.8% after routing (58% allowed) | as 1.0; 57.1% after routing (the floorplan check allows 58% from 2.0, 56% before) | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
+| Line and branch coverage | 90% | 99.6% and 98.3% | 99.6% and 98.2% | 99.4% and 98.2% (run 034) | 99.4% and 98.2% | 99.4% and 98.0% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
+| DRC, the kit's main and extra rules | no marker | no marker over 862 rules (the whole deck on the release build) | no marker (the whole deck on the release build) | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
+| Release bars | nothing open | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF FAIL on the power goals alone (28 checks pass) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
+| Pins, pin order and abstract against the released views | unchanged | pin order, outline, pin shapes and obstructions equal to 2.0's; antenna figures of 184 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.5's; antenna figures of 185 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | as 1.0 | none | `make compare-views` |
+| Hand-off timing models against the flat layout | none | within 0.002 ns at every corner | within 0.003 ns at every corner | within 0.003 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.001 ns at every corner | within 0.004 ns at every corner | within 0.004 ns at every corner | hand-off comparison |
+| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | trial METAL 1 on 2.1's layout, never released: 0 cells changed; 1 net rerouted; Metal2, Via1, Via2 and Metal3 changed | trial METAL 1 on 2.0's layout, never released: 0 cells changed; 1 net rerouted; Metal2 and Via1 changed (Metal2, Via1, Via2 and Metal3 on run 040's layout) | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | - | 26 cells added in filler gaps, 68 nets rerouted | - | sign-off frozen, own wiring comparison, mask list |
 
 ## Open items
 
-Release 2.0 leaves these open (runs 035, 038 and 047):
+Release 2.1 leaves these open (runs 052, 053 and 055):
 
-- Power: 48.7 mW at the workload and 57.8 mW at the BIST run's activity,
-  against 2.0's goals of 46.1 and 55.1 mW, listed in `signoff/pending`. The
-  clock tree that reaches the capture lanes along the macro edges, the
-  mixer's new flops and the repairs' slew bound add about 2.5 mW over 1.5
-  scaled to 6.25 ns. Four attempts (the flow's power recovery, which stops
-  on a timer error with two corners loaded and in a session of one corner
-  gives about 0.6% for 0.07 ns or more of setup, run 043; a lower repair
-  margin; a looser slew bound) did not recover it, so `signoff run
-  --release` does not pass.
-- Skew with derates: 0.680 ns against 0.6 ns (0.497 ns without derates). The
-  reads need the macros 0.30 ns ahead of the flops, which sets the earliest
-  sink; four trials are in runs 035 and 038. The own clock check fails on it.
-- Utilization after routing is 57.1%, over the 56% that the floorplan check
-  allowed up to 1.5. The outline is kept, so the check allows 5 points over
-  the plan's 53% from 2.0 on (*Mikulov-SSC specification*, *Floorplan*).
-- The SRAM reads pass at sign-off in the release draw (0.326 ns worst, 0.013 ns
-  over the goal) but read
-  0.23 to 0.31 ns at global route in placement draws 2 and 3.
+- Skew with derates: 0.774 ns against 0.6 ns (0.581 ns without derates).
+  The reads need the macros 0.30 ns ahead of the flops, and in 2.1 the lanes
+  also end up to 0.05 ns past the latest register behind their port gates.
+  Four trials in 2.0 (runs 035 and 038) and two in 2.1 (trials t9 and t12,
+  run 052) did not meet it. The own clock check fails on it.
+- The pipeline's held-field gates save power only while the antennas agree
+  on their counts, as at the locked workload. With one antenna dropped (the
+  timeout run) 2.1 still takes 41.72 mW against 2.0's 44.99 mW, but a pass
+  whose antennas' symbol counts drift apart was not simulated (design review
+  RV21-1).
+- A fault that leaves the soft shift out of the S2 gate's enable passes the
+  held bench and the unit benches; only `make gate-proof` catches it (run
+  051).
+- The flow's own final report reads setup about 0.05 ns below sign-off,
+  because its extraction gives 4% more capacitance (run 049).
+- Utilization after routing is 57.8%, within the 58% that the floorplan
+  check allows from 2.0 on.
 - The bench fault test `taken_held` fails, and stays in as an expected
-  failure: 1.5's fault no longer applies to the output ring, and its
-  counterpart on the ring (the record of the word shown before, not reset and
-  not cleared by a flush) passes the held bench's `core_reset` run. The
-  record is rewritten in the first cycle of a flush, and RUN is low after
-  every core reset, so the fault needs a flush of a single cycle, which
-  neither RUN nor the BIST hold gives. That is reasoned, not proved. The
-  memory unit bench's proof of the ring against 1.5's output stage fails on
-  the fault, and the held bench fails on the record held while RUN is low
-  (`taken_held_run_low`), the form that 1.5's fault took.
+  failure, because the held bench cannot drive it. Its record on the output
+  ring (the word shown before, not reset and not cleared by a flush) could
+  only matter after a flush of a single cycle. Run 050 proves on the whole
+  block's RTL that every flush lasts at least four cycles, and that with the
+  fault the record equals the release RTL's in every cycle out of reset and
+  flush. The memory unit bench's ring proof fails on the fault, and the held
+  bench fails on `taken_held_run_low`, the form that 1.5's fault took.
+
+Release 2.1 closed these items of 2.0:
+
+- The power goals: 48.7 and 57.8 mW became 45.17 and 54.28 mW (run 052).
+- The flow's final report against sign-off on the same layout (0.292 against
+  0.327 ns): the flow's SPEF had a tenth of the kit's via resistance and its
+  own constraints leave `scan_en` free. The final extraction takes the kit's
+  vias and the final layout is timed in each sign-off mode (run 049).
+- The SRAM reads in placement draws 2 and 3: both were routed and signed off
+  for slack (run 053).
+- `taken_held`'s harmlessness is proved, no longer only reasoned (run 050).
+- A placement draw could stop the flow on a scan enable net over the fanout
+  limit after the repair (FLW-0054); such nets are now split (run 053).
+- `runs/runs.csv` held three runs twice; a test now fails on a repeated run.
 
 Release 2.0 closed these items of 1.5:
 
@@ -226,26 +259,13 @@ faulty macros); the unit benches run in `make check`; the setup figure's
 fall from 0.784 to 0.599 ns in 1.2 is traced (run 021: the placement draw,
 not the pins); two syntheses of one commit give one netlist (run 022).
 
-Still open:
+Still open from earlier releases:
 
-- The placed-timing survey at 6.25 ns (run 030) concludes about 6.48 ns with
-  5% margin as 1.5 is built, and about 6.15 to 6.3 ns with physical fixes and
-  retiming, the SRAM read being the floor.
-- The hold padding grew from 358 delay cells in run 029 to 523 in 1.5 (run
-  033). Of the growth, 92 cells sit on SRAM inputs, where the smaller macro
-  clock lead halved the macros' lead at the fast corner, 37 on the crossings
-  and 39 at register file D pins whose need our own timing does not
-  reproduce. 80 of the 93 crossing cells are more than their paths need on
-  the final layout.
-- No strap has been routed on 1.5's database as a trial. A metal change must
-  first delete the bit's routing blockages, which the final DEF does not
-  carry (design review RV5-6).
 - The held testbench's two-state build passes a revision bit that reads X or
   Z. Only `make bench-four-state` and the control bench's four-state run
   catch it (design review RV6-S1).
-- Past eight contexts INDEX_OFFSET, WEIGHT and OVERRUN hold eight antennas,
-  and 1.5's RTL also takes the DROPPED and ANT_ENABLE byte strobes wrongly
-  there (design review RV6-S2). Releases 1.0 to 1.5 are built with eight.
+- Past eight contexts INDEX_OFFSET, WEIGHT and OVERRUN hold eight antennas
+  (design review RV6-S2). Releases 1.0 to 2.1 are built with eight.
 - The prover could not pair the registers of 1.4's netlist with the patched
   RTL directly, so that change is proved in two steps through the
   resynthesis of the patched RTL (run 026).
@@ -253,31 +273,33 @@ Still open:
   with their reasons: lost resets of registers written before any read, the
   output buffer's capture gate held open, and four mutants shown to change
   no output (the restart flag among them).
-- The setup slack depends on the placement draw: run 021's draws of 1.2's
-  netlist gave 0.134 to 0.784 ns. A later change that moves the placement
-  must be judged over several draws, and the fixes named in run 021 (SRAM
-  read capture at each macro's data edge, a compact loop engine) were not
-  tried up to 1.5.
-- The abstract's antenna figures follow the block's inner wiring, and 1.5's
-  differ from 1.4's at 185 of its 186 signal pins. The chip's antenna check
-  must read the 1.5 abstract.
-- The thinnest margins of 1.5 are hold at the fast corner (0.057 ns) and the
-  skew with derates (0.513 ns against the bound of 0.575 ns).
-- The 3,256 isolation gates' enable stuck-at-1 faults (design review PR-9),
-  the spare cells' pins and, in 1.4, about 20 faults of the hold register
-  that need it at 1 are untestable by scan, to be counted as such in
+- The setup slack depends on the placement draw. Release 2.1 was signed off
+  for slack in draws 2 and 3 as well as the release draw (run 053); a later
+  change that moves the placement must be judged over several draws.
+- The abstract's antenna figures follow the block's inner wiring: 2.1's differ from 2.0's at 184 of its 186 signal pins.
+  The chip's antenna check must read 2.1's abstract.
+- The thinnest margins of 2.1 are hold at the fast corner (0.021 ns) and the
+  skew over all sinks (0.581 ns against 0.6 ns); the skew with derates is
+  over its bound.
+- The 3,256 isolation gates' enable stuck-at-1 faults (design review PR-9)
+  and the spare cells' pins are untestable by scan, to be counted as such in
   chip-level fault coverage (integration notes).
 - Density is a chip-level check after the chip's fill and was not run. The
   SRAMs are the kit's black boxes to DRC and LVS.
 - The sign-off equivalence of RTL and netlist rests on random simulation for
-  128 of 33,597 compare points in 1.3 and 127 of 33,600 in 1.4 (the
-  combiner's pair sums). In 1.5 it is 128 of 33,576 (run 034): 56 pair sum
-  bits, 64 bits of the mixer's products and 8 of the SNR estimator's squared
-  mean.
+  a few compare points: 128 of 33,576 in 1.5 (run 034), the combiner's pair
+  sums, the mixer's products and the SNR estimator's squared mean.
+  In 2.1 the next states of 91 of 10,343 registers rest on it (64 random runs of 20,000 cycles, no difference; run 055).
 - The routine sign-off configuration leaves the kit's extra DRC rules out,
   which add about half an hour. `signoff/mikulov_ssc_fulldeck.toml` runs
-  them, and did so on every released layout (for 1.5 on its commit built
-  again, run 034).
+  them, and did so on every released layout.
+
+Items that 2.0 closed and this list carried until 2.1: the 6.25 ns survey
+(release 2.0 runs at 6.25 ns), 1.5's growth of hold padding (runs 042, 045
+and 046), a strap routed on a released database (runs 040 and 047, and run
+055 on 2.1's), run 021's fixes (the read capture at the macro and the
+compact loop engine, runs 035 and 038), 1.5's thinnest margins and 1.5's
+antenna figures (restated above for 2.1).
 
 ## Building and checking
 
@@ -296,6 +318,7 @@ tools, their versions and the step that each runs are listed in
 | `make bench-four-state` | the same runs in the four-state simulator, where a bit that nothing drives reads X or Z instead of 0 (about 6 s) |
 | `make gate-proof` | the clock-gated pipeline and SRAM wrapper proved equal to release 2.0's RTL of each unit at every output, from reset and with `scan_en` low, in `build/gate_proof` (about 8 s, run 051) |
 | `make gate-activity` | the testbench's runs and the tracking unit bench's sets again, with counters bound into the gated units, and a table of how often each clock gate opens and each field behind it changes, in `build/gate_activity` (about 90 s, run 051) |
+| `make flush-proof` | the output buffer's flush proved to last at least four core cycles on the whole block's RTL, and `taken_held`'s record proved equal to the release RTL's out of reset and flush, each proof also seen to fail on its bad input (run 050) |
 | `make synth` | synthesis into `build/synth` |
 | `make pnr-final` | layout to the final GDS, parasitics and timing reports |
 | `make handoff` | hand-off views from a clean checkout, synthesis included, in `build/handoff`: GDS, LEF, netlist, SDC per mode, SPEF and Liberty per corner, pin order, supply report, spare-cell map and its picture, models against flat timing |
