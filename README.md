@@ -31,8 +31,8 @@ first branch; the read lanes clocked 0.35 ns after their macro; and the
 repair after global route estimating vias at the kit's resistance. REVISION
 reads 0x00002100. It signs off with SIGNOFF PASS in every mode, 45.17 mW at
 the workload and 54.28 mW in BIST (goals 46.1 and 55.1 mW), setup 0.380 ns
-and hold 0.021 ns, and `signoff run --release` passes with no pending row (29 checks). The project's own
-clock check still misses the skew bound with derates (open items below). A
+and hold 0.021 ns, and `signoff run --release` passes with no pending row
+(29 checks). The project's own clock check still misses the skew bound with derates (open items below). A
 first cut at e7a070b (run 054) was superseded: its tree's top ran without
 the trunk's rule and a `reg_clk` spare flop left its window. The commits
 after 0af75d7 add records and documents only.
@@ -188,6 +188,10 @@ Release 2.1 leaves these open (runs 052, 053 and 055):
 - A fault that leaves the soft shift out of the S2 gate's enable passes the
   held bench and the unit benches; only `make gate-proof` catches it (run
   051).
+- Placement draw 3 misses the setup goal by 0.0007 ns (0.312 ns) at one read
+  of BIST port A, whose lane took no delay cell: the fastest one passed the
+  lag target by 0.001 ns more than the overshoot allows (run 053). The
+  release draw has 0.380 ns and draw 2 0.397 ns.
 - The flow's own final report reads setup about 0.05 ns below sign-off,
   because its extraction gives 4% more capacitance (run 049).
 - Utilization after routing is 57.8%, within the 58% that the floorplan
@@ -209,7 +213,7 @@ Release 2.1 closed these items of 2.0:
   own constraints leave `scan_en` free. The final extraction takes the kit's
   vias and the final layout is timed in each sign-off mode (run 049).
 - The SRAM reads in placement draws 2 and 3: both were routed and signed off
-  for slack (run 053).
+  for slack (run 053); draw 3 is listed above.
 - `taken_held`'s harmlessness is proved, no longer only reasoned (run 050).
 - A placement draw could stop the flow on a scan enable net over the fanout
   limit after the repair (FLW-0054); such nets are now split (run 053).
