@@ -13,32 +13,71 @@ on ``reg_clk`` at 80 MHz (12.5 ns). The same layout also times at the
 These notes give what a chip integrator needs to place, power, clock,
 constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
-here. The figures below are from run 047, the release run of 2.0 (commit
-e2486d4), with its sign-off reports and its hand-off views, unless they name
-another run. The earlier cuts of 2.0, run 039 (commit 0a010cd) and run 044
-(commit 13b12c1), are superseded.
+here. The figures below are from run 055, the release run of 2.1 (commit
+0af75d7), with its sign-off reports and its hand-off views, unless they name
+another run. Run 054, an earlier cut of 2.1 at commit e7a070b, is superseded
+(run 052).
 
-Release 2.0 (run 047) is the 160 MHz speed grade, on new base layers with
-1.5's function, outline, pins, pin order and supply taps. Every mask changes.
-To reach 6.25 ns the SRAM read capture flops stand under their macro's DOUT
-pins behind one clock gate a byte lane, the macros lead the flops by 0.30 ns,
-the loop engine, SNR estimator, mixer and FIFO count are retimed inside their
-modules, the output buffer is a four-word ring, and the BIST collar compares
-by byte lane a cycle later (runs 035 and 038, *Mikulov-SSC release notes*,
-*Release 2.0*). Since the third cut the hold repair after global route keeps
-no slack in hand at endpoints that already meet its margin, which leaves 652
-padding cells where run 044 had 977 (runs 045 and 046). REVISION reads
-0x00002000, and ID stays 0x4D530208.
+Release 2.1 (run 055) is a new layout of 2.0's function at 160 MHz that takes
+less power, with 2.0's outline, pins, pin order and supply taps. Every mask
+changes. A clock gate for each SRAM port now sits ahead of the port's four
+read capture lane gates, the tracking pipeline's seldom-changing fields sit
+behind one clock gate a stage from S2 to S7, and the layout flow bounds the
+slew of data paths only, so the clock tree is built to the library's limit.
+Each capture lane is clocked at least 0.35 ns after its macro (run 052,
+*Mikulov-SSC specification*, *Clock structure* and *Clock gating and data
+isolation*). REVISION reads 0x00002100, and ID stays 0x4D530208.
 
-Sign-off passes every check but its goals. The worst setup slack is 0.327 ns
-in func, capture and mbist and the worst hold slack 0.032 ns. The block takes
-48.68 mW at the sustained workload and 57.83 mW at the memory BIST's
-activity, which misses 2.0's power goals of 46.1 and 55.1 mW. Those goals
-are pending rows, so the release run ends ``SIGNOFF OPEN`` and ``signoff run
---release`` fails on them alone. The project's own clock check also misses
-the skew bound with derates (*Open items*).
+Sign-off passes every check, the goals included. The worst setup slack is
+0.380 ns in func, capture and mbist and the worst hold slack 0.021 ns. The
+block takes 45.17 mW at the sustained workload and 54.28 mW at the memory
+BIST's activity, within the power goals of 46.1 and 55.1 mW that 2.0 missed,
+and ``signoff run --release`` passes (``SIGNOFF PASS``). The project's own
+clock check still misses the skew bound with derates (*Open items*).
 
-For the chip team, 2.0 differs from 1.5 in these points:
+For the chip team, 2.1 differs from 2.0 in these points:
+
+* The power falls to 45.17 mW at the workload and 54.28 mW at the memory
+  BIST's activity, against 48.68 and 57.83 mW, and the drop and current
+  density fall with it (*Supply*). The chip's supply budget should take the
+  new figures.
+* REVISION reads 0x00002100 (BASE_REVISION 0x21), where 2.0 read
+  0x00002000. Software that checks the revision must accept the new value.
+* Every view is new but the pin order. The abstract equals 2.0's but for the
+  antenna figures of 184 of the 186 signal pins (*Hand-off views*).
+* The clock trees are new. The slow model gives 1.86 to 2.41 ns of
+  ``core_clk`` insertion delay (1.76 to 2.23 ns in 2.0) and 0.49 to 0.52 ns
+  of ``reg_clk`` insertion delay (0.40 to 0.41 ns), and ``reg_clk`` loads the
+  top's tree with 0.027 pF (0.037 pF) (*Clocks*). The top's tree must be
+  balanced again against these.
+* The SDC files hold the same commands, periods and bounds as 2.0's. Only
+  the reference registers of the port budgets moved with the new tree
+  (*Hand-off views*).
+* The latest clock-to-output of the symbol outputs is 3.903 ns at the slow
+  corner, against 3.757 ns in 2.0, and the AXI inputs now need 0.081 ns of
+  hold after the edge there (*Model against flat timing*).
+* The scan chains hold 1,292 or 1,293 flops (1,291 or 1,292), and the spares
+  lie in 124 groups (128), every spare free. The memory BIST still takes
+  10,248 cycles.
+
+Release 2.0 (run 047, commit e2486d4) was the 160 MHz speed grade, on new
+base layers with 1.5's function, outline, pins, pin order and supply taps.
+Every mask changed. To reach 6.25 ns the SRAM read capture flops stand under
+their macro's DOUT pins behind one clock gate a byte lane, the macros lead
+the flops by 0.30 ns, the loop engine, SNR estimator, mixer and FIFO count
+are retimed inside their modules, the output buffer is a four-word ring, and
+the BIST collar compares by byte lane a cycle later (runs 035 and 038,
+*Mikulov-SSC release notes*, *Release 2.0*). Since the third cut of 2.0 the
+hold repair after global route keeps no slack in hand at endpoints that
+already meet its margin, which left 652 padding cells where run 044 had 977
+(runs 045 and 046). REVISION read 0x00002000.
+
+2.0's sign-off passed every check but its goals, with a worst setup slack of
+0.327 ns and a worst hold slack of 0.032 ns. It took 48.68 mW at the
+sustained workload and 57.83 mW at the memory BIST's activity, over the goals
+of 46.1 and 55.1 mW, so its release run ended ``SIGNOFF OPEN``.
+
+For the chip team, 2.0 differed from 1.5 in these points:
 
 * ``core_clk`` runs at 6.25 ns and ``reg_clk`` at 12.5 ns in func, capture
   and mbist, so the SDC of these modes has new periods and reset bounds.
@@ -106,14 +145,14 @@ Outline
 The block is a 1.5:1 rectangle, long east-west, with its origin at the
 south-west corner. The core is sized so that the freeze netlist's cells with
 scan and the ten macros fill 53% of it (*Mikulov-SSC specification*,
-*Floorplan*). The outline is run 010's, and run 047's floorplan check reads
+*Floorplan*). The outline is run 010's, and run 055's floorplan check reads
 the same die and core.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Run 010, run 047
+     - Run 010, run 055
    * - Die
      - 2,352.96 x 1,568.70 um (3.691 mm2)
    * - Core
@@ -139,9 +178,10 @@ north and south edges and on Metal3 on the west and east edges. The layout flow
 of release 1.0 placed the pins within the spans below. From release 1.2 on,
 the flow places every signal pin at the centre and layer that it had in 1.1,
 so the hand-off's pin list, which gives the position of every pin, is the same
-as in 1.1 and 1.0. Run 047's pin list equals 1.5's byte for byte.
+as in 1.1 and 1.0. Run 055's pin list equals 2.0's, and so 1.5's, byte for
+byte.
 
-.. list-table:: Signal pins by edge, run 014 (unchanged in run 047)
+.. list-table:: Signal pins by edge, run 014 (unchanged in run 055)
    :header-rows: 1
 
    * - Edge
@@ -193,7 +233,7 @@ fractions of the die width W. Each tap is a pair of pads, one VDD and one VSS,
 12 um wide and 16 um deep from the die edge, 15 um apart on neighbouring
 TopMetal1 straps. A via array joins each pad to its strap.
 
-.. list-table:: Supply taps, run 014 (unchanged in run 047)
+.. list-table:: Supply taps, run 014 (unchanged in run 055)
    :header-rows: 1
 
    * - Tap
@@ -245,7 +285,7 @@ slow corner with the taps held at the supply (*Mikulov-SSC specification*,
 *Power grid*). The memory BIST draws more than the sustained workload, so it
 sets the peak:
 
-.. list-table:: Block power and static drop, slow corner, run 047
+.. list-table:: Block power and static drop, slow corner, run 055
    :header-rows: 1
 
    * - Workload
@@ -254,31 +294,33 @@ sets the peak:
      - VSS drop (%)
      - Worst rail at 1.25 times (%)
    * - sustained workload
-     - 48.68
-     - 0.352
-     - 0.439
-     - 0.549
+     - 45.17
+     - 0.326
+     - 0.397
+     - 0.496
    * - memory BIST
-     - 57.83
-     - 0.398
-     - 0.497
-     - 0.621
+     - 54.28
+     - 0.372
+     - 0.453
+     - 0.566
 
-At 1.25 times the peak the block takes 0.621% of the supply inside its
-outline (6.7 mV of 1.08 V at the slow corner). If the chip holds each rail to
-2% from its pads to every cell, the chip grid may drop up to 1.38% (14.9 mV)
-from its pads to the block's taps, with the block drawing 1.25 times 54 mA.
+At 1.25 times the peak the block takes 0.566% of the supply inside its
+outline (6.1 mV of 1.08 V at the slow corner). If the chip holds each rail to
+2% from its pads to every cell, the chip grid may drop up to 1.43% (15.5 mV)
+from its pads to the block's taps, with the block drawing 1.25 times 50 mA.
 The block's figures assume ideal taps, so the two drops add. The worst
-current density at 1.25 times the current is 32.0% of the LEF limit (memory
-BIST, VDD, Metal5), against the limit of 60%. In 1.5 the peak drop was
-0.515% and the worst current density 26.0% (run 032).
+current density at 1.25 times the current is 30.1% of the LEF limit (memory
+BIST, VDD, Metal5), against the limit of 60%. In 2.0 the peak drop was
+0.621% and the worst current density 32.0% (run 047).
 
-Both powers miss 2.0's goals of 46.1 mW at the workload and 55.1 mW at the
-memory BIST's activity. The clock tree that reaches the capture lanes along
-the macro edges and the flops of the pipeline, which takes a sample in every
-cycle and so cannot be gated, set the figure, and four attempts to recover
-it failed (runs 038 and 043). The chip's supply budget must use the figures
-above.
+Both powers meet the goals of 46.1 mW at the workload and 55.1 mW at the
+memory BIST's activity, which 2.0 missed with 48.68 and 57.83 mW. The port
+gates keep the clock branches along the macro edges still between reads,
+the held-field gates stop the pipeline's seldom-changing fields, and the
+tree built to the library's slew limit has fewer and smaller buffers (run
+052). The held-field gates save power only while the antennas agree on
+those fields, as they do at the workload (*Open items*). The chip's supply
+budget must use the figures above.
 Note that the power runs take their activity from a simulation without cell
 delays, so glitch power is left out.
 
@@ -311,24 +353,26 @@ its own small tree in the north-west. Setup uncertainty is 0.21 ns and hold
 uncertainty 0.05 ns on both clocks in every mode. The clock structure and its
 targets are in *Mikulov-SSC specification*, *Clock structure*.
 
-The ``core_clk`` tree holds 194 functional clock gates (134 in 1.2 to 1.5).
-Of these, 80 gate the SRAM read capture, one for each byte lane of each
-macro port, where 1.5 had one gate a port. Each gate drives its own branch,
-which the tree builder built below it, and a branch stands still in the
-cycles in which its gate is closed. At the workload the clock network takes
-12.69 mW at 160 MHz, against 9.82 mW in 1.5 at 140 MHz (run 032). The gates
+The ``core_clk`` tree holds 220 functional clock gates (194 in 2.0, 134 in
+1.2 to 1.5). Of these, 80 gate the SRAM read capture, one for each byte lane
+of each macro port, and 20 port gates, one for each macro port, sit ahead of
+them, each feeding its port's four lane gates. Six more gate the tracking
+pipeline's held fields, one a stage from S2 to S7. Each gate drives its own
+branch, which the tree builder built below it, and a branch stands still in
+the cycles in which its gate is closed. At the workload the clock network
+takes 10.68 mW at 160 MHz, against 12.69 mW in 2.0 (run 047). The gates
 sit inside the block, so the top sees the same two clock pins, and the
 insertion delays and skews below include every sink behind a gate.
 ``reg_clk`` has no functional gates. The trees also carry the spare gates,
 which are joined to the built trees and stay closed (*Spare cells and metal
-revision*). In 2.0 these are 133 gates, 128 on ``core_clk`` and five on
-``reg_clk`` (123 and five in 1.5).
+revision*). In 2.1 these are 129 gates, 124 on ``core_clk`` and five on
+``reg_clk`` (128 and five in 2.0).
 
 The Liberty models carry the insertion delay from each clock pin to the
 block's registers as clock-tree-path arcs. At the smallest tabulated slew at
 the pin (0 ns), rising:
 
-.. list-table:: Insertion delay in the Liberty models, run 047
+.. list-table:: Insertion delay in the Liberty models, run 055
    :header-rows: 1
 
    * - Corner
@@ -337,22 +381,22 @@ the pin (0 ns), rising:
      - ``reg_clk`` (ns)
    * - slow
      - 1.08 V, 125 C
-     - 1.76 to 2.23
-     - 0.40 to 0.41
+     - 1.86 to 2.41
+     - 0.49 to 0.52
    * - typ
      - 1.20 V, 25 C
-     - 1.09 to 1.38
-     - 0.26
+     - 1.19 to 1.51
+     - 0.32 to 0.33
    * - fast
      - 1.32 V, -40 C
-     - 0.73 to 0.92
-     - 0.18
+     - 0.82 to 1.01
+     - 0.22 to 0.23
 
 The delays grow with the slew at the pin, by about 0.15 ns at the slow corner
 for a slew of 0.33 ns. The pins load the top's tree with 0.021 pF
-(``core_clk``) and 0.037 pF (``reg_clk``) at the slow corner. In 1.5 the
-slow model gave 1.85 to 2.14 ns and 0.36 to 0.37 ns, with 0.072 pF on
-``reg_clk`` (run 032).
+(``core_clk``) and 0.027 pF (``reg_clk``) at the slow corner. In 2.0 the
+slow model gave 1.76 to 2.23 ns and 0.40 to 0.41 ns, with 0.037 pF on
+``reg_clk`` (run 047).
 
 Inside the block the trees were timed flat with the routed parasitics. The
 SRAMs' clock pins lead the registers on purpose. The lead covers part of the
@@ -360,62 +404,69 @@ macros' long input hold time, and because the read capture flops are clocked
 after their macro, it gives each read more of the period. The skew below
 includes that lead. The tree builder aims at a lead of 0.30 ns (0.15 ns in
 1.5, 0.23 ns up to 1.4). At the slow corner the macros lead the mean register
-by 0.316 ns and the 1,286 registers at their pins by 0.363 ns (0.113 and
-0.155 ns in 1.5), and the earliest of those registers arrives 0.239 ns after
+by 0.286 ns and the 1,286 registers at their pins by 0.375 ns (0.316 and
+0.363 ns in 2.0), and the earliest of those registers arrives 0.200 ns after
 the latest macro. The block's own limits are 3.0 ns of insertion delay and
 0.6 ns of skew over all sinks, with and without derates (0.575 ns with
 derates up to 1.5).
 
-.. list-table:: Clock trees, run 047 and run 032 (ns)
+.. list-table:: Clock trees, run 055 and run 047 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
-     - Slow, 1.5
+     - Slow, 2.0
    * - ``core_clk`` insertion delay, SRAMs and registers
+     - 2.033 to 2.613
+     - 0.890 to 1.094
      - 1.931 to 2.428
-     - 0.794 to 0.992
-     - 2.008 to 2.330
    * - ``core_clk`` skew over all sinks
+     - 0.581
+     - 0.204
      - 0.497
-     - 0.198
-     - 0.322
    * - ``core_clk`` skew with derates (0.95 early, 1.05 late)
+     - 0.774
+     - 0.289
      - 0.680
-     - 0.274
-     - 0.513
    * - ``reg_clk`` insertion delay
+     - 0.588 to 0.644
+     - 0.240 to 0.282
      - 0.518 to 0.559
-     - 0.214 to 0.227
-     - 0.567 to 0.613
    * - ``reg_clk`` skew with derates
+     - 0.112
+     - 0.065
      - 0.090
-     - 0.034
-     - 0.100
 
 The skew with derates misses the bound of 0.6 ns and stays open. Its
 earliest sinks are the macros' clock pins, which the lead sets, and its
 latest the capture lanes and the latest registers. Four trials to meet both
-the reads and the bound failed (runs 035 and 038). Sign-off times every path
-with the tree as built, and its slack, hold and clocks checks pass, so the
-miss is against the block's own target and not a failing path. Without
-derates the skew is 0.497 ns.
+the reads and the bound failed (runs 035 and 038). In 2.1 the port gate sits
+in every lane's clock path and a lane may end past the latest register, so
+the skew grew. Without that room it was 0.695 ns with derates, but a read
+lane then missed hold (run 052). Sign-off times every path with the tree as
+built, and its slack, hold and clocks checks pass, so the miss is against
+the block's own target and not a failing path. Without derates the skew is
+0.581 ns.
 
 Each byte lane of each macro port has its own clock gate and its eight
-capture flops, which stand FIRM under the macro's DOUT pins. The flow clocks
-every lane at least 0.25 ns after its macro, with delay cells in front of
-the lane's gate where the tree leaves it earlier, and never after the latest
-register elsewhere, because the BIST collar's compare gathers the lanes of a
-whole macro edge. At the tree stage of run 047 the tree alone put every lane
-0.264 to 0.406 ns after its macro, so no delay cell went in. The lanes are
-sinks like any other, and the top sees them only in the insertion delay and
-skew above.
+capture flops, which stand FIRM under the macro's DOUT pins. The port's gate
+feeds the four lane gates. The flow clocks every lane at least 0.35 ns after
+its macro (0.25 ns in 2.0), with delay cells in front of the lane's gate
+where the tree leaves it earlier. A lane takes the largest cell that passes
+the target by 0.05 ns at most, and its latest flop may end up to 0.05 ns
+past the latest register elsewhere, because the BIST collar compares lane by
+lane a cycle later. At the tree stage of run 055, 79 delay cells put the
+lanes 0.339 to 0.420 ns after their macros, with 3 of the 80 lanes short of
+0.35 ns, and 70 lanes end after the latest other register, by 0.050 ns at
+most. In 2.0 the tree alone put every lane 0.264 to 0.406 ns after its macro
+(run 047). The lanes are sinks like any other, and the top sees them only in
+the insertion delay and skew above.
 
-The spare flops count among the sinks here. On ``core_clk`` the 128 spare
-flops arrive from 1.996 to 2.389 ns at the slow corner, inside the other
-registers' 1.931 to 2.428 ns, so they set neither end. The five on
-``reg_clk`` arrive from 0.518 to 0.559 ns, against 0.537 to 0.545 ns for that
+The spare flops count among the sinks here. On ``core_clk`` the 124 spare
+flops arrive from 2.074 to 2.380 ns at the slow corner, inside the other
+registers' 2.033 to 2.613 ns, so they set neither end. The five on
+``reg_clk`` arrive from 0.588 to 0.644 ns, against 0.600 to 0.610 ns for that
 clock's own registers, which keeps them within the bound of 0.05 ns that the
 specification sets for them. They set both ends of that clock's insertion
 delay and most of its skew.
@@ -442,17 +493,18 @@ The hold padding lies inside the block and asks nothing of the top but the
 aligned clock pins above. As from 1.5, the crossings from ``reg_clk`` into
 ``core_clk`` are padded at the launching AXI request registers, in front of
 the load pins through which their short paths leave. Their worst hold slack
-is 0.121 ns at the fast corner and their worst setup slack 1.395 ns at the
-slow corner, with the uncertainty already taken (run 047, ``make margins``).
+is 0.200 ns at the fast corner and their worst setup slack 1.019 ns at the
+slow corner, with the uncertainty already taken (run 055, ``make margins``).
 Skew between the two pins moves these margins. Over the whole block the
-worst hold slack is 0.032 ns at the fast corner, from the FIFOs' write
-register ``write_data[0]`` into FIFO 5's A_DIN[0], which is the thinnest
-margin of the release (0.057 ns in 1.5).
+worst hold slack is 0.021 ns at the fast corner, from the FIFOs' write
+register ``write_data[14]`` into FIFO 2's A_DIN[14], which is the thinnest
+margin of the release (0.032 ns in 2.0).
 
 ``make hold-cells`` counts the padding by the endpoints that each delay cell
 serves, at the fast corner in func mode. Run 038 ran it on 1.5's layout (run
 034's build of 655ae9a), and run 046 on the layout whose DEF run 047 built
-again and signed off:
+again and signed off. It was not run on 2.1's layout, so the table gives
+2.0's padding and not that of run 055:
 
 .. list-table:: Hold padding, run 038 (1.5) and run 046 (2.0)
    :header-rows: 1
@@ -491,13 +543,13 @@ At 140 MHz
 The same layout serves a 140 MHz chip. ``make signoff-140mhz`` times it with
 ``core_clk`` at 7.142 ns and ``reg_clk`` at 14.284 ns in func, capture and
 mbist, and with shift at 50 ns, from the release's own constraint files with
-the two periods set before them. In run 047 every timing check that it runs
+the two periods set before them. In run 055 every timing check that it runs
 passed (parasitics, electrical, corners, slack, exceptions, clocks and
 constrained). The sdc check is open on its two target items alone, which
 compare the shortest period with the design's 160 MHz targets and cannot
 pass at the slower grade.
 
-.. list-table:: Worst slack at 140 MHz, run 047 (ns)
+.. list-table:: Worst slack at 140 MHz, run 055 (ns)
    :header-rows: 1
 
    * - Mode
@@ -506,30 +558,33 @@ pass at the slower grade.
      - Hold, slow
      - Hold, fast
    * - func, capture, mbist
-     - 1.219
-     - 2.569
-     - 0.095
-     - 0.032
+     - 1.272
+     - 2.624
+     - 0.052
+     - 0.021
    * - shift (50 ns)
-     - 23.501
-     - 24.360
-     - 0.095
-     - 0.032
+     - 23.078
+     - 24.213
+     - 0.052
+     - 0.021
 
 The hand-off views serve both grades. The Liberty models give arcs and define
-no clock, so they hold at either period. The at-speed SDC files of 2.0 differ from 1.5's only in the two clock
-periods, the two reset bounds and the reference pins (*Hand-off views*), so a
-140 MHz chip sets the periods of ``core_clk`` and ``reg_clk`` to 7.142 and
-14.284 ns and the bounds on ``core_rst_n`` and ``reg_rst_n`` to the same
-values, which is what ``make signoff-140mhz`` times. The shift file stays as
-it is. The port budgets are in ns, so the top keeps them, and the block's
-setup margins at the ports grow with the longer period while its hold
-margins stay. The memory BIST then takes 73.2 us, and the NOMINAL frequency
-words step at 17.5 MS/s per antenna (*Programming*).
+no clock, so they hold at either period. The at-speed SDC files of 2.1 differ
+from 1.5's only in the two clock periods, the two reset bounds and the
+reference pins (*Hand-off views*), so a 140 MHz chip sets the periods of
+``core_clk`` and ``reg_clk`` to 7.142 and 14.284 ns and the bounds on
+``core_rst_n`` and ``reg_rst_n`` to the same values, which is what ``make
+signoff-140mhz`` times. The shift file stays as it is. The port budgets are in
+ns, so the top keeps them, and the block's setup margins at the ports grow
+with the longer period while its hold margins stay. The memory BIST then takes
+73.2 us, and the NOMINAL frequency words step at 17.5 MS/s per antenna
+(*Programming*).
 
-The power at 140 MHz was not measured. Run 038 finds 2.0's clock tree and
+The power at 140 MHz was not measured. Run 038 found 2.0's clock tree and
 pipeline above 1.5's power scaled to the same clock, so a 140 MHz chip that
-is bound by power keeps 1.5.
+was bound by power kept 1.5. Scaled by the clock alone, 1.5's 40.2 mW
+becomes 45.9 mW at 160 MHz, a little above 2.1's 45.17 mW, but no power run
+at 140 MHz has checked whether 2.1 also stays below 1.5 there.
 
 Port timing
 -----------
@@ -603,7 +658,7 @@ With the outside taking its whole budget, the block leaves the margins below.
 Setup is at the slow corner and hold at the fast corner, each in the mode that
 times the ports, from the worst port of the group.
 
-.. list-table:: Margin at each budget, run 047 (ns)
+.. list-table:: Margin at each budget, run 055 (ns)
    :header-rows: 1
 
    * - Ports
@@ -612,63 +667,69 @@ times the ports, from the worst port of the group.
      - Hold slack
    * - ``smp_*``
      - func
-     - 1.515
-     - 0.084
+     - 1.481
+     - 0.086
    * - ``sym_ready``
      - func
-     - 0.560
-     - 0.132
+     - 0.594
+     - 0.111
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - func
-     - 0.591
-     - 0.174
+     - 0.497
+     - 0.175
    * - ``s_axi_*`` inputs
      - func
-     - 3.779
-     - 0.117
+     - 4.300
+     - 0.110
    * - ``s_axi_*`` outputs
      - func
-     - 5.847
-     - 0.132
+     - 5.842
+     - 0.145
    * - ``bist_en``
      - mbist
-     - 1.430
-     - 0.119
+     - 1.546
+     - 0.098
    * - ``bist_done``, ``bist_fail``
      - mbist
-     - 0.940
-     - 0.319
+     - 0.778
+     - 0.245
    * - ``scan_in``
      - shift
-     - 38.493
-     - 0.062
+     - 38.476
+     - 0.094
    * - ``scan_out``
      - shift
-     - 38.231
-     - 0.103
+     - 38.093
+     - 0.148
    * - ``core_rst_n``, ``reg_rst_n``
      - func, capture
-     - 5.475 (func), 1.278 (capture, direct clears)
+     - 4.845 (func), 0.379 (capture, direct clears)
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
-margins``), which reads the sign-off run's parasitics. Against the worst
-figure of each group in run 047's sign-off timing, the outputs have more slack
-at sign-off. In setup sign-off gives 0.739 against 0.591 ns at
-``sym_data[4]``, 5.875 against 5.847 ns at ``s_axi_rdata[27]``, 1.087 against
-0.940 ns at ``bist_fail``, and 38.370 ns at ``scan_out[0]`` against 38.231 ns
-at ``scan_out[7]``. In hold it gives 0.230 against 0.174 ns at
-``sym_index[10]``, 0.145 against 0.132 ns at ``s_axi_bvalid``, 0.384 against
-0.319 ns at ``bist_done`` and 0.169 against 0.103 ns at ``scan_out[3]``. At
-the inputs and resets the two agree within 0.001 ns. In setup the sign-off
-figure is the lower one at ``smp_*``, ``sym_ready``, ``bist_en`` and
-``scan_in`` (38.4926 against 38.4935 ns at ``scan_in[1]``, for example), and
-the same or the higher one at the AXI inputs and the resets. At the registers
-they agree as well. The worst setup slack of the path classes is 0.3262 ns
-against the sign-off figure of 0.3269 ns (FIFO 5's port A into its lane 0
-capture flop), and the worst hold slack 0.0322 ns against 0.0321 ns (the
-FIFOs' ``write_data[0]`` into FIFO 5's A_DIN[0]). The inputs were compared by
-the worst port of each group, not port by port.
+margins``), which reads the sign-off run's parasitics. In 2.1 the direct
+clears from ``core_rst_n`` in capture mode keep 0.379 ns, where 2.0 kept 1.278
+ns. Against the worst figure of each group in run 055's sign-off timing, the
+outputs have more slack at sign-off. In setup sign-off gives 0.625 against
+0.497 ns at ``sym_data[2]``, 5.874 against 5.842 ns at ``s_axi_rdata[3]``,
+0.905 against 0.778 ns at ``bist_fail`` and 38.220 against 38.093 ns at
+``scan_out[7]``. In hold it gives 0.232 against 0.175 ns at ``sym_index[13]``,
+0.158 ns at ``s_axi_rresp[0]`` against 0.145 ns at ``s_axi_bresp[0]``, 0.302
+against 0.245 ns at ``bist_done`` and 0.193 against 0.148 ns at
+``scan_out[5]``. At the inputs and resets the two agree within 0.002 ns. In
+setup the sign-off figure is the lower one at ``smp_*``, ``sym_ready``,
+``bist_en`` and ``scan_in`` (38.4755 against 38.4763 ns at ``scan_in[1]``, for
+example) and at the func reset bound, and the higher one at the direct clears
+in capture (0.3801 against 0.3786 ns). In hold it is the higher one at
+``smp_*``, ``sym_ready``, ``bist_en`` and ``scan_in``, and the lower one at
+the AXI inputs (0.1099 against 0.1100 ns). The setup of the AXI inputs was not
+compared, because sign-off's table keeps the worst path of each endpoint only,
+and at their registers that path starts elsewhere. At the registers the two
+agree as well. The worst setup slack of the registers is 0.3796 ns against the
+sign-off figure of 0.3799 ns (FIFO 0's port B into its lane 3 capture flop),
+and the worst hold slack 0.0211 ns against 0.0208 ns (the FIFOs'
+``write_data[14]`` into FIFO 2's A_DIN[14]). The inputs were compared by the
+worst port of each group, not port by port.
 
 Each output budget is tied to the clock pin of the reference register (*Port
 timing*), and the two timers read that pin differently under the 5% derates.
@@ -758,10 +819,10 @@ must give software a way to drive it.
 Scan
 ~~~~
 
-Every flop is a scan flop, and all but the 133 spare flops are stitched after
+Every flop is a scan flop, and all but the 129 spare flops are stitched after
 placement into eight chains from ``scan_in[i]`` to ``scan_out[i]``. In run
-047 the chains hold 1,291 or 1,292 flops each (10,335 in all, 1,267 or 1,268
-and 10,140 in 1.5), and every chain starts and ends on ``core_clk`` flops.
+055 the chains hold 1,292 or 1,293 flops each (10,343 in all, 1,291 or 1,292
+and 10,335 in 2.0), and every chain starts and ends on ``core_clk`` flops.
 Chain 0 also holds the 89 ``reg_clk`` flops as one block after its first five
 flops, and it leaves them through a lockup latch back to ``core_clk`` flops.
 Every functional clock gate has ``scan_en`` as its test enable, so shift
@@ -784,7 +845,7 @@ A tester runs scan as follows:
    clear their domains directly.
 2. Shift with ``scan_en`` high and both clocks at 50 ns with their rising
    edges together, because chain 0 passes through both domains. The longest
-   chain needs 1,292 shift cycles (64.60 us).
+   chain needs 1,293 shift cycles (64.65 us).
 3. Capture with ``scan_en`` low and the clocks at speed, 6.25 ns and 12.5 ns
    (7.142 ns and 14.284 ns on a 140 MHz chip), rising edges aligned.
 4. Unload the chains while the next pattern shifts in.
@@ -806,7 +867,7 @@ speed and both resets released:
    registers it, and ``sym_valid`` falls at the next edge.
 2. Wait for ``bist_done``, which rises 10,248 ``core_clk`` cycles after
    ``bist_en`` (64.05 us at 6.25 ns, 73.2 us at 7.142 ns). The testbench run
-   ``bist`` measures it in run 047's sign-off, on the RTL and on the final
+   ``bist`` measures it in run 055's sign-off, on the RTL and on the final
    netlist. 1.5 took 10,247 cycles, because 2.0's collar compares each read a
    cycle later.
 3. Read ``bist_fail``, which is valid while ``bist_done`` is high. For the
@@ -834,8 +895,8 @@ register at once. A normal start goes as follows:
 1. With both clocks running, hold both resets low for at least four cycles of
    their clocks and release them. The block comes out unlocked with RUN at 0.
 2. Read ID (0x000), which returns 0x4D530208 for this block with 8 contexts
-   from release 1.3 on (0x4D530108 before). REVISION (0x0F4) reads 0x00002000
-   on 2.0.
+   from release 1.3 on (0x4D530108 before). REVISION (0x0F4) reads 0x00002100
+   on 2.1 (0x00002000 on 2.0).
 3. Write the loop settings only where the signal differs from the nominal:
    SHIFTS (0x008), LOOP_GAINS (0x018) and TIMEOUT (0x01C). From release 1.1
    the reset values lock every loop on the nominal signal. Release 1.0 needs
@@ -868,14 +929,14 @@ Spare cells and metal revision
 
 From release 1.3 the block carries spare cells and a metal revision, so that
 a fix can be made on the metal layers alone (*Mikulov-SSC specification*,
-*Spare cells* and *Revision register*). The 128 spare groups of run 047 hold
-1,935 cells (123 groups and 1,860 cells in 1.5). Each holds two inverters, a
+*Spare cells* and *Revision register*). The 124 spare groups of run 055 hold
+1,875 cells (128 groups and 1,935 cells in 2.0). Each holds two inverters, a
 buffer, two NAND2, two NOR2, an AND-OR-invert, a mux, a resettable scan flop
 behind its own clock gate, and the tie cells that hold every input. The five
 groups beside the AXI slave also have a flop and gate on ``reg_clk``. Every
 logic cell and clock tree cell has a group within 133.7 um, against the
-reach of 150 um. In 2.0 every spare is free, and the 1,418 spare gates and
-flops amount to 2.87% of the 49,421 logic cells, against the floor of 1.5%.
+reach of 150 um. In 2.1 every spare is free, and the 1,374 spare gates and
+flops amount to 2.75% of the 49,984 logic cells, against the floor of 1.5%.
 ``mikulov_ssc_spares.txt`` (*Hand-off views*) lists every spare with its
 group, place and the net on each input, and every spare's name starts with
 ``spare_``.
@@ -883,54 +944,57 @@ group, place and the net on each input, and every spare's name starts with
 The spares change nothing that the chip sees at the pins. Their gates' clock
 pins and the cells that join them to the trees drew about 1 mW of the
 block's power at 140 MHz (run 023, on 1.3's 120 groups), and the power
-figures include them. Their share was not measured apart on 2.0.
+figures include them. Their share was not measured apart on 2.1.
 
 The five ``reg_clk`` spare flops arrive within 0.05 ns of that clock's
 registers, the window that the specification sets so that a fix among the
 AXI slave's registers is covered by the margins those registers were timed
-with (*Clocks*). Their gates hang on the inverted first level of the
-``reg_clk`` tree, each through an inverter of its own.
+with (*Clocks*). Three of their gates hang on the inverted first level of
+the ``reg_clk`` tree, each through an inverter of its own, and the other two
+sit directly on nets of that tree.
 
-For the chip's fault coverage the spares are untestable by design: 2,974 tied
-inputs and the 133 spare flops (128 on ``core_clk``, five on ``reg_clk``),
+For the chip's fault coverage the spares are untestable by design: 2,882 tied
+inputs and the 129 spare flops (124 on ``core_clk``, five on ``reg_clk``),
 whose clocks are held low and which are in no scan chain, together with every
-pin of the 1,935 spare cells and the 115 cells that join the spare gates to
-the trees (110 buffers and delay cells on ``core_clk``, five inverters on
-``reg_clk``), none of which reaches an output or a scan chain. The other 18
-``core_clk`` spare gates sit directly on nets of their tree. The eight
-revision cells' tie pairs are constant too. These come on top of the 3,256
-isolation-gate enable faults (*Scan*). In 1.5 the counts were 2,859 tied
-inputs, 128 flops, 1,860 cells and 95 joining cells, with the five ``reg_clk``
-gates directly on their tree.
+pin of the 1,875 spare cells and the 96 cells that join the spare gates to
+the trees (93 buffers and delay cells on ``core_clk``, three inverters on
+``reg_clk``), none of which reaches an output or a scan chain. The other 31
+``core_clk`` spare gates and two ``reg_clk`` spare gates sit directly on nets
+of their tree. The eight revision cells' tie pairs are constant too. These
+come on top of the 3,256 isolation-gate enable faults (*Scan*). In 2.0 the
+counts were 2,974 tied inputs, 133 flops, 1,935 cells and 115 joining cells,
+with every ``reg_clk`` gate behind an inverter.
 
-These were counted from the spare map of run 047. The tied inputs are the
+These were counted from the spare map of run 055. The tied inputs are the
 inputs whose net is a spare tie net (``spare_<group>_tielo_<n>_net`` or
-``spare_<group>_tiehi_0_net``). Of them 2,841 are tied low and 133 tied high
+``spare_<group>_tiehi_0_net``). Of them 2,753 are tied low and 129 tied high
 (each flop's RESET_B), which is 23 per group and 29 per ``reg_clk`` group. The
-flops are the 133 ``sg13g2_sdfrbpq_1`` rows, and their gates' clock nets
-show 128 on ``core_clk`` and five on ``reg_clk``. The joining cells are the
-115 ``spare_clock_*`` instances of the final DEF.
+flops are the 129 ``sg13g2_sdfrbpq_1`` rows, and their gates' clock nets
+show 124 on ``core_clk`` and five on ``reg_clk``. The joining cells are the
+96 ``spare_clock_*`` instances of the final DEF.
 
-REVISION (0x0F4) reads 0x00002000 in release 2.0 (BASE_REVISION 0x20,
+REVISION (0x0F4) reads 0x00002100 in release 2.1 (BASE_REVISION 0x21,
 METAL_REVISION 0). It read 0x00001300 in release 1.3, 0x00001301 in release
-1.4, a metal change on 1.3's base layers, and 0x00001500 in release 1.5. A
-later metal-only change of 2.0 flips METAL_REVISION bits and keeps
-BASE_REVISION, so the register then reads 0x000020xx and the host can tell a
-metal fix from the part it was made on. The revision cells are the sixteen
-tie cells named ``*revision_bit_<bit>*``, fixed in one row beside the
-register file's read logic (at y 1,035.72 um in run 047). Routing blockages
-keep both tie outputs of every pair free of other nets' wiring up to Metal3,
-and the routed layout is checked for it (run 047 finds 41 shapes of 15 nets
-around the pairs and none over a tie output).
+1.4, a metal change on 1.3's base layers, 0x00001500 in release 1.5 and
+0x00002000 in release 2.0. A later metal-only change of 2.1 flips
+METAL_REVISION bits and keeps BASE_REVISION, so the register then reads
+0x000021xx and the host can tell a metal fix from the part it was made on.
+The revision cells are the sixteen tie cells named ``*revision_bit_<bit>*``,
+fixed in one row beside the register file's read logic (at y 1,069.74 um in
+run 055). Routing blockages keep both tie outputs of every pair free of other
+nets' wiring up to Metal3, and the routed layout is checked for it (run 055
+finds 60 shapes of 21 nets around the pairs and none over a tie output).
 
 A metal revision should therefore move a strap by ordinary routing, and on
 1.5's layout a trial one did (run 036). On 2.0's first cut the same trial
 (``make metal-trial``, run 039) stopped at its route on the blockage laid
-over the freed tie-low. With that blockage trimmed it passed there (run 040)
-and on the second cut (run 044), and it passes on the release layout (run
-047). It moves
-revision bit 0 to its tie-high, wires 2 nets anew (1 rerouted), changes the
-Metal2 and Via1 masks alone, and passes the frozen, DRC and LVS checks.
+over the freed tie-low. With that blockage trimmed it passed there (run 040),
+on the second cut (run 044) and on 2.0's release layout (run 047), where it
+changed the Metal2 and Via1 masks alone. On 2.1's release layout (run 055) it
+passes as well. It moves revision bit 0 to its tie-high and wires 2 nets
+anew (1 rerouted), as on 2.0, but the new wiring reaches Metal3, so the
+Metal2, Via1, Via2 and Metal3 masks change. It passes the frozen, DRC and
+LVS checks.
 
 Not checked at block level
 --------------------------
@@ -952,9 +1016,9 @@ The following were not checked on the block, and fall to the chip:
   the signal pins (the metal inside the block and the gate area behind each
   input), and the chip's router must check the wires that it brings to the
   block's inputs against them. They follow the wiring inside the block, so
-  they change with every new layout. 2.0's differ from 1.5's at 185 of the
-  186 signal pins (``make compare-views``, run 047), as 1.5's did from 1.4's
-  (runs 032 and 034). Inside, each input that the block reads drives one or
+  they change with every new layout. 2.1's differ from 2.0's at 184 of the
+  186 signal pins (``make compare-views``, run 055), as 2.0's did from 1.5's
+  at 185 (run 047). Inside, each input that the block reads drives one or
   two small cells near its pin (a buffer, an inverter or a hold delay cell,
   some with an antenna diode beside them). The eight AXI bits that no
   register reads (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and
@@ -965,22 +1029,26 @@ The following were not checked on the block, and fall to the chip:
 
 The kit's whole DRC deck, main and extra rules, found no marker on the layouts
 of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024), 1.4 (run 027),
-1.5 (run 034, on 655ae9a built again) and 2.0 (run 047, as on the earlier
-cuts in runs 039 and 044), the last five with 862 rules. The sign-off command's own DRC,
-antenna and routing checks pass in run 047, with no router violation.
+1.5 (run 034, on 655ae9a built again), 2.0 (run 047, as on the earlier cuts
+in runs 039 and 044) and 2.1 (run 055), the last six with 862 rules. The
+sign-off command's own DRC, antenna and routing checks pass in run 055, with
+no router violation.
 
 Open items
 ----------
 
-These items of release 2.0 are open and concern the chip.
+These items of release 2.1 are open and concern the chip. 2.0's power item
+is closed, because 2.1 meets both power goals (*Supply*).
 
-* Power. The block takes 48.68 mW at the workload and 57.83 mW at the memory
-  BIST's activity, over 2.0's goals of 46.1 and 55.1 mW (runs 038 and 047).
-  The goals stand as pending rows, and ``signoff run --release`` fails on
-  them.
-* Skew with derates. ``core_clk`` has 0.680 ns over all sinks with derates,
-  against the block's bound of 0.6 ns (0.497 ns without derates). Sign-off's
+* Skew with derates. ``core_clk`` has 0.774 ns over all sinks with derates,
+  against the block's bound of 0.6 ns (0.581 ns without derates). Sign-off's
   timing passes with it (*Clocks*).
+* Power away from the workload. The pipeline's held-field gates stay closed
+  only while the antennas agree on those fields, which the workload gives.
+  At the testbench's timeout run, where one antenna is dropped, a trial
+  layout of 2.1 took 41.72 mW against 44.99 mW for 2.0's (run 052, trial
+  t8). A run in which the antennas' symbol counts drift apart was not
+  simulated.
 * The power at 140 MHz was not measured (*At 140 MHz*).
 
 Hand-off views
@@ -993,39 +1061,40 @@ settings have changed, then the power and drop runs of both workloads with
 their current checks, and last the views. Each view is redone only when its
 own inputs change, so on an up-to-date build the target does nothing.
 
-Against release 1.5, the chip team must take every view of 2.0 but the pin
+Against release 2.0, the chip team must take every view of 2.1 but the pin
 order:
 
 * The GDS (every layer, base and metal), netlist, SPEF, Liberty models,
   supply report, spare-cell map and spare picture are those of the new
   layout.
-* The LEF equals 1.5's in outline, pin shapes and obstructions. With the
+* The LEF equals 2.0's in outline, pin shapes and obstructions. With the
   antenna lines set aside, a ``diff`` of the two files finds no difference.
   The antenna figures of its signal pins follow the new wiring inside the
-  block, and differ from 1.5's at 185 of the 186 signal pins (``make
-  compare-views``, run 047).
-* The four SDC files hold the same commands as 1.5's. In func, capture and
-  mbist the clock periods are 6.25 and 12.5 ns, and the reset bounds follow
-  them. The port budgets are tied to other reference registers (*Port
-  timing*), because the tree is new. They are
-  ``u_context.g_antenna[1].stored_symbol_integ[3]$_DFF_PP0_`` for
-  ``core_clk`` and ``u_axi.s_axi_rdata[17]$_DFFE_PP0P_`` for ``reg_clk``, in
+  block, and differ from 2.0's at 184 of the 186 signal pins (``make
+  compare-views``, run 055).
+* The four SDC files hold the same commands as 2.0's, with the same periods
+  (6.25 and 12.5 ns in func, capture and mbist) and reset bounds. The port
+  budgets are tied to other reference registers (*Port timing*), because the
+  tree is new. They are
+  ``u_context.g_antenna[6].stored_symbol_phase[3]$_DFF_PP0_`` for
+  ``core_clk`` and ``u_axi.req_wdata[10]$_DFFE_PP0P_`` for ``reg_clk``, in
   place of
-  ``u_context.g_antenna[2].stored_subcarrier_freq[16]$_DFF_PP0_`` and
-  ``u_axi.s_axi_rdata[16]$_DFFE_PP0P_``. With the periods, the reset bounds
-  and the reference pins set aside, a ``diff`` of each file against 1.5's
-  finds no other line changed.
-* The spare-cell map has no ``use`` column, since 2.0 uses no spare.
+  ``u_context.g_antenna[1].stored_symbol_integ[3]$_DFF_PP0_`` and
+  ``u_axi.s_axi_rdata[17]$_DFFE_PP0P_``. With the reference pins set aside, a
+  ``diff`` of each file against 2.0's finds no other line changed. 2.0's
+  files differed from 1.5's in the periods, the reset bounds and the
+  reference pins.
+* The spare-cell map has no ``use`` column, since 2.1 uses no spare.
 
-The pin order (``mikulov_ssc_pins.txt``) of run 047 is 1.5's byte for byte,
-and so equals that of 1.4 back to 1.1. With the outline and the supply taps
-it keeps the top's floorplan, pin and channel planning and supply connections
-as they were. ``make compare-views``, with ``VIEWS_EARLIER`` naming an
-earlier release's hand-off folder, checks the pin order, the abstract's outline
-and its pin shapes against that release. It lists the obstruction lines that
-changed and the pins whose antenna figures changed, and neither fails it. In
-run 047 it found the pin order (204 pin shapes), the outline, the 196 pin
-shapes and the obstructions equal to 1.5's.
+The pin order (``mikulov_ssc_pins.txt``) of run 055 is 2.0's byte for byte,
+and so equals that of 1.5 and of 1.4 back to 1.1. With the outline and the
+supply taps it keeps the top's floorplan, pin and channel planning and supply
+connections as they were. ``make compare-views``, with ``VIEWS_EARLIER``
+naming an earlier release's hand-off folder, checks the pin order, the
+abstract's outline and its pin shapes against that release. It lists the
+obstruction lines that changed and the pins whose antenna figures changed, and
+neither fails it. In run 055 it found the pin order (204 pin shapes), the
+outline, the 196 pin shapes and the obstructions equal to 2.0's.
 
 ``make handoff`` writes these files into ``build/handoff``:
 
@@ -1143,7 +1212,7 @@ is the worst over its group's ports, in ns from the rising clock edge at the
 block's clock pin. A negative setup time means that the input may settle
 after the edge.
 
-.. list-table:: Model against flat timing, layout / model / difference (ns), run 047
+.. list-table:: Model against flat timing, layout / model / difference (ns), run 055
    :header-rows: 1
 
    * - Ports
@@ -1155,91 +1224,92 @@ after the edge.
    * - ``smp_*``
      - ``core_clk``
      - setup
-     - -1.078 / -1.078 / +0.000
-     - -0.679 / -0.679 / +0.000
-     - -0.467 / -0.467 / +0.000
+     - -1.100 / -1.100 / +0.000
+     - -0.742 / -0.742 / +0.000
+     - -0.562 / -0.562 / +0.000
    * - ``smp_*``
      - ``core_clk``
      - hold
-     - 1.642 / 1.642 / +0.000
-     - 1.015 / 1.015 / +0.000
-     - 0.685 / 0.685 / +0.000
+     - 1.670 / 1.670 / +0.000
+     - 1.065 / 1.065 / +0.000
+     - 0.744 / 0.744 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - setup
-     - -0.625 / -0.625 / +0.000
-     - -0.385 / -0.385 / +0.000
-     - -0.280 / -0.280 / +0.000
+     - -0.687 / -0.687 / +0.000
+     - -0.503 / -0.503 / +0.000
+     - -0.405 / -0.405 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - hold
-     - 1.500 / 1.500 / +0.000
-     - 0.932 / 0.932 / +0.000
-     - 0.628 / 0.628 / +0.000
+     - 1.443 / 1.443 / +0.000
+     - 0.966 / 0.966 / +0.000
+     - 0.704 / 0.704 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, max
-     - 3.757 / 3.758 / +0.001
-     - 2.293 / 2.293 / +0.000
-     - 1.492 / 1.493 / +0.001
+     - 3.903 / 3.904 / +0.001
+     - 2.436 / 2.436 / +0.000
+     - 1.626 / 1.627 / +0.001
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, min
-     - 2.863 / 2.862 / -0.001
-     - 1.778 / 1.777 / -0.001
-     - 1.177 / 1.177 / +0.000
+     - 2.881 / 2.880 / -0.001
+     - 1.826 / 1.825 / -0.001
+     - 1.242 / 1.241 / -0.001
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, max
-     - 3.460 / 3.460 / +0.000
-     - 2.109 / 2.109 / +0.000
-     - 1.364 / 1.364 / +0.000
+     - 3.712 / 3.713 / +0.001
+     - 2.299 / 2.300 / +0.001
+     - 1.520 / 1.521 / +0.001
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, min
-     - 3.278 / 3.275 / -0.003
-     - 2.018 / 2.015 / -0.003
-     - 1.312 / 1.311 / -0.001
+     - 3.086 / 3.084 / -0.002
+     - 1.946 / 1.946 / +0.000
+     - 1.312 / 1.312 / +0.000
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - setup
-     - 2.235 / 2.237 / +0.002
-     - 1.344 / 1.346 / +0.002
-     - 0.846 / 0.849 / +0.003
+     - 1.616 / 1.617 / +0.001
+     - 0.972 / 0.973 / +0.001
+     - 0.599 / 0.601 / +0.002
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - hold
-     - -0.024 / -0.024 / +0.000
-     - -0.009 / -0.009 / +0.000
-     - 0.004 / 0.004 / +0.000
+     - 0.081 / 0.081 / +0.000
+     - 0.059 / 0.059 / +0.000
+     - 0.054 / 0.054 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, max
-     - 1.074 / 1.074 / +0.000
-     - 0.667 / 0.668 / +0.001
-     - 0.445 / 0.446 / +0.001
+     - 1.176 / 1.176 / +0.000
+     - 0.736 / 0.737 / +0.001
+     - 0.496 / 0.497 / +0.001
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, min
-     - 0.906 / 0.906 / +0.000
-     - 0.569 / 0.569 / +0.000
-     - 0.385 / 0.385 / +0.000
+     - 1.038 / 1.038 / +0.000
+     - 0.655 / 0.655 / +0.000
+     - 0.447 / 0.447 / +0.000
 
-The models agree with the layout to within 0.003 ns at every corner, and 24 of
-the 36 entries agree exactly. The largest differences, 0.003 ns, are in the
+The models agree with the layout to within 0.002 ns at every corner, and 22 of
+the 36 entries agree exactly. The largest differences, 0.002 ns, are in the
 setup of the AXI inputs at the fast corner and in the earliest change of
-``bist_done`` and ``bist_fail`` at the slow and typ corners. The models of
-1.5 (run 032), compared in the same way, agreed within 0.003 ns, those of 1.3
-(run 024) and 1.4 (run 027) within 0.002 ns, and release 1.1's differed by
-up to 0.004 ns (run 016). The figures hold at one point of the tables, zero
-slew at the inputs and 0.010 pF at the outputs. The model's tables carry the
-arcs over the slews and loads that the top gives.
+``bist_done`` and ``bist_fail`` at the slow corner. The models of 2.0 (run
+047) and 1.5 (run 032), compared in the same way, agreed within 0.003 ns,
+those of 1.3 (run 024) and 1.4 (run 027) within 0.002 ns, and release 1.1's
+differed by up to 0.004 ns (run 016). The figures hold at one point of the
+tables, zero slew at the inputs and 0.010 pF at the outputs. The model's
+tables carry the arcs over the slews and loads that the top gives.
 
-Against 1.5 (run 032) the arcs moved with the new tree and the output ring.
-At the slow corner ``smp_*`` may settle 1.078 ns after the edge (0.677 ns in
-1.5), and ``sym_ready`` 0.625 ns after it, where 1.5 needed it 0.080 ns
-before. The ``s_axi_*`` inputs need 2.235 ns of setup (1.991 ns), and the
-latest symbol output changes 3.757 ns after the edge (2.983 ns).
+Against 2.0 (run 047) the arcs moved with the new tree. At the slow corner
+``smp_*`` may settle 1.100 ns after the edge (1.078 ns in 2.0), and
+``sym_ready`` 0.687 ns after it (0.625 ns). The ``s_axi_*`` inputs need
+1.616 ns of setup (2.235 ns) and must stay stable 0.081 ns after the edge,
+where 2.0 let them change 0.024 ns before it. The latest symbol output
+changes 3.903 ns after the edge (3.757 ns).
 
 Pin order
 ~~~~~~~~~
