@@ -281,7 +281,7 @@ Registers
      - RO, write clears
      - 0
      - [15:0] symbols dropped at a FIFO write for an index behind k or not
-       past the antenna's last index
+       past the antenna's last index, or because the FIFO held 256 words
    * - 0x0A0
      - OVERRUN_LO
      - RO, write clears

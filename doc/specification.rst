@@ -512,11 +512,16 @@ array begins at the first symbol that any antenna delivers.
 
 Write side. A dump's word is written to its FIFO only if the slot counter is
 locked, BIST is not running, the antenna is active, the word's index is at or
-past k (unless it is the word that loads k), and, if the FIFO has received a
-word since it was last emptied, the index is past the last written index.
-Otherwise the word is dropped. A word dropped for its index (behind k, or
-repeated because an offset was lowered) counts in LATE_COUNT. The FIFO of an
-inactive antenna is held empty.
+past k (unless it is the word that loads k), if the FIFO has received a
+word since it was last emptied, the index is past the last written index, and
+the FIFO holds fewer than 256 words, counting a pending write. Otherwise the
+word is dropped. A word dropped for its index (behind k, or repeated because
+an offset was lowered) or because its FIFO holds 256 words counts in
+LATE_COUNT. The FIFO of an inactive antenna is held empty.
+
+An antenna *lags* when the last word that it delivered while locked, active
+and out of BIST was dropped for its index. Its next word that is written
+clears this, and so does the flush of its FIFO.
 
 Read side. Each FIFO keeps its oldest word in a head register, fetched ahead of
 use (DOUT capture near the macro, then a second register stage). A word becomes
@@ -525,24 +530,41 @@ in the cycle in which it is written. After a pop the next stored word reaches
 the head register within three cycles.
 
 An active FIFO is *settled* when its head register is valid, or when it holds
-no word and no write is pending. The array is *under pressure* when some
-active FIFO holds 255 words or more, counting a pending write. An active FIFO
-is *ready* when its head is valid, and under pressure an empty settled FIFO is
-ready too. The alignment acts only in a cycle in which there is an active
-antenna and every active FIFO is settled and ready:
+no word and no write is pending. The array is *under pressure* in a cycle when,
+in the cycle before, some active FIFO whose head equalled k held 255 words or
+more, counting a pending write and a word arriving at its write side whether
+or not it is written. An active FIFO is *ready* when its head is valid, and
+under pressure the empty settled FIFO of a lagging antenna is ready too. The
+alignment acts only in a cycle in which there is an active antenna and every
+active FIFO is settled and ready:
 
 * if the output buffer has room (see below), the heads whose index equals k
   are popped and go to the combiner, and k increments; if no head equals k
-  (every head is past k, or empty under pressure), k increments and nothing is
-  output;
+  (every head is past k, or a lagging antenna's FIFO is empty under
+  pressure), k increments and nothing is output;
 * if the output buffer has no room and the array is under pressure, the heads
   equal to k are popped and dropped, k increments and LOST_COUNT increments;
 * otherwise it waits.
 
-No FIFO ever holds an index behind k, because the write side drops such words.
-A FIFO that lags by more than its capacity therefore does not stop the array:
-the others combine without it once they are under pressure, and its late
-words are dropped and counted. With no active antenna nothing is combined.
+No FIFO ever holds an index behind k or more than 256 words, because the
+write side drops such words. An antenna that lags by more than a FIFO's
+capacity therefore does not stop the array: the others combine without it
+once they are under pressure, and its late words are dropped and counted. An
+antenna that leads by more than a FIFO's capacity does not move k either. Its
+FIFO fills, the words that reach it while it holds 256 are dropped and
+counted, and the others go on combining, because the empty FIFO of an antenna
+that does not lag is waited for until its next word arrives. Its stored words
+join the results once k reaches their indices. With no active antenna nothing
+is combined.
+
+Example at 8 samples a symbol. Antenna 7's INDEX_OFFSET is raised by 856 while
+the array runs. Its FIFO gains a word a symbol and holds 256 words after 256
+symbols, and from then each new word of antenna 7 is dropped and counted in
+LATE_COUNT. Antennas 0 to 6 go on being combined at every index. When k reaches
+the first stored word of antenna 7, 856 symbols after the change, that word
+and the 255 after it join the results, and from then antenna 7's words are
+stored again as its FIFO makes room, with a gap of 600 indices in which it
+contributed nothing.
 
 Combiner
 --------

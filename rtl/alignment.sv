@@ -4,6 +4,10 @@
 // keeps every stored index at or past k, the heads are compared with k for
 // equality only, which keeps the path to the pops and the next port B reads
 // short. The full serial-number order is left to an assertion.
+// Pressure comes only from a full FIFO whose head is k, and it makes only a
+// lagging antenna's empty FIFO ready, so an antenna that leads never moves k
+// past the words that the others are about to deliver. Pressure is taken from
+// the cycle before, which keeps the head compare off the ready terms.
 module alignment #(
     parameter int CONTEXT_COUNT = 8
 ) (
@@ -19,6 +23,7 @@ module alignment #(
     input  logic [CONTEXT_COUNT-1:0][31:0] head_word,
     input  logic [CONTEXT_COUNT-1:0]       fifo_empty,
     input  logic [CONTEXT_COUNT-1:0]       fifo_full,
+    input  logic [CONTEXT_COUNT-1:0]       fifo_lagging,
     input  logic                           room,
     input  logic                           restart_load,
     input  logic [15:0]                    restart_index,
@@ -44,12 +49,11 @@ module alignment #(
     logic advance;
 
     assign enable = cfg_run & !bist_hold & !restart;
-    assign pressure = |(cfg_active & fifo_full);
 
     // Heads against k
     for (genvar a = 0; a < CONTEXT_COUNT; a++) begin : g_compare
         assign equal[a] = cfg_active[a] & head_valid[a] & (head_word[a][25:10] == read_index);
-        assign ready[a] = !cfg_active[a] | head_valid[a] | (pressure & fifo_empty[a]);
+        assign ready[a] = !cfg_active[a] | head_valid[a] | (pressure & fifo_empty[a] & fifo_lagging[a]);
     end
 
     // Decision
@@ -67,6 +71,7 @@ module alignment #(
         if (!rst_n) begin
             read_index <= 16'd0;
             restart <= 1'b1;
+            pressure <= 1'b0;
             ev_lost <= 1'b0;
         end else begin
             if (!cfg_run) begin
@@ -83,6 +88,7 @@ module alignment #(
                 restart <= 1'b0;
             end
 
+            pressure <= |(equal & fifo_full);
             ev_lost <= discard;
         end
     end

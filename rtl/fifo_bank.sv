@@ -1,6 +1,9 @@
 // Per-antenna symbol FIFOs, one two-port SRAM each.
 // A dump's word is registered on arrival, filtered in the next cycle against
 // the active set, k and the FIFO's last index, and written one cycle later.
+// A word that meets a FIFO holding 256 words is dropped and counted with the
+// late ones. Each FIFO also remembers whether its antenna's last word was
+// dropped for its index, which tells the alignment that the antenna lags.
 // Port B keeps the oldest word in a head register, loaded from the capture
 // flops next to the macro, and a pop issues the next read in the same cycle.
 // Each FIFO has three clock gates. The write side opens on an arriving word,
@@ -34,6 +37,7 @@ module fifo_bank #(
     output logic [CONTEXT_COUNT-1:0][31:0] head_word,
     output logic [CONTEXT_COUNT-1:0]       fifo_empty,
     output logic [CONTEXT_COUNT-1:0]       fifo_full,
+    output logic [CONTEXT_COUNT-1:0]       fifo_lagging,
     output logic                           restart_load,
     output logic [15:0]                    restart_index,
     output logic                           ev_late,
@@ -56,6 +60,7 @@ module fifo_bank #(
     logic [15:0] selected_last_index;
     logic selected_has_written;
     logic selected_active;
+    logic selected_at_limit;
     logic writable;
     logic index_allowed;
     logic order_allowed;
@@ -64,6 +69,7 @@ module fifo_bank #(
     logic [CONTEXT_COUNT-1:0] flush;
     logic [CONTEXT_COUNT-1:0] arriving;
     logic [CONTEXT_COUNT-1:0] accept;
+    logic [CONTEXT_COUNT-1:0] at_limit;
     logic [CONTEXT_COUNT-1:0] has_written;
     logic [CONTEXT_COUNT-1:0][15:0] last_index;
     logic [31:0] write_data;
@@ -106,10 +112,11 @@ module fifo_bank #(
     assign selected_last_index = last_index[incoming_antenna];
     assign selected_has_written = has_written[incoming_antenna];
     assign selected_active = cfg_active[incoming_antenna];
+    assign selected_at_limit = at_limit[incoming_antenna];
     assign writable = incoming_valid & cfg_run & sts_locked & !bist_hold & selected_active;
     assign index_allowed = at_or_past(word_index, read_index);
     assign order_allowed = !selected_has_written | past(word_index, selected_last_index);
-    assign late = writable & !restart & !(index_allowed & order_allowed);
+    assign late = writable & (selected_at_limit | (!restart & !(index_allowed & order_allowed)));
     assign restart_load = writable & restart;
     assign restart_index = word_index;
 
@@ -137,6 +144,7 @@ module fifo_bank #(
 
         logic request;
         logic written;
+        logic behind;
         logic [15:0] last;
         logic loaded;
         logic [31:0] head;
@@ -169,7 +177,7 @@ module fifo_bank #(
 
         assign flush[a] = !cfg_run | bist_hold | !cfg_active[a];
         assign arriving[a] = incoming_valid & (incoming_antenna == ANTENNA_BITS'(a));
-        assign accept[a] = arriving[a] & writable & (restart | (index_allowed & order_allowed));
+        assign accept[a] = arriving[a] & writable & !at_limit[a] & (restart | (index_allowed & order_allowed));
 
         // Gate enables. The pop is decided too late for an enable, so the read
         // side opens on the registered head matching k, which every pop needs.
@@ -205,11 +213,13 @@ module fifo_bank #(
                 request <= 1'b0;
                 write_pointer <= 9'd0;
                 written <= 1'b0;
+                behind <= 1'b0;
                 last <= 16'd0;
             end else if (flush[a]) begin
                 request <= 1'b0;
                 write_pointer <= 9'd0;
                 written <= 1'b0;
+                behind <= 1'b0;
             end else begin
                 request <= accept[a];
                 if (request) begin
@@ -219,11 +229,15 @@ module fifo_bank #(
                     written <= 1'b1;
                     last <= word_index;
                 end
+                if (arriving[a] & writable) begin
+                    behind <= !restart & !(index_allowed & order_allowed);
+                end
             end
         end
 
         assign has_written[a] = written;
         assign last_index[a] = last;
+        assign fifo_lagging[a] = behind;
 
         // Words held. A write counts as pending from the filter cycle, one
         // cycle after its request, so that the pipeline's long wires stay off
@@ -245,6 +259,9 @@ module fifo_bank #(
             end
         end
 
+        // The write filter keeps the count at 256 or less, so bit 8 marks a
+        // FIFO that takes no more words.
+        assign at_limit[a] = count[8];
         assign fifo_empty[a] = (count == 9'd0) & !arriving[a];
         // count + arriving >= 255, with the arrival as the last select
         assign fifo_full[a] = arriving[a] ? (count >= 9'd254) & (count != 9'd511) : (count >= 9'd255);
@@ -329,7 +346,7 @@ module fifo_bank #(
             .fail               (bist_fail_map[a])
         );
 
-        // The overflow rule keeps every FIFO within its 256 words.
+        // The write filter keeps every FIFO within its 256 words.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
             end else if (rst_n) begin

@@ -207,6 +207,7 @@ module mikulov_ssc #(
     logic [CONTEXT_COUNT-1:0][31:0] head_word;
     logic [CONTEXT_COUNT-1:0]       fifo_empty;
     logic [CONTEXT_COUNT-1:0]       fifo_full;
+    logic [CONTEXT_COUNT-1:0]       fifo_lagging;
     logic [CONTEXT_COUNT-1:0]       pop;
     logic                           combine;
     logic [CONTEXT_COUNT-1:0]       combine_mask;
@@ -594,6 +595,7 @@ module mikulov_ssc #(
         .head_word      (head_word),
         .fifo_empty     (fifo_empty),
         .fifo_full      (fifo_full),
+        .fifo_lagging   (fifo_lagging),
         .restart_load   (restart_load),
         .restart_index  (restart_index),
         .ev_late        (ev_late),
@@ -619,6 +621,7 @@ module mikulov_ssc #(
         .head_word      (head_word),
         .fifo_empty     (fifo_empty),
         .fifo_full      (fifo_full),
+        .fifo_lagging   (fifo_lagging),
         .room           (room),
         .restart_load   (restart_load),
         .restart_index  (restart_index),
