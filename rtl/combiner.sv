@@ -26,6 +26,9 @@ module combiner #(
 );
 
     localparam int PAIR_COUNT = (CONTEXT_COUNT + 1) / 2;
+    localparam int SUM_BITS = 17 + $clog2(PAIR_COUNT);
+    localparam logic signed [SUM_BITS:0] RESULT_MAX = 32767;
+    localparam logic signed [SUM_BITS:0] RESULT_MIN = -32768;
 
     logic input_valid;
     logic [15:0] input_index;
@@ -38,12 +41,12 @@ module combiner #(
 
     logic sum_valid;
     logic [15:0] sum_index;
-    logic signed [18:0] sum;
+    logic signed [SUM_BITS-1:0] sum;
 
     logic signed [16:0] product [CONTEXT_COUNT];
-    logic signed [18:0] tree_sum;
-    logic signed [19:0] biased;
-    logic signed [19:0] shifted;
+    logic signed [SUM_BITS-1:0] tree_sum;
+    logic signed [SUM_BITS:0] biased;
+    logic signed [SUM_BITS:0] shifted;
     logic [15:0] saturated;
 
     logic input_clock;
@@ -96,9 +99,9 @@ module combiner #(
 
     // Adder tree
     always_comb begin
-        tree_sum = 19'sd0;
+        tree_sum = '0;
         for (int j = 0; j < PAIR_COUNT; j++) begin
-            tree_sum = tree_sum + 19'(pair_sum[j]);
+            tree_sum = tree_sum + SUM_BITS'(pair_sum[j]);
         end
     end
 
@@ -117,15 +120,15 @@ module combiner #(
     // Rounding and saturation
     always_comb begin
         case (cfg_comb_shift)
-            2'd1: biased = 20'(sum) + 20'sd1;
-            2'd2: biased = 20'(sum) + 20'sd2;
-            2'd3: biased = 20'(sum) + 20'sd4;
-            default: biased = 20'(sum);
+            2'd1: biased = (SUM_BITS+1)'(sum) + (SUM_BITS+1)'(1);
+            2'd2: biased = (SUM_BITS+1)'(sum) + (SUM_BITS+1)'(2);
+            2'd3: biased = (SUM_BITS+1)'(sum) + (SUM_BITS+1)'(4);
+            default: biased = (SUM_BITS+1)'(sum);
         endcase
         shifted = biased >>> cfg_comb_shift;
-        if (shifted > 20'sd32767) begin
+        if (shifted > RESULT_MAX) begin
             saturated = 16'h7FFF;
-        end else if (shifted < -20'sd32768) begin
+        end else if (shifted < RESULT_MIN) begin
             saturated = 16'h8000;
         end else begin
             saturated = shifted[15:0];

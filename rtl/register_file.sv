@@ -76,6 +76,7 @@ module register_file #(
     localparam logic [11:2] ADDR_OVERRUN_LOW = 10'h028;
     localparam logic [11:2] ADDR_OVERRUN_HIGH = 10'h029;
     localparam logic [11:5] BLOCK_WEIGHT = 7'h06;
+    localparam int REGISTER_ANTENNAS = CONTEXT_COUNT < 8 ? CONTEXT_COUNT : 8;
     localparam logic [11:2] ADDR_READ_INDEX = 10'h038;
     localparam logic [11:2] ADDR_OUT_LEVEL = 10'h039;
     localparam logic [11:2] ADDR_BIST_STATUS = 10'h03C;
@@ -187,8 +188,10 @@ module register_file #(
     assign ev_nominal_written = write_carrier || write_subcarrier || write_symbol;
     assign ev_shifts_written = write_shifts;
 
+    // Antennas 8 and 9 have no overrun or weight register of their own
     always_comb begin
-        for (int a = 0; a < CONTEXT_COUNT; a++) begin
+        clear_overrun = '0;
+        for (int a = 0; a < REGISTER_ANTENNAS; a++) begin
             if (a < 4) begin
                 clear_overrun[a] = perform_write && (req_addr == ADDR_OVERRUN_LOW) && req_wstrb[a % 4];
             end else begin
@@ -532,7 +535,7 @@ module register_file #(
     always_comb begin
         overrun_low = '0;
         overrun_high = '0;
-        for (int a = 0; a < CONTEXT_COUNT; a++) begin
+        for (int a = 0; a < REGISTER_ANTENNAS; a++) begin
             if (a < 4) begin
                 overrun_low[8*(a % 4) +: 8] = overrun_count[a];
             end else begin
@@ -550,7 +553,7 @@ module register_file #(
                 end
             end
         end else if (req_addr[11:5] == BLOCK_WEIGHT) begin
-            for (int a = 0; a < CONTEXT_COUNT; a++) begin
+            for (int a = 0; a < REGISTER_ANTENNAS; a++) begin
                 if (req_addr[4:2] == 3'(a)) begin
                     read_data[5:0] = sts_weights[6*a +: 6];
                 end

@@ -35,7 +35,7 @@ module sample_input #(
   localparam logic [ANTENNA_BITS-1:0] LAST_ANTENNA = ANTENNA_BITS'(CONTEXT_COUNT - 1);
   localparam int SETTLE_CYCLES = 2 * CONTEXT_COUNT;
   localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES + 1);
-  localparam int FLIGHT_SLOTS = CONTEXT_COUNT - 1;
+  localparam int FLIGHT_SLOTS = 7;
 
   logic                    sample_valid;
   logic [3:0]              sample_tag;
@@ -74,8 +74,9 @@ module sample_input #(
     end
   end
 
-  // Antennas of the slots issued in the last CONTEXT_COUNT - 1 cycles. A
-  // resynchronization can bring such an antenna back before its write-back.
+  // Antennas of the slots issued in the last seven cycles. The context loop
+  // takes eight cycles at any context count, and a resynchronization can bring
+  // such an antenna back before its write-back.
   logic [ANTENNA_BITS-1:0] flight_antenna [FLIGHT_SLOTS];
   logic [FLIGHT_SLOTS-1:0] flight_valid;
 
