@@ -15,7 +15,24 @@ BUFFERS = re.compile(r"^sg13g2_(buf|inv)_")
 FIGURES = (("insertion delay", r"insertion delay \(late\)\s+[\d.]+ to ([\d.]+) ns"),
            ("skew over all sinks", r"skew over all sinks \(late\)\s+([\d.]+) ns"),
            ("skew with derates", r"skew with derates \(late-early\)\s+([\d.]+) ns"))
+PENDING_PREFIX = "clockcheck."
 SPARES = re.compile(r"spare flops \(late\)\s+(\d+)(?:, ([\d.]+) to ([\d.]+) ns)?, other registers ([\d.]+) to ([\d.]+) ns")
+
+
+def read_open_items(path):
+    """Items of this check that the pending list holds open, as {item: reason}."""
+    if path is None:
+        return {}
+    if not os.path.isfile(path):
+        raise CannotRun(f"no pending list at {path}")
+    items = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        key, _, reason = line.strip().partition(" ")
+        if key.startswith(PENDING_PREFIX):
+            items[key[len(PENDING_PREFIX):]] = reason.strip()
+    return items
 
 
 def read_figures(path, clock, corner):
@@ -81,12 +98,15 @@ def main():
     parser.add_argument("--max-skew", type=float, default=0.6, help="ns")
     parser.add_argument("--max-derated-skew", type=float, default=None,
                         help="ns, a tighter bound on the skew with derates; default --max-skew")
+    parser.add_argument("--pending", default=None, metavar="FILE",
+                        help="pending list; a figure that fails under a row clockcheck.ITEM is open, not failed")
     parser.add_argument("--spare-window", type=spare_window, action="append", default=[], metavar="CLOCK=NS",
                         help="the clock's spare flops must arrive within its other registers' span widened by NS")
     args = parser.parse_args()
-    clock, failures = "core_clk", []
+    clock, failures, figure_failures = "core_clk", [], {}
 
     try:
+        open_items = read_open_items(args.pending)
         # Insertion delay and skew over every sink at the slow corner
         registers, macros, figures = read_figures(args.report, clock, "slow")
         print(f"{clock} at slow: {registers} register and {macros} macro clock pins")
@@ -98,7 +118,7 @@ def main():
                 limit = min(limit, args.max_derated_skew)
             print(f"  {label:22s} {value:.3f} ns (limit {limit} ns)  {'ok' if value <= limit else 'OVER'}")
             if value > limit:
-                failures.append(f"{label} {value:.3f} ns over {limit} ns")
+                figure_failures[label.replace(" ", "_")] = f"{label} {value:.3f} ns over {limit} ns"
 
         # Spare flops within their clock's register span
         for spare_clock, window in args.spare_window:
@@ -158,9 +178,20 @@ def main():
         print(f"CLOCK CHECK CANNOT RUN: {error}")
         return 2
 
+    # A pending row opens one failing figure; a row under which nothing fails is itself a failure
+    opened = []
+    for item, line in figure_failures.items():
+        if item in open_items:
+            opened.append(f"{line} (pending: {open_items[item]})")
+        else:
+            failures.append(line)
+    for item in sorted(set(open_items) - set(figure_failures)):
+        failures.append(f"pending row {PENDING_PREFIX}{item} has nothing failing under it")
+    for line in opened:
+        print(f"OPEN {line}")
     for line in failures:
         print(f"FAIL {line}")
-    print(f"CLOCK CHECK {'FAILED' if failures else 'PASSED'}")
+    print(f"CLOCK CHECK {'FAILED' if failures else 'OPEN' if opened else 'PASSED'}")
     return 1 if failures else 0
 
 

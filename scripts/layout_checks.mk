@@ -52,23 +52,24 @@ $(LAYOUT_DIR)/em_%.passed: $(LAYOUT_DIR)/grid_shapes.txt $(BUILD)/signoff/%_ir/r
 	  | tee $(LAYOUT_DIR)/em_$*.log
 	touch $@
 
-# Clock figures at the slow corner and the trunk's width and spacing. Release
-# 2.0 keeps the skew with derates within the requirement's 0.6 ns, as the
-# skew without them (releases 1.2 to 1.5 kept release 1.1's 0.575 ns). The
-# reg_clk spare flops must arrive within the hold uncertainty of that clock's
-# registers (doc/specification.rst, Spare cells).
+# Clock figures at the slow corner and the trunk's width and spacing. The
+# skew with derates is held to the requirement's 0.6 ns, as the skew without
+# them. The reg_clk spare flops must arrive within the hold uncertainty of
+# that clock's registers (doc/specification.rst, Spare cells). A figure over
+# its bound is open rather than failed while signoff/pending holds its row
+# (clockcheck.ITEM), and a row with no failure under it fails the check.
 LAYOUT_MAX_DERATED_SKEW_NS := 0.6
 LAYOUT_SPARE_WINDOWS := reg_clk=0.05
 $(LAYOUT_DIR)/clock.inputs: FORCE
 	@$(call stamp,$(FLOW_REPORTS)/6_final_timing_slow.rpt $(LAYOUT_DEF) $(LAYOUT_TECH_LEF) \
-	  scripts/clockcheck.py scripts/def_routing.py scripts/tech_lef.py,$(LAYOUT_MACRO_CLOCK_PINS) $(LAYOUT_MAX_DERATED_SKEW_NS) $(LAYOUT_SPARE_WINDOWS))
+	  scripts/clockcheck.py scripts/def_routing.py scripts/tech_lef.py signoff/pending,$(LAYOUT_MACRO_CLOCK_PINS) $(LAYOUT_MAX_DERATED_SKEW_NS) $(LAYOUT_SPARE_WINDOWS))
 
 $(LAYOUT_DIR)/clock.passed: $(LAYOUT_DIR)/clock.inputs
 	rm -f $@
 	$(PYTHON) scripts/clockcheck.py --report $(FLOW_REPORTS)/6_final_timing_slow.rpt --def $(LAYOUT_DEF) \
 	  --lef $(LAYOUT_TECH_LEF) --macro-pins $(LAYOUT_MACRO_CLOCK_PINS) \
 	  --max-derated-skew $(LAYOUT_MAX_DERATED_SKEW_NS) $(addprefix --spare-window ,$(LAYOUT_SPARE_WINDOWS)) \
-	  | tee $(LAYOUT_DIR)/clock.log
+	  --pending signoff/pending | tee $(LAYOUT_DIR)/clock.log
 	touch $@
 
 # Utilization, outline, pins, keep-outs, scan chains and spare groups, the

@@ -13,8 +13,9 @@ CASES = os.path.join(ROOT, "tests", "cases", "clockcheck")
 LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
 
 
-def run_check(report="good.rpt", layout="good.def", macro_pins=40, derated=None, spares=None):
+def run_check(report="good.rpt", layout="good.def", macro_pins=40, derated=None, spares=None, pending=None):
     more = [] if derated is None else ["--max-derated-skew", str(derated)]
+    more += [] if pending is None else ["--pending", os.path.join(CASES, pending)]
     more += [] if spares is None else ["--spare-window", spares]
     result = subprocess.run([sys.executable, CHECK, "--report", os.path.join(CASES, report),
                              "--def", os.path.join(CASES, layout), "--lef", LEF, "--macro-pins", str(macro_pins)]
@@ -46,6 +47,39 @@ def test_broken_clock_fails(case, arguments, failure):
     status, output = run_check(**arguments)
     assert status == 1, output
     assert failure in output, output
+
+
+def test_pending_figure_is_open():
+    status, output = run_check(derated=0.574, pending="pending_derated.txt")
+    assert status == 0, output
+    assert "OPEN skew with derates 0.575 ns over 0.574 ns (pending: over its bound in this case)" in output
+    assert "FAIL" not in output
+    assert "CLOCK CHECK OPEN" in output
+
+
+def test_pending_list_without_the_row_fails():
+    status, output = run_check(derated=0.574, pending="pending_none.txt")
+    assert status == 1, output
+    assert "FAIL skew with derates 0.575 ns over 0.574 ns" in output
+
+
+def test_pending_row_opens_only_its_own_figure():
+    status, output = run_check(report="skew.rpt", derated=0.5, pending="pending_derated.txt")
+    assert status == 1, output
+    assert "FAIL skew over all sinks 0.641 ns over 0.6 ns" in output
+    assert "OPEN skew with derates" in output
+
+
+def test_pending_row_without_a_failure_fails():
+    status, output = run_check(pending="pending_derated.txt")
+    assert status == 1, output
+    assert "FAIL pending row clockcheck.skew_with_derates has nothing failing under it" in output
+
+
+def test_missing_pending_list_cannot_pass():
+    status, output = run_check(pending="no_such_list.txt")
+    assert status == 2, output
+    assert "no pending list at" in output
 
 
 def test_report_without_figures_cannot_pass():
