@@ -68,7 +68,7 @@
       "+test=tags",
       "+test=lag",
       "+test=timeout",
-      "+test=regs +revision=00002100",
+      "+test=regs +revision=00002200",
       "+test=grid",
       "+test=short"
     ],

@@ -317,8 +317,8 @@ Registers
    * - 0x0F4
      - REVISION
      - RO
-     - 0x00002100
-     - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x21)
+     - 0x00002200
+     - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x22)
 
 All counters saturate. MOM_LOG2 acts as 1 when written 0 and as 8 when written
 above 8, and reads back as written.
@@ -329,15 +329,17 @@ read 0x13, and release 1.4 is a metal change on them (METAL_REVISION 1).
 Release 1.5 is a new set of base layers (0x15) with WEIGHT_HOLD in them, and
 read 0x00001500. Release 2.0 is again a new set of base layers (0x20) and has
 no metal revision, so it reads 0x00002000. Release 2.1 is a new set of base
-layers of 2.0's function (0x21) and reads 0x00002100. A host uses WEIGHT_HOLD
+layers of 2.0's function (0x21) and reads 0x00002100. Release 2.2 is a new
+set of base layers (0x22) that mends the FIFO limit and the alignment under
+a leading antenna, and reads 0x00002200. A host uses WEIGHT_HOLD
 where BASE_REVISION is 0x15 or more, or where BASE_REVISION is 0x13 and
 METAL_REVISION is 1 or more. On release 1.3 the bit is not stored, so a write
-of 1 is lost and CONTROL[1] reads 0. A later metal change of the 2.1 base
+of 1 is lost and CONTROL[1] reads 0. A later metal change of the 2.2 base
 layers will raise METAL_REVISION and keep BASE_REVISION, so software must
 test BASE_REVISION for a feature of the base layers and never the whole
 REVISION value.
 
-The reset values are those of release 2.1, which equal 2.0's, 1.5's and 1.4's. A
+The reset values are those of release 2.2, which equal 2.1's, 2.0's, 1.5's and 1.4's. A
 host tells the releases apart by ID, REVISION and the reset value of
 LOOP_GAINS, which it reads before it writes that register:
 
