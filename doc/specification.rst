@@ -120,10 +120,10 @@ context the registered sample belongs to. It runs in one of two states.
 
 *Unlocked* (after reset, and whenever CONTROL.RUN is 0): no sample is used,
 and the context file, the loop engine and the SNR estimator are swept to their
-initial values (section *Initialization*). The counter locks on the first
-registered sample with ``smp_valid`` high and a tag below N in a cycle in
-which RUN is 1 and the sweep has completed two full rounds (2N cycles) since
-the counter became unlocked and since the last write to CARRIER_NOMINAL,
+initial values (section *Initialization*). The counter locks in the S1 cycle
+of the first registered sample with ``smp_valid`` high and a tag below N, if
+in that cycle RUN is 1 and the sweep has completed two full rounds (2N cycles)
+since the counter became unlocked and since the last write to CARRIER_NOMINAL,
 SUBCARRIER_NOMINAL or SYMBOL_NOMINAL. The counter takes the tag's value in
 that cycle, and that sample is processed as the antenna's first sample.
 
@@ -186,10 +186,11 @@ is in the flops when the slot returns eight cycles later. There is no bypass.
      - Work
    * - S0
      - t
-     - sample registered; slot counter, accept, discard and gap decisions
+     - sample registered
    * - S1
      - t+1
-     - context of the slot selected (8:1) and registered
+     - slot counter, accept, discard and gap decisions; context of the slot
+       selected (8:1) and registered
    * - S2 to S7
      - t+2 to t+7
      - sin/cos lookup, complex mix, subcarrier arms, accumulation, dump,
@@ -473,8 +474,8 @@ its own write port, one antenna per cycle in turn:
 * engine fields: each frequency word takes its NOMINAL register, integrators
   0; the engine queue is empty;
 * estimator: weights take 16 (whatever WEIGHT_HOLD holds), each seen bit
-  takes its moment toggle, and the pointer rests at 0, so the estimator's
-  first comparison, in the cycle in which the counter locks, is of antenna 0;
+  takes its moment toggle, and the pointer rests at 1, so the estimator's
+  first comparison, in the cycle in which the counter locks, is of antenna 1;
 * the per-antenna gap counters are 0 and DROPPED keeps its value.
 
 The lock rule (two full sweep rounds since the counter became unlocked and

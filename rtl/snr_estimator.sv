@@ -49,9 +49,8 @@ module snr_estimator #(
   assign next_pointer = (pointer == LAST_ANTENNA) ? '0 : pointer + 1'b1;
   assign read_antenna = pointer;
 
-  // The scan's first comparison, of antenna 0, falls in the lock sample's S0
-  // cycle, one cycle before this unit sees the lock. It always finds antenna 0
-  // settled after the sweep, so the pointer waits at antenna 1 instead.
+  // The sweep leaves the pointer at antenna 1, so the first comparison, in the
+  // cycle in which the counter locks, is of antenna 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
