@@ -913,8 +913,8 @@ register at once. A normal start goes as follows:
    example 0x0000FF01 for all eight antennas.
 7. Poll STATUS (0x080) until LOCKED is 1, and check that ACTIVE shows the
    enabled antennas. The slot counter locks on the first valid sample with a
-   tag below 8, but no earlier than two sweep rounds (16 core cycles) after
-   the block became unlocked and after the last NOMINAL write.
+   tag below 8, but no earlier than 16 core cycles after the block became
+   unlocked and 15 core cycles after the last NOMINAL write took effect.
 
 From then on the decoder takes the combined symbols on ``sym_*``. The host
 watches DROPPED (0x084) and readmits an antenna by writing 1 to its bit, and

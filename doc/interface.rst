@@ -167,7 +167,8 @@ The slave has no AWPROT or ARPROT. Addresses are byte addresses and the low
 two bits are ignored. Write strobes select bytes. In DROPPED a 1 readmits its
 antenna only in a byte whose strobe is set, and a counter clears whole when
 the strobe of any byte that it occupies is set (for OVERRUN_LO and OVERRUN_HI,
-each antenna's own byte). A read of an address that holds no register returns
+each antenna's own byte). A write to SHIFTS or to a NOMINAL register counts as
+such whatever its strobes. A read of an address that holds no register returns
 0 with OKAY, and a write to it is ignored with OKAY.
 Responses are OKAY (0) or SLVERR (2) as in *Resets* of the specification.
 
@@ -460,4 +461,6 @@ Where requests meet
      - the estimate follows WEIGHT_HOLD as it stood before that edge: a hold
        set at that edge lets it write, a release at that edge drops it
    * - A write to a NOMINAL register while unlocked
-     - the counter locks only two full sweep rounds after the write
+     - the counter locks no earlier than 2N - 1 cycles after the edge that
+       performed the write, by which time every context has been swept
+       with the new word

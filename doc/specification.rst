@@ -122,10 +122,11 @@ context the registered sample belongs to. It runs in one of two states.
 and the context file, the loop engine and the SNR estimator are swept to their
 initial values (section *Initialization*). The counter locks in the S1 cycle
 of the first registered sample with ``smp_valid`` high and a tag below N, if
-in that cycle RUN is 1 and the sweep has completed two full rounds (2N cycles)
-since the counter became unlocked and since the last write to CARRIER_NOMINAL,
-SUBCARRIER_NOMINAL or SYMBOL_NOMINAL. The counter takes the tag's value in
-that cycle, and that sample is processed as the antenna's first sample.
+in that cycle RUN is 1 and at least 2N cycles have passed since the counter
+became unlocked and 2N - 1 cycles since the edge that performed the last write
+to CARRIER_NOMINAL, SUBCARRIER_NOMINAL or SYMBOL_NOMINAL. The counter takes
+the tag's value in that cycle, and that sample is processed as the antenna's
+first sample.
 
 *Locked*: the counter advances by one modulo N every cycle, and every cycle
 processes the context whose number the counter holds, whether or not a sample
@@ -478,8 +479,8 @@ its own write port, one antenna per cycle in turn:
   first comparison, in the cycle in which the counter locks, is of antenna 1;
 * the per-antenna gap counters are 0 and DROPPED keeps its value.
 
-The lock rule (two full sweep rounds since the counter became unlocked and
-since the last NOMINAL write) lets the sweep finish an engine or estimator
+The lock rule (2N cycles since the counter became unlocked, 2N - 1 since the
+edge of the last NOMINAL write) lets the sweep finish an engine or estimator
 update that was in progress and overwrite every context that a slot in flight
 wrote back. RUN falling returns the slot counter to the unlocked state,
 empties the FIFOs and the output buffer, and sets the alignment's restart
