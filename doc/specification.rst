@@ -145,20 +145,21 @@ index k keeps naming the same transmitted symbol on every antenna.
   When the run reaches 4, the counter loads (tag + 1) modulo N for the next
   cycle instead of counter + 1, the run clears and RESYNC_COUNT increments.
   The fourth sample itself is still discarded.
-* Bubble: a slot whose antenna entered S0 fewer than 8 cycles earlier (which
-  only a resynchronization can cause) is a bubble. It reads and writes no
-  context, writes no FIFO, queues nothing and counts no gap, and a valid sample
-  in it is discarded. Sweep slots of the unlocked state do not count here.
+* Bubble: a slot fewer than 8 cycles after its antenna's last processed slot
+  (a bubble does not count) is a bubble, and only a resynchronization can
+  cause one. It reads and writes no context, writes no FIFO, queues nothing
+  and counts no gap, and a valid sample in it is discarded. Sweep slots of the
+  unlocked state do not count here.
 
 Example at N = 8: the front end sends tags 2, 3, 3, 4, 5, 6, 7, 0, 1 in
 consecutive cycles with the counter at 2 for the first. Tags 2 and 3 are
 accepted. The second 3 meets counter 4 and is discarded, and 4, 5 and 6 meet
 counters 5, 6 and 7 and are discarded too, so antennas 4 to 7 get zero samples
 (gaps). That is the fourth mismatch in a row, so the counter loads 7. The
-sample with tag 7 meets counter 7, but antenna 7 entered S0 one cycle earlier,
-so that slot is a bubble and the sample is discarded. Tags 0 and 1 are
-accepted, and from then on the counter and the tags agree. Five samples were
-discarded and one resynchronization counted.
+sample with tag 7 meets counter 7, but antenna 7's last processed slot was
+one cycle earlier, so that slot is a bubble and the sample is discarded. Tags
+0 and 1 are accepted, and from then on the counter and the tags agree. Five
+samples were discarded and one resynchronization counted.
 
 Each antenna has a gap counter in its context (16 bits, saturating). An
 accepted sample clears it, and a gap increments it. In every slot in which the
@@ -484,7 +485,8 @@ edge of the last NOMINAL write) lets the sweep finish an engine or estimator
 update that was in progress and overwrite every context that a slot in flight
 wrote back. RUN falling returns the slot counter to the unlocked state,
 empties the FIFOs and the output buffer, and sets the alignment's restart
-flag.
+flag. A slot already in the pipeline when RUN falls may still drop its
+antenna.
 
 FIFOs and alignment
 -------------------
