@@ -865,11 +865,12 @@ speed and both resets released:
 
 1. Raise ``bist_en``. Memory accesses stop at the ``core_clk`` edge that
    registers it, and ``sym_valid`` falls at the next edge.
-2. Wait for ``bist_done``, which rises 10,248 ``core_clk`` cycles after
-   ``bist_en`` (64.05 us at 6.25 ns, 73.2 us at 7.142 ns). The testbench run
-   ``bist`` measures it in run 055's sign-off, on the RTL and on the final
-   netlist. 1.5 took 10,247 cycles, because 2.0's collar compares each read a
-   cycle later.
+2. Wait for ``bist_done``, which rises at the 10,247th ``core_clk`` edge
+   after the edge that registers ``bist_en`` (10,248 cycles counting the one
+   in which ``bist_en`` rose, 64.05 us at 6.25 ns, 73.2 us at 7.142 ns).
+   The testbench run ``bist`` measures it in run 055's sign-off, on the RTL
+   and on the final netlist. 1.5 took 10,247 cycles, because 2.0's collar
+   compares each read a cycle later.
 3. Read ``bist_fail``, which is valid while ``bist_done`` is high. For the
    failing macro, read BIST_STATUS (0x0F0). Bits [25:16] are the per-macro
    fail bits, FIFO 0 to 7 and then output macros 0 and 1.

@@ -314,7 +314,7 @@ Registers
      - RO
      - 0
      - [0] DONE; [1] FAIL; [25:16] per-macro fail bits (FIFO 0 to 7, then
-       output macros 0 and 1)
+       output macros 0 and 1), [N+17:16] at N contexts
    * - 0x0F4
      - REVISION
      - RO

@@ -773,8 +773,12 @@ them.
 
 No macro port is enabled in the cycle before or after A_BIST_EN or B_BIST_EN
 changes. A march of one port takes 10 x 256 accesses, so the four marches take
-10,240 cycles, and ``bist_done`` rises 10,248 cycles after ``bist_en`` (64 us
-at 6.25 ns, from the testbench's bist run).
+10,240 cycles, and ``bist_done`` rises at the 10,247th core edge after E
+(10,248 cycles counting the one in which ``bist_en`` rose, 64 us at 6.25 ns,
+from the testbench's bist run).
+
+At N contexts the second group holds FIFOs 5 to N-1 and both output macros,
+and BIST_STATUS [N+17:16] holds FIFOs 0 to N-1, then output macros 0 and 1.
 
 Floorplan
 ---------
