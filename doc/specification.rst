@@ -655,8 +655,9 @@ Resets
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low. Each passes
 through ``reset_sync`` in its own domain, which synchronizes both assertion and
 release, so a domain enters and leaves reset on its own clock edge. The clocks
-run during reset. With ``test_mode`` high the synchronizers are bypassed and the
-port drives the domain's reset directly.
+run during reset. With ``test_mode`` high the synchronizers are bypassed, the
+port drives the domain's reset directly, and the going-down flag follows the
+pin.
 
 Each reset must stay low for at least four cycles of its domain's clock.
 
