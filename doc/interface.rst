@@ -251,43 +251,55 @@ Registers
      - STATUS
      - RO
      - 0
-     - [0] LOCKED; [15:8] ACTIVE
+     - [0] LOCKED; [15:8] ACTIVE. LOCKED rises at the edge that ends the
+       lock cycle and falls at the edge after the one at which RUN falls.
+       ACTIVE changes with ANT_ENABLE and DROPPED
    * - 0x084
      - DROPPED
      - RW1C
      - 0
-     - [7:0] antenna dropped by the timeout; write 1 to readmit
+     - [7:0] antenna dropped by the timeout; write 1 to readmit. A drop is
+       set at the edge that ends cycle t+8 of the slot that made it
    * - 0x088
      - DISCARD_COUNT
      - RO, write clears
      - 0
-     - [15:0] valid samples discarded for their tag
+     - [15:0] valid samples discarded for their tag, each counted at the
+       edge that ends cycle t+2 of its slot
    * - 0x08C
      - GAP_COUNT
      - RO, write clears
      - 0
-     - [15:0] slots without an accepted sample while locked
+     - [15:0] slots without an accepted sample while locked, each counted
+       at the edge that ends cycle t+2 of the slot
    * - 0x090
      - LOST_COUNT
      - RO, write clears
      - 0
-     - [15:0] symbols discarded by the overflow rule
+     - [15:0] indices that the overflow rule steps over, whether or not a
+       FIFO held them, each counted at the edge after the one at which k
+       steps over it
    * - 0x094
      - RESYNC_COUNT
      - RO, write clears
      - 0
-     - [7:0] slot counter resynchronizations
+     - [7:0] slot counter resynchronizations, each counted at the edge that
+       ends cycle t+2 of the fourth mismatching sample's slot
    * - 0x098
      - LATE_COUNT
      - RO, write clears
      - 0
      - [15:0] symbols dropped at a FIFO write for an index behind k or not
-       past the antenna's last index, or because the FIFO held 256 words
+       past the antenna's last index, or because the FIFO held 256 words,
+       each counted at the edge that ends cycle t+10 of the slot that dumped
+       it
    * - 0x0A0
      - OVERRUN_LO
      - RO, write clears
      - 0
-     - OVERRUN_COUNT of antennas 0 to 3, one byte each, antenna 0 in [7:0]
+     - OVERRUN_COUNT of antennas 0 to 3, one byte each, antenna 0 in [7:0].
+       An overrun is counted at the edge that ends cycle t+9 of its slot,
+       here and in OVERRUN_HI
    * - 0x0A4
      - OVERRUN_HI
      - RO, write clears
@@ -297,29 +309,41 @@ Registers
      - WEIGHT[a]
      - RO
      - 16
-     - [5:0] antenna a's current combining weight
+     - [5:0] antenna a's current combining weight, which changes at the
+       edge that ends cycle T+11 of the estimate that writes it
+       (specification, *SNR estimator*)
    * - 0x0E0
      - READ_INDEX
      - RO
      - 0
-     - [15:0] read index k
+     - [15:0] read index k, which steps at the edge that ends the cycle in
+       which the alignment acts
    * - 0x0E4
      - OUT_LEVEL
      - RO
      - 0
      - [9:0] results in the output buffer not yet taken by the decoder,
-       the one presented on ``sym_*`` included
+       the one presented on ``sym_*`` included. A result enters the count at
+       the edge that writes it into the buffer, and a transfer leaves it at
+       the edge after the one that takes it
    * - 0x0F0
      - BIST_STATUS
      - RO
      - 0
      - [0] DONE; [1] FAIL; [25:16] per-macro fail bits (FIFO 0 to 7, then
-       output macros 0 and 1), [N+17:16] at N contexts
+       output macros 0 and 1), [N+17:16] at N contexts. DONE rises with
+       ``bist_done``, each fail bit is its collar's sticky bit, and FAIL
+       follows their OR one edge later
    * - 0x0F4
      - REVISION
      - RO
      - 0x00002200
      - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x22)
+
+Cycle t of a slot is the cycle at whose end its sample is registered, as in
+the specification's *Context loop* table. A read performed at the edge at
+which a status register changes still returns the old value, and a read at
+the next edge returns the new one.
 
 All counters saturate. MOM_LOG2 acts as 1 when written 0 and as 8 when written
 above 8, and reads back as written.

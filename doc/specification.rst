@@ -547,7 +547,8 @@ active FIFO is settled and ready:
   (every head is past k, or a lagging antenna's FIFO is empty under
   pressure), k increments and nothing is output;
 * if the output buffer has no room and the array is under pressure, the heads
-  equal to k are popped and dropped, k increments and LOST_COUNT increments;
+  equal to k are popped and dropped and k increments, and LOST_COUNT counts
+  the index whether or not a FIFO held it;
 * otherwise it waits.
 
 No FIFO ever holds an index behind k or more than 256 words, because the
