@@ -235,8 +235,9 @@ through them. Its findings, each settled in the specification:
      - medium
      - A short RUN-low pulse leaves contexts unswept, with a stale symbol
        count that makes the FIFO drop that antenna's words.
-     - The counter locks only after two full sweep rounds since it became
-       unlocked and since the last NOMINAL write.
+     - The counter locks only after 2N cycles since it became unlocked and
+       2N - 1 since the edge of the last NOMINAL write, so every context has
+       been swept with the current words.
      - ``core_reset`` (reprogramming and restart), unit bench of the tracking
        cluster.
    * - SR-6

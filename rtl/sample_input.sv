@@ -1,7 +1,7 @@
 // Registers the sample ports and runs the slot counter. While unlocked, the
 // counter walks the antennas for the initialization sweep and locks on the
-// first valid in-range sample once RUN is high and two sweep rounds have
-// passed. While locked, every cycle issues one slot to the pipeline, with a
+// first valid in-range sample once RUN is high and the sweep has run 2N
+// cycles since the unlock and 2N - 1 since a NOMINAL write. While locked, every cycle issues one slot to the pipeline, with a
 // zero sample unless the tag matches the counter, and four in-range mismatches
 // in a row resynchronize the counter.
 module sample_input #(

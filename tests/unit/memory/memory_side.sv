@@ -46,6 +46,7 @@ module memory_side (
     logic [7:0][31:0] head_word;
     logic [7:0] fifo_empty;
     logic [7:0] fifo_full;
+    logic [7:0] fifo_lagging;
     logic [7:0] pop;
     logic combine;
     logic [7:0] combine_mask;
@@ -77,6 +78,7 @@ module memory_side (
         .head_word       (head_word),
         .fifo_empty      (fifo_empty),
         .fifo_full       (fifo_full),
+        .fifo_lagging    (fifo_lagging),
         .restart_load    (restart_load),
         .restart_index   (restart_index),
         .ev_late         (ev_late),
@@ -102,6 +104,7 @@ module memory_side (
         .head_word       (head_word),
         .fifo_empty      (fifo_empty),
         .fifo_full       (fifo_full),
+        .fifo_lagging    (fifo_lagging),
         .room            (room),
         .restart_load    (restart_load),
         .restart_index   (restart_index),
