@@ -81,3 +81,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 053-draws-2.1,2026-12-25,0af75d7,signoff,0.000,0.00,0.039,-,-,-,-,"placement draws 2 and 3 routed and signed off for slack: 0.397 and 0.312 ns (draw 3 short of 0.313 ns by 0.0007 ns at one BIST port A read, its lane without a delay cell), hold 0.057 and 0.039 ns; with the first cut's flow 0.402 and 0.386 ns after the scan enable split that draw 2 needed"
 054-release-2.1-first-cut,2026-12-25,e7a070b,signoff,0.000,0.00,0.016,0,-,-,39117,"first cut of 2.1: SIGNOFF PASS (28 checks, 45.14 mW) but the own clock check failed on the tree's first chain without the trunk rule, a reg_clk spare flop 0.088 ns early and the skew with derates (0.776 ns); superseded by run 055"
 055-release-2.1,2026-12-25,0af75d7,signoff,0.000,0.00,0.021,0,0,1113697,39117,"release 2.1 cut from 0af75d7: make signoff on a clean clone SIGNOFF PASS (28 checks), 45.17 and 54.28 mW, setup 0.380 ns, hold 0.021 ns, skew 0.581 ns and 0.774 ns with derates (own clock check fails on it alone), utilization 57.8%; whole DRC deck 0 markers; 140 MHz setup 1.272 ns; views equal to 2.0 with 184 antenna figures changed; metal trial passes (Metal2, Via1, Via2, Metal3); signoff --release SIGNOFF PASS (29 checks)"
+056-draws-2.2,2026-12-25,6cf4bba,signoff,0.000,0.00,0.050,-,-,-,-,"release 2.2 netlist in four placement draws, slack, power and clocks signed off: default draw 46.25 mW and setup 0.302 ns (capture-mode reset recovery), draw 2 45.27 mW and 0.368 ns, draw 3 46.39 mW and 0.128 ns, draw 4 46.25 mW and 0.392 ns; the spread is the clock network (10.75 to 11.67 mW); draw 2 chosen"
