@@ -70,6 +70,28 @@ def test_bench_fails_on_fault(tmp_path, bench, patch_name, failure):
     assert " passed, 0 failed" not in output.splitlines()[-1], output
 
 
+# The block bench at 10 contexts alone, on the three faults past eight contexts that the RTL once had: the sum held
+# in 19 bits, the bubble window of CONTEXT_COUNT - 1 slots, and WEIGHT and OVERRUN_HI read over every antenna
+@pytest.mark.parametrize("patch_name, failures", [
+    ("combiner_sum_bits.patch",
+     ["FAIL [N=10] sum: output 3 is index 0003 data 8000, expected index 0003 data 7fff"]),
+    ("bubble_window.patch",
+     ["FAIL [N=10] bubble: DISCARD_COUNT after the skipped tag reads 13, expected 4"]),
+    ("register_antennas.patch",
+     ["FAIL [N=10] weights: WEIGHT[0] (0c0) reads 0000002d, expected 0000000d",
+      "FAIL [N=10] overruns: OVERRUN_HI byte 0 (antenna 4) reads 0, expected"]),
+])
+def test_contexts_bench_fails_on_fault(tmp_path, patch_name, failures):
+    tree = bench_tree(tmp_path, patch_name)
+    result = subprocess.run(["bash", str(tree / "tests" / "unit" / "contexts" / "run.sh")], cwd=tree,
+                            capture_output=True, text=True, timeout=900, env={**os.environ, "COUNTS": "10"})
+    output = result.stdout + result.stderr
+    assert result.returncode != 0, output
+    for failure in failures:
+        assert failure in output, output
+    assert output.splitlines()[-1] == "1 passed, 1 failed", output
+
+
 # the output ring's record of the word shown before, not reset and not cleared by a flush: the held
 # bench passes on it (a listed miss of tests/model/test_bench_faults.py), the ring proof against
 # release 1.5's output stage does not
