@@ -534,18 +534,20 @@ in the cycle in which it is written. After a pop the next stored word reaches
 the head register within three cycles.
 
 An active FIFO is *settled* when its head register is valid, or when it holds
-no word and no write is pending. The array is *under pressure* in a cycle when,
-in the cycle before, some active FIFO whose head equalled k held 255 words or
-more, counting a pending write and a word arriving at its write side whether
-or not it is written. An active FIFO is *ready* when its head is valid, and
-under pressure the empty settled FIFO of a lagging antenna is ready too. The
-alignment acts only in a cycle in which there is an active antenna and every
-active FIFO is settled and ready:
+no word and no write is pending. An active FIFO is *steady* when its antenna
+does not lag, and *full* when it holds 255 words or more, counting a pending
+write and a word arriving at its write side whether or not it is written.
+The array is *under pressure* in a cycle when, in the cycle before, more than
+half of the steady FIFOs were full with their heads equal to k, and the
+active set has not changed since. An active FIFO is *ready* when its head is
+valid, and under pressure an empty settled FIFO is ready too. The alignment
+acts only in a cycle in which there is an active antenna and every active
+FIFO is settled and ready:
 
 * if the output buffer has room (see below), the heads whose index equals k
   are popped and go to the combiner, and k increments; if no head equals k
-  (every head is past k, or a lagging antenna's FIFO is empty under
-  pressure), k increments and nothing is output;
+  (every head is past k, or empty under pressure), k increments and nothing
+  is output;
 * if the output buffer has no room and the array is under pressure, the heads
   equal to k are popped and dropped and k increments, and LOST_COUNT counts
   the index whether or not a FIFO held it;
@@ -553,14 +555,17 @@ active FIFO is settled and ready:
 
 No FIFO ever holds an index behind k or more than 256 words, because the
 write side drops such words. An antenna that lags by more than a FIFO's
-capacity therefore does not stop the array: the others combine without it
-once they are under pressure, and its late words are dropped and counted. An
-antenna that leads by more than a FIFO's capacity does not move k either. Its
-FIFO fills, the words that reach it while it holds 256 are dropped and
-counted, and the others go on combining, because the empty FIFO of an antenna
-that does not lag is waited for until its next word arrives. Its stored words
-join the results once k reaches their indices. With no active antenna nothing
-is combined.
+capacity therefore does not stop the array: the others fill, most of them
+are then under pressure, they combine without it, and its late words are
+dropped and counted. An antenna whose symbol loop runs slow is left out in
+the same way once the others fill, as its next word then arrives behind k.
+An antenna that leads by more than a FIFO's capacity does not move k. Its
+FIFO fills alone, which is not most of the array, so the others' empty FIFOs
+are waited for until their next words arrive, and the words that reach the
+leading FIFO while it holds 256 are dropped and counted. Its stored words
+join the results once k reaches their indices. With two steady antennas one
+full FIFO is not more than half, so the array then follows the antenna that
+k follows. With no active antenna nothing is combined.
 
 Example at 8 samples a symbol. Antenna 7's INDEX_OFFSET is raised by 856 while
 the array runs. Its FIFO gains a word a symbol and holds 256 words after 256
@@ -605,7 +610,7 @@ the decoder, the one presented on ``sym_*`` included.
 
 Example. The decoder holds ``sym_ready`` low. The buffer fills to 512, the
 FIFOs fill to about 254 words, and from then one symbol is lost each time a
-new symbol brings a FIFO under pressure. When ``sym_ready`` rises the 512 stored results leave
+new symbol brings the array under pressure. When ``sym_ready`` rises the 512 stored results leave
 first, then the FIFOs' contents, and the indices jump by the number of lost
 symbols exactly once.
 

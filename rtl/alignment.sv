@@ -4,10 +4,12 @@
 // keeps every stored index at or past k, the heads are compared with k for
 // equality only, which keeps the path to the pops and the next port B reads
 // short. The full serial-number order is left to an assertion.
-// Pressure comes only from a full FIFO whose head is k, and it makes only a
-// lagging antenna's empty FIFO ready, so an antenna that leads never moves k
-// past the words that the others are about to deliver. Pressure is taken from
-// the cycle before, which keeps the head compare off the ready terms.
+// The array is under pressure when most FIFOs of the antennas that do not lag
+// are full with their heads at k, so one antenna that leads never moves k past
+// the words that the others are about to deliver, and one that runs slow
+// cannot hold them back. Pressure is taken from the cycle before, which keeps
+// the head compare and the count off the ready terms, and a change of the
+// active set cancels it for that cycle.
 module alignment #(
     parameter int CONTEXT_COUNT = 8
 ) (
@@ -38,8 +40,16 @@ module alignment #(
     output logic [15:0]                    sts_read_index
 );
 
+    localparam int COUNT_BITS = $clog2(CONTEXT_COUNT + 1);
+
     logic enable;
     logic pressure;
+    logic most_full;
+    logic most_full_held;
+    logic [CONTEXT_COUNT-1:0] active_held;
+    logic [CONTEXT_COUNT-1:0] steady;
+    logic [COUNT_BITS-1:0] steady_count;
+    logic [COUNT_BITS-1:0] full_count;
     logic [CONTEXT_COUNT-1:0] equal;
     logic [CONTEXT_COUNT-1:0] ready;
     logic any_equal;
@@ -53,8 +63,23 @@ module alignment #(
     // Heads against k
     for (genvar a = 0; a < CONTEXT_COUNT; a++) begin : g_compare
         assign equal[a] = cfg_active[a] & head_valid[a] & (head_word[a][25:10] == read_index);
-        assign ready[a] = !cfg_active[a] | head_valid[a] | (pressure & fifo_empty[a] & fifo_lagging[a]);
+        assign ready[a] = !cfg_active[a] | head_valid[a] | (pressure & fifo_empty[a]);
     end
+
+    // Pressure: more than half of the steady FIFOs full at k
+    assign steady = cfg_active & ~fifo_lagging;
+
+    always_comb begin
+        steady_count = '0;
+        full_count = '0;
+        for (int a = 0; a < CONTEXT_COUNT; a++) begin
+            steady_count = steady_count + COUNT_BITS'(steady[a]);
+            full_count = full_count + COUNT_BITS'(steady[a] && equal[a] && fifo_full[a]);
+        end
+    end
+
+    assign most_full = {full_count, 1'b0} > {1'b0, steady_count};
+    assign pressure = most_full_held & (active_held == cfg_active);
 
     // Decision
     assign any_equal = |equal;
@@ -71,7 +96,8 @@ module alignment #(
         if (!rst_n) begin
             read_index <= 16'd0;
             restart <= 1'b1;
-            pressure <= 1'b0;
+            most_full_held <= 1'b0;
+            active_held <= '0;
             ev_lost <= 1'b0;
         end else begin
             if (!cfg_run) begin
@@ -88,7 +114,8 @@ module alignment #(
                 restart <= 1'b0;
             end
 
-            pressure <= |(equal & fifo_full);
+            most_full_held <= most_full;
+            active_held <= cfg_active;
             ev_lost <= discard;
         end
     end
