@@ -876,3 +876,145 @@ What release 2.1 did with these rows, and the test or run that covers each:
   enables are timed at speed only in the flow's own constraints.
 * RV21-6: fixed; the specification describes 2.1's gates, the lag and the
   exception of the held-field enables.
+
+Release 2.2
+-----------
+
+The FIFO limit and the alignment change (a word that meets a FIFO holding
+256 words is dropped, pressure comes only from a full FIFO whose head is k,
+and under pressure only a lagging antenna's empty FIFO is ready) and the
+changes for 9 and 10 contexts were reviewed by a reviewer who had no part in
+them. This review read the specification and the interface, the change, the
+RTL that it touches and the reference model. It ran the held testbench
+(``make bench``) and the unit benches (``make unit``) on the change. Every
+unit bench passes but the memory bench's ``lag`` run (RV22-3). It also
+drove the memory side (FIFOs, alignment, combiner and output buffer, wired as
+``tests/unit/memory`` wires them) from a scratch bench with chosen index
+schedules, once on the change and once on release 2.1's RTL, each antenna
+with weight 1 and a symbol of its own bit, so that every result names the
+antennas that joined it. That bench and a monitor bound into the alignment
+are not kept. An antenna that leads by 300 symbols, half the antennas leading
+by 300, and a symbol loop that runs fast all behave as the specification
+says. No synthesis, timing, equivalence or gate-level run was made. From the
+RTL alone, the change takes ``fifo_full`` off the ready terms, and its new
+terms (the registered pressure, the lagging flags and bit 8 of the count)
+come from flops, so no longer path to the pops, the port B reads or the
+count is expected. This is not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV22-1
+     - high
+     - An antenna whose symbol loop runs slow drags k and the whole array
+       behind it. Such an antenna never has a word dropped for its index,
+       because k waits for its empty FIFO, so it is never flagged as
+       lagging, and the aligned antennas' words are dropped at the 256-word
+       limit instead. Shown on the memory side with antenna 7 missing one
+       dump in 16 rounds. At round 8,000 k is 7,500 while antennas 0 to 6
+       deliver 7,999, and the gap grows without bound. FIFOs 0 to 6 hold 255
+       or 256 words. In the last 200 rounds 714 of their words were dropped
+       and only 98 of 188 results held all of antennas 0 to 6. In all,
+       LATE_COUNT reached 8,778 and 1,010 results held antenna 7 alone.
+       Release 2.1's RTL on the same input leaves antenna 7 out once the
+       others are under pressure. It gives 200 results in each 200 rounds,
+       every one with antennas 0 to 6, and LATE_COUNT rises by 187 (antenna
+       7's words).
+     - An antenna must also count as lagging when the others' FIFOs are
+       full and its own is empty, for example when a FIFO has held 255
+       words with its head at k for a set time. The rule must stay in the
+       specification and the model with the RTL.
+     - To settle: a bench set whose antennas' symbol rates differ until
+       one lags by more than 256 symbols, against the model.
+   * - RV22-2
+     - high
+     - When the word that loads k at a restart comes from an antenna that
+       lags the others by more than 256 symbols, the array follows that
+       antenna for good. Shown on the memory side with antenna 7 delivering
+       index r in round r and its word first, and antennas 0 to 6 index
+       r + 300 from round 1. Over 3,000 rounds, k stays with antenna 7 and
+       every result holds it, 696 results hold antenna 7 alone, and only
+       2,304 hold all of antennas 0 to 6. LATE_COUNT reaches 3,073, all of
+       them words of antennas 0 to 6 that met a full FIFO. In the same run
+       on release 2.1's RTL, antenna 7 is left out after its first 255
+       results, and 2,745 results hold antennas 0 to 6.
+     - The fix of RV22-1 covers this case too. Loading k from the first
+       word of a restart is otherwise kept.
+     - To settle: a bench set that restarts the array (RUN or a drop and
+       readmission) while one antenna lags by more than 256 symbols and its
+       word comes first.
+   * - RV22-3
+     - high
+     - The change was merged with the ``lag`` run failing in the held
+       testbench and in the memory unit bench, because the reference model
+       still applies release 2.1's rule (pressure from any FIFO holding 255
+       words or more, no 256-word limit). Shown: ``make bench`` passes 11 of
+       12 runs, and ``lag`` stops with 501 errors, the first at core cycle
+       16,558 (symbol 0xFFF6, data 0xFCBB, expected 0xFB16). ``make unit``
+       fails ``lag ready`` with the same data. A monitor shows the cause. At
+       the first result (cycle 16,422, k = 0xFFF4) antenna 7, which the set
+       delays by 256 symbols, is 252 symbols behind antenna 0 and joins the
+       result, because FIFOs 0, 2, 3, 5 and 6 hold at most 252 words and
+       FIFOs 1 and 4, which hold more, have heads 12 and 7 past k and give
+       no pressure. From index 0x0000 on every result holds all eight
+       antennas, and FIFO 1 drops its words past its 256th. Release 2.1's RTL
+       passes the run.
+     - Put the new rules into ``model/mikulov_model.py``, generate the cases
+       again, and state in the lag set which antennas each result must
+       hold. A rule change must not be merged while a held run fails.
+     - ``make bench`` (run ``lag``) and ``make unit`` (memory, ``lag
+       ready``).
+   * - RV22-4
+     - medium
+     - While the decoder stalls, a leading antenna's FIFO, which stays at
+       256 words, brings the array under pressure whenever its head reaches
+       k, so the aligned antennas' words are discarded as they arrive while
+       their own FIFOs are empty. Shown on the memory side with antenna 7
+       leading by 300 and ``sym_ready`` low from round 1,200 to 2,000. At
+       round 1,800 FIFOs 0 to 6 hold no word and k is at antenna 0's newest
+       index. LOST_COUNT ends at 144 against 35 for the same stall with no
+       lead, and the 144 indices are missing from the output. The count
+       matches the gaps, so LOST_COUNT itself is right.
+     - Leave a FIFO that is at its limit because its antenna leads out of
+       the discard's pressure, so that discards start only when the
+       aligned FIFOs are full, as they do with no lead.
+     - To settle: the stall run with one antenna leading by more than 256
+       symbols, its LOST_COUNT compared with that of the plain stall.
+   * - RV22-5
+     - low
+     - Suspected only. Pressure is taken from the cycle before, so it can
+       outlive the FIFO that set it when that antenna is disabled or
+       dropped in that cycle, since its flush is at the same edge. In the
+       next cycle a lagging antenna's empty FIFO then counts as ready and
+       the alignment can act once (a skip, or with no room a discard that
+       counts in LOST_COUNT) with no full FIFO. In every other case the pop
+       that follows pressure clears the head, so a stale value finds the
+       FIFO not ready. Not simulated.
+     - Clear the registered pressure when the active set changes, or take
+       ``cfg_active`` of the current cycle into it.
+     - To settle: a unit case that clears ANT_ENABLE of the only full
+       FIFO while another antenna is flagged as lagging and ``sym_ready``
+       is low.
+   * - RV22-6
+     - low
+     - At 9 and 10 contexts WEIGHT and the overrun registers are now limited
+       to antennas 0 to 7, but INDEX_OFFSET still aliases. A write to entry
+       0 or 1 also sets antenna 8's or 9's offset, since the entry select
+       compares ``req_addr[4:2]`` with the antenna's low three bits. The
+       interface states this. Antennas 8 and 9 therefore cannot be aligned
+       on their own, and an antenna at another delay than antenna 0 or 1
+       leads or lags by that difference, which leads to RV22-1 and RV22-2.
+       Read in the RTL only. The sum widths (20 bits for at most
+       10 × 63 × 512 = 322,560), the seven-slot bubble window and the byte
+       strobes at 9 and 10 contexts (``make unit``) showed no fault.
+     - Give antennas 8 and 9 INDEX_OFFSET entries of their own, or state
+       that a 9 or 10 context build needs antennas 8 and 9 at the delays of
+       antennas 0 and 1.
+     - Reading ``rtl/register_file.sv`` and the interface's register
+       notes.
