@@ -538,8 +538,8 @@ no word and no write is pending. An active FIFO is *steady* when its antenna
 does not lag, and *full* when it holds 255 words or more, counting a pending
 write and a word arriving at its write side whether or not it is written.
 The array is *under pressure* in a cycle when, in the cycle before, more than
-half of the steady FIFOs were full with their heads equal to k, and the
-active set has not changed since. An active FIFO is *ready* when its head is
+half of the steady FIFOs were full, and the active set has not changed
+since. An active FIFO is *ready* when its head is
 valid, and under pressure an empty settled FIFO is ready too. The alignment
 acts only in a cycle in which there is an active antenna and every active
 FIFO is settled and ready:

@@ -5,11 +5,10 @@
 // equality only, which keeps the path to the pops and the next port B reads
 // short. The full serial-number order is left to an assertion.
 // The array is under pressure when most FIFOs of the antennas that do not lag
-// are full with their heads at k, so one antenna that leads never moves k past
-// the words that the others are about to deliver, and one that runs slow
-// cannot hold them back. Pressure is taken from the cycle before, which keeps
-// the head compare and the count off the ready terms, and a change of the
-// active set cancels it for that cycle.
+// are full, so one antenna that leads never moves k past the words that the
+// others are about to deliver, and one that runs slow cannot hold them back.
+// Pressure is taken from the cycle before, which keeps the count off the
+// ready terms, and a change of the active set cancels it for that cycle.
 module alignment #(
     parameter int CONTEXT_COUNT = 8
 ) (
@@ -66,7 +65,7 @@ module alignment #(
         assign ready[a] = !cfg_active[a] | head_valid[a] | (pressure & fifo_empty[a]);
     end
 
-    // Pressure: more than half of the steady FIFOs full at k
+    // Pressure: more than half of the steady FIFOs full
     assign steady = cfg_active & ~fifo_lagging;
 
     always_comb begin
@@ -74,7 +73,7 @@ module alignment #(
         full_count = '0;
         for (int a = 0; a < CONTEXT_COUNT; a++) begin
             steady_count = steady_count + COUNT_BITS'(steady[a]);
-            full_count = full_count + COUNT_BITS'(steady[a] && equal[a] && fifo_full[a]);
+            full_count = full_count + COUNT_BITS'(steady[a] && fifo_full[a]);
         end
     end
 
