@@ -50,7 +50,7 @@ $(SCANSHIFT_DIR)/passed: $(SCANSHIFT_DIR)/inputs
 # Unit benches of tests/unit, one run.sh each, and the control bench again
 # in four states. Every bench runs, and the target fails if any of them
 # failed.
-UNIT_BENCHES := control memory tracking top strobes contexts mixer engine
+UNIT_BENCHES := control memory tracking top strobes contexts mixer engine align
 
 unit:
 	@failed=""; \

@@ -317,7 +317,7 @@ tools, their versions and the step that each runs are listed in
 | Command | What it does |
 |---|---|
 | `make check` | the test command: model tests, lint, the unit benches, the function sign-off checks (bench, coverage and mutants), the flow through placement with its gate, equivalence, early sign-off and floorplan check |
-| `make unit` | the unit benches of `tests/unit` (control side, memory side, tracking cluster, top-level smoke test, byte strobes at 8, 9 and 10 contexts, the whole block at 8, 9 and 10 contexts) and the control bench again in four states, about two minutes from an empty build folder |
+| `make unit` | the unit benches of `tests/unit` (control side, memory side, tracking cluster, top-level smoke test, byte strobes at 8, 9 and 10 contexts, the whole block at 8, 9 and 10 contexts, complex mixer, loop engine, and the alignment under leading, lagging and slow antennas) and the control bench again in four states, about two and a half minutes from an empty build folder |
 | `make bench` | the testbench's twelve runs of `tb/runs.txt` at the core clock period `BENCH_PERIOD_NS` (6.25 ns unless given) |
 | `make bench-four-state` | the same runs in the four-state simulator, where a bit that nothing drives reads X or Z instead of 0 (about 6 s) |
 | `make gate-proof` | the clock-gated pipeline and SRAM wrapper proved equal to release 2.0's RTL of each unit at every output, from reset and with `scan_en` low, in `build/gate_proof` (about 8 s, run 051) |
