@@ -62,6 +62,8 @@ def run_bench(tree, bench):
     ("engine", "engine_carrier_carry.patch", "carrier written as"),
     # the SNR estimator's cross product of the mean's high and low parts one too large
     ("tracking", "snr_square_cross.patch", "snr_estimator: partial products"),
+    # pressure from half of the steady FIFOs full, so four leading antennas move k past the other four
+    ("align", "pressure_half.patch", "FAIL half: index 956 holds antenna 4, which must be left out"),
 ])
 def test_bench_fails_on_fault(tmp_path, bench, patch_name, failure):
     status, output = run_bench(bench_tree(tmp_path, patch_name), bench)
