@@ -1018,3 +1018,28 @@ count is expected. This is not measured.
        antennas 0 and 1.
      - Reading ``rtl/register_file.sv`` and the interface's register
        notes.
+
+What release 2.2 did with these rows, and the test or run that covers each:
+
+* RV22-1: fixed. Pressure is now a majority: more than half of the steady
+  FIFOs (active, of antennas that do not lag) full, wherever their heads
+  are, and under pressure every empty FIFO is ready again. A slow antenna's
+  empty FIFO is then ready once the others fill, its next word arrives
+  behind k and it is left out. Covered by the ``slow`` scenario of the
+  alignment unit bench (``tests/unit/align``), which fails on the rule
+  reviewed here.
+* RV22-2: fixed by the same rule. Antenna 7 is combined alone for its first
+  255 results and then left out, as in 2.1. Covered by the bench's
+  ``restart_lag`` scenario, which fails on the rule reviewed here.
+* RV22-3: the reference model carries the new rules, the case sets are
+  generated from it again, and the ``lag`` runs of the held testbench and
+  the memory unit bench pass (``make bench``, ``make unit``).
+* RV22-4: fixed. One leading FIFO is not a majority, so a stall's discards
+  begin when the aligned FIFOs fill. Covered by the bench's ``stall_lead``
+  scenario (LOST_COUNT 34 against 35 for the same stall with no lead),
+  which fails on the rule reviewed here (144).
+* RV22-5: fixed. The active set is registered beside the pressure, and a
+  change of it cancels the pressure for that cycle. This is read in the RTL
+  and was not simulated.
+* RV22-6: kept. The interface states that antennas 8 and 9 take the
+  offsets of antennas 0 and 1 and must reach the block with their delays.

@@ -351,7 +351,8 @@ above 8, and reads back as written.
 The block can also be built for 9 or 10 contexts (``CONTEXT_COUNT``, N). At N
 contexts ID[7:0] reads N, and ANT_ENABLE, ACTIVE and DROPPED hold N bits from
 their lowest bit. Antennas 8 and 9 take the offsets of antennas 0 and 1 and
-have no WEIGHT or OVERRUN entry.
+have no WEIGHT or OVERRUN entry, so they must reach the block with the delays
+of antennas 0 and 1.
 
 BASE_REVISION names the base layers, and METAL_REVISION the metal-only
 change of those base layers that the part carries. Release 1.3's base layers
