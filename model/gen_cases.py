@@ -518,16 +518,21 @@ def generate_lag():
     case = workload_set()
     case.name = "lag"
     lag = 256
+    # Antenna 0's first word loads k, and only a FIFO whose head is k brings pressure. With antenna 0
+    # delivering first, FIFO 0 is the fullest and no FIFO reaches 256 words.
+    case.delays[0], case.delays[1] = case.delays[1], case.delays[0]
     case.offsets = [-d for d in case.delays]
     case.offsets[7] -= lag
     case.timeout = 128
     case.cycles = 48000
     case.seed = 31
     case.purpose = (
-        f"Workload signals with antenna 7's INDEX_OFFSET {lag} below its delay, so antenna 7 "
-        f"delivers every index {lag} symbols after the others. The other FIFOs fill until the array "
-        "is under pressure, and from then on they combine without antenna 7, whose words all arrive "
-        "behind k and are dropped (LATE_COUNT). midrun.memh then lowers antenna 2's INDEX_OFFSET "
+        "Workload signals with the delays of antennas 0 and 1 exchanged, so that antenna 0, whose first "
+        f"word loads k, delivers every index first. Antenna 7's INDEX_OFFSET is {lag} below its delay, so "
+        f"antenna 7 delivers every index {lag} symbols after antenna 0. The other FIFOs fill until FIFO 0, "
+        "whose head is k, holds 255 words and the array is under pressure, and from then on they combine "
+        "without antenna 7, whose words all arrive behind k and are dropped (LATE_COUNT). No FIFO reaches "
+        "256 words. midrun.memh then lowers antenna 2's INDEX_OFFSET "
         "by 1, so antenna 2 repeats one index, which is dropped, and from then on contributes its "
         "next symbol under each index. TIMEOUT is 128, so every antenna drops about 1,000 cycles "
         "after the stimulus ends and LATE_COUNT stands still by the final check.")
@@ -551,12 +556,12 @@ def generate_lag():
 
 
 # ahead set: the lead passes from antenna 0 to antenna 4. While an antenna runs AHEAD_LEAD symbols ahead,
-# each new word of it puts the array under pressure, and the alignment acts as soon as no FIFO is still
-# waiting for a head. A word reaches the head five cycles after it arrives, so a FIFO whose word arrives
-# AHEAD_GAP cycles after its partner's (the antenna AHEAD_PARTNER slots on) must be waited for at that
-# very cycle. Each FIFO takes a turn of AHEAD_PHASE symbols, a little over one period of the dump pattern,
-# with the antennas between its partner and itself parked one symbol ahead, so that only the lead's word
-# comes in between.
+# each new word of it puts the array under pressure once its head is k, and the alignment must still wait
+# for every antenna that does not lag. A word reaches the head five cycles after it arrives, so a FIFO
+# whose word arrives AHEAD_GAP cycles after its partner's (the antenna AHEAD_PARTNER slots on) is the last
+# one waited for at that very cycle. Each FIFO takes a turn of AHEAD_PHASE symbols, a little over one period
+# of the dump pattern, with the antennas between its partner and itself parked one symbol ahead, so that
+# only the lead's word comes in between.
 AHEAD_LEADS = (0, 4)
 AHEAD_LEAD = 254
 AHEAD_DELAY = 12
@@ -681,22 +686,28 @@ def generate_ahead():
         f"those of antennas {far_group[0]} to {far_group[-1]} {far:g} samples, before those of antennas "
         f"{on_time[0]} to {on_time[-1]}, so for part of every such period each of them dumps a round earlier. "
         f"midrun.memh raises antenna {first}'s INDEX_OFFSET by {AHEAD_LEAD}. Its FIFO fills while k catches up "
-        f"with its new indices, and from then on each new word of it brings the array under pressure. FIFOs "
-        f"{first + 1} to {first + 4} then take turns of {AHEAD_PHASE} symbols. In the turn of FIFO X, the "
-        f"antennas whose slots lie between X + {AHEAD_PARTNER} (modulo 8) and X are parked, their INDEX_OFFSET "
-        f"raised by 1 so that each holds its word for k a symbol early. X's word can then arrive {AHEAD_GAP} "
-        f"cycles after that of antenna X + {AHEAD_PARTNER}, with only the lead's word between them, and the "
-        "alignment, acting under pressure, must wait for it. "
+        f"with its new indices, and from then on, with its head at k and {AHEAD_LEAD} words held, each new word "
+        "of it brings the array under pressure. The other antennas do not lag, so their empty FIFOs are not "
+        "ready under pressure and the alignment waits for each of their words. The lead's words are combined "
+        f"with theirs under the same indices. FIFOs {first + 1} to {first + 4} then take turns of {AHEAD_PHASE} "
+        f"symbols. In the turn of FIFO X, the antennas whose slots lie between X + {AHEAD_PARTNER} (modulo 8) "
+        "and X are parked, their INDEX_OFFSET raised by 1 so that each holds its word for k a symbol early. X's "
+        f"word can then arrive {AHEAD_GAP} cycles after that of antenna X + {AHEAD_PARTNER}, with only the "
+        "lead's word between them, just as every other FIFO holds its head for k. "
         f"Antenna {first}'s offset is then restored and antenna {second}'s raised by {AHEAD_LEAD}, and once "
         f"antenna {second}'s FIFO is full, FIFOs {second + 1} to {CONTEXT_COUNT - 1} and "
         f"{(second + 4) % CONTEXT_COUNT} take their turns in the same way. Finally antenna {second}'s offset is "
-        "restored and the parked antennas return, each repeating one index, which is dropped. Whether a word "
-        "joins k or arrives behind it and is dropped (LATE_COUNT) depends on the back end's timing within a few "
-        "cycles. The array is out of pressure, and LATE_COUNT stands still, well before the stimulus ends. "
-        "TIMEOUT is 128, and every antenna drops about 1,000 cycles after the stimulus ends.")
+        "restored and the parked antennas return. Each restored antenna repeats indices that it has delivered, "
+        "which are dropped (LATE_COUNT), and no other word is dropped, so every result holds every antenna's "
+        "word for its index. The array is out of pressure, and LATE_COUNT stands still, well before the "
+        "stimulus ends. TIMEOUT is 128, and every antenna drops about 1,000 cycles after the stimulus ends.")
+    results = back_end_outputs(front, config, len(words))[0]
+    waited = [len({cycle // 64 for cycle, antennas in result.waits}) for result in results]
     notes = [f"Symbols of its turn in which each FIFO's word arrives {AHEAD_GAP} cycles after that of antenna "
              f"X + {AHEAD_PARTNER}, with the lead's word between: "
              + ", ".join(f"FIFO {fifo} {placed[fifo]}" for fifo in sorted(placed)) + ".",
+             "Symbol periods in which the alignment, under pressure, waits only for the empty FIFOs of antennas "
+             "that do not lag, for each back-end latency tried: " + ", ".join(str(count) for count in waited) + ".",
              "midrun.memh writes, as (stimulus word, address, value): "
              + "; ".join(f"({c}, 0x{a:03X}, 0x{d:04X})" for c, a, d in writes)
              + "; the model gives the same dumps for writes landing anywhere up to 20 cycles later."]

@@ -7,6 +7,7 @@ from dataclasses import dataclass, field
 CONTEXT_COUNT = 8
 PHASE_MASK = (1 << 24) - 1
 QUARTER_SHIFT = 1 << 21
+FIFO_WORDS = 256
 FIFO_LIMIT = 255
 
 # register offsets
@@ -602,12 +603,13 @@ class BackEndTiming:
 class BackEndResult:
     outputs: list        # (k, result, contributing antennas, S0 cycles of the words, cycle)
     late: int
-    late_at: list        # cycle of every word dropped for its index
+    late_at: list        # cycle of every word dropped for its index or at a full FIFO
     lost: int
     read_index: int
     read_index_at: list  # (cycle, k) whenever k changes
     written: list        # per antenna, words accepted into the FIFO
     refused: list        # per antenna, (word, reason)
+    waits: list          # (cycle, antennas) under pressure, waiting only for the empty FIFOs of antennas that do not lag
 
 
 def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
@@ -630,14 +632,17 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
     stored = [deque() for _ in range(CONTEXT_COUNT)]     # (ready cycle, word, S0 cycle)
     head_free = [0] * CONTEXT_COUNT                      # earliest head-valid cycle after a pop
     last_written = [None] * CONTEXT_COUNT
+    lagging = [False] * CONTEXT_COUNT
     written = [[] for _ in range(CONTEXT_COUNT)]
     refused = [[] for _ in range(CONTEXT_COUNT)]
     restart = True
+    pressure = False
     k = 0
     late = lost = 0
     outputs = []
     read_index_at = []
     late_at = []
+    waits = []
 
     def head_valid(antenna, cycle):
         queue = stored[antenna]
@@ -656,12 +661,15 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
             s8, antenna, word, s0 = requests.popleft()
             pending[antenna].append((s8 + timing.write_delay, word, s0))
 
-        # write side
+        # write side: a word arrives in its write cycle, written or dropped
+        arriving = [False] * CONTEXT_COUNT
+        dropped_now = [False] * CONTEXT_COUNT
         for antenna in range(CONTEXT_COUNT):
             queue = pending[antenna]
             while queue and queue[0][0] <= cycle:
                 _, word, s0 = queue.popleft()
                 index = (word >> 10) & 0xFFFF
+                arriving[antenna] = True
                 if not active[antenna]:
                     refused[antenna].append((word, "inactive"))
                     continue
@@ -669,10 +677,15 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
                     k = index
                     restart = False
                     read_index_at.append((cycle, k))
-                elif index_behind(index, k) or (
+                    behind = False
+                else:
+                    behind = index_behind(index, k) or (
                         last_written[antenna] is not None
-                        and (index_behind(index, last_written[antenna]) or index == last_written[antenna])):
-                    refused[antenna].append((word, "late"))
+                        and (index_behind(index, last_written[antenna]) or index == last_written[antenna]))
+                lagging[antenna] = behind
+                if behind or len(stored[antenna]) >= FIFO_WORDS:
+                    refused[antenna].append((word, "late" if behind else "full"))
+                    dropped_now[antenna] = True
                     late = min(0xFFFF, late + 1)
                     late_at.append(cycle)
                     continue
@@ -683,22 +696,25 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
                 stored[antenna].clear()
                 pending[antenna].clear()
                 last_written[antenna] = None
+                lagging[antenna] = False
 
         members = [a for a in range(CONTEXT_COUNT) if active[a]]
         if not members:
             restart = True
+            pressure = False
             continue
 
-        # alignment
-        pressure = any(len(stored[a]) + len(pending[a]) >= FIFO_LIMIT for a in members)
-        act = True
-        for a in members:
-            valid = head_valid(a, cycle)
-            empty = not stored[a] and not pending[a]
-            if not valid and not (empty and pressure):
-                act = False
-                break
-        if not act:
+        # pressure for the next cycle, from the heads that equal k before this cycle's pop
+        full_at_k = any(head_valid(a, cycle) and ((stored[a][0][1] >> 10) & 0xFFFF) == k
+                        and len(stored[a]) + dropped_now[a] >= FIFO_LIMIT for a in members)
+
+        # alignment: under pressure the empty FIFO of a lagging antenna is ready too
+        empty = {a: not stored[a] and not arriving[a] for a in members}
+        waiting = [a for a in members if not head_valid(a, cycle) and not (empty[a] and pressure and lagging[a])]
+        if pressure and waiting and all(empty[a] for a in waiting):
+            waits.append((cycle, tuple(waiting)))
+        pressure = full_at_k
+        if waiting:
             continue
         heads = [a for a in members if stored[a] and ((stored[a][0][1] >> 10) & 0xFFFF) == k]
         if heads:
@@ -711,4 +727,4 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
         read_index_at.append((cycle, k))
 
     return BackEndResult(outputs=outputs, late=late, late_at=late_at, lost=lost, read_index=k,
-                         read_index_at=read_index_at, written=written, refused=refused)
+                         read_index_at=read_index_at, written=written, refused=refused, waits=waits)

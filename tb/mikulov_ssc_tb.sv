@@ -2636,21 +2636,19 @@ module mikulov_ssc_tb;
 
   // Antennas 0 and then 4 run 254 symbols ahead, so each of their words brings the array under
   // pressure, while groups of three others are parked a symbol ahead. Every FIFO in turn then gets its
-  // word just as the alignment could act without it. Which words join an index is left to the RTL, and
-  // past the model's common stream only the property and the word count judge it.
+  // word just as the alignment could act without it, and as its antenna does not lag the alignment must
+  // wait for it. Every result holds every antenna's word for its index.
   task automatic run_ahead();
     sample_source = SAMPLES_OFF;
     load_case("ahead");
     account_words_on = 1;
-    list_tail_contiguous = 0;
     midrun_words = read_words({case_dir, "/midrun.memh"}, 1);
     watchdog_cycles = cycle + longint'(stimulus.size()) + 15000;
     run_done = 0;
     reset_both();
     program_config();
     ready_mode = READY_HIGH;
-    // A listed result need not hold every antenna's word once the array is under pressure
-    self_check_mask = 0;
+    self_check_mask = int'(ant_enable);
     start_traffic(CHECK_EXACT);
     fork
       midrun_writer();

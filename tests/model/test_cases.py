@@ -62,21 +62,36 @@ def ahead():
     return gen_cases.ahead_simulation()
 
 
-def test_ahead_set_leaves_the_tail_to_the_back_end(ahead):
+def test_ahead_set_waits_for_the_aligned_antennas(ahead):
     case, writes, turns, (config, signals, data, words, front) = ahead
     results, stream, agreed = gen_cases.back_end_outputs(front, config, len(words))
-    # the back-end timings part, so expected.memh stops early and the bench's property judges the rest
-    assert not agreed
+    # every back-end timing gives one stream, so expected.memh lists it whole
+    assert agreed
     held = {}
     for dump in front.dumps:
         if dump["cycle"] < len(words):
             held.setdefault(dump["index"], set()).add(dump["antenna"])
     for result in results:
-        partial = [k for k, value, heads, cycles, _ in result.outputs
-                   if max(cycles) < len(words) and len(heads) < len(held[k])]
-        assert len(partial) >= 100
+        # under a lead's pressure the alignment waits for every antenna that does not lag
+        assert len({cycle // 64 for cycle, antennas in result.waits}) >= 50
+        assert {antenna for cycle, antennas in result.waits for antenna in antennas} == set(range(8))
+        # so every result holds every word delivered for its index, and only repeated indices are dropped
+        assert all(len(heads) == len(held[k]) for k, value, heads, cycles, _ in result.outputs
+                   if max(cycles) < len(words))
+        for antenna in range(8):
+            stored = {word >> 10 & 0xFFFF for word in result.written[antenna]}
+            assert all(word >> 10 & 0xFFFF in stored for word, reason in result.refused[antenna] if reason == "late")
+            assert {reason for word, reason in result.refused[antenna]} <= {"late", "inactive"}
         # the bench reads LATE_COUNT just after the stimulus; it must stand still by then
         assert max(result.late_at) < len(words) - 64 * 16
+
+
+def test_ahead_set_waits_only_under_the_lead(ahead):
+    case, writes, turns, _ = ahead
+    # the same signals without the midrun writes: no FIFO fills, so the array is never under pressure
+    config, signals, data, words, front = gen_cases.simulate(case)
+    results = gen_cases.back_end_outputs(front, config, len(words))[0]
+    assert all(result.waits == [] for result in results)
 
 
 def test_ahead_set_gives_every_fifo_its_turn(ahead):

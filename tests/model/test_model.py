@@ -314,6 +314,43 @@ def test_combiner_saturates():
     assert combine([fifo_word(63, 0, -512)] * 8, 0) == -32768
 
 
+def test_full_fifo_drops_and_brings_no_pressure_with_its_head_past_k():
+    config = Config()
+    config.ant_enable = 0x03
+    config.comb_shift = 0
+    # antenna 0 loads k = 0 and then stops; antenna 1 runs ahead from index 5, a word every 4 cycles
+    writes = [(10, 0, fifo_word(1, 0, 1), 2), (12, 1, fifo_word(1, 0, 2), 4)]
+    writes += [(20 + 4 * n, 1, fifo_word(1, 5 + n, 3), 12 + 4 * n) for n in range(300)]
+    for timing in (BackEndTiming(0, 2, 1, 0, 0), BackEndTiming(3, 8, 3, 4, 3)):
+        result = run_back_end(synthetic_front(writes, 1400), config, timing)
+        # FIFO 1 stops at 256 words (indices 5 to 260), and the 44 after them are dropped and counted
+        assert [word >> 10 & 0xFFFF for word in result.written[1]] == [0] + list(range(5, 261))
+        assert [reason for _, reason in result.refused[1]] == ["full"] * 44
+        assert result.late == 44
+        # its head is past k, so k waits for antenna 0
+        assert [(k, heads) for k, _, heads, _, _ in result.outputs] == [(0, (0, 1))]
+        assert result.read_index == 1
+
+
+def test_only_a_lagging_antenna_is_left_out_under_pressure():
+    config = Config()
+    config.ant_enable = 0x03
+    config.comb_shift = 0
+    # antenna 0 delivers indices 0 to 300, antenna 1 index 0, then a repeat of it in 1100 and index 40 in 1300
+    writes = [(10, 1, fifo_word(1, 0, 2), 2), (12, 0, fifo_word(1, 0, 1), 4)]
+    writes += [(20 + 4 * n, 0, fifo_word(1, 1 + n, 1), 12 + 4 * n) for n in range(300)]
+    writes += [(1100, 1, fifo_word(1, 0, 2), 1092), (1300, 1, fifo_word(1, 40, 2), 1292)]
+    writes.sort()
+    for timing in (BackEndTiming(0, 2, 1, 0, 0), BackEndTiming(1, 3, 2, 1, 1), BackEndTiming(3, 8, 3, 4, 3)):
+        result = run_back_end(synthetic_front(writes, 1500), config, timing)
+        outputs = [(k, heads, cycle) for k, _, heads, _, cycle in result.outputs]
+        # FIFO 0 holds 255 words with its head at k from about cycle 1040, but antenna 1 does not lag
+        assert outputs[0][:2] == (0, (0, 1)) and outputs[1][2] > 1100
+        # its repeated word lags it, and k goes on without it up to its next word
+        assert [(k, heads) for k, heads, _ in outputs[1:]] == [(k, (0,)) for k in range(1, 40)] + [(40, (0, 1))]
+        assert result.refused[1] == [(fifo_word(1, 0, 2), "late")]
+
+
 # timeout, drop and readmission
 
 def silent_front(hold=0, midrun=(), timeout=16, cycles=800):
