@@ -8,9 +8,10 @@ from dataclasses import dataclass, field, replace
 import numpy as np
 
 from model.mikulov_model import (
-    CONTEXT_COUNT, COS_TABLE, REG_CONTROL, REG_DISCARD_COUNT, REG_DROPPED, REG_GAP_COUNT, REG_INDEX_OFFSET,
-    REG_LATE_COUNT, REG_LOOP_GAINS, REG_OVERRUN_HI, REG_OVERRUN_LO, REG_READ_INDEX, REG_RESYNC_COUNT, REG_SHIFTS,
-    REG_STATUS, REG_WEIGHT, SIN_TABLE,
+    CONTEXT_COUNT, COS_TABLE, REG_CARRIER_NOMINAL, REG_CONTROL, REG_DISCARD_COUNT, REG_DROPPED, REG_GAP_COUNT,
+    REG_INDEX_OFFSET, REG_LATE_COUNT, REG_LOOP_GAINS, REG_OVERRUN_HI, REG_OVERRUN_LO, REG_READ_INDEX,
+    REG_RESYNC_COUNT, REG_SHIFTS, REG_STATUS, REG_SUBCARRIER_NOMINAL, REG_SYMBOL_NOMINAL, REG_TIMEOUT, REG_WEIGHT,
+    SIN_TABLE,
     BackEndTiming, Config, FrontEnd, mix, round_shift, run_back_end, split_word,
 )
 from model.signal import AntennaSignal, antenna_samples, make_data, sample_word
@@ -57,6 +58,7 @@ class CaseSet:
     rate: float = RATE_OFFSET                     # symbol and subcarrier rate above 1/8 of the sample rate
     weight_hold: int = 0                          # CONTROL.WEIGHT_HOLD written with RUN (release 1.4)
     silences: tuple = ()                          # (antenna, first, end stimulus word) left out of the lock figures
+    carrier_nominal: int = CARRIER_NOMINAL
 
 
 def workload_set():
@@ -82,7 +84,7 @@ def workload_set():
 def make_config(case):
     config = Config()
     config.soft_shift, config.comb_shift, config.mom_log2, config.weight_shift = case.shifts
-    config.carrier_nominal = CARRIER_NOMINAL
+    config.carrier_nominal = case.carrier_nominal
     config.subcarrier_nominal = round((1 << 21) * (1 + case.rate))
     config.symbol_nominal = round((1 << 21) * (1 + case.rate))
     config.loop_gains = case.loop_gains
@@ -98,7 +100,7 @@ def make_signals(case):
         AntennaSignal(
             amplitude=case.amplitudes[a], noise=case.noises[a], delay=case.delays[a],
             boundary=case.boundaries[a], rate_offset=case.rate + case.rate_offsets[a],
-            carrier_word=CARRIER_NOMINAL + case.carrier_offsets[a],
+            carrier_word=case.carrier_nominal + case.carrier_offsets[a],
             carrier_phase=case.carrier_phases[a],
         )
         for a in range(CONTEXT_COUNT)
@@ -1467,6 +1469,160 @@ def generate_readmit():
     write_pairs(os.path.join(CASES_ROOT, case.name), "host.memh", host, comments, width=4)
 
 
+# full_fifo and far_ahead sets: every register but CONTROL at its reset value, so all eight antennas run at
+# 8 samples a symbol with no delay, and host.memh raises antenna 7's INDEX_OFFSET while the array runs. In
+# full_fifo the lead stays to the end; in far_ahead it is written back to 0 after FAR_AHEAD_HOLD symbols.
+LEADER = 7
+LEADER_RAISE_SYMBOL = 40
+FULL_FIFO_LEAD = 856
+FULL_FIFO_SYMBOLS = 1200
+FULL_FIFO_LATE_READS = (250, 600, 1000)
+FAR_AHEAD_LEAD = 290
+FAR_AHEAD_HOLD = 300
+FAR_AHEAD_SYMBOLS = 700
+FAR_AHEAD_LATE_READS = (250, 330, 600, 680)
+RESET_REGISTERS = (REG_SHIFTS, REG_CARRIER_NOMINAL, REG_SUBCARRIER_NOMINAL, REG_SYMBOL_NOMINAL, REG_LOOP_GAINS,
+                   REG_TIMEOUT) + tuple(REG_INDEX_OFFSET + 4 * a for a in range(CONTEXT_COUNT))
+# a LATE_COUNT read keeps this many cycles from every late word, as the count follows the write filter
+LATE_READ_MARGIN = 8
+
+
+def reset_register_case(name, symbols, seed):
+    from model.lock import RESET_LOOP_GAINS, RESET_SHIFTS
+    case = workload_set()
+    case.name = name
+    case.delays = [0] * CONTEXT_COUNT
+    case.offsets = [0] * CONTEXT_COUNT
+    case.rate = 0.0
+    case.rate_offsets = [0.0] * CONTEXT_COUNT
+    case.carrier_nominal = 0
+    case.loop_gains = RESET_LOOP_GAINS
+    case.shifts = tuple((RESET_SHIFTS >> shift) & mask for shift, mask in ((0, 0xF), (8, 0x3), (16, 0xF), (24, 0xF)))
+    case.timeout = 0x400
+    case.cycles = 64 * symbols
+    case.seed = seed
+    case.unwritten = RESET_REGISTERS
+    return case
+
+
+def leader_simulation(case, plan):
+    """Model run with antenna 7's INDEX_OFFSET written as plan gives it, (symbol, value), and the writes."""
+    config, signals, data, words, front = simulate(case)
+    writes = []
+    for symbol, value in plan:
+        word = midrun_cycle(front, LEADER, 64 * symbol)
+        writes.append((word, REG_INDEX_OFFSET + 4 * LEADER, value & 0xFFFF))
+
+    def run(landing):
+        return simulate(case, midrun=[(word + landing, address, value) for word, address, value in writes])
+
+    if [d["word"] for d in run(0)[4].dumps] != [d["word"] for d in run(HOST_WINDOW)[4].dumps]:
+        raise ValueError(f"an INDEX_OFFSET write of the {case.name} set is not clear of antenna {LEADER}'s dumps")
+    return writes, run(HOST_WINDOW // 2)
+
+
+def late_reads(front, config, words, symbols, taken):
+    """LATE_COUNT reads near the given symbols, each where no back-end timing drops a word around it."""
+    results = back_end_outputs(front, config, len(words))[0]
+    reads = []
+    for symbol in symbols:
+        word = free_word(64 * symbol, taken)
+        while not all(clear_of(result.late_at, word, LATE_READ_MARGIN) for result in results):
+            word = free_word(word + 1, taken)
+        values = {sum(1 for cycle in result.late_at if cycle < word) for result in results}
+        if len(values) != 1:
+            raise ValueError(f"LATE_COUNT at stimulus word {word} depends on back-end timing")
+        taken.append((word, 0))
+        reads.append((word, HOST_READ, REG_LATE_COUNT, values.pop()))
+    return reads
+
+
+def leader_notes(front, results, stream, writes, reads):
+    """Where antenna 7's words join the results and why the others are dropped, for set.txt."""
+    joined = [k for k, value, heads, cycles, cycle in results[0].outputs if LEADER in heads and k <= stream[-1][0]]
+    spans = []
+    for k in joined:
+        if spans and k == spans[-1][1] + 1:
+            spans[-1][1] = k
+        else:
+            spans.append([k, k])
+    reasons = {}
+    for word, reason in results[0].refused[LEADER]:
+        reasons[reason] = reasons.get(reason, 0) + 1
+    return [
+        "Host accesses, as (stimulus word, operation, address, value): "
+        + "; ".join(f"({w}, {op}, 0x{a:03X}, 0x{v:04X})" for w, op, a, v in writes + reads)
+        + f"; the model gives the same dumps for writes landing anywhere up to {HOST_WINDOW} cycles later.",
+        f"Antenna {LEADER}'s words join the results listed at indices "
+        + ", ".join(f"0x{first:04X} to 0x{last:04X}" for first, last in spans)
+        + "; its words dropped up to the end of the model's run, by reason: "
+        + ", ".join(f"{why} {count}" for why, count in sorted(reasons.items()))
+        + ". Every listed result holds antennas 0 to 6.",
+    ]
+
+
+def write_leader_set(case, writes, simulation, late_symbols):
+    config, signals, data, words, front = simulation
+    taken = [(word, 0) for word, _, _ in writes]
+    reads = late_reads(front, config, words, late_symbols, taken)
+    host = sorted([(word, HOST_WRITE, address, value) for word, address, value in writes] + reads)
+    results, stream, agreed = back_end_outputs(front, config, len(words))
+    others = set(range(CONTEXT_COUNT)) - {LEADER}
+    if not agreed or any(not others <= set(heads) for k, value, heads, cycles, cycle in results[0].outputs
+                         if max(cycles) < len(words)):
+        raise ValueError(f"the {case.name} set leaves antennas 0 to 6 out of a result or depends on back-end timing")
+    notes = leader_notes(front, results, stream, [(w, HOST_WRITE, a, v) for w, a, v in writes], reads)
+    write_set(case, config, front, words, signals, data, notes=notes)
+    comments = ["stimulus word, operation (1 write, 2 read and compare, 3 reg_rst_n pulse), address, value"]
+    write_pairs(os.path.join(CASES_ROOT, case.name), "host.memh", host, comments, width=4)
+
+
+def full_fifo_simulation():
+    case = reset_register_case("full_fifo", FULL_FIFO_SYMBOLS, 81)
+    writes, simulation = leader_simulation(case, [(LEADER_RAISE_SYMBOL, FULL_FIFO_LEAD)])
+    return case, writes, simulation
+
+
+def generate_full_fifo():
+    case, writes, simulation = full_fifo_simulation()
+    case.purpose = (
+        "CONTROL is written with RUN and every antenna set, and every other register keeps its reset value, so "
+        "all eight antennas run at 8 samples a symbol with no delay. host.memh raises antenna 7's INDEX_OFFSET "
+        f"to {FULL_FIFO_LEAD} at symbol {LEADER_RAISE_SYMBOL}. Antenna 7's FIFO then gains a word a symbol while "
+        "its head is past k, and once it holds 256 words each new word of antenna 7 is dropped and counted in "
+        f"LATE_COUNT. Antennas 0 to 6 go on being combined at every index. When k reaches antenna 7's first "
+        f"stored word, {FULL_FIFO_LEAD} symbols after the raise, that word and the 255 after it join the results, "
+        f"and antenna 7's new words are stored again as its FIFO makes room. These are {FULL_FIFO_LEAD} indices "
+        "or more ahead, so its FIFO fills again once its stored words are used, and its words are dropped again. "
+        "host.memh reads LATE_COUNT before the FIFO fills, while it drops and once k has reached its words. "
+        "TIMEOUT keeps its reset value, so no antenna drops before the final check, and results of zero "
+        "symbols follow the stimulus.")
+    write_leader_set(case, writes, simulation, FULL_FIFO_LATE_READS)
+
+
+def far_ahead_simulation():
+    case = reset_register_case("far_ahead", FAR_AHEAD_SYMBOLS, 83)
+    plan = [(LEADER_RAISE_SYMBOL, FAR_AHEAD_LEAD), (LEADER_RAISE_SYMBOL + FAR_AHEAD_HOLD, 0)]
+    writes, simulation = leader_simulation(case, plan)
+    return case, writes, simulation
+
+
+def generate_far_ahead():
+    case, writes, simulation = far_ahead_simulation()
+    case.purpose = (
+        "The registers of the full_fifo set. host.memh raises antenna 7's INDEX_OFFSET to "
+        f"{FAR_AHEAD_LEAD} at symbol {LEADER_RAISE_SYMBOL}, more than a FIFO's capacity, and writes it back to 0 "
+        f"{FAR_AHEAD_HOLD} symbols later. Antenna 7's FIFO fills while its head is past k, and from 256 words on "
+        "its new words are dropped and counted in LATE_COUNT. Once k reaches its head, the FIFO holds 256 words "
+        "with its head at k, so the array is under pressure, but antennas 0 to 6 do not lag, so their empty FIFOs "
+        "are waited for and they go on being combined at every index, with antenna 7's stored words from then "
+        "on. After the offset is written back, antenna 7's words repeat indices that it has already delivered "
+        "and are dropped as late until they pass its last stored index. The results go on at one a symbol "
+        "throughout, and antenna 7 joins them again. host.memh reads LATE_COUNT before the FIFO fills, before "
+        "the offset is written back, while the repeated words are dropped and after antenna 7 has rejoined.")
+    write_leader_set(case, writes, simulation, FAR_AHEAD_LATE_READS)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gains", type=lambda v: int(v, 16), default=None,
@@ -1498,6 +1654,8 @@ GENERATORS = {
     "clamp": generate_clamp,
     "hold": generate_hold,
     "readmit": generate_readmit,
+    "full_fifo": generate_full_fifo,
+    "far_ahead": generate_far_ahead,
 }
 
 

@@ -108,3 +108,50 @@ def test_ahead_placements_need_the_lead(ahead):
     # the same signals without the midrun writes: no antenna runs ahead, so nothing is placed
     config, signals, data, words, front = gen_cases.simulate(case)
     assert set(gen_cases.ahead_placements(front, turns).values()) == {0}
+
+
+@pytest.fixture(scope="module")
+def full_fifo():
+    return gen_cases.full_fifo_simulation()
+
+
+def test_full_fifo_set_drops_at_256_words(full_fifo):
+    case, writes, (config, signals, data, words, front) = full_fifo
+    leader, lead = gen_cases.LEADER, gen_cases.FULL_FIFO_LEAD
+    results, stream, agreed = gen_cases.back_end_outputs(front, config, len(words))
+    assert agreed
+    # the first index after the raise, and the stream with no index left out
+    first = min(dump["index"] for dump in front.dumps if dump["antenna"] == leader and dump["index"] >= lead)
+    assert [k for k, value in stream] == list(range(len(stream)))
+    for result in results:
+        # 256 words from the raise are written, the next are dropped, and they join once k reaches them
+        written = [word >> 10 & 0xFFFF for word in result.written[leader] if word >> 10 & 0xFFFF >= first]
+        assert written[:256] == list(range(first, first + 256))
+        assert [k for k, value, heads, cycles, _ in result.outputs if leader in heads and k >= first][:256] == written[:256]
+        dropped = [word >> 10 & 0xFFFF for word, reason in result.refused[leader]]
+        assert {reason for word, reason in result.refused[leader]} == {"full"} and len(dropped) > 500
+        assert dropped[0] == first + 256
+
+
+@pytest.fixture(scope="module")
+def far_ahead():
+    return gen_cases.far_ahead_simulation()
+
+
+def test_far_ahead_set_goes_on_without_an_outage(far_ahead):
+    case, writes, (config, signals, data, words, front) = far_ahead
+    leader = gen_cases.LEADER
+    results, stream, agreed = gen_cases.back_end_outputs(front, config, len(words))
+    assert agreed
+    assert [k for k, value in stream] == list(range(len(stream)))
+    for result in results:
+        inside = [output for output in result.outputs if max(output[3]) < len(words)]
+        # a result at least every second symbol period, the write back included
+        assert max(later[4] - earlier[4] for earlier, later in zip(inside, inside[1:])) <= 128
+        # the lead fills the FIFO and words are dropped at 256; after the write back, repeats are dropped
+        reasons = [reason for word, reason in result.refused[leader]]
+        assert reasons.count("full") >= 20 and reasons.count("late") >= 250
+        # every drop at the full FIFO comes before the repeats
+        assert reasons == sorted(reasons)
+        # antenna 7 joins again after its repeats
+        assert all(leader in heads for k, value, heads, cycles, cycle in inside[-40:])
