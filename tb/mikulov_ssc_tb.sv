@@ -320,6 +320,7 @@ module mikulov_ssc_tb;
         have_end = 1;
       end
     account_words_on = 0;
+    late_past_end = 0;
     list_tail_contiguous = 1;
     $display("case %s: %0d stimulus words, %0d expected symbols, COMB_SHIFT %0d, ANT_ENABLE %02h",
              name, stimulus.size(), expected_count, comb_shift, ant_enable);
@@ -404,6 +405,8 @@ module mikulov_ssc_tb;
   int zero_skip;
   logic [15:0] first_index;
   logic [15:0] last_data;
+  longint last_take_cycle;
+  longint longest_gap;
 
   function automatic void checker_restart(check_mode_t mode);
     check_mode = mode;
@@ -415,6 +418,8 @@ module mikulov_ssc_tb;
     outputs_phase = 0;
     have_last = 0;
     subset_skipped_total = 0;
+    last_take_cycle = -1;
+    longest_gap = 0;
     property_restart();
   endfunction
 
@@ -540,6 +545,7 @@ module mikulov_ssc_tb;
   int property_words_most;
   int property_words_least;
   bit account_words_on;
+  bit late_past_end;
   bit late_sampled;
   logic [31:0] late_after_stimulus;
   longint late_read_cycle;
@@ -632,6 +638,7 @@ module mikulov_ssc_tb;
     int delivered;
     int missing_least;
     int missing_most;
+    int past_end;
     int allowance;
     if (!late_sampled) begin
       fail("LATE_COUNT was not read after the stimulus");
@@ -643,14 +650,20 @@ module mikulov_ssc_tb;
     read_value(REG_LOST, lost);
     enabled = $countones(ant_enable);
     delivered = 0;
+    past_end = 0;
     for (int a = 0; a < ANTENNAS; a++)
       if (ant_enable[a])
         foreach (fifo_list[a][n])
           if (!index_after(fifo_list[a][n][25:10], files_end))
             delivered++;
+          else
+            past_end++;
     missing_least = delivered - property_words_most;
     missing_most = delivered - property_words_least;
     allowance = enabled * (int'(late_read_cycle - stimulus_end_cycle) / 32 + 1);
+    // A leading antenna's words past the files' end may meet its full FIFO
+    if (late_past_end)
+      allowance += past_end;
     $display("%s: %0d results up to index %04h (%0d without every word held, %0d ambiguous), %0d indices skipped",
              test_name, property_results, files_end, property_partial, property_ambiguous, property_skipped);
     $display("%s: %0d words up to there, %0d to %0d in no result; LATE_COUNT %0d after the stimulus, LOST_COUNT %0d",
@@ -668,6 +681,12 @@ module mikulov_ssc_tb;
       $display("trace: cycle %0d symbol %04h data %04h", cycle, index, data);
     outputs_total++;
     outputs_phase++;
+    // Longest wait for a result while the stimulus runs
+    if (stimulus_end_cycle < 0) begin
+      if (last_take_cycle >= 0 && cycle - last_take_cycle > longest_gap)
+        longest_gap = cycle - last_take_cycle;
+      last_take_cycle = cycle;
+    end
     case (check_mode)
       CHECK_EXACT:
         check_exact(index, data);
@@ -2660,6 +2679,40 @@ module mikulov_ssc_tb;
     run_done = 1;
   endtask
 
+  // Antenna 7 leads by more than a FIFO holds (full_fifo, far_ahead): antennas 0 to 6 are combined at
+  // every index, the results follow the model, a result comes at least every second symbol period
+  // while the stimulus runs, and LATE_COUNT follows the model at the reads of host.memh.
+  localparam int LONGEST_GAP = 128;
+
+  task automatic run_leader(input string name);
+    sample_source = SAMPLES_OFF;
+    load_case(name);
+    account_words_on = 1;
+    late_past_end = 1;
+    host_words = read_words({case_dir, "/host.memh"}, 1);
+    host_done = 0;
+    watchdog_cycles = cycle + longint'(stimulus.size()) + 15000;
+    run_done = 0;
+    reset_both();
+    program_config();
+    ready_mode = READY_HIGH;
+    self_check_mask = int'(ant_enable) & ~(1 << 7);
+    start_traffic(CHECK_EXACT);
+    fork
+      host_sequence();
+    join_none
+    check_final();
+    if (!host_done)
+      fail("host.memh was not worked through by the end of the stimulus");
+    $display("%s: longest wait for a result in the %s set %0d cycles", test_name, name, longest_gap);
+    if (longest_gap > LONGEST_GAP)
+      fail($sformatf("no result for %0d cycles in the %s set, more than two symbol periods", longest_gap, name));
+    expect_register(REG_LOST, 32'd0, "LOST_COUNT with the decoder ready");
+    expect_no_overrun();
+    expect_stream_complete();
+    run_done = 1;
+  endtask
+
   // An antenna stops, is dropped by the timeout, drops again when readmitted while silent;
   // at the end every antenna is readmitted with the timeout off and the array restarts
   task automatic run_timeout();
@@ -3481,6 +3534,9 @@ module mikulov_ssc_tb;
     wait (run_start);
     if (test_name == "lag") begin
       run_lag();
+      // a leading antenna whose FIFO fills, and one that leads past a FIFO's capacity and is set back
+      run_leader("full_fifo");
+      run_leader("far_ahead");
       run_ahead();
       finish_run();
     end
