@@ -4,6 +4,9 @@ THREADS := 4
 PYTHON := python3
 
 # Simulator: Verilator
+# The bench build keeps the RTL's immediate assertions, as Verilator compiles
+# them without --assert. A failing one prints %Error and stops the run at its
+# first error, which the bench target counts as a failed run.
 SIM_VERSION = $(shell verilator --version)
 LINT_COMMAND = verilator --lint-only --top-module $(TOP) +define+FUNCTIONAL tools/verilator.vlt
 BENCH_BUILD_COMMAND = verilator --binary --timing -j $(THREADS) --top-module $(BENCH_TOP) \
