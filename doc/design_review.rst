@@ -203,17 +203,20 @@ through them. Its findings, each settled in the specification:
        stops for good.
      - The alignment acts only when every active FIFO is settled (head valid,
        or empty with no write pending).
-     - ``stall`` and ``lag``, whose second set (``ahead``) keeps antenna 0
-       and then antenna 4 254 symbols ahead, so that every FIFO in turn gets
-       its word just as the alignment could act without it; the testbench's
-       stream property and word count (every word of the model's files in a
-       result or counted late or lost) judge it. A fault of the arrival term
-       in FIFO 0, 3 or 7 fails the run.
+     - ``stall`` and ``lag``, whose ``ahead`` set keeps antenna 0 and then
+       antenna 4 254 symbols ahead, so that every FIFO in turn gets its word
+       just as the alignment could act without it, with every result checked
+       against the model and by the testbench's stream property and word
+       count (every word of the model's files in a result or counted late or
+       lost). Under pressure only a lagging antenna's empty FIFO is ready, so
+       a fault of the arrival term in FIFO 0, 3 or 7 now passes the run; the
+       fault tests list it as a miss.
    * - SR-2
      - high
      - An antenna that lags by more than a FIFO's capacity keeps k moving at
        its own rate under discards, and nothing is ever output.
-     - Under pressure an empty FIFO counts as past k, so the others combine
+     - Under pressure the empty FIFO of a lagging antenna, one whose last
+       word was dropped for its index, counts as ready, so the others combine
        without it; its late words are dropped and counted in LATE_COUNT.
      - ``lag``: a lag of about 256 symbols, and the word count against
        LATE_COUNT.
