@@ -208,16 +208,18 @@ through them. Its findings, each settled in the specification:
        just as the alignment could act without it, with every result checked
        against the model and by the testbench's stream property and word
        count (every word of the model's files in a result or counted late or
-       lost). Under pressure only a lagging antenna's empty FIFO is ready, so
-       a fault of the arrival term in FIFO 0, 3 or 7 now passes the run; the
-       fault tests list it as a miss.
+       lost). An empty FIFO is now ready only under majority pressure or,
+       under pressure, as a lagging antenna's, so a fault of the arrival term
+       in FIFO 0, 3 or 7 now passes the run, and the fault tests list it as a
+       miss.
    * - SR-2
      - high
      - An antenna that lags by more than a FIFO's capacity keeps k moving at
        its own rate under discards, and nothing is ever output.
      - Under pressure the empty FIFO of a lagging antenna, one whose last
-       word was dropped for its index, counts as ready, so the others combine
-       without it; its late words are dropped and counted in LATE_COUNT.
+       word was dropped for its index, counts as ready, and under majority
+       pressure any empty FIFO, so the others combine without it. Its late
+       words are dropped and counted in LATE_COUNT.
      - ``lag``: a lag of about 256 symbols, and the word count against
        LATE_COUNT.
    * - SR-3
@@ -1024,11 +1026,11 @@ count is expected. This is not measured.
 
 What release 2.2 did with these rows, and the test or run that covers each:
 
-* RV22-1: fixed. Pressure is now a majority: more than half of the steady
-  FIFOs (active, of antennas that do not lag) full, wherever their heads
-  are, and under pressure every empty FIFO is ready again. A slow antenna's
-  empty FIFO is then ready once the others fill, its next word arrives
-  behind k and it is left out. Covered by the ``slow`` scenario of the
+* RV22-1: fixed. An empty FIFO is now ready whatever its antenna under
+  majority pressure (more than half of the steady FIFOs full, wherever their
+  heads are), besides a lagging antenna's under pressure. A slow antenna's
+  empty FIFO is then ready once most FIFOs are full, its next word arrives
+  behind k, and it is left out. Covered by the ``slow`` scenario of the
   alignment unit bench (``tests/unit/align``), which fails on the rule
   reviewed here.
 * RV22-2: fixed by the same rule. Antenna 7 is combined alone for its first
@@ -1037,10 +1039,17 @@ What release 2.2 did with these rows, and the test or run that covers each:
 * RV22-3: the reference model carries the new rules, the case sets are
   generated from it again, and the ``lag`` runs of the held testbench and
   the memory unit bench pass (``make bench``, ``make unit``).
-* RV22-4: fixed. One leading FIFO is not a majority, so a stall's discards
-  begin when the aligned FIFOs fill. Covered by the bench's ``stall_lead``
-  scenario (LOST_COUNT 34 against 35 for the same stall with no lead),
-  which fails on the rule reviewed here (144).
+* RV22-4: open. With discards on the majority alone (7419c05) the held
+  testbench's ``stall`` run failed from its 1,025th result on. The cause
+  found by reading is that the earliest antennas' FIFOs, whose delays put
+  them up to 40 symbols ahead of the others, fill first and drop their
+  newest words at the 256-word limit before most FIFOs are full; this was
+  not traced in the waveform. The
+  discard therefore keeps the pressure of one steady FIFO full at k, as 2.1
+  had it, and a leading FIFO that k has reached still starts the discards
+  early (LOST_COUNT 144 against 35). The bench's ``stall_lead`` scenario
+  keeps the check as a listed miss, which it reports as XFAIL and fails if
+  it passes.
 * RV22-5: fixed. The active set is registered beside the pressure, and a
   change of it cancels the pressure for that cycle. This is read in the RTL
   and was not simulated.

@@ -537,16 +537,18 @@ An active FIFO is *settled* when its head register is valid, or when it holds
 no word and no write is pending. An active FIFO is *steady* when its antenna
 does not lag, and *full* when it holds 255 words or more, counting a pending
 write and a word arriving at its write side whether or not it is written.
-The array is *under pressure* in a cycle when, in the cycle before, more than
-half of the steady FIFOs were full, and the active set has not changed
-since. An active FIFO is *ready* when its head is
-valid, and under pressure an empty settled FIFO is ready too. The alignment
-acts only in a cycle in which there is an active antenna and every active
-FIFO is settled and ready:
+The array is *under pressure* in a cycle when, in the cycle before, a steady
+FIFO was full with its head equal to k, and *under majority pressure* when,
+in the cycle before, more than half of the steady FIFOs were full, wherever
+their heads were. A change of the active set cancels both for a cycle. An
+active FIFO is *ready* when its head is valid. An empty settled FIFO is ready
+too under majority pressure, and under pressure if its antenna lags. The
+alignment acts only in a cycle in which there is an active antenna and every
+active FIFO is settled and ready:
 
 * if the output buffer has room (see below), the heads whose index equals k
   are popped and go to the combiner, and k increments; if no head equals k
-  (every head is past k, or empty under pressure), k increments and nothing
+  (every head is past k, or a ready FIFO is empty), k increments and nothing
   is output;
 * if the output buffer has no room and the array is under pressure, the heads
   equal to k are popped and dropped and k increments, and LOST_COUNT counts
@@ -555,17 +557,19 @@ FIFO is settled and ready:
 
 No FIFO ever holds an index behind k or more than 256 words, because the
 write side drops such words. An antenna that lags by more than a FIFO's
-capacity therefore does not stop the array: the others fill, most of them
-are then under pressure, they combine without it, and its late words are
-dropped and counted. An antenna whose symbol loop runs slow is left out in
-the same way once the others fill, as its next word then arrives behind k.
-An antenna that leads by more than a FIFO's capacity does not move k. Its
-FIFO fills alone, which is not most of the array, so the others' empty FIFOs
-are waited for until their next words arrive, and the words that reach the
+capacity therefore does not stop the array: its words arrive behind k, so it
+lags, the others fill, and it is left out from the first full FIFO on, its
+late words dropped and counted. An antenna whose symbol loop runs slow holds
+k back until most FIFOs are full, and is then left out in the same way. An
+antenna that leads by more than a FIFO's capacity does not move k. Its FIFO
+fills alone, which is not most of the FIFOs, so the others' empty FIFOs are
+waited for until their next words arrive, and the words that reach the
 leading FIFO while it holds 256 are dropped and counted. Its stored words
-join the results once k reaches their indices. With two steady antennas one
-full FIFO is not more than half, so the array then follows the antenna that
-k follows. With no active antenna nothing is combined.
+join the results once k reaches their indices. Once k has reached them, its
+full FIFO puts the array under pressure, so while the output buffer is full
+symbols are discarded before the other FIFOs fill. With two steady antennas
+one full FIFO is not more than half, so a slow antenna then holds the other
+back. With no active antenna nothing is combined.
 
 Example at 8 samples a symbol. Antenna 7's INDEX_OFFSET is raised by 856 while
 the array runs. Its FIFO gains a word a symbol and holds 256 words after 256

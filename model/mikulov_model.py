@@ -8,6 +8,7 @@ CONTEXT_COUNT = 8
 PHASE_MASK = (1 << 24) - 1
 QUARTER_SHIFT = 1 << 21
 FIFO_WORDS = 256
+LOOP_CYCLES = 8
 FIFO_LIMIT = 255
 
 # register offsets
@@ -415,7 +416,7 @@ class FrontEnd:
             word = words[cycle] if cycle < stimulus_end else 0
             valid = (word >> 28) & 1
             tag = (word >> 24) & 0xF
-            bubble = cycle - last_entry[counter] < CONTEXT_COUNT
+            bubble = cycle - last_entry[counter] < LOOP_CYCLES
             accepted = bool(valid) and tag == counter and not bubble
             if valid and not accepted:
                 discard_count = min(0xFFFF, discard_count + 1)
@@ -609,7 +610,7 @@ class BackEndResult:
     read_index_at: list  # (cycle, k) whenever k changes
     written: list        # per antenna, words accepted into the FIFO
     refused: list        # per antenna, (word, reason)
-    waits: list          # (cycle, antennas) under pressure, waiting only for the empty FIFOs of antennas that do not lag
+    waits: list          # (cycle, antennas) under pressure short of a majority, waiting only for empty FIFOs
 
 
 def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
@@ -636,7 +637,8 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
     written = [[] for _ in range(CONTEXT_COUNT)]
     refused = [[] for _ in range(CONTEXT_COUNT)]
     restart = True
-    pressure = False
+    pressure = most_pressure = False
+    pressure_members = []
     k = 0
     late = lost = 0
     outputs = []
@@ -701,19 +703,26 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
         members = [a for a in range(CONTEXT_COUNT) if active[a]]
         if not members:
             restart = True
-            pressure = False
+            pressure = most_pressure = False
             continue
 
-        # pressure for the next cycle, from the heads that equal k before this cycle's pop
-        full_at_k = any(head_valid(a, cycle) and ((stored[a][0][1] >> 10) & 0xFFFF) == k
-                        and len(stored[a]) + dropped_now[a] >= FIFO_LIMIT for a in members)
+        # pressure for the next cycle: a steady FIFO full with its head at k before this cycle's pop, and
+        # more than half of the steady FIFOs full wherever their heads are
+        steady = [a for a in members if not lagging[a]]
+        full = [a for a in steady if len(stored[a]) + dropped_now[a] >= FIFO_LIMIT]
+        full_at_k = any(head_valid(a, cycle) and ((stored[a][0][1] >> 10) & 0xFFFF) == k for a in full)
+        most_full = 2 * len(full) > len(steady)
 
-        # alignment: under pressure the empty FIFO of a lagging antenna is ready too
+        # alignment: an empty FIFO is ready under majority pressure, a lagging antenna's under any pressure;
+        # a change of the active set cancels both
+        under = pressure and pressure_members == members
+        most_under = most_pressure and pressure_members == members
         empty = {a: not stored[a] and not arriving[a] for a in members}
-        waiting = [a for a in members if not head_valid(a, cycle) and not (empty[a] and pressure and lagging[a])]
-        if pressure and waiting and all(empty[a] for a in waiting):
+        waiting = [a for a in members
+                   if not head_valid(a, cycle) and not (empty[a] and (most_under or (under and lagging[a])))]
+        if under and not most_under and waiting and all(empty[a] for a in waiting):
             waits.append((cycle, tuple(waiting)))
-        pressure = full_at_k
+        pressure, most_pressure, pressure_members = full_at_k, most_full, members
         if waiting:
             continue
         heads = [a for a in members if stored[a] and ((stored[a][0][1] >> 10) & 0xFFFF) == k]

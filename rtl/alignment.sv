@@ -4,11 +4,14 @@
 // keeps every stored index at or past k, the heads are compared with k for
 // equality only, which keeps the path to the pops and the next port B reads
 // short. The full serial-number order is left to an assertion.
-// The array is under pressure when most FIFOs of the antennas that do not lag
-// are full, so one antenna that leads never moves k past the words that the
-// others are about to deliver, and one that runs slow cannot hold them back.
-// Pressure is taken from the cycle before, which keeps the count off the
-// ready terms, and a change of the active set cancels it for that cycle.
+// A steady FIFO (active, its antenna not lagging) that is full with its head
+// at k puts the array under pressure, which readies a lagging antenna's empty
+// FIFO and lets a full output buffer discard. Any empty FIFO is ready only
+// when most steady FIFOs are full, so one antenna that leads never moves k
+// past the words that the others are about to deliver, and one that runs
+// slow cannot hold them back. Both are taken from the cycle before, which
+// keeps the head compare and the count off the ready terms, and a change of
+// the active set cancels them for that cycle.
 module alignment #(
     parameter int CONTEXT_COUNT = 8
 ) (
@@ -43,6 +46,9 @@ module alignment #(
 
     logic enable;
     logic pressure;
+    logic most_pressure;
+    logic full_at_k;
+    logic full_at_k_held;
     logic most_full;
     logic most_full_held;
     logic [CONTEXT_COUNT-1:0] active_held;
@@ -62,11 +68,12 @@ module alignment #(
     // Heads against k
     for (genvar a = 0; a < CONTEXT_COUNT; a++) begin : g_compare
         assign equal[a] = cfg_active[a] & head_valid[a] & (head_word[a][25:10] == read_index);
-        assign ready[a] = !cfg_active[a] | head_valid[a] | (pressure & fifo_empty[a]);
+        assign ready[a] = !cfg_active[a] | head_valid[a] | (fifo_empty[a] & (most_pressure | (pressure & fifo_lagging[a])));
     end
 
-    // Pressure: more than half of the steady FIFOs full
+    // Pressure: a steady FIFO full at k, or more than half of them full
     assign steady = cfg_active & ~fifo_lagging;
+    assign full_at_k = |(steady & equal & fifo_full);
 
     always_comb begin
         steady_count = '0;
@@ -78,7 +85,8 @@ module alignment #(
     end
 
     assign most_full = {full_count, 1'b0} > {1'b0, steady_count};
-    assign pressure = most_full_held & (active_held == cfg_active);
+    assign pressure = full_at_k_held & (active_held == cfg_active);
+    assign most_pressure = most_full_held & (active_held == cfg_active);
 
     // Decision
     assign any_equal = |equal;
@@ -95,6 +103,7 @@ module alignment #(
         if (!rst_n) begin
             read_index <= 16'd0;
             restart <= 1'b1;
+            full_at_k_held <= 1'b0;
             most_full_held <= 1'b0;
             active_held <= '0;
             ev_lost <= 1'b0;
@@ -113,6 +122,7 @@ module alignment #(
                 restart <= 1'b0;
             end
 
+            full_at_k_held <= full_at_k;
             most_full_held <= most_full;
             active_held <= cfg_active;
             ev_lost <= discard;

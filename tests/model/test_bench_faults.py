@@ -110,9 +110,9 @@ def test_run_fails_on_fault(tmp_path, patch_name, run, first_error):
 
 # The FIFO counts as empty under pressure while its first word is in the filter (the sign-off mutant of
 # fifo_bank's arrival term, which seed 2 puts in FIFO 3). Under pressure only a lagging antenna's empty FIFO
-# is ready, so the fault needs a lagging antenna's word to arrive just as the alignment could act without
-# it, which no set drives; the ahead set, which showed it while every empty FIFO was ready under pressure,
-# passes on it. Listed misses.
+# is ready, and any empty FIFO only under majority pressure, so the fault needs such a word to arrive just
+# as the alignment could act without it, which no set drives; the ahead set, which showed it while every
+# empty FIFO was ready under pressure, passes on it. Listed misses.
 ARRIVAL_MISS = pytest.mark.xfail(strict=True, reason="no run drives a lagging antenna's word into the cycle in "
                                  "which the alignment could act without it")
 
