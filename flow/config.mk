@@ -95,11 +95,11 @@ export GRID_ACTIVITY = 0.2
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture_place.tcl
 export CAPTURE_PORTS = B A
 export PLACE_DENSITY = 0.62
-# The global placer's seed. The clock tree that a draw leads to sets the power
-# within about 1.1 mW: on release 2.2's netlist the default draw took 46.25 mW
-# at the workload and draws 3 and 4 46.39 and 46.25 mW, against 45.27 mW in
-# draw 2, with the least tree (run 056).
-export GLOBAL_PLACEMENT_ARGS = -random_seed 2
+# The global placer's seed. The clock tree and the repair that a draw leads to
+# set the power within about 0.7 mW: on release 2.2's netlist draws 1 to 5
+# took 46.03, 46.22, 46.14, 45.64 and 46.37 mW at the workload, and draw 4 also
+# has the setup margin (0.363 ns) that draw 2 lacks (run 057).
+export GLOBAL_PLACEMENT_ARGS = -random_seed 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_release.tcl
 export SCAN_CHAINS = 8
