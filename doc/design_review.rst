@@ -630,11 +630,15 @@ through them. Its findings, each settled in the specification:
      - DROPPED readmits and ANT_ENABLE is written by byte lane. The netlist
        of the RTL before the change is proved equivalent to the RTL after
        it. *Mikulov-SSC interface* states the strobe rule for DROPPED and the
-       counters. The eight-entry registers past eight contexts stay open.
+       counters. Since 2.2 WEIGHT and the overrun registers and their clears
+       cover antennas 0 to 7 alone, and antennas 8 and 9 share the
+       INDEX_OFFSET entries of antennas 0 and 1, as the interface states.
      - ``make unit`` (strobe bench, all 16 strobe patterns at 8, 9 and 10
        contexts: 264 of 2,634 checks failed before the fix, 0 after); fault
        patches ``dropped_strobe_0`` and ``enable_strobe_1`` fail it at 9 and
-       10 only, and ``dropped_any_strobe`` fails it at 8 too.
+       10 only, and ``dropped_any_strobe`` fails it at 8 too. The block bench
+       at 8, 9 and 10 contexts (``tests/unit/contexts``) reads WEIGHT and the
+       overrun registers, and fails on ``register_antennas``.
    * - RV20-1
      - high
      - The BIST collar's compare paid for the capture lanes' clocks: from

@@ -268,8 +268,9 @@ Still open from earlier releases:
 - The held testbench's two-state build passes a revision bit that reads X or
   Z. Only `make bench-four-state` and the control bench's four-state run
   catch it (design review RV6-S1).
-- Past eight contexts INDEX_OFFSET, WEIGHT and OVERRUN hold eight antennas
-  (design review RV6-S2). Releases 1.0 to 2.1 are built with eight.
+- Past eight contexts antennas 8 and 9 share the INDEX_OFFSET entries of
+  antennas 0 and 1 and have no WEIGHT or OVERRUN entry (design review RV6-S2
+  and RV22-6). Every release is built with eight.
 - The prover could not pair the registers of 1.4's netlist with the patched
   RTL directly, so that change is proved in two steps through the
   resynthesis of the patched RTL (run 026).
