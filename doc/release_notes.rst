@@ -39,12 +39,19 @@ among registers at 0.600 to 0.610 ns, drop 0.40% and 0.45% at the measured
 power (0.50% and 0.57% at 1.25 times), current density at most 30.1% of the
 LEF limit, eight chains of 1,292 or 1,293 flops, utilization 57.8% (58%
 allowed), coverage 99.6% and 98.3%, mutants 28 of 30 and 20 of 20. Every own
-check passes but the clock check, on the skew with derates. The kit's whole DRC deck (862 rules) finds no marker. Timed at
+check passes but the clock check, on the skew with derates. The kit's whole
+DRC deck (862 rules) finds no marker. Timed at
 7.142 and 14.284 ns the same layout has 1.272 ns of setup and 0.021 ns of
 hold in every mode. ``make compare-views`` against 2.0's views (run 047's
 build of e2486d4, which run 048 rebuilt byte for byte) finds the pin order,
 outline, pin shapes and obstructions equal and antenna figures that differ
-at 184 of 186 pins. The trial metal revision on 2.1's routed database, never released, passes: 2 nets changed (1 rerouted), Metal2, Via1, Via2 and Metal3, no cell changed, with frozen, DRC, LVS and the equivalence with METAL_STRAPS 8'h01 passing. ``signoff run --release`` gives ``SIGNOFF PASS`` with no pending row (29 checks). A first cut at e7a070b (run 054)
+at 184 of 186 pins. The trial metal revision on 2.1's routed database,
+never released, passes: 2 nets changed (1 rerouted), Metal2, Via1, Via2 and
+Metal3, no cell changed, with frozen, DRC, LVS and the equivalence with
+METAL_STRAPS 8'h01 passing. ``signoff run --release`` gives ``SIGNOFF
+PASS`` (29 checks), but 2.1 is not signed off with nothing open: its skew
+with derates misses the own clock check's bound, which stands in the pending
+list (``clockcheck.skew_with_derates``). A first cut at e7a070b (run 054)
 signed off too, but its own clock check failed on the trunk's rule and a
 ``reg_clk`` spare flop as well, which 0af75d7 fixes. Placement draws 2 and 3
 were routed and signed off for slack: 0.397 and 0.312 ns, the second at one

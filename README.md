@@ -31,9 +31,10 @@ first branch; the read lanes clocked 0.35 ns after their macro; and the
 repair after global route estimating vias at the kit's resistance. REVISION
 reads 0x00002100. It signs off with SIGNOFF PASS in every mode, 45.17 mW at
 the workload and 54.28 mW in BIST (goals 46.1 and 55.1 mW), setup 0.380 ns
-and hold 0.021 ns, and `signoff run --release` passes with no pending row
-(29 checks). The project's own clock check still misses the skew bound with derates (open items below). A
-first cut at e7a070b (run 054) was superseded: its tree's top ran without
+and hold 0.021 ns, and `signoff run --release` passes (29 checks). It is not
+signed off with nothing open: the project's own clock check misses the skew
+bound with derates (0.774 ns against 0.6 ns), which stands in the pending
+list. A first cut at e7a070b (run 054) was superseded: its tree's top ran without
 the trunk's rule and a `reg_clk` spare flop left its window. The commits
 after 0af75d7 add records and documents only.
 *Mikulov-SSC release notes*, *Release 2.1*, say what changed, what the chip
@@ -166,7 +167,7 @@ that build. The records of these and of the runs before them are in `runs/`.
 | Utilization at RTL freeze | 53% of a 1.5:1 core | as 1.0; 57.8% after routing (58% allowed) | as 1.0; 57.1% after routing (the floorplan check allows 58% from 2.0, 56% before) | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
 | Line and branch coverage | 90% | 99.6% and 98.3% | 99.6% and 98.2% | 99.4% and 98.2% (run 034) | 99.4% and 98.2% | 99.4% and 98.0% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
 | DRC, the kit's main and extra rules | no marker | no marker over 862 rules (the whole deck on the release build) | no marker (the whole deck on the release build) | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
-| Release bars | nothing open | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF FAIL on the power goals alone (28 checks pass) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
+| Release bars | nothing open | SIGNOFF PASS (29 checks), but the own clock check's skew with derates is open: not signed off with nothing open | SIGNOFF FAIL on the power goals alone (28 checks pass) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
 | Pins, pin order and abstract against the released views | unchanged | pin order, outline, pin shapes and obstructions equal to 2.0's; antenna figures of 184 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.5's; antenna figures of 185 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | as 1.0 | none | `make compare-views` |
 | Hand-off timing models against the flat layout | none | within 0.002 ns at every corner | within 0.003 ns at every corner | within 0.003 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.001 ns at every corner | within 0.004 ns at every corner | within 0.004 ns at every corner | hand-off comparison |
 | Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | trial METAL 1 on 2.1's layout, never released: 0 cells changed; 1 net rerouted; Metal2, Via1, Via2 and Metal3 changed | trial METAL 1 on 2.0's layout, never released: 0 cells changed; 1 net rerouted; Metal2 and Via1 changed (Metal2, Via1, Via2 and Metal3 on run 040's layout) | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | - | 26 cells added in filler gaps, 68 nets rerouted | - | sign-off frozen, own wiring comparison, mask list |
