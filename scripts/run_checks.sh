@@ -28,11 +28,11 @@ step() {
 PLACED=build/flow/results/ihp-sg13g2/mikulov_ssc/base
 
 # Model and check scripts
-# The fault tests each build a testbench of their own, so they run four at a
+# The fault tests each build a testbench of their own, so they run eight at a
 # time where pytest-xdist is installed
 PARALLEL=()
 if python3 -c "import xdist" 2>/dev/null; then
-    PARALLEL=(-n 4)
+    PARALLEL=(-n 8)
 fi
 step model-tests python3 -m pytest -q -rs "${PARALLEL[@]}" tests/model tests/floorplan tests/xcheck tests/scanshift tests/emcheck tests/clockcheck tests/power_report tests/power_breakdown tests/compare_views tests/eco_wires tests/mask_diff tests/metal_trial tests/model_flat tests/margins tests/survey tests/flow_sums tests/runs_table tests/unit tests/gate_proof tests/flush
 step cases-reproduce bash -c 'python3 -m model.gen_cases && git diff --exit-code --stat -- tests/cases'
