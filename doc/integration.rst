@@ -13,52 +13,103 @@ on ``reg_clk`` at 80 MHz (12.5 ns). The same layout also times at the
 These notes give what a chip integrator needs to place, power, clock,
 constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
-here. The figures below are from run 055, the release run of 2.1 (commit
-0af75d7), with its sign-off reports and its hand-off views, unless they name
-another run. Run 054, an earlier cut of 2.1 at commit e7a070b, is superseded
-(run 052).
+here. The figures below are from run 058, the release run of 2.2 (commit
+b32de04), with its sign-off reports and its hand-off views, unless they name
+another run.
 
-Release 2.1 (run 055) is a new layout of 2.0's function at 160 MHz that takes
-less power, with 2.0's outline, pins, pin order and supply taps. Every mask
-changes. A clock gate for each SRAM port now sits ahead of the port's four
-read capture lane gates, the tracking pipeline's seldom-changing fields sit
-behind one clock gate a stage from S2 to S7, and the layout flow bounds the
-slew of data paths only, so the clock tree is built to the library's limit.
-Each capture lane is clocked at least 0.35 ns after its macro (run 052,
-*Mikulov-SSC specification*, *Clock structure* and *Clock gating and data
-isolation*). REVISION reads 0x00002100, and ID stays 0x4D530208.
+Release 2.2 (run 058) is a new layout of the block that mends the FIFO limit
+and the alignment, on 2.1's register map, pins, pin order, outline, supply
+taps and clocks. Every mask changes. A word that meets a full FIFO (256
+words) is dropped and counted in LATE_COUNT, and the alignment's pressure
+rule has changed, so an antenna that leads the others by more than a FIFO's
+capacity no longer drags the array along (*Mikulov-SSC specification*,
+*FIFOs and alignment*). At 9 and 10 contexts, which are not built as a
+release, the combiner's sum, the bubble window and the WEIGHT and overrun
+registers were mended too. The layout is placement draw 4 of the final
+netlist, the only one of five draws that met the power goal, the setup goal
+and the skew bound over all sinks together (run 057). REVISION reads
+0x00002200, and ID stays 0x4D530208.
 
-Sign-off passes every check, the goals included. The worst setup slack is
-0.380 ns in func, capture and mbist and the worst hold slack 0.021 ns. The
-block takes 45.17 mW at the sustained workload and 54.28 mW at the memory
-BIST's activity, within the power goals of 46.1 and 55.1 mW that 2.0 missed,
-and ``signoff run --release`` passes (``SIGNOFF PASS``). The project's own
-clock check still misses the skew bound with derates (*Open items*).
+Sign-off passes every check, the goals included (``SIGNOFF PASS``, 28 checks).
+The worst setup slack is 0.363 ns in func, capture and mbist and the worst
+hold slack 0.030 ns. The block takes 45.64 mW at the sustained workload and
+54.73 mW at the memory BIST's activity, within the power goals of 46.1 and
+55.1 mW. 2.2 is still not signed off with nothing open. The project's own
+clock check misses the skew bound with derates (0.782 ns against 0.6 ns), and
+that miss stands in the pending list (*Open items*).
 
-For the chip team, 2.1 differs from 2.0 in these points:
+For the chip team, 2.2 differs from 2.1 in these points:
 
-* The power falls to 45.17 mW at the workload and 54.28 mW at the memory
-  BIST's activity, against 48.68 and 57.83 mW, and the drop and current
-  density fall with it (*Supply*). The chip's supply budget should take the
-  new figures.
-* REVISION reads 0x00002100 (BASE_REVISION 0x21), where 2.0 read
-  0x00002000. Software that checks the revision must accept the new value.
-* Every view is new but the pin order. The abstract equals 2.0's but for the
-  antenna figures of 184 of the 186 signal pins (*Hand-off views*).
-* The clock trees are new. The slow model gives 1.86 to 2.41 ns of
-  ``core_clk`` insertion delay (1.76 to 2.23 ns in 2.0) and 0.49 to 0.52 ns
-  of ``reg_clk`` insertion delay (0.40 to 0.41 ns), and ``reg_clk`` loads the
-  top's tree with 0.027 pF (0.037 pF) (*Clocks*). The top's tree must be
+* An antenna that leads by more than a FIFO's capacity no longer moves the
+  array's read index. Its FIFO fills alone, the words that reach it full are
+  dropped and counted in LATE_COUNT, and its stored words join the results
+  once the read index reaches them. LATE_COUNT therefore also counts words
+  dropped at a full FIFO. The ports, the register map and the reset values are 2.1's.
+* The power is 45.64 mW at the workload and 54.73 mW at the memory BIST's
+  activity, against 45.17 and 54.28 mW, and the drop and current density
+  move with it (*Supply*). The chip's supply budget should take the new
+  figures.
+* REVISION reads 0x00002200 (BASE_REVISION 0x22), where 2.1 read
+  0x00002100. Software that checks the revision must accept the new value.
+* Every view is new but the pin order. The abstract equals 2.1's but for the
+  antenna figures of its signal pins (*Hand-off views*).
+* The clock trees are new. The slow model gives 1.78 to 2.35 ns of
+  ``core_clk`` insertion delay (1.86 to 2.41 ns in 2.1) and 0.40 to 0.41 ns
+  of ``reg_clk`` insertion delay (0.49 to 0.52 ns), and ``reg_clk`` loads the
+  top's tree with 0.031 pF (0.027 pF) (*Clocks*). The top's tree must be
   balanced again against these.
-* The SDC files hold the same commands, periods and bounds as 2.0's. Only
+* The SDC files hold the same commands, periods and bounds as 2.1's. Only
   the reference registers of the port budgets moved with the new tree
   (*Hand-off views*).
-* The latest clock-to-output of the symbol outputs is 3.903 ns at the slow
-  corner, against 3.757 ns in 2.0, and the AXI inputs now need 0.081 ns of
-  hold after the edge there (*Model against flat timing*).
-* The scan chains hold 1,292 or 1,293 flops (1,291 or 1,292), and the spares
-  lie in 124 groups (128), every spare free. The memory BIST still takes
+* The latest clock-to-output of the symbol outputs is 3.704 ns at the slow
+  corner, against 3.903 ns in 2.1, and the AXI inputs need 1.958 ns of setup
+  there (1.616 ns). Their hold is now set by the fast corner, at 0.014 ns
+  after the edge, where 2.1 needed 0.081 ns at the slow corner (*Model
+  against flat timing*).
+* The scan chains hold 1,295 or 1,296 flops (1,292 or 1,293), and the spares
+  lie in 129 groups (124), every spare free. The memory BIST still takes
   10,248 cycles.
+
+Release 2.1 (run 055, commit 0af75d7) was a new layout of 2.0's function at
+160 MHz that took less power, with 2.0's outline, pins, pin order and supply
+taps. Every mask changed. A clock gate for each SRAM port sits ahead of the
+port's four read capture lane gates, the tracking pipeline's
+seldom-changing fields sit behind one clock gate a stage from S2 to S7, and
+the layout flow bounds the slew of data paths only, so the clock tree is
+built to the library's limit. Each capture lane is clocked at least 0.35 ns
+after its macro (run 052, *Mikulov-SSC specification*, *Clock structure*
+and *Clock gating and data isolation*). 2.2 keeps all of these. REVISION
+read 0x00002100. Run 054, an earlier cut of 2.1 at commit e7a070b, was
+superseded.
+
+2.1's sign-off passed every check, the goals included, with a worst setup
+slack of 0.380 ns and a worst hold slack of 0.021 ns. It took 45.17 mW at
+the sustained workload and 54.28 mW at the memory BIST's activity, within
+the power goals of 46.1 and 55.1 mW that 2.0 missed, and its
+``signoff run --release`` passed. The project's own clock check missed the
+skew bound with derates (0.774 ns against 0.6 ns).
+
+For the chip team, 2.1 differed from 2.0 in these points:
+
+* The power fell to 45.17 mW at the workload and 54.28 mW at the memory
+  BIST's activity, against 48.68 and 57.83 mW, and the drop and current
+  density fell with it.
+* REVISION read 0x00002100 (BASE_REVISION 0x21), where 2.0 read
+  0x00002000.
+* Every view was new but the pin order. The abstract equalled 2.0's but for
+  the antenna figures of 184 of the 186 signal pins.
+* The clock trees were new. The slow model gave 1.86 to 2.41 ns of
+  ``core_clk`` insertion delay (1.76 to 2.23 ns in 2.0) and 0.49 to 0.52 ns
+  of ``reg_clk`` insertion delay (0.40 to 0.41 ns), and ``reg_clk`` loaded
+  the top's tree with 0.027 pF (0.037 pF).
+* The SDC files held the same commands, periods and bounds as 2.0's, and
+  only the reference registers of the port budgets moved.
+* The latest clock-to-output of the symbol outputs was 3.903 ns at the slow
+  corner, against 3.757 ns in 2.0, and the AXI inputs needed 0.081 ns of
+  hold after the edge there.
+* The scan chains held 1,292 or 1,293 flops (1,291 or 1,292), and the spares
+  lay in 124 groups (128), every spare free. The memory BIST took 10,248
+  cycles, as in 2.0.
 
 Release 2.0 (run 047, commit e2486d4) was the 160 MHz speed grade, on new
 base layers with 1.5's function, outline, pins, pin order and supply taps.
@@ -145,14 +196,14 @@ Outline
 The block is a 1.5:1 rectangle, long east-west, with its origin at the
 south-west corner. The core is sized so that the freeze netlist's cells with
 scan and the ten macros fill 53% of it (*Mikulov-SSC specification*,
-*Floorplan*). The outline is run 010's, and run 055's floorplan check reads
+*Floorplan*). The outline is run 010's, and run 058's floorplan check reads
 the same die and core.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Run 010, run 055
+     - Run 010, run 058
    * - Die
      - 2,352.96 x 1,568.70 um (3.691 mm2)
    * - Core
@@ -178,10 +229,10 @@ north and south edges and on Metal3 on the west and east edges. The layout flow
 of release 1.0 placed the pins within the spans below. From release 1.2 on,
 the flow places every signal pin at the centre and layer that it had in 1.1,
 so the hand-off's pin list, which gives the position of every pin, is the same
-as in 1.1 and 1.0. Run 055's pin list equals 2.0's, and so 1.5's, byte for
-byte.
+as in 1.1 and 1.0. Run 058's pin list equals 2.1's, and so 2.0's and 1.5's,
+byte for byte.
 
-.. list-table:: Signal pins by edge, run 014 (unchanged in run 055)
+.. list-table:: Signal pins by edge, run 014 (unchanged in run 058)
    :header-rows: 1
 
    * - Edge
@@ -233,7 +284,7 @@ fractions of the die width W. Each tap is a pair of pads, one VDD and one VSS,
 12 um wide and 16 um deep from the die edge, 15 um apart on neighbouring
 TopMetal1 straps. A via array joins each pad to its strap.
 
-.. list-table:: Supply taps, run 014 (unchanged in run 055)
+.. list-table:: Supply taps, run 014 (unchanged in run 058)
    :header-rows: 1
 
    * - Tap
@@ -285,7 +336,7 @@ slow corner with the taps held at the supply (*Mikulov-SSC specification*,
 *Power grid*). The memory BIST draws more than the sustained workload, so it
 sets the peak:
 
-.. list-table:: Block power and static drop, slow corner, run 055
+.. list-table:: Block power and static drop, slow corner, run 058
    :header-rows: 1
 
    * - Workload
@@ -294,33 +345,39 @@ sets the peak:
      - VSS drop (%)
      - Worst rail at 1.25 times (%)
    * - sustained workload
-     - 45.17
-     - 0.326
-     - 0.397
-     - 0.496
+     - 45.64
+     - 0.349
+     - 0.431
+     - 0.539
    * - memory BIST
-     - 54.28
-     - 0.372
-     - 0.453
-     - 0.566
+     - 54.73
+     - 0.395
+     - 0.488
+     - 0.610
 
-At 1.25 times the peak the block takes 0.566% of the supply inside its
-outline (6.1 mV of 1.08 V at the slow corner). If the chip holds each rail to
-2% from its pads to every cell, the chip grid may drop up to 1.43% (15.5 mV)
-from its pads to the block's taps, with the block drawing 1.25 times 50 mA.
+At 1.25 times the peak the block takes 0.610% of the supply inside its
+outline (6.6 mV of 1.08 V at the slow corner). If the chip holds each rail to
+2% from its pads to every cell, the chip grid may drop up to 1.39% (15.0 mV)
+from its pads to the block's taps, with the block drawing 1.25 times 51 mA.
 The block's figures assume ideal taps, so the two drops add. The worst
-current density at 1.25 times the current is 30.1% of the LEF limit (memory
-BIST, VDD, Metal5), against the limit of 60%. In 2.0 the peak drop was
-0.621% and the worst current density 32.0% (run 047).
+current density at 1.25 times the current is 35.97% of the LEF limit, on a
+0.185 um piece of a VSS Metal1 rail at (1,588.73, 687.46) um, with the same
+figure at both workloads. On the straps the worst is 30.25% (memory BIST,
+VDD, Metal5). Both are against the limit of 60%. In 2.1 the peak drop was
+0.566% and the worst current density 30.1% (memory BIST, VDD, Metal5), with
+21.45% at worst on Metal1 (run 055).
 
 Both powers meet the goals of 46.1 mW at the workload and 55.1 mW at the
-memory BIST's activity, which 2.0 missed with 48.68 and 57.83 mW. The port
-gates keep the clock branches along the macro edges still between reads,
-the held-field gates stop the pipeline's seldom-changing fields, and the
-tree built to the library's slew limit has fewer and smaller buffers (run
-052). The held-field gates save power only while the antennas agree on
-those fields, as they do at the workload (*Open items*). The chip's supply
-budget must use the figures above.
+memory BIST's activity, by 0.46 and 0.37 mW. 2.2 takes 0.47 mW more than 2.1
+at the workload, and the clock network accounts for 0.33 mW of it (*Clocks*).
+The placement draw moves the power by up to 0.73 mW, through the clock tree
+and the repair, and draw 4 was the only draw of 2.2's netlist within the
+goal (run 057). 2.2 keeps 2.1's port gates, which keep the clock branches
+along the macro edges still between reads, its held-field gates on the
+pipeline's seldom-changing fields and its tree built to the library's slew
+limit (run 052). The held-field gates save power only while the antennas
+agree on those fields, as they do at the workload (*Open items*). The chip's
+supply budget must use the figures above.
 Note that the power runs take their activity from a simulation without cell
 delays, so glitch power is left out.
 
@@ -353,26 +410,26 @@ its own small tree in the north-west. Setup uncertainty is 0.21 ns and hold
 uncertainty 0.05 ns on both clocks in every mode. The clock structure and its
 targets are in *Mikulov-SSC specification*, *Clock structure*.
 
-The ``core_clk`` tree holds 220 functional clock gates (194 in 2.0, 134 in
-1.2 to 1.5). Of these, 80 gate the SRAM read capture, one for each byte lane
-of each macro port, and 20 port gates, one for each macro port, sit ahead of
-them, each feeding its port's four lane gates. Six more gate the tracking
+The ``core_clk`` tree holds 220 functional clock gates, as in 2.1 (194 in 2.0,
+134 in 1.2 to 1.5). Of these, 80 gate the SRAM read capture, one for each byte
+lane of each macro port, and 20 port gates, one for each macro port, sit ahead
+of them, each feeding its port's four lane gates. Six more gate the tracking
 pipeline's held fields, one a stage from S2 to S7. Each gate drives its own
 branch, which the tree builder built below it, and a branch stands still in
 the cycles in which its gate is closed. At the workload the clock network
-takes 10.68 mW at 160 MHz, against 12.69 mW in 2.0 (run 047). The gates
-sit inside the block, so the top sees the same two clock pins, and the
-insertion delays and skews below include every sink behind a gate.
-``reg_clk`` has no functional gates. The trees also carry the spare gates,
-which are joined to the built trees and stay closed (*Spare cells and metal
-revision*). In 2.1 these are 129 gates, 124 on ``core_clk`` and five on
-``reg_clk`` (128 and five in 2.0).
+takes 11.01 mW at 160 MHz, against 10.68 mW in 2.1 (run 055). The gates sit
+inside the block, so the top sees the same two clock pins, and the insertion
+delays and skews below include every sink behind a gate. ``reg_clk`` has no
+functional gates. The trees also carry the spare gates, which are joined to
+the built trees and stay closed (*Spare cells and metal revision*). In 2.2
+these are 136 gates, 129 on ``core_clk`` and seven on ``reg_clk`` (124 and
+five in 2.1).
 
 The Liberty models carry the insertion delay from each clock pin to the
 block's registers as clock-tree-path arcs. At the smallest tabulated slew at
 the pin (0 ns), rising:
 
-.. list-table:: Insertion delay in the Liberty models, run 055
+.. list-table:: Insertion delay in the Liberty models, run 058
    :header-rows: 1
 
    * - Corner
@@ -381,22 +438,22 @@ the pin (0 ns), rising:
      - ``reg_clk`` (ns)
    * - slow
      - 1.08 V, 125 C
-     - 1.86 to 2.41
-     - 0.49 to 0.52
+     - 1.78 to 2.35
+     - 0.40 to 0.41
    * - typ
      - 1.20 V, 25 C
-     - 1.19 to 1.51
-     - 0.32 to 0.33
+     - 1.14 to 1.49
+     - 0.26 to 0.27
    * - fast
      - 1.32 V, -40 C
-     - 0.82 to 1.01
-     - 0.22 to 0.23
+     - 0.78 to 1.01
+     - 0.19
 
 The delays grow with the slew at the pin, by about 0.15 ns at the slow corner
 for a slew of 0.33 ns. The pins load the top's tree with 0.021 pF
-(``core_clk``) and 0.027 pF (``reg_clk``) at the slow corner. In 2.0 the
-slow model gave 1.76 to 2.23 ns and 0.40 to 0.41 ns, with 0.037 pF on
-``reg_clk`` (run 047).
+(``core_clk``) and 0.031 pF (``reg_clk``) at the slow corner. In 2.1 the
+slow model gave 1.86 to 2.41 ns and 0.49 to 0.52 ns, with 0.027 pF on
+``reg_clk`` (run 055).
 
 Inside the block the trees were timed flat with the routed parasitics. The
 SRAMs' clock pins lead the registers on purpose. The lead covers part of the
@@ -404,39 +461,39 @@ macros' long input hold time, and because the read capture flops are clocked
 after their macro, it gives each read more of the period. The skew below
 includes that lead. The tree builder aims at a lead of 0.30 ns (0.15 ns in
 1.5, 0.23 ns up to 1.4). At the slow corner the macros lead the mean register
-by 0.286 ns and the 1,286 registers at their pins by 0.375 ns (0.316 and
-0.363 ns in 2.0), and the earliest of those registers arrives 0.200 ns after
+by 0.295 ns and the 1,304 registers at their pins by 0.391 ns (0.286 and
+0.375 ns in 2.1), and the earliest of those registers arrives 0.209 ns after
 the latest macro. The block's own limits are 3.0 ns of insertion delay and
 0.6 ns of skew over all sinks, with and without derates (0.575 ns with
 derates up to 1.5).
 
-.. list-table:: Clock trees, run 055 and run 047 (ns)
+.. list-table:: Clock trees, run 058 and run 055 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
-     - Slow, 2.0
+     - Slow, 2.1
    * - ``core_clk`` insertion delay, SRAMs and registers
+     - 1.954 to 2.550
+     - 0.827 to 1.092
      - 2.033 to 2.613
-     - 0.890 to 1.094
-     - 1.931 to 2.428
    * - ``core_clk`` skew over all sinks
+     - 0.595
+     - 0.265
      - 0.581
-     - 0.204
-     - 0.497
    * - ``core_clk`` skew with derates (0.95 early, 1.05 late)
+     - 0.782
+     - 0.344
      - 0.774
-     - 0.289
-     - 0.680
    * - ``reg_clk`` insertion delay
+     - 0.486 to 0.570
+     - 0.184 to 0.246
      - 0.588 to 0.644
-     - 0.240 to 0.282
-     - 0.518 to 0.559
    * - ``reg_clk`` skew with derates
+     - 0.130
+     - 0.080
      - 0.112
-     - 0.065
-     - 0.090
 
 The skew with derates misses the bound of 0.6 ns and stays open. Its
 earliest sinks are the macros' clock pins, which the lead sets, and its
@@ -447,35 +504,43 @@ the skew grew. Without that room it was 0.695 ns with derates, but a read
 lane then missed hold (run 052). Sign-off times every path with the tree as
 built, and its slack, hold and clocks checks pass, so the miss is against
 the block's own target and not a failing path. Without derates the skew is
-0.581 ns.
+0.595 ns, 0.005 ns inside its bound. It depends on the placement draw: over
+the five draws of 2.2's netlist it ran from 0.571 to 0.665 ns, and draw 4,
+the release layout, was the only one to meet the power goal, the setup goal
+and this bound together (run 057).
 
 Each byte lane of each macro port has its own clock gate and its eight
 capture flops, which stand FIRM under the macro's DOUT pins. The port's gate
-feeds the four lane gates. The flow clocks every lane at least 0.35 ns after
-its macro (0.25 ns in 2.0), with delay cells in front of the lane's gate
-where the tree leaves it earlier. A lane takes the largest cell that passes
-the target by 0.05 ns at most, and its latest flop may end up to 0.05 ns
-past the latest register elsewhere, because the BIST collar compares lane by
-lane a cycle later. At the tree stage of run 055, 79 delay cells put the
-lanes 0.339 to 0.420 ns after their macros, with 3 of the 80 lanes short of
-0.35 ns, and 70 lanes end after the latest other register, by 0.050 ns at
-most. In 2.0 the tree alone put every lane 0.264 to 0.406 ns after its macro
-(run 047). The lanes are sinks like any other, and the top sees them only in
-the insertion delay and skew above.
+feeds the four lane gates. The flow aims to clock every lane at least
+0.35 ns after its macro (0.25 ns in 2.0), with delay cells in front of the
+lane's gate where the tree leaves it earlier. A lane takes the largest cell
+that passes the target by 0.05 ns at most and leaves its latest flop no more
+than 0.05 ns past the latest register elsewhere, which the BIST collar
+allows because it compares lane by lane a cycle later. At the tree stage of
+run 058, 71 delay cells put the lanes 0.297 to 0.454 ns after their macros,
+with 6 of the 80 lanes short of 0.35 ns, and 77 lanes end after the latest
+other register, by up to 0.079 ns. That is more than the 0.05 ns that a
+delay cell may leave, so the tree itself put some lanes there, which was not
+traced further. In 2.1, 79 delay cells put the lanes 0.339 to 0.420 ns after
+their macros, with 3 short and 70 past the latest register by 0.050 ns at
+most (run 055). The lanes are sinks like any other, and the top sees them
+only in the insertion delay and skew above.
 
-The spare flops count among the sinks here. On ``core_clk`` the 124 spare
-flops arrive from 2.074 to 2.380 ns at the slow corner, inside the other
-registers' 2.033 to 2.613 ns, so they set neither end. The five on
-``reg_clk`` arrive from 0.588 to 0.644 ns, against 0.600 to 0.610 ns for that
-clock's own registers, which keeps them within the bound of 0.05 ns that the
-specification sets for them. They set both ends of that clock's insertion
-delay and most of its skew.
+The spare flops count among the sinks here. On ``core_clk`` the 129 spare
+flops arrive from 1.985 to 2.343 ns at the slow corner, inside the other
+registers' 1.954 to 2.550 ns, so they set neither end there. At the fast
+corner the earliest of them (0.827 ns) sets the early end, 0.021 ns before
+the earliest other register. The seven on ``reg_clk`` arrive from 0.486 to
+0.570 ns, against 0.519 to 0.525 ns for that clock's own registers, which
+keeps them within the bound of 0.05 ns that the specification sets for them.
+They set both ends of that clock's insertion delay and all of its skew over
+all sinks.
 
 The top's tree must allow for two things:
 
 * The block's timing assumes that the rising edges of ``core_clk`` and
   ``reg_clk`` coincide at its two pins. Inside, the ``reg_clk`` registers are
-  clocked about 1.7 ns (slow corner) ahead of the ``core_clk`` registers, and
+  clocked about 1.8 ns (slow corner) ahead of the ``core_clk`` registers, and
   the crossings between the domains were closed with that offset. The top
   must therefore align the two clocks at the pins, not at the block's sinks,
   and the skew left between the pins, with the clocks' jitter, must fit in
@@ -496,46 +561,56 @@ the load pins through which their short paths leave. Their worst hold slack
 is 0.200 ns at the fast corner and their worst setup slack 1.019 ns at the
 slow corner, with the uncertainty already taken (run 055, ``make margins``).
 Skew between the two pins moves these margins. Over the whole block the
-worst hold slack is 0.021 ns at the fast corner, from the FIFOs' write
-register ``write_data[14]`` into FIFO 2's A_DIN[14], which is the thinnest
-margin of the release (0.032 ns in 2.0).
+worst hold slack is 0.030 ns at the fast corner, from the FIFOs' write
+register ``write_data[1]`` into FIFO 5's A_DIN[1], which is the thinnest
+timing margin of the release (0.021 ns in 2.1).
 
 ``make hold-cells`` counts the padding by the endpoints that each delay cell
 serves, at the fast corner in func mode. Run 038 ran it on 1.5's layout (run
 034's build of 655ae9a), and run 046 on the layout whose DEF run 047 built
-again and signed off. It was not run on 2.1's layout, so the table gives
-2.0's padding and not that of run 055:
+again and signed off. It was not run on 2.1's layout. For 2.2 it was run on
+run 058's layout, read in place (``HOLD_LAYOUT`` naming that build's
+results). The spare clock joins are left out, and the two delay cells that
+the setup repair left under its own names count as other:
 
-.. list-table:: Hold padding, run 038 (1.5) and run 046 (2.0)
+.. list-table:: Hold padding, run 038 (1.5), run 046 (2.0) and run 058's layout (2.2)
    :header-rows: 1
 
    * - Class
      - 1.5, delay cells (all cells)
      - 2.0, delay cells (all cells)
+     - 2.2, delay cells (all cells)
    * - SRAM inputs
      - 317 (556)
      - 265 (417)
+     - 248 (409)
    * - ``reg_clk`` to ``core_clk`` crossings
      - 136 (139)
      - 120 (130)
+     - 154 (167)
    * - ``u_regs`` D pins
      - 49 (115)
      - 1 (3)
+     - 4 (4)
    * - other
      - 64 (97)
      - 59 (102)
+     - 71 (201)
    * - total
      - 566 (907), 8,866 um2
      - 445 (652), 7,007 um2
+     - 477 (781), 7,425 um2
 
 The larger macro lead took 49 delay cells off the SRAM inputs (run 038). On
-the release layout 49 of the crossings' 130 cells are more than their paths
-need. The register file's D pins keep 3 cells, where run 044's layout had
-265. Those cells padded endpoints that already met the repair's margin,
-because the hold repair after global route kept slack in hand there (run
-045). The release flow now lets that repair pad only the endpoints that miss
-the margin (run 046). In run 038 the hold buffers took 0.049 mW of the
-workload's power, which was not measured again.
+2.2's layout 86 of the crossings' 167 cells are more than their paths need
+(49 of 130 on 2.0's). The register file's D pins keep 4 cells, where run
+044's layout had 265. Those cells padded endpoints that already met the
+repair's margin, because the hold repair after global route kept slack in
+hand there (run 045). The release flow now lets that repair pad only the
+endpoints that miss the margin (run 046). Most of 2.2's other cells (112, of
+which 37 delay cells) pad scan shift paths between ``core_clk`` flops. In
+run 038 the hold buffers took 0.049 mW of the workload's power, which was not
+measured again.
 
 At 140 MHz
 ~~~~~~~~~~
@@ -569,7 +644,7 @@ pass at the slower grade.
      - 0.021
 
 The hand-off views serve both grades. The Liberty models give arcs and define
-no clock, so they hold at either period. The at-speed SDC files of 2.1 differ
+no clock, so they hold at either period. The at-speed SDC files of 2.2 differ
 from 1.5's only in the two clock periods, the two reset bounds and the
 reference pins (*Hand-off views*), so a 140 MHz chip sets the periods of
 ``core_clk`` and ``reg_clk`` to 7.142 and 14.284 ns and the bounds on
@@ -583,8 +658,8 @@ with the longer period while its hold margins stay. The memory BIST then takes
 The power at 140 MHz was not measured. Run 038 found 2.0's clock tree and
 pipeline above 1.5's power scaled to the same clock, so a 140 MHz chip that
 was bound by power kept 1.5. Scaled by the clock alone, 1.5's 40.2 mW
-becomes 45.9 mW at 160 MHz, a little above 2.1's 45.17 mW, but no power run
-at 140 MHz has checked whether 2.1 also stays below 1.5 there.
+becomes 45.9 mW at 160 MHz, a little above 2.2's 45.64 mW, but no power run
+at 140 MHz has checked whether 2.2 also stays below 1.5 there.
 
 Port timing
 -----------
@@ -819,11 +894,11 @@ must give software a way to drive it.
 Scan
 ~~~~
 
-Every flop is a scan flop, and all but the 129 spare flops are stitched after
+Every flop is a scan flop, and all but the 136 spare flops are stitched after
 placement into eight chains from ``scan_in[i]`` to ``scan_out[i]``. In run
-055 the chains hold 1,292 or 1,293 flops each (10,343 in all, 1,291 or 1,292
-and 10,335 in 2.0), and every chain starts and ends on ``core_clk`` flops.
-Chain 0 also holds the 89 ``reg_clk`` flops as one block after its first five
+058 the chains hold 1,295 or 1,296 flops each (10,361 in all, 1,292 or 1,293
+and 10,343 in 2.1), and every chain starts and ends on ``core_clk`` flops.
+Chain 0 also holds the 89 ``reg_clk`` flops as one block after its first 17
 flops, and it leaves them through a lockup latch back to ``core_clk`` flops.
 Every functional clock gate has ``scan_en`` as its test enable, so shift
 clocks every flop of the chains. The spare gates' test enable is tied low, so
@@ -845,7 +920,7 @@ A tester runs scan as follows:
    clear their domains directly.
 2. Shift with ``scan_en`` high and both clocks at 50 ns with their rising
    edges together, because chain 0 passes through both domains. The longest
-   chain needs 1,293 shift cycles (64.65 us).
+   chain needs 1,296 shift cycles (64.80 us).
 3. Capture with ``scan_en`` low and the clocks at speed, 6.25 ns and 12.5 ns
    (7.142 ns and 14.284 ns on a 140 MHz chip), rising edges aligned.
 4. Unload the chains while the next pattern shifts in.
@@ -868,7 +943,7 @@ speed and both resets released:
 2. Wait for ``bist_done``, which rises at the 10,247th ``core_clk`` edge
    after the edge that registers ``bist_en`` (10,248 cycles counting the one
    in which ``bist_en`` rose, 64.05 us at 6.25 ns, 73.2 us at 7.142 ns).
-   The testbench run ``bist`` measures it in run 055's sign-off, on the RTL
+   The testbench run ``bist`` measures it in run 058's sign-off, on the RTL
    and on the final netlist. 1.5 took 10,247 cycles, because 2.0's collar
    compares each read a cycle later.
 3. Read ``bist_fail``, which is valid while ``bist_done`` is high. For the
@@ -896,8 +971,8 @@ register at once. A normal start goes as follows:
 1. With both clocks running, hold both resets low for at least four cycles of
    their clocks and release them. The block comes out unlocked with RUN at 0.
 2. Read ID (0x000), which returns 0x4D530208 for this block with 8 contexts
-   from release 1.3 on (0x4D530108 before). REVISION (0x0F4) reads 0x00002100
-   on 2.1 (0x00002000 on 2.0).
+   from release 1.3 on (0x4D530108 before). REVISION (0x0F4) reads 0x00002200
+   on 2.2 (0x00002100 on 2.1, 0x00002000 on 2.0).
 3. Write the loop settings only where the signal differs from the nominal:
    SHIFTS (0x008), LOOP_GAINS (0x018) and TIMEOUT (0x01C). From release 1.1
    the reset values lock every loop on the nominal signal. Release 1.0 needs
@@ -930,14 +1005,14 @@ Spare cells and metal revision
 
 From release 1.3 the block carries spare cells and a metal revision, so that
 a fix can be made on the metal layers alone (*Mikulov-SSC specification*,
-*Spare cells* and *Revision register*). The 124 spare groups of run 055 hold
-1,875 cells (128 groups and 1,935 cells in 2.0). Each holds two inverters, a
+*Spare cells* and *Revision register*). The 129 spare groups of run 058 hold
+1,956 cells (124 groups and 1,875 cells in 2.1). Each holds two inverters, a
 buffer, two NAND2, two NOR2, an AND-OR-invert, a mux, a resettable scan flop
-behind its own clock gate, and the tie cells that hold every input. The five
+behind its own clock gate, and the tie cells that hold every input. The seven
 groups beside the AXI slave also have a flop and gate on ``reg_clk``. Every
-logic cell and clock tree cell has a group within 133.7 um, against the
-reach of 150 um. In 2.1 every spare is free, and the 1,374 spare gates and
-flops amount to 2.75% of the 49,984 logic cells, against the floor of 1.5%.
+logic cell and clock tree cell has a group within 133.8 um, against the
+reach of 150 um. In 2.2 every spare is free, and the 1,433 spare gates and
+flops amount to 2.85% of the 50,215 logic cells, against the floor of 1.5%.
 ``mikulov_ssc_spares.txt`` (*Hand-off views*) lists every spare with its
 group, place and the net on each input, and every spare's name starts with
 ``spare_``.
@@ -945,46 +1020,49 @@ group, place and the net on each input, and every spare's name starts with
 The spares change nothing that the chip sees at the pins. Their gates' clock
 pins and the cells that join them to the trees drew about 1 mW of the
 block's power at 140 MHz (run 023, on 1.3's 120 groups), and the power
-figures include them. Their share was not measured apart on 2.1.
+figures include them. Their share was not measured apart on 2.2.
 
-The five ``reg_clk`` spare flops arrive within 0.05 ns of that clock's
+The seven ``reg_clk`` spare flops arrive within 0.05 ns of that clock's
 registers, the window that the specification sets so that a fix among the
 AXI slave's registers is covered by the margins those registers were timed
 with (*Clocks*). Three of their gates hang on the inverted first level of
-the ``reg_clk`` tree, each through an inverter of its own, and the other two
-sit directly on nets of that tree.
+the ``reg_clk`` tree, each through an inverter of its own, three hang on
+the level below it, each through a buffer of its own, and the seventh sits
+directly on a net of that tree.
 
-For the chip's fault coverage the spares are untestable by design: 2,882 tied
-inputs and the 129 spare flops (124 on ``core_clk``, five on ``reg_clk``),
+For the chip's fault coverage the spares are untestable by design: 3,009 tied
+inputs and the 136 spare flops (129 on ``core_clk``, seven on ``reg_clk``),
 whose clocks are held low and which are in no scan chain, together with every
-pin of the 1,875 spare cells and the 96 cells that join the spare gates to
-the trees (93 buffers and delay cells on ``core_clk``, three inverters on
-``reg_clk``), none of which reaches an output or a scan chain. The other 31
-``core_clk`` spare gates and two ``reg_clk`` spare gates sit directly on nets
-of their tree. The eight revision cells' tie pairs are constant too. These
-come on top of the 3,256 isolation-gate enable faults (*Scan*). In 2.0 the
-counts were 2,974 tied inputs, 133 flops, 1,935 cells and 115 joining cells,
-with every ``reg_clk`` gate behind an inverter.
+pin of the 1,956 spare cells and the 111 cells that join the spare gates to
+the trees (105 buffers and delay cells on ``core_clk``, three inverters and
+three buffers on ``reg_clk``), none of which reaches an output or a scan
+chain. The other 24 ``core_clk`` spare gates and one ``reg_clk`` spare gate
+sit directly on nets of their tree. The eight revision cells' tie pairs are
+constant too. These come on top of the 3,256 isolation-gate enable faults
+(*Scan*). In 2.1 the counts were 2,882 tied inputs, 129 flops, 1,875 cells
+and 96 joining cells, with three ``reg_clk`` gates behind an inverter and two
+directly on the tree.
 
-These were counted from the spare map of run 055. The tied inputs are the
+These were counted from the spare map of run 058. The tied inputs are the
 inputs whose net is a spare tie net (``spare_<group>_tielo_<n>_net`` or
-``spare_<group>_tiehi_0_net``). Of them 2,753 are tied low and 129 tied high
+``spare_<group>_tiehi_0_net``). Of them 2,873 are tied low and 136 tied high
 (each flop's RESET_B), which is 23 per group and 29 per ``reg_clk`` group. The
-flops are the 129 ``sg13g2_sdfrbpq_1`` rows, and their gates' clock nets
-show 124 on ``core_clk`` and five on ``reg_clk``. The joining cells are the
-96 ``spare_clock_*`` instances of the final DEF.
+flops are the 136 ``sg13g2_sdfrbpq_1`` rows, and their gates' clock nets
+show 129 on ``core_clk`` and seven on ``reg_clk``. The joining cells are the
+111 ``spare_clock_*`` instances of the final DEF.
 
-REVISION (0x0F4) reads 0x00002100 in release 2.1 (BASE_REVISION 0x21,
+REVISION (0x0F4) reads 0x00002200 in release 2.2 (BASE_REVISION 0x22,
 METAL_REVISION 0). It read 0x00001300 in release 1.3, 0x00001301 in release
-1.4, a metal change on 1.3's base layers, 0x00001500 in release 1.5 and
-0x00002000 in release 2.0. A later metal-only change of 2.1 flips
-METAL_REVISION bits and keeps BASE_REVISION, so the register then reads
-0x000021xx and the host can tell a metal fix from the part it was made on.
+1.4, a metal change on 1.3's base layers, 0x00001500 in release 1.5,
+0x00002000 in release 2.0 and 0x00002100 in release 2.1. A later metal-only
+change of 2.2 flips METAL_REVISION bits and keeps BASE_REVISION, so the
+register then reads 0x000022xx and the host can tell a metal fix from the
+part it was made on.
 The revision cells are the sixteen tie cells named ``*revision_bit_<bit>*``,
-fixed in one row beside the register file's read logic (at y 1,069.74 um in
-run 055). Routing blockages keep both tie outputs of every pair free of other
-nets' wiring up to Metal3, and the routed layout is checked for it (run 055
-finds 60 shapes of 21 nets around the pairs and none over a tie output).
+fixed in one row beside the register file's read logic (at y 1,043.28 um in
+run 058). Routing blockages keep both tie outputs of every pair free of other
+nets' wiring up to Metal3, and the routed layout is checked for it (run 058
+finds 55 shapes of 19 nets around the pairs and none over a tie output).
 
 A metal revision should therefore move a strap by ordinary routing, and on
 1.5's layout a trial one did (run 036). On 2.0's first cut the same trial
@@ -1073,19 +1151,17 @@ order:
   The antenna figures of its signal pins follow the new wiring inside the
   block, and differ from 2.0's at 184 of the 186 signal pins (``make
   compare-views``, run 055).
-* The four SDC files hold the same commands as 2.0's, with the same periods
+* The four SDC files hold the same commands as 2.1's, with the same periods
   (6.25 and 12.5 ns in func, capture and mbist) and reset bounds. The port
   budgets are tied to other reference registers (*Port timing*), because the
-  tree is new. They are
-  ``u_context.g_antenna[6].stored_symbol_phase[3]$_DFF_PP0_`` for
-  ``core_clk`` and ``u_axi.req_wdata[10]$_DFFE_PP0P_`` for ``reg_clk``, in
-  place of
-  ``u_context.g_antenna[1].stored_symbol_integ[3]$_DFF_PP0_`` and
-  ``u_axi.s_axi_rdata[17]$_DFFE_PP0P_``. With the reference pins set aside, a
-  ``diff`` of each file against 2.0's finds no other line changed. 2.0's
-  files differed from 1.5's in the periods, the reset bounds and the
-  reference pins.
-* The spare-cell map has no ``use`` column, since 2.1 uses no spare.
+  tree is new. They are ``u_pipeline.s1_mom_log2[3]$_DFF_PP0_`` for
+  ``core_clk`` and ``u_axi.waiting$_DFFE_PP0P_`` for ``reg_clk``, in place
+  of ``u_context.g_antenna[6].stored_symbol_phase[3]$_DFF_PP0_`` and
+  ``u_axi.req_wdata[10]$_DFFE_PP0P_``. With the reference pins set aside, a
+  ``diff`` of each file against 2.1's finds no other line changed. 2.1's
+  files differed from 2.0's in the reference pins alone, and 2.0's from
+  1.5's in the periods, the reset bounds and the reference pins.
+* The spare-cell map has no ``use`` column, since 2.2 uses no spare.
 
 The pin order (``mikulov_ssc_pins.txt``) of run 055 is 2.0's byte for byte,
 and so equals that of 1.5 and of 1.4 back to 1.1. With the outline and the
@@ -1213,7 +1289,7 @@ is the worst over its group's ports, in ns from the rising clock edge at the
 block's clock pin. A negative setup time means that the input may settle
 after the edge.
 
-.. list-table:: Model against flat timing, layout / model / difference (ns), run 055
+.. list-table:: Model against flat timing, layout / model / difference (ns), run 058
    :header-rows: 1
 
    * - Ports
@@ -1225,92 +1301,97 @@ after the edge.
    * - ``smp_*``
      - ``core_clk``
      - setup
-     - -1.100 / -1.100 / +0.000
-     - -0.742 / -0.742 / +0.000
+     - -1.151 / -1.151 / +0.000
+     - -0.794 / -0.794 / +0.000
      - -0.562 / -0.562 / +0.000
    * - ``smp_*``
      - ``core_clk``
      - hold
-     - 1.670 / 1.670 / +0.000
-     - 1.065 / 1.065 / +0.000
-     - 0.744 / 0.744 / +0.000
+     - 1.569 / 1.569 / +0.000
+     - 1.015 / 1.015 / +0.000
+     - 0.706 / 0.706 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - setup
-     - -0.687 / -0.687 / +0.000
-     - -0.503 / -0.503 / +0.000
-     - -0.405 / -0.405 / +0.000
+     - -0.619 / -0.619 / +0.000
+     - -0.433 / -0.433 / +0.000
+     - -0.341 / -0.341 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - hold
-     - 1.443 / 1.443 / +0.000
-     - 0.966 / 0.966 / +0.000
-     - 0.704 / 0.704 / +0.000
+     - 1.230 / 1.230 / +0.000
+     - 0.811 / 0.811 / +0.000
+     - 0.583 / 0.583 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, max
-     - 3.903 / 3.904 / +0.001
-     - 2.436 / 2.436 / +0.000
-     - 1.626 / 1.627 / +0.001
+     - 3.704 / 3.705 / +0.001
+     - 2.308 / 2.309 / +0.001
+     - 1.540 / 1.540 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, min
-     - 2.881 / 2.880 / -0.001
-     - 1.826 / 1.825 / -0.001
-     - 1.242 / 1.241 / -0.001
+     - 2.820 / 2.819 / -0.001
+     - 1.786 / 1.786 / +0.000
+     - 1.208 / 1.207 / -0.001
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, max
-     - 3.712 / 3.713 / +0.001
-     - 2.299 / 2.300 / +0.001
-     - 1.520 / 1.521 / +0.001
+     - 3.893 / 3.895 / +0.002
+     - 2.433 / 2.434 / +0.001
+     - 1.595 / 1.595 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, min
-     - 3.086 / 3.084 / -0.002
-     - 1.946 / 1.946 / +0.000
-     - 1.312 / 1.312 / +0.000
+     - 3.427 / 3.424 / -0.003
+     - 2.156 / 2.154 / -0.002
+     - 1.429 / 1.428 / -0.001
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - setup
-     - 1.616 / 1.617 / +0.001
-     - 0.972 / 0.973 / +0.001
-     - 0.599 / 0.601 / +0.002
+     - 1.958 / 1.961 / +0.003
+     - 1.174 / 1.179 / +0.005
+     - 0.747 / 0.752 / +0.005
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - hold
-     - 0.081 / 0.081 / +0.000
-     - 0.059 / 0.059 / +0.000
-     - 0.054 / 0.054 / +0.000
+     - -0.031 / -0.031 / +0.000
+     - -0.006 / -0.006 / +0.000
+     - 0.014 / 0.014 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, max
-     - 1.176 / 1.176 / +0.000
-     - 0.736 / 0.737 / +0.001
-     - 0.496 / 0.497 / +0.001
+     - 1.143 / 1.143 / +0.000
+     - 0.713 / 0.714 / +0.001
+     - 0.476 / 0.476 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, min
-     - 1.038 / 1.038 / +0.000
-     - 0.655 / 0.655 / +0.000
-     - 0.447 / 0.447 / +0.000
+     - 0.942 / 0.942 / +0.000
+     - 0.597 / 0.597 / +0.000
+     - 0.411 / 0.411 / +0.000
 
-The models agree with the layout to within 0.002 ns at every corner, and 22 of
-the 36 entries agree exactly. The largest differences, 0.002 ns, are in the
-setup of the AXI inputs at the fast corner and in the earliest change of
-``bist_done`` and ``bist_fail`` at the slow corner. The models of 2.0 (run
-047) and 1.5 (run 032), compared in the same way, agreed within 0.003 ns,
+The models agree with the layout to within 0.005 ns at every corner, and 23 of
+the 36 entries agree exactly. The largest differences, 0.005 ns, are in the
+setup of the AXI inputs at the typical and fast corners, where the model asks
+for more than the layout needs. The earliest change of ``bist_done`` and
+``bist_fail`` is 0.003 ns earlier in the slow model than in the layout. The
+models of 2.1 (run 055) agreed within 0.002 ns, those of 2.0 (run 047) and
+1.5 (run 032), compared in the same way, within 0.003 ns,
 those of 1.3 (run 024) and 1.4 (run 027) within 0.002 ns, and release 1.1's
 differed by up to 0.004 ns (run 016). The figures hold at one point of the
 tables, zero slew at the inputs and 0.010 pF at the outputs. The model's
 tables carry the arcs over the slews and loads that the top gives.
 
-Against 2.0 (run 047) the arcs moved with the new tree. At the slow corner
-``smp_*`` may settle 1.100 ns after the edge (1.078 ns in 2.0), and
-``sym_ready`` 0.687 ns after it (0.625 ns). The ``s_axi_*`` inputs need
-1.616 ns of setup (2.235 ns) and must stay stable 0.081 ns after the edge,
-where 2.0 let them change 0.024 ns before it. The latest symbol output
-changes 3.903 ns after the edge (3.757 ns).
+Against 2.1 (run 055) the arcs moved with the new tree. At the slow corner
+``smp_*`` may settle 1.151 ns after the edge (1.100 ns in 2.1), and
+``sym_ready`` 0.619 ns after it (0.687 ns). The ``s_axi_*`` inputs need
+1.958 ns of setup (1.616 ns). At the slow corner they may now change
+0.031 ns before the edge, where 2.1 needed them stable 0.081 ns after it,
+and the fast corner sets their hold at 0.014 ns after the edge. The latest
+symbol output changes 3.704 ns after the edge (3.903 ns), and the latest
+change of ``bist_done`` and ``bist_fail`` comes 3.893 ns after it
+(3.712 ns).
 
 Pin order
 ~~~~~~~~~
