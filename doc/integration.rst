@@ -557,13 +557,13 @@ Hold padding
 The hold padding lies inside the block and asks nothing of the top but the
 aligned clock pins above. As from 1.5, the crossings from ``reg_clk`` into
 ``core_clk`` are padded at the launching AXI request registers, in front of
-the load pins through which their short paths leave. Their worst hold slack
-is 0.200 ns at the fast corner and their worst setup slack 1.019 ns at the
-slow corner, with the uncertainty already taken (run 055, ``make margins``).
-Skew between the two pins moves these margins. Over the whole block the
-worst hold slack is 0.030 ns at the fast corner, from the FIFOs' write
-register ``write_data[1]`` into FIFO 5's A_DIN[1], which is the thinnest
-timing margin of the release (0.021 ns in 2.1).
+the load pins through which their short paths leave. Their worst hold slack is
+0.190 ns at the fast corner and their worst setup slack 1.323 ns at the slow
+corner, with the uncertainty already taken (run 058, ``make margins``). In 2.1
+they kept 0.200 and 1.019 ns. Skew between the two pins moves these margins.
+Over the whole block the worst hold slack is 0.030 ns at the fast corner, from
+the FIFOs' write register ``write_data[1]`` into FIFO 5's A_DIN[1], which is
+the thinnest timing margin of the release (0.021 ns in 2.1).
 
 ``make hold-cells`` counts the padding by the endpoints that each delay cell
 serves, at the fast corner in func mode. Run 038 ran it on 1.5's layout (run
@@ -733,7 +733,7 @@ With the outside taking its whole budget, the block leaves the margins below.
 Setup is at the slow corner and hold at the fast corner, each in the mode that
 times the ports, from the worst port of the group.
 
-.. list-table:: Margin at each budget, run 055 (ns)
+.. list-table:: Margin at each budget, run 058 (ns)
    :header-rows: 1
 
    * - Ports
@@ -742,69 +742,71 @@ times the ports, from the worst port of the group.
      - Hold slack
    * - ``smp_*``
      - func
-     - 1.481
-     - 0.086
+     - 1.526
+     - 0.092
    * - ``sym_ready``
      - func
-     - 0.594
-     - 0.111
+     - 0.652
+     - 0.185
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - func
-     - 0.497
-     - 0.175
+     - 0.614
+     - 0.174
    * - ``s_axi_*`` inputs
      - func
-     - 4.300
-     - 0.110
+     - 4.059
+     - 0.119
    * - ``s_axi_*`` outputs
      - func
-     - 5.842
-     - 0.145
+     - 5.776
+     - 0.151
    * - ``bist_en``
      - mbist
-     - 1.546
-     - 0.098
+     - 1.391
+     - 0.126
    * - ``bist_done``, ``bist_fail``
      - mbist
-     - 0.778
-     - 0.245
+     - 0.510
+     - 0.400
    * - ``scan_in``
      - shift
-     - 38.476
-     - 0.094
+     - 38.230
+     - 0.078
    * - ``scan_out``
      - shift
-     - 38.093
-     - 0.148
+     - 37.960
+     - 0.137
    * - ``core_rst_n``, ``reg_rst_n``
      - func, capture
-     - 4.845 (func), 0.379 (capture, direct clears)
+     - 4.748 (func), 0.697 (capture, direct clears)
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
-margins``), which reads the sign-off run's parasitics. In 2.1 the direct
-clears from ``core_rst_n`` in capture mode keep 0.379 ns, where 2.0 kept 1.278
-ns. Against the worst figure of each group in run 055's sign-off timing, the
-outputs have more slack at sign-off. In setup sign-off gives 0.625 against
-0.497 ns at ``sym_data[2]``, 5.874 against 5.842 ns at ``s_axi_rdata[3]``,
-0.905 against 0.778 ns at ``bist_fail`` and 38.220 against 38.093 ns at
-``scan_out[7]``. In hold it gives 0.232 against 0.175 ns at ``sym_index[13]``,
-0.158 ns at ``s_axi_rresp[0]`` against 0.145 ns at ``s_axi_bresp[0]``, 0.302
-against 0.245 ns at ``bist_done`` and 0.193 against 0.148 ns at
-``scan_out[5]``. At the inputs and resets the two agree within 0.002 ns. In
-setup the sign-off figure is the lower one at ``smp_*``, ``sym_ready``,
-``bist_en`` and ``scan_in`` (38.4755 against 38.4763 ns at ``scan_in[1]``, for
-example) and at the func reset bound, and the higher one at the direct clears
-in capture (0.3801 against 0.3786 ns). In hold it is the higher one at
-``smp_*``, ``sym_ready``, ``bist_en`` and ``scan_in``, and the lower one at
-the AXI inputs (0.1099 against 0.1100 ns). The setup of the AXI inputs was not
-compared, because sign-off's table keeps the worst path of each endpoint only,
-and at their registers that path starts elsewhere. At the registers the two
-agree as well. The worst setup slack of the registers is 0.3796 ns against the
-sign-off figure of 0.3799 ns (FIFO 0's port B into its lane 3 capture flop),
-and the worst hold slack 0.0211 ns against 0.0208 ns (the FIFOs'
-``write_data[14]`` into FIFO 2's A_DIN[14]). The inputs were compared by the
-worst port of each group, not port by port.
+margins``), which reads the sign-off run's parasitics. The direct clears
+from ``core_rst_n`` in capture mode keep 0.697 ns (0.379 ns in 2.1, 1.278 ns
+in 2.0), and the status outputs ``bist_done`` and ``bist_fail`` 0.510 ns,
+where 2.1 kept 0.778 ns. Against the worst figure of each group in run 058's
+sign-off timing, the outputs have more slack at sign-off, at the same port in
+each group. In setup sign-off gives 0.759 against 0.614 ns at
+``sym_index[5]``, 5.803 against 5.776 ns at ``s_axi_rdata[25]``, 0.654
+against 0.510 ns at ``bist_fail`` and 38.105 against 37.960 ns at
+``scan_out[7]``. In hold it gives 0.230 against 0.174 ns at
+``sym_index[13]``, 0.157 against 0.151 ns at ``s_axi_bresp[0]``, 0.437
+against 0.400 ns at ``bist_done`` and 0.201 against 0.137 ns at
+``scan_out[3]``. At the inputs and resets the two agree within 0.002 ns. In
+setup the sign-off figure is the lower one at ``smp_*`` (1.5250 against
+1.5255 ns), ``sym_ready`` and ``bist_en``, the same at ``scan_in`` to
+0.0001 ns, and the higher one at the func reset bound and at the direct
+clears in capture (0.6983 against 0.6970 ns). In hold it is the higher one at
+``smp_*``, ``bist_en`` and ``scan_in``, the same at ``sym_ready`` and the
+lower one at the AXI inputs (0.1191 against 0.1192 ns). The setup of the AXI
+inputs was not compared, because sign-off's table keeps the worst path of
+each endpoint only, and at their registers that path starts elsewhere. At
+the registers the two agree as well. The worst setup slack of the registers
+is 0.3635 ns in both (FIFO 0's port B into its lane 1 capture flop), and the
+worst hold slack 0.0299 ns against the sign-off figure of 0.0300 ns (the
+FIFOs' ``write_data[1]`` into FIFO 5's A_DIN[1]). The inputs were compared
+by the worst port of each group, not port by port.
 
 Each output budget is tied to the clock pin of the reference register (*Port
 timing*), and the two timers read that pin differently under the 5% derates.
