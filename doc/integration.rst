@@ -40,11 +40,14 @@ that miss stands in the pending list (*Open items*).
 
 For the chip team, 2.2 differs from 2.1 in these points:
 
-* An antenna that leads by more than a FIFO's capacity no longer moves the
-  array's read index. Its FIFO fills alone, the words that reach it full are
-  dropped and counted in LATE_COUNT, and its stored words join the results
-  once the read index reaches them. LATE_COUNT therefore also counts words
-  dropped at a full FIFO. The ports, the register map and the reset values are 2.1's.
+* A FIFO takes no word while it holds 256, so a leading antenna's FIFO can
+  no longer run over, and an antenna that leads the others by more than a
+  FIFO's capacity no longer drags the read index past the words that the
+  aligned antennas are about to deliver. The words that meet the full FIFO
+  are dropped and counted in LATE_COUNT, so that counter now also rises for
+  a leading antenna, and its stored words join the results once the read
+  index reaches them. The ports, the register map and the reset values are
+  2.1's.
 * The power is 45.64 mW at the workload and 54.73 mW at the memory BIST's
   activity, against 45.17 and 54.28 mW, and the drop and current density
   move with it (*Supply*). The chip's supply budget should take the new
@@ -52,7 +55,7 @@ For the chip team, 2.2 differs from 2.1 in these points:
 * REVISION reads 0x00002200 (BASE_REVISION 0x22), where 2.1 read
   0x00002100. Software that checks the revision must accept the new value.
 * Every view is new but the pin order. The abstract equals 2.1's but for the
-  antenna figures of its signal pins (*Hand-off views*).
+  antenna figures of 181 of the 186 signal pins (*Hand-off views*).
 * The clock trees are new. The slow model gives 1.78 to 2.35 ns of
   ``core_clk`` insertion delay (1.86 to 2.41 ns in 2.1) and 0.40 to 0.41 ns
   of ``reg_clk`` insertion delay (0.49 to 0.52 ns), and ``reg_clk`` loads the
@@ -498,7 +501,7 @@ derates up to 1.5).
 The skew with derates misses the bound of 0.6 ns and stays open. Its
 earliest sinks are the macros' clock pins, which the lead sets, and its
 latest the capture lanes and the latest registers. Four trials to meet both
-the reads and the bound failed (runs 035 and 038). In 2.1 the port gate sits
+the reads and the bound failed (runs 035 and 038). Since 2.1 the port gate sits
 in every lane's clock path and a lane may end past the latest register, so
 the skew grew. Without that room it was 0.695 ns with derates, but a read
 lane then missed hold (run 052). Sign-off times every path with the tree as
@@ -618,13 +621,13 @@ At 140 MHz
 The same layout serves a 140 MHz chip. ``make signoff-140mhz`` times it with
 ``core_clk`` at 7.142 ns and ``reg_clk`` at 14.284 ns in func, capture and
 mbist, and with shift at 50 ns, from the release's own constraint files with
-the two periods set before them. In run 055 every timing check that it runs
+the two periods set before them. In run 058 every timing check that it runs
 passed (parasitics, electrical, corners, slack, exceptions, clocks and
 constrained). The sdc check is open on its two target items alone, which
 compare the shortest period with the design's 160 MHz targets and cannot
 pass at the slower grade.
 
-.. list-table:: Worst slack at 140 MHz, run 055 (ns)
+.. list-table:: Worst slack at 140 MHz, run 058 (ns)
    :header-rows: 1
 
    * - Mode
@@ -633,15 +636,15 @@ pass at the slower grade.
      - Hold, slow
      - Hold, fast
    * - func, capture, mbist
-     - 1.272
-     - 2.624
-     - 0.052
-     - 0.021
+     - 1.255
+     - 2.630
+     - 0.067
+     - 0.030
    * - shift (50 ns)
-     - 23.078
-     - 24.213
-     - 0.052
-     - 0.021
+     - 23.223
+     - 24.159
+     - 0.067
+     - 0.030
 
 The hand-off views serve both grades. The Liberty models give arcs and define
 no clock, so they hold at either period. The at-speed SDC files of 2.2 differ
@@ -1097,9 +1100,9 @@ The following were not checked on the block, and fall to the chip:
   the signal pins (the metal inside the block and the gate area behind each
   input), and the chip's router must check the wires that it brings to the
   block's inputs against them. They follow the wiring inside the block, so
-  they change with every new layout. 2.1's differ from 2.0's at 184 of the
-  186 signal pins (``make compare-views``, run 055), as 2.0's did from 1.5's
-  at 185 (run 047). Inside, each input that the block reads drives one or
+  they change with every new layout. 2.2's differ from 2.1's at 181 of the
+  186 signal pins (``make compare-views``, run 058), as 2.1's did from 2.0's
+  at 184 (run 055) and 2.0's from 1.5's at 185 (run 047). Inside, each input that the block reads drives one or
   two small cells near its pin (a buffer, an inverter or a hold delay cell,
   some with an antenna diode beside them). The eight AXI bits that no
   register reads (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and
@@ -1112,24 +1115,30 @@ The kit's whole DRC deck, main and extra rules, found no marker on the layouts
 of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024), 1.4 (run 027),
 1.5 (run 034, on 655ae9a built again), 2.0 (run 047, as on the earlier cuts
 in runs 039 and 044) and 2.1 (run 055), the last six with 862 rules. The
-sign-off command's own DRC, antenna and routing checks pass in run 055, with
+sign-off command's own DRC, antenna and routing checks pass in run 058, with
 no router violation.
 
 Open items
 ----------
 
-These items of release 2.1 are open and concern the chip. 2.0's power item
-is closed, because 2.1 meets both power goals (*Supply*).
+These items of release 2.2 are open and concern the chip.
 
-* Skew with derates. ``core_clk`` has 0.774 ns over all sinks with derates,
-  against the block's bound of 0.6 ns (0.581 ns without derates). Sign-off's
-  timing passes with it (*Clocks*).
+* Skew with derates. ``core_clk`` has 0.782 ns over all sinks with derates,
+  against the block's bound of 0.6 ns (0.595 ns without derates, 0.005 ns
+  inside that bound). The own clock check reports it as open on its row of
+  the pending list, and sign-off's timing passes with it (*Clocks*).
+* Decoder stall beside a leading antenna. While the output buffer is full,
+  a leading antenna's full FIFO whose head the read index has reached puts
+  the array under pressure, so symbols are discarded before the other FIFOs
+  fill. In the alignment unit bench such a stall loses 144 indices against 35
+  for the same stall without the lead (design review RV22-4). The bench keeps
+  the case as a listed miss.
 * Power away from the workload. The pipeline's held-field gates stay closed
   only while the antennas agree on those fields, which the workload gives.
   At the testbench's timeout run, where one antenna is dropped, a trial
   layout of 2.1 took 41.72 mW against 44.99 mW for 2.0's (run 052, trial
-  t8). A run in which the antennas' symbol counts drift apart was not
-  simulated.
+  t8). This was not measured on 2.2, and a run in which the antennas' symbol
+  counts drift apart was not simulated.
 * The power at 140 MHz was not measured (*At 140 MHz*).
 
 Hand-off views
@@ -1142,17 +1151,17 @@ settings have changed, then the power and drop runs of both workloads with
 their current checks, and last the views. Each view is redone only when its
 own inputs change, so on an up-to-date build the target does nothing.
 
-Against release 2.0, the chip team must take every view of 2.1 but the pin
+Against release 2.1, the chip team must take every view of 2.2 but the pin
 order:
 
 * The GDS (every layer, base and metal), netlist, SPEF, Liberty models,
   supply report, spare-cell map and spare picture are those of the new
   layout.
-* The LEF equals 2.0's in outline, pin shapes and obstructions. With the
+* The LEF equals 2.1's in outline, pin shapes and obstructions. With the
   antenna lines set aside, a ``diff`` of the two files finds no difference.
   The antenna figures of its signal pins follow the new wiring inside the
-  block, and differ from 2.0's at 184 of the 186 signal pins (``make
-  compare-views``, run 055).
+  block, and differ from 2.1's at 181 of the 186 signal pins (``make
+  compare-views``, run 058).
 * The four SDC files hold the same commands as 2.1's, with the same periods
   (6.25 and 12.5 ns in func, capture and mbist) and reset bounds. The port
   budgets are tied to other reference registers (*Port timing*), because the
@@ -1165,15 +1174,16 @@ order:
   1.5's in the periods, the reset bounds and the reference pins.
 * The spare-cell map has no ``use`` column, since 2.2 uses no spare.
 
-The pin order (``mikulov_ssc_pins.txt``) of run 055 is 2.0's byte for byte,
-and so equals that of 1.5 and of 1.4 back to 1.1. With the outline and the
+The pin order (``mikulov_ssc_pins.txt``) of run 058 is 2.1's byte for byte,
+and so equals that of 2.0, 1.5 and 1.4 back to 1.1. With the outline and the
 supply taps it keeps the top's floorplan, pin and channel planning and supply
 connections as they were. ``make compare-views``, with ``VIEWS_EARLIER``
 naming an earlier release's hand-off folder, checks the pin order, the
 abstract's outline and its pin shapes against that release. It lists the
 obstruction lines that changed and the pins whose antenna figures changed, and
-neither fails it. In run 055 it found the pin order (204 pin shapes), the
-outline, the 196 pin shapes and the obstructions equal to 2.0's.
+neither fails it. In run 058, against 2.1's views built again from commit
+0af75d7, it found the pin order (204 pin shapes), the outline, the 196 pin
+shapes and the obstructions equal to 2.1's.
 
 ``make handoff`` writes these files into ``build/handoff``:
 
