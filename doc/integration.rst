@@ -49,9 +49,10 @@ For the chip team, 2.2 differs from 2.1 in these points:
   index reaches them. The ports, the register map and the reset values are
   2.1's.
 * The power is 45.64 mW at the workload and 54.73 mW at the memory BIST's
-  activity, against 45.17 and 54.28 mW, and the drop and current density
-  move with it (*Supply*). The chip's supply budget should take the new
-  figures.
+  activity, against 45.17 and 54.28 mW. The peak drop at 1.25 times grows to
+  0.610% (0.566%), and the worst current density to 35.97% of the LEF limit,
+  now on a Metal1 rail (30.1%, on a Metal5 strap) (*Supply*). The chip's
+  supply budget should take the new figures.
 * REVISION reads 0x00002200 (BASE_REVISION 0x22), where 2.1 read
   0x00002100. Software that checks the revision must accept the new value.
 * Every view is new but the pin order. The abstract equals 2.1's but for the
@@ -1074,11 +1075,13 @@ A metal revision should therefore move a strap by ordinary routing, and on
 (``make metal-trial``, run 039) stopped at its route on the blockage laid
 over the freed tie-low. With that blockage trimmed it passed there (run 040),
 on the second cut (run 044) and on 2.0's release layout (run 047), where it
-changed the Metal2 and Via1 masks alone. On 2.1's release layout (run 055) it
-passes as well. It moves revision bit 0 to its tie-high and wires 2 nets
-anew (1 rerouted), as on 2.0, but the new wiring reaches Metal3, so the
-Metal2, Via1, Via2 and Metal3 masks change. It passes the frozen, DRC and
-LVS checks.
+changed the Metal2 and Via1 masks alone. On 2.1's release layout (run 055)
+its new wiring reached Metal3, so the Metal2, Via1, Via2 and Metal3 masks
+changed. On 2.2's release layout (run 058) it moves revision bit 0 to its
+tie-high and wires 2 nets anew (1 rerouted), with no cell changed. The
+Metal2, Via1, Via2 and Metal3 masks change, as on 2.1, and no front-end
+layer. The routed netlist is proved equal to the RTL with ``METAL_STRAPS``
+8'h01, and the change passes sign-off's frozen, DRC and LVS checks.
 
 Not checked at block level
 --------------------------
@@ -1100,13 +1103,13 @@ The following were not checked on the block, and fall to the chip:
   the signal pins (the metal inside the block and the gate area behind each
   input), and the chip's router must check the wires that it brings to the
   block's inputs against them. They follow the wiring inside the block, so
-  they change with every new layout. 2.2's differ from 2.1's at 181 of the
-  186 signal pins (``make compare-views``, run 058), as 2.1's did from 2.0's
-  at 184 (run 055) and 2.0's from 1.5's at 185 (run 047). Inside, each input that the block reads drives one or
-  two small cells near its pin (a buffer, an inverter or a hold delay cell,
-  some with an antenna diode beside them). The eight AXI bits that no
-  register reads (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and
-  ``s_axi_wdata[31:28]``) drive nothing.
+  they change with every new layout. 2.2's differ from 2.1's at 181 of the 186
+  signal pins (``make compare-views``, run 058), as 2.1's did from 2.0's at
+  184 (run 055) and 2.0's from 1.5's at 185 (run 047). Inside, each input that
+  the block reads drives one or two small cells near its pin (a buffer, an
+  inverter or a hold delay cell, some with an antenna diode beside them). The
+  eight AXI bits that no register reads (``s_axi_awaddr[1:0]``,
+  ``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:28]``) drive nothing.
 * Everything under chip-level conditions: the top's clock skew between the
   two clock pins, its input slews and loads, and the drop of the chip grid up
   to the taps (*Supply*).
