@@ -34,9 +34,11 @@ Sign-off passes every check, the goals included (``SIGNOFF PASS``, 28 checks).
 The worst setup slack is 0.363 ns in func, capture and mbist and the worst
 hold slack 0.030 ns. The block takes 45.64 mW at the sustained workload and
 54.73 mW at the memory BIST's activity, within the power goals of 46.1 and
-55.1 mW. 2.2 is still not signed off with nothing open. The project's own
-clock check misses the skew bound with derates (0.782 ns against 0.6 ns), and
-that miss stands in the pending list (*Open items*).
+55.1 mW. ``signoff run --release`` passes as well (``SIGNOFF PASS``, 29
+checks), but it judges the sign-off command's own checks alone, and 2.2 is
+still not signed off with nothing open. The project's own clock check misses
+the skew bound with derates (0.782 ns against 0.6 ns), and that miss stands
+in the pending list (*Open items*).
 
 For the chip team, 2.2 differs from 2.1 in these points:
 
@@ -1116,10 +1118,10 @@ The following were not checked on the block, and fall to the chip:
 
 The kit's whole DRC deck, main and extra rules, found no marker on the layouts
 of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024), 1.4 (run 027),
-1.5 (run 034, on 655ae9a built again), 2.0 (run 047, as on the earlier cuts
-in runs 039 and 044) and 2.1 (run 055), the last six with 862 rules. The
-sign-off command's own DRC, antenna and routing checks pass in run 058, with
-no router violation.
+1.5 (run 034, on 655ae9a built again), 2.0 (run 047, as on the earlier cuts in
+runs 039 and 044), 2.1 (run 055) and 2.2 (run 058), the last seven with 862
+rules. The sign-off command's own DRC, antenna and routing checks pass in run
+058, with no router violation.
 
 Open items
 ----------
