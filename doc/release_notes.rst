@@ -1,6 +1,81 @@
 Mikulov-SSC release notes
 =========================
 
+Release 2.2
+-----------
+
+Release 2.2 is 2.1's function with three faults of the FIFOs and the
+alignment mended, on new base layers with 2.1's outline, pins, pin order and
+supply taps. The clocks stay at 6.25, 12.5 and 50 ns, with BIST at speed.
+REVISION reads 0x00002200 (BASE_REVISION 0x22, no metal revision), and ID
+stays 0x4D530208. Every mask changes.
+
+What changed:
+
+* FIFOs: a word that reaches a FIFO holding 256 words, a pending write
+  counted, is dropped and counted in LATE_COUNT. In 2.1 such a word was
+  written, so a FIFO whose antenna led by more than about 320 symbols took a
+  257th word and wrapped, and 256 of its symbols were lost uncounted.
+* Alignment: a steady FIFO (active, of an antenna that does not lag) that is
+  full with its head at k puts the array under pressure, which readies a
+  lagging antenna's empty FIFO and lets a full output buffer discard. Any
+  empty FIFO is ready only when more than half of the steady FIFOs are full.
+  An antenna lags while its last word was dropped for its index. In 2.1 any
+  full FIFO readied every empty FIFO, so an antenna that led by more than a
+  FIFO's capacity dragged k past the words that the others were about to
+  deliver, the aligned antennas were dropped as late, and after a correction
+  nothing was output for up to L - 254 symbols. A slow antenna and a lagging
+  antenna are still left out once the others fill
+  (*Mikulov-SSC specification*, *FIFOs and alignment*; design review RV22).
+* At 9 and 10 contexts, which no release is built with: the combiner's sum
+  is 20 bits wide, so sums beyond 262,143 no longer wrap; the bubble window
+  is seven slots, as the context loop takes eight cycles at any count; and
+  WEIGHT, OVERRUN_LO, OVERRUN_HI and the overrun clears cover antennas 0 to 7
+  alone. The eight-context netlist of these changes is unchanged.
+* Placement draw 4 of five (run 057), the only one that meets the power and
+  setup goals and the skew bound over all sinks on this netlist.
+
+It is built from commit b32de04 by ``make signoff`` on a clean checkout in
+run 058: ``SIGNOFF PASS`` in all four modes (28 checks), with setup slack
+0.363 ns in func, capture and mbist, hold 0.030 ns at the fast corner,
+power 45.64 mW at the workload and 54.73 mW at the BIST run's activity,
+``core_clk`` insertion 1.954 to 2.550 ns and skew 0.595 ns (0.782 ns with
+derates), the ``reg_clk`` spare flops at 0.486 to 0.570 ns among registers
+at 0.519 to 0.525 ns, drop 0.43% and 0.49% at the measured power (0.54% and
+0.61% at 1.25 times), current density at most 36.0% of the LEF limit (a
+0.185 um piece of a Metal1 rail; 30.3% on the Metal5 straps in BIST), eight
+chains of 1,295 or 1,296 flops, utilization 57.9% (58% allowed), coverage
+99.6% and 98.3%, mutants 28 of 30 and 20 of 20. Every own check passes, the
+clock check with the skew with derates open. The kit's whole DRC deck (862 rules)
+finds no marker. Timed at 7.142
+and 14.284 ns the same layout has 1.255 ns of setup and 0.030 ns of hold in
+every mode. ``make compare-views`` against 2.1's views (run 055's build of
+0af75d7, rebuilt for this run) finds the pin order, outline, pin shapes and
+obstructions equal and antenna figures that differ at 181 of 186 pins.
+The trial metal revision on 2.2's routed
+database, never released, passes: 2 nets changed (1 rerouted), Metal2, Via1,
+Via2 and Metal3, no cell changed, with frozen, DRC, LVS and the equivalence
+with METAL_STRAPS 8'h01 passing. ``signoff run --release`` gives
+``SIGNOFF PASS`` (29 checks), as the command leaves the project's own rows
+of the pending list to the project, so 2.2 is not signed off with nothing
+open: its skew with derates misses the own clock check's bound and stands in
+the pending list (``clockcheck.skew_with_derates``).
+
+What the chip team and software must update: the power (45.64 mW at the
+workload and 54.73 mW in BIST, against 45.17 and 54.28 mW in 2.1), every
+view (GDS, netlist, abstract with its antenna figures, Liberty and SPEF at
+three corners, supply report, spare map and picture) and the models, the SDC
+of each mode, and REVISION 0x00002200. Software that counts lost symbols
+must read LATE_COUNT as counting the words dropped at a full FIFO too. The
+register map, the clocks and the pins are 2.1's. 2.2 replaces 2.1.
+
+What stays open: the skew with derates (0.782 ns against 0.6 ns), a row of
+the pending list; the power, setup and skew margins of the release draw are
+thin, and other draws miss them (run 057); a decoder stall beside an antenna
+that leads by more than a FIFO's capacity starts its discards early
+(design review RV22-4); a fault of the FIFOs' arrival term passes the held
+bench. The README lists the open items.
+
 Release 2.1
 -----------
 

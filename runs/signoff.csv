@@ -3,19 +3,19 @@ mikulov_ssc,bench_cycles,77422
 mikulov_ssc,bench_ksym_per_s,2502
 mikulov_ssc,bench_steady_end_ns,424316
 mikulov_ssc,bench_steady_start_ns,58316
-mikulov_ssc,cell_area_um2,1.1137e+06
+mikulov_ssc,cell_area_um2,1.11662e+06
 mikulov_ssc,core_area_um2,3.48053e+06
 mikulov_ssc,die_area_um2,3.69109e+06
-mikulov_ssc,excepted_endpoints,41067
+mikulov_ssc,excepted_endpoints,41139
 mikulov_ssc,exceptions,20
-mikulov_ssc,hold_slack_ns,0.02078
+mikulov_ssc,hold_slack_ns,0.029973
 mikulov_ssc,max_delays_ns,68.75
 mikulov_ssc,period_ns,6.25
-mikulov_ssc,power_mw,45.1718
-mikulov_ssc,setup_slack_ns,0.379919
-mikulov_ssc,synth_cells,39117
-mikulov_ssc,timed_endpoints,125640
-mikulov_ssc,wire_length_um,3.54476e+06
+mikulov_ssc,power_mw,45.6392
+mikulov_ssc,setup_slack_ns,0.363477
+mikulov_ssc,synth_cells,39249
+mikulov_ssc,timed_endpoints,125856
+mikulov_ssc,wire_length_um,3.5525e+06
 mikulov_ssc_eco,bench_cycles,77422
 mikulov_ssc_eco,bench_ksym_per_s,2190
 mikulov_ssc_eco,bench_steady_end_ns,484874

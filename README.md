@@ -8,16 +8,39 @@ built in IHP SG13G2 with about 32,000 standard cells, ten 256x32 two-port
 SRAMs, full scan in eight chains and a March C- memory BIST, from
 SystemVerilog RTL to a routed GDS and its hand-off views. Spare cell groups
 and a metal revision register let a later fix be made on the metal layers
-alone. Releases 2.0 and 2.1 run core_clk at 160 MHz (6.25 ns) and reg_clk
+alone. Releases 2.0 to 2.2 run core_clk at 160 MHz (6.25 ns) and reg_clk
 at 80 MHz, on base layers of their own with 1.5's function, outline and pins,
 and their layouts also time at 140 MHz. Release 2.1 takes 2.0's function at
-less power. Releases 1.0 to 1.5 run at 140 MHz (core_clk 7.142 ns).
+less power, and release 2.2 mends its FIFO limit and its alignment under a
+leading antenna. Releases 1.0 to 1.5 run at 140 MHz (core_clk 7.142 ns).
 
-![Routed layout of release 2.1](runs/layout.png)
+![Routed layout of release 2.2](runs/layout.png)
 
-![Spare groups of release 2.1](runs/spares.png)
+![Spare groups of release 2.2](runs/spares.png)
 
 ## Releases
+
+Release 2.2 is built from commit b32de04 (run 058). It is 2.1's function with
+three faults of the FIFOs and the alignment mended, on new base layers with
+2.1's outline, pins, pin order and supply taps. A word that reaches a FIFO
+holding 256 words is dropped and counted in LATE_COUNT, so a FIFO can no
+longer run over. An antenna that leads the others by more than a FIFO's
+capacity no longer drags the read index: the array is put under pressure by
+a full FIFO whose head is k, which readies only a lagging antenna's empty
+FIFO, and any empty FIFO is ready only when most FIFOs are full
+(*Mikulov-SSC specification*, *FIFOs and alignment*). At 9 and 10 contexts,
+which no release is built with, the combiner's sum is wide enough, the
+bubble window is seven slots and WEIGHT and the overrun registers show
+antennas 0 to 7 alone. REVISION reads 0x00002200. It signs off with SIGNOFF
+PASS in every mode, 45.64 mW at the workload and 54.73 mW in BIST (goals
+46.1 and 55.1 mW), setup 0.363 ns and hold 0.030 ns, in placement draw 4 of
+five (run 057). `signoff run --release` passes (29 checks), as the
+sign-off command leaves the project's own rows of the pending list to the
+project. It is not signed off with nothing open: the project's own clock check misses the skew bound with derates
+(0.782 ns against 0.6 ns), which stands in the pending list. The commits
+after b32de04 add records and documents only.
+*Mikulov-SSC release notes*, *Release 2.2*, say what changed, what the chip
+team must update and what is open.
 
 Release 2.1 is built from commit 0af75d7 (run 055). It is 2.0's function,
 outline, pins, pin order and supply taps on new base layers that recover the
@@ -36,7 +59,8 @@ signed off with nothing open: the project's own clock check misses the skew
 bound with derates (0.774 ns against 0.6 ns), which stands in the pending
 list. A first cut at e7a070b (run 054) was superseded: its tree's top ran without
 the trunk's rule and a `reg_clk` spare flop left its window. The commits
-after 0af75d7 add records and documents only.
+after 0af75d7 up to 9a9b9f6 add records and documents only, and 2.2's work
+starts at 5d944a0.
 *Mikulov-SSC release notes*, *Release 2.1*, say what changed, what the chip
 team must update and what is open.
 
@@ -118,6 +142,7 @@ Each release is rebuilt and signed off from a clean checkout of its commit:
 
 | Release | Commit | Command | Hand-off views |
 |---|---|---|---|
+| 2.2 | b32de04 | `make signoff` | `build/handoff` |
 | 2.1 | 0af75d7 | `make signoff` | `build/handoff` |
 | 2.0 | e2486d4 | `make signoff` | `build/handoff` |
 | 1.5 | 655ae9a | `make signoff` | `build/handoff` |
@@ -147,55 +172,70 @@ whole DRC deck had finished, so run 034 built 655ae9a again, with sign-off
 figures equal to run 032's, and the 1.5 figures marked run 034 come from
 that build. The records of these and of the runs before them are in `runs/`.
 
-| Target | Required | 2.1, run 055, 0af75d7 | 2.0, run 047, e2486d4 | 1.5, run 032, 655ae9a | 1.4, run 027, acab9dc | 1.3, run 024, 7be8595 | 1.2, run 019, 1f3ca4f | 1.1, run 016, 48f0986 | 1.0, run 014, 916ce01 | Source |
-|---|---|---|---|---|---|---|---|---|---|---|
-| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna (2.0 and 2.1: 2,400) | 2,502 ksym/s | 2,502 ksym/s | 2,190 ksym/s (2,502 at 6.25 ns) | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s, no overrun | testbench `+test=workload`, `+test=regs` |
-| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 to 1.5: at most 40.3 mW (3% above 1.2); 2.0 and 2.1: at most 46.1 mW | 45.2 mW, within the goal of 46.1 mW | 48.7 mW, over the 2.0 goal of 46.1 mW (pending) | 40.2 mW | 39.9 mW | 39.9 mW | 39.1 mW | as 1.0 | 60.8 mW | sign-off power, goal power_mw |
-| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 to 1.5: at most 48.2 mW; 2.0 and 2.1: at most 55.1 mW | 54.3 mW, within the goal of 55.1 mW | 57.8 mW, over the 2.0 goal of 55.1 mW (pending) | 47.9 mW | 47.6 mW | 47.6 mW | 46.8 mW | as 1.0 | 67.3 mW | sign-off power, goal power_mw |
-| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 39,117 after synthesis, 37,199 logic cells and flops, and 1,875 spare cells | 38,858 after synthesis, 36,915 logic cells and flops, and 1,935 spare cells | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | 1.3's, with 7 spares in use | 35,564, and 1,824 spare cells | 35,511, with 3,256 isolation gates | 32,366 and 26 ECO inverters | 32,366 | synthesis |
-| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0 and 2.1: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0 and 2.1: 0.313 ns) | 0.380 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.272 ns at 7.142 ns | 0.327 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.219 ns at 7.142 ns | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
-| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.021 ns (fast) | 0.032 ns (fast) | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
-| core_clk insertion delay | at most 3.0 ns | 2.033 to 2.613 ns | 1.931 to 2.428 ns | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
-| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates; 2.0 and 2.1: 0.6 ns with derates too) | 0.581 ns; 0.774 ns with derates, over 0.6 ns (open) | 0.497 ns; 0.680 ns with derates, over 0.6 ns (open) | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
-| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um on every segment of the eight trunk nets (the six of the trunk and the tree's first two), spacing rule 0.42 um | 0.40 um on every trunk segment, spacing rule 0.42 um | 0.40 um on all 72 segments of the six trunk nets, spacing rule 0.42 um, 13 pin access patches not judged (run 034) | as 1.3 | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
-| Static drop per rail at 1.25 times peak power | at most 2% | 0.50% (0.40% at the workload's own power); 0.57% at the BIST run's activity | 0.55% (0.44% at the workload's own power); 0.62% at the BIST run's activity | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
-| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 24.6% (Metal5), 30.1% at the BIST run's activity | worst 26.5% (Metal5), 32.0% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
-| Scan chains | 8, balanced within 5% | 8 chains of 1,292 or 1,293 flops | 8 chains of 1,291 or 1,292 flops | 8 chains of 1,267 or 1,268 flops | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 8 chains of 1,267 or 1,268 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,262 or 1,263 flops | own scan shift |
-| Spare groups within reach of every logic cell | within 150 um | 124 groups, worst 133.7 um | 128 groups, worst 133.7 um | 123 groups, worst 133.9 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 120 groups, worst 134.5 um | none | none | none | own floorplan check |
-| Spare cells | at least 1.5% of the logic cells and flops | 1,875 cells, of which 1,374 gates and flops (2.75%) | 1,935 cells, of which 1,418 gates and flops (2.87%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | 7 used, 1,329 free gates and flops (2.97%) | 1,824 cells, of which 1,336 gates and flops (2.98%) | none | none | none | own floorplan check |
-| Memory BIST on the final netlist | passes | passes (gatesim) | passes (gatesim), 10,248 cycles | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | passes | passes | sign-off gatesim |
-| Utilization at RTL freeze | 53% of a 1.5:1 core | as 1.0; 57.8% after routing (58% allowed) | as 1.0; 57.1% after routing (the floorplan check allows 58% from 2.0, 56% before) | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
-| Line and branch coverage | 90% | 99.6% and 98.3% | 99.6% and 98.2% | 99.4% and 98.2% (run 034) | 99.4% and 98.2% | 99.4% and 98.0% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
-| DRC, the kit's main and extra rules | no marker | no marker over 862 rules (the whole deck on the release build) | no marker (the whole deck on the release build) | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
-| Release bars | nothing open | SIGNOFF PASS (29 checks), but the own clock check's skew with derates is open: not signed off with nothing open | SIGNOFF FAIL on the power goals alone (28 checks pass) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
-| Pins, pin order and abstract against the released views | unchanged | pin order, outline, pin shapes and obstructions equal to 2.0's; antenna figures of 184 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.5's; antenna figures of 185 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | as 1.0 | none | `make compare-views` |
-| Hand-off timing models against the flat layout | none | within 0.002 ns at every corner | within 0.003 ns at every corner | within 0.003 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.001 ns at every corner | within 0.004 ns at every corner | within 0.004 ns at every corner | hand-off comparison |
-| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | trial METAL 1 on 2.1's layout, never released: 0 cells changed; 1 net rerouted; Metal2, Via1, Via2 and Metal3 changed | trial METAL 1 on 2.0's layout, never released: 0 cells changed; 1 net rerouted; Metal2 and Via1 changed (Metal2, Via1, Via2 and Metal3 on run 040's layout) | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | - | 26 cells added in filler gaps, 68 nets rerouted | - | sign-off frozen, own wiring comparison, mask list |
+| Target | Required | 2.2, run 058, b32de04 | 2.1, run 055, 0af75d7 | 2.0, run 047, e2486d4 | 1.5, run 032, 655ae9a | 1.4, run 027, acab9dc | 1.3, run 024, 7be8595 | 1.2, run 019, 1f3ca4f | 1.1, run 016, 48f0986 | 1.0, run 014, 916ce01 | Source |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna (2.0 to 2.2: 2,400) | 2,502 ksym/s | 2,502 ksym/s | 2,502 ksym/s | 2,190 ksym/s (2,502 at 6.25 ns) | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s, no overrun | testbench `+test=workload`, `+test=regs` |
+| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 to 1.5: at most 40.3 mW (3% above 1.2); 2.0 to 2.2: at most 46.1 mW | 45.6 mW, within the goal of 46.1 mW | 45.2 mW, within the goal of 46.1 mW | 48.7 mW, over the 2.0 goal of 46.1 mW (pending) | 40.2 mW | 39.9 mW | 39.9 mW | 39.1 mW | as 1.0 | 60.8 mW | sign-off power, goal power_mw |
+| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 to 1.5: at most 48.2 mW; 2.0 to 2.2: at most 55.1 mW | 54.7 mW, within the goal of 55.1 mW | 54.3 mW, within the goal of 55.1 mW | 57.8 mW, over the 2.0 goal of 55.1 mW (pending) | 47.9 mW | 47.6 mW | 47.6 mW | 46.8 mW | as 1.0 | 67.3 mW | sign-off power, goal power_mw |
+| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 39,249 after synthesis, 37,310 logic cells and flops, and 1,956 spare cells | 39,117 after synthesis, 37,199 logic cells and flops, and 1,875 spare cells | 38,858 after synthesis, 36,915 logic cells and flops, and 1,935 spare cells | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | 1.3's, with 7 spares in use | 35,564, and 1,824 spare cells | 35,511, with 3,256 isolation gates | 32,366 and 26 ECO inverters | 32,366 | synthesis |
+| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0 to 2.2: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0 to 2.2: 0.313 ns) | 0.363 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.255 ns at 7.142 ns | 0.380 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.272 ns at 7.142 ns | 0.327 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.219 ns at 7.142 ns | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
+| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.030 ns (fast) | 0.021 ns (fast) | 0.032 ns (fast) | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
+| core_clk insertion delay | at most 3.0 ns | 1.954 to 2.550 ns | 2.033 to 2.613 ns | 1.931 to 2.428 ns | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
+| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates; 2.0 to 2.2: 0.6 ns with derates too) | 0.595 ns; 0.782 ns with derates, over 0.6 ns (open, pending row) | 0.581 ns; 0.774 ns with derates, over 0.6 ns (open) | 0.497 ns; 0.680 ns with derates, over 0.6 ns (open) | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
+| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um on every segment of the six trunk nets, spacing rule 0.42 um | 0.40 um on every segment of the eight trunk nets (the six of the trunk and the tree's first two), spacing rule 0.42 um | 0.40 um on every trunk segment, spacing rule 0.42 um | 0.40 um on all 72 segments of the six trunk nets, spacing rule 0.42 um, 13 pin access patches not judged (run 034) | as 1.3 | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
+| Static drop per rail at 1.25 times peak power | at most 2% | 0.54% (0.43% at the workload's own power); 0.61% at the BIST run's activity | 0.50% (0.40% at the workload's own power); 0.57% at the BIST run's activity | 0.55% (0.44% at the workload's own power); 0.62% at the BIST run's activity | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
+| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 36.0% (a 0.185 um piece of a Metal1 VSS rail), 24.8% on Metal5; 36.0% and 30.3% at the BIST run's activity | worst 24.6% (Metal5), 30.1% at the BIST run's activity | worst 26.5% (Metal5), 32.0% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
+| Scan chains | 8, balanced within 5% | 8 chains of 1,295 or 1,296 flops | 8 chains of 1,292 or 1,293 flops | 8 chains of 1,291 or 1,292 flops | 8 chains of 1,267 or 1,268 flops | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 8 chains of 1,267 or 1,268 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,262 or 1,263 flops | own scan shift |
+| Spare groups within reach of every logic cell | within 150 um | 129 groups, worst 133.8 um | 124 groups, worst 133.7 um | 128 groups, worst 133.7 um | 123 groups, worst 133.9 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 120 groups, worst 134.5 um | none | none | none | own floorplan check |
+| Spare cells | at least 1.5% of the logic cells and flops | 1,956 cells, of which 1,433 gates and flops (2.85%) | 1,875 cells, of which 1,374 gates and flops (2.75%) | 1,935 cells, of which 1,418 gates and flops (2.87%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | 7 used, 1,329 free gates and flops (2.97%) | 1,824 cells, of which 1,336 gates and flops (2.98%) | none | none | none | own floorplan check |
+| Memory BIST on the final netlist | passes | passes (gatesim) | passes (gatesim) | passes (gatesim), 10,248 cycles | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | passes | passes | sign-off gatesim |
+| Utilization at RTL freeze | 53% of a 1.5:1 core | as 1.0; 57.9% after routing (58% allowed) | as 1.0; 57.8% after routing (58% allowed) | as 1.0; 57.1% after routing (the floorplan check allows 58% from 2.0, 56% before) | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
+| Line and branch coverage | 90% | 99.6% and 98.3% | 99.6% and 98.3% | 99.6% and 98.2% | 99.4% and 98.2% (run 034) | 99.4% and 98.2% | 99.4% and 98.0% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
+| DRC, the kit's main and extra rules | no marker | no marker over 862 rules (the whole deck on the release build) | no marker over 862 rules (the whole deck on the release build) | no marker (the whole deck on the release build) | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
+| Release bars | nothing open | SIGNOFF PASS (29 checks), but the own clock check's skew with derates is a pending row: not signed off with nothing open | SIGNOFF PASS (29 checks), but the own clock check's skew with derates is open: not signed off with nothing open | SIGNOFF FAIL on the power goals alone (28 checks pass) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
+| Pins, pin order and abstract against the released views | unchanged | pin order, outline, pin shapes and obstructions equal to 2.1's; antenna figures of 181 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 2.0's; antenna figures of 184 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.5's; antenna figures of 185 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | as 1.0 | none | `make compare-views` |
+| Hand-off timing models against the flat layout | none | within 0.005 ns at every corner | within 0.002 ns at every corner | within 0.003 ns at every corner | within 0.003 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.001 ns at every corner | within 0.004 ns at every corner | within 0.004 ns at every corner | hand-off comparison |
+| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | trial METAL 1 on 2.2's layout, never released: 0 cells changed; 1 net rerouted; Metal2, Via1, Via2 and Metal3 changed | trial METAL 1 on 2.1's layout, never released: 0 cells changed; 1 net rerouted; Metal2, Via1, Via2 and Metal3 changed | trial METAL 1 on 2.0's layout, never released: 0 cells changed; 1 net rerouted; Metal2 and Via1 changed (Metal2, Via1, Via2 and Metal3 on run 040's layout) | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | - | 26 cells added in filler gaps, 68 nets rerouted | - | sign-off frozen, own wiring comparison, mask list |
 
 ## Open items
 
-Release 2.1 leaves these open (runs 052, 053 and 055):
+Release 2.2 leaves these open (runs 056 to 058):
 
-- Skew with derates: 0.774 ns against 0.6 ns (0.581 ns without derates).
-  The reads need the macros 0.30 ns ahead of the flops, and in 2.1 the lanes
-  also end up to 0.05 ns past the latest register behind their port gates.
-  Four trials in 2.0 (runs 035 and 038) and two in 2.1 (trials t9 and t12,
-  run 052) did not meet it. The own clock check fails on it.
+- Skew with derates: 0.782 ns against 0.6 ns (0.595 ns without derates), a
+  row of `signoff/pending` under the own clock check's key
+  (`clockcheck.skew_with_derates`), so the block is not signed off with
+  nothing open. The reads need the macros 0.30 ns ahead of the flops, and
+  the lanes also end up to 0.05 ns past the latest register behind their
+  port gates. Four trials in 2.0 (runs 035 and 038) and two in 2.1 (trials
+  t9 and t12, run 052) did not meet it. The own clock check reports it as
+  OPEN and fails on any other miss.
+- The power, the setup slack and the skew over all sinks depend on the
+  placement draw: of five draws of 2.2's netlist only draw 4 meets the power
+  goal (45.64 mW, the others 46.03 to 46.37 mW), the setup goal and the
+  skew bound (0.595 ns), each by a thin margin (run 057). A later change
+  that moves the placement must be judged over several draws.
+- A decoder stall while an antenna leads the others by more than a FIFO's
+  capacity, and k has reached its stored words, starts the discards before
+  the other FIFOs are full: LOST_COUNT 144 against 35 for the same stall
+  without the lead (design review RV22-4). The alignment bench keeps the
+  check as a listed miss.
+- With two steady antennas one full FIFO is not a majority, so a slow
+  antenna then holds the other back (*FIFOs and alignment*).
+- A fault of the FIFO's arrival term in `fifo_empty` passes the held bench:
+  no set drives a word into the cycle in which the alignment could act
+  without it under the new rule. The three bench fault tests are strict
+  expected failures.
 - The pipeline's held-field gates save power only while the antennas agree
   on their counts, as at the locked workload. With one antenna dropped (the
-  timeout run) 2.1 still takes 41.72 mW against 2.0's 44.99 mW, but a pass
-  whose antennas' symbol counts drift apart was not simulated (design review
+  timeout run) 2.1 took 41.72 mW against 2.0's 44.99 mW, but a pass whose
+  antennas' symbol counts drift apart was not simulated (design review
   RV21-1).
 - A fault that leaves the soft shift out of the S2 gate's enable passes the
   held bench and the unit benches; only `make gate-proof` catches it (run
   051).
-- Placement draw 3 misses the setup goal by 0.0007 ns (0.312 ns) at one read
-  of BIST port A, whose lane took no delay cell: the fastest one passed the
-  lag target by 0.001 ns more than the overshoot allows (run 053). The
-  release draw has 0.380 ns and draw 2 0.397 ns.
 - The flow's own final report reads setup about 0.05 ns below sign-off,
   because its extraction gives 4% more capacitance (run 049).
-- Utilization after routing is 57.8%, within the 58% that the floorplan
+- Utilization after routing is 57.9%, within the 58% that the floorplan
   check allows from 2.0 on.
 - The bench fault test `taken_held` fails, and stays in as an expected
   failure, because the held bench cannot drive it. Its record on the output
@@ -205,6 +245,26 @@ Release 2.1 leaves these open (runs 052, 053 and 055):
   fault the record equals the release RTL's in every cycle out of reset and
   flush. The memory unit bench's ring proof fails on the fault, and the held
   bench fails on `taken_held_run_low`, the form that 1.5's fault took.
+- The model tests take about 20 minutes on their own, so `make check` runs
+  past its 20-minute aim.
+
+Release 2.2 closed these items of 2.1:
+
+- A FIFO could take a 257th word and wrap, losing 256 symbols uncounted, when
+  an antenna led by more than about 320 symbols; the write filter now drops
+  and counts a word at a full FIFO (held bench, `full_fifo` set).
+- An antenna leading by more than a FIFO's capacity dragged k, so that the
+  aligned antennas were dropped as late and, after a correction, nothing
+  was output; they now go on being combined (held bench, `far_ahead` set,
+  and the alignment unit bench).
+- At 9 and 10 contexts the combiner's sum wrapped, slots 8 or 9 cycles after
+  their antenna's last slot became bubbles, and WEIGHT[0], WEIGHT[1] and
+  OVERRUN_HI showed antennas 8 and 9 (block bench at 8, 9 and 10 contexts,
+  `tests/unit/contexts`).
+- The skew with derates now stands in the pending list, so the release gate
+  no longer reads "nothing open".
+- Placement draw 3 of 2.1, 0.0007 ns short of the setup goal, belongs to 2.1's
+  layout, which 2.2 replaces.
 
 Release 2.1 closed these items of 2.0:
 
@@ -279,14 +339,15 @@ Still open from earlier releases:
   with their reasons: lost resets of registers written before any read, the
   output buffer's capture gate held open, and four mutants shown to change
   no output (the restart flag among them).
-- The setup slack depends on the placement draw. Release 2.1 was signed off
-  for slack in draws 2 and 3 as well as the release draw (run 053); a later
-  change that moves the placement must be judged over several draws.
-- The abstract's antenna figures follow the block's inner wiring: 2.1's differ from 2.0's at 184 of its 186 signal pins.
-  The chip's antenna check must read 2.1's abstract.
-- The thinnest margins of 2.1 are hold at the fast corner (0.021 ns) and the
-  skew over all sinks (0.581 ns against 0.6 ns); the skew with derates is
-  over its bound.
+- The setup slack and the power depend on the placement draw. Release 2.1
+  was signed off for slack in three draws (run 053) and 2.2 for slack, power
+  and clocks in five (run 057).
+- The abstract's antenna figures follow the block's inner wiring: 2.2's
+  differ from 2.1's at 181 of its 186 signal pins. The chip's antenna check
+  must read 2.2's abstract.
+- The thinnest margins of 2.2 are the skew over all sinks (0.595 ns
+  against 0.6 ns), hold at the fast corner (0.030 ns) and utilization
+  (57.9% against 58%); the skew with derates is over its bound.
 - The 3,256 isolation gates' enable stuck-at-1 faults (design review PR-9)
   and the spare cells' pins are untestable by scan, to be counted as such in
   chip-level fault coverage (integration notes).
@@ -295,7 +356,8 @@ Still open from earlier releases:
 - The sign-off equivalence of RTL and netlist rests on random simulation for
   a few compare points: 128 of 33,576 in 1.5 (run 034), the combiner's pair
   sums, the mixer's products and the SNR estimator's squared mean.
-  In 2.1 the next states of 91 of 10,343 registers rest on it (64 random runs of 20,000 cycles, no difference; run 055).
+  In 2.2 the next states of 89 of 10,361 registers rest on it (64 random
+  runs of 20,000 cycles, no difference; run 058).
 - The routine sign-off configuration leaves the kit's extra DRC rules out,
   which add about half an hour. `signoff/mikulov_ssc_fulldeck.toml` runs
   them, and did so on every released layout.
@@ -311,7 +373,7 @@ antenna figures (restated above for 2.1).
 
 The project needs the IHP SG13G2 kit at `$PDK_ROOT`, OpenROAD-flow-scripts at
 `$FLOW_HOME`, Verilator, Python 3 with pytest (and pytest-xdist, with which
-the model tests run four at a time), and the `signoff` command, which is the
+the model tests run eight at a time), and the `signoff` command, which is the
 project's sign-off. The synthesis, layout, simulation and equivalence
 tools, their versions and the step that each runs are listed in
 [tools/README.rst](tools/README.rst).
