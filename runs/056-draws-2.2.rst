@@ -85,3 +85,6 @@ it is the release draw (``GLOBAL_PLACEMENT_ARGS = -random_seed 2`` in
 ``flow/config.mk``, 0503b9f). Its own clock check passes but for the skew
 with derates, 0.746 ns, which is open. The BIST run's power, DRC, LVS and
 the other checks were not run on these draws.
+
+Run 057 supersedes this choice: the alignment rule changed after this run,
+and draw 4 of the final netlist is the release draw.
