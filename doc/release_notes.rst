@@ -4,9 +4,9 @@ Mikulov-SSC release notes
 Release 2.2
 -----------
 
-Release 2.2 is 2.1's function with three faults of the FIFOs and the
-alignment mended, on new base layers with 2.1's outline, pins, pin order and
-supply taps. The clocks stay at 6.25, 12.5 and 50 ns, with BIST at speed.
+Release 2.2 is 2.1's function with two faults of the FIFOs and the
+alignment mended, and three that only 9 and 10 contexts show, on new base
+layers with 2.1's outline, pins, pin order and supply taps. The clocks stay at 6.25, 12.5 and 50 ns, with BIST at speed.
 REVISION reads 0x00002200 (BASE_REVISION 0x22, no metal revision), and ID
 stays 0x4D530208. Every mask changes.
 

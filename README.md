@@ -21,7 +21,7 @@ leading antenna. Releases 1.0 to 1.5 run at 140 MHz (core_clk 7.142 ns).
 ## Releases
 
 Release 2.2 is built from commit b32de04 (run 058). It is 2.1's function with
-three faults of the FIFOs and the alignment mended, on new base layers with
+two faults of the FIFOs and the alignment mended, on new base layers with
 2.1's outline, pins, pin order and supply taps. A word that reaches a FIFO
 holding 256 words is dropped and counted in LATE_COUNT, so a FIFO can no
 longer run over. An antenna that leads the others by more than a FIFO's
@@ -36,9 +36,11 @@ PASS in every mode, 45.64 mW at the workload and 54.73 mW in BIST (goals
 46.1 and 55.1 mW), setup 0.363 ns and hold 0.030 ns, in placement draw 4 of
 five (run 057). `signoff run --release` passes (29 checks), as the
 sign-off command leaves the project's own rows of the pending list to the
-project. It is not signed off with nothing open: the project's own clock check misses the skew bound with derates
-(0.782 ns against 0.6 ns), which stands in the pending list. The commits
-after b32de04 add records and documents only.
+project. It is not signed off with nothing open: the project's own clock
+check misses the skew bound with derates (0.782 ns against 0.6 ns), which
+stands in the pending list. The commits after b32de04 add records and
+documents and run the model tests eight at a time; none is an input of the
+layout.
 *Mikulov-SSC release notes*, *Release 2.2*, say what changed, what the chip
 team must update and what is open.
 
