@@ -247,8 +247,8 @@ Release 2.2 leaves these open (runs 056 to 058):
   fault the record equals the release RTL's in every cycle out of reset and
   flush. The memory unit bench's ring proof fails on the fault, and the held
   bench fails on `taken_held_run_low`, the form that 1.5's fault took.
-- The model tests take about 20 minutes on their own, so `make check` runs
-  past its 20-minute aim.
+- `make check` takes about 29 minutes on an idle machine, 17 of them in the
+  model tests at eight at a time, past its 20-minute aim.
 
 Release 2.2 closed these items of 2.1:
 
