@@ -370,8 +370,8 @@ layers will raise METAL_REVISION and keep BASE_REVISION, so software must
 test BASE_REVISION for a feature of the base layers and never the whole
 REVISION value.
 
-The reset values are those of release 2.2, which equal 2.1's, 2.0's, 1.5's and 1.4's. A
-host tells the releases apart by ID, REVISION and the reset value of
+The reset values are those of release 2.2, which equal 2.1's, 2.0's, 1.5's
+and 1.4's. A host tells the releases apart by ID, REVISION and the reset value of
 LOOP_GAINS, which it reads before it writes that register:
 
 .. list-table::
