@@ -158,7 +158,7 @@ spare clock joins do not change.
 Notes
 -----
 
-The flow's own timing report of the final layout, on laypnr's timer, gives
+The flow's own timing report of the final layout, on the layout tool's timer, gives
 the variant 0.292 ns of setup at the slow corner against 0.337 ns for the
 base, on a ``u_pipeline`` path whose capture register is 0.2 ns early on the
 tree. Sign-off's timer gives 0.327 against 0.318 ns. The two were not
