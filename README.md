@@ -223,6 +223,10 @@ Release 2.2 leaves these open (runs 056 to 058):
   check as a listed miss.
 - With two steady antennas one full FIFO is not a majority, so a slow
   antenna then holds the other back (*FIFOs and alignment*).
+- At the tree stage some read capture lanes end up to 0.079 ns past the
+  latest other register, more than the 0.05 ns that a lane's delay cell may
+  leave, so the tree itself put them there; this was not traced. The skew
+  over all sinks stays within 0.6 ns (integration notes, *Clocks*).
 - A fault of the FIFO's arrival term in `fifo_empty` passes the held bench:
   no set drives a word into the cycle in which the alignment could act
   without it under the new rule. The three bench fault tests are strict
