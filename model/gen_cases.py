@@ -1614,9 +1614,9 @@ def generate_far_ahead():
         f"{FAR_AHEAD_LEAD} at symbol {LEADER_RAISE_SYMBOL}, more than a FIFO's capacity, and writes it back to 0 "
         f"{FAR_AHEAD_HOLD} symbols later. Antenna 7's FIFO fills while its head is past k, and from 256 words on "
         "its new words are dropped and counted in LATE_COUNT. Once k reaches its head, the FIFO holds 256 words "
-        "with its head at k, so the array is under pressure, but antennas 0 to 6 do not lag, so their empty FIFOs "
-        "are waited for and they go on being combined at every index, with antenna 7's stored words from then "
-        "on. After the offset is written back, antenna 7's words repeat indices that it has already delivered "
+        "with its head at k, but antenna 7's words arrive more than a FIFO's capacity past k, so the array is not "
+        "under pressure, and antennas 0 to 6 go on being combined at every index, with antenna 7's stored words "
+        "from then on. After the offset is written back, antenna 7's words repeat indices that it has already delivered "
         "and are dropped as late until they pass its last stored index. The results go on at one a symbol "
         "throughout, and antenna 7 joins them again. host.memh reads LATE_COUNT before the FIFO fills, before "
         "the offset is written back, while the repeated words are dropped and after antenna 7 has rejoined.")

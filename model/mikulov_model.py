@@ -634,6 +634,7 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
     head_free = [0] * CONTEXT_COUNT                      # earliest head-valid cycle after a pop
     last_written = [None] * CONTEXT_COUNT
     lagging = [False] * CONTEXT_COUNT
+    far_ahead = [False] * CONTEXT_COUNT                  # last word more than FIFO_WORDS indices past k
     written = [[] for _ in range(CONTEXT_COUNT)]
     refused = [[] for _ in range(CONTEXT_COUNT)]
     restart = True
@@ -680,10 +681,12 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
                     restart = False
                     read_index_at.append((cycle, k))
                     behind = False
+                    far_ahead[antenna] = False
                 else:
                     behind = index_behind(index, k) or (
                         last_written[antenna] is not None
                         and (index_behind(index, last_written[antenna]) or index == last_written[antenna]))
+                    far_ahead[antenna] = FIFO_WORDS < ((index - k) & 0xFFFF) < 0x8000
                 lagging[antenna] = behind
                 if behind or len(stored[antenna]) >= FIFO_WORDS:
                     refused[antenna].append((word, "late" if behind else "full"))
@@ -699,6 +702,7 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
                 pending[antenna].clear()
                 last_written[antenna] = None
                 lagging[antenna] = False
+                far_ahead[antenna] = False
 
         members = [a for a in range(CONTEXT_COUNT) if active[a]]
         if not members:
@@ -706,11 +710,13 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
             pressure = most_pressure = False
             continue
 
-        # pressure for the next cycle: a steady FIFO full with its head at k before this cycle's pop, and
-        # more than half of the steady FIFOs full wherever their heads are
+        # pressure for the next cycle: a steady FIFO full with its head at k before this cycle's pop, its
+        # antenna's last word no more than FIFO_WORDS indices past k, and more than half of the steady FIFOs
+        # full wherever their heads are
         steady = [a for a in members if not lagging[a]]
         full = [a for a in steady if len(stored[a]) + dropped_now[a] >= FIFO_LIMIT]
-        full_at_k = any(head_valid(a, cycle) and ((stored[a][0][1] >> 10) & 0xFFFF) == k for a in full)
+        full_at_k = any(head_valid(a, cycle) and ((stored[a][0][1] >> 10) & 0xFFFF) == k
+                        for a in full if not far_ahead[a])
         most_full = 2 * len(full) > len(steady)
 
         # alignment: an empty FIFO is ready under majority pressure, a lagging antenna's under any pressure;

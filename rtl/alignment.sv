@@ -6,7 +6,10 @@
 // short. The full serial-number order is left to an assertion.
 // A steady FIFO (active, its antenna not lagging) that is full with its head
 // at k puts the array under pressure, which readies a lagging antenna's empty
-// FIFO and lets a full output buffer discard. Any empty FIFO is ready only
+// FIFO and lets a full output buffer discard, unless its antenna's last word
+// lay more than a FIFO's capacity past k: such a FIFO stays full with its head
+// at k while k passes its stored words, and a discard for it would lose
+// symbols that the other FIFOs still have room for. Any empty FIFO is ready only
 // when most steady FIFOs are full, so one antenna that leads never moves k
 // past the words that the others are about to deliver, and one that runs
 // slow cannot hold them back. Both are taken from the cycle before, which
@@ -28,6 +31,7 @@ module alignment #(
     input  logic [CONTEXT_COUNT-1:0]       fifo_empty,
     input  logic [CONTEXT_COUNT-1:0]       fifo_full,
     input  logic [CONTEXT_COUNT-1:0]       fifo_lagging,
+    input  logic [CONTEXT_COUNT-1:0]       fifo_far_ahead,
     input  logic                           room,
     input  logic                           restart_load,
     input  logic [15:0]                    restart_index,
@@ -71,9 +75,10 @@ module alignment #(
         assign ready[a] = !cfg_active[a] | head_valid[a] | (fifo_empty[a] & (most_pressure | (pressure & fifo_lagging[a])));
     end
 
-    // Pressure: a steady FIFO full at k, or more than half of them full
+    // Pressure: a steady FIFO full at k within its capacity of k, or more than
+    // half of the steady FIFOs full
     assign steady = cfg_active & ~fifo_lagging;
-    assign full_at_k = |(steady & equal & fifo_full);
+    assign full_at_k = |(steady & ~fifo_far_ahead & equal & fifo_full);
 
     always_comb begin
         steady_count = '0;

@@ -3,7 +3,9 @@
 // the active set, k and the FIFO's last index, and written one cycle later.
 // A word that meets a FIFO holding 256 words is dropped and counted with the
 // late ones. Each FIFO also remembers whether its antenna's last word was
-// dropped for its index, which tells the alignment that the antenna lags.
+// dropped for its index, which tells the alignment that the antenna lags, and
+// whether that word lay more than a FIFO's capacity (256 indices) past k,
+// which tells it that the antenna leads by more than its FIFO can hold.
 // Port B keeps the oldest word in a head register, loaded from the capture
 // flops next to the macro, and a pop issues the next read in the same cycle.
 // Each FIFO has three clock gates. The write side opens on an arriving word,
@@ -38,6 +40,7 @@ module fifo_bank #(
     output logic [CONTEXT_COUNT-1:0]       fifo_empty,
     output logic [CONTEXT_COUNT-1:0]       fifo_full,
     output logic [CONTEXT_COUNT-1:0]       fifo_lagging,
+    output logic [CONTEXT_COUNT-1:0]       fifo_far_ahead,
     output logic                           restart_load,
     output logic [15:0]                    restart_index,
     output logic                           ev_late,
@@ -62,7 +65,9 @@ module fifo_bank #(
     logic selected_active;
     logic selected_at_limit;
     logic writable;
+    logic [15:0] index_distance;
     logic index_allowed;
+    logic index_far_ahead;
     logic order_allowed;
     logic late;
 
@@ -77,10 +82,6 @@ module fifo_bank #(
     logic write_data_clock;
 
     // Serial-number order of 16-bit indices
-    function automatic logic at_or_past(input logic [15:0] index, input logic [15:0] reference);
-        at_or_past = 16'(index - reference) < 16'h8000;
-    endfunction
-
     function automatic logic past(input logic [15:0] index, input logic [15:0] reference);
         past = (index != reference) && (16'(index - reference) < 16'h8000);
     endfunction
@@ -114,7 +115,10 @@ module fifo_bank #(
     assign selected_active = cfg_active[incoming_antenna];
     assign selected_at_limit = at_limit[incoming_antenna];
     assign writable = incoming_valid & cfg_run & sts_locked & !bist_hold & selected_active;
-    assign index_allowed = at_or_past(word_index, read_index);
+    assign index_distance = word_index - read_index;
+    assign index_allowed = !index_distance[15];
+    // More than 256 indices past k: k + 257 to k + 32767
+    assign index_far_ahead = index_allowed & (index_distance[14:9] != '0 | (index_distance[8] & index_distance[7:0] != '0));
     assign order_allowed = !selected_has_written | past(word_index, selected_last_index);
     assign late = writable & (selected_at_limit | (!restart & !(index_allowed & order_allowed)));
     assign restart_load = writable & restart;
@@ -145,6 +149,7 @@ module fifo_bank #(
         logic request;
         logic written;
         logic behind;
+        logic far_ahead;
         logic [15:0] last;
         logic loaded;
         logic [31:0] head;
@@ -214,12 +219,14 @@ module fifo_bank #(
                 write_pointer <= 9'd0;
                 written <= 1'b0;
                 behind <= 1'b0;
+                far_ahead <= 1'b0;
                 last <= 16'd0;
             end else if (flush[a]) begin
                 request <= 1'b0;
                 write_pointer <= 9'd0;
                 written <= 1'b0;
                 behind <= 1'b0;
+                far_ahead <= 1'b0;
             end else begin
                 request <= accept[a];
                 if (request) begin
@@ -231,6 +238,7 @@ module fifo_bank #(
                 end
                 if (arriving[a] & writable) begin
                     behind <= !restart & !(index_allowed & order_allowed);
+                    far_ahead <= !restart & index_far_ahead;
                 end
             end
         end
@@ -238,6 +246,7 @@ module fifo_bank #(
         assign has_written[a] = written;
         assign last_index[a] = last;
         assign fifo_lagging[a] = behind;
+        assign fifo_far_ahead[a] = far_ahead;
 
         // Words held. A write counts as pending from the filter cycle, one
         // cycle after its request, so that the pipeline's long wires stay off

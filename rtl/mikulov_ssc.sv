@@ -208,6 +208,7 @@ module mikulov_ssc #(
     logic [CONTEXT_COUNT-1:0]       fifo_empty;
     logic [CONTEXT_COUNT-1:0]       fifo_full;
     logic [CONTEXT_COUNT-1:0]       fifo_lagging;
+    logic [CONTEXT_COUNT-1:0]       fifo_far_ahead;
     logic [CONTEXT_COUNT-1:0]       pop;
     logic                           combine;
     logic [CONTEXT_COUNT-1:0]       combine_mask;
@@ -596,6 +597,7 @@ module mikulov_ssc #(
         .fifo_empty     (fifo_empty),
         .fifo_full      (fifo_full),
         .fifo_lagging   (fifo_lagging),
+        .fifo_far_ahead (fifo_far_ahead),
         .restart_load   (restart_load),
         .restart_index  (restart_index),
         .ev_late        (ev_late),
@@ -622,6 +624,7 @@ module mikulov_ssc #(
         .fifo_empty     (fifo_empty),
         .fifo_full      (fifo_full),
         .fifo_lagging   (fifo_lagging),
+        .fifo_far_ahead (fifo_far_ahead),
         .room           (room),
         .restart_load   (restart_load),
         .restart_index  (restart_index),

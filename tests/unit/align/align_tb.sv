@@ -77,7 +77,8 @@ module align_tb;
 
     function automatic bit known_scenario(input string name);
         case (name)
-            "none", "fast", "slow", "restart_lag", "lead", "far_lead", "half", "lead_lag", "stall_lead": return 1;
+            "none", "fast", "slow", "restart_lag", "lead", "far_lead", "half", "lead_lag", "stall_lead",
+            "stall_far_lead", "stall_fast": return 1;
             default: return 0;
         endcase
     endfunction
@@ -85,13 +86,13 @@ module align_tb;
     // Index that antenna a delivers in round r, or -1 for none
     function automatic int schedule(input int a, input int r);
         case (scenario)
-            "fast": return a == 7 ? r + r / 16 : r;
+            "fast", "stall_fast": return a == 7 ? r + r / 16 : r;
             // The aligned FIFOs never hold more than 256 words, so a word that
             // lags by 256 arrives behind k. Until they fill, k waits for antenna 7.
             "slow": if (a == 7) return r % 16 == 15 ? -1 : r - r / 16; else return r;
             "restart_lag": if (a == 7) return r; else return r >= 1 ? r + 300 : -1;
             "lead", "stall_lead": return a == 7 && r >= 400 ? r + 300 : r;
-            "far_lead": return a == 7 && r >= 400 ? r + 856 : r;
+            "far_lead", "stall_far_lead": return a == 7 && r >= 400 ? r + 856 : r;
             "half": return a >= 4 && r >= 400 ? r + 300 : r;
             "lead_lag": if (a == 6 && r >= 400) return r + 300; else if (a == 7 && r >= 400) return r - 300; else return r;
             default: return r;
@@ -115,6 +116,7 @@ module align_tb;
     function automatic int expectation(input int a, input int r, input int index);
         case (scenario)
             "fast", "lead", "far_lead": return a < 7 ? MUST : leader(a, r, index);
+            "stall_fast": return a < 7 ? MUST : OPEN;
             // The aligned FIFOs never hold more than 256 words, so a word that
             // lags by 256 arrives behind k. Until they fill, k waits for antenna 7.
             "slow": if (a < 7 || r - index <= 250) return MUST; else if (r - index >= CAPACITY) return NEVER; else return OPEN;
@@ -129,7 +131,7 @@ module align_tb;
                 if (index < 700 + CAPACITY) return MUST;
                 return r <= 950 ? NEVER : OPEN;
             end
-            "stall_lead": return a < 7 || r < 400 ? MUST : OPEN;
+            "stall_lead", "stall_far_lead": return a < 7 || r < 400 ? MUST : OPEN;
             default: return MUST;
         endcase
     endfunction
@@ -144,6 +146,12 @@ module align_tb;
             "lead_lag": begin rounds = 2000; protected_set = 8'h3F; end
             "far_lead": begin rounds = 2600; protected_set = 8'h7F; end
             "stall_lead": begin rounds = 3000; stall_from = 1200; stall_to = 2000; protected_set = 8'h7F; end
+            // The output buffer fills while k passes the 256 words that antenna 7
+            // stored 856 indices ahead, and the stall is shorter than the buffer
+            // and the other FIFOs can absorb
+            "stall_far_lead": begin rounds = 2400; stall_from = 840; stall_to = 1490; protected_set = 8'h7F; end
+            // Antenna 7 leads by 312 to 353 indices during the stall
+            "stall_fast": begin rounds = 6500; stall_from = 5000; stall_to = 5650; protected_set = 8'h7F; end
             default: ;
         endcase
     endtask
@@ -287,6 +295,11 @@ module align_tb;
             check(lost_count >= (stall_to - stall_from) - BUFFER_WORDS - CAPACITY
                   && lost_count <= (stall_to - stall_from) - BUFFER_WORDS - CAPACITY + 4, "lost",
                   $sformatf("LOST_COUNT %0d for a stall of %0d rounds", lost_count, stall_to - stall_from));
+        end
+        if (scenario == "stall_far_lead" || scenario == "stall_fast") begin
+            check(lost_count == 0, "lead",
+                  $sformatf("LOST_COUNT %0d for a stall of %0d rounds, shorter than the output buffer and the FIFOs hold",
+                            lost_count, stall_to - stall_from));
         end
         if (scenario == "stall_lead") begin
             if (plain_lost < 0) begin

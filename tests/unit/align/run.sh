@@ -9,7 +9,7 @@ mkdir -p "$build"
 rtl="rtl/clock_gate.sv tb/models/sg13g2_slgcp_1.v rtl/sram_2p_256x32.sv rtl/mbist_collar.sv rtl/mbist_controller.sv
   rtl/fifo_bank.sv rtl/alignment.sv rtl/combiner.sv rtl/output_buffer.sv"
 model="$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-scenarios="none fast slow restart_lag lead far_lead half lead_lag stall_lead"
+scenarios="none fast slow restart_lag lead far_lead half lead_lag stall_lead stall_far_lead stall_fast"
 
 passed=0
 failed=0
@@ -22,11 +22,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j 3 +define+FUNCTIONAL -Wn
     exit 1
 fi
 
-# The stall with a lead is held to the LOST_COUNT of the same stall with no lead. The design misses this
-# (a leading FIFO that k has reached puts the array under pressure), so that check is a listed miss: the
-# scenario must fail on it alone, and a pass is reported so that the miss is taken off the list.
-expected_miss="stall_lead"
-expected_line="LOST_COUNT [0-9]* against [0-9]* for the same stall with no lead"
+# The stall with a lead is held to the LOST_COUNT of the same stall with no lead (scenario none)
 plain_lost=""
 for scenario in $scenarios; do
     log=$build/$scenario.log
@@ -42,17 +38,7 @@ for scenario in $scenarios; do
     if [ $status -eq 0 ] && [ "$(grep '^BENCH' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
         clean=1
     fi
-    if [ "$scenario" = "$expected_miss" ]; then
-        others=$(grep '^FAIL\|%Error' "$log" | grep -v "^FAIL $scenario: $expected_line\$")
-        if [ $clean -eq 0 ] && grep -q "^FAIL $scenario: $expected_line\$" "$log" && [ -z "$others" ]; then
-            echo "XFAIL $scenario, the listed miss: $(grep "^FAIL $scenario: " "$log" | head -n 1 | cut -d' ' -f3-)"
-            passed=$((passed + 1))
-        else
-            echo "FAIL $scenario, the listed miss $([ $clean -eq 1 ] && echo 'passes; take it off the list' || echo 'fails otherwise') (see $log)"
-            echo "$others" | head -n 12
-            failed=$((failed + 1))
-        fi
-    elif [ $clean -eq 1 ]; then
+    if [ $clean -eq 1 ]; then
         echo "PASS $summary"
         passed=$((passed + 1))
     else

@@ -47,6 +47,7 @@ module memory_side (
     logic [7:0] fifo_empty;
     logic [7:0] fifo_full;
     logic [7:0] fifo_lagging;
+    logic [7:0] fifo_far_ahead;
     logic [7:0] pop;
     logic combine;
     logic [7:0] combine_mask;
@@ -79,6 +80,7 @@ module memory_side (
         .fifo_empty      (fifo_empty),
         .fifo_full       (fifo_full),
         .fifo_lagging    (fifo_lagging),
+        .fifo_far_ahead  (fifo_far_ahead),
         .restart_load    (restart_load),
         .restart_index   (restart_index),
         .ev_late         (ev_late),
@@ -105,6 +107,7 @@ module memory_side (
         .fifo_empty      (fifo_empty),
         .fifo_full       (fifo_full),
         .fifo_lagging    (fifo_lagging),
+        .fifo_far_ahead  (fifo_far_ahead),
         .room            (room),
         .restart_load    (restart_load),
         .restart_index   (restart_index),
