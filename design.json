@@ -68,7 +68,7 @@
       "+test=tags",
       "+test=lag",
       "+test=timeout",
-      "+test=regs +revision=00002200",
+      "+test=regs +revision=00002300",
       "+test=grid",
       "+test=short"
     ],

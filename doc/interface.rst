@@ -337,8 +337,8 @@ Registers
    * - 0x0F4
      - REVISION
      - RO
-     - 0x00002200
-     - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x22)
+     - 0x00002300
+     - [7:0] METAL_REVISION; [15:8] BASE_REVISION (0x23)
 
 Cycle t of a slot is the cycle at whose end its sample is registered, as in
 the specification's *Context loop* table. A read performed at the edge at
@@ -362,16 +362,19 @@ read 0x00001500. Release 2.0 is again a new set of base layers (0x20) and has
 no metal revision, so it reads 0x00002000. Release 2.1 is a new set of base
 layers of 2.0's function (0x21) and reads 0x00002100. Release 2.2 is a new
 set of base layers (0x22) that mends the FIFO limit and the alignment under
-a leading antenna, and reads 0x00002200. A host uses WEIGHT_HOLD
+a leading antenna, and reads 0x00002200. Release 2.3 is a new set of base
+layers (0x23) that keeps a decoder stall beside an antenna leading by more
+than a FIFO's capacity from losing symbols early, and reads 0x00002300. A
+host uses WEIGHT_HOLD
 where BASE_REVISION is 0x15 or more, or where BASE_REVISION is 0x13 and
 METAL_REVISION is 1 or more. On release 1.3 the bit is not stored, so a write
-of 1 is lost and CONTROL[1] reads 0. A later metal change of the 2.2 base
+of 1 is lost and CONTROL[1] reads 0. A later metal change of the 2.3 base
 layers will raise METAL_REVISION and keep BASE_REVISION, so software must
 test BASE_REVISION for a feature of the base layers and never the whole
 REVISION value.
 
-The reset values are those of release 2.2, which equal 2.1's, 2.0's, 1.5's
-and 1.4's. A host tells the releases apart by ID, REVISION and the reset value of
+The reset values are those of release 2.3, which equal 2.2's, 2.1's, 2.0's,
+1.5's and 1.4's. A host tells the releases apart by ID, REVISION and the reset value of
 LOOP_GAINS, which it reads before it writes that register:
 
 .. list-table::
@@ -408,6 +411,14 @@ LOOP_GAINS, which it reads before it writes that register:
    * - 2.1
      - 0x4D530208
      - 0x00002100
+     - 0x00706060
+   * - 2.2
+     - 0x4D530208
+     - 0x00002200
+     - 0x00706060
+   * - 2.3
+     - 0x4D530208
+     - 0x00002300
      - 0x00706060
 
 Releases 1.1 and 1.2 have the same registers and reset values, so no

@@ -83,7 +83,7 @@ module register_file #(
     localparam logic [11:2] ADDR_REVISION = 10'h03D;
 
     localparam logic [31:0] ID_VALUE = {24'h4D5302, 8'(CONTEXT_COUNT)};
-    localparam logic [7:0] BASE_REVISION = 8'h22;
+    localparam logic [7:0] BASE_REVISION = 8'h23;
 
     // A metal-only change that moves a revision strap must flip its bit here
     // too, so that the RTL stays equal to the layout.

@@ -208,8 +208,8 @@ def test_readmission_check_fails_on_fault(tmp_path, patch_name, run, messages):
 # REVISION against the value of the run list: a wrong base revision or metal strap in the RTL fails the
 # regs run, and so does a regs run whose entry gives no value or a malformed one
 @pytest.mark.parametrize("patch_name, first_error", [
-    ("revision_base.patch", "register 0f4 after reset reads 00001500, expected 00002200"),
-    ("revision_strap.patch", "register 0f4 after reset reads 00002201, expected 00002200"),
+    ("revision_base.patch", "register 0f4 after reset reads 00001500, expected 00002300"),
+    ("revision_strap.patch", "register 0f4 after reset reads 00002301, expected 00002300"),
 ])
 def test_revision_fault_fails_regs(tmp_path, patch_name, first_error):
     run = signoff_run("regs")
@@ -224,7 +224,7 @@ def test_revision_fault_fails_regs(tmp_path, patch_name, first_error):
 def test_revision_comes_from_the_run_list(tmp_path):
     runs = ["+test=regs", "+test=regs +revision=2000", "+test=regs +revision=00001500"]
     first_errors = ["gives no +revision= with the value to expect", "+revision=2000 is not eight hex digits",
-                    "register 0f4 after reset reads 00002200, expected 00001500"]
+                    "register 0f4 after reset reads 00002300, expected 00001500"]
     status, output = bench_runs(tmp_path, runs, Path(ROOT) / "rtl")
     assert status != 0 and f"{len(runs)} runs, {len(runs)} failed" in output, output
     for number, first_error in enumerate(first_errors, start=1):

@@ -122,7 +122,7 @@ def control_bench(tmp_path_factory):
     (["+revision=2000"], "FAIL [revision]: +revision=2000 is not eight hex digits"),
     (["+revision=0000150G"], "FAIL [revision]: +revision=0000150G is not eight hex digits"),
     # release 1.4's value against 1.5's RTL
-    (["+revision=00001500"], "REVISION: read 00002200, expected 00001500"),
+    (["+revision=00001500"], "REVISION: read 00002300, expected 00001500"),
 ])
 def test_control_bench_revision(control_bench, plusargs, failure):
     result = subprocess.run([str(control_bench), "+seed=1"] + plusargs, capture_output=True, text=True,
@@ -136,7 +136,7 @@ def test_control_bench_revision(control_bench, plusargs, failure):
 # A revision bit that nothing drives, or whose tie-low output is open, reads X or Z in four states and 0
 # in two. The four-state control bench fails on its REVISION read, the two-state build fails only at the
 # lint of its run.sh, and its REVISION read passes.
-UNKNOWN_REVISION = [("revision_tie_floating.patch", "000022zz"), ("revision_bit_open.patch", "0000220X")]
+UNKNOWN_REVISION = [("revision_tie_floating.patch", "000023zz"), ("revision_bit_open.patch", "0000230X")]
 
 
 def make_output(*arguments):
@@ -154,7 +154,7 @@ def test_control_four_state_fails_on_unknown_revision(tmp_path, patch_name, read
     status, output = make_output("control-four-state", f"CONTROL4_DIR={tmp_path / 'run'}", f"CONTROL4_DESIGN={design}",
                                  "CONTROL4_SEEDS=1")
     assert status != 0, output
-    assert f"REVISION: read {read}, expected 00002200" in output, output
+    assert f"REVISION: read {read}, expected 00002300" in output, output
     assert "FAIL seed 1" in output and "PASS seed" not in output, output
 
 

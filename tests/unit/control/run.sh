@@ -27,7 +27,7 @@ if ! verilator --binary --timing -j 3 -Wno-fatal --timescale 1ps/1ps --top-modul
 else
     for seed in ${SEEDS:-1 2 3}; do
         log=$build/seed$seed.log
-        if "$build/obj/Vcontrol_tb" +seed=$seed +revision=00002200 > "$log" 2>&1 && grep -q '^control_tb: [0-9]* passed, 0 failed$' "$log"; then
+        if "$build/obj/Vcontrol_tb" +seed=$seed +revision=00002300 > "$log" 2>&1 && grep -q '^control_tb: [0-9]* passed, 0 failed$' "$log"; then
             echo "PASS seed $seed: $(grep '^control_tb: [0-9]* passed' "$log")"
             passed=$((passed + 1))
         else
@@ -40,7 +40,7 @@ else
     # The decode copy check must fire on a copy forced away from the original
     for cycle in $(cat tests/cases/register_copy/break_cycles.txt); do
         log=$build/break_copy$cycle.log
-        if ! "$build/obj/Vcontrol_tb" +seed=1 +revision=00002200 +break_copy=$cycle > "$log" 2>&1 \
+        if ! "$build/obj/Vcontrol_tb" +seed=1 +revision=00002300 +break_copy=$cycle > "$log" 2>&1 \
                 && grep -q 'decode copy of the response toggle differs' "$log"; then
             echo "PASS decode copy check fires at cycle $cycle"
             passed=$((passed + 1))
