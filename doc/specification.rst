@@ -538,11 +538,11 @@ no word and no write is pending. An active FIFO is *steady* when its antenna
 does not lag, and *full* when it holds 255 words or more, counting a pending
 write and a word arriving at its write side whether or not it is written.
 An active FIFO is *far ahead* when the last word that its antenna delivered
-while the array ran carried an index 257 to 32,767 past k on arrival, written
-or dropped, so more than its FIFO can hold lay between k and that word.
+while the array ran carried an index 256 to 32,767 past k on arrival, written
+or dropped, so its FIFO could not hold that word together with k.
 The array is *under pressure* in a cycle when, in the cycle before, a steady
-FIFO that was not far ahead was full with its head equal to k, and *under
-majority pressure* when,
+FIFO was full with its head equal to k, and that FIFO was not far ahead or
+every steady FIFO was full, and *under majority pressure* when,
 in the cycle before, more than half of the steady FIFOs were full, wherever
 their heads were. A change of the active set cancels both for a cycle. An
 active FIFO is *ready* when its head is valid. An empty settled FIFO is ready
@@ -571,10 +571,11 @@ waited for until their next words arrive, and the words that reach the
 leading FIFO while it holds 256 are dropped and counted. Its stored words
 join the results once k reaches their indices. While k passes them its FIFO
 stays full with its head at k, but it is far ahead, so it does not put the
-array under pressure: while the output buffer is full, symbols are discarded
-only once the other FIFOs fill, as with no lead. A FIFO whose antenna leads
-by no more than a FIFO's capacity is not far ahead, and once it is full with
-its head at k it puts the array under pressure. With two steady antennas
+array under pressure while another FIFO has room: while the output buffer is
+full, symbols are discarded only once the other FIFOs fill, as with no lead.
+A FIFO whose antenna leads by less than a FIFO's capacity is not far ahead,
+and once it is full with its head at k it puts the array under pressure, so
+in a stall the discards start that many symbols earlier. With two steady antennas
 one full FIFO is not more than half, so a slow antenna then holds the other
 back. With no active antenna nothing is combined.
 

@@ -634,7 +634,7 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
     head_free = [0] * CONTEXT_COUNT                      # earliest head-valid cycle after a pop
     last_written = [None] * CONTEXT_COUNT
     lagging = [False] * CONTEXT_COUNT
-    far_ahead = [False] * CONTEXT_COUNT                  # last word more than FIFO_WORDS indices past k
+    far_ahead = [False] * CONTEXT_COUNT                  # last word FIFO_WORDS or more indices past k
     written = [[] for _ in range(CONTEXT_COUNT)]
     refused = [[] for _ in range(CONTEXT_COUNT)]
     restart = True
@@ -664,6 +664,10 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
             s8, antenna, word, s0 = requests.popleft()
             pending[antenna].append((s8 + timing.write_delay, word, s0))
 
+        # the alignment sees the lagging and far-ahead flags of the words before this cycle's arrivals
+        lagging_seen = list(lagging)
+        far_ahead_seen = list(far_ahead)
+
         # write side: a word arrives in its write cycle, written or dropped
         arriving = [False] * CONTEXT_COUNT
         dropped_now = [False] * CONTEXT_COUNT
@@ -686,7 +690,7 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
                     behind = index_behind(index, k) or (
                         last_written[antenna] is not None
                         and (index_behind(index, last_written[antenna]) or index == last_written[antenna]))
-                    far_ahead[antenna] = FIFO_WORDS < ((index - k) & 0xFFFF) < 0x8000
+                    far_ahead[antenna] = FIFO_WORDS <= ((index - k) & 0xFFFF) < 0x8000
                 lagging[antenna] = behind
                 if behind or len(stored[antenna]) >= FIFO_WORDS:
                     refused[antenna].append((word, "late" if behind else "full"))
@@ -710,13 +714,14 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
             pressure = most_pressure = False
             continue
 
-        # pressure for the next cycle: a steady FIFO full with its head at k before this cycle's pop, its
-        # antenna's last word no more than FIFO_WORDS indices past k, and more than half of the steady FIFOs
-        # full wherever their heads are
-        steady = [a for a in members if not lagging[a]]
+        # pressure for the next cycle: a steady FIFO full with its head at k before this cycle's pop, whose
+        # antenna's last word lay less than FIFO_WORDS indices past k unless every steady FIFO is full, and
+        # more than half of the steady FIFOs full wherever their heads are
+        steady = [a for a in members if not lagging_seen[a]]
         full = [a for a in steady if len(stored[a]) + dropped_now[a] >= FIFO_LIMIT]
+        every_full = len(full) == len(steady)
         full_at_k = any(head_valid(a, cycle) and ((stored[a][0][1] >> 10) & 0xFFFF) == k
-                        for a in full if not far_ahead[a])
+                        for a in full if every_full or not far_ahead_seen[a])
         most_full = 2 * len(full) > len(steady)
 
         # alignment: an empty FIFO is ready under majority pressure, a lagging antenna's under any pressure;
@@ -725,7 +730,7 @@ def run_back_end(front, config, timing=BackEndTiming(), active_changes=()):
         most_under = most_pressure and pressure_members == members
         empty = {a: not stored[a] and not arriving[a] for a in members}
         waiting = [a for a in members
-                   if not head_valid(a, cycle) and not (empty[a] and (most_under or (under and lagging[a])))]
+                   if not head_valid(a, cycle) and not (empty[a] and (most_under or (under and lagging_seen[a])))]
         if under and not most_under and waiting and all(empty[a] for a in waiting):
             waits.append((cycle, tuple(waiting)))
         pressure, most_pressure, pressure_members = full_at_k, most_full, members

@@ -7,9 +7,10 @@
 // A steady FIFO (active, its antenna not lagging) that is full with its head
 // at k puts the array under pressure, which readies a lagging antenna's empty
 // FIFO and lets a full output buffer discard, unless its antenna's last word
-// lay more than a FIFO's capacity past k: such a FIFO stays full with its head
-// at k while k passes its stored words, and a discard for it would lose
-// symbols that the other FIFOs still have room for. Any empty FIFO is ready only
+// lay beyond a FIFO's capacity past k and some steady FIFO still has room:
+// such a FIFO stays full with its head at k while k passes its stored words,
+// and a discard for it would lose symbols that the others can still hold.
+// Any empty FIFO is ready only
 // when most steady FIFOs are full, so one antenna that leads never moves k
 // past the words that the others are about to deliver, and one that runs
 // slow cannot hold them back. Both are taken from the cycle before, which
@@ -51,6 +52,7 @@ module alignment #(
     logic enable;
     logic pressure;
     logic most_pressure;
+    logic every_full;
     logic full_at_k;
     logic full_at_k_held;
     logic most_full;
@@ -75,10 +77,11 @@ module alignment #(
         assign ready[a] = !cfg_active[a] | head_valid[a] | (fifo_empty[a] & (most_pressure | (pressure & fifo_lagging[a])));
     end
 
-    // Pressure: a steady FIFO full at k within its capacity of k, or more than
-    // half of the steady FIFOs full
+    // Pressure: a steady FIFO full at k, far ahead only once every steady FIFO
+    // is full, or more than half of the steady FIFOs full
     assign steady = cfg_active & ~fifo_lagging;
-    assign full_at_k = |(steady & ~fifo_far_ahead & equal & fifo_full);
+    assign every_full = &(fifo_full | ~steady);
+    assign full_at_k = |(steady & (~fifo_far_ahead | {CONTEXT_COUNT{every_full}}) & equal & fifo_full);
 
     always_comb begin
         steady_count = '0;

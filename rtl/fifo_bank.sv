@@ -4,8 +4,8 @@
 // A word that meets a FIFO holding 256 words is dropped and counted with the
 // late ones. Each FIFO also remembers whether its antenna's last word was
 // dropped for its index, which tells the alignment that the antenna lags, and
-// whether that word lay more than a FIFO's capacity (256 indices) past k,
-// which tells it that the antenna leads by more than its FIFO can hold.
+// whether that word lay 256 or more indices past k, which tells it that the
+// antenna leads by more than its FIFO can hold.
 // Port B keeps the oldest word in a head register, loaded from the capture
 // flops next to the macro, and a pop issues the next read in the same cycle.
 // Each FIFO has three clock gates. The write side opens on an arriving word,
@@ -117,8 +117,8 @@ module fifo_bank #(
     assign writable = incoming_valid & cfg_run & sts_locked & !bist_hold & selected_active;
     assign index_distance = word_index - read_index;
     assign index_allowed = !index_distance[15];
-    // More than 256 indices past k: k + 257 to k + 32767
-    assign index_far_ahead = index_allowed & (index_distance[14:9] != '0 | (index_distance[8] & index_distance[7:0] != '0));
+    // Beyond what a FIFO holding k can hold: k + 256 to k + 32767
+    assign index_far_ahead = index_allowed & (index_distance[14:8] != '0);
     assign order_allowed = !selected_has_written | past(word_index, selected_last_index);
     assign late = writable & (selected_at_limit | (!restart & !(index_allowed & order_allowed)));
     assign restart_load = writable & restart;

@@ -78,7 +78,8 @@ module align_tb;
     function automatic bit known_scenario(input string name);
         case (name)
             "none", "fast", "slow", "restart_lag", "lead", "far_lead", "half", "lead_lag", "stall_lead",
-            "stall_far_lead", "stall_fast": return 1;
+            "stall_far_lead", "stall_fast", "stall_lead_257", "stall_all_ahead",
+            "stall_lead_200": return 1;
             default: return 0;
         endcase
     endfunction
@@ -93,6 +94,9 @@ module align_tb;
             "restart_lag": if (a == 7) return r; else return r >= 1 ? r + 300 : -1;
             "lead", "stall_lead": return a == 7 && r >= 400 ? r + 300 : r;
             "far_lead", "stall_far_lead": return a == 7 && r >= 400 ? r + 856 : r;
+            "stall_lead_257": return a == 7 && r >= 400 ? r + 257 : r;
+            "stall_lead_200": return a == 7 && r >= 400 ? r + 200 : r;
+            "stall_all_ahead": return r >= 1800 ? r + 1000 : r;
             "half": return a >= 4 && r >= 400 ? r + 300 : r;
             "lead_lag": if (a == 6 && r >= 400) return r + 300; else if (a == 7 && r >= 400) return r - 300; else return r;
             default: return r;
@@ -131,7 +135,8 @@ module align_tb;
                 if (index < 700 + CAPACITY) return MUST;
                 return r <= 950 ? NEVER : OPEN;
             end
-            "stall_lead", "stall_far_lead": return a < 7 || r < 400 ? MUST : OPEN;
+            "stall_lead", "stall_far_lead", "stall_lead_257", "stall_lead_200": return a < 7 || r < 400 ? MUST : OPEN;
+            "stall_all_ahead": return r < 1800 ? MUST : OPEN;
             default: return MUST;
         endcase
     endfunction
@@ -150,6 +155,15 @@ module align_tb;
             // stored 856 indices ahead, and the stall is shorter than the buffer
             // and the other FIFOs can absorb
             "stall_far_lead": begin rounds = 2400; stall_from = 840; stall_to = 1490; protected_set = 8'h7F; end
+            // Antenna 7, the last slot of a round, leads by 257, one index past
+            // what its FIFO can hold
+            "stall_lead_257": begin rounds = 2400; stall_from = 1200; stall_to = 1850; protected_set = 8'h7F; end
+            // A lead within a FIFO's capacity: its full FIFO starts the discards
+            // about 200 symbols early, as the specification states
+            "stall_lead_200": begin rounds = 3000; stall_from = 1200; stall_to = 2000; protected_set = 8'h7F; end
+            // Every antenna jumps 1000 ahead while the stall has filled the
+            // buffer, so every full FIFO is far ahead with its head at k
+            "stall_all_ahead": begin rounds = 3400; stall_from = 1200; stall_to = 2400; protected_set = 8'h00; end
             // Antenna 7 leads by 312 to 353 indices during the stall
             "stall_fast": begin rounds = 6500; stall_from = 5000; stall_to = 5650; protected_set = 8'h7F; end
             default: ;
@@ -296,10 +310,24 @@ module align_tb;
                   && lost_count <= (stall_to - stall_from) - BUFFER_WORDS - CAPACITY + 4, "lost",
                   $sformatf("LOST_COUNT %0d for a stall of %0d rounds", lost_count, stall_to - stall_from));
         end
-        if (scenario == "stall_far_lead" || scenario == "stall_fast") begin
+        // The words stored before the jump are discarded once every FIFO is
+        // full, not held while the new ones are dropped
+        if (scenario == "stall_all_ahead") begin
+            check(lost_count >= 1800 - stall_from - BUFFER_WORDS - LOST_MARGIN, "ahead",
+                  $sformatf("LOST_COUNT %0d with %0d words stored before the jump", lost_count, 1800 - stall_from - BUFFER_WORDS));
+        end
+        if (scenario == "stall_far_lead" || scenario == "stall_fast" || scenario == "stall_lead_257") begin
             check(lost_count == 0, "lead",
                   $sformatf("LOST_COUNT %0d for a stall of %0d rounds, shorter than the output buffer and the FIFOs hold",
                             lost_count, stall_to - stall_from));
+        end
+        if (scenario == "stall_lead_200") begin
+            if (plain_lost < 0) begin
+                fail("plain", "no +plain_lost= gives the LOST_COUNT of the stall with no lead");
+            end else begin
+                check(lost_count <= plain_lost + 200 + LOST_MARGIN && lost_count + LOST_MARGIN >= plain_lost + 200, "lead",
+                      $sformatf("LOST_COUNT %0d against %0d, 200 more than the same stall with no lead", lost_count, plain_lost + 200));
+            end
         end
         if (scenario == "stall_lead") begin
             if (plain_lost < 0) begin

@@ -9,7 +9,7 @@ mkdir -p "$build"
 rtl="rtl/clock_gate.sv tb/models/sg13g2_slgcp_1.v rtl/sram_2p_256x32.sv rtl/mbist_collar.sv rtl/mbist_controller.sv
   rtl/fifo_bank.sv rtl/alignment.sv rtl/combiner.sv rtl/output_buffer.sv"
 model="$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-scenarios="none fast slow restart_lag lead far_lead half lead_lag stall_lead stall_far_lead stall_fast"
+scenarios="none fast slow restart_lag lead far_lead half lead_lag stall_lead stall_far_lead stall_fast stall_lead_257 stall_all_ahead stall_lead_200"
 
 passed=0
 failed=0
@@ -22,12 +22,12 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j 3 +define+FUNCTIONAL -Wn
     exit 1
 fi
 
-# The stall with a lead is held to the LOST_COUNT of the same stall with no lead (scenario none)
+# The stalls with a lead are held to the LOST_COUNT of the same stall with no lead (scenario none)
 plain_lost=""
 for scenario in $scenarios; do
     log=$build/$scenario.log
     extra=""
-    [ "$scenario" = stall_lead ] && [ -n "$plain_lost" ] && extra="+plain_lost=$plain_lost"
+    case "$scenario" in stall_lead|stall_lead_200) [ -n "$plain_lost" ] && extra="+plain_lost=$plain_lost" ;; esac
     "$build/obj/Valign_tb" +scenario=$scenario $extra +verilator+error+limit+100 > "$log" 2>&1
     status=$?
     summary=$(grep "^$scenario: [0-9]* outputs" "$log")
