@@ -1059,3 +1059,126 @@ What release 2.2 did with these rows, and the test or run that covers each:
   and was not simulated.
 * RV22-6: kept. The interface states that antennas 8 and 9 take the
   offsets of antennas 0 and 1 and must reach the block with their delays.
+
+Release 2.3
+-----------
+
+This review covers the far-ahead flag of release 2.3. It read the
+specification's *FIFOs and alignment* and *Output buffer*, the interface's
+*Where requests meet*, the change to the FIFO bank, the alignment, the top
+level and the reference model, and the alignment unit bench. It ran the
+alignment unit bench (11 of 11 pass) and the held testbench (``make bench``,
+12 of 12 pass) on the change. It also drove the memory side (wired as
+``tests/unit/memory`` wires it) from a scratch bench with chosen index
+schedules, on the change and on release 2.2's RTL, one word per antenna
+every 64 cycles in slot order 0 to 7. That bench is not kept. It prints
+LOST_COUNT, LATE_COUNT and the results delivered and asserts nothing. On
+release 2.2's RTL it gives the figures that the change's own runs give
+before the change (LOST_COUNT 144 for a lead of 300 and 138 for a lead of
+856), and on the change 35 for the plain 800-round stall. Unless a row says
+otherwise, ``sym_ready`` is low from round 1,200 to 2,000 and the lead
+starts at round 400. These cases behave as the specification says (the
+figures are LOST_COUNT). Antenna 7 leading by 258, 260, 300 or 856 loses 34,
+and antenna 0 or 3 leading by 257 loses 35, as with no lead. A lead of 300
+written back to 0 during the stall loses 34, against 89 before. A lead of
+856 written back to 0 during a 650-round stall loses 0, as before. A lead of
+856 disabled for 100 rounds and readmitted, or silent for 100 rounds, loses
+34. A fast antenna 7 passing leads of 237 to 300 during 650-round stalls
+loses 0, against 5 to 12 before. A slow antenna 7 loses 109, as before. A
+far leader beside an antenna lagging by 300 loses 288, as before, because
+the lagging antenna keeps the other FIFOs at 254 words. RUN, BIST and a
+timeout drop were checked by reading only. Each of them flushes the FIFO,
+which clears the flag. No synthesis, timing, equivalence or gate-level run
+was made. From the RTL, the flag is a flop whose input shares the write
+filter's subtraction and which reaches only the registered pressure, so no
+longer path to the pops, the port B reads or the count is expected. This is
+not measured. The fixes proposed for RV23-1 and RV23-2 were tried together
+in a scratch copy of the RTL. The alignment unit bench passes 11 of 11 with
+them, and the held testbench passes its ``workload``, ``stall``, ``lag``,
+``timeout``, ``short`` and ``grid`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV23-1
+     - medium
+     - A lead of 257 is far ahead on every slot but the last. Antenna 7's
+       word arrives after the other antennas have moved k to r + 1, so the
+       write filter sees a distance of 256 and leaves the flag clear. Shown
+       with antenna 7 leading by 257 and a 650-round stall (rounds 1,200 to
+       1,850). The first discard is in round 1,712, when the output buffer
+       fills, with FIFOs 0 to 6 empty and FIFO 7 at 255 words. LOST_COUNT
+       ends at 138. The same stall loses 0 with no lead, with antenna 0 or
+       3 leading by 257, and with antenna 7 leading by 258. Over the
+       800-round stall antenna 7 at 257 loses 229 against 35. Release 2.2's
+       RTL gives the same 138 and 229.
+     - Set the flag from 256 past k on, so that every lead of more than
+       256 is far ahead whatever the slot. In the scratch trial antenna 7
+       at 257 then loses 0 and 34, and the plain stall still loses 35 (435
+       over a 1,200-round stall). Note that a lead of exactly 256 on an
+       early slot then counts as far ahead too (antenna 0 at 256 loses 35
+       instead of 229). The specification's definition must follow.
+     - To settle: the alignment bench's stall with antenna 7 leading by
+       257 and a stall shorter than the buffer and the FIFOs hold, expected
+       LOST_COUNT 0.
+   * - RV23-2
+     - medium
+     - When every FIFO that is full with its head at k is far ahead,
+       nothing puts the array under pressure, so a long stall discards
+       nothing. The array waits for the decoder, every new word meets a
+       full FIFO, and the lost symbols are counted in LATE_COUNT alone, once
+       per antenna. Shown with all eight offsets raised by 1,000 at round
+       1,800 and a 1,200-round stall (rounds 1,200 to 2,400, 3,400 rounds
+       in all). LOST_COUNT stays 0 and LATE_COUNT reaches 3,465, while 433
+       indices never reach the output (2,967 results). Release 2.2's RTL
+       gives LOST_COUNT 89, LATE_COUNT 2,878 and 2,952 results. Over the
+       800-round stall the change gives LOST_COUNT 0 and LATE_COUNT 265,
+       against 35 and 0. With antenna 0 alone, raised by 1,000 at round
+       1,800, the 1,200-round stall gives LOST_COUNT 0 and LATE_COUNT 433,
+       against 88 and 360. With antennas 0 and 7 both raised the 800-round
+       stall gives 0 and 67, against 35 and 0. The specification's stall
+       text covers a far leader beside FIFOs that can still fill, and not
+       this case.
+     - Let a far-ahead FIFO that is full at k give pressure when every
+       steady FIFO is full. In the scratch trial the cases above then give
+       release 2.2's figures (89 and 2,878, 88 and 360), and every other
+       case tried keeps its figure but those of RV23-1. State the rule in the
+       specification and the model.
+     - To settle: a stall with every active offset raised by more than 256
+       after the output buffer has filled, with LOST_COUNT checked, once
+       with eight antennas and once with one.
+   * - RV23-3
+     - low
+     - A lead of 2 to 256 still starts the discards early, as the
+       specification states and as release 2.2 did. Over the 800-round
+       stall LOST_COUNT is 134 for a lead of 100, 234 for 200 and 288 for
+       254 to 256, against 35 with no lead and 34 for 258. A 650-round
+       stall, which loses nothing with no lead, loses 84 with a lead of
+       200. The loss grows by about the lead, and it falls by about 250
+       between a lead of 256 and one of 258.
+     - Nothing is required by the change. If the rule is kept, the
+       specification's stall text should give the loss for a lead within a
+       FIFO's capacity, because antenna delays alone put some FIFOs up to
+       40 symbols ahead in the held testbench's stall run (see RV22-4
+       above).
+     - To settle: the alignment bench's stall with a lead of 200, with its
+       LOST_COUNT stated.
+   * - RV23-4
+     - low
+     - Suspected only. In the RTL the flag is a flop that is written at the
+       end of the filter cycle, so in the cycle in which a word arrives
+       the pressure term sees the arriving word in ``fifo_full`` but the
+       flag of the word before. The reference model sets the flag and takes
+       the full test in the same cycle. When an arrival changes the flag of
+       a FIFO that is full at k, the RTL and the model can differ by one
+       cycle of pressure, which can ready a lagging antenna's empty FIFO or
+       allow one discard. Read only, not simulated.
+     - Have the model take the flag of the cycle before, as the RTL does.
+     - To settle: a model case set that raises a leader's offset past 256
+       while its FIFO is full at k, beside a lagging antenna.
