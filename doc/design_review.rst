@@ -1028,7 +1028,7 @@ count is expected. This is not measured.
      - Reading ``rtl/register_file.sv`` and the interface's register
        notes.
 
-What release 2.2 did with these rows, and the test or run that covers each:
+What releases 2.2 and 2.3 did with these rows, and the test or run that covers each:
 
 * RV22-1: fixed. An empty FIFO is now ready whatever its antenna under
   majority pressure (more than half of the steady FIFOs full, wherever their
@@ -1043,17 +1043,20 @@ What release 2.2 did with these rows, and the test or run that covers each:
 * RV22-3: the reference model carries the new rules, the case sets are
   generated from it again, and the ``lag`` runs of the held testbench and
   the memory unit bench pass (``make bench``, ``make unit``).
-* RV22-4: open. With discards on the majority alone (7419c05) the held
-  testbench's ``stall`` run failed from its 1,025th result on. The cause
-  found by reading is that the earliest antennas' FIFOs, whose delays put
-  them up to 40 symbols ahead of the others, fill first and drop their
-  newest words at the 256-word limit before most FIFOs are full; this was
-  not traced in the waveform. The
-  discard therefore keeps the pressure of one steady FIFO full at k, as 2.1
-  had it, and a leading FIFO that k has reached still starts the discards
-  early (LOST_COUNT 144 against 35). The bench's ``stall_lead`` scenario
-  keeps the check as a listed miss, which it reports as XFAIL and fails if
-  it passes.
+* RV22-4: fixed in release 2.3. Each FIFO flags an antenna whose last word
+  arrived 256 or more indices past k (far ahead), and such a FIFO puts the
+  array under pressure only once every steady FIFO is full, so in a decoder
+  stall the discards start when the other FIFOs fill, as with no lead. A
+  FIFO within its capacity of k still gives pressure when it is full at k,
+  so stalls among antennas that lie within a FIFO's capacity of each other
+  discard as before, and the held testbench's ``stall`` run passes
+  unchanged. Covered by scenarios of the alignment bench that fail on
+  release 2.2's RTL and pass: ``stall_lead`` (lead 300, LOST_COUNT within 2
+  of the same stall with no lead: 34 against 35, 144 before),
+  ``stall_far_lead`` (lead 856, a 650-round stall while k passes the
+  leader's stored words: no index lost, 138 before), ``stall_fast`` (antenna
+  7's symbol loop fast, a 650-round stall at a lead of over 300: none lost,
+  10 before) and ``stall_lead_257`` (RV23-1).
 * RV22-5: fixed. The active set is registered beside the pressure, and a
   change of it cancels the pressure for that cycle. This is read in the RTL
   and was not simulated.
@@ -1182,3 +1185,28 @@ them, and the held testbench passes its ``workload``, ``stall``, ``lag``,
      - Have the model take the flag of the cycle before, as the RTL does.
      - To settle: a model case set that raises a leader's offset past 256
        while its FIFO is full at k, beside a lagging antenna.
+
+What release 2.3 did with these rows, and the test or run that covers each:
+
+* RV23-1: fixed. The flag is set from 256 past k, so a word that the FIFO
+  could not hold together with k flags its antenna whatever its slot.
+  Covered by the alignment bench's ``stall_lead_257`` (antenna 7 at 257, a
+  650-round stall, no index lost), which fails on the reviewed change and on
+  release 2.2 with LOST_COUNT 138.
+* RV23-2: fixed as proposed. A far-ahead FIFO full at k gives pressure once
+  every steady FIFO is full. Covered by the bench's ``stall_all_ahead``
+  (every offset raised by 1,000 at round 1,800 in a stall from round 1,200
+  to 2,400), which needs the 88 words stored before the jump discarded and
+  counted. It fails on the reviewed change (LOST_COUNT 0) and gives 89, as
+  release 2.2 does. The one-antenna form was run by this review only.
+* RV23-3: kept, as the change must leave the stalls of antennas within a
+  FIFO's capacity of each other as they were. *FIFOs and alignment* states
+  that such a lead starts the discards that many symbols earlier. Covered by
+  the bench's ``stall_lead_200``, which holds LOST_COUNT to 200 more than
+  the plain stall (234 against 35) and fails when that lead's pressure is
+  taken away (34).
+* RV23-4: fixed in the model. It takes the lagging and far-ahead flags of
+  the cycle before the arrivals, as the RTL's alignment sees its flag
+  registers. The case sets give the same results, and the ahead set's note
+  of waiting periods moves by one. No case set drives the reviewer's
+  combination of a raised leader beside a lagging antenna.
