@@ -96,10 +96,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture_place.tcl
 export CAPTURE_PORTS = B A
 export PLACE_DENSITY = 0.62
 # The global placer's seed. The clock tree and the repair that a draw leads to
-# set the power within about 0.7 mW: on release 2.2's netlist draws 1 to 5
-# took 46.03, 46.22, 46.14, 45.64 and 46.37 mW at the workload, and draw 4 also
-# has the setup margin (0.363 ns) that draw 2 lacks (run 057).
-export GLOBAL_PLACEMENT_ARGS = -random_seed 4
+# set the power within about 1.2 mW, and the spare reach, the revision ties'
+# keep-outs, the skew and the setup goal each fail in some draws: of nineteen
+# draws of release 2.3's netlist, draw 11 alone passes every check but the
+# setup goal, which one path missed by 0.003 ns before the resizes of
+# flow/eco_resize.txt (run 059).
+export GLOBAL_PLACEMENT_ARGS = -random_seed 11
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_release.tcl
 export SCAN_CHAINS = 8

@@ -10,6 +10,9 @@ FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/mikulov_ssc.v
 FLOW_SDC ?= $(FLOW_ROOT)/build/synth/mikulov_ssc.sdc
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
+# Resizes on the routed layout that hold for the release's netlist and draw;
+# another draw takes an empty list (/dev/null)
+ECO_RESIZE_LIST ?= $(FLOW_DIR)/eco_resize.txt
 FLOW_THREADS ?= 8
 FLOW_PICTURE_EXE ?= $(shell command -v openroad)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mikulov_ssc/$(FLOW_VARIANT)
@@ -76,7 +79,7 @@ $(eval $(call flow_sum_rule,$(FLOW_SUMS),place,$(FLOW_PLACE_SCRIPTS)))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),cts,$(FLOW_CTS_SCRIPTS)))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),route,$(FLOW_ROUTE_SCRIPTS)))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),timing,$(FLOW_TIMING_SCRIPTS)))
-$(eval $(call flow_sum_rule,$(FLOW_SUMS),trunk,$(FLOW_DIR)/trunk_width.tcl))
+$(eval $(call flow_sum_rule,$(FLOW_SUMS),trunk,$(FLOW_DIR)/trunk_width.tcl $(FLOW_DIR)/eco_resize.tcl $(ECO_RESIZE_LIST)))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),final,$(FLOW_SETTINGS)/final.mk $(FLOW_DIR)/final_vias.tcl $(FLOW_DIR)/tech_vias.tcl))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),spef,$(FLOW_DIR)/final_spef.tcl))
 $(eval $(call flow_sum_rule,$(FLOW_SUMS),picture,$(FLOW_DIR)/picture.tcl))
@@ -142,8 +145,10 @@ $(FLOW_REPORTS)/5_1_grt_timing_%.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(call flow_su
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call flow_sum,trunk)
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	TRUNK_DB_IN=$(FLOW_RESULTS)/5_3_fillcell.odb TRUNK_DB_OUT=$(FLOW_RESULTS)/5_route.odb \
+	TRUNK_DB_IN=$(FLOW_RESULTS)/5_3_fillcell.odb TRUNK_DB_OUT=$(FLOW_RESULTS)/5_4_trunk.odb \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/trunk_width.tcl RUN_LOG_NAME_STEM=5_4_trunk
+	ECO_DB_IN=$(FLOW_RESULTS)/5_4_trunk.odb ECO_DB_OUT=$(FLOW_RESULTS)/5_route.odb ECO_RESIZE_LIST=$(ECO_RESIZE_LIST) \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco_resize.tcl RUN_LOG_NAME_STEM=5_5_eco
 
 # Final database, DEF, netlist and extracted parasitics, then the GDS with the
 # kit's cell and SRAM layouts merged in, the parasitics of each corner, the
