@@ -1,4 +1,4 @@
-# Resizes on the routed layout, from the list in ECO_RESIZE_LIST
+# Resizes on the routed and filled layout, from the list in ECO_RESIZE_LIST
 #
 # Each listed cell takes a stronger master of the same function. It grows to
 # the right into the fill cells beside it, so that no other cell moves; the
@@ -90,7 +90,7 @@ foreach net [lsort -unique $nets] {
 filler_placement $::env(FILL_CELLS)
 utl::info FLW 474 "[llength $changes] cells resized, [llength [lsort -unique $nets]] nets routed again."
 
-set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 file delete -force $drc_report
 global_route -end_incremental
 detailed_route -output_drc $drc_report -verbose 1 \

@@ -130,7 +130,9 @@ $(FLOW_REPORTS)/4_cts_timing_%.rpt: $(FLOW_RESULTS)/4_cts.odb $(call flow_sum,ti
 	$(call flow_timing,4_cts,placement,$*)
 
 # Global route, repair on its wires and antenna diodes; then detailed route,
-# fill and the trunk's wires at full width
+# fill, the resizes and the trunk's wires at full width. The resizes come
+# before the trunk, because their route narrows the trunk's wires again
+# near its pins.
 pnr-grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_REPORTS)/5_1_grt_timing_slow.rpt $(FLOW_REPORTS)/5_1_grt_timing_fast.rpt
 pnr-route: $(FLOW_RESULTS)/5_route.odb
 
@@ -145,10 +147,10 @@ $(FLOW_REPORTS)/5_1_grt_timing_%.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(call flow_su
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call flow_sum,trunk)
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	TRUNK_DB_IN=$(FLOW_RESULTS)/5_3_fillcell.odb TRUNK_DB_OUT=$(FLOW_RESULTS)/5_4_trunk.odb \
+	ECO_DB_IN=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_DB_OUT=$(FLOW_RESULTS)/5_3_eco.odb ECO_RESIZE_LIST=$(ECO_RESIZE_LIST) \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco_resize.tcl RUN_LOG_NAME_STEM=5_3_eco
+	TRUNK_DB_IN=$(FLOW_RESULTS)/5_3_eco.odb TRUNK_DB_OUT=$(FLOW_RESULTS)/5_route.odb \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/trunk_width.tcl RUN_LOG_NAME_STEM=5_4_trunk
-	ECO_DB_IN=$(FLOW_RESULTS)/5_4_trunk.odb ECO_DB_OUT=$(FLOW_RESULTS)/5_route.odb ECO_RESIZE_LIST=$(ECO_RESIZE_LIST) \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco_resize.tcl RUN_LOG_NAME_STEM=5_5_eco
 
 # Final database, DEF, netlist and extracted parasitics, then the GDS with the
 # kit's cell and SRAM layouts merged in, the parasitics of each corner, the
