@@ -1159,13 +1159,13 @@ Revision register
 -----------------
 
 REVISION (0x0F4) tells software which base layers and which metal revision
-it runs on. BASE_REVISION is a constant of the RTL, 0x22 for release 2.2's
-base layers (0x21 for 2.1's, 0x20 for 2.0's, 0x15 for 1.5's and 0x13 for
-1.3's). Each of the eight
+it runs on. BASE_REVISION is a constant of the RTL, 0x23 for release 2.3's
+base layers (0x22 for 2.2's, 0x21 for 2.1's, 0x20 for 2.0's, 0x15 for 1.5's
+and 0x13 for 1.3's). Each of the eight
 METAL_REVISION bits comes from a revision cell (``revision_cell``), a wrapper
 that holds a tie-high and a tie-low cell side by side with the bit's net
 strapped to one of them. A new set of base layers straps every bit to its
-tie-low, so release 2.2 reads 0x00002200, as 2.1 read 0x00002100. A
+tie-low, so release 2.3 reads 0x00002300, as 2.2 read 0x00002200. A
 metal-only change flips a bit by moving the strap from one tie output to the
 other, which needs only Metal1 and Metal2 between two abutting cells (their
 outputs lie about 1.6 um apart). Release 1.4 did so for bit 0 on
