@@ -13,67 +13,122 @@ on ``reg_clk`` at 80 MHz (12.5 ns). The same layout also times at the
 These notes give what a chip integrator needs to place, power, clock,
 constrain, program and test the block. Function and registers are in
 *Mikulov-SSC specification* and *Mikulov-SSC interface*, and are not repeated
-here. The figures below are from run 058, the release run of 2.2 (commit
-b32de04), with its sign-off reports and its hand-off views, unless they name
+here. The figures below are from run 060, the release run of 2.3 (commit
+ba67680), with its sign-off reports and its hand-off views, unless they name
 another run.
 
-Release 2.2 (run 058) is a new layout of the block that mends the FIFO limit
-and the alignment, on 2.1's register map, pins, pin order, outline, supply
-taps and clocks. Every mask changes. A word that meets a full FIFO (256
-words) is dropped and counted in LATE_COUNT, and the alignment's pressure
-rule has changed, so an antenna that leads the others by more than a FIFO's
-capacity no longer drags the array along (*Mikulov-SSC specification*,
-*FIFOs and alignment*). At 9 and 10 contexts, which are not built as a
-release, the combiner's sum, the bubble window and the WEIGHT and overrun
-registers were mended too. The layout is placement draw 4 of the final
-netlist, the only one of five draws that met the power goal, the setup goal
-and the skew bound over all sinks together (run 057). REVISION reads
-0x00002200, and ID stays 0x4D530208.
+Release 2.3 (run 060) is a new layout of the block that mends the alignment in
+a decoder stall beside a leading antenna, on 2.2's register map, pins, pin
+order, outline, supply taps and clocks. Every mask changes. Each FIFO now
+flags an antenna whose last word arrived 256 or more indices past k (far
+ahead), and a far-ahead FIFO puts the array under pressure only once every
+steady FIFO is full (*Mikulov-SSC specification*, *FIFOs and alignment*).
+While the decoder stalls beside an antenna that leads by more than a FIFO's
+capacity, symbols are therefore discarded only once the other FIFOs fill, as
+with no lead, which mends the open item of 2.2. An antenna that leads by less
+than a FIFO's capacity still starts the discards that many symbols earlier, as
+in 2.2. The layout is placement draw 11 of the final netlist, the only one of
+nineteen draws that met the floorplan check, the skew bound over all sinks and
+the power goal together (run 059). Its one path under the setup goal
+(``u_pipeline.s5_antenna[1]`` to ``s6_index[15]``, 0.310 ns against 0.313 ns)
+was closed by a resize stage on the routed layout, which sized up two cells of
+the tracking pipeline in place and routed their five nets again. REVISION
+reads 0x00002300, and ID stays 0x4D530208.
 
 Sign-off passes every check, the goals included (``SIGNOFF PASS``, 28 checks).
-The worst setup slack is 0.363 ns in func, capture and mbist and the worst
-hold slack 0.030 ns. The block takes 45.64 mW at the sustained workload and
-54.73 mW at the memory BIST's activity, within the power goals of 46.1 and
-55.1 mW. ``signoff run --release`` passes as well (``SIGNOFF PASS``, 29
-checks), but it judges the sign-off command's own checks alone, and 2.2 is
-still not signed off with nothing open. The project's own clock check misses
-the skew bound with derates (0.782 ns against 0.6 ns), and that miss stands
-in the pending list (*Open items*).
+The worst setup slack is 0.336 ns in func, capture and mbist and the worst
+hold slack 0.010 ns. The block takes 45.88 mW at the sustained workload and
+54.99 mW at the memory BIST's activity, within the power goals of 46.1 and
+55.1 mW. 2.3 is still not signed off with nothing open. The project's own
+clock check misses the skew bound with derates (0.732 ns against 0.6 ns), and
+that miss stands in the pending list (*Open items*). The rest of the release
+run (the timing at 140 MHz, the comparison of the views with 2.2's, the trial
+metal revision, the kit's whole DRC deck and ``signoff run --release``) had
+not reported when these notes were brought to 2.3. Where these notes give its
+results, they are 2.2's (run 058) and are not counted on 2.3.
 
-For the chip team, 2.2 differs from 2.1 in these points:
+For the chip team, 2.3 differs from 2.2 in these points:
 
-* A FIFO takes no word while it holds 256, so a leading antenna's FIFO can
-  no longer run over, and an antenna that leads the others by more than a
-  FIFO's capacity no longer drags the read index past the words that the
-  aligned antennas are about to deliver. The words that meet the full FIFO
-  are dropped and counted in LATE_COUNT, so that counter now also rises for
-  a leading antenna, and its stored words join the results once the read
-  index reaches them. The ports, the register map and the reset values are
-  2.1's.
-* The power is 45.64 mW at the workload and 54.73 mW at the memory BIST's
-  activity, against 45.17 and 54.28 mW. The peak drop at 1.25 times grows to
-  0.610% (0.566%), and the worst current density to 35.97% of the LEF limit,
-  now on a Metal1 rail (30.1%, on a Metal5 strap) (*Supply*). The chip's
-  supply budget should take the new figures.
-* REVISION reads 0x00002200 (BASE_REVISION 0x22), where 2.1 read
-  0x00002100. Software that checks the revision must accept the new value.
-* Every view is new but the pin order. The abstract equals 2.1's but for the
-  antenna figures of 181 of the 186 signal pins (*Hand-off views*).
-* The clock trees are new. The slow model gives 1.78 to 2.35 ns of
-  ``core_clk`` insertion delay (1.86 to 2.41 ns in 2.1) and 0.40 to 0.41 ns
-  of ``reg_clk`` insertion delay (0.49 to 0.52 ns), and ``reg_clk`` loads the
-  top's tree with 0.031 pF (0.027 pF) (*Clocks*). The top's tree must be
+* In a decoder stall beside an antenna that leads the others by more than a
+  FIFO's capacity, LOST_COUNT now rises only once the other FIFOs are full,
+  as in the same stall with no lead. The ports and the register map are
+  2.2's.
+* The power is 45.88 mW at the workload and 54.99 mW at the memory BIST's
+  activity, against 45.64 and 54.73 mW, within the goals by 0.22 and
+  0.11 mW. The peak drop at 1.25 times falls to 0.575% (0.610%), and the
+  worst current density is 30.56% of the LEF limit, on a Metal5 strap, where
+  2.2 had 35.97% on a Metal1 rail (*Supply*). The chip's supply budget should
+  take the new figures.
+* REVISION reads 0x00002300 (BASE_REVISION 0x23), where 2.2 read
+  0x00002200. Software that checks the revision must accept the new value.
+* Every view is new. The pin list is 2.2's byte for byte, and with the
+  antenna lines set aside the abstract equals 2.2's (*Hand-off views*).
+* The clock trees are new. The slow model gives 1.88 to 2.39 ns of
+  ``core_clk`` insertion delay (1.78 to 2.35 ns in 2.2) and 0.39 to 0.42 ns
+  of ``reg_clk`` insertion delay (0.40 to 0.41 ns), and ``reg_clk`` loads the
+  top's tree with 0.047 pF (0.031 pF) (*Clocks*). The top's tree must be
   balanced again against these.
-* The SDC files hold the same commands, periods and bounds as 2.1's. Only
+* The SDC files hold the same commands, periods and bounds as 2.2's. Only
   the reference registers of the port budgets moved with the new tree
   (*Hand-off views*).
-* The latest clock-to-output of the symbol outputs is 3.704 ns at the slow
-  corner, against 3.903 ns in 2.1, and the AXI inputs need 1.958 ns of setup
-  there (1.616 ns). Their hold is now set by the fast corner, at 0.014 ns
-  after the edge, where 2.1 needed 0.081 ns at the slow corner (*Model
-  against flat timing*).
-* The scan chains hold 1,295 or 1,296 flops (1,292 or 1,293), and the spares
-  lie in 129 groups (124), every spare free. The memory BIST still takes
+* The latest clock-to-output of the symbol outputs is 3.818 ns at the slow
+  corner, against 3.704 ns in 2.2, and the AXI inputs need 2.252 ns of setup
+  there (1.958 ns). Their hold is still set by the fast corner, at 0.009 ns
+  after the edge (0.014 ns) (*Model against flat timing*).
+* The worst hold slack inside the block is 0.010 ns at the fast corner
+  (0.030 ns in 2.2), from FIFO 4's write pointer into its macro's address.
+  This is the thinnest timing margin of the release (*Hold padding*).
+* The scan chains hold 1,296 or 1,297 flops (1,295 or 1,296), and the spares
+  lie in 128 groups (129), every spare free. Five groups carry a ``reg_clk``
+  flop, where 2.2 had seven. The memory BIST still takes 10,248 cycles.
+
+Release 2.2 (run 058, commit b32de04) was a new layout of the block that
+mended the FIFO limit and the alignment under a leading antenna, on 2.1's
+register map, pins, pin order, outline, supply taps and clocks. Every mask
+changed. A word that meets a full FIFO (256 words) is dropped and counted in
+LATE_COUNT, and an antenna that leads the others by more than a FIFO's
+capacity no longer drags the array along. At 9 and 10 contexts, which are not
+built as a release, the combiner's sum, the bubble window and the WEIGHT and
+overrun registers were mended too. The layout was placement draw 4 of five
+(run 057). 2.3 keeps all of these. REVISION read 0x00002200.
+
+2.2's sign-off passed every check, the goals included, with a worst setup
+slack of 0.363 ns and a worst hold slack of 0.030 ns. It took 45.64 mW at the
+sustained workload and 54.73 mW at the memory BIST's activity, and its
+``signoff run --release`` passed (29 checks). The project's own clock check
+missed the skew bound with derates (0.782 ns against 0.6 ns). In a decoder
+stall beside an antenna that led by more than a FIFO's capacity, 2.2
+discarded symbols before the other FIFOs filled (design review RV22-4),
+which 2.3 mends.
+
+For the chip team, 2.2 differed from 2.1 in these points:
+
+* A FIFO took no word while it held 256, so a leading antenna's FIFO could
+  no longer run over, and an antenna that led the others by more than a
+  FIFO's capacity no longer dragged the read index past the words that the
+  aligned antennas were about to deliver. The words that met the full FIFO
+  were dropped and counted in LATE_COUNT, so that counter also rose for a
+  leading antenna.
+* The power was 45.64 mW at the workload and 54.73 mW at the memory BIST's
+  activity, against 45.17 and 54.28 mW. The peak drop at 1.25 times grew to
+  0.610% (0.566%), and the worst current density to 35.97% of the LEF limit,
+  on a Metal1 rail (30.1%, on a Metal5 strap).
+* REVISION read 0x00002200 (BASE_REVISION 0x22), where 2.1 read
+  0x00002100.
+* Every view was new but the pin order. The abstract equalled 2.1's but for
+  the antenna figures of 181 of the 186 signal pins.
+* The clock trees were new. The slow model gave 1.78 to 2.35 ns of
+  ``core_clk`` insertion delay (1.86 to 2.41 ns in 2.1) and 0.40 to 0.41 ns
+  of ``reg_clk`` insertion delay (0.49 to 0.52 ns), and ``reg_clk`` loaded
+  the top's tree with 0.031 pF (0.027 pF).
+* The SDC files held the same commands, periods and bounds as 2.1's, and
+  only the reference registers of the port budgets moved.
+* The latest clock-to-output of the symbol outputs was 3.704 ns at the slow
+  corner, against 3.903 ns in 2.1, and the AXI inputs needed 1.958 ns of
+  setup there (1.616 ns). Their hold was set by the fast corner, at 0.014 ns
+  after the edge.
+* The scan chains held 1,295 or 1,296 flops (1,292 or 1,293), and the spares
+  lay in 129 groups (124), every spare free. The memory BIST still took
   10,248 cycles.
 
 Release 2.1 (run 055, commit 0af75d7) was a new layout of 2.0's function at
@@ -84,7 +139,7 @@ seldom-changing fields sit behind one clock gate a stage from S2 to S7, and
 the layout flow bounds the slew of data paths only, so the clock tree is
 built to the library's limit. Each capture lane is clocked at least 0.35 ns
 after its macro (run 052, *Mikulov-SSC specification*, *Clock structure*
-and *Clock gating and data isolation*). 2.2 keeps all of these. REVISION
+and *Clock gating and data isolation*). 2.2 and 2.3 keep all of these. REVISION
 read 0x00002100. Run 054, an earlier cut of 2.1 at commit e7a070b, was
 superseded.
 
