@@ -257,14 +257,14 @@ Outline
 The block is a 1.5:1 rectangle, long east-west, with its origin at the
 south-west corner. The core is sized so that the freeze netlist's cells with
 scan and the ten macros fill 53% of it (*Mikulov-SSC specification*,
-*Floorplan*). The outline is run 010's, and run 058's floorplan check reads
+*Floorplan*). The outline is run 010's, and run 060's floorplan check reads
 the same die and core.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Run 010, run 058
+     - Run 010, run 060
    * - Die
      - 2,352.96 x 1,568.70 um (3.691 mm2)
    * - Core
@@ -290,10 +290,10 @@ north and south edges and on Metal3 on the west and east edges. The layout flow
 of release 1.0 placed the pins within the spans below. From release 1.2 on,
 the flow places every signal pin at the centre and layer that it had in 1.1,
 so the hand-off's pin list, which gives the position of every pin, is the same
-as in 1.1 and 1.0. Run 058's pin list equals 2.1's, and so 2.0's and 1.5's,
-byte for byte.
+as in 1.1 and 1.0. Run 060's pin list equals 2.2's, and so 2.1's, 2.0's and
+1.5's, byte for byte.
 
-.. list-table:: Signal pins by edge, run 014 (unchanged in run 058)
+.. list-table:: Signal pins by edge, run 014 (unchanged in run 060)
    :header-rows: 1
 
    * - Edge
@@ -345,7 +345,7 @@ fractions of the die width W. Each tap is a pair of pads, one VDD and one VSS,
 12 um wide and 16 um deep from the die edge, 15 um apart on neighbouring
 TopMetal1 straps. A via array joins each pad to its strap.
 
-.. list-table:: Supply taps, run 014 (unchanged in run 058)
+.. list-table:: Supply taps, run 014 (unchanged in run 060)
    :header-rows: 1
 
    * - Tap
@@ -397,7 +397,7 @@ slow corner with the taps held at the supply (*Mikulov-SSC specification*,
 *Power grid*). The memory BIST draws more than the sustained workload, so it
 sets the peak:
 
-.. list-table:: Block power and static drop, slow corner, run 058
+.. list-table:: Block power and static drop, slow corner, run 060
    :header-rows: 1
 
    * - Workload
@@ -406,39 +406,40 @@ sets the peak:
      - VSS drop (%)
      - Worst rail at 1.25 times (%)
    * - sustained workload
-     - 45.64
-     - 0.349
-     - 0.431
-     - 0.539
+     - 45.88
+     - 0.329
+     - 0.402
+     - 0.502
    * - memory BIST
-     - 54.73
-     - 0.395
-     - 0.488
-     - 0.610
+     - 54.99
+     - 0.374
+     - 0.460
+     - 0.575
 
-At 1.25 times the peak the block takes 0.610% of the supply inside its
-outline (6.6 mV of 1.08 V at the slow corner). If the chip holds each rail to
-2% from its pads to every cell, the chip grid may drop up to 1.39% (15.0 mV)
+At 1.25 times the peak the block takes 0.575% of the supply inside its
+outline (6.2 mV of 1.08 V at the slow corner). If the chip holds each rail to
+2% from its pads to every cell, the chip grid may drop up to 1.42% (15.4 mV)
 from its pads to the block's taps, with the block drawing 1.25 times 51 mA.
 The block's figures assume ideal taps, so the two drops add. The worst
-current density at 1.25 times the current is 35.97% of the LEF limit, on a
-0.185 um piece of a VSS Metal1 rail at (1,588.73, 687.46) um, with the same
-figure at both workloads. On the straps the worst is 30.25% (memory BIST,
-VDD, Metal5). Both are against the limit of 60%. In 2.1 the peak drop was
-0.566% and the worst current density 30.1% (memory BIST, VDD, Metal5), with
-21.45% at worst on Metal1 (run 055).
+current density at 1.25 times the current is 30.56% of the LEF limit, on a
+VDD Metal5 strap at (1,755.36, 27.68) um in the memory BIST run (25.10% at
+the workload). On Metal1 the worst is 18.85% (workload, VSS). Both are
+against the limit of 60%. In 2.2 the peak drop was 0.610% and the worst
+current density 35.97%, on a 0.185 um piece of a VSS Metal1 rail, with
+30.25% on the same Metal5 strap (run 058).
 
 Both powers meet the goals of 46.1 mW at the workload and 55.1 mW at the
-memory BIST's activity, by 0.46 and 0.37 mW. 2.2 takes 0.47 mW more than 2.1
-at the workload, and the clock network accounts for 0.33 mW of it (*Clocks*).
-The placement draw moves the power by up to 0.73 mW, through the clock tree
-and the repair, and draw 4 was the only draw of 2.2's netlist within the
-goal (run 057). 2.2 keeps 2.1's port gates, which keep the clock branches
-along the macro edges still between reads, its held-field gates on the
-pipeline's seldom-changing fields and its tree built to the library's slew
-limit (run 052). The held-field gates save power only while the antennas
-agree on those fields, as they do at the workload (*Open items*). The chip's
-supply budget must use the figures above.
+memory BIST's activity, by 0.22 and 0.11 mW. 2.3 takes 0.24 mW more than 2.2
+at the workload, while its clock network takes 11.00 mW against 11.01 mW
+(*Clocks*). The placement draw moves the power through the clock tree and the
+repair, and draw 11 was the only draw of 2.3's netlist that met the power goal
+together with the floorplan check and the skew bound over all sinks (run
+059). 2.3 keeps 2.1's port gates, which keep the clock branches along the
+macro edges still between reads, its held-field gates on the pipeline's
+seldom-changing fields and its tree built to the library's slew limit (run
+052). The held-field gates save power only while the antennas agree on those
+fields, as they do at the workload (*Open items*). The chip's supply budget
+must use the figures above.
 Note that the power runs take their activity from a simulation without cell
 delays, so glitch power is left out.
 
@@ -471,26 +472,26 @@ its own small tree in the north-west. Setup uncertainty is 0.21 ns and hold
 uncertainty 0.05 ns on both clocks in every mode. The clock structure and its
 targets are in *Mikulov-SSC specification*, *Clock structure*.
 
-The ``core_clk`` tree holds 220 functional clock gates, as in 2.1 (194 in 2.0,
-134 in 1.2 to 1.5). Of these, 80 gate the SRAM read capture, one for each byte
-lane of each macro port, and 20 port gates, one for each macro port, sit ahead
-of them, each feeding its port's four lane gates. Six more gate the tracking
-pipeline's held fields, one a stage from S2 to S7. Each gate drives its own
-branch, which the tree builder built below it, and a branch stands still in
-the cycles in which its gate is closed. At the workload the clock network
-takes 11.01 mW at 160 MHz, against 10.68 mW in 2.1 (run 055). The gates sit
-inside the block, so the top sees the same two clock pins, and the insertion
-delays and skews below include every sink behind a gate. ``reg_clk`` has no
-functional gates. The trees also carry the spare gates, which are joined to
-the built trees and stay closed (*Spare cells and metal revision*). In 2.2
-these are 136 gates, 129 on ``core_clk`` and seven on ``reg_clk`` (124 and
-five in 2.1).
+The ``core_clk`` tree holds 220 functional clock gates, as in 2.1 and 2.2 (194
+in 2.0, 134 in 1.2 to 1.5). Of these, 80 gate the SRAM read capture, one for
+each byte lane of each macro port, and 20 port gates, one for each macro port,
+sit ahead of them, each feeding its port's four lane gates. Six more gate the
+tracking pipeline's held fields, one a stage from S2 to S7. Each gate drives
+its own branch, which the tree builder built below it, and a branch stands
+still in the cycles in which its gate is closed. At the workload the clock
+network takes 11.00 mW at 160 MHz, against 11.01 mW in 2.2 (run 058). The
+gates sit inside the block, so the top sees the same two clock pins, and the
+insertion delays and skews below include every sink behind a gate. ``reg_clk``
+has no functional gates. The trees also carry the spare gates, which are
+joined to the built trees and stay closed (*Spare cells and metal revision*).
+In 2.3 these are 133 gates, 128 on ``core_clk`` and five on ``reg_clk`` (129
+and seven in 2.2).
 
 The Liberty models carry the insertion delay from each clock pin to the
 block's registers as clock-tree-path arcs. At the smallest tabulated slew at
 the pin (0 ns), rising:
 
-.. list-table:: Insertion delay in the Liberty models, run 058
+.. list-table:: Insertion delay in the Liberty models, run 060
    :header-rows: 1
 
    * - Corner
@@ -499,22 +500,22 @@ the pin (0 ns), rising:
      - ``reg_clk`` (ns)
    * - slow
      - 1.08 V, 125 C
-     - 1.78 to 2.35
-     - 0.40 to 0.41
+     - 1.88 to 2.39
+     - 0.39 to 0.42
    * - typ
      - 1.20 V, 25 C
-     - 1.14 to 1.49
-     - 0.26 to 0.27
+     - 1.21 to 1.52
+     - 0.25 to 0.27
    * - fast
      - 1.32 V, -40 C
-     - 0.78 to 1.01
-     - 0.19
+     - 0.82 to 1.03
+     - 0.18 to 0.19
 
 The delays grow with the slew at the pin, by about 0.15 ns at the slow corner
 for a slew of 0.33 ns. The pins load the top's tree with 0.021 pF
-(``core_clk``) and 0.031 pF (``reg_clk``) at the slow corner. In 2.1 the
-slow model gave 1.86 to 2.41 ns and 0.49 to 0.52 ns, with 0.027 pF on
-``reg_clk`` (run 055).
+(``core_clk``) and 0.047 pF (``reg_clk``) at the slow corner. In 2.2 the
+slow model gave 1.78 to 2.35 ns and 0.40 to 0.41 ns, with 0.031 pF on
+``reg_clk`` (run 058).
 
 Inside the block the trees were timed flat with the routed parasitics. The
 SRAMs' clock pins lead the registers on purpose. The lead covers part of the
@@ -522,39 +523,39 @@ macros' long input hold time, and because the read capture flops are clocked
 after their macro, it gives each read more of the period. The skew below
 includes that lead. The tree builder aims at a lead of 0.30 ns (0.15 ns in
 1.5, 0.23 ns up to 1.4). At the slow corner the macros lead the mean register
-by 0.295 ns and the 1,304 registers at their pins by 0.391 ns (0.286 and
-0.375 ns in 2.1), and the earliest of those registers arrives 0.209 ns after
+by 0.278 ns and the 1,304 registers at their pins by 0.369 ns (0.295 and
+0.391 ns in 2.2), and the earliest of those registers arrives 0.190 ns after
 the latest macro. The block's own limits are 3.0 ns of insertion delay and
 0.6 ns of skew over all sinks, with and without derates (0.575 ns with
 derates up to 1.5).
 
-.. list-table:: Clock trees, run 058 and run 055 (ns)
+.. list-table:: Clock trees, run 060 and run 058 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
-     - Slow, 2.1
+     - Slow, 2.2
    * - ``core_clk`` insertion delay, SRAMs and registers
+     - 2.057 to 2.593
+     - 0.883 to 1.112
      - 1.954 to 2.550
-     - 0.827 to 1.092
-     - 2.033 to 2.613
    * - ``core_clk`` skew over all sinks
+     - 0.536
+     - 0.229
      - 0.595
-     - 0.265
-     - 0.581
    * - ``core_clk`` skew with derates (0.95 early, 1.05 late)
+     - 0.732
+     - 0.313
      - 0.782
-     - 0.344
-     - 0.774
    * - ``reg_clk`` insertion delay
+     - 0.534 to 0.558
+     - 0.221 to 0.246
      - 0.486 to 0.570
-     - 0.184 to 0.246
-     - 0.588 to 0.644
    * - ``reg_clk`` skew with derates
+     - 0.075
+     - 0.046
      - 0.130
-     - 0.080
-     - 0.112
 
 The skew with derates misses the bound of 0.6 ns and stays open. Its
 earliest sinks are the macros' clock pins, which the lead sets, and its
@@ -565,10 +566,10 @@ the skew grew. Without that room it was 0.695 ns with derates, but a read
 lane then missed hold (run 052). Sign-off times every path with the tree as
 built, and its slack, hold and clocks checks pass, so the miss is against
 the block's own target and not a failing path. Without derates the skew is
-0.595 ns, 0.005 ns inside its bound. It depends on the placement draw: over
-the five draws of 2.2's netlist it ran from 0.571 to 0.665 ns, and draw 4,
-the release layout, was the only one to meet the power goal, the setup goal
-and this bound together (run 057).
+0.536 ns, 0.064 ns inside its bound. It depends on the placement draw: of
+the nineteen draws of 2.3's netlist, draw 11, the release layout, was the
+only one to meet the floorplan check, the power goal and this bound together
+(run 059). In 2.2 it was 0.595 ns, with 0.782 ns with derates (run 058).
 
 Each byte lane of each macro port has its own clock gate and its eight
 capture flops, which stand FIRM under the macro's DOUT pins. The port's gate
@@ -578,21 +579,21 @@ lane's gate where the tree leaves it earlier. A lane takes the largest cell
 that passes the target by 0.05 ns at most and leaves its latest flop no more
 than 0.05 ns past the latest register elsewhere, which the BIST collar
 allows because it compares lane by lane a cycle later. At the tree stage of
-run 058, 71 delay cells put the lanes 0.297 to 0.454 ns after their macros,
-with 6 of the 80 lanes short of 0.35 ns, and 77 lanes end after the latest
-other register, by up to 0.079 ns. That is more than the 0.05 ns that a
+run 060, 77 delay cells put the lanes 0.318 to 0.415 ns after their macros,
+with 4 of the 80 lanes short of 0.35 ns, and 77 lanes end after the latest
+other register, by up to 0.076 ns. That is more than the 0.05 ns that a
 delay cell may leave, so the tree itself put some lanes there, which was not
-traced further. In 2.1, 79 delay cells put the lanes 0.339 to 0.420 ns after
-their macros, with 3 short and 70 past the latest register by 0.050 ns at
-most (run 055). The lanes are sinks like any other, and the top sees them
+traced further. In 2.2, 71 delay cells put the lanes 0.297 to 0.454 ns after
+their macros, with 6 short and 77 past the latest register by up to
+0.079 ns (run 058). The lanes are sinks like any other, and the top sees them
 only in the insertion delay and skew above.
 
-The spare flops count among the sinks here. On ``core_clk`` the 129 spare
-flops arrive from 1.985 to 2.343 ns at the slow corner, inside the other
-registers' 1.954 to 2.550 ns, so they set neither end there. At the fast
-corner the earliest of them (0.827 ns) sets the early end, 0.021 ns before
-the earliest other register. The seven on ``reg_clk`` arrive from 0.486 to
-0.570 ns, against 0.519 to 0.525 ns for that clock's own registers, which
+The spare flops count among the sinks here. On ``core_clk`` the 128 spare
+flops arrive from 2.074 to 2.409 ns at the slow corner, inside the other
+registers' 2.057 to 2.593 ns, so they set neither end there. At the fast
+corner the earliest of them (0.883 ns) sets the early end, 0.005 ns before
+the earliest other register. The five on ``reg_clk`` arrive from 0.534 to
+0.558 ns, against 0.540 to 0.548 ns for that clock's own registers, which
 keeps them within the bound of 0.05 ns that the specification sets for them.
 They set both ends of that clock's insertion delay and all of its skew over
 all sinks.
@@ -619,59 +620,70 @@ The hold padding lies inside the block and asks nothing of the top but the
 aligned clock pins above. As from 1.5, the crossings from ``reg_clk`` into
 ``core_clk`` are padded at the launching AXI request registers, in front of
 the load pins through which their short paths leave. Their worst hold slack is
-0.190 ns at the fast corner and their worst setup slack 1.323 ns at the slow
-corner, with the uncertainty already taken (run 058, ``make margins``). In 2.1
-they kept 0.200 and 1.019 ns. Skew between the two pins moves these margins.
-Over the whole block the worst hold slack is 0.030 ns at the fast corner, from
-the FIFOs' write register ``write_data[1]`` into FIFO 5's A_DIN[1], which is
-the thinnest timing margin of the release (0.021 ns in 2.1).
+0.151 ns at the fast corner and their worst setup slack 0.975 ns at the slow
+corner, with the uncertainty already taken (run 060, ``make margins``). The
+setup figure is the path from the register domain's reset synchronizer
+(``u_reg_reset.stage3``) into ``u_input.settle_count[1]``. In 2.2 they kept
+0.190 and 1.323 ns. Skew between the two pins moves these margins. Over the
+whole block the worst hold slack is 0.010 ns at the fast corner, from FIFO
+4's ``write_pointer[0]`` into its macro's A_ADDR[0], which is the thinnest
+timing margin of the release (0.030 ns in 2.2, into FIFO 5's A_DIN[1]).
 
 ``make hold-cells`` counts the padding by the endpoints that each delay cell
 serves, at the fast corner in func mode. Run 038 ran it on 1.5's layout (run
 034's build of 655ae9a), and run 046 on the layout whose DEF run 047 built
-again and signed off. It was not run on 2.1's layout. For 2.2 it was run on
-run 058's layout, read in place (``HOLD_LAYOUT`` naming that build's
-results). The spare clock joins are left out, and the two delay cells that
-the setup repair left under its own names count as other:
+again and signed off. It was not run on 2.1's layout. For 2.2 and 2.3 it was
+run on the release layouts of runs 058 and 060, read in place
+(``HOLD_LAYOUT`` naming that build's results). The spare clock joins are
+left out, and the delay cells that the setup repair left under its own names
+(two on 2.2's layout, five on 2.3's) count as other:
 
-.. list-table:: Hold padding, run 038 (1.5), run 046 (2.0) and run 058's layout (2.2)
+.. list-table:: Hold padding, run 038 (1.5), run 046 (2.0) and the layouts of runs 058 (2.2) and 060 (2.3)
    :header-rows: 1
 
    * - Class
      - 1.5, delay cells (all cells)
      - 2.0, delay cells (all cells)
      - 2.2, delay cells (all cells)
+     - 2.3, delay cells (all cells)
    * - SRAM inputs
      - 317 (556)
      - 265 (417)
      - 248 (409)
+     - 234 (445)
    * - ``reg_clk`` to ``core_clk`` crossings
      - 136 (139)
      - 120 (130)
      - 154 (167)
+     - 157 (185)
    * - ``u_regs`` D pins
      - 49 (115)
      - 1 (3)
      - 4 (4)
+     - 0 (1)
    * - other
      - 64 (97)
      - 59 (102)
      - 71 (201)
+     - 19 (89)
    * - total
      - 566 (907), 8,866 um2
      - 445 (652), 7,007 um2
      - 477 (781), 7,425 um2
+     - 410 (720), 6,437 um2
 
 The larger macro lead took 49 delay cells off the SRAM inputs (run 038). On
-2.2's layout 86 of the crossings' 167 cells are more than their paths need
-(49 of 130 on 2.0's). The register file's D pins keep 4 cells, where run
-044's layout had 265. Those cells padded endpoints that already met the
-repair's margin, because the hold repair after global route kept slack in
-hand there (run 045). The release flow now lets that repair pad only the
-endpoints that miss the margin (run 046). Most of 2.2's other cells (112, of
-which 37 delay cells) pad scan shift paths between ``core_clk`` flops. In
-run 038 the hold buffers took 0.049 mW of the workload's power, which was not
-measured again.
+2.3's layout 88 of the crossings' 185 cells are more than their paths need (86
+of 167 on 2.2's, 49 of 130 on 2.0's). The register file's D pins keep one
+buffer, where run 044's layout had 265 cells. Those cells padded endpoints
+that already met the repair's margin, because the hold repair after global
+route kept slack in hand there (run 045). The release flow now lets that
+repair pad only the endpoints that miss the margin (run 046). Most of 2.2's
+other cells (112, of which 37 delay cells) padded scan shift paths between
+``core_clk`` flops. On 2.3's layout these paths take 35 cells (6 delay cells),
+and 37 cells (2 delay cells) pad paths inside ``core_clk`` into ``u_combiner``
+and ``u_pipeline``. In run 038 the hold buffers took 0.049 mW of the
+workload's power, which was not measured again.
 
 At 140 MHz
 ~~~~~~~~~~
@@ -679,13 +691,15 @@ At 140 MHz
 The same layout serves a 140 MHz chip. ``make signoff-140mhz`` times it with
 ``core_clk`` at 7.142 ns and ``reg_clk`` at 14.284 ns in func, capture and
 mbist, and with shift at 50 ns, from the release's own constraint files with
-the two periods set before them. In run 058 every timing check that it runs
+the two periods set before them. Its run on 2.3's layout had not reported
+when these notes were brought to 2.3, so the figures below are 2.2's and are
+not counted on 2.3. On 2.2's layout (run 058) every timing check that it runs
 passed (parasitics, electrical, corners, slack, exceptions, clocks and
-constrained). The sdc check is open on its two target items alone, which
+constrained). The sdc check was open on its two target items alone, which
 compare the shortest period with the design's 160 MHz targets and cannot
 pass at the slower grade.
 
-.. list-table:: Worst slack at 140 MHz, run 058 (ns)
+.. list-table:: Worst slack at 140 MHz, run 058 (2.2's layout, ns)
    :header-rows: 1
 
    * - Mode
@@ -705,7 +719,7 @@ pass at the slower grade.
      - 0.030
 
 The hand-off views serve both grades. The Liberty models give arcs and define
-no clock, so they hold at either period. The at-speed SDC files of 2.2 differ
+no clock, so they hold at either period. The at-speed SDC files of 2.3 differ
 from 1.5's only in the two clock periods, the two reset bounds and the
 reference pins (*Hand-off views*), so a 140 MHz chip sets the periods of
 ``core_clk`` and ``reg_clk`` to 7.142 and 14.284 ns and the bounds on
@@ -719,8 +733,8 @@ with the longer period while its hold margins stay. The memory BIST then takes
 The power at 140 MHz was not measured. Run 038 found 2.0's clock tree and
 pipeline above 1.5's power scaled to the same clock, so a 140 MHz chip that
 was bound by power kept 1.5. Scaled by the clock alone, 1.5's 40.2 mW
-becomes 45.9 mW at 160 MHz, a little above 2.2's 45.64 mW, but no power run
-at 140 MHz has checked whether 2.2 also stays below 1.5 there.
+becomes 45.9 mW at 160 MHz, a little above 2.3's 45.88 mW, but no power run
+at 140 MHz has checked whether 2.3 also stays below 1.5 there.
 
 Port timing
 -----------
@@ -794,7 +808,7 @@ With the outside taking its whole budget, the block leaves the margins below.
 Setup is at the slow corner and hold at the fast corner, each in the mode that
 times the ports, from the worst port of the group.
 
-.. list-table:: Margin at each budget, run 058 (ns)
+.. list-table:: Margin at each budget, run 060 (ns)
    :header-rows: 1
 
    * - Ports
@@ -803,71 +817,75 @@ times the ports, from the worst port of the group.
      - Hold slack
    * - ``smp_*``
      - func
-     - 1.526
-     - 0.092
+     - 1.488
+     - 0.090
    * - ``sym_ready``
      - func
-     - 0.652
-     - 0.185
+     - 0.675
+     - 0.183
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - func
-     - 0.614
-     - 0.174
+     - 0.590
+     - 0.173
    * - ``s_axi_*`` inputs
      - func
-     - 4.059
-     - 0.119
+     - 3.775
+     - 0.121
    * - ``s_axi_*`` outputs
      - func
-     - 5.776
-     - 0.151
+     - 5.833
+     - 0.150
    * - ``bist_en``
      - mbist
-     - 1.391
-     - 0.126
+     - 1.196
+     - 0.219
    * - ``bist_done``, ``bist_fail``
      - mbist
-     - 0.510
-     - 0.400
+     - 0.754
+     - 0.357
    * - ``scan_in``
      - shift
-     - 38.230
-     - 0.078
+     - 38.129
+     - 0.085
    * - ``scan_out``
      - shift
-     - 37.960
-     - 0.137
+     - 38.187
+     - 0.134
    * - ``core_rst_n``, ``reg_rst_n``
      - func, capture
-     - 4.748 (func), 0.697 (capture, direct clears)
+     - 5.557 (func), 1.472 (capture, direct clears)
      - none (no hold check)
 
 These come from the project's own timing of each path class (``make
 margins``), which reads the sign-off run's parasitics. The direct clears
-from ``core_rst_n`` in capture mode keep 0.697 ns (0.379 ns in 2.1, 1.278 ns
-in 2.0), and the status outputs ``bist_done`` and ``bist_fail`` 0.510 ns,
-where 2.1 kept 0.778 ns. Against the worst figure of each group in run 058's
+from ``core_rst_n`` in capture mode keep 1.472 ns (0.697 ns in 2.2, 0.379 ns
+in 2.1), and the status outputs ``bist_done`` and ``bist_fail`` 0.754 ns,
+where 2.2 kept 0.510 ns. Against the worst figure of each group in run 060's
 sign-off timing, the outputs have more slack at sign-off, at the same port in
-each group. In setup sign-off gives 0.759 against 0.614 ns at
-``sym_index[5]``, 5.803 against 5.776 ns at ``s_axi_rdata[25]``, 0.654
-against 0.510 ns at ``bist_fail`` and 38.105 against 37.960 ns at
-``scan_out[7]``. In hold it gives 0.230 against 0.174 ns at
-``sym_index[13]``, 0.157 against 0.151 ns at ``s_axi_bresp[0]``, 0.437
-against 0.400 ns at ``bist_done`` and 0.201 against 0.137 ns at
-``scan_out[3]``. At the inputs and resets the two agree within 0.002 ns. In
-setup the sign-off figure is the lower one at ``smp_*`` (1.5250 against
-1.5255 ns), ``sym_ready`` and ``bist_en``, the same at ``scan_in`` to
-0.0001 ns, and the higher one at the func reset bound and at the direct
-clears in capture (0.6983 against 0.6970 ns). In hold it is the higher one at
-``smp_*``, ``bist_en`` and ``scan_in``, the same at ``sym_ready`` and the
-lower one at the AXI inputs (0.1191 against 0.1192 ns). The setup of the AXI
-inputs was not compared, because sign-off's table keeps the worst path of
-each endpoint only, and at their registers that path starts elsewhere. At
-the registers the two agree as well. The worst setup slack of the registers
-is 0.3635 ns in both (FIFO 0's port B into its lane 1 capture flop), and the
-worst hold slack 0.0299 ns against the sign-off figure of 0.0300 ns (the
-FIFOs' ``write_data[1]`` into FIFO 5's A_DIN[1]). The inputs were compared
-by the worst port of each group, not port by port.
+each group. In setup sign-off gives 0.727 against 0.590 ns at
+``sym_index[2]``, 5.841 against 5.834 ns at ``s_axi_awready``, 0.908
+against 0.754 ns at ``bist_fail`` and 38.323 against 38.187 ns at
+``scan_out[7]``. In hold it gives 0.241 against 0.173 ns at
+``sym_index[8]``, 0.159 against 0.150 ns at ``s_axi_rresp[0]``, 0.425
+against 0.357 ns at ``bist_done`` and 0.184 against 0.134 ns at
+``scan_out[5]``. At the inputs and resets the two agree within 0.001 ns but
+at the hold of ``sym_ready``. In setup the sign-off figure is the lower one
+at ``smp_*`` (1.4877 against 1.4883 ns), ``sym_ready``, ``bist_en``,
+``scan_in`` and the func reset bound, and the higher one at the direct clears
+in capture (1.4726 against 1.4720 ns). In hold it is the higher one at
+``smp_*``, ``bist_en`` and ``scan_in`` and the lower one at the AXI inputs
+(0.1208 against 0.1211 ns). The hold of ``sym_ready`` is 0.198 ns at
+sign-off against 0.183 ns in our own timing, on the same path into
+``u_output.shown_select[4]``. That difference of 0.015 ns was not traced, and
+our own figure is the lower one. The setup of the AXI inputs was not
+compared, because sign-off's table keeps the worst path of each endpoint
+only, and at their registers that path starts elsewhere. At the registers
+the worst setup slack is 0.3350 ns in our own timing against 0.3361 ns at
+sign-off, at the same capture flop (output bank 0's port B into its lane 1),
+and the worst hold slack 0.0094 ns against 0.0095 ns (FIFO 4's
+``write_pointer[0]`` into its macro's A_ADDR[0]). In run 058 both timers
+gave 0.3635 ns of setup there. The inputs were compared by the worst port of
+each group, not port by port.
 
 Each output budget is tied to the clock pin of the reference register (*Port
 timing*), and the two timers read that pin differently under the 5% derates.
@@ -957,11 +975,11 @@ must give software a way to drive it.
 Scan
 ~~~~
 
-Every flop is a scan flop, and all but the 136 spare flops are stitched after
+Every flop is a scan flop, and all but the 133 spare flops are stitched after
 placement into eight chains from ``scan_in[i]`` to ``scan_out[i]``. In run
-058 the chains hold 1,295 or 1,296 flops each (10,361 in all, 1,292 or 1,293
-and 10,343 in 2.1), and every chain starts and ends on ``core_clk`` flops.
-Chain 0 also holds the 89 ``reg_clk`` flops as one block after its first 17
+060 the chains hold 1,296 or 1,297 flops each (10,369 in all, 1,295 or 1,296
+and 10,361 in 2.2), and every chain starts and ends on ``core_clk`` flops.
+Chain 0 also holds the 89 ``reg_clk`` flops as one block after its first 15
 flops, and it leaves them through a lockup latch back to ``core_clk`` flops.
 Every functional clock gate has ``scan_en`` as its test enable, so shift
 clocks every flop of the chains. The spare gates' test enable is tied low, so
@@ -1006,7 +1024,7 @@ speed and both resets released:
 2. Wait for ``bist_done``, which rises at the 10,247th ``core_clk`` edge
    after the edge that registers ``bist_en`` (10,248 cycles counting the one
    in which ``bist_en`` rose, 64.05 us at 6.25 ns, 73.2 us at 7.142 ns).
-   The testbench run ``bist`` measures it in run 058's sign-off, on the RTL
+   The testbench run ``bist`` measures it in run 060's sign-off, on the RTL
    and on the final netlist. 1.5 took 10,247 cycles, because 2.0's collar
    compares each read a cycle later.
 3. Read ``bist_fail``, which is valid while ``bist_done`` is high. For the
@@ -1034,8 +1052,8 @@ register at once. A normal start goes as follows:
 1. With both clocks running, hold both resets low for at least four cycles of
    their clocks and release them. The block comes out unlocked with RUN at 0.
 2. Read ID (0x000), which returns 0x4D530208 for this block with 8 contexts
-   from release 1.3 on (0x4D530108 before). REVISION (0x0F4) reads 0x00002200
-   on 2.2 (0x00002100 on 2.1, 0x00002000 on 2.0).
+   from release 1.3 on (0x4D530108 before). REVISION (0x0F4) reads 0x00002300
+   on 2.3 (0x00002200 on 2.2, 0x00002100 on 2.1, 0x00002000 on 2.0).
 3. Write the loop settings only where the signal differs from the nominal:
    SHIFTS (0x008), LOOP_GAINS (0x018) and TIMEOUT (0x01C). From release 1.1
    the reset values lock every loop on the nominal signal. Release 1.0 needs
@@ -1068,14 +1086,15 @@ Spare cells and metal revision
 
 From release 1.3 the block carries spare cells and a metal revision, so that
 a fix can be made on the metal layers alone (*Mikulov-SSC specification*,
-*Spare cells* and *Revision register*). The 129 spare groups of run 058 hold
-1,956 cells (124 groups and 1,875 cells in 2.1). Each holds two inverters, a
+*Spare cells* and *Revision register*). The 128 spare groups of run 060 hold
+1,935 cells (129 groups and 1,956 cells in 2.2). Each holds two inverters, a
 buffer, two NAND2, two NOR2, an AND-OR-invert, a mux, a resettable scan flop
-behind its own clock gate, and the tie cells that hold every input. The seven
-groups beside the AXI slave also have a flop and gate on ``reg_clk``. Every
-logic cell and clock tree cell has a group within 133.8 um, against the
-reach of 150 um. In 2.2 every spare is free, and the 1,433 spare gates and
-flops amount to 2.85% of the 50,215 logic cells, against the floor of 1.5%.
+behind its own clock gate, and the tie cells that hold every input. The five
+groups beside the AXI slave also have a flop and gate on ``reg_clk`` (seven
+in 2.2). Every logic cell and clock tree cell has a group within 135.0 um,
+against the reach of 150 um. In 2.3 every spare is free, and the 1,418 spare
+gates and flops amount to 2.83% of the 50,135 logic cells, against the floor
+of 1.5%.
 ``mikulov_ssc_spares.txt`` (*Hand-off views*) lists every spare with its
 group, place and the net on each input, and every spare's name starts with
 ``spare_``.
@@ -1083,49 +1102,47 @@ group, place and the net on each input, and every spare's name starts with
 The spares change nothing that the chip sees at the pins. Their gates' clock
 pins and the cells that join them to the trees drew about 1 mW of the
 block's power at 140 MHz (run 023, on 1.3's 120 groups), and the power
-figures include them. Their share was not measured apart on 2.2.
+figures include them. Their share was not measured apart on 2.3.
 
-The seven ``reg_clk`` spare flops arrive within 0.05 ns of that clock's
+The five ``reg_clk`` spare flops arrive within 0.05 ns of that clock's
 registers, the window that the specification sets so that a fix among the
 AXI slave's registers is covered by the margins those registers were timed
-with (*Clocks*). Three of their gates hang on the inverted first level of
-the ``reg_clk`` tree, each through an inverter of its own, three hang on
-the level below it, each through a buffer of its own, and the seventh sits
-directly on a net of that tree.
+with (*Clocks*). Each of their five gates hangs on the ``reg_clk`` tree
+through a buffer of its own. In 2.2 three of the seven hung on the tree
+through an inverter, three through a buffer and one directly.
 
-For the chip's fault coverage the spares are untestable by design: 3,009 tied
-inputs and the 136 spare flops (129 on ``core_clk``, seven on ``reg_clk``),
+For the chip's fault coverage the spares are untestable by design: 2,974 tied
+inputs and the 133 spare flops (128 on ``core_clk``, five on ``reg_clk``),
 whose clocks are held low and which are in no scan chain, together with every
-pin of the 1,956 spare cells and the 111 cells that join the spare gates to
-the trees (105 buffers and delay cells on ``core_clk``, three inverters and
-three buffers on ``reg_clk``), none of which reaches an output or a scan
-chain. The other 24 ``core_clk`` spare gates and one ``reg_clk`` spare gate
-sit directly on nets of their tree. The eight revision cells' tie pairs are
-constant too. These come on top of the 3,256 isolation-gate enable faults
-(*Scan*). In 2.1 the counts were 2,882 tied inputs, 129 flops, 1,875 cells
-and 96 joining cells, with three ``reg_clk`` gates behind an inverter and two
-directly on the tree.
+pin of the 1,935 spare cells and the 108 cells that join the spare gates to
+the trees (103 buffers and delay cells on ``core_clk`` and five buffers on
+``reg_clk``), none of which reaches an output or a scan chain. The other 25
+``core_clk`` spare gates sit directly on nets of their tree. The eight
+revision cells' tie pairs are constant too. These come on top of the 3,256
+isolation-gate enable faults (*Scan*). In 2.2 the counts were 3,009 tied
+inputs, 136 flops, 1,956 cells and 111 joining cells, with 24 ``core_clk``
+gates and one ``reg_clk`` gate directly on the tree.
 
-These were counted from the spare map of run 058. The tied inputs are the
+These were counted from the spare map of run 060. The tied inputs are the
 inputs whose net is a spare tie net (``spare_<group>_tielo_<n>_net`` or
-``spare_<group>_tiehi_0_net``). Of them 2,873 are tied low and 136 tied high
+``spare_<group>_tiehi_0_net``). Of them 2,841 are tied low and 133 tied high
 (each flop's RESET_B), which is 23 per group and 29 per ``reg_clk`` group. The
-flops are the 136 ``sg13g2_sdfrbpq_1`` rows, and their gates' clock nets
-show 129 on ``core_clk`` and seven on ``reg_clk``. The joining cells are the
-111 ``spare_clock_*`` instances of the final DEF.
+flops are the 133 ``sg13g2_sdfrbpq_1`` rows, and their gates' clock nets
+show 128 on ``core_clk`` and five on ``reg_clk``. The joining cells are the
+108 ``spare_clock_*`` instances of the final DEF.
 
-REVISION (0x0F4) reads 0x00002200 in release 2.2 (BASE_REVISION 0x22,
+REVISION (0x0F4) reads 0x00002300 in release 2.3 (BASE_REVISION 0x23,
 METAL_REVISION 0). It read 0x00001300 in release 1.3, 0x00001301 in release
 1.4, a metal change on 1.3's base layers, 0x00001500 in release 1.5,
-0x00002000 in release 2.0 and 0x00002100 in release 2.1. A later metal-only
-change of 2.2 flips METAL_REVISION bits and keeps BASE_REVISION, so the
-register then reads 0x000022xx and the host can tell a metal fix from the
-part it was made on.
+0x00002000 in release 2.0, 0x00002100 in release 2.1 and 0x00002200 in
+release 2.2. A later metal-only change of 2.3 flips METAL_REVISION bits and
+keeps BASE_REVISION, so the register then reads 0x000023xx and the host can
+tell a metal fix from the part it was made on.
 The revision cells are the sixteen tie cells named ``*revision_bit_<bit>*``,
-fixed in one row beside the register file's read logic (at y 1,043.28 um in
-run 058). Routing blockages keep both tie outputs of every pair free of other
-nets' wiring up to Metal3, and the routed layout is checked for it (run 058
-finds 55 shapes of 19 nets around the pairs and none over a tie output).
+fixed in one row beside the register file's read logic (at y 1,039.50 um in
+run 060). Routing blockages keep both tie outputs of every pair free of other
+nets' wiring up to Metal3, and the routed layout is checked for it (run 060
+finds 57 shapes of 18 nets around the pairs and none over a tie output).
 
 A metal revision should therefore move a strap by ordinary routing, and on
 1.5's layout a trial one did (run 036). On 2.0's first cut the same trial
@@ -1134,11 +1151,13 @@ over the freed tie-low. With that blockage trimmed it passed there (run 040),
 on the second cut (run 044) and on 2.0's release layout (run 047), where it
 changed the Metal2 and Via1 masks alone. On 2.1's release layout (run 055)
 its new wiring reached Metal3, so the Metal2, Via1, Via2 and Metal3 masks
-changed. On 2.2's release layout (run 058) it moves revision bit 0 to its
-tie-high and wires 2 nets anew (1 rerouted), with no cell changed. The
-Metal2, Via1, Via2 and Metal3 masks change, as on 2.1, and no front-end
-layer. The routed netlist is proved equal to the RTL with ``METAL_STRAPS``
-8'h01, and the change passes sign-off's frozen, DRC and LVS checks.
+changed. On 2.2's release layout (run 058) it moved revision bit 0 to its
+tie-high and wired 2 nets anew (1 rerouted), with no cell changed. The
+Metal2, Via1, Via2 and Metal3 masks changed, as on 2.1, and no front-end
+layer. The routed netlist was proved equal to the RTL with ``METAL_STRAPS``
+8'h01, and the change passed sign-off's frozen, DRC and LVS checks. The
+trial on 2.3's release layout had not reported when these notes were brought
+to 2.3, so it is not counted on 2.3.
 
 Not checked at block level
 --------------------------
@@ -1156,17 +1175,19 @@ The following were not checked on the block, and fall to the chip:
   the kit's datasheet behaviour, which a bench holds to the kit's model on
   random accesses and which can take a fault for the memory BIST's runs (run
   020).
-* Antennas across the block's edge. The abstract gives the antenna figures of
-  the signal pins (the metal inside the block and the gate area behind each
-  input), and the chip's router must check the wires that it brings to the
-  block's inputs against them. They follow the wiring inside the block, so
-  they change with every new layout. 2.2's differ from 2.1's at 181 of the 186
-  signal pins (``make compare-views``, run 058), as 2.1's did from 2.0's at
-  184 (run 055) and 2.0's from 1.5's at 185 (run 047). Inside, each input that
-  the block reads drives one or two small cells near its pin (a buffer, an
-  inverter or a hold delay cell, some with an antenna diode beside them). The
-  eight AXI bits that no register reads (``s_axi_awaddr[1:0]``,
-  ``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:28]``) drive nothing.
+* Antennas across the block's edge. The abstract gives the antenna figures
+  of the signal pins (the metal inside the block and the gate area behind
+  each input), and the chip's router must check the wires that it brings to
+  the block's inputs against them. They follow the wiring inside the block,
+  so they change with every new layout. 2.2's differ from 2.1's at 181 of
+  the 186 signal pins (``make compare-views``, run 058), as 2.1's did from
+  2.0's at 184 (run 055) and 2.0's from 1.5's at 185 (run 047). The count
+  for 2.3 against 2.2 had not reported when these notes were brought to 2.3.
+  Inside, each input that the block reads drives one or two small cells near
+  its pin (a buffer, an inverter or a hold delay cell, some with an antenna
+  diode beside them). The eight AXI bits that no register reads
+  (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:28]``)
+  drive nothing.
 * Everything under chip-level conditions: the top's clock skew between the
   two clock pins, its input slews and loads, and the drop of the chip grid up
   to the taps (*Supply*).
@@ -1175,31 +1196,30 @@ The kit's whole DRC deck, main and extra rules, found no marker on the layouts
 of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024), 1.4 (run 027),
 1.5 (run 034, on 655ae9a built again), 2.0 (run 047, as on the earlier cuts in
 runs 039 and 044), 2.1 (run 055) and 2.2 (run 058), the last seven with 862
-rules. The sign-off command's own DRC, antenna and routing checks pass in run
-058, with no router violation.
+rules. The whole deck's run on 2.3's layout had not reported when these notes
+were brought to 2.3, so it is not counted on 2.3. The sign-off command's own
+DRC, antenna and routing checks pass in run 060, with no router violation.
 
 Open items
 ----------
 
-These items of release 2.2 are open and concern the chip.
+These items of release 2.3 are open and concern the chip.
 
-* Skew with derates. ``core_clk`` has 0.782 ns over all sinks with derates,
-  against the block's bound of 0.6 ns (0.595 ns without derates, 0.005 ns
+* Skew with derates. ``core_clk`` has 0.732 ns over all sinks with derates,
+  against the block's bound of 0.6 ns (0.536 ns without derates, 0.064 ns
   inside that bound). The own clock check reports it as open on its row of
   the pending list, and sign-off's timing passes with it (*Clocks*).
-* Decoder stall beside a leading antenna. While the output buffer is full,
-  a leading antenna's full FIFO whose head the read index has reached puts
-  the array under pressure, so symbols are discarded before the other FIFOs
-  fill. In the alignment unit bench such a stall loses 144 indices against 35
-  for the same stall without the lead (design review RV22-4). The bench keeps
-  the case as a listed miss.
 * Power away from the workload. The pipeline's held-field gates stay closed
   only while the antennas agree on those fields, which the workload gives.
   At the testbench's timeout run, where one antenna is dropped, a trial
   layout of 2.1 took 41.72 mW against 44.99 mW for 2.0's (run 052, trial
-  t8). This was not measured on 2.2, and a run in which the antennas' symbol
-  counts drift apart was not simulated.
+  t8). This was not measured on 2.2 or 2.3, and a run in which the
+  antennas' symbol counts drift apart was not simulated.
 * The power at 140 MHz was not measured (*At 140 MHz*).
+* The rest of 2.3's release run. The timing at 140 MHz, the comparison of
+  the views with 2.2's (antenna figures), the trial metal revision, the kit's
+  whole DRC deck and ``signoff run --release`` had not reported when these
+  notes were brought to 2.3. Their figures in these notes are 2.2's.
 
 Hand-off views
 --------------
@@ -1211,39 +1231,43 @@ settings have changed, then the power and drop runs of both workloads with
 their current checks, and last the views. Each view is redone only when its
 own inputs change, so on an up-to-date build the target does nothing.
 
-Against release 2.1, the chip team must take every view of 2.2 but the pin
+Against release 2.2, the chip team must take every view of 2.3 but the pin
 order:
 
 * The GDS (every layer, base and metal), netlist, SPEF, Liberty models,
   supply report, spare-cell map and spare picture are those of the new
   layout.
-* The LEF equals 2.1's in outline, pin shapes and obstructions. With the
+* The LEF equals 2.2's in outline, pin shapes and obstructions. With the
   antenna lines set aside, a ``diff`` of the two files finds no difference.
   The antenna figures of its signal pins follow the new wiring inside the
-  block, and differ from 2.1's at 181 of the 186 signal pins (``make
-  compare-views``, run 058).
-* The four SDC files hold the same commands as 2.1's, with the same periods
+  block. How many pins they differ at is counted by ``make compare-views``,
+  whose run on 2.3 had not reported (2.2's differed from 2.1's at 181 of the
+  186 signal pins, run 058).
+* The four SDC files hold the same commands as 2.2's, with the same periods
   (6.25 and 12.5 ns in func, capture and mbist) and reset bounds. The port
   budgets are tied to other reference registers (*Port timing*), because the
-  tree is new. They are ``u_pipeline.s1_mom_log2[3]$_DFF_PP0_`` for
-  ``core_clk`` and ``u_axi.waiting$_DFFE_PP0P_`` for ``reg_clk``, in place
-  of ``u_context.g_antenna[6].stored_symbol_phase[3]$_DFF_PP0_`` and
-  ``u_axi.req_wdata[10]$_DFFE_PP0P_``. With the reference pins set aside, a
-  ``diff`` of each file against 2.1's finds no other line changed. 2.1's
-  files differed from 2.0's in the reference pins alone, and 2.0's from
-  1.5's in the periods, the reset bounds and the reference pins.
-* The spare-cell map has no ``use`` column, since 2.2 uses no spare.
+  tree is new. They are ``u_mbist.bist_address[4]$_DFFE_PP0P_`` for
+  ``core_clk`` and ``u_axi.req_wdata[4]$_DFFE_PP0P_`` for ``reg_clk``, in
+  place of ``u_pipeline.s1_mom_log2[3]$_DFF_PP0_`` and
+  ``u_axi.waiting$_DFFE_PP0P_``. With the reference pins set aside, a
+  ``diff`` of each file against 2.2's finds no other line changed. 2.2's and
+  2.1's files differed from their forerunners' in the reference pins alone,
+  and 2.0's from 1.5's in the periods, the reset bounds and the reference
+  pins.
+* The spare-cell map has no ``use`` column, since 2.3 uses no spare.
 
-The pin order (``mikulov_ssc_pins.txt``) of run 058 is 2.1's byte for byte,
-and so equals that of 2.0, 1.5 and 1.4 back to 1.1. With the outline and the
-supply taps it keeps the top's floorplan, pin and channel planning and supply
-connections as they were. ``make compare-views``, with ``VIEWS_EARLIER``
-naming an earlier release's hand-off folder, checks the pin order, the
-abstract's outline and its pin shapes against that release. It lists the
-obstruction lines that changed and the pins whose antenna figures changed, and
-neither fails it. In run 058, against 2.1's views built again from commit
-0af75d7, it found the pin order (204 pin shapes), the outline, the 196 pin
-shapes and the obstructions equal to 2.1's.
+The pin order (``mikulov_ssc_pins.txt``) of run 060 is 2.2's byte for byte,
+and so equals that of 2.1, 2.0, 1.5 and 1.4 back to 1.1. With the outline and
+the supply taps it keeps the top's floorplan, pin and channel planning and
+supply connections as they were. ``make compare-views``, with
+``VIEWS_EARLIER`` naming an earlier release's hand-off folder, checks the pin
+order, the abstract's outline and its pin shapes against that release. It
+lists the obstruction lines that changed and the pins whose antenna figures
+changed, and neither fails it. In run 058, against 2.1's views built again
+from commit 0af75d7, it found the pin order (204 pin shapes), the outline, the
+196 pin shapes and the obstructions equal to 2.1's. Its run on 2.3's views
+against 2.2's (run 058's build of b32de04) had not reported when these notes
+were brought to 2.3.
 
 ``make handoff`` writes these files into ``build/handoff``:
 
@@ -1361,7 +1385,7 @@ is the worst over its group's ports, in ns from the rising clock edge at the
 block's clock pin. A negative setup time means that the input may settle
 after the edge.
 
-.. list-table:: Model against flat timing, layout / model / difference (ns), run 058
+.. list-table:: Model against flat timing, layout / model / difference (ns), run 060
    :header-rows: 1
 
    * - Ports
@@ -1373,97 +1397,95 @@ after the edge.
    * - ``smp_*``
      - ``core_clk``
      - setup
-     - -1.151 / -1.151 / +0.000
-     - -0.794 / -0.794 / +0.000
-     - -0.562 / -0.562 / +0.000
+     - -1.257 / -1.257 / +0.000
+     - -0.860 / -0.860 / +0.000
+     - -0.613 / -0.613 / +0.000
    * - ``smp_*``
      - ``core_clk``
      - hold
-     - 1.569 / 1.569 / +0.000
-     - 1.015 / 1.015 / +0.000
-     - 0.706 / 0.706 / +0.000
+     - 1.708 / 1.708 / +0.000
+     - 1.090 / 1.090 / +0.000
+     - 0.757 / 0.756 / -0.001
    * - ``sym_ready``
      - ``core_clk``
      - setup
-     - -0.619 / -0.619 / +0.000
-     - -0.433 / -0.433 / +0.000
-     - -0.341 / -0.341 / +0.000
+     - -0.727 / -0.727 / +0.000
+     - -0.515 / -0.515 / +0.000
+     - -0.395 / -0.395 / +0.000
    * - ``sym_ready``
      - ``core_clk``
      - hold
-     - 1.230 / 1.230 / +0.000
-     - 0.811 / 0.811 / +0.000
-     - 0.583 / 0.583 / +0.000
+     - 1.293 / 1.293 / +0.000
+     - 0.856 / 0.856 / +0.000
+     - 0.619 / 0.619 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, max
-     - 3.704 / 3.705 / +0.001
-     - 2.308 / 2.309 / +0.001
-     - 1.540 / 1.540 / +0.000
+     - 3.818 / 3.820 / +0.002
+     - 2.385 / 2.386 / +0.001
+     - 1.600 / 1.600 / +0.000
    * - ``sym_valid``, ``sym_data``, ``sym_index``
      - ``core_clk``
      - clock to output, min
-     - 2.820 / 2.819 / -0.001
-     - 1.786 / 1.786 / +0.000
-     - 1.208 / 1.207 / -0.001
+     - 2.953 / 2.953 / +0.000
+     - 1.866 / 1.865 / -0.001
+     - 1.265 / 1.265 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, max
-     - 3.893 / 3.895 / +0.002
-     - 2.433 / 2.434 / +0.001
-     - 1.595 / 1.595 / +0.000
+     - 3.736 / 3.738 / +0.002
+     - 2.341 / 2.342 / +0.001
+     - 1.554 / 1.554 / +0.000
    * - ``bist_done``, ``bist_fail``
      - ``core_clk``
      - clock to output, min
-     - 3.427 / 3.424 / -0.003
-     - 2.156 / 2.154 / -0.002
-     - 1.429 / 1.428 / -0.001
+     - 3.381 / 3.380 / -0.001
+     - 2.149 / 2.149 / +0.000
+     - 1.457 / 1.456 / -0.001
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - setup
-     - 1.958 / 1.961 / +0.003
-     - 1.174 / 1.179 / +0.005
-     - 0.747 / 0.752 / +0.005
+     - 2.252 / 2.253 / +0.001
+     - 1.351 / 1.354 / +0.003
+     - 0.828 / 0.832 / +0.004
    * - ``s_axi_*`` inputs
      - ``reg_clk``
      - hold
-     - -0.031 / -0.031 / +0.000
-     - -0.006 / -0.006 / +0.000
-     - 0.014 / 0.014 / +0.000
+     - -0.045 / -0.045 / +0.000
+     - -0.014 / -0.014 / +0.000
+     - 0.009 / 0.009 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, max
-     - 1.143 / 1.143 / +0.000
-     - 0.713 / 0.714 / +0.001
-     - 0.476 / 0.476 / +0.000
+     - 1.109 / 1.109 / +0.000
+     - 0.697 / 0.698 / +0.001
+     - 0.472 / 0.472 / +0.000
    * - ``s_axi_*`` outputs
      - ``reg_clk``
      - clock to output, min
-     - 0.942 / 0.942 / +0.000
-     - 0.597 / 0.597 / +0.000
-     - 0.411 / 0.411 / +0.000
+     - 0.936 / 0.936 / +0.000
+     - 0.594 / 0.594 / +0.000
+     - 0.410 / 0.409 / -0.001
 
-The models agree with the layout to within 0.005 ns at every corner, and 23 of
-the 36 entries agree exactly. The largest differences, 0.005 ns, are in the
-setup of the AXI inputs at the typical and fast corners, where the model asks
-for more than the layout needs. The earliest change of ``bist_done`` and
-``bist_fail`` is 0.003 ns earlier in the slow model than in the layout. The
-models of 2.1 (run 055) agreed within 0.002 ns, those of 2.0 (run 047) and
-1.5 (run 032), compared in the same way, within 0.003 ns,
+The models agree with the layout to within 0.004 ns at every corner, and 23 of
+the 36 entries agree exactly. The largest differences are in the setup of the
+AXI inputs, 0.003 ns at the typical and 0.004 ns at the fast corner, where
+the model asks for more than the layout needs. The models of 2.2 (run 058)
+agreed within 0.005 ns, those of 2.1 (run 055) within 0.002 ns, those of 2.0
+(run 047) and 1.5 (run 032), compared in the same way, within 0.003 ns,
 those of 1.3 (run 024) and 1.4 (run 027) within 0.002 ns, and release 1.1's
 differed by up to 0.004 ns (run 016). The figures hold at one point of the
 tables, zero slew at the inputs and 0.010 pF at the outputs. The model's
 tables carry the arcs over the slews and loads that the top gives.
 
-Against 2.1 (run 055) the arcs moved with the new tree. At the slow corner
-``smp_*`` may settle 1.151 ns after the edge (1.100 ns in 2.1), and
-``sym_ready`` 0.619 ns after it (0.687 ns). The ``s_axi_*`` inputs need
-1.958 ns of setup (1.616 ns). At the slow corner they may now change
-0.031 ns before the edge, where 2.1 needed them stable 0.081 ns after it,
-and the fast corner sets their hold at 0.014 ns after the edge. The latest
-symbol output changes 3.704 ns after the edge (3.903 ns), and the latest
-change of ``bist_done`` and ``bist_fail`` comes 3.893 ns after it
-(3.712 ns).
+Against 2.2 (run 058) the arcs moved with the new tree. At the slow corner
+``smp_*`` may settle 1.257 ns after the edge (1.151 ns in 2.2), and
+``sym_ready`` 0.727 ns after it (0.619 ns). The ``s_axi_*`` inputs need
+2.252 ns of setup (1.958 ns). At the slow corner they may change 0.045 ns
+before the edge (0.031 ns), and the fast corner sets their hold at 0.009 ns
+after the edge (0.014 ns). The latest symbol output changes 3.818 ns after
+the edge (3.704 ns), and the latest change of ``bist_done`` and
+``bist_fail`` comes 3.736 ns after it (3.893 ns).
 
 Pin order
 ~~~~~~~~~
