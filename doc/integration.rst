@@ -42,10 +42,11 @@ hold slack 0.010 ns. The block takes 45.88 mW at the sustained workload and
 55.1 mW. 2.3 is still not signed off with nothing open. The project's own
 clock check misses the skew bound with derates (0.732 ns against 0.6 ns), and
 that miss stands in the pending list (*Open items*). The rest of the release
-run (the timing at 140 MHz, the comparison of the views with 2.2's, the trial
-metal revision, the kit's whole DRC deck and ``signoff run --release``) had
-not reported when these notes were brought to 2.3. Where these notes give its
-results, they are 2.2's (run 058) and are not counted on 2.3.
+run passes: the timing at 140 MHz (setup 1.228 ns), the comparison of the
+views with 2.2's (equal but for the antenna figures of 180 pins), the trial
+metal revision and ``signoff run --release`` (``SIGNOFF PASS``, 29 checks,
+which leaves the project's own pending rows to the project).
+The kit's whole DRC deck (862 rules) finds no marker.
 
 For the chip team, 2.3 differs from 2.2 in these points:
 
@@ -691,15 +692,13 @@ At 140 MHz
 The same layout serves a 140 MHz chip. ``make signoff-140mhz`` times it with
 ``core_clk`` at 7.142 ns and ``reg_clk`` at 14.284 ns in func, capture and
 mbist, and with shift at 50 ns, from the release's own constraint files with
-the two periods set before them. Its run on 2.3's layout had not reported
-when these notes were brought to 2.3, so the figures below are 2.2's and are
-not counted on 2.3. On 2.2's layout (run 058) every timing check that it runs
-passed (parasitics, electrical, corners, slack, exceptions, clocks and
-constrained). The sdc check was open on its two target items alone, which
-compare the shortest period with the design's 160 MHz targets and cannot
-pass at the slower grade.
+the two periods set before them. On 2.3's layout (run 060) every timing
+check that it runs passes (parasitics, electrical, corners, slack, exceptions,
+clocks and constrained). The sdc check is open on its two target items alone,
+which compare the shortest period with the design's 160 MHz targets and
+cannot pass at the slower grade.
 
-.. list-table:: Worst slack at 140 MHz, run 058 (2.2's layout, ns)
+.. list-table:: Worst slack at 140 MHz, run 060 (ns)
    :header-rows: 1
 
    * - Mode
@@ -708,15 +707,17 @@ pass at the slower grade.
      - Hold, slow
      - Hold, fast
    * - func, capture, mbist
-     - 1.255
-     - 2.630
-     - 0.067
-     - 0.030
+     - 1.228
+     - 2.636
+     - 0.026
+     - 0.010
    * - shift (50 ns)
-     - 23.223
-     - 24.159
-     - 0.067
-     - 0.030
+     - 23.417
+     - 24.267
+     - 0.026
+     - 0.010
+
+In 2.2 (run 058) the same run gave 1.255 ns of setup and 0.030 ns of hold.
 
 The hand-off views serve both grades. The Liberty models give arcs and define
 no clock, so they hold at either period. The at-speed SDC files of 2.3 differ
@@ -1155,9 +1156,11 @@ changed. On 2.2's release layout (run 058) it moved revision bit 0 to its
 tie-high and wired 2 nets anew (1 rerouted), with no cell changed. The
 Metal2, Via1, Via2 and Metal3 masks changed, as on 2.1, and no front-end
 layer. The routed netlist was proved equal to the RTL with ``METAL_STRAPS``
-8'h01, and the change passed sign-off's frozen, DRC and LVS checks. The
-trial on 2.3's release layout had not reported when these notes were brought
-to 2.3, so it is not counted on 2.3.
+8'h01, and the change passed sign-off's frozen, DRC and LVS checks. On
+2.3's release layout (run 060) it did the same: 2 nets wired anew (1
+rerouted), no cell changed, the Metal2, Via1, Via2 and Metal3 masks changed,
+equivalence with ``METAL_STRAPS`` 8'h01 proved, and frozen, DRC and LVS
+passed.
 
 Not checked at block level
 --------------------------
@@ -1179,10 +1182,10 @@ The following were not checked on the block, and fall to the chip:
   of the signal pins (the metal inside the block and the gate area behind
   each input), and the chip's router must check the wires that it brings to
   the block's inputs against them. They follow the wiring inside the block,
-  so they change with every new layout. 2.2's differ from 2.1's at 181 of
-  the 186 signal pins (``make compare-views``, run 058), as 2.1's did from
-  2.0's at 184 (run 055) and 2.0's from 1.5's at 185 (run 047). The count
-  for 2.3 against 2.2 had not reported when these notes were brought to 2.3.
+  so they change with every new layout. 2.3's differ from 2.2's at 180 of
+  the 186 signal pins (``make compare-views``, run 060), as 2.2's did from
+  2.1's at 181 (run 058), 2.1's from 2.0's at 184 (run 055) and 2.0's from
+  1.5's at 185 (run 047).
   Inside, each input that the block reads drives one or two small cells near
   its pin (a buffer, an inverter or a hold delay cell, some with an antenna
   diode beside them). The eight AXI bits that no register reads
@@ -1195,9 +1198,8 @@ The following were not checked on the block, and fall to the chip:
 The kit's whole DRC deck, main and extra rules, found no marker on the layouts
 of 1.0 (run 012), 1.1 (run 016), 1.2 (run 019), 1.3 (run 024), 1.4 (run 027),
 1.5 (run 034, on 655ae9a built again), 2.0 (run 047, as on the earlier cuts in
-runs 039 and 044), 2.1 (run 055) and 2.2 (run 058), the last seven with 862
-rules. The whole deck's run on 2.3's layout had not reported when these notes
-were brought to 2.3, so it is not counted on 2.3. The sign-off command's own
+runs 039 and 044), 2.1 (run 055), 2.2 (run 058) and 2.3 (run 060), the last
+eight with 862 rules. The sign-off command's own
 DRC, antenna and routing checks pass in run 060, with no router violation.
 
 Open items
@@ -1216,10 +1218,6 @@ These items of release 2.3 are open and concern the chip.
   t8). This was not measured on 2.2 or 2.3, and a run in which the
   antennas' symbol counts drift apart was not simulated.
 * The power at 140 MHz was not measured (*At 140 MHz*).
-* The rest of 2.3's release run. The timing at 140 MHz, the comparison of
-  the views with 2.2's (antenna figures), the trial metal revision, the kit's
-  whole DRC deck and ``signoff run --release`` had not reported when these
-  notes were brought to 2.3. Their figures in these notes are 2.2's.
 
 Hand-off views
 --------------
@@ -1240,9 +1238,8 @@ order:
 * The LEF equals 2.2's in outline, pin shapes and obstructions. With the
   antenna lines set aside, a ``diff`` of the two files finds no difference.
   The antenna figures of its signal pins follow the new wiring inside the
-  block. How many pins they differ at is counted by ``make compare-views``,
-  whose run on 2.3 had not reported (2.2's differed from 2.1's at 181 of the
-  186 signal pins, run 058).
+  block, and ``make compare-views`` finds them changed at 180 of the 186
+  signal pins (run 060; 2.2's differed from 2.1's at 181, run 058).
 * The four SDC files hold the same commands as 2.2's, with the same periods
   (6.25 and 12.5 ns in func, capture and mbist) and reset bounds. The port
   budgets are tied to other reference registers (*Port timing*), because the
@@ -1263,11 +1260,10 @@ supply connections as they were. ``make compare-views``, with
 ``VIEWS_EARLIER`` naming an earlier release's hand-off folder, checks the pin
 order, the abstract's outline and its pin shapes against that release. It
 lists the obstruction lines that changed and the pins whose antenna figures
-changed, and neither fails it. In run 058, against 2.1's views built again
-from commit 0af75d7, it found the pin order (204 pin shapes), the outline, the
-196 pin shapes and the obstructions equal to 2.1's. Its run on 2.3's views
-against 2.2's (run 058's build of b32de04) had not reported when these notes
-were brought to 2.3.
+changed, and neither fails it. In run 060, against 2.2's views (run 058's
+build of b32de04), it found the pin order (204 pin shapes), the outline, the
+196 pin shapes and the obstructions equal to 2.2's, as run 058 found 2.2's
+equal to 2.1's.
 
 ``make handoff`` writes these files into ``build/handoff``:
 
