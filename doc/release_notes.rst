@@ -1,6 +1,71 @@
 Mikulov-SSC release notes
 =========================
 
+Release 2.3
+-----------
+
+Release 2.3 is 2.2's function with one fault of the alignment mended, on
+new base layers with 2.2's outline, pins, pin order and supply taps. The
+clocks stay at 6.25, 12.5 and 50 ns, with BIST at speed. REVISION reads
+0x00002300 (BASE_REVISION 0x23, no metal revision), and ID stays
+0x4D530208. Every mask changes.
+
+What changed:
+
+* Alignment in a decoder stall: each FIFO flags an antenna whose last word
+  arrived 256 or more indices past k (*far ahead*), and such a FIFO puts the
+  array under pressure only once every steady FIFO is full. In 2.2 a
+  leading antenna's FIFO that stayed full with its head at k while k passed
+  its stored words started the discards as soon as the output buffer was
+  full, so a stall of 600 to 700 symbols beside an antenna leading by more
+  than a FIFO's capacity lost 93 to 167 symbols, where the interface
+  promises none below about 766. An antenna whose symbol loop runs fast
+  did the same. Stalls among antennas within a FIFO's capacity of each
+  other discard as in 2.2 (*Mikulov-SSC specification*, *FIFOs and
+  alignment*; design review RV22-4 and RV23).
+* Placement draw 11 (run 059). The flow has a new stage on the routed and
+  filled layout that sizes up listed cells in place, and two cells of the
+  tracking pipeline's index path are sized up by it
+  (``flow/eco_resize.txt``).
+
+It is built from commit ba67680 by ``make signoff`` on a clean checkout in
+run 060: ``SIGNOFF PASS`` in all four modes (28 checks), with setup slack
+0.336 ns in func, capture and mbist, hold 0.0095 ns at the fast corner,
+power 45.88 mW at the workload and 54.99 mW at the BIST run's activity,
+``core_clk`` insertion 2.057 to 2.593 ns and skew 0.536 ns (0.732 ns with
+derates), the ``reg_clk`` spare flops at 0.534 to 0.558 ns among registers
+at 0.540 to 0.548 ns, drop 0.40% and 0.46% at the measured power (0.50% and
+0.58% at 1.25 times), current density at most 30.6% of the LEF limit (the
+Metal5 straps in BIST), eight chains of 1,296 or 1,297 flops, utilization
+57.9% (58% allowed), coverage 99.6% and 98.3%, mutants 28 of 30 and 20 of
+20. Every own check passes, the clock check with the skew with derates
+open. The kit's whole DRC deck (862 rules) finds no marker. Timed at 7.142 and 14.284 ns the same layout has 1.228 ns of
+setup and 0.0095 ns of hold in every mode. ``make compare-views`` against
+2.2's views (run 058's build of b32de04) finds the pin order, outline, pin
+shapes and obstructions equal and antenna figures that differ at 180 of 186
+pins. The trial metal revision on 2.3's routed database, never released, passes:
+2 nets changed (1 rerouted), Metal2, Via1, Via2 and Metal3, no cell
+changed, with frozen, DRC, LVS and the equivalence with METAL_STRAPS 8'h01
+passing. ``signoff run --release`` gives
+``SIGNOFF PASS`` (29 checks), as the command leaves the project's own rows
+of the pending list to the project, so 2.3 is not signed off with nothing
+open: its skew with derates misses the own clock check's bound and stands in
+the pending list (``clockcheck.skew_with_derates``).
+
+What the chip team and software must update: the power (45.88 and 54.99 mW,
+against 45.64 and 54.73 mW in 2.2), every view (GDS, netlist, abstract with
+its antenna figures, Liberty and SPEF at three corners, supply report, spare
+map and picture) and the models, the SDC of each mode, and REVISION
+0x00002300. Software that counts lost symbols sees a stall beside a far
+leader counted in LOST_COUNT only once the other FIFOs are full. The
+register map, the clocks and the pins are 2.2's. 2.3 replaces 2.2.
+
+What stays open: the skew with derates (0.732 ns against 0.6 ns), a row
+of the pending list; no draw of this netlist met every goal, and the
+release draw needs the resize stage's list, which holds for this netlist
+and draw alone (run 059); the release draw's hold (0.0095 ns) and BIST power (0.11 mW) margins are thin; a fault of the FIFOs' arrival term
+passes the held bench. The README lists the open items.
+
 Release 2.2
 -----------
 

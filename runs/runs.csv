@@ -85,3 +85,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 057-draws-2.2-final,2026-12-25,45f4e87,signoff,0.000,0.00,0.030,-,-,-,-,"release 2.2 final netlist (alignment rule after design review RV22) in five placement draws, slack, power and clocks signed off: 46.03, 46.22, 46.14, 45.64 and 46.37 mW, setup 0.355, 0.238, 0.389, 0.363 and 0.402 ns, skew over all sinks 0.571 to 0.665 ns; draw 4 alone meets the power goal, the setup goal and the 0.6 ns skew and is taken"
 058-release-2.2,2026-12-25,b32de04,signoff,0.000,0.00,0.030,0,0,1116623,39249,"release 2.2 cut from b32de04: make signoff on a clean clone SIGNOFF PASS (28 checks) and every own check passing with the skew with derates OPEN on its pending row, 45.64 and 54.73 mW, setup 0.363 ns, hold 0.030 ns, skew 0.595 ns and 0.782 ns with derates, utilization 57.9%; whole DRC deck 0 markers; 140 MHz setup 1.255 ns; views equal to 2.1 with 181 antenna figures changed; metal trial passes (Metal2, Via1, Via2, Metal3); signoff --release SIGNOFF PASS (29 checks), which leaves the own pending row to the project"
 059-draws-2.3,2026-12-25,5a60be9,signoff,0.000,0.00,0.010,-,-,-,-,"release 2.3 netlists in placement draws: nine of 818488d (draw 7 alone passes every check, set aside with its netlist after design review RV23) and nineteen of 5a60be9, of which none meets every goal; draw 11 passes the own checks at 45.88 mW and skew 0.536 ns but misses the setup goal by 0.003 ns at one path, closed by two in-place resizes on the routed layout (new stage flow/eco_resize.tcl): setup 0.336 ns"
+060-release-2.3,2026-12-25,ba67680,signoff,0.000,0.00,0.010,0,0,1115470,39426,"release 2.3 cut from ba67680: make signoff on a clean clone SIGNOFF PASS (28 checks) and every own check passing with the skew with derates OPEN on its pending row, 45.88 and 54.99 mW, setup 0.336 ns, hold 0.0095 ns, skew 0.536 ns and 0.732 ns with derates, utilization 57.9%; whole DRC deck 0 markers; 140 MHz setup 1.228 ns; views equal to 2.2 with 180 antenna figures changed; metal trial passes (Metal2, Via1, Via2, Metal3); signoff --release SIGNOFF PASS (29 checks); a first cut of 6f98b3e failed the own clock check on two trunk tapers left by the resize stage's route"

@@ -3,19 +3,19 @@ mikulov_ssc,bench_cycles,77422
 mikulov_ssc,bench_ksym_per_s,2502
 mikulov_ssc,bench_steady_end_ns,424316
 mikulov_ssc,bench_steady_start_ns,58316
-mikulov_ssc,cell_area_um2,1.11662e+06
+mikulov_ssc,cell_area_um2,1.11547e+06
 mikulov_ssc,core_area_um2,3.48053e+06
 mikulov_ssc,die_area_um2,3.69109e+06
-mikulov_ssc,excepted_endpoints,41139
+mikulov_ssc,excepted_endpoints,41171
 mikulov_ssc,exceptions,20
-mikulov_ssc,hold_slack_ns,0.029973
+mikulov_ssc,hold_slack_ns,0.009504
 mikulov_ssc,max_delays_ns,68.75
 mikulov_ssc,period_ns,6.25
-mikulov_ssc,power_mw,45.6392
-mikulov_ssc,setup_slack_ns,0.363477
-mikulov_ssc,synth_cells,39249
-mikulov_ssc,timed_endpoints,125856
-mikulov_ssc,wire_length_um,3.5525e+06
+mikulov_ssc,power_mw,45.88
+mikulov_ssc,setup_slack_ns,0.336136
+mikulov_ssc,synth_cells,39426
+mikulov_ssc,timed_endpoints,125952
+mikulov_ssc,wire_length_um,3.66353e+06
 mikulov_ssc_eco,bench_cycles,77422
 mikulov_ssc_eco,bench_ksym_per_s,2190
 mikulov_ssc_eco,bench_steady_end_ns,484874

@@ -8,17 +8,39 @@ built in IHP SG13G2 with about 32,000 standard cells, ten 256x32 two-port
 SRAMs, full scan in eight chains and a March C- memory BIST, from
 SystemVerilog RTL to a routed GDS and its hand-off views. Spare cell groups
 and a metal revision register let a later fix be made on the metal layers
-alone. Releases 2.0 to 2.2 run core_clk at 160 MHz (6.25 ns) and reg_clk
+alone. Releases 2.0 to 2.3 run core_clk at 160 MHz (6.25 ns) and reg_clk
 at 80 MHz, on base layers of their own with 1.5's function, outline and pins,
 and their layouts also time at 140 MHz. Release 2.1 takes 2.0's function at
-less power, and release 2.2 mends its FIFO limit and its alignment under a
-leading antenna. Releases 1.0 to 1.5 run at 140 MHz (core_clk 7.142 ns).
+less power, release 2.2 mends its FIFO limit and its alignment under a
+leading antenna, and release 2.3 keeps a decoder stall beside such an
+antenna from losing symbols early. Releases 1.0 to 1.5 run at 140 MHz (core_clk 7.142 ns).
 
-![Routed layout of release 2.2](runs/layout.png)
+![Routed layout of release 2.3](runs/layout.png)
 
-![Spare groups of release 2.2](runs/spares.png)
+![Spare groups of release 2.3](runs/spares.png)
 
 ## Releases
+
+Release 2.3 is built from commit ba67680 (run 060). It is 2.2's function
+with the alignment mended in a decoder stall, on new base layers with 2.2's
+outline, pins, pin order and supply taps. Each FIFO flags an antenna whose
+last word arrived 256 or more indices past k, and such a FIFO puts the array
+under pressure only once every steady FIFO is full, so a stall beside an
+antenna that leads by more than a FIFO's capacity, or whose symbol loop runs
+fast, loses no symbol before the other FIFOs fill (*Mikulov-SSC
+specification*, *FIFOs and alignment*). REVISION reads 0x00002300. The
+layout is placement draw 11 of nineteen (run 059), with two cells of the
+tracking pipeline sized up in place on the routed layout by the flow's
+resize stage (`flow/eco_resize.txt`), which closes the one path that missed
+the setup goal. It signs off with SIGNOFF PASS in every mode, 45.88 mW at
+the workload and 54.99 mW in BIST (goals 46.1 and 55.1 mW), setup 0.336 ns
+and hold 0.0095 ns. `signoff run --release` passes (29 checks). It is
+not signed off with nothing open: the project's own clock check misses the
+skew bound with derates (0.732 ns against 0.6 ns), which stands in the
+pending list. The commits after ba67680 add lint waivers, records and
+documents; none is an input of the layout.
+*Mikulov-SSC release notes*, *Release 2.3*, say what changed, what the chip
+team must update and what is open.
 
 Release 2.2 is built from commit b32de04 (run 058). It is 2.1's function with
 two faults of the FIFOs and the alignment mended, on new base layers with
@@ -38,9 +60,9 @@ five (run 057). `signoff run --release` passes (29 checks), as the
 sign-off command leaves the project's own rows of the pending list to the
 project. It is not signed off with nothing open: the project's own clock
 check misses the skew bound with derates (0.782 ns against 0.6 ns), which
-stands in the pending list. The commits after b32de04 add records and
-documents and run the model tests eight at a time; none is an input of the
-layout.
+stands in the pending list. The commits after b32de04 up to e540f8b add
+records and documents and run the model tests eight at a time, and 2.3's
+work starts at 818488d.
 *Mikulov-SSC release notes*, *Release 2.2*, say what changed, what the chip
 team must update and what is open.
 
@@ -144,6 +166,7 @@ Each release is rebuilt and signed off from a clean checkout of its commit:
 
 | Release | Commit | Command | Hand-off views |
 |---|---|---|---|
+| 2.3 | ba67680 | `make signoff` | `build/handoff` |
 | 2.2 | b32de04 | `make signoff` | `build/handoff` |
 | 2.1 | 0af75d7 | `make signoff` | `build/handoff` |
 | 2.0 | e2486d4 | `make signoff` | `build/handoff` |
@@ -174,36 +197,36 @@ whole DRC deck had finished, so run 034 built 655ae9a again, with sign-off
 figures equal to run 032's, and the 1.5 figures marked run 034 come from
 that build. The records of these and of the runs before them are in `runs/`.
 
-| Target | Required | 2.2, run 058, b32de04 | 2.1, run 055, 0af75d7 | 2.0, run 047, e2486d4 | 1.5, run 032, 655ae9a | 1.4, run 027, acab9dc | 1.3, run 024, 7be8595 | 1.2, run 019, 1f3ca4f | 1.1, run 016, 48f0986 | 1.0, run 014, 916ce01 | Source |
-|---|---|---|---|---|---|---|---|---|---|---|---|
-| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna (2.0 to 2.2: 2,400) | 2,502 ksym/s | 2,502 ksym/s | 2,502 ksym/s | 2,190 ksym/s (2,502 at 6.25 ns) | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s, no overrun | testbench `+test=workload`, `+test=regs` |
-| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 to 1.5: at most 40.3 mW (3% above 1.2); 2.0 to 2.2: at most 46.1 mW | 45.6 mW, within the goal of 46.1 mW | 45.2 mW, within the goal of 46.1 mW | 48.7 mW, over the 2.0 goal of 46.1 mW (pending) | 40.2 mW | 39.9 mW | 39.9 mW | 39.1 mW | as 1.0 | 60.8 mW | sign-off power, goal power_mw |
-| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 to 1.5: at most 48.2 mW; 2.0 to 2.2: at most 55.1 mW | 54.7 mW, within the goal of 55.1 mW | 54.3 mW, within the goal of 55.1 mW | 57.8 mW, over the 2.0 goal of 55.1 mW (pending) | 47.9 mW | 47.6 mW | 47.6 mW | 46.8 mW | as 1.0 | 67.3 mW | sign-off power, goal power_mw |
-| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 39,249 after synthesis, 37,310 logic cells and flops, and 1,956 spare cells | 39,117 after synthesis, 37,199 logic cells and flops, and 1,875 spare cells | 38,858 after synthesis, 36,915 logic cells and flops, and 1,935 spare cells | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | 1.3's, with 7 spares in use | 35,564, and 1,824 spare cells | 35,511, with 3,256 isolation gates | 32,366 and 26 ECO inverters | 32,366 | synthesis |
-| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0 to 2.2: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0 to 2.2: 0.313 ns) | 0.363 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.255 ns at 7.142 ns | 0.380 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.272 ns at 7.142 ns | 0.327 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.219 ns at 7.142 ns | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
-| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.030 ns (fast) | 0.021 ns (fast) | 0.032 ns (fast) | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
-| core_clk insertion delay | at most 3.0 ns | 1.954 to 2.550 ns | 2.033 to 2.613 ns | 1.931 to 2.428 ns | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
-| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates; 2.0 to 2.2: 0.6 ns with derates too) | 0.595 ns; 0.782 ns with derates, over 0.6 ns (open, pending row) | 0.581 ns; 0.774 ns with derates, over 0.6 ns (open) | 0.497 ns; 0.680 ns with derates, over 0.6 ns (open) | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
-| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um on every segment of the six trunk nets, spacing rule 0.42 um | 0.40 um on every segment of the eight trunk nets (the six of the trunk and the tree's first two), spacing rule 0.42 um | 0.40 um on every trunk segment, spacing rule 0.42 um | 0.40 um on all 72 segments of the six trunk nets, spacing rule 0.42 um, 13 pin access patches not judged (run 034) | as 1.3 | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
-| Static drop per rail at 1.25 times peak power | at most 2% | 0.54% (0.43% at the workload's own power); 0.61% at the BIST run's activity | 0.50% (0.40% at the workload's own power); 0.57% at the BIST run's activity | 0.55% (0.44% at the workload's own power); 0.62% at the BIST run's activity | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
-| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 36.0% (a 0.185 um piece of a Metal1 VSS rail), 24.8% on Metal5; 36.0% and 30.3% at the BIST run's activity | worst 24.6% (Metal5), 30.1% at the BIST run's activity | worst 26.5% (Metal5), 32.0% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
-| Scan chains | 8, balanced within 5% | 8 chains of 1,295 or 1,296 flops | 8 chains of 1,292 or 1,293 flops | 8 chains of 1,291 or 1,292 flops | 8 chains of 1,267 or 1,268 flops | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 8 chains of 1,267 or 1,268 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,262 or 1,263 flops | own scan shift |
-| Spare groups within reach of every logic cell | within 150 um | 129 groups, worst 133.8 um | 124 groups, worst 133.7 um | 128 groups, worst 133.7 um | 123 groups, worst 133.9 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 120 groups, worst 134.5 um | none | none | none | own floorplan check |
-| Spare cells | at least 1.5% of the logic cells and flops | 1,956 cells, of which 1,433 gates and flops (2.85%) | 1,875 cells, of which 1,374 gates and flops (2.75%) | 1,935 cells, of which 1,418 gates and flops (2.87%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | 7 used, 1,329 free gates and flops (2.97%) | 1,824 cells, of which 1,336 gates and flops (2.98%) | none | none | none | own floorplan check |
-| Memory BIST on the final netlist | passes | passes (gatesim) | passes (gatesim) | passes (gatesim), 10,248 cycles | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | passes | passes | sign-off gatesim |
-| Utilization at RTL freeze | 53% of a 1.5:1 core | as 1.0; 57.9% after routing (58% allowed) | as 1.0; 57.8% after routing (58% allowed) | as 1.0; 57.1% after routing (the floorplan check allows 58% from 2.0, 56% before) | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
-| Line and branch coverage | 90% | 99.6% and 98.3% | 99.6% and 98.3% | 99.6% and 98.2% | 99.4% and 98.2% (run 034) | 99.4% and 98.2% | 99.4% and 98.0% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
-| DRC, the kit's main and extra rules | no marker | no marker over 862 rules (the whole deck on the release build) | no marker over 862 rules (the whole deck on the release build) | no marker (the whole deck on the release build) | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
-| Release bars | nothing open | SIGNOFF PASS (29 checks), but the own clock check's skew with derates is a pending row: not signed off with nothing open | SIGNOFF PASS (29 checks), but the own clock check's skew with derates is open: not signed off with nothing open | SIGNOFF FAIL on the power goals alone (28 checks pass) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
-| Pins, pin order and abstract against the released views | unchanged | pin order, outline, pin shapes and obstructions equal to 2.1's; antenna figures of 181 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 2.0's; antenna figures of 184 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.5's; antenna figures of 185 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | as 1.0 | none | `make compare-views` |
-| Hand-off timing models against the flat layout | none | within 0.005 ns at every corner | within 0.002 ns at every corner | within 0.003 ns at every corner | within 0.003 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.001 ns at every corner | within 0.004 ns at every corner | within 0.004 ns at every corner | hand-off comparison |
-| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | trial METAL 1 on 2.2's layout, never released: 0 cells changed; 1 net rerouted; Metal2, Via1, Via2 and Metal3 changed | trial METAL 1 on 2.1's layout, never released: 0 cells changed; 1 net rerouted; Metal2, Via1, Via2 and Metal3 changed | trial METAL 1 on 2.0's layout, never released: 0 cells changed; 1 net rerouted; Metal2 and Via1 changed (Metal2, Via1, Via2 and Metal3 on run 040's layout) | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | - | 26 cells added in filler gaps, 68 nets rerouted | - | sign-off frozen, own wiring comparison, mask list |
+| Target | Required | 2.3, run 060, ba67680 | 2.2, run 058, b32de04 | 2.1, run 055, 0af75d7 | 2.0, run 047, e2486d4 | 1.5, run 032, 655ae9a | 1.4, run 027, acab9dc | 1.3, run 024, 7be8595 | 1.2, run 019, 1f3ca4f | 1.1, run 016, 48f0986 | 1.0, run 014, 916ce01 | Source |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Throughput at 8 samples per symbol, 8 antennas | 2,100 ksym/s per antenna (2.0 to 2.3: 2,400) | 2,502 ksym/s | 2,502 ksym/s | 2,502 ksym/s | 2,502 ksym/s | 2,190 ksym/s (2,502 at 6.25 ns) | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s | 2,190 ksym/s, also with the loop settings at reset | 2,190 ksym/s, no overrun | testbench `+test=workload`, `+test=regs` |
+| Power, workload run | 1.2: at most 51.7 mW (15% below 1.1); 1.3 to 1.5: at most 40.3 mW (3% above 1.2); 2.0 to 2.3: at most 46.1 mW | 45.9 mW, within the goal of 46.1 mW | 45.6 mW, within the goal of 46.1 mW | 45.2 mW, within the goal of 46.1 mW | 48.7 mW, over the 2.0 goal of 46.1 mW (pending) | 40.2 mW | 39.9 mW | 39.9 mW | 39.1 mW | as 1.0 | 60.8 mW | sign-off power, goal power_mw |
+| Power, memory BIST run | 1.2: at most 1.1's 67.3 mW; 1.3 to 1.5: at most 48.2 mW; 2.0 to 2.3: at most 55.1 mW | 55.0 mW, within the goal of 55.1 mW | 54.7 mW, within the goal of 55.1 mW | 54.3 mW, within the goal of 55.1 mW | 57.8 mW, over the 2.0 goal of 55.1 mW (pending) | 47.9 mW | 47.6 mW | 47.6 mW | 46.8 mW | as 1.0 | 67.3 mW | sign-off power, goal power_mw |
+| Standard cells (logic and flops, CONTEXT_COUNT 8) | about 32,000 | 39,426 after synthesis, 37,513 logic cells and flops, and 1,935 spare cells | 39,249 after synthesis, 37,310 logic cells and flops, and 1,956 spare cells | 39,117 after synthesis, 37,199 logic cells and flops, and 1,875 spare cells | 38,858 after synthesis, 36,915 logic cells and flops, and 1,935 spare cells | 1.3's kinds, 37,492 after synthesis, and 1,860 spare cells | 1.3's, with 7 spares in use | 35,564, and 1,824 spare cells | 35,511, with 3,256 isolation gates | 32,366 and 26 ECO inverters | 32,366 | synthesis |
+| Setup slack, every mode, core_clk 7.142 ns and reg_clk 14.284 ns (2.0 to 2.3: 6.25 and 12.5 ns) | 0 ns or more (1.2 to 1.5: 0.357 ns; 2.0 to 2.3: 0.313 ns) | 0.336 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns, after two in-place resizes; 1.228 ns at 7.142 ns | 0.363 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.255 ns at 7.142 ns | 0.380 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.272 ns at 7.142 ns | 0.327 ns (func, capture, mbist) at 6.25 ns, goal 0.313 ns; 1.219 ns at 7.142 ns | 0.740 ns (func, capture, mbist) | 0.513 ns (capture), 0.616 ns (func, mbist) | 0.516 ns (capture), 0.619 ns (func, mbist) | 0.599 ns (func, capture, mbist) | 0.719 ns (capture), 0.821 ns (func, mbist) | 0.719 ns (capture), 0.824 ns (func, mbist) | sign-off, goal setup_slack_ns |
+| Hold slack, slow and fast corner, every mode | 0 ns or more | 0.0095 ns (fast) | 0.030 ns (fast) | 0.021 ns (fast) | 0.032 ns (fast) | 0.057 ns (fast) | 0.054 ns (fast) | 0.054 ns (fast) | 0.046 ns (fast) | 0.050 ns (fast) | 0.050 ns (fast) | sign-off |
+| core_clk insertion delay | at most 3.0 ns | 2.057 to 2.593 ns | 1.954 to 2.550 ns | 2.033 to 2.613 ns | 1.931 to 2.428 ns | up to 2.330 ns | up to 2.114 ns | up to 2.114 ns | 1.825 to 2.219 ns | as 1.0 | 1.652 to 2.070 ns | flow clock report |
+| core_clk skew over all sinks, macro clock pins included | at most 0.6 ns (1.2 to 1.5: 0.575 ns with derates; 2.0 to 2.3: 0.6 ns with derates too) | 0.536 ns; 0.732 ns with derates, over 0.6 ns (open, pending row) | 0.595 ns; 0.782 ns with derates, over 0.6 ns (open, pending row) | 0.581 ns; 0.774 ns with derates, over 0.6 ns (open) | 0.497 ns; 0.680 ns with derates, over 0.6 ns (open) | 0.322 ns (0.513 ns with derates), spare flops included | 0.395 ns (0.558 ns with derates), the hold flop a live sink | 0.395 ns (0.558 ns with derates), spare flops included | 0.393 ns (0.567 ns with derates) | as 1.0 | 0.417 ns (0.575 ns with derates) | flow clock report, own clock check |
+| Clock trunk width, port to first buffer level | twice the minimum on every segment | 0.40 um on every segment of the six trunk nets, spacing rule 0.42 um | 0.40 um on every segment of the six trunk nets, spacing rule 0.42 um | 0.40 um on every segment of the eight trunk nets (the six of the trunk and the tree's first two), spacing rule 0.42 um | 0.40 um on every trunk segment, spacing rule 0.42 um | 0.40 um on all 72 segments of the six trunk nets, spacing rule 0.42 um, 13 pin access patches not judged (run 034) | as 1.3 | 0.40 um on all 62 segments of the six trunk nets, spacing rule 0.42 um | 0.40 um on all 49 segments of the seven trunk nets, spacing rule 0.42 um | as 1.0 | 0.40 um (minimum 0.20 um) on all 83 segments of the six trunk nets, spacing rule 0.42 um | own clock check |
+| Static drop per rail at 1.25 times peak power | at most 2% | 0.50% (0.40% at the workload's own power); 0.58% at the BIST run's activity | 0.54% (0.43% at the workload's own power); 0.61% at the BIST run's activity | 0.50% (0.40% at the workload's own power); 0.57% at the BIST run's activity | 0.55% (0.44% at the workload's own power); 0.62% at the BIST run's activity | 0.46% (0.36% at the workload's own power); 0.52% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.45% (0.36% at the workload's own power); 0.51% at the BIST run's activity | 0.43% (0.34% at the workload's own power); 0.49% at the BIST run's activity | as 1.0 | 0.63% (0.51% at the workload's own power, against the sign-off limit of 1.6%); 0.68% at the BIST run's activity | sign-off ir and own current check |
+| Current density, every grid segment and via, 1.25 times peak | below 60% of the LEF limit | worst 25.1% (Metal5), 30.6% at the BIST run's activity | worst 36.0% (a 0.185 um piece of a Metal1 VSS rail), 24.8% on Metal5; 36.0% and 30.3% at the BIST run's activity | worst 24.6% (Metal5), 30.1% at the BIST run's activity | worst 26.5% (Metal5), 32.0% at the BIST run's activity | worst 21.5% (Metal5), 26.0% at the BIST run's activity | worst 21.8%, 26.1% at the BIST run's activity | worst 21.8% (Metal1 rail), 26.1% at the BIST run's activity (Metal5 strap) | worst 20.9% (Metal5 strap), 25.4% at the BIST run's activity | as 1.0 | worst 33.3% of the LEF limit (Metal5 strap), 37.2% at the BIST run's activity | own current check |
+| Scan chains | 8, balanced within 5% | 8 chains of 1,296 or 1,297 flops | 8 chains of 1,295 or 1,296 flops | 8 chains of 1,292 or 1,293 flops | 8 chains of 1,291 or 1,292 flops | 8 chains of 1,267 or 1,268 flops | 1.3's chains, flushed through the ECO's netlist; the hold flop off them | 8 chains of 1,268 or 1,269 flops, no spare on a chain | 8 chains of 1,267 or 1,268 flops | as 1.0, shifting through the ECO's netlist | 8 chains of 1,262 or 1,263 flops | own scan shift |
+| Spare groups within reach of every logic cell | within 150 um | 128 groups, worst 135.0 um | 129 groups, worst 133.8 um | 124 groups, worst 133.7 um | 128 groups, worst 133.7 um | 123 groups, worst 133.9 um | 120 groups, worst 134.5 um; 1,329 free gates and flops within 134.5 um | 120 groups, worst 134.5 um | none | none | none | own floorplan check |
+| Spare cells | at least 1.5% of the logic cells and flops | 1,935 cells, of which 1,418 gates and flops (2.83%) | 1,956 cells, of which 1,433 gates and flops (2.85%) | 1,875 cells, of which 1,374 gates and flops (2.75%) | 1,935 cells, of which 1,418 gates and flops (2.87%) | 1,860 cells, of which 1,363 gates and flops (3.07%) | 7 used, 1,329 free gates and flops (2.97%) | 1,824 cells, of which 1,336 gates and flops (2.98%) | none | none | none | own floorplan check |
+| Memory BIST on the final netlist | passes | passes (gatesim) | passes (gatesim) | passes (gatesim) | passes (gatesim), 10,248 cycles | passes | passes, and reports every faulty macro | passes, and reports every faulty macro | passes | passes | passes | sign-off gatesim |
+| Utilization at RTL freeze | 53% of a 1.5:1 core | as 1.0; 57.9% after routing (58% allowed) | as 1.0; 57.9% after routing (58% allowed) | as 1.0; 57.8% after routing (58% allowed) | as 1.0; 57.1% after routing (the floorplan check allows 58% from 2.0, 56% before) | as 1.0, 55.4% after routing (56.1% with the spares) | as 1.3 | as 1.0, 55.5% after routing (56.2% with the spares) | as 1.0, 55.3% after routing | as 1.0 (the outline is kept) | die 2,352.96 x 1,568.70 um (3,691,088 um2), 55.8% after routing | sign-off, own floorplan check |
+| Line and branch coverage | 90% | 99.6% and 98.3% | 99.6% and 98.3% | 99.6% and 98.3% | 99.6% and 98.2% | 99.4% and 98.2% (run 034) | 99.4% and 98.2% | 99.4% and 98.0% | 99.3% and 97.8% | 99.3% and 97.8% | 99.3% and 97.8% | sign-off |
+| DRC, the kit's main and extra rules | no marker | no marker over 862 rules (the whole deck on the release build) | no marker over 862 rules (the whole deck on the release build) | no marker over 862 rules (the whole deck on the release build) | no marker (the whole deck on the release build) | 0 markers over 862 rules (run 034, on 655ae9a rebuilt) | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | 0 markers over 862 rules | whole DRC deck |
+| Release bars | nothing open | SIGNOFF PASS (29 checks), but the own clock check's skew with derates is a pending row: not signed off with nothing open | SIGNOFF PASS (29 checks), but the own clock check's skew with derates is a pending row: not signed off with nothing open | SIGNOFF PASS (29 checks), but the own clock check's skew with derates is open: not signed off with nothing open | SIGNOFF FAIL on the power goals alone (28 checks pass) | SIGNOFF PASS with no pending row (29 checks) | SIGNOFF PASS with no pending row (31 checks) | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | SIGNOFF PASS with no pending row | `signoff run --release` |
+| Pins, pin order and abstract against the released views | unchanged | pin order, outline, pin shapes and obstructions equal to 2.2's; antenna figures of 180 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 2.1's; antenna figures of 181 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 2.0's; antenna figures of 184 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.5's; antenna figures of 185 of 186 pins differ | pin order, outline, pin shapes and obstructions equal to 1.4's; antenna figures of 185 of 186 pins differ | pin order, abstract and antenna figures equal to 1.3's (LEF byte for byte) | pin order and abstract geometry equal to 1.2's; antenna figures of 181 of 186 pins differ | pin order and abstract geometry equal to 1.1's; antenna figures of 177 of 186 pins differ | as 1.0 | none | `make compare-views` |
+| Hand-off timing models against the flat layout | none | within 0.004 ns at every corner | within 0.005 ns at every corner | within 0.002 ns at every corner | within 0.003 ns at every corner | within 0.003 ns at every corner | within 0.002 ns at every corner | within 0.002 ns at every corner | within 0.001 ns at every corner | within 0.004 ns at every corner | within 0.004 ns at every corner | hand-off comparison |
+| Metal-only change | 1.4: no cell added, removed, moved or resized; no net but the change's rerouted; no layer below Metal1 changed | trial METAL 1 on 2.3's layout, never released: 0 cells changed; 1 net rerouted; Metal2, Via1, Via2 and Metal3 changed | trial METAL 1 on 2.2's layout, never released: 0 cells changed; 1 net rerouted; Metal2, Via1, Via2 and Metal3 changed | trial METAL 1 on 2.1's layout, never released: 0 cells changed; 1 net rerouted; Metal2, Via1, Via2 and Metal3 changed | trial METAL 1 on 2.0's layout, never released: 0 cells changed; 1 net rerouted; Metal2 and Via1 changed (Metal2, Via1, Via2 and Metal3 on run 040's layout) | - | 0 cells changed; 22 nets rerouted, the change's own; Metal1 to Metal5 and Via1 to Via4 changed, no other layer | - | - | 26 cells added in filler gaps, 68 nets rerouted | - | sign-off frozen, own wiring comparison, mask list |
 
 ## Open items
 
-Release 2.2 leaves these open (runs 056 to 058):
+Release 2.3 leaves these open (runs 059 and 060):
 
-- Skew with derates: 0.782 ns against 0.6 ns (0.595 ns without derates), a
+- Skew with derates: 0.732 ns against 0.6 ns (0.536 ns without derates), a
   row of `signoff/pending` under the own clock check's key
   (`clockcheck.skew_with_derates`), so the block is not signed off with
   nothing open. The reads need the macros 0.30 ns ahead of the flops, and
@@ -211,19 +234,23 @@ Release 2.2 leaves these open (runs 056 to 058):
   port gates. Four trials in 2.0 (runs 035 and 038) and two in 2.1 (trials
   t9 and t12, run 052) did not meet it. The own clock check reports it as
   OPEN and fails on any other miss.
-- The power, the setup slack and the skew over all sinks depend on the
-  placement draw: of five draws of 2.2's netlist only draw 4 meets the power
-  goal (45.64 mW, the others 46.03 to 46.37 mW), the setup goal and the
-  skew bound (0.595 ns), each by a thin margin (run 057). A later change
-  that moves the placement must be judged over several draws.
-- A decoder stall while an antenna leads the others by more than a FIFO's
-  capacity, and k has reached its stored words, starts the discards before
-  the other FIFOs are full: LOST_COUNT 144 against 35 for the same stall
-  without the lead (design review RV22-4). The alignment bench keeps the
-  check as a listed miss.
+- No placement draw of 2.3's netlist meets every goal and check by itself.
+  Of nineteen draws, draw 11 alone passes the own checks and the power goal
+  and misses the setup goal by 0.003 ns at one path, which the resize stage
+  closes (`flow/eco_resize.txt`, two cells). The list names synthesis's
+  instances and holds for this netlist and draw alone, so a later change
+  must be judged over several draws and given a list of its own, or none
+  (run 059). The other draws failed on the spare reach (cells that the tree
+  and the repairs add after the spare step, up to 223 um from every group,
+  in seven draws), a strapped revision tie's output covered on Metal2 by
+  another net (four), the skew over all sinks (seven), the utilization
+  bound (four), the `reg_clk` spare window (three), hold (one), the power
+  goal or the setup goal. The release draw's margins are thin: hold
+  0.0095 ns at FIFO 4's write address, the BIST power goal 0.11 mW and the
+  workload power goal 0.22 mW.
 - With two steady antennas one full FIFO is not a majority, so a slow
   antenna then holds the other back (*FIFOs and alignment*).
-- At the tree stage some read capture lanes end up to 0.079 ns past the
+- At the tree stage some read capture lanes end up to 0.076 ns past the
   latest other register, more than the 0.05 ns that a lane's delay cell may
   leave, so the tree itself put them there; this was not traced. The skew
   over all sinks stays within 0.6 ns (integration notes, *Clocks*).
@@ -242,7 +269,8 @@ Release 2.2 leaves these open (runs 056 to 058):
 - The flow's own final report reads setup about 0.05 ns below sign-off,
   because its extraction gives 4% more capacitance (run 049).
 - Utilization after routing is 57.9%, within the 58% that the floorplan
-  check allows from 2.0 on.
+  check allows from 2.0 on; four of nineteen draws of 2.3's netlist reached
+  58.0% or more.
 - The bench fault test `taken_held` fails, and stays in as an expected
   failure, because the held bench cannot drive it. Its record on the output
   ring (the word shown before, not reset and not cleared by a flush) could
@@ -251,8 +279,20 @@ Release 2.2 leaves these open (runs 056 to 058):
   fault the record equals the release RTL's in every cycle out of reset and
   flush. The memory unit bench's ring proof fails on the fault, and the held
   bench fails on `taken_held_run_low`, the form that 1.5's fault took.
-- `make check` takes about 29 minutes on an idle machine, 17 of them in the
-  model tests at eight at a time, past its 20-minute aim.
+- `make check` takes about 24 minutes, 15 of them in the model tests at
+  eight at a time, past its 20-minute aim (a clean-clone run of the CI
+  script beside the release build of 2.3).
+
+Release 2.3 closed these items of 2.2:
+
+- A decoder stall beside an antenna that leads by more than a FIFO's
+  capacity, or whose symbol loop runs fast, started the discards before the
+  other FIFOs were full (design review RV22-4, RV23-1 and RV23-2). The
+  alignment bench's stall scenarios now pass (`stall_lead`, `stall_far_lead`,
+  `stall_fast`, `stall_lead_257`, `stall_all_ahead`), and `stall_lead_200`
+  holds the early discards of a lead within a FIFO's capacity as they were.
+- The thin margins of 2.2's draw 4 belong to 2.2's layout, which 2.3
+  replaces.
 
 Release 2.2 closed these items of 2.1:
 
@@ -346,14 +386,15 @@ Still open from earlier releases:
   output buffer's capture gate held open, and four mutants shown to change
   no output (the restart flag among them).
 - The setup slack and the power depend on the placement draw. Release 2.1
-  was signed off for slack in three draws (run 053) and 2.2 for slack, power
-  and clocks in five (run 057).
-- The abstract's antenna figures follow the block's inner wiring: 2.2's
-  differ from 2.1's at 181 of its 186 signal pins. The chip's antenna check
-  must read 2.2's abstract.
-- The thinnest margins of 2.2 are the skew over all sinks (0.595 ns
-  against 0.6 ns), hold at the fast corner (0.030 ns) and utilization
-  (57.9% against 58%); the skew with derates is over its bound.
+  was signed off for slack in three draws (run 053), 2.2 for slack, power
+  and clocks in five (run 057), and 2.3's nineteen draws were held to the
+  own checks first (run 059).
+- The abstract's antenna figures follow the block's inner wiring: 2.3's
+  differ from 2.2's at 180 of its 186 signal pins. The chip's antenna check
+  must read 2.3's abstract.
+- The thinnest margins of 2.3 are hold at the fast corner (0.0095 ns), the
+  BIST power (54.99 mW against 55.1 mW) and utilization (57.9% against
+  58%); the skew with derates is over its bound.
 - The 3,256 isolation gates' enable stuck-at-1 faults (design review PR-9)
   and the spare cells' pins are untestable by scan, to be counted as such in
   chip-level fault coverage (integration notes).
@@ -362,8 +403,8 @@ Still open from earlier releases:
 - The sign-off equivalence of RTL and netlist rests on random simulation for
   a few compare points: 128 of 33,576 in 1.5 (run 034), the combiner's pair
   sums, the mixer's products and the SNR estimator's squared mean.
-  In 2.2 the next states of 89 of 10,361 registers rest on it (64 random
-  runs of 20,000 cycles, no difference; run 058).
+  In 2.3 the next states of 90 of 10,369 registers rest on it (64 random
+  runs of 20,000 cycles, no difference; run 060).
 - The routine sign-off configuration leaves the kit's extra DRC rules out,
   which add about half an hour. `signoff/mikulov_ssc_fulldeck.toml` runs
   them, and did so on every released layout.
@@ -394,7 +435,7 @@ tools, their versions and the step that each runs are listed in
 | `make gate-activity` | the testbench's runs and the tracking unit bench's sets again, with counters bound into the gated units, and a table of how often each clock gate opens and each field behind it changes, in `build/gate_activity` (about 90 s, run 051) |
 | `make flush-proof` | the output buffer's flush proved to last at least four core cycles on the whole block's RTL, and `taken_held`'s record proved equal to the release RTL's out of reset and flush, each proof also seen to fail on its bad input (run 050) |
 | `make synth` | synthesis into `build/synth` |
-| `make pnr-final` | layout to the final GDS, parasitics and timing reports |
+| `make pnr-final` | layout to the final GDS, parasitics and timing reports, with the resizes of `flow/eco_resize.txt` on the routed layout (`ECO_RESIZE_LIST=/dev/null` for another netlist or draw) |
 | `make handoff` | hand-off views from a clean checkout, synthesis included, in `build/handoff`: GDS, LEF, netlist, SDC per mode, SPEF and Liberty per corner, pin order, supply report, spare-cell map and its picture, models against flat timing |
 | `make margins` | worst setup and hold path of each path class in every mode, from the last sign-off run |
 | `make hold-cells` | the hold padding of the final layout by the endpoints that each delay cell serves, at the fast corner in func mode, in `build/hold_cells` (`HOLD_LAYOUT`, `HOLD_STAGE` and `HOLD_MODE` choose another layout, stage or mode) |
