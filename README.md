@@ -246,8 +246,8 @@ Release 2.3 leaves these open (runs 059 and 060):
   another net (four), the skew over all sinks (seven), the utilization
   bound (four), the `reg_clk` spare window (three), hold (one), the power
   goal or the setup goal. The release draw's margins are thin: hold
-  0.0095 ns at FIFO 4's write address, the BIST power goal 0.11 mW and the
-  workload power goal 0.22 mW.
+  0.0095 ns at FIFO 4's write address, and power 0.11 mW under the BIST goal
+  and 0.22 mW under the workload goal.
 - With two steady antennas one full FIFO is not a majority, so a slow
   antenna then holds the other back (*FIFOs and alignment*).
 - At the tree stage some read capture lanes end up to 0.076 ns past the
