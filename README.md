@@ -279,9 +279,9 @@ Release 2.3 leaves these open (runs 059 and 060):
   fault the record equals the release RTL's in every cycle out of reset and
   flush. The memory unit bench's ring proof fails on the fault, and the held
   bench fails on `taken_held_run_low`, the form that 1.5's fault took.
-- `make check` takes about 24 minutes, 15 of them in the model tests at
-  eight at a time, past its 20-minute aim (a clean-clone run of the CI
-  script beside the release build of 2.3).
+- `make check` takes about 24 minutes on an idle machine, 14 of them in
+  the model tests at eight at a time, past its 20-minute aim (a clean-clone
+  run of the CI script at 1aec90a).
 
 Release 2.3 closed these items of 2.2:
 
